@@ -1,0 +1,424 @@
+Tridymite-PCC interface
+=======================
+
+This is what you see at the ports and registers of ``tridymite_pcc`` and of
+the lane partition ``pcc_lane``. The behaviour behind them is in the
+specification (doc/specification.rst). Complex samples pack I in bits 23:12
+and Q in bits 11:0, two's complement. All inputs have a minimum delay of 0 ns,
+so hold is met against data that changes at the clock edge.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``lane<k>_in_data`` (k = 0 to 3)
+     - in
+     - 24
+     - ``clk_dsp``
+     - west
+     - received sample of carrier k
+   * - ``lane<k>_in_valid``
+     - in
+     - 1
+     - ``clk_dsp``
+     - west
+     - sample present, at most once a frame; input budget 3.5 ns
+   * - ``lane<k>_out_data``
+     - out
+     - 24
+     - ``clk_dsp``
+     - west
+     - residual of carrier k, 0 when not valid
+   * - ``lane<k>_out_valid``
+     - out
+     - 1
+     - ``clk_dsp``
+     - west
+     - residual present, in phase 4 of a frame; output budget 4.3 ns
+   * - ``ref_data``
+     - in
+     - 24
+     - ``clk_ref``
+     - north
+     - transmit reference sample; input budget 11 ns
+   * - ``ref_carrier``
+     - in
+     - 2
+     - ``clk_ref``
+     - north
+     - carrier of ``ref_data``
+   * - ``ref_valid``
+     - in
+     - 1
+     - ``clk_ref``
+     - north
+     - ``ref_data`` present
+   * - ``clk_ref``
+     - in
+     - 1
+     -
+     - north
+     - reference clock, 38.4 MHz
+   * - ``rst_ref_n``
+     - in
+     - 1
+     - async
+     - north
+     - reference reset, active low
+   * - ``apb_addr``
+     - in
+     - 12
+     - ``pclk``
+     - south
+     - PADDR (byte address, bits 1:0 ignored); budgets 9 ns in and out
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - in
+     - 1
+     - ``pclk``
+     - south
+     - PSEL, PENABLE, PWRITE
+   * - ``apb_wdata``
+     - in
+     - 32
+     - ``pclk``
+     - south
+     - PWDATA
+   * - ``apb_rdata``
+     - out
+     - 32
+     - ``pclk``
+     - south
+     - PRDATA, 0 outside a read's completing cycle
+   * - ``apb_ready``, ``apb_slverr``
+     - out
+     - 1
+     - ``pclk``
+     - south
+     - PREADY, PSLVERR
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - south
+     - APB clock, 50 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - south
+     - APB reset, active low
+   * - ``clk_dsp``
+     - in
+     - 1
+     -
+     - east
+     - main clock, 115.2 MHz
+   * - ``rst_dsp_n``
+     - in
+     - 1
+     - async
+     - east
+     - main reset, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - east
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     -
+     - east
+     - scan chains: ``[4k+3:4k]`` lane k, ``[19:16]`` the top
+
+Lane partition ports
+--------------------
+
+All lane ports except ``ref_*``, ``rst_ref_n`` and ``clk_ref`` are on
+``clk_lane``. ``in_*`` and ``out_*`` are on the west edge, all others on the
+east edge, in the middle band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``in_data``, ``in_valid``
+     - in
+     - 24, 1
+     - received sample, straight from ``lane<k>_in_*``
+   * - ``out_data``, ``out_valid``
+     - out
+     - 24, 1
+     - residual, straight to ``lane<k>_out_*``
+   * - ``clk_lane``
+     - in
+     - 1
+     - gated lane clock
+   * - ``rst_lane_n``
+     - in
+     - 1
+     - lane reset, asynchronous, synchronized inside
+   * - ``clk_ref``, ``rst_ref_n``
+     - in
+     - 1, 1
+     - reference clock, synchronized reference reset (a register in the top)
+   * - ``ref_data``, ``ref_addr``, ``ref_valid``
+     - in
+     - 24, 9, 1
+     - window write on ``clk_ref``
+   * - ``frame_start``
+     - in
+     - 1
+     - high in phase 11 of every frame
+   * - ``loop_position``, ``loop_drift``, ``loop_phase``, ``loop_freq``
+     - in
+     - 32 each
+     - loop state for the next frame, stable in phase 11
+   * - ``loop_valid``
+     - in
+     - 1
+     - loop runs and the window check passes, for the next frame
+   * - ``cfg_run``
+     - in
+     - 1
+     - accept a sample in this frame, for processing from the next
+   * - ``cfg_mu``, ``cfg_main_tap``
+     - in
+     - 5, 5
+     - step size shift (0 stops adaptation), main tap
+   * - ``snap_arm``
+     - in
+     - 1
+     - one-cycle request to start a capture
+   * - ``snap_req``, ``snap_addr``
+     - in
+     - 1, 9
+     - one-cycle read request and its address
+   * - ``snap_rdata``, ``snap_ack``
+     - out
+     - 32, 1
+     - read data with a one-cycle ack; ``snap_rdata`` 0 without ack
+   * - ``corr_valid``
+     - out
+     - 1
+     - correlator inputs present, in phase 4
+   * - ``corr_residual``, ``corr_early``, ``corr_prompt``, ``corr_late``
+     - out
+     - 24 each
+     - residual and rotated reference at the main tap's lags
+   * - ``corr_coef``
+     - out
+     - 36
+     - main tap coefficient, I in 35:18 and Q in 17:0
+   * - ``stat_idle``
+     - out
+     - 1
+     - nothing pending: no output, correlator value, update or snapshot
+       access
+   * - ``stat_snap_busy``, ``stat_snap_done``
+     - out
+     - 1, 1
+     - capture running, capture complete
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - chains 0 to 2 on ``clk_lane``, chain 3 on ``clk_ref``
+
+Registers
+---------
+
+Addresses are byte addresses. Accesses are 32 bits. Fields not listed read 0
+and ignore writes. An access to an address not listed ends with PSLVERR and
+read data 0. A write to a read-only register ends with PSLVERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5043_00TT
+     - TT is ``TAPS``
+   * - 0x004
+     - ``LOOP_CTRL``
+     - RW
+     - 0
+     - bit 0 ENABLE
+   * - 0x008
+     - ``LOOP_LAG``
+     - RW
+     - 0x0008_0000
+     - nominal lag, 16.16 slots
+   * - 0x00C
+     - ``LOOP_DRIFT0``
+     - RW
+     - 0
+     - drift at the seed, signed 16.16
+   * - 0x010
+     - ``LOOP_FREQ0``
+     - RW
+     - 0
+     - frequency at the seed, signed
+   * - 0x014
+     - ``LOOP_GAIN_T``
+     - RW
+     - 0
+     - 15:0 KP_T, 31:16 KI_T, signed
+   * - 0x018
+     - ``LOOP_GAIN_P``
+     - RW
+     - 0
+     - 15:0 KP_P, 31:16 KI_P, signed
+   * - 0x01C
+     - ``LOOP_SEED``
+     - RO
+     - 0
+     - position at the last seed
+   * - 0x020
+     - ``LOOP_SEED_FRAME``
+     - RO
+     - 0
+     - frame of the last seed
+   * - 0x024
+     - ``LOOP_STATUS``
+     - RO, W1C
+     - 0
+     - bit 0 running, bit 1 window_ok, bit 2 window_error (W1C), bit 3
+       ref_order_error (W1C), bit 4 locked
+   * - 0x028
+     - ``FRAME_COUNT``
+     - RW
+     - 0
+     - read: frame counter; write: loads the counter at the next frame start
+   * - 0x02C
+     - ``LOOP_POSITION``
+     - RO
+     - 0
+     - current ``P``
+   * - 0x030
+     - ``LOOP_PHASE``
+     - RO
+     - 0
+     - current ``PH``
+   * - 0x034
+     - ``LATE_STATUS``
+     - RO, W1C
+     - 0
+     - bits 3:0, a late stamp per lane
+   * - 0x100 + 0x40 k
+     - ``LANE_CFG``
+     - RW
+     - 0x0000_0C00
+     - 4:0 MU, 12:8 MAIN_TAP
+   * - 0x104 + 0x40 k
+     - ``LANE_CMD``
+     - RW
+     - 0
+     - 1:0 command (1 stop, 2 restart, 3 reset), issued with ``LANE_STAMP``;
+       reads the pending command
+   * - 0x108 + 0x40 k
+     - ``LANE_STAMP``
+     - RW
+     - 0
+     - frame at which the next command acts
+   * - 0x10C + 0x40 k
+     - ``LANE_STATE``
+     - RO
+     - 0
+     - 1:0 state (0 running, 1 stopping, 2 stopped, 3 reset), bit 2
+       snap_busy, bit 3 snap_done
+   * - 0x110 + 0x40 k
+     - ``LANE_DISCARD``
+     - RO
+     - 0
+     - samples discarded, wraps at 2^32
+   * - 0x114 + 0x40 k
+     - ``SNAP_CTRL``
+     - WO
+     - 0
+     - bit 0 arm (lane access)
+   * - 0x118 + 0x40 k
+     - ``SNAP_ADDR``
+     - RW
+     - 0
+     - 8:0 word address
+   * - 0x11C + 0x40 k
+     - ``SNAP_DATA``
+     - RO
+     - 0
+     - the word at ``SNAP_ADDR`` (lane access)
+   * - 0x400
+     - ``POWER_ADDR``
+     - RW
+     - 0
+     - 7:0 word address, bit 8 selects the reference power SRAM
+   * - 0x404
+     - ``POWER_DATA``
+     - RO
+     - 0
+     - the power word at ``POWER_ADDR``
+
+The RW settings (``LOOP_CTRL`` to ``LOOP_GAIN_P``, ``LANE_CFG``,
+``SNAP_ADDR``, ``POWER_ADDR``) are read from the register file at once. Every
+other register crosses to the ``clk_dsp`` side.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - APB read of a power SRAM and the estimator's window write or read in
+       the same cycle
+     - The estimator goes first. The APB read takes the next free cycle and
+       returns the word after the estimator's write. During the clearing
+       sweep after ``rst_dsp_n`` it returns 0 without waiting.
+   * - APB snapshot read and a capture write in the same cycle
+     - The write goes first. The read follows one cycle later and returns the
+       word just written.
+   * - Window write (``clk_ref``) and read (``clk_lane``) of one word
+     - Never both while the window check holds. A read of a word being written
+       returns an undefined value, and every sample computed from a span that
+       fails the check is marked invalid.
+   * - Setting written while a lane is stopped
+     - Held in the top. The lane uses it from its restart on.
+   * - Two commands for one lane before the first acts
+     - The second replaces the first.
+   * - Command whose stamp has passed
+     - Acts in the next schedulable frame and sets the lane's ``LATE_STATUS``
+       bit.
+   * - Lane access (``SNAP_CTRL``, ``SNAP_DATA``) to a stopped, stopping or
+       reset lane
+     - PSLVERR and read data 0, within 16 ``pclk`` cycles.
+   * - Any ``clk_dsp`` access during or across ``rst_dsp_n``
+     - PSLVERR and read data 0, within 16 ``pclk`` cycles.
+   * - APB during ``presetn``
+     - Not answered. The first access after the release is answered normally.
+   * - Lane sample during a reset frame or while not running
+     - Discarded and counted in ``LANE_DISCARD``.
+   * - Reference sample during ``rst_ref_n``
+     - Not written. The input locks again on the first valid sample after the
+       release.

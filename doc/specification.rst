@@ -1,0 +1,587 @@
+Tridymite-PCC specification
+===========================
+
+Tridymite-PCC cancels the modem's own transmit echo on the four bonded DVB-S2X
+carriers of the receive path. Each carrier has a lane that resamples and
+rotates the transmit reference, filters it into a replica of the echo with an
+adaptive complex LMS filter and subtracts the replica from the received
+samples. A fusion estimator in the top level correlates the residuals of all
+lanes with their reference and steers one delay and Doppler loop that is
+common to the four lanes.
+
+The block is built in IHP SG13G2 and closes at 115.2 MHz at the slow corner
+(1.08 V, 125 C). One lane partition, ``pcc_lane``, is hardened and placed four
+times (``u_lane0`` to ``u_lane3``). The top level, ``tridymite_pcc``, holds the
+fusion estimator, the reference input, the APB register file and the clock and
+reset controller. Ports and registers are listed in the interface description
+(doc/interface.rst). Chip integration is described in doc/integration.rst.
+
+This document is the reference for the RTL, the reference model (``model/``)
+and the testbench. Where it gives an arithmetic step, the RTL and the model
+compute exactly that step, bit for bit.
+
+Conventions
+-----------
+
+A complex sample packs I in bits 23:12 and Q in bits 11:0, each a 12-bit two's
+complement number. ``a >>> k`` is an arithmetic right shift (rounding towards
+minus infinity). ``sat12(v)`` clamps ``v`` to -2048 to 2047, and ``satN``
+likewise clamps to an N-bit two's complement range. Arithmetic on positions,
+phases and frame numbers is modulo 2^32 unless a width is given. A
+difference ``a - b`` that is "taken as signed" is the two's complement
+interpretation of the N-bit difference.
+
+``TAPS`` is the number of complex taps per lane, a parameter of the package
+``pcc_pkg``. ``M = ceil(TAPS/12)`` is the number of complex
+multiply-accumulates per cycle in each of the replica and the update.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+   * - ``clk_dsp``
+     - port, chip clock generator
+     - 8.6805 ns (115.2 MHz)
+     - 0.2604 / 0.05 ns
+   * - ``clk_lane0`` to ``clk_lane3``
+     - ``clk_dsp`` through one ``pcc_clock_gate`` per lane in the top
+     - 8.6805 ns
+     - 0.2604 / 0.05 ns
+   * - ``clk_ref``
+     - port, from the modulator, asynchronous
+     - 26.041 ns (38.4 MHz)
+     - 0.7812 / 0.05 ns
+   * - ``pclk``
+     - port, APB, asynchronous
+     - 20.0 ns (50 MHz)
+     - 0.6 / 0.05 ns
+
+At the lane level the gated clock enters on the port ``clk_lane`` and the
+constraints name that clock ``clk_lane``. The lane clocks are synchronous to
+``clk_dsp``; every other pair of clocks is asynchronous.
+
+The two modes are ``func`` and ``shift``. In ``shift`` every clock port runs at
+40.0 ns (25 MHz) with 1.2 ns setup uncertainty, ``test_mode`` and ``scan_en``
+are 1, the lane clock gates are forced open and every reset synchronizer is
+bypassed, so that the reset ports control every flip-flop. Both modes are
+timed at the slow and fast corners.
+
+Every reset is asserted asynchronously and released through a
+``pcc_reset_sync`` in its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - What it resets
+   * - ``rst_dsp_n``
+     - ``clk_dsp``
+     - the fusion estimator, the frame counter, the lane controller, the
+       ``clk_dsp`` side of the register file and every lane's DSP logic
+   * - ``rst_ref_n``
+     - ``clk_ref``
+     - the reference input and every lane's window write side
+   * - ``presetn``
+     - ``pclk``
+     - the register file's settings and the APB side of the bridge
+   * - lane reset command
+     - ``clk_lane<k>``
+     - one lane's DSP logic (coefficients, delay line, pipeline)
+
+``rst_ref_n`` is synchronized once, in the top's reference input, and the
+register that leaves that synchronizer drives every lane's ``rst_ref_n``. A
+lane's ``rst_lane_n`` is the AND of the synchronized ``rst_dsp_n`` and the
+lane's reset request, both register outputs, and the lane synchronizes it
+again in its own ``clk_lane`` domain. When ``test_mode`` is 1, every reset
+that passes through logic is replaced by its reset port after that logic
+(``rst_lane_n`` is ``rst_dsp_n``).
+
+What each reset does alone is given under `Resets alone`_.
+
+Frame timing
+------------
+
+All DSP logic runs on a 12-cycle frame of ``clk_dsp``, one sample period at
+9.6 Msps. The frame counter ``FC`` (32 bits) and the frame phase (0 to 11)
+live in the clock and reset controller. The ``clk_dsp`` cycle that follows the
+release of the synchronized ``rst_dsp_n`` is frame 0, phase 0. Precisely: if
+``rst_dsp_n`` is high at the rising edges E1 and E2 and was low at the edge
+before E1, the cycle that begins at E2 is frame 0, phase 0, and the frame
+counter reads 0 during it.
+
+``frame_start`` is high in phase 11 of every frame, so that a lane register
+sees it at the edge that begins phase 0. A lane numbers its own phases from
+that edge. The lane phases and the top's phases are therefore equal.
+
+Sample ``n`` of a lane is the input sample presented on ``in_data`` with
+``in_valid`` during frame ``n - 1`` (at any phase). It is processed from the
+start of frame ``n``. At most one sample per lane and frame is allowed. If a
+second arrives in the same frame, the last one is kept.
+
+Data flow of one lane
+---------------------
+
+Reference window
+~~~~~~~~~~~~~~~~
+
+The reference stream on ``ref_data``, ``ref_carrier`` and ``ref_valid`` carries
+the four carriers in a fixed rotation, one sample of each in four ``clk_ref``
+cycles. The reference input (``pcc_refin``) registers the port signals and
+tracks the rotation.
+
+* After ``rst_ref_n`` the input is unlocked and writes nothing. The first
+  registered sample with ``ref_valid`` = 1 locks it. That sample's carrier
+  ``c`` becomes the current turn, the slot count ``S`` (16 bits) is 0, and the
+  first fully written slot ``S_first`` is 0 if ``c`` = 0 and 1 otherwise.
+* While locked, every ``clk_ref`` cycle is the turn of one carrier, in the
+  order 0, 1, 2, 3. In the turn of carrier ``t`` the input writes lane ``t``'s
+  window at address ``S mod 512``. The word written is the registered
+  ``ref_data`` if ``ref_valid`` is 1 and ``ref_carrier`` equals ``t``, and 0
+  otherwise, so that a carrier that pauses leaves zeros, not old samples. After
+  the turn of carrier 3, ``S`` increments.
+* A registered sample with ``ref_valid`` = 1 and a carrier other than the
+  current turn sets the sticky status bit ``ref_order_error`` and is not
+  written.
+* ``full`` is set when ``S`` reaches ``S_first + 512``, and stays set until
+  ``rst_ref_n``.
+
+Each lane's ``pcc_refwin`` writes the word into port A of its two-port 512x32
+SRAM on ``clk_ref``, one register stage after the lane's ``ref_*`` ports. Port
+B is read on ``clk_lane``, one read a cycle.
+
+``S`` crosses into ``clk_dsp`` as a Gray count through a two-stage
+``pcc_sync`` on the ungated ``clk_dsp``, with ``locked``, ``full`` and
+``S_first`` through their own synchronizers. ``Sw`` below is that crossed
+count. With the bench's clocks (``clk_ref`` period exactly three ``clk_dsp``
+periods), ``Sw`` advances by exactly one per frame.
+
+Window check
+~~~~~~~~~~~~
+
+For the loop state broadcast in frame ``k`` with integer position
+``a = P[31:16]``, the top computes ``window_ok``:
+
+* ``d_hi = Sw - (a + 2)``, 16 bits, taken as signed, is at least 2;
+* ``L = a - TAPS - 3`` and ``d_lo = Sw - L``, 16 bits, taken as signed, is at
+  most 509;
+* and, while ``full`` is 0, ``L - S_first``, 16 bits, taken as signed, is at
+  least 0.
+
+``Sw`` is sampled in phase 8 of frame ``k - 1``. The span from ``L`` to
+``a + 2`` covers the four Farrow samples of the current position and every
+position that a refill extrapolates back to. The SRAMs are not reset, so a
+lane never uses a span that fails this check. The write position and a read
+of the same word never meet while the check holds, because the read stays at
+least two slots behind the slot being written.
+
+Resampler
+~~~~~~~~~
+
+``pcc_farrow`` is a cubic (Catmull-Rom) Farrow interpolator. For position
+``P`` (16 integer and 16 fraction bits) it reads the window words
+``x[-1], x[0], x[1], x[2]`` at addresses ``a - 1 .. a + 2`` modulo 512, takes
+the fraction ``mu = P[15:6]`` (10 bits, unsigned), and computes for I and Q
+separately::
+
+    C1 = x[1] - x[-1]
+    C2 = 2*x[-1] - 5*x[0] + 4*x[1] - x[2]
+    C3 = -x[-1] + 3*x[0] - 3*x[1] + x[2]
+    t  = C3
+    t  = ((t * mu) >>> 10) + C2
+    t  = ((t * mu) >>> 10) + C1
+    t  = (t * mu) >>> 10
+    y  = sat12(x[0] + (t >>> 1))
+
+Rotator
+~~~~~~~
+
+``pcc_rotator`` multiplies the resampled sample by ``cos + j sin`` of the
+angle ``theta = PH[31:22]`` (10 bits of the phase ``PH``). The sine table has
+1024 entries::
+
+    SIN[i] = floor(2047 * sin(2*pi*i/1024) + 0.5)
+    COS[i] = SIN[(i + 256) mod 1024]
+
+and the RTL holds a quarter wave (``SIN[0]`` to ``SIN[256]``) in the generated
+file ``rtl/pcc_sine_rom.sv``. With ``c = COS[theta]`` and ``s = SIN[theta]``::
+
+    u_I = sat12((y_I*c - y_Q*s) >>> 11)
+    u_Q = sat12((y_I*s + y_Q*c) >>> 11)
+
+The result ``u`` is the rotated reference sample that enters the delay line.
+
+Delay line and refill
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lane keeps the rotated samples in a delay line and a history count ``H``,
+the number of consecutive valid samples ending with the newest one.
+
+In each frame ``k`` in which the lane runs (``run_k``, below) and the loop
+state is valid (``loop_valid``), the lane computes ``u_k`` from the state
+``P_k, PH_k`` that it registered at the start of frame ``k``. In any other
+frame it computes nothing and ``H`` becomes 0.
+
+A frame ``F`` in which the lane computes ``u_F`` while ``H`` is 0 starts a
+refill. During a refill the lane also computes two older samples per frame,
+from positions and phases extrapolated back from the state of frame ``F``
+(``D_F`` and ``FR_F`` are the drift and frequency broadcast with it)::
+
+    P(F - i)  = P_F  - i * (0x0001_0000 + D_F)
+    PH(F - i) = PH_F - i * FR_F
+
+in the order ``u_{F-1}, u_{F-2}`` in frame ``F``, ``u_{F-3}, u_{F-4}`` in
+frame ``F + 1``, and so on. The refill stops once ``H`` reaches ``TAPS + 1``.
+``H`` counts current and refilled samples together, so after frame ``F + j``
+of a refill it is ``min(TAPS + 1, 3*(j + 1))``. Outside a refill ``H`` grows by
+one a frame up to ``TAPS + 1``.
+
+With 24 taps the window reads of a refill frame are 12, one a cycle, and the
+Farrow and rotator run three times in the frame.
+
+LMS replica filter
+~~~~~~~~~~~~~~~~~~
+
+``pcc_lms`` holds ``TAPS`` complex coefficients ``W[k]``, each 18-bit I and
+18-bit Q (value ``W / 2^15``), cleared by the lane's reset. The replica of
+sample ``n`` is::
+
+    Y_I = sum over k of (W_I[k]*u_I[n-k] - W_Q[k]*u_Q[n-k])
+    Y_Q = sum over k of (W_I[k]*u_Q[n-k] + W_Q[k]*u_I[n-k])
+
+computed exactly (no rounding inside the sum). Sample ``n`` is valid when the
+lane held an input sample for frame ``n``, ``run_n`` and ``loop_valid_n`` were 1,
+and ``H`` at the end of frame ``n`` was at least ``TAPS + 1``. Its residual is::
+
+    e_I = sat12(r_I - (Y_I >>> 15))
+    e_Q = sat12(r_Q - (Y_Q >>> 15))
+
+The filter is a delayed LMS. The residual of sample ``n``, if valid and
+``mu`` (the lane's ``LANE_CFG.MU``) is not 0, updates every coefficient::
+
+    g_I = e_I*u_I[n-k] + e_Q*u_Q[n-k]
+    g_Q = e_Q*u_I[n-k] - e_I*u_Q[n-k]
+    W_I[k] = sat18(W_I[k] + (g_I >>> mu))
+    W_Q[k] = sat18(W_Q[k] + (g_Q >>> mu))
+
+The replica of sample ``n`` uses the coefficients after every update from the
+residuals of samples up to ``n - 2``, and none from ``n - 1`` or later.
+
+Schedule
+~~~~~~~~
+
+The frame schedule of sample ``n`` in a lane is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Phases
+     - Step
+   * - ``n``
+     - 0
+     - loop state and run flag registered, held sample taken
+   * - ``n`` and ``n + 1``
+     - from 0
+     - window reads in phases 0 to 3 (refill samples in 4 to 11), Farrow and
+       rotator for ``u_n``, ready before phase 11 of frame ``n + 1``
+   * - ``n + 1``
+     - 0 to 11
+     - replica, the ``M`` taps ``k`` with ``floor(k/M) = 11 - c`` in phase
+       ``c`` (the newest sample last)
+   * - ``n + 2``
+     - 0 to 3
+     - last products, sum, subtraction and saturation
+   * - ``n + 2``
+     - 4
+     - ``out_data``, ``out_valid`` and ``corr_*`` driven
+   * - ``n + 2`` and ``n + 3``
+     - 6 to 11, then 0 to 5
+     - coefficient update with ``e_n``, each tap six phases after the phase in
+       which the replica reads it: phase ``r + 6`` of frame ``n + 2`` if that
+       is at most 11, else phase ``r - 6`` of frame ``n + 3``
+
+Each tap is therefore read for the replica of sample ``n + 1`` before the
+update with ``e_n`` reaches it, and updated before it is read for the replica
+of sample ``n + 2``. Reading the newest sample last gives the resampler and
+rotator until phase 11 of frame ``n + 1`` to deliver ``u_n``.
+
+Outputs
+~~~~~~~
+
+``out_valid`` is high for one cycle, in phase 4 of frame ``n + 2``, for each
+valid sample ``n``, with ``out_data = {e_I, e_Q}``. In every other cycle
+``out_valid`` and ``out_data`` are 0.
+
+In the same cycle the lane drives ``corr_valid`` and, for the main tap
+``m = min(max(LANE_CFG.MAIN_TAP, 1), TAPS - 1)``:
+
+* ``corr_residual = e_n``;
+* ``corr_early = u_{n-m+1}``, ``corr_prompt = u_{n-m}``,
+  ``corr_late = u_{n-m-1}``;
+* ``corr_coef = W[m]`` as used for the replica of sample ``n`` (I in bits
+  35:18, Q in 17:0).
+
+The ``corr_*`` buses are 0 whenever ``corr_valid`` is 0.
+
+Snapshot
+~~~~~~~~
+
+``pcc_snapshot`` stores residuals in the single-port 512x32 SRAM. An arm
+request starts a capture of the next 512 valid residuals, at addresses 0 to
+511, each as ``{8'h00, e_I, e_Q}``. ``stat_snap_busy`` is high during the
+capture, and ``stat_snap_done`` is set when it ends and cleared by the next
+arm. A word is written in the cycle in which its residual is output.
+
+A read request (``snap_req`` with ``snap_addr``) returns ``snap_rdata`` with a
+one-cycle ``snap_ack``. A capture write takes the SRAM first. A read that meets
+a write waits one cycle and therefore returns the word just written. The ack
+comes at most four cycles after the request.
+
+Fusion estimator
+----------------
+
+``pcc_fusion`` takes each lane's ``corr_*`` outputs into spine input
+registers in phase 5. A lane contributes to sample ``n``'s errors only if its
+``corr_valid`` was high and the lane was running (``run``) in frame
+``n + 2``. For each contributing lane::
+
+    d   = corr_early - corr_late                     (13-bit I and Q)
+    A_I = e_I*d_I + e_Q*d_Q
+    A_Q = e_Q*d_I - e_I*d_Q
+    A'  = A >>> 12                                   (I and Q)
+    tT  = (A'_I*W_I + A'_Q*W_Q) >>> 16
+    B_I = e_I*x_I + e_Q*x_Q                          (x = corr_prompt)
+    B_Q = e_Q*x_I - e_I*x_Q
+    B'  = B >>> 11
+    tP  = (B'_Q*W_I - B'_I*W_Q) >>> 16
+    PE  = e_I*e_I + e_Q*e_Q
+    PX  = x_I*x_I + x_Q*x_Q
+
+with ``W = corr_coef``. Multiplying by the conjugate of the main coefficient
+removes the lane's echo phase and gain sign from both errors, so that the
+loop's error has the same sign whatever the echo phase of each lane. The
+weighted errors of sample ``n`` are::
+
+    eT(n) = sat18((sum over lanes of wt_l * tT_l) >>> 4)
+    eP(n) = sat18((sum over lanes of wt_l * tP_l) >>> 4)
+
+A lane that does not contribute adds 0.
+
+SNR weights
+~~~~~~~~~~~
+
+For each lane the estimator accumulates ``PE`` and ``PX`` of its contributing
+samples over windows of 128 samples. When a window completes, its two sums
+(``AE``, ``AX``, at most 2^30) are written to the residual power SRAM and the
+reference power SRAM at address ``64*l + ptr_l``, and the lane's history sums
+are updated::
+
+    old_E, old_X = words at that address if fill_l = 64, else 0
+    HE_l = HE_l - old_E + AE
+    HX_l = HX_l - old_X + AX
+    ptr_l  = (ptr_l + 1) mod 64
+    fill_l = min(fill_l + 1, 64)
+    wt_l   = 255 if HE_l = 0, else min(255, floor(8 * HX_l / HE_l))
+
+``wt_l`` is 0 while ``fill_l`` is 0. A new weight applies to the errors of
+samples from ``n + 4`` on, where ``n`` is the sample that completed the window.
+After ``rst_dsp_n`` a sweep writes 0 to all 256 words of both SRAMs, one word a
+cycle, and every sum, pointer, fill count and weight starts at 0.
+
+Loop
+~~~~
+
+The loop state is the position ``P`` (16.16 slots), the drift ``D`` (signed,
+16.16 slots a frame), the phase ``PH`` (2^32 to a turn) and the frequency
+``FR`` (signed, phase a frame). The loop runs when ``LOOP_CTRL.ENABLE`` is 1,
+the reference input is locked (as crossed into ``clk_dsp``) and ``rst_dsp_n``
+is released. In the first frame ``f_s`` in which it runs it is seeded::
+
+    P  = {Sw, 16'h0000} - LOOP_LAG
+    D  = LOOP_DRIFT0
+    PH = 0
+    FR = LOOP_FREQ0
+
+``LOOP_SEED`` and ``LOOP_SEED_FRAME`` record ``P`` and ``f_s``. In each later
+frame ``k`` the state is updated from the errors of sample ``k - 4`` (0 if
+``k - 4 < f_s``)::
+
+    D  = D  + ((KI_T * eT(k-4)) >>> 16)
+    P  = P  + 0x0001_0000 + D + ((KP_T * eT(k-4)) >>> 16)
+    FR = FR + ((KI_P * eP(k-4)) >>> 16)
+    PH = PH + FR + ((KP_P * eP(k-4)) >>> 16)
+
+using the new ``D`` and ``FR``. The gains are the signed 16-bit fields of
+``LOOP_GAIN_T`` and ``LOOP_GAIN_P``. The top drives ``loop_position``,
+``loop_drift``, ``loop_phase``, ``loop_freq`` and ``loop_valid`` (the loop runs
+and ``window_ok``) in phase 11 of frame ``k - 1``, and every lane registers them
+with ``frame_start``. A lane never combines parts of two updates.
+
+When the loop stops running (``LOOP_CTRL.ENABLE`` cleared, ``rst_ref_n``,
+``rst_dsp_n``) ``loop_valid`` falls, and the loop seeds again in the first
+frame in which it runs again.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The residual of sample ``n`` leaves a lane in phase 4 of frame ``n + 2`` and the
+state that includes it is registered by every lane at the start of frame
+``n + 4``: 20 cycles, against the limit of 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - lane residual register to spine input register
+     - 1
+   * - correlator products (A, B), two multipliers a lane
+     - 4
+   * - conjugate main coefficient (tT, tP), same multipliers
+     - 2
+   * - accumulate
+     - 1
+   * - lane weighting, two shared multipliers
+     - 4
+   * - sum over lanes
+     - 1
+   * - loop filter, one shared multiplier
+     - 4
+   * - broadcast from mid-spine to each lane's segment
+     - 2
+   * - lane input register to NCO state, at the frame start
+     - 1
+   * - total
+     - 20
+
+The power products ``PE`` and ``PX`` use the correlator multipliers in the
+cycles that the correlations leave free. The multipliers are eleven in all.
+
+Lane control
+------------
+
+Each lane has a run flag ``run_k`` for every frame, and a lane controller in
+``pcc_clock_reset`` that owns the lane's clock gate. After ``rst_dsp_n`` every
+lane runs. Software changes the state with a command (stop, restart or reset)
+written to ``LANE_CMD`` together with a frame stamp in ``LANE_STAMP``.
+
+* Commands are scheduled one frame ahead. At phase 0 of frame ``j``, a pending
+  command with stamp ``s`` acts at frame ``j + 1`` if ``s - (j + 1)``, taken as
+  a signed 32-bit number, is at most 0. If that difference is negative the
+  stamp had passed, and the lane's bit in ``LATE_STATUS`` is set. The lead of
+  a stamp over the frame counter must stay below 2^31 frames, so that the
+  comparison is correct across the wrap of the frame counter.
+* One command can be pending per lane. A new command replaces a pending one.
+  ``rst_dsp_n`` clears every pending command.
+* A sample ``n`` is accepted only if ``run_n`` is 1 and frame ``n`` is not a
+  reset frame. Every other sample presented on ``lane<k>_in_valid`` is
+  discarded and counted in ``LANE_DISCARD`` (in the top, on ``clk_dsp``).
+  While a lane runs the top drives its ``cfg_run`` high during frame ``n - 1``
+  exactly when sample ``n`` is accepted, and the lane holds a sample only then.
+* **Stop at frame F**: ``run`` is 0 from frame ``F``. Samples before ``F``
+  complete normally. The lane keeps its clock until its pipeline has drained
+  (``stat_idle``: no output, correlator value, coefficient update or snapshot
+  access pending) and then its gate enable falls at the start of phase 11, so
+  that the lane's last clock edge begins phase 11 of a frame. The
+  coefficients are kept.
+* **Restart at frame F**: the gate enable rises at the start of phase 11 of
+  frame ``F - 1``, so that the lane's first edge begins phase 0 of frame ``F``,
+  and ``run`` is 1 from frame ``F``. The lane's history is empty, so frame ``F``
+  starts a refill. A restart of a lane that is still draining keeps its
+  clock running.
+* **Reset at frame F**: ``rst_lane_n`` is low from phase 0 to phase 7 of frame
+  ``F - 1`` (the clock runs through that frame, also for a stopped lane) and
+  sample ``F`` is discarded. Outputs of samples ``F - 3`` and later that were
+  still in the pipeline are lost. The coefficients are cleared and the
+  history is empty, and the lane returns to the run state it had.
+
+The gate cell's latch keeps every lane clock pulse whole. A restarted lane
+gives valid output from its ninth sample on with 24 taps (the first output
+in frame ``F + 10``), and within 16 samples for every ``TAPS`` from 16 to 32.
+
+Register file and bridge
+------------------------
+
+``pcc_apb_regs`` is an AMBA 3 APB slave on ``pclk``. Settings live in the
+register file, reset by ``presetn``. The ``clk_dsp`` side keeps a copy of
+every setting and takes the whole set when a write request arrives
+(a toggle through ``pcc_sync`` with the data held until acknowledged) and in
+the first cycle after ``rst_dsp_n`` releases. Status and lane accesses cross
+the same way in the other direction. Every wait on PREADY is bounded:
+
+* a settings write or read completes in the access phase's first cycle when
+  no transfer is in flight, and otherwise waits for it;
+* an access that needs the ``clk_dsp`` side completes within 16 ``pclk``
+  cycles of the start of its access phase;
+* the ``clk_dsp`` side answers at once, with PSLVERR and read data 0, any
+  access to a lane that is stopped, stopping or in reset, so that no transfer
+  waits on a clock that does not run. While ``rst_dsp_n`` is asserted, an
+  access that needs the ``clk_dsp`` side, including one already waiting, ends
+  with PSLVERR and read data 0.
+
+The register map is in the interface description.
+
+Resets alone
+------------
+
+* ``rst_dsp_n`` alone: every ``clk_dsp`` register and every lane's DSP logic is
+  reset, the frame counter restarts at 0, pending commands are cleared,
+  every lane runs, the power SRAMs are swept, and the settings are taken again
+  from the register file. The loop seeds again when it runs.
+* ``rst_ref_n`` alone: the reference input unlocks and stops writing, which
+  makes the loop stop (``loop_valid`` 0) within a frame of the crossing. After
+  the release and the first valid reference sample the input locks with ``S``
+  at 0 and the loop seeds again. Lanes keep their coefficients.
+* ``presetn`` alone: the settings return to their reset values and the APB
+  side of the bridge is idle. The ``clk_dsp`` side keeps the settings it holds
+  until the next write or ``rst_dsp_n``, so traffic is not disturbed.
+* A lane reset command: as under `Lane control`_.
+
+No port accepts a transfer while the logic behind it is in reset: APB
+accesses during ``presetn`` are not answered, lane samples during a lane
+reset are discarded and counted, and the reference is not written while
+``rst_ref_n`` is asserted.
+
+Verification
+------------
+
+The reference model (``model/``) computes the block frame by frame from the
+stimulus of a run, with the arithmetic above, and writes the expected lane
+outputs. The testbench plays the stimulus into the RTL, compares every lane
+output in every cycle (``out_valid`` and ``out_data`` are 0 outside phase 4 of a
+frame with a valid sample) and checks the register reads of the run. Seeds
+and seed frames depend on the clock-domain crossings, so a run lists them and
+the testbench checks them in ``LOOP_SEED`` and ``LOOP_SEED_FRAME``.
+
+The sustained workload prints these figures, each measured on the RTL by the
+testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Limit
+   * - ``cycles_per_sample``
+     - the largest number of ``clk_dsp`` cycles between two consecutive
+       ``out_valid`` pulses of a lane that runs with a sample in every frame
+     - at most 12
+   * - ``restart_latency_samples``
+     - the largest number of frames from a restart frame ``F`` to the frame
+       with the lane's first ``out_valid`` after it
+     - at most 16
+   * - ``restarts_per_lane``
+     - the smallest number of restarts of any lane, each followed by
+       bit-exact output
+     - at least 20
+   * - ``loop_latency_cycles``
+     - cycles from the residual of a sample leaving a lane to the start of
+       the frame whose loop state first includes it (the latency run)
+     - at most 24
