@@ -1,0 +1,46 @@
+// Reference window
+
+module pcc_refwin (
+  input  logic        clk_ref,
+  input  logic        rst_ref_n,
+  input  logic [23:0] ref_data,
+  input  logic [8:0]  ref_addr,
+  input  logic        ref_valid,
+  input  logic        clk_lane,
+  input  logic        rd_en,
+  input  logic [8:0]  rd_addr,
+  output logic [31:0] rd_data
+);
+
+  logic        write_valid;
+  logic [8:0]  write_address;
+  logic [23:0] write_data;
+
+  // Register the write port beside the macro
+  always_ff @(posedge clk_ref or negedge rst_ref_n) begin
+    if (!rst_ref_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= ref_valid;
+    end
+  end
+
+  always_ff @(posedge clk_ref) begin
+    if (ref_valid) begin
+      write_address <= ref_addr;
+      write_data <= ref_data;
+    end
+  end
+
+  pcc_sram_2p512x32 u_window (
+    .wr_clk  (clk_ref),
+    .wr_en   (write_valid),
+    .wr_addr (write_address),
+    .wr_data ({8'h00, write_data}),
+    .rd_clk  (clk_lane),
+    .rd_en   (rd_en),
+    .rd_addr (rd_addr),
+    .rd_data (rd_data)
+  );
+
+endmodule
