@@ -1,0 +1,207 @@
+Design review
+=============
+
+The plan was reviewed against the block implementation specification before
+any RTL was written, by working concrete cases through it: budgets across
+boundaries and corners, the floorplan's areas, the clock and power plans, and
+the design's own hazards. Each finding below names its failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. R1 to R15 come from the first review of the plan, S1 to S6 from a second
+one. A run named here is a testbench run (``+test=NAME``, data in
+``tests/cases/NAME/``), a model self-test (``make model-test``), a flow or
+script run, or a sign-off check. The status of each test is in the README's
+table of results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The window read position had no fixed relation to the write count.
+       With the reference starting 1 ms after reset the read trailed the
+       write by 128 samples, a reset of one domain alone moved the lag for
+       good, and a paused carrier shifted its own count.
+     - serious
+     - One slot count in the top's reference input is every lane's write
+       address. The loop seeds from that count, crossed on the ungated
+       ``clk_dsp``, minus ``LOOP_LAG``, at loop start and after either reset
+       alone. The seed is readable.
+     - ``ref_gap`` (late reference, 37-sample gap), ``reset_ref``,
+       ``reset_dsp``, each bit-exact to the model with the seeds checked in
+       ``LOOP_SEED`` and ``LOOP_SEED_FRAME``
+   * - R2
+     - SRAM words that were never written reached the SNR weights and the
+       resampler. From an all-ones start each unwritten power word reads
+       4.29e9 against a largest real sum of 2^30.
+     - serious
+     - A 256-cycle clearing sweep of both power SRAMs after ``rst_dsp_n`` and
+       a fill count per lane. A lane's output stays invalid and its update
+       off until the whole read span passes the window check.
+     - sign-off's gate-level runs from random and all-ones starts, and a
+       four-state run with the SRAM models starting unknown (first full
+       pass)
+   * - R3
+     - An APB access to a stopped or reset lane hung the bus, a one-cycle
+       ``out_valid`` could freeze high when the gate closed, and a stopped
+       lane could not count its discarded samples.
+     - serious
+     - The ``clk_dsp`` side of the bridge answers an access to a stopped,
+       stopping or reset lane at once with PSLVERR and data 0. Settings are
+       levels in the top. A stop waits for the lane's ``stat_idle``. Discards
+       are counted in the top.
+     - ``apb`` (PSLVERR within 16 ``pclk`` cycles, a read in the frame before a
+       stop), ``reset_dsp`` (a read pending at ``rst_dsp_n``), the
+       testbench's check that ``out_valid`` is 0 in every cycle of a stopped
+       lane, ``LANE_DISCARD`` against the samples sent in ``workload``
+   * - R4
+     - A scan shift reset the lanes through the soft-reset flop, because
+       only the synchronizers were bypassed in ``shift``.
+     - serious
+     - The test-mode mux sits after the AND (``rst_lane_n`` is ``rst_dsp_n``
+       when ``test_mode`` is 1), and every reset that passes through logic is
+       treated alike. The lane reset is a command, so no soft-reset flop
+       stays low.
+     - the scan shift simulation through all 20 chains and the netlist query
+       that every asynchronous reset pin traces to a reset port under
+       ``test_mode`` = 1 (first full pass)
+   * - R5
+     - A standard LMS does not fit in a 12-cycle frame: the last replica
+       product, the residual and the first update of one sample need 13
+       cycles.
+     - serious
+     - A delayed LMS. The replica of sample ``n`` uses the updates up to the
+       residual of ``n - 2``, each tap updated six phases after its replica
+       read.
+     - the schedule in the specification for 16, 24 and 32 taps,
+       ``workload`` with ``cycles_per_sample`` of 12 and bit-exact residuals
+   * - R6
+     - Five synchronizers on ``rst_ref_n`` could let one lane's window leave
+       reset a ``clk_ref`` cycle late and stay a sample behind.
+     - serious
+     - ``rst_ref_n`` is synchronized once in the top, whose register drives
+       every lane. The write address comes from the common slot count.
+     - ``reset_ref`` with the release swept across one ``clk_ref`` period,
+       all lanes bit-exact; the netlist query that each lane's
+       ``rst_ref_n`` pin is driven by a ``clk_ref`` register (first full
+       pass)
+   * - R7
+     - The south end of a 170 um spine could not hold both 256x32 SRAMs, the
+       register file, the bridge and lane 3's correlators.
+     - serious
+     - A spine of about 250 um, one SRAM (R90) opposite lane 2 and one
+       opposite lane 3. Fallback: both R0 in a strip below lane 3.
+     - the top's floorplan and global placement with density and overflow
+       for each spine segment, and ``signoff run --early`` on the placed top
+   * - R8
+     - The loop table needed at least 24 multipliers, more than the top's
+       12,000 cells allow.
+     - serious
+     - Eleven shared multipliers and a budget of 20 cycles that counts to the
+       frame start at which the lanes take the state.
+     - synthesis of ``pcc_fusion`` alone with cells and multipliers by module,
+       and ``latency`` printing ``loop_latency_cycles``
+   * - R9
+     - A lane sized for 52% from the synthesized area reads 57 to 59% after
+       repair.
+     - serious
+     - The core is sized as (1.2 x synthesized cell area + 230,370 um2) /
+       0.52 and corrected from the measured placement.
+     - the utilization script at global placement and on the routed lane
+   * - R10
+     - ``TAPS`` cannot trim the cell count as planned: 16 to 24 taps change
+       only storage, and 25 taps add a third multiply-accumulate pair.
+     - serious
+     - ``TAPS`` is set within 16 to 32 from the first synthesis. If the count
+       is still off, the planned size is corrected in the specification.
+     - lane syntheses at 16, 24 and 25 taps, recorded in ``runs/``
+   * - R11
+     - The loop budget ended mid-frame, and a position read across an update
+       could be torn (100.9990 then 102.0005 read as 100.0005).
+     - minor
+     - The lanes register position and phase, integer and fraction together,
+       with ``frame_start``. The budget counts to that edge.
+     - ``latency`` (a step in lane 0, its effect in lane 1)
+   * - R12
+     - A write-count synchronizer on a gated lane clock was stale after a
+       restart.
+     - minor
+     - The count crosses on the ungated ``clk_dsp`` in the top.
+     - ``workload`` with stops of 1, 10, 100 and 600 frames, no window error,
+       valid output within 16 frames
+   * - R13
+     - The lane's clock and reset pins on the west edge, 1,110 um from the
+       gate, gave 0.69 ns of slew against a 150 ps limit.
+     - minor
+     - Clock and reset pins on the east edge, beside the gate.
+     - the insertion and skew script, with latency and slew at each
+       ``clk_lane`` pin (first full pass)
+   * - R14
+     - The locked cell ceilings are twice the estimates.
+     - minor
+     - None. The ceilings allow for synthesis settings. The size is held by
+       the 52% utilization, the outline and the placed count against 84,000.
+     - ``signoff run --only size`` at both levels, the counts in the README
+   * - R15
+     - A late frame stamp and a reset with stamps pending were undefined.
+     - minor
+     - A passed stamp acts in the next schedulable frame and sets a
+       ``LATE_STATUS`` bit. ``rst_dsp_n`` clears pending commands.
+     - ``stamps``
+   * - S1
+     - The loop's error took the sign of each lane's echo phase: with
+       ``h = -1`` the delay loop ran away, with ``h = j`` it saw nothing, and
+       lanes at +1 and -1 cancelled.
+     - serious
+     - Each lane sends its main tap's coefficient, and the estimator
+       multiplies both correlations by its conjugate before weighting. The
+       two products fit in the correlator multipliers, and the residual now
+       leaves the lane in phase 4, so the budget is 20 cycles.
+     - model self-test of the error sign for echo phases +1, -1, +j and -j;
+       ``workload`` with lanes at different echo phases, bit-exact
+   * - S2
+     - A carrier that paused left old words in its window, which the lane
+       filtered and subtracted as echo.
+     - serious
+     - In every carrier's turn the reference input writes its window word,
+       0 when the carrier has no valid sample.
+     - ``ref_gap`` (37-sample gap in carrier 1) bit-exact, and a model
+       self-test that the paused samples add nothing to the replica
+   * - S3
+     - Lane port timing took no account of the neighbours' clock latency, so
+       a short tree could pass hold here and fail at the neighbours.
+     - serious
+     - Port budgets count from the mean clock arrival at the port registers
+       (``at_mean_arrival``), and the insertion delay has a lower bound as
+       well as the 5.1 ns ceiling.
+     - sign-off's port budget and skew checks; the insertion script against
+       both bounds (first full pass)
+   * - S4
+     - The slot count was not aligned to the carrier rotation, so lanes could
+       differ by one sample depending on where ``rst_ref_n`` was released.
+     - serious
+     - The reference input locks on the first valid sample, takes the
+       rotation from its carrier, and advances the slot count after carrier
+       3's turn.
+     - ``reset_ref`` with the first valid sample on carriers 2, 1 and 3
+   * - S5
+     - The 32-bit frame counter wraps after 447 s, and a stamp across the
+       wrap acted about 1,000 frames early.
+     - serious
+     - Stamps are compared by the signed 32-bit difference, with a lead of
+       less than 2^31 frames. ``FRAME_COUNT`` can be loaded for the test.
+     - ``stamps`` with the counter loaded near 2^32, and a model self-test
+   * - S6
+     - A restarted lane lacked the samples to refill its delay line within 16
+       samples, and the older positions and phases were never defined.
+     - serious
+     - The loop broadcasts drift and frequency too. A restart refills the
+       history from positions and phases extrapolated back from the restart
+       frame, two refill samples per frame beside the current one.
+     - ``workload`` (``restart_latency_samples``, bit-exact after every
+       restart) and model self-tests of the refill positions and of the
+       latency at 24 and 32 taps
