@@ -176,8 +176,10 @@ table of results.
        a short tree could pass hold here and fail at the neighbours.
      - serious
      - Port budgets count from the mean clock arrival at the port registers
-       (``at_mean_arrival``), and the insertion delay has a lower bound as
-       well as the 5.1 ns ceiling.
+       (``at_mean_arrival``). The mean ``clk_dsp`` insertion delay at the
+       port registers is held between 4.4 ns and the 5.1 ns ceiling, so that
+       a neighbour planned for 5.1 ns stays within the 0.7 ns skew of the
+       domain.
      - sign-off's port budget and skew checks; the insertion script against
        both bounds (first full pass)
    * - S4

@@ -494,7 +494,9 @@ written to ``LANE_CMD`` together with a frame stamp in ``LANE_STAMP``.
 * **Restart at frame F**: the gate enable rises at the start of phase 11 of
   frame ``F - 1``, so that the lane's first edge begins phase 0 of frame ``F``,
   and ``run`` is 1 from frame ``F``. The lane's history is empty, so frame ``F``
-  starts a refill. A restart of a lane that is still draining keeps its
+  starts a refill. Sample ``F`` is accepted by the top but reaches the lane
+  only if it is presented in phase 11 of frame ``F - 1``. Either way it is
+  invalid, since the refill has not filled the history yet. A restart of a lane that is still draining keeps its
   clock running.
 * **Reset at frame F**: ``rst_lane_n`` is low from phase 0 to phase 7 of frame
   ``F - 1`` (the clock runs through that frame, also for a stopped lane) and
