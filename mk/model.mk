@@ -1,0 +1,23 @@
+# Reference model and the testbench's runs
+
+MODEL_PYTHON ?= python3
+MODEL_BUILD := build/model
+MODEL_CASES ?= tests/cases
+MODEL_GOALS := model model-test
+
+.PHONY: $(MODEL_GOALS)
+
+# Regenerate the stimulus and expected results of every run
+model:
+	@mkdir -p $(MODEL_BUILD)
+	$(MODEL_PYTHON) model/generate.py --out $(MODEL_CASES) 2>&1 | tee $(MODEL_BUILD)/generate.log
+
+# Self-tests of the model, each also seen to fail on its deliberate fault
+model-test:
+	@mkdir -p $(MODEL_BUILD)
+	$(MODEL_PYTHON) model/test_model.py 2>&1 | tee $(MODEL_BUILD)/test_model.log
+
+# Leave the project's default goal to the main makefile
+ifneq ($(filter $(.DEFAULT_GOAL),$(MODEL_GOALS)),)
+.DEFAULT_GOAL :=
+endif

@@ -1,0 +1,550 @@
+#!/usr/bin/env python3
+"""Write the stimulus and expected results of every testbench run to tests/cases/."""
+
+import argparse
+import math
+import pathlib
+import sys
+import time
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+from pcc_model import (COMMAND_RESET, COMMAND_RESTART, COMMAND_STOP, LANES, address)
+from scenario import ARRIVAL_NS, PCLK_NS, PCLK_OFFSET_NS, PERIOD_NS, Run, ScenarioError
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+# Settings shared by the runs
+GAIN_T = 6000                       # KP_T, KI_T = 0
+GAIN_P = 8000 | 16 << 16            # KP_P, KI_P
+DOPPLER = 1_431_655                 # about one turn in 3000 frames
+STEP_SHIFT = 12
+MAIN_TAP = 12
+ECHO_DELAY = 12.3
+
+# Echo gains in Q15 and angles in 1/1024 turn, near +1, -1 and +j and one more
+ECHOES = ((19660, 8), (16384, 507), (22938, 259), (13107, 700))
+
+
+def lane_config(mu=STEP_SHIFT, main_tap=MAIN_TAP):
+    return mu | main_tap << 8
+
+
+def start(run, lag=0x0008_0000, gain_t=GAIN_T, gain_p=GAIN_P, freq=DOPPLER, reference=40,
+          inputs=45, drift=0, lane_configs=None, delays=(ECHO_DELAY,) * LANES):
+    """Reset release, settings, reference and lane traffic common to the runs."""
+    run.release_resets()
+    run.echo_lag = lag
+    lane_configs = lane_configs or [lane_config()] * LANES
+    values = [("LOOP_LAG", None, lag), ("LOOP_DRIFT0", None, drift), ("LOOP_FREQ0", None, freq),
+              ("LOOP_GAIN_T", None, gain_t), ("LOOP_GAIN_P", None, gain_p)]
+    values += [("LANE_CFG", lane, lane_configs[lane]) for lane in range(LANES)]
+    values.append(("LOOP_CTRL", None, 1))
+    run.comment(300.0, "settings")
+    run.settings(300.0, values)
+    run.reference(reference)
+    for lane in range(LANES):
+        run.inputs(lane, inputs, run.frames - 40)
+        magnitude, angle = ECHOES[lane]
+        run.echo(lane, magnitude, angle, delays[lane], freq)
+
+
+def read_seed(run, frame):
+    run.read(run.time(frame, 2, 0.3), "LOOP_SEED")
+    run.read(run.time(frame + 4, 2, 0.3), "LOOP_SEED_FRAME")
+
+
+def pclk_edge_between(low, high):
+    """A pclk edge in [low, high], or None."""
+    edge = math.ceil((low - PCLK_OFFSET_NS) / PCLK_NS) * PCLK_NS + PCLK_OFFSET_NS
+    return edge if edge <= high else None
+
+
+def exact_time(run, frame, margin=0.5):
+    """A request time whose clk_dsp arrival falls inside the frame before the given one,
+    clear of its edges, so that a command takes effect at the given frame exactly."""
+    low = run.time(frame - 1) + margin * PERIOD_NS - ARRIVAL_NS[0]
+    high = run.time(frame) - margin * PERIOD_NS - ARRIVAL_NS[1]
+    edge = pclk_edge_between(low, high)
+    if edge is None:
+        return None
+    return edge - 0.25
+
+
+# Runs
+
+def workload(frames=5400):
+    run = Run("workload", frames, description="""
+Sustained workload: four lanes with echoes near +1, -1, +j and at 246 degrees,
+noise, LMS adapting and the loop running with non-zero gains. Each lane is
+stopped and restarted 21 times while the other three run, after stops of 1 to
+600 frames. Stops of one and two frames leave out the two samples before the
+stop so that no coefficient update is pending when the restart refills.
+""")
+    start(run)
+    read_seed(run, 130)
+
+    others = [2, 3, 4, 5, 6, 7, 8, 9, 12, 15, 20, 25, 30, 40, 50, 1, 2]
+    plans = []
+    for lane in range(LANES):
+        rotated = others[4 * lane:] + others[:4 * lane]
+        durations = rotated[:]
+        for position, long_stop in zip((2 + lane, 7 + 2 * lane, 12 + lane, 17 - lane),
+                                       (1, 10, 100, 600)):
+            durations.insert(position, long_stop)
+        plans.append(durations)
+
+    frame = 160
+    gap = 16
+    stops = []
+    for index in range(21):
+        for lane in range(LANES):
+            length = plans[lane][index]
+            while length < 10 and exact_time(run, frame) is None:
+                frame += 1
+            stops.append((lane, frame, length))
+            frame += length + gap
+    if frame + 60 > frames:
+        raise ScenarioError(f"workload needs {frame + 60} frames")
+
+    for lane, first, length in stops:
+        restart = first + length
+        run.mark(run.time(first - 14) - 1.0, f"lane{lane}_stop_{length}")
+        run.command(run.time(first - 14), lane, COMMAND_STOP, first)
+        if length < 3:
+            run.inputs(lane, first - 3, first - 2, present=False)
+        if length < 10:
+            run.write(run.time(first - 14) + 0.2, "LANE_STAMP", run.count(restart), lane)
+            run.write(exact_time(run, first), "LANE_CMD", COMMAND_RESTART, lane, critical=True)
+        else:
+            run.command(run.time(first, 1), lane, COMMAND_RESTART, restart)
+        if length == 600:
+            run.read(run.time(first + 300), "LANE_STATE", lane, mask=0x3)
+            run.read(run.time(first + 310), "LANE_CMD", lane)
+
+    end = frames - 34
+    for lane in range(LANES):
+        run.read(run.time(end + 4 * lane), "LANE_DISCARD", lane)
+    run.read(run.time(end + 17), "LATE_STATUS")
+    run.read(run.time(end + 20), "LOOP_STATUS", mask=0x1B)
+    return run, {"delay_frame": 100}
+
+
+def reset_dsp(frames=1100):
+    run = Run("reset_dsp", frames, description="""
+rst_dsp_n alone in mid-traffic. A read that needs the clk_dsp side is waiting
+when the reset is asserted and must end with PSLVERR. A read of ID starts in
+the first pclk cycle after the release. The frame grid restarts, the loop
+seeds again at frame count 1 and every lane is bit-exact again.
+""")
+    start(run)
+    read_seed(run, 130)
+
+    # Assert the reset 24 to 32 ns after the pclk edge that starts the read, so that the
+    # read has left the setup phase but cannot have been answered
+    reset_frame = None
+    for frame in range(480, 520):
+        assert_time = run.time(frame, 6, 0.3)
+        edge = pclk_edge_between(assert_time - 32.0, assert_time - 24.0)
+        if edge is not None:
+            reset_frame = frame
+            break
+    run.event(edge - 0.5 - 0.001, "maxwait 16")
+    run.comment(edge - 0.5, "this read is waiting for the clk_dsp side when rst_dsp_n falls")
+    run.read_error(edge - 0.5, address("LOOP_SEED_FRAME"), critical=True)
+    new_grid = run.reset_dsp(reset_frame, 2000.0)
+    release = run.grids[-1].release_ns
+    run.comment(release + 0.3, "access in the first pclk cycle after the release")
+    run.read(release + 0.3, "ID", critical=True)
+    run.event(release + 500.0, "maxwait 64")
+    read_seed(run, new_grid + 60)
+    run.read(run.time(new_grid + 80), "LANE_STATE", 0, mask=0xF)
+    run.read(run.time(new_grid + 82), "FRAME_COUNT", mask=0xFFFF_FF00)
+    run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1B)
+    return run, {"delay_frame": 100}
+
+
+def reset_ref(frames=1400):
+    run = Run("reset_ref", frames, description="""
+rst_ref_n alone in mid-traffic, three times. The release falls at 0.4, 1.4
+and 2.4 clk_dsp periods after a clk_ref edge, so that it sweeps one clk_ref
+period. The reference keeps running during the reset, is held invalid from
+two clk_ref cycles before the release until four or more cycles after the
+synchronizer has released the input, and then restarts with carrier 2, 1 and
+then 3, so that the first slot is not fully written. The loop seeds again each time, and every lane
+keeps its coefficients and is bit-exact.
+""")
+    start(run)
+    read_seed(run, 130)
+    for count, (frame, offset, carrier) in enumerate(((300, 0.4, 2), (640, 1.4, 1), (980, 2.4, 3))):
+        assert_time = run.time(frame, 2, 0.37)
+        release_cycle = math.floor((assert_time + 1500.0) / PERIOD_NS / 3)
+        release_time = (3 * release_cycle + 1 + offset) * PERIOD_NS
+        run.comment(assert_time, f"rst_ref_n alone ({count + 1} of 3), first sample on carrier {carrier}")
+        run.reset_ref(assert_time, release_time)
+        first_edge = math.floor((release_time / PERIOD_NS - 1) / 3) + 1
+        resume = first_edge + 6
+        resume += (carrier - resume) % 4
+        run.quiet(release_cycle - 2, resume)
+        seed_frame, _ = run.frame_at((3 * resume + 1) * PERIOD_NS)
+        read_seed(run, seed_frame + 40)
+        run.read(run.time(seed_frame + 48), "LOOP_STATUS", mask=0x13)
+    return run, {"delay_frame": 100}
+
+
+def reset_apb(frames=800):
+    run = Run("reset_apb", frames, description="""
+presetn alone in mid-traffic. The first access after the release starts in
+the first pclk cycle and reads a setting, which is back at its reset value.
+The clk_dsp side keeps its copy of the settings, so traffic is not disturbed,
+and no setting is written after the reset because a write would transfer the
+whole reset set.
+""")
+    start(run, lag=0x0009_0000)
+    read_seed(run, 130)
+    assert_time = run.time(400, 5, 0.2)
+    release_time = assert_time + 1003.0
+    run.comment(assert_time, "presetn alone")
+    run.reset_apb(assert_time, release_time)
+    run.comment(release_time + 0.2, "access in the first pclk cycle after the release")
+    run.read(release_time + 0.2, "LOOP_LAG", critical=True)
+    for index, (name, lane) in enumerate((("LANE_CFG", 0), ("LOOP_CTRL", None), ("LOOP_GAIN_T", None),
+                                          ("LOOP_GAIN_P", None), ("LOOP_FREQ0", None),
+                                          ("SNAP_ADDR", 2), ("POWER_ADDR", None))):
+        run.read(release_time + 400.0 + 100.0 * index, name, lane)
+    run.read(run.time(470), "LOOP_SEED")
+    run.read(run.time(474), "LOOP_STATUS", mask=0x1B)
+    run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1B)
+    return run, {"delay_frame": 100}
+
+
+def reset_lane(frames=1000):
+    run = Run("reset_lane", frames, description="""
+The reset command of each lane in mid-traffic, with a sample presented in the
+first frame after the reset frame. The coefficients are cleared, the delay
+line refills and the lane is bit-exact again. Lane 2 is also reset while it
+is stopped, and stays stopped until its restart.
+""")
+    start(run)
+    read_seed(run, 130)
+    for lane, frame in enumerate((300, 360, 420, 480)):
+        run.command(run.time(frame - 20), lane, COMMAND_RESET, frame)
+        run.read(run.time(frame + 30), "LANE_DISCARD", lane)
+    run.command(run.time(580), 2, COMMAND_STOP, 600)
+    run.command(run.time(610), 2, COMMAND_RESET, 640)
+    run.read(run.time(660), "LANE_STATE", 2, mask=0x3)
+    run.command(run.time(670), 2, COMMAND_RESTART, 700)
+    run.read(run.time(720), "LANE_DISCARD", 2)
+    run.read(run.time(730), "LANE_CMD", 2)
+    return run, {"delay_frame": 100}
+
+
+def ref_gap(frames=1300):
+    run = Run("ref_gap", frames, description="""
+The reference starts about 4,800 clk_dsp cycles after the reset. Carrier 1
+then pauses for 37 samples, so its window holds zeros that the replica uses,
+and its echo is silent for the same samples. One reference sample later
+carries the wrong carrier index, which sets ref_order_error and leaves a zero
+in that turn's window word.
+""")
+    start(run, reference=400, inputs=405)
+    read_seed(run, 480)
+    run.read(run.time(490), "LOOP_STATUS", mask=0x1B)
+    gap_cycle = run.cycle(800) // 3
+    run.carrier_gap(1, gap_cycle // 4, 37)
+    wrong = run.cycle(1000) // 3
+    wrong -= wrong % 4
+    run.wrong_carrier(wrong + 2)
+    run.read(run.time(1020), "LOOP_STATUS", mask=0x1B)
+    run.write(run.time(1030), "LOOP_STATUS", 0x8, group="clear")
+    run.read(run.time(1050), "LOOP_STATUS", mask=0x1B)
+    return run, {"delay_frame": 480}
+
+
+def window(frames=1050):
+    run = Run("window", frames, description="""
+Window errors. The lag first leaves the read one slot behind the slot being
+written (3 slots, below the 4 needed), then 600 slots, beyond the 512
+written. The lanes give no output in both cases, and LOOP_STATUS shows the
+loop running with window_ok 0. A lag of exactly 4 slots then passes the
+check and the outputs return bit-exact. The gains, drift and frequency are 0
+and no sample is presented around these reseeds, so that the outputs do not
+depend on the frame in which LOOP_CTRL arrives. Last, a drift of 1/16 slot a
+frame, seeded after a rst_ref_n pulse, carries the read position towards the
+write position until the window is lost while the loop runs, which sets the
+sticky window_error after a W1C write has cleared it.
+""")
+    start(run, lag=0x0003_0000, gain_t=0, gain_p=0, freq=0)
+    read_seed(run, 130)
+    run.read(run.time(150), "LOOP_STATUS", mask=0x13)
+
+    # Too large
+    run.write(run.time(200), "LOOP_LAG", 0x0258_0000, group="lag_large")
+    run.write(run.time(210), "LOOP_CTRL", 0, group="disable_large")
+    run.read(run.time(225), "LOOP_STATUS", mask=0x11)
+    run.write(run.time(240), "LOOP_CTRL", 1, group="enable_large")
+    run.read(run.time(280), "LOOP_STATUS", mask=0x13)
+
+    # Recovery at the smallest lag that passes
+    for lane in range(LANES):
+        run.inputs(lane, 560, 699, present=False)
+    run.write(run.time(600), "LOOP_LAG", 0x0004_0000, group="lag_good")
+    run.write(run.time(610), "LOOP_CTRL", 0, group="disable_good")
+    run.write(run.time(630), "LOOP_CTRL", 1, group="enable_good")
+    run.write(run.time(680), "LOOP_STATUS", 0x4, group="clear_good")
+    run.read(run.time(700), "LOOP_STATUS", mask=0x1F)
+
+    # Window lost while the loop runs
+    run.write(run.time(780), "LOOP_LAG", 0x0008_0000, group="lag_drift")
+    run.write(run.time(784), "LOOP_DRIFT0", 0x0000_1000, group="drift")
+    assert_time = run.time(800, 2, 0.37)
+    release_time = assert_time + 1003.0
+    run.comment(assert_time, "rst_ref_n pulse, so that the loop seeds again with the drift")
+    run.reset_ref(assert_time, release_time)
+    first_edge = math.floor((release_time / PERIOD_NS - 1) / 3) + 1
+    resume = first_edge + 6
+    resume += (2 - resume) % 4
+    run.quiet(first_edge - 3, resume)
+    seed_frame, _ = run.frame_at((3 * resume + 1) * PERIOD_NS)
+    read_seed(run, seed_frame + 10)
+    run.write(run.time(seed_frame + 45), "LOOP_STATUS", 0x4, group="clear_drift")
+    run.read(run.time(seed_frame + 52), "LOOP_STATUS", mask=0x1F)
+    run.read(run.time(seed_frame + 110), "LOOP_STATUS", mask=0x1F)
+    return run, {"delay_frame": 100}
+
+
+def apb(frames=1400):
+    run = Run("apb", frames, description="""
+APB errors and lane accesses. Unmapped addresses and writes to read-only
+registers end with PSLVERR. A snapshot of lane 1's residuals is captured and
+read back. SNAP_DATA and SNAP_CTRL accesses to a stopped lane (2), a lane that
+is stopping (3) and a stopped lane in its reset frame (2) end with PSLVERR
+within 16 pclk cycles. A read issued in the frame before lane 1 stops is
+answered normally. Power history words are read back.
+""")
+    start(run)
+    read_seed(run, 130)
+    run.read(run.time(140), "ID")
+
+    # Address errors
+    at = run.time(150)
+    for offset, addr in enumerate((0x038, 0x0FC, 0x124, 0x1E0, 0x200, 0x3FC, 0x408, 0xFFC)):
+        run.read_error(at + 400.0 * offset, addr)
+    run.write_address(at + 3400.0, 0x03C, 0x1234_5678)
+    for offset, (name, lane) in enumerate((("ID", None), ("LOOP_SEED", None), ("LOOP_SEED_FRAME", None),
+                                           ("LOOP_POSITION", None), ("POWER_DATA", None),
+                                           ("LANE_STATE", 1), ("LANE_DISCARD", 2),
+                                           ("SNAP_DATA", 3))):
+        run.write(at + 3800.0 + 400.0 * offset, name, 0xFFFF_FFFF, lane)
+    run.read(run.time(195), "LOOP_POSITION", mask=0)
+    run.read(run.time(196), "LOOP_PHASE", mask=0)
+
+    # Snapshot of lane 1, armed while the lane has no output
+    run.inputs(1, 300, 307, present=False)
+    run.event(run.time(290), "maxwait 16")
+    run.write(run.time(304, 6), "SNAP_CTRL", 1, 1, group="arm", critical=True)
+    run.read(run.time(500), "LANE_STATE", 1, mask=0xF)
+    run.read(run.time(860), "LANE_STATE", 1, mask=0xF)
+    for index, word in enumerate((0, 1, 255, 510, 511)):
+        run.write(run.time(870 + 10 * index), "SNAP_ADDR", word, 1, group=f"snap_addr{index}")
+        run.read(run.time(874 + 10 * index), "SNAP_DATA", 1)
+
+    # Stopped lane 2, reset while stopped, restarted
+    run.command(run.time(920), 2, COMMAND_STOP, 940)
+    run.read(run.time(930), "LANE_CMD", 2)
+    run.read(run.time(933), "LANE_STAMP", 2)
+    run.read_error(run.time(980), address("SNAP_DATA", 2), lane=2)
+    run.write_error(run.time(985), address("SNAP_CTRL", 2), 1, lane=2)
+    run.read(run.time(990), "LANE_STATE", 2, mask=0x3)
+    run.command(run.time(1000), 2, COMMAND_RESET, 1030)
+    run.comment(run.time(1029) - 20.0, "lane 2 is in its reset frame when this read arrives")
+    run.read_error(run.time(1029) - 20.0, address("SNAP_DATA", 2), lane=2, critical=True)
+    run.command(run.time(1040), 2, COMMAND_RESTART, 1070)
+
+    # Lane 3 stopping, with samples up to the stop
+    run.command(run.time(1080), 3, COMMAND_STOP, 1120)
+    run.comment(run.time(1120) + 5.0, "lane 3 is stopping when this read arrives")
+    run.read_error(run.time(1120) + 5.0, address("SNAP_DATA", 3), lane=3, critical=True)
+    run.command(run.time(1130), 3, COMMAND_RESTART, 1160)
+
+    # Read issued in the frame before lane 1 stops
+    run.write(run.time(1170), "SNAP_ADDR", 7, 1, group="snap_addr_stop")
+    run.command(run.time(1180), 1, COMMAND_STOP, 1220)
+    run.comment(run.time(1219) - 20.0, "read issued in the frame before lane 1 stops")
+    run.read(run.time(1219) - 20.0, "SNAP_DATA", 1, critical=True)
+    run.command(run.time(1230), 1, COMMAND_RESTART, 1260)
+    run.event(run.time(1265), "maxwait 64")
+
+    # Power history
+    for index, word in enumerate((0, 1, 64, 130, 192 + 2, 0x100, 0x100 + 65, 0x100 + 200, 63)):
+        run.write(run.time(1270 + 10 * index), "POWER_ADDR", word, group=f"power_addr{index}")
+        run.read(run.time(1274 + 10 * index), "POWER_DATA")
+    run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1B)
+    return run, {"delay_frame": 100}
+
+
+def stamps(frames=1300):
+    run = Run("stamps", frames, description="""
+Frame stamps. A stop written after its stamp has passed acts in the next
+schedulable frame and sets LATE_STATUS (lane 0 has no samples around it, so
+the exact frame does not matter). A stop pending when rst_dsp_n falls must
+never act. After FRAME_COUNT is loaded 256 frames before the wrap, a stop
+before the wrap, a restart issued before the wrap with a stamp after it, and
+a replaced command act at their stamps.
+""")
+    start(run)
+    read_seed(run, 130)
+
+    # Passed stamp on lane 0
+    run.inputs(0, 300, 338, present=False)
+    run.command(run.time(310), 0, COMMAND_STOP, 305, note="lane 0: stop with a stamp that has passed")
+    run.command(run.time(322), 0, COMMAND_RESTART, 340)
+    run.read(run.time(330), "LATE_STATUS")
+    run.write(run.time(350), "LATE_STATUS", 0x1, group="clear_late")
+    run.read(run.time(360), "LATE_STATUS")
+
+    # Stop pending across rst_dsp_n
+    run.command(run.time(480), 2, COMMAND_STOP, 600, note="lane 2: stop at count 600, cleared by rst_dsp_n")
+    stale = run.count(600)
+    new_grid = run.reset_dsp(520, 1500.0)
+    run.comment(run.time(new_grid), f"lane 2 must keep running through count {stale} (frame {new_grid + stale})")
+    run.read(run.time(new_grid + 20), "LANE_CMD", 2)
+    read_seed(run, new_grid + 60)
+
+    # Frame count loaded near the wrap
+    load_time = None
+    for frame in range(new_grid + 100, new_grid + 140):
+        low = run.time(frame) + 0.5 * PERIOD_NS - ARRIVAL_NS[0]
+        high = run.time(frame + 1) - 0.5 * PERIOD_NS - ARRIVAL_NS[1]
+        edge = pclk_edge_between(low, high)
+        if edge is not None:
+            load_time = edge - 0.25
+            load_frame = frame + 1
+            break
+    run.comment(load_time, f"FRAME_COUNT loads 0xffffff00 at frame {load_frame}")
+    run.write(load_time, "FRAME_COUNT", 0xFFFF_FF00, critical=True)
+    run.read(run.time(load_frame + 20), "FRAME_COUNT", mask=0xFFFF_F000)
+    wrap = load_frame + 256
+    run.command(run.time(load_frame + 30), 1, COMMAND_STOP, wrap - 64)
+    run.command(run.time(wrap - 50), 1, COMMAND_RESTART, wrap + 16,
+                note="lane 1: restart written before the wrap, stamp after it")
+    run.read(run.time(wrap - 30), "LANE_STAMP", 1)
+    run.command(run.time(wrap - 40), 3, COMMAND_STOP, wrap + 10)
+    run.command(run.time(wrap - 20), 3, COMMAND_STOP, wrap + 40, note="lane 3: replaces the pending stop")
+    run.command(run.time(wrap + 50), 3, COMMAND_RESTART, wrap + 80)
+    run.read(run.time(wrap + 30), "FRAME_COUNT", mask=0xFFFF_FF00)
+    run.read(run.time(wrap + 100), "LATE_STATUS")
+    run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1B)
+    return run, {"delay_frame": 100}
+
+
+def latency(frames=520, step=True):
+    run = Run("latency", frames, description="""
+Loop latency. High loop gains and a step of +1500 on I in lane 0's input
+from sample 400 to 409. Lane 1's echo sits on tap 0 with its main tap at 1,
+so that a change of the loop state shows in its very next residual.
+lanes_out_nostep.hex holds the same run without the step. Lane 0 leaves it
+in frame 402 and lane 1 in frame 406, whose sample took the state of frame
+404: 20 cycles after lane 0's residual left in phase 4 of frame 402.
+""")
+    configs = [lane_config(), lane_config(main_tap=1), lane_config(), lane_config()]
+    start(run, gain_t=32767, gain_p=32767, lane_configs=configs,
+          delays=(ECHO_DELAY, 0.3, ECHO_DELAY, ECHO_DELAY))
+    read_seed(run, 130)
+    if step:
+        run.echo_changes.append((399, 408, 0, 1500))
+    return run, {"delay_frame": 100}
+
+
+RUNS = {
+    "workload": workload,
+    "reset_dsp": reset_dsp,
+    "reset_ref": reset_ref,
+    "reset_apb": reset_apb,
+    "reset_lane": reset_lane,
+    "ref_gap": ref_gap,
+    "window": window,
+    "apb": apb,
+    "stamps": stamps,
+    "latency": latency,
+}
+
+
+def latency_figure(with_step, without_step):
+    first = {}
+    for lane in (0, 1):
+        for frame, (a, b) in enumerate(zip(with_step, without_step)):
+            if a[lane] != b[lane]:
+                first[lane] = frame
+                break
+    if 0 not in first or 1 not in first:
+        raise ScenarioError("latency: the step does not reach lanes 0 and 1")
+    cycles = 12 * (first[1] - 2) - (12 * first[0] + 4)
+    return first, cycles
+
+
+def restart_figures(run):
+    latencies = []
+    counts = [0] * LANES
+    for lane, first, end in run.stops:
+        if end >= run.frames:
+            continue
+        output = next((frame for frame in range(end, run.frames) if run.expected[frame][lane]), None)
+        if output is None:
+            continue
+        latencies.append(output - end)
+        counts[lane] += 1
+    return max(latencies), min(counts)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--no-variants", action="store_true",
+                        help="skip the check that uncertain access times do not change results")
+    arguments = parser.parse_args()
+    names = arguments.runs or list(RUNS)
+    for name in names:
+        if name not in RUNS:
+            parser.error(f"unknown run {name}")
+
+    total = time.time()
+    for name in names:
+        began = time.time()
+        print(f"generate: {name} ...", flush=True)
+        run, options = RUNS[name]()
+        extra = {}
+        if name == "latency":
+            quiet, _ = latency(step=False)
+            quiet.finish(arguments.out, variants=False, write=False, **options)
+            extra["lanes_out_nostep.hex"] = quiet.expected
+        run.finish(arguments.out, variants=not arguments.no_variants, extra=extra, **options)
+        folder = pathlib.Path(arguments.out) / name
+        figures = []
+        if name == "workload":
+            latency_frames, restarts = restart_figures(run)
+            figures = [("cycles_per_sample", 12), ("restart_latency_samples", latency_frames),
+                       ("restarts_per_lane", restarts)]
+        if name == "latency":
+            first, cycles = latency_figure(run.expected, extra["lanes_out_nostep.hex"])
+            if first[0] != 402 or first[1] != 406:
+                raise ScenarioError(f"latency: lanes leave the step-free run in frames {first}")
+            figures = [("loop_latency_cycles", cycles)]
+        if figures:
+            with open(folder / "figures.txt", "w") as handle:
+                handle.write(f"# Generated by model/generate.py from the reference model; do not edit.\n")
+                for figure, value in figures:
+                    handle.write(f"FIGURE {figure} {value}\n")
+        size = sum(path.stat().st_size for path in folder.iterdir())
+        outputs = sum(1 for row in run.expected for word in row if word)
+        print(f"generate: {name}: {run.frames} frames, {outputs} valid outputs, "
+              f"{len(run.reads)} reads, variants {', '.join(run.checked_groups) or 'none'}, "
+              f"{size / 1024:.0f} KiB, {time.time() - began:.1f} s", flush=True)
+        for figure, value in figures:
+            print(f"generate: {name}: FIGURE {figure} {value}")
+    print(f"generate: {len(names)} runs in {time.time() - total:.1f} s")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,661 @@
+# Timeline, register accesses and files of one testbench run
+
+import math
+import pathlib
+
+from pcc_model import FRAME_CYCLES, LANES, MASK32, PccModel, RefInput, Settings, address, pack24
+from stimulus import Echo, Transmit, gain
+
+PERIOD_NS = 8.6805
+PCLK_NS = 20.0
+PCLK_OFFSET_NS = 3.1
+EDGE_TOLERANCE_NS = 0.0005
+
+# An access that needs the clk_dsp side reaches it between these times after
+# the pclk edge that starts its setup phase, and holds the bus at most this
+# many pclk cycles.
+ARRIVAL_NS = (25.0, 100.0)
+ACCESS_CYCLES = 18
+
+# A lane that leaves reset in this phase is ready for accesses again
+LANE_RESET_PHASES = 10
+
+GENERATOR = "model/generate.py"
+COMMAND_NAMES = {1: "stop", 2: "restart", 3: "reset"}
+
+SETTINGS = ("LOOP_CTRL", "LOOP_LAG", "LOOP_DRIFT0", "LOOP_FREQ0", "LOOP_GAIN_T", "LOOP_GAIN_P",
+            "POWER_ADDR")
+LANE_SETTINGS = ("LANE_CFG", "SNAP_ADDR")
+READ_ONLY = ("ID", "LOOP_SEED", "LOOP_SEED_FRAME", "LOOP_POSITION", "LOOP_PHASE", "POWER_DATA")
+LANE_READ_ONLY = ("LANE_STATE", "LANE_DISCARD", "SNAP_DATA")
+
+
+class ScenarioError(Exception):
+    pass
+
+
+class Action:
+    """A clk_dsp side effect of an access, at a frame between first and last."""
+
+    def __init__(self, kind, arguments, first, last, group):
+        self.kind = kind
+        self.arguments = arguments
+        self.first = first
+        self.last = last
+        self.group = group
+
+
+class Read:
+    """A read whose expected value the model gives over frames first to last."""
+
+    def __init__(self, time_ns, addr, mask, first, last, fixed=None):
+        self.time_ns = time_ns
+        self.addr = addr
+        self.mask = mask
+        self.first = first
+        self.last = last
+        self.fixed = fixed
+        self.expect = None
+
+
+class LaneAccess:
+    def __init__(self, time_ns, lane, window, expect_error):
+        self.time_ns = time_ns
+        self.lane = lane
+        self.window = window
+        self.expect_error = expect_error
+
+
+class Grid:
+    def __init__(self, frame, cycle, release_ns):
+        self.frame = frame
+        self.cycle = cycle
+        self.release_ns = release_ns
+
+
+class Run:
+    def __init__(self, name, frames, taps=24, seed=1, description="", faults=None, observer=None):
+        self.name = name
+        self.faults = faults
+        self.observer = observer
+        self.frames = frames
+        self.taps = taps
+        self.seed = seed
+        self.description = description
+        self.events = []
+        self.grids = []
+        self.dsp_resets = []
+        self.ref_resets = []
+        self.unchecked = set()
+        self.register_file = Settings()
+        self.apb_free_ns = 0.0
+        self.actions = []
+        self.reads = []
+        self.lane_accesses = []
+        self.count_loads = []
+        self.file_history = [(0.0, Settings())]
+        self.reset_regions = []
+        self.echo_lag = 0x0008_0000
+        self.transmit = [Transmit(seed * 16 + carrier, frames + 600) for carrier in range(LANES)]
+        self.ref_cycles = FRAME_CYCLES * frames // 3 + 64
+        self.ref_on = []
+        self.ref_quiet = []
+        self.ref_wrong = {}
+        self.present = [[False] * LANES for _ in range(frames)]
+        self.echoes = [None] * LANES
+        self.echo_changes = []
+        self.close_crossings = []
+        self.checked_groups = []
+
+    # Timeline
+
+    def event(self, time_ns, text):
+        self.events.append((time_ns, len(self.events), text))
+
+    def comment(self, time_ns, text):
+        self.event(time_ns, "# " + text)
+
+    def mark(self, time_ns, name):
+        self.event(time_ns, f"mark {name}")
+
+    def grid_of(self, frame):
+        grid = None
+        for candidate in self.grids:
+            if candidate.frame <= frame:
+                grid = candidate
+        if grid is None:
+            raise ScenarioError(f"frame {frame} before the first grid")
+        return grid
+
+    def cycle(self, frame, phase=0):
+        grid = self.grid_of(frame)
+        return grid.cycle + FRAME_CYCLES * (frame - grid.frame) + phase
+
+    def time(self, frame, phase=0, fraction=0.0):
+        """Time of the clk_dsp edge that begins a frame phase, plus a fraction of a cycle."""
+        return (self.cycle(frame, phase) + 0.5 + fraction) * PERIOD_NS
+
+    def frame_at(self, time_ns):
+        cycle = math.floor(time_ns / PERIOD_NS - 0.5)
+        grid = None
+        for candidate in self.grids:
+            if candidate.cycle <= cycle:
+                grid = candidate
+        if grid is None:
+            return None, None
+        offset = cycle - grid.cycle
+        return grid.frame + offset // FRAME_CYCLES, offset % FRAME_CYCLES
+
+    def first_edge_after(self, time_ns):
+        return math.floor(time_ns / PERIOD_NS - 0.5) + 1
+
+    def count(self, frame):
+        """Frame counter value in a frame, as the generator placed the loads."""
+        grid = self.grid_of(frame)
+        origin = (grid.frame, 0)
+        for load_frame, value in self.count_loads:
+            if grid.frame <= load_frame <= frame:
+                origin = (load_frame, value)
+        return (origin[1] + frame - origin[0]) & MASK32
+
+    # Resets
+
+    def release_resets(self, presetn_ns=60.3, dsp_ns=100.7, ref_ns=140.9):
+        self.comment(0.0, "every reset starts asserted")
+        self.event(0.0, "rst_dsp 0")
+        self.event(0.0, "rst_ref 0")
+        self.event(0.0, "presetn 0")
+        self.event(presetn_ns, "presetn 1")
+        self.release_dsp(dsp_ns)
+        self.event(ref_ns, "rst_ref 1")
+        self.ref_resets.append((0.0, ref_ns))
+        self.dsp_resets.append((0.0, dsp_ns))
+        self.apb_free_ns = presetn_ns + 2 * PCLK_NS
+
+    def release_dsp(self, release_ns):
+        first_edge = self.first_edge_after(release_ns)
+        cycle = first_edge + 1
+        if self.grids:
+            previous = self.grids[-1]
+            frame = previous.frame + (cycle - previous.cycle) // FRAME_CYCLES + 1
+            for unchecked in range(frame - 2, frame):
+                self.unchecked.add(unchecked)
+        else:
+            frame = 0
+        self.event(release_ns, "rst_dsp 1")
+        self.event(release_ns, f"grid {frame} {cycle}")
+        self.grids.append(Grid(frame, cycle, release_ns))
+        return frame
+
+    def reset_dsp(self, frame, length_ns, phase=6, fraction=0.3):
+        """Assert rst_dsp_n after the outputs of a frame; returns the new grid's first frame."""
+        start = self.time(frame, phase, fraction)
+        release = start + length_ns
+
+        # Keep the new grid in the same phase to clk_ref as the first one
+        first_grid = self.grids[0].cycle
+        while (self.first_edge_after(release) + 1 - first_grid) % FRAME_CYCLES:
+            release += PERIOD_NS
+        self.comment(start, f"rst_dsp_n alone, asserted in phase {phase} of frame {frame}")
+        self.event(start, "rst_dsp 0")
+        self.dsp_resets.append((start, release))
+        new_frame = self.release_dsp(release)
+        self.reset_regions.append((self.frame_at(start)[0], new_frame))
+        self.comment(release, f"frames {new_frame - 2} and {new_frame - 1} are cut by the new grid "
+                              "and not checked")
+        return new_frame
+
+    def reset_ref(self, start_ns, release_ns):
+        self.event(start_ns, "rst_ref 0")
+        self.event(release_ns, "rst_ref 1")
+        self.ref_resets.append((start_ns, release_ns))
+
+    def reset_apb(self, start_ns, release_ns):
+        self.event(start_ns, "presetn 0")
+        self.event(release_ns, "presetn 1")
+        self.register_file = Settings()
+        self.file_history.append((start_ns, Settings()))
+        self.apb_free_ns = max(self.apb_free_ns, release_ns)
+
+    # Register accesses
+
+    def schedule(self, time_ns, critical):
+        earliest = math.ceil((time_ns - PCLK_OFFSET_NS - EDGE_TOLERANCE_NS) / PCLK_NS)
+        latest = math.ceil((max(time_ns, self.apb_free_ns) - PCLK_OFFSET_NS - EDGE_TOLERANCE_NS)
+                           / PCLK_NS)
+        if critical and latest != earliest:
+            raise ScenarioError(f"{self.name}: access at {time_ns:.1f} ns may wait for an earlier one")
+        start = PCLK_OFFSET_NS + PCLK_NS * earliest
+        last_start = PCLK_OFFSET_NS + PCLK_NS * latest
+        self.apb_free_ns = last_start + ACCESS_CYCLES * PCLK_NS
+        return start + ARRIVAL_NS[0], last_start + ARRIVAL_NS[1]
+
+    def window_frames(self, window, lead=0, lag=2):
+        first, _ = self.frame_at(window[0])
+        last, _ = self.frame_at(window[1])
+        return first + lead, last + lag
+
+    def add_action(self, kind, arguments, window, group, lead=0, lag=2):
+        first, last = self.window_frames(window, lead, lag)
+        for start, end in self.dsp_resets:
+            if window[1] >= start and window[0] < end:
+                raise ScenarioError(f"{self.name}: {kind} access meets rst_dsp_n")
+        self.actions.append(Action(kind, arguments, first, last, group))
+
+    def write(self, time_ns, name, value, lane=None, group=None, critical=False):
+        addr = address(name, lane)
+        value &= MASK32
+        window = self.schedule(time_ns, critical)
+        text = f"wr {addr:03x} {value:08x}"
+        error = False
+        if name in SETTINGS:
+            self.register_file.write(name, value)
+        elif name in LANE_SETTINGS:
+            self.register_file.write_lane(name, lane, value)
+        elif name in READ_ONLY or name in LANE_READ_ONLY:
+            error = True
+        own = f"{name}@{time_ns:.1f}"
+        if name in SETTINGS or name in LANE_SETTINGS:
+            self.file_history.append((window[0] - ARRIVAL_NS[0] + 2 * PCLK_NS,
+                                      self.register_file.copy()))
+            self.add_action("settings", (self.register_file.copy(),), window, group or "settings")
+        elif name == "LANE_STAMP":
+            self.add_action("stamp", (lane, value), window, group or "commands", lead=1, lag=1)
+        elif name == "LANE_CMD":
+            self.add_action("command", (lane, value & 3), window, group or "commands", lead=1, lag=1)
+        elif name == "FRAME_COUNT":
+            first, last = self.window_frames(window, 1, 1)
+            if first != last:
+                raise ScenarioError(f"{self.name}: FRAME_COUNT write at {time_ns:.1f} ns may load "
+                                    f"in frame {first} or {last}")
+            self.count_loads.append((first, value))
+            self.add_action("count", (value,), window, own, lead=1, lag=1)
+        elif name == "LOOP_STATUS":
+            self.add_action("clear_status", (value,), window, group or own)
+        elif name == "LATE_STATUS":
+            self.add_action("clear_late", (value,), window, group or own)
+        elif name == "SNAP_CTRL":
+            self.lane_accesses.append(LaneAccess(time_ns, lane, window, None))
+            if value & 1:
+                self.add_action("arm", (lane, time_ns), window, group or own)
+        if error:
+            text = f"wr_err {addr:03x} {value:08x}"
+        self.event(time_ns, text)
+        return window
+
+    def write_address(self, time_ns, addr, value):
+        """A write to an address that is not in the map."""
+        self.schedule(time_ns, False)
+        self.event(time_ns, f"wr_err {addr:03x} {value:08x}")
+
+    def read(self, time_ns, name, lane=None, mask=MASK32, critical=False):
+        addr = address(name, lane)
+        window = self.schedule(time_ns, critical)
+        if name in SETTINGS or name in LANE_SETTINGS:
+            read = Read(time_ns, addr, mask, 0, 0, fixed=self.register_file.read(addr))
+        else:
+            first, last = self.window_frames(window, -1, 1)
+            read = Read(time_ns, addr, mask, first, last)
+            for start, end in self.dsp_resets:
+                if window[1] >= start and window[0] < end:
+                    raise ScenarioError(f"{self.name}: read of {name} meets rst_dsp_n")
+        if name == "SNAP_DATA":
+            self.lane_accesses.append(LaneAccess(time_ns, lane, window, None))
+        self.reads.append(read)
+        self.event(time_ns, read)
+        return window
+
+    def read_error(self, time_ns, addr, lane=None, critical=False):
+        """A read that must end with PSLVERR, of an unmapped address or a lane that is not running."""
+        window = self.schedule(time_ns, critical)
+        if lane is not None:
+            self.lane_accesses.append(LaneAccess(time_ns, lane, window, True))
+        self.event(time_ns, f"rd_err {addr:03x}")
+        return window
+
+    def write_error(self, time_ns, addr, value, lane=None):
+        window = self.schedule(time_ns, False)
+        if lane is not None:
+            self.lane_accesses.append(LaneAccess(time_ns, lane, window, True))
+        self.event(time_ns, f"wr_err {addr:03x} {value:08x}")
+        return window
+
+    def settings(self, time_ns, values, group="settings"):
+        """Write a list of (register, lane, value) settings in order."""
+        for name, lane, value in values:
+            self.write(time_ns, name, value, lane, group=group)
+            time_ns += 0.1
+
+    def command(self, time_ns, lane, command, frame, note=None):
+        """Issue a lane command that acts at a bench frame of the current grid."""
+        stamp = self.count(frame)
+        self.comment(time_ns, note or f"lane {lane}: {COMMAND_NAMES[command]} at frame {frame} "
+                                      f"(stamp {stamp:08x})")
+        self.write(time_ns, "LANE_STAMP", stamp, lane)
+        self.write(time_ns + 0.1, "LANE_CMD", command, lane)
+        return stamp
+
+    # Stimulus
+
+    def reference(self, first_frame, carrier=3):
+        """The modulator starts sending in a frame, with a sample of one carrier first."""
+        first = self.cycle(first_frame) // 3
+        first += (carrier - first) % 4
+        self.ref_on.append((first, self.ref_cycles))
+        for index, transmit in enumerate(self.transmit):
+            transmit.silence(0, first // 4 + (1 if index < carrier else 0))
+
+    def quiet(self, first_cycle, last_cycle):
+        """ref_valid low in these clk_ref cycles, whatever is transmitted."""
+        self.ref_quiet.append((first_cycle, last_cycle))
+
+    def carrier_gap(self, carrier, first_index, count):
+        self.transmit[carrier].silence(first_index, count)
+
+    def wrong_carrier(self, cycle):
+        self.ref_wrong[cycle] = True
+
+    def inputs(self, lane, first_frame, last_frame, present=True):
+        for frame in range(max(first_frame, 0), min(last_frame + 1, self.frames)):
+            self.present[frame][lane] = present
+
+    def echo(self, lane, magnitude, angle, delay, doppler=0, noise=24):
+        self.echoes[lane] = (magnitude, angle, delay, doppler, noise)
+
+    def ref_word(self, cycle):
+        if not any(first <= cycle < last for first, last in self.ref_on):
+            return 0
+        if any(first <= cycle < last for first, last in self.ref_quiet):
+            return 0
+        carrier = cycle % 4
+        index = cycle // 4
+        if not self.transmit[carrier].active(index):
+            return 0
+        if cycle in self.ref_wrong:
+            carrier = (carrier + 1) % 4
+        return 1 << 26 | carrier << 24 | pack24(self.transmit[cycle % 4].sample(index))
+
+    # Model
+
+    def build_reference(self):
+        self.ref_words = [self.ref_word(cycle) for cycle in range(self.ref_cycles)]
+        resets = [(start / PERIOD_NS, end / PERIOD_NS) for start, end in self.ref_resets]
+        self.ref = RefInput(self.ref_words, resets, self.ref_cycles + 8, self.faults)
+
+    def nominal_delay(self, lane, frame):
+        """16.16 echo delay that puts the echo at the lane's read position in a frame,
+        for the lag and seed of the first lock."""
+        epoch = self.ref.epochs[0]
+        _, slot, _, _ = self.ref.crossed(self.cycle(frame - 1, 8))
+        index_offset = (epoch.lock_cycle - 1 - epoch.carrier) // 4
+        cycle = self.cycle(frame - 1, 7)
+        position = ((2 * cycle - 1 - 6 * lane) << 16) // 24
+        return position - ((slot + index_offset) << 16) + self.echo_lag
+
+    def build_inputs(self, delay_frame):
+        echoes = []
+        for lane in range(LANES):
+            if self.echoes[lane] is None:
+                echoes.append(None)
+                continue
+            magnitude, angle, slots, doppler, noise = self.echoes[lane]
+            delay = self.nominal_delay(lane, delay_frame) + int(slots * 65536)
+            echoes.append(Echo(self.transmit[lane], lane, gain(magnitude, angle), delay, doppler,
+                               noise, self.seed * 64 + lane))
+        self.inputs_data = []
+        for frame in range(self.frames):
+            row = []
+            for lane in range(LANES):
+                echo = echoes[lane]
+                value = None
+                in_reset = any(first <= frame < end for first, end in self.reset_regions)
+                if self.present[frame][lane] and echo is not None and not in_reset:
+                    echo.offset = 0
+                    for first, last, change_lane, offset in self.echo_changes:
+                        if change_lane == lane and first <= frame <= last:
+                            echo.offset = offset
+                    value = echo.sample(self.cycle(frame, 7))
+                row.append(value)
+            self.inputs_data.append(row)
+
+    def simulate(self, choice):
+        """Run the model once; choice maps an action group to 'first' or 'last'."""
+        model = PccModel(self.ref, self.taps, self.faults, self.observer)
+        grid = self.grids[0]
+        model.reset_dsp(grid.frame, grid.cycle, self.settings_at(grid.release_ns))
+        by_frame = {}
+        for action in self.actions:
+            frame = action.last if choice.get(action.group) == "last" else action.first
+            by_frame.setdefault(frame, []).append(action)
+        outputs = []
+        run_flags = []
+        reset_frames = []
+        read_values = [dict() for _ in self.reads]
+        reads_by_frame = {}
+        for index, read in enumerate(self.reads):
+            if read.fixed is None:
+                for frame in range(read.first, read.last + 1):
+                    reads_by_frame.setdefault(frame, []).append(index)
+        armed = {}
+        reset_regions = [(first + 1, end) for first, end in self.reset_regions]
+        close = []
+        for frame in range(self.frames):
+            grid = [g for g in self.grids if g.frame == frame]
+            if grid:
+                close += model.close_crossings
+                model.reset_dsp(frame, grid[0].cycle, self.settings_at(grid[0].release_ns))
+            if any(first <= frame < end for first, end in reset_regions):
+                outputs.append([None] * LANES)
+                run_flags.append([True] * LANES)
+                reset_frames.append([False] * LANES)
+                continue
+            for action in by_frame.get(frame, []):
+                self.apply(model, action, frame, armed)
+            results = model.step(frame, self.inputs_data[frame])
+            outputs.append(results)
+            run_flags.append([model.run[lane][frame] for lane in range(LANES)])
+            reset_frames.append([model.last_reset_frame[lane] == frame for lane in range(LANES)])
+            for index in reads_by_frame.get(frame, []):
+                read_values[index][frame] = model.read_register(self.reads[index].addr)
+        self.close_crossings = close + model.close_crossings
+        return outputs, run_flags, reset_frames, read_values, armed, model
+
+    def apply(self, model, action, frame, armed):
+        kind = action.kind
+        arguments = action.arguments
+        if kind == "settings":
+            model.settings = arguments[0].copy()
+        elif kind == "stamp":
+            model.write_stamp(*arguments)
+        elif kind == "command":
+            model.write_command(*arguments)
+        elif kind == "count":
+            model.load_frame_count(frame, arguments[0])
+        elif kind == "clear_status":
+            model.clear_status(arguments[0])
+        elif kind == "clear_late":
+            model.clear_late(arguments[0])
+        elif kind == "arm":
+            lane, time_ns = arguments
+            running = model.run[lane][frame] and model.last_reset_frame[lane] != frame - 1
+            armed[time_ns] = running
+            if running:
+                model.arm_snapshot(lane)
+
+    def settings_at(self, time_ns):
+        """Register file contents at a time, for the copy taken after rst_dsp_n."""
+        settings = self.file_history[0][1]
+        for changed, contents in self.file_history:
+            if changed <= time_ns:
+                settings = contents
+        return settings
+
+    # Files
+
+    def lane_status(self, lane, time_ns, run_flags, reset_frames):
+        frame, phase = self.frame_at(time_ns)
+        if frame is None or frame >= self.frames:
+            raise ScenarioError(f"{self.name}: lane access at {time_ns:.1f} ns outside the run")
+        if reset_frames[frame][lane] and phase < LANE_RESET_PHASES:
+            return "reset"
+        return "running" if run_flags[frame][lane] else "stopped"
+
+    def finish(self, out_root, variants=True, delay_frame=None, extra=None, write=True):
+        self.build_reference()
+        self.build_inputs(delay_frame)
+        outputs, run_flags, reset_frames, read_values, armed, model = self.simulate({})
+        expected = self.expected_words(outputs)
+        if self.close_crossings:
+            raise ScenarioError(f"{self.name}: the crossed reference count or lock changes close "
+                                f"to the sampling phase for frames {self.close_crossings[:8]}")
+
+        # Every uncertain access at its latest frame gives the same results
+        checked_groups = []
+        if variants:
+            for group in sorted({action.group for action in self.actions
+                                 if action.first != action.last}):
+                other = self.simulate({group: "last"})
+                if self.expected_words(other[0]) != expected:
+                    frame = next(index for index, (a, b) in
+                                 enumerate(zip(self.expected_words(other[0]), expected)) if a != b)
+                    raise ScenarioError(f"{self.name}: outputs depend on when group {group} "
+                                        f"arrives (first difference in frame {frame})")
+                for index, read in enumerate(self.reads):
+                    if other[3][index] != read_values[index]:
+                        raise ScenarioError(f"{self.name}: read at {read.time_ns:.1f} ns depends "
+                                            f"on when group {group} arrives")
+                checked_groups.append(group)
+        self.checked_groups = checked_groups
+
+        # Reads must give one value over their whole window
+        for index, read in enumerate(self.reads):
+            if read.fixed is not None:
+                read.expect = read.fixed & read.mask
+                continue
+            values = {value & read.mask for value in read_values[index].values()}
+            if len(values) != 1:
+                raise ScenarioError(f"{self.name}: read of 0x{read.addr:03x} at {read.time_ns:.1f} ns "
+                                    f"sees {sorted(values)} over frames {read.first} to {read.last}")
+            read.expect = values.pop()
+
+        # Lane accesses see one lane state over their whole window
+        for access in self.lane_accesses:
+            states = {self.lane_status(access.lane, time, run_flags, reset_frames)
+                      for time in self.sample_times(access.window)}
+            where = f"{self.name}: lane {access.lane} access at {access.time_ns:.1f} ns"
+            if len({state == "running" for state in states}) != 1:
+                raise ScenarioError(f"{where} meets the lane in states {sorted(states)}")
+            running = "running" in states
+            if access.expect_error and running:
+                raise ScenarioError(f"{where} expects PSLVERR but the lane runs")
+            if not access.expect_error and not running:
+                raise ScenarioError(f"{where} would end with PSLVERR ({sorted(states)})")
+        for time_ns, running in armed.items():
+            if not running:
+                raise ScenarioError(f"{self.name}: snapshot arm at {time_ns:.1f} ns meets a stopped lane")
+
+        self.outputs = outputs
+        self.run_flags = run_flags
+        self.expected = expected
+        self.model = model
+        self.stops = self.stop_intervals(run_flags)
+        if write:
+            self.write_files(out_root, extra)
+
+    def sample_times(self, window):
+        step = PERIOD_NS / 2
+        time = window[0]
+        while time < window[1]:
+            yield time
+            time += step
+        yield window[1]
+
+    def expected_words(self, outputs):
+        words = []
+        for frame, results in enumerate(outputs):
+            row = []
+            for lane in range(LANES):
+                result = results[lane]
+                if frame in self.unchecked:
+                    row.append(None)
+                elif result is None:
+                    row.append(0)
+                else:
+                    row.append(1 << 24 | pack24(result.residual))
+            words.append(row)
+        return words
+
+    def stop_intervals(self, run_flags):
+        intervals = []
+        for lane in range(LANES):
+            frame = 0
+            while frame < self.frames:
+                if run_flags[frame][lane]:
+                    frame += 1
+                    continue
+                start = frame
+                while frame < self.frames and not run_flags[frame][lane]:
+                    frame += 1
+                intervals.append((lane, start, frame))
+        return intervals
+
+    def write_files(self, out_root, extra):
+        folder = pathlib.Path(out_root) / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        header = f"// Generated by {GENERATOR} from the reference model; do not edit.\n"
+
+        with open(folder / "ref.hex", "w") as handle:
+            handle.write(header)
+            handle.write("// {valid, carrier[1:0], data[23:0]} from each clk_ref edge\n")
+            last = max((index for index, word in enumerate(self.ref_words) if word), default=0)
+            for word in self.ref_words[:last + 1]:
+                handle.write(f"{word:07x}\n")
+
+        with open(folder / "lanes_in.hex", "w") as handle:
+            handle.write(header)
+            handle.write("// lanes 0 to 3, {valid, data[23:0]} in phase 7 of each frame\n")
+            for row in self.inputs_data:
+                handle.write(" ".join("0000000" if value is None else f"{1 << 24 | pack24(value):07x}"
+                                      for value in row) + "\n")
+
+        self.write_outputs(folder / "lanes_out.hex", self.expected, header)
+        if extra:
+            for name, words in extra.items():
+                self.write_outputs(folder / name, words, header)
+
+        # Restart events for the figures
+        for lane, start, end in self.stops:
+            first = start
+            while first < end and self.expected[first][lane]:
+                first += 1
+            if end < self.frames:
+                self.event(self.time(start) - 0.2, f"restart {lane} {end}")
+            if first < end:
+                self.event(self.time(start) - 0.1, f"lane_stopped {lane} {first} {end - 1}")
+            for frame in range(first, end):
+                if self.expected[frame][lane]:
+                    raise ScenarioError(f"{self.name}: lane {lane} has output in stopped frame {frame}")
+
+        self.event(self.time(self.frames) + PERIOD_NS, "end")
+        events = sorted(self.events, key=lambda item: (item[0], item[1]))
+        with open(folder / "events.txt", "w") as handle:
+            handle.write(f"# Generated by {GENERATOR} from the reference model; do not edit.\n")
+            if self.description:
+                for line in self.description.strip().splitlines():
+                    handle.write(f"# {line}\n")
+            for time_ns, _, text in events:
+                if isinstance(text, Read):
+                    text = f"rd {text.addr:03x} {text.expect:08x} {text.mask:08x}"
+                if text.startswith("# "):
+                    handle.write(f"{text}\n")
+                else:
+                    handle.write(f"{time_ns:.3f} {text}\n")
+
+    def write_outputs(self, path, words, header):
+        with open(path, "w") as handle:
+            handle.write(header)
+            handle.write("// lanes 0 to 3, {valid, data[23:0]} in phase 4 of each frame; "
+                         "x is not checked\n")
+            for row in words:
+                handle.write(" ".join("xxxxxxx" if word is None else f"{word:07x}" for word in row)
+                             + "\n")

@@ -1,0 +1,257 @@
+#!/usr/bin/env python3
+"""Self-tests of the reference model, each also run once with a deliberate fault that must fail it."""
+
+import pathlib
+import sys
+import time
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+from pcc_model import (COMMAND_RESTART, COMMAND_STOP, LANES, AmbiguousCase, Faults, LaneResult,
+                       ModelError, PccModel, RefInput, Settings, farrow, saturate)
+from scenario import Run
+from stimulus import Transmit, gain
+import generate
+
+
+class Failure(Exception):
+    pass
+
+
+def check(condition, text):
+    if not condition:
+        raise Failure(text)
+
+
+# Loop error of one lane
+
+def timing_errors(faults, lanes, delay=0.3, samples=600):
+    """Mean weighted timing error of the estimator for lanes whose echoes have the given
+    angles (1/1024 turn), each with its main coefficient equal to the echo and a small
+    delay error, so that the residual holds only the error."""
+    model = PccModel(RefInput([], [], 8), 24, faults)
+    model.reset_dsp(0, 13, Settings())
+    transmit = Transmit(7, samples + 16)
+    fraction = int(delay * 1024)
+    main = 12
+    for lane in range(LANES):
+        model.weight[lane] = 255 if lane < len(lanes) else 0
+    total = 0
+    for sample in range(main + 2, samples):
+        frame = sample + 2
+        results = []
+        for lane in range(LANES):
+            model.run[lane][frame] = True
+            if lane >= len(lanes):
+                results.append(None)
+                continue
+            coefficient = gain(24000, lanes[lane])
+            prompt = transmit.samples[sample - main]
+            words = [transmit.samples[sample - main + offset] for offset in (-1, 0, 1, 2)]
+            delayed = farrow(words, fraction)
+            echo = ((coefficient[0] * delayed[0] - coefficient[1] * delayed[1]) >> 15,
+                    (coefficient[0] * delayed[1] + coefficient[1] * delayed[0]) >> 15)
+            replica = ((coefficient[0] * prompt[0] - coefficient[1] * prompt[1]) >> 15,
+                       (coefficient[0] * prompt[1] + coefficient[1] * prompt[0]) >> 15)
+            residual = (saturate(echo[0] - replica[0], 12), saturate(echo[1] - replica[1], 12))
+            results.append(LaneResult(sample, residual, transmit.samples[sample - main + 1], prompt,
+                                      transmit.samples[sample - main - 1], coefficient))
+        model.fuse(frame, results)
+        total += model.errors[sample][0]
+    return total / (samples - main - 2)
+
+
+def test_error_sign(faults):
+    """The loop's timing error has one sign for echoes at +1, -1, +j and -j."""
+    means = {angle: timing_errors(faults, [angle]) for angle in (0, 512, 256, 768)}
+    text = ", ".join(f"{angle}: {mean:+.1f}" for angle, mean in means.items())
+    check(all(mean > 0 for mean in means.values()) or all(mean < 0 for mean in means.values()),
+          f"timing error signs differ by echo phase ({text})")
+    check(min(abs(mean) for mean in means.values()) > 10, f"timing error too small ({text})")
+    return text
+
+
+def test_no_cancel(faults):
+    """Two lanes with echoes at +1 and -1 add their errors."""
+    plus = timing_errors(faults, [0])
+    minus = timing_errors(faults, [512])
+    together = timing_errors(faults, [0, 512])
+    text = f"+1 alone {plus:+.1f}, -1 alone {minus:+.1f}, together {together:+.1f}"
+    check(abs(together) > 0.8 * (abs(plus) + abs(minus)), f"the lanes cancel ({text})")
+    return text
+
+
+# Runs of the whole model
+
+def short_run(name, frames, faults=None, observer=None, taps=24, **options):
+    run = Run(name, frames, taps=taps, faults=faults, observer=observer)
+    generate.start(run, **options)
+    return run
+
+
+def test_paused_carrier(faults):
+    """A paused carrier leaves zeros in its window, so the paused samples add nothing to the replica."""
+    seen = {}
+
+    def observer(lane, frame, sample, position, phase, value):
+        if lane == 1 and sample == frame:
+            seen[frame] = (position, value)
+
+    run = short_run("pause", 420, faults, observer)
+    gap = run.cycle(250) // 12
+    run.carrier_gap(1, gap, 37)
+    run.finish(None, variants=False, delay_frame=100, write=False)
+    epoch = run.ref.epochs[0]
+    offset = (epoch.lock_cycle - 1 - epoch.carrier) // 4
+
+    # Samples whose four Farrow words all lie in the gap
+    inside = [frame for frame, (position, _) in seen.items()
+              if gap <= (position >> 16) - 1 + offset and (position >> 16) + 2 + offset < gap + 37]
+    check(len(inside) > 20, f"only {len(inside)} samples lie inside the gap")
+    used = [frame for frame in inside if run.expected[frame + 2][1]]
+    check(len(used) > 20, "the lane gives no output while the paused samples are in its delay line")
+    nonzero = [frame for frame in inside if seen[frame][1] != (0, 0)]
+    check(not nonzero, f"{len(nonzero)} of {len(inside)} paused samples are not 0, "
+                       f"first {seen[nonzero[0]][1] if nonzero else None}")
+    return f"{len(inside)} rotated samples from the 37-sample gap are 0, so W*u adds nothing"
+
+
+def test_refill_positions(faults):
+    """Refilled samples take the positions and phases that the loop had in their frames."""
+    actual = {}
+    refilled = {}
+
+    def observer(lane, frame, sample, position, phase, value):
+        if lane == 0 and sample == frame:
+            actual[frame] = (position, phase)
+        if lane == 2 and sample != frame:
+            refilled[sample] = (position, phase)
+
+    run = short_run("refill", 420, faults, observer, gain_t=0, gain_p=0, drift=0x0000_0180,
+                    freq=0x0123_4567)
+    run.command(run.time(300), 2, COMMAND_STOP, 320)
+    run.command(run.time(330), 2, COMMAND_RESTART, 340)
+    run.finish(None, variants=False, delay_frame=100, write=False)
+    samples = [sample for sample in refilled if 340 - 30 <= sample < 340]
+    check(len(samples) == 16, f"{len(samples)} samples refilled, expected 16")
+    wrong = [sample for sample in samples if refilled[sample] != actual[sample]]
+    check(not wrong, f"{len(wrong)} refilled samples differ from the loop state, first {min(wrong, default=0)}")
+    return f"16 refilled samples at the positions and phases of frames {min(samples)} to {max(samples)}"
+
+
+def test_restart_latency(faults):
+    """A restarted lane gives valid output within 16 frames with 24 and with 32 taps."""
+    latencies = []
+    for taps in (24, 32):
+        run = short_run(f"latency{taps}", 460, faults, taps=taps)
+        run.command(run.time(300), 1, COMMAND_STOP, 320)
+        run.command(run.time(330), 1, COMMAND_RESTART, 360)
+        run.finish(None, variants=False, delay_frame=100, write=False)
+        first = next(frame for frame in range(360, run.frames) if run.expected[frame][1])
+        latencies.append((taps, first - 360))
+    text = ", ".join(f"{taps} taps: {frames} frames" for taps, frames in latencies)
+    check(all(frames <= 16 for _, frames in latencies), f"restart latency above 16 ({text})")
+    return text
+
+
+def test_stamp_wrap(faults):
+    """Commands stamped across the wrap of the frame counter act at their stamps."""
+    model = PccModel(RefInput([], [], 2000), 24, faults)
+    model.reset_dsp(0, 13, Settings())
+    model.load_frame_count(0, 0xFFFF_FF00)
+    model.write_stamp(1, 0x0000_0010)
+    model.write_command(1, COMMAND_STOP)
+    model.write_stamp(2, 0xFFFF_FFF0)
+    model.write_command(2, COMMAND_STOP)
+    stopped = {}
+    for frame in range(400):
+        if frame == 0x108:
+            model.write_stamp(2, 0x0000_0030)
+            model.write_command(2, COMMAND_RESTART)
+        model.step(frame, [None] * LANES)
+        for lane in (1, 2):
+            running = model.run[lane][frame]
+            if lane not in stopped and not running:
+                stopped[lane] = frame
+            if lane == 2 and lane in stopped and running and "restart" not in stopped:
+                stopped["restart"] = frame
+    expected = {1: 0x110, 2: 0xF0, "restart": 0x130}
+    check(stopped == expected, f"commands act at frames {stopped}, expected {expected}")
+    check(model.late == 0, "a stamp across the wrap was taken as late")
+    return "stop at 0xfffffff0, stop at 0x10 and restart at 0x30 act at their stamps"
+
+
+# Guards of the model, each seen to stop a run on a bad input
+
+def guard_refill(bad):
+    """A restart refill while an update is pending stops the run."""
+    run = short_run("guard_refill", 360)
+    run.command(run.time(280), 1, COMMAND_STOP, 300)
+    run.write(run.time(280) + 0.2, "LANE_STAMP", run.count(301), 1)
+    run.write(generate.exact_time(run, 300), "LANE_CMD", COMMAND_RESTART, 1, critical=True)
+    if not bad:
+        run.inputs(1, 297, 298, present=False)
+    run.finish(None, variants=False, delay_frame=100, write=False)
+
+
+def guard_window(bad):
+    """A lane that reads a window word overwritten by a new lock stops the run."""
+    run = short_run("guard_window", 360)
+    start = run.time(300, 9, 0.5)
+    length = 30.0 if bad else 1500.0
+    run.reset_ref(start, start + length)
+    run.finish(None, variants=False, delay_frame=100, write=False)
+
+
+GUARDS = ((guard_refill, AmbiguousCase), (guard_window, ModelError))
+
+
+TESTS = (
+    (test_error_sign, "no_conjugate"),
+    (test_no_cancel, "no_coefficient"),
+    (test_paused_carrier, "hold_paused"),
+    (test_refill_positions, "refill_without_drift"),
+    (test_restart_latency, "refill_one_per_frame"),
+    (test_stamp_wrap, "unsigned_stamps"),
+)
+
+
+def main():
+    failed = 0
+    began = time.time()
+    for test, fault in TESTS:
+        name = test.__name__
+        try:
+            detail = test(Faults())
+            print(f"test_model: {name}: pass ({detail})", flush=True)
+        except Failure as error:
+            print(f"test_model: {name}: FAIL: {error}", flush=True)
+            failed += 1
+        try:
+            detail = test(Faults(**{fault: True}))
+            print(f"test_model: {name} with fault {fault}: FAIL, the test did not see the fault "
+                  f"({detail})", flush=True)
+            failed += 1
+        except Failure as error:
+            print(f"test_model: {name} with fault {fault}: fails as it should: {error}", flush=True)
+    for guard, error in GUARDS:
+        name = guard.__name__
+        try:
+            guard(False)
+            print(f"test_model: {name}: the good run passes", flush=True)
+        except ModelError as stop:
+            print(f"test_model: {name}: FAIL, the good run stops: {stop}", flush=True)
+            failed += 1
+        try:
+            guard(True)
+            print(f"test_model: {name}: FAIL, the bad run does not stop", flush=True)
+            failed += 1
+        except error as stop:
+            print(f"test_model: {name}: the bad run stops as it should: {stop}", flush=True)
+    print(f"test_model: {len(TESTS)} tests and {len(GUARDS)} guards, {failed} failures, "
+          f"{time.time() - began:.1f} s")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
