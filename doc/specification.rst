@@ -174,7 +174,10 @@ For the loop state broadcast in frame ``k`` with integer position
 * and, while ``full`` is 0, ``L - S_first``, 16 bits, taken as signed, is at
   least 0.
 
-``Sw`` is sampled in phase 8 of frame ``k - 1``. The span from ``L`` to
+``Sw`` is sampled in phase 8 of frame ``k - 1``. The sticky status bit
+``window_error`` is set when ``window_ok`` falls from 1 to 0 while the loop
+keeps running. A check that has not passed yet since the seed (the window
+still filling at start-up) sets nothing. The span from ``L`` to
 ``a + 2`` covers the four Farrow samples of the current position and every
 position that a refill extrapolates back to. The SRAMs are not reset, so a
 lane never uses a span that fails this check. The write position and a read
@@ -478,7 +481,10 @@ written to ``LANE_CMD`` together with a frame stamp in ``LANE_STAMP``.
   stamp had passed, and the lane's bit in ``LATE_STATUS`` is set. The lead of
   a stamp over the frame counter must stay below 2^31 frames, so that the
   comparison is correct across the wrap of the frame counter.
-* One command can be pending per lane. A new command replaces a pending one.
+* The stamp is taken from ``LANE_STAMP`` when ``LANE_CMD`` is written, so a
+  later write of ``LANE_STAMP`` does not move a pending command.
+* One command can be pending per lane. A new command replaces a pending one,
+  and writing command 0 cancels it.
   ``rst_dsp_n`` clears every pending command.
 * A sample ``n`` is accepted only if ``run_n`` is 1 and frame ``n`` is not a
   reset frame. Every other sample presented on ``lane<k>_in_valid`` is
