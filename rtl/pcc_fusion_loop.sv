@@ -1,0 +1,259 @@
+// Common delay and Doppler loop
+
+module pcc_fusion_loop
+  import pcc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [3:0]  phase,
+  input  logic [31:0] frame_count,
+  input  logic [17:0] error,
+  input  logic [15:0] slot_count,
+  input  logic        ref_locked,
+  input  logic        ref_full,
+  input  logic        ref_first,
+  input  logic        cfg_enable,
+  input  logic [31:0] cfg_lag,
+  input  logic [31:0] cfg_drift0,
+  input  logic [31:0] cfg_freq0,
+  input  logic [31:0] cfg_gain_t,
+  input  logic [31:0] cfg_gain_p,
+  output logic [31:0] loop_position,
+  output logic [31:0] loop_drift,
+  output logic [31:0] loop_phase,
+  output logic [31:0] loop_freq,
+  output logic        loop_valid,
+  output logic        stat_running,
+  output logic        stat_window_ok,
+  output logic        stat_window_error,
+  output logic [31:0] stat_seed,
+  output logic [31:0] stat_seed_frame,
+  output logic [31:0] stat_position,
+  output logic [31:0] stat_phase
+);
+
+  logic        running;
+  logic [1:0]  seed_age;
+  logic [31:0] position;
+  logic [31:0] drift;
+  logic [31:0] nco_phase;
+  logic [31:0] nco_freq;
+
+  logic signed [15:0] gain;
+
+  // Take the gain of the next cycle: KI_P in phase 2, KP_P in 3, KI_T in 4
+  // and KP_T in 5. It stays 0 until the errors count, from the fourth frame
+  // after the seed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain <= '0;
+    end else begin
+      gain <= '0;
+      if (seed_age == 2'd3) begin
+        case (phase)
+          4'd1: gain <= cfg_gain_p[31:16];
+          4'd2: gain <= cfg_gain_p[15:0];
+          4'd3: gain <= cfg_gain_t[31:16];
+          4'd4: gain <= cfg_gain_t[15:0];
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // Multiply and keep the part above 2^16
+  logic signed [17:0] correction;
+  logic [31:0]        correction_wide;
+
+  assign correction_wide = 32'(correction);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction <= '0;
+    end else begin
+      correction <= 18'((34'(gain) * 34'(signed'(error))) >>> 16);
+    end
+  end
+
+  logic [15:0] sampled_slot;
+  logic        sampled_full;
+  logic        sampled_first;
+  logic        seed_frame_pending;
+  logic [31:0] addend_a;
+  logic [31:0] addend_b;
+  logic [31:0] addend_c;
+  logic [31:0] state_sum;
+
+  // Share one adder between the state updates and the seed
+  always_comb begin
+    addend_a = '0;
+    addend_b = '0;
+    addend_c = correction_wide;
+    case (phase)
+      4'd3: addend_a = nco_freq;
+      4'd4: begin
+        addend_a = nco_phase;
+        addend_b = nco_freq;
+      end
+      4'd5: addend_a = drift;
+      4'd6: begin
+        addend_a = {position[31:16] + 16'd1, position[15:0]};
+        addend_b = drift;
+      end
+      4'd8: begin
+        addend_a = {slot_count, 16'h0000};
+        addend_b = ~cfg_lag;
+        addend_c = 32'd1;
+      end
+      default: ;
+    endcase
+  end
+
+  assign state_sum = addend_a + addend_b + addend_c;
+
+  // Update the state, or seed it when the loop starts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      seed_age <= '0;
+      position <= '0;
+      drift <= '0;
+      nco_phase <= '0;
+      nco_freq <= '0;
+      stat_seed <= '0;
+      seed_frame_pending <= 1'b0;
+      sampled_slot <= '0;
+      sampled_full <= 1'b0;
+      sampled_first <= 1'b0;
+    end else begin
+      case (phase)
+        4'd0: begin
+          seed_frame_pending <= 1'b0;
+        end
+        4'd3: begin
+          if (running) begin
+            nco_freq <= state_sum;
+          end
+        end
+        4'd4: begin
+          if (running) begin
+            nco_phase <= state_sum;
+          end
+        end
+        4'd5: begin
+          if (running) begin
+            drift <= state_sum;
+          end
+        end
+        4'd6: begin
+          if (running) begin
+            position <= state_sum;
+          end
+        end
+        4'd8: begin
+          sampled_slot <= slot_count;
+          sampled_full <= ref_full;
+          sampled_first <= ref_first;
+          if (cfg_enable && ref_locked) begin
+            running <= 1'b1;
+            if (!running) begin
+              seed_age <= '0;
+              position <= state_sum;
+              drift <= cfg_drift0;
+              nco_phase <= '0;
+              nco_freq <= cfg_freq0;
+              stat_seed <= state_sum;
+              seed_frame_pending <= 1'b1;
+            end else if (seed_age != 2'd3) begin
+              seed_age <= seed_age + 2'd1;
+            end
+          end else begin
+            running <= 1'b0;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Record the number of the seed frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_seed_frame <= '0;
+    end else if (phase == 4'd0 && seed_frame_pending) begin
+      stat_seed_frame <= frame_count;
+    end
+  end
+
+  logic [15:0] integer_position;
+  logic [15:0] slot_lead;
+  logic [15:0] lead_margin;
+  logic [15:0] lag_margin;
+  logic [15:0] written_margin;
+  logic        window_pass;
+
+  // Check that the read span lies in written words
+  assign integer_position = position[31:16];
+  assign slot_lead = sampled_slot - integer_position;
+  assign lead_margin = slot_lead - 16'd2;
+  assign lag_margin = slot_lead + 16'(TAPS + 3);
+  assign written_margin = integer_position - 16'(TAPS + 3) - {15'd0, sampled_first};
+  assign window_pass = ($signed(lead_margin) >= 16'sd2)
+                     && ($signed(lag_margin) <= 16'sd509)
+                     && (sampled_full || ($signed(written_margin) >= 16'sd0));
+
+  logic [31:0] stage_position;
+  logic [31:0] stage_drift;
+  logic [31:0] stage_phase;
+  logic [31:0] stage_freq;
+  logic        stage_valid;
+  logic        window_ok;
+
+  // Broadcast through two register stages along the spine. They run freely,
+  // because the state settles in phase 8 and the lanes take it in phase 11.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_position <= '0;
+      stage_drift <= '0;
+      stage_phase <= '0;
+      stage_freq <= '0;
+      stage_valid <= 1'b0;
+      loop_position <= '0;
+      loop_drift <= '0;
+      loop_phase <= '0;
+      loop_freq <= '0;
+      loop_valid <= 1'b0;
+    end else begin
+      stage_position <= position;
+      stage_drift <= drift;
+      stage_phase <= nco_phase;
+      stage_freq <= nco_freq;
+      stage_valid <= running && window_pass;
+      loop_position <= stage_position;
+      loop_drift <= stage_drift;
+      loop_phase <= stage_phase;
+      loop_freq <= stage_freq;
+      loop_valid <= stage_valid;
+    end
+  end
+
+  // Report the window check of each frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_ok <= 1'b0;
+      stat_window_error <= 1'b0;
+    end else begin
+      stat_window_error <= 1'b0;
+      if (phase == 4'd9) begin
+        window_ok <= running && window_pass;
+        stat_window_error <= running && window_ok && !window_pass;
+      end
+    end
+  end
+
+  assign stat_running = running;
+  assign stat_window_ok = window_ok;
+  assign stat_position = position;
+  assign stat_phase = nco_phase;
+
+endmodule
