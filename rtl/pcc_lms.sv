@@ -1,0 +1,364 @@
+// LMS replica filter
+
+module pcc_lms
+  import pcc_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic [3:0]         phase,
+  input  logic               shift,
+  input  logic               sample_valid,
+  input  logic [23:0]        sample_data,
+  input  logic signed [6:0]  sample_index,
+  input  logic [4:0]         main_tap,
+  input  logic [4:0]         mu,
+  input  logic [23:0]        residual,
+  input  logic               residual_valid,
+  output logic signed [35:0] replica_i,
+  output logic signed [35:0] replica_q,
+  output logic [23:0]        corr_early,
+  output logic [23:0]        corr_prompt,
+  output logic [23:0]        corr_late,
+  output logic [35:0]        corr_coef,
+  output logic               updating
+);
+
+  // One group of MACS taps a cycle
+  localparam int GROUPS = FRAME_CYCLES;
+
+  // Tap that lane j of the replica reads in phase c, newest group last
+  function automatic int replica_tap(input int c, input int j);
+    return (GROUPS - 1 - c) * MACS + j;
+  endfunction
+
+  // Tap that lane j updates in phase w, six phases after its replica read
+  function automatic int written_tap(input int w, input int j);
+    return ((w >= 6) ? 17 - w : 5 - w) * MACS + j;
+  endfunction
+
+  // Delay entry that lane j reads in phase p for the write three phases later.
+  // The line holds one sample newer than the residual's own in phases 3 to 11
+  // and two after the next frame start, so the entry is one or two deeper.
+  function automatic int update_index(input int p, input int j);
+    return written_tap((p + 3) % GROUPS, j) + ((p >= 3) ? 1 : 2);
+  endfunction
+
+  // Delay line, delay[k] holding u[n-k] in the frame of the replica of sample n.
+  // A sample that arrives before its own frame has started waits in pending
+  // and enters delay[0] with the shift.
+  logic [23:0]       pending;
+  logic [23:0]       delay [TAPS+1];
+  logic signed [7:0] target;
+
+  assign target = {sample_index[6], sample_index} + (shift ? 8'sd1 : 8'sd0);
+
+  always_ff @(posedge clk) begin
+    if (sample_valid && target == -8'sd1) begin
+      pending <= sample_data;
+    end
+  end
+
+  for (genvar k = 0; k <= TAPS; k++) begin : g_delay
+    logic hit;
+
+    assign hit = sample_valid && target == 8'(k);
+
+    if (k == 0) begin : g_head
+      always_ff @(posedge clk) begin
+        if (hit) begin
+          delay[k] <= sample_data;
+        end else if (shift) begin
+          delay[k] <= pending;
+        end
+      end
+    end else begin : g_body
+      always_ff @(posedge clk) begin
+        if (hit) begin
+          delay[k] <= sample_data;
+        end else if (shift) begin
+          delay[k] <= delay[k-1];
+        end
+      end
+    end
+  end
+
+  // Coefficient ring, turning by one group every cycle.
+  // In phase c slot 0 holds group 11 - c, slot 11 the group read a cycle
+  // earlier and slot 6 the group whose update is due. The ring has no enable
+  // and turns before the first frame_start too, which is harmless because it
+  // holds only zeros until the first update. Taps from TAPS up are never
+  // written and stay 0.
+  logic signed [17:0] ring_i [GROUPS][MACS];
+  logic signed [17:0] ring_q [GROUPS][MACS];
+  logic signed [17:0] written_i [MACS];
+  logic signed [17:0] written_q [MACS];
+  logic [MACS-1:0]    write_tap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < GROUPS; s++) begin
+        for (int j = 0; j < MACS; j++) begin
+          ring_i[s][j] <= '0;
+          ring_q[s][j] <= '0;
+        end
+      end
+    end else begin
+      for (int s = 0; s < GROUPS; s++) begin
+        for (int j = 0; j < MACS; j++) begin
+          ring_i[s][j] <= ring_i[(s + 1) % GROUPS][j];
+          ring_q[s][j] <= ring_q[(s + 1) % GROUPS][j];
+        end
+      end
+      for (int j = 0; j < MACS; j++) begin
+        if (write_tap[j]) begin
+          ring_i[5][j] <= written_i[j];
+          ring_q[5][j] <= written_q[j];
+        end
+      end
+    end
+  end
+
+  // Select delay entries by phase
+  logic [23:0] replica_pick [MACS];
+  logic [23:0] update_pick [MACS];
+  logic [5:0]  replica_number [MACS];
+  logic        update_live [MACS];
+
+  for (genvar j = 0; j < MACS; j++) begin : g_reader
+    logic [23:0] replica_choice [16];
+    logic [23:0] update_choice [16];
+    logic [5:0]  number_choice [16];
+    logic        live_choice [16];
+
+    for (genvar c = 0; c < 16; c++) begin : g_phase
+      if (c < GROUPS && replica_tap(c, j) < TAPS) begin : g_replica
+        assign replica_choice[c] = delay[replica_tap(c, j)];
+        assign number_choice[c] = 6'(replica_tap(c, j));
+      end else begin : g_replica_pad
+        assign replica_choice[c] = '0;
+        assign number_choice[c] = '1;
+      end
+
+      if (c < GROUPS && written_tap((c + 3) % GROUPS, j) < TAPS) begin : g_update
+        assign update_choice[c] = delay[update_index(c, j)];
+      end else begin : g_update_pad
+        assign update_choice[c] = '0;
+      end
+
+      if (c < GROUPS && written_tap(c, j) < TAPS) begin : g_live
+        assign live_choice[c] = 1'b1;
+      end else begin : g_dead
+        assign live_choice[c] = 1'b0;
+      end
+    end
+
+    assign replica_pick[j] = replica_choice[phase];
+    assign replica_number[j] = number_choice[phase];
+    assign update_pick[j] = update_choice[phase];
+    assign update_live[j] = live_choice[phase];
+  end
+
+  // Register the group's delay entries
+  logic [23:0] replica_u [MACS];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < MACS; j++) begin
+      replica_u[j] <= replica_pick[j];
+    end
+  end
+
+  // Multiply by the coefficients, now in slot 11
+  logic signed [29:0] product_ii [MACS];
+  logic signed [29:0] product_qq [MACS];
+  logic signed [29:0] product_iq [MACS];
+  logic signed [29:0] product_qi [MACS];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < MACS; j++) begin
+      product_ii[j] <= 30'(ring_i[GROUPS-1][j]) * 30'($signed(replica_u[j][23:12]));
+      product_qq[j] <= 30'(ring_q[GROUPS-1][j]) * 30'($signed(replica_u[j][11:0]));
+      product_iq[j] <= 30'(ring_i[GROUPS-1][j]) * 30'($signed(replica_u[j][11:0]));
+      product_qi[j] <= 30'(ring_q[GROUPS-1][j]) * 30'($signed(replica_u[j][23:12]));
+    end
+  end
+
+  // Sum the group's complex products
+  logic signed [35:0] group_i;
+  logic signed [35:0] group_q;
+  logic signed [35:0] partial_i;
+  logic signed [35:0] partial_q;
+
+  always_comb begin
+    group_i = '0;
+    group_q = '0;
+    for (int j = 0; j < MACS; j++) begin
+      group_i = group_i + 36'(product_ii[j]) - 36'(product_qq[j]);
+      group_q = group_q + 36'(product_iq[j]) + 36'(product_qi[j]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    partial_i <= group_i;
+    partial_q <= group_q;
+  end
+
+  // Accumulate from group 11, which arrives in phase 3.
+  // The sum of sample n is complete at the end of phase 2 of frame n + 2.
+  always_ff @(posedge clk) begin
+    if (phase == 4'd3) begin
+      replica_i <= partial_i;
+      replica_q <= partial_q;
+    end else begin
+      replica_i <= replica_i + partial_i;
+      replica_q <= replica_q + partial_q;
+    end
+  end
+
+  // Catch the correlator taps as the replica reads them
+  logic [23:0] catch_early;
+  logic [23:0] catch_prompt;
+  logic [23:0] catch_late;
+  logic [35:0] catch_coef;
+  logic [23:0] catch_early_next;
+  logic [23:0] catch_prompt_next;
+  logic [23:0] catch_late_next;
+  logic [35:0] catch_coef_next;
+  logic [5:0]  tap_early;
+  logic [5:0]  tap_prompt;
+  logic [5:0]  tap_late;
+
+  assign tap_prompt = {1'b0, main_tap};
+  assign tap_early = tap_prompt - 6'd1;
+  assign tap_late = tap_prompt + 6'd1;
+
+  always_comb begin
+    catch_early_next = catch_early;
+    catch_prompt_next = catch_prompt;
+    catch_late_next = catch_late;
+    catch_coef_next = catch_coef;
+    for (int j = 0; j < MACS; j++) begin
+      if (replica_number[j] == tap_early) begin
+        catch_early_next = replica_pick[j];
+      end
+      if (replica_number[j] == tap_prompt) begin
+        catch_prompt_next = replica_pick[j];
+        catch_coef_next = {ring_i[0][j], ring_q[0][j]};
+      end
+      if (replica_number[j] == tap_late) begin
+        catch_late_next = replica_pick[j];
+      end
+    end
+
+    // Take tap TAPS, which the replica never reads, from the line
+    if (phase == 4'd11 && tap_late == 6'(TAPS)) begin
+      catch_late_next = delay[TAPS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    catch_early <= catch_early_next;
+    catch_prompt <= catch_prompt_next;
+    catch_late <= catch_late_next;
+    catch_coef <= catch_coef_next;
+  end
+
+  // Hold them through the output frame.
+  // The newest group is caught at the same edge, so the hold takes the
+  // values as they are being caught.
+  always_ff @(posedge clk) begin
+    if (shift) begin
+      corr_early <= catch_early_next;
+      corr_prompt <= catch_prompt_next;
+      corr_late <= catch_late_next;
+      corr_coef <= catch_coef_next;
+    end
+  end
+
+  // Register the delay entries of the group due three phases later
+  logic [23:0] update_u [MACS];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < MACS; j++) begin
+      update_u[j] <= update_pick[j];
+    end
+  end
+
+  // Multiply the residual by the rotated samples
+  logic signed [11:0] error_i;
+  logic signed [11:0] error_q;
+  logic signed [23:0] gradient_ii [MACS];
+  logic signed [23:0] gradient_qq [MACS];
+  logic signed [23:0] gradient_qi [MACS];
+  logic signed [23:0] gradient_iq [MACS];
+
+  assign error_i = residual[23:12];
+  assign error_q = residual[11:0];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < MACS; j++) begin
+      gradient_ii[j] <= 24'(error_i) * 24'($signed(update_u[j][23:12]));
+      gradient_qq[j] <= 24'(error_q) * 24'($signed(update_u[j][11:0]));
+      gradient_qi[j] <= 24'(error_q) * 24'($signed(update_u[j][23:12]));
+      gradient_iq[j] <= 24'(error_i) * 24'($signed(update_u[j][11:0]));
+    end
+  end
+
+  // Scale the gradient by the step size.
+  // The shift and the enable are taken as the residual's first group reaches
+  // their stages, and held for all twelve groups.
+  logic [4:0]         step_shift;
+  logic               update_enable;
+  logic signed [24:0] gradient_i [MACS];
+  logic signed [24:0] gradient_q [MACS];
+  logic signed [24:0] step_i [MACS];
+  logic signed [24:0] step_q [MACS];
+
+  always_ff @(posedge clk) begin
+    if (phase == 4'd4) begin
+      step_shift <= mu;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_enable <= 1'b0;
+    end else if (phase == 4'd5) begin
+      update_enable <= residual_valid && step_shift != 5'd0;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < MACS; j++) begin
+      gradient_i[j] = 25'(gradient_ii[j]) + 25'(gradient_qq[j]);
+      gradient_q[j] = 25'(gradient_qi[j]) - 25'(gradient_iq[j]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < MACS; j++) begin
+      step_i[j] <= gradient_i[j] >>> step_shift;
+      step_q[j] <= gradient_q[j] >>> step_shift;
+    end
+  end
+
+  // Add into the ring as the group moves from slot 6 to slot 5
+  function automatic logic signed [17:0] saturate18(input logic signed [25:0] value);
+    if (value > 26'sd131071) begin
+      return 18'sd131071;
+    end else if (value < -26'sd131072) begin
+      return -18'sd131072;
+    end
+    return value[17:0];
+  endfunction
+
+  always_comb begin
+    for (int j = 0; j < MACS; j++) begin
+      written_i[j] = saturate18(26'(ring_i[6][j]) + 26'(step_i[j]));
+      written_q[j] = saturate18(26'(ring_q[6][j]) + 26'(step_q[j]));
+      write_tap[j] = update_enable && update_live[j];
+    end
+  end
+
+  assign updating = update_enable;
+
+endmodule

@@ -1,0 +1,65 @@
+// Residual subtractor
+
+module pcc_subtract (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               calculate,
+  input  logic               sample_valid,
+  input  logic [23:0]        sample,
+  input  logic signed [35:0] replica_i,
+  input  logic signed [35:0] replica_q,
+  output logic [23:0]        difference,
+  output logic               out_valid,
+  output logic [23:0]        out_data,
+  output logic [23:0]        residual,
+  output logic               residual_valid
+);
+
+  function automatic logic [11:0] saturate12(input logic signed [21:0] value);
+    if (value > 22'sd2047) begin
+      return 12'h7ff;
+    end else if (value < -22'sd2048) begin
+      return 12'h800;
+    end
+    return value[11:0];
+  endfunction
+
+  // Subtract the scaled replica
+  logic signed [20:0] scaled_i;
+  logic signed [20:0] scaled_q;
+  logic signed [21:0] raw_i;
+  logic signed [21:0] raw_q;
+
+  assign scaled_i = 21'(replica_i >>> 15);
+  assign scaled_q = 21'(replica_q >>> 15);
+  assign raw_i = 22'($signed(sample[23:12])) - 22'(scaled_i);
+  assign raw_q = 22'($signed(sample[11:0])) - 22'(scaled_q);
+  assign difference = {saturate12(raw_i), saturate12(raw_q)};
+
+  // Drive the output for one cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_data <= '0;
+    end else begin
+      out_valid <= calculate && sample_valid;
+      out_data <= (calculate && sample_valid) ? difference : '0;
+    end
+  end
+
+  // Hold the residual for the coefficient update
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      residual_valid <= 1'b0;
+    end else if (calculate) begin
+      residual_valid <= sample_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (calculate) begin
+      residual <= difference;
+    end
+  end
+
+endmodule
