@@ -31,20 +31,48 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_dsp", "period_ns": 8.6805, "target_ns": 8.6805},
-    {"port": "clk_ref", "period_ns": 26.041, "target_ns": 26.041},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_dsp",
+      "period_ns": 8.6805,
+      "target_ns": 8.6805
+    },
+    {
+      "port": "clk_ref",
+      "period_ns": 26.041,
+      "target_ns": 26.041
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_dsp_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_dsp_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ref_n", "active": "low", "sync": false},
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "rst_ref_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pcc_tb",
-    "files": ["tb/pcc_tb.sv"],
+    "files": [
+      "tb/pcc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -65,13 +93,22 @@
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "pcc_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/tridymite_pcc/setup.tcl",
-    "sdc": ["constraints/tridymite_pcc_func.sdc"]
+    "sdc": [
+      "constraints/tridymite_pcc_func.sdc"
+    ]
   },
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

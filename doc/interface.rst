@@ -193,7 +193,8 @@ east edge, in the middle band.
    * - ``cfg_run``
      - in
      - 1
-     - accept a sample in this frame, for processing from the next
+     - accept a sample in this frame, for processing from the next; low in
+       the last frame of a lane reset, after which the lane runs
    * - ``cfg_mu``, ``cfg_main_tap``
      - in
      - 5, 5
@@ -315,12 +316,12 @@ read data 0. A write to a read-only register ends with PSLVERR.
      - ``LOOP_POSITION``
      - RO
      - 0
-     - current ``P``
+     - ``P`` of the current frame or, from phase 7, of the next one
    * - 0x030
      - ``LOOP_PHASE``
      - RO
      - 0
-     - current ``PH``
+     - ``PH``, taken like ``LOOP_POSITION``
    * - 0x034
      - ``LATE_STATUS``
      - RO, W1C

@@ -239,11 +239,19 @@ from positions and phases extrapolated back from the state of frame ``F``
     P(F - i)  = P_F  - i * (0x0001_0000 + D_F)
     PH(F - i) = PH_F - i * FR_F
 
-in the order ``u_{F-1}, u_{F-2}`` in frame ``F``, ``u_{F-3}, u_{F-4}`` in
-frame ``F + 1``, and so on. The refill stops once ``H`` reaches ``TAPS + 1``.
-``H`` counts current and refilled samples together, so after frame ``F + j``
-of a refill it is ``min(TAPS + 1, 3*(j + 1))``. Outside a refill ``H`` grows by
-one a frame up to ``TAPS + 1``.
+Each frame of a refill adds its own sample and two older ones, and the refill
+stops once ``H`` reaches ``TAPS + 1``. ``H`` counts current and refilled
+samples together, so after frame ``F + j`` of a refill it is
+``min(TAPS + 1, 3*(j + 1))``. Outside a refill ``H`` grows by one a frame up to
+``TAPS + 1``. Which older samples a frame computes is left to the RTL, as long
+as every sample is in the delay line before the replica reads it. The lane
+computes its own sample in phase 0 and older samples in phases 4 and 8 in the
+first frame of a refill, and older samples in phases 0 and 4 and its own in
+phase 8 in the frames after, with the newest older sample ``u_{F-1}`` last.
+
+The update with the residual of sample ``n`` always uses the samples
+``u_{n-k}`` that the replica of sample ``n`` used, also when a refill has
+started since.
 
 With 24 taps the window reads of a refill frame are 12, one a cycle, and the
 Farrow and rotator run three times in the frame.
