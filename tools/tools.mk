@@ -1,0 +1,36 @@
+# Tool bindings for the flow
+
+# Commands
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# Synthesis of one level. The caller exports the SYNTH_* variables.
+synthesize = { $(SYNTHESIS) --run-record $(1).run.json tools/synth.tcl > $(1).log 2>&1 \
+  || { tail -20 $(1).log; echo "failed: synthesis, log $(1).log"; exit 1; }; }
+
+# Equivalence reference of one level, without the ports that scan adds:
+# top, output, ports, libraries, sources
+equivalence_reference = $(SYNTHESIS) ref --top $(1) --threads $(THREADS) \
+  $(foreach port,$(3),--remove-port $(port)) $(foreach lib,$(4),--lib $(lib)) --findings $(2).findings -o $(2) $(5) > $(2).log 2>&1
+
+# Equivalence job file: top, libraries, clocks, reference findings
+equivalence_job = tclsh tools/proof_job.tcl $(1) "$(2)" "$(3)" $(THREADS) $(4)
+
+# A layout script in batch, which may fail. The caller exports the FLOW_* variables.
+layout_run = mkdir -p $(dir $(2)) && $(LAYOUT) -exit -threads $(THREADS) $(1) > $(2) 2>&1
+
+# A layout script that stops the recipe when it fails
+layout = { $(call layout_run,$(1),$(2)) || { tail -20 $(2); echo "failed: $(1), log $(2)"; exit 1; }; }
+
+# The same, with its log held to the flow's rules
+layout_checked = $(call layout,$(1),$(2)) && { tools/check_layout_log.sh $(2) || exit 1; }
+
+# A four-state simulation: file list, top, plusargs, log
+SIM_THREADS ?= 4
+simulate_bench = $(SIMULATOR) sim -f $(1) --top $(2) --threads $(SIM_THREADS) $(3) > $(4) 2>&1
+
+# Equivalence proof from a job file. The tool refuses paths through links, so
+# it runs in the job's real folder.
+equivalence = (cd $$(realpath $(1)) && $(EQUIVALENCE) --config $(2) > $(3) 2>&1)
