@@ -1,0 +1,278 @@
+# Tridymite-PCC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# Threads of every synthesis, layout and proof step
+THREADS ?= 8
+
+# Kit
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+# Cell views as sign-off reads them, from the layout platform of the kit; the
+# SRAMs' from the kit itself
+CELL_LEF := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef
+CELL_LIB_slow := $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_typ := $(KIT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast := $(KIT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_LEF := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+SRAM_LIB_slow := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+SRAM_LIB_typ := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+SRAM_LIB_fast := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# Sources. TAPS=N builds every step from a copy of the package with that
+# many taps, in a build folder of its own.
+TAPS ?=
+PACKAGE := rtl/pcc_pkg.sv
+ifeq ($(TAPS),)
+FLOW := build/flow
+PACKAGE_BUILT := $(PACKAGE)
+else
+FLOW := build/flow/taps$(TAPS)
+PACKAGE_BUILT := $(FLOW)/rtl/pcc_pkg.sv
+endif
+design_files = $(shell python3 -c 'import json; print(*json.load(open("designs/$(1).json"))["files"])')
+LANE_RTL ?= $(call design_files,pcc_lane)
+TOP_RTL ?= $(call design_files,tridymite_pcc)
+built_rtl = $(patsubst $(PACKAGE),$(PACKAGE_BUILT),$(1))
+
+# The spine SRAMs stand R90 in the spine; SPINE_SRAMS=strip tries the
+# fallback strip below lane 3, in a build folder of its own.
+SPINE_SRAMS ?= spine
+LANE := $(FLOW)/pcc_lane
+TOP := $(FLOW)/tridymite_pcc$(if $(filter strip,$(SPINE_SRAMS)),_strip)
+export FLOW_SPINE_SRAMS := $(SPINE_SRAMS)
+
+include tools/tools.mk
+-include mk/*.mk
+
+.PHONY: all flow lane top ci FORCE
+all: flow
+flow: lane top
+lane: place-pcc_lane abstract-pcc_lane
+top: place-tridymite_pcc
+
+# Content of a step's inputs: the stamp changes only when a file or setting does
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Package copy for another tap count
+$(FLOW)/rtl/pcc_pkg.sv: $(PACKAGE)
+	@mkdir -p $(@D)
+	sed -E 's/(parameter int TAPS = )[0-9]+/\1$(TAPS)/' $< > $@
+	grep -q 'parameter int TAPS = $(TAPS);' $@
+
+# Settings that every layout script reads
+export FLOW_THREADS := $(THREADS)
+export FLOW_CELL_LEF := $(CELL_LEF)
+export FLOW_SRAM_LEF := $(SRAM_LEF)
+export FLOW_LIB_slow := $(CELL_LIB_slow) $(SRAM_LIB_slow)
+export FLOW_LIB_typ := $(CELL_LIB_typ) $(SRAM_LIB_typ)
+export FLOW_LIB_fast := $(CELL_LIB_fast) $(SRAM_LIB_fast)
+export FLOW_RC := $(KIT_PLATFORM)/setRC.tcl
+export FLOW_DONT_USE := $(DONT_USE)
+
+# Kit files that every step reads
+KIT_VIEWS := $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_slow) $(SRAM_LIB_slow)
+
+# Synthesis ------------------------------------------------------------------
+
+SYNTH_SETTINGS = $(THREADS) $(DONT_USE) $(TAPS)
+
+$(LANE)/1_synth.inputs: $(call built_rtl,$(LANE_RTL)) constraints/pcc_lane_func.sdc tools/synth.tcl $(KIT_VIEWS) FORCE
+	$(call stamp,$(SYNTH_SETTINGS))
+
+$(FLOW)/tridymite_pcc/1_synth.inputs: $(call built_rtl,$(TOP_RTL)) constraints/tridymite_pcc_func.sdc tools/synth.tcl $(KIT_VIEWS) FORCE
+	$(call stamp,$(SYNTH_SETTINGS))
+
+$(FLOW)/%/1_synth.v: $(FLOW)/%/1_synth.inputs
+	@echo "synthesis of $*"
+	rm -rf $(@D)/synth && mkdir -p $(@D)/reports $(@D)/synth
+	@export SYNTH_TOP=$* SYNTH_OUT=$(@D)/synth SYNTH_THREADS=$(THREADS) \
+	  SYNTH_LIBERTY="$(CELL_LIB_slow) $(SRAM_LIB_slow)" SYNTH_LEF="$(CELL_LEF) $(SRAM_LEF)" \
+	  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_FILES="$(call built_rtl,$(SYNTH_RTL_$*))" \
+	  SYNTH_SDC=constraints/$*_func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	  SYNTH_BLACKBOX="$(SYNTH_BLACKBOX_$*)" SYNTH_FLAT_NAMES="$(SYNTH_FLAT_NAMES_$*)"; \
+	$(call synthesize,$(@D)/synth/synth)
+	cp $(@D)/synth/$*.v $@
+	tclsh flow/cell_counts.tcl $@ $* > $(@D)/reports/1_synth_cells.txt
+	@sed -n '1,40p' $(@D)/reports/1_synth_cells.txt
+
+SYNTH_RTL_pcc_lane = $(LANE_RTL)
+SYNTH_RTL_tridymite_pcc = $(TOP_RTL)
+SYNTH_BLACKBOX_tridymite_pcc := pcc_lane
+SYNTH_FLAT_NAMES_tridymite_pcc := $(foreach lane,0 1 2 3,u_clock_reset.u_lane_gate$(lane).u_cell)
+
+.PHONY: synth-pcc_lane synth-tridymite_pcc
+synth-pcc_lane: $(LANE)/1_synth.v
+synth-tridymite_pcc: $(FLOW)/tridymite_pcc/1_synth.v
+
+# Lane layout ----------------------------------------------------------------
+
+LANE_FLOW := flow/lib.tcl flow/scan.tcl flow/pcc_lane/setup.tcl
+
+$(LANE)/2_floorplan.inputs: $(LANE)/1_synth.v $(LANE_FLOW) flow/floorplan.tcl flow/pcc_lane/floorplan.tcl \
+  flow/pcc_lane/grid.tcl flow/tracks.tcl constraints/pcc_lane_func.sdc $(KIT_VIEWS) FORCE
+	$(call stamp,$(THREADS))
+
+$(LANE)/2_floorplan.odb $(LANE)/2_floorplan.def &: $(LANE)/2_floorplan.inputs
+	@echo "floorplan of pcc_lane"
+	@export FLOW_LEVEL=pcc_lane FLOW_DIR=$(LANE) FLOW_NETLIST=$(LANE)/1_synth.v; \
+	  $(call layout_checked,flow/floorplan.tcl,$(LANE)/logs/2_floorplan.log)
+
+$(LANE)/3_place_global.inputs: $(LANE)/2_floorplan.odb $(LANE_FLOW) flow/place_global.tcl FORCE
+	$(call stamp,$(THREADS))
+
+$(LANE)/3_place_global.odb $(LANE)/3_place_global.def $(LANE)/3_place_global.v &: $(LANE)/3_place_global.inputs
+	@echo "global placement of pcc_lane"
+	@export FLOW_LEVEL=pcc_lane FLOW_DIR=$(LANE); $(call layout_checked,flow/place_global.tcl,$(LANE)/logs/3_place_global.log)
+
+$(LANE)/4_place.inputs: $(LANE)/3_place_global.odb $(LANE_FLOW) flow/place_detail.tcl FORCE
+	$(call stamp,$(THREADS))
+
+$(LANE)/4_place.odb $(LANE)/4_place.def $(LANE)/4_place.v &: $(LANE)/4_place.inputs
+	@echo "detailed placement of pcc_lane"
+	@export FLOW_LEVEL=pcc_lane FLOW_DIR=$(LANE); $(call layout_checked,flow/place_detail.tcl,$(LANE)/logs/4_place.log)
+
+# The lane's views for the top, one corner a session
+LANE_VIEWS := $(LANE)/abstract/pcc_lane.lef $(foreach corner,slow typ fast,$(LANE)/abstract/pcc_lane_$(corner).lib)
+
+$(LANE)/views.inputs: $(LANE)/4_place.odb flow/lib.tcl flow/abstract.tcl constraints/pcc_lane_func.sdc \
+  $(CELL_LIB_typ) $(SRAM_LIB_typ) $(CELL_LIB_fast) $(SRAM_LIB_fast) FORCE
+	$(call stamp,$(THREADS))
+
+$(LANE_VIEWS) &: $(LANE)/views.inputs
+	@echo "views of pcc_lane"
+	@for corner in slow typ fast; do \
+	  export FLOW_LEVEL=pcc_lane FLOW_DIR=$(LANE) FLOW_CORNER=$$corner; \
+	    $(call layout_checked,flow/abstract.tcl,$(LANE)/logs/5_views_$$corner.log); \
+	done
+
+.PHONY: floorplan-pcc_lane place_global-pcc_lane place-pcc_lane abstract-pcc_lane
+floorplan-pcc_lane: $(LANE)/2_floorplan.odb
+place_global-pcc_lane: $(LANE)/3_place_global.odb
+place-pcc_lane: $(LANE)/4_place.odb
+abstract-pcc_lane: $(LANE_VIEWS)
+
+# Top layout -----------------------------------------------------------------
+
+TOP_FLOW := flow/lib.tcl flow/scan.tcl flow/tridymite_pcc/setup.tcl
+
+$(TOP)/2_floorplan.inputs: $(FLOW)/tridymite_pcc/1_synth.v $(LANE_VIEWS) $(TOP_FLOW) flow/floorplan.tcl \
+  flow/tridymite_pcc/floorplan.tcl flow/tridymite_pcc/grid.tcl flow/tridymite_pcc/segments.tcl flow/tracks.tcl \
+  constraints/tridymite_pcc_func.sdc $(KIT_VIEWS) FORCE
+	$(call stamp,$(THREADS) $(SPINE_SRAMS))
+
+$(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def &: $(TOP)/2_floorplan.inputs
+	@echo "floorplan of tridymite_pcc with the spine SRAMs in the $(SPINE_SRAMS)"
+	@export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract FLOW_NETLIST=$(FLOW)/tridymite_pcc/1_synth.v; \
+	  $(call layout_checked,flow/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
+
+$(TOP)/3_place_global.inputs: $(TOP)/2_floorplan.odb $(TOP_FLOW) flow/place_global.tcl FORCE
+	$(call stamp,$(THREADS))
+
+$(TOP)/3_place_global.odb $(TOP)/3_place_global.def $(TOP)/3_place_global.v &: $(TOP)/3_place_global.inputs
+	@echo "global placement of tridymite_pcc"
+	@export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract; \
+	  $(call layout_checked,flow/place_global.tcl,$(TOP)/logs/3_place_global.log)
+
+$(TOP)/4_place.inputs: $(TOP)/3_place_global.odb $(TOP_FLOW) flow/place_detail.tcl FORCE
+	$(call stamp,$(THREADS))
+
+$(TOP)/4_place.odb $(TOP)/4_place.def $(TOP)/4_place.v &: $(TOP)/4_place.inputs
+	@echo "detailed placement of tridymite_pcc"
+	@export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract; \
+	  $(call layout_checked,flow/place_detail.tcl,$(TOP)/logs/4_place.log)
+
+.PHONY: floorplan-tridymite_pcc place_global-tridymite_pcc place-tridymite_pcc
+floorplan-tridymite_pcc: $(TOP)/2_floorplan.odb
+place_global-tridymite_pcc: $(TOP)/3_place_global.odb
+place-tridymite_pcc: $(TOP)/4_place.odb
+
+# Checks for CI --------------------------------------------------------------
+
+# The lane through global placement, its floorplan check and its proof
+ci: place_global-pcc_lane check-floorplan-pcc_lane check-floorplan-cases check-layout-log-case equivalence-pcc_lane \
+  early-pcc_lane early-tridymite_pcc
+
+.PHONY: check-floorplan-pcc_lane check-floorplan-tridymite_pcc
+check-floorplan-pcc_lane: $(LANE)/3_place_global.odb
+	@echo "floorplan check of pcc_lane"
+	@export FLOW_LEVEL=pcc_lane FLOW_DIR=$(LANE); \
+	  $(call layout,scripts/check_floorplan.tcl,$(LANE)/logs/check_floorplan.log)
+	@grep -E '^(PASS|FAIL)' $(LANE)/logs/check_floorplan.log
+
+check-floorplan-tridymite_pcc: $(TOP)/3_place_global.odb
+	@echo "floorplan check of tridymite_pcc"
+	@export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract; \
+	  $(call layout,scripts/check_floorplan.tcl,$(TOP)/logs/check_floorplan.log)
+	@grep -E '^(PASS|FAIL)' $(TOP)/logs/check_floorplan.log
+
+# The floorplan check must fail on the bad case, at each fault planted in it
+.PHONY: check-floorplan-cases
+check-floorplan-cases: $(LANE)/3_place_global.odb
+	@echo "floorplan check on tests/cases/floorplan_bad_lane.tcl"
+	@if (export FLOW_LEVEL=pcc_lane FLOW_DIR=$(LANE) FLOW_CASE=tests/cases/floorplan_bad_lane.tcl; \
+	  $(call layout_run,scripts/check_floorplan.tcl,$(LANE)/logs/floorplan_bad_lane.log)); then \
+	  echo "the check passed a bad floorplan"; exit 1; \
+	fi
+	@for check in snapshot_sram pin_sides 'chain_scan_in\[1\]'; do \
+	  grep -E "^FAIL $$check:" $(LANE)/logs/floorplan_bad_lane.log || { echo "the check missed the fault in $$check"; exit 1; }; \
+	done
+	@echo "the check failed the bad floorplan at each fault"
+
+# The layout log check must fail on constraints that match nothing
+.PHONY: check-layout-log-case
+check-layout-log-case:
+	@if tools/check_layout_log.sh tools/log_excerpts/unmatched_constraints.log; then \
+	  echo "the log check passed unmatched constraints"; exit 1; \
+	fi
+	@echo "the log check failed the unmatched constraints"
+
+# Equivalence of the stitched lane netlist with its RTL
+LANE_PROOF := $(LANE)/proof
+$(LANE_PROOF)/inputs/reference.v: $(call built_rtl,$(LANE_RTL))
+	@mkdir -p $(@D)
+	@echo "equivalence reference of pcc_lane"
+	@$(call equivalence_reference,pcc_lane,$@,scan_out,$(CELL_LIB_slow) $(SRAM_LIB_slow),$(call built_rtl,$(LANE_RTL)))
+
+$(LANE_PROOF)/inputs/netlist.v: $(LANE)/3_place_global.v
+	@mkdir -p $(@D)
+	tclsh flow/scan_outputs.tcl $< $@
+	rm -rf $(@D)/stages && cp -r $(LANE)/synth/stages $(@D)/stages
+
+$(LANE_PROOF)/job.yaml: tools/proof_job.tcl $(LANE_PROOF)/inputs/reference.v
+	$(call equivalence_job,pcc_lane,$(CELL_LIB_slow) $(SRAM_LIB_slow),clk_lane clk_ref,$(LANE_PROOF)/inputs/reference.v.findings) > $@
+
+.PHONY: equivalence-pcc_lane
+equivalence-pcc_lane: $(LANE_PROOF)/inputs/reference.v $(LANE_PROOF)/inputs/netlist.v $(LANE_PROOF)/job.yaml
+	@echo "equivalence of the stitched pcc_lane netlist with its RTL"
+	@$(call equivalence,$(LANE_PROOF),job.yaml,proof.log) || { tail -12 $(LANE_PROOF)/proof.log; exit 1; }
+	tail -5 $(LANE_PROOF)/proof.log
+
+# Sign-off's early checks on each level's placed or synthesized design
+.PHONY: early-pcc_lane early-tridymite_pcc
+early-pcc_lane: $(LANE)/3_place_global.def
+	signoff run signoff/pcc_lane.toml --early $<
+
+early-tridymite_pcc: $(FLOW)/tridymite_pcc/1_synth.v $(LANE_VIEWS)
+	signoff run signoff/tridymite_pcc.toml --early $<
+
+# Tap counts for the size record
+.PHONY: synth-taps
+synth-taps:
+	for taps in 16 24 25; do $(MAKE) TAPS=$$taps synth-pcc_lane; done
+	for taps in 16 24 25; do \
+	  echo "TAPS=$$taps"; grep -E '^(level|total)' build/flow/taps$$taps/pcc_lane/reports/1_synth_cells.txt; \
+	done
+
+FORCE:

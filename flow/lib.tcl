@@ -1,0 +1,198 @@
+# Layout flow library
+
+set flow_level $::env(FLOW_LEVEL)
+set flow_dir $::env(FLOW_DIR)
+set flow_root [file normalize [file join [file dirname [info script]] ..]]
+file mkdir $flow_dir/reports
+
+set_thread_count $::env(FLOW_THREADS)
+
+# Kit and block views
+proc read_views {corner} {
+  foreach lef [concat $::env(FLOW_CELL_LEF) $::env(FLOW_SRAM_LEF)] {
+    read_lef $lef
+  }
+  if {$::flow_level eq "tridymite_pcc"} {
+    read_lef $::env(FLOW_LANE_VIEWS)/pcc_lane.lef
+  }
+  read_libraries $corner
+}
+
+proc read_libraries {corner} {
+  foreach lib $::env(FLOW_LIB_$corner) {
+    read_liberty $lib
+  }
+  if {$::flow_level eq "tridymite_pcc"} {
+    read_liberty $::env(FLOW_LANE_VIEWS)/pcc_lane_$corner.lib
+  }
+  set_dont_use $::env(FLOW_DONT_USE)
+}
+
+# Functional constraints with scan_en left free, and the kit's wire values
+proc read_constraints {} {
+  set ::flow_scan_free 1
+  read_sdc $::flow_root/constraints/${::flow_level}_func.sdc
+  source $::env(FLOW_RC)
+}
+
+# Stages pass on as a database, with a DEF for the open tools
+proc load_stage {name} {
+  read_db $::flow_dir/$name.odb
+  read_libraries slow
+  read_constraints
+}
+
+proc save_stage {name {netlist 0}} {
+  write_db $::flow_dir/$name.odb
+  write_def $::flow_dir/$name.def
+  if {$netlist} {
+    write_verilog $::flow_dir/$name.v
+  }
+}
+
+# Stop the flow on a failed check, after printing it
+proc flow_fail {message} {
+  puts "FLOW ERROR: $message"
+  exit 1
+}
+
+# Placement site size in microns
+proc site_size {} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set row [lindex [[ord::get_db_block] getRows] 0]
+  if {$row ne ""} {
+    set site [$row getSite]
+  } else {
+    foreach lib [[ord::get_db] getLibs] {
+      set site [$lib findSite CoreSite]
+      if {$site ne "NULL"} break
+    }
+  }
+  return [list [expr {double([$site getWidth]) / $units}] [expr {double([$site getHeight]) / $units}]]
+}
+
+# Round a coordinate down onto a grid that starts at origin
+proc snap_down {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+proc instances_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# An endpoint that only a set_max_delay reaches, which check_setup counts as open
+proc bounded_by_path_delay {name} {
+  set pins [get_pins -quiet $name]
+  if {![llength $pins]} { return 0 }
+  set ends [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+  if {![llength $ends]} { return 0 }
+  return [expr {abs([get_property [lindex $ends 0] slack]) < 1e6}]
+}
+
+# Each endpoint, input and output has a constraint, but the inputs named
+proc check_constrained {report untimed} {
+  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -generated_clocks -loops > $report
+  set file [open $report]
+  set open {}
+  set heading ""
+  while {[gets $file line] >= 0} {
+    if {[string match "Warning:*" $line]} {
+      set heading $line
+    } elseif {[regexp {^\s+(\S+)} $line -> name]} {
+      if {[string match "*missing set_input_delay*" $heading] && $name in $untimed} continue
+      if {[string match "*unconstrained endpoints*" $heading] && [bounded_by_path_delay $name]} continue
+      lappend open "$heading $name"
+    }
+  }
+  close $file
+  if {[llength $open]} {
+    puts [join [lrange $open 0 20] \n]
+    flow_fail "[llength $open] pins or ports are left unconstrained, see $report"
+  }
+  puts "every endpoint and port constrained"
+}
+
+# Every macro sits inside the core, on the grid, and overlaps nothing
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isPlaced]} { flow_fail "macro $name is not placed" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      flow_fail "macro $name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} { flow_fail "macro $name is off the manufacturing grid" }
+    foreach other $macros {
+      if {$other eq $inst} continue
+      set next [$other getBBox]
+      if {min([$box xMax], [$next xMax]) > max([$box xMin], [$next xMin])
+          && min([$box yMax], [$next yMax]) > max([$box yMin], [$next yMin])} {
+        flow_fail "macros $name and [$other getName] overlap"
+      }
+    }
+  }
+  puts "macros legal: [llength $macros]"
+}
+
+# Every supply pin is on a supply net, and each supply net is in one piece
+proc check_supplies {{stage ""}} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open} { flow_fail "$open supply pins are unconnected" }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net {*}$stage} message]} {
+      flow_fail "supply net $net is not in one piece: $message"
+    }
+  }
+  puts "supplies connected"
+}
+
+# Die, core and utilization of cells and macros
+proc report_utilization {report} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set die [$block getDieArea]
+  set file [open $report w]
+  puts $file [format "die_um %.2f x %.2f" [expr {double([$die dx]) / $units}] [expr {double([$die dy]) / $units}]]
+  puts $file [format "core_um %.2f x %.2f" [expr {double([$core dx]) / $units}] [expr {double([$core dy]) / $units}]]
+  puts $file [format "core_area_um2 %.0f" $core_area]
+  puts $file [format "cells %d" $cells]
+  puts $file [format "cell_area_um2 %.0f" $cell_area]
+  puts $file [format "macro_area_um2 %.0f" $macro_area]
+  puts $file [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  close $file
+  puts [read [set file [open $report]]][close $file]
+}

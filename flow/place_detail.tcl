@@ -1,0 +1,32 @@
+# Repair and detailed placement
+
+source [file join [file dirname [info script]] lib.tcl]
+source $flow_root/flow/$flow_level/setup.tcl
+
+load_stage 3_place_global
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# A buffer at every port, then buffer trees, slew and load, the scan enable among them
+buffer_ports
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+
+# Placed timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+set timing $flow_dir/reports/4_place_timing.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $timing
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_utilization $flow_dir/reports/4_place_utilization.txt
+
+save_stage 4_place 1

@@ -1,0 +1,119 @@
+# tridymite_pcc floorplan
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+lassign [site_size] site_width row_height
+
+# Outline from the lane's abstract
+set lanes [instances_of $lane_master]
+if {[llength $lanes] != [llength $lane_instances]} {
+  flow_fail "expected [llength $lane_instances] instances of $lane_master, found [llength $lanes]"
+}
+set lane_width [expr {double([[[lindex $lanes 0] getMaster] getWidth]) / $units}]
+set lane_height [expr {double([[[lindex $lanes 0] getMaster] getHeight]) / $units}]
+set lane_count [llength $lane_instances]
+set die_width [expr {ceil(($lane_margin + $lane_width + $spine_width) / $site_width) * $site_width}]
+set die_height [expr {$lane_count * $lane_height + ($lane_count - 1) * $lane_gap + 2 * $lane_margin}]
+if {$spine_sram_place eq "strip"} {
+  set die_height [expr {$die_height + $strip_height}]
+}
+set die_height [expr {ceil($die_height / $row_height) * $row_height}]
+puts [format "die %.2f x %.2f um, lane %.2f x %.2f um" $die_width $die_height $lane_width $lane_height]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $flow_root/flow/tracks.tcl
+
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $units}]
+set core_right [expr {double([$core xMax]) / $units}]
+set core_bottom [expr {double([$core yMin]) / $units}]
+set core_top [expr {double([$core yMax]) / $units}]
+
+# Lanes stacked on the west, lane 0 at the north
+set lane_x [snap_down $lane_margin $core_left $site_width]
+set lane_top [expr {$die_height - $lane_margin}]
+set index 0
+foreach name $lane_instances {
+  set lane_y [snap_down [expr {$lane_top - ($index + 1) * $lane_height - $index * $lane_gap}] $core_bottom $row_height]
+  place_macro -macro_name $name -location [list $lane_x $lane_y] -orientation R0 -exact
+  [$block findInst $name] setPlacementStatus LOCKED
+  dict set lane_band $name [list $lane_y [expr {$lane_y + $lane_height}]]
+  incr index
+}
+set spine_left [expr {$lane_x + $lane_width}]
+
+# Spine SRAMs
+set srams [instances_of $spine_sram]
+if {[llength $srams] != [llength $spine_sram_instances]} {
+  flow_fail "expected [llength $spine_sram_instances] instances of $spine_sram"
+}
+set sram_width [expr {double([[[lindex $srams 0] getMaster] getWidth]) / $units}]
+set sram_height [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $units}]
+foreach name $spine_sram_instances lane $spine_sram_lanes {
+  set inst [lindex [lmap sram $srams {expr {[string match $name.* [$sram getName]] ? $sram : [continue]}}] 0]
+  if {$inst eq ""} { flow_fail "no $spine_sram under $name" }
+  if {$spine_sram_place eq "spine"} {
+    # Turned R90 the SRAM is sram_height wide, pins on its west side.
+    lassign [dict get $lane_band $lane] band_low band_high
+    set x [snap_down [expr {$core_right - $sram_height}] $core_left $site_width]
+    set y [snap_down [expr {($band_low + $band_high - $sram_width) / 2}] $core_bottom $row_height]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R90 -exact
+  } else {
+    set index [lsearch $spine_sram_instances $name]
+    set x [snap_down [expr {$lane_x + $index * ($sram_width + 2 * $sram_halo)}] $core_left $site_width]
+    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R0 -exact
+  }
+  $inst setPlacementStatus LOCKED
+}
+
+# Rows stop close to the lanes, so that port buffers and repeaters have room
+# in the margin and the channels; the SRAMs keep a wider halo of blockages.
+cut_rows -halo_width_x $lane_halo -halo_width_y $lane_halo
+foreach inst $srams {
+  set box [$inst getBBox]
+  set halo [expr {round($sram_halo * $units)}]
+  odb::dbBlockage_create $block [expr {max([$core xMin], [$box xMin] - $halo)}] [expr {max([$core yMin], [$box yMin] - $halo)}] \
+    [expr {min([$core xMax], [$box xMax] + $halo)}] [expr {min([$core yMax], [$box yMax] + $halo)}]
+}
+
+# Each lane's sample ports face the span of its west pins
+set pin_low Inf
+set pin_high -Inf
+foreach mterm [[[lindex $lanes 0] getMaster] getMTerms] {
+  if {![string match {in_*} [$mterm getName]] && ![string match {out_*} [$mterm getName]]} continue
+  set box [$mterm getBBox]
+  set pin_low [expr {min($pin_low, double([$box yMin]) / $units)}]
+  set pin_high [expr {max($pin_high, double([$box yMax]) / $units)}]
+}
+set index 0
+foreach name $lane_instances {
+  lassign [dict get $lane_band $name] band_low band_high
+  set band_high [expr {$band_low + $pin_high + 10.0}]
+  set band_low [expr {$band_low + $pin_low - 10.0}]
+  set pattern [format $lane_pin_pattern $index]
+  set pins [lmap bterm [$block getBTerms] {expr {[string match $pattern [$bterm getName]] ? [$bterm getName] : [continue]}}]
+  set_io_pin_constraint -pin_names $pins -region left:[format %.2f $band_low]-[format %.2f $band_high]
+  incr index
+}
+
+proc pins_matching {patterns} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { lappend found [$bterm getName]; break }
+    }
+  }
+  return $found
+}
+
+# Reference north and APB south over the spine, clock, reset and test east
+set spine_low [format %.2f $spine_left]
+set spine_high [format %.2f $die_width]
+set_io_pin_constraint -pin_names [pins_matching $north_pins] -region top:$spine_low-$spine_high
+set_io_pin_constraint -pin_names [pins_matching $south_pins] -region bottom:$spine_low-$spine_high
+set middle [expr {$die_height / 2}]
+set_io_pin_constraint -pin_names [pins_matching $east_pins] \
+  -region right:[format %.2f [expr {$middle - $east_pin_span / 2}]]-[format %.2f [expr {$middle + $east_pin_span / 2}]]
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

@@ -1,0 +1,36 @@
+# tridymite_pcc power grid
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Spine: Metal1 rails and TopMetal1 straps; TopMetal2 straps over the whole die
+define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid top -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid top -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch -offset $top_strap_offset
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
+
+# Lanes: their TopMetal1 supply pins joined from TopMetal2
+define_pdn_grid -name lanes -macro -cells $lane_master -halo {0 0}
+add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
+
+# Spine SRAMs. Turned R90 their Metal4 supply pins lie across the TopMetal1
+# straps and join them directly; R0 in the strip they run upright and take
+# Metal5 straps across, as in the lane.
+define_pdn_grid -name srams -macro -cells $spine_sram -halo {0 0}
+if {$spine_sram_place eq "spine"} {
+  add_pdn_connect -grid srams -layers {Metal4 TopMetal1}
+} else {
+  add_pdn_stripe -grid srams -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2}]
+  add_pdn_connect -grid srams -layers {Metal4 Metal5}
+  add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
+}
+
+pdngen

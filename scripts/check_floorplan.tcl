@@ -1,0 +1,381 @@
+# Floorplan and scan check of a placed level
+
+set level $::env(FLOW_LEVEL)
+set dir $::env(FLOW_DIR)
+set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "3_place_global"}]
+set root [file normalize [file join [file dirname [info script]] ..]]
+set flow_level $level
+set flow_dir $dir
+
+proc flow_fail {message} {
+  puts "FAIL setup: $message"
+  exit 1
+}
+proc site_size {} { return {0.48 3.78} }
+source $root/flow/$level/setup.tcl
+
+read_db $dir/$stage.odb
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+puts "checking $dir/$stage.odb of $level"
+
+set failures 0
+proc verdict {name ok detail} {
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr ::failures
+  }
+}
+
+proc microns {value} { return [expr {double($value) / $::units}] }
+
+proc masters_of {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} { lappend found $inst }
+  }
+  return $found
+}
+
+# The specification's figure for a key of the level's locked limits
+proc limit_value {section key} {
+  set file [open $::root/signoff/$::level.limits.toml]
+  set current ""
+  set value ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*\[([^\]]+)\]} $line -> current]} continue
+    if {$current eq $section && [regexp "^\\s*$key\\s*=\\s*\"?(\[^\"\]+)\"?" $line -> value]} break
+  }
+  close $file
+  return [string trim $value]
+}
+
+# A bad case edits the database before the checks
+if {[info exists ::env(FLOW_CASE)]} {
+  puts "applying case $::env(FLOW_CASE)"
+  source $::env(FLOW_CASE)
+}
+
+# Utilization of the partition against the specification's 52%
+puts "utilization"
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} continue
+  set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+if {$level eq "pcc_lane"} {
+  verdict utilization_setting [expr {abs($target_utilization - 0.52) < 1e-9}] "target [expr {100 * $target_utilization}]%, specification 52%"
+  verdict utilization [expr {$utilization <= 100.0 * $target_utilization + 1e-6}] \
+    [format "%.1f%% of a %.0f um2 core, at most %.1f%% before the tree" $utilization $core_area [expr {100 * $target_utilization}]]
+} else {
+  puts [format "note utilization: %.1f%% of the top's core, lanes counted as macros; no target at this level" $utilization]
+}
+
+# Keep-outs: every SRAM halo is covered by a placement blockage, no row
+# reaches into the halo of any other macro, and once cells are legal none
+# stands in a halo.
+# Global placement leaves buffers from timing repair unlegalized, so cells are
+# judged only from detailed placement on.
+puts "keep-outs"
+proc halo_box {inst x y} {
+  set box [$inst getBBox]
+  set hx [expr {round($x * $::units)}]
+  set hy [expr {round($y * $::units)}]
+  return [list [expr {max([$::core xMin], [$box xMin] - $hx)}] [expr {max([$::core yMin], [$box yMin] - $hy)}] \
+    [expr {min([$::core xMax], [$box xMax] + $hx)}] [expr {min([$::core yMax], [$box yMax] + $hy)}]]
+}
+proc inside {x0 y0 x1 y1 zone} {
+  lassign $zone zx0 zy0 zx1 zy1
+  return [expr {min($x1, $zx1) > max($x0, $zx0) && min($y1, $zy1) > max($y0, $zy0)}]
+}
+set zones {}
+set blocked {}
+if {$level eq "pcc_lane"} {
+  foreach inst [concat [masters_of $window_sram] [masters_of $snapshot_sram]] {
+    lappend zones [$inst getName] [halo_box $inst $sram_halo_x $sram_halo_y]
+    lappend blocked [$inst getName]
+  }
+} else {
+  foreach inst [masters_of $spine_sram] {
+    lappend zones [$inst getName] [halo_box $inst $sram_halo $sram_halo]
+    lappend blocked [$inst getName]
+  }
+  foreach inst [masters_of $lane_master] {
+    lappend zones [$inst getName] [halo_box $inst $lane_halo $lane_halo]
+  }
+}
+set problems {}
+foreach {name zone} $zones {
+  lassign $zone zx0 zy0 zx1 zy1
+  if {$name in $blocked} {
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {![$blockage isSoft] && [$box xMin] <= $zx0 && [$box yMin] <= $zy0 && [$box xMax] >= $zx1 && [$box yMax] >= $zy1} { set covered 1 }
+    }
+    if {!$covered} { lappend problems "no blockage covers the halo of $name" }
+  }
+  foreach row [$block getRows] {
+    if {$name in $blocked} break
+    set box [$row getBBox]
+    if {[inside [$box xMin] [$box yMin] [$box xMax] [$box yMax] $zone]} {
+      lappend problems "row [$row getName] reaches into the halo of $name"
+      break
+    }
+  }
+}
+if {$stage ne "3_place_global"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach {name zone} $zones {
+      if {[inside [$box xMin] [$box yMin] [$box xMax] [$box yMax] $zone]} {
+        lappend problems "[$inst getName] in the halo of $name"
+      }
+    }
+  }
+}
+verdict keep_outs [expr {![llength $problems]}] [expr {[llength $problems] ? "[llength $problems] faults, such as [lindex $problems 0]" : "[expr {[llength $zones] / 2}] macro halos kept clear"}]
+
+# Macro places and orientations
+puts "macros"
+proc flush {inst side} {
+  set box [$inst getBBox]
+  switch $side {
+    north { return [expr {abs([$::core yMax] - [$box yMax]) < [$::block getDbUnitsPerMicron] * 3.78}] }
+    south { return [expr {abs([$box yMin] - [$::core yMin]) < [$::block getDbUnitsPerMicron] * 3.78}] }
+    east { return [expr {abs([$::core xMax] - [$box xMax]) < [$::block getDbUnitsPerMicron] * 0.48}] }
+  }
+}
+if {$level eq "pcc_lane"} {
+  set window [masters_of $window_sram]
+  set snapshot [masters_of $snapshot_sram]
+  verdict window_sram [expr {[llength $window] == 1 && [[lindex $window 0] getOrient] eq "R0" && [flush [lindex $window 0] north] && [flush [lindex $window 0] east]}] \
+    "two-port SRAM R0 on the north edge at the east end, pins south"
+  verdict snapshot_sram [expr {[llength $snapshot] == 1 && [[lindex $snapshot 0] getOrient] eq "MX" && [flush [lindex $snapshot 0] south] && [flush [lindex $snapshot 0] east]}] \
+    "single-port SRAM MX on the south edge at the east end, pins north"
+} else {
+  set lanes [lmap name $lane_instances {$block findInst $name}]
+  set order_ok 1
+  set previous Inf
+  foreach lane $lanes {
+    set box [$lane getBBox]
+    if {$lane eq "NULL" || [$lane getOrient] ne "R0" || [$box yMin] >= $previous || abs([microns [$box xMin]] - $lane_margin) > 0.5} { set order_ok 0; break }
+    set previous [$box yMin]
+  }
+  verdict lanes $order_ok "lanes R0, $lane_margin um from the west edge, lane 0 at the north"
+  set spine_ok 1
+  foreach sram [masters_of $spine_sram] {
+    if {$spine_sram_place eq "spine"} {
+      if {[$sram getOrient] ni {R90} || ![flush $sram east]} { set spine_ok 0 }
+    } else {
+      if {[$sram getOrient] ne "R0" || ![flush $sram south]} { set spine_ok 0 }
+    }
+  }
+  verdict spine_srams [expr {$spine_ok && [llength [masters_of $spine_sram]] == 2}] "two SRAMs placed as '$spine_sram_place' says"
+}
+
+# Pin sides
+puts "pins"
+proc pin_side {bterm} {
+  set box [$bterm getBBox]
+  if {[$box xMin] <= [$::die xMin]} { return west }
+  if {[$box xMax] >= [$::die xMax]} { return east }
+  if {[$box yMax] >= [$::die yMax]} { return north }
+  if {[$box yMin] <= [$::die yMin]} { return south }
+  return inside
+}
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+set misplaced {}
+set checked 0
+if {$level eq "pcc_lane"} {
+  # The band between the SRAMs as the settings place them
+  set window [lindex [masters_of $window_sram] 0]
+  set snapshot [lindex [masters_of $snapshot_sram] 0]
+  set band_low [expr {[$core yMin] + [[$snapshot getMaster] getHeight]}]
+  set band_high [expr {[$core yMax] - [[$window getMaster] getHeight]}]
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set side [pin_side $bterm]
+  set box [$bterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  incr checked
+  if {$level eq "pcc_lane"} {
+    set want [expr {[matches $name $west_pins] ? "west" : "east"}]
+    set ok [expr {$side eq $want && $y > $band_low && $y < $band_high}]
+  } else {
+    set want ""
+    set index 0
+    foreach lane $lane_instances {
+      if {[string match [format $lane_pin_pattern $index] $name]} {
+        set want west
+        set lane_box [[$block findInst $lane] getBBox]
+        set ok [expr {$side eq "west" && $y > [$lane_box yMin] && $y < [$lane_box yMax]}]
+      }
+      incr index
+    }
+    if {$want eq ""} {
+      if {[matches $name $north_pins]} {
+        set want north
+      } elseif {[matches $name $south_pins]} {
+        set want south
+      } else {
+        set want east
+      }
+      set ok [expr {$side eq $want}]
+    }
+  }
+  if {!$ok} { lappend misplaced "$name on $side, wanted $want" }
+}
+verdict pin_sides [expr {![llength $misplaced]}] [expr {[llength $misplaced] ? "[llength $misplaced] of $checked, such as [lindex $misplaced 0]" : "$checked pins on their edges"}]
+
+# Scan chains, traced from each chain input
+puts "scan chains"
+proc clock_root {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] in {A CLK}} {
+        set root [clock_root [$input getNet]]
+        if {$root ne ""} { return $root }
+      }
+    }
+  }
+  return ""
+}
+# The scan inputs and output ports that a net feeds, through buffers and
+# inverter pairs. A scan input behind an odd number of inverters counts apart.
+proc scan_loads {net {depth 0} {inverted 0}} {
+  set flops {}
+  set ports {}
+  set flipped {}
+  if {$depth > 50} { return [list $flops $ports $flipped] }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set out ""
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      if {$inverted} { lappend flipped $inst } else { lappend flops $inst }
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      set out [[$inst findITerm X] getNet]
+      set next $inverted
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set out [[$inst findITerm Y] getNet]
+      set next [expr {!$inverted}]
+    }
+    if {$out ne "" && $out ne "NULL"} {
+      lassign [scan_loads $out [expr {$depth + 1}] $next] more_flops more_ports more_flipped
+      lappend flops {*}$more_flops
+      lappend ports {*}$more_ports
+      lappend flipped {*}$more_flipped
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![string match scan_out* [$bterm getName]]} continue
+    if {$inverted} { lappend flipped [$bterm getName] } else { lappend ports [$bterm getName] }
+  }
+  return [list $flops $ports $flipped]
+}
+set all_scan [lmap inst [$block getInsts] {expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]}}]
+set seen [dict create]
+set chain_ok 1
+set lengths {}
+foreach chain $scan_chains {
+  lassign $chain clock scan_in scan_out
+  set bterm [$block findBTerm $scan_in]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    verdict chain_$scan_in 0 "no net on $scan_in"
+    set chain_ok 0
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set last ""
+  set problem ""
+  while {1} {
+    lassign [scan_loads $net] flops ports flipped
+    if {[llength $flipped]} { set problem "inverts on its way to [llength $flipped] scan inputs after [expr {$last eq "" ? $scan_in : [$last getName]}]"; break }
+    if {[llength $flops] > 1} { set problem "fans out to [llength $flops] scan inputs after [expr {$last eq "" ? $scan_in : [$last getName]}]"; break }
+    if {[llength $flops] == 0} {
+      if {$scan_out ni $ports} { set problem "ends without reaching $scan_out after [expr {$last eq "" ? $scan_in : [$last getName]}]" }
+      break
+    }
+    set flop [lindex $flops 0]
+    if {[dict exists $seen $flop]} { set problem "passes [$flop getName] twice"; break }
+    dict set seen $flop $scan_in
+    set flop_clock [clock_root [[$flop findITerm CLK] getNet]]
+    if {$flop_clock ne $clock} { set problem "[$flop getName] is on '$flop_clock', not $clock"; break }
+    set last $flop
+    incr length
+    set net [[$flop findITerm Q] getNet]
+    if {$net eq "NULL"} { set problem "[$flop getName] drives nothing"; break }
+  }
+  if {$problem eq "" && $last ne "" && [string match *stage1_q* [$last getName]]} {
+    set problem "ends on the synchronizer first stage [$last getName]"
+  }
+  if {$problem eq "" && $length == 0} { set problem "holds no flop" }
+  verdict chain_$scan_in [expr {$problem eq ""}] [expr {$problem eq "" ? "$length flops on $clock to $scan_out" : $problem}]
+  if {$problem ne ""} { set chain_ok 0 }
+  dict lappend lengths $clock $length
+}
+set orphans [expr {[llength $all_scan] - [dict size $seen]}]
+verdict chains_cover [expr {$orphans == 0}] "[dict size $seen] of [llength $all_scan] scan flops in chains"
+dict for {clock counts} $lengths {
+  set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+  verdict chains_balanced_$clock [expr {$spread <= 1}] "lengths [join $counts {, }]"
+}
+
+# Routing layers against the specification's limits
+puts "routing layers"
+set top_layer [limit_value routing top_layer]
+set supply_layer [limit_value routing top_supply_layer]
+verdict routing_top_layer [expr {$max_routing_layer eq $top_layer}] "flow routes to $max_routing_layer, limit $top_layer"
+set layers [lmap layer [[ord::get_db_tech] getLayers] {expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]}}]
+set limit_index [lsearch $layers $top_layer]
+set supply_index [lsearch $layers $supply_layer]
+set above {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set allowed [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_index : $limit_index}]
+      if {[lsearch $layers $layer] > $allowed} { lappend above "[$bterm getName] on $layer" }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {[lsearch $layers $layer] > $supply_index} { lappend above "[$net getName] strap on $layer" }
+    }
+  }
+}
+verdict pin_and_grid_layers [expr {![llength $above]}] [expr {[llength $above] ? "[llength $above] shapes above the limit, such as [lindex $above 0]" : "pins up to $top_layer, grid up to $supply_layer"}]
+
+if {$failures} {
+  puts "FAIL check_floorplan: $failures checks failed on $level"
+  exit 1
+}
+puts "PASS check_floorplan: every check passed on $level"
