@@ -475,6 +475,41 @@ state that includes it is registered by every lane at the start of frame
 The power products ``PE`` and ``PX`` use the correlator multipliers in the
 cycles that the correlations leave free. The multipliers are eleven in all.
 
+Size
+----
+
+``TAPS`` is 16. The first synthesis (records in ``runs/synthesis_taps.rst``)
+gave these counts at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Synthesized cells, 16 taps
+     - Synthesized cells, 24 taps
+   * - lane, each of four
+     - 18,000
+     - 32,225
+     - 33,694
+   * - top's own logic
+     - 12,000
+     - 28,937
+     - 28,937
+   * - whole block
+     - 84,000
+     - 157,837
+     - 163,713
+
+Storage alone changes between 16 and 24 taps (184 cells a tap), so no tap
+count in the accepted range brings the block near the planned 84,000 cells.
+16 taps gives the count nearest it. The planned size of the block is
+therefore corrected to the measured one, about 158,000 cells as synthesized
+and ten SRAMs. The eleven shared multipliers of the estimator and the twenty
+of each lane take about 1,000 cells each in this kit, which has no full-adder
+cell, and account for most of the difference. Each level stays within the
+locked ceiling's allowance.
+
 Lane control
 ------------
 

@@ -1,0 +1,95 @@
+Runs
+====
+
+Each row is one run that decided something. Slacks are at the slow corner
+(1.08 V, 125 C) with ideal clocks before the clock tree, OCV derates and
+uncertainty in. A record with the paths, the diagnosis and the fix is named in
+the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - synthesis, 16 taps
+     - 5901c24
+     - lane
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 32,225
+     - 443,006
+     - synthesis_taps.rst
+   * - synthesis, 24 taps
+     - 5901c24
+     - lane
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 33,694
+     - 464,996
+     - synthesis_taps.rst
+   * - synthesis, 25 taps
+     - 5901c24
+     - lane
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 42,332
+     - 576,780
+     - synthesis_taps.rst
+   * - synthesis
+     - 5901c24
+     - top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 28,937
+     - 420,251
+     - synthesis_taps.rst
+   * - first placement, 24 taps
+     - 5901c24
+     - lane
+     - detailed placement
+     - +0.83
+     - 0.00
+     - -0.51
+     - 0.15 (global)
+     - not run
+     - 36,800
+     - 538,987
+     - first_placement.rst
+   * - first placement
+     - 5901c24
+     - top
+     - detailed placement
+     - -0.80
+     - -21.28
+     - +0.42
+     - 0.03 to 0.05 per segment
+     - not run
+     - 34,183
+     - 521,279
+     - first_placement.rst
