@@ -505,7 +505,7 @@ Storage alone changes between 16 and 24 taps (184 cells a tap), so no tap
 count in the accepted range brings the block near the planned 84,000 cells.
 16 taps gives the count nearest it. The planned size of the block is
 therefore corrected to the measured one, about 158,000 cells as synthesized
-and ten SRAMs. The eleven shared multipliers of the estimator and the twenty
+and ten SRAMs. The eleven shared multipliers of the estimator and the twenty or so
 of each lane take about 1,000 cells each in this kit, which has no full-adder
 cell, and account for most of the difference. Each level stays within the
 locked ceiling's allowance.
