@@ -9,7 +9,8 @@ import time
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from pcc_model import (COMMAND_RESET, COMMAND_RESTART, COMMAND_STOP, LANES, address)
+from pcc_model import (COMMAND_RESET, COMMAND_RESTART, COMMAND_STOP, LANES, Faults, ModelError,
+                       address, check_taps, package_taps)
 from scenario import ARRIVAL_NS, PCLK_NS, PCLK_OFFSET_NS, PERIOD_NS, Run, ScenarioError
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -73,13 +74,14 @@ def exact_time(run, frame, margin=0.5):
 
 # Runs
 
-def workload(frames=5400):
-    run = Run("workload", frames, description="""
+def workload(taps, frames=5400):
+    run = Run("workload", frames, taps=taps, description="""
 Sustained workload: four lanes with echoes near +1, -1, +j and at 246 degrees,
 noise, LMS adapting and the loop running with non-zero gains. Each lane is
 stopped and restarted 21 times while the other three run, after stops of 1 to
-600 frames. Stops of one and two frames leave out the two samples before the
-stop so that no coefficient update is pending when the restart refills.
+600 frames. Stops of one and two frames follow valid samples, so that the
+restart refills the delay line while the update with the last residual is
+still pending.
 """)
     start(run)
     read_seed(run, 130)
@@ -111,8 +113,6 @@ stop so that no coefficient update is pending when the restart refills.
         restart = first + length
         run.mark(run.time(first - 14) - 1.0, f"lane{lane}_stop_{length}")
         run.command(run.time(first - 14), lane, COMMAND_STOP, first)
-        if length < 3:
-            run.inputs(lane, first - 3, first - 2, present=False)
         if length < 10:
             run.write(run.time(first - 14) + 0.2, "LANE_STAMP", run.count(restart), lane)
             run.write(exact_time(run, first), "LANE_CMD", COMMAND_RESTART, lane, critical=True)
@@ -126,12 +126,12 @@ stop so that no coefficient update is pending when the restart refills.
     for lane in range(LANES):
         run.read(run.time(end + 4 * lane), "LANE_DISCARD", lane)
     run.read(run.time(end + 17), "LATE_STATUS")
-    run.read(run.time(end + 20), "LOOP_STATUS", mask=0x1B)
+    run.read(run.time(end + 20), "LOOP_STATUS", mask=0x1F)
     return run, {"delay_frame": 100}
 
 
-def reset_dsp(frames=1100):
-    run = Run("reset_dsp", frames, description="""
+def reset_dsp(taps, frames=1100):
+    run = Run("reset_dsp", frames, taps=taps, description="""
 rst_dsp_n alone in mid-traffic. A read that needs the clk_dsp side is waiting
 when the reset is asserted and must end with PSLVERR. A read of ID starts in
 the first pclk cycle after the release. The frame grid restarts, the loop
@@ -160,12 +160,12 @@ seeds again at frame count 1 and every lane is bit-exact again.
     read_seed(run, new_grid + 60)
     run.read(run.time(new_grid + 80), "LANE_STATE", 0, mask=0xF)
     run.read(run.time(new_grid + 82), "FRAME_COUNT", mask=0xFFFF_FF00)
-    run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1B)
+    run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1F)
     return run, {"delay_frame": 100}
 
 
-def reset_ref(frames=1400):
-    run = Run("reset_ref", frames, description="""
+def reset_ref(taps, frames=1400):
+    run = Run("reset_ref", frames, taps=taps, description="""
 rst_ref_n alone in mid-traffic, three times. The release falls at 0.4, 1.4
 and 2.4 clk_dsp periods after a clk_ref edge, so that it sweeps one clk_ref
 period. The reference keeps running during the reset, is held invalid from
@@ -188,12 +188,12 @@ keeps its coefficients and is bit-exact.
         run.quiet(release_cycle - 2, resume)
         seed_frame, _ = run.frame_at((3 * resume + 1) * PERIOD_NS)
         read_seed(run, seed_frame + 40)
-        run.read(run.time(seed_frame + 48), "LOOP_STATUS", mask=0x13)
+        run.read(run.time(seed_frame + 48), "LOOP_STATUS", mask=0x17)
     return run, {"delay_frame": 100}
 
 
-def reset_apb(frames=800):
-    run = Run("reset_apb", frames, description="""
+def reset_apb(taps, frames=800):
+    run = Run("reset_apb", frames, taps=taps, description="""
 presetn alone in mid-traffic. The first access after the release starts in
 the first pclk cycle and reads a setting, which is back at its reset value.
 The clk_dsp side keeps its copy of the settings, so traffic is not disturbed,
@@ -213,13 +213,13 @@ whole reset set.
                                           ("SNAP_ADDR", 2), ("POWER_ADDR", None))):
         run.read(release_time + 400.0 + 100.0 * index, name, lane)
     run.read(run.time(470), "LOOP_SEED")
-    run.read(run.time(474), "LOOP_STATUS", mask=0x1B)
-    run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1B)
+    run.read(run.time(474), "LOOP_STATUS", mask=0x1F)
+    run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1F)
     return run, {"delay_frame": 100}
 
 
-def reset_lane(frames=1000):
-    run = Run("reset_lane", frames, description="""
+def reset_lane(taps, frames=1000):
+    run = Run("reset_lane", frames, taps=taps, description="""
 The reset command of each lane in mid-traffic, with a sample presented in the
 first frame after the reset frame. The coefficients are cleared, the delay
 line refills and the lane is bit-exact again. Lane 2 is also reset while it
@@ -239,8 +239,8 @@ is stopped, and stays stopped until its restart.
     return run, {"delay_frame": 100}
 
 
-def ref_gap(frames=1300):
-    run = Run("ref_gap", frames, description="""
+def ref_gap(taps, frames=1300):
+    run = Run("ref_gap", frames, taps=taps, description="""
 The reference starts about 4,800 clk_dsp cycles after the reset. Carrier 1
 then pauses for 37 samples, so its window holds zeros that the replica uses,
 and its echo is silent for the same samples. One reference sample later
@@ -249,41 +249,43 @@ in that turn's window word.
 """)
     start(run, reference=400, inputs=405)
     read_seed(run, 480)
-    run.read(run.time(490), "LOOP_STATUS", mask=0x1B)
+    run.read(run.time(490), "LOOP_STATUS", mask=0x1F)
     gap_cycle = run.cycle(800) // 3
     run.carrier_gap(1, gap_cycle // 4, 37)
     wrong = run.cycle(1000) // 3
     wrong -= wrong % 4
     run.wrong_carrier(wrong + 2)
-    run.read(run.time(1020), "LOOP_STATUS", mask=0x1B)
+    run.read(run.time(1020), "LOOP_STATUS", mask=0x1F)
     run.write(run.time(1030), "LOOP_STATUS", 0x8, group="clear")
-    run.read(run.time(1050), "LOOP_STATUS", mask=0x1B)
+    run.read(run.time(1050), "LOOP_STATUS", mask=0x1F)
     return run, {"delay_frame": 480}
 
 
-def window(frames=1050):
-    run = Run("window", frames, description="""
+def window(taps, frames=1050):
+    run = Run("window", frames, taps=taps, description="""
 Window errors. The lag first leaves the read one slot behind the slot being
 written (3 slots, below the 4 needed), then 600 slots, beyond the 512
 written. The lanes give no output in both cases, and LOOP_STATUS shows the
 loop running with window_ok 0. A lag of exactly 4 slots then passes the
 check and the outputs return bit-exact. The gains, drift and frequency are 0
 and no sample is presented around these reseeds, so that the outputs do not
-depend on the frame in which LOOP_CTRL arrives. Last, a drift of 1/16 slot a
+depend on the frame in which LOOP_CTRL arrives. None of these checks has
+passed since its seed, so window_error stays 0. Last, a drift of 1/16 slot a
 frame, seeded after a rst_ref_n pulse, carries the read position towards the
 write position until the window is lost while the loop runs, which sets the
-sticky window_error after a W1C write has cleared it.
+sticky window_error. A W1C write then clears it, and it stays 0 while the
+check keeps failing.
 """)
     start(run, lag=0x0003_0000, gain_t=0, gain_p=0, freq=0)
     read_seed(run, 130)
-    run.read(run.time(150), "LOOP_STATUS", mask=0x13)
+    run.read(run.time(150), "LOOP_STATUS", mask=0x17)
 
     # Too large
     run.write(run.time(200), "LOOP_LAG", 0x0258_0000, group="lag_large")
     run.write(run.time(210), "LOOP_CTRL", 0, group="disable_large")
-    run.read(run.time(225), "LOOP_STATUS", mask=0x11)
+    run.read(run.time(225), "LOOP_STATUS", mask=0x15)
     run.write(run.time(240), "LOOP_CTRL", 1, group="enable_large")
-    run.read(run.time(280), "LOOP_STATUS", mask=0x13)
+    run.read(run.time(280), "LOOP_STATUS", mask=0x17)
 
     # Recovery at the smallest lag that passes
     for lane in range(LANES):
@@ -310,11 +312,13 @@ sticky window_error after a W1C write has cleared it.
     run.write(run.time(seed_frame + 45), "LOOP_STATUS", 0x4, group="clear_drift")
     run.read(run.time(seed_frame + 52), "LOOP_STATUS", mask=0x1F)
     run.read(run.time(seed_frame + 110), "LOOP_STATUS", mask=0x1F)
+    run.write(run.time(seed_frame + 120), "LOOP_STATUS", 0x4, group="clear_lost")
+    run.read(run.time(seed_frame + 130), "LOOP_STATUS", mask=0x1F)
     return run, {"delay_frame": 100}
 
 
-def apb(frames=1400):
-    run = Run("apb", frames, description="""
+def apb(taps, frames=1400):
+    run = Run("apb", frames, taps=taps, description="""
 APB errors and lane accesses. Unmapped addresses and writes to read-only
 registers end with PSLVERR. A snapshot of lane 1's residuals is captured and
 read back. SNAP_DATA and SNAP_CTRL accesses to a stopped lane (2), a lane that
@@ -379,12 +383,12 @@ answered normally. Power history words are read back.
     for index, word in enumerate((0, 1, 64, 130, 192 + 2, 0x100, 0x100 + 65, 0x100 + 200, 63)):
         run.write(run.time(1270 + 10 * index), "POWER_ADDR", word, group=f"power_addr{index}")
         run.read(run.time(1274 + 10 * index), "POWER_DATA")
-    run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1B)
+    run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1F)
     return run, {"delay_frame": 100}
 
 
-def stamps(frames=1300):
-    run = Run("stamps", frames, description="""
+def stamps(taps, frames=1300):
+    run = Run("stamps", frames, taps=taps, description="""
 Frame stamps. A stop written after its stamp has passed acts in the next
 schedulable frame and sets LATE_STATUS (lane 0 has no samples around it, so
 the exact frame does not matter). A stop pending when rst_dsp_n falls must
@@ -434,25 +438,32 @@ a replaced command act at their stamps.
     run.command(run.time(wrap + 50), 3, COMMAND_RESTART, wrap + 80)
     run.read(run.time(wrap + 30), "FRAME_COUNT", mask=0xFFFF_FF00)
     run.read(run.time(wrap + 100), "LATE_STATUS")
-    run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1B)
+    run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1F)
     return run, {"delay_frame": 100}
 
 
-def latency(frames=520, step=True):
-    run = Run("latency", frames, description="""
+# Start the latency step where the reference is steep. The first loop update
+# moves the position by well under 1/1024 slot, and elsewhere lane 1's next
+# residual can round it away, which the bench would read as a longer latency.
+STEP_SAMPLE = 411
+
+
+def latency(taps, frames=520, step=True):
+    first = STEP_SAMPLE
+    run = Run("latency", frames, taps=taps, description=f"""
 Loop latency. High loop gains and a step of +1500 on I in lane 0's input
-from sample 400 to 409. Lane 1's echo sits on tap 0 with its main tap at 1,
+from sample {first} to {first + 9}. Lane 1's echo sits on tap 0 with its main tap at 1,
 so that a change of the loop state shows in its very next residual.
 lanes_out_nostep.hex holds the same run without the step. Lane 0 leaves it
-in frame 402 and lane 1 in frame 406, whose sample took the state of frame
-404: 20 cycles after lane 0's residual left in phase 4 of frame 402.
+in frame {first + 2} and lane 1 in frame {first + 6}, whose sample took the state of frame
+{first + 4}: 20 cycles after lane 0's residual left in phase 4 of frame {first + 2}.
 """)
     configs = [lane_config(), lane_config(main_tap=1), lane_config(), lane_config()]
     start(run, gain_t=32767, gain_p=32767, lane_configs=configs,
           delays=(ECHO_DELAY, 0.3, ECHO_DELAY, ECHO_DELAY))
     read_seed(run, 130)
     if step:
-        run.echo_changes.append((399, 408, 0, 1500))
+        run.echo_changes.append((first - 1, first + 8, 0, 1500))
     return run, {"delay_frame": 100}
 
 
@@ -503,20 +514,36 @@ def main():
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("--no-variants", action="store_true",
                         help="skip the check that uncertain access times do not change results")
+    parser.add_argument("--taps", type=int, help="taps per lane (default: TAPS in rtl/pcc_pkg.sv)")
+    parser.add_argument("--fault", action="append", default=[],
+                        help="write the runs with a deliberate model fault, to see the testbench fail")
     arguments = parser.parse_args()
+    try:
+        taps = package_taps() if arguments.taps is None else check_taps(arguments.taps)
+        faults = Faults(**{fault: True for fault in arguments.fault})
+    except (ModelError, ValueError) as error:
+        parser.error(str(error))
+    if arguments.fault and pathlib.Path(arguments.out).resolve() == ROOT / "tests" / "cases":
+        parser.error("runs with a fault never go to tests/cases; give --out")
     names = arguments.runs or list(RUNS)
     for name in names:
         if name not in RUNS:
             parser.error(f"unknown run {name}")
 
     total = time.time()
+    source = "the command line" if arguments.taps is not None else "rtl/pcc_pkg.sv"
+    print(f"generate: TAPS = {taps}, from {source}", flush=True)
+    for fault in arguments.fault:
+        print(f"generate: deliberate fault {fault}", flush=True)
     for name in names:
         began = time.time()
         print(f"generate: {name} ...", flush=True)
-        run, options = RUNS[name]()
+        run, options = RUNS[name](taps)
+        run.faults = faults
         extra = {}
         if name == "latency":
-            quiet, _ = latency(step=False)
+            quiet, _ = latency(taps, step=False)
+            quiet.faults = faults
             quiet.finish(arguments.out, variants=False, write=False, **options)
             extra["lanes_out_nostep.hex"] = quiet.expected
         run.finish(arguments.out, variants=not arguments.no_variants, extra=extra, **options)
@@ -528,8 +555,10 @@ def main():
                        ("restarts_per_lane", restarts)]
         if name == "latency":
             first, cycles = latency_figure(run.expected, extra["lanes_out_nostep.hex"])
-            if first[0] != 402 or first[1] != 406:
-                raise ScenarioError(f"latency: lanes leave the step-free run in frames {first}")
+            if first[0] != STEP_SAMPLE + 2 or first[1] != STEP_SAMPLE + 6:
+                raise ScenarioError(f"latency: lanes 0 and 1 leave the step-free run in frames "
+                                    f"{first[0]} and {first[1]}, expected {STEP_SAMPLE + 2} and "
+                                    f"{STEP_SAMPLE + 6}; the first loop update may not show in lane 1")
             figures = [("loop_latency_cycles", cycles)]
         if figures:
             with open(folder / "figures.txt", "w") as handle:

@@ -1,6 +1,8 @@
 # Tridymite-PCC reference model
 
 import math
+import pathlib
+import re
 
 FRAME_CYCLES = 12
 LANES = 4
@@ -10,6 +12,9 @@ POWER_WINDOW = 128
 POWER_HISTORY = 64
 MASK16 = 0xFFFF
 MASK32 = 0xFFFF_FFFF
+
+PACKAGE = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "pcc_pkg.sv"
+TAPS_RANGE = (16, 32)
 
 # Crossings from clk_ref into clk_dsp. The top samples the crossed slot count
 # and lock state in this frame phase, for the state of the next frame.
@@ -68,8 +73,19 @@ class ModelError(Exception):
     pass
 
 
-class AmbiguousCase(ModelError):
-    pass
+def package_taps(path=PACKAGE):
+    """TAPS as the RTL package sets it, from its 'parameter int TAPS = N;' line."""
+    text = pathlib.Path(path).read_text()
+    found = re.findall(r"^\s*parameter\s+int\s+TAPS\s*=\s*(\d+)\s*;", text, re.MULTILINE)
+    if len(found) != 1:
+        raise ModelError(f"{path}: {len(found)} lines set TAPS, expected one")
+    return check_taps(int(found[0]))
+
+
+def check_taps(taps):
+    if not TAPS_RANGE[0] <= taps <= TAPS_RANGE[1]:
+        raise ModelError(f"TAPS = {taps} is outside {TAPS_RANGE[0]} to {TAPS_RANGE[1]}")
+    return taps
 
 
 # Fixed-point helpers
@@ -135,6 +151,8 @@ class Faults:
         self.refill_without_drift = False
         self.refill_one_per_frame = False
         self.unsigned_stamps = False
+        self.update_from_line = False
+        self.window_error_level = False
         for name, value in flags.items():
             if not hasattr(self, name):
                 raise ValueError(f"unknown fault {name}")
@@ -378,12 +396,13 @@ class PccModel:
     register writes, lane commands and resets at frame boundaries.
     """
 
-    def __init__(self, ref, taps=24, faults=None, observer=None):
+    def __init__(self, ref, taps=None, faults=None, observer=None, tap_observer=None):
         self.ref = ref
-        self.taps = taps
+        self.taps = package_taps() if taps is None else check_taps(taps)
         self.faults = faults or Faults()
         self.observer = observer
-        self.lanes = [Lane(index, taps) for index in range(LANES)]
+        self.tap_observer = tap_observer
+        self.lanes = [Lane(index, self.taps) for index in range(LANES)]
         self.reset_dsp(0, 0, Settings())
 
     # Resets
@@ -564,10 +583,10 @@ class PccModel:
         full = locked and slot >= first_full + WINDOW_WORDS
         if not full:
             ok = ok and signed(oldest - first_full, 16) >= 0
+        if runs and not ok and (self.window_ok or self.faults.window_error_level):
+            self.window_error = True
         self.window_ok = runs and ok
         self.loop_valid = runs and ok
-        if runs and not ok:
-            self.window_error = True
         self.slot16 = slot16
         self.slot_abs = slot
         self.epoch = epoch
@@ -594,9 +613,6 @@ class PccModel:
 
     def compute_lane(self, lane, frame):
         if lane.history == 0:
-            if frame - 2 in lane.errors:
-                raise AmbiguousCase(f"lane {lane.index} frame {frame}: a refill starts while the "
-                                    f"update with the residual of sample {frame - 2} is pending")
             lane.rotated.clear()
             lane.refill = (frame, self.position, self.drift, self.phase, self.frequency,
                            self.slot_abs, self.slot16, self.epoch, 1)
@@ -662,9 +678,12 @@ class PccModel:
             received = lane.received.pop(sample)
             replica_i = 0
             replica_q = 0
+            used = [lane.rotated[sample - tap] for tap in range(self.taps)]
+            if self.tap_observer is not None:
+                self.tap_observer(index, frame, sample, "replica", used)
             for tap in range(self.taps):
                 weight_i, weight_q = lane.weights[tap]
-                value_i, value_q = lane.rotated[sample - tap]
+                value_i, value_q = used[tap]
                 replica_i += weight_i * value_i - weight_q * value_q
                 replica_q += weight_i * value_q + weight_q * value_i
             residual = (saturate(received[0] - (replica_i >> 15), 12),
@@ -673,17 +692,22 @@ class PccModel:
             lane.pending[frame + 1] = LaneResult(
                 sample, residual, lane.rotated[sample - main + 1], lane.rotated[sample - main],
                 lane.rotated[sample - main - 1], lane.weights[main])
-            lane.errors[sample] = residual
+            lane.errors[sample] = (residual, used)
 
-        # Delayed coefficient update
-        residual = lane.errors.pop(frame - 2, None)
+        # Delayed coefficient update, with the samples that the replica used even
+        # if a refill has replaced them in the delay line since
+        pending = lane.errors.pop(frame - 2, None)
         shift = self.settings.mu(index)
-        if residual is not None and shift:
-            error_i, error_q = residual
+        if pending is not None and shift:
+            (error_i, error_q), used = pending
+            if self.faults.update_from_line:
+                used = [lane.rotated.get(frame - 2 - tap, (0, 0)) for tap in range(self.taps)]
+            if self.tap_observer is not None:
+                self.tap_observer(index, frame, frame - 2, "update", used)
             weights = lane.weights
             updated = []
             for tap in range(self.taps):
-                value_i, value_q = lane.rotated[frame - 2 - tap]
+                value_i, value_q = used[tap]
                 gradient_i = error_i * value_i + error_q * value_q
                 gradient_q = error_q * value_i - error_i * value_q
                 weight_i, weight_q = weights[tap]

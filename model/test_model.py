@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
 """Self-tests of the reference model, each also run once with a deliberate fault that must fail it."""
 
+import math
 import pathlib
 import sys
 import time
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from pcc_model import (COMMAND_RESTART, COMMAND_STOP, LANES, AmbiguousCase, Faults, LaneResult,
-                       ModelError, PccModel, RefInput, Settings, farrow, saturate)
+from pcc_model import (COMMAND_RESTART, COMMAND_STOP, LANES, Faults, LaneResult, ModelError, PccModel,
+                       RefInput, Settings, farrow, package_taps, pack24, saturate)
 from scenario import Run
 from stimulus import Transmit, gain
 import generate
+
+TAPS = package_taps()
 
 
 class Failure(Exception):
@@ -29,7 +32,7 @@ def timing_errors(faults, lanes, delay=0.3, samples=600):
     """Mean weighted timing error of the estimator for lanes whose echoes have the given
     angles (1/1024 turn), each with its main coefficient equal to the echo and a small
     delay error, so that the residual holds only the error."""
-    model = PccModel(RefInput([], [], 8), 24, faults)
+    model = PccModel(RefInput([], [], 8), TAPS, faults)
     model.reset_dsp(0, 13, Settings())
     transmit = Transmit(7, samples + 16)
     fraction = int(delay * 1024)
@@ -83,8 +86,8 @@ def test_no_cancel(faults):
 
 # Runs of the whole model
 
-def short_run(name, frames, faults=None, observer=None, taps=24, **options):
-    run = Run(name, frames, taps=taps, faults=faults, observer=observer)
+def short_run(name, frames, faults=None, observer=None, taps=TAPS, tap_observer=None, **options):
+    run = Run(name, frames, taps=taps, faults=faults, observer=observer, tap_observer=tap_observer)
     generate.start(run, **options)
     return run
 
@@ -133,16 +136,19 @@ def test_refill_positions(faults):
     run.command(run.time(330), 2, COMMAND_RESTART, 340)
     run.finish(None, variants=False, delay_frame=100, write=False)
     samples = [sample for sample in refilled if 340 - 30 <= sample < 340]
-    check(len(samples) == 16, f"{len(samples)} samples refilled, expected 16")
+    # The refill frames' own samples and the older ones make up TAPS + 1
+    expected = TAPS + 1 - math.ceil((TAPS + 1) / 3)
+    check(len(samples) == expected, f"{len(samples)} samples refilled, expected {expected}")
     wrong = [sample for sample in samples if refilled[sample] != actual[sample]]
     check(not wrong, f"{len(wrong)} refilled samples differ from the loop state, first {min(wrong, default=0)}")
-    return f"16 refilled samples at the positions and phases of frames {min(samples)} to {max(samples)}"
+    return (f"{len(samples)} refilled samples at the positions and phases of frames {min(samples)} "
+            f"to {max(samples)}")
 
 
 def test_restart_latency(faults):
-    """A restarted lane gives valid output within 16 frames with 24 and with 32 taps."""
+    """A restarted lane gives valid output within 16 frames with the package's taps and with 32."""
     latencies = []
-    for taps in (24, 32):
+    for taps in sorted({TAPS, 32}):
         run = short_run(f"latency{taps}", 460, faults, taps=taps)
         run.command(run.time(300), 1, COMMAND_STOP, 320)
         run.command(run.time(330), 1, COMMAND_RESTART, 360)
@@ -156,7 +162,7 @@ def test_restart_latency(faults):
 
 def test_stamp_wrap(faults):
     """Commands stamped across the wrap of the frame counter act at their stamps."""
-    model = PccModel(RefInput([], [], 2000), 24, faults)
+    model = PccModel(RefInput([], [], 2000), TAPS, faults)
     model.reset_dsp(0, 13, Settings())
     model.load_frame_count(0, 0xFFFF_FF00)
     model.write_stamp(1, 0x0000_0010)
@@ -181,18 +187,75 @@ def test_stamp_wrap(faults):
     return "stop at 0xfffffff0, stop at 0x10 and restart at 0x30 act at their stamps"
 
 
-# Guards of the model, each seen to stop a run on a bad input
+def test_update_across_refill(faults):
+    """The update with a residual uses the samples of its replica, although a refill that
+    starts before the update has replaced them in the delay line."""
+    replicas = {}
+    updates = {}
+    refill_starts = set()
 
-def guard_refill(bad):
-    """A restart refill while an update is pending stops the run."""
-    run = short_run("guard_refill", 360)
+    def observer(lane, frame, sample, position, phase, value):
+        if lane == 1 and sample != frame:
+            refill_starts.add(frame)
+
+    def tap_observer(lane, frame, sample, step, samples):
+        if lane != 1:
+            return
+        if step == "replica":
+            replicas[sample] = (frame, samples)
+        else:
+            updates[sample] = (frame, samples)
+
+    # Lane 1 stops for one frame right after a valid sample
+    run = short_run("update_refill", 360, faults, observer, tap_observer=tap_observer)
     run.command(run.time(280), 1, COMMAND_STOP, 300)
     run.write(run.time(280) + 0.2, "LANE_STAMP", run.count(301), 1)
     run.write(generate.exact_time(run, 300), "LANE_CMD", COMMAND_RESTART, 1, critical=True)
-    if not bad:
-        run.inputs(1, 297, 298, present=False)
     run.finish(None, variants=False, delay_frame=100, write=False)
 
+    crossing = [sample for sample, (frame, _) in updates.items()
+                if any(replicas[sample][0] < start <= frame for start in refill_starts)]
+    check(crossing == [299], f"updates across a refill start for samples {crossing}, expected [299]")
+    wrong = [sample for sample, (_, samples) in updates.items() if samples != replicas[sample][1]]
+    check(not wrong, f"the updates of samples {wrong} use other samples than their replicas")
+    start = min(start for start in refill_starts if start > replicas[299][0])
+    return (f"{len(updates)} updates use their replicas' samples, including that of sample 299 in "
+            f"frame {updates[299][0]}, after the refill start in frame {start}")
+
+
+def test_window_error(faults):
+    """window_error is set when window_ok falls while the loop runs, not while the window
+    is still filling after the seed, and a W1C write clears it for good."""
+    frames = 200
+    words = [1 << 26 | (cycle % 4) << 24 | pack24((cycle % 7, -(cycle % 5))) for cycle in range(900)]
+    model = PccModel(RefInput(words, [], 4 * frames + 16), TAPS, faults)
+    settings = Settings()
+    settings.enable = 1
+    settings.drift0 = 0x0000_1000
+    model.reset_dsp(0, 13, settings)
+    history = []
+    cleared = None
+    for frame in range(frames):
+        if cleared is None and model.window_error:
+            cleared = frame
+            model.clear_status(0x4)
+        model.step(frame, [None] * LANES)
+        history.append((model.running, model.window_ok, model.window_error))
+    seed = next(frame for frame, (running, _, _) in enumerate(history) if running)
+    passed = next(frame for frame, (_, ok, _) in enumerate(history) if ok)
+    lost = next(frame for frame in range(passed, frames) if not history[frame][1])
+    text = f"seed in frame {seed}, window_ok from {passed} to {lost - 1}"
+    check(seed < passed, f"the window check passes at the seed ({text})")
+    check(not any(error for _, _, error in history[:lost]),
+          f"window_error is set before window_ok falls ({text})")
+    check(history[lost][2], f"window_error is not set when window_ok falls ({text})")
+    check(cleared == lost + 1 and all(running and not ok and not error
+                                      for running, ok, error in history[cleared:]),
+          f"window_error is set again after the W1C write ({text})")
+    return f"{text}, window_error set in frame {lost} only"
+
+
+# Guards of the model, each seen to stop a run on a bad input
 
 def guard_window(bad):
     """A lane that reads a window word overwritten by a new lock stops the run."""
@@ -203,7 +266,7 @@ def guard_window(bad):
     run.finish(None, variants=False, delay_frame=100, write=False)
 
 
-GUARDS = ((guard_refill, AmbiguousCase), (guard_window, ModelError))
+GUARDS = ((guard_window, ModelError),)
 
 
 TESTS = (
@@ -213,6 +276,8 @@ TESTS = (
     (test_refill_positions, "refill_without_drift"),
     (test_restart_latency, "refill_one_per_frame"),
     (test_stamp_wrap, "unsigned_stamps"),
+    (test_update_across_refill, "update_from_line"),
+    (test_window_error, "window_error_level"),
 )
 
 
@@ -248,7 +313,7 @@ def main():
             failed += 1
         except error as stop:
             print(f"test_model: {name}: the bad run stops as it should: {stop}", flush=True)
-    print(f"test_model: {len(TESTS)} tests and {len(GUARDS)} guards, {failed} failures, "
+    print(f"test_model: TAPS = {TAPS}, {len(TESTS)} tests and {len(GUARDS)} guard, {failed} failures, "
           f"{time.time() - began:.1f} s")
     sys.exit(1 if failed else 0)
 

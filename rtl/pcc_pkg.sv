@@ -3,7 +3,7 @@
 package pcc_pkg;
 
   // Complex taps per lane, accepted from 16 to 32
-  parameter int TAPS = 24;
+  parameter int TAPS = 16;
 
   // Complex multiply-accumulates per cycle in the replica and in the update
   localparam int MACS = (TAPS + 11) / 12;
