@@ -1,6 +1,7 @@
 # Sign-off runs
 
-.PHONY: signoff-bench signoff-mutants signoff-lane signoff-top
+.PHONY: signoff-bench
+SIGNOFF_GOALS := signoff-bench ci
 
 # Lock, design and testbench at both levels
 signoff-bench:
@@ -8,3 +9,8 @@ signoff-bench:
 	signoff run signoff/tridymite_pcc.toml --only lock,design,bench -j $(THREADS) --out build/signoff/tridymite_pcc.bench
 
 ci: signoff-bench
+
+# Keep the main makefile's default goal
+ifneq ($(filter $(.DEFAULT_GOAL),$(SIGNOFF_GOALS)),)
+.DEFAULT_GOAL :=
+endif

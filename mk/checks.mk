@@ -1,0 +1,241 @@
+# Project checks that sign-off does not make
+
+CHECKS := build/checks
+CHECKS_THREADS := 3
+CHECKS_TIMEOUT ?= 1800
+CHECKS_LEVELS := pcc_lane tridymite_pcc
+
+CHECKS_GOALS := checks check-cases checks-inputs \
+  check-scan check-scan-pcc_lane check-scan-tridymite_pcc check-scan-case \
+  check-resets check-resets-pcc_lane check-resets-tridymite_pcc check-resets-cases \
+  check-xstate check-xstate-case check-lane-clock check-lane-clock-case \
+  check-flat-timing check-flat-timing-placed
+
+.PHONY: $(CHECKS_GOALS)
+
+# Every layout session and simulation of these checks runs on three threads
+$(CHECKS_GOALS): THREADS := $(CHECKS_THREADS)
+$(CHECKS_GOALS): SIM_THREADS := $(CHECKS_THREADS)
+
+checks: check-scan check-resets check-xstate check-lane-clock
+check-cases: check-scan-case check-resets-cases check-xstate-case check-lane-clock-case
+
+# The verdict of a layout session: its last PASS or FAIL line and its exit
+# status. Arguments: check name, log, status variable.
+checks_verdict = verdict=$$(grep -E "^(PASS|FAIL) $(1)( |\$$)" $(2) | tail -1 || true); \
+  if [ $$$(3) -ne 0 ] || [ "$${verdict%% *}" != PASS ]; then \
+    echo "$${verdict:-FAIL $(1) no verdict (exit $$$(3)), log $(2)}"; exit 1; \
+  fi; \
+  echo "$$verdict"
+
+# Stitched netlists ---------------------------------------------------------
+
+# The latest stage of each level that the flow has written, copied once a run
+# so that a flow step in progress cannot change the inputs under a check
+CHECKS_STAGES ?= 6_final 5_cts 4_place 3_place_global
+CHECKS_DIR_pcc_lane := $(LANE)
+CHECKS_DIR_tridymite_pcc := $(TOP)
+
+checks-inputs:
+	@mkdir -p $(CHECKS)/inputs
+	@for level in $(CHECKS_LEVELS); do \
+	  case $$level in pcc_lane) dir=$(CHECKS_DIR_pcc_lane);; *) dir=$(CHECKS_DIR_tridymite_pcc);; esac; \
+	  netlist=""; \
+	  for stage in $(CHECKS_STAGES); do \
+	    if [ -f $$dir/$$stage.v ]; then netlist=$$dir/$$stage.v; break; fi; \
+	  done; \
+	  if [ -z "$$netlist" ] || [ ! -f $$dir/reports/scan_chains.txt ]; then \
+	    echo "FAIL checks_inputs no stitched netlist or chain report of $$level in $$dir"; exit 1; \
+	  fi; \
+	  echo "taking $$netlist and $$dir/reports/scan_chains.txt"; \
+	  cp $$netlist $(CHECKS)/inputs/$$level.v; \
+	  cp $$dir/reports/scan_chains.txt $(CHECKS)/inputs/$${level}_scan_chains.txt; \
+	done
+
+# Scan shift simulation -----------------------------------------------------
+
+SCAN_NETLISTS_pcc_lane := $(CHECKS)/inputs/pcc_lane.v
+SCAN_NETLISTS_tridymite_pcc := $(CHECKS)/inputs/pcc_lane.v $(CHECKS)/inputs/tridymite_pcc.v
+SCAN_BENCH_pcc_lane := pcc_lane_scan_tb
+SCAN_BENCH_tridymite_pcc := pcc_top_scan_tb
+SCAN_CHAINS := $(CHECKS)/inputs/pcc_lane_scan_chains.txt $(CHECKS)/inputs/tridymite_pcc_scan_chains.txt
+
+# Flush 0011 through every chain of a level: file list, bench, log, netlists
+define scan_shift
+@mkdir -p $(dir $(3))
+@{ echo -DFUNCTIONAL; for file in $(BENCH_MODELS) $(4) tb/pcc_scan_driver.sv tb/$(2).sv; do echo $$file; done; } > $(1)
+@echo "scan shift simulation of $(2), log $(3)"
+@status=0; timeout $(CHECKS_TIMEOUT) $(call simulate_bench,$(1),$(2),,$(3)) || status=$$?; echo $$status > $(3).status
+endef
+
+check-scan: check-scan-pcc_lane check-scan-tridymite_pcc
+
+check-scan-pcc_lane check-scan-tridymite_pcc: check-scan-%: checks-inputs
+	$(call scan_shift,$(CHECKS)/scan/$*.f,$(SCAN_BENCH_$*),$(CHECKS)/scan/$*.log,$(SCAN_NETLISTS_$*))
+	@tclsh scripts/check_scan.tcl $* $(CHECKS)/scan/$*.log $$(cat $(CHECKS)/scan/$*.log.status) $(SCAN_CHAINS) \
+	  $(SCAN_NETLISTS_$*)
+
+# The scan check must fail on a lane whose reset bypass stays functional in test mode
+check-scan-case: checks-inputs
+	@mkdir -p $(CHECKS)/cases
+	@tclsh tests/cases/lane_reset_bypass_fault.tcl $(CHECKS)/inputs/pcc_lane.v $(CHECKS)/cases/pcc_lane_bypass.v
+	$(call scan_shift,$(CHECKS)/cases/scan.f,pcc_lane_scan_tb,$(CHECKS)/cases/scan.log,$(CHECKS)/cases/pcc_lane_bypass.v)
+	@if tclsh scripts/check_scan.tcl pcc_lane $(CHECKS)/cases/scan.log $$(cat $(CHECKS)/cases/scan.log.status) \
+	  $(SCAN_CHAINS) $(CHECKS)/cases/pcc_lane_bypass.v > $(CHECKS)/cases/scan.verdict; then \
+	  cat $(CHECKS)/cases/scan.verdict; echo "FAIL check_scan_case the scan check passed the reset bypass fault"; exit 1; \
+	fi
+	@tail -1 $(CHECKS)/cases/scan.verdict
+	@grep -q '^FAIL scan_shift_pcc_lane .*mismatches' $(CHECKS)/cases/scan.verdict \
+	  || { echo "FAIL check_scan_case the scan check failed for another reason"; exit 1; }
+	@echo "PASS check_scan_case the scan check failed the reset bypass fault"
+
+# Reset pin query -----------------------------------------------------------
+
+# Trace every asynchronous pin of a level, as one shell command: level,
+# netlists, output folder
+reset_query = mkdir -p $(3); echo "reset query of $(1), log $(3)/$(1).log"; \
+  export CHECK_LEVEL=$(1) CHECK_NETLISTS="$(2)" CHECK_REPORT=$(3)/$(1).txt; \
+  status=0; timeout $(CHECKS_TIMEOUT) bash -c '$(call layout_run,scripts/check_resets.tcl,$(3)/$(1).log)' || status=$$?; \
+  grep -E '^(  |lane [0-9]|tracing|[0-9]+ asynchronous)' $(3)/$(1).log || true; \
+  $(call checks_verdict,reset_query_$(1),$(3)/$(1).log,status)
+
+check-resets: check-resets-pcc_lane check-resets-tridymite_pcc
+
+check-resets-pcc_lane check-resets-tridymite_pcc: check-resets-%: checks-inputs
+	@$(call reset_query,$*,$(SCAN_NETLISTS_$*),$(CHECKS)/resets)
+
+# The query must fail on the lane fault in test mode and on the top fault in
+# functional mode
+check-resets-cases: checks-inputs
+	@mkdir -p $(CHECKS)/cases/resets
+	@tclsh tests/cases/lane_reset_bypass_fault.tcl $(CHECKS)/inputs/pcc_lane.v $(CHECKS)/cases/pcc_lane_bypass.v
+	@tclsh tests/cases/top_ref_reset_fault.tcl $(CHECKS)/inputs/tridymite_pcc.v $(CHECKS)/cases/tridymite_pcc_ref_reset.v
+	@if ( $(call reset_query,pcc_lane,$(CHECKS)/cases/pcc_lane_bypass.v,$(CHECKS)/cases/resets) ); then \
+	  echo "FAIL check_resets_cases the query passed the lane reset bypass fault"; exit 1; \
+	fi
+	@grep -q '^FAIL reset_query_pcc_lane [1-9][0-9]* pins not traced' $(CHECKS)/cases/resets/pcc_lane.log \
+	  || { echo "FAIL check_resets_cases the lane query failed for another reason"; exit 1; }
+	@if ( $(call reset_query,tridymite_pcc,$(CHECKS)/inputs/pcc_lane.v $(CHECKS)/cases/tridymite_pcc_ref_reset.v,$(CHECKS)/cases/resets) ); then \
+	  echo "FAIL check_resets_cases the query passed the lane 2 rst_ref_n fault"; exit 1; \
+	fi
+	@grep -q '^  fault: lane 2 rst_ref_n is not driven by one clk_ref register' $(CHECKS)/cases/resets/tridymite_pcc.txt \
+	  || { echo "FAIL check_resets_cases the top query failed for another reason"; exit 1; }
+	@echo "PASS check_resets_cases the query failed both planted faults"
+
+# Four-state runs of the RTL top ----------------------------------------------
+
+CHECKS_XSTATE_FRAMES ?= 600
+CHECKS_MONITORS := tb/pcc_xstate_monitor.sv tb/pcc_lane_clock_monitor.sv tb/pcc_checks_tb.sv
+
+# The workload bench with both monitors: file list, RTL, plusargs, log
+define monitored_run
+@mkdir -p $(dir $(4))
+@{ echo -DFUNCTIONAL; for file in $(BENCH_MODELS) $(2) $(BENCH_SOURCES) $(CHECKS_MONITORS); do echo $$file; done; } > $(1)
+@echo "four-state run $(3), log $(4)"
+@status=0; timeout $(CHECKS_TIMEOUT) $(call simulate_bench,$(1),pcc_checks_tb,$(3) +period_ns=$(BENCH_PERIOD),$(4)) \
+  || status=$$?; echo $$status > $(4).status
+endef
+
+# No control output unknown after reset, the SRAMs starting unknown
+check-xstate:
+	$(call monitored_run,$(CHECKS)/xstate/run.f,$(BENCH_RTL),+test=workload +cases=tests/cases +xstate_frames=$(CHECKS_XSTATE_FRAMES),$(CHECKS)/xstate/workload.log)
+	@tclsh scripts/check_xstate.tcl $(CHECKS)/xstate/workload.log $$(cat $(CHECKS)/xstate/workload.log.status)
+
+# The check must fail on a run whose resets are never asserted at a clock edge
+check-xstate-case:
+	$(call monitored_run,$(CHECKS)/cases/xstate.f,$(BENCH_RTL),+test=xstate_no_reset +cases=tests/cases +xstate_frames=$(CHECKS_XSTATE_FRAMES),$(CHECKS)/cases/xstate.log)
+	@if tclsh scripts/check_xstate.tcl $(CHECKS)/cases/xstate.log $$(cat $(CHECKS)/cases/xstate.log.status) \
+	  > $(CHECKS)/cases/xstate.verdict; then \
+	  cat $(CHECKS)/cases/xstate.verdict; echo "FAIL check_xstate_case the check passed a run without reset"; exit 1; \
+	fi
+	@tail -1 $(CHECKS)/cases/xstate.verdict
+	@grep -q '^FAIL xstate_after_reset .*out_valid unknown' $(CHECKS)/cases/xstate.verdict \
+	  || { echo "FAIL check_xstate_case the check failed for another reason"; exit 1; }
+	@echo "PASS check_xstate_case the check failed the run without reset"
+
+# Every lane clock pulse at least half a clk_dsp period, over the whole workload
+check-lane-clock:
+	$(call monitored_run,$(CHECKS)/lane_clock/run.f,$(BENCH_RTL),+test=workload +cases=tests/cases,$(CHECKS)/lane_clock/workload.log)
+	@tclsh scripts/check_lane_clock.tcl $(CHECKS)/lane_clock/workload.log $$(cat $(CHECKS)/lane_clock/workload.log.status)
+
+# The check must fail with a lane clock gate that has no latch
+check-lane-clock-case:
+	$(call monitored_run,$(CHECKS)/cases/lane_clock.f,$(filter-out rtl/pcc_clock_gate.sv,$(BENCH_RTL)) tests/cases/lane_clock_gate_and.sv,+test=workload +cases=tests/cases,$(CHECKS)/cases/lane_clock.log)
+	@if tclsh scripts/check_lane_clock.tcl $(CHECKS)/cases/lane_clock.log $$(cat $(CHECKS)/cases/lane_clock.log.status) \
+	  > $(CHECKS)/cases/lane_clock.verdict; then \
+	  cat $(CHECKS)/cases/lane_clock.verdict; echo "FAIL check_lane_clock_case the check passed a gate without latch"; exit 1; \
+	fi
+	@tail -1 $(CHECKS)/cases/lane_clock.verdict
+	@grep -q '^FAIL lane_clock_pulses .*pulses under' $(CHECKS)/cases/lane_clock.verdict \
+	  || { echo "FAIL check_lane_clock_case the check failed for another reason"; exit 1; }
+	@echo "PASS check_lane_clock_case the check failed the gate without latch"
+
+# Flat timing across the hierarchy ------------------------------------------
+
+# Routed netlists and extracted parasitics of each level, as sign-off writes
+# them. A SPEF name may be a pattern, which must match exactly one file.
+CHECKS_ROUTED_pcc_lane ?= build/signoff/pcc_lane
+CHECKS_ROUTED_tridymite_pcc ?= build/signoff/tridymite_pcc
+CHECKS_MODES := func shift
+CHECKS_CORNERS := slow fast
+
+# One session a mode and corner: output folder, lane netlist, top netlist,
+# lane SPEF, top SPEF (CORNER stands for the corner), tree built (1 or 0)
+define flat_timing
+	@mkdir -p $(1)
+	@failed=0; summary=""; \
+	for mode in $(CHECKS_MODES); do \
+	  for corner in $(CHECKS_CORNERS); do \
+	    echo "flat timing, $$mode mode, $$corner corner, log $(1)/$${mode}_$$corner.log"; \
+	    export CHECK_LOG=$(1)/$${mode}_$$corner.log CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=constraints/tridymite_pcc_$$mode.sdc \
+	      CHECK_LANE_NETLIST=$(2) CHECK_TOP_NETLIST=$(3) CHECK_LANE_SPEF="$(subst CORNER,$$corner,$(4))" \
+	      CHECK_TOP_SPEF="$(subst CORNER,$$corner,$(5))" CHECK_PROPAGATED=$(6) CHECK_ESTIMATED=$(7) \
+	      CHECK_REPORT=$(1)/$${mode}_$$corner.paths; \
+	    status=0; timeout $(CHECKS_TIMEOUT) bash -c '$(call layout_run,scripts/flat_timing.tcl,$$CHECK_LOG)' \
+	      || status=$$?; \
+	    verdict=$$(grep -E "^(PASS|FAIL) flat_timing_$${mode}_$$corner( |\$$)" $$CHECK_LOG | tail -1 || true); \
+	    if [ $$status -ne 0 ] || [ "$${verdict%% *}" != PASS ]; then \
+	      failed=$$((failed + 1)); verdict="$${verdict:-FAIL flat_timing_$${mode}_$$corner no verdict (exit $$status)}"; \
+	    fi; \
+	    echo "$$verdict"; \
+	    figures=$$(echo "$$verdict" | grep -oE 'setup_ns=[-0-9.]+ hold_ns=[-0-9.]+' | tr ' ' ',' || true); \
+	    summary="$$summary $${mode}_$$corner:$${figures:-none}"; \
+	  done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL flat_timing $$failed of 4 sessions failed:$$summary"; exit 1; fi; \
+	echo "PASS flat_timing$$summary"
+endef
+
+# The routed levels, which must exist
+check-flat-timing:
+	$(call flat_timing,$(CHECKS)/flat_timing,$(CHECKS_ROUTED_pcc_lane)/layout/final.v,$(CHECKS_ROUTED_tridymite_pcc)/layout/final.v,$(CHECKS_ROUTED_pcc_lane)/parasitics/CORNER*.spef,$(CHECKS_ROUTED_tridymite_pcc)/parasitics/CORNER*.spef,1,0)
+
+# The script's mechanics on the placed levels, with parasitics estimated from
+# placement and ideal clocks. Its slack is no sign-off figure.
+CHECKS_PLACED_STAGE ?= 4_place
+CHECKS_PLACED := $(CHECKS)/flat_placed
+
+check-flat-timing-placed:
+	@mkdir -p $(CHECKS_PLACED)
+	@for level in $(CHECKS_LEVELS); do \
+	  case $$level in pcc_lane) dir=$(CHECKS_DIR_pcc_lane);; *) dir=$(CHECKS_DIR_tridymite_pcc);; esac; \
+	  test -f $$dir/$(CHECKS_PLACED_STAGE).odb || { echo "FAIL flat_timing no placed database $$dir/$(CHECKS_PLACED_STAGE).odb"; exit 1; }; \
+	  echo "taking $$dir/$(CHECKS_PLACED_STAGE).odb"; \
+	  cp $$dir/$(CHECKS_PLACED_STAGE).odb $(CHECKS_PLACED)/$$level.odb; \
+	done
+	@cp $(LANE)/abstract/pcc_lane_slow.lib $(CHECKS_PLACED)/pcc_lane_slow.lib
+	@for level in $(CHECKS_LEVELS); do \
+	  echo "placement parasitics of $$level, log $(CHECKS_PLACED)/$$level.spef.log"; \
+	  export CHECK_LEVEL=$$level CHECK_DATABASE=$(CHECKS_PLACED)/$$level.odb CHECK_SPEF=$(CHECKS_PLACED)/$$level.spef \
+	    CHECK_NETLIST=$(CHECKS_PLACED)/$$level.v \
+	    CHECK_MACRO_LIBS="$$(test $$level = pcc_lane || echo $(CHECKS_PLACED)/pcc_lane_slow.lib)"; \
+	  status=0; timeout $(CHECKS_TIMEOUT) bash -c '$(call layout_run,scripts/estimate_spef.tcl,$(CHECKS_PLACED)/$$CHECK_LEVEL.spef.log)' \
+	    || status=$$?; \
+	  $(call checks_verdict,estimate_spef_$$level,$(CHECKS_PLACED)/$$level.spef.log,status); \
+	done
+	$(call flat_timing,$(CHECKS_PLACED),$(CHECKS_PLACED)/pcc_lane.v,$(CHECKS_PLACED)/tridymite_pcc.v,$(CHECKS_PLACED)/pcc_lane.spef,$(CHECKS_PLACED)/tridymite_pcc.spef,0,1)
+
+# Leave the project's default goal to the main makefile
+ifneq ($(filter $(.DEFAULT_GOAL),$(CHECKS_GOALS)),)
+.DEFAULT_GOAL :=
+endif
