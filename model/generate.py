@@ -11,7 +11,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from pcc_model import (COMMAND_RESET, COMMAND_RESTART, COMMAND_STOP, LANES, Faults, ModelError,
                        address, check_taps, package_taps)
-from scenario import ARRIVAL_NS, PCLK_NS, PCLK_OFFSET_NS, PERIOD_NS, Run, ScenarioError
+from scenario import (ARRIVAL_NS, LANE_RESET_PHASES, PCLK_NS, PCLK_OFFSET_NS, PERIOD_NS, Run,
+                      ScenarioError)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
@@ -66,6 +67,17 @@ def exact_time(run, frame, margin=0.5):
     clear of its edges, so that a command takes effect at the given frame exactly."""
     low = run.time(frame - 1) + margin * PERIOD_NS - ARRIVAL_NS[0]
     high = run.time(frame) - margin * PERIOD_NS - ARRIVAL_NS[1]
+    edge = pclk_edge_between(low, high)
+    if edge is None:
+        return None
+    return edge - 0.25
+
+
+def reset_frame_time(run, frame):
+    """A request time whose clk_dsp arrival falls inside phases 0 to 9 of the
+    frame before a lane's reset frame, where the lane is held in reset."""
+    low = run.time(frame - 1) - ARRIVAL_NS[0]
+    high = run.time(frame - 1, LANE_RESET_PHASES) - PERIOD_NS / 2 - ARRIVAL_NS[1]
     edge = pclk_edge_between(low, high)
     if edge is None:
         return None
@@ -133,9 +145,10 @@ still pending.
 def reset_dsp(taps, frames=1100):
     run = Run("reset_dsp", frames, taps=taps, description="""
 rst_dsp_n alone in mid-traffic. A read that needs the clk_dsp side is waiting
-when the reset is asserted and must end with PSLVERR. A read of ID starts in
-the first pclk cycle after the release. The frame grid restarts, the loop
-seeds again at frame count 1 and every lane is bit-exact again.
+when the reset is asserted and must end with PSLVERR, and so must one issued
+while the reset is held. A read of ID starts in the first pclk cycle after
+the release. The frame grid restarts, the loop seeds again at frame count 1
+and every lane is bit-exact again.
 """)
     start(run)
     read_seed(run, 130)
@@ -153,6 +166,8 @@ seeds again at frame count 1 and every lane is bit-exact again.
     run.comment(edge - 0.5, "this read is waiting for the clk_dsp side when rst_dsp_n falls")
     run.read_error(edge - 0.5, address("LOOP_SEED_FRAME"), critical=True)
     new_grid = run.reset_dsp(reset_frame, 2000.0)
+    run.comment(assert_time + 600.0, "this read is issued while rst_dsp_n is held")
+    run.read_error(assert_time + 600.0, address("FRAME_COUNT"))
     release = run.grids[-1].release_ns
     run.comment(release + 0.3, "access in the first pclk cycle after the release")
     run.read(release + 0.3, "ID", critical=True)
@@ -218,17 +233,26 @@ whole reset set.
     return run, {"delay_frame": 100}
 
 
-def reset_lane(taps, frames=1000):
-    run = Run("reset_lane", frames, taps=taps, description="""
+def reset_lane(taps, frames=1000, saturate=True, observer=None):
+    run = Run("reset_lane", frames, taps=taps, observer=observer, description="""
 The reset command of each lane in mid-traffic, with a sample presented in the
-first frame after the reset frame. The coefficients are cleared, the delay
+first frame after the reset frame. A SNAP_DATA read that reaches the lane in
+its reset frame ends with PSLVERR. The coefficients are cleared, the delay
 line refills and the lane is bit-exact again. Lane 2 is also reset while it
-is stopped, and stays stopped until its restart.
+is stopped, and stays stopped until its restart. Last, every carrier's
+reference turns into a tone near full scale, so that the resampler and the
+rotator saturate in both signs, and then every lane receives large impulses,
+so that the residual saturates in both signs on I and Q.
 """)
     start(run)
     read_seed(run, 130)
     for lane, frame in enumerate((300, 360, 420, 480)):
+        while reset_frame_time(run, frame) is None:
+            frame += 1
         run.command(run.time(frame - 20), lane, COMMAND_RESET, frame)
+        at = reset_frame_time(run, frame)
+        run.comment(at, f"lane {lane} is in its reset frame when this read arrives")
+        run.read_error(at, address("SNAP_DATA", lane), lane=lane, critical=True)
         run.read(run.time(frame + 30), "LANE_DISCARD", lane)
     run.command(run.time(580), 2, COMMAND_STOP, 600)
     run.command(run.time(610), 2, COMMAND_RESET, 640)
@@ -236,6 +260,15 @@ is stopped, and stays stopped until its restart.
     run.command(run.time(670), 2, COMMAND_RESTART, 700)
     run.read(run.time(720), "LANE_DISCARD", 2)
     run.read(run.time(730), "LANE_CMD", 2)
+
+    # Saturation in the resampler, the rotator and the subtractor
+    if not saturate:
+        return run, {"delay_frame": 100}
+    for carrier in range(LANES):
+        run.tone(carrier, run.cycle(710) // 12, 300)
+    for frame in range(870, 950, 4):
+        for lane in range(LANES):
+            run.impulse(lane, frame + lane)
     return run, {"delay_frame": 100}
 
 
@@ -245,9 +278,12 @@ The reference starts about 4,800 clk_dsp cycles after the reset. Carrier 1
 then pauses for 37 samples, so its window holds zeros that the replica uses,
 and its echo is silent for the same samples. One reference sample later
 carries the wrong carrier index, which sets ref_order_error and leaves a zero
-in that turn's window word.
+in that turn's window word. Lanes 2 and 3 have MAIN_TAP 31 and 0, which the
+lanes clamp to TAPS - 1 and 1, so that lane 2's late correlator sample is the
+oldest in its delay line.
 """)
-    start(run, reference=400, inputs=405)
+    configs = [lane_config(), lane_config(), lane_config(main_tap=31), lane_config(main_tap=0)]
+    start(run, reference=400, inputs=405, lane_configs=configs)
     read_seed(run, 480)
     run.read(run.time(490), "LOOP_STATUS", mask=0x1F)
     gap_cycle = run.cycle(800) // 3
@@ -317,14 +353,15 @@ check keeps failing.
     return run, {"delay_frame": 100}
 
 
-def apb(taps, frames=1400):
+def apb(taps, frames=1610):
     run = Run("apb", frames, taps=taps, description="""
 APB errors and lane accesses. Unmapped addresses and writes to read-only
-registers end with PSLVERR. A snapshot of lane 1's residuals is captured and
-read back. SNAP_DATA and SNAP_CTRL accesses to a stopped lane (2), a lane that
-is stopping (3) and a stopped lane in its reset frame (2) end with PSLVERR
-within 16 pclk cycles. A read issued in the frame before lane 1 stops is
-answered normally. Power history words are read back.
+registers end with PSLVERR. A snapshot of every lane's residuals is captured
+and read back at addresses that set and clear each address bit. SNAP_DATA and
+SNAP_CTRL accesses to a stopped lane (2), a lane that is stopping (3) and a
+stopped lane in its reset frame (2) end with PSLVERR within 16 pclk cycles. A
+read issued in the frame before lane 1 stops is answered normally. Power
+history words are read back.
 """)
     start(run)
     read_seed(run, 130)
@@ -343,48 +380,68 @@ answered normally. Power history words are read back.
     run.read(run.time(195), "LOOP_POSITION", mask=0)
     run.read(run.time(196), "LOOP_PHASE", mask=0)
 
-    # Snapshot of lane 1, armed while the lane has no output
-    run.inputs(1, 300, 307, present=False)
+    # Snapshots of every lane, each armed while the lanes have no output
+    for lane in range(LANES):
+        run.inputs(lane, 300, 319, present=False)
     run.event(run.time(290), "maxwait 16")
-    run.write(run.time(304, 6), "SNAP_CTRL", 1, 1, group="arm", critical=True)
-    run.read(run.time(500), "LANE_STATE", 1, mask=0xF)
-    run.read(run.time(860), "LANE_STATE", 1, mask=0xF)
-    for index, word in enumerate((0, 1, 255, 510, 511)):
-        run.write(run.time(870 + 10 * index), "SNAP_ADDR", word, 1, group=f"snap_addr{index}")
-        run.read(run.time(874 + 10 * index), "SNAP_DATA", 1)
+    for lane in range(LANES):
+        run.write(run.time(304 + 4 * lane, 6), "SNAP_CTRL", 1, lane, group=f"arm{lane}", critical=True)
+    for lane in range(LANES):
+        run.read(run.time(500 + 4 * lane), "LANE_STATE", lane, mask=0xF)
+    for lane in range(LANES):
+        run.read(run.time(852 + 4 * lane), "LANE_STATE", lane, mask=0xF)
+    words = (0x000, 0x001, 0x0AA, 0x155, 0x100, 0x1FF)
+    for lane in range(LANES):
+        for index, word in enumerate(words):
+            frame = 870 + 8 * (len(words) * lane + index)
+            run.write(run.time(frame), "SNAP_ADDR", word, lane, group=f"snap_addr{lane}")
+            run.read(run.time(frame + 4), "SNAP_DATA", lane)
+    shift = 210
 
     # Stopped lane 2, reset while stopped, restarted
-    run.command(run.time(920), 2, COMMAND_STOP, 940)
-    run.read(run.time(930), "LANE_CMD", 2)
-    run.read(run.time(933), "LANE_STAMP", 2)
-    run.read_error(run.time(980), address("SNAP_DATA", 2), lane=2)
-    run.write_error(run.time(985), address("SNAP_CTRL", 2), 1, lane=2)
-    run.read(run.time(990), "LANE_STATE", 2, mask=0x3)
-    run.command(run.time(1000), 2, COMMAND_RESET, 1030)
-    run.comment(run.time(1029) - 20.0, "lane 2 is in its reset frame when this read arrives")
-    run.read_error(run.time(1029) - 20.0, address("SNAP_DATA", 2), lane=2, critical=True)
-    run.command(run.time(1040), 2, COMMAND_RESTART, 1070)
+    run.command(run.time(shift + 920), 2, COMMAND_STOP, shift + 940)
+    run.read(run.time(shift + 930), "LANE_CMD", 2)
+    run.read(run.time(shift + 933), "LANE_STAMP", 2)
+    run.read_error(run.time(shift + 980), address("SNAP_DATA", 2), lane=2)
+    run.write_error(run.time(shift + 985), address("SNAP_CTRL", 2), 1, lane=2)
+    run.read(run.time(shift + 990), "LANE_STATE", 2, mask=0x3)
+    run.command(run.time(shift + 1000), 2, COMMAND_RESET, shift + 1030)
+    run.comment(run.time(shift + 1029) - 20.0, "lane 2 is in its reset frame when this read arrives")
+    run.read_error(run.time(shift + 1029) - 20.0, address("SNAP_DATA", 2), lane=2, critical=True)
+    run.command(run.time(shift + 1040), 2, COMMAND_RESTART, shift + 1070)
 
     # Lane 3 stopping, with samples up to the stop
-    run.command(run.time(1080), 3, COMMAND_STOP, 1120)
-    run.comment(run.time(1120) + 5.0, "lane 3 is stopping when this read arrives")
-    run.read_error(run.time(1120) + 5.0, address("SNAP_DATA", 3), lane=3, critical=True)
-    run.command(run.time(1130), 3, COMMAND_RESTART, 1160)
+    run.command(run.time(shift + 1080), 3, COMMAND_STOP, shift + 1120)
+    run.comment(run.time(shift + 1120) + 5.0, "lane 3 is stopping when this read arrives")
+    run.read_error(run.time(shift + 1120) + 5.0, address("SNAP_DATA", 3), lane=3, critical=True)
+    run.command(run.time(shift + 1130), 3, COMMAND_RESTART, shift + 1160)
 
     # Read issued in the frame before lane 1 stops
-    run.write(run.time(1170), "SNAP_ADDR", 7, 1, group="snap_addr_stop")
-    run.command(run.time(1180), 1, COMMAND_STOP, 1220)
-    run.comment(run.time(1219) - 20.0, "read issued in the frame before lane 1 stops")
-    run.read(run.time(1219) - 20.0, "SNAP_DATA", 1, critical=True)
-    run.command(run.time(1230), 1, COMMAND_RESTART, 1260)
-    run.event(run.time(1265), "maxwait 64")
+    run.write(run.time(shift + 1170), "SNAP_ADDR", 7, 1, group="snap_addr_stop")
+    run.command(run.time(shift + 1180), 1, COMMAND_STOP, shift + 1220)
+    run.comment(run.time(shift + 1219) - 20.0, "read issued in the frame before lane 1 stops")
+    run.read(run.time(shift + 1219) - 20.0, "SNAP_DATA", 1, critical=True)
+    run.command(run.time(shift + 1230), 1, COMMAND_RESTART, shift + 1260)
+    run.event(run.time(shift + 1265), "maxwait 64")
 
     # Power history
     for index, word in enumerate((0, 1, 64, 130, 192 + 2, 0x100, 0x100 + 65, 0x100 + 200, 63)):
-        run.write(run.time(1270 + 10 * index), "POWER_ADDR", word, group=f"power_addr{index}")
-        run.read(run.time(1274 + 10 * index), "POWER_DATA")
+        run.write(run.time(shift + 1270 + 10 * index), "POWER_ADDR", word, group=f"power_addr{index}")
+        run.read(run.time(shift + 1274 + 10 * index), "POWER_DATA")
     run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1F)
     return run, {"delay_frame": 100}
+
+
+def count_load(run, first, last):
+    """The first frame in a range that can take a FRAME_COUNT write exactly,
+    with its request time; the counter loads at the frame after it."""
+    for frame in range(first, last):
+        low = run.time(frame) + 0.5 * PERIOD_NS - ARRIVAL_NS[0]
+        high = run.time(frame + 1) - 0.5 * PERIOD_NS - ARRIVAL_NS[1]
+        edge = pclk_edge_between(low, high)
+        if edge is not None:
+            return edge - 0.25, frame + 1
+    raise ScenarioError(f"{run.name}: no frame from {first} to {last} takes a FRAME_COUNT write exactly")
 
 
 def stamps(taps, frames=1300):
@@ -392,9 +449,12 @@ def stamps(taps, frames=1300):
 Frame stamps. A stop written after its stamp has passed acts in the next
 schedulable frame and sets LATE_STATUS (lane 0 has no samples around it, so
 the exact frame does not matter). A stop pending when rst_dsp_n falls must
-never act. After FRAME_COUNT is loaded 256 frames before the wrap, a stop
-before the wrap, a restart issued before the wrap with a stamp after it, and
-a replaced command act at their stamps.
+never act, and neither must a stop whose LANE_CMD write is still on its way
+to the clk_dsp side and ends with PSLVERR. After FRAME_COUNT is loaded 256
+frames before the wrap, a stop before the wrap, a restart issued before the
+wrap with a stamp after it, and a replaced command act at their stamps. Last,
+a stop that is pending when FRAME_COUNT is loaded again, stamped for the
+frame after the load, acts in that frame and is not late.
 """)
     start(run)
     read_seed(run, 130)
@@ -407,24 +467,31 @@ a replaced command act at their stamps.
     run.write(run.time(350), "LATE_STATUS", 0x1, group="clear_late")
     run.read(run.time(360), "LATE_STATUS")
 
-    # Stop pending across rst_dsp_n
+    # Stop pending across rst_dsp_n, and a stop written as rst_dsp_n falls.
+    # Assert the reset 24 to 32 ns after the pclk edge that starts the LANE_CMD
+    # write, so that the request has left the APB side but cannot have been taken.
     run.command(run.time(480), 2, COMMAND_STOP, 600, note="lane 2: stop at count 600, cleared by rst_dsp_n")
     stale = run.count(600)
-    new_grid = run.reset_dsp(520, 1500.0)
+    reset_frame = 519
+    edge = None
+    while edge is None:
+        reset_frame += 1
+        assert_time = run.time(reset_frame, 6, 0.3)
+        edge = pclk_edge_between(assert_time - 32.0, assert_time - 24.0)
+    run.write(run.time(reset_frame - 10), "LANE_STAMP", run.count(reset_frame + 20), 0)
+    run.event(edge - 0.5 - 0.001, "maxwait 16")
+    run.comment(edge - 0.5, "lane 0: this stop is on its way to the clk_dsp side when rst_dsp_n "
+                            "falls, ends with PSLVERR and never acts")
+    run.write_error(edge - 0.5, address("LANE_CMD", 0), COMMAND_STOP, critical=True)
+    new_grid = run.reset_dsp(reset_frame, 1500.0)
     run.comment(run.time(new_grid), f"lane 2 must keep running through count {stale} (frame {new_grid + stale})")
+    run.event(run.grids[-1].release_ns + 500.0, "maxwait 64")
     run.read(run.time(new_grid + 20), "LANE_CMD", 2)
+    run.read(run.time(new_grid + 24), "LANE_CMD", 0)
     read_seed(run, new_grid + 60)
 
     # Frame count loaded near the wrap
-    load_time = None
-    for frame in range(new_grid + 100, new_grid + 140):
-        low = run.time(frame) + 0.5 * PERIOD_NS - ARRIVAL_NS[0]
-        high = run.time(frame + 1) - 0.5 * PERIOD_NS - ARRIVAL_NS[1]
-        edge = pclk_edge_between(low, high)
-        if edge is not None:
-            load_time = edge - 0.25
-            load_frame = frame + 1
-            break
+    load_time, load_frame = count_load(run, new_grid + 100, new_grid + 140)
     run.comment(load_time, f"FRAME_COUNT loads 0xffffff00 at frame {load_frame}")
     run.write(load_time, "FRAME_COUNT", 0xFFFF_FF00, critical=True)
     run.read(run.time(load_frame + 20), "FRAME_COUNT", mask=0xFFFF_F000)
@@ -438,6 +505,20 @@ a replaced command act at their stamps.
     run.command(run.time(wrap + 50), 3, COMMAND_RESTART, wrap + 80)
     run.read(run.time(wrap + 30), "FRAME_COUNT", mask=0xFFFF_FF00)
     run.read(run.time(wrap + 100), "LATE_STATUS")
+
+    # Stop stamped for the frame after a second load, written before the load.
+    # The load value has bits set and clear from bit 0 up.
+    value = 0x2AAA_AAAA
+    load_time, load_frame = count_load(run, wrap + 130, wrap + 170)
+    run.comment(run.time(load_frame - 30), f"lane 0: stop at count {value + 1:08x}, the frame after "
+                                           f"the load in frame {load_frame}")
+    run.write(run.time(load_frame - 30), "LANE_STAMP", value + 1, 0)
+    run.write(run.time(load_frame - 30) + 0.1, "LANE_CMD", COMMAND_STOP, 0)
+    run.comment(load_time, f"FRAME_COUNT loads {value:08x} at frame {load_frame}")
+    run.write(load_time, "FRAME_COUNT", value, critical=True)
+    run.read(run.time(load_frame + 10), "FRAME_COUNT", mask=0xFFFF_FF00)
+    run.command(run.time(load_frame + 20), 0, COMMAND_RESTART, load_frame + 40)
+    run.read(run.time(load_frame + 60), "LATE_STATUS")
     run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1F)
     return run, {"delay_frame": 100}
 

@@ -107,6 +107,7 @@ class Run:
         self.present = [[False] * LANES for _ in range(frames)]
         self.echoes = [None] * LANES
         self.echo_changes = []
+        self.impulses = set()
         self.close_crossings = []
         self.checked_groups = []
 
@@ -316,8 +317,8 @@ class Run:
         self.event(time_ns, f"rd_err {addr:03x}")
         return window
 
-    def write_error(self, time_ns, addr, value, lane=None):
-        window = self.schedule(time_ns, False)
+    def write_error(self, time_ns, addr, value, lane=None, critical=False):
+        window = self.schedule(time_ns, critical)
         if lane is not None:
             self.lane_accesses.append(LaneAccess(time_ns, lane, window, True))
         self.event(time_ns, f"wr_err {addr:03x} {value:08x}")
@@ -357,6 +358,14 @@ class Run:
 
     def wrong_carrier(self, cycle):
         self.ref_wrong[cycle] = True
+
+    def tone(self, carrier, first_index, count):
+        """A full-scale tone on one carrier's transmit samples from an index on."""
+        self.transmit[carrier].tone(first_index, count, self.seed * 256 + carrier)
+
+    def impulse(self, lane, frame):
+        """A received sample at full scale against the echo."""
+        self.impulses.add((frame, lane))
 
     def inputs(self, lane, first_frame, last_frame, present=True):
         for frame in range(max(first_frame, 0), min(last_frame + 1, self.frames)):
@@ -417,6 +426,7 @@ class Run:
                     for first, last, change_lane, offset in self.echo_changes:
                         if change_lane == lane and first <= frame <= last:
                             echo.offset = offset
+                    echo.impulse = (frame, lane) in self.impulses
                     value = echo.sample(self.cycle(frame, 7))
                 row.append(value)
             self.inputs_data.append(row)

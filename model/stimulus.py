@@ -45,6 +45,20 @@ class Transmit:
     def silence(self, first, count):
         self.silent.append((first, first + count))
 
+    def tone(self, first, count, seed, step=7):
+        """Replace samples by a tone near full scale, step/1024 turn a sample,
+        with a random amplitude of 2010 to 2080 so that the Farrow and the
+        rotator reach and just miss their saturation in both signs."""
+        random = Random(seed)
+        angle = random.below(1024)
+        for index in range(first, min(first + count, len(self.samples))):
+            amplitude = random.uniform(2010, 2080)
+            cosine = SINE[(angle + 256) & 1023]
+            sine = SINE[angle & 1023]
+            self.samples[index] = (saturate((amplitude * cosine) // 2047, 12),
+                                   saturate((amplitude * sine) // 2047, 12))
+            angle += step
+
     def active(self, index):
         if index < 0 or index >= len(self.samples):
             return False
@@ -76,6 +90,7 @@ class Echo:
         self.noise = noise
         self.random = Random(seed)
         self.offset = 0
+        self.impulse = False
 
     def transmit_position(self, cycle):
         """16.16 transmit index of this carrier at the start of a clk_dsp cycle."""
@@ -93,5 +108,9 @@ class Echo:
         echo_q = (coefficient_i * value[1] + coefficient_q * value[0]) >> 15
         noise_i = self.random.uniform(-self.noise, self.noise)
         noise_q = self.random.uniform(-self.noise, self.noise)
+        if self.impulse:
+            # Drive the sample to full scale against the echo, so that the
+            # residual saturates once the replica follows the echo
+            return (-2048 if echo_i > 0 else 2047, -2048 if echo_q > 0 else 2047)
         return (saturate(echo_i + noise_i + self.offset, 12), saturate(echo_q + noise_q, 12))
 

@@ -9,7 +9,7 @@ import time
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from pcc_model import (COMMAND_RESTART, COMMAND_STOP, LANES, Faults, LaneResult, ModelError, PccModel,
-                       RefInput, Settings, farrow, package_taps, pack24, saturate)
+                       RefInput, Settings, farrow, package_taps, pack24, saturate, unpack24)
 from scenario import Run
 from stimulus import Transmit, gain
 import generate
@@ -255,6 +255,39 @@ def test_window_error(faults):
     return f"{text}, window_error set in frame {lost} only"
 
 
+# Stimulus of the runs, each check seen to fail without the stimulus it needs
+
+def check_saturation(saturate):
+    """The reset_lane run brings every lane's rotated samples to full scale and
+    within 15 of it in both signs on I and Q, and saturates its residuals."""
+    rotated = set()
+
+    def observer(lane, frame, sample, position, phase, value):
+        for part, component in enumerate(value):
+            if component in (2047, -2048):
+                rotated.add((lane, part, "full", component > 0))
+            elif 2033 <= abs(component) <= 2046:
+                rotated.add((lane, part, "near", component > 0))
+
+    run, options = generate.reset_lane(TAPS, saturate=saturate, observer=observer)
+    run.finish(None, variants=False, write=False, **options)
+    residual = set()
+    for row in run.expected:
+        for lane, word in enumerate(row):
+            if word and word >> 24:
+                for part, component in enumerate(unpack24(word)):
+                    if component in (2047, -2048):
+                        residual.add((lane, part, component > 0))
+    missing = [f"lane {lane} {'IQ'[part]} {kind} {'+' if positive else '-'}"
+               for lane in range(LANES) for part in (0, 1) for kind in ("full", "near")
+               for positive in (True, False) if (lane, part, kind, positive) not in rotated]
+    missing += [f"lane {lane} residual {'IQ'[part]} {'+' if positive else '-'}"
+                for lane in range(LANES) for part in (0, 1) for positive in (True, False)
+                if (lane, part, positive) not in residual]
+    check(not missing, f"{len(missing)} cases not reached, first {missing[:3]}")
+    return f"{len(rotated)} rotator and {len(residual)} residual cases reached"
+
+
 # Guards of the model, each seen to stop a run on a bad input
 
 def guard_window(bad):
@@ -299,6 +332,20 @@ def main():
             failed += 1
         except Failure as error:
             print(f"test_model: {name} with fault {fault}: fails as it should: {error}", flush=True)
+    try:
+        detail = check_saturation(True)
+        print(f"test_model: check_saturation: pass ({detail})", flush=True)
+    except Failure as error:
+        print(f"test_model: check_saturation: FAIL: {error}", flush=True)
+        failed += 1
+    try:
+        detail = check_saturation(False)
+        print(f"test_model: check_saturation without the tone and impulses: FAIL, the check "
+              f"passes ({detail})", flush=True)
+        failed += 1
+    except Failure as error:
+        print(f"test_model: check_saturation without the tone and impulses: fails as it "
+              f"should: {error}", flush=True)
     for guard, error in GUARDS:
         name = guard.__name__
         try:
@@ -313,7 +360,8 @@ def main():
             failed += 1
         except error as stop:
             print(f"test_model: {name}: the bad run stops as it should: {stop}", flush=True)
-    print(f"test_model: TAPS = {TAPS}, {len(TESTS)} tests and {len(GUARDS)} guard, {failed} failures, "
+    print(f"test_model: TAPS = {TAPS}, {len(TESTS)} tests, a stimulus check and {len(GUARDS)} guard, "
+          f"{failed} failures, "
           f"{time.time() - began:.1f} s")
     sys.exit(1 if failed else 0)
 
