@@ -417,7 +417,9 @@ Where requests meet
    * - Any ``clk_dsp`` access during or across ``rst_dsp_n``
      - PSLVERR and read data 0, within 16 ``pclk`` cycles.
    * - APB during ``presetn``
-     - Not answered. The first access after the release is answered normally.
+     - Not answered. An access that starts in the first cycles after the
+       release waits until the release has passed the ``pclk`` reset
+       synchronizer, at most two cycles, and is then answered normally.
    * - Lane sample during a reset frame or while not running
      - Discarded and counted in ``LANE_DISCARD``.
    * - Reference sample during ``rst_ref_n``

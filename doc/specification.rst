@@ -568,7 +568,8 @@ the first cycle after ``rst_dsp_n`` releases. Status and lane accesses cross
 the same way in the other direction. Every wait on PREADY is bounded:
 
 * a settings write or read completes in the access phase's first cycle when
-  no transfer is in flight, and otherwise waits for it;
+  no transfer is in flight, and otherwise waits for it (and, right after
+  ``presetn``, for the release to pass the reset synchronizer);
 * an access that needs the ``clk_dsp`` side completes within 16 ``pclk``
   cycles of the start of its access phase;
 * the ``clk_dsp`` side answers at once, with PSLVERR and read data 0, any

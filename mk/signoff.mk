@@ -1,7 +1,7 @@
 # Sign-off runs
 
-.PHONY: signoff-bench
-SIGNOFF_GOALS := signoff-bench ci
+.PHONY: signoff-bench signoff
+SIGNOFF_GOALS := signoff-bench signoff ci
 
 # Lock, design and testbench at both levels
 signoff-bench:
@@ -9,6 +9,14 @@ signoff-bench:
 	signoff run signoff/tridymite_pcc.toml --only lock,design,bench -j $(THREADS) --out build/signoff/tridymite_pcc.bench
 
 ci: signoff-bench
+
+# Every level from the committed files to GDS, then the whole sign-off and the project's own checks
+signoff: flow
+	status=0; \
+	  signoff run signoff/pcc_lane.toml -j $(THREADS) || status=1; \
+	  signoff run signoff/tridymite_pcc.toml -j $(THREADS) || status=1; \
+	  $(MAKE) checks check-flat-timing || status=1; \
+	  exit $$status
 
 # Keep the main makefile's default goal
 ifneq ($(filter $(.DEFAULT_GOAL),$(SIGNOFF_GOALS)),)
