@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/flow/pcc_lane/1_synth.v"
-def = "build/flow/pcc_lane/route/final.def"
-gds = "build/flow/pcc_lane/final.gds"
+def = "build/flow/pcc_lane/6_final.def"
+gds = "build/flow/pcc_lane/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -73,3 +73,14 @@ output_ns = [0.0, 10.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["loop_position[25]", "loop_position[26]", "loop_position[27]", "loop_position[28]", "loop_position[29]", "loop_position[30]", "loop_position[31]", "loop_drift[25]", "loop_drift[26]", "loop_drift[27]", "loop_drift[28]", "loop_drift[29]", "loop_drift[30]", "loop_drift[31]"]
+reason = "the window holds 512 slots, so only position bits 24 to 0 and the drift bits that carry into them reach an address; the loop broadcasts the full 32-bit state to every lane"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_lane_n"]
+modes = ["func"]
+reason = "the lane reset from the top is asserted asynchronously and released through u_reset_sync in the clk_lane domain"

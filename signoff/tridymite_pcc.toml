@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/tridymite_pcc/1_synth.v"
-def = "build/flow/tridymite_pcc/route/final.def"
-gds = "build/flow/tridymite_pcc/final.gds"
+def = "build/flow/tridymite_pcc/6_final.def"
+gds = "build/flow/tridymite_pcc/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -27,7 +27,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "pcc_lane"
 lef = "build/flow/pcc_lane/abstract/pcc_lane.lef"
-gds = "build/flow/pcc_lane/final.gds"
+gds = "build/flow/pcc_lane/6_final.gds"
 lib = { slow = "build/flow/pcc_lane/abstract/pcc_lane_slow.lib", typical = "build/flow/pcc_lane/abstract/pcc_lane_typ.lib", fast = "build/flow/pcc_lane/abstract/pcc_lane_fast.lib" }
 
 [[inserted]]
