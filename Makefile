@@ -42,11 +42,12 @@ LANE_RTL ?= $(call design_files,pcc_lane)
 TOP_RTL ?= $(call design_files,tridymite_pcc)
 built_rtl = $(patsubst $(PACKAGE),$(PACKAGE_BUILT),$(1))
 
-# The spine SRAMs stand R90 in the spine; SPINE_SRAMS=strip tries the
-# fallback strip below lane 3, in a build folder of its own.
-SPINE_SRAMS ?= spine
+# The spine SRAMs lie in the strip below lane 3. Upright in the spine, which
+# global routing could not finish, is kept as SPINE_SRAMS=spine, in a build
+# folder of its own.
+SPINE_SRAMS ?= strip
 LANE := $(FLOW)/pcc_lane
-TOP := $(FLOW)/tridymite_pcc$(if $(filter strip,$(SPINE_SRAMS)),_strip)
+TOP := $(FLOW)/tridymite_pcc$(if $(filter spine,$(SPINE_SRAMS)),_spine)
 export FLOW_SPINE_SRAMS := $(SPINE_SRAMS)
 
 include tools/tools.mk
@@ -54,9 +55,9 @@ include tools/tools.mk
 
 .PHONY: all flow lane top ci FORCE
 all: flow
-flow: lane top
-lane: place-pcc_lane abstract-pcc_lane
-top: place-tridymite_pcc
+flow: lane top images
+lane: route-pcc_lane views-pcc_lane gds-pcc_lane
+top: route-tridymite_pcc gds-tridymite_pcc
 
 # Content of a step's inputs: the stamp changes only when a file or setting does
 define stamp
@@ -79,10 +80,13 @@ export FLOW_LIB_slow := $(CELL_LIB_slow) $(SRAM_LIB_slow)
 export FLOW_LIB_typ := $(CELL_LIB_typ) $(SRAM_LIB_typ)
 export FLOW_LIB_fast := $(CELL_LIB_fast) $(SRAM_LIB_fast)
 export FLOW_RC := $(KIT_PLATFORM)/setRC.tcl
+export FLOW_RCX := $(KIT_PLATFORM)/rcx_patterns.rules
 export FLOW_DONT_USE := $(DONT_USE)
 
 # Kit files that every step reads
 KIT_VIEWS := $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_slow) $(SRAM_LIB_slow)
+# Both corners, which repair behind the tree reads
+LIBS_BOTH := $(CELL_LIB_slow) $(SRAM_LIB_slow) $(CELL_LIB_fast) $(SRAM_LIB_fast)
 
 # Synthesis ------------------------------------------------------------------
 
@@ -118,7 +122,7 @@ synth-tridymite_pcc: $(FLOW)/tridymite_pcc/1_synth.v
 
 # Lane layout ----------------------------------------------------------------
 
-LANE_FLOW := flow/lib.tcl flow/scan.tcl flow/pcc_lane/setup.tcl
+LANE_FLOW := flow/lib.tcl flow/scan.tcl flow/buffer_trees.tcl flow/pcc_lane/setup.tcl
 
 $(LANE)/2_floorplan.inputs: $(LANE)/1_synth.v $(LANE_FLOW) flow/floorplan.tcl flow/pcc_lane/floorplan.tcl \
   flow/pcc_lane/grid.tcl flow/tracks.tcl constraints/pcc_lane_func.sdc $(KIT_VIEWS) FORCE
@@ -143,10 +147,25 @@ $(LANE)/4_place.odb $(LANE)/4_place.def $(LANE)/4_place.v &: $(LANE)/4_place.inp
 	@echo "detailed placement of pcc_lane"
 	@export FLOW_LEVEL=pcc_lane FLOW_DIR=$(LANE); $(call layout_checked,flow/place_detail.tcl,$(LANE)/logs/4_place.log)
 
-# The lane's views for the top, one corner a session
+$(LANE)/5_cts.inputs: $(LANE)/4_place.odb $(LANE_FLOW) flow/cts.tcl flow/pcc_lane/clock.tcl \
+  constraints/pcc_lane_func.sdc $(LIBS_BOTH) FORCE
+	$(call stamp,$(THREADS))
+
+$(LANE)/5_cts.odb $(LANE)/5_cts.def $(LANE)/5_cts.v &: $(LANE)/5_cts.inputs
+	@echo "clock trees of pcc_lane"
+	@export FLOW_LEVEL=pcc_lane FLOW_DIR=$(LANE); $(call layout_checked,flow/cts.tcl,$(LANE)/logs/5_cts.log)
+
+$(LANE)/6_route.inputs: $(LANE)/5_cts.odb $(LANE_FLOW) flow/route.tcl constraints/pcc_lane_func.sdc $(LIBS_BOTH) FORCE
+	$(call stamp,$(THREADS))
+
+$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v &: $(LANE)/6_route.inputs
+	@echo "routing of pcc_lane"
+	@export FLOW_LEVEL=pcc_lane FLOW_DIR=$(LANE); $(call layout_checked,flow/route.tcl,$(LANE)/logs/6_route.log)
+
+# The lane's views for the top, from the routed lane, one corner a session
 LANE_VIEWS := $(LANE)/abstract/pcc_lane.lef $(foreach corner,slow typ fast,$(LANE)/abstract/pcc_lane_$(corner).lib)
 
-$(LANE)/views.inputs: $(LANE)/4_place.odb flow/lib.tcl flow/abstract.tcl constraints/pcc_lane_func.sdc \
+$(LANE)/views.inputs: $(LANE)/6_final.odb flow/lib.tcl flow/abstract.tcl constraints/pcc_lane_func.sdc \
   $(CELL_LIB_typ) $(SRAM_LIB_typ) $(CELL_LIB_fast) $(SRAM_LIB_fast) FORCE
 	$(call stamp,$(THREADS))
 
@@ -154,18 +173,29 @@ $(LANE_VIEWS) &: $(LANE)/views.inputs
 	@echo "views of pcc_lane"
 	@for corner in slow typ fast; do \
 	  export FLOW_LEVEL=pcc_lane FLOW_DIR=$(LANE) FLOW_CORNER=$$corner; \
-	    $(call layout_checked,flow/abstract.tcl,$(LANE)/logs/5_views_$$corner.log); \
+	    $(call layout_checked,flow/abstract.tcl,$(LANE)/logs/7_views_$$corner.log); \
 	done
 
-.PHONY: floorplan-pcc_lane place_global-pcc_lane place-pcc_lane abstract-pcc_lane
+$(LANE)/6_final.gds: $(LANE)/6_final.def flow/gds.py
+	@echo "GDS of pcc_lane"
+	@$(call merge_gds,$(LANE)/6_final.def,$@,$(LANE)/logs/8_gds.log,)
+
+doc/images/pcc_lane.png: $(LANE)/6_final.def flow/image.tcl
+	@echo "picture of $@"
+	@$(call draw_layout,$<,$@,$(LANE)/logs/9_image.log)
+
+.PHONY: floorplan-pcc_lane place_global-pcc_lane place-pcc_lane cts-pcc_lane route-pcc_lane views-pcc_lane gds-pcc_lane
 floorplan-pcc_lane: $(LANE)/2_floorplan.odb
 place_global-pcc_lane: $(LANE)/3_place_global.odb
 place-pcc_lane: $(LANE)/4_place.odb
-abstract-pcc_lane: $(LANE_VIEWS)
+cts-pcc_lane: $(LANE)/5_cts.odb
+route-pcc_lane: $(LANE)/6_final.odb
+views-pcc_lane: $(LANE_VIEWS)
+gds-pcc_lane: $(LANE)/6_final.gds
 
 # Top layout -----------------------------------------------------------------
 
-TOP_FLOW := flow/lib.tcl flow/scan.tcl flow/tridymite_pcc/setup.tcl
+TOP_FLOW := flow/lib.tcl flow/scan.tcl flow/buffer_trees.tcl flow/tridymite_pcc/setup.tcl
 
 $(TOP)/2_floorplan.inputs: $(FLOW)/tridymite_pcc/1_synth.v $(LANE_VIEWS) $(TOP_FLOW) flow/floorplan.tcl \
   flow/tridymite_pcc/floorplan.tcl flow/tridymite_pcc/grid.tcl flow/tridymite_pcc/segments.tcl flow/tracks.tcl \
@@ -193,10 +223,41 @@ $(TOP)/4_place.odb $(TOP)/4_place.def $(TOP)/4_place.v &: $(TOP)/4_place.inputs
 	@export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract; \
 	  $(call layout_checked,flow/place_detail.tcl,$(TOP)/logs/4_place.log)
 
-.PHONY: floorplan-tridymite_pcc place_global-tridymite_pcc place-tridymite_pcc
+$(TOP)/5_cts.inputs: $(TOP)/4_place.odb $(TOP_FLOW) flow/cts.tcl flow/tridymite_pcc/clock.tcl \
+  constraints/tridymite_pcc_func.sdc $(LIBS_BOTH) FORCE
+	$(call stamp,$(THREADS))
+
+$(TOP)/5_cts.odb $(TOP)/5_cts.def $(TOP)/5_cts.v &: $(TOP)/5_cts.inputs
+	@echo "clock trees of tridymite_pcc"
+	@export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract; \
+	  $(call layout_checked,flow/cts.tcl,$(TOP)/logs/5_cts.log)
+
+$(TOP)/6_route.inputs: $(TOP)/5_cts.odb $(TOP_FLOW) flow/route.tcl constraints/tridymite_pcc_func.sdc $(LIBS_BOTH) FORCE
+	$(call stamp,$(THREADS))
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_route.inputs
+	@echo "routing of tridymite_pcc"
+	@export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract; \
+	  $(call layout_checked,flow/route.tcl,$(TOP)/logs/6_route.log)
+
+# The lanes' GDS goes into the top's
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/6_final.gds $(LANE)/abstract/pcc_lane.lef flow/gds.py
+	@echo "GDS of tridymite_pcc"
+	@$(call merge_gds,$(TOP)/6_final.def,$@,$(TOP)/logs/8_gds.log,$(LANE)/abstract/pcc_lane.lef,$(LANE)/6_final.gds)
+
+doc/images/tridymite_pcc.png: $(TOP)/6_final.def flow/image.tcl $(LANE)/abstract/pcc_lane.lef
+	@echo "picture of $@"
+	@$(call draw_layout,$<,$@,$(TOP)/logs/9_image.log,$(LANE)/abstract/pcc_lane.lef)
+
+.PHONY: floorplan-tridymite_pcc place_global-tridymite_pcc place-tridymite_pcc cts-tridymite_pcc route-tridymite_pcc \
+  gds-tridymite_pcc images
 floorplan-tridymite_pcc: $(TOP)/2_floorplan.odb
 place_global-tridymite_pcc: $(TOP)/3_place_global.odb
 place-tridymite_pcc: $(TOP)/4_place.odb
+cts-tridymite_pcc: $(TOP)/5_cts.odb
+route-tridymite_pcc: $(TOP)/6_final.odb
+gds-tridymite_pcc: $(TOP)/6_final.gds
+images: doc/images/pcc_lane.png doc/images/tridymite_pcc.png
 
 # Checks for CI --------------------------------------------------------------
 
@@ -225,7 +286,7 @@ check-floorplan-cases: $(LANE)/3_place_global.odb
 	  $(call layout_run,scripts/check_floorplan.tcl,$(LANE)/logs/floorplan_bad_lane.log)); then \
 	  echo "the check passed a bad floorplan"; exit 1; \
 	fi
-	@for check in snapshot_sram pin_sides 'chain_scan_in\[1\]'; do \
+	@for check in snapshot_sram rows_under_macros pin_sides 'chain_scan_in\[1\]'; do \
 	  grep -E "^FAIL $$check:" $(LANE)/logs/floorplan_bad_lane.log || { echo "the check missed the fault in $$check"; exit 1; }; \
 	done
 	@echo "the check failed the bad floorplan at each fault"
@@ -266,6 +327,70 @@ early-pcc_lane: $(LANE)/3_place_global.def
 
 early-tridymite_pcc: $(FLOW)/tridymite_pcc/1_synth.v $(LANE_VIEWS)
 	signoff run signoff/tridymite_pcc.toml --early $<
+
+# Measurements -----------------------------------------------------------------
+
+# Clock insertion and skew at both corners, the lane first, whose figures the
+# top adds to its own; the lane's utilization at global placement and routed
+.PHONY: measure measure-clocks measure-utilization check-measure-cases
+measure: measure-clocks measure-utilization
+
+measure-clocks: $(LANE)/6_final.odb $(TOP)/6_final.odb
+	@for corner in slow fast; do \
+	  echo "clock insertion of pcc_lane at the $$corner corner"; \
+	  export FLOW_LEVEL=pcc_lane FLOW_DIR=$(LANE) FLOW_CORNER=$$corner; \
+	  $(call layout,scripts/clock_insertion.tcl,$(LANE)/logs/clock_insertion_$$corner.log); \
+	  grep -E '^(FIGURE|PASS|FAIL)' $(LANE)/logs/clock_insertion_$$corner.log; \
+	done
+	@for corner in slow fast; do \
+	  echo "clock insertion of tridymite_pcc at the $$corner corner"; \
+	  export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract FLOW_CORNER=$$corner; \
+	  $(call layout,scripts/clock_insertion.tcl,$(TOP)/logs/clock_insertion_$$corner.log); \
+	  grep -E '^(FIGURE|PASS|FAIL)' $(TOP)/logs/clock_insertion_$$corner.log; \
+	done
+
+measure-utilization: $(LANE)/3_place_global.odb $(LANE)/6_final.odb
+	@for stage in 3_place_global 6_final; do \
+	  export FLOW_LEVEL=pcc_lane FLOW_DIR=$(LANE) FLOW_STAGE=$$stage; \
+	  $(call layout,scripts/lane_utilization.tcl,$(LANE)/logs/utilization_$$stage.log); \
+	  grep -E '^(FIGURE|PASS|FAIL)' $(LANE)/logs/utilization_$$stage.log; \
+	done
+
+# Each measurement must fail on its bad case
+check-measure-cases: $(LANE)/6_final.odb $(TOP)/6_final.odb
+	@echo "clock insertion on tests/cases/clock_bad_lane.tcl"
+	@if (export FLOW_LEVEL=pcc_lane FLOW_DIR=$(LANE) FLOW_CORNER=slow FLOW_CASE=tests/cases/clock_bad_lane.tcl; \
+	  $(call layout_run,scripts/clock_insertion.tcl,$(LANE)/logs/clock_bad_lane.log)); then \
+	  echo "the measurement passed a bad clock tree"; exit 1; \
+	fi
+	@grep -E '^FAIL lane_share:' $(LANE)/logs/clock_bad_lane.log || { echo "the measurement missed the late tree"; exit 1; }
+	@echo "clock insertion on tests/cases/clock_bad_top.tcl"
+	@if (export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract FLOW_CORNER=slow \
+	  FLOW_CASE=tests/cases/clock_bad_top.tcl; \
+	  $(call layout_run,scripts/clock_insertion.tcl,$(TOP)/logs/clock_bad_top.log)); then \
+	  echo "the measurement passed a late lane clock"; exit 1; \
+	fi
+	@for check in insertion skew_clk_dsp; do \
+	  grep -E "^FAIL $$check:" $(TOP)/logs/clock_bad_top.log || { echo "the measurement missed the fault in $$check"; exit 1; }; \
+	done
+	@echo "utilization on tests/cases/utilization_bad_lane.tcl"
+	@if (export FLOW_LEVEL=pcc_lane FLOW_DIR=$(LANE) FLOW_STAGE=6_final FLOW_CASE=tests/cases/utilization_bad_lane.tcl; \
+	  $(call layout_run,scripts/lane_utilization.tcl,$(LANE)/logs/utilization_bad_lane.log)); then \
+	  echo "the measurement passed an overfull lane"; exit 1; \
+	fi
+	@grep -E '^FAIL lane_utilization:' $(LANE)/logs/utilization_bad_lane.log || { echo "the measurement missed the overfull lane"; exit 1; }
+	@echo "each measurement failed its bad case"
+
+# GDS of a level: DEF, output, log, extra LEF and GDS (a hardened block's)
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+merge_gds = GDS_DEF=$(1) GDS_OUT=$(2) GDS_MAP=$(KIT_PLATFORM)/sg13g2.map \
+  GDS_LEF="$(CELL_LEF) $(SRAM_LEF) $(4)" GDS_CELLS="$(CELL_GDS) $(SRAM_GDS) $(5)" \
+  klayout -zz -r flow/gds.py > $(3) 2>&1 || { tail -5 $(3); exit 1; }; tail -1 $(3)
+
+# Layout picture of a level: DEF, output, log, extra LEF
+draw_layout = mkdir -p $(dir $(2)) && IMAGE_DEF=$(1) IMAGE_OUT=$(2) IMAGE_LEF="$(CELL_LEF) $(SRAM_LEF) $(4)" \
+  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(3) 2>&1 || { tail -5 $(3); exit 1; }
 
 # Tap counts for the size record
 .PHONY: synth-taps

@@ -1,9 +1,11 @@
-# Abstract and timing view of a block at one corner
+# Abstract and timing view of the routed block at one corner
 
 source [file join [file dirname [info script]] lib.tcl]
 
+# One corner a session: with several loaded, every view would take the slow
+# corner's clock-to-output and hide hold misses at the top.
 set corner $::env(FLOW_CORNER)
-read_db $flow_dir/4_place.odb
+read_db $flow_dir/6_final.odb
 read_libraries $corner
 file mkdir $flow_dir/abstract
 
@@ -17,9 +19,15 @@ set copy $flow_dir/abstract/${flow_level}_view.sdc
 set file [open $copy w]
 puts $file $text
 close $file
+
+# Propagated clocks on the extracted routing, so that the view carries the
+# lane's own clock insertion
+set ::clock_tree_built 1
+set ::flow_scan_free 1
 read_sdc $copy
 source $::env(FLOW_RC)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_RCX)
 
 write_timing_model -library_name ${flow_level}_$corner $flow_dir/abstract/${flow_level}_$corner.lib
 if {$corner eq "slow"} {

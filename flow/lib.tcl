@@ -18,12 +18,13 @@ proc read_views {corner} {
   read_libraries $corner
 }
 
-proc read_libraries {corner} {
+proc read_libraries {corner {scene ""}} {
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach lib $::env(FLOW_LIB_$corner) {
-    read_liberty $lib
+    read_liberty {*}$options $lib
   }
   if {$::flow_level eq "tridymite_pcc"} {
-    read_liberty $::env(FLOW_LANE_VIEWS)/pcc_lane_$corner.lib
+    read_liberty {*}$options $::env(FLOW_LANE_VIEWS)/pcc_lane_$corner.lib
   }
   set_dont_use $::env(FLOW_DONT_USE)
 }
@@ -35,10 +36,18 @@ proc read_constraints {} {
   source $::env(FLOW_RC)
 }
 
-# Stages pass on as a database, with a DEF for the open tools
-proc load_stage {name} {
+# Stages pass on as a database, with a DEF for the open tools. Repair after
+# the tree sees the slow and the fast corner together.
+proc load_stage {name {corners slow}} {
   read_db $::flow_dir/$name.odb
-  read_libraries slow
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      read_libraries $corner $corner
+    }
+  } else {
+    read_libraries $corners
+  }
   read_constraints
 }
 
@@ -84,6 +93,71 @@ proc instances_of {pattern} {
     }
   }
   return $found
+}
+
+# Side of a placed macro that its signal pins lie along, found from the pin shapes
+proc signal_pin_side {inst} {
+  set box [$inst getBBox]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+    incr count
+  }
+  if {!$count} { return none }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set gaps [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+    south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+  set side ""
+  set least Inf
+  foreach {name gap} $gaps {
+    if {$gap < $least} {
+      set least $gap
+      set side $name
+    }
+  }
+  return $side
+}
+
+# Rows that reach under a macro
+proc rows_under {inst} {
+  set box [$inst getBBox]
+  set count 0
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {min([$row_box xMax], [$box xMax]) > max([$row_box xMin], [$box xMin])
+        && min([$row_box yMax], [$box yMax]) > max([$row_box yMin], [$box yMin])} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Supply vias below a layer inside a macro's outline
+proc grid_vias_under {inst lowest_layer} {
+  set box [$inst getBBox]
+  set tech [ord::get_db_tech]
+  set limit [[$tech findLayer $lowest_layer] getRoutingLevel]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} continue
+        if {min([$shape xMax], [$box xMax]) <= max([$shape xMin], [$box xMin])
+            || min([$shape yMax], [$box yMax]) <= max([$shape yMin], [$box yMin])} continue
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+        set bottom [$via getBottomLayer]
+        if {[$bottom getRoutingLevel] < $limit} { incr count }
+      }
+    }
+  }
+  return $count
 }
 
 # An endpoint that only a set_max_delay reaches, which check_setup counts as open
@@ -163,6 +237,48 @@ proc check_supplies {{stage ""}} {
     }
   }
   puts "supplies connected"
+}
+
+# A diode beside each input pin of the hardened blocks and beside each gate
+# that they drive. Their abstracts carry no antenna values, so the router
+# cannot see the gate area on the far side of the block's edge.
+proc protect_block_pins {diode} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $diode]
+  set step [$master getWidth]
+  set added 0
+  foreach lane [instances_of $::lane_master] {
+    set box [$lane getBBox]
+    foreach iterm [$lane getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set places {}
+      if {[$iterm isInputSignal]} {
+        set pin [$iterm getBBox]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set x [expr {[$pin xMin] <= [$box xMin] ? [$box xMin] - 2 * $step : [$box xMax] + $step}]
+        lappend places [list $x $y]
+      } else {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend places [[$load getInst] getLocation]
+          }
+        }
+      }
+      # A kept tree net takes its diode too
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      foreach place $places {
+        set inst [odb::dbInst_create $block $master "antenna_guard_$added"]
+        [$inst findITerm A] connect $net
+        $inst setLocation {*}$place
+        $inst setPlacementStatus PLACED
+        incr added
+      }
+      $net setDoNotTouch $kept
+    }
+  }
+  puts "antenna diodes at block pins: $added"
 }
 
 # Die, core and utilization of cells and macros

@@ -8,11 +8,11 @@ load_stage 2_floorplan
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # First placement, by wire length and timing
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven {*}$place_options -density $place_density
 
 # Chains by location, then the placement again with the scan nets in
 stitch_scan_chains $scan_chains
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven {*}$place_options -density $place_density
 
 # Checks. Cells are not yet in rows, so only the grid's own shapes are traced.
 global_connect

@@ -154,13 +154,42 @@ proc flush {inst side} {
     east { return [expr {abs([$::core xMax] - [$box xMax]) < [$::block getDbUnitsPerMicron] * 0.48}] }
   }
 }
+# Side of a macro along which its signal pins lie, from the placed pin shapes
+proc signal_pin_side {inst} {
+  set box [$inst getBBox]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+    incr count
+  }
+  if {!$count} { return none }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set side ""
+  set least Inf
+  foreach {name gap} [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+      south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]] {
+    if {$gap < $least} {
+      set least $gap
+      set side $name
+    }
+  }
+  return $side
+}
 if {$level eq "pcc_lane"} {
   set window [masters_of $window_sram]
   set snapshot [masters_of $snapshot_sram]
-  verdict window_sram [expr {[llength $window] == 1 && [[lindex $window 0] getOrient] eq "R0" && [flush [lindex $window 0] north] && [flush [lindex $window 0] east]}] \
-    "two-port SRAM R0 on the north edge at the east end, pins south"
-  verdict snapshot_sram [expr {[llength $snapshot] == 1 && [[lindex $snapshot 0] getOrient] eq "MX" && [flush [lindex $snapshot 0] south] && [flush [lindex $snapshot 0] east]}] \
-    "single-port SRAM MX on the south edge at the east end, pins north"
+  set window_side [expr {[llength $window] == 1 ? [signal_pin_side [lindex $window 0]] : "none"}]
+  set snapshot_side [expr {[llength $snapshot] == 1 ? [signal_pin_side [lindex $snapshot 0]] : "none"}]
+  verdict window_sram [expr {$window_side eq "south" && [flush [lindex $window 0] north] && [flush [lindex $window 0] east]}] \
+    "two-port SRAM on the north edge at the east end, pins face $window_side, wanted south"
+  verdict snapshot_sram [expr {$snapshot_side eq "north" && [flush [lindex $snapshot 0] south] && [flush [lindex $snapshot 0] east]}] \
+    "single-port SRAM on the south edge at the east end, pins face $snapshot_side, wanted north"
 } else {
   set lanes [lmap name $lane_instances {$block findInst $name}]
   set order_ok 1
@@ -171,16 +200,81 @@ if {$level eq "pcc_lane"} {
     set previous [$box yMin]
   }
   verdict lanes $order_ok "lanes R0, $lane_margin um from the west edge, lane 0 at the north"
+  # Upright in the spine the pins must face west into its rows, in the strip north
   set spine_ok 1
+  set sides {}
+  set want [expr {$spine_sram_place eq "spine" ? "west" : "north"}]
   foreach sram [masters_of $spine_sram] {
-    if {$spine_sram_place eq "spine"} {
-      if {[$sram getOrient] ni {R90} || ![flush $sram east]} { set spine_ok 0 }
-    } else {
-      if {[$sram getOrient] ne "R0" || ![flush $sram south]} { set spine_ok 0 }
+    set side [signal_pin_side $sram]
+    lappend sides "[$sram getOrient] $side"
+    if {$side ne $want || ![flush $sram [expr {$spine_sram_place eq "spine" ? "east" : "south"}]]} { set spine_ok 0 }
+  }
+  verdict spine_srams [expr {$spine_ok && [llength [masters_of $spine_sram]] == 2}] \
+    "two SRAMs placed as '$spine_sram_place' says, pins face [join $sides {, }], wanted $want"
+}
+
+# No row and no supply via below Metal4 under any macro, and every SRAM supply
+# pin shape carries a via of the grid
+puts "macro outlines"
+set tech [ord::get_db_tech]
+set metal4 [[$tech findLayer Metal4] getRoutingLevel]
+set vias [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} continue
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+      dict lappend vias [$net getName] [list [[$via getBottomLayer] getRoutingLevel] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     }
   }
-  verdict spine_srams [expr {$spine_ok && [llength [masters_of $spine_sram]] == 2}] "two SRAMs placed as '$spine_sram_place' says"
 }
+set under {}
+set low_vias {}
+set bare {}
+set pins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[inside [$row_box xMin] [$row_box yMin] [$row_box xMax] [$row_box yMax] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+      lappend under "[$row getName] under [$inst getName]"
+    }
+  }
+  dict for {net list} $vias {
+    foreach entry $list {
+      lassign $entry via_level x0 y0 x1 y1
+      if {$via_level < $metal4 && [inside $x0 $y0 $x1 $y1 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+        lappend low_vias "$net via in [$inst getName]"
+      }
+    }
+  }
+  if {![string match RM_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set shape [odb::Rect]
+        $shape init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+        [$inst getTransform] apply $shape
+        incr pins
+        set fed 0
+        if {$net ne "" && [dict exists $vias $net]} {
+          foreach entry [dict get $vias $net] {
+            lassign $entry via_level x0 y0 x1 y1
+            if {$via_level == $metal4 && [inside $x0 $y0 $x1 $y1 [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]} { set fed 1; break }
+          }
+        }
+        if {!$fed} { lappend bare "[$inst getName]/[[$iterm getMTerm] getName] at [microns [$shape xMin]] [microns [$shape yMin]]" }
+      }
+    }
+  }
+}
+verdict rows_under_macros [expr {![llength $under]}] [expr {[llength $under] ? "[llength $under] rows, such as [lindex $under 0]" : "no row under a macro"}]
+verdict grid_vias_in_macros [expr {![llength $low_vias]}] [expr {[llength $low_vias] ? "[llength $low_vias] supply vias below Metal4, such as [lindex $low_vias 0]" : "no supply via below Metal4 inside a macro"}]
+verdict sram_supply_pins [expr {$pins > 0 && ![llength $bare]}] [expr {[llength $bare] ? "[llength $bare] of $pins Metal4 supply pin shapes without a strap via, such as [lindex $bare 0]" : "$pins Metal4 supply pin shapes, each under a strap via"}]
 
 # Pin sides
 puts "pins"

@@ -54,13 +54,20 @@ set snapshot_width [expr {double([[$snapshot_inst getMaster] getWidth]) / $units
 set snapshot_x [snap_down [expr {$core_right - $snapshot_width}] $core_left $site_width]
 place_macro -macro_name [$snapshot_inst getName] -location [list $snapshot_x $core_bottom] -orientation MX -exact
 
-foreach inst [list $window_inst $snapshot_inst] {
+foreach inst [list $window_inst $snapshot_inst] want {south north} {
   $inst setPlacementStatus LOCKED
+  set side [signal_pin_side $inst]
+  if {$side ne $want} {
+    flow_fail "[$inst getName] has its signal pins on its $side side, not $want towards the datapath"
+  }
 }
 
 # Keep rows and the global placement out of the SRAM halos. The kit has no
 # well-tap or end-cap cells, so the rows are only cut.
 cut_rows -halo_width_x $sram_halo_x -halo_width_y $sram_halo_y
+foreach inst [list $window_inst $snapshot_inst] {
+  if {[rows_under $inst]} { flow_fail "rows remain under [$inst getName]" }
+}
 foreach inst [list $window_inst $snapshot_inst] {
   set box [$inst getBBox]
   set halo_x [expr {round($sram_halo_x * $units)}]

@@ -22,3 +22,9 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# No supply via below Metal4 inside an SRAM, where only its own pins are
+foreach inst [concat [instances_of $window_sram] [instances_of $snapshot_sram]] {
+  set vias [grid_vias_under $inst Metal4]
+  if {$vias} { flow_fail "$vias supply vias below Metal4 inside [$inst getName]" }
+}

@@ -9,6 +9,8 @@ set lane_width 1150.08
 set cell_growth 1.2
 set macro_area 230370.0
 set target_utilization 0.52
+# The routed lane is held within this many points of the target
+set utilization_tolerance 1.0
 set core_margin_x 7.68
 set core_margin_y 7.56
 
@@ -37,6 +39,10 @@ set max_routing_layer TopMetal1
 
 # Placement
 set place_density 0.60
+set place_options {}
+set place_setup_margin 0.1
+# Share of each slew and capacitance limit, in percent, that repair keeps in hand
+set design_margin 10
 
 # Scan chains: clock port, chain input and chain output
 set scan_chains {
@@ -49,3 +55,22 @@ set scan_chains {
 # Inputs without an input delay: the reset is bounded by set_max_delay alone,
 # and the shift enable, which sign-off holds by case analysis, is left untimed.
 set untimed_inputs {rst_lane_n scan_en}
+
+# Clock trees and the repair behind them. Hold into the SRAMs needs a margin
+# of 0.1 ns at this kit's fast corner.
+set cts_cluster_size 8
+# The lane's share of the clk_dsp insertion, from its clk_lane pin
+set lane_share_limit 3.0
+set cts_max_skew 0.15
+set cts_setup_margin 0.05
+set hold_margin 0.1
+
+# Routing: global route adjustments by layer, antenna repair and fill
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+set route_setup_margin 0.0
+set route_congestion_iterations 200
+set block_edge_overflow 0
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set block_antenna_diodes 0

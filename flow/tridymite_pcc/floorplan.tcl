@@ -55,15 +55,20 @@ foreach name $spine_sram_instances lane $spine_sram_lanes {
   set inst [lindex [lmap sram $srams {expr {[string match $name.* [$sram getName]] ? $sram : [continue]}}] 0]
   if {$inst eq ""} { flow_fail "no $spine_sram under $name" }
   if {$spine_sram_place eq "spine"} {
-    # Turned R90 the SRAM is sram_height wide, pins on its west side.
+    # Upright against the east core edge, sram_height wide
     lassign [dict get $lane_band $lane] band_low band_high
     set x [snap_down [expr {$core_right - $sram_height}] $core_left $site_width]
     set y [snap_down [expr {($band_low + $band_high - $sram_width) / 2}] $core_bottom $row_height]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R90 -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $spine_sram_orient -exact
   } else {
     set index [lsearch $spine_sram_instances $name]
     set x [snap_down [expr {$lane_x + $index * ($sram_width + 2 * $sram_halo)}] $core_left $site_width]
-    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation $strip_sram_orient -exact
+  }
+  set side [signal_pin_side $inst]
+  set want [expr {$spine_sram_place eq "spine" ? "west" : "north"}]
+  if {$side ne $want} {
+    flow_fail "[$inst getName] has its signal pins on its $side side, not $want towards the logic"
   }
   $inst setPlacementStatus LOCKED
 }
@@ -71,11 +76,26 @@ foreach name $spine_sram_instances lane $spine_sram_lanes {
 # Rows stop close to the lanes, so that port buffers and repeaters have room
 # in the margin and the channels; the SRAMs keep a wider halo of blockages.
 cut_rows -halo_width_x $lane_halo -halo_width_y $lane_halo
+foreach inst [concat $lanes $srams] {
+  if {[rows_under $inst]} { flow_fail "rows remain under [$inst getName]" }
+}
 foreach inst $srams {
   set box [$inst getBBox]
   set halo [expr {round($sram_halo * $units)}]
   odb::dbBlockage_create $block [expr {max([$core xMin], [$box xMin] - $halo)}] [expr {max([$core yMin], [$box yMin] - $halo)}] \
     [expr {min([$core xMax], [$box xMax] + $halo)}] [expr {min([$core yMax], [$box yMax] + $halo)}]
+}
+
+# No cell right against each lane's east edge and few beyond it, where the
+# global routes into the lane's pins need the tracks of the channel. The
+# first routing cells there lie half over the lane and have few tracks.
+foreach inst $lanes {
+  set box [$inst getBBox]
+  set x [expr {double([$box xMax]) / $units}]
+  set low [expr {double([$box yMin]) / $units}]
+  set high [expr {double([$box yMax]) / $units}]
+  create_blockage -region [list $x $low [expr {$x + $lane_edge_clear}] $high]
+  create_blockage -region [list [expr {$x + $lane_edge_clear}] $low [expr {$x + $lane_edge_width}] $high] -max_density $lane_edge_density
 }
 
 # Each lane's sample ports face the span of its west pins

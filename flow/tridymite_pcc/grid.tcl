@@ -21,12 +21,15 @@ add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name lanes -macro -cells $lane_master -halo {0 0}
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
-# Spine SRAMs. Turned R90 their Metal4 supply pins lie across the TopMetal1
-# straps and join them directly; R0 in the strip they run upright and take
-# Metal5 straps across, as in the lane.
+# Spine SRAMs, each with straps of its own across its Metal4 supply pins.
+# Upright the pins run east to west, so TopMetal1 crosses them at the lane's
+# SRAM pitch, twice or more over the VDD! band at the pin edge; in the strip
+# they run north to south and take Metal5 straps, as in the lane.
 define_pdn_grid -name srams -macro -cells $spine_sram -halo {0 0}
 if {$spine_sram_place eq "spine"} {
+  add_pdn_stripe -grid srams -layer TopMetal1 -width $strap_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2}]
   add_pdn_connect -grid srams -layers {Metal4 TopMetal1}
+  add_pdn_connect -grid srams -layers {TopMetal1 TopMetal2}
 } else {
   add_pdn_stripe -grid srams -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2}]
   add_pdn_connect -grid srams -layers {Metal4 Metal5}
@@ -34,3 +37,9 @@ if {$spine_sram_place eq "spine"} {
 }
 
 pdngen
+
+# No supply via below Metal4 inside a macro, where only its own pins are
+foreach inst [concat [instances_of $spine_sram] [instances_of $lane_master]] {
+  set vias [grid_vias_under $inst Metal4]
+  if {$vias} { flow_fail "$vias supply vias below Metal4 inside [$inst getName]" }
+}

@@ -12,14 +12,25 @@ set lane_gap 20.16
 set spine_width 270.24
 set core_margin 5.04
 set lane_halo 2.0
+# Along each lane's east edge no cell within lane_edge_clear and a density of
+# lane_edge_density percent up to lane_edge_width
+set lane_edge_clear 4.0
+set lane_edge_width 20.0
+set lane_edge_density 20
 
-# Spine SRAMs: R90 against the east core edge opposite lanes 2 and 3, pins
-# facing west; or, as the fallback, R0 side by side in a strip along the south
-# edge below lane 3, which makes the die 180 um taller (make SPINE_SRAMS=strip).
+# Spine SRAMs: side by side in a strip along the south edge below lane 3,
+# which makes the die 180 um taller. Upright against the east core edge
+# opposite lanes 2 and 3 (make SPINE_SRAMS=spine) they leave the spine about
+# 540 tracks across their north edges where 876 nets must cross, and global
+# routing does not finish. Every signal pin is on the SRAM's bottom edge, so
+# MX turns it north in the strip and R270 west in the spine. The floorplan
+# fails if a query of the placed pins finds them on another side.
 set spine_sram RM_IHPSG13_1P_256x32_c2_bm_bist
+set spine_sram_orient R270
+set strip_sram_orient MX
 set spine_sram_instances {u_fusion.u_power_residual u_fusion.u_power_reference}
 set spine_sram_lanes {u_lane2 u_lane3}
-set spine_sram_place spine
+set spine_sram_place strip
 if {[info exists ::env(FLOW_SPINE_SRAMS)]} {
   set spine_sram_place $::env(FLOW_SPINE_SRAMS)
 }
@@ -54,7 +65,13 @@ set min_routing_layer Metal1
 set max_routing_layer TopMetal2
 
 # Placement
-set place_density 0.60
+# The spine is routed close to its capacity, so its placement spreads cells
+# evenly and more where the routes crowd.
+set place_density 0.50
+set place_options {-routability_driven}
+set place_setup_margin 0.1
+# Share of each slew and capacitance limit, in percent, that repair keeps in hand
+set design_margin 10
 set segment_bin 20.0
 
 # Scan chains: clock port, chain input and chain output
@@ -70,3 +87,44 @@ set scan_chains {
 set untimed_inputs {rst_dsp_n rst_ref_n presetn scan_en}
 
 source [file join [file dirname [info script]] segments.tcl]
+
+# Clock trees and the repair behind them. Hold into the SRAMs needs a margin
+# of 0.1 ns at this kit's fast corner.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_setup_margin 0.05
+set hold_margin 0.1
+
+# Routing: global route adjustments by layer, antenna repair and fill
+# The spine is routed close to its capacity and the lanes' east pins draw
+# many nets across the channel, so only Metal2, under the cells' pins, gives
+# up a share of its tracks.
+set route_adjustments {Metal2 0.1 Metal3-TopMetal2 0.0}
+set route_setup_margin 0.0
+set route_congestion_iterations 200
+set block_edge_overflow 4
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set block_antenna_diodes 1
+
+# Lane clock gates, placed this far east of each lane's clk_lane pin, just
+# beyond the thinned band along the lane's edge
+set lane_gate_cell u_clock_reset.u_lane_gate%d.u_cell
+set gate_offset 20.5
+
+# Trunk delay. The mean clk_dsp arrival at the lanes' port registers is held
+# at 4.4 ns or more (5.1 ns less the 0.7 ns of skew that the neighbours may
+# take), and no register may see more than 5.1 ns.
+set arrival_floor 4.4
+set arrival_margin 0.05
+set arrival_window 0.2
+set insertion_limit 5.1
+set trunk_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set trunk_cells_max 16
+set trunk_inset 20.0
+
+# Skew within each domain across all lanes, and the slew at the lanes' clock
+# pins, which the measurement holds to the specification's limits
+set skew_limit 0.7
+set clock_pin_slew_limit 0.15

@@ -1,0 +1,44 @@
+# Clock trees and repair behind them
+
+source [file join [file dirname [info script]] lib.tcl]
+source $flow_root/flow/$flow_level/setup.tcl
+
+load_stage 4_place {slow fast}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# The level's own clock structure and trees
+source $flow_root/flow/$flow_level/clock.tcl
+
+# Port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Slew and load, setup, then hold with a margin for the SRAMs' hold, at both corners
+repair_design -slew_margin $design_margin -cap_margin $design_margin
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+
+# Timing and trees after repair
+estimate_parasitics -placement
+set timing $flow_dir/reports/5_cts_timing.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $timing
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+report_clock_latency -include_internal_latency > $flow_dir/reports/5_cts_clocks.txt
+report_clock_skew -include_internal_latency >> $flow_dir/reports/5_cts_clocks.txt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_utilization $flow_dir/reports/5_cts_utilization.txt
+
+save_stage 5_cts 1

@@ -1,0 +1,121 @@
+# Routing, antennas, fill and the final timing
+
+source [file join [file dirname [info script]] lib.tcl]
+source $flow_root/flow/$flow_level/setup.tcl
+
+load_stage 5_cts {slow fast}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Diodes at the edges of the hardened blocks, whose abstract has no antenna values
+if {$block_antenna_diodes} {
+  protect_block_pins $antenna_diode
+  detailed_placement
+  global_connect
+}
+
+# Global route, with each level's share of the layers' tracks held back
+foreach {layers share} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $share
+}
+# Global routing must leave no overflow; the router keeps writing congestion
+# to the report of the first call, also in its incremental updates. The one
+# exception is a routing cell that lies partly over a hardened block at its
+# pins: the block's abstract takes most of that cell's tracks, so a track or
+# two over there is counted against wires that reach the pins through the
+# free part. Such cells may hold block_edge_overflow tracks in all; each is
+# printed, and detailed routing must still end clean.
+set congestion $flow_dir/reports/6_congestion.rpt
+proc require_no_overflow {step} {
+  set edge 0
+  set inside {}
+  set elsewhere {}
+  if {[file exists $::congestion]} {
+    set file [open $::congestion]
+    set text [read $file]
+    close $file
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set blocks [lmap inst [[ord::get_db_block] getInsts] {
+      expr {[[$inst getMaster] isBlock] && ![string match RM_* [[$inst getMaster] getName]] ? [$inst getBBox] : [continue]}
+    }]
+    foreach {- over x0 y0 x1 y1} [regexp -all -inline {congestion:(\d+)\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+      set at_block 0
+      foreach box $blocks {
+        set bx0 [expr {double([$box xMin]) / $units}]
+        set bx1 [expr {double([$box xMax]) / $units}]
+        set by0 [expr {double([$box yMin]) / $units}]
+        set by1 [expr {double([$box yMax]) / $units}]
+        if {$x0 < $bx1 && $x1 > $bx1 || $x0 < $bx0 && $x1 > $bx0} {
+          if {$y0 < $by1 && $y1 > $by0} { set at_block 1 }
+        }
+      }
+      if {$at_block} {
+        incr edge $over
+        lappend inside "$over at ($x0, $y0)"
+      } else {
+        lappend elsewhere "$over at ($x0, $y0)"
+      }
+    }
+    if {[string length [string trim $text]] && ![llength $inside] && ![llength $elsewhere]} {
+      flow_fail "unread congestion report $::congestion"
+    }
+  }
+  if {[llength $elsewhere] || $edge > $::block_edge_overflow} {
+    flow_fail "global routing left overflow after $step: [llength $elsewhere] cells away from block edges, $edge tracks at them; see $::congestion"
+  }
+  if {$edge} {
+    puts "global route overflow after $step: $edge tracks in cells straddling a block edge, [join $inside {, }]; none elsewhere"
+  } else {
+    puts "global route overflow after $step: 0"
+  }
+}
+file delete -force $congestion
+global_route -verbose -congestion_iterations $route_congestion_iterations -congestion_report_file $congestion
+require_no_overflow "the first route"
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on the global routes, then route again in full and repair antennas
+repair_design -slew_margin $design_margin -cap_margin $design_margin
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+file delete -force $congestion
+global_route -verbose -congestion_iterations $route_congestion_iterations -guide_file $flow_dir/6_route.guide
+require_no_overflow "repair"
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+check_placement -verbose
+require_no_overflow "antenna repair"
+
+# Detailed route; a route that leaves violations stops the flow
+detailed_route -output_drc $flow_dir/reports/6_route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "router violations: $violations"
+if {$violations} { flow_fail "detailed routing left $violations violations" }
+
+# Fill cells alone: decap cells break Metal1 spacing on this kit
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+set antennas [check_antennas -report_file $flow_dir/reports/6_antennas.rpt]
+puts "antenna violations: $antennas"
+if {$antennas} { flow_fail "$antennas nets break the antenna rules" }
+
+# Final timing on extracted wires, both corners
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_RCX)
+set timing $flow_dir/reports/6_final_timing.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $timing
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+report_clock_latency -include_internal_latency > $flow_dir/reports/6_final_clocks.txt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_utilization $flow_dir/reports/6_final_utilization.txt
+
+save_stage 6_final 1
