@@ -93,3 +93,63 @@ the last column.
      - 34,183
      - 521,279
      - first_placement.rst
+   * - placement closure
+     - 2c50c49
+     - lane
+     - detailed placement
+     - +0.87
+     - 0.00
+     - -0.52 (ideal clocks)
+     -
+     -
+     -
+     -
+     - layout_first_pass.rst
+   * - placement closure
+     - 2c50c49
+     - top
+     - detailed placement
+     - +1.02
+     - 0.00
+     - +0.32 (ideal clocks)
+     -
+     -
+     -
+     -
+     - layout_first_pass.rst
+   * - spine SRAMs upright (R270)
+     - 2c50c49
+     - top
+     - global route
+     -
+     -
+     -
+     - 335 tracks short over the SRAM opposite lane 2
+     -
+     -
+     -
+     - layout_first_pass.rst
+   * - first routed layout, clean build
+     - 2c50c49
+     - lane
+     - routed, GDS
+     - +0.88
+     - 0.00
+     - +0.08
+     - 0
+     - 0 (router)
+     - 35,605
+     - 528,694
+     - layout_first_pass.rst
+   * - first routed layout, clean build
+     - 2c50c49
+     - top
+     - routed, GDS
+     - +0.93
+     - 0.00
+     - +0.05
+     - 2 tracks at the lane edges
+     - 0 (router)
+     - 36,189
+     - 552,924
+     - layout_first_pass.rst
