@@ -204,6 +204,14 @@ fallback places both side by side in a strip along the south edge, below lane
 the channel below lane 3. With the first outline the die is then
 1,440.48 x 4,282.74 um.
 
+The global route of the upright SRAMs ran 335 tracks short over the north edge
+of the SRAM opposite lane 2, where 876 nets met 541 tracks
+(runs/layout_first_pass.rst). The strip routes, so it is the layout the flow
+builds. With the measured lane height of 1,307.88 um the die is
+1,440.48 x 5,515.02 um. ``make SPINE_SRAMS=spine`` builds the upright variant
+in a folder of its own. In the strip the SRAMs' Metal4 supply pins run upright
+and are crossed by Metal5 straps, as in the lane.
+
 Clocks
 ------
 
