@@ -3,10 +3,10 @@
 .PHONY: signoff-bench signoff
 SIGNOFF_GOALS := signoff-bench signoff ci
 
-# Lock, design and testbench at both levels
+# Lock, design, testbench and mutants at both levels
 signoff-bench:
-	signoff run signoff/pcc_lane.toml --only lock,design,bench -j $(THREADS) --out build/signoff/pcc_lane.bench
-	signoff run signoff/tridymite_pcc.toml --only lock,design,bench -j $(THREADS) --out build/signoff/tridymite_pcc.bench
+	signoff run signoff/pcc_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/pcc_lane.bench
+	signoff run signoff/tridymite_pcc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/tridymite_pcc.bench
 
 ci: signoff-bench
 
