@@ -93,10 +93,13 @@ table of results.
      - The south end of a 170 um spine could not hold both 256x32 SRAMs, the
        register file, the bridge and lane 3's correlators.
      - serious
-     - A spine of about 250 um, one SRAM (R90) opposite lane 2 and one
-       opposite lane 3. Fallback: both R0 in a strip below lane 3.
+     - A spine of about 250 um, one SRAM upright opposite lane 2 and one
+       opposite lane 3. Global routing ran 335 tracks short over the upright
+       SRAM opposite lane 2, so both now stand in the fallback strip below
+       lane 3, pins facing north.
      - the top's floorplan and global placement with density and overflow
-       for each spine segment, and ``signoff run --early`` on the placed top
+       for each spine segment, the global route of both variants
+       (runs/layout_first_pass.rst), and ``signoff run --early`` on the top
    * - R8
      - The loop table needed at least 24 multipliers, more than the top's
        12,000 cells allow.
