@@ -9,7 +9,7 @@ CHECKS_GOALS := checks check-cases checks-inputs \
   check-scan check-scan-pcc_lane check-scan-tridymite_pcc check-scan-case \
   check-resets check-resets-pcc_lane check-resets-tridymite_pcc check-resets-cases \
   check-xstate check-xstate-case check-lane-clock check-lane-clock-case \
-  check-flat-timing check-flat-timing-placed
+  check-flat-timing check-flat-timing-case check-flat-timing-placed
 
 .PHONY: $(CHECKS_GOALS)
 
@@ -18,7 +18,7 @@ $(CHECKS_GOALS): THREADS := $(CHECKS_THREADS)
 $(CHECKS_GOALS): SIM_THREADS := $(CHECKS_THREADS)
 
 checks: check-scan check-resets check-xstate check-lane-clock
-check-cases: check-scan-case check-resets-cases check-xstate-case check-lane-clock-case
+check-cases: check-scan-case check-resets-cases check-xstate-case check-lane-clock-case check-flat-timing-case
 
 # The verdict of a layout session: its last PASS or FAIL line and its exit
 # status. Arguments: check name, log, status variable.
@@ -209,6 +209,29 @@ endef
 # The routed levels, which must exist
 check-flat-timing:
 	$(call flat_timing,$(CHECKS)/flat_timing,$(CHECKS_ROUTED_pcc_lane)/layout/final.v,$(CHECKS_ROUTED_tridymite_pcc)/layout/final.v,$(CHECKS_ROUTED_pcc_lane)/parasitics/CORNER*.spef,$(CHECKS_ROUTED_tridymite_pcc)/parasitics/CORNER*.spef,1,0)
+
+# The check must fail when clk_dsp is 0.5 ns shorter than the specification's
+# period, on the same routed data, in one session
+check-flat-timing-case:
+	@mkdir -p $(CHECKS)/cases/flat_timing
+	@sed -e 's/^create_clock -name clk_dsp -period 8.6805 /create_clock -name clk_dsp -period 8.1805 /' \
+	  constraints/tridymite_pcc_func.sdc > $(CHECKS)/cases/flat_timing/cut_period.sdc
+	@grep -q -- '-period 8.1805 ' $(CHECKS)/cases/flat_timing/cut_period.sdc \
+	  || { echo "FAIL check_flat_timing_case the period was not cut"; exit 1; }
+	@echo "flat timing with clk_dsp cut to 8.1805 ns, log $(CHECKS)/cases/flat_timing/func_slow.log"
+	@export CHECK_LOG=$(CHECKS)/cases/flat_timing/func_slow.log CHECK_MODE=func CHECK_CORNER=slow \
+	  CHECK_SDC=$(CHECKS)/cases/flat_timing/cut_period.sdc \
+	  CHECK_LANE_NETLIST=$(CHECKS_ROUTED_pcc_lane)/layout/final.v CHECK_TOP_NETLIST=$(CHECKS_ROUTED_tridymite_pcc)/layout/final.v \
+	  CHECK_LANE_SPEF="$(CHECKS_ROUTED_pcc_lane)/parasitics/slow*.spef" \
+	  CHECK_TOP_SPEF="$(CHECKS_ROUTED_tridymite_pcc)/parasitics/slow*.spef" CHECK_PROPAGATED=1 CHECK_ESTIMATED=0 \
+	  CHECK_REPORT=$(CHECKS)/cases/flat_timing/func_slow.paths; \
+	if timeout $(CHECKS_TIMEOUT) bash -c '$(call layout_run,scripts/flat_timing.tcl,$$CHECK_LOG)'; then \
+	  grep -E '^(PASS|FAIL) ' $$CHECK_LOG | tail -1; echo "FAIL check_flat_timing_case the check passed a cut period"; exit 1; \
+	fi; \
+	grep -E '^FAIL flat_timing_func_slow ' $$CHECK_LOG | tail -1; \
+	grep -q '^FAIL flat_timing_func_slow negative slack' $$CHECK_LOG \
+	  || { echo "FAIL check_flat_timing_case the check failed for another reason"; exit 1; }
+	@echo "PASS check_flat_timing_case the check failed the cut period"
 
 # The script's mechanics on the placed levels, with parasitics estimated from
 # placement and ideal clocks. Its slack is no sign-off figure.

@@ -15,7 +15,7 @@ signoff: flow
 	status=0; \
 	  signoff run signoff/pcc_lane.toml -j $(THREADS) || status=1; \
 	  signoff run signoff/tridymite_pcc.toml -j $(THREADS) || status=1; \
-	  $(MAKE) checks check-flat-timing || status=1; \
+	  $(MAKE) checks check-flat-timing check-cases || status=1; \
 	  exit $$status
 
 # Keep the main makefile's default goal
