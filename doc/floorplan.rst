@@ -81,11 +81,16 @@ R9 of the design review requires.
      - 1,149,170
      - 1,013.04 (268 rows)
      - 1,150.08 x 1,028.16
-   * - measured
-     - to be measured
-     -
-     -
-     -
+   * - measured, 16 taps
+     - 443,006
+     - 1,465,340
+     - 1,292.76 (342 rows)
+     - 1,150.08 x 1,307.88
+
+The routed lane holds 532,613 um2 of cells, 1.20 times its synthesized area,
+so the factor of 1.2 stands, and it fills 52.0% of its core (sign-off's
+placement figures of the lane at commit 2c50c49). The specification's section
+Outline takes this outline as the goal of both levels.
 
 The estimate gives a core of 1.15 mm2, which the first outline takes as
 1,150 x 1,000 um. Each further 10,000 um2 of ``A`` adds 20.3 um to every lane
@@ -483,8 +488,11 @@ first global placement, in bands from north to south, one band a chain.
      - ``scan_in[19]``, ``scan_out[19]``
 
 That is 20 chains: 14 on ``clk_dsp`` and its lane clocks, 5 on ``clk_ref`` and
-1 on ``pclk``. Their lengths are to be measured from the stitched layout, and
-the longest sets the shift cycles of a pattern.
+1 on ``pclk``. The stitched layout (the flow's chain reports at commit
+2c50c49) gives each lane 1,171 flops on each ``clk_lane`` chain and 34 on its
+``clk_ref`` chain, and the top 1,665 on each ``clk_dsp`` chain, 104 on its
+``clk_ref`` chain and 335 on its ``pclk`` chain. The longest chain sets the
+shift of a pattern at 1,665 cycles, 66.6 us at 25 MHz.
 
 When ``test_mode`` is 1 the lane clock gates are held open, every reset
 synchronizer is bypassed and ``rst_lane_n`` is ``rst_dsp_n``, so that the
