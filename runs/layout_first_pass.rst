@@ -37,27 +37,33 @@ Clock trees and routing
      - Measured
    * - lane's share of the insertion delay
      - at most 3.0 ns
-     - 0.773 to 0.860 ns
+     - 0.813 to 0.954 ns
    * - ``clk_dsp`` insertion to every flop and SRAM, lanes included
      - at most 5.1 ns
-     - 4.519 to 4.803 ns
+     - 4.405 to 4.715 ns
    * - mean insertion at the lanes' port registers
      - at least 4.4 ns
-     - 4.696 ns
+     - 4.557 ns
    * - skew within ``clk_dsp``, ``clk_ref``, ``pclk``
      - at most 0.7 ns
-     - 0.284, 0.135, 0.020 ns
+     - 0.310, 0.188, 0.031 ns
    * - latency and slew at each ``clk_lane`` pin
      - slew at most 0.150 ns
-     - 3.798 to 3.944 ns, 0.073 to 0.074 ns
+     - 3.680 to 3.761 ns, 0.076 to 0.084 ns
    * - ``clk_dsp`` insertion, fast corner
      -
-     - 1.932 to 2.060 ns, skew 0.128 ns
+     - 1.888 to 2.051 ns, skew 0.162 ns
    * - lane utilization at global placement, routed
      - 52%
-     - 50.27%, 51.75%
+     - 50.27%, 52.01%
 
-``make measure-clocks`` and ``make measure-utilization`` made these figures,
-and each fails on its planted case in tests/cases/. The lane routed with no
-overflow and no router DRC in 40 s. The top routed with two tracks of
-overflow at the lane edges at global route and no router DRC.
+``make measure-clocks`` and ``make measure-utilization`` made these figures
+on the layout that sign-off judged. Before they were taken, the lane's
+steps from synthesis to the clock tree were run again from the committed
+files with eight threads and gave the same clock tree database, so the
+routed DEF stayed the one that sign-off read. A first reading of this table came from an
+earlier build folder that was not kept (its lane had 35,605 cells against
+36,141 now) and is replaced here. Each script fails on its planted case in
+tests/cases/. Global routing left 2 tracks of overflow in the lane and 3 at the top
+before repair, and none after. Detailed routing left no router DRC at
+either level.

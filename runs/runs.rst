@@ -133,23 +133,59 @@ the last column.
      - 2c50c49
      - lane
      - routed, GDS
-     - +0.88
+     - +0.87
      - 0.00
-     - +0.08
-     - 0
+     - +0.09
+     - 0 after repair
      - 0 (router)
-     - 35,605
-     - 528,694
+     - 36,141
+     - 532,613
      - layout_first_pass.rst
    * - first routed layout, clean build
      - 2c50c49
      - top
      - routed, GDS
-     - +0.93
+     - +0.85
      - 0.00
-     - +0.05
-     - 2 tracks at the lane edges
+     - +0.06
+     - 0 after repair
      - 0 (router)
-     - 36,189
-     - 552,924
+     - 36,627
+     - 555,283
      - layout_first_pass.rst
+   * - whole sign-off, propagated clocks, extracted
+     - 2c50c49
+     - lane
+     - sign-off
+     - +0.785
+     - 0.00
+     - +0.075
+     -
+     - clean
+     - 36,141
+     - 532,613
+     - excerpts/signoff_pcc_lane.txt
+   * - whole sign-off, lanes by their views
+     - 2c50c49
+     - top
+     - sign-off
+     - +0.253
+     - 0.00
+     - +0.054
+     -
+     - clean
+     - 36,627
+     - 555,283
+     - excerpts/signoff_tridymite_pcc.txt
+   * - flat timing, top with four routed lanes
+     - 2c50c49
+     - block
+     - sign-off's extraction
+     - +0.253
+     - 0.00
+     - +0.054
+     -
+     -
+     -
+     -
+     - flat_timing.rst
