@@ -42,9 +42,10 @@ table of results.
      - A 256-cycle clearing sweep of both power SRAMs after ``rst_dsp_n`` and
        a fill count per lane. A lane's output stays invalid and its update
        off until the whole read span passes the window check.
-     - sign-off's gate-level runs from random and all-ones starts, and a
-       four-state run with the SRAM models starting unknown (first full
-       pass)
+     - sign-off's gate-level runs from three random starts and an all-ones
+       start at both levels, and the four-state run with the SRAM models
+       starting unknown (``make check-xstate``), which saw no unknown output
+       once the window and history were valid
    * - R3
      - An APB access to a stopped or reset lane hung the bus, a one-cycle
        ``out_valid`` could freeze high when the gate closed, and a stopped
@@ -66,9 +67,10 @@ table of results.
        when ``test_mode`` is 1), and every reset that passes through logic is
        treated alike. The lane reset is a command, so no soft-reset flop
        stays low.
-     - the scan shift simulation through all 20 chains and the netlist query
-       that every asynchronous reset pin traces to a reset port under
-       ``test_mode`` = 1 (first full pass)
+     - the scan shift simulation through all 20 chains (``make check-scan``)
+       and the netlist query that every asynchronous reset pin traces to a
+       reset port under ``test_mode`` = 1 (``make check-resets``), both
+       passing on the routed netlists
    * - R5
      - A standard LMS does not fit in a 12-cycle frame: the last replica
        product, the residual and the first update of one sample need 13
@@ -87,8 +89,8 @@ table of results.
        every lane. The write address comes from the common slot count.
      - ``reset_ref`` with the release swept across one ``clk_ref`` period,
        all lanes bit-exact; the netlist query that each lane's
-       ``rst_ref_n`` pin is driven by a ``clk_ref`` register (first full
-       pass)
+       ``rst_ref_n`` pin is driven by one ``clk_ref`` register, the
+       reference input's synchronizer (``make check-resets``)
    * - R7
      - The south end of a 170 um spine could not hold both 256x32 SRAMs, the
        register file, the bridge and lane 3's correlators.
@@ -114,7 +116,8 @@ table of results.
      - serious
      - The core is sized as (1.2 x synthesized cell area + 230,370 um2) /
        0.52 and corrected from the measured placement.
-     - the utilization script at global placement and on the routed lane
+     - the utilization script at global placement (50.3%) and on the routed
+       lane (52.0%), where the cells had grown by 1.20
    * - R10
      - ``TAPS`` cannot trim the cell count as planned: 16 to 24 taps change
        only storage, and 25 taps add a third multiply-accumulate pair.
@@ -142,7 +145,7 @@ table of results.
      - minor
      - Clock and reset pins on the east edge, beside the gate.
      - the insertion and skew script, with latency and slew at each
-       ``clk_lane`` pin (first full pass)
+       ``clk_lane`` pin (``make measure-clocks``)
    * - R14
      - The locked cell ceilings are twice the estimates.
      - minor
@@ -184,7 +187,8 @@ table of results.
        a neighbour planned for 5.1 ns stays within the 0.7 ns skew of the
        domain.
      - sign-off's port budget and skew checks; the insertion script against
-       both bounds (first full pass)
+       both bounds (``make measure-clocks``); flat timing of the top with
+       its four routed lanes (``make check-flat-timing``)
    * - S4
      - The slot count was not aligned to the carrier rotation, so lanes could
        differ by one sample depending on where ``rst_ref_n`` was released.
