@@ -680,3 +680,11 @@ testbench.
      - cycles from the residual of a sample leaving a lane to the start of
        the frame whose loop state first includes it (the latency run)
      - at most 24
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as it stands at commit 299c7e8, the last commit that
+changed rtl/. The first pass through layout and sign-off called for no
+change to it. From the freeze on, a change to rtl/ needs a reason from a
+report, a review finding or a failing test, and its commit names that reason.
