@@ -417,9 +417,11 @@ Where requests meet
    * - Any ``clk_dsp`` access during or across ``rst_dsp_n``
      - PSLVERR and read data 0, within 16 ``pclk`` cycles.
    * - APB during ``presetn``
-     - Not answered. An access that starts in the first cycles after the
-       release waits until the release has passed the ``pclk`` reset
-       synchronizer, at most two cycles, and is then answered normally.
+     - Not answered. The release reaches the register file through the
+       ``pclk`` reset synchronizer, and PREADY stays low up to the third
+       rising edge of ``pclk`` at which ``presetn`` is high. A settings access
+       whose access phase has begun by that edge completes at the next edge.
+       Later accesses are answered normally.
    * - Lane sample during a reset frame or while not running
      - Discarded and counted in ``LANE_DISCARD``.
    * - Reference sample during ``rst_ref_n``

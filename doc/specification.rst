@@ -116,6 +116,10 @@ release of the synchronized ``rst_dsp_n`` is frame 0, phase 0. Precisely: if
 before E1, the cycle that begins at E2 is frame 0, phase 0, and the frame
 counter reads 0 during it.
 
+When ``test_mode`` is 1 the release of ``rst_dsp_n`` bypasses the
+synchronizer. If ``rst_dsp_n`` is low at the rising edge E0 and high at the
+next one, the cycle that begins at E0 is frame 0, phase 0.
+
 ``frame_start`` is high in phase 11 of every frame, so that a lane register
 sees it at the edge that begins phase 0. A lane numbers its own phases from
 that edge. The lane phases and the top's phases are therefore equal.
@@ -280,6 +284,10 @@ The filter is a delayed LMS. The residual of sample ``n``, if valid and
     g_Q = e_Q*u_I[n-k] - e_I*u_Q[n-k]
     W_I[k] = sat18(W_I[k] + (g_I >>> mu))
     W_Q[k] = sat18(W_Q[k] + (g_Q >>> mu))
+
+A lane takes its ``LANE_CFG`` fields from the ``clk_dsp`` side's copy at the
+start of every frame, together with the loop state. The update with the
+residual of sample ``n`` uses the MU taken at the start of frame ``n + 2``.
 
 The replica of sample ``n`` uses the coefficients after every update from the
 residuals of samples up to ``n - 2``, and none from ``n - 1`` or later.

@@ -73,6 +73,18 @@ def exact_time(run, frame, margin=0.5):
     return edge - 0.25
 
 
+def early_time(run, first, last):
+    """A frame and a request time whose clk_dsp arrival window starts in the first
+    half cycle of that frame, so that a setting reaches the clk_dsp side early in it."""
+    for frame in range(first, last):
+        low = run.time(frame) - ARRIVAL_NS[0] + 0.1
+        high = run.time(frame) + 0.5 * PERIOD_NS - ARRIVAL_NS[0]
+        edge = pclk_edge_between(low, high)
+        if edge is not None:
+            return frame, edge - 0.25
+    raise ScenarioError(f"{run.name}: no frame from {first} to {last} takes an early setting")
+
+
 def reset_frame_time(run, frame):
     """A request time whose clk_dsp arrival falls inside phases 0 to 9 of the
     frame before a lane's reset frame, where the lane is held in reset."""
@@ -148,7 +160,11 @@ rst_dsp_n alone in mid-traffic. A read that needs the clk_dsp side is waiting
 when the reset is asserted and must end with PSLVERR, and so must one issued
 while the reset is held. A read of ID starts in the first pclk cycle after
 the release. The frame grid restarts, the loop seeds again at frame count 1
-and every lane is bit-exact again.
+and every lane is bit-exact again. Later rst_dsp_n is pulsed again with
+test_mode 1 from a frame before the assertion to a frame after the release.
+The reset then reaches every flop straight from the port, so the lanes lose
+their coefficients as before, and the frame grid starts two cycles earlier,
+in the cycle in which rst_dsp_n rises.
 """)
     start(run)
     read_seed(run, 130)
@@ -175,6 +191,10 @@ and every lane is bit-exact again.
     read_seed(run, new_grid + 60)
     run.read(run.time(new_grid + 80), "LANE_STATE", 0, mask=0xF)
     run.read(run.time(new_grid + 82), "FRAME_COUNT", mask=0xFFFF_FF00)
+
+    # The same reset in test mode
+    test_grid = run.reset_dsp(new_grid + 250, 1500.0, test_mode=True)
+    read_seed(run, test_grid + 60)
     run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1F)
     return run, {"delay_frame": 100}
 
@@ -211,17 +231,27 @@ def reset_apb(taps, frames=800):
     run = Run("reset_apb", frames, taps=taps, description="""
 presetn alone in mid-traffic. The first access after the release starts in
 the first pclk cycle and reads a setting, which is back at its reset value.
-The clk_dsp side keeps its copy of the settings, so traffic is not disturbed,
-and no setting is written after the reset because a write would transfer the
-whole reset set.
+It must complete in the cycle after the release has passed the reset
+synchronizer, no earlier and no later. The clk_dsp side keeps its copy of
+the settings, so traffic is not disturbed, and no setting is written after
+the reset because a write would transfer the whole reset set. Before the
+reset, lanes 1 and 0 get a new MU while they adapt. Each write reaches the
+clk_dsp side early in a frame, and the coefficient update of that frame must
+still use the old MU, which the lane took at the frame start.
 """)
     start(run, lag=0x0009_0000)
     read_seed(run, 130)
+    for lane, first, mu in ((1, 200, 11), (0, 240, 13)):
+        frame, at = early_time(run, first, first + 20)
+        run.comment(at, f"lane {lane}: MU {mu} reaches the clk_dsp side in frame {frame}, "
+                        f"the lane uses it from frame {frame + 1}")
+        run.write(at, "LANE_CFG", lane_config(mu=mu), lane, critical=True, exact=True)
     assert_time = run.time(400, 5, 0.2)
     release_time = assert_time + 1003.0
     run.comment(assert_time, "presetn alone")
     run.reset_apb(assert_time, release_time)
     run.comment(release_time + 0.2, "access in the first pclk cycle after the release")
+    run.settings_cycles_after(release_time, release_time + 0.2)
     run.read(release_time + 0.2, "LOOP_LAG", critical=True)
     for index, (name, lane) in enumerate((("LANE_CFG", 0), ("LOOP_CTRL", None), ("LOOP_GAIN_T", None),
                                           ("LOOP_GAIN_P", None), ("LOOP_FREQ0", None),

@@ -88,6 +88,7 @@ class Run:
         self.events = []
         self.grids = []
         self.dsp_resets = []
+        self.test_mode_spans = []
         self.ref_resets = []
         self.unchecked = set()
         self.register_file = Settings()
@@ -176,9 +177,12 @@ class Run:
         self.dsp_resets.append((0.0, dsp_ns))
         self.apb_free_ns = presetn_ns + 2 * PCLK_NS
 
-    def release_dsp(self, release_ns):
+    def release_dsp(self, release_ns, test_mode=False):
         first_edge = self.first_edge_after(release_ns)
-        cycle = first_edge + 1
+
+        # In test mode the release skips the reset synchronizer, and frame 0 is
+        # the cycle in which rst_dsp_n rises
+        cycle = first_edge - 1 if test_mode else first_edge + 1
         if self.grids:
             previous = self.grids[-1]
             frame = previous.frame + (cycle - previous.cycle) // FRAME_CYCLES + 1
@@ -191,19 +195,31 @@ class Run:
         self.grids.append(Grid(frame, cycle, release_ns))
         return frame
 
-    def reset_dsp(self, frame, length_ns, phase=6, fraction=0.3):
-        """Assert rst_dsp_n after the outputs of a frame; returns the new grid's first frame."""
+    def reset_dsp(self, frame, length_ns, phase=6, fraction=0.3, test_mode=False):
+        """Assert rst_dsp_n after the outputs of a frame; returns the new grid's first frame.
+        With test_mode, test_mode is 1 from a frame before the assertion until a frame
+        after the release."""
         start = self.time(frame, phase, fraction)
         release = start + length_ns
 
         # Keep the new grid in the same phase to clk_ref as the first one
         first_grid = self.grids[0].cycle
-        while (self.first_edge_after(release) + 1 - first_grid) % FRAME_CYCLES:
+        offset = -1 if test_mode else 1
+        while (self.first_edge_after(release) + offset - first_grid) % FRAME_CYCLES:
             release += PERIOD_NS
-        self.comment(start, f"rst_dsp_n alone, asserted in phase {phase} of frame {frame}")
+        mode = " in test mode" if test_mode else ""
+        self.comment(start, f"rst_dsp_n alone{mode}, asserted in phase {phase} of frame {frame}")
+        if test_mode:
+            if self.apb_free_ns >= start - FRAME_CYCLES * PERIOD_NS:
+                raise ScenarioError(f"{self.name}: an access may still run when test mode begins")
+            self.event(start - FRAME_CYCLES * PERIOD_NS, "test_mode 1")
+            self.test_mode_spans.append((start - FRAME_CYCLES * PERIOD_NS,
+                                         release + FRAME_CYCLES * PERIOD_NS))
         self.event(start, "rst_dsp 0")
         self.dsp_resets.append((start, release))
-        new_frame = self.release_dsp(release)
+        new_frame = self.release_dsp(release, test_mode)
+        if test_mode:
+            self.event(release + FRAME_CYCLES * PERIOD_NS, "test_mode 0")
         self.reset_regions.append((self.frame_at(start)[0], new_frame))
         self.comment(release, f"frames {new_frame - 2} and {new_frame - 1} are cut by the new grid "
                               "and not checked")
@@ -221,6 +237,19 @@ class Run:
         self.file_history.append((start_ns, Settings()))
         self.apb_free_ns = max(self.apb_free_ns, release_ns)
 
+    def settings_cycles_after(self, release_ns, time_ns):
+        """Emit the exact pclk cycles of a settings access that starts right after a
+        presetn release. PREADY is low through the third pclk edge at which presetn is
+        high, and an access whose access phase has begun by then completes at the next
+        edge."""
+        first = math.ceil((release_ns - PCLK_OFFSET_NS + EDGE_TOLERANCE_NS) / PCLK_NS)
+        completion = PCLK_OFFSET_NS + PCLK_NS * (first + 3)
+        setup = PCLK_OFFSET_NS + PCLK_NS * math.ceil((time_ns - PCLK_OFFSET_NS - EDGE_TOLERANCE_NS)
+                                                     / PCLK_NS)
+        cycles = max(1, round((completion - setup - PCLK_NS) / PCLK_NS))
+        self.event(time_ns, f"cycles {cycles}")
+        return cycles
+
     # Register accesses
 
     def schedule(self, time_ns, critical):
@@ -232,6 +261,9 @@ class Run:
         start = PCLK_OFFSET_NS + PCLK_NS * earliest
         last_start = PCLK_OFFSET_NS + PCLK_NS * latest
         self.apb_free_ns = last_start + ACCESS_CYCLES * PCLK_NS
+        for first, last in self.test_mode_spans:
+            if start <= last and self.apb_free_ns >= first:
+                raise ScenarioError(f"{self.name}: access at {time_ns:.1f} ns meets test mode")
         return start + ARRIVAL_NS[0], last_start + ARRIVAL_NS[1]
 
     def window_frames(self, window, lead=0, lag=2):
@@ -246,7 +278,9 @@ class Run:
                 raise ScenarioError(f"{self.name}: {kind} access meets rst_dsp_n")
         self.actions.append(Action(kind, arguments, first, last, group))
 
-    def write(self, time_ns, name, value, lane=None, group=None, critical=False):
+    def write(self, time_ns, name, value, lane=None, group=None, critical=False, exact=False):
+        """An APB write. With exact, a LANE_CFG write whose whole arrival window lies in
+        one frame, which the lane takes at the start of the next frame."""
         addr = address(name, lane)
         value &= MASK32
         window = self.schedule(time_ns, critical)
@@ -262,7 +296,15 @@ class Run:
         if name in SETTINGS or name in LANE_SETTINGS:
             self.file_history.append((window[0] - ARRIVAL_NS[0] + 2 * PCLK_NS,
                                       self.register_file.copy()))
-            self.add_action("settings", (self.register_file.copy(),), window, group or "settings")
+            if exact:
+                arrival, _ = self.frame_at(window[0])
+                if name != "LANE_CFG" or not critical or self.frame_at(window[1])[0] != arrival:
+                    raise ScenarioError(f"{self.name}: LANE_CFG write at {time_ns:.1f} ns may reach "
+                                        "the lane in two frames")
+                self.add_action("settings", (self.register_file.copy(),), window, group or own,
+                                lead=1, lag=1)
+            else:
+                self.add_action("settings", (self.register_file.copy(),), window, group or "settings")
         elif name == "LANE_STAMP":
             self.add_action("stamp", (lane, value), window, group or "commands", lead=1, lag=1)
         elif name == "LANE_CMD":

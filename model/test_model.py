@@ -10,7 +10,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from pcc_model import (COMMAND_RESTART, COMMAND_STOP, LANES, Faults, LaneResult, ModelError, PccModel,
                        RefInput, Settings, farrow, package_taps, pack24, saturate, unpack24)
-from scenario import Run
+from scenario import Run, ScenarioError
 from stimulus import Transmit, gain
 import generate
 
@@ -299,7 +299,26 @@ def guard_window(bad):
     run.finish(None, variants=False, delay_frame=100, write=False)
 
 
-GUARDS = ((guard_window, ModelError),)
+def guard_exact_setting(bad):
+    """A LANE_CFG write said to reach the lane in a known frame stops the generator
+    when its arrival window crosses a frame start."""
+    run = short_run("guard_exact_setting", 300)
+    frame, at = generate.early_time(run, 200, 220)
+    if bad:
+        at = run.time(frame, 11) - 30.0
+    run.write(at, "LANE_CFG", generate.lane_config(mu=11), 1, critical=True, exact=True)
+
+
+def guard_test_mode(bad):
+    """An APB access that may still run while test_mode is 1 stops the generator."""
+    run = short_run("guard_test_mode", 400)
+    if bad:
+        run.read(run.time(299), "LOOP_STATUS")
+    run.reset_dsp(300, 1500.0, test_mode=True)
+
+
+GUARDS = ((guard_window, ModelError), (guard_exact_setting, ScenarioError),
+          (guard_test_mode, ScenarioError))
 
 
 TESTS = (
@@ -351,7 +370,7 @@ def main():
         try:
             guard(False)
             print(f"test_model: {name}: the good run passes", flush=True)
-        except ModelError as stop:
+        except (ModelError, ScenarioError) as stop:
             print(f"test_model: {name}: FAIL, the good run stops: {stop}", flush=True)
             failed += 1
         try:
@@ -360,7 +379,7 @@ def main():
             failed += 1
         except error as stop:
             print(f"test_model: {name}: the bad run stops as it should: {stop}", flush=True)
-    print(f"test_model: TAPS = {TAPS}, {len(TESTS)} tests, a stimulus check and {len(GUARDS)} guard, "
+    print(f"test_model: TAPS = {TAPS}, {len(TESTS)} tests, a stimulus check and {len(GUARDS)} guards, "
           f"{failed} failures, "
           f"{time.time() - began:.1f} s")
     sys.exit(1 if failed else 0)

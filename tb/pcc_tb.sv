@@ -28,6 +28,7 @@ module pcc_tb;
   localparam int     EVENT_PRESETN = 2;
   localparam int     EVENT_MARK = 3;
   localparam int     EVENT_END = 4;
+  localparam int     EVENT_TEST_MODE = 5;
 
   localparam int     APB_WRITE = 0;
   localparam int     APB_WRITE_ERROR = 1;
@@ -157,6 +158,7 @@ module pcc_tb;
   logic [31:0] apb_expect[$];
   logic [31:0] apb_mask[$];
   int          apb_maxwait[$];
+  int          apb_cycles[$];
   int          apb_line[$];
   int          apb_done = 0;
   int          apb_longest = 0;
@@ -421,6 +423,7 @@ module pcc_tb;
     real         time_ns;
     realtime     last_time;
     int          maxwait;
+    int          exact_cycles;
     bit          end_seen;
     longint      number [3];
     logic [31:0] value [3];
@@ -432,6 +435,7 @@ module pcc_tb;
     line_number = 0;
     last_time = 0.0;
     maxwait = DEFAULT_MAXWAIT;
+    exact_cycles = 0;
     end_seen = 1'b0;
     while ($fgets(line, fd) != 0) begin
       line_number++;
@@ -490,6 +494,8 @@ module pcc_tb;
         apb_expect.push_back('0);
         apb_mask.push_back('0);
         apb_maxwait.push_back(maxwait);
+        apb_cycles.push_back(exact_cycles);
+        exact_cycles = 0;
         apb_line.push_back(line_number);
 
       end else if (action == "rd") begin
@@ -505,6 +511,8 @@ module pcc_tb;
         apb_expect.push_back(value[1]);
         apb_mask.push_back(value[2]);
         apb_maxwait.push_back(maxwait);
+        apb_cycles.push_back(exact_cycles);
+        exact_cycles = 0;
         apb_line.push_back(line_number);
 
       end else if (action == "rd_err") begin
@@ -519,7 +527,27 @@ module pcc_tb;
         apb_expect.push_back('0);
         apb_mask.push_back('0);
         apb_maxwait.push_back(maxwait);
+        apb_cycles.push_back(exact_cycles);
+        exact_cycles = 0;
         apb_line.push_back(line_number);
+
+      end else if (action == "cycles") begin
+        if (arguments != 1 || !parse_decimal(words[2], number[0]) || number[0] < 1 || number[0] > 1000
+            || exact_cycles != 0) begin
+          $fclose(fd);
+          return events_error(path, line_number, "expected cycles N, once before an APB access");
+        end
+        exact_cycles = int'(number[0]);
+
+      end else if (action == "test_mode") begin
+        if (arguments != 1 || (words[2] != "0" && words[2] != "1")) begin
+          $fclose(fd);
+          return events_error(path, line_number, "expected test_mode 0 or 1");
+        end
+        event_time.push_back(time_ns);
+        event_kind.push_back(EVENT_TEST_MODE);
+        event_value.push_back(words[2] == "1" ? 1 : 0);
+        event_name.push_back(action);
 
       end else if (action == "maxwait") begin
         if (arguments != 1 || !parse_decimal(words[2], number[0]) || number[0] < 1 || number[0] > 1000000) begin
@@ -578,6 +606,9 @@ module pcc_tb;
     $fclose(fd);
     if (!end_seen) begin
       return events_error(path, line_number, "no end event");
+    end
+    if (exact_cycles != 0) begin
+      return events_error(path, line_number, "cycles without an APB access after it");
     end
     if (grid_frame.size() == 0) begin
       return events_error(path, line_number, "no grid event");
@@ -1037,6 +1068,12 @@ module pcc_tb;
       apb_longest = cycles;
     end
 
+    // Check the completing cycle where the run gives it
+    if (apb_cycles[index] != 0 && cycles != apb_cycles[index]) begin
+      report_error($sformatf("APB %s 0x%03h (events line %0d) complete after %0d pclk cycles, expected exactly %0d",
+                             name, apb_address[index][11:0], apb_line[index], cycles, apb_cycles[index]));
+    end
+
     // Check the response
     pass = apb_slverr_sampled === expect_error;
     if (apb_kind[index] == APB_READ) begin
@@ -1079,6 +1116,10 @@ module pcc_tb;
         EVENT_PRESETN: begin
           presetn = event_value[i][0];
           $display("EVENT %0.3f ns presetn %0d", $realtime, event_value[i]);
+        end
+        EVENT_TEST_MODE: begin
+          test_mode = event_value[i][0];
+          $display("EVENT %0.3f ns test_mode %0d", $realtime, event_value[i]);
         end
         EVENT_MARK: begin
           $display("MARK %s", event_name[i]);
