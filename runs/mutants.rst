@@ -36,8 +36,9 @@ RTL and the specification, and three got better tests at commit fe7b78a.
      - 99.29%
      - 98.95%
 
-The figures of fe7b78a come from ``signoff run --only coverage,mutants`` on
-the working copy that was then committed as fe7b78a.
+The figures of fe7b78a come from ``signoff run --only
+lock,design,bench,gatesim,coverage,mutants,record`` on that commit, at both
+levels, all passing.
 
 Caught by the new tests
 -----------------------
