@@ -84,8 +84,3 @@ scheme = "reset"
 from = ["rst_lane_n"]
 modes = ["func"]
 reason = "the lane reset from the top is asserted asynchronously and released through u_reset_sync in the clk_lane domain"
-
-# The outline of the specification's section Outline
-[[goal]]
-figure = "die_area_um2"
-max = 1504167

@@ -67,3 +67,7 @@ max = 16
 [[goal]]
 figure = "bench_restarts_per_lane"
 min = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 7944277

@@ -74,8 +74,3 @@ scheme = "reset"
 from = ["rst_dsp_n", "rst_ref_n", "presetn"]
 modes = ["func"]
 reason = "each reset port is asserted asynchronously and released through its own pcc_reset_sync"
-
-# The outline of the specification's section Outline
-[[goal]]
-figure = "die_area_um2"
-max = 7944277
