@@ -42,12 +42,11 @@ LANE_RTL ?= $(call design_files,pcc_lane)
 TOP_RTL ?= $(call design_files,tridymite_pcc)
 built_rtl = $(patsubst $(PACKAGE),$(PACKAGE_BUILT),$(1))
 
-# The spine SRAMs lie in the strip below lane 3. Upright in the spine, which
-# global routing could not finish, is kept as SPINE_SRAMS=spine, in a build
-# folder of its own.
-SPINE_SRAMS ?= strip
+# The spine SRAMs stand upright in the spine. The earlier strip below lane 3
+# is kept as SPINE_SRAMS=strip, in a build folder of its own.
+SPINE_SRAMS ?= spine
 LANE := $(FLOW)/pcc_lane
-TOP := $(FLOW)/tridymite_pcc$(if $(filter spine,$(SPINE_SRAMS)),_spine)
+TOP := $(FLOW)/tridymite_pcc$(if $(filter strip,$(SPINE_SRAMS)),_strip)
 export FLOW_SPINE_SRAMS := $(SPINE_SRAMS)
 
 include tools/tools.mk
@@ -261,9 +260,10 @@ images: doc/images/pcc_lane.png doc/images/tridymite_pcc.png
 
 # Checks for CI --------------------------------------------------------------
 
-# The lane through global placement, its floorplan check and its proof
+# The lane through global placement, its floorplan check and its proof,
+# and the top through global placement with its floorplan check
 ci: place_global-pcc_lane check-floorplan-pcc_lane check-floorplan-cases check-layout-log-case equivalence-pcc_lane \
-  early-pcc_lane early-tridymite_pcc
+  early-pcc_lane early-tridymite_pcc check-floorplan-tridymite_pcc check-floorplan-top-case
 
 .PHONY: check-floorplan-pcc_lane check-floorplan-tridymite_pcc
 check-floorplan-pcc_lane: $(LANE)/3_place_global.odb
@@ -288,6 +288,20 @@ check-floorplan-cases: $(LANE)/3_place_global.odb
 	fi
 	@for check in snapshot_sram rows_under_macros pin_sides 'chain_scan_in\[1\]'; do \
 	  grep -E "^FAIL $$check:" $(LANE)/logs/floorplan_bad_lane.log || { echo "the check missed the fault in $$check"; exit 1; }; \
+	done
+	@echo "the check failed the bad floorplan at each fault"
+
+# The top's floorplan check must fail on a die of the wrong shape and an SRAM
+# outside the spine
+.PHONY: check-floorplan-top-case
+check-floorplan-top-case: $(TOP)/3_place_global.odb
+	@echo "floorplan check on tests/cases/floorplan_bad_top.tcl"
+	@if (export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract FLOW_CASE=tests/cases/floorplan_bad_top.tcl; \
+	  $(call layout_run,scripts/check_floorplan.tcl,$(TOP)/logs/floorplan_bad_top.log)); then \
+	  echo "the check passed a bad floorplan"; exit 1; \
+	fi
+	@for check in outline_aspect srams_in_spine; do \
+	  grep -E "^FAIL $$check:" $(TOP)/logs/floorplan_bad_top.log || { echo "the check missed the fault in $$check"; exit 1; }; \
 	done
 	@echo "the check failed the bad floorplan at each fault"
 

@@ -211,6 +211,27 @@ if {$level eq "pcc_lane"} {
   }
   verdict spine_srams [expr {$spine_ok && [llength [masters_of $spine_sram]] == 2}] \
     "two SRAMs placed as '$spine_sram_place' says, pins face [join $sides {, }], wanted $want"
+
+  # The specification's outline: about three times as tall as wide, with the
+  # top's SRAMs in the spine east of the lanes
+  set aspect [expr {double([$die dy]) / [$die dx]}]
+  verdict outline_aspect [expr {$aspect >= 2.7 && $aspect <= 3.3}] \
+    [format "die %.2f x %.2f um, %.3f times as tall as wide, wanted 2.7 to 3.3" [microns [$die dx]] [microns [$die dy]] $aspect]
+  set spine_left 0
+  foreach lane $lanes {
+    if {$lane ne "NULL"} { set spine_left [expr {max($spine_left, [[$lane getBBox] xMax])}] }
+  }
+  set outside {}
+  set srams [lmap inst [$block getInsts] {expr {[string match RM_* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+  foreach sram $srams {
+    set box [$sram getBBox]
+    if {[$box xMin] < $spine_left || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+      lappend outside [format "%s at (%.2f, %.2f)" [$sram getName] [microns [$box xMin]] [microns [$box yMin]]]
+    }
+  }
+  verdict srams_in_spine [expr {[llength $srams] && ![llength $outside]}] [expr {[llength $outside] ? \
+    "[llength $outside] of [llength $srams] SRAMs outside the spine east of x [microns $spine_left], such as [lindex $outside 0]" : \
+    "[llength $srams] SRAMs in the spine east of x [microns $spine_left]"}]
 }
 
 # No row and no supply via below Metal4 under any macro, and every SRAM supply

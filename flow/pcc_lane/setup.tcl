@@ -5,7 +5,7 @@
 # synthesized cell area: cells grow by the factor below through repair and the
 # clock tree, the SRAMs add 230,370 um2, and the whole fills 52% of the core.
 # Measure the growth on the placed lane and update it here.
-set lane_width 1150.08
+set lane_width 1262.88
 set cell_growth 1.2
 set macro_area 230370.0
 set target_utilization 0.52

@@ -51,14 +51,39 @@ if {[llength $srams] != [llength $spine_sram_instances]} {
 }
 set sram_width [expr {double([[[lindex $srams 0] getMaster] getWidth]) / $units}]
 set sram_height [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $units}]
-foreach name $spine_sram_instances lane $spine_sram_lanes {
+# Span of the lane's east pins, which face the spine
+set east_pin_low Inf
+set east_pin_high -Inf
+foreach mterm [[[lindex $lanes 0] getMaster] getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  if {[string match {in_*} [$mterm getName]] || [string match {out_*} [$mterm getName]]} continue
+  set box [$mterm getBBox]
+  set east_pin_low [expr {min($east_pin_low, double([$box yMin]) / $units)}]
+  set east_pin_high [expr {max($east_pin_high, double([$box yMax]) / $units)}]
+}
+foreach name $spine_sram_instances gap $spine_sram_gaps {
   set inst [lindex [lmap sram $srams {expr {[string match $name.* [$sram getName]] ? $sram : [continue]}}] 0]
   if {$inst eq ""} { flow_fail "no $spine_sram under $name" }
   if {$spine_sram_place eq "spine"} {
-    # Upright against the east core edge, sram_height wide
-    lassign [dict get $lane_band $lane] band_low band_high
+    # Upright against the east core edge, sram_height wide, either flush with
+    # the north or south core edge, or centred between the east pins of the
+    # lane to the north and those of the lane to the south
+    switch -- $gap {
+      north { set y [expr {$core_top - $sram_width}] }
+      south { set y $core_bottom }
+      default {
+        lassign $gap north south
+        set gap_high [expr {[lindex [dict get $lane_band $north] 0] + $east_pin_low - $sram_halo}]
+        set gap_low [expr {[lindex [dict get $lane_band $south] 0] + $east_pin_high + $sram_halo}]
+        if {$gap_high - $gap_low < $sram_width} {
+          flow_fail [format "%s needs %.2f um between the pins of %s and %s, which leave %.2f um" \
+            $name $sram_width $north $south [expr {$gap_high - $gap_low}]]
+        }
+        set y [expr {($gap_low + $gap_high - $sram_width) / 2}]
+      }
+    }
+    set y [snap_down $y $core_bottom $row_height]
     set x [snap_down [expr {$core_right - $sram_height}] $core_left $site_width]
-    set y [snap_down [expr {($band_low + $band_high - $sram_width) / 2}] $core_bottom $row_height]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $spine_sram_orient -exact
   } else {
     set index [lsearch $spine_sram_instances $name]
@@ -131,8 +156,17 @@ proc pins_matching {patterns} {
 # Reference north and APB south over the spine, clock, reset and test east
 set spine_low [format %.2f $spine_left]
 set spine_high [format %.2f $die_width]
-set_io_pin_constraint -pin_names [pins_matching $north_pins] -region top:$spine_low-$spine_high
-set_io_pin_constraint -pin_names [pins_matching $south_pins] -region bottom:$spine_low-$spine_high
+# An SRAM at either end of the spine keeps those pins west of its halo
+foreach side {top bottom} patterns [list $north_pins $south_pins] {
+  set high $spine_high
+  foreach inst $srams {
+    set box [$inst getBBox]
+    if {($side eq "top" && [$box yMax] >= [$core yMax]) || ($side eq "bottom" && [$box yMin] <= [$core yMin])} {
+      set high [format %.2f [expr {min($high, double([$box xMin]) / $units - $sram_halo)}]]
+    }
+  }
+  set_io_pin_constraint -pin_names [pins_matching $patterns] -region $side:$spine_low-$high
+}
 set middle [expr {$die_height / 2}]
 set_io_pin_constraint -pin_names [pins_matching $east_pins] \
   -region right:[format %.2f [expr {$middle - $east_pin_span / 2}]]-[format %.2f [expr {$middle + $east_pin_span / 2}]]

@@ -3,13 +3,13 @@
 # Outline
 # Four lanes stand on the west, lane 0 at the north, 20 um in from the die's
 # west, north and south edges and 20 um apart. The spine east of them is
-# 250 um wide, so the die is 20 + 1,150 + 20 + 250 um wide, and as tall as the
+# 320 um wide, so the die is 20 + 1,262 + 20 + 320 um wide, and as tall as the
 # lane stack and the two margins.
 set lane_master pcc_lane
 set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3}
 set lane_margin 20.16
 set lane_gap 20.16
-set spine_width 270.24
+set spine_width 340.32
 set core_margin 5.04
 set lane_halo 2.0
 # Along each lane's east edge no cell within lane_edge_clear and a density of
@@ -18,19 +18,19 @@ set lane_edge_clear 4.0
 set lane_edge_width 20.0
 set lane_edge_density 20
 
-# Spine SRAMs: side by side in a strip along the south edge below lane 3,
-# which makes the die 180 um taller. Upright against the east core edge
-# opposite lanes 2 and 3 (make SPINE_SRAMS=spine) they leave the spine about
-# 540 tracks across their north edges where 876 nets must cross, and global
-# routing does not finish. Every signal pin is on the SRAM's bottom edge, so
-# MX turns it north in the strip and R270 west in the spine. The floorplan
-# fails if a query of the placed pins finds them on another side.
+# Spine SRAMs: upright against the east core edge, each in the gap between
+# the east pins of two neighbouring lanes, where the spine carries only
+# through traffic. Every signal pin is on the SRAM's bottom edge, so R270
+# turns it west into the spine's rows. The floorplan fails if a query of the
+# placed pins finds them on another side. The earlier layout, side by side in
+# a strip along the south edge below lane 3 with MX turning the pins north,
+# stays as make SPINE_SRAMS=strip.
 set spine_sram RM_IHPSG13_1P_256x32_c2_bm_bist
 set spine_sram_orient R270
 set strip_sram_orient MX
 set spine_sram_instances {u_fusion.u_power_residual u_fusion.u_power_reference}
-set spine_sram_lanes {u_lane2 u_lane3}
-set spine_sram_place strip
+set spine_sram_gaps {{u_lane0 u_lane1} {u_lane2 u_lane3}}
+set spine_sram_place spine
 if {[info exists ::env(FLOW_SPINE_SRAMS)]} {
   set spine_sram_place $::env(FLOW_SPINE_SRAMS)
 }

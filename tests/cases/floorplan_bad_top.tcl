@@ -1,0 +1,13 @@
+# Bad top floorplan: two faults the floorplan check must find
+
+# Stretch the die to four times its width
+set width [$die dx]
+$block setDieArea [odb::Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + 4 * $width}]]
+set die [$block getDieArea]
+
+# Move the residual power SRAM into the channel below lane 3, west of the spine
+set sram [lindex [masters_of RM_IHPSG13_1P_256x32_c2_bm_bist] 0]
+$sram setPlacementStatus PLACED
+$sram setOrient MX
+$sram setLocation [$core xMin] [$core yMin]
+$sram setPlacementStatus LOCKED
