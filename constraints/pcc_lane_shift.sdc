@@ -49,11 +49,14 @@ set_input_delay {*}$outside_ref -max 10.0 [get_ports {ref_*}]
 set_input_delay {*}$outside_ref -min 0.0 [get_ports {ref_*}]
 
 # Reset ports
-# In test mode both reset ports reach the flops' reset pins directly and are
-# held steady through the shift, so only their spread is bounded.
-set_max_delay -ignore_clock_latency 40.0 -from [get_ports {rst_lane_n rst_ref_n}]
-# Removal needs no check while the resets are held through the shift.
-set_false_path -hold -from [get_ports {rst_lane_n rst_ref_n}]
+# In test mode the lane's reset synchronizers are bypassed and each reset port
+# reaches the reset pins of its own domain's flops directly, so the tester
+# drives it like a scan input, and recovery and removal are checked on every
+# reset pin.
+set_input_delay {*}$outside_lane -max 10.0 [get_ports rst_lane_n]
+set_input_delay {*}$outside_lane -min 0.0 [get_ports rst_lane_n]
+set_input_delay {*}$outside_ref -max 10.0 [get_ports rst_ref_n]
+set_input_delay {*}$outside_ref -min 0.0 [get_ports rst_ref_n]
 
 # Clock crossings
 # None: clk_ref and clk_lane meet only inside the window SRAM.

@@ -77,11 +77,15 @@ set_output_delay {*}$outside_apb -max 10.0 [get_ports -filter "direction == outp
 set_output_delay {*}$outside_apb -min 0.0 [get_ports -filter "direction == output" {apb_*}]
 
 # Reset ports
-# In test mode the reset ports reach the flops' reset pins directly and are
-# held steady through the shift, so only their spread is bounded.
-set_max_delay -ignore_clock_latency 40.0 -from [get_ports {rst_dsp_n rst_ref_n presetn}]
-# Removal needs no check while the resets are held through the shift.
-set_false_path -hold -from [get_ports {rst_dsp_n rst_ref_n presetn}]
+# In test mode every synchronizer is bypassed and each reset port reaches the
+# reset pins of its own domain's flops directly, so the tester drives it like
+# a scan input, and recovery and removal are checked on every reset pin.
+set_input_delay {*}$outside_dsp -max 10.0 [get_ports rst_dsp_n]
+set_input_delay {*}$outside_dsp -min 0.0 [get_ports rst_dsp_n]
+set_input_delay {*}$outside_ref -max 10.0 [get_ports rst_ref_n]
+set_input_delay {*}$outside_ref -min 0.0 [get_ports rst_ref_n]
+set_input_delay {*}$outside_apb -max 10.0 [get_ports presetn]
+set_input_delay {*}$outside_apb -min 0.0 [get_ports presetn]
 
 # Clock crossings
 # Functional data between the domains is cut at the scan multiplexers. The
