@@ -154,7 +154,14 @@ $(LANE)/5_cts.odb $(LANE)/5_cts.def $(LANE)/5_cts.v &: $(LANE)/5_cts.inputs
 	@echo "clock trees of pcc_lane"
 	@export FLOW_LEVEL=pcc_lane FLOW_DIR=$(LANE); $(call layout_checked,flow/cts.tcl,$(LANE)/logs/5_cts.log)
 
-$(LANE)/6_route.inputs: $(LANE)/5_cts.odb $(LANE_FLOW) flow/route.tcl constraints/pcc_lane_func.sdc $(LIBS_BOTH) FORCE
+$(LANE)/5_1_shift_hold.inputs: $(LANE)/5_cts.odb $(LANE_FLOW) flow/shift_hold.tcl constraints/pcc_lane_shift.sdc $(LIBS_BOTH) FORCE
+	$(call stamp,$(THREADS))
+
+$(LANE)/5_1_shift_hold.odb $(LANE)/5_1_shift_hold.def $(LANE)/5_1_shift_hold.v &: $(LANE)/5_1_shift_hold.inputs
+	@echo "shift hold repair of pcc_lane"
+	@export FLOW_LEVEL=pcc_lane FLOW_DIR=$(LANE); $(call layout_checked,flow/shift_hold.tcl,$(LANE)/logs/5_1_shift_hold.log)
+
+$(LANE)/6_route.inputs: $(LANE)/5_1_shift_hold.odb $(LANE_FLOW) flow/route.tcl constraints/pcc_lane_func.sdc $(LIBS_BOTH) FORCE
 	$(call stamp,$(THREADS))
 
 $(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v &: $(LANE)/6_route.inputs
@@ -231,7 +238,14 @@ $(TOP)/5_cts.odb $(TOP)/5_cts.def $(TOP)/5_cts.v &: $(TOP)/5_cts.inputs
 	@export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract; \
 	  $(call layout_checked,flow/cts.tcl,$(TOP)/logs/5_cts.log)
 
-$(TOP)/6_route.inputs: $(TOP)/5_cts.odb $(TOP_FLOW) flow/route.tcl constraints/tridymite_pcc_func.sdc $(LIBS_BOTH) FORCE
+$(TOP)/5_1_shift_hold.inputs: $(TOP)/5_cts.odb $(TOP_FLOW) flow/shift_hold.tcl constraints/tridymite_pcc_shift.sdc $(LIBS_BOTH) FORCE
+	$(call stamp,$(THREADS))
+
+$(TOP)/5_1_shift_hold.odb $(TOP)/5_1_shift_hold.def $(TOP)/5_1_shift_hold.v &: $(TOP)/5_1_shift_hold.inputs
+	@echo "shift hold repair of tridymite_pcc"
+	@export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract; $(call layout_checked,flow/shift_hold.tcl,$(TOP)/logs/5_1_shift_hold.log)
+
+$(TOP)/6_route.inputs: $(TOP)/5_1_shift_hold.odb $(TOP_FLOW) flow/route.tcl constraints/tridymite_pcc_func.sdc $(LIBS_BOTH) FORCE
 	$(call stamp,$(THREADS))
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_route.inputs

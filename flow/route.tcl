@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] lib.tcl]
 source $flow_root/flow/$flow_level/setup.tcl
 
-load_stage 5_cts {slow fast}
+load_stage 5_1_shift_hold {slow fast}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -12,12 +12,14 @@ if {[llength $lanes] != [llength $lane_instances]} {
 set lane_width [expr {double([[[lindex $lanes 0] getMaster] getWidth]) / $units}]
 set lane_height [expr {double([[[lindex $lanes 0] getMaster] getHeight]) / $units}]
 set lane_count [llength $lane_instances]
-set die_width [expr {ceil(($lane_margin + $lane_width + $spine_width) / $site_width) * $site_width}]
+# Sums of whole sites and rows are rounded to a thousandth first, so that the
+# error of floating point does not add a site or a row
+set die_width [expr {ceil(round(($lane_margin + $lane_width + $spine_width) / $site_width * 1000) / 1000.0) * $site_width}]
 set die_height [expr {$lane_count * $lane_height + ($lane_count - 1) * $lane_gap + 2 * $lane_margin}]
 if {$spine_sram_place eq "strip"} {
   set die_height [expr {$die_height + $strip_height}]
 }
-set die_height [expr {ceil($die_height / $row_height) * $row_height}]
+set die_height [expr {ceil(round($die_height / $row_height * 1000) / 1000.0) * $row_height}]
 puts [format "die %.2f x %.2f um, lane %.2f x %.2f um" $die_width $die_height $lane_width $lane_height]
 
 initialize_floorplan -site CoreSite \
@@ -121,6 +123,21 @@ foreach inst $lanes {
   set high [expr {double([$box yMax]) / $units}]
   create_blockage -region [list $x $low [expr {$x + $lane_edge_clear}] $high]
   create_blockage -region [list [expr {$x + $lane_edge_clear}] $low [expr {$x + $lane_edge_width}] $high] -max_density $lane_edge_density
+}
+
+# The channels between lanes take repeaters and port buffers. The spine's
+# logic stays out of them, because its wires would crowd the routing cells at
+# the lanes' corners, which the lanes' blockages leave with few tracks.
+set previous ""
+foreach name $lane_instances {
+  set box [[$block findInst $name] getBBox]
+  if {$previous ne ""} {
+    set channel_low [expr {double([$box yMax]) / $units}]
+    set channel_high [expr {double([[[$block findInst $previous] getBBox] yMin]) / $units}]
+    create_blockage -region [list $core_left $channel_low [expr {$spine_left + $lane_edge_width}] $channel_high] \
+      -max_density $lane_edge_density
+  }
+  set previous $name
 }
 
 # Each lane's sample ports face the span of its west pins
