@@ -1,11 +1,11 @@
 Tridymite-PCC floorplan and clocking
 ====================================
 
-The block is a rectangle about three times as tall as it is wide. The four
-lane partitions, ``u_lane0`` to ``u_lane3``, are stacked along the west edge
-with lane 0 at the north, and each carrier's sample ports leave the die on the
-west edge beside its own lane. The top level's logic and its two SRAMs form a
-spine east of the lanes that runs the full height. Each lane exchanges its
+The block is a rectangle three times as tall as it is wide. The four lane
+partitions, ``u_lane0`` to ``u_lane3``, are stacked along the west edge with
+lane 0 at the north, and each carrier's sample ports leave the die on the west
+edge beside its own lane. The top level's logic and its two SRAMs form a spine
+east of the lanes that runs the full height. Each lane exchanges its
 correlator data, loop state, settings and snapshot reads with the spine
 segment opposite it, so only the loop broadcast, the reference window writes,
 the clocks and the resets travel along the whole height. The reference enters
@@ -29,24 +29,30 @@ The width is fixed by the lanes and the spine.
    * - margin, with rows for the top's port buffers
      - 20.16
    * - lane
-     - 1,150.08
+     - 1,262.88
    * - channel
      - 20.16
    * - spine
-     - 250.08
+     - 320.16
    * - die
-     - 1,440.48
+     - 1,623.36
 
 For a lane height ``h`` the die is ``4 h + 5 x 20.16`` um tall, rounded up to
 whole rows. That is the four lanes, a margin of 20.16 um at the north and
 south edges and a channel of 20.16 um between neighbouring lanes. Every
 channel between partitions is therefore 20.16 um, inside the limit of 25 um.
 The top's rows stop 2 um short of each lane, so a channel holds four rows for
-repeaters and buffers.
+repeaters and buffers. With the lane height of 1,190.70 um derived below the
+die is 1,623.36 x 4,864.86 um, 3.00 times as tall as it is wide, and
+7,897,415 um2, inside the area goal of 7,944,277 um2 of the specification's
+section Outline.
 
-The first outline takes ``h`` = 1,000 um, which gives a die of
-1,440.48 x 4,101.30 um, 2.85 times as tall as it is wide. It is replaced once
-the lane's synthesized area is measured, as the next section shows.
+The first outline was 1,440.48 um wide, with a lane 1,150.08 um wide and a
+spine of 250.08 um. With its SRAMs in a strip below lane 3 it came to
+1,440.48 x 5,515.02 um, 3.83 times as tall as wide, which the requirements do
+not allow. The present outline makes the lane wider and shorter at the same
+core area and the spine 70 um wider, which brings the SRAMs into the spine and
+the die to 3:1 inside the same area goals.
 
 Lane
 ----
@@ -54,19 +60,18 @@ Lane
 Outline
 ~~~~~~~
 
-The lane is 1,150.08 um wide, with a core of 1,134.72 um between margins of
+The lane is 1,262.88 um wide, with a core of 1,247.52 um between margins of
 7.68 um, and its height follows from its synthesized cell area ``A``. Repair
 and the clock tree add 15 to 20% to the cell area on this kit, the two SRAMs
 add 230,370 um2, and the whole fills 52% of the core::
 
     core area   = (1.2 A + 230,370 um2) / 0.52
-    core height = (1.2 A + 230,370 um2) / (0.52 x 1,134.72 um)
+    core height = (1.2 A + 230,370 um2) / (0.52 x 1,247.52 um)
 
 The core height is rounded up to whole rows, and a margin of 7.56 um is added
 at the north and south edges. Note that ``A`` is taken from the synthesized
 netlist, before the flops are swapped for scan flops, so the factor of 1.2 has
-to cover scan as well. It is corrected from the measured placement, as finding
-R9 of the design review requires.
+to cover scan as well.
 
 .. list-table::
    :header-rows: 1
@@ -76,28 +81,29 @@ R9 of the design review requires.
      - Core area (um2)
      - Core height (um)
      - Lane outline (um)
-   * - estimate, 18,000 cells at 17 um2
-     - 306,000
-     - 1,149,170
-     - 1,013.04 (268 rows)
-     - 1,150.08 x 1,028.16
-   * - measured, 16 taps
+   * - first outline, measured at 16 taps
      - 443,006
      - 1,465,340
-     - 1,292.76 (342 rows)
+     - 1,292.76 (342 rows) at 1,134.72 wide
      - 1,150.08 x 1,307.88
+   * - present outline
+     - 443,394
+     - 1,466,236
+     - 1,175.58 (311 rows) at 1,247.52 wide
+     - 1,262.88 x 1,190.70
 
-The routed lane holds 532,613 um2 of cells, 1.20 times its synthesized area,
-so the factor of 1.2 stands, and it fills 52.0% of its core (sign-off's
-placement figures of the lane at commit 2c50c49). The specification's section
-Outline takes this outline as the goal of both levels.
+The lane is 1,503,711 um2, inside its area goal of 1,504,167 um2. The goal
+leaves less than one row: at this width each row adds 4,774 um2, so a cell
+area ``A`` above about 443,500 um2 makes the lane one row taller and breaks the
+goal. The width of 1,262.88 um is chosen so that 311 rows hold the core with
+about a tenth of a row to spare. The routed lane holds 531,293 um2 of cells,
+1.20 times ``A``, and fills 51.9% of its core (the flow's report of the routed
+lane at commit ad85224).
 
-The estimate gives a core of 1.15 mm2, which the first outline takes as
-1,150 x 1,000 um. Each further 10,000 um2 of ``A`` adds 20.3 um to every lane
-and 81.3 um to the die. The flow never makes the core lower than 671.59 um,
-which holds both SRAMs, their pin-side halos and a datapath band of 200 um
+The flow never makes the core lower than 671.59 um, which holds both SRAMs,
+their pin-side halos and a datapath band of 200 um
 (219.77 + 191.34 + 2 x 30.24 + 200). That floor binds only below about
-138,000 um2 of cells.
+81,000 um2 of cells at this width.
 
 SRAMs
 ~~~~~
@@ -127,15 +133,27 @@ and next to the lane's clock pin.
      - north
 
 Rows stop 20.16 um from the sides of each SRAM and 30.24 um from its pin side.
-With the estimate's core of 1,013.04 um, the band between the two SRAMs is
-601.93 um high, of which 541.45 um carries rows. The Farrow resampler lies
-near the window and the subtractor near the west pins. West of the SRAMs the
-rows run the full height, and the core there is 449.23 um wide beside the
-window and 718.08 um beside the snapshot SRAM.
+The band between the two SRAMs' halos is 703.99 um high. The Farrow resampler
+lies near the window and the subtractor near the west pins. West of the SRAMs
+the rows run the full height, and the core there is 541.87 um wide beside the
+window and 810.72 um beside the snapshot SRAM.
 
 The SRAMs block Metal1 to Metal4 over their whole area. Signals cross them on
 Metal5 and TopMetal1 only, and the lane's pins therefore lie in the middle
 band on both edges.
+
+Placement
+~~~~~~~~~
+
+The routed lane's cells gather in the middle band and leave the corners west
+of the two SRAMs nearly empty (the lane picture). The data flow explains the
+shape. Every signal pin of the lane lies in the middle band, on both edges,
+and so do the SRAMs' pin edges, so the datapath runs east to west through that
+band, from the window SRAM's read port through the resampler, the rotator and
+the filter to the subtractor at the west pins. Nothing connects to the
+corners. The global placement density of 0.60 lets the placer keep that band
+at 60% where the lane as a whole is at 50%. A placement at a density of 0.53,
+which spreads the cells almost evenly, was compared with it (runs/lane_density.rst).
 
 Pins
 ~~~~
@@ -156,66 +174,93 @@ Pins
      - 369
      - Metal3, Metal5
 
-On the east edge the 541 um band gives about seven tracks on each layer for
+On the east edge the 704 um band gives about nine tracks on each layer for
 every pin. The clock and reset pins are on the east edge because the lane's
 clock gate stands in the spine opposite them. From the west edge they would
-need 1,110 um of clock wire, whose slew breaks the 150 ps limit at the clock
-pins (finding R13).
+need over 1,200 um of clock wire, whose slew breaks the 150 ps limit at the
+clock pins (finding R13).
 
 Spine
 -----
 
-The spine is 250.08 um wide. The segment opposite each lane holds that lane's
-correlators and power sums. The loop core and the clock root sit at
-mid-height, the reference input at the north end, and the register file and
-the APB bridge at the south end.
+The spine is 320.16 um wide, east of a channel of 20.16 um. The segment
+opposite each lane holds that lane's correlators and power sums. The
+reference input sits at the north end, and the register file and the APB
+bridge at the south end.
 
 The two single-port 256x32 SRAMs (416.64 x 118.78 um) are too wide to lie flat
-in the spine, so they stand upright against the east core edge, each centred
-on a lane. The residual power SRAM (``u_power_residual``) is opposite lane 2
-and the reference power SRAM (``u_power_reference``) opposite lane 3. They are
+in the spine, so they stand upright against the east core edge. They are
 placed R270, which turns their pin edge to the west, into the spine's rows.
 R90 would turn it east, against the die's edge. Upright, their Metal4 supply
-pins run east to west and are joined from the spine's TopMetal1 straps.
+pins run east to west and are joined by TopMetal1 straps of their own.
 
 .. list-table::
    :header-rows: 1
 
    * - Across the spine beside an SRAM
      - Width (um)
-   * - spine
-     - 250.08
-   * - core margin at the east edge
-     - 5.04
+   * - channel west of the spine
+     - 20.16
+   * - rows west of the SRAM's halo
+     - 185.76
+   * - halo on the SRAM's pin side
+     - 10.08
    * - SRAM, upright
      - 118.78
-   * - halo on its pin side
-     - 10.08
-   * - rows beside the SRAM
-     - 116.18
-   * - rows in the channel west of the spine
-     - 18.16
+   * - core margin and rounding at the east edge
+     - 5.54
 
-A segment opposite lane 2 or 3 keeps about 212,000 um2 of rows beside and
-around its SRAM. A quarter of the top's estimated 204,000 um2 of cells, grown
-by 20%, needs about 118,000 um2 of rows at 52%. The register file and the
-bridge add to the segment opposite lane 3, so the flow reports the density and
-overflow of each segment at global placement (finding R7).
+Where the SRAMs stand
+~~~~~~~~~~~~~~~~~~~~~
 
-If global routing shows that the upright SRAMs do not connect or route, the
-fallback places both side by side in a strip along the south edge, below lane
-3, oriented MX so that their pins face north. The strip makes the die
-180.18 um taller, which is the SRAM's 118.78 um, the rows on its pin side and
-the channel below lane 3. With the first outline the die is then
-1,440.48 x 4,282.74 um.
+An upright SRAM blocks Metal2 and Metal4, the vertical layers below
+TopMetal1, over 129 um of the spine's width, so it takes a third of the
+spine's north-to-south tracks over its height. It must therefore stand where
+few nets cross the spine from north to south, and never opposite a lane's
+east pins, which need the spine's full width to fan out. The first spine
+layout centred the SRAMs on lanes 2 and 3 in a spine of 250 um, and its global
+route ran 335 tracks short, where 876 nets met 541 tracks opposite lane 2's
+pins (runs/layout_first_pass.rst).
 
-The global route of the upright SRAMs ran 335 tracks short over the north edge
-of the SRAM opposite lane 2, where 876 nets met 541 tracks
-(runs/layout_first_pass.rst). The strip routes, so it is the layout the flow
-builds. With the measured lane height of 1,307.88 um the die is
-1,440.48 x 5,515.02 um. ``make SPINE_SRAMS=spine`` builds the upright variant
-in a folder of its own. In the strip the SRAMs' Metal4 supply pins run upright
-and are crossed by Metal5 straps, as in the lane.
+The traffic was measured on the layout with the SRAMs in the strip, whose
+spine is free over its whole height (``scripts/spine_traffic.tcl``, which
+counts the nets whose global-route guides on Metal2, Metal4 and TopMetal1
+cross each cut of the spine, runs/floorplan_spine.rst). The spine carries
+fewer than 200 nets over its northern 450 um, which the reference input alone
+feeds, 430 to 640 between the east pins of lanes 0 and 1, and 830 to 1,000
+over the middle and the south half, where the loop, the register file and the
+bridge send settings, snapshot reads and loop state to every lane. Each lane's
+east pins take the middle 704 um of its height, so between the pins of two
+neighbouring lanes there is a gap of 505 um that faces only the lanes' own
+SRAMs, enough for an upright SRAM with its halos (436.8 um).
+
+Both SRAMs stand in such gaps, the residual SRAM between the pins of lanes 0
+and 1 and the reference SRAM between those of lanes 2 and 3, each centred in
+its gap against the east core edge. The placer then puts the power unit
+(``u_power``) that reads and writes them between the two, near lanes 0 and 1,
+with the combiner. Three other places were tried at global route
+(runs/floorplan_spine.rst). With the SRAMs at the two ends of the spine, where
+the traffic is least, the power unit stays near the middle and both SRAM
+buses run over 2 mm, which added 5% of wire and left 21 routing cells over
+capacity. With both in the north half, at the north end and between lanes 0
+and 1, the power unit and both buses crowd the gap between lanes 0 and 1,
+which still left two cells over capacity once the channels were kept clear.
+The gaps as placed route with no overflow, and beside the SRAMs the spine
+carries at most 754 nets on 1,003 tracks (75%).
+
+The channels between the lanes hold repeaters and port buffers. Partial
+placement blockages at 20% keep the spine's logic out of them and out of a
+band 20 um wide along each lane's east edge, because the routing cells at the
+lanes' corners have few tracks and logic there left up to 15 of them over
+capacity.
+
+Power grid of the spine SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each upright SRAM has its ``VDD!`` pins in a band 38.83 um deep along its pin
+edge and its ``VDDARRAY!`` pins in the rest. The SRAM's own TopMetal1 straps,
+18.9 um apart, cross the ``VDD!`` band at least twice, and the floorplan check
+confirms that every supply pin shape of every SRAM carries a strap via.
 
 Clocks
 ------
@@ -227,13 +272,13 @@ Trees
 root at mid-height to four taps, one in each lane's segment. Each tap drives
 that lane's clock gate (``pcc_clock_gate``), which stands beside the lane's
 ``clk_lane`` pin, and the spine registers of that segment. The farthest lane
-clock pin is about 1.5 mm from the root. The lane builds its own tree from
+clock pin is about 1.8 mm from the root. The lane builds its own tree from
 ``clk_lane``, and the top balances its own registers against the latency that
 the lane's timing view gives.
 
 ``clk_ref`` enters at the north end and is rooted there. It reaches the
 reference input and the window write side of all four lanes, over about
-3.5 mm to lane 3. ``pclk`` stays at the south end with the register file and
+4.2 mm to lane 3. ``pclk`` stays at the south end with the register file and
 the bridge.
 
 Insertion delay and skew
@@ -407,7 +452,13 @@ the block.
      - vertical
      - 2.2
      - 75.6
-     - spine straps, which also cross the upright SRAMs' Metal4 supply pins
+     - spine straps
+   * - top
+     - TopMetal1
+     - vertical
+     - 2.2
+     - 18.9, over the spine SRAMs only
+     - cross the upright SRAMs' Metal4 supply pins
    * - top
      - TopMetal2
      - horizontal
@@ -420,10 +471,9 @@ Rows are cut around every SRAM, so no Metal1 rail crosses one. Each SRAM has
 its ``VDD!`` pins in a band along its pin edge (38.83 um deep on a single-port
 SRAM, 47.05 um on the two-port one) and its ``VDDARRAY!`` pins in the rest, so
 every band needs a ``VDD`` strap across it. The lane's Metal5 pitch of 18.9 um
-crosses each band at least twice. In the spine the TopMetal1 straps, 75.6 um
-apart, cross an upright SRAM's 38.83 um band only where their offset puts one
-there, so any change to that pitch or offset must be followed by the check
-that every supply pin reaches the grid.
+crosses each band at least twice, and so does the TopMetal1 pitch of 18.9 um
+over an upright SRAM in the spine. The floorplan check confirms that every
+SRAM supply pin shape carries a strap via.
 
 The static IR-drop limit of 3% is shared out between the levels, because their
 drops add. The figures in millivolts are at the typical corner's

@@ -522,44 +522,52 @@ Outline
 -------
 
 The outline is derived from the lane's synthesized cell area ``A`` at a lane
-utilization of 52%, and it is the area goal of both levels. Repair, scan and
-the clock tree grow the cells by a factor of 1.2, and the lane's two SRAMs
-add 230,370 um2. The lane is 1,150.08 um wide, with a core 1,134.72 um wide
-inside margins of 7.68 um, so for ``A`` = 443,006 um2 at 16 taps::
+utilization of 52%. Repair, scan and the clock tree grow the cells by a
+factor of 1.2, and the lane's two SRAMs add 230,370 um2. The lane is
+1,262.88 um wide, with a core 1,247.52 um wide inside margins of 7.68 um, so
+for ``A`` = 443,394 um2 at 16 taps::
 
-    lane core area   = (1.2 x 443,006 + 230,370) / 0.52  = 1,465,340 um2
-    lane core height = 1,465,340 / 1,134.72               = 1,291.37 um
-                     -> 342 rows of 3.78 um               = 1,292.76 um
-    lane height      = 1,292.76 + 2 x 7.56                = 1,307.88 um
+    lane core area   = (1.2 x 443,394 + 230,370) / 0.52  = 1,466,236 um2
+    lane core height = 1,466,236 / 1,247.52               = 1,175.32 um
+                     -> 311 rows of 3.78 um               = 1,175.58 um
+    lane height      = 1,175.58 + 2 x 7.56                = 1,190.70 um
 
 The die places the four lanes in a column on the west edge with a channel of
 20.16 um between neighbours and at both ends, inside the limit of 25 um for a
 channel between partitions. East of the lanes, beyond another channel of
-20.16 um, the spine is 250.08 um wide, and the west margin of 20.16 um holds
-the top's port buffers. The top's two SRAMs stand in a strip below lane 3
-that adds 180.18 um::
+20.16 um, the spine is 320.16 um wide and holds the top's logic and both of
+its SRAMs, and the west margin of 20.16 um holds the top's port buffers::
 
-    die width  = 20.16 + 1,150.08 + 20.16 + 250.08        = 1,440.48 um
-    die height = 4 x 1,307.88 + 5 x 20.16 + 180.18        = 5,512.50 um
-               -> 1,459 rows of 3.78 um                   = 5,515.02 um
+    die width  = 20.16 + 1,262.88 + 20.16 + 320.16        = 1,623.36 um
+    die height = 4 x 1,190.70 + 5 x 20.16                 = 4,863.60 um
+               -> 1,287 rows of 3.78 um                   = 4,864.86 um
+
+The die is 3.00 times as tall as it is wide. The area goals of both levels are
+those of the first outline, whose lane was 1,150.08 x 1,307.88 um and whose
+die was 1,440.48 x 5,515.02 um with the SRAMs in a strip below lane 3, and the
+present outline lies inside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Outline (um)
+     - Area (um2)
      - Area goal, ``die_area_um2``
    * - ``pcc_lane``
-     - 1,150.08 x 1,307.88
+     - 1,262.88 x 1,190.70
+     - 1,503,711
      - at most 1,504,167 um2
    * - ``tridymite_pcc``
-     - 1,440.48 x 5,515.02
+     - 1,623.36 x 4,864.86
+     - 7,897,415
      - at most 7,944,277 um2
 
-A change of ``A`` moves the lane by 20.3 um and the die by 81.3 um for each
-10,000 um2. The routed lane at commit 2c50c49 holds 532,613 um2 of cells, 1.20
-times ``A``, and fills 52.0% of its core. The floorplan and clocking
-description gives the placement inside these outlines.
+A row of the lane at this width is 4,774 um2, so the lane's goal leaves room
+for no further row: ``A`` above about 443,500 um2 breaks it. The routed lane
+at commit ad85224 holds 531,293 um2 of cells, 1.20 times ``A``, and fills
+51.9% of its core. The floorplan and clocking description gives the placement
+inside these outlines.
 
 Lane control
 ------------
