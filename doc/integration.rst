@@ -14,9 +14,17 @@ the interface description (Tridymite-PCC interface).
 Hand-off views
 --------------
 
-``make`` builds every generated view under ``build/flow/``, and under
-``build/flow/taps<N>/`` when you give ``TAPS=N``. ``make lane`` builds the
-lane up to its views and ``make top`` the top up to detailed placement.
+``make handoff`` first brings both routed levels up to date, as ``make lane
+top`` does, and then writes the views of both levels under
+``build/handoff/``, one folder a level, so that it builds every view from a
+clean checkout. ``make handoff-pcc_lane`` and ``make handoff-tridymite_pcc``
+write one level each from the routed levels as they stand and run no layout
+step. They stop when a routed level is missing, or when a routed file is older
+than a file that it is built from, such as a top routed before the lane's
+current views, and you then run ``make flow`` first. With ``TAPS=N`` the views go to
+``build/handoff/taps<N>/``, and the top of ``SPINE_SRAMS=strip`` goes to
+``tridymite_pcc_strip/``. Every step checks that its views exist and are not
+empty, and fails otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -24,38 +32,197 @@ lane up to its views and ``make top`` the top up to detailed placement.
    * - View
      - Level
      - Make target
-     - File
-     - State
+     - File under ``build/handoff/``
+     - How it is written
+   * - routed database
+     - each level
+     - ``handoff-<level>``
+     - ``<level>/<level>.odb``
+     - copy of the level's ``6_final.odb``
+   * - GDS
+     - each level
+     - ``handoff-<level>``
+     - ``<level>/<level>.gds``
+     - copy of the level's ``6_final.gds``. The top's contains the lanes'
+       own layout.
    * - abstract (LEF)
      - ``pcc_lane``
-     - ``abstract-pcc_lane``
-     - ``pcc_lane/views/pcc_lane.lef``
-     - from the placed lane
+     - ``handoff-pcc_lane``
+     - ``pcc_lane/pcc_lane.lef``
+     - copy of the abstract that the top was built against
+       (flow/abstract.tcl), with every layer in use blocked over the die
+   * - abstract (LEF)
+     - ``tridymite_pcc``
+     - ``handoff-tridymite_pcc``
+     - ``tridymite_pcc/tridymite_pcc.lef``
+     - flow/handoff_views.tcl, in the same way
    * - timing views at the slow, typical and fast corners (Liberty)
      - ``pcc_lane``
-     - ``abstract-pcc_lane``
-     - ``pcc_lane/views/pcc_lane_<corner>.lib``
-     - from the placed lane, with parasitics estimated from placement
-   * - netlist and layout, scan stitched
+     - ``handoff-pcc_lane``
+     - ``pcc_lane/pcc_lane_<corner>.lib``, ``<corner>`` being ``slow``,
+       ``typ`` or ``fast``
+     - copies of the views that the top was built against
+       (flow/abstract.tcl), one session a corner
+   * - timing views at the slow, typical and fast corners (Liberty)
+     - ``tridymite_pcc``
+     - ``handoff-tridymite_pcc``
+     - ``tridymite_pcc/tridymite_pcc_<corner>.lib``
+     - flow/handoff_views.tcl, one session a corner, which reads the lanes'
+       view of the same corner
+   * - netlist without and with supply pins
      - each level
-     - ``place-pcc_lane``, ``place-tridymite_pcc``
-     - ``<level>/4_place.v``, ``<level>/4_place.def``
-     - placed, not routed
+     - ``handoff-<level>``
+     - ``<level>/<level>.v``, ``<level>/<level>_power.v``
+     - flow/handoff_netlist.tcl, from the routed database. Both contain the
+       fill cells, and the top's the antenna diodes.
+   * - parasitics (SPEF)
+     - each level
+     - ``handoff-<level>``
+     - ``<level>/<level>.spef``
+     - flow/handoff_netlist.tcl, extracted with the kit's rules. These hold
+       one process corner, so one file serves every corner. The top's file
+       ends at the lanes' pins.
    * - constraints, ``func`` and ``shift`` modes
      - each level
-     - none
-     - ``constraints/<level>_func.sdc``, ``constraints/<level>_shift.sdc``
-     - committed, written by hand
-   * - GDS, SPEF, routed netlist, the top's LEF and timing views
-     - ``tridymite_pcc``
-     - none yet
-     -
-     - not built
+     - ``handoff-<level>``
+     - ``<level>/<level>_func.sdc``, ``<level>/<level>_shift.sdc``
+     - flow/handoff_sdc.tcl reads the mode's constraints on the routed level
+       at the slow and fast corners with propagated clocks, and writes them
+       back with every expression and reference pin resolved. A second
+       session reads the written file and must give the same worst slack in
+       every path group at both corners.
 
 Each timing view is written in a session of its own corner, from the
-functional constraints with their ``set_driving_cell`` lines removed. Its arcs
-therefore carry no driver of this block, and your chip-level constraints
-supply the driver.
+functional constraints with their ``set_driving_cell`` lines removed, on
+propagated clocks and extracted wires. Its arcs therefore carry no driver of
+this block, and your chip-level constraints supply the driver. The views are
+written as the flow reads the functional constraints, with ``scan_en``
+bounded by one ``clk_dsp`` period instead of held at 0.
+
+Note how the views carry on-chip variation. Their setup and hold arcs already
+contain the 5% derates of the block's constraints, so your timer must not
+derate them again. Their clock-to-output arcs contain none, and your timer
+applies the cell derates of your own constraints to them. Ports that the
+constraints bound only by ``set_max_delay`` (the resets and ``scan_en``)
+appear as setup arcs against their clock. The top's views leave out the
+exceptions between its clocks, and the comparison below found no port whose
+paths those exceptions govern.
+
+The written constraints name register clock pins inside the level as the
+reference pins of the port budgets. They serve timing of the routed netlist
+with its parasitics. With the abstract and timing views you budget the ports
+from your own constraints.
+
+Views against the routed levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` compares each level's abstract and timing views with its
+routed database (flow/handoff_compare.tcl, one session a corner, the abstract
+in the slow corner's session) and fails on any mismatch. The timing is read
+from the functional constraints as the views were written, so every port
+sees zero slew, and clock reconvergence credit is left out because a view
+cannot hold it. A timing view may be optimistic by at most 1 ps and
+pessimistic by at most 15 ps against the routed level. The second bound
+leaves room above the largest pessimism of the run below, 9.6 ps in the
+top's clock-to-output arcs through the lanes at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compared
+     - How
+   * - outline
+     - ``SIZE`` against the die area
+   * - pins
+     - names, count, direction, layers and every shape, and for each signal
+       pin the die edge nearest to the centre of each shape
+   * - obstructions
+     - layers of ``OBS`` against the routing layers that the level's wires,
+       pins and cells occupy
+   * - setup and hold arcs of every input
+     - the table at zero slew against the port's worst path to each
+       capturing clock, taken as data delay less clock arrival plus the
+       library check
+   * - clock-to-output arcs of every output, early and late
+     - the table at zero clock slew and at the constraints' 10 fF plus the
+       pin's own capacitance, scaled by the cell derate, against the worst
+       arrival at the port
+
+The figures below are from one run of ``make handoff`` on the levels then
+routed in ``build/flow`` (lane 1,262.88 x 1,190.7 um, top 1,623.36 x
+4,864.86 um). Every comparison passed, and no arc was optimistic by more than
+0.02 ps. Pessimism is the difference between the view and the routed level
+in the direction that makes timing harder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Arcs
+     - Setup, pessimism
+     - Hold, difference
+     - Clock-to-output, pessimism
+   * - ``pcc_lane``, slow
+     - 1,598
+     - 0 to 3.7 ps
+     - within 0.01 ps
+     - 0 to 1.2 ps
+   * - ``pcc_lane``, typical
+     - 1,598
+     - 0 to 3.3 ps
+     - within 0.01 ps
+     - 0 to 0.9 ps
+   * - ``pcc_lane``, fast
+     - 1,598
+     - 0 to 3.5 ps
+     - within 0.01 ps
+     - 0 to 0.8 ps
+   * - ``tridymite_pcc``, slow
+     - 1,384
+     - 0 to 1.5 ps
+     - within 0.01 ps
+     - 0 to 9.6 ps
+   * - ``tridymite_pcc``, typical
+     - 1,384
+     - 0 to 2.1 ps
+     - within 0.01 ps
+     - 0 to 6.6 ps
+   * - ``tridymite_pcc``, fast
+     - 1,384
+     - 0 to 2.1 ps
+     - within 0.01 ps
+     - 0 to 1.7 ps
+
+The abstracts matched in full: 421 pins of the lane (50 west, 369 east and
+the two supply pins) with obstructions on Metal1 to TopMetal1, and 358 pins
+of the top (200 west, 29 north, 83 south, 44 east and the two supply pins)
+with obstructions on Metal1 to TopMetal2.
+
+``make check-handoff-cases`` shows the comparison failing on two faults
+planted in copies of the top's views under ``build/handoff/cases/``. An
+abstract with ``lane0_in_valid`` moved from the west to the east edge
+(tests/cases/handoff_pin_side.tcl) gave the side and shape mismatches of that
+pin. The slow timing view given as the fast one gave 1,382 mismatches in
+1,384 arcs.
+
+The following is not compared:
+
+* the arcs of ports that the constraints bound only by ``set_max_delay``
+  (``rst_lane_n`` and ``scan_en`` in the lane, ``presetn``, ``rst_dsp_n``,
+  ``rst_ref_n`` and ``scan_en`` in the top),
+* table entries away from zero slew and loads other than the constraints'
+  own,
+* minimum pulse width, minimum period, the clock tree latency arcs, pin
+  capacitances and the transition and capacitance limits,
+* the antenna values of the abstracts and the shapes of their obstructions,
+  of which only the layers are compared,
+* the ``shift`` mode, because the timing views are of the functional mode,
+* the content of the netlists, the SPEF and the GDS, which are checked only
+  for the level's module, nets and supply connections. No DRC, LVS or timing
+  run reads the hand-off copies.
+
+Timing across the lane boundary is judged by flat timing
+(``make check-flat-timing``), not by these views.
 
 Ports
 -----
