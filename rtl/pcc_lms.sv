@@ -43,20 +43,11 @@ module pcc_lms
     return written_tap((p + 3) % GROUPS, j) + ((p >= 3) ? 1 : 2);
   endfunction
 
-  // Delay line, delay[k] holding u[n-k] in the frame of the replica of sample n.
-  // A sample that arrives before its own frame has started waits in pending
-  // and enters delay[0] with the shift.
-  logic [23:0]       pending;
+  // Delay line, delay[k] holding u[n-k] in the frame of the replica of sample n
   logic [23:0]       delay [TAPS+1];
   logic signed [7:0] target;
 
   assign target = {sample_index[6], sample_index} + (shift ? 8'sd1 : 8'sd0);
-
-  always_ff @(posedge clk) begin
-    if (sample_valid && target == -8'sd1) begin
-      pending <= sample_data;
-    end
-  end
 
   for (genvar k = 0; k <= TAPS; k++) begin : g_delay
     logic hit;
@@ -67,8 +58,6 @@ module pcc_lms
       always_ff @(posedge clk) begin
         if (hit) begin
           delay[k] <= sample_data;
-        end else if (shift) begin
-          delay[k] <= pending;
         end
       end
     end else begin : g_body

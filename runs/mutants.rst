@@ -35,10 +35,26 @@ RTL and the specification, and three got better tests at commit fe7b78a.
      - 19 of 20
      - 99.29%
      - 98.95%
+   * - lane, 8d202f5 without ``pending``
+     - 28 of 30
+     - 19 of 20
+     - not run
+     - not run
+   * - top, 8d202f5 without ``pending``
+     - 30 of 30
+     - 19 of 20
+     - not run
+     - not run
 
 The figures of fe7b78a come from ``signoff run --only
 lock,design,bench,gatesim,coverage,mutants,record`` on that commit, at both
-levels, all passing.
+levels, all passing. The last two rows come from ``signoff run --only
+design,bench,mutants -j 4`` at each level on commit 8d202f5 with the
+``pending`` register removed from ``pcc_lms.sv``, all passing. Removing
+the register took one site out of the lane's list, so the lane's draw is a
+new one: its mutant 12 is the same change as before, lane 99 is now
+numbered 98, and mutant 20 is new to the draw. The top's figures and its
+survivor are the same as at fe7b78a.
 
 Caught by the new tests
 -----------------------
@@ -67,6 +83,48 @@ Each new check was run once on a bad input and failed: an expected access
 length of three cycles, the test-mode frame grid moved by two cycles, and a
 model that applies the step size a frame early.
 
+Removed with the register
+-------------------------
+
+Lane 92 (``pcc_lms.sv`` line 56, ``sample_valid`` stuck at 1 in the load of
+``pending``) no longer exists. Finding C3 of the floorplan review asked
+whether any input loads ``pending``, which was meant to hold a rotated
+sample that reaches the delay line before its own frame has started. The
+register was never loaded by any input that the interface allows, so it was
+removed as dead logic.
+
+The load needs a write whose entry is -1. Only a lane's own sample is
+queued with entry -1, and it is started in phase 0, or in phase 8 in the
+frames after the first of a refill. The resampler and rotator take exactly
+13 lane cycles, so the sample arrives in phase 1 or 9 of the next frame,
+after exactly one ``frame_start``, and is written to entry 0. Refilled
+samples are queued with entries of 1 and more. The lane's frame count
+cannot slip either, because ``frame_start`` comes in phase 11 of every
+frame, the gate closes only after the edge that begins phase 11 of a
+drained lane, and it opens with the edge that begins phase 0. The input
+sample path (``in_valid``, ``cfg_run``) does not reach the delay line at
+all, so the phase in which a sample is presented cannot load the register.
+This includes sample ``F`` of a restart at frame ``F`` presented in phase 11
+of frame ``F - 1``.
+
+A one-off count in a scratch copy of the lane and the testbench confirmed
+this in all ten runs with every sample presented in phase 0, 3, 7 (the
+testbench's own) and 11. Over these 40 runs of four lanes the register was
+loaded 0 times, the lane phase never wrapped without ``frame_start``, and
+every direct write of a lane's own sample went to entry 0 in phase 1 or 9.
+With phase 11 the lanes took the restart sample at the edge that begins
+frame ``F`` at all 84 restarts of ``workload``, and every run still matched
+the model bit for bit.
+
+``delay[0]`` now keeps its value at the frame start instead of taking the
+never-written ``pending``. The entry is read only in phase 11, after the
+frame's own sample has been written to it. In a frame without that sample
+the replica is not valid, and the old value moves down a line that a refill
+rewrites before any valid read, so no output depends on it. The ten runs
+of ``make bench`` gave logs identical to those before the change, and they
+also passed with every register starting at all ones and at random values
+(``+verilator+rand+reset+1`` and ``+2``).
+
 Still surviving
 ---------------
 
@@ -82,12 +140,6 @@ by a tool.
   taken). A non-zero unused slot would still reach no port: the replica
   multiplies it by 0, and the correlator's coefficient is taken only at the
   main tap, which is at most 31.
-* Lane 92 (``pcc_lms.sv`` line 56, ``sample_valid`` stuck at 1 in the
-  ``pending`` load): ``pending`` is never written by the design (lines 56
-  and 57 are uncovered in every run). Its value enters ``delay[0]`` at the
-  frame edge, and that entry is read only in phase 11, after the frame's
-  own sample has been written there directly. A refill rewrites the whole
-  line before any valid read.
 * Lane 99 (``pcc_snapshot.sv`` line 64, the address loaded when there is no
   request): the top holds the snapshot address steady from a cycle before
   the request until after the acknowledge, and the lane's clock runs through
@@ -100,3 +152,15 @@ by a tool.
   of about 17 cycles or more, so the stale answer never meets a real power
   read, and the estimator's own SRAM accesses go first, so no stored word
   changes.
+* Lane 20 of the draw without ``pending`` (``pcc_lms.sv`` line 66, the
+  direct write of ``delay[13]`` sent to entry 29, which does not exist): at
+  16 taps nothing is ever written directly to entry 13. A lane's own sample
+  goes to entry 0. The two older samples that a refill beginning in frame
+  ``F`` starts in frame ``F + a`` land at entries ``3a + 2`` and ``3a + 3``
+  (``a`` from 0 to 4), and the newest one, started in frame ``F + 5``, at
+  entry 6. Entries 1, 4, 7, 10, 13 and 16 are filled only by the shift. The
+  one-off count above saw direct writes at entries 0, 2, 3, 5, 6, 8, 9, 11,
+  12, 14 and 15 only. Sign-off's attempt to prove the mutant equivalent
+  ended without an answer. The direct writes of these six entries are
+  therefore dead logic at 16 taps. They are left in the RTL for now and
+  stand here as an open point.

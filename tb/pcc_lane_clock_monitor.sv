@@ -28,6 +28,8 @@ module pcc_lane_clock_monitor #(
   int      unknown_edges [LANES];
   real     shortest_high [LANES];
   real     shortest_low [LANES];
+  real     shortest_stop [LANES];
+  real     longest_stop [LANES];
   int      reports = 0;
   bit      armed = 1'b0;
   int      edges_before = 0;
@@ -48,6 +50,8 @@ module pcc_lane_clock_monitor #(
       unknown_edges[lane] = 0;
       shortest_high[lane] = 1.0e9;
       shortest_low[lane] = 1.0e9;
+      shortest_stop[lane] = 1.0e9;
+      longest_stop[lane] = 0.0;
     end
     $display("PULSE monitoring %0d lane clocks, half period %0.4f ns, limit %0.4f ns", LANES, period_ns / 2.0, limit_ns);
   end
@@ -88,6 +92,12 @@ module pcc_lane_clock_monitor #(
           end
           if (width > 1.5 * period_ns) begin
             stops[lane]++;
+            if (width < shortest_stop[lane]) begin
+              shortest_stop[lane] = width;
+            end
+            if (width > longest_stop[lane]) begin
+              longest_stop[lane] = width;
+            end
           end
         end
         last_rise[lane] = $realtime;
@@ -120,6 +130,14 @@ module pcc_lane_clock_monitor #(
       $display("PULSE result lane %0d pulses %0d stops %0d shortest_high_ns %0.4f shortest_low_ns %0.4f short %0d unknown %0d",
                lane, pulses[lane], stops[lane], pulses[lane] ? shortest_high[lane] : 0.0,
                lows[lane] ? shortest_low[lane] : 0.0, short_pulses[lane], unknown_edges[lane]);
+    end
+
+    // Give each clock stop in frames without an edge. A stop that does not
+    // end on a frame boundary shows as a fraction.
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("STOPPED lane %0d clock stops %0d shortest_frames %0.2f longest_frames %0.2f",
+               lane, stops[lane], stops[lane] ? (shortest_stop[lane] / period_ns - 0.5) / 12.0 : 0.0,
+               stops[lane] ? (longest_stop[lane] / period_ns - 0.5) / 12.0 : 0.0);
     end
     $display("PULSE end at %0.3f ns, limit %0.4f ns", $realtime, limit_ns);
   end

@@ -1153,9 +1153,11 @@ module pcc_tb;
     int     fewest;
     longint latency;
     longint worst_latency;
+    longint lane_latency [LANES];
     worst_latency = -1;
     for (int lane = 0; lane < LANES; lane++) begin
       restarts[lane] = 0;
+      lane_latency[lane] = -1;
     end
     foreach (restart_lane[i]) begin
       if (restart_frame[i] > current_frame) begin
@@ -1184,6 +1186,9 @@ module pcc_tb;
       if (latency > worst_latency) begin
         worst_latency = latency;
       end
+      if (latency > lane_latency[restart_lane[i]]) begin
+        lane_latency[restart_lane[i]] = latency;
+      end
       exact = 1'b1;
       foreach (mismatch_lane[j]) begin
         if (mismatch_lane[j] == restart_lane[i] && mismatch_frame[j] >= restart_frame[i] && mismatch_frame[j] < next_stop) begin
@@ -1202,6 +1207,8 @@ module pcc_tb;
     end
     $display("RESTARTS followed by exact output: lane 0 %0d, lane 1 %0d, lane 2 %0d, lane 3 %0d",
              restarts[0], restarts[1], restarts[2], restarts[3]);
+    $display("RESTARTS largest latency in samples: lane 0 %0d, lane 1 %0d, lane 2 %0d, lane 3 %0d",
+             lane_latency[0], lane_latency[1], lane_latency[2], lane_latency[3]);
 
     if (gaps_measured == 0) begin
       report_error("cycles_per_sample: no two outputs of a lane with a sample in every frame");

@@ -1,0 +1,188 @@
+Lane stop and restart at RTL
+============================
+
+The sustained workload (``+test=workload``, data in
+``tests/cases/workload/``) runs all four lanes for 5,400 frames with the LMS
+adapting and the loop running. Each lane is stopped 21 times by a stop
+command and restarted by a restart command, one lane at a time, so that the
+other three run through every stop. The stops last 1 to 600 frames.
+
+The figures below were measured on the RTL at commit 654a233 with the
+``pending`` register removed from ``pcc_lms.sv`` and with the per-lane lines
+that the testbench and the lane clock monitor now print. They come from
+three runs:
+
+* ``make bench-run TEST=workload``, the testbench in Verilator, which
+  compares every lane output in every cycle with the model and measures the
+  restarts.
+* ``make check-lane-clock``, the same run in the four-state simulator with
+  the lane clock monitor on the four gate outputs of the top, and the kit's
+  model of the gate cell.
+* ``python3 model/stop_restart.py``, which reads the stop and restart
+  commands from ``tests/cases/workload/events.txt`` and checks them against
+  the restart frames that the model wrote there from its own run flags.
+
+Stops and restarts
+------------------
+
+A stop at frame ``F`` and a restart at frame ``G`` leave the lane without
+``run`` for ``G - F`` frames, which is the stop length below. A stop is
+counted under "others running" when no other lane is stopped in any of its
+frames. The last column comes from the testbench. The other columns and
+the list of lengths below are output of ``model/stop_restart.py``, copied
+here as generated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Stops
+     - Restarts
+     - Others running
+     - Shortest stop (frames)
+     - Longest stop (frames)
+     - Restarts followed by exact output
+   * - 0
+     - 21
+     - 21
+     - 21
+     - 1
+     - 600
+     - 21
+   * - 1
+     - 21
+     - 21
+     - 21
+     - 1
+     - 600
+     - 21
+   * - 2
+     - 21
+     - 21
+     - 21
+     - 1
+     - 600
+     - 21
+   * - 3
+     - 21
+     - 21
+     - 21
+     - 1
+     - 600
+     - 21
+
+Every lane has the same set of stop lengths, in another order: 1, 1, 2, 2,
+3, 4, 5, 6, 7, 8, 9, 10, 12, 15, 20, 25, 30, 40, 50, 100 and 600 frames.
+The specification asks for at least 20 stops and restarts of each lane
+while the others run, and the fewest is 21.
+
+Outputs and restart latency
+---------------------------
+
+The testbench compares ``out_valid`` and ``out_data`` of every lane in every
+``clk_dsp`` cycle, also while a lane is stopped, when both must be 0. The
+restart latency is the number of frames from the restart frame to the
+lane's first ``out_valid`` after it, as the specification's section
+Verification defines ``restart_latency_samples``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Valid outputs matched
+     - Mismatches
+     - Largest restart latency (samples)
+   * - 0
+     - 4,233
+     - 0
+     - 7
+   * - 1
+     - 4,233
+     - 0
+     - 7
+   * - 2
+     - 4,233
+     - 0
+     - 7
+   * - 3
+     - 4,233
+     - 0
+     - 7
+
+Every restart of every lane was followed by output that matched the model
+bit for bit, and the running lanes matched through all 84 stops of the
+others. The largest latency is 7 samples against the limit of 16. These
+lines of the testbench's log give the figures::
+
+    RESTARTS followed by exact output: lane 0 21, lane 1 21, lane 2 21, lane 3 21
+    RESTARTS largest latency in samples: lane 0 7, lane 1 7, lane 2 7, lane 3 7
+    FIGURE cycles_per_sample 12
+    FIGURE restart_latency_samples 7
+    FIGURE restarts_per_lane 21
+    SUMMARY workload: frame 5400 at 562.6 us, 16932 valid outputs matched (lanes 4233 4233 4233 4233)
+    SUMMARY 0 mismatches (lanes 0 0 0 0), 0 other errors, 362 of 362 APB accesses done, longest 7 pclk cycles
+
+Lane clock
+----------
+
+The monitor measures each high and low phase of ``clk_lane0`` to
+``clk_lane3`` from the release of ``rst_dsp_n`` to the end of the run. A low
+phase longer than 1.5 periods counts as a clock stop, and its length is
+given in frames without a rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - High pulses
+     - Shortest high (ns)
+     - Shortest low (ns)
+     - Clock stops
+     - Shortest and longest clock stop (frames)
+   * - 0
+     - 54,086
+     - 4.3400
+     - 4.3400
+     - 16
+     - 1 and 597
+   * - 1
+     - 54,086
+     - 4.3400
+     - 4.3400
+     - 16
+     - 1 and 597
+   * - 2
+     - 54,086
+     - 4.3400
+     - 4.3400
+     - 16
+     - 1 and 597
+   * - 3
+     - 54,086
+     - 4.3400
+     - 4.3400
+     - 16
+     - 1 and 597
+
+Half the 8.6805 ns period is 4.34025 ns. The simulator places every edge to
+1 ps, so each whole half period reads 4.3400 ns, and the monitor allows for
+that 1 ps (its limit is 4.3392 ns). No pulse was shorter, and no lane clock
+was unknown after the release of ``rst_dsp_n``. The clock stop lengths are
+whole frames, so every stop began after an edge that begins phase 11 and
+ended with an edge that begins phase 0.
+
+Only 16 of the 21 stops of each lane stop its clock. The lane keeps its
+clock for the first three frames of a stop while its pipeline drains, so
+the stops of 1, 2 and 3 frames end while the clock still runs, and the
+600-frame stop leaves the clock off for 597 frames.
+
+Run with the lane clock gate replaced by an AND gate
+(``make check-lane-clock-case``), the same check failed as it must, with
+unknown lane clocks and a high pulse of 0 ns on lane 1.
+
+Routed netlist
+--------------
+
+The gate-level figures come from sign-off's gate-level check, which runs
+the testbench on the routed netlist of the signed-off layout. They will be
+added here from that run. No gate-level run was made for this record.
