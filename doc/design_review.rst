@@ -7,7 +7,9 @@ boundaries and corners, the floorplan's areas, the clock and power plans, and
 the design's own hazards. Each finding below names its failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. R1 to R15 come from the first review of the plan, S1 to S6 from a second
-one. A run named here is a testbench run (``+test=NAME``, data in
+one, C1 to C3 from a review of the first signed-off layout, and F1 to F9 from
+the review of the floorplan that replaced it, which had only the requirements
+and the new floorplan chapter. A run named here is a testbench run (``+test=NAME``, data in
 ``tests/cases/NAME/``), a model self-test (``make model-test``), a flow or
 script run, or a sign-off check. The status of each test is in the README's
 table of results.
@@ -214,3 +216,103 @@ table of results.
      - ``workload`` (``restart_latency_samples``, bit-exact after every
        restart) and model self-tests of the refill positions and of the
        latency at 24 and 32 taps
+   * - C1
+     - The die was 1,440.48 x 5,515.02 um, 3.83 times as tall as wide, and the
+       top's SRAMs stood in a strip below lane 3, about 2.7 mm from the middle
+       of the spine, which also lengthened every full-height net.
+     - serious
+     - The lane became 1,262.88 x 1,190.70 um at the same core area and the
+       spine 320.16 um wide, so the die is 1,623.36 x 4,864.86 um (3.00:1).
+       Both SRAMs stand upright in the spine, in the gaps between the east
+       pins of lanes 0 and 1 and of lanes 2 and 3, chosen from the spine's
+       north-south traffic and the global routes of other places.
+     - runs/floorplan_spine.rst; the floorplan check in CI, which holds the
+       aspect ratio to 2.7 to 3.3 and every top SRAM in the spine and fails
+       on ``tests/cases/floorplan_bad_top.tcl``; the whole sign-off
+   * - C2
+     - In ``shift`` the reset ports reached every reset pin directly, and both
+       shift constraint files cut their hold, so no reset pin had a removal
+       check in that mode at either level.
+     - serious
+     - In ``shift`` each reset port has input delays on the clock of the flops
+       that it resets, as the scan ports do. A flow stage after the clock tree
+       repairs hold against the shift constraints, which took the removal of
+       the top's reset synchronizers from -0.10 to +0.10 ns.
+     - sign-off's slack check, recovery and removal in both modes at every
+       corner (runs/excerpts/recovery_removal_*.txt)
+   * - C3
+     - The lane filter's ``pending`` register was loaded in no run, and a
+       mutant of its load survived.
+     - minor
+     - No input that the interface allows writes delay entry -1, also a
+       sample presented in phase 11 before a restart, so the register was
+       dead logic and was removed.
+     - every bench run with byte-identical logs; runs/mutants.rst
+   * - F1
+     - The trunk from the ``clk_dsp`` root to the farthest lane's gate is
+       about 2.2 mm, which at the plan's 1.5 ns per 1,000 um of spine wire
+       leaves no room under 5.1 ns if a lane takes its full share of 3.0 ns.
+     - serious, does not hold as stated
+     - The limit on the top's part is 5.1 ns less the lane's measured share,
+       not less 3.0 ns. The lane's own tree takes under 1 ns, and the clock
+       tree script adds trunk delay when the total falls short of 4.4 ns.
+       The clock wire is a buffered tree on the upper layers, not the spine's
+       logic route that the 1.5 ns figure budgets.
+     - ``make measure-clocks`` on the routed layout (insertion, lane share
+       and skew at both corners); sign-off's clock and port budget checks
+   * - F2
+     - The reference SRAM stands between lanes 2 and 3, where the free spine
+       carries 830 to 870 nets, and its bus to the power unit runs over 2 mm.
+     - minor
+     - The traffic was measured again on the layout as built: beside that
+       SRAM at most 690 nets on 1,003 tracks, with no overflow. The bus
+       is timed by sign-off, and its path meets setup.
+     - runs/floorplan_spine.rst; sign-off's slack check
+   * - F3
+     - The west-pin budgets assume that each lane's mean clock arrival is
+       within 0.25 ns of the block's, which no check bounds.
+     - minor
+     - Flat timing of the top with its four routed lanes times the west
+       ports through the real arrivals of each lane.
+     - ``make check-flat-timing``, both modes, slow and fast corners
+   * - F4
+     - The drop limits were given in millivolts at 1.20 V, while the block is
+       specified at the slow corner's 1.08 V.
+     - minor
+     - The limits are shares of the supply at the corner of the analysis,
+       the typical corner in sign-off, and the floorplan description gives
+       the millivolts at both voltages.
+     - sign-off's ir check at each level
+   * - F5
+     - The pin band was said to give nine tracks a layer for every pin.
+     - minor
+     - Corrected to about four and a half a layer, nine over the two pin
+       layers.
+     - the floorplan check's pin sides; sign-off's routing check
+   * - F6
+     - The lane's least core height was said to bind below about 81,000 um2
+       of cells, where it binds below about 171,000 um2.
+     - minor
+     - Corrected.
+     - none needed, the floor does not bind at 443,394 um2
+   * - F7
+     - Lanes are moved onto the row grid, so the channels are not all
+       20.16 um.
+     - minor
+     - The floorplan description gives the channels as built: 18.90, 18.90
+       and 22.68 um, each within 25 um, with three or four rows.
+     - the floorplan check (``lanes``, ``keep_outs``)
+   * - F8
+     - Straps 18.9 um apart need not cross a 38.83 um supply band twice.
+     - minor
+     - The claim was replaced by what holds: at least one strap lies wholly
+       over each band, and every SRAM supply pin shape carries a strap via.
+     - the floorplan check (``sram_supply_pins``); sign-off's grid check
+   * - F9
+     - The loop's 24 cycles have no budget for the new distances, and lanes
+       at different distances might take the update in different cycles.
+     - minor, does not hold
+     - The pipeline is fixed in the RTL, so distance costs no cycle, only
+       setup slack, and every lane registers the broadcast at the same frame
+       phase.
+     - ``latency`` (``loop_latency_cycles`` of 20); sign-off's slack check

@@ -39,10 +39,13 @@ The width is fixed by the lanes and the spine.
 
 For a lane height ``h`` the die is ``4 h + 5 x 20.16`` um tall, rounded up to
 whole rows. That is the four lanes, a margin of 20.16 um at the north and
-south edges and a channel of 20.16 um between neighbouring lanes. Every
-channel between partitions is therefore 20.16 um, inside the limit of 25 um.
-The top's rows stop 2 um short of each lane, so a channel holds four rows for
-repeaters and buffers. With the lane height of 1,190.70 um derived below the
+south edges and a channel of 20.16 um between neighbouring lanes. The flow
+then moves each lane down onto the row grid, so the channels come out at
+18.90 um between lanes 0 and 1 and between lanes 1 and 2 and at 22.68 um
+between lanes 2 and 3, with margins of 22.68 um at the north edge and
+18.90 um at the south. Every channel between partitions is within the limit
+of 25 um. The top's rows stop 2 um short of each lane, so a channel holds
+three or four rows for repeaters and buffers. With the lane height of 1,190.70 um derived below the
 die is 1,623.36 x 4,864.86 um, 3.00 times as tall as it is wide, and
 7,897,415 um2, inside the area goal of 7,944,277 um2 of the specification's
 section Outline.
@@ -103,7 +106,7 @@ lane at commit ad85224).
 The flow never makes the core lower than 671.59 um, which holds both SRAMs,
 their pin-side halos and a datapath band of 200 um
 (219.77 + 191.34 + 2 x 30.24 + 200). That floor binds only below about
-81,000 um2 of cells at this width.
+171,000 um2 of cells at this width.
 
 SRAMs
 ~~~~~
@@ -174,8 +177,9 @@ Pins
      - 369
      - Metal3, Metal5
 
-On the east edge the 704 um band gives about nine tracks on each layer for
-every pin. The clock and reset pins are on the east edge because the lane's
+On the east edge the 704 um band holds a horizontal track every 0.42 um on
+each of the two pin layers, about four and a half tracks a layer for every
+pin. The clock and reset pins are on the east edge because the lane's
 clock gate stands in the spine opposite them. From the west edge they would
 need over 1,200 um of clock wire, whose slew breaks the 150 ps limit at the
 clock pins (finding R13).
@@ -213,9 +217,10 @@ pins run east to west and are joined by TopMetal1 straps of their own.
 Where the SRAMs stand
 ~~~~~~~~~~~~~~~~~~~~~
 
-An upright SRAM blocks Metal2 and Metal4, the vertical layers below
-TopMetal1, over 129 um of the spine's width, so it takes a third of the
-spine's north-to-south tracks over its height. It must therefore stand where
+An upright SRAM with its halo blocks Metal2 and Metal4, the vertical layers
+below TopMetal1, over 129 um of the spine's 335 um, so over its height the
+spine keeps 1,003 of its 1,473 north-to-south tracks after the router's
+adjustments. It must therefore stand where
 few nets cross the spine from north to south, and never opposite a lane's
 east pins, which need the spine's full width to fan out. The first spine
 layout centred the SRAMs on lanes 2 and 3 in a spine of 250 um, and its global
@@ -258,9 +263,10 @@ Power grid of the spine SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each upright SRAM has its ``VDD!`` pins in a band 38.83 um deep along its pin
-edge and its ``VDDARRAY!`` pins in the rest. The SRAM's own TopMetal1 straps,
-18.9 um apart, cross the ``VDD!`` band at least twice, and the floorplan check
-confirms that every supply pin shape of every SRAM carries a strap via.
+edge and its ``VDDARRAY!`` pins in the rest. The SRAM's own TopMetal1 straps
+are 18.9 um apart, so at least one lies wholly over the 38.83 um ``VDD!``
+band whatever the offset, and the floorplan check finds a strap via on every
+one of the 208 supply pin shapes of the two SRAMs.
 
 Clocks
 ------
@@ -471,13 +477,15 @@ Rows are cut around every SRAM, so no Metal1 rail crosses one. Each SRAM has
 its ``VDD!`` pins in a band along its pin edge (38.83 um deep on a single-port
 SRAM, 47.05 um on the two-port one) and its ``VDDARRAY!`` pins in the rest, so
 every band needs a ``VDD`` strap across it. The lane's Metal5 pitch of 18.9 um
-crosses each band at least twice, and so does the TopMetal1 pitch of 18.9 um
-over an upright SRAM in the spine. The floorplan check confirms that every
-SRAM supply pin shape carries a strap via.
+leaves at least one strap wholly over each band, and so does the TopMetal1
+pitch of 18.9 um over an upright SRAM in the spine. The floorplan check
+finds a strap via on every SRAM supply pin shape at both levels.
 
 The static IR-drop limit of 3% is shared out between the levels, because their
-drops add. The figures in millivolts are at the typical corner's
-1.20 V.
+drops add. The limits are shares of the supply at the corner where the drop
+is analysed. Sign-off analyses it at the typical corner, and the figures in
+millivolts below are at its 1.20 V. At the slow corner's 1.08 V the same
+shares are 21.6, 10.8 and 32.4 mV.
 
 .. list-table::
    :header-rows: 1

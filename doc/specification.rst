@@ -533,8 +533,9 @@ for ``A`` = 443,394 um2 at 16 taps::
     lane height      = 1,175.58 + 2 x 7.56                = 1,190.70 um
 
 The die places the four lanes in a column on the west edge with a channel of
-20.16 um between neighbours and at both ends, inside the limit of 25 um for a
-channel between partitions. East of the lanes, beyond another channel of
+20.16 um between neighbours and at both ends. Once each lane is moved onto
+the row grid the channels are 18.90 or 22.68 um, inside the limit of 25 um for
+a channel between partitions. East of the lanes, beyond another channel of
 20.16 um, the spine is 320.16 um wide and holds the top's logic and both of
 its SRAMs, and the west margin of 20.16 um holds the top's port buffers::
 
