@@ -189,3 +189,111 @@ the last column.
      -
      -
      - flat_timing.rst
+   * - spine SRAMs at gap 0-1 and gap 2-3 (a), lane 1,262.40 um
+     - working tree before c0b7dd8
+     - top
+     - routed
+     - +0.67
+     - 0.00
+     - +0.10
+     - 0
+     - 0 (router)
+     - 35,725
+     - 547,949
+     - floorplan_spine.rst
+   * - spine SRAMs at both ends (b), lane 1,262.40 um
+     - working tree before c0b7dd8
+     - top
+     - global route
+     - +0.85 (after the tree)
+     - 0.00
+     - +0.10
+     - 21 cells
+     - not run
+     -
+     -
+     - floorplan_spine.rst
+   * - spine SRAMs at the north end and gap 0-1 (c), lane 1,262.40 um
+     - working tree before c0b7dd8
+     - top
+     - global route
+     - +0.90 (after the tree)
+     - 0.00
+     - +0.10
+     - 4 cells
+     - not run
+     -
+     -
+     - floorplan_spine.rst
+   * - c with the channels kept clear (c2)
+     - working tree before c0b7dd8
+     - top
+     - global route
+     - +0.90 (after the tree)
+     - 0.00
+     - +0.10
+     - 2 cells
+     - not run
+     -
+     -
+     - floorplan_spine.rst
+   * - a with the die one site narrower, channels open (d)
+     - working tree between c0b7dd8 and ad85224
+     - top
+     - global route
+     -
+     -
+     -
+     - 15 cells
+     - not run
+     -
+     -
+     - floorplan_spine.rst
+   * - lane at placement density 0.60
+     - ad85224
+     - lane
+     - routed
+     - +0.91
+     - 0.00
+     - +0.09
+     - 0
+     - 0 (router)
+     - 35,941
+     - 531,293
+     - lane_density.rst
+   * - lane at placement density 0.53
+     - ad85224
+     - lane
+     - routed
+     - +0.76
+     - 0.00
+     - +0.09
+     - 0
+     - 0 (router)
+     - 36,068
+     - 531,810
+     - lane_density.rst
+   * - 3:1 outline, SRAMs in the spine, shift hold repair
+     - ad85224
+     - lane
+     - routed, GDS
+     - +0.91
+     - 0.00
+     - +0.09
+     - 0
+     - 0 (router)
+     - 35,941
+     - 531,293
+     - floorplan_spine.rst
+   * - 3:1 outline, SRAMs in the spine, shift hold repair
+     - ad85224
+     - top
+     - routed, GDS
+     - +0.77
+     - 0.00
+     - +0.10
+     - 0
+     - 0 (router)
+     - 36,162
+     - 551,002
+     - floorplan_spine.rst
