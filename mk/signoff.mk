@@ -1,7 +1,7 @@
 # Sign-off runs
 
 .PHONY: signoff-bench signoff
-SIGNOFF_GOALS := signoff-bench signoff ci
+SIGNOFF_GOALS := signoff-bench signoff ci excerpts
 
 # Lock, design, testbench and mutants at both levels
 signoff-bench:
@@ -10,13 +10,26 @@ signoff-bench:
 
 ci: signoff-bench
 
-# Every level from the committed files to GDS, then the whole sign-off and the project's own checks
+# Every level from the committed files to GDS, then the whole sign-off, the
+# project's own checks and measurements, and the hand-off views.
+# SIGNOFF_OPTIONS=--release holds both runs to the release bars.
 signoff: flow
 	status=0; \
-	  signoff run signoff/pcc_lane.toml -j $(THREADS) || status=1; \
-	  signoff run signoff/tridymite_pcc.toml -j $(THREADS) || status=1; \
+	  signoff run signoff/pcc_lane.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	  signoff run signoff/tridymite_pcc.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	  $(MAKE) checks check-flat-timing check-cases || status=1; \
+	  $(MAKE) measure check-measure-cases || status=1; \
+	  $(MAKE) handoff || status=1; \
 	  exit $$status
+
+# Excerpts of the last whole sign-off run of each level into runs/excerpts/
+.PHONY: excerpts
+excerpts:
+	@commit=$$(git rev-parse --short HEAD); \
+	for level in pcc_lane tridymite_pcc; do \
+	  python3 scripts/signoff_excerpts.py $$level build/signoff/$$level/report.json \
+	    "the whole sign-off run of $$level at commit $$commit" || exit 1; \
+	done
 
 # Keep the main makefile's default goal
 ifneq ($(filter $(.DEFAULT_GOAL),$(SIGNOFF_GOALS)),)

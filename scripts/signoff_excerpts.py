@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+"""Signoff excerpts
+
+Writes the recovery and removal items, and the power and drop items, of one
+sign-off run's report.json into runs/excerpts/, so that the committed excerpts
+name their run. Usage: signoff_excerpts.py LEVEL REPORT_JSON RUN_NAME
+"""
+import json
+import sys
+
+
+def items_of(report, check, test):
+    if check not in report["checks"]:
+        sys.exit(f"FAIL signoff_excerpts: no check '{check}' in the report")
+    return [item for item in report["checks"][check]["items"] if test(item["name"])]
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit("usage: signoff_excerpts.py LEVEL REPORT_JSON RUN_NAME")
+    level, path, run = sys.argv[1:]
+    with open(path) as file:
+        report = json.load(file)
+    if report.get("name") != level:
+        sys.exit(f"FAIL signoff_excerpts: {path} is of {report.get('name')}, not {level}")
+
+    # Recovery and removal, every mode and corner
+    resets = items_of(report, "slack", lambda name: name.split("/")[0] in ("recovery", "removal"))
+    modes = {name.split("/")[1] for name in (item["name"] for item in resets)}
+    kinds = {item["name"].split("/")[0] for item in resets}
+    if kinds != {"recovery", "removal"} or not {"func", "shift"} <= modes:
+        sys.exit(f"FAIL signoff_excerpts: recovery and removal in both modes expected, found {sorted(kinds)} in {sorted(modes)}")
+    with open(f"runs/excerpts/recovery_removal_{level}.txt", "w") as file:
+        file.write(f"# Recovery and removal on reset pins, from {run} (report.json, check slack);"
+                   " written by scripts/signoff_excerpts.py\n")
+        for item in sorted(resets, key=lambda item: (item["name"].split("/")[1], item["name"].split("/")[2], item["name"])):
+            file.write(f"{item['name']} {item['status']} {item['text']}\n")
+    print(f"wrote runs/excerpts/recovery_removal_{level}.txt: {len(resets)} items")
+
+    # Power and static drop
+    lines = []
+    for check in ("power", "ir"):
+        if check not in report["checks"]:
+            sys.exit(f"FAIL signoff_excerpts: no check '{check}' in the report")
+        for item in report["checks"][check]["items"]:
+            lines.append(f"{check} {item['name']} {item['status']} {item['text']}")
+    figures = report.get("figures", {})
+    wanted = [key for key in figures if key.startswith(("power", "ir_"))]
+    with open(f"runs/excerpts/power_{level}.txt", "w") as file:
+        file.write(f"# Power and static drop, from {run} (report.json, checks power and ir);"
+                   " written by scripts/signoff_excerpts.py\n")
+        for line in lines:
+            file.write(line + "\n")
+        file.write("# figures " + " ".join(f"{key}={figures[key]}" for key in wanted) + "\n")
+    print(f"wrote runs/excerpts/power_{level}.txt: {len(lines)} items")
+
+
+if __name__ == "__main__":
+    main()
