@@ -63,8 +63,8 @@ set_output_delay {*}$outside_lane -min 0.0 $spine_outputs
 
 # East edge: reference window write side on clk_ref.
 # The reference input sits at the north end of the spine and reaches lane 3
-# over about 3.3 mm (1.6 ns buffered at the slow corner). Half the period is
-# given to the outside, which leaves the lane 12.2 ns to the SRAM's port A.
+# over about 4.2 mm (about 2 ns buffered at the slow corner). Half the period
+# is given to the outside, which leaves the lane 12.2 ns to the SRAM's port A.
 set reference_inputs [get_ports {ref_* rst_ref_n}]
 set_input_delay {*}$outside_ref -max 13.0 $reference_inputs
 set_input_delay {*}$outside_ref -min 0.0 $reference_inputs

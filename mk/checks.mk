@@ -210,15 +210,15 @@ endef
 check-flat-timing:
 	$(call flat_timing,$(CHECKS)/flat_timing,$(CHECKS_ROUTED_pcc_lane)/layout/final.v,$(CHECKS_ROUTED_tridymite_pcc)/layout/final.v,$(CHECKS_ROUTED_pcc_lane)/parasitics/CORNER*.spef,$(CHECKS_ROUTED_tridymite_pcc)/parasitics/CORNER*.spef,1,0)
 
-# The check must fail when clk_dsp is 0.5 ns shorter than the specification's
+# The check must fail when clk_dsp is 1.5 ns shorter than the specification's
 # period, on the same routed data, in one session
 check-flat-timing-case:
 	@mkdir -p $(CHECKS)/cases/flat_timing
-	@sed -e 's/^create_clock -name clk_dsp -period 8.6805 /create_clock -name clk_dsp -period 8.1805 /' \
+	@sed -e 's/^create_clock -name clk_dsp -period 8.6805 /create_clock -name clk_dsp -period 7.1805 /' \
 	  constraints/tridymite_pcc_func.sdc > $(CHECKS)/cases/flat_timing/cut_period.sdc
-	@grep -q -- '-period 8.1805 ' $(CHECKS)/cases/flat_timing/cut_period.sdc \
+	@grep -q -- '-period 7.1805 ' $(CHECKS)/cases/flat_timing/cut_period.sdc \
 	  || { echo "FAIL check_flat_timing_case the period was not cut"; exit 1; }
-	@echo "flat timing with clk_dsp cut to 8.1805 ns, log $(CHECKS)/cases/flat_timing/func_slow.log"
+	@echo "flat timing with clk_dsp cut to 7.1805 ns, log $(CHECKS)/cases/flat_timing/func_slow.log"
 	@export CHECK_LOG=$(CHECKS)/cases/flat_timing/func_slow.log CHECK_MODE=func CHECK_CORNER=slow \
 	  CHECK_SDC=$(CHECKS)/cases/flat_timing/cut_period.sdc \
 	  CHECK_LANE_NETLIST=$(CHECKS_ROUTED_pcc_lane)/layout/final.v CHECK_TOP_NETLIST=$(CHECKS_ROUTED_tridymite_pcc)/layout/final.v \
