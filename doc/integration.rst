@@ -2,14 +2,588 @@ Tridymite-PCC integration notes
 ===============================
 
 You place Tridymite-PCC as one hard block, ``tridymite_pcc``, with four copies
-of the hardened lane ``pcc_lane`` inside it. It takes a single supply and
+of the hardened lane ``pcc_lane`` inside it. It takes a single supply pair and
 three clocks. Each carrier's samples leave the block beside their own lane on
 the west edge, the transmit reference enters on the north edge and APB on the
 south edge, and the main clock, reset and test ports are at mid-height on the
 east edge. The floorplan, the clock trees and the power grid behind these
 notes are derived in the floorplan and clocking chapter (Tridymite-PCC
 floorplan and clocking). The ports and registers themselves are described in
-the interface description (Tridymite-PCC interface).
+the interface description (Tridymite-PCC interface). The views that you place
+and time the block with, and the make target that writes each, are listed
+under `Hand-off views`_.
+
+Positions, pins and layers in these notes are read from the routed layout
+that ``make flow`` builds from commit 6dc5052. The commits after it up to
+b96e0a1 change no input of that layout. The figures of each level come from
+its whole sign-off run on this layout, and neither run ended in SIGNOFF PASS
+(see `Open items`_). ``make measure`` has not been run on this layout, so the
+figures that only it gives are the clock tree step's own estimates, and they
+are marked as such.
+
+Outline and pins
+----------------
+
+The lanes are stacked on the west with lane 0 at the north. The spine with the
+top's logic and its two SRAMs lies east of them, beyond a channel of 20.16 um.
+Each lane is placed on the row grid of 3.78 um, so the channels between lanes
+are 18.90, 18.90 and 22.68 um from north to south, and the margins are
+22.68 um at the north edge and 18.90 um at the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Lower left corner in the die (um)
+   * - ``tridymite_pcc``
+     - 1,623.36 x 4,864.86
+     - 0, 0
+   * - ``u_lane0``
+     - 1,262.88 x 1,190.70
+     - 20.16, 3,651.48
+   * - ``u_lane1``
+     - 1,262.88 x 1,190.70
+     - 20.16, 2,441.88
+   * - ``u_lane2``
+     - 1,262.88 x 1,190.70
+     - 20.16, 1,232.28
+   * - ``u_lane3``
+     - 1,262.88 x 1,190.70
+     - 20.16, 18.90
+
+Every signal pin is a rectangle 0.20 um wide along the edge and 0.72 um deep,
+touching the die edge. Pins on the west and east edges use the horizontal pin
+layers Metal3 and Metal5, and those on the north and south edges the vertical
+layers Metal2 and Metal4. Spans on the west and east edges are measured from
+the south edge, and spans on the north and south edges from the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span (um)
+     - Layers (pins)
+   * - west, beside lane 0
+     - ``lane0_in_*``, ``lane0_out_*``
+     - 50
+     - 3,875.24 to 4,098.04
+     - Metal3 (43), Metal5 (7)
+   * - west, beside lane 1
+     - ``lane1_in_*``, ``lane1_out_*``
+     - 50
+     - 2,665.64 to 2,888.44
+     - Metal3 (43), Metal5 (7)
+   * - west, beside lane 2
+     - ``lane2_in_*``, ``lane2_out_*``
+     - 50
+     - 1,466.12 to 1,718.32
+     - Metal3 (43), Metal5 (7)
+   * - west, beside lane 3
+     - ``lane3_in_*``, ``lane3_out_*``
+     - 50
+     - 252.32 to 504.52
+     - Metal3 (43), Metal5 (7)
+   * - north
+     - ``ref_data``, ``ref_carrier``, ``ref_valid``, ``clk_ref``,
+       ``rst_ref_n``
+     - 29
+     - 1,283.90 to 1,348.42
+     - Metal2 (18), Metal4 (11)
+   * - south
+     - ``apb_*``, ``pclk``, ``presetn``
+     - 83
+     - 1,282.94 to 1,452.10
+     - Metal2 (58), Metal4 (25)
+   * - east
+     - ``clk_dsp``, ``rst_dsp_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[19:0]``, ``scan_out[19:0]``
+     - 44
+     - 2,233.04 to 2,632.24
+     - Metal3 (25), Metal5 (19)
+
+The clock and reset pins are single pins at these centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Centre along the edge (um)
+     - Layer
+   * - ``clk_dsp``
+     - east
+     - 2,239.86
+     - Metal3
+   * - ``rst_dsp_n``
+     - east
+     - 2,239.86
+     - Metal5
+   * - ``test_mode``
+     - east
+     - 2,321.34
+     - Metal3
+   * - ``scan_en``
+     - east
+     - 2,625.42
+     - Metal3
+   * - ``clk_ref``
+     - north
+     - 1,320.48
+     - Metal2
+   * - ``rst_ref_n``
+     - north
+     - 1,348.32
+     - Metal2
+   * - ``pclk``
+     - south
+     - 1,398.24
+     - Metal4
+   * - ``presetn``
+     - south
+     - 1,339.68
+     - Metal2
+
+The pin placer sets these positions inside regions that the floorplan fixes,
+and a new layout can move a pin within its region. Each lane's west ports stay
+within 10 um of the span of that lane's own west pins. The north and south
+ports stay over the channel and the spine, east of x = 1,283.04 um. The east
+ports stay within 200 um of mid-height, between y = 2,232.43 and
+2,632.43 um. Plan your own pins and routes against these regions, and take
+the positions of a given layout from its abstract.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's port registers, and
+every minimum input and output delay is 0 ns. The functional constraints
+assume that an ``sg13g2_buf_4`` drives each input and that each output sees
+10 fF. If a neighbour's pin and wire load an output with more, place a buffer
+on your side or have the block retimed with that load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock, period
+     - Input delay
+     - Output delay
+     - Left inside the block
+   * - ``lane<k>_in_*``
+     - ``clk_dsp``, 8.6805 ns
+     - 3.5 ns
+     -
+     - 4.920 ns
+   * - ``lane<k>_out_*``
+     - ``clk_dsp``, 8.6805 ns
+     -
+     - 4.3 ns
+     - 4.120 ns
+   * - ``ref_data``, ``ref_carrier``, ``ref_valid``
+     - ``clk_ref``, 26.041 ns
+     - 11 ns
+     -
+     - 14.260 ns
+   * - ``apb_*``
+     - ``pclk``, 20 ns
+     - 9 ns
+     - 9 ns
+     - 10.400 ns
+   * - ``scan_in``, ``scan_out`` of the ``clk_dsp`` chains (bits 0 to 2, 4
+       to 6, 8 to 10, 12 to 14, 16 and 17), ``func`` mode
+     - ``clk_dsp``, 8.6805 ns
+     - 3.5 ns
+     - 3.5 ns
+     - 4.920 ns
+   * - ``scan_in``, ``scan_out`` of the ``clk_ref`` chains (bits 3, 7, 11,
+       15 and 18), ``func`` mode
+     - ``clk_ref``, 26.041 ns
+     - 11 ns
+     - 11 ns
+     - 14.260 ns
+   * - ``scan_in[19]``, ``scan_out[19]``, ``func`` mode
+     - ``pclk``, 20 ns
+     - 9 ns
+     - 9 ns
+     - 10.400 ns
+   * - every port above and the three reset ports, ``shift`` mode
+     - each clock at 40 ns
+     - 10 ns
+     - 10 ns
+     - 28.800 ns
+
+What is left inside is the period less the setup uncertainty of 3% and the
+budget. The floorplan and clocking chapter, section Budgets at the ports,
+shows what a path keeps of it after the 5% derate. In ``func`` mode the reset
+ports have no budget. Each is bounded from the port to its synchronizer by
+one period of its own domain, and its hold is not checked. ``test_mode`` and
+``scan_en`` are static: both are 0 in ``func`` and 1 in ``shift``.
+
+Hold at the boundary assumes that a neighbour's register is clocked at this
+block's mean arrival. A neighbour clocked later than that by some amount takes
+that much hold margin from every path that leaves the block and that much
+setup time from every path that enters it. A neighbour clocked earlier takes
+hold margin from every path that enters and setup time from every path that
+leaves. Repair the hold of such a difference on the neighbour's side, against
+the mean arrival in the hand-off. Note that the top's worst hold path on this
+layout enters at a port, from ``ref_data[7]`` to its port register with
++0.087 ns at the fast corner (top sign-off), so a modulator clocked earlier
+than the block's mean ``clk_ref`` arrival by more than that needs hold repair
+on its side.
+
+Clocks
+------
+
+The constraints take every clock with a 50% duty cycle. The four lane clocks
+are ``clk_dsp`` through one clock gate a lane in the spine. A gate passes
+whole pulses of ``clk_dsp`` and no shorter ones, so a lane sees no pulse
+shorter than half a period only if ``clk_dsp`` carries none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Relation
+   * - ``clk_dsp``
+     - east, mid-height
+     - 115.2 MHz
+     - the lane clocks are derived from it inside the block
+   * - ``clk_ref``
+     - north
+     - 38.4 MHz
+     - asynchronous to ``clk_dsp`` and ``pclk``
+   * - ``pclk``
+     - south
+     - 50 MHz
+     - asynchronous to ``clk_dsp`` and ``clk_ref``
+
+The demodulator and the channelizer balance their trees against the block's
+``clk_dsp`` insertion delay. These are the targets, at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Target
+   * - ``clk_dsp`` port to any flop or SRAM clock pin, lanes included
+     - at most 5.1 ns
+   * - ``clk_lane`` pin to any flop or SRAM clock pin of a lane (the lane's
+       share)
+     - at most 3.0 ns
+   * - mean ``clk_dsp`` arrival at the port registers
+     - at least 4.4 ns
+   * - skew within each domain, across all lanes
+     - at most 0.7 ns
+   * - slew at each ``clk_lane`` pin
+     - at most 0.150 ns
+
+The floor of 4.4 ns keeps a neighbour that stays at the planned 5.1 ns within
+the 0.7 ns skew limit of the domain. The derivation is in the floorplan and
+clocking chapter, section Insertion delay and skew. ``clk_ref`` and ``pclk``
+have no insertion limit. Balance the modulator's registers to the ``clk_ref``
+latency and the APB master's to the ``pclk`` latency of the hand-off.
+
+These figures exist for the present layout. A port register's arrival is
+measured from the clock port, and the spread is the largest difference
+between one port register and the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Slow corner
+     - Fast corner
+     - Run
+   * - mean ``clk_dsp`` arrival at the top's 8 port registers, and their
+       spread
+     - 4.551 ns, 0.061 ns
+     - 1.905 ns, 0.019 ns
+     - top sign-off (2.847 ns at the typical corner)
+   * - mean ``clk_ref`` arrival at the top's 29 port registers, and their
+       spread
+     - 1.393 ns, 0.009 ns
+     - 0.632 ns, 0.003 ns
+     - top sign-off
+   * - mean ``pclk`` arrival at the top's 328 port registers, and their
+       spread
+     - 0.564 ns, 0.013 ns
+     - 0.252 ns, 0.009 ns
+     - top sign-off
+   * - lane's share, mean ``clk_lane`` arrival at the lane's 406 port
+       registers, and their spread
+     - 0.789 ns, 0.052 ns
+     - 0.373 ns, 0.026 ns
+     - lane sign-off (0.522 ns and 0.035 ns at the typical corner)
+   * - mean ``clk_ref`` arrival at the lane's 34 port registers
+     - 0.369 ns
+     - 0.160 ns
+     - lane sign-off
+   * - largest clock slew at a register, typical corner
+     - top 66.9 ps, lane 53.0 ps
+     -
+     - sign-off of each level
+   * - mean ``clk_dsp`` arrival at the lanes' registers, gate and lane tree
+       included, and the latest
+     - 4.525 ns, 4.784 ns (estimate)
+     - not estimated
+     - clock tree step of the top
+   * - ``clk_dsp`` latency at the ``clk_lane`` pins, early to late derate
+     - 3.50 to 3.91 ns (estimate)
+     - not estimated
+     - clock tree step of the top
+
+The top's port registers on ``clk_dsp`` are its own registers behind its
+``clk_dsp`` ports, such as the discard counters of ``lane<k>_in_valid`` and
+the ends of its own scan chains. The lane sample ports are registered inside
+the lanes, whose arrival is the latency at the ``clk_lane`` pin plus the
+lane's share. The estimates come from the top's clock tree step at the slow corner,
+with wires estimated from placement, before routing and the repair that
+follows it. The ``clk_dsp`` insertion to every flop and SRAM pin on the
+routed layout, the skew of each domain across the lanes, and the latency and
+slew at the ``clk_lane`` pins have not been measured on this layout. ``make
+measure`` measures them (``make signoff`` runs it too). Until then, balance
+the demodulator and the channelizer to the targets above rather than to the
+estimates.
+
+``clk_ref`` is nominally a third of ``clk_dsp``, so that one reference slot
+(four ``clk_ref`` cycles) lasts one frame (twelve ``clk_dsp`` cycles). The
+loop's drift term is there to absorb an offset between the two, which no run
+has exercised yet.
+
+Clock crossings
+---------------
+
+``clk_ref`` and ``pclk`` are asynchronous to ``clk_dsp`` and to each other,
+and the block needs no phase relation between them. Keep them asynchronous in
+your own constraints. The lane clocks are synchronous to ``clk_dsp``. Every
+crossing goes through one of the schemes below. Sign-off's crossing check
+found no crossing outside them at either level on this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What crosses
+     - From, to
+     - How
+   * - reference slot count ``S``
+     - ``clk_ref`` to ``clk_dsp``
+     - Gray count through a two-stage ``pcc_sync`` on the ungated
+       ``clk_dsp``
+   * - reference lock flags (``locked``, ``full``, ``S_first``) and the
+       order error toggle
+     - ``clk_ref`` to ``clk_dsp``
+     - each through its own two-stage ``pcc_sync``
+   * - reference window samples
+     - ``clk_ref`` to ``clk_lane``
+     - the lane's two-port SRAM, written on ``clk_ref`` and read on
+       ``clk_lane``. The window check keeps the read at least two slots
+       behind the write, and a sample from a span that fails the check is
+       marked invalid.
+   * - settings, lane commands and status reads of the APB bridge
+     - ``pclk`` to ``clk_dsp`` and back
+     - toggle request and acknowledge, each through a two-stage
+       ``pcc_sync``, with the request, settings and response words held
+       from before the toggle until it is acknowledged
+   * - bridge link state
+     - ``pclk`` to ``clk_dsp``
+     - two-stage ``pcc_sync``
+   * - reset ports
+     - port to its own domain
+     - asserted asynchronously and released through a ``pcc_reset_sync``
+       (see Resets)
+
+In ``func`` mode each crossing path is bounded by one period of the
+capturing clock, measured without clock latency (8.6805 ns into ``clk_dsp``,
+20 ns into ``pclk``), and has no hold check.
+
+Resets
+------
+
+Each reset is asserted asynchronously and needs no clock to act. Its release
+passes a two-stage synchronizer (``pcc_reset_sync``) in its own domain, so the
+synchronized reset releases at the second rising edge of that clock at which
+the port is high, and the domain's registers first change at the third. Run
+each clock for at least two cycles after you release its reset before the
+first transfer on its ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Port
+     - Release before
+     - First transfer after the release
+   * - ``rst_dsp_n``
+     - ``clk_dsp``
+     - east
+     - any access that crosses to ``clk_dsp``, and the lane samples
+     - The cycle that begins at the second rising edge of ``clk_dsp`` with
+       ``rst_dsp_n`` high is frame 0, phase 0.
+   * - ``rst_ref_n``
+     - ``clk_ref``
+     - north
+     - the reference stream
+     - The port registers first take a sample at the third rising edge of
+       ``clk_ref`` with ``rst_ref_n`` high, and the input locks on the
+       first valid sample after that.
+   * - ``presetn``
+     - ``pclk``
+     - south
+     - any APB access
+     - PREADY stays low up to the third rising edge of ``pclk`` with
+       ``presetn`` high. An access that starts earlier waits and is not
+       lost.
+
+Inside the block each lane's reset is synchronized once more on the lane's own
+clock, and the frame timing of the specification already includes that step.
+After ``rst_dsp_n`` the block clears both power SRAMs in 256 ``clk_dsp``
+cycles, and a ``POWER_DATA`` read returns 0 until that ends.
+
+You may release the three resets in any order. While ``rst_dsp_n`` is
+asserted, an APB access that needs the ``clk_dsp`` side ends with PSLVERR and
+read data 0. Settings written to the register file meanwhile are taken by the
+``clk_dsp`` side in the first cycle after ``rst_dsp_n`` is released. The loop
+runs only once the reference input has locked.
+
+Each reset can also be asserted alone while the others stay released. The
+specification gives the full effect in its section Resets alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_dsp_n``
+     - Every ``clk_dsp`` register and every lane's DSP logic is reset, the
+       frame counter restarts at 0, pending lane commands are cleared, every
+       lane runs, the power SRAMs are swept and the settings are taken again
+       from the register file. The loop seeds again when it runs.
+   * - ``rst_ref_n``
+     - The reference input unlocks and stops writing, and the loop stops
+       within a frame. After the release it locks on the first valid sample
+       and the loop seeds again. The lanes keep their coefficients.
+   * - ``presetn``
+     - The settings in the register file return to their reset values and
+       the APB side of the bridge is idle. The ``clk_dsp`` side keeps the
+       settings that it holds until the next write or ``rst_dsp_n``, so lane
+       traffic is not disturbed.
+
+In scan shift (``test_mode`` = 1) every reset synchronizer is bypassed, and
+each reset port reaches the reset pins of its domain's flops directly. The
+tester must then drive the reset ports like scan inputs. The ``shift``
+constraints time them as inputs of their own clock with 10 ns of input delay
+at 25 MHz, and recovery and removal are checked on every reset pin in both
+modes at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst case
+     - Lane, slow
+     - Lane, fast
+     - Top, slow
+     - Top, fast
+   * - recovery, ``func``
+     - +4.502 ns
+     - +6.881 ns
+     - +3.140 ns
+     - +6.340 ns
+   * - removal, ``func``
+     - +0.348 ns
+     - +0.100 ns
+     - +1.395 ns
+     - +0.520 ns
+   * - recovery, ``shift``
+     - +24.905 ns
+     - +27.273 ns
+     - +18.687 ns
+     - +24.815 ns
+   * - removal, ``shift``
+     - +0.321 ns
+     - +0.087 ns
+     - +0.371 ns
+     - +0.098 ns
+
+These figures come from each level's whole sign-off run on this layout, and
+every recovery and removal item of both runs passed. The smallest margins are
+the removal checks in ``shift`` at the fast corner, from ``rst_lane_n`` to the
+lane's reset synchronizer and from ``rst_ref_n`` to the top's reference reset
+synchronizer. ``make excerpts`` writes the items of both runs to
+runs/excerpts/recovery_removal_pcc_lane.txt and
+runs/excerpts/recovery_removal_tridymite_pcc.txt, which at commit b96e0a1
+still hold those of the first layout (commit 2c50c49).
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at the kit's core voltage
+(1.20 V typical). Its supply pins are horizontal TopMetal2 straps 3.6 um wide,
+each net every 75.6 um, with ``VSS`` at y = 37.56 um and ``VDD`` at 75.36 um
+for the first strap centres. Each net has 64 straps over the whole width,
+from x = 5.28 um to 1,618.08 um, and four shorter ones over the north margin
+and the three channels between lanes, from x = 5.28 um to 1,333.38 um. The
+northmost of these is 2.0 um wide. The straps stop 5.28 um inside the west and
+east edges, and the abstract blocks TopMetal2 elsewhere over the die, so your
+TopMetal2 must meet each strap at an end or land on it directly. Join every
+strap to your grid.
+
+Inside the block, the top's straps join each lane's supply pins, which are
+vertical TopMetal1 straps 2.2 um wide, each net every 75.6 um (16 ``VDD`` and
+17 ``VSS`` straps a lane). The spine has TopMetal1 straps at the same pitch,
+and Metal1 rails run along every row.
+
+The static IR-drop limit of 3% counts from the block's pins to every cell and
+SRAM pin. It is shared out between the levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - From
+     - To
+     - Limit
+     - Present layout
+   * - lane
+     - its TopMetal1 pins
+     - every cell and SRAM pin in the lane
+     - 2%
+     - 0.063% on ``VDD``, 0.050% on ``VSS`` (lane sign-off)
+   * - top
+     - its TopMetal2 pins
+     - the lanes' TopMetal1 pins and every cell and SRAM pin in the spine
+     - 1%
+     - 0.086% on ``VDD`` and on ``VSS`` (top sign-off)
+   * - block
+     - its TopMetal2 pins
+     - every cell and SRAM pin
+     - 3%
+     - at most 0.15%, the sum of the two levels
+
+Sign-off computes the static drop at the typical corner, with the power of
+the sustained workload in ``func`` mode, and feeds each net with an ideal
+supply on every pin shape of its highest supply layer: every TopMetal2 strap
+at the top and every TopMetal1 strap in a lane. It does not know your bump or
+pad positions, so your grid must hold every strap at the supply with its own
+drop counted outside the 3%. In those runs a lane took 28.21 mW and the whole
+block 142.9 mW, at the typical corner.
+
+Routing layers and blockages
+----------------------------
+
+The top routes signals on Metal1 to TopMetal2 and the lanes on Metal1 to
+TopMetal1. The top's supply grid uses Metal1, TopMetal1 and TopMetal2.
+
+The top's abstract blocks every layer from Metal1 to TopMetal2 over the whole
+die, leaving only the pin shapes open. Route none of your wires over the
+block, and reach each signal pin from outside the die edge on the pin's own
+layer. Inside the block the SRAMs block Metal1 to Metal4 over their whole
+area. The whole-die obstruction already covers that, so the abstract does not
+show the SRAMs' blockages separately.
 
 Hand-off views
 --------------
@@ -224,150 +798,6 @@ The following is not compared:
 Timing across the lane boundary is judged by flat timing
 (``make check-flat-timing``), not by these views.
 
-Ports
------
-
-Budgets count from the mean clock arrival at the block's port registers, and
-every minimum input and output delay is 0 ns. The functional constraints
-assume that an ``sg13g2_buf_4`` drives each input and that each output sees
-10 fF. If a neighbour's pin and wire load an output with more, place a buffer
-on your side or have the block retimed with that load.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-     - Pins
-     - Layers
-     - Clock
-     - Budget in
-     - Budget out
-   * - west, beside lane k
-     - ``lane<k>_in_*``, ``lane<k>_out_*``
-     - 50 a lane
-     - Metal3, Metal5
-     - ``clk_dsp``
-     - 3.5 ns
-     - 4.3 ns
-   * - north, over the spine
-     - ``ref_*``, ``clk_ref``, ``rst_ref_n``
-     - 29
-     - Metal2, Metal4
-     - ``clk_ref``
-     - 11 ns
-     -
-   * - south, over the spine
-     - ``apb_*``, ``pclk``, ``presetn``
-     - 83
-     - Metal2, Metal4
-     - ``pclk``
-     - 9 ns
-     - 9 ns
-   * - east, within 200 um of mid-height
-     - ``clk_dsp``, ``rst_dsp_n``, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``
-     - 44
-     - Metal3, Metal5
-     - scan ports on the chain's clock
-     - 10 ns in ``shift``
-     - 10 ns in ``shift``
-
-Each lane's west ports lie within 10 um of the span of that lane's own west
-pins. The reset ports have no budget. Each is bounded from the port to its
-synchronizers by one period of its own domain.
-
-Clocks
-------
-
-The constraints take every clock with a 50% duty cycle. A lane's clock gate
-passes whole pulses of ``clk_dsp`` and no shorter ones, so a lane sees no
-pulse shorter than half a period only if ``clk_dsp`` carries none.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Port
-     - Frequency
-     - Relation
-     - Insertion delay at the slow corner
-   * - ``clk_dsp``
-     - east, mid-height
-     - 115.2 MHz
-     - the lane clocks are derived from it inside the block
-     - at least 4.4 ns as a mean at the port registers and at most 5.1 ns at
-       every flop and SRAM pin, to be measured
-   * - ``clk_ref``
-     - north
-     - 38.4 MHz
-     - asynchronous
-     - no limit, to be measured
-   * - ``pclk``
-     - south
-     - 50 MHz
-     - asynchronous
-     - no limit, to be measured
-
-Balance the demodulator's and the channelizer's port registers to the
-``clk_dsp`` insertion delay in the hand-off, and the modulator's and the APB
-master's to the ``clk_ref`` and ``pclk`` latencies. The bound of 4.4 ns keeps
-a neighbour that stays at the planned 5.1 ns within the 0.7 ns skew limit of
-the domain, and you repair the hold of such a difference on the neighbour's
-side. The derivation is in the floorplan and clocking chapter, section
-Insertion delay and skew.
-
-``clk_ref`` is nominally a third of ``clk_dsp``, so that one reference slot
-(four ``clk_ref`` cycles) lasts one frame (twelve ``clk_dsp`` cycles). The
-loop's drift term is there to absorb an offset between the two, which no run
-has exercised yet.
-
-Resets
-------
-
-Each reset is asserted asynchronously and needs no clock to act. Its release
-takes effect after two edges of its own clock, so that clock must run while
-you release it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Domain
-     - Port
-     - Must be released before
-   * - ``presetn``
-     - ``pclk``
-     - south
-     - any APB access
-   * - ``rst_dsp_n``
-     - ``clk_dsp``
-     - east
-     - any access that crosses to ``clk_dsp``, and the lane samples
-   * - ``rst_ref_n``
-     - ``clk_ref``
-     - north
-     - the reference stream
-
-You may release the three resets in any order. What each does alone is in the
-specification (Tridymite-PCC specification, section Resets alone). After
-``rst_dsp_n`` the block clears both power SRAMs in 256 ``clk_dsp`` cycles, and
-a ``POWER_DATA`` read returns 0 until that ends.
-
-Power
------
-
-The block has one supply pair, ``VDD`` and ``VSS``, at the kit's core voltage
-(1.20 V typical). Its supply pins are the TopMetal2 straps, 3.6 um wide and
-horizontal, each net every 75.6 um over the whole die. Join every strap to
-your grid.
-
-The static IR-drop limit of 3% (36 mV at 1.20 V) counts from those pins to
-every cell and SRAM pin. It is shared out as 1.0% in the top, from its
-TopMetal2 pins to the lanes' TopMetal1 pins and the spine's cells, and 2.0% in
-each lane. The drop in your own grid up to the block's pins is outside it. The
-block's power is to be measured from the sustained workload.
-
 Test
 ----
 
@@ -378,8 +808,14 @@ hold ``test_mode`` and ``scan_en`` at 1, keep ``rst_dsp_n``, ``rst_ref_n`` and
 ``test_mode`` holds the lane clock gates open and hands the reset ports
 straight to every flop. Capture uses the same clocks with ``scan_en`` at 0,
 and it is not timed as a mode of its own. In functional operation both
-``test_mode`` and ``scan_en`` must be 0. The flow writes each chain's length
-and its first and last flop to ``build/flow/<level>/reports/scan_chains.txt``.
+``test_mode`` and ``scan_en`` must be 0.
+
+The flow writes each chain's length and its first and last flop to
+``build/flow/<level>/reports/scan_chains.txt``. On this layout each lane has
+1,163 flops on each of its three ``clk_lane`` chains and 34 on its ``clk_ref``
+chain, and the top has 1,665 on each of its two ``clk_dsp`` chains, 104 on its
+``clk_ref`` chain and 335 on its ``pclk`` chain. The longest chain sets the
+shift of a pattern at 1,665 cycles, 66.6 us at 25 MHz.
 
 Programming
 -----------
@@ -460,40 +896,38 @@ stop it. Settings written while a lane is stopped take effect at its restart.
 Write ``FRAME_COUNT`` only in a test, because a new count moves the frame that
 every pending stamp refers to.
 
-What is not yet closed
-----------------------
+Open items
+----------
 
-.. list-table::
-   :header-rows: 1
+This list stands at commit b96e0a1. It will be brought up to date after the
+final sign-off of both levels.
 
-   * - Item
-     - State
-   * - lane cell area and outline
-     - The synthesized area ``A`` is to be measured, and the lane's height and
-       the die's follow from it.
-   * - routing and the top's views
-     - The flow ends at detailed placement. No make target builds the GDS,
-       the SPEF, a routed netlist or the top's LEF and timing views.
-   * - lane views
-     - Built from the placed lane with parasitics estimated from placement.
-       Top-level timing against them is an estimate until the lane is routed.
-   * - clock insertion, skew and latencies
-     - No clock tree has been built. The insertion script has not run, and
-       every latency in these notes is to be measured.
-   * - static IR drop and power
-     - Not analysed.
-   * - spine SRAM placement
-     - The top has not been routed globally, so neither the upright SRAMs
-       nor the fallback strip has been shown to route.
-   * - stand-alone constraints
-     - The committed constraints take the mean clock arrival from a
-       procedure of the sign-off command at run time. Constraints with the
-       measured arrivals written in are not generated.
-   * - scan
-     - Chain lengths are not final. No test patterns and no chain description
-       for a tester are produced, and capture is not timed on its own.
-   * - reference clock offset
-     - Every testbench run drives ``clk_ref`` at exactly three ``clk_dsp``
-       periods. No run has an offset between them.
-   * - sign-off
-     - No level has been signed off.
+* Neither level is signed off on this layout. The lane's whole sign-off run
+  passed every check except the record check, because runs/signoff.csv at
+  this commit still holds the first layout's exception figures (8 exceptions,
+  2,198 excepted endpoints and 48.681 ns of maximum delays, against 6, 6 and
+  8.6805 ns now that the reset ports are timed inputs in ``shift``). The
+  top's whole sign-off run passed every check except the levels check, which
+  fails on the lane's verdict, and it wrote its figures to runs/signoff.csv
+  in place of comparing them.
+* The ``clk_dsp`` insertion to every flop and SRAM pin on the routed
+  layout, the skew of each domain across the lanes, and the latency and slew
+  at the ``clk_lane`` pins have not been measured on this layout. The table
+  under `Clocks`_ gives the clock tree step's estimates.
+* IR drop is computed with the grid fed over every strap, the default of the
+  sign-off command, not from real bump positions, which the chip has not
+  given yet.
+* The outline is a goal of both sign-off configurations. It is not yet part
+  of the locked limits.
+* The block is about 158,000 cells against the planned 84,000, at the
+  smallest accepted tap count. The specification's section Size gives the
+  counts, and the planned size is corrected there.
+* Some mutants survive the testbench, though both levels pass the mutant
+  bars. runs/mutants.rst gives each survivor and the reason why no test
+  within the testbench's rules catches it.
+* Hold margins are small at the fast corner: +0.072 ns in the lane, into the
+  snapshot SRAM's data input, and +0.087 ns in the top, from ``ref_data[7]``
+  to its port register (sign-off of each level on this layout).
+* Every testbench run drives ``clk_ref`` at exactly three ``clk_dsp``
+  periods. No run has an offset between them.
+* No test patterns and no chain description for a tester are produced.
