@@ -705,3 +705,6 @@ The RTL is frozen as it stands at commit 299c7e8, the last commit that
 changed rtl/. The first pass through layout and sign-off called for no
 change to it. From the freeze on, a change to rtl/ needs a reason from a
 report, a review finding or a failing test, and its commit names that reason.
+One such change has been made since: commit 6dc5052 removed the lane filter's
+``pending`` register, which no input that the interface allows can load
+(finding C3 of the design review).
