@@ -6,6 +6,7 @@ sign-off run's report.json into runs/excerpts/, so that the committed excerpts
 name their run. Usage: signoff_excerpts.py LEVEL REPORT_JSON RUN_NAME
 """
 import json
+import os
 import sys
 
 
@@ -36,6 +37,50 @@ def main():
         for item in sorted(resets, key=lambda item: (item["name"].split("/")[1], item["name"].split("/")[2], item["name"])):
             file.write(f"{item['name']} {item['status']} {item['text']}\n")
     print(f"wrote runs/excerpts/recovery_removal_{level}.txt: {len(resets)} items")
+
+    # Worst recovery and removal of each class of reset pin, from the timing
+    # tables of the run: by check, launching reset and the endpoint's unit,
+    # with a reset synchronizer's own flops as a class of their own
+    run_dir = os.path.dirname(path)
+    rows = []
+    for mode in sorted(modes):
+        for corner in sorted(os.listdir(os.path.join(run_dir, "timing", mode))):
+            table = os.path.join(run_dir, "timing", mode, corner, "sta.tsv")
+            if not os.path.isfile(table):
+                continue
+            classes = {}
+            with open(table) as file:
+                for line in file:
+                    fields = line.rstrip("\n").split("\t")
+                    if fields[0] != "slack" or len(fields) < 7 or fields[2] not in ("recovery", "removal"):
+                        continue
+                    check, slack, endpoint, start = fields[2], float(fields[4]), fields[5], fields[6]
+                    source = start.rsplit("/", 1)[0] if "/" in start else start
+                    source = source.split(".stage")[0] if "reset_sync" in source else source
+                    if "reset_sync" in endpoint:
+                        unit = endpoint.split(".stage")[0] + " (synchronizer)"
+                    elif "." in endpoint.rsplit("/", 1)[0]:
+                        unit = endpoint.split(".")[0].split("/")[0]
+                    else:
+                        unit = f"{level}'s own registers"
+                    key = (check, source, unit)
+                    worst = classes.get(key)
+                    if worst is None or slack < worst[0]:
+                        classes[key] = (slack, endpoint, (worst[2] if worst else 0) + 1)
+                    else:
+                        classes[key] = (worst[0], worst[1], worst[2] + 1)
+            if not classes:
+                sys.exit(f"FAIL signoff_excerpts: no recovery or removal rows in {table}")
+            for (check, source, unit), (slack, endpoint, count) in sorted(classes.items()):
+                rows.append(f"{mode} {corner} {check} from {source} to {unit}: {count} pins, worst {slack:+.3f} ns at {endpoint}")
+    if not rows:
+        sys.exit("FAIL signoff_excerpts: no timing tables in the run")
+    with open(f"runs/excerpts/recovery_removal_{level}_classes.txt", "w") as file:
+        file.write(f"# Worst recovery and removal of each class of reset pin (check, launching reset, unit), from {run}"
+                   " (timing/MODE/CORNER/sta.tsv); written by scripts/signoff_excerpts.py\n")
+        for row in rows:
+            file.write(row + "\n")
+    print(f"wrote runs/excerpts/recovery_removal_{level}_classes.txt: {len(rows)} classes")
 
     # Power and static drop
     lines = []
