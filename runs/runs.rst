@@ -297,3 +297,75 @@ the last column.
      - 36,162
      - 551,002
      - floorplan_spine.rst
+   * - timing sign-off before the shift hold stage
+     - 7091796
+     - top
+     - sign-off, timing only
+     -
+     -
+     - -0.063 (removal in shift, fast)
+     -
+     -
+     -
+     -
+     - release_1_0.rst
+   * - whole sign-off, layout built from 6dc5052
+     - 6dc5052
+     - lane
+     - sign-off, FAIL on record only
+     - +0.901
+     - 0.00
+     - +0.072
+     -
+     - clean
+     - 35,941
+     - 531,293
+     - release_1_0.rst
+   * - whole sign-off with --record, layout built from 6dc5052
+     - 6dc5052
+     - top
+     - sign-off, FAIL on levels only
+     - +0.654
+     - 0.00
+     - +0.087
+     -
+     - clean
+     - 36,162
+     - 551,002
+     - release_1_0.rst
+   * - release 1.0, make signoff --release, clean checkout
+     - 95f4129
+     - lane
+     - sign-off
+     - +0.901
+     - 0.00
+     - +0.072
+     - 0 (router)
+     - clean
+     - 35,941
+     - 531,293
+     - release_1_0.rst
+   * - release 1.0, make signoff --release, clean checkout
+     - 95f4129
+     - top
+     - sign-off
+     - +0.654
+     - 0.00
+     - +0.087
+     - 0 (router)
+     - clean
+     - 36,162
+     - 551,002
+     - release_1_0.rst
+   * - flat timing, top with four routed lanes
+     - 95f4129
+     - block
+     - sign-off's extraction
+     - +0.653
+     - 0.00
+     - +0.053
+     -
+     -
+     -
+     -
+     - release_1_0.rst
