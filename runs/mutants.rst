@@ -35,22 +35,34 @@ RTL and the specification, and three got better tests at commit fe7b78a.
      - 19 of 20
      - 99.29%
      - 98.95%
-   * - lane, 8d202f5 without ``pending``
+   * - lane, 6dc5052 without ``pending``
      - 28 of 30
      - 19 of 20
      - not run
      - not run
-   * - top, 8d202f5 without ``pending``
+   * - top, 6dc5052 without ``pending``
      - 30 of 30
      - 19 of 20
      - not run
      - not run
+   * - lane, release 1.0 (95f4129)
+     - 28 of 30
+     - 19 of 20
+     - 99.85%
+     - 99.55%
+   * - top, release 1.0 (95f4129)
+     - 30 of 30
+     - 19 of 20
+     - 99.41%
+     - 99.07%
 
 The figures of fe7b78a come from ``signoff run --only
 lock,design,bench,gatesim,coverage,mutants,record`` on that commit, at both
-levels, all passing. The last two rows come from ``signoff run --only
+levels, all passing. The rows of 6dc5052 come from ``signoff run --only
 design,bench,mutants -j 4`` at each level on commit 8d202f5 with the
-``pending`` register removed from ``pcc_lms.sv``, all passing. Removing
+``pending`` register removed from ``pcc_lms.sv``, the content of commit
+6dc5052, all passing. The last two rows come from the whole sign-off runs of
+release 1.0 (runs/release_1_0.rst), which drew the same mutants. Removing
 the register took one site out of the lane's list, so the lane's draw is a
 new one: its mutant 12 is the same change as before, lane 99 is now
 numbered 98, and mutant 20 is new to the draw. The top's figures and its
@@ -128,11 +140,12 @@ also passed with every register starting at all ones and at random values
 Still surviving
 ---------------
 
-No test within the testbench's rules was found for these four. The reason
+No test within the testbench's rules was found for these four, which the
+release 1.0 run drew again with the same numbers. The reason
 of each was worked out from the RTL and the coverage of the runs, not proved
 by a tool.
 
-* Lane 12 (``pcc_lms.sv`` line 358, ``update_live[1]`` stuck at 1): the
+* Lane 12 (``pcc_lms.sv`` line 347, line 358 before commit 6dc5052, ``update_live[1]`` stuck at 1): the
   extra writes go to the ring slots of taps 16 to 23, which do not exist at
   16 taps, and always add a step of 0, because the step chosen three phases
   earlier is the constant 0 under the same condition. The lane's phase never
@@ -140,8 +153,8 @@ by a tool.
   taken). A non-zero unused slot would still reach no port: the replica
   multiplies it by 0, and the correlator's coefficient is taken only at the
   main tap, which is at most 31.
-* Lane 99 (``pcc_snapshot.sv`` line 64, the address loaded when there is no
-  request): the top holds the snapshot address steady from a cycle before
+* Lane 98, numbered 99 before commit 6dc5052 (``pcc_snapshot.sv`` line 64,
+  the address loaded when there is no request): the top holds the snapshot address steady from a cycle before
   the request until after the acknowledge, and the lane's clock runs through
   every allowed access, so the address loaded is the same. Only a testbench
   of the lane alone could move the address under a request, and the lane is
@@ -152,7 +165,8 @@ by a tool.
   of about 17 cycles or more, so the stale answer never meets a real power
   read, and the estimator's own SRAM accesses go first, so no stored word
   changes.
-* Lane 20 of the draw without ``pending`` (``pcc_lms.sv`` line 66, the
+* Lane 20 of the draw without ``pending``, shown by sign-off as bit 4 of the
+  write address of ``u_lms.delay`` inverted (``pcc_lms.sv`` line 66, the
   direct write of ``delay[13]`` sent to entry 29, which does not exist): at
   16 taps nothing is ever written directly to entry 13. A lane's own sample
   goes to entry 0. The two older samples that a refill beginning in frame

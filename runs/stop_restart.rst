@@ -7,9 +7,10 @@ adapting and the loop running. Each lane is stopped 21 times by a stop
 command and restarted by a restart command, one lane at a time, so that the
 other three run through every stop. The stops last 1 to 600 frames.
 
-The figures below were measured on the RTL at commit 654a233 with the
-``pending`` register removed from ``pcc_lms.sv`` and with the per-lane lines
-that the testbench and the lane clock monitor now print. They come from
+The figures below were measured on the RTL of commit 6dc5052, which removed
+the ``pending`` register from ``pcc_lms.sv`` and added the per-lane lines
+that the testbench and the lane clock monitor print. The RTL, testbench and
+runs are the same at release 1.0 (commit 95f4129). They come from
 three runs:
 
 * ``make bench-run TEST=workload``, the testbench in Verilator, which
@@ -183,6 +184,21 @@ unknown lane clocks and a high pulse of 0 ns on lane 1.
 Routed netlist
 --------------
 
-The gate-level figures come from sign-off's gate-level check, which runs
-the testbench on the routed netlist of the signed-off layout. They will be
-added here from that run. No gate-level run was made for this record.
+Sign-off's gate-level check of the release 1.0 run (commit 95f4129,
+runs/release_1_0.rst) ran the same workload on the routed netlists: at the
+lane level with the routed lane netlist in all four lanes under the top's
+RTL, and at the top level with the top's routed netlist over the lanes' RTL,
+each from three random start states and from all ones, with the kit's cell
+models and no cell delays. All eight runs gave the same lines as at RTL::
+
+    RESTARTS followed by exact output: lane 0 21, lane 1 21, lane 2 21, lane 3 21
+    RESTARTS largest latency in samples: lane 0 7, lane 1 7, lane 2 7, lane 3 7
+    SUMMARY workload: frame 5400 at 562.6 us, 16932 valid outputs matched (lanes 4233 4233 4233 4233)
+    SUMMARY 0 mismatches (lanes 0 0 0 0), 0 other errors, 362 of 362 APB accesses done, longest 7 pclk cycles
+
+So on the routed netlists too every restart was followed by exact output,
+the running lanes stayed bit-exact through every stop of the others, and the
+largest restart latency was 7 samples. The lane clock pulse widths were not
+measured on the routed netlist: the gate-level runs carry no timing, and the
+clock monitor runs only in ``make check-lane-clock`` on the RTL. The gate
+cell's latch, which keeps each pulse whole, is the kit's cell in both.
