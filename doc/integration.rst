@@ -13,13 +13,12 @@ the interface description (Tridymite-PCC interface). The views that you place
 and time the block with, and the make target that writes each, are listed
 under `Hand-off views`_.
 
-Positions, pins and layers in these notes are read from the routed layout
-that ``make flow`` builds from commit 6dc5052. The commits after it up to
-b96e0a1 change no input of that layout. The figures of each level come from
-its whole sign-off run on this layout, and neither run ended in SIGNOFF PASS
-(see `Open items`_). ``make measure`` has not been run on this layout, so the
-figures that only it gives are the clock tree step's own estimates, and they
-are marked as such.
+Positions, pins and layers in these notes are read from the routed layout of
+release 1.0, commit 95f4129, and every figure comes from the release run:
+``make signoff SIGNOFF_OPTIONS=--release`` in a clean checkout of that
+commit, which gave SIGNOFF PASS at both levels (runs/release_1_0.rst). The
+clock figures come from ``make measure`` within that run and from each
+level's sign-off.
 
 Outline and pins
 ----------------
@@ -326,28 +325,35 @@ between one port register and the mean.
      - top 66.9 ps, lane 53.0 ps
      -
      - sign-off of each level
-   * - mean ``clk_dsp`` arrival at the lanes' registers, gate and lane tree
-       included, and the latest
-     - 4.525 ns, 4.784 ns (estimate)
-     - not estimated
-     - clock tree step of the top
-   * - ``clk_dsp`` latency at the ``clk_lane`` pins, early to late derate
-     - 3.50 to 3.91 ns (estimate)
-     - not estimated
-     - clock tree step of the top
+   * - ``clk_dsp`` insertion to every flop and SRAM clock pin, lanes
+       included
+     - 4.358 to 4.561 ns
+     - 1.868 to 1.981 ns
+     - ``make measure-clocks``
+   * - mean ``clk_dsp`` arrival at the lanes' port registers
+     - 4.450 ns
+     - 1.934 ns
+     - ``make measure-clocks``
+   * - lane's share, ``clk_lane`` pin to every flop and SRAM clock pin
+     - 0.682 to 0.795 ns
+     - 0.314 to 0.357 ns
+     - ``make measure-clocks``
+   * - ``clk_dsp`` latency at the ``clk_lane`` pins, and slew there
+     - 3.715 to 3.767 ns, up to 0.099 ns
+     - 1.597 to 1.624 ns, up to 0.045 ns
+     - ``make measure-clocks``
+   * - skew across the spine and all lanes, ``clk_dsp``, ``clk_ref`` and
+       ``pclk``
+     - 0.203, 0.157 and 0.024 ns
+     - 0.113, 0.063 and 0.012 ns
+     - ``make measure-clocks``
 
 The top's port registers on ``clk_dsp`` are its own registers behind its
 ``clk_dsp`` ports, such as the discard counters of ``lane<k>_in_valid`` and
 the ends of its own scan chains. The lane sample ports are registered inside
 the lanes, whose arrival is the latency at the ``clk_lane`` pin plus the
-lane's share. The estimates come from the top's clock tree step at the slow corner,
-with wires estimated from placement, before routing and the repair that
-follows it. The ``clk_dsp`` insertion to every flop and SRAM pin on the
-routed layout, the skew of each domain across the lanes, and the latency and
-slew at the ``clk_lane`` pins have not been measured on this layout. ``make
-measure`` measures them (``make signoff`` runs it too). Until then, balance
-the demodulator and the channelizer to the targets above rather than to the
-estimates.
+lane's share, 4.450 ns on average at the slow corner. Balance the
+demodulator's and the channelizer's port registers to that figure.
 
 ``clk_ref`` is nominally a third of ``clk_dsp``, so that one reference slot
 (four ``clk_ref`` cycles) lasts one frame (twelve ``clk_dsp`` cycles). The
@@ -361,7 +367,7 @@ Clock crossings
 and the block needs no phase relation between them. Keep them asynchronous in
 your own constraints. The lane clocks are synchronous to ``clk_dsp``. Every
 crossing goes through one of the schemes below. Sign-off's crossing check
-found no crossing outside them at either level on this layout.
+found no crossing outside them at either level in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -509,14 +515,15 @@ modes at both corners.
      - +0.371 ns
      - +0.098 ns
 
-These figures come from each level's whole sign-off run on this layout, and
+These figures come from each level's whole sign-off run of release 1.0, and
 every recovery and removal item of both runs passed. The smallest margins are
 the removal checks in ``shift`` at the fast corner, from ``rst_lane_n`` to the
 lane's reset synchronizer and from ``rst_ref_n`` to the top's reference reset
 synchronizer. ``make excerpts`` writes the items of both runs to
 runs/excerpts/recovery_removal_pcc_lane.txt and
-runs/excerpts/recovery_removal_tridymite_pcc.txt, which at commit b96e0a1
-still hold those of the first layout (commit 2c50c49).
+runs/excerpts/recovery_removal_tridymite_pcc.txt, and the worst of each class
+of reset pin (by launching reset and unit, with the synchronizers' own flops
+apart) to the ``_classes`` files beside them.
 
 Power
 -----
@@ -811,7 +818,7 @@ and it is not timed as a mode of its own. In functional operation both
 ``test_mode`` and ``scan_en`` must be 0.
 
 The flow writes each chain's length and its first and last flop to
-``build/flow/<level>/reports/scan_chains.txt``. On this layout each lane has
+``build/flow/<level>/reports/scan_chains.txt``. In release 1.0 each lane has
 1,163 flops on each of its three ``clk_lane`` chains and 34 on its ``clk_ref``
 chain, and the top has 1,665 on each of its two ``clk_dsp`` chains, 104 on its
 ``clk_ref`` chain and 335 on its ``pclk`` chain. The longest chain sets the
@@ -899,35 +906,24 @@ every pending stamp refers to.
 Open items
 ----------
 
-This list stands at commit b96e0a1. It will be brought up to date after the
-final sign-off of both levels.
+Both levels are signed off at release 1.0. These items remain open.
 
-* Neither level is signed off on this layout. The lane's whole sign-off run
-  passed every check except the record check, because runs/signoff.csv at
-  this commit still holds the first layout's exception figures (8 exceptions,
-  2,198 excepted endpoints and 48.681 ns of maximum delays, against 6, 6 and
-  8.6805 ns now that the reset ports are timed inputs in ``shift``). The
-  top's whole sign-off run passed every check except the levels check, which
-  fails on the lane's verdict, and it wrote its figures to runs/signoff.csv
-  in place of comparing them.
-* The ``clk_dsp`` insertion to every flop and SRAM pin on the routed
-  layout, the skew of each domain across the lanes, and the latency and slew
-  at the ``clk_lane`` pins have not been measured on this layout. The table
-  under `Clocks`_ gives the clock tree step's estimates.
-* IR drop is computed with the grid fed over every strap, the default of the
-  sign-off command, not from real bump positions, which the chip has not
-  given yet.
-* The outline is a goal of both sign-off configurations. It is not yet part
-  of the locked limits.
-* The block is about 158,000 cells against the planned 84,000, at the
+* IR drop is computed with each grid fed over all its top straps, the
+  default of the sign-off command, not from real bump positions, which the
+  chip has not given yet. The drops are 0.063% and 0.050% in the lane and
+  0.086% at the top (VDD and VSS).
+* The block is about 151,000 cells against the planned 84,000, at the
   smallest accepted tap count. The specification's section Size gives the
-  counts, and the planned size is corrected there.
-* Some mutants survive the testbench, though both levels pass the mutant
+  counts.
+* Four mutants survive the testbench, though both levels pass the mutant
   bars. runs/mutants.rst gives each survivor and the reason why no test
   within the testbench's rules catches it.
-* Hold margins are small at the fast corner: +0.072 ns in the lane, into the
+* Hold margins are small at the fast corner: +0.053 ns in flat timing, from
+  ``lane0_in_data[14]`` into lane 0, +0.072 ns in the lane, into the
   snapshot SRAM's data input, and +0.087 ns in the top, from ``ref_data[7]``
-  to its port register (sign-off of each level on this layout).
+  to its port register. A neighbour whose registers are clocked earlier than
+  this block's mean arrival takes hold from the input paths, as the section
+  Port budgets says.
 * Every testbench run drives ``clk_ref`` at exactly three ``clk_dsp``
   periods. No run has an offset between them.
 * No test patterns and no chain description for a tester are produced.
