@@ -258,8 +258,10 @@ table of results.
        tree script adds trunk delay when the total falls short of 4.4 ns.
        The clock wire is a buffered tree on the upper layers, not the spine's
        logic route that the 1.5 ns figure budgets.
-     - ``make measure-clocks`` on the routed layout (insertion, lane share
-       and skew at both corners); sign-off's clock and port budget checks
+     - ``make measure-clocks`` in the release 1.0 run: ``clk_dsp`` reaches
+       the ``clk_lane`` pins in 3.715 to 3.767 ns and every flop and SRAM in
+       4.358 to 4.561 ns, with a lane share of 0.682 to 0.795 ns (slow
+       corner); sign-off's clock and port budget checks
    * - F2
      - The reference SRAM stands between lanes 2 and 3, where the free spine
        carries 830 to 870 nets, and its bus to the power unit runs over 2 mm.

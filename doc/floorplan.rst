@@ -101,7 +101,7 @@ area ``A`` above about 443,500 um2 makes the lane one row taller and breaks the
 goal. The width of 1,262.88 um is chosen so that 311 rows hold the core with
 about a tenth of a row to spare. The routed lane holds 531,293 um2 of cells,
 1.20 times ``A``, and fills 51.9% of its core (the flow's report of the routed
-lane at commit ad85224).
+lane at commit ad85224, the same in release 1.0).
 
 The flow never makes the core lower than 671.59 um, which holds both SRAMs,
 their pin-side halos and a datapath band of 200 um
@@ -546,8 +546,9 @@ first global placement, in bands from north to south, one band a chain.
      - ``scan_in[19]``, ``scan_out[19]``
 
 That is 20 chains: 14 on ``clk_dsp`` and its lane clocks, 5 on ``clk_ref`` and
-1 on ``pclk``. The stitched layout (the flow's chain reports at commit
-2c50c49) gives each lane 1,171 flops on each ``clk_lane`` chain and 34 on its
+1 on ``pclk``. The stitched layout of release 1.0 (the scan flush of its
+sign-off run, commit 95f4129) gives each lane 1,163 flops on each
+``clk_lane`` chain and 34 on its
 ``clk_ref`` chain, and the top 1,665 on each ``clk_dsp`` chain, 104 on its
 ``clk_ref`` chain and 335 on its ``pclk`` chain. The longest chain sets the
 shift of a pattern at 1,665 cycles, 66.6 us at 25 MHz.

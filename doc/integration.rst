@@ -912,8 +912,8 @@ Both levels are signed off at release 1.0. These items remain open.
   default of the sign-off command, not from real bump positions, which the
   chip has not given yet. The drops are 0.063% and 0.050% in the lane and
   0.086% at the top (VDD and VSS).
-* The block is about 151,000 cells against the planned 84,000, at the
-  smallest accepted tap count. The specification's section Size gives the
+* The block is about 158,000 cells as synthesized against the planned
+  84,000, at the smallest accepted tap count. The specification's section Size gives the
   counts.
 * Four mutants survive the testbench, though both levels pass the mutant
   bars. runs/mutants.rst gives each survivor and the reason why no test

@@ -16,6 +16,9 @@ fusion estimator, the reference input, the APB register file and the clock and
 reset controller. Ports and registers are listed in the interface description
 (doc/interface.rst). Chip integration is described in doc/integration.rst.
 
+Release 1.0 of the block is commit 95f4129, signed off at both levels at the
+targets of this specification (runs/release_1_0.rst).
+
 This document is the reference for the RTL, the reference model (``model/``)
 and the testbench. Where it gives an arithmetic step, the RTL and the model
 compute exactly that step, bit for bit.
@@ -566,7 +569,7 @@ present outline lies inside them.
 
 A row of the lane at this width is 4,774 um2, so the lane's goal leaves room
 for no further row: ``A`` above about 443,500 um2 breaks it. The routed lane
-at commit ad85224 holds 531,293 um2 of cells, 1.20 times ``A``, and fills
+of release 1.0 (commit 95f4129) holds 531,293 um2 of cells, 1.20 times ``A``, and fills
 51.9% of its core. The floorplan and clocking description gives the placement
 inside these outlines.
 
