@@ -1,10 +1,13 @@
 Runs
 ====
 
-Each row is one run that decided something. Slacks are at the slow corner
-(1.08 V, 125 C) with ideal clocks before the clock tree, OCV derates and
-uncertainty in. A record with the paths, the diagnosis and the fix is named in
-the last column.
+Each row is one run that decided something, failed runs too. WNS and TNS are
+setup slack at the slow corner (1.08 V, 125 C) and hold the worst hold slack,
+with OCV derates and uncertainty in. Up to placement the clocks are ideal;
+from the clock tree on they are propagated, and a flow row gives the flow's
+own estimate while a sign-off row gives sign-off's figure on extracted
+parasitics over every mode and corner. A record with the paths, the diagnosis
+and the fix is named in the last column.
 
 .. list-table::
    :header-rows: 1
