@@ -801,6 +801,14 @@ The following is not compared:
 * the content of the netlists, the SPEF and the GDS, which are checked only
   for the level's module, nets and supply connections. No DRC, LVS or timing
   run reads the hand-off copies.
+* sign-off's figures. The views and the comparison both take the parasitics
+  of the layout tool's extraction with the kit's nominal rules, while
+  sign-off scales the capacitance by 1.12 at the slow corner and by 0.88 at
+  the fast one, so the views can be slightly optimistic against sign-off.
+  In release 1.0 flat timing on sign-off's parasitics gave +0.653 ns of setup
+  and +0.053 ns of hold, against +0.654 ns and +0.087 ns from the top's
+  sign-off with the lanes by their views. Keep that margin in mind when you
+  time the block by its views.
 
 Timing across the lane boundary is judged by flat timing
 (``make check-flat-timing``), not by these views.
