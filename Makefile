@@ -305,8 +305,8 @@ check-floorplan-cases: $(LANE)/3_place_global.odb
 	done
 	@echo "the check failed the bad floorplan at each fault"
 
-# The top's floorplan check must fail on a die of the wrong shape and an SRAM
-# outside the spine
+# The top's floorplan check must fail on a die of the wrong shape, an SRAM
+# outside the spine and a channel over 25 um
 .PHONY: check-floorplan-top-case
 check-floorplan-top-case: $(TOP)/3_place_global.odb
 	@echo "floorplan check on tests/cases/floorplan_bad_top.tcl"
@@ -314,7 +314,7 @@ check-floorplan-top-case: $(TOP)/3_place_global.odb
 	  $(call layout_run,scripts/check_floorplan.tcl,$(TOP)/logs/floorplan_bad_top.log)); then \
 	  echo "the check passed a bad floorplan"; exit 1; \
 	fi
-	@for check in outline_aspect srams_in_spine; do \
+	@for check in outline_aspect srams_in_spine channels; do \
 	  grep -E "^FAIL $$check:" $(TOP)/logs/floorplan_bad_top.log || { echo "the check missed the fault in $$check"; exit 1; }; \
 	done
 	@echo "the check failed the bad floorplan at each fault"

@@ -212,6 +212,20 @@ if {$level eq "pcc_lane"} {
   verdict spine_srams [expr {$spine_ok && [llength [masters_of $spine_sram]] == 2}] \
     "two SRAMs placed as '$spine_sram_place' says, pins face [join $sides {, }], wanted $want"
 
+  # Channels between neighbouring partitions, at most 25 um
+  set channels {}
+  set wide {}
+  for {set index 1} {$index < [llength $lanes]} {incr index} {
+    set upper [lindex $lanes [expr {$index - 1}]]
+    set lower [lindex $lanes $index]
+    if {$upper eq "NULL" || $lower eq "NULL"} continue
+    set gap [microns [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+    lappend channels [format %.2f $gap]
+    if {$gap <= 0 || $gap > 25.0} { lappend wide "[$upper getName] to [$lower getName] [format %.2f $gap] um" }
+  }
+  verdict channels [expr {[llength $channels] == [llength $lanes] - 1 && ![llength $wide]}] \
+    [expr {[llength $wide] ? "[llength $wide] channels outside 0 to 25 um, such as [lindex $wide 0]" : "channels [join $channels {, }] um, at most 25 um"}]
+
   # The specification's outline: about three times as tall as wide, with the
   # top's SRAMs in the spine east of the lanes
   set aspect [expr {double([$die dy]) / [$die dx]}]

@@ -1,4 +1,4 @@
-# Bad top floorplan: two faults the floorplan check must find
+# Bad top floorplan: three faults the floorplan check must find
 
 # Stretch the die to four times its width
 set width [$die dx]
@@ -11,3 +11,10 @@ $sram setPlacementStatus PLACED
 $sram setOrient MX
 $sram setLocation [$core xMin] [$core yMin]
 $sram setPlacementStatus LOCKED
+
+# Move lane 1 10 um south, which widens its channel to lane 0 past 25 um
+set lane [$block findInst u_lane1]
+$lane setPlacementStatus PLACED
+set box [$lane getBBox]
+$lane setLocation [$box xMin] [expr {[$box yMin] - 10 * [$block getDbUnitsPerMicron]}]
+$lane setPlacementStatus LOCKED
