@@ -3,10 +3,10 @@
 .PHONY: signoff-bench signoff
 SIGNOFF_GOALS := signoff-bench signoff ci excerpts
 
-# Lock, design, testbench and mutants at both levels
+# Lock, design, testbench, mutants and coverage at both levels
 signoff-bench:
-	signoff run signoff/pcc_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/pcc_lane.bench
-	signoff run signoff/tridymite_pcc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/tridymite_pcc.bench
+	signoff run signoff/pcc_lane.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/pcc_lane.bench
+	signoff run signoff/tridymite_pcc.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/tridymite_pcc.bench
 
 ci: signoff-bench
 
@@ -22,14 +22,17 @@ signoff: flow
 	  $(MAKE) handoff || status=1; \
 	  exit $$status
 
-# Excerpts of the last whole sign-off run of each level into runs/excerpts/
+# Excerpts of the last whole sign-off run of each level and of flat timing
+# into runs/excerpts/. EXCERPTS_RUN names the run, by default the commit
+# checked out; give the run's own commit where the two differ.
+EXCERPTS_RUN ?= commit $(shell git rev-parse --short HEAD)
 .PHONY: excerpts
 excerpts:
-	@commit=$$(git rev-parse --short HEAD); \
-	for level in pcc_lane tridymite_pcc; do \
+	@for level in pcc_lane tridymite_pcc; do \
 	  python3 scripts/signoff_excerpts.py $$level build/signoff/$$level/report.json \
-	    "the whole sign-off run of $$level at commit $$commit" || exit 1; \
+	    "the whole sign-off run of $$level at $(EXCERPTS_RUN)" || exit 1; \
 	done
+	@python3 scripts/flat_timing_excerpt.py $(CHECKS) "make check-flat-timing at $(EXCERPTS_RUN)"
 
 # Keep the main makefile's default goal
 ifneq ($(filter $(.DEFAULT_GOAL),$(SIGNOFF_GOALS)),)
