@@ -25,6 +25,26 @@ def main():
     if report.get("name") != level:
         sys.exit(f"FAIL signoff_excerpts: {path} is of {report.get('name')}, not {level}")
 
+    # Verdict and check lines
+    with open(f"runs/excerpts/signoff_{level}.txt", "w") as file:
+        file.write(f"# Check lines, figures and verdict of {run} (report.json);"
+                   " written by scripts/signoff_excerpts.py\n")
+        for name, check in report["checks"].items():
+            items = check.get("items", [])
+            passed = sum(1 for item in items if item["status"] == "pass")
+            if check["status"] == "n/a":
+                text = "; ".join(check.get("notes", [])) or "nothing to judge"
+            else:
+                text = f"{passed} of {len(items)} items passed, {check['seconds']:.0f} s"
+            file.write(f"{check['status'].upper():5s} {name:12s} {text}\n")
+            for item in items:
+                if item["status"] != "pass":
+                    file.write(f"        {item['status']} {item['name']}: {item['text']}\n")
+        file.write("figures: " + " ".join(f"{key}={value:.5g}" if isinstance(value, float) else f"{key}={value}"
+                                          for key, value in report.get("figures", {}).items()) + "\n")
+        file.write(f"verdict {report['verdict']}, release bars {'held' if report.get('release') else 'not asked'}\n")
+    print(f"wrote runs/excerpts/signoff_{level}.txt")
+
     # Recovery and removal, every mode and corner
     resets = items_of(report, "slack", lambda name: name.split("/")[0] in ("recovery", "removal"))
     modes = {name.split("/")[1] for name in (item["name"] for item in resets)}
