@@ -99,8 +99,9 @@ table of results.
      - serious
      - A spine of about 250 um, one SRAM upright opposite lane 2 and one
        opposite lane 3. Global routing ran 335 tracks short over the upright
-       SRAM opposite lane 2, so both now stand in the fallback strip below
-       lane 3, pins facing north.
+       SRAM opposite lane 2, so both stood in a strip below lane 3 until C1
+       moved them into a spine of 320 um, in the gaps between the lanes' east
+       pins.
      - the top's floorplan and global placement with density and overflow
        for each spine segment, the global route of both variants
        (runs/layout_first_pass.rst), and ``signoff run --early`` on the top
@@ -118,8 +119,9 @@ table of results.
      - serious
      - The core is sized as (1.2 x synthesized cell area + 230,370 um2) /
        0.52 and corrected from the measured placement.
-     - the utilization script at global placement (50.3%) and on the routed
-       lane (52.0%), where the cells had grown by 1.20
+     - the utilization script at global placement and on the routed lane,
+       where the cells had grown by 1.20 (50.3% and 52.0% on the first
+       layout, 50.28% and 51.94% in release 1.0)
    * - R10
      - ``TAPS`` cannot trim the cell count as planned: 16 to 24 taps change
        only storage, and 25 taps add a third multiply-accumulate pair.
@@ -236,8 +238,9 @@ table of results.
      - serious
      - In ``shift`` each reset port has input delays on the clock of the flops
        that it resets, as the scan ports do. A flow stage after the clock tree
-       repairs hold against the shift constraints, which took the removal of
-       the top's reset synchronizers from -0.10 to +0.10 ns.
+       repairs hold against the shift constraints. Sign-off had read -0.063 ns
+       of removal at the top's reset synchronizer before that stage, and
+       release 1.0 has +0.098 ns at the top and +0.087 ns in the lane.
      - sign-off's slack check, recovery and removal in both modes at every
        corner (runs/excerpts/recovery_removal_*.txt)
    * - C3

@@ -47,7 +47,7 @@ between lanes 2 and 3, with margins of 22.68 um at the north edge and
 of 25 um. The top's rows stop 2 um short of each lane, so a channel holds
 three or four rows for repeaters and buffers. With the lane height of 1,190.70 um derived below the
 die is 1,623.36 x 4,864.86 um, 3.00 times as tall as it is wide, and
-7,897,415 um2, inside the area goal of 7,944,277 um2 of the specification's
+7,897,419 um2, inside the area goal of 7,944,277 um2 of the specification's
 section Outline.
 
 The first outline was 1,440.48 um wide, with a lane 1,150.08 um wide and a
@@ -243,7 +243,7 @@ Both SRAMs stand in such gaps, the residual SRAM between the pins of lanes 0
 and 1 and the reference SRAM between those of lanes 2 and 3, each centred in
 its gap against the east core edge. The placer then puts the power unit
 (``u_power``) that reads and writes them between the two, near lanes 0 and 1,
-with the combiner. Three other places were tried at global route
+with the combiner. Two other pairs of places were tried at global route
 (runs/floorplan_spine.rst). With the SRAMs at the two ends of the spine, where
 the traffic is least, the power unit stays near the middle and both SRAM
 buses run over 2 mm, which added 5% of wire and left 21 routing cells over
@@ -251,7 +251,7 @@ capacity. With both in the north half, at the north end and between lanes 0
 and 1, the power unit and both buses crowd the gap between lanes 0 and 1,
 which still left two cells over capacity once the channels were kept clear.
 The gaps as placed route with no overflow, and beside the SRAMs the spine
-carries at most 754 nets on 1,003 tracks (75%).
+carries at most 757 nets on 1,003 tracks (75%).
 
 The channels between the lanes hold repeaters and port buffers. Partial
 placement blockages at 20% keep the spine's logic out of them and out of a

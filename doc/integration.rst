@@ -855,8 +855,8 @@ Starting the loop
 
 ``LOOP_LAG`` sets how far the read position ``a`` trails the crossed slot
 count ``Sw`` at the seed. From the specification's window check, the window
-passes while ``Sw - a`` is at least 4 and at most ``506 - TAPS`` slots (482
-with 24 taps), and once the reference has run ``Sw - a + TAPS + 3`` slots
+passes while ``Sw - a`` is at least 4 and at most ``506 - TAPS`` slots (490
+at the 16 taps built), and once the reference has run ``Sw - a + TAPS + 3`` slots
 since it locked. Choose the lag well inside that range, because the loop moves
 the read position afterwards. ``LOOP_STATUS`` bit 2 (window_error) records a
 failed check while the loop runs.

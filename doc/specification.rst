@@ -564,7 +564,7 @@ present outline lies inside them.
      - at most 1,504,167 um2
    * - ``tridymite_pcc``
      - 1,623.36 x 4,864.86
-     - 7,897,415
+     - 7,897,419
      - at most 7,944,277 um2
 
 A row of the lane at this width is 4,774 um2, so the lane's goal leaves room
@@ -705,7 +705,7 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen as it stands at commit 299c7e8, the last commit that
-changed rtl/. The first pass through layout and sign-off called for no
+changed rtl/ before the freeze. The first pass through layout and sign-off called for no
 change to it. From the freeze on, a change to rtl/ needs a reason from a
 report, a review finding or a failing test, and its commit names that reason.
 One such change has been made since: commit 6dc5052 removed the lane filter's

@@ -45,4 +45,8 @@ west through that band and nothing connects to the corners. The density of
 0.60 stays, and the floorplan description gives the reason.
 
 Only one pair of settings was run, at one floorplan. The drop figures are the
-flow's estimate, not sign-off's.
+flow's estimate, not sign-off's. On the layout at 0.60, which is the one that
+sign-off signed, the flow's analysis reads about ten times sign-off's drop
+(0.63% against 0.063% on VDD). Its power and its feeding of the grid were not
+compared with sign-off's, so only the comparison between the two runs carries
+weight.

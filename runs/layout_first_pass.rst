@@ -67,3 +67,7 @@ earlier build folder that was not kept (its lane had 35,605 cells against
 tests/cases/. Global routing left 2 tracks of overflow in the lane and 3 at the top
 before repair, and none after. Detailed routing left no router DRC at
 either level.
+
+Since commit c0b7dd8 the SRAMs stand upright in the spine by default, in the
+gaps between the lanes' east pins (floorplan_spine.rst), and the strip is
+built with ``make SPINE_SRAMS=strip``.

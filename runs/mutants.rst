@@ -99,7 +99,7 @@ Removed with the register
 -------------------------
 
 Lane 92 (``pcc_lms.sv`` line 56, ``sample_valid`` stuck at 1 in the load of
-``pending``) no longer exists. Finding C3 of the floorplan review asked
+``pending``) no longer exists. Finding C3 of the design review asked
 whether any input loads ``pending``, which was meant to hold a rotated
 sample that reaches the delay line before its own frame has started. The
 register was never loaded by any input that the interface allows, so it was

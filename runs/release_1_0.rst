@@ -45,10 +45,11 @@ exit status 0. Every figure below comes from it.
      - 142.87 mW
 
 The top's figures time the lanes by their views. Flat timing of the top with
-its four routed lanes gave +0.653 ns of setup and +0.053 ns of hold, both at
-the worst corner of the functional mode, and the same in ``shift``; its worst
-hold path enters lane 0 from ``lane0_in_data[14]``, 34 ps below the top's
-sign-off figure, which reads the lane's view.
+its four routed lanes gave +0.653 ns of setup at the slow corner and +0.053 ns
+of hold at the fast corner in the functional mode, and in ``shift``
++18.716 ns of setup and the same hold. Its worst hold path enters lane 0 from
+``lane0_in_data[14]``, 34 ps below the top's sign-off figure, which reads the
+lane's view.
 
 .. list-table::
    :header-rows: 1

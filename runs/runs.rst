@@ -336,7 +336,7 @@ and the fix is named in the last column.
      - 36,162
      - 551,002
      - release_1_0.rst
-   * - release 1.0, make signoff --release, clean checkout
+   * - release 1.0, make signoff SIGNOFF_OPTIONS=--release, clean checkout
      - 95f4129
      - lane
      - sign-off
@@ -348,7 +348,7 @@ and the fix is named in the last column.
      - 35,941
      - 531,293
      - release_1_0.rst
-   * - release 1.0, make signoff --release, clean checkout
+   * - release 1.0, make signoff SIGNOFF_OPTIONS=--release, clean checkout
      - 95f4129
      - top
      - sign-off
