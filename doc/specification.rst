@@ -516,7 +516,9 @@ Storage alone changes between 16 and 24 taps (184 cells a tap), so no tap
 count in the accepted range brings the block near the planned 84,000 cells.
 16 taps gives the count nearest it. The planned size of the block is
 therefore corrected to the measured one, about 158,000 cells as synthesized
-and ten SRAMs. The eleven shared multipliers of the estimator and the twenty or so
+and ten SRAMs. Since the lane filter's dead ``pending`` register was removed
+(commit 6dc5052) the lane synthesizes to 32,266 cells at 16 taps and the
+block to 158,001 (runs/synthesis_taps.rst). The eleven shared multipliers of the estimator and the twenty or so
 of each lane take about 1,000 cells each in this kit, which has no full-adder
 cell, and account for most of the difference. Each level stays within the
 locked ceiling's allowance.

@@ -84,9 +84,10 @@ The excerpts of both runs are in excerpts/signoff_pcc_lane.txt and
 excerpts/signoff_tridymite_pcc.txt, the recovery and removal items in
 excerpts/recovery_removal_*.txt (by mode and corner, and by class of reset
 pin in the ``_classes`` files), power and drop in excerpts/power_*.txt, and
-flat timing in excerpts/flat_timing.txt. They were written from the run's
-reports by ``scripts/signoff_excerpts.py`` as of commit e194598, which adds
-the classes, and by the commands named in their first lines.
+flat timing in excerpts/flat_timing.txt. ``make excerpts`` wrote them from
+the run's reports (scripts/signoff_excerpts.py and
+scripts/flat_timing_excerpt.py as of commit 9cee31c, which name this run in
+each file's first line).
 
 Runs before it
 --------------

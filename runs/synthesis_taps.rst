@@ -47,3 +47,32 @@ planned size in the specification is corrected to the measured one. No logic
 was added or cut for the count. Both levels stay inside the locked ceilings
 with the allowance of sign-off's size check (1.5 x 36,000 for the lane and
 1.5 x 24,000 for the top's own logic).
+
+After the dead register was removed
+-----------------------------------
+
+Commit 6dc5052 removed the lane filter's ``pending`` register. ``make
+synth-taps`` in a clean checkout of commit ca7ab6d, whose RTL is that of
+release 1.0, gave these lane counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - Cells
+     - Cell area (um2)
+   * - 16
+     - 32,266
+     - 443,394
+   * - 24
+     - 33,520
+     - 462,122
+   * - 25
+     - 42,301
+     - 575,793
+
+Synthesis placed 41 more cells at 16 taps than before, although 24 flops
+went. From 16 to 24 taps storage now adds 157 cells a tap, and the third
+multiply-accumulate pair at 25 taps adds 8,781. The block is
+4 x 32,266 + 28,937 = 158,001 cells at 16 taps.
+
