@@ -3,19 +3,19 @@ pcc_lane,bench_cycles_per_sample,12
 pcc_lane,bench_loop_latency_cycles,20
 pcc_lane,bench_restart_latency_samples,7
 pcc_lane,bench_restarts_per_lane,21
-pcc_lane,cell_area_um2,532613
-pcc_lane,core_area_um2,1.46692e+06
-pcc_lane,die_area_um2,1.50417e+06
+pcc_lane,cell_area_um2,531293
+pcc_lane,core_area_um2,1.46656e+06
+pcc_lane,die_area_um2,1.50371e+06
 pcc_lane,excepted_endpoints,6
 pcc_lane,exceptions,6
 pcc_lane,hold_slack_ns,0.0716
 pcc_lane,max_delays_ns,8.6805
 pcc_lane,period_ns,8.6805
-pcc_lane,power_mw,28.1275
+pcc_lane,power_mw,28.2088
 pcc_lane,setup_slack_ns,0.900958
-pcc_lane,synth_cells,32225
+pcc_lane,synth_cells,32266
 pcc_lane,timed_endpoints,16843
-pcc_lane,wire_length_um,1.47537e+06
+pcc_lane,wire_length_um,1.46183e+06
 tridymite_pcc,bench_cycles_per_sample,12
 tridymite_pcc,bench_loop_latency_cycles,20
 tridymite_pcc,bench_restart_latency_samples,7
