@@ -42,12 +42,8 @@ LANE_RTL ?= $(call design_files,pcc_lane)
 TOP_RTL ?= $(call design_files,tridymite_pcc)
 built_rtl = $(patsubst $(PACKAGE),$(PACKAGE_BUILT),$(1))
 
-# The spine SRAMs stand upright in the spine. The earlier strip below lane 3
-# is kept as SPINE_SRAMS=strip, in a build folder of its own.
-SPINE_SRAMS ?= spine
 LANE := $(FLOW)/pcc_lane
-TOP := $(FLOW)/tridymite_pcc$(if $(filter strip,$(SPINE_SRAMS)),_strip)
-export FLOW_SPINE_SRAMS := $(SPINE_SRAMS)
+TOP := $(FLOW)/tridymite_pcc
 
 include tools/tools.mk
 -include mk/*.mk
@@ -206,10 +202,10 @@ TOP_FLOW := flow/lib.tcl flow/scan.tcl flow/buffer_trees.tcl flow/tridymite_pcc/
 $(TOP)/2_floorplan.inputs: $(FLOW)/tridymite_pcc/1_synth.v $(LANE_VIEWS) $(TOP_FLOW) flow/floorplan.tcl \
   flow/tridymite_pcc/floorplan.tcl flow/tridymite_pcc/grid.tcl flow/tridymite_pcc/segments.tcl flow/tracks.tcl \
   constraints/tridymite_pcc_func.sdc $(KIT_VIEWS) FORCE
-	$(call stamp,$(THREADS) $(SPINE_SRAMS))
+	$(call stamp,$(THREADS))
 
 $(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def &: $(TOP)/2_floorplan.inputs
-	@echo "floorplan of tridymite_pcc with the spine SRAMs in the $(SPINE_SRAMS)"
+	@echo "floorplan of tridymite_pcc"
 	@export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract FLOW_NETLIST=$(FLOW)/tridymite_pcc/1_synth.v; \
 	  $(call layout_checked,flow/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
 

@@ -200,17 +200,16 @@ if {$level eq "pcc_lane"} {
     set previous [$box yMin]
   }
   verdict lanes $order_ok "lanes R0, $lane_margin um from the west edge, lane 0 at the north"
-  # Upright in the spine the pins must face west into its rows, in the strip north
+  # Upright in the spine, flush east, the pins must face west into its rows
   set spine_ok 1
   set sides {}
-  set want [expr {$spine_sram_place eq "spine" ? "west" : "north"}]
   foreach sram [masters_of $spine_sram] {
     set side [signal_pin_side $sram]
     lappend sides "[$sram getOrient] $side"
-    if {$side ne $want || ![flush $sram [expr {$spine_sram_place eq "spine" ? "east" : "south"}]]} { set spine_ok 0 }
+    if {$side ne "west" || ![flush $sram east]} { set spine_ok 0 }
   }
   verdict spine_srams [expr {$spine_ok && [llength [masters_of $spine_sram]] == 2}] \
-    "two SRAMs placed as '$spine_sram_place' says, pins face [join $sides {, }], wanted $want"
+    "two SRAMs upright against the east edge, pins face [join $sides {, }], wanted west"
 
   # Channels between neighbouring partitions, at most 25 um
   set channels {}

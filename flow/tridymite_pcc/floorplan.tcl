@@ -16,9 +16,6 @@ set lane_count [llength $lane_instances]
 # error of floating point does not add a site or a row
 set die_width [expr {ceil(round(($lane_margin + $lane_width + $spine_width) / $site_width * 1000) / 1000.0) * $site_width}]
 set die_height [expr {$lane_count * $lane_height + ($lane_count - 1) * $lane_gap + 2 * $lane_margin}]
-if {$spine_sram_place eq "strip"} {
-  set die_height [expr {$die_height + $strip_height}]
-}
 set die_height [expr {ceil(round($die_height / $row_height * 1000) / 1000.0) * $row_height}]
 puts [format "die %.2f x %.2f um, lane %.2f x %.2f um" $die_width $die_height $lane_width $lane_height]
 
@@ -66,36 +63,29 @@ foreach mterm [[[lindex $lanes 0] getMaster] getMTerms] {
 foreach name $spine_sram_instances gap $spine_sram_gaps {
   set inst [lindex [lmap sram $srams {expr {[string match $name.* [$sram getName]] ? $sram : [continue]}}] 0]
   if {$inst eq ""} { flow_fail "no $spine_sram under $name" }
-  if {$spine_sram_place eq "spine"} {
-    # Upright against the east core edge, sram_height wide, either flush with
-    # the north or south core edge, or centred between the east pins of the
-    # lane to the north and those of the lane to the south
-    switch -- $gap {
-      north { set y [expr {$core_top - $sram_width}] }
-      south { set y $core_bottom }
-      default {
-        lassign $gap north south
-        set gap_high [expr {[lindex [dict get $lane_band $north] 0] + $east_pin_low - $sram_halo}]
-        set gap_low [expr {[lindex [dict get $lane_band $south] 0] + $east_pin_high + $sram_halo}]
-        if {$gap_high - $gap_low < $sram_width} {
-          flow_fail [format "%s needs %.2f um between the pins of %s and %s, which leave %.2f um" \
-            $name $sram_width $north $south [expr {$gap_high - $gap_low}]]
-        }
-        set y [expr {($gap_low + $gap_high - $sram_width) / 2}]
+  # Upright against the east core edge, sram_height wide, either flush with
+  # the north or south core edge, or centred between the east pins of the
+  # lane to the north and those of the lane to the south
+  switch -- $gap {
+    north { set y [expr {$core_top - $sram_width}] }
+    south { set y $core_bottom }
+    default {
+      lassign $gap north south
+      set gap_high [expr {[lindex [dict get $lane_band $north] 0] + $east_pin_low - $sram_halo}]
+      set gap_low [expr {[lindex [dict get $lane_band $south] 0] + $east_pin_high + $sram_halo}]
+      if {$gap_high - $gap_low < $sram_width} {
+        flow_fail [format "%s needs %.2f um between the pins of %s and %s, which leave %.2f um" \
+          $name $sram_width $north $south [expr {$gap_high - $gap_low}]]
       }
+      set y [expr {($gap_low + $gap_high - $sram_width) / 2}]
     }
-    set y [snap_down $y $core_bottom $row_height]
-    set x [snap_down [expr {$core_right - $sram_height}] $core_left $site_width]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $spine_sram_orient -exact
-  } else {
-    set index [lsearch $spine_sram_instances $name]
-    set x [snap_down [expr {$lane_x + $index * ($sram_width + 2 * $sram_halo)}] $core_left $site_width]
-    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation $strip_sram_orient -exact
   }
+  set y [snap_down $y $core_bottom $row_height]
+  set x [snap_down [expr {$core_right - $sram_height}] $core_left $site_width]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $spine_sram_orient -exact
   set side [signal_pin_side $inst]
-  set want [expr {$spine_sram_place eq "spine" ? "west" : "north"}]
-  if {$side ne $want} {
-    flow_fail "[$inst getName] has its signal pins on its $side side, not $want towards the logic"
+  if {$side ne "west"} {
+    flow_fail "[$inst getName] has its signal pins on its $side side, not west towards the logic"
   }
   $inst setPlacementStatus LOCKED
 }

@@ -23,18 +23,11 @@ add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
 # Spine SRAMs, each with straps of its own across its Metal4 supply pins.
 # Upright the pins run east to west, so TopMetal1 crosses them at the lane's
-# SRAM pitch, twice or more over the VDD! band at the pin edge; in the strip
-# they run north to south and take Metal5 straps, as in the lane.
+# SRAM pitch, twice or more over the VDD! band at the pin edge.
 define_pdn_grid -name srams -macro -cells $spine_sram -halo {0 0}
-if {$spine_sram_place eq "spine"} {
-  add_pdn_stripe -grid srams -layer TopMetal1 -width $strap_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2}]
-  add_pdn_connect -grid srams -layers {Metal4 TopMetal1}
-  add_pdn_connect -grid srams -layers {TopMetal1 TopMetal2}
-} else {
-  add_pdn_stripe -grid srams -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2}]
-  add_pdn_connect -grid srams -layers {Metal4 Metal5}
-  add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
-}
+add_pdn_stripe -grid srams -layer TopMetal1 -width $strap_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2}]
+add_pdn_connect -grid srams -layers {Metal4 TopMetal1}
+add_pdn_connect -grid srams -layers {TopMetal1 TopMetal2}
 
 pdngen
 

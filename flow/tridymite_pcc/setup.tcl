@@ -22,19 +22,11 @@ set lane_edge_density 20
 # the east pins of two neighbouring lanes, where the spine carries only
 # through traffic. Every signal pin is on the SRAM's bottom edge, so R270
 # turns it west into the spine's rows. The floorplan fails if a query of the
-# placed pins finds them on another side. The earlier layout, side by side in
-# a strip along the south edge below lane 3 with MX turning the pins north,
-# stays as make SPINE_SRAMS=strip.
+# placed pins finds them on another side.
 set spine_sram RM_IHPSG13_1P_256x32_c2_bm_bist
 set spine_sram_orient R270
-set strip_sram_orient MX
 set spine_sram_instances {u_fusion.u_power_residual u_fusion.u_power_reference}
 set spine_sram_gaps {{u_lane0 u_lane1} {u_lane2 u_lane3}}
-set spine_sram_place spine
-if {[info exists ::env(FLOW_SPINE_SRAMS)]} {
-  set spine_sram_place $::env(FLOW_SPINE_SRAMS)
-}
-set strip_height 180.18
 set sram_halo 10.08
 
 # Pins: lane samples west beside their lane, the reference north and APB
