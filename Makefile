@@ -296,7 +296,7 @@ check-floorplan-cases: $(LANE)/3_place_global.odb
 	  $(call layout_run,scripts/check_floorplan.tcl,$(LANE)/logs/floorplan_bad_lane.log)); then \
 	  echo "the check passed a bad floorplan"; exit 1; \
 	fi
-	@for check in snapshot_sram rows_under_macros pin_sides 'chain_scan_in\[1\]'; do \
+	@for check in snapshot_sram rows_under_macros pin_sides 'chain_scan_in\[1\]' outline; do \
 	  grep -E "^FAIL $$check:" $(LANE)/logs/floorplan_bad_lane.log || { echo "the check missed the fault in $$check"; exit 1; }; \
 	done
 	@echo "the check failed the bad floorplan at each fault"

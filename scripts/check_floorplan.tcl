@@ -74,6 +74,11 @@ if {$level eq "pcc_lane"} {
   verdict utilization_setting [expr {abs($target_utilization - 0.52) < 1e-9}] "target [expr {100 * $target_utilization}]%, specification 52%"
   verdict utilization [expr {$utilization <= 100.0 * $target_utilization + 1e-6}] \
     [format "%.1f%% of a %.0f um2 core, at most %.1f%% before the tree" $utilization $core_area [expr {100 * $target_utilization}]]
+  set die [$block getDieArea]
+  set die_width [microns [$die dx]]
+  set die_height [microns [$die dy]]
+  verdict outline [expr {abs($die_width - $lane_width) < 0.005 && abs($die_height - $lane_height) < 0.005}] \
+    [format "%.2f x %.2f um, fixed outline %.2f x %.2f um" $die_width $die_height $lane_width $lane_height]
 } else {
   puts [format "note utilization: %.1f%% of the top's core, lanes counted as macros; no target at this level" $utilization]
 }

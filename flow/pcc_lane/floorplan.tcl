@@ -1,18 +1,25 @@
 # pcc_lane floorplan
 
-# Core height from the synthesized cell area
+# Fixed outline, a whole number of rows high
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 lassign [site_size] site_width row_height
+set core_width [expr {$lane_width - 2 * $core_margin_x}]
+set core_height [expr {$lane_height - 2 * $core_margin_y}]
+set rows [expr {$core_height / $row_height}]
+if {abs($rows - round($rows)) > 1e-6} {
+  flow_fail [format "core height %.2f um is not a whole number of %.2f um rows" $core_height $row_height]
+}
+set die_height $lane_height
+
+# Utilization of the synthesized cells and SRAMs, before repair and the tree
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
-  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
 }
-set core_width [expr {$lane_width - 2 * $core_margin_x}]
-set core_height [expr {($cell_growth * $cell_area + $macro_area) / $target_utilization / $core_width}]
+puts [format "lane %.2f x %.2f um, core %.2f x %.2f um, synthesized cells and SRAMs %.0f um2 (%.1f%% of the core)" \
+  $lane_width $lane_height $core_width $core_height $cell_area [expr {100.0 * $cell_area / $core_width / $core_height}]]
 
 # The SRAMs and their halos need room for a datapath band of at least 200 um
 set window_inst [instances_of $window_sram]
@@ -24,12 +31,8 @@ set window_height [expr {double([[$window_inst getMaster] getHeight]) / $units}]
 set snapshot_height [expr {double([[$snapshot_inst getMaster] getHeight]) / $units}]
 set least_height [expr {$window_height + $snapshot_height + 2 * $sram_halo_y + 200.0}]
 if {$core_height < $least_height} {
-  puts "core height raised from [format %.1f $core_height] to [format %.1f $least_height] um for the SRAMs"
-  set core_height $least_height
+  flow_fail [format "core height %.1f um leaves no datapath band between the SRAMs, %.1f um needed" $core_height $least_height]
 }
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "lane cell area %.0f um2, core %.2f x %.2f um" $cell_area $core_width $core_height]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $lane_width $die_height] \

@@ -1,13 +1,11 @@
 # pcc_lane settings
 
 # Outline
-# The width is fixed by the top's floorplan. The core height follows from the
-# synthesized cell area: cells grow by the factor below through repair and the
-# clock tree, the SRAMs add 230,370 um2, and the whole fills 52% of the core.
-# Measure the growth on the placed lane and update it here.
+# The outline is the specification's fixed figure, so that the top, its pins
+# and its views keep the lane they were built against. The placed and routed
+# lane is held to 52% of its core instead.
 set lane_width 1262.88
-set cell_growth 1.2
-set macro_area 230370.0
+set lane_height 1190.70
 set target_utilization 0.52
 # The routed lane is held within this many points of the target
 set utilization_tolerance 1.0

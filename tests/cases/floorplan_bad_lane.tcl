@@ -1,4 +1,4 @@
-# Bad lane floorplan: four faults the floorplan check must find
+# Bad lane floorplan: five faults the floorplan check must find
 
 # Turn the snapshot SRAM to R0, so that its pins face the south edge
 set sram [lindex [masters_of RM_IHPSG13_1P_512x32_c2_bm_bist] 0]
@@ -30,3 +30,7 @@ set window [lindex [masters_of RM_IHPSG13_2P_512x32_c2_bm_bist] 0]
 set row [lindex [$block getRows] 0]
 set box [$window getBBox]
 odb::dbRow_create $block bad_row [$row getSite] [$box xMin] [expr {[$box yMin] + 3780}] R0 HORIZONTAL 100 [[$row getSite] getWidth]
+
+# Make the die one row taller than the fixed outline
+set outline [$block getDieArea]
+$block setDieArea [odb::new_Rect [$outline xMin] [$outline yMin] [$outline xMax] [expr {[$outline yMax] + 3780}]]
