@@ -52,7 +52,7 @@ include tools/tools.mk
 all: flow
 flow: lane top images
 lane: route-pcc_lane views-pcc_lane gds-pcc_lane
-top: route-tridymite_pcc gds-tridymite_pcc
+top: route-tridymite_pcc parasitics-tridymite_pcc gds-tridymite_pcc
 
 # Content of a step's inputs: the stamp changes only when a file or setting does
 define stamp
@@ -77,6 +77,14 @@ export FLOW_LIB_fast := $(CELL_LIB_fast) $(SRAM_LIB_fast)
 export FLOW_RC := $(KIT_PLATFORM)/setRC.tcl
 export FLOW_RCX := $(KIT_PLATFORM)/rcx_patterns.rules
 export FLOW_DONT_USE := $(DONT_USE)
+# Sign-off's capacitance scaling of the kit's extraction rules by corner;
+# resistance stays at nominal
+export FLOW_CAP_SCALE := slow 1.12 typ 1 fast 0.88
+
+# Parasitics of a routed level, one file a corner
+level_spefs = $(foreach corner,slow typ fast,$(1)/parasitics/$(2)_$(corner).spef)
+LANE_SPEFS = $(call level_spefs,$(LANE),pcc_lane)
+TOP_SPEFS = $(call level_spefs,$(TOP),tridymite_pcc)
 
 # Kit files that every step reads
 KIT_VIEWS := $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_slow) $(SRAM_LIB_slow)
@@ -164,10 +172,20 @@ $(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v &: $(LANE)/6_route.inp
 	@echo "routing of pcc_lane"
 	@export FLOW_LEVEL=pcc_lane FLOW_DIR=$(LANE); $(call layout_checked,flow/route.tcl,$(LANE)/logs/6_route.log)
 
-# The lane's views for the top, from the routed lane, one corner a session
+# Parasitics of the routed lane at each corner, extracted as sign-off
+# extracts them
+$(LANE)/parasitics.inputs: $(LANE)/6_final.def flow/parasitics.tcl $(CELL_LEF) $(SRAM_LEF) $(FLOW_RCX) FORCE
+	$(call stamp,$(THREADS) $(FLOW_CAP_SCALE))
+
+$(LANE_SPEFS) &: $(LANE)/parasitics.inputs
+	@echo "parasitics of pcc_lane"
+	@export FLOW_LEVEL=pcc_lane FLOW_DIR=$(LANE); $(call extract,$(LANE)/logs/7_parasitics.log)
+
+# The lane's views for the top, from the routed lane and its parasitics, one
+# corner a session
 LANE_VIEWS := $(LANE)/abstract/pcc_lane.lef $(foreach corner,slow typ fast,$(LANE)/abstract/pcc_lane_$(corner).lib)
 
-$(LANE)/views.inputs: $(LANE)/6_final.odb flow/lib.tcl flow/abstract.tcl constraints/pcc_lane_func.sdc \
+$(LANE)/views.inputs: $(LANE)/6_final.odb $(LANE_SPEFS) flow/lib.tcl flow/abstract.tcl constraints/pcc_lane_func.sdc \
   $(CELL_LIB_typ) $(SRAM_LIB_typ) $(CELL_LIB_fast) $(SRAM_LIB_fast) FORCE
 	$(call stamp,$(THREADS))
 
@@ -249,6 +267,16 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_route.inputs
 	@export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract; \
 	  $(call layout_checked,flow/route.tcl,$(TOP)/logs/6_route.log)
 
+# Parasitics of the routed top at each corner, as for the lane
+$(TOP)/parasitics.inputs: $(TOP)/6_final.def $(LANE)/abstract/pcc_lane.lef flow/parasitics.tcl $(CELL_LEF) $(SRAM_LEF) \
+  $(FLOW_RCX) FORCE
+	$(call stamp,$(THREADS) $(FLOW_CAP_SCALE))
+
+$(TOP_SPEFS) &: $(TOP)/parasitics.inputs
+	@echo "parasitics of tridymite_pcc"
+	@export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract; \
+	  $(call extract,$(TOP)/logs/7_parasitics.log)
+
 # The lanes' GDS goes into the top's
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/6_final.gds $(LANE)/abstract/pcc_lane.lef flow/gds.py
 	@echo "GDS of tridymite_pcc"
@@ -259,13 +287,14 @@ doc/images/tridymite_pcc.png: $(TOP)/6_final.def flow/image.tcl $(LANE)/abstract
 	@$(call draw_layout,$<,$@,$(TOP)/logs/9_image.log,$(LANE)/abstract/pcc_lane.lef)
 
 .PHONY: floorplan-tridymite_pcc place_global-tridymite_pcc place-tridymite_pcc cts-tridymite_pcc route-tridymite_pcc \
-  gds-tridymite_pcc images
+  parasitics-tridymite_pcc gds-tridymite_pcc images
 floorplan-tridymite_pcc: $(TOP)/2_floorplan.odb
 place_global-tridymite_pcc: $(TOP)/3_place_global.odb
 place-tridymite_pcc: $(TOP)/4_place.odb
 cts-tridymite_pcc: $(TOP)/5_cts.odb
 route-tridymite_pcc: $(TOP)/6_final.odb
 gds-tridymite_pcc: $(TOP)/6_final.gds
+parasitics-tridymite_pcc: $(TOP_SPEFS)
 images: doc/images/pcc_lane.png doc/images/tridymite_pcc.png
 
 # Checks for CI --------------------------------------------------------------
@@ -425,3 +454,8 @@ synth-taps:
 	done
 
 FORCE:
+
+# Parasitics of a routed level, extracted by OpenROAD as sign-off extracts
+# them: log. The caller exports FLOW_LEVEL and FLOW_DIR.
+extract = mkdir -p $(dir $(1)) && openroad -exit -no_splash -threads $(THREADS) flow/parasitics.tcl > $(1) 2>&1 \
+  || { tail -5 $(1); echo "failed: flow/parasitics.tcl, log $(1)"; exit 1; }; grep '^wrote' $(1)

@@ -20,14 +20,13 @@ set file [open $copy w]
 puts $file $text
 close $file
 
-# Propagated clocks on the extracted routing, so that the view carries the
-# lane's own clock insertion
+# Propagated clocks on the parasitics of this corner, as sign-off extracts
+# them, so that the view carries the lane's own clock insertion
 set ::clock_tree_built 1
 set ::flow_scan_free 1
 read_sdc $copy
-source $::env(FLOW_RC)
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_RCX)
+read_spef $flow_dir/parasitics/${flow_level}_$corner.spef
 
 write_timing_model -library_name ${flow_level}_$corner $flow_dir/abstract/${flow_level}_$corner.lib
 if {$corner eq "slow"} {

@@ -449,7 +449,7 @@ proc worst_paths {port direction delay edge} {
 }
 
 # Functional constraints without set_driving_cell, with scan_en free, on
-# propagated clocks and extracted wires, as for the views
+# propagated clocks and the level's parasitics of this corner, as for the views
 set original [read_text $flow_root/constraints/${flow_level}_func.sdc]
 set drivers [regsub -all -line {^set_driving_cell .*$} $original {} text]
 if {!$drivers} { fail "no set_driving_cell line found to remove" }
@@ -461,9 +461,8 @@ close $file
 set ::clock_tree_built 1
 set ::flow_scan_free 1
 read_sdc $copy
-source $::env(FLOW_RC)
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_RCX)
+read_spef $flow_dir/parasitics/${flow_level}_$corner.spef
 
 # Leave out reconvergence credit, which the view cannot hold because the
 # registers that launch and capture at its ports lie outside it. Each port's

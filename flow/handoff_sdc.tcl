@@ -24,14 +24,14 @@ proc group_slacks {} {
   return [lsort $lines]
 }
 
-# Load the routed level at the slow and fast corners on extracted wires, so
+# Load the routed level at the slow and fast corners on their parasitics, so
 # that the mean clock arrivals are those that sign-off measures
 read_db $flow_dir/6_final.odb
 define_corners slow fast
 foreach corner {slow fast} {
   read_libraries $corner $corner
+  read_spef -corner $corner $flow_dir/parasitics/${flow_level}_$corner.spef
 }
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_RCX)
 set ::clock_tree_built 1
 
 # Read the mode's own constraints and write them back with every expression

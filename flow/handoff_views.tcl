@@ -25,14 +25,13 @@ puts $file $text
 close $file
 puts "removed $drivers set_driving_cell lines into $copy"
 
-# Time the routed wires with propagated clocks, so that the view carries the
-# level's own insertion delay
+# Time the routed wires with propagated clocks on the level's parasitics of
+# this corner, so that the view carries the level's own insertion delay
 set ::clock_tree_built 1
 set ::flow_scan_free 1
 read_sdc $copy
-source $::env(FLOW_RC)
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_RCX)
+read_spef $flow_dir/parasitics/${flow_level}_$corner.spef
 
 # Write the timing view, and the abstract once
 set liberty $handoff/${flow_level}_$corner.lib

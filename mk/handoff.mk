@@ -23,7 +23,8 @@ HANDOFF_PESSIMISM := 0.015
 
 # File names of a level's views: folder, level
 handoff_files = $(1)/$(2).odb $(1)/$(2).gds $(1)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib) \
-  $(1)/$(2).v $(1)/$(2)_power.v $(1)/$(2).spef $(foreach mode,$(HANDOFF_MODES),$(1)/$(2)_$(mode).sdc) $(1)/compare.passed
+  $(1)/$(2).v $(1)/$(2)_power.v $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(1)/$(2)_$(mode).sdc) $(1)/compare.passed
 
 HANDOFF_LANE_FILES := $(call handoff_files,$(HANDOFF_LANE),pcc_lane)
 HANDOFF_TOP_FILES := $(call handoff_files,$(HANDOFF_TOP),tridymite_pcc)
@@ -85,7 +86,8 @@ $(HANDOFF_LANE)/pcc_lane.lef $(HANDOFF_LANE_LIBS) &: $(ROUTED_LANE)/6_final.odb 
 
 # The top's are written the same way, with the lanes' views of the same corner
 $(HANDOFF_TOP)/tridymite_pcc.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/tridymite_pcc_$(corner).lib) &: \
-  $(ROUTED_TOP)/6_final.odb $(HANDOFF_LANE_LIBS) flow/handoff_views.tcl flow/lib.tcl constraints/tridymite_pcc_func.sdc
+  $(ROUTED_TOP)/6_final.odb $(addprefix $(CURDIR)/,$(TOP_SPEFS)) $(HANDOFF_LANE_LIBS) flow/handoff_views.tcl flow/lib.tcl \
+  constraints/tridymite_pcc_func.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "views of tridymite_pcc at the $$corner corner"; \
 	  $(call handoff_session,tridymite_pcc,$(TOP),$(HANDOFF_TOP)) FLOW_CORNER=$$corner; \
@@ -95,16 +97,25 @@ $(HANDOFF_TOP)/tridymite_pcc.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_T
 
 # Netlists and parasitics ------------------------------------------------------
 
-$(HANDOFF_LANE)/pcc_lane.v $(HANDOFF_LANE)/pcc_lane_power.v $(HANDOFF_LANE)/pcc_lane.spef &: \
+# Parasitics of each corner, as sign-off extracts them
+$(HANDOFF_LANE)/pcc_lane_%.spef: $(ROUTED_LANE)/parasitics/pcc_lane_%.spef
+	@$(call handoff_fresh,$<,$(ROUTED_LANE)/6_final.def)
+	@$(call handoff_copy,$<,$@)
+
+$(HANDOFF_TOP)/tridymite_pcc_%.spef: $(ROUTED_TOP)/parasitics/tridymite_pcc_%.spef
+	@$(call handoff_fresh,$<,$(ROUTED_TOP)/6_final.def)
+	@$(call handoff_copy,$<,$@)
+
+$(HANDOFF_LANE)/pcc_lane.v $(HANDOFF_LANE)/pcc_lane_power.v &: \
   $(ROUTED_LANE)/6_final.odb flow/handoff_netlist.tcl flow/lib.tcl
-	@echo "netlists and parasitics of pcc_lane"
+	@echo "netlists of pcc_lane"
 	@$(call handoff_session,pcc_lane,$(LANE),$(HANDOFF_LANE)); \
 	  $(call layout_checked,flow/handoff_netlist.tcl,$(HANDOFF_LANE)/logs/netlist.log)
 	@grep '^wrote' $(HANDOFF_LANE)/logs/netlist.log
 
-$(HANDOFF_TOP)/tridymite_pcc.v $(HANDOFF_TOP)/tridymite_pcc_power.v $(HANDOFF_TOP)/tridymite_pcc.spef &: \
+$(HANDOFF_TOP)/tridymite_pcc.v $(HANDOFF_TOP)/tridymite_pcc_power.v &: \
   $(ROUTED_TOP)/6_final.odb flow/handoff_netlist.tcl flow/lib.tcl
-	@echo "netlists and parasitics of tridymite_pcc"
+	@echo "netlists of tridymite_pcc"
 	@$(call handoff_session,tridymite_pcc,$(TOP),$(HANDOFF_TOP)); \
 	  $(call layout_checked,flow/handoff_netlist.tcl,$(HANDOFF_TOP)/logs/netlist.log)
 	@grep '^wrote' $(HANDOFF_TOP)/logs/netlist.log
@@ -122,10 +133,12 @@ define handoff_sdc
 	done
 endef
 
-$(HANDOFF_LANE)/pcc_lane_%.sdc: $(ROUTED_LANE)/6_final.odb constraints/pcc_lane_%.sdc flow/handoff_sdc.tcl flow/lib.tcl
+$(HANDOFF_LANE)/pcc_lane_%.sdc: $(ROUTED_LANE)/6_final.odb $(addprefix $(CURDIR)/,$(LANE_SPEFS)) constraints/pcc_lane_%.sdc \
+  flow/handoff_sdc.tcl flow/lib.tcl
 	$(call handoff_sdc,pcc_lane,$(LANE),$(HANDOFF_LANE),$*)
 
-$(HANDOFF_TOP)/tridymite_pcc_%.sdc: $(ROUTED_TOP)/6_final.odb constraints/tridymite_pcc_%.sdc $(HANDOFF_LANE_LIBS) \
+$(HANDOFF_TOP)/tridymite_pcc_%.sdc: $(ROUTED_TOP)/6_final.odb $(addprefix $(CURDIR)/,$(TOP_SPEFS)) constraints/tridymite_pcc_%.sdc \
+  $(HANDOFF_LANE_LIBS) \
   flow/handoff_sdc.tcl flow/lib.tcl
 	$(call handoff_sdc,tridymite_pcc,$(TOP),$(HANDOFF_TOP),$*)
 
@@ -147,12 +160,13 @@ handoff_compare = failed=0; \
   done; \
   [ $$failed -eq 0 ]
 
-$(HANDOFF_LANE)/compare.passed: $(ROUTED_LANE)/6_final.odb $(HANDOFF_LANE)/pcc_lane.lef $(HANDOFF_LANE_LIBS) \
+$(HANDOFF_LANE)/compare.passed: $(ROUTED_LANE)/6_final.odb $(addprefix $(CURDIR)/,$(LANE_SPEFS)) $(HANDOFF_LANE)/pcc_lane.lef \
+  $(HANDOFF_LANE_LIBS) \
   flow/handoff_compare.tcl flow/lib.tcl constraints/pcc_lane_func.sdc
 	@$(call handoff_compare,pcc_lane,$(LANE),$(HANDOFF_LANE),$(HANDOFF_LANE)/logs,$(HANDOFF_CORNERS))
 	@touch $@
 
-$(HANDOFF_TOP)/compare.passed: $(ROUTED_TOP)/6_final.odb $(HANDOFF_TOP)/tridymite_pcc.lef \
+$(HANDOFF_TOP)/compare.passed: $(ROUTED_TOP)/6_final.odb $(addprefix $(CURDIR)/,$(TOP_SPEFS)) $(HANDOFF_TOP)/tridymite_pcc.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/tridymite_pcc_$(corner).lib) $(HANDOFF_LANE_LIBS) \
   flow/handoff_compare.tcl flow/lib.tcl constraints/tridymite_pcc_func.sdc
 	@$(call handoff_compare,tridymite_pcc,$(TOP),$(HANDOFF_TOP),$(HANDOFF_TOP)/logs,$(HANDOFF_CORNERS))
