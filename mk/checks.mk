@@ -18,7 +18,8 @@ $(CHECKS_GOALS): THREADS := $(CHECKS_THREADS)
 $(CHECKS_GOALS): SIM_THREADS := $(CHECKS_THREADS)
 
 checks: check-scan check-resets check-xstate check-lane-clock
-check-cases: check-scan-case check-resets-cases check-xstate-case check-lane-clock-case check-flat-timing-case check-handoff-cases
+check-cases: check-scan-case check-resets-cases check-xstate-case check-lane-clock-case check-flat-timing-case check-handoff-cases \
+  check-parasitics-case check-views-case broadcast-paths-case lane-gate-slack-case
 
 # The verdict of a layout session: its last PASS or FAIL line and its exit
 # status. Arguments: check name, log, status variable.
