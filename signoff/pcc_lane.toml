@@ -52,6 +52,12 @@ modes = ["func"]
 input_ns = [0.0, 13.0]
 
 [[timing.port]]
+name = ["scan_in[3]", "scan_out[3]"]
+modes = ["func"]
+input_ns = [0.0, 13.0]
+output_ns = [0.0, 13.0]
+
+[[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 4.9]

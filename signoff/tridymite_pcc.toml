@@ -36,6 +36,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Scan ports in func, by the domain of their chain as the constraints budget them
+[[timing.port]]
+name = ["scan_in[3]", "scan_in[7]", "scan_in[11]", "scan_in[15]", "scan_in[18]", "scan_out[3]", "scan_out[7]", "scan_out[11]", "scan_out[15]", "scan_out[18]"]
+modes = ["func"]
+input_ns = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+[[timing.port]]
+name = ["scan_in[19]", "scan_out[19]"]
+modes = ["func"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
