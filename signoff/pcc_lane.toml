@@ -1,4 +1,4 @@
-include = "signoff/pcc_lane.limits.toml"
+include = ["signoff/pcc_lane.limits.toml", "signoff/pcc_lane.feed.toml"]
 design = "designs/pcc_lane.json"
 patience = 2
 

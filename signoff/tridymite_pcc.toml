@@ -1,6 +1,10 @@
-include = "signoff/tridymite_pcc.limits.toml"
+include = ["signoff/tridymite_pcc.limits.toml", "signoff/tridymite_pcc.feed_$feed.toml"]
 design = "designs/tridymite_pcc.json"
 patience = 4
+
+# Supply feed of the static drop: the bump array, or edge for the strap ends alone (-D feed=edge)
+[vars]
+feed = "bumps"
 
 [files]
 synth = "build/flow/tridymite_pcc/1_synth.v"
