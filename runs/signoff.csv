@@ -25,11 +25,11 @@ tridymite_pcc,core_area_um2,7.82166e+06
 tridymite_pcc,die_area_um2,7.89742e+06
 tridymite_pcc,excepted_endpoints,1358
 tridymite_pcc,exceptions,20
-tridymite_pcc,hold_slack_ns,0.087194
+tridymite_pcc,hold_slack_ns,0.061547
 tridymite_pcc,max_delays_ns,94.7215
 tridymite_pcc,period_ns,8.6805
 tridymite_pcc,power_mw,142.866
-tridymite_pcc,setup_slack_ns,0.653674
+tridymite_pcc,setup_slack_ns,0.930907
 tridymite_pcc,synth_cells,28937
 tridymite_pcc,timed_endpoints,24519
 tridymite_pcc,wire_length_um,3.60591e+06
