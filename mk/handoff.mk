@@ -64,9 +64,10 @@ $(HANDOFF_LANE)/pcc_lane.gds: $(ROUTED_LANE)/6_final.gds $(ROUTED_LANE)/6_final.
 	@$(call handoff_fresh,$<,$(word 2,$^))
 	@$(call handoff_copy,$<,$@)
 
-# A top older than the lanes' views was not built against them
+# A top whose inputs were taken before the lanes' views last changed was not
+# built against them. The stamps change only with their inputs' content.
 $(HANDOFF_TOP)/tridymite_pcc.odb: $(ROUTED_TOP)/6_final.odb
-	@$(call handoff_fresh,$<,$(LANE_VIEWS))
+	@$(call handoff_fresh,$(ROUTED_TOP)/2_floorplan.inputs,$(ROUTED_LANE)/views.inputs)
 	@$(call handoff_copy,$<,$@)
 
 # The top's GDS holds the lanes' own
@@ -80,7 +81,7 @@ $(HANDOFF_TOP)/tridymite_pcc.gds: $(ROUTED_TOP)/6_final.gds $(ROUTED_TOP)/6_fina
 $(HANDOFF_LANE)/pcc_lane.lef $(HANDOFF_LANE_LIBS) &: $(ROUTED_LANE)/6_final.odb $(addprefix $(CURDIR)/,$(LANE_VIEWS))
 	@for view in $(LANE_VIEWS); do \
 	  name=$$(basename $$view); \
-	  $(call handoff_fresh,$(CURDIR)/$$view,$<); \
+	  $(call handoff_fresh,$(CURDIR)/$$view,$(ROUTED_LANE)/views.inputs); \
 	  $(call handoff_copy,$$view,$(HANDOFF_LANE)/$$name); \
 	done
 
@@ -99,11 +100,11 @@ $(HANDOFF_TOP)/tridymite_pcc.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_T
 
 # Parasitics of each corner, as sign-off extracts them
 $(HANDOFF_LANE)/pcc_lane_%.spef: $(ROUTED_LANE)/parasitics/pcc_lane_%.spef
-	@$(call handoff_fresh,$<,$(ROUTED_LANE)/6_final.def)
+	@$(call handoff_fresh,$<,$(ROUTED_LANE)/parasitics.inputs)
 	@$(call handoff_copy,$<,$@)
 
 $(HANDOFF_TOP)/tridymite_pcc_%.spef: $(ROUTED_TOP)/parasitics/tridymite_pcc_%.spef
-	@$(call handoff_fresh,$<,$(ROUTED_TOP)/6_final.def)
+	@$(call handoff_fresh,$<,$(ROUTED_TOP)/parasitics.inputs)
 	@$(call handoff_copy,$<,$@)
 
 $(HANDOFF_LANE)/pcc_lane.v $(HANDOFF_LANE)/pcc_lane_power.v &: \

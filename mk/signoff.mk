@@ -11,7 +11,8 @@ signoff-bench:
 ci: signoff-bench
 
 # Every level from the committed files to GDS, then the whole sign-off, the
-# project's own checks and measurements, and the hand-off views.
+# project's own checks and measurements, the drop with the top fed at its
+# strap ends alone, and the hand-off views.
 # SIGNOFF_OPTIONS=--release holds both runs to the release bars.
 signoff: flow
 	status=0; \
@@ -19,6 +20,7 @@ signoff: flow
 	  signoff run signoff/tridymite_pcc.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	  $(MAKE) checks check-flat-timing check-parasitics check-views broadcast-paths lane-gate-slack check-cases || status=1; \
 	  $(MAKE) measure check-measure-cases || status=1; \
+	  $(MAKE) ir-feed-edge || status=1; \
 	  $(MAKE) handoff || status=1; \
 	  exit $$status
 

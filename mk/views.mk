@@ -75,10 +75,12 @@ define view_timing
 	      echo "$${verdict:-FAIL view_timing_$${kind}_$${mode}_$$corner no verdict (exit $$status)}"; \
 	      if [ $$status -ne 0 ] || [ "$${verdict%% *}" != PASS ]; then failed=$$((failed + 1)); fi; \
 	    done; \
+	    case $$mode in func) exclude="$(VIEWS_EXCLUDE_func)";; shift) exclude="$(VIEWS_EXCLUDE_shift)";; *) exclude="";; esac; \
+	    set -f; arguments=""; for point in $$exclude; do arguments="$$arguments --exclude $$point"; done; \
 	    status=0; python3 scripts/view_agreement.py --name view_agreement_$${mode}_$$corner \
 	      --view $(1)/view_$${mode}_$$corner.tsv --flat $(1)/flat_$${mode}_$$corner.tsv \
-	      --tolerance-ps $(VIEWS_TOLERANCE_PS) $$(for point in $(VIEWS_EXCLUDE_$$mode); do echo --exclude $$point; done) \
-	      > $(1)/agreement_$${mode}_$$corner.txt 2>&1 || status=$$?; \
+	      --tolerance-ps $(VIEWS_TOLERANCE_PS) $$arguments > $(1)/agreement_$${mode}_$$corner.txt 2>&1 || status=$$?; \
+	    set +f; \
 	    grep -v '^EXCLUDED' $(1)/agreement_$${mode}_$$corner.txt; \
 	    verdict=$$(grep -E '^(PASS|FAIL) ' $(1)/agreement_$${mode}_$$corner.txt | tail -1 || true); \
 	    if [ $$status -ne 0 ] || [ "$${verdict%% *}" != PASS ]; then failed=$$((failed + 1)); fi; \
