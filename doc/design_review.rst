@@ -7,9 +7,10 @@ boundaries and corners, the floorplan's areas, the clock and power plans, and
 the design's own hazards. Each finding below names its failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. R1 to R15 come from the first review of the plan, S1 to S6 from a second
-one, C1 to C3 from a review of the first signed-off layout, and F1 to F9 from
+one, C1 to C3 from a review of the first signed-off layout, F1 to F9 from
 the review of the floorplan that replaced it, which had only the requirements
-and the new floorplan chapter. A run named here is a testbench run (``+test=NAME``, data in
+and the new floorplan chapter, and H1 to H7 from a reading of release 1.0 as
+chip integration would take it, with one clean release run of its sign-off. A run named here is a testbench run (``+test=NAME``, data in
 ``tests/cases/NAME/``), a model self-test (``make model-test``), a flow or
 script run, or a sign-off check. The status of each test is in the README's
 table of results.
@@ -321,3 +322,71 @@ table of results.
        setup slack, and every lane registers the broadcast at the same frame
        phase.
      - ``latency`` (``loop_latency_cycles`` of 20); sign-off's slack check
+   * - H1
+     - Every timing view was written on the layout tool's own extraction at
+       nominal RC, while sign-off extracts with scaled capacitance (1.12 slow,
+       0.88 fast). Flat timing gave +0.053 ns of hold into ``u_lane0`` where
+       the top's sign-off on the lane's view gave +0.087 ns, and the views
+       were up to 178 ps optimistic against flat timing.
+     - serious
+     - A flow stage extracts each routed level as sign-off does and scales
+       it by corner, and every view, the hand-off SPEF and constraints, and
+       the views' comparison read those files. The top was rebuilt on the new
+       lane views.
+     - ``make check-parasitics`` (equal to sign-off's SPEF), ``make
+       check-views`` (every port and lane pin within 5 ps of flat timing,
+       both modes, slow and fast), each with its failing case;
+       runs/view_timing.rst
+   * - H2
+     - Both levels' drop was computed with every top strap fed, which says
+       nothing about the chip (0.086% at the top, 0.063% in the lane).
+     - serious
+     - The lane is fed where the top's TopMetal2 straps land on its pins, and
+       the top from a 200 um bump array, a feed that the integration notes
+       require of the chip. The strap ends alone are run as the alternative,
+       and the north and south edges alone are shown not to serve. No grid
+       repair was needed.
+     - sign-off's ir check at both levels, ``make ir-feed-edge`` and ``make
+       ir-feed-north-south``, ``make check-feed`` with its failing case;
+       runs/ir_feed.rst
+   * - H3
+     - The flow still built the strip floorplan of the spine SRAMs as a
+       variant.
+     - minor
+     - The strip path was removed from the flow and the Makefile. Its
+       history stays in runs/floorplan_spine.rst.
+     - the floorplan check of the top (``spine_srams``)
+   * - H4
+     - The plan puts the loop at mid-height, and the placer put it and the
+       bridge in the south half.
+     - minor
+     - The broadcast paths were read. Lane 0, the farthest, keeps +1.928 ns
+       of setup, twice the top's worst, so the loop stays where the placer
+       puts it, and the floorplan description gives the built placement.
+     - ``make broadcast-paths`` with its failing case
+   * - H5
+     - The sign-off configuration gave every ``scan_*`` port 3.5 ns in
+       ``func``, while the constraints budget the ``clk_ref`` chains at
+       11 ns and the ``pclk`` chain at 9 ns (13 ns for the lane's
+       ``clk_ref`` chain).
+     - minor
+     - Both configurations state the budgets by the domain of each chain.
+     - sign-off's sdc check at both levels
+   * - H6
+     - The lane clock pulse check ran on the RTL with the gate cell's model
+       only.
+     - minor
+     - The enable checks of the four latch-based lane gates are reported
+       from sign-off's timing at the slow and fast corners, the smallest
+       +0.802 ns of hold, which with the latch rules out a short pulse.
+     - ``make lane-gate-slack`` with its failing case;
+       runs/stop_restart.rst
+   * - H7
+     - The lane's outline was derived from the synthesized area on every run
+       and lay 456 um2 under its goal, so added cells would move the outline
+       that the top was built against.
+     - minor
+     - The lane's outline is the fixed figure of the specification's section
+       Outline, and the utilization is held to 52% against it.
+     - the floorplan check (``outline``, ``utilization``) with its failing
+       case, ``make measure-utilization``

@@ -189,8 +189,12 @@ Spine
 
 The spine is 320.16 um wide, east of a channel of 20.16 um. The segment
 opposite each lane holds that lane's correlators and power sums. The
-reference input sits at the north end, and the register file and the APB
-bridge at the south end.
+reference input sits at the north end. The flow gives the loop and the
+register file no region, and the placer puts both in the south half. The
+cells of the register file and its APB bridge (``u_apb_regs``) are centred
+opposite lane 3, 865 um above the south edge, and those of the loop
+(``u_fusion.u_loop``) at the south end of lane 2's segment, 1,236 um above
+the south edge and 1,196 um below mid-height.
 
 The two single-port 256x32 SRAMs (416.64 x 118.78 um) are too wide to lie flat
 in the spine, so they stand upright against the east core edge. They are
@@ -267,6 +271,73 @@ edge and its ``VDDARRAY!`` pins in the rest. The SRAM's own TopMetal1 straps
 are 18.9 um apart, so at least one lies wholly over the 38.83 um ``VDD!``
 band whatever the offset, and the floorplan check finds a strap via on every
 one of the 208 supply pin shapes of the two SRAMs.
+
+Loop broadcast
+~~~~~~~~~~~~~~
+
+The loop sends its state to all four lanes as one bus of 129 registered nets
+(``loop_position``, ``loop_drift``, ``loop_phase``, ``loop_freq`` and
+``loop_valid``). Repair buffers the bus north along the spine. Lane 3 takes
+its own branch next to the loop, and lanes 2, 1 and 0 tap the bus in turn.
+The table gives the worst setup path from the loop's registers into each
+lane at the slow corner and the wire on the way. A net that feeds several
+lanes counts in the wire of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Worst setup slack (ns)
+     - Endpoint
+     - Repeaters
+     - Register to pin (um)
+     - Longest net (um)
+     - Wire on the way (mm)
+     - Largest slew (ns)
+   * - 0
+     - +1.928
+     - ``loop_drift[20]``
+     - 5
+     - 3,782
+     - 1,994
+     - 507.7
+     - 1.415
+   * - 1
+     - +2.529
+     - ``loop_drift[20]``
+     - 4
+     - 2,577
+     - 1,994
+     - 482.5
+     - 0.974
+   * - 2
+     - +4.437
+     - ``loop_freq[20]``
+     - 2
+     - 1,362
+     - 1,925
+     - 183.2
+     - 1.372
+   * - 3
+     - +5.116
+     - ``loop_phase[26]``
+     - 2
+     - 1,469
+     - 1,925
+     - 119.0
+     - 1.145
+
+The figures come from ``make broadcast-paths`` in the release run of
+release 1.0.1, on sign-off's copy of the routed top, with the parasitics that
+sign-off extracted from it and the lane's slow timing view. Register to pin
+is the longest sum of driver-to-load distances over the hops of one path.
+
+Lane 0, the farthest, keeps +1.928 ns, twice the top's worst setup slack of
++0.931 ns, and the largest slew at a loop pin is about half the kit's limit
+of 2.507 ns. Distance costs the broadcast only slack, because every lane
+registers it at the same frame phase (finding F9). The loop therefore stays
+where the placer puts it. Moving it to mid-height would even out the four
+lanes, but it would not change a path that limits the block.
 
 Clocks
 ------

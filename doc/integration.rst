@@ -559,25 +559,122 @@ SRAM pin. It is shared out between the levels, because their drops add.
      - its TopMetal1 pins
      - every cell and SRAM pin in the lane
      - 2%
-     - 0.063% on ``VDD``, 0.050% on ``VSS`` (lane sign-off)
+     - 0.064% on ``VDD``, 0.052% on ``VSS`` (lane sign-off)
    * - top
      - its TopMetal2 pins
      - the lanes' TopMetal1 pins and every cell and SRAM pin in the spine
      - 1%
-     - 0.086% on ``VDD`` and on ``VSS`` (top sign-off)
+     - 0.159% on ``VDD``, 0.150% on ``VSS`` (top sign-off)
    * - block
      - its TopMetal2 pins
      - every cell and SRAM pin
      - 3%
-     - at most 0.15%, the sum of the two levels
+     - at most 0.23%, the sum of the two levels
 
 Sign-off computes the static drop at the typical corner, with the power of
-the sustained workload in ``func`` mode, and feeds each net with an ideal
-supply on every pin shape of its highest supply layer: every TopMetal2 strap
-at the top and every TopMetal1 strap in a lane. It does not know your bump or
-pad positions, so your grid must hold every strap at the supply with its own
-drop counted outside the 3%. In those runs a lane took 28.21 mW and the whole
-block 142.9 mW, at the typical corner.
+the sustained workload in ``func`` mode, and feeds each net with ideal
+supplies at the feed points of the next section: the lane where the top's
+TopMetal2 straps land on its pins, the top from a bump array. Your grid must
+hold those points at the supply, with its own drop counted outside the 3%.
+In those runs a lane took 28.21 mW and the whole block 143.2 mW, at the
+typical corner.
+
+Supply feed
+-----------
+
+The block meets its drop limits with the feed described here, and your
+package and grid must give it at least this much. Sign-off judges each level
+from its own feed points, which scripts/lane_feed.tcl and
+scripts/top_feed.tcl read off the routed top and write to
+signoff/pcc_lane.feed.toml and the files signoff/tridymite_pcc.feed_*.toml.
+``make check-feed`` writes them again from the routed top and fails when a
+committed file differs, and ``make feed-update`` takes the new ones.
+
+Inside the block a lane is fed only where the top's TopMetal2 straps cross its
+TopMetal1 supply pins, because the top joins the two by a via at each crossing.
+That gives 15 points on each of the 16 ``VDD`` pins and 16 on each of the 17
+``VSS`` pins, 75.6 um apart along each pin. Lanes 0 to 2 lie on the same
+points of the strap grid. Lane 3 lies 3.78 um lower on it, because the
+channel above it is 22.68 um wide and the others 18.90 um. The lane is signed
+off with the points of lane 0, whose pin ends reach up to 72.69 um from a
+feed point, against 68.91 um in lane 3.
+
+The top is signed off with a flip-chip bump array as its feed. Area-array
+bumps on such a package are commonly placed 150 to 250 um apart, and the
+array here has a pitch of 200 um. An array of that pitch, centred on the die, has 8 columns and
+24 rows, and ``VDD`` and ``VSS`` alternate along both. Each bump is joined to
+the nearest TopMetal2 strap of its net, which the strap pitch of 75.6 um keeps
+within 37.8 um of the bump's centre. The workload's 142.9 mW at 1.20 V is
+119 mA a net, or 1.24 mA a bump.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump array
+     - Value
+   * - pitch
+     - 200 um in both directions
+   * - columns and rows
+     - 8 and 24, 96 bumps of each net
+   * - first bump centre (lower left)
+     - 111.68, 132.43 um
+   * - last bump centre (upper right)
+     - 1,511.68, 4,732.43 um
+   * - net of the bump in column c and row r, counted from 0
+     - ``VDD`` where c + r is even, ``VSS`` where it is odd
+   * - landing
+     - the centre line of the nearest TopMetal2 strap of the bump's net,
+       at the bump's x
+
+If your grid reaches the block at its edges instead, it must meet every strap
+at both ends. The straps run east to west, so that feed lies on the west and
+east edges, half a strap width inside the end of each strap. Sign-off takes
+it with ``-D feed=edge``, and ``make ir-feed-edge`` runs the drop check on it
+alone. This is the worst feed that the block accepts. A grid that reaches
+only the north and south edges meets just the outermost strap of each net,
+and the drop then rises to 11.7% on ``VDD`` and 7.7% on ``VSS``
+(``make ir-feed-north-south``), because the lanes' current has to cross up to
+2.4 mm of the die through the spine's TopMetal1 straps. The block does not
+accept that feed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Feed
+     - ``VDD``
+     - ``VSS``
+     - Limit
+   * - lane
+     - the top's vias over lane 0, 512 points
+     - 0.064% (0.77 mV)
+     - 0.052% (0.62 mV)
+     - 2.0%
+   * - top
+     - bump array at 200 um, 192 points
+     - 0.159% (1.90 mV)
+     - 0.150% (1.80 mV)
+     - 1.0%
+   * - top
+     - both ends of every strap, 272 points
+     - 0.199% (2.39 mV)
+     - 0.181% (2.17 mV)
+     - 1.0%
+   * - block
+     - lane and top with the bump array
+     - 0.223%
+     - 0.202%
+     - 3%
+   * - block
+     - lane and top with the strap ends
+     - 0.263%
+     - 0.233%
+     - 3%
+
+These figures come from the release run of release 1.0.1, at the typical
+corner with the power of the sustained workload, and runs/ir_feed.rst gives
+the report lines. None of them counts the package, the bumps or your grid,
+whose drop to the straps lies outside the 3%.
 
 Routing layers and blockages
 ----------------------------
@@ -603,8 +700,7 @@ write one level each from the routed levels as they stand and run no layout
 step. They stop when a routed level is missing, or when a routed file is older
 than a file that it is built from, such as a top routed before the lane's
 current views, and you then run ``make flow`` first. With ``TAPS=N`` the views go to
-``build/handoff/taps<N>/``, and the top of ``SPINE_SRAMS=strip`` goes to
-``tridymite_pcc_strip/``. Every step checks that its views exist and are not
+``build/handoff/taps<N>/``. Every step checks that its views exist and are not
 empty, and fails otherwise.
 
 .. list-table::
@@ -643,7 +739,8 @@ empty, and fails otherwise.
      - ``pcc_lane/pcc_lane_<corner>.lib``, ``<corner>`` being ``slow``,
        ``typ`` or ``fast``
      - copies of the views that the top was built against
-       (flow/abstract.tcl), one session a corner
+       (flow/abstract.tcl), one session a corner, each on the parasitics of
+       its corner
    * - timing views at the slow, typical and fast corners (Liberty)
      - ``tridymite_pcc``
      - ``handoff-tridymite_pcc``
@@ -656,26 +753,30 @@ empty, and fails otherwise.
      - ``<level>/<level>.v``, ``<level>/<level>_power.v``
      - flow/handoff_netlist.tcl, from the routed database. Both contain the
        fill cells, and the top's the antenna diodes.
-   * - parasitics (SPEF)
+   * - parasitics at the slow, typical and fast corners (SPEF)
      - each level
      - ``handoff-<level>``
-     - ``<level>/<level>.spef``
-     - flow/handoff_netlist.tcl, extracted with the kit's rules. These hold
-       one process corner, so one file serves every corner. The top's file
-       ends at the lanes' pins.
+     - ``<level>/<level>_<corner>.spef``
+     - copies of the level's parasitics (flow/parasitics.tcl), which OpenROAD
+       extracts from the routed DEF with the kit's rules and scales by
+       corner as sign-off does, with 1.12 times the capacitance at the slow
+       corner and 0.88 times at the fast one. ``make check-parasitics``
+       finds them equal to sign-off's. The top's files end at the lanes'
+       pins.
    * - constraints, ``func`` and ``shift`` modes
      - each level
      - ``handoff-<level>``
      - ``<level>/<level>_func.sdc``, ``<level>/<level>_shift.sdc``
      - flow/handoff_sdc.tcl reads the mode's constraints on the routed level
-       at the slow and fast corners with propagated clocks, and writes them
+       at the slow and fast corners with propagated clocks and the
+       parasitics of each corner, and writes them
        back with every expression and reference pin resolved. A second
        session reads the written file and must give the same worst slack in
        every path group at both corners.
 
 Each timing view is written in a session of its own corner, from the
 functional constraints with their ``set_driving_cell`` lines removed, on
-propagated clocks and extracted wires. Its arcs therefore carry no driver of
+propagated clocks and the level's parasitics of that corner. Its arcs therefore carry no driver of
 this block, and your chip-level constraints supply the driver. The views are
 written as the flow reads the functional constraints, with ``scan_en``
 bounded by one ``clk_dsp`` period instead of held at 0.
@@ -699,12 +800,13 @@ Views against the routed levels
 
 ``make handoff`` compares each level's abstract and timing views with its
 routed database (flow/handoff_compare.tcl, one session a corner, the abstract
-in the slow corner's session) and fails on any mismatch. The timing is read
+in the slow corner's session, on the same parasitics) and fails on any
+mismatch. The timing is read
 from the functional constraints as the views were written, so every port
 sees zero slew, and clock reconvergence credit is left out because a view
 cannot hold it. A timing view may be optimistic by at most 1 ps and
 pessimistic by at most 15 ps against the routed level. The second bound
-leaves room above the largest pessimism of the run below, 9.6 ps in the
+leaves room above the largest pessimism of the run below, 10.8 ps in the
 top's clock-to-output arcs through the lanes at the slow corner.
 
 .. list-table::
@@ -729,11 +831,10 @@ top's clock-to-output arcs through the lanes at the slow corner.
        pin's own capacitance, scaled by the cell derate, against the worst
        arrival at the port
 
-The figures below are from one run of ``make handoff`` on the levels then
-routed in ``build/flow`` (lane 1,262.88 x 1,190.7 um, top 1,623.36 x
-4,864.86 um). Every comparison passed, and no arc was optimistic by more than
-0.02 ps. Pessimism is the difference between the view and the routed level
-in the direction that makes timing harder.
+The figures below are from ``make handoff`` in the release run of release
+1.0.1. Every comparison passed, and no arc was optimistic by more than
+0.1 ps. Pessimism is the difference between the view and the routed level in
+the direction that makes timing harder.
 
 .. list-table::
    :header-rows: 1
@@ -747,32 +848,32 @@ in the direction that makes timing harder.
      - 1,598
      - 0 to 3.7 ps
      - within 0.01 ps
-     - 0 to 1.2 ps
+     - 0 to 1.3 ps
    * - ``pcc_lane``, typical
      - 1,598
-     - 0 to 3.3 ps
+     - 0 to 4.1 ps
      - within 0.01 ps
-     - 0 to 0.9 ps
+     - 0 to 1.2 ps
    * - ``pcc_lane``, fast
      - 1,598
-     - 0 to 3.5 ps
+     - 0 to 3.9 ps
      - within 0.01 ps
      - 0 to 0.8 ps
    * - ``tridymite_pcc``, slow
      - 1,384
-     - 0 to 1.5 ps
+     - 0 to 1.2 ps
      - within 0.01 ps
-     - 0 to 9.6 ps
+     - 0 to 10.8 ps
    * - ``tridymite_pcc``, typical
      - 1,384
-     - 0 to 2.1 ps
+     - 0 to 1.9 ps
      - within 0.01 ps
-     - 0 to 6.6 ps
+     - 0 to 6.9 ps
    * - ``tridymite_pcc``, fast
      - 1,384
-     - 0 to 2.1 ps
+     - 0 to 2.3 ps
      - within 0.01 ps
-     - 0 to 1.7 ps
+     - 0 to 1.6 ps
 
 The abstracts matched in full: 421 pins of the lane (50 west, 369 east and
 the two supply pins) with obstructions on Metal1 to TopMetal1, and 358 pins
@@ -798,20 +899,46 @@ The following is not compared:
 * the antenna values of the abstracts and the shapes of their obstructions,
   of which only the layers are compared,
 * the ``shift`` mode, because the timing views are of the functional mode,
-* the content of the netlists, the SPEF and the GDS, which are checked only
-  for the level's module, nets and supply connections. No DRC, LVS or timing
-  run reads the hand-off copies.
-* sign-off's figures. The views and the comparison both take the parasitics
-  of the layout tool's extraction with the kit's nominal rules, while
-  sign-off scales the capacitance by 1.12 at the slow corner and by 0.88 at
-  the fast one, so the views can be slightly optimistic against sign-off.
-  In release 1.0 flat timing on sign-off's parasitics gave +0.653 ns of setup
-  and +0.053 ns of hold, against +0.654 ns and +0.087 ns from the top's
-  sign-off with the lanes by their views. Keep that margin in mind when you
-  time the block by its views.
+* the content of the netlists and the GDS, which are checked only for the
+  level's module and supply connections. The SPEF files are the flow's, which
+  ``make check-parasitics`` finds equal to sign-off's. No DRC, LVS or timing
+  run reads the hand-off copies themselves.
 
-Timing across the lane boundary is judged by flat timing
-(``make check-flat-timing``), not by these views.
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The comparison above holds each view to its own level. ``make check-views``
+holds the lanes' views to flat timing across the hierarchy, on sign-off's
+netlists and parasitics of both levels (scripts/view_timing.tcl,
+scripts/view_agreement.py). In each mode and at the slow and fast corners it
+times the top once with the lanes by their views and once flat over the four
+routed lanes, and takes the worst setup and hold slack at every top port and
+every lane pin: a lane input at its check in the view and at the loads behind
+it in the lane, a lane output at the loads that it drives outside its lane.
+The port budgets count from the register nearest the mean clock arrival,
+which the lanes' own ``clk_ref`` registers would move in the flat design, so
+the view's session writes its constraints with the reference pins resolved
+and the flat session reads them. Every slack must lie within 5 ps of the
+flat one. The slow view given as the fast one fails the check (``make
+check-views-case``).
+
+In the release run of release 1.0.1 all 3,899 slacks of ``func`` and 3,897 of
+``shift`` lay within 4.2 ps at both corners, and the views were at most
+3.3 ps optimistic. The worst hold at the lanes' inputs at the fast corner
+was +0.1190 ns by the views and +0.1197 ns flat. runs/view_timing.rst gives
+the figures of release 1.0's views, which were up to 178 ps optimistic.
+
+A functional view cannot hold two kinds of path, which the check lists with
+their flat figures and leaves out of the bound. The lane's constraints bound
+``rst_lane_n`` by ``set_max_delay`` with no hold check, so its view has no
+removal arc there (flat +0.66 ns at the fast corner). In ``shift``,
+``test_mode`` takes ``rst_lane_n`` and the top's ``rst_dsp_n`` around the
+lane's reset synchronizers to every register, which the functional view
+leaves out. If you time the block by its views in a test mode, take those
+paths from flat timing or from the lane's own ``shift`` budgets.
+
+Flat timing itself (``make check-flat-timing``) judges every path across the
+lane boundary at both corners in both modes.
 
 Test
 ----

@@ -526,11 +526,15 @@ locked ceiling's allowance.
 Outline
 -------
 
-The outline is derived from the lane's synthesized cell area ``A`` at a lane
-utilization of 52%. Repair, scan and the clock tree grow the cells by a
-factor of 1.2, and the lane's two SRAMs add 230,370 um2. The lane is
-1,262.88 um wide, with a core 1,247.52 um wide inside margins of 7.68 um, so
-for ``A`` = 443,394 um2 at 16 taps::
+The lane's outline is fixed at 1,262.88 x 1,190.70 um, and the flow builds it
+at that size whatever the synthesized area, so that the top, its pins and its
+views keep the lane that they were built against. The utilization is held to
+52% instead: at most 52% of the lane's core after placement, and within one
+point of it after routing. The figure was derived once from the lane's
+synthesized cell area ``A`` at a lane utilization of 52%. Repair, scan and the
+clock tree grow the cells by a factor of 1.2, and the lane's two SRAMs add
+230,370 um2. The lane is 1,262.88 um wide, with a core 1,247.52 um wide inside
+margins of 7.68 um, so for ``A`` = 443,394 um2 at 16 taps::
 
     lane core area   = (1.2 x 443,394 + 230,370) / 0.52  = 1,466,236 um2
     lane core height = 1,466,236 / 1,247.52               = 1,175.32 um
@@ -570,7 +574,8 @@ present outline lies inside them.
      - at most 7,944,277 um2
 
 A row of the lane at this width is 4,774 um2, so the lane's goal leaves room
-for no further row: ``A`` above about 443,500 um2 breaks it. The routed lane
+for no further row. A later change that adds cells to the lane therefore
+raises its utilization and leaves the outline as it is. The routed lane
 of release 1.0 (commit 95f4129) holds 531,293 um2 of cells, 1.20 times ``A``, and fills
 51.9% of its core. The floorplan and clocking description gives the placement
 inside these outlines.

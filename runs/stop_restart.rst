@@ -202,3 +202,93 @@ largest restart latency was 7 samples. The lane clock pulse widths were not
 measured on the routed netlist: the gate-level runs carry no timing, and the
 clock monitor runs only in ``make check-lane-clock`` on the RTL. The gate
 cell's latch, which keeps each pulse whole, is the kit's cell in both.
+
+Lane clock gate timing
+----------------------
+
+Each lane clock leaves its own latch-based gate cell, the kit's
+``sg13g2_slgcp_1`` (``u_clock_reset.u_lane_gate0.u_cell`` to
+``u_lane_gate3.u_cell``). In the kit's Liberty its enable pin ``GATE`` has a
+setup and a hold check against the rising edge of its clock pin ``CLK``. The
+enable comes from the lane controller's ``gate_q`` register on ``clk_dsp``
+through an inverter and at most one buffer.
+
+``make lane-gate-slack`` times these checks with the layout tool's timer, in
+one session a corner so that the lane clocks take the latency of that corner
+alone. It reads what sign-off timed: the routed top's netlist and the
+parasitics that sign-off extracted from it, the kit's libraries and the
+lanes' timing views of the corner, and the functional constraints with
+propagated clocks. The figures are from the release run of release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Corner
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - ``u_lane_gate0``
+     - slow
+     - +4.394
+     - +3.332
+   * - ``u_lane_gate1``
+     - slow
+     - +5.926
+     - +2.133
+   * - ``u_lane_gate2``
+     - slow
+     - +5.758
+     - +2.183
+   * - ``u_lane_gate3``
+     - slow
+     - +4.295
+     - +3.358
+   * - ``u_lane_gate0``
+     - fast
+     - +6.890
+     - +1.245
+   * - ``u_lane_gate1``
+     - fast
+     - +7.445
+     - +0.803
+   * - ``u_lane_gate2``
+     - fast
+     - +7.401
+     - +0.802
+   * - ``u_lane_gate3``
+     - fast
+     - +6.850
+     - +1.258
+
+Sign-off's slack table of the same run lists the same 16 checks in the
+``func`` mode, and each agrees with the figures above within 2 ps (for
+example +4.392 ns for gate 0's setup and +3.357 ns for gate 3's hold at the
+slow corner). Its path
+reports show the gates only on the lane clock paths, not as endpoints. The
+script prints one line a gate::
+
+    u_clock_reset.u_lane_gate1.u_cell    fast      +7.445    +0.803  u_clock_reset.u_lane_control1.gate_q$_DFFE_PP1P_/Q
+    PASS lane_gate_slack_fast u_lane_gate0:6.890/1.245 u_lane_gate1:7.445/0.803 u_lane_gate2:7.401/0.802 u_lane_gate3:6.850/1.258
+
+The latch in the cell is transparent while ``CLK`` is low and holds while it
+is high, and ``GCLK`` is ``CLK`` and the latched enable. With setup and hold
+met, the enable settles before a rising edge of ``CLK`` and does not change
+until after it, so the latch output moves only while ``CLK`` is low and the
+gated clock passes whole high phases of ``clk_dsp`` or none. Together with
+the clock monitor's result at RTL, which used the same cell's model, this
+rules out a lane clock pulse shorter than half a period on the routed top at
+both corners. The smallest margin is the hold of lane 2's gate at the fast
+corner, +0.802 ns.
+
+The check was seen to fail on its bad case. ``make lane-gate-slack-case``
+adds an input delay of 13 ns on lane 2's ``gate_q`` output
+(``tests/cases/lane_gate_late_enable.sdc``), and the script stopped with::
+
+    FAIL lane_gate_slack_slow negative slack at u_clock_reset.u_lane_gate2.u_cell: u_lane_gate0:4.394/3.332 u_lane_gate1:5.926/2.133 u_lane_gate2:-2.311/2.183 u_lane_gate3:4.295/3.358
+
+The typical corner and the ``shift`` mode were not run. In ``shift`` the
+gates are held open by ``test_mode`` on ``SCE``. The width of the pulses
+after the gate, through the lane's own tree, is not part of this check.
+Sign-off's pulse-width check covers it, and the narrowest entry of its
+``func`` report at the slow corner is the low phase at ``u_lane0/clk_lane``,
+4.255 ns against the 0.390 ns that the pin needs.
