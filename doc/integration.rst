@@ -14,9 +14,9 @@ and time the block with, and the make target that writes each, are listed
 under `Hand-off views`_.
 
 Positions, pins and layers in these notes are read from the routed layout of
-release 1.0, commit 95f4129, and every figure comes from the release run:
+release 1.0.1, commit ce1c946, and every figure comes from the release run:
 ``make signoff SIGNOFF_OPTIONS=--release`` in a clean checkout of that
-commit, which gave SIGNOFF PASS at both levels (runs/release_1_0.rst). The
+commit, which gave SIGNOFF PASS at both levels (runs/release_1_0_1.rst). The
 clock figures come from ``make measure`` within that run and from each
 level's sign-off.
 
@@ -227,10 +227,10 @@ setup time from every path that enters it. A neighbour clocked earlier takes
 hold margin from every path that enters and setup time from every path that
 leaves. Repair the hold of such a difference on the neighbour's side, against
 the mean arrival in the hand-off. Note that the top's worst hold path on this
-layout enters at a port, from ``ref_data[7]`` to its port register with
-+0.087 ns at the fast corner (top sign-off), so a modulator clocked earlier
-than the block's mean ``clk_ref`` arrival by more than that needs hold repair
-on its side.
+layout enters at a port, from ``scan_in[17]`` with +0.062 ns at the fast
+corner (top sign-off), and the worst of the functional data ports is
+``ref_data[21]`` with +0.079 ns. A modulator clocked earlier than the block's
+mean ``clk_ref`` arrival by more than that needs hold repair on its side.
 
 Clocks
 ------
@@ -299,18 +299,18 @@ between one port register and the mean.
      - Run
    * - mean ``clk_dsp`` arrival at the top's 8 port registers, and their
        spread
-     - 4.551 ns, 0.061 ns
-     - 1.905 ns, 0.019 ns
-     - top sign-off (2.847 ns at the typical corner)
-   * - mean ``clk_ref`` arrival at the top's 29 port registers, and their
+     - 4.579 ns, 0.066 ns
+     - 1.914 ns, 0.028 ns
+     - top sign-off (2.861 ns at the typical corner)
+   * - mean ``clk_ref`` arrival at the top's 28 port registers, and their
        spread
-     - 1.393 ns, 0.009 ns
-     - 0.632 ns, 0.003 ns
+     - 1.537 ns, 0.036 ns
+     - 0.667 ns, 0.013 ns
      - top sign-off
    * - mean ``pclk`` arrival at the top's 328 port registers, and their
        spread
-     - 0.564 ns, 0.013 ns
-     - 0.252 ns, 0.009 ns
+     - 0.617 ns, 0.005 ns
+     - 0.266 ns, 0.006 ns
      - top sign-off
    * - lane's share, mean ``clk_lane`` arrival at the lane's 406 port
        registers, and their spread
@@ -322,37 +322,37 @@ between one port register and the mean.
      - 0.160 ns
      - lane sign-off
    * - largest clock slew at a register, typical corner
-     - top 66.9 ps, lane 53.0 ps
+     - top 67.3 ps, lane 53.0 ps
      -
      - sign-off of each level
    * - ``clk_dsp`` insertion to every flop and SRAM clock pin, lanes
        included
-     - 4.358 to 4.561 ns
-     - 1.868 to 1.981 ns
+     - 4.376 to 4.574 ns
+     - 1.863 to 1.962 ns
      - ``make measure-clocks``
    * - mean ``clk_dsp`` arrival at the lanes' port registers
-     - 4.450 ns
-     - 1.934 ns
+     - 4.447 ns
+     - 1.926 ns
      - ``make measure-clocks``
    * - lane's share, ``clk_lane`` pin to every flop and SRAM clock pin
      - 0.682 to 0.795 ns
      - 0.314 to 0.357 ns
      - ``make measure-clocks``
    * - ``clk_dsp`` latency at the ``clk_lane`` pins, and slew there
-     - 3.715 to 3.767 ns, up to 0.099 ns
-     - 1.597 to 1.624 ns, up to 0.045 ns
+     - 3.715 to 3.743 ns, up to 0.103 ns
+     - 1.588 to 1.605 ns, up to 0.047 ns
      - ``make measure-clocks``
    * - skew across the spine and all lanes, ``clk_dsp``, ``clk_ref`` and
        ``pclk``
-     - 0.203, 0.157 and 0.024 ns
-     - 0.113, 0.063 and 0.012 ns
+     - 0.198, 0.152 and 0.011 ns
+     - 0.099, 0.051 and 0.004 ns
      - ``make measure-clocks``
 
 The top's port registers on ``clk_dsp`` are its own registers behind its
 ``clk_dsp`` ports, such as the discard counters of ``lane<k>_in_valid`` and
 the ends of its own scan chains. The lane sample ports are registered inside
 the lanes, whose arrival is the latency at the ``clk_lane`` pin plus the
-lane's share, 4.450 ns on average at the slow corner. Balance the
+lane's share, 4.447 ns on average at the slow corner. Balance the
 demodulator's and the channelizer's port registers to that figure.
 
 ``clk_ref`` is nominally a third of ``clk_dsp``, so that one reference slot
@@ -497,25 +497,25 @@ modes at both corners.
    * - recovery, ``func``
      - +4.502 ns
      - +6.881 ns
-     - +3.140 ns
-     - +6.340 ns
+     - +3.789 ns
+     - +6.616 ns
    * - removal, ``func``
      - +0.348 ns
      - +0.100 ns
-     - +1.395 ns
-     - +0.520 ns
+     - +1.195 ns
+     - +0.450 ns
    * - recovery, ``shift``
      - +24.905 ns
      - +27.273 ns
-     - +18.687 ns
-     - +24.815 ns
+     - +18.995 ns
+     - +24.950 ns
    * - removal, ``shift``
      - +0.321 ns
      - +0.087 ns
-     - +0.371 ns
-     - +0.098 ns
+     - +0.393 ns
+     - +0.115 ns
 
-These figures come from each level's whole sign-off run of release 1.0, and
+These figures come from each level's whole sign-off run of release 1.0.1, and
 every recovery and removal item of both runs passed. The smallest margins are
 the removal checks in ``shift`` at the fast corner, from ``rst_lane_n`` to the
 lane's reset synchronizer and from ``rst_ref_n`` to the top's reference reset
@@ -604,7 +604,7 @@ bumps on such a package are commonly placed 150 to 250 um apart, and the
 array here has a pitch of 200 um. An array of that pitch, centred on the die, has 8 columns and
 24 rows, and ``VDD`` and ``VSS`` alternate along both. Each bump is joined to
 the nearest TopMetal2 strap of its net, which the strap pitch of 75.6 um keeps
-within 37.8 um of the bump's centre. The workload's 142.9 mW at 1.20 V is
+within 37.8 um of the bump's centre. The workload's 143.2 mW at 1.20 V is
 119 mA a net, or 1.24 mA a bump.
 
 .. list-table::
@@ -953,7 +953,7 @@ and it is not timed as a mode of its own. In functional operation both
 ``test_mode`` and ``scan_en`` must be 0.
 
 The flow writes each chain's length and its first and last flop to
-``build/flow/<level>/reports/scan_chains.txt``. In release 1.0 each lane has
+``build/flow/<level>/reports/scan_chains.txt``. In release 1.0.1 each lane has
 1,163 flops on each of its three ``clk_lane`` chains and 34 on its ``clk_ref``
 chain, and the top has 1,665 on each of its two ``clk_dsp`` chains, 104 on its
 ``clk_ref`` chain and 335 on its ``pclk`` chain. The longest chain sets the
@@ -1041,22 +1041,20 @@ every pending stamp refers to.
 Open items
 ----------
 
-Both levels are signed off at release 1.0. These items remain open.
+Both levels are signed off at release 1.0.1. These items remain open.
 
-* IR drop is computed with each grid fed over all its top straps, the
-  default of the sign-off command, not from real bump positions, which the
-  chip has not given yet. The drops are 0.063% and 0.050% in the lane and
-  0.086% at the top (VDD and VSS).
+* The drop rests on the bump array of section Supply feed, with ideal bumps.
+  The package, the bumps and your grid are not modelled.
 * The block is about 158,000 cells as synthesized against the planned
   84,000, at the smallest accepted tap count. The specification's section Size gives the
   counts.
 * Four mutants survive the testbench, though both levels pass the mutant
   bars. runs/mutants.rst gives each survivor and the reason why no test
   within the testbench's rules catches it.
-* Hold margins are small at the fast corner: +0.053 ns in flat timing, from
-  ``lane0_in_data[14]`` into lane 0, +0.072 ns in the lane, into the
-  snapshot SRAM's data input, and +0.087 ns in the top, from ``ref_data[7]``
-  to its port register. A neighbour whose registers are clocked earlier than
+* Hold margins are small at the fast corner: +0.061 ns in flat timing and
+  +0.062 ns in the top, from ``scan_in[17]``, +0.079 ns from ``ref_data[21]``
+  to its port register, and +0.072 ns in the lane, into the snapshot SRAM's
+  data input. A neighbour whose registers are clocked earlier than
   this block's mean arrival takes hold from the input paths, as the section
   Port budgets says.
 * Every testbench run drives ``clk_ref`` at exactly three ``clk_dsp``

@@ -372,3 +372,75 @@ and the fix is named in the last column.
      -
      -
      - release_1_0.rst
+   * - lane views at nominal RC against flat timing, release 1.0 layout
+     - 14f3de9
+     - block
+     - comparison, 3,521 to 3,619 of about 3,900 slacks outside 5 ps
+     -
+     -
+     - +0.053 flat, +0.087 by the views
+     -
+     -
+     -
+     -
+     - view_timing.rst
+   * - static drop, lane fed where the top's straps land, top from a 200 um bump array
+     - ce1c946
+     - both
+     - sign-off ir
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_feed.rst
+   * - static drop, top fed from the north and south edges alone
+     - 758bda1
+     - top
+     - sign-off ir, FAIL 11.703% and 7.698%
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_feed.rst
+   * - release 1.0.1, make signoff SIGNOFF_OPTIONS=--release, clean checkout
+     - ce1c946
+     - lane
+     - sign-off
+     - +0.901
+     - 0.00
+     - +0.072
+     - 0 (router)
+     - clean
+     - 35,941
+     - 531,293
+     - release_1_0_1.rst
+   * - release 1.0.1, make signoff SIGNOFF_OPTIONS=--release, clean checkout
+     - ce1c946
+     - top
+     - sign-off
+     - +0.931
+     - 0.00
+     - +0.062
+     - 0 (router)
+     - clean
+     - 36,303
+     - 556,293
+     - release_1_0_1.rst
+   * - flat timing, top with four routed lanes, and the views against it
+     - ce1c946
+     - block
+     - sign-off's extraction, views within 4.2 ps
+     - +0.900
+     - 0.00
+     - +0.061
+     -
+     -
+     -
+     -
+     - release_1_0_1.rst
