@@ -12,6 +12,9 @@ ROUTED_TOP := $(CURDIR)/$(TOP)
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
+# Read before the main makefile sets its own lists, so named here in full
+HANDOFF_LANE_SPEFS := $(foreach corner,slow typ fast,$(ROUTED_LANE)/parasitics/pcc_lane_$(corner).spef)
+HANDOFF_TOP_SPEFS := $(foreach corner,slow typ fast,$(ROUTED_TOP)/parasitics/tridymite_pcc_$(corner).spef)
 
 # Bounds, in ns, on how far a timing view may differ from its routed level:
 # optimistic by a rounding step at most, pessimistic by at most the largest
@@ -66,8 +69,9 @@ $(HANDOFF_LANE)/pcc_lane.gds: $(ROUTED_LANE)/6_final.gds $(ROUTED_LANE)/6_final.
 
 # A top whose inputs were taken before the lanes' views last changed was not
 # built against them. The stamps change only with their inputs' content.
+HANDOFF_TOP_STAMP ?= $(ROUTED_TOP)/2_floorplan.inputs
 $(HANDOFF_TOP)/tridymite_pcc.odb: $(ROUTED_TOP)/6_final.odb
-	@$(call handoff_fresh,$(ROUTED_TOP)/2_floorplan.inputs,$(ROUTED_LANE)/views.inputs)
+	@$(call handoff_fresh,$(HANDOFF_TOP_STAMP),$(ROUTED_LANE)/views.inputs)
 	@$(call handoff_copy,$<,$@)
 
 # The top's GDS holds the lanes' own
@@ -87,7 +91,7 @@ $(HANDOFF_LANE)/pcc_lane.lef $(HANDOFF_LANE_LIBS) &: $(ROUTED_LANE)/6_final.odb 
 
 # The top's are written the same way, with the lanes' views of the same corner
 $(HANDOFF_TOP)/tridymite_pcc.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/tridymite_pcc_$(corner).lib) &: \
-  $(ROUTED_TOP)/6_final.odb $(addprefix $(CURDIR)/,$(TOP_SPEFS)) $(HANDOFF_LANE_LIBS) flow/handoff_views.tcl flow/lib.tcl \
+  $(ROUTED_TOP)/6_final.odb $(HANDOFF_TOP_SPEFS) $(HANDOFF_LANE_LIBS) flow/handoff_views.tcl flow/lib.tcl \
   constraints/tridymite_pcc_func.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "views of tridymite_pcc at the $$corner corner"; \
@@ -134,11 +138,11 @@ define handoff_sdc
 	done
 endef
 
-$(HANDOFF_LANE)/pcc_lane_%.sdc: $(ROUTED_LANE)/6_final.odb $(addprefix $(CURDIR)/,$(LANE_SPEFS)) constraints/pcc_lane_%.sdc \
+$(HANDOFF_LANE)/pcc_lane_%.sdc: $(ROUTED_LANE)/6_final.odb $(HANDOFF_LANE_SPEFS) constraints/pcc_lane_%.sdc \
   flow/handoff_sdc.tcl flow/lib.tcl
 	$(call handoff_sdc,pcc_lane,$(LANE),$(HANDOFF_LANE),$*)
 
-$(HANDOFF_TOP)/tridymite_pcc_%.sdc: $(ROUTED_TOP)/6_final.odb $(addprefix $(CURDIR)/,$(TOP_SPEFS)) constraints/tridymite_pcc_%.sdc \
+$(HANDOFF_TOP)/tridymite_pcc_%.sdc: $(ROUTED_TOP)/6_final.odb $(HANDOFF_TOP_SPEFS) constraints/tridymite_pcc_%.sdc \
   $(HANDOFF_LANE_LIBS) \
   flow/handoff_sdc.tcl flow/lib.tcl
 	$(call handoff_sdc,tridymite_pcc,$(TOP),$(HANDOFF_TOP),$*)
@@ -161,13 +165,13 @@ handoff_compare = failed=0; \
   done; \
   [ $$failed -eq 0 ]
 
-$(HANDOFF_LANE)/compare.passed: $(ROUTED_LANE)/6_final.odb $(addprefix $(CURDIR)/,$(LANE_SPEFS)) $(HANDOFF_LANE)/pcc_lane.lef \
+$(HANDOFF_LANE)/compare.passed: $(ROUTED_LANE)/6_final.odb $(HANDOFF_LANE_SPEFS) $(HANDOFF_LANE)/pcc_lane.lef \
   $(HANDOFF_LANE_LIBS) \
   flow/handoff_compare.tcl flow/lib.tcl constraints/pcc_lane_func.sdc
 	@$(call handoff_compare,pcc_lane,$(LANE),$(HANDOFF_LANE),$(HANDOFF_LANE)/logs,$(HANDOFF_CORNERS))
 	@touch $@
 
-$(HANDOFF_TOP)/compare.passed: $(ROUTED_TOP)/6_final.odb $(addprefix $(CURDIR)/,$(TOP_SPEFS)) $(HANDOFF_TOP)/tridymite_pcc.lef \
+$(HANDOFF_TOP)/compare.passed: $(ROUTED_TOP)/6_final.odb $(HANDOFF_TOP_SPEFS) $(HANDOFF_TOP)/tridymite_pcc.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/tridymite_pcc_$(corner).lib) $(HANDOFF_LANE_LIBS) \
   flow/handoff_compare.tcl flow/lib.tcl constraints/tridymite_pcc_func.sdc
 	@$(call handoff_compare,tridymite_pcc,$(TOP),$(HANDOFF_TOP),$(HANDOFF_TOP)/logs,$(HANDOFF_CORNERS))

@@ -1,4 +1,4 @@
-include = ["signoff/tridymite_pcc.limits.toml", "signoff/tridymite_pcc.feed_$feed.toml"]
+include = ["signoff/tridymite_pcc.limits.toml", "signoff/tridymite_pcc.common.toml", "signoff/tridymite_pcc.feed_$feed.toml"]
 design = "designs/tridymite_pcc.json"
 patience = 4
 
@@ -10,84 +10,3 @@ feed = "bumps"
 synth = "build/flow/tridymite_pcc/1_synth.v"
 def = "build/flow/tridymite_pcc/6_final.def"
 gds = "build/flow/tridymite_pcc/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tridymite_pcc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tridymite_pcc_shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "pcc_lane"
-lef = "build/flow/pcc_lane/abstract/pcc_lane.lef"
-gds = "build/flow/pcc_lane/6_final.gds"
-lib = { slow = "build/flow/pcc_lane/abstract/pcc_lane_slow.lib", typical = "build/flow/pcc_lane/abstract/pcc_lane_typ.lib", fast = "build/flow/pcc_lane/abstract/pcc_lane_fast.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# Scan ports in func, by the domain of their chain as the constraints budget them
-[[timing.port]]
-name = ["scan_in[3]", "scan_in[7]", "scan_in[11]", "scan_in[15]", "scan_in[18]", "scan_out[3]", "scan_out[7]", "scan_out[11]", "scan_out[15]", "scan_out[18]"]
-modes = ["func"]
-input_ns = [0.0, 11.0]
-output_ns = [0.0, 11.0]
-
-[[timing.port]]
-name = ["scan_in[19]", "scan_out[19]"]
-modes = ["func"]
-input_ns = [0.0, 9.0]
-output_ns = [0.0, 9.0]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 3.5]
-output_ns = [0.0, 3.5]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[allow]]
-what = "unread_input"
-names = ["apb_addr[0]", "apb_addr[1]"]
-reason = "accesses are 32 bits wide, so the interface ignores the byte address bits 1:0"
-
-# Crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.request_q", "u_apb_regs.apb_alive_q", "u_apb_regs.u_dsp_side.ack_q", "u_apb_regs.u_dsp_side.ready_q", "u_refin.first_q", "u_refin.full_q", "u_refin.locked_q", "u_refin.order_toggle_q", "u_refin.slot_gray_q"]
-reason = "request and acknowledge toggles of the APB bridge, the bridge's link state, and the reference input's lock flags and Gray-coded slot count, each through a two-stage pcc_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.hold_op_q", "u_apb_regs.hold_lane_q", "u_apb_regs.hold_data_q", "u_apb_regs.lane_mu_q", "u_apb_regs.lane_main_tap_q", "u_apb_regs.loop_lag_q", "u_apb_regs.loop_gain_t_q", "u_apb_regs.loop_gain_p_q", "u_apb_regs.loop_freq0_q", "u_apb_regs.loop_enable_q", "u_apb_regs.loop_drift0_q", "u_apb_regs.u_dsp_side.error_q", "u_apb_regs.u_dsp_side.response_q"]
-reason = "held request, settings and response words of the bridge, stable from before the synchronized toggle that enables their capture until it is acknowledged"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_dsp_n", "rst_ref_n", "presetn"]
-modes = ["func"]
-reason = "each reset port is asserted asynchronously and released through its own pcc_reset_sync"
