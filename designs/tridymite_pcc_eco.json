@@ -76,17 +76,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=reset_dsp",
-      "+test=reset_ref",
-      "+test=reset_apb",
-      "+test=reset_lane",
-      "+test=ref_gap",
-      "+test=window",
-      "+test=apb",
-      "+test=stamps",
-      "+test=latency",
-      "+test=ref_lost"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=reset_dsp +cases=build/eco/src/tests/cases",
+      "+test=reset_ref +cases=build/eco/src/tests/cases",
+      "+test=reset_apb +cases=build/eco/src/tests/cases",
+      "+test=reset_lane +cases=build/eco/src/tests/cases",
+      "+test=ref_gap +cases=build/eco/src/tests/cases",
+      "+test=window +cases=build/eco/src/tests/cases",
+      "+test=apb +cases=build/eco/src/tests/cases",
+      "+test=stamps +cases=build/eco/src/tests/cases",
+      "+test=latency +cases=build/eco/src/tests/cases",
+      "+test=ref_lost +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

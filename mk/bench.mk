@@ -12,7 +12,7 @@ ifndef BENCH_RTL
 BENCH_RTL := $(shell python3 -c 'import json; print(*json.load(open("$(BENCH_DESIGN)"))["files"])')
 endif
 ifndef BENCH_TESTS
-BENCH_TESTS := $(shell python3 -c 'import json; print(*[p.split("=")[1] for p in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]])')
+BENCH_TESTS := $(shell python3 -c 'import json; print(*[p.split()[0].split("=")[1] for p in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]])')
 endif
 BENCH_SEED ?= 1
 
