@@ -306,7 +306,8 @@ read data 0. A write to a read-only register ends with PSLVERR.
      - RO, W1C
      - 0
      - bit 0 running, bit 1 window_ok, bit 2 window_error (W1C), bit 3
-       ref_order_error (W1C), bit 4 locked
+       ref_order_error (W1C), bit 4 locked, bit 5 ref_lost (W1C, from
+       release 1.1)
    * - 0x028
      - ``FRAME_COUNT``
      - RW

@@ -171,6 +171,20 @@ B is read on ``clk_lane``, one read a cycle.
 count. With the bench's clocks (``clk_ref`` period exactly three ``clk_dsp``
 periods), ``Sw`` advances by exactly one per frame.
 
+Reference loss (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the sticky status bit ``ref_lost`` (``LOOP_STATUS`` bit 5).
+It is set in the ``clk_dsp`` cycle after ``locked``, as crossed into
+``clk_dsp``, falls from 1 to 0, which happens only when ``rst_ref_n`` resets
+the reference domain alone. Software that polls ``LOOP_STATUS`` learns in
+this way of a reference reset that it missed, and seeds the loop again. The
+bit follows the rules of ``window_error`` and ``ref_order_error``: a write of
+1 to bit 5 clears it, a fall of ``locked`` in the same cycle as the clear
+wins, and ``rst_dsp_n`` clears it. It was made as an ECO on the routed top
+of release 1.0.1, whose RTL stays frozen, with the RTL change as a patch
+(runs/eco_1_1.rst).
+
 Window check
 ~~~~~~~~~~~~
 
@@ -658,14 +672,17 @@ Resets alone
 * ``rst_dsp_n`` alone: every ``clk_dsp`` register and every lane's DSP logic is
   reset, the frame counter restarts at 0, pending commands are cleared,
   every lane runs, the power SRAMs are swept, and the settings are taken again
-  from the register file. The loop seeds again when it runs.
+  from the register file. The loop seeds again when it runs. From release
+  1.1 it also clears ``ref_lost``.
 * ``rst_ref_n`` alone: the reference input unlocks and stops writing, which
   makes the loop stop (``loop_valid`` 0) within a frame of the crossing. After
   the release and the first valid reference sample the input locks with ``S``
-  at 0 and the loop seeds again. Lanes keep their coefficients.
+  at 0 and the loop seeds again. Lanes keep their coefficients. From release
+  1.1 the fall of the crossed ``locked`` sets ``ref_lost``.
 * ``presetn`` alone: the settings return to their reset values and the APB
   side of the bridge is idle. The ``clk_dsp`` side keeps the settings it holds
-  until the next write or ``rst_dsp_n``, so traffic is not disturbed.
+  until the next write or ``rst_dsp_n``, so traffic is not disturbed. It
+  leaves ``ref_lost`` as it is.
 * A lane reset command: as under `Lane control`_.
 
 No port accepts a transfer while the logic behind it is in reset: APB
