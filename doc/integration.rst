@@ -986,7 +986,10 @@ passes while ``Sw - a`` is at least 4 and at most ``506 - TAPS`` slots (490
 at the 16 taps built), and once the reference has run ``Sw - a + TAPS + 3`` slots
 since it locked. Choose the lag well inside that range, because the loop moves
 the read position afterwards. ``LOOP_STATUS`` bit 2 (window_error) records a
-failed check while the loop runs.
+failed check while the loop runs. From release 1.1, bit 5 (ref_lost) records
+that ``rst_ref_n`` reset the reference input since you last cleared the bit.
+Write 1 to bit 5 to clear it. The loop seeds again by itself once the input
+has locked, and ``LOOP_SEED`` and ``LOOP_SEED_FRAME`` then give the new seed.
 
 Stopping, restarting and resetting a lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
