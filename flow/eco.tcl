@@ -108,14 +108,14 @@ proc eco_leaf_net {x0 y0 pattern pin drivers limit} {
   return $best
 }
 
-# Hang each added register on the clock and reset leaf nets nearest to its
-# place, once that is known
+# Hang each added register on the clock, reset and shift enable leaf nets
+# nearest to its place, once that is known
 proc eco_clock_reset {neighbours clock_drivers fanout} {
   foreach inst $::eco_added {
     if {[$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] ne "NULL"} continue
     lassign [$inst getLocation] x y
     puts "register [string map [list "\\" ""] [$inst getName]]"
-    foreach pin {CLK RESET_B} drivers [list $clock_drivers ""] {
+    foreach pin {CLK RESET_B SCE} drivers [list $clock_drivers "" ""] {
       set net [eco_leaf_net $x $y $neighbours $pin $drivers $fanout]
       eco_connect [$inst findITerm $pin] $net
       eco_touch $net
@@ -128,6 +128,8 @@ proc eco_registers {registers boundary} {
   set block [ord::get_db_block]
   foreach {name master pins} [concat {*}$registers] {
     if {[$block findInst $name] ne "NULL"} continue
+    # The scan twin, so that the register joins a chain
+    set master [regsub {^sg13g2_df} $master sg13g2_sdf]
     set lib_master [[ord::get_db] findMaster $master]
     if {$lib_master eq "NULL"} { eco_fail "no master $master" }
     set inst [odb::dbInst_create $block $lib_master $name]
@@ -269,7 +271,19 @@ proc eco_place_repair {design_margin setup_margin hold_margin neighbours clock_d
     }
   }
 
-  # Lock the start cells and hold them from repair
+  eco_scan_stitch $neighbours $::eco_chains_in $::eco_chains_out
+
+  # Lock the start cells and hold them from repair. The leaf nets of the
+  # flow's reset and shift enable trees that took a new register may be
+  # buffered towards it, so they leave dont_touch meanwhile.
+  set freed {}
+  foreach name [dict keys $::eco_touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net isDoNotTouch] && [$net getSigType] ne "CLOCK"} {
+      $net setDoNotTouch 0
+      lappend freed $net
+    }
+  }
   set held {}
   dict for {inst state} $status {
     if {$state ni {LOCKED FIRM COVER}} { $inst setPlacementStatus LOCKED }
@@ -291,6 +305,9 @@ proc eco_place_repair {design_margin setup_margin hold_margin neighbours clock_d
 
   # Release the start cells as they were, and list every added cell
   foreach inst $held { $inst setDoNotTouch 0 }
+  foreach net $freed {
+    if {![catch {$net getName}]} { $net setDoNotTouch 1 }
+  }
   dict for {inst state} $status {
     $inst setPlacementStatus $state
   }
@@ -303,4 +320,108 @@ proc eco_place_repair {design_margin setup_margin hold_margin neighbours clock_d
   }
   check_placement -verbose
   puts "placed and repaired: [llength $::eco_added] cells added"
+}
+
+# The net that a register's output drives, and the register on it whose shift
+# input it feeds, if any
+proc eco_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+proc eco_next_in_chain {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# What a chain reaches from a net, through buffers and hold delays: the next
+# register on its shift input, a scan output port, or nothing
+proc eco_scan_successor {net depth} {
+  if {$net eq "NULL" || $depth > 6} { return "" }
+  foreach bterm [$net getBTerms] { return [list port [$bterm getName]] }
+  set next [eco_next_in_chain $net]
+  if {$next ne ""} { return [list inst $next] }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} continue
+    set found [eco_scan_successor [eco_output_net $inst] [expr {$depth + 1}]]
+    if {$found ne ""} { return $found }
+  }
+  return ""
+}
+
+# Scan output port that a chain reaches from a register
+proc eco_chain_end {inst} {
+  for {set step 0} {$step < 10000} {incr step} {
+    set found [eco_scan_successor [eco_output_net $inst] 0]
+    if {$found eq ""} { return "" }
+    lassign $found kind object
+    if {$kind eq "port"} { return $object }
+    set inst $object
+  }
+  return ""
+}
+
+# Put the added scan registers into the chain of the nearest register of
+# their unit, between it and the next, and write the chain report with that
+# chain longer by as many
+proc eco_scan_stitch {neighbours report_in report_out} {
+  set block [ord::get_db_block]
+  set added [lmap inst $::eco_added {
+    expr {[$inst findITerm SCD] ne "NULL" && [[$inst findITerm SCD] getNet] eq "NULL" ? $inst : [continue]}
+  }]
+  if {![llength $added]} return
+  lassign [[lindex $added 0] getLocation] x0 y0
+  set best ""
+  set nearest Inf
+  foreach inst [$block getInsts] {
+    if {$inst in $::eco_added || [$inst findITerm SCD] eq "NULL"} continue
+    if {![string match $neighbours [string map [list "\\" ""] [$inst getName]]]} continue
+    set net [eco_output_net $inst]
+    if {$net eq "NULL" || [eco_next_in_chain $net] eq ""} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set best $inst
+    }
+  }
+  if {$best eq ""} { eco_fail "no register of $neighbours has a successor in a chain" }
+  set previous [eco_output_net $best]
+  set successor [eco_next_in_chain $previous]
+  set port [eco_chain_end $best]
+  if {$port eq ""} { eco_fail "the chain through [$best getName] reaches no scan output" }
+
+  # Splice the new registers in between the two
+  eco_disconnect [$successor findITerm SCD]
+  foreach inst $added {
+    eco_connect [$inst findITerm SCD] $previous
+    eco_touch $previous
+    set previous [eco_output_net $inst]
+  }
+  eco_connect [$successor findITerm SCD] $previous
+  eco_touch $previous
+  puts "stitched [llength $added] registers between [string map [list "\\" ""] [$best getName]] and [string map [list "\\" ""] [$successor getName]], on the chain to $port"
+
+  # Chain report of the ECO
+  set file [open $report_in]
+  set lines [split [string trimright [read $file] \n] \n]
+  close $file
+  set found 0
+  set out [open $report_out w]
+  foreach line $lines {
+    set fields [split $line " "]
+    if {[lindex $fields 1] eq $port} {
+      set fields [lreplace $fields 3 3 [expr {[lindex $fields 3] + [llength $added]}]]
+      incr found
+    }
+    puts $out [join $fields " "]
+  }
+  close $out
+  if {$found != 1} { eco_fail "the chain report $report_in has $found lines for $port" }
 }

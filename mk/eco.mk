@@ -86,7 +86,8 @@ $(ECO_TOP)/cones.tcl: $(ECO_TOP)/cones.inputs
 # The cones copied into the released database, placed, routed and filled
 ECO_FLOW := flow/lib.tcl flow/eco.tcl flow/tridymite_pcc/eco.tcl flow/tridymite_pcc/setup.tcl flow/tridymite_pcc/eco_setup.tcl
 
-$(ECO_TOP)/6_eco.inputs: $(ECO_TOP)/cones.tcl $(TOP)/6_final.odb $(ECO_FLOW) constraints/tridymite_pcc_func.sdc \
+$(ECO_TOP)/6_eco.inputs: $(ECO_TOP)/cones.tcl $(TOP)/6_final.odb $(TOP)/reports/scan_chains.txt $(ECO_FLOW) \
+  constraints/tridymite_pcc_func.sdc \
   $(ECO_LIBS) $(ECO_LANE_VIEWS) FORCE
 	$(call stamp,$(THREADS))
 
@@ -119,11 +120,9 @@ eco-route: $(ECO_TOP)/6_final.odb
 eco: $(ECO_TOP)/6_final.gds $(ECO_SPEFS) $(ECO_SRC)/cases.done
 
 # The project's checks on the ECO's database and the patched sources, as on
-# the released top, after the ECO's sign-off. The ECO leaves the scan chains
-# as they were, so their description is the released top's.
+# the released top, after the ECO's sign-off
 ECO_CHECKED := build/signoff/tridymite_pcc_eco
 eco-checks:
-	@mkdir -p $(ECO_TOP)/reports && cp $(TOP)/reports/scan_chains.txt $(ECO_TOP)/reports/scan_chains.txt
 	$(MAKE) --no-print-directory checks check-flat-timing check-parasitics check-views broadcast-paths lane-gate-slack \
 	  TOP=$(ECO_TOP) CHECKS=$(ECO)/checks CHECKS_ROUTED_tridymite_pcc=$(ECO_CHECKED) GATES=$(ECO)/checks/gates \
 	  GATES_ROUTED=$(ECO_CHECKED) BENCH_DESIGN=$(ECO_DESIGN) BENCH_SOURCES=$(ECO_SRC)/tb/pcc_tb.sv

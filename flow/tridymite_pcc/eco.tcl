@@ -20,6 +20,10 @@ foreach {layers share} $route_adjustments {
 }
 set start_cells [llength [[ord::get_db_block] getInsts]]
 
+# Chain report of the released top, and the ECO's
+set ::eco_chains_in [file dirname $::env(ECO_START)]/reports/scan_chains.txt
+set ::eco_chains_out $flow_dir/reports/scan_chains.txt
+
 # Open the routes for edits, then copy the cones of the resynthesized netlist
 global_route -start_incremental
 source $::env(ECO_CONES)
