@@ -37,16 +37,16 @@ tridymite_pcc_eco,bench_cycles_per_sample,12
 tridymite_pcc_eco,bench_loop_latency_cycles,20
 tridymite_pcc_eco,bench_restart_latency_samples,7
 tridymite_pcc_eco,bench_restarts_per_lane,21
-tridymite_pcc_eco,cell_area_um2,558222
+tridymite_pcc_eco,cell_area_um2,558327
 tridymite_pcc_eco,core_area_um2,7.82166e+06
 tridymite_pcc_eco,die_area_um2,7.89742e+06
 tridymite_pcc_eco,excepted_endpoints,1358
 tridymite_pcc_eco,exceptions,20
-tridymite_pcc_eco,hold_slack_ns,0.06133
+tridymite_pcc_eco,hold_slack_ns,0.061475
 tridymite_pcc_eco,max_delays_ns,94.7215
 tridymite_pcc_eco,period_ns,8.6805
-tridymite_pcc_eco,power_mw,143.308
-tridymite_pcc_eco,setup_slack_ns,0.301513
+tridymite_pcc_eco,power_mw,143.31
+tridymite_pcc_eco,setup_slack_ns,0.22327
 tridymite_pcc_eco,synth_cells,29055
-tridymite_pcc_eco,timed_endpoints,24527
-tridymite_pcc_eco,wire_length_um,3.6913e+06
+tridymite_pcc_eco,timed_endpoints,24531
+tridymite_pcc_eco,wire_length_um,3.6938e+06

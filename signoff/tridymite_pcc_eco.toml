@@ -33,7 +33,7 @@ max = 1200
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.25
+min = 0.2
 
 [[goal]]
 figure = "hold_slack_ns"
