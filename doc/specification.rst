@@ -16,9 +16,11 @@ fusion estimator, the reference input, the APB register file and the clock and
 reset controller. Ports and registers are listed in the interface description
 (doc/interface.rst). Chip integration is described in doc/integration.rst.
 
-Release 1.0.1 of the block is commit ce1c946, signed off at both levels at
-the targets of this specification (runs/release_1_0_1.rst). It has the RTL
-of release 1.0 (commit 95f4129) with timing views, drop analysis and lane
+Release 1.1 of the block is commit 0bf2d9e, signed off at both levels and as
+an ECO on the routed top at the targets of this specification
+(runs/release_1_1.rst). It adds the reference-loss bit of section Reference
+loss. Release 1.0.1 is commit ce1c946 (runs/release_1_0_1.rst), with the RTL
+of release 1.0 (commit 95f4129) and timing views, drop analysis and lane
 outline settled as the design review's findings H1 to H7 describe.
 
 This document is the reference for the RTL, the reference model (``model/``)

@@ -38,7 +38,7 @@ signoff: flow
 EXCERPTS_RUN ?= commit $(shell git rev-parse --short HEAD)
 .PHONY: excerpts
 excerpts:
-	@for level in pcc_lane tridymite_pcc; do \
+	@for level in pcc_lane tridymite_pcc tridymite_pcc_eco; do \
 	  python3 scripts/signoff_excerpts.py $$level build/signoff/$$level/report.json \
 	    "the whole sign-off run of $$level at $(EXCERPTS_RUN)" || exit 1; \
 	done

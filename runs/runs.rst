@@ -444,3 +444,39 @@ and the fix is named in the last column.
      -
      -
      - release_1_0_1.rst
+   * - release 1.1 ECO, first whole sign-off, registers plain flops
+     - 3118cf6
+     - top (ECO)
+     - sign-off PASS; scan flush then failed on 2 flops without scan
+     - +0.302
+     - 0.00
+     - +0.061
+     - 0 (router)
+     - clean
+     -
+     -
+     - eco_1_1.rst
+   * - release 1.1 ECO, registers in chain 17, whole sign-off
+     - d59c6bf
+     - top (ECO)
+     - sign-off, FAIL on the 0.25 ns setup goal only
+     - +0.223
+     - 0.00
+     - +0.061
+     - 0 (router)
+     - clean
+     -
+     -
+     - eco_1_1.rst
+   * - release 1.1, make signoff SIGNOFF_OPTIONS=--release, clean checkout
+     - 0bf2d9e
+     - top (ECO)
+     - sign-off
+     - +0.223
+     - 0.00
+     - +0.061
+     - 0 (router)
+     - clean
+     -
+     -
+     - release_1_1.rst
