@@ -46,7 +46,6 @@ LANE := $(FLOW)/pcc_lane
 TOP := $(FLOW)/tridymite_pcc
 
 include tools/tools.mk
--include mk/*.mk
 
 .PHONY: all flow lane top ci FORCE
 all: flow
@@ -459,3 +458,6 @@ FORCE:
 # them: log. The caller exports FLOW_LEVEL and FLOW_DIR.
 extract = mkdir -p $(dir $(1)) && openroad -exit -no_splash -threads $(THREADS) flow/parasitics.tcl > $(1) 2>&1 \
   || { tail -5 $(1); echo "failed: flow/parasitics.tcl, log $(1)"; exit 1; }; grep '^wrote' $(1)
+
+# Goals of their own, read once every list above is set
+-include mk/*.mk

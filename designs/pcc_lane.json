@@ -58,7 +58,8 @@
       "+test=window",
       "+test=apb",
       "+test=stamps",
-      "+test=latency"
+      "+test=latency",
+      "+test=ref_lost"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,30 +1,21 @@
-# Release 1.1: the reference-loss bit as an ECO on the released top
-
-# This file is read before the main makefile has set its kit and view lists,
-# so the prerequisites below name their files in full.
-ECO_LANE_VIEWS := $(LANE)/abstract/pcc_lane.lef $(foreach corner,slow typ fast,$(LANE)/abstract/pcc_lane_$(corner).lib)
-ECO_KIT_VIEWS := $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_slow) $(SRAM_LIB_slow)
-ECO_LIBS := $(CELL_LIB_slow) $(SRAM_LIB_slow) $(CELL_LIB_fast) $(SRAM_LIB_fast)
-ECO_RCX := $(KIT_PLATFORM)/rcx_patterns.rules
+# ECO of a change on the routed top
 
 # The frozen sources stay as they are. Each patch in eco/ is applied to a copy
-# in the build folder, from which the ECO's synthesis, testbench and model run.
+# in the build folder, from which the ECO's synthesis runs. Release 1.1 was
+# built this way, and its patches are now part of the sources.
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := $(wildcard rtl/*.sv tb/*.sv model/*.py model/*.rst) $(shell find tests/cases -type f 2>/dev/null)
-ECO_TESTS := ref_lost
-ECO_DESIGN := designs/tridymite_pcc_eco.json
+ECO_COPIED := $(wildcard rtl/*.sv)
 
-ECO_GOALS := eco-src eco-cases eco-bench eco-synth eco-cones eco-route eco eco-checks eco-handoff
+ECO_GOALS := eco-src eco-synth eco-cones eco-route eco
 .PHONY: $(ECO_GOALS)
 
 # Patched copy of the sources -------------------------------------------------
 
 $(ECO_SRC)/patched: $(ECO_PATCHES) $(ECO_COPIED)
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
-	@cp -r rtl tb model $(ECO_SRC)/
-	@cp -r tests/cases $(ECO_SRC)/tests/
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; \
 	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || { echo "FAIL eco: $$patch does not apply"; exit 1; }; \
@@ -33,27 +24,13 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(ECO_COPIED)
 
 eco-src: $(ECO_SRC)/patched
 
-# Runs of the ECO's directed tests, from the patched model
-$(ECO_SRC)/cases.done: $(ECO_SRC)/patched
-	@echo "writing the runs $(ECO_TESTS) from the patched model"
-	@cd $(ECO_SRC) && python3 model/generate.py --out tests/cases $(ECO_TESTS) > generate.log 2>&1 \
-	  || { tail -20 generate.log; echo "FAIL eco: the patched model did not write $(ECO_TESTS)"; exit 1; }
-	@touch $@
-
-eco-cases: $(ECO_SRC)/cases.done
-
-# Every run of the patched testbench on the patched RTL
-eco-bench: $(ECO_SRC)/cases.done
-	$(MAKE) --no-print-directory bench BENCH=$(ECO)/bench BENCH_DESIGN=$(ECO_DESIGN) \
-	  BENCH_CASES=$(ECO_SRC)/tests/cases BENCH_SOURCES=$(ECO_SRC)/tb/pcc_tb.sv
-
 # Synthesis of the patched top -------------------------------------------------
 
 ECO_TOP := $(ECO)/tridymite_pcc
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 $(ECO_RTL): $(ECO_SRC)/patched ;
 
-$(ECO_TOP)/1_synth.inputs: $(ECO_RTL) constraints/tridymite_pcc_func.sdc tools/synth.tcl $(ECO_KIT_VIEWS) FORCE
+$(ECO_TOP)/1_synth.inputs: $(ECO_RTL) constraints/tridymite_pcc_func.sdc tools/synth.tcl $(KIT_VIEWS) FORCE
 	$(call stamp,$(SYNTH_SETTINGS))
 
 $(ECO_TOP)/1_synth.v: $(ECO_TOP)/1_synth.inputs
@@ -73,7 +50,7 @@ eco-synth: $(ECO_TOP)/1_synth.v
 # ECO on the released routed top ------------------------------------------------
 
 # Fan-in cones of the changed registers in the patched netlist
-$(ECO_TOP)/cones.inputs: $(ECO_TOP)/1_synth.v flow/eco_cones.tcl flow/tridymite_pcc/eco_setup.tcl $(ECO_LANE_VIEWS) FORCE
+$(ECO_TOP)/cones.inputs: $(ECO_TOP)/1_synth.v flow/eco_cones.tcl flow/tridymite_pcc/eco_setup.tcl $(LANE_VIEWS) FORCE
 	$(call stamp,$(THREADS))
 
 $(ECO_TOP)/cones.tcl: $(ECO_TOP)/cones.inputs
@@ -88,7 +65,7 @@ ECO_FLOW := flow/lib.tcl flow/eco.tcl flow/tridymite_pcc/eco.tcl flow/tridymite_
 
 $(ECO_TOP)/6_eco.inputs: $(ECO_TOP)/cones.tcl $(TOP)/6_final.odb $(TOP)/reports/scan_chains.txt $(ECO_FLOW) \
   constraints/tridymite_pcc_func.sdc \
-  $(ECO_LIBS) $(ECO_LANE_VIEWS) FORCE
+  $(LIBS_BOTH) $(LANE_VIEWS) FORCE
 	$(call stamp,$(THREADS))
 
 $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v &: $(ECO_TOP)/6_eco.inputs
@@ -106,7 +83,7 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(LANE)/6_final.gds $(LANE)/abstr
 ECO_SPEFS := $(foreach corner,slow typ fast,$(ECO_TOP)/parasitics/tridymite_pcc_$(corner).spef)
 
 $(ECO_TOP)/parasitics.inputs: $(ECO_TOP)/6_final.def $(LANE)/abstract/pcc_lane.lef flow/parasitics.tcl $(CELL_LEF) \
-  $(SRAM_LEF) $(ECO_RCX) FORCE
+  $(SRAM_LEF) $(FLOW_RCX) FORCE
 	$(call stamp,$(THREADS) $(FLOW_CAP_SCALE))
 
 $(ECO_SPEFS) &: $(ECO_TOP)/parasitics.inputs
@@ -114,23 +91,10 @@ $(ECO_SPEFS) &: $(ECO_TOP)/parasitics.inputs
 	@export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(ECO_TOP) FLOW_LANE_VIEWS=$(LANE)/abstract; \
 	  $(call extract,$(ECO_TOP)/logs/7_parasitics.log)
 
-.PHONY: eco-cones eco-route eco eco-checks eco-handoff
+.PHONY: eco-cones eco-route eco
 eco-cones: $(ECO_TOP)/cones.tcl
 eco-route: $(ECO_TOP)/6_final.odb
-eco: $(ECO_TOP)/6_final.gds $(ECO_SPEFS) $(ECO_SRC)/cases.done
-
-# The project's checks on the ECO's database and the patched sources, as on
-# the released top, after the ECO's sign-off
-ECO_CHECKED := build/signoff/tridymite_pcc_eco
-eco-checks:
-	$(MAKE) --no-print-directory checks check-flat-timing check-parasitics check-views broadcast-paths lane-gate-slack \
-	  TOP=$(ECO_TOP) CHECKS=$(ECO)/checks CHECKS_ROUTED_tridymite_pcc=$(ECO_CHECKED) GATES=$(ECO)/checks/gates \
-	  GATES_ROUTED=$(ECO_CHECKED) BENCH_DESIGN=$(ECO_DESIGN) BENCH_SOURCES=$(ECO_SRC)/tb/pcc_tb.sv
-
-# Hand-off views of release 1.1 from the ECO's database
-eco-handoff:
-	$(MAKE) --no-print-directory handoff-pcc_lane handoff-tridymite_pcc TOP=$(ECO_TOP) HANDOFF=build/handoff/release_1_1 \
-	  HANDOFF_TOP_STAMP=$(CURDIR)/$(ECO_TOP)/6_eco.inputs
+eco: $(ECO_TOP)/6_final.gds $(ECO_SPEFS)
 
 # Leave the project's default goal to the main makefile
 ifneq ($(filter $(.DEFAULT_GOAL),$(ECO_GOALS)),)

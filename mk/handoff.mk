@@ -12,9 +12,8 @@ ROUTED_TOP := $(CURDIR)/$(TOP)
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
-# Read before the main makefile sets its own lists, so named here in full
-HANDOFF_LANE_SPEFS := $(foreach corner,slow typ fast,$(ROUTED_LANE)/parasitics/pcc_lane_$(corner).spef)
-HANDOFF_TOP_SPEFS := $(foreach corner,slow typ fast,$(ROUTED_TOP)/parasitics/tridymite_pcc_$(corner).spef)
+HANDOFF_LANE_SPEFS := $(addprefix $(CURDIR)/,$(LANE_SPEFS))
+HANDOFF_TOP_SPEFS := $(addprefix $(CURDIR)/,$(TOP_SPEFS))
 
 # Bounds, in ns, on how far a timing view may differ from its routed level:
 # optimistic by a rounding step at most, pessimistic by at most the largest

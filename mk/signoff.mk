@@ -7,29 +7,21 @@ SIGNOFF_GOALS := signoff-bench signoff ci excerpts
 signoff-bench:
 	signoff run signoff/pcc_lane.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/pcc_lane.bench
 	signoff run signoff/tridymite_pcc.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/tridymite_pcc.bench
-	$(MAKE) eco-cases
-	signoff run signoff/tridymite_pcc_eco.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/tridymite_pcc_eco.bench
 
 ci: signoff-bench
 
-# Every level from the committed files to GDS and the ECO of release 1.1 on
-# the routed top, then the whole sign-off of the lane, the top and the ECO, the
-# project's own checks and measurements, the drop with the top fed at its
-# strap ends alone, the hand-off views, and the project's checks and the
-# hand-off views on the ECO.
+# Every level from the committed files to GDS, then the whole sign-off of the
+# lane and the top, the project's own checks and measurements, the drop with
+# the top fed at its strap ends alone, and the hand-off views.
 # SIGNOFF_OPTIONS=--release holds both runs to the release bars.
 signoff: flow
 	status=0; \
 	  signoff run signoff/pcc_lane.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	  signoff run signoff/tridymite_pcc.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	  $(MAKE) eco || status=1; \
-	  signoff run signoff/tridymite_pcc_eco.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	  $(MAKE) checks check-flat-timing check-parasitics check-views broadcast-paths lane-gate-slack check-cases || status=1; \
 	  $(MAKE) measure check-measure-cases || status=1; \
 	  $(MAKE) ir-feed-edge || status=1; \
 	  $(MAKE) handoff || status=1; \
-	  $(MAKE) eco-checks || status=1; \
-	  $(MAKE) eco-handoff || status=1; \
 	  exit $$status
 
 # Excerpts of the last whole sign-off run of each level and of flat timing
@@ -38,7 +30,7 @@ signoff: flow
 EXCERPTS_RUN ?= commit $(shell git rev-parse --short HEAD)
 .PHONY: excerpts
 excerpts:
-	@for level in pcc_lane tridymite_pcc tridymite_pcc_eco; do \
+	@for level in pcc_lane tridymite_pcc; do \
 	  python3 scripts/signoff_excerpts.py $$level build/signoff/$$level/report.json \
 	    "the whole sign-off run of $$level at $(EXCERPTS_RUN)" || exit 1; \
 	done

@@ -9,8 +9,8 @@ import time
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from pcc_model import (COMMAND_RESET, COMMAND_RESTART, COMMAND_STOP, LANES, Faults, ModelError,
-                       address, check_taps, package_taps)
+from pcc_model import (COMMAND_RESET, COMMAND_RESTART, COMMAND_STOP, LANES, SYNC_STAGES, Faults,
+                       ModelError, address, check_taps, package_taps)
 from scenario import (ARRIVAL_NS, LANE_RESET_PHASES, PCLK_NS, PCLK_OFFSET_NS, PERIOD_NS, Run,
                       ScenarioError)
 
@@ -578,6 +578,112 @@ in frame {first + 2} and lane 1 in frame {first + 6}, whose sample took the stat
     return run, {"delay_frame": 100}
 
 
+# The crossed lock falls in these phases, clear of the loop's sampling in phase 8
+FALL_PHASES = (0, 1, 2, 3)
+
+
+def exact_request(run, after_ns, fall_offset=0):
+    """The first request time from a time on whose access executes in a known
+    clk_dsp cycle, with that cycle plus fall_offset, if given, in one of FALL_PHASES."""
+    edge = pclk_edge_between(after_ns, math.inf)
+    while True:
+        at = edge - 0.25
+        edge += PCLK_NS
+        try:
+            cycle = run.execute_cycle(at)
+        except ScenarioError:
+            continue
+        if fall_offset is None or run.frame_of_cycle(cycle + fall_offset)[1] in FALL_PHASES:
+            return at, cycle
+
+
+def lose_lock(run, cycle, carrier):
+    """Assert rst_ref_n alone so that the crossed lock falls in a clk_dsp cycle, and
+    restart the reference with a carrier; returns the release time and the seed frame."""
+    assert_time = (cycle - SYNC_STAGES + 0.5 + 0.37) * PERIOD_NS
+    run.expect_fall(cycle)
+    release_cycle = math.floor((assert_time + 1500.0) / PERIOD_NS / 3)
+    release_time = (3 * release_cycle + 1 + 1.4) * PERIOD_NS
+    run.reset_ref(assert_time, release_time)
+    first_edge = math.floor((release_time / PERIOD_NS - 1) / 3) + 1
+    resume = first_edge + 6
+    resume += (carrier - resume) % 4
+    run.quiet(release_cycle - 2, resume)
+    seed_frame, _ = run.frame_at((3 * resume + 1) * PERIOD_NS)
+    return release_time, seed_frame
+
+
+def ref_lost(taps, frames=345):
+    run = Run("ref_lost", frames, taps=taps, description="""
+LOOP_STATUS bit 5, ref_lost. rst_ref_n alone in mid-traffic makes the crossed
+lock fall and sets the bit, which stays set after the release and through a
+write of 1 to every other bit, and is cleared by a write of 1 to bit 5. The
+lanes keep their coefficients and are bit-exact again after the loop seeds.
+An access executes in the third clk_dsp cycle after the first clk_dsp edge
+that follows the pclk edge ending its setup phase. Exact accesses use this
+cycle: a read in the cycle of a fall sees neither the lock nor ref_lost, a
+W1C write in the cycle after a fall clears the bit, and one in the cycle of a
+fall leaves it set. presetn alone leaves the bit set, and rst_dsp_n clears
+it. A LOOP_STATUS read starts in the first pclk cycle after each reset.
+rst_dsp_n follows presetn, so it copies the reset settings and the loop stays
+off to the end.
+""")
+    start(run)
+
+    # Lock lost in mid-traffic
+    at, cycle = exact_request(run, run.time(90))
+    run.comment(at, f"rst_ref_n alone; the crossed lock falls in cycle {cycle}, in which this read "
+                    "executes")
+    run.read(at, "LOOP_STATUS", mask=0x30, critical=True, exact=True)
+    release, seed_frame = lose_lock(run, cycle, carrier=2)
+    run.comment(release + 0.3, "access in the first pclk cycle after rst_ref_n rises")
+    run.read(release + 0.3, "LOOP_STATUS", mask=0x3F, critical=True)
+    run.comment(run.time(seed_frame + 48), "the loop runs again and ref_lost is still set")
+    run.read(run.time(seed_frame + 48), "LOOP_STATUS", mask=0x3F)
+    run.comment(run.time(seed_frame + 52), "W1C of every bit but ref_lost")
+    run.write(run.time(seed_frame + 52), "LOOP_STATUS", 0xFFFF_FFDF)
+    run.read(run.time(seed_frame + 56), "LOOP_STATUS", mask=0x3F)
+    run.comment(run.time(seed_frame + 60), "W1C of ref_lost")
+    run.write(run.time(seed_frame + 60), "LOOP_STATUS", 0x20)
+    run.read(run.time(seed_frame + 64), "LOOP_STATUS", mask=0x3F)
+
+    # Clear in the cycle after a fall
+    at, cycle = exact_request(run, run.time(seed_frame + 70), fall_offset=-1)
+    run.comment(at, f"the crossed lock falls in cycle {cycle - 1}, and this W1C of ref_lost "
+                    f"executes in cycle {cycle}")
+    run.write(at, "LOOP_STATUS", 0x20, critical=True, exact=True)
+    release, seed_frame = lose_lock(run, cycle - 1, carrier=1)
+    read_at, _ = exact_request(run, at + 400.0, fall_offset=None)
+    run.read(read_at, "LOOP_STATUS", mask=0x30, critical=True, exact=True)
+
+    # Clear in the cycle of a fall
+    at, cycle = exact_request(run, run.time(seed_frame + 10))
+    run.comment(at, f"the crossed lock falls in cycle {cycle}, in which this W1C of ref_lost "
+                    "executes")
+    run.write(at, "LOOP_STATUS", 0x20, critical=True, exact=True)
+    release, seed_frame = lose_lock(run, cycle, carrier=3)
+    read_at, _ = exact_request(run, at + 400.0, fall_offset=None)
+    run.read(read_at, "LOOP_STATUS", mask=0x30, critical=True, exact=True)
+    run.comment(run.time(seed_frame + 48), "the loop runs again and ref_lost is still set")
+    run.read(run.time(seed_frame + 48), "LOOP_STATUS", mask=0x3F)
+
+    # presetn alone
+    assert_time = run.time(seed_frame + 50, 5, 0.2)
+    release = assert_time + 1003.0
+    run.comment(assert_time, "presetn alone, which leaves ref_lost set")
+    run.reset_apb(assert_time, release)
+    run.comment(release + 0.2, "access in the first pclk cycle after presetn rises")
+    run.read(release + 0.2, "LOOP_STATUS", mask=0x3F, critical=True, link_wait=True)
+
+    # rst_dsp_n alone
+    run.reset_dsp(seed_frame + 70, 1500.0)
+    release = run.grids[-1].release_ns
+    run.comment(release + 0.3, "access in the first pclk cycle after rst_dsp_n rises, which has "
+                               "cleared ref_lost")
+    run.read(release + 0.3, "LOOP_STATUS", mask=0x2C, critical=True, link_wait=True)
+    return run, {"delay_frame": 70}
+
+
 RUNS = {
     "workload": workload,
     "reset_dsp": reset_dsp,
@@ -589,6 +695,7 @@ RUNS = {
     "apb": apb,
     "stamps": stamps,
     "latency": latency,
+    "ref_lost": ref_lost,
 }
 
 

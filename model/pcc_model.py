@@ -153,6 +153,7 @@ class Faults:
         self.unsigned_stamps = False
         self.update_from_line = False
         self.window_error_level = False
+        self.ref_lost_clear_wins = False
         for name, value in flags.items():
             if not hasattr(self, name):
                 raise ValueError(f"unknown fault {name}")
@@ -266,6 +267,7 @@ class RefInput:
         self.slot = [0] * cycles
         self.epoch_of = [-1] * cycles
         self.simulate()
+        self.lock_falls = self.find_lock_falls()
 
     def reset_at_edge(self, cycle):
         """Assertion time of the reset that holds the registers at an edge, or None."""
@@ -334,6 +336,15 @@ class RefInput:
 
     def order_errors_between(self, start, end):
         return any(start < time <= end for time in self.order_errors)
+
+    def find_lock_falls(self):
+        """clk_dsp cycles in which the crossed lock reads 0 after 1 in the cycle before."""
+        falls = []
+        for assert_time, _, _ in self.resets:
+            cycle = math.ceil(assert_time - 0.5 + SYNC_STAGES - 1)
+            if cycle > 0 and self.crossed(cycle - 1)[0] and not self.crossed(cycle)[0]:
+                falls.append(cycle)
+        return falls
 
     def read(self, number, lane, slot, start, end):
         """Window word of an absolute slot, or None if the SRAM may not hold it."""
@@ -436,6 +447,7 @@ class PccModel:
         self.window_ok = False
         self.window_error = False
         self.order_clear_time = cycle + 0.5
+        self.lost_clear_cycle = cycle
         self.last_reset_frame = [None] * LANES
         self.locked = 0
         self.slot16 = 0
@@ -452,6 +464,13 @@ class PccModel:
         self.weight_next = [None] * LANES
         self.frame = frame - 1
         self.close_crossings = []
+
+        # The crossed lock reads 0 until the frame phase has settled, so a fall in
+        # the first frame may not set ref_lost
+        for fall in self.ref.lock_falls:
+            if cycle <= fall < cycle + FRAME_CYCLES:
+                raise ModelError(f"the reference lock falls in cycle {fall}, in the first frame "
+                                 f"after rst_dsp_n, where ref_lost is left open")
 
     # Frame timing
 
@@ -474,11 +493,22 @@ class PccModel:
         command &= 3
         self.pending_command[lane] = (command, self.stamp[lane]) if command else None
 
-    def clear_status(self, bits):
+    def clear_status(self, bits, cycle=None):
+        """W1C write to LOOP_STATUS at the next frame start, or in a known clk_dsp cycle."""
         if bits & 4:
             self.window_error = False
         if bits & 8:
             self.order_clear_time = self.cycle_of(self.frame + 1) + 0.5
+        if bits & 0x20:
+            self.lost_clear_cycle = self.cycle_of(self.frame + 1) if cycle is None else cycle
+
+    def ref_lost(self, cycle):
+        """ref_lost as an access executed in a clk_dsp cycle reads it. A fall of the crossed
+        lock in the cycle of the clear wins over the clear."""
+        first = self.lost_clear_cycle
+        if self.faults.ref_lost_clear_wins:
+            first += 1
+        return any(first <= fall < cycle for fall in self.ref.lock_falls)
 
     def clear_late(self, bits):
         self.late &= ~bits & 0xF
@@ -798,7 +828,9 @@ class PccModel:
 
     # Register reads at the end of the current frame
 
-    def read_register(self, addr):
+    def read_register(self, addr, cycle=None):
+        """Value at the end of the current frame. A read that gives its clk_dsp cycle
+        also gets the crossed lock and ref_lost of that cycle."""
         lane_index = None
         offset = addr
         if 0x100 <= addr < 0x100 + LANES * LANE_STRIDE:
@@ -813,8 +845,10 @@ class PccModel:
         if addr == REGISTERS["LOOP_STATUS"]:
             end = self.cycle_of(self.frame + 1) + 0.5
             order = self.ref.order_errors_between(self.order_clear_time, end)
+            locked = self.locked if cycle is None else self.ref.crossed(cycle)[0]
+            lost = self.ref_lost(self.cycle_of(self.frame + 1) if cycle is None else cycle)
             return (int(self.running) | int(self.window_ok) << 1 | int(self.window_error) << 2 |
-                    int(order) << 3 | int(self.locked) << 4)
+                    int(order) << 3 | int(locked) << 4 | int(lost) << 5)
         if addr == REGISTERS["FRAME_COUNT"]:
             return self.frame_count(self.frame)
         if addr == REGISTERS["LOOP_POSITION"]:

@@ -3,8 +3,8 @@
 import math
 import pathlib
 
-from pcc_model import (FRAME_CYCLES, LANES, MASK32, Faults, PccModel, RefInput, Settings, address,
-                       check_taps, pack24, package_taps)
+from pcc_model import (FRAME_CYCLES, LANES, MASK32, SYNC_STAGES, Faults, PccModel, RefInput, Settings,
+                       address, check_taps, pack24, package_taps)
 from stimulus import Echo, Transmit, gain
 
 PERIOD_NS = 8.6805
@@ -17,6 +17,18 @@ EDGE_TOLERANCE_NS = 0.0005
 # many pclk cycles.
 ARRIVAL_NS = (25.0, 100.0)
 ACCESS_CYCLES = 18
+
+# An access that needs the clk_dsp side toggles its request at the pclk edge
+# that ends its setup phase. The toggle crosses SYNC_STAGES flip-flops, the
+# engine holds it pending for one cycle and starts it, and the access executes
+# in the next cycle. An exact access keeps its toggle this far from any
+# clk_dsp edge.
+EXECUTE_EDGES = SYNC_STAGES + 1
+EXACT_MARGIN_NS = 1.0
+
+# After presetn or rst_dsp_n an access waits for the link for up to this many
+# pclk cycles before it is answered
+LINK_WAIT_CYCLES = 10
 
 # A lane that leaves reset in this phase is ready for accesses again
 LANE_RESET_PHASES = 10
@@ -49,13 +61,14 @@ class Action:
 class Read:
     """A read whose expected value the model gives over frames first to last."""
 
-    def __init__(self, time_ns, addr, mask, first, last, fixed=None):
+    def __init__(self, time_ns, addr, mask, first, last, fixed=None, cycle=None):
         self.time_ns = time_ns
         self.addr = addr
         self.mask = mask
         self.first = first
         self.last = last
         self.fixed = fixed
+        self.cycle = cycle
         self.expect = None
 
 
@@ -111,6 +124,7 @@ class Run:
         self.impulses = set()
         self.close_crossings = []
         self.checked_groups = []
+        self.expected_falls = []
 
     # Timeline
 
@@ -153,6 +167,26 @@ class Run:
 
     def first_edge_after(self, time_ns):
         return math.floor(time_ns / PERIOD_NS - 0.5) + 1
+
+    def frame_of_cycle(self, cycle):
+        return self.frame_at((cycle + 1) * PERIOD_NS)
+
+    def execute_cycle(self, time_ns):
+        """clk_dsp cycle in which an access requested at a time executes, when it
+        waits for no earlier access and the link is up."""
+        setup = PCLK_OFFSET_NS + PCLK_NS * math.ceil((time_ns - PCLK_OFFSET_NS - EDGE_TOLERANCE_NS)
+                                                     / PCLK_NS)
+        toggle = setup + PCLK_NS
+        edge = self.first_edge_after(toggle)
+        margin = min(toggle - (edge - 0.5) * PERIOD_NS, (edge + 0.5) * PERIOD_NS - toggle)
+        if margin < EXACT_MARGIN_NS:
+            raise ScenarioError(f"{self.name}: the request of the access at {time_ns:.1f} ns toggles "
+                                f"{margin:.2f} ns from a clk_dsp edge")
+        return edge + EXECUTE_EDGES
+
+    def expect_fall(self, cycle):
+        """Require the crossed reference lock to fall in a clk_dsp cycle."""
+        self.expected_falls.append(cycle)
 
     def count(self, frame):
         """Frame counter value in a frame, as the generator placed the loads."""
@@ -280,7 +314,8 @@ class Run:
 
     def write(self, time_ns, name, value, lane=None, group=None, critical=False, exact=False):
         """An APB write. With exact, a LANE_CFG write whose whole arrival window lies in
-        one frame, which the lane takes at the start of the next frame."""
+        one frame, which the lane takes at the start of the next frame, or a LOOP_STATUS
+        write that clears ref_lost in the cycle that execute_cycle gives."""
         addr = address(name, lane)
         value &= MASK32
         window = self.schedule(time_ns, critical)
@@ -316,6 +351,14 @@ class Run:
                                     f"in frame {first} or {last}")
             self.count_loads.append((first, value))
             self.add_action("count", (value,), window, own, lead=1, lag=1)
+        elif name == "LOOP_STATUS" and exact:
+            if not critical:
+                raise ScenarioError(f"{self.name}: exact LOOP_STATUS write at {time_ns:.1f} ns "
+                                    "may wait for an earlier access")
+            cycle = self.execute_cycle(time_ns)
+            frame, _ = self.frame_of_cycle(cycle)
+            self.add_action("clear_status", (value, cycle), window, own)
+            self.actions[-1].first = self.actions[-1].last = frame
         elif name == "LOOP_STATUS":
             self.add_action("clear_status", (value,), window, group or own)
         elif name == "LATE_STATUS":
@@ -334,14 +377,27 @@ class Run:
         self.schedule(time_ns, False)
         self.event(time_ns, f"wr_err {addr:03x} {value:08x}")
 
-    def read(self, time_ns, name, lane=None, mask=MASK32, critical=False):
+    def read(self, time_ns, name, lane=None, mask=MASK32, critical=False, exact=False, link_wait=False):
+        """An APB read. With exact, a read of the crossed lock and ref_lost in LOOP_STATUS
+        in the cycle that execute_cycle gives. With link_wait, a read that may wait for
+        the link after a reset."""
         addr = address(name, lane)
         window = self.schedule(time_ns, critical)
-        if name in SETTINGS or name in LANE_SETTINGS:
+        if link_wait:
+            window = (window[0], window[1] + LINK_WAIT_CYCLES * PCLK_NS)
+        if exact:
+            if name != "LOOP_STATUS" or mask & ~0x30 or not critical:
+                raise ScenarioError(f"{self.name}: exact read at {time_ns:.1f} ns is not a critical "
+                                    "read of LOOP_STATUS bits 4 and 5")
+            cycle = self.execute_cycle(time_ns)
+            frame, _ = self.frame_of_cycle(cycle)
+            read = Read(time_ns, addr, mask, frame, frame, cycle=cycle)
+        elif name in SETTINGS or name in LANE_SETTINGS:
             read = Read(time_ns, addr, mask, 0, 0, fixed=self.register_file.read(addr))
         else:
             first, last = self.window_frames(window, -1, 1)
             read = Read(time_ns, addr, mask, first, last)
+        if read.fixed is None:
             for start, end in self.dsp_resets:
                 if window[1] >= start and window[0] < end:
                     raise ScenarioError(f"{self.name}: read of {name} meets rst_dsp_n")
@@ -511,7 +567,8 @@ class Run:
             run_flags.append([model.run[lane][frame] for lane in range(LANES)])
             reset_frames.append([model.last_reset_frame[lane] == frame for lane in range(LANES)])
             for index in reads_by_frame.get(frame, []):
-                read_values[index][frame] = model.read_register(self.reads[index].addr)
+                read_values[index][frame] = model.read_register(self.reads[index].addr,
+                                                                self.reads[index].cycle)
         self.close_crossings = close + model.close_crossings
         return outputs, run_flags, reset_frames, read_values, armed, model
 
@@ -527,7 +584,7 @@ class Run:
         elif kind == "count":
             model.load_frame_count(frame, arguments[0])
         elif kind == "clear_status":
-            model.clear_status(arguments[0])
+            model.clear_status(*arguments)
         elif kind == "clear_late":
             model.clear_late(arguments[0])
         elif kind == "arm":
@@ -557,6 +614,10 @@ class Run:
 
     def finish(self, out_root, variants=True, delay_frame=None, extra=None, write=True):
         self.build_reference()
+        for cycle in self.expected_falls:
+            if cycle not in self.ref.lock_falls:
+                raise ScenarioError(f"{self.name}: the crossed lock does not fall in cycle {cycle} "
+                                    f"(falls in {self.ref.lock_falls})")
         self.build_inputs(delay_frame)
         outputs, run_flags, reset_frames, read_values, armed, model = self.simulate({})
         expected = self.expected_words(outputs)

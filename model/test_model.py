@@ -9,8 +9,8 @@ import time
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from pcc_model import (COMMAND_RESTART, COMMAND_STOP, LANES, Faults, LaneResult, ModelError, PccModel,
-                       RefInput, Settings, farrow, package_taps, pack24, saturate, unpack24)
-from scenario import Run, ScenarioError
+                       RefInput, Settings, address, farrow, package_taps, pack24, saturate, unpack24)
+from scenario import EXACT_MARGIN_NS, PCLK_NS, PERIOD_NS, Run, ScenarioError
 from stimulus import Transmit, gain
 import generate
 
@@ -255,6 +255,32 @@ def test_window_error(faults):
     return f"{text}, window_error set in frame {lost} only"
 
 
+def test_ref_lost(faults):
+    """ref_lost is set in the cycle after the crossed lock falls, survives a W1C write in
+    the cycle of the fall, is cleared by one in the next cycle and by rst_dsp_n."""
+    words = [1 << 26 | (cycle % 4) << 24 for cycle in range(400)]
+    ref = RefInput(words, [(600.37, 750.0)], 400, faults)
+    check(ref.lock_falls == [601], f"the crossed lock falls in cycles {ref.lock_falls}, expected [601]")
+    status = address("LOOP_STATUS")
+
+    def read(model, cycle):
+        return model.read_register(status, cycle) & 0x30
+
+    model = PccModel(ref, TAPS, faults)
+    model.reset_dsp(0, 13, Settings())
+    seen = [read(model, cycle) for cycle in (600, 601, 602)]
+    check(seen == [0x10, 0x00, 0x20], f"bits 4 and 5 read {seen} in cycles 600 to 602")
+    kept = []
+    for clear in (600, 601, 602):
+        model.clear_status(0x20, clear)
+        kept.append(read(model, 610) >> 5)
+    check(kept == [1, 1, 0], f"ref_lost after a W1C write in cycles 600 to 602 reads {kept}")
+    model.clear_status(0x20, 600)
+    model.reset_dsp(60, 733, Settings())
+    check(read(model, 760) == 0, "rst_dsp_n leaves ref_lost set")
+    return "fall in cycle 601 read from 602, kept by a W1C write in 601, cleared by one in 602"
+
+
 # Stimulus of the runs, each check seen to fail without the stimulus it needs
 
 def check_saturation(saturate):
@@ -317,8 +343,34 @@ def guard_test_mode(bad):
     run.reset_dsp(300, 1500.0, test_mode=True)
 
 
+def guard_exact_access(bad):
+    """An exact access whose request toggles close to a clk_dsp edge stops the generator."""
+    run = short_run("guard_exact_access", 300)
+    at, _ = generate.exact_request(run, run.time(200), fall_offset=None)
+    while bad:
+        toggle = at + 0.25 + PCLK_NS
+        distance = (toggle / PERIOD_NS - 0.5) % 1.0 * PERIOD_NS
+        if min(distance, PERIOD_NS - distance) < EXACT_MARGIN_NS:
+            break
+        at += PCLK_NS
+    run.read(at, "LOOP_STATUS", mask=0x30, critical=True, exact=True)
+
+
+def guard_fall_cycle(bad):
+    """A rst_ref_n whose crossed lock does not fall in the cycle that the run
+    expects stops the generator."""
+    run = short_run("guard_fall_cycle", 360)
+    at, cycle = generate.exact_request(run, run.time(300))
+    run.write(at, "LOOP_STATUS", 0x20, critical=True, exact=True)
+    run.expect_fall(cycle)
+    start = (cycle - 2 + 0.5 + 0.37 + (1 if bad else 0)) * PERIOD_NS
+    run.reset_ref(start, start + 1500.0)
+    run.finish(None, variants=False, delay_frame=100, write=False)
+
+
 GUARDS = ((guard_window, ModelError), (guard_exact_setting, ScenarioError),
-          (guard_test_mode, ScenarioError))
+          (guard_test_mode, ScenarioError), (guard_exact_access, ScenarioError),
+          (guard_fall_cycle, ScenarioError))
 
 
 TESTS = (
@@ -330,6 +382,7 @@ TESTS = (
     (test_stamp_wrap, "unsigned_stamps"),
     (test_update_across_refill, "update_from_line"),
     (test_window_error, "window_error_level"),
+    (test_ref_lost, "ref_lost_clear_wins"),
 )
 
 
