@@ -90,3 +90,8 @@ scheme = "reset"
 from = ["rst_lane_n"]
 modes = ["func"]
 reason = "the lane reset from the top is asserted asynchronously and released through u_reset_sync in the clk_lane domain"
+
+# Release 1.2 power recovery: one lane on the workload run at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 22.5

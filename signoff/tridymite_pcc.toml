@@ -10,3 +10,8 @@ feed = "bumps"
 synth = "build/flow/tridymite_pcc/1_synth.v"
 def = "build/flow/tridymite_pcc/6_final.def"
 gds = "build/flow/tridymite_pcc/6_final.gds"
+
+# Release 1.2 power recovery: the whole block on the workload run at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 115.0
