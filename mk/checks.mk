@@ -8,7 +8,7 @@ CHECKS_LEVELS := pcc_lane tridymite_pcc
 CHECKS_GOALS := checks check-cases checks-inputs \
   check-scan check-scan-pcc_lane check-scan-tridymite_pcc check-scan-case \
   check-resets check-resets-pcc_lane check-resets-tridymite_pcc check-resets-cases \
-  check-xstate check-xstate-case check-lane-clock check-lane-clock-case \
+  check-xstate check-xstate-case check-lane-clock check-lane-clock-case check-gate-xstate check-gate-xstate-case \
   check-flat-timing check-flat-timing-case check-flat-timing-placed
 
 .PHONY: $(CHECKS_GOALS)
@@ -17,8 +17,8 @@ CHECKS_GOALS := checks check-cases checks-inputs \
 $(CHECKS_GOALS): THREADS := $(CHECKS_THREADS)
 $(CHECKS_GOALS): SIM_THREADS := $(CHECKS_THREADS)
 
-checks: check-scan check-resets check-xstate check-lane-clock
-check-cases: check-scan-case check-resets-cases check-xstate-case check-lane-clock-case check-flat-timing-case check-handoff-cases \
+checks: check-scan check-resets check-xstate check-lane-clock check-gate-xstate
+check-cases: check-scan-case check-resets-cases check-xstate-case check-lane-clock-case check-gate-xstate-case check-flat-timing-case check-handoff-cases \
   check-parasitics-case check-views-case broadcast-paths-case lane-gate-slack-case
 
 # The verdict of a layout session: its last PASS or FAIL line and its exit
@@ -170,6 +170,51 @@ check-lane-clock-case:
 	@grep -q '^FAIL lane_clock_pulses .*pulses under' $(CHECKS)/cases/lane_clock.verdict \
 	  || { echo "FAIL check_lane_clock_case the check failed for another reason"; exit 1; }
 	@echo "PASS check_lane_clock_case the check failed the gate without latch"
+
+# Clock gate outputs from each clock's first fall ---------------------------
+
+GATE_XSTATE := $(CHECKS)/gate_xstate
+GATE_XSTATE_SOURCES := tb/pcc_gate_xstate_monitor.sv tb/pcc_gate_start_tb.sv
+
+# The workload bench with a monitor bound into every clock gate: file list,
+# RTL, clock start level (low or high), log
+define gate_start_run
+@mkdir -p $(dir $(4))
+@{ echo -DFUNCTIONAL; for file in $(BENCH_MODELS) $(2) $(BENCH_SOURCES) $(CHECKS_MONITORS) $(GATE_XSTATE_SOURCES); do echo $$file; done; } > $(1)
+@echo "four-state run with clocks starting $(3), log $(4)"
+@started=$$(date +%s); status=0; \
+  timeout $(CHECKS_TIMEOUT) $(call simulate_bench,$(1),pcc_gate_start_tb,+test=workload +cases=tests/cases +xstate_frames=$(CHECKS_XSTATE_FRAMES) +clocks_start=$(3) +period_ns=$(BENCH_PERIOD),$(4)) \
+  || status=$$?; echo $$status > $(4).status; echo "  exit $$status after $$(( $$(date +%s) - started )) s"
+endef
+
+# Both start levels, each judged for the gates and for the control outputs
+check-gate-xstate:
+	$(call gate_start_run,$(GATE_XSTATE)/low.f,$(BENCH_RTL),low,$(GATE_XSTATE)/low.log)
+	$(call gate_start_run,$(GATE_XSTATE)/high.f,$(BENCH_RTL),high,$(GATE_XSTATE)/high.log)
+	@failed=0; \
+	for start in low high; do \
+	  log=$(GATE_XSTATE)/$$start.log; \
+	  tclsh scripts/check_gate_xstate.tcl $$log $$(cat $$log.status) $$start || failed=$$((failed + 1)); \
+	  tclsh scripts/check_xstate.tcl $$log $$(cat $$log.status) || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL check_gate_xstate $$failed of 4 verdicts failed"; exit 1; fi; \
+	echo "PASS check_gate_xstate both start levels"
+
+# The check must fail at both start levels on one lane gate whose enable is
+# unknown in reset
+check-gate-xstate-case:
+	$(call gate_start_run,$(GATE_XSTATE)/case_low.f,$(BENCH_RTL) tests/cases/gate_enable_unknown.sv,low,$(GATE_XSTATE)/case_low.log)
+	$(call gate_start_run,$(GATE_XSTATE)/case_high.f,$(BENCH_RTL) tests/cases/gate_enable_unknown.sv,high,$(GATE_XSTATE)/case_high.log)
+	@for start in low high; do \
+	  log=$(GATE_XSTATE)/case_$$start.log; \
+	  if tclsh scripts/check_gate_xstate.tcl $$log $$(cat $$log.status) $$start > $$log.verdict; then \
+	    cat $$log.verdict; echo "FAIL check_gate_xstate_case the check passed an unknown enable, clocks starting $$start"; exit 1; \
+	  fi; \
+	  tail -1 $$log.verdict; \
+	  grep -q "^FAIL gate_xstate_$$start 1 of [0-9]* gates: u_clock_reset\.u_lane_gate2 gated_clk unknown" $$log.verdict \
+	    || { echo "FAIL check_gate_xstate_case the check failed for another reason, clocks starting $$start"; exit 1; }; \
+	done
+	@echo "PASS check_gate_xstate_case the check failed the unknown enable at both start levels"
 
 # Flat timing across the hierarchy ------------------------------------------
 
