@@ -1,4 +1,4 @@
-# Loop broadcast and lane clock gate timing of the routed top
+# Loop broadcast of the routed top and clock gate timing of both levels
 
 GATES := build/checks/gates
 GATES_THREADS := 4
@@ -13,7 +13,7 @@ GATES_DATABASE ?= $(GATES_ROUTED)/layout/final.def
 GATES_LANE_VIEWS ?= $(LANE)/abstract
 GATES_CORNERS := slow fast
 
-GATES_GOALS := broadcast-paths broadcast-paths-case lane-gate-slack lane-gate-slack-case
+GATES_GOALS := broadcast-paths broadcast-paths-case gate-slack gate-slack-case
 .PHONY: $(GATES_GOALS)
 
 # Every layout session of these goals runs on its own thread count
@@ -48,43 +48,82 @@ broadcast-paths-case:
 	  || { echo "FAIL broadcast_paths_case the script failed for another reason"; exit 1; }
 	@echo "PASS broadcast_paths_case the script failed the untimed lane"
 
-# Lane clock gates -----------------------------------------------------------
+# Clock gates -----------------------------------------------------------------
 
-# One session at one corner, as sign-off times it: output name, corner, case
-# file or nothing. Leaves the session's exit status in status.
-gate_session = export CHECK_LOG=$(1).log CHECK_REPORT=$(1).txt CHECK_CASE=$(3) CHECK_CORNER=$(2) \
-  CHECK_NETLIST=$(GATES_ROUTED)/layout/final.v CHECK_SPEF="$(GATES_ROUTED)/parasitics/$(2)*.spef" \
-  CHECK_SDC=constraints/tridymite_pcc_func.sdc FLOW_LANE_VIEWS=$(GATES_LANE_VIEWS); \
-  status=0; timeout $(GATES_TIMEOUT) bash -c '$(call layout_run,scripts/lane_gate_slack.tcl,$$CHECK_LOG)' || status=$$?
+GATES_LEVELS := pcc_lane tridymite_pcc
+GATES_MODES := func shift
+# Sign-off's copy of the routed lane, with its netlist and parasitics
+GATES_LANE_ROUTED ?= build/signoff/pcc_lane
+# Level of the case that picks its gate by query (pcc_lane or tridymite_pcc)
+GATES_CASE_LEVEL ?= pcc_lane
 
-# One session a corner, because several corners in one session give the lane
-# clocks the wrong latency
-lane-gate-slack:
+# One session of one level, mode and corner, as sign-off times it: output
+# name, level, mode, corner, case file or nothing. The top reads the lane
+# views of the corner. Leaves the session's exit status in status.
+gate_session = case $(2) in \
+    pcc_lane) routed=$(GATES_LANE_ROUTED); views="";; \
+    *) routed=$(GATES_ROUTED); views="$(GATES_LANE_VIEWS)/pcc_lane_$(4).lib";; \
+  esac; \
+  export CHECK_LOG=$(1).log CHECK_REPORT=$(1).txt CHECK_LEVEL=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_CASE=$(5) \
+    CHECK_NETLIST=$$routed/layout/final.v CHECK_SPEF="$$routed/parasitics/$(4)*.spef" \
+    CHECK_SDC=constraints/$(2)_$(3).sdc CHECK_VIEWS="$$views"; \
+  status=0; timeout $(GATES_TIMEOUT) bash -c '$(call layout_run,scripts/gate_slack.tcl,$$CHECK_LOG)' || status=$$?
+
+# One session a corner, because several corners in one session give the
+# generated clocks the wrong latency
+gate-slack:
 	@mkdir -p $(GATES)
-	@failed=0; \
-	for corner in $(GATES_CORNERS); do \
-	  echo "lane clock gate enable checks, $$corner corner, log $(GATES)/lane_gate_slack_$$corner.log"; \
-	  $(call gate_session,$(GATES)/lane_gate_slack_$$corner,$$corner,); \
-	  grep -E '^(gate |u_clock_reset)' $(GATES)/lane_gate_slack_$$corner.log || true; \
-	  ( $(call checks_verdict,lane_gate_slack_$$corner,$(GATES)/lane_gate_slack_$$corner.log,status) ) \
-	    || failed=$$((failed + 1)); \
+	@failed=0; summary=""; \
+	for level in $(GATES_LEVELS); do \
+	  for mode in $(GATES_MODES); do \
+	    for corner in $(GATES_CORNERS); do \
+	      check=gate_slack_$${level}_$${mode}_$$corner; \
+	      echo "clock gate enable checks of $$level, $$mode mode, $$corner corner, log $(GATES)/$$check.log"; \
+	      $(call gate_session,$(GATES)/$$check,$${level},$${mode},$${corner},); \
+	      grep -E '^unit ' $(GATES)/$$check.log || true; \
+	      verdict=$$(grep -E "^(PASS|FAIL) $$check( |\$$)" $(GATES)/$$check.log | tail -1 || true); \
+	      if [ $$status -ne 0 ] || [ "$${verdict%% *}" != PASS ]; then \
+	        failed=$$((failed + 1)); verdict="$${verdict:-FAIL $$check no verdict (exit $$status)}"; \
+	      fi; \
+	      echo "$$verdict"; \
+	      figures=$$(echo "$$verdict" | grep -oE 'gates=[0-9]+ .*hold_ns=[-0-9.]+' | tr ' ' ',' || true); \
+	      summary="$$summary $${level}_$${mode}_$$corner:$${figures:-none}"; \
+	    done; \
+	  done; \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "FAIL lane_gate_slack $$failed of $(words $(GATES_CORNERS)) corners failed"; exit 1; fi; \
-	echo "PASS lane_gate_slack every enable check met at $(GATES_CORNERS)"
+	sessions=$$(( $(words $(GATES_LEVELS)) * $(words $(GATES_MODES)) * $(words $(GATES_CORNERS)) )); \
+	if [ $$failed -ne 0 ]; then echo "FAIL gate_slack $$failed of $$sessions sessions failed:$$summary"; exit 1; fi; \
+	echo "PASS gate_slack$$summary"
 
-# The script must fail when lane 2's enable arrives too late for its gate
-lane-gate-slack-case:
+# The script must fail when an enable arrives too late for its gate: lane 2's
+# gate at the top, and the first gate that the query finds at the case level.
+# Both sessions run, and each must fail on its late gate alone.
+gate-slack-case:
 	@mkdir -p $(GATES)/cases
-	@echo "lane clock gate enable checks with a late lane 2 enable, log $(GATES)/cases/lane_gate_slack_slow.log"
-	@$(call gate_session,$(GATES)/cases/lane_gate_slack_slow,slow,tests/cases/lane_gate_late_enable.sdc); \
+	@failed=0; \
+	check=gate_slack_tridymite_pcc_func_slow; \
+	echo "clock gate enable checks of tridymite_pcc with a late lane 2 enable, log $(GATES)/cases/lane_gate_late_enable.log"; \
+	$(call gate_session,$(GATES)/cases/lane_gate_late_enable,tridymite_pcc,func,slow,tests/cases/lane_gate_late_enable.sdc); \
+	verdict=$$(grep -E "^(PASS|FAIL) $$check( |\$$)" $$CHECK_LOG | tail -1 || true); \
+	echo "$${verdict:-no verdict (exit $$status)}"; \
 	if [ $$status -eq 0 ]; then \
-	  echo "FAIL lane_gate_slack_case the script passed a late enable"; exit 1; \
+	  echo "FAIL gate_slack_case the script passed a late enable at the top"; failed=1; \
+	elif [[ "$$verdict" != "FAIL $$check negative slack at u_clock_reset.u_lane_gate2.u_cell:"* ]]; then \
+	  echo "FAIL gate_slack_case the script failed the top for another reason"; failed=1; \
 	fi; \
-	grep -E '^FAIL lane_gate_slack_slow ' $(GATES)/cases/lane_gate_slack_slow.log | tail -1; \
-	grep -q '^FAIL lane_gate_slack_slow negative slack at u_clock_reset.u_lane_gate2.u_cell:' \
-	  $(GATES)/cases/lane_gate_slack_slow.log \
-	  || { echo "FAIL lane_gate_slack_case the script failed for another reason"; exit 1; }
-	@echo "PASS lane_gate_slack_case the script failed the late enable"
+	check=gate_slack_$(GATES_CASE_LEVEL)_func_slow; \
+	echo "clock gate enable checks of $(GATES_CASE_LEVEL) with its first gate's enable late, log $(GATES)/cases/gate_late_enable_lane.log"; \
+	$(call gate_session,$(GATES)/cases/gate_late_enable_lane,$(GATES_CASE_LEVEL),func,slow,tests/cases/gate_late_enable_lane.sdc); \
+	verdict=$$(grep -E "^(PASS|FAIL) $$check( |\$$)" $$CHECK_LOG | tail -1 || true); \
+	echo "$${verdict:-no verdict (exit $$status)}"; \
+	late=$$(sed -n 's/^late enable at \([^ ,]*\),.*/\1/p' $$CHECK_LOG | tail -1); \
+	if [ $$status -eq 0 ]; then \
+	  echo "FAIL gate_slack_case the script passed a late enable in $(GATES_CASE_LEVEL)"; failed=1; \
+	elif [ -z "$$late" ] || [[ "$$verdict" != "FAIL $$check negative slack at $$late:"* ]]; then \
+	  echo "FAIL gate_slack_case the script failed $(GATES_CASE_LEVEL) for another reason"; failed=1; \
+	fi; \
+	if [ $$failed -ne 0 ]; then exit 1; fi; \
+	echo "PASS gate_slack_case the script failed both late enables"
 
 # Leave the project's default goal to the main makefile
 ifneq ($(filter $(.DEFAULT_GOAL),$(GATES_GOALS)),)

@@ -18,7 +18,7 @@ signoff: flow
 	status=0; \
 	  signoff run signoff/pcc_lane.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	  signoff run signoff/tridymite_pcc.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	  $(MAKE) checks check-flat-timing check-parasitics check-views broadcast-paths lane-gate-slack check-cases || status=1; \
+	  $(MAKE) checks check-flat-timing check-parasitics check-views broadcast-paths gate-slack check-cases || status=1; \
 	  $(MAKE) measure check-measure-cases || status=1; \
 	  $(MAKE) ir-feed-edge || status=1; \
 	  $(MAKE) handoff || status=1; \

@@ -1,11 +1,10 @@
-# Enable checks of the lane clock gates
+# Enable checks of the clock gates
 
+set level $::env(CHECK_LEVEL)
+set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
-set name lane_gate_slack_$corner
-set gates {}
-foreach lane {0 1 2 3} {
-  lappend gates u_clock_reset.u_lane_gate$lane.u_cell
-}
+set name gate_slack_${level}_${mode}_$corner
+set gate_cell sg13g2_slgcp_1
 
 proc fail {reason} {
   puts "FAIL $::name $reason"
@@ -20,47 +19,89 @@ proc one_file {pattern} {
   return [lindex $found 0]
 }
 
+proc gate_pin {gate pin_name} {
+  set pin [get_pins -quiet -of_objects $gate -filter "name == $pin_name"]
+  if {[llength $pin] != 1} { fail "no pin $pin_name on [get_full_name $gate]" }
+  return $pin
+}
+
 # Worst check at a gate's enable pin: slack and startpoint
 proc enable_check {gate delay} {
-  set pin [get_pins -quiet $gate/GATE]
-  if {![llength $pin]} { fail "no enable pin $gate/GATE" }
+  set pin [gate_pin $gate GATE]
+  set pin_name [get_full_name $pin]
   set worst ""
   foreach path [find_timing_paths -to $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
-    if {[get_full_name [get_property $path endpoint]] ne "$gate/GATE"} continue
+    if {[get_full_name [get_property $path endpoint]] ne $pin_name} continue
     set slack [get_property $path slack]
-    if {![string is double -strict $slack]} { fail "cannot read the $delay slack at $gate/GATE: '$slack'" }
+    if {![string is double -strict $slack]} { fail "cannot read the $delay slack at $pin_name: '$slack'" }
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
       set start [get_full_name [get_property $path startpoint]]
     }
   }
-  if {$worst eq ""} { fail "no $delay check at $gate/GATE" }
+  if {$worst eq ""} { fail "no $delay check at $pin_name, the enable is untimed" }
   return [list $worst $start]
 }
 
+# Clock sinks below a gate, through the buffers and inverters of its tree:
+# flop clock pins, macro clock pins (partitions and SRAMs), and other loads,
+# nested gates among them. Cells without an output, the antenna diodes, are
+# no sinks.
+proc clock_sinks {gate} {
+  set counts [dict create flops 0 macros 0 other 0]
+  set drivers [list [gate_pin $gate GCLK]]
+  while {[llength $drivers]} {
+    set driver [lindex $drivers end]
+    set drivers [lrange $drivers 0 end-1]
+    set net [get_nets -quiet -of_objects $driver]
+    if {![llength $net]} continue
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        lappend drivers {*}$outputs
+      } elseif {[get_property $load is_register_clock] && ![get_property $cell is_clock_gate]} {
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+          dict incr counts macros
+        } else {
+          dict incr counts flops
+        }
+      } elseif {[llength $outputs]} {
+        dict incr counts other
+      }
+    }
+  }
+  return $counts
+}
+
 proc body {} {
-  global corner gates
+  global level mode corner
 
   # Check that every input is there before anything is read
   set netlist [one_file $::env(CHECK_NETLIST)]
   set spef [one_file $::env(CHECK_SPEF)]
   set sdc [one_file $::env(CHECK_SDC)]
-  set lane_view [one_file $::env(FLOW_LANE_VIEWS)/pcc_lane_$corner.lib]
   set libraries [lmap lib $::env(FLOW_LIB_$corner) {one_file $lib}]
+  set views [lmap view $::env(CHECK_VIEWS) {one_file $view}]
   set case ""
   if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
     set case [one_file $::env(CHECK_CASE)]
   }
 
-  # Read this corner alone, so that the lane clocks take no latency from another
+  # Read this corner alone, so that generated clocks take no latency from another
   puts "reading the $corner views"
-  foreach lib $libraries {
+  foreach lib [concat $libraries $views] {
     read_liberty $lib
   }
-  read_liberty $lane_view
   puts "linking $netlist"
   read_verilog $netlist
-  link_design tridymite_pcc
+  link_design $level
+
+  # Find the gates by their cell
+  set gates [get_cells -quiet -hierarchical -filter "ref_name == $::gate_cell"]
+  if {![llength $gates]} { fail "no gate: $level has no instance of $::gate_cell" }
+  puts "[llength $gates] gates in $level"
+
   puts "reading $spef"
   read_spef $spef
 
@@ -86,37 +127,66 @@ proc body {} {
     }
   }
   foreach gate $gates {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $gate/GATE]]
-    if {![llength $net]} { fail "no enable net at $gate/GATE" }
+    set net [get_nets -quiet -of_objects [gate_pin $gate GATE]]
+    if {![llength $net]} { fail "no enable net at [get_full_name $gate]/GATE" }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      if {[get_full_name $driver] in $unannotated} { fail "the enable net of $gate has no parasitics" }
+      if {[get_full_name $driver] in $unannotated} { fail "the enable net of [get_full_name $gate] has no parasitics" }
     }
   }
 
-  # Time setup and hold at each enable pin
-  puts "enable checks, func mode, $corner corner"
-  set rows [list [format "%-36s %-6s %9s %9s  %s" gate corner setup_ns hold_ns "launched by"]]
+  # Time setup and hold at each enable pin and count the sinks below it
+  puts "enable checks of $level, $mode mode, $corner corner"
+  set width [tcl::mathfunc::max 4 {*}[lmap gate $gates {string length [get_full_name $gate]}]]
+  set row "%-${width}s %9s %9s %6s %6s %6s  %s  %s"
+  set rows [list [format $row gate setup_ns hold_ns flops macros other "setup from" "hold from"]]
   puts [lindex $rows 0]
   set failed {}
-  set figures {}
+  set units [dict create]
+  set totals [dict create flops 0 macros 0 other 0]
   foreach gate $gates {
-    lassign [enable_check $gate max] setup start
-    lassign [enable_check $gate min] hold
-    lappend rows [format "%-36s %-6s %+9.3f %+9.3f  %s" $gate $corner $setup $hold $start]
+    set gate_name [get_full_name $gate]
+    lassign [enable_check $gate max] setup setup_start
+    lassign [enable_check $gate min] hold hold_start
+    set sinks [clock_sinks $gate]
+    lappend rows [format "%-${width}s %+9.3f %+9.3f %6d %6d %6d  %s  %s" $gate_name $setup $hold \
+      [dict get $sinks flops] [dict get $sinks macros] [dict get $sinks other] $setup_start $hold_start]
     puts [lindex $rows end]
-    lappend figures [format "%s:%.3f/%.3f" [lindex [split $gate .] 1] $setup $hold]
-    if {$setup < 0 || $hold < 0} { lappend failed $gate }
+    if {$setup < 0 || $hold < 0} { lappend failed $gate_name }
+    if {![info exists worst_setup] || $setup < $worst_setup} { set worst_setup $setup }
+    if {![info exists worst_hold] || $hold < $worst_hold} { set worst_hold $hold }
+
+    # Add the gate to its unit, the first level of its name
+    set unit [lindex [split $gate_name ./] 0]
+    dict update units $unit counts {
+      if {![info exists counts]} { set counts [dict create gates 0 flops 0 macros 0] }
+      dict incr counts gates
+      dict incr counts flops [dict get $sinks flops]
+      dict incr counts macros [dict get $sinks macros]
+    }
+    dict for {kind count} $sinks {
+      dict incr totals $kind $count
+    }
   }
+
+  # Sum the gates and gated flops of each unit
+  dict for {unit counts} $units {
+    lappend rows [format "unit %s: %d gates, %d gated flops, %d macro clock pins" $unit \
+      [dict get $counts gates] [dict get $counts flops] [dict get $counts macros]]
+    puts [lindex $rows end]
+  }
+
   # Write the table beside the log
   set file [open $::env(CHECK_REPORT) w]
-  puts $file "# Lane clock gate enable checks, func mode, $corner corner, from $netlist and $spef"
+  puts $file "# Clock gate enable checks of $level, $mode mode, $corner corner, from $netlist and $spef"
   puts $file [join $rows \n]
   close $file
 
+  set figures [format "gates=%d flops=%d macros=%d setup_ns=%.3f hold_ns=%.3f" [llength $gates] \
+    [dict get $totals flops] [dict get $totals macros] $worst_setup $worst_hold]
   if {[llength $failed]} {
-    fail "negative slack at [join $failed {, }]: [join $figures { }]"
+    fail "negative slack at [join $failed {, }]: $figures"
   }
-  puts "PASS $::name [join $figures { }]"
+  puts "PASS $::name $figures"
 }
 
 if {[catch body message]} {
