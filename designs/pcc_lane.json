@@ -3,6 +3,7 @@
   "files": [
     "rtl/pcc_pkg.sv",
     "rtl/pcc_reset_sync.sv",
+    "rtl/pcc_clock_gate.sv",
     "rtl/pcc_sram_2p512x32.sv",
     "rtl/pcc_sram_1p512x32.sv",
     "rtl/pcc_sine_rom.sv",
@@ -29,7 +30,6 @@
     "files": [
       "rtl/pcc_regs_pkg.sv",
       "rtl/pcc_sync.sv",
-      "rtl/pcc_clock_gate.sv",
       "rtl/pcc_sram_1p256x32.sv",
       "rtl/pcc_fusion_correlator.sv",
       "rtl/pcc_fusion_power.sv",

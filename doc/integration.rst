@@ -701,10 +701,8 @@ step. They stop when a routed level is missing, or when a routed file is older
 than a file that it is built from, such as a top routed before the lane's
 current views, and you then run ``make flow`` first. With ``TAPS=N`` the views go to
 ``build/handoff/taps<N>/``. Every step checks that its views exist and are not
-empty, and fails otherwise. The views of release 1.1 come from the ECO's
-database: ``make eco-handoff`` writes them in the same way to
-``build/handoff/release_1_1/``, after ``make eco``. Their pins and outline
-are those of release 1.0.1, which the ECO's sign-off holds unchanged.
+empty, and fails otherwise. The views of release 1.1 came from that
+release's ECO database, and a checkout of its commit rebuilds them.
 
 .. list-table::
    :header-rows: 1

@@ -183,9 +183,10 @@ the reference domain alone. Software that polls ``LOOP_STATUS`` learns in
 this way of a reference reset that it missed, and seeds the loop again. The
 bit follows the rules of ``window_error`` and ``ref_order_error``: a write of
 1 to bit 5 clears it, a fall of ``locked`` in the same cycle as the clear
-wins, and ``rst_dsp_n`` clears it. It was made as an ECO on the routed top
-of release 1.0.1, whose RTL stays frozen, with the RTL change as a patch
-(runs/eco_1_1.rst).
+wins, and ``rst_dsp_n`` clears it. Release 1.1 made it as an ECO on the
+routed top of release 1.0.1, with the RTL change as a patch
+(runs/eco_1_1.rst). From release 1.2 it is part of the RTL and the model,
+and the testbench's ``ref_lost`` run covers it.
 
 Window check
 ~~~~~~~~~~~~
