@@ -112,6 +112,52 @@ that passes through logic is replaced by its reset port after that logic
 
 What each reset does alone is given under `Resets alone`_.
 
+Register clock gating (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most registers with a load enable load in a few cycles of the 12-cycle frame
+and hold their value in the rest. From release 1.2 such a register bank runs
+on its own gated clock, so that its flops and the tree below its gate switch
+only in the cycles in which the bank loads. A bank is gated when it has at
+least 8 flops and its enable is active in at most 3 of the 12 cycles of a
+frame on the sustained workload (runs/power_recovery.rst gives the enables of
+release 1.1 with their size and duty). A register that is loaded in one cycle
+and cleared in the next, such as an output register that holds zero without
+its valid flag, counts as a bank whose enable is the load or the clear. So
+does the read register beside each SRAM, which loads after every read.
+
+Each gate is an instance of ``pcc_clock_gate`` (``sg13g2_slgcp_1``) in the RTL,
+placed beside the bank's registers, with the bank's load enable on
+``GATE`` and ``scan_en`` on ``SCE``. The gates are written into the RTL rather
+than inferred by synthesis, because inference gives one gate to every enable,
+whatever its duty, and ties the test enable to a constant. A gated register
+keeps its value while its gate is closed, so the function is that of release
+1.1, and the gated register no longer has a multiplexer in front of it.
+Every gate whose bank has a reset is also open while its domain's reset is
+asserted. The enable is then known in reset, and a simulator that sees no
+edge on a reset that starts low still resets the bank through its clock.
+
+The gate's latch closes at the rising edge of its own clock pin, which sits
+ahead of the bank in the tree. Each enable therefore comes from a register
+or from a short decode of the frame phase, never from a long arithmetic
+path, and the enable checks at every gate are met in both modes at the slow
+and fast corners. The latch has no reset and is transparent while its clock
+is low. Every enable is known (0 or 1) while its domain's reset is asserted,
+so every gate output is known from its clock's first falling edge on, with
+clocks that start high and clocks that start low.
+
+``scan_en`` opens every register gate, so every gated register shifts in
+``shift``, and the registers stay in the scan chains as before. In capture
+(``test_mode`` at 1, ``scan_en`` at 0) each gate follows its enable. A
+stopped lane's registers pass through two latch-based gates in series, the
+lane gate and then the register gate. Neither can shorten a pulse, because
+each latch changes only while its clock is low.
+
+The clock tree builder treats every gate as a node of its domain's tree. The
+insertion limits hold through the gates to every flop and SRAM pin: at most
+5.1 ns from ``clk_dsp``, at most 3.0 ns of that inside a lane, and at most
+0.7 ns of skew within each domain across all lanes.
+
 Frame timing
 ------------
 
@@ -545,20 +591,26 @@ locked ceiling's allowance.
 Outline
 -------
 
-The lane's outline is fixed at 1,262.88 x 1,190.70 um, and the flow builds it
+The lane's outline is fixed at 1,262.88 x 1,137.78 um, and the flow builds it
 at that size whatever the synthesized area, so that the top, its pins and its
 views keep the lane that they were built against. The utilization is held to
 52% instead: at most 52% of the lane's core after placement, and within one
-point of it after routing. The figure was derived once from the lane's
-synthesized cell area ``A`` at a lane utilization of 52%. Repair, scan and the
-clock tree grow the cells by a factor of 1.2, and the lane's two SRAMs add
-230,370 um2. The lane is 1,262.88 um wide, with a core 1,247.52 um wide inside
-margins of 7.68 um, so for ``A`` = 443,394 um2 at 16 taps::
+point of it after routing. The figure is derived from the lane's synthesized
+cell area ``A`` at a lane utilization of 52%. Repair, scan and the clock tree
+grow the cells by a factor of 1.2, and the lane's two SRAMs add 230,370 um2.
+The lane is 1,262.88 um wide, with a core 1,247.52 um wide inside margins of
+7.68 um, so for ``A`` = 414,451 um2 at 16 taps (release 1.2)::
 
-    lane core area   = (1.2 x 443,394 + 230,370) / 0.52  = 1,466,236 um2
-    lane core height = 1,466,236 / 1,247.52               = 1,175.32 um
-                     -> 311 rows of 3.78 um               = 1,175.58 um
-    lane height      = 1,175.58 + 2 x 7.56                = 1,190.70 um
+    lane core area   = (1.2 x 414,451 + 230,370) / 0.52  = 1,399,445 um2
+    lane core height = 1,399,445 / 1,247.52               = 1,121.78 um
+                     -> 297 rows of 3.78 um               = 1,122.66 um
+    lane height      = 1,122.66 + 2 x 7.56                = 1,137.78 um
+
+The outline is derived again only when the routed utilization moves more than
+one point from 52%. Release 1.2's register clock gates removed the enable
+multiplexers, and the routed lane on the release 1.1 outline (1,262.88 x
+1,190.70 um, ``A`` = 443,394 um2) came to 50.4%, so the outline above
+replaced it.
 
 The die places the four lanes in a column on the west edge with a channel of
 20.16 um between neighbours and at both ends. Once each lane is moved onto
@@ -568,10 +620,10 @@ a channel between partitions. East of the lanes, beyond another channel of
 its SRAMs, and the west margin of 20.16 um holds the top's port buffers::
 
     die width  = 20.16 + 1,262.88 + 20.16 + 320.16        = 1,623.36 um
-    die height = 4 x 1,190.70 + 5 x 20.16                 = 4,863.60 um
-               -> 1,287 rows of 3.78 um                   = 4,864.86 um
+    die height = 4 x 1,137.78 + 5 x 20.16                 = 4,651.92 um
+               -> 1,231 rows of 3.78 um                   = 4,653.18 um
 
-The die is 3.00 times as tall as it is wide. The area goals of both levels are
+The die is 2.87 times as tall as it is wide. The area goals of both levels are
 those of the first outline, whose lane was 1,150.08 x 1,307.88 um and whose
 die was 1,440.48 x 5,515.02 um with the SRAMs in a strip below lane 3, and the
 present outline lies inside them.
@@ -584,20 +636,19 @@ present outline lies inside them.
      - Area (um2)
      - Area goal, ``die_area_um2``
    * - ``pcc_lane``
-     - 1,262.88 x 1,190.70
-     - 1,503,711
+     - 1,262.88 x 1,137.78
+     - 1,436,880
      - at most 1,504,167 um2
    * - ``tridymite_pcc``
-     - 1,623.36 x 4,864.86
-     - 7,897,419
+     - 1,623.36 x 4,653.18
+     - 7,553,786
      - at most 7,944,277 um2
 
-A row of the lane at this width is 4,774 um2, so the lane's goal leaves room
-for no further row. A later change that adds cells to the lane therefore
-raises its utilization and leaves the outline as it is. The routed lane
-of release 1.0 (commit 95f4129) holds 531,293 um2 of cells, 1.20 times ``A``, and fills
-51.9% of its core. The floorplan and clocking description gives the placement
-inside these outlines.
+A later change that adds cells to the lane raises its utilization and leaves
+the outline as it is, unless the routed utilization leaves the one-point
+window. The routed lane of release 1.0 (commit 95f4129) held 531,293 um2 of
+cells, 1.20 times its ``A``, and filled 51.9% of its core. The floorplan and
+clocking description gives the placement inside these outlines.
 
 Lane control
 ------------

@@ -5,6 +5,7 @@ module pcc_apb_regs
 (
   input  logic         pclk,
   input  logic         rst_apb_n,
+  input  logic         scan_en,
   input  logic [11:0]  apb_addr,
   input  logic         apb_sel,
   input  logic         apb_enable,
@@ -140,6 +141,27 @@ module pcc_apb_regs
   logic            complete;
   logic            settings_issue;
   logic            issue;
+
+  logic            reset_active;
+  logic            local_write;
+  logic            loop_lag_write;
+  logic            loop_drift0_write;
+  logic            loop_freq0_write;
+  logic            loop_gain_t_write;
+  logic            loop_gain_p_write;
+  logic [3:0]      lane_config_write;
+  logic [3:0]      snap_addr_write;
+  logic            power_addr_write;
+
+  logic            loop_lag_clk;
+  logic            loop_drift0_clk;
+  logic            loop_freq0_clk;
+  logic            loop_gain_t_clk;
+  logic            loop_gain_p_clk;
+  logic [3:0]      lane_config_clk;
+  logic [3:0]      snap_addr_clk;
+  logic            power_addr_clk;
+  logic            hold_clk;
 
   // Decode the address
   assign word          = apb_addr[11:2];
@@ -308,52 +330,155 @@ module pcc_apb_regs
   assign settings_issue = link_free && ((local_done && settings_write) || (!decode && resend_q));
   assign issue          = remote_issue || settings_issue;
 
-  // Settings
+  // Settings writes, one clock gate a register. These enables are decoded
+  // from the port in the setup phase and are not registered, because the
+  // write lands at the end of that phase and pclk leaves about 9 ns after the
+  // port's input budget. Every gate also opens while rst_apb_n is asserted,
+  // so that an event simulator resets its flops when the reset starts low.
+  assign reset_active      = !rst_apb_n;
+  assign local_write       = local_done && apb_write;
+  assign loop_lag_write    = local_write && (local_target == LocalLoopLag);
+  assign loop_drift0_write = local_write && (local_target == LocalLoopDrift0);
+  assign loop_freq0_write  = local_write && (local_target == LocalLoopFreq0);
+  assign loop_gain_t_write = local_write && (local_target == LocalLoopGainT);
+  assign loop_gain_p_write = local_write && (local_target == LocalLoopGainP);
+  assign lane_config_write = (local_write && (local_target == LocalLaneCfg)) ? (4'b0001 << lane) : 4'd0;
+  assign snap_addr_write   = (local_write && (local_target == LocalSnapAddr)) ? (4'b0001 << lane) : 4'd0;
+  assign power_addr_write  = local_write && (local_target == LocalPowerAddr);
+
+  // Loop enable
   always_ff @(posedge pclk or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
-      loop_enable_q   <= 1'b0;
-      loop_lag_q      <= LoopLagReset;
-      loop_drift0_q   <= '0;
-      loop_freq0_q    <= '0;
-      loop_gain_t_q   <= '0;
-      loop_gain_p_q   <= '0;
-      lane_mu_q       <= '0;
-      lane_main_tap_q <= {4{LaneMainTapReset}};
-      snap_addr_q     <= '0;
-      power_addr_q    <= '0;
-    end else if (local_done && apb_write) begin
-      unique case (local_target)
-        LocalLoopCtrl: begin
-          loop_enable_q <= apb_wdata[0];
-        end
-        LocalLoopLag: begin
-          loop_lag_q <= apb_wdata;
-        end
-        LocalLoopDrift0: begin
-          loop_drift0_q <= apb_wdata;
-        end
-        LocalLoopFreq0: begin
-          loop_freq0_q <= apb_wdata;
-        end
-        LocalLoopGainT: begin
-          loop_gain_t_q <= apb_wdata;
-        end
-        LocalLoopGainP: begin
-          loop_gain_p_q <= apb_wdata;
-        end
-        LocalLaneCfg: begin
-          lane_mu_q[lane]       <= apb_wdata[4:0];
-          lane_main_tap_q[lane] <= apb_wdata[12:8];
-        end
-        LocalSnapAddr: begin
-          snap_addr_q[lane] <= apb_wdata[8:0];
-        end
-        LocalPowerAddr: begin
-          power_addr_q <= apb_wdata[8:0];
-        end
-        default: begin
-        end
-      endcase
+      loop_enable_q <= 1'b0;
+    end else if (local_write && (local_target == LocalLoopCtrl)) begin
+      loop_enable_q <= apb_wdata[0];
+    end
+  end
+
+  // Loop settings
+  pcc_clock_gate u_gate_loop_lag (
+    .clk         (pclk),
+    .enable      (loop_lag_write || reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (loop_lag_clk)
+  );
+
+  always_ff @(posedge loop_lag_clk or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      loop_lag_q <= LoopLagReset;
+    end else begin
+      loop_lag_q <= apb_wdata;
+    end
+  end
+
+  pcc_clock_gate u_gate_loop_drift0 (
+    .clk         (pclk),
+    .enable      (loop_drift0_write || reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (loop_drift0_clk)
+  );
+
+  always_ff @(posedge loop_drift0_clk or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      loop_drift0_q <= '0;
+    end else begin
+      loop_drift0_q <= apb_wdata;
+    end
+  end
+
+  pcc_clock_gate u_gate_loop_freq0 (
+    .clk         (pclk),
+    .enable      (loop_freq0_write || reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (loop_freq0_clk)
+  );
+
+  always_ff @(posedge loop_freq0_clk or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      loop_freq0_q <= '0;
+    end else begin
+      loop_freq0_q <= apb_wdata;
+    end
+  end
+
+  pcc_clock_gate u_gate_loop_gain_t (
+    .clk         (pclk),
+    .enable      (loop_gain_t_write || reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (loop_gain_t_clk)
+  );
+
+  always_ff @(posedge loop_gain_t_clk or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      loop_gain_t_q <= '0;
+    end else begin
+      loop_gain_t_q <= apb_wdata;
+    end
+  end
+
+  pcc_clock_gate u_gate_loop_gain_p (
+    .clk         (pclk),
+    .enable      (loop_gain_p_write || reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (loop_gain_p_clk)
+  );
+
+  always_ff @(posedge loop_gain_p_clk or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      loop_gain_p_q <= '0;
+    end else begin
+      loop_gain_p_q <= apb_wdata;
+    end
+  end
+
+  // Lane settings and snapshot addresses
+  for (genvar lane_index = 0; lane_index < 4; lane_index++) begin : g_lane
+    pcc_clock_gate u_gate_lane_config (
+      .clk         (pclk),
+      .enable      (lane_config_write[lane_index] || reset_active),
+      .test_enable (scan_en),
+      .gated_clk   (lane_config_clk[lane_index])
+    );
+
+    always_ff @(posedge lane_config_clk[lane_index] or negedge rst_apb_n) begin
+      if (!rst_apb_n) begin
+        lane_mu_q[lane_index]       <= '0;
+        lane_main_tap_q[lane_index] <= LaneMainTapReset;
+      end else begin
+        lane_mu_q[lane_index]       <= apb_wdata[4:0];
+        lane_main_tap_q[lane_index] <= apb_wdata[12:8];
+      end
+    end
+
+    pcc_clock_gate u_gate_snap_addr (
+      .clk         (pclk),
+      .enable      (snap_addr_write[lane_index] || reset_active),
+      .test_enable (scan_en),
+      .gated_clk   (snap_addr_clk[lane_index])
+    );
+
+    always_ff @(posedge snap_addr_clk[lane_index] or negedge rst_apb_n) begin
+      if (!rst_apb_n) begin
+        snap_addr_q[lane_index] <= '0;
+      end else begin
+        snap_addr_q[lane_index] <= apb_wdata[8:0];
+      end
+    end
+  end
+
+  // Power read address
+  pcc_clock_gate u_gate_power_addr (
+    .clk         (pclk),
+    .enable      (power_addr_write || reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (power_addr_clk)
+  );
+
+  always_ff @(posedge power_addr_clk or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      power_addr_q <= '0;
+    end else begin
+      power_addr_q <= apb_wdata[8:0];
     end
   end
 
@@ -363,18 +488,30 @@ module pcc_apb_regs
       apb_alive_q <= 1'b0;
       request_q   <= 1'b0;
       hold_op_q   <= OpSettings;
-      hold_lane_q <= '0;
-      hold_data_q <= '0;
     end else begin
       apb_alive_q <= 1'b1;
       if (issue) begin
         request_q <= !request_q;
         hold_op_q <= remote_issue ? remote_op : OpSettings;
       end
-      if (remote_issue) begin
-        hold_lane_q <= lane;
-        hold_data_q <= remote_data;
-      end
+    end
+  end
+
+  // Lane and data of a remote access
+  pcc_clock_gate u_gate_hold (
+    .clk         (pclk),
+    .enable      (remote_issue || reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      hold_lane_q <= '0;
+      hold_data_q <= '0;
+    end else begin
+      hold_lane_q <= lane;
+      hold_data_q <= remote_data;
     end
   end
 
@@ -448,6 +585,7 @@ module pcc_apb_regs
     .clk               (clk_dsp),
     .rst_n             (rst_dsp_n),
     .settled           (dsp_settled),
+    .scan_en           (scan_en),
     .request_toggle    (request_q),
     .apb_alive         (apb_alive_q),
     .hold_op           (hold_op_q),

@@ -1,4 +1,4 @@
-// Lane clock gate
+// Clock gate cell
 
 module pcc_clock_gate (
   input  logic clk,

@@ -6,6 +6,7 @@ module pcc_clock_reset (
   input  logic         pclk,
   input  logic         presetn,
   input  logic         test_mode,
+  input  logic         scan_en,
   output logic         rst_dsp_sync_n,
   output logic         rst_apb_sync_n,
   output logic         dsp_settled,
@@ -56,6 +57,11 @@ module pcc_clock_reset (
   logic [31:0] target_q;
   logic        settled_q;
 
+  logic        reset_active;
+  logic        frame_clk;
+  logic        load_value_clk;
+  logic        target_clk;
+
   logic        step_release;
   logic        step_target;
   logic        step_evaluate;
@@ -68,37 +74,74 @@ module pcc_clock_reset (
   assign step_gate     = (phase_q == 4'd10);
   assign step_frame    = (phase_q == 4'd11);
 
-  // Frame phase and counter
+  // Frame phase
   always_ff @(posedge clk_dsp or negedge rst_dsp_sync_n) begin
     if (!rst_dsp_sync_n) begin
       phase_q        <= '0;
-      frame_q        <= '0;
       frame_start_q  <= 1'b0;
       load_pending_q <= 1'b0;
-      load_value_q   <= '0;
       settled_q      <= 1'b0;
     end else begin
       phase_q       <= step_frame ? 4'd0 : phase_q + 4'd1;
       frame_start_q <= step_gate;
       settled_q     <= settled_q || (phase_q == 4'd4);
-      if (step_frame) begin
-        frame_q <= load_pending_q ? load_value_q : frame_q + 32'd1;
-      end
       if (frame_write) begin
         load_pending_q <= 1'b1;
-        load_value_q   <= write_data;
       end else if (step_frame) begin
         load_pending_q <= 1'b0;
       end
     end
   end
 
+  // Register gates open in reset, so that their flops are reset by an event
+  // simulator even when the reset starts low
+  assign reset_active = !rst_dsp_sync_n;
+
+  // Frame counter and the lanes' run flags, stepped at the end of each frame
+  pcc_clock_gate u_gate_frame (
+    .clk         (clk_dsp),
+    .enable      (step_frame || reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_dsp_sync_n) begin
+    if (!rst_dsp_sync_n) begin
+      frame_q <= '0;
+    end else begin
+      frame_q <= load_pending_q ? load_value_q : frame_q + 32'd1;
+    end
+  end
+
+  // Frame number written over the bridge
+  pcc_clock_gate u_gate_load_value (
+    .clk         (clk_dsp),
+    .enable      (frame_write || reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (load_value_clk)
+  );
+
+  always_ff @(posedge load_value_clk or negedge rst_dsp_sync_n) begin
+    if (!rst_dsp_sync_n) begin
+      load_value_q <= '0;
+    end else begin
+      load_value_q <= write_data;
+    end
+  end
+
   // Number the frame after next for the command comparison. The bridge holds
   // the writes that move it to phases 0 to 7.
-  always_ff @(posedge clk_dsp or negedge rst_dsp_sync_n) begin
+  pcc_clock_gate u_gate_target (
+    .clk         (clk_dsp),
+    .enable      (step_target || reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (target_clk)
+  );
+
+  always_ff @(posedge target_clk or negedge rst_dsp_sync_n) begin
     if (!rst_dsp_sync_n) begin
       target_q <= '0;
-    end else if (step_target) begin
+    end else begin
       target_q <= load_pending_q ? load_value_q + 32'd1 : frame_q + 32'd2;
     end
   end
@@ -115,11 +158,13 @@ module pcc_clock_reset (
   // Lane controllers
   pcc_lane_control u_lane_control0 (
     .clk             (clk_dsp),
+    .frame_clk       (frame_clk),
     .rst_n           (rst_dsp_sync_n),
     .step_release    (step_release),
     .step_evaluate   (step_evaluate),
     .step_gate       (step_gate),
     .step_frame      (step_frame),
+    .scan_en         (scan_en),
     .target_frame    (target_q),
     .in_valid        (lane_in_valid[0]),
     .lane_idle       (lane_idle[0]),
@@ -142,11 +187,13 @@ module pcc_clock_reset (
 
   pcc_lane_control u_lane_control1 (
     .clk             (clk_dsp),
+    .frame_clk       (frame_clk),
     .rst_n           (rst_dsp_sync_n),
     .step_release    (step_release),
     .step_evaluate   (step_evaluate),
     .step_gate       (step_gate),
     .step_frame      (step_frame),
+    .scan_en         (scan_en),
     .target_frame    (target_q),
     .in_valid        (lane_in_valid[1]),
     .lane_idle       (lane_idle[1]),
@@ -169,11 +216,13 @@ module pcc_clock_reset (
 
   pcc_lane_control u_lane_control2 (
     .clk             (clk_dsp),
+    .frame_clk       (frame_clk),
     .rst_n           (rst_dsp_sync_n),
     .step_release    (step_release),
     .step_evaluate   (step_evaluate),
     .step_gate       (step_gate),
     .step_frame      (step_frame),
+    .scan_en         (scan_en),
     .target_frame    (target_q),
     .in_valid        (lane_in_valid[2]),
     .lane_idle       (lane_idle[2]),
@@ -196,11 +245,13 @@ module pcc_clock_reset (
 
   pcc_lane_control u_lane_control3 (
     .clk             (clk_dsp),
+    .frame_clk       (frame_clk),
     .rst_n           (rst_dsp_sync_n),
     .step_release    (step_release),
     .step_evaluate   (step_evaluate),
     .step_gate       (step_gate),
     .step_frame      (step_frame),
+    .scan_en         (scan_en),
     .target_frame    (target_q),
     .in_valid        (lane_in_valid[3]),
     .lane_idle       (lane_idle[3]),

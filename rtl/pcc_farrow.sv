@@ -3,6 +3,7 @@
 module pcc_farrow (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0] position,
@@ -36,6 +37,34 @@ module pcc_farrow (
 
   assign y_valid = started[LATENCY-1];
 
+  // Gate each stage on its cycle after the start
+  logic       issue_clk;
+  logic [8:1] stage_clk;
+  logic       accumulator_clk;
+
+  pcc_clock_gate u_gate_issue (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  for (genvar stage = 1; stage <= 8; stage++) begin : g_stage
+    pcc_clock_gate u_gate_stage (
+      .clk         (clk),
+      .enable      (started[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
+  pcc_clock_gate u_gate_accumulator (
+    .clk         (clk),
+    .enable      (|started[3:1]),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
   // Issue x[-1] at once, then x[0], x[1], x[2] in the next three cycles
   assign rd_en = start | (|started[2:0]);
   assign rd_addr = start ? position[24:16] - 9'd1 : issue_address;
@@ -43,10 +72,13 @@ module pcc_farrow (
   always_ff @(posedge clk) begin
     if (start) begin
       issue_address <= position[24:16];
-      issue_mu <= position[15:6];
     end else if (|started[2:0]) begin
       issue_address <= issue_address + 9'd1;
     end
+  end
+
+  always_ff @(posedge issue_clk) begin
+    issue_mu <= position[15:6];
   end
 
   // Fold the first Horner step into one weight per sample.
@@ -67,10 +99,8 @@ module pcc_farrow (
   end
 
   // Keep mu for the later steps before the next start replaces it
-  always_ff @(posedge clk) begin
-    if (started[3]) begin
-      stage_mu <= issue_mu;
-    end
+  always_ff @(posedge stage_clk[3]) begin
+    stage_mu <= issue_mu;
   end
 
   // I in bits 23:12, Q in bits 11:0.
@@ -100,23 +130,25 @@ module pcc_farrow (
     assign product = 26'(x) * 26'(weight);
     assign sum = started[1] ? product : accumulator + product;
 
-    always_ff @(posedge clk) begin
-      if (|started[3:1]) begin
-        accumulator <= sum;
-      end
-      if (started[1]) begin
-        x_m1 <= x;
-      end
-      if (started[2]) begin
-        x_0 <= x;
-      end
-      if (started[3]) begin
-        c1 <= 13'(x) - 13'(x_m1);
-      end
-      if (started[4]) begin
-        t1 <= sum[25:10];
-        x_0_held <= x_0;
-      end
+    always_ff @(posedge accumulator_clk) begin
+      accumulator <= sum;
+    end
+
+    always_ff @(posedge stage_clk[1]) begin
+      x_m1 <= x;
+    end
+
+    always_ff @(posedge stage_clk[2]) begin
+      x_0 <= x;
+    end
+
+    always_ff @(posedge stage_clk[3]) begin
+      c1 <= 13'(x) - 13'(x_m1);
+    end
+
+    always_ff @(posedge stage_clk[4]) begin
+      t1 <= sum[25:10];
+      x_0_held <= x_0;
     end
 
     // Second and third Horner steps.
@@ -125,16 +157,16 @@ module pcc_farrow (
     assign multiplicand = started[5] ? t1 : t2;
     assign scaled = 16'((26'(multiplicand) * 26'($signed({1'b0, stage_mu}))) >>> 10);
 
-    always_ff @(posedge clk) begin
-      if (started[5]) begin
-        q2 <= scaled;
-      end
-      if (started[6]) begin
-        t2 <= q2 + 16'(c1);
-      end
-      if (started[7]) begin
-        q3 <= 14'(scaled >>> 1);
-      end
+    always_ff @(posedge stage_clk[5]) begin
+      q2 <= scaled;
+    end
+
+    always_ff @(posedge stage_clk[6]) begin
+      t2 <= q2 + 16'(c1);
+    end
+
+    always_ff @(posedge stage_clk[7]) begin
+      q3 <= 14'(scaled >>> 1);
     end
 
     // Add x[0] and saturate
@@ -150,10 +182,8 @@ module pcc_farrow (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (started[8]) begin
-        y_data[12*part +: 12] <= y;
-      end
+    always_ff @(posedge stage_clk[8]) begin
+      y_data[12*part +: 12] <= y;
     end
   end
 

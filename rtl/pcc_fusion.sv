@@ -3,6 +3,7 @@
 module pcc_fusion (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [3:0]   phase,
   input  logic [31:0]  frame_count,
   input  logic [3:0]   corr_valid,
@@ -53,6 +54,7 @@ module pcc_fusion (
     pcc_fusion_correlator u_correlator (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .phase           (phase),
       .corr_valid      (corr_valid[lane]),
       .lane_run        (lane_run[lane]),
@@ -75,6 +77,7 @@ module pcc_fusion (
   pcc_fusion_combiner u_combiner (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .phase        (phase),
     .contributes  (contributes),
     .weight       (weight),
@@ -86,6 +89,7 @@ module pcc_fusion (
   pcc_fusion_loop u_loop (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .phase             (phase),
     .frame_count       (frame_count),
     .error             (loop_error),
@@ -127,6 +131,7 @@ module pcc_fusion (
   pcc_fusion_power u_power (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .phase           (phase),
     .window_complete (window_complete),
     .residual_power  (residual_power),
@@ -150,22 +155,26 @@ module pcc_fusion (
 
   // Window sums of the residual, lane l at 64 l to 64 l + 63
   pcc_sram_1p256x32 u_power_residual (
-    .clk   (clk),
-    .en    (residual_en),
-    .we    (residual_we),
-    .addr  (residual_addr),
-    .wdata (residual_wdata),
-    .rdata (residual_rdata)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .en      (residual_en),
+    .we      (residual_we),
+    .addr    (residual_addr),
+    .wdata   (residual_wdata),
+    .rdata   (residual_rdata)
   );
 
   // Window sums of the reference, same addresses
   pcc_sram_1p256x32 u_power_reference (
-    .clk   (clk),
-    .en    (reference_en),
-    .we    (reference_we),
-    .addr  (reference_addr),
-    .wdata (reference_wdata),
-    .rdata (reference_rdata)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .en      (reference_en),
+    .we      (reference_we),
+    .addr    (reference_addr),
+    .wdata   (reference_wdata),
+    .rdata   (reference_rdata)
   );
 
 endmodule

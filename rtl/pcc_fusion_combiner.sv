@@ -3,6 +3,7 @@
 module pcc_fusion_combiner (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0]       phase,
   input  logic [3:0]       contributes,
   input  logic [3:0][7:0]  weight,
@@ -85,16 +86,40 @@ module pcc_fusion_combiner (
   end
 
   // Sum over the lanes. The pair sum runs freely, because it is read only in
-  // phases 1 and 3. The error holds eP in phases 2 and 3 and eT in 4 and 5.
+  // phases 1 and 3.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_sum <= '0;
-      error <= '0;
     end else begin
       pair_sum <= pair_total;
-      if (phase == 4'd1 || phase == 4'd3) begin
-        error <= lane_error;
-      end
+    end
+  end
+
+  logic in_reset;
+
+  // Open every gate while reset is asserted. A simulation that starts in
+  // reset gives the asynchronous reset no edge, and a bank behind a closed
+  // gate would keep its start value.
+  assign in_reset = !rst_n;
+
+  logic error_enable;
+  logic error_clk;
+
+  // Hold eP in phases 2 and 3 and eT in 4 and 5
+  assign error_enable = in_reset || (phase == 4'd1) || (phase == 4'd3);
+
+  pcc_clock_gate u_gate_error (
+    .clk         (clk),
+    .enable      (error_enable),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error <= '0;
+    end else begin
+      error <= lane_error;
     end
   end
 

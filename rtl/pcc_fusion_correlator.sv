@@ -3,6 +3,7 @@
 module pcc_fusion_correlator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  phase,
   input  logic        corr_valid,
   input  logic        lane_run,
@@ -26,14 +27,33 @@ module pcc_fusion_correlator (
   assign early_minus_late_i = 13'(signed'(corr_early[23:12])) - 13'(signed'(corr_late[23:12]));
   assign early_minus_late_q = 13'(signed'(corr_early[11:0])) - 13'(signed'(corr_late[11:0]));
 
+  logic in_reset;
+
+  // Open every gate while reset is asserted. A simulation that starts in
+  // reset gives the asynchronous reset no edge, and a bank behind a closed
+  // gate would keep its start value.
+  assign in_reset = !rst_n;
+
   logic [23:0]        residual;
   logic [23:0]        prompt;
   logic [35:0]        coef;
   logic signed [12:0] difference_i;
   logic signed [12:0] difference_q;
 
-  // Spine input register, loaded at the end of phase 4
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic spine_enable;
+  logic spine_clk;
+
+  // Gate the spine input register, loaded at the end of phase 4
+  assign spine_enable = in_reset || (phase == 4'd4);
+
+  pcc_clock_gate u_gate_spine (
+    .clk         (clk),
+    .enable      (spine_enable),
+    .test_enable (scan_en),
+    .gated_clk   (spine_clk)
+  );
+
+  always_ff @(posedge spine_clk or negedge rst_n) begin
     if (!rst_n) begin
       contributes <= 1'b0;
       residual <= '0;
@@ -41,7 +61,7 @@ module pcc_fusion_correlator (
       coef <= '0;
       difference_i <= '0;
       difference_q <= '0;
-    end else if (phase == 4'd4) begin
+    end else begin
       contributes <= corr_valid & lane_run;
       residual <= corr_residual;
       prompt <= corr_prompt;
@@ -185,18 +205,44 @@ module pcc_fusion_correlator (
     end
   end
 
-  // Take tP and tT
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic phase_term_enable;
+  logic phase_term_clk;
+  logic timing_term_enable;
+  logic timing_term_clk;
+
+  // Take tP in phase 10
+  assign phase_term_enable = in_reset || (phase == 4'd10);
+
+  pcc_clock_gate u_gate_phase_term (
+    .clk         (clk),
+    .enable      (phase_term_enable),
+    .test_enable (scan_en),
+    .gated_clk   (phase_term_clk)
+  );
+
+  always_ff @(posedge phase_term_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_term <= '0;
+    end else begin
+      phase_term <= combined[30:16];
+    end
+  end
+
+  // Take tT in phase 11
+  assign timing_term_enable = in_reset || (phase == 4'd11);
+
+  pcc_clock_gate u_gate_timing_term (
+    .clk         (clk),
+    .enable      (timing_term_enable),
+    .test_enable (scan_en),
+    .gated_clk   (timing_term_clk)
+  );
+
+  always_ff @(posedge timing_term_clk or negedge rst_n) begin
+    if (!rst_n) begin
       timing_term <= '0;
     end else begin
-      if (phase == 4'd10) begin
-        phase_term <= combined[30:16];
-      end
-      if (phase == 4'd11) begin
-        timing_term <= combined[30:16];
-      end
+      timing_term <= combined[30:16];
     end
   end
 
@@ -217,19 +263,46 @@ module pcc_fusion_correlator (
 
   assign power_sum = window_sum + 31'(combined[23:0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic residual_power_enable;
+  logic residual_power_clk;
+  logic reference_power_enable;
+  logic reference_power_clk;
+
+  // Take PE of a contributing sample in phase 0
+  assign residual_power_enable = in_reset || (contributes && (phase == 4'd0));
+
+  pcc_clock_gate u_gate_residual_power (
+    .clk         (clk),
+    .enable      (residual_power_enable),
+    .test_enable (scan_en),
+    .gated_clk   (residual_power_clk)
+  );
+
+  always_ff @(posedge residual_power_clk or negedge rst_n) begin
     if (!rst_n) begin
       residual_power <= '0;
+    end else begin
+      residual_power <= power_sum;
+    end
+  end
+
+  // Take PX and count the sample in phase 1
+  assign reference_power_enable = in_reset || (contributes && (phase == 4'd1));
+
+  pcc_clock_gate u_gate_reference_power (
+    .clk         (clk),
+    .enable      (reference_power_enable),
+    .test_enable (scan_en),
+    .gated_clk   (reference_power_clk)
+  );
+
+  always_ff @(posedge reference_power_clk or negedge rst_n) begin
+    if (!rst_n) begin
       reference_power <= '0;
       window_count <= '0;
-    end else if (contributes) begin
-      if (phase == 4'd0) begin
-        residual_power <= power_sum;
-      end
-      if (phase == 4'd1) begin
-        reference_power <= power_sum;
-        window_count <= window_count + 7'd1;
-      end
+    end else begin
+      reference_power <= power_sum;
+      window_count <= window_count + 7'd1;
     end
   end
 

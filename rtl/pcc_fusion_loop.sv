@@ -5,6 +5,7 @@ module pcc_fusion_loop
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  phase,
   input  logic [31:0] frame_count,
   input  logic [17:0] error,
@@ -111,58 +112,27 @@ module pcc_fusion_loop
 
   assign state_sum = addend_a + addend_b + addend_c;
 
-  // Update the state, or seed it when the loop starts
+  logic seed_load;
+
+  // Seed the state in phase 8 of the frame in which the loop starts
+  assign seed_load = (phase == 4'd8) && cfg_enable && ref_locked && !running;
+
+  // Start and stop the loop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       seed_age <= '0;
-      position <= '0;
-      drift <= '0;
-      nco_phase <= '0;
-      nco_freq <= '0;
-      stat_seed <= '0;
       seed_frame_pending <= 1'b0;
-      sampled_slot <= '0;
-      sampled_full <= 1'b0;
-      sampled_first <= 1'b0;
     end else begin
       case (phase)
         4'd0: begin
           seed_frame_pending <= 1'b0;
         end
-        4'd3: begin
-          if (running) begin
-            nco_freq <= state_sum;
-          end
-        end
-        4'd4: begin
-          if (running) begin
-            nco_phase <= state_sum;
-          end
-        end
-        4'd5: begin
-          if (running) begin
-            drift <= state_sum;
-          end
-        end
-        4'd6: begin
-          if (running) begin
-            position <= state_sum;
-          end
-        end
         4'd8: begin
-          sampled_slot <= slot_count;
-          sampled_full <= ref_full;
-          sampled_first <= ref_first;
           if (cfg_enable && ref_locked) begin
             running <= 1'b1;
             if (!running) begin
               seed_age <= '0;
-              position <= state_sum;
-              drift <= cfg_drift0;
-              nco_phase <= '0;
-              nco_freq <= cfg_freq0;
-              stat_seed <= state_sum;
               seed_frame_pending <= 1'b1;
             end else if (seed_age != 2'd3) begin
               seed_age <= seed_age + 2'd1;
@@ -176,11 +146,157 @@ module pcc_fusion_loop
     end
   end
 
+  logic in_reset;
+
+  // Open every gate while reset is asserted. A simulation that starts in
+  // reset gives the asynchronous reset no edge, and a bank behind a closed
+  // gate would keep its start value.
+  assign in_reset = !rst_n;
+
+  logic nco_freq_enable;
+  logic nco_freq_clk;
+  logic nco_phase_enable;
+  logic nco_phase_clk;
+  logic drift_enable;
+  logic drift_clk;
+  logic position_enable;
+  logic position_clk;
+
+  // Update the frequency in phase 3
+  assign nco_freq_enable = in_reset || ((phase == 4'd3) && running) || seed_load;
+
+  pcc_clock_gate u_gate_nco_freq (
+    .clk         (clk),
+    .enable      (nco_freq_enable),
+    .test_enable (scan_en),
+    .gated_clk   (nco_freq_clk)
+  );
+
+  always_ff @(posedge nco_freq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nco_freq <= '0;
+    end else begin
+      nco_freq <= seed_load ? cfg_freq0 : state_sum;
+    end
+  end
+
+  // Update the phase in phase 4
+  assign nco_phase_enable = in_reset || ((phase == 4'd4) && running) || seed_load;
+
+  pcc_clock_gate u_gate_nco_phase (
+    .clk         (clk),
+    .enable      (nco_phase_enable),
+    .test_enable (scan_en),
+    .gated_clk   (nco_phase_clk)
+  );
+
+  always_ff @(posedge nco_phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nco_phase <= '0;
+    end else begin
+      nco_phase <= seed_load ? 32'd0 : state_sum;
+    end
+  end
+
+  // Update the drift in phase 5
+  assign drift_enable = in_reset || ((phase == 4'd5) && running) || seed_load;
+
+  pcc_clock_gate u_gate_drift (
+    .clk         (clk),
+    .enable      (drift_enable),
+    .test_enable (scan_en),
+    .gated_clk   (drift_clk)
+  );
+
+  always_ff @(posedge drift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drift <= '0;
+    end else begin
+      drift <= seed_load ? cfg_drift0 : state_sum;
+    end
+  end
+
+  // Update the position in phase 6, or take the seed from the adder
+  assign position_enable = in_reset || ((phase == 4'd6) && running) || seed_load;
+
+  pcc_clock_gate u_gate_position (
+    .clk         (clk),
+    .enable      (position_enable),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= '0;
+    end else begin
+      position <= state_sum;
+    end
+  end
+
+  logic stat_seed_enable;
+  logic stat_seed_clk;
+
+  // Keep the seed readable
+  assign stat_seed_enable = in_reset || seed_load;
+
+  pcc_clock_gate u_gate_stat_seed (
+    .clk         (clk),
+    .enable      (stat_seed_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stat_seed_clk)
+  );
+
+  always_ff @(posedge stat_seed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_seed <= '0;
+    end else begin
+      stat_seed <= state_sum;
+    end
+  end
+
+  logic sample_enable;
+  logic sample_clk;
+
+  // Sample the slot count and its flags in phase 8
+  assign sample_enable = in_reset || (phase == 4'd8);
+
+  pcc_clock_gate u_gate_sample (
+    .clk         (clk),
+    .enable      (sample_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sampled_slot <= '0;
+      sampled_full <= 1'b0;
+      sampled_first <= 1'b0;
+    end else begin
+      sampled_slot <= slot_count;
+      sampled_full <= ref_full;
+      sampled_first <= ref_first;
+    end
+  end
+
+  logic seed_frame_enable;
+  logic seed_frame_clk;
+
   // Record the number of the seed frame
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign seed_frame_enable = in_reset || ((phase == 4'd0) && seed_frame_pending);
+
+  pcc_clock_gate u_gate_seed_frame (
+    .clk         (clk),
+    .enable      (seed_frame_enable),
+    .test_enable (scan_en),
+    .gated_clk   (seed_frame_clk)
+  );
+
+  always_ff @(posedge seed_frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_seed_frame <= '0;
-    end else if (phase == 4'd0 && seed_frame_pending) begin
+    end else begin
       stat_seed_frame <= frame_count;
     end
   end

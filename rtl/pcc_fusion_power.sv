@@ -3,6 +3,7 @@
 module pcc_fusion_power (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0]       phase,
   input  logic [3:0]       window_complete,
   input  logic [3:0][30:0] residual_power,
@@ -24,6 +25,13 @@ module pcc_fusion_power (
   output logic             power_ack
 );
 
+  logic in_reset;
+
+  // Open every gate while reset is asserted. A simulation that starts in
+  // reset gives the asynchronous reset no edge, and a bank behind a closed
+  // gate would keep its start value.
+  assign in_reset = !rst_n;
+
   logic             sweeping;
   logic [7:0]       sweep_addr;
   logic [3:0]       window_done;
@@ -32,12 +40,24 @@ module pcc_fusion_power (
   logic [3:0][36:0] residual_history;
   logic [3:0][36:0] reference_history;
 
+  logic sweep_enable;
+  logic sweep_clk;
+
   // Clear both memories after reset, one word a cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign sweep_enable = in_reset || sweeping;
+
+  pcc_clock_gate u_gate_sweep (
+    .clk         (clk),
+    .enable      (sweep_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweeping <= 1'b1;
       sweep_addr <= '0;
-    end else if (sweeping) begin
+    end else begin
       sweep_addr <= sweep_addr + 8'd1;
       if (sweep_addr == 8'hff) begin
         sweeping <= 1'b0;
@@ -102,7 +122,6 @@ module pcc_fusion_power (
     end
   end
 
-  logic        history_remove;
   logic [36:0] residual_addend;
   logic [36:0] reference_addend;
   logic [36:0] residual_next;
@@ -110,7 +129,6 @@ module pcc_fusion_power (
 
   // Add the new window with its write, take the oldest out with its read data
   // once the history holds 64 windows
-  assign history_remove = update_end && history_full[power_lane];
   assign residual_addend = update_write ? 37'(residual_power[power_lane]) : ~37'(residual_rdata);
   assign reference_addend = update_write ? 37'(reference_power[power_lane]) : ~37'(reference_rdata);
   assign residual_next = residual_history[power_lane] + residual_addend + 37'(!update_write);
@@ -120,14 +138,12 @@ module pcc_fusion_power (
   logic       division_start;
   logic [1:0] next_lane;
 
-  // Update the history of each completed window
+  // Track the completed windows
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_done <= '0;
       pointer <= '0;
       history_full <= '0;
-      residual_history <= '0;
-      reference_history <= '0;
       division_request <= '0;
     end else begin
       if (division_start) begin
@@ -138,10 +154,6 @@ module pcc_fusion_power (
           window_done[lane] <= 1'b1;
         end
       end
-      if (update_write || history_remove) begin
-        residual_history[power_lane] <= residual_next;
-        reference_history[power_lane] <= reference_next;
-      end
       if (update_end) begin
         window_done[power_lane] <= 1'b0;
         pointer[power_lane] <= pointer[power_lane] + 6'd1;
@@ -151,6 +163,39 @@ module pcc_fusion_power (
         division_request[power_lane] <= 1'b1;
       end
     end
+  end
+
+  // Gate the history of lane l open for its write in phase 2l+2 and, once
+  // the history is full, for the removal in phase 2l+3
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_history
+    logic        history_enable;
+    logic        history_clk;
+    logic [36:0] residual_total;
+    logic [36:0] reference_total;
+
+    assign history_enable = in_reset
+                         || (window_done[lane] && (phase == 4'(2 * lane + 2)))
+                         || (window_done[lane] && history_full[lane] && (phase == 4'(2 * lane + 3)));
+
+    pcc_clock_gate u_gate_history (
+      .clk         (clk),
+      .enable      (history_enable),
+      .test_enable (scan_en),
+      .gated_clk   (history_clk)
+    );
+
+    always_ff @(posedge history_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        residual_total <= '0;
+        reference_total <= '0;
+      end else begin
+        residual_total <= residual_next;
+        reference_total <= reference_next;
+      end
+    end
+
+    assign residual_history[lane] = residual_total;
+    assign reference_history[lane] = reference_total;
   end
 
   logic       division_busy;
@@ -184,8 +229,21 @@ module pcc_fusion_power (
   assign fits = !reduced[37];
 
   logic [3:0][7:0] next_weight;
+  logic            division_enable;
+  logic            division_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the divider only while it is busy or a lane waits for its weight
+  assign division_enable = in_reset || division_busy || (division_request != 4'd0);
+
+  pcc_clock_gate u_gate_division (
+    .clk         (clk),
+    .enable      (division_enable),
+    .test_enable (scan_en),
+    .gated_clk   (division_clk)
+  );
+
+  // The divider is busy whenever its clock runs and no division starts
+  always_ff @(posedge division_clk or negedge rst_n) begin
     if (!rst_n) begin
       division_busy <= 1'b0;
       division_lane <= '0;
@@ -205,7 +263,7 @@ module pcc_fusion_power (
       end else begin
         division_busy <= 1'b1;
       end
-    end else if (division_busy) begin
+    end else begin
       remainder <= fits ? reduced[36:0] : trial[36:0];
       numerator_low <= {numerator_low[3:0], 1'b0};
       quotient <= {quotient[5:0], fits};
@@ -219,23 +277,45 @@ module pcc_fusion_power (
 
   logic [3:0][2:0] commit_delay;
 
-  // Apply a new weight from the fourth sample after the one that completed its window
+  // Count down to the fourth sample after the one that completed its window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_delay <= '0;
-      weight <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         if (phase == 4'd0 && window_complete[lane]) begin
           commit_delay[lane] <= 3'd4;
         end else if (phase == 4'd10 && commit_delay[lane] != 3'd0) begin
           commit_delay[lane] <= commit_delay[lane] - 3'd1;
-          if (commit_delay[lane] == 3'd1) begin
-            weight[lane] <= next_weight[lane];
-          end
         end
       end
     end
+  end
+
+  // Apply the new weight of lane l at the end of that count
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_weight
+    logic       weight_enable;
+    logic       weight_clk;
+    logic [7:0] lane_weight;
+
+    assign weight_enable = in_reset || ((phase == 4'd10) && (commit_delay[lane] == 3'd1));
+
+    pcc_clock_gate u_gate_weight (
+      .clk         (clk),
+      .enable      (weight_enable),
+      .test_enable (scan_en),
+      .gated_clk   (weight_clk)
+    );
+
+    always_ff @(posedge weight_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_weight <= '0;
+      end else begin
+        lane_weight <= next_weight[lane];
+      end
+    end
+
+    assign weight[lane] = lane_weight;
   end
 
   logic read_taken;
@@ -244,11 +324,33 @@ module pcc_fusion_power (
   logic read_ack_select;
   logic sweep_ack;
 
+  logic request_load;
+  logic request_enable;
+  logic request_clk;
+
+  // Hold the address of an APB read until it is issued
+  assign request_load = power_req && !sweeping;
+  assign request_enable = in_reset || request_load;
+
+  pcc_clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_addr <= '0;
+    end else begin
+      request_addr <= power_addr;
+    end
+  end
+
   // Serve APB reads, at once with 0 during the sweep
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_pending <= 1'b0;
-      request_addr <= '0;
       read_taken <= 1'b0;
       read_select <= 1'b0;
       read_ack <= 1'b0;
@@ -256,9 +358,8 @@ module pcc_fusion_power (
       sweep_ack <= 1'b0;
     end else begin
       sweep_ack <= power_req && sweeping;
-      if (power_req && !sweeping) begin
+      if (request_load) begin
         request_pending <= 1'b1;
-        request_addr <= power_addr;
       end else if (request_issue) begin
         request_pending <= 1'b0;
       end

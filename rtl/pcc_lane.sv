@@ -37,8 +37,8 @@ module pcc_lane
   output logic        stat_idle,
   output logic        stat_snap_busy,
   output logic        stat_snap_done,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [3:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
   input  logic        test_mode,
@@ -124,13 +124,30 @@ module pcc_lane
     end
   end
 
-  always_ff @(posedge clk_lane) begin
-    if (frame_edge) begin
-      state_position <= loop_position;
-      state_drift <= loop_drift;
-      state_phase <= loop_phase;
-      state_freq <= loop_freq;
-      step_size <= cfg_mu;
+  // Gate the registers that load at the frame edge
+  logic frame_clk;
+
+  pcc_clock_gate u_gate_frame (
+    .clk         (clk_lane),
+    .enable      (frame_edge),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    state_position <= loop_position;
+    state_drift <= loop_drift;
+    state_phase <= loop_phase;
+    state_freq <= loop_freq;
+    step_size <= cfg_mu;
+  end
+
+  // Reset main_tap, which the filter's catch gates decode, so that their
+  // enables are known while the lane is in reset
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_tap <= 5'd1;
+    end else begin
       main_tap <= main_tap_next;
     end
   end
@@ -165,14 +182,27 @@ module pcc_lane
     end
   end
 
-  always_ff @(posedge clk_lane) begin
-    if (frame_edge) begin
-      stage1_data <= accept ? in_data : hold_data;
-      stage2_data <= stage1_data;
-      stage3_data <= stage2_data;
-    end else if (accept) begin
-      hold_data <= in_data;
-    end
+  always_ff @(posedge frame_clk) begin
+    stage1_data <= accept ? in_data : hold_data;
+    stage2_data <= stage1_data;
+    stage3_data <= stage2_data;
+  end
+
+  // Gate the hold register, which loads at any phase but the frame edge
+  logic hold_load;
+  logic hold_clk;
+
+  assign hold_load = accept & ~frame_edge;
+
+  pcc_clock_gate u_gate_hold (
+    .clk         (clk_lane),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= in_data;
   end
 
   // Plan the frame in phase 0.
@@ -220,14 +250,29 @@ module pcc_lane
     end
   end
 
-  always_ff @(posedge clk_lane or negedge rst_n) begin
+  // Gate the plan registers
+  logic plan_load;
+  logic plan_clk;
+
+  assign plan_load = framed && phase == 4'd0;
+
+  // Open in reset, so that an event simulator resets the bank when the
+  // reset starts low
+  pcc_clock_gate u_gate_plan (
+    .clk         (clk_lane),
+    .enable      (plan_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk or negedge rst_n) begin
     if (!rst_n) begin
       history <= 6'd0;
       stage1_valid <= 1'b0;
       slot4_refill <= 1'b0;
       slot8_refill <= 1'b0;
       slot8_current <= 1'b0;
-    end else if (framed && phase == 4'd0) begin
+    end else begin
       history <= history_next;
       stage1_valid <= stage1_held && compute && history_next == 6'(TAPS + 1);
       slot4_refill <= refill_begin || (refill_continue && refills_now == 2'd2);
@@ -261,19 +306,56 @@ module pcc_lane
 
   assign refill_last = refill_count == 5'(REFILLS - 1);
 
-  always_ff @(posedge clk_lane) begin
-    if (framed && phase == 4'd0 && refill_begin) begin
-      step_position <= 32'h0001_0000 + state_drift;
-      step_phase <= state_freq;
-    end
-    if (framed && phase == 4'd1 && slot8_refill) begin
-      first_position <= state_position - step_position;
-      first_phase <= state_phase - step_phase;
-    end
-    if (framed && phase == 4'd2 && slot8_refill) begin
+  // Gate the step, the first refill and the next refill separately
+  logic step_load;
+  logic first_load;
+  logic next_begin;
+  logic next_load;
+  logic step_clk;
+  logic first_clk;
+  logic next_clk;
+
+  assign step_load = framed && phase == 4'd0 && refill_begin;
+  assign first_load = framed && phase == 4'd1 && slot8_refill;
+  assign next_begin = framed && phase == 4'd2 && slot8_refill;
+  assign next_load = next_begin || (start_refill && !refill_last);
+
+  pcc_clock_gate u_gate_step (
+    .clk         (clk_lane),
+    .enable      (step_load),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  pcc_clock_gate u_gate_first (
+    .clk         (clk_lane),
+    .enable      (first_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  pcc_clock_gate u_gate_next (
+    .clk         (clk_lane),
+    .enable      (next_load),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    step_position <= 32'h0001_0000 + state_drift;
+    step_phase <= state_freq;
+  end
+
+  always_ff @(posedge first_clk) begin
+    first_position <= state_position - step_position;
+    first_phase <= state_phase - step_phase;
+  end
+
+  always_ff @(posedge next_clk) begin
+    if (next_begin) begin
       next_position <= first_position - step_position;
       next_phase <= first_phase - step_phase;
-    end else if (start_refill && !refill_last) begin
+    end else begin
       next_position <= next_position - step_position;
       next_phase <= next_phase - step_phase;
     end
@@ -334,7 +416,6 @@ module pcc_lane
   logic [23:0]       farrow_data;
   logic              rotator_valid;
   logic [23:0]       rotator_data;
-  logic signed [6:0] write_index;
 
   assign farrow_start = start_current | start_refill;
 
@@ -356,17 +437,52 @@ module pcc_lane
     end
   end
 
-  always_ff @(posedge clk_lane) begin
-    if (farrow_start) begin
-      queue_angle[queue_put[1:0]] <= start_angle;
-      queue_index[queue_put[1:0]] <= start_index;
-      queue_parity[queue_put[1:0]] <= parity;
+  // Gate each queue slot
+  for (genvar slot = 0; slot < 4; slot++) begin : g_queue
+    logic              queue_load;
+    logic              queue_clk;
+    logic [9:0]        angle;
+    logic signed [6:0] index;
+    logic              frame_parity;
+
+    assign queue_load = farrow_start && queue_put[1:0] == 2'(slot);
+    assign queue_angle[slot] = angle;
+    assign queue_index[slot] = index;
+    assign queue_parity[slot] = frame_parity;
+
+    pcc_clock_gate u_gate_queue (
+      .clk         (clk_lane),
+      .enable      (queue_load),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      angle <= start_angle;
+      index <= start_index;
+      frame_parity <= parity;
     end
   end
 
+  // Register the delay entry of the next rotator output.
+  // The filter decodes its delay-line gate enables from this register, so
+  // the entry is taken a cycle before the write. An output arrives 13 cycles
+  // after its start, in phase 1, 5 or 9, so no frame start or shift falls
+  // between, and the queue already points at its slot.
+  logic signed [6:0] next_index;
+  logic signed [6:0] write_index;
+
   // Deepen the entry by one if a frame has started since
-  assign write_index = queue_index[queue_take[1:0]] +
-                       ((queue_parity[queue_take[1:0]] != parity) ? 7'sd1 : 7'sd0);
+  assign next_index = queue_index[queue_take[1:0]] +
+                      ((queue_parity[queue_take[1:0]] != parity) ? 7'sd1 : 7'sd0);
+
+  always_ff @(posedge clk_lane or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= '0;
+    end else begin
+      write_index <= next_index;
+    end
+  end
 
   // Window, resampler and rotator
   logic        window_read;
@@ -379,6 +495,7 @@ module pcc_lane
     .ref_data  (ref_data),
     .ref_addr  (ref_addr),
     .ref_valid (ref_valid),
+    .scan_en   (scan_en),
     .clk_lane  (clk_lane),
     .rd_en     (window_read),
     .rd_addr   (window_address),
@@ -388,6 +505,7 @@ module pcc_lane
   pcc_farrow u_farrow (
     .clk      (clk_lane),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (farrow_start),
     .position (farrow_position),
     .rd_en    (window_read),
@@ -400,6 +518,7 @@ module pcc_lane
   pcc_rotator u_rotator (
     .clk       (clk_lane),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (farrow_valid),
     .in_data   (farrow_data),
     .angle     (queue_angle[queue_turn[1:0]]),
@@ -425,6 +544,7 @@ module pcc_lane
   pcc_lms u_lms (
     .clk            (clk_lane),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .phase          (phase),
     .shift          (frame_edge),
     .sample_valid   (rotator_valid),
@@ -446,6 +566,7 @@ module pcc_lane
   pcc_subtract u_subtract (
     .clk            (clk_lane),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .calculate      (calculate),
     .sample_valid   (stage3_valid),
     .sample         (stage3_data),
@@ -460,19 +581,35 @@ module pcc_lane
 
   // Drive the correlator outputs with out_valid
   logic corr_load;
+  logic corr_clk;
 
   assign corr_load = calculate && stage3_valid;
 
   always_ff @(posedge clk_lane or negedge rst_n) begin
     if (!rst_n) begin
       corr_valid <= 1'b0;
+    end else begin
+      corr_valid <= corr_load;
+    end
+  end
+
+  // Clock the outputs only to load them and to clear them a cycle later.
+  // Between the two they already hold zero.
+  pcc_clock_gate u_gate_correlator (
+    .clk         (clk_lane),
+    .enable      (corr_load || corr_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (corr_clk)
+  );
+
+  always_ff @(posedge corr_clk or negedge rst_n) begin
+    if (!rst_n) begin
       corr_residual <= '0;
       corr_early <= '0;
       corr_prompt <= '0;
       corr_late <= '0;
       corr_coef <= '0;
     end else begin
-      corr_valid <= corr_load;
       corr_residual <= corr_load ? difference : '0;
       corr_early <= corr_load ? tap_early : '0;
       corr_prompt <= corr_load ? tap_prompt : '0;
@@ -487,6 +624,7 @@ module pcc_lane
   pcc_snapshot u_snapshot (
     .clk      (clk_lane),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .arm      (snap_arm),
     .res_valid (out_valid),
     .res_data (out_data),

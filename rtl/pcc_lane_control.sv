@@ -2,11 +2,13 @@
 
 module pcc_lane_control (
   input  logic        clk,
+  input  logic        frame_clk,
   input  logic        rst_n,
   input  logic        step_release,
   input  logic        step_evaluate,
   input  logic        step_gate,
   input  logic        step_frame,
+  input  logic        scan_en,
   input  logic [31:0] target_frame,
   input  logic        in_valid,
   input  logic        lane_idle,
@@ -59,22 +61,56 @@ module pcc_lane_control (
   logic        run_after;
   logic        draining;
 
-  // Stamp and pending command
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        reset_active;
+  logic        stamp_clk;
+  logic        command_clk;
+  logic        discard_clk;
+
+  // Every register gate also opens while rst_n is asserted, so that its flops
+  // see clock edges in reset as the ungated ones do. A reset that starts low
+  // has no falling edge, and an event simulator would otherwise leave them at
+  // their start value.
+  assign reset_active = !rst_n;
+
+  // Stamp
+  pcc_clock_gate u_gate_stamp (
+    .clk         (clk),
+    .enable      (stamp_write || reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stamp_q         <= '0;
-      command_q       <= '0;
+      stamp_q <= '0;
+    end else begin
+      stamp_q <= write_data;
+    end
+  end
+
+  // Pending command with the stamp it was written under
+  pcc_clock_gate u_gate_command (
+    .clk         (clk),
+    .enable      (command_write || reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
       command_stamp_q <= '0;
     end else begin
-      if (stamp_write) begin
-        stamp_q <= write_data;
-      end
-      if (command_write) begin
-        command_q       <= write_data[1:0];
-        command_stamp_q <= stamp_q;
-      end else if (step_frame && due_q) begin
-        command_q <= '0;
-      end
+      command_stamp_q <= stamp_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_q <= '0;
+    end else if (command_write) begin
+      command_q <= write_data[1:0];
+    end else if (step_frame && due_q) begin
+      command_q <= '0;
     end
   end
 
@@ -99,14 +135,14 @@ module pcc_lane_control (
   assign act_reset   = due_q && (command_q == CommandReset);
   assign run_after   = act_restart || (run_next_q && !act_stop);
 
-  // Advance the run flags at the frame boundary
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Advance the run flags at the frame boundary, on the frame counter's gate
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_q         <= 1'b1;
       run_next_q    <= 1'b1;
       accept_q      <= 1'b1;
       reset_frame_q <= 1'b0;
-    end else if (step_frame) begin
+    end else begin
       run_q         <= run_next_q;
       run_next_q    <= run_after;
       accept_q      <= run_after && !act_reset;
@@ -147,12 +183,23 @@ module pcc_lane_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       discard_hit_q <= 1'b0;
-      discard_q     <= '0;
     end else begin
       discard_hit_q <= in_valid && !accept_q;
-      if (discard_hit_q) begin
-        discard_q <= discard_q + 32'd1;
-      end
+    end
+  end
+
+  pcc_clock_gate u_gate_discard (
+    .clk         (clk),
+    .enable      (discard_hit_q || reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (discard_clk)
+  );
+
+  always_ff @(posedge discard_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard_q <= '0;
+    end else begin
+      discard_q <= discard_q + 32'd1;
     end
   end
 

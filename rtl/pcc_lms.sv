@@ -5,6 +5,7 @@ module pcc_lms
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic [3:0]         phase,
   input  logic               shift,
   input  logic               sample_valid,
@@ -43,30 +44,86 @@ module pcc_lms
     return written_tap((p + 3) % GROUPS, j) + ((p >= 3) ? 1 : 2);
   endfunction
 
-  // Delay line, delay[k] holding u[n-k] in the frame of the replica of sample n
-  logic [23:0]       delay [TAPS+1];
-  logic signed [7:0] target;
+  // Delay entries that a start can write directly.
+  // A frame's own sample lands at entry 0. A refill beginning in frame F
+  // follows the lane's frame plan: each frame F + a starts two older samples,
+  // or one when the history stands at TAPS - 1, until the history reaches
+  // TAPS. Sample F - i, started in frame F + a, lands a frame later at entry
+  // a + i. The samples go in the order i = 2, 3 and up, with F - 1 last, so
+  // F - 1 lands at a + 1. Every other entry is filled by the shift alone.
+  function automatic bit direct_entry(input int k);
+    int history;
+    int refills;
+    int count;
+    bit found;
+    found = k == 0;
+    history = 0;
+    count = 0;
+    for (int age = 0; age <= TAPS; age++) begin
+      if (history < TAPS) begin
+        refills = (history == TAPS - 1) ? 1 : 2;
+        for (int r = 0; r < refills; r++) begin
+          if (history + 1 + refills >= TAPS && r == refills - 1) begin
+            found = found || k == age + 1;
+          end else begin
+            found = found || k == age + count + 2;
+          end
+          count++;
+        end
+        history = history + 1 + refills;
+      end
+    end
+    return found;
+  endfunction
 
-  assign target = {sample_index[6], sample_index} + (shift ? 8'sd1 : 8'sd0);
+  // Gate the registers that load only on the shift
+  logic shift_clk;
+
+  pcc_clock_gate u_gate_shift (
+    .clk         (clk),
+    .enable      (shift),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  // Delay line, delay[k] holding u[n-k] in the frame of the replica of sample n
+  logic [23:0] delay [TAPS+1];
 
   for (genvar k = 0; k <= TAPS; k++) begin : g_delay
-    logic hit;
+    logic [23:0] entry;
 
-    assign hit = sample_valid && target == 8'(k);
+    assign delay[k] = entry;
 
-    if (k == 0) begin : g_head
-      always_ff @(posedge clk) begin
-        if (hit) begin
-          delay[k] <= sample_data;
+    if (direct_entry(k)) begin : g_written
+      logic hit;
+      logic entry_load;
+      logic entry_clk;
+
+      assign hit = sample_valid && sample_index == 7'(k);
+
+      pcc_clock_gate u_gate_entry (
+        .clk         (clk),
+        .enable      (entry_load),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      if (k == 0) begin : g_head
+        assign entry_load = hit;
+
+        always_ff @(posedge entry_clk) begin
+          entry <= sample_data;
+        end
+      end else begin : g_body
+        assign entry_load = hit || shift;
+
+        always_ff @(posedge entry_clk) begin
+          entry <= hit ? sample_data : delay[k-1];
         end
       end
-    end else begin : g_body
-      always_ff @(posedge clk) begin
-        if (hit) begin
-          delay[k] <= sample_data;
-        end else if (shift) begin
-          delay[k] <= delay[k-1];
-        end
+    end else begin : g_shifted
+      always_ff @(posedge shift_clk) begin
+        entry <= delay[k-1];
       end
     end
   end
@@ -111,12 +168,16 @@ module pcc_lms
   logic [23:0] replica_pick [MACS];
   logic [23:0] update_pick [MACS];
   logic [5:0]  replica_number [MACS];
+  logic [5:0]  early_number [MACS];
+  logic [5:0]  late_number [MACS];
   logic        update_live [MACS];
 
   for (genvar j = 0; j < MACS; j++) begin : g_reader
     logic [23:0] replica_choice [16];
     logic [23:0] update_choice [16];
     logic [5:0]  number_choice [16];
+    logic [5:0]  early_choice [16];
+    logic [5:0]  late_choice [16];
     logic        live_choice [16];
 
     for (genvar c = 0; c < 16; c++) begin : g_phase
@@ -127,6 +188,10 @@ module pcc_lms
         assign replica_choice[c] = '0;
         assign number_choice[c] = '1;
       end
+
+      // Main taps whose early and late taps this read is, modulo 64
+      assign early_choice[c] = number_choice[c] + 6'd1;
+      assign late_choice[c] = number_choice[c] - 6'd1;
 
       if (c < GROUPS && written_tap((c + 3) % GROUPS, j) < TAPS) begin : g_update
         assign update_choice[c] = delay[update_index(c, j)];
@@ -143,6 +208,8 @@ module pcc_lms
 
     assign replica_pick[j] = replica_choice[phase];
     assign replica_number[j] = number_choice[phase];
+    assign early_number[j] = early_choice[phase];
+    assign late_number[j] = late_choice[phase];
     assign update_pick[j] = update_choice[phase];
     assign update_live[j] = live_choice[phase];
   end
@@ -203,7 +270,10 @@ module pcc_lms
     end
   end
 
-  // Catch the correlator taps as the replica reads them
+  // Catch the correlator taps as the replica reads them.
+  // Each read is matched against main_tap itself, with the early and late
+  // offsets in the phase tables, so that the catch gates decode their
+  // enables without arithmetic. Only one lane matches at a time.
   logic [23:0] catch_early;
   logic [23:0] catch_prompt;
   logic [23:0] catch_late;
@@ -212,55 +282,101 @@ module pcc_lms
   logic [23:0] catch_prompt_next;
   logic [23:0] catch_late_next;
   logic [35:0] catch_coef_next;
-  logic [5:0]  tap_early;
   logic [5:0]  tap_prompt;
-  logic [5:0]  tap_late;
+  logic        late_beyond;
+  logic        early_load;
+  logic        prompt_load;
+  logic        late_load;
+  logic [23:0] early_pick;
+  logic [23:0] prompt_pick;
+  logic [23:0] late_pick;
+  logic [35:0] coef_pick;
 
   assign tap_prompt = {1'b0, main_tap};
-  assign tap_early = tap_prompt - 6'd1;
-  assign tap_late = tap_prompt + 6'd1;
+  assign late_beyond = phase == 4'd11 && tap_prompt == 6'(TAPS - 1);
 
   always_comb begin
-    catch_early_next = catch_early;
-    catch_prompt_next = catch_prompt;
-    catch_late_next = catch_late;
-    catch_coef_next = catch_coef;
+    early_load = 1'b0;
+    prompt_load = 1'b0;
+    late_load = 1'b0;
+    early_pick = '0;
+    prompt_pick = '0;
+    late_pick = '0;
+    coef_pick = '0;
     for (int j = 0; j < MACS; j++) begin
-      if (replica_number[j] == tap_early) begin
-        catch_early_next = replica_pick[j];
+      if (early_number[j] == tap_prompt) begin
+        early_load = 1'b1;
+        early_pick = early_pick | replica_pick[j];
       end
       if (replica_number[j] == tap_prompt) begin
-        catch_prompt_next = replica_pick[j];
-        catch_coef_next = {ring_i[0][j], ring_q[0][j]};
+        prompt_load = 1'b1;
+        prompt_pick = prompt_pick | replica_pick[j];
+        coef_pick = coef_pick | {ring_i[0][j], ring_q[0][j]};
       end
-      if (replica_number[j] == tap_late) begin
-        catch_late_next = replica_pick[j];
+      if (late_number[j] == tap_prompt) begin
+        late_load = 1'b1;
+        late_pick = late_pick | replica_pick[j];
       end
     end
 
     // Take tap TAPS, which the replica never reads, from the line
-    if (phase == 4'd11 && tap_late == 6'(TAPS)) begin
-      catch_late_next = delay[TAPS];
+    if (late_beyond) begin
+      late_load = 1'b1;
+      late_pick = delay[TAPS];
     end
   end
 
-  always_ff @(posedge clk) begin
-    catch_early <= catch_early_next;
-    catch_prompt <= catch_prompt_next;
-    catch_late <= catch_late_next;
-    catch_coef <= catch_coef_next;
+  assign catch_early_next = early_load ? early_pick : catch_early;
+  assign catch_prompt_next = prompt_load ? prompt_pick : catch_prompt;
+  assign catch_late_next = late_load ? late_pick : catch_late;
+  assign catch_coef_next = prompt_load ? coef_pick : catch_coef;
+
+  logic early_clk;
+  logic prompt_clk;
+  logic late_clk;
+
+  pcc_clock_gate u_gate_early (
+    .clk         (clk),
+    .enable      (early_load),
+    .test_enable (scan_en),
+    .gated_clk   (early_clk)
+  );
+
+  pcc_clock_gate u_gate_prompt (
+    .clk         (clk),
+    .enable      (prompt_load),
+    .test_enable (scan_en),
+    .gated_clk   (prompt_clk)
+  );
+
+  pcc_clock_gate u_gate_late (
+    .clk         (clk),
+    .enable      (late_load),
+    .test_enable (scan_en),
+    .gated_clk   (late_clk)
+  );
+
+  always_ff @(posedge early_clk) begin
+    catch_early <= early_pick;
+  end
+
+  always_ff @(posedge prompt_clk) begin
+    catch_prompt <= prompt_pick;
+    catch_coef <= coef_pick;
+  end
+
+  always_ff @(posedge late_clk) begin
+    catch_late <= late_pick;
   end
 
   // Hold them through the output frame.
   // The newest group is caught at the same edge, so the hold takes the
   // values as they are being caught.
-  always_ff @(posedge clk) begin
-    if (shift) begin
-      corr_early <= catch_early_next;
-      corr_prompt <= catch_prompt_next;
-      corr_late <= catch_late_next;
-      corr_coef <= catch_coef_next;
-    end
+  always_ff @(posedge shift_clk) begin
+    corr_early <= catch_early_next;
+    corr_prompt <= catch_prompt_next;
+    corr_late <= catch_late_next;
+    corr_coef <= catch_coef_next;
   end
 
   // Register the delay entries of the group due three phases later

@@ -4,6 +4,7 @@ module pcc_refin (
   input  logic        clk_ref,
   input  logic        rst_ref_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [23:0] ref_data,
   input  logic [1:0]  ref_carrier,
   input  logic        ref_valid,
@@ -43,6 +44,8 @@ module pcc_refin (
   logic        slot_step;
   logic [15:0] slot_next;
   logic [15:0] full_slot;
+  logic        reset_active;
+  logic        slot_clk;
 
   // Synchronize the reference reset once, for every lane
   pcc_reset_sync u_ref_reset_sync (
@@ -73,12 +76,11 @@ module pcc_refin (
   assign slot_next  = slot_q + 16'd1;
   assign full_slot  = 16'd512 + {15'd0, first_q};
 
-  // Track the rotation and the slot count
+  // Track the rotation
   always_ff @(posedge clk_ref or negedge rst_ref_sync_n) begin
     if (!rst_ref_sync_n) begin
       locked_q       <= 1'b0;
       turn_q         <= '0;
-      slot_q         <= '0;
       first_q        <= 1'b0;
       full_q         <= 1'b0;
       order_toggle_q <= 1'b0;
@@ -90,15 +92,32 @@ module pcc_refin (
       if (active) begin
         turn_q <= turn + 2'd1;
       end
-      if (slot_step) begin
-        slot_q <= slot_next;
-      end
       if (slot_step && (slot_next == full_slot)) begin
         full_q <= 1'b1;
       end
       if (locked_q && valid_q && !turn_match) begin
         order_toggle_q <= !order_toggle_q;
       end
+    end
+  end
+
+  // Slot count, stepped in the turn of carrier 3. The gate also opens in
+  // reset, so that an event simulator resets the count when the reset starts
+  // low.
+  assign reset_active = !rst_ref_sync_n;
+
+  pcc_clock_gate u_gate_slot (
+    .clk         (clk_ref),
+    .enable      (slot_step || reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_ref_sync_n) begin
+    if (!rst_ref_sync_n) begin
+      slot_q <= '0;
+    end else begin
+      slot_q <= slot_next;
     end
   end
 

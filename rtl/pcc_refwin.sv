@@ -6,6 +6,7 @@ module pcc_refwin (
   input  logic [23:0] ref_data,
   input  logic [8:0]  ref_addr,
   input  logic        ref_valid,
+  input  logic        scan_en,
   input  logic        clk_lane,
   input  logic        rd_en,
   input  logic [8:0]  rd_addr,
@@ -25,11 +26,18 @@ module pcc_refwin (
     end
   end
 
-  always_ff @(posedge clk_ref) begin
-    if (ref_valid) begin
-      write_address <= ref_addr;
-      write_data <= ref_data;
-    end
+  logic write_clk;
+
+  pcc_clock_gate u_gate_write (
+    .clk         (clk_ref),
+    .enable      (ref_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address <= ref_addr;
+    write_data <= ref_data;
   end
 
   pcc_sram_2p512x32 u_window (

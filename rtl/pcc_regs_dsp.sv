@@ -7,6 +7,7 @@ module pcc_regs_dsp
   input  logic         clk,
   input  logic         rst_n,
   input  logic         settled,
+  input  logic         scan_en,
 
   input  logic         request_toggle,
   input  logic         apb_alive,
@@ -142,6 +143,11 @@ module pcc_regs_dsp
   logic        clear_late;
   logic [3:0]  lane_select;
 
+  logic        reset_active;
+  logic        request_clk;
+  logic        response_clk;
+  logic        settings_clk;
+
   // A request is taken once its toggle has differed for two cycles, so that a
   // toggle cleared by presetn is dropped once the APB side's reset is seen
   assign mismatch     = (request_sync != ack_q);
@@ -174,19 +180,36 @@ module pcc_regs_dsp
     end
   end
 
+  // Register gates open in reset, so that their flops are reset by an event
+  // simulator even when the reset starts low. The settings gate is held open
+  // by first_q instead, and the response gate stays shut, because the
+  // response has no reset and must outlive one.
+  assign reset_active = !rst_n;
+
   // Take the request
+  pcc_clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (start || reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_q   <= OpSettings;
+      lane_q <= '0;
+      data_q <= '0;
+    end else begin
+      op_q   <= hold_op;
+      lane_q <= hold_lane;
+      data_q <= hold_data;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= EngineIdle;
-      op_q    <= OpSettings;
-      lane_q  <= '0;
-      data_q  <= '0;
     end else begin
-      if (start) begin
-        op_q   <= hold_op;
-        lane_q <= hold_lane;
-        data_q <= hold_data;
-      end
       unique case (state_q)
         EngineIdle: begin
           if (start && (hold_op != OpSettings)) begin
@@ -260,12 +283,19 @@ module pcc_regs_dsp
   end
 
   // Hold the response for the APB side. Like the acknowledge it has no reset,
-  // so an answer given just before rst_dsp_n stays readable.
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      response_q <= response_next;
-      error_q    <= error_next;
-    end
+  // so an answer given just before rst_dsp_n stays readable. The gate takes
+  // finish unregistered, snap_ack from the lane ports included, because a
+  // registered enable would load the response a cycle after the acknowledge.
+  pcc_clock_gate u_gate_response (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_q <= response_next;
+    error_q    <= error_next;
   end
 
   assign ack_toggle     = ack_q;
@@ -274,7 +304,14 @@ module pcc_regs_dsp
   assign response_error = error_q;
 
   // Copy the settings on each settings request and after rst_dsp_n
-  always_ff @(posedge clk or negedge rst_n) begin
+  pcc_clock_gate u_gate_settings (
+    .clk         (clk),
+    .enable      (copy),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable_q   <= 1'b0;
       cfg_lag_q      <= LoopLagReset;
@@ -284,7 +321,7 @@ module pcc_regs_dsp
       cfg_gain_p_q   <= '0;
       cfg_mu_q       <= '0;
       cfg_main_tap_q <= {4{LaneMainTapReset}};
-    end else if (copy) begin
+    end else begin
       cfg_enable_q   <= set_loop_enable;
       cfg_lag_q      <= set_loop_lag;
       cfg_drift0_q   <= set_loop_drift0;

@@ -3,6 +3,7 @@
 module pcc_rotator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [23:0] in_data,
   input  logic [9:0]  angle,
@@ -56,24 +57,46 @@ module pcc_rotator (
 
   assign out_valid = valid[LATENCY-1];
 
+  // Gate the operand, product and output stages
+  logic operand_clk;
+  logic product_clk;
+  logic output_clk;
+
+  pcc_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  pcc_clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  pcc_clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
   // Register the sample with the signed sine and cosine.
   // The table peaks at 2047, so the negated values still fit in 12 bits.
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      y_i <= in_data[23:12];
-      y_q <= in_data[11:0];
-      sine <= quadrant[1] ? -sine_magnitude : sine_magnitude;
-      cosine <= (quadrant[1] ^ quadrant[0]) ? -cosine_magnitude : cosine_magnitude;
-    end
+  always_ff @(posedge operand_clk) begin
+    y_i <= in_data[23:12];
+    y_q <= in_data[11:0];
+    sine <= quadrant[1] ? -sine_magnitude : sine_magnitude;
+    cosine <= (quadrant[1] ^ quadrant[0]) ? -cosine_magnitude : cosine_magnitude;
   end
 
   // Complex multiply and scale.
   // A sum is at most 2048 * sqrt(2) * 2048 in magnitude, so 24 bits hold it.
-  always_ff @(posedge clk) begin
-    if (valid[0]) begin
-      scaled_i <= 13'((24'(y_i) * 24'(cosine) - 24'(y_q) * 24'(sine)) >>> 11);
-      scaled_q <= 13'((24'(y_i) * 24'(sine) + 24'(y_q) * 24'(cosine)) >>> 11);
-    end
+  always_ff @(posedge product_clk) begin
+    scaled_i <= 13'((24'(y_i) * 24'(cosine) - 24'(y_q) * 24'(sine)) >>> 11);
+    scaled_q <= 13'((24'(y_i) * 24'(sine) + 24'(y_q) * 24'(cosine)) >>> 11);
   end
 
   // Saturate
@@ -86,10 +109,8 @@ module pcc_rotator (
     return value[11:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (valid[1]) begin
-      out_data <= {saturate(scaled_i), saturate(scaled_q)};
-    end
+  always_ff @(posedge output_clk) begin
+    out_data <= {saturate(scaled_i), saturate(scaled_q)};
   end
 
 endmodule

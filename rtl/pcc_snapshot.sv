@@ -3,6 +3,7 @@
 module pcc_snapshot (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        arm,
   input  logic        res_valid,
   input  logic [23:0] res_data,
@@ -24,23 +25,41 @@ module pcc_snapshot (
   logic [31:0] memory_rdata;
 
   // Capture the next 512 residuals after an arm
+  logic write_load;
+  logic write_clk;
+
   assign write_now = busy & res_valid;
+  assign write_load = arm | write_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
-      write_address <= 9'd0;
     end else if (arm) begin
       busy <= 1'b1;
       done <= 1'b0;
+    end else if (write_now && write_address == 9'd511) begin
+      busy <= 1'b0;
+      done <= 1'b1;
+    end
+  end
+
+  // Open in reset, so that an event simulator resets the address when the
+  // reset starts low
+  pcc_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (write_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_address <= 9'd0;
-    end else if (write_now) begin
+    end else if (arm) begin
+      write_address <= 9'd0;
+    end else begin
       write_address <= write_address + 9'd1;
-      if (write_address == 9'd511) begin
-        busy <= 1'b0;
-        done <= 1'b1;
-      end
     end
   end
 
@@ -59,21 +78,30 @@ module pcc_snapshot (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req) begin
-      read_address <= addr;
-    end
+  logic read_clk;
+
+  pcc_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (req),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_address <= addr;
   end
 
   assign idle = ~(read_waiting | read_returning | ack);
 
   pcc_sram_1p512x32 u_snapshot (
-    .clk   (clk),
-    .en    (write_now | read_now),
-    .we    (write_now),
-    .addr  (write_now ? write_address : read_address),
-    .wdata ({8'h00, res_data}),
-    .rdata (memory_rdata)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .en      (write_now | read_now),
+    .we      (write_now),
+    .addr    (write_now ? write_address : read_address),
+    .wdata   ({8'h00, res_data}),
+    .rdata   (memory_rdata)
   );
 
   // Drive read data only with the ack

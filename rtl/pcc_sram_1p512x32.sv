@@ -2,6 +2,8 @@
 
 module pcc_sram_1p512x32 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        we,
   input  logic [8:0]  addr,
@@ -11,6 +13,7 @@ module pcc_sram_1p512x32 (
 
   logic [31:0] macro_dout;
   logic        read_taken;
+  logic        read_clk;
 
   // Write on en and we, read on en alone; BIST held off
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
@@ -34,14 +37,23 @@ module pcc_sram_1p512x32 (
   );
 
   // Register the read beside the macro
-  always_ff @(posedge clk) begin
-    read_taken <= en & ~we;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_taken <= 1'b0;
+    end else begin
+      read_taken <= en & ~we;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_taken) begin
-      rdata <= macro_dout;
-    end
+  pcc_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_taken),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_dout;
   end
 
 endmodule

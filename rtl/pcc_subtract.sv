@@ -3,6 +3,7 @@
 module pcc_subtract (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               calculate,
   input  logic               sample_valid,
   input  logic [23:0]        sample,
@@ -37,13 +38,32 @@ module pcc_subtract (
   assign difference = {saturate12(raw_i), saturate12(raw_q)};
 
   // Drive the output for one cycle
+  logic output_load;
+  logic output_clk;
+
+  assign output_load = calculate && sample_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+    end else begin
+      out_valid <= output_load;
+    end
+  end
+
+  // Clock the data only to load it and to clear it a cycle later
+  pcc_clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (output_load || out_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_data <= '0;
     end else begin
-      out_valid <= calculate && sample_valid;
-      out_data <= (calculate && sample_valid) ? difference : '0;
+      out_data <= output_load ? difference : '0;
     end
   end
 
@@ -56,10 +76,17 @@ module pcc_subtract (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (calculate) begin
-      residual <= difference;
-    end
+  logic residual_clk;
+
+  pcc_clock_gate u_gate_residual (
+    .clk         (clk),
+    .enable      (calculate),
+    .test_enable (scan_en),
+    .gated_clk   (residual_clk)
+  );
+
+  always_ff @(posedge residual_clk) begin
+    residual <= difference;
   end
 
 endmodule

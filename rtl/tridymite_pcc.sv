@@ -293,6 +293,7 @@ module tridymite_pcc (
     .clk_ref        (clk_ref),
     .rst_ref_n      (rst_ref_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .ref_data       (ref_data),
     .ref_carrier    (ref_carrier),
     .ref_valid      (ref_valid),
@@ -317,6 +318,7 @@ module tridymite_pcc (
     .pclk           (pclk),
     .presetn        (presetn),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .rst_dsp_sync_n (rst_dsp_sync_n),
     .rst_apb_sync_n (rst_apb_sync_n),
     .dsp_settled    (dsp_settled),
@@ -348,6 +350,7 @@ module tridymite_pcc (
   pcc_fusion u_fusion (
     .clk               (clk_dsp),
     .rst_n             (rst_dsp_sync_n),
+    .scan_en           (scan_en),
     .phase             (phase),
     .frame_count       (frame_count),
     .corr_valid        (corr_valid),
@@ -389,6 +392,7 @@ module tridymite_pcc (
   pcc_apb_regs u_apb_regs (
     .pclk              (pclk),
     .rst_apb_n         (rst_apb_sync_n),
+    .scan_en           (scan_en),
     .apb_addr          (apb_addr),
     .apb_sel           (apb_sel),
     .apb_enable        (apb_enable),
