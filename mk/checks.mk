@@ -9,6 +9,7 @@ CHECKS_GOALS := checks check-cases checks-inputs \
   check-scan check-scan-pcc_lane check-scan-tridymite_pcc check-scan-case \
   check-resets check-resets-pcc_lane check-resets-tridymite_pcc check-resets-cases \
   check-xstate check-xstate-case check-lane-clock check-lane-clock-case check-gate-xstate check-gate-xstate-case \
+  check-lockstep check-lockstep-case lockstep-sources \
   check-flat-timing check-flat-timing-case check-flat-timing-placed
 
 .PHONY: $(CHECKS_GOALS)
@@ -17,8 +18,8 @@ CHECKS_GOALS := checks check-cases checks-inputs \
 $(CHECKS_GOALS): THREADS := $(CHECKS_THREADS)
 $(CHECKS_GOALS): SIM_THREADS := $(CHECKS_THREADS)
 
-checks: check-scan check-resets check-xstate check-lane-clock check-gate-xstate
-check-cases: check-scan-case check-resets-cases check-xstate-case check-lane-clock-case check-gate-xstate-case check-flat-timing-case check-handoff-cases \
+checks: check-scan check-resets check-xstate check-lane-clock check-gate-xstate check-lockstep
+check-cases: check-scan-case check-resets-cases check-xstate-case check-lane-clock-case check-gate-xstate-case check-lockstep-case check-flat-timing-case check-handoff-cases \
   check-parasitics-case check-views-case broadcast-paths-case gate-slack-case
 
 # The verdict of a layout session: its last PASS or FAIL line and its exit
@@ -201,7 +202,8 @@ check-gate-xstate:
 	echo "PASS check_gate_xstate both start levels"
 
 # The check must fail at both start levels on one lane gate whose enable is
-# unknown in reset
+# unknown in reset. The register gates of that lane fail with it, since
+# their clock is unknown.
 check-gate-xstate-case:
 	$(call gate_start_run,$(GATE_XSTATE)/case_low.f,$(BENCH_RTL) tests/cases/gate_enable_unknown.sv,low,$(GATE_XSTATE)/case_low.log)
 	$(call gate_start_run,$(GATE_XSTATE)/case_high.f,$(BENCH_RTL) tests/cases/gate_enable_unknown.sv,high,$(GATE_XSTATE)/case_high.log)
@@ -211,10 +213,98 @@ check-gate-xstate-case:
 	    cat $$log.verdict; echo "FAIL check_gate_xstate_case the check passed an unknown enable, clocks starting $$start"; exit 1; \
 	  fi; \
 	  tail -1 $$log.verdict; \
-	  grep -q "^FAIL gate_xstate_$$start 1 of [0-9]* gates: u_clock_reset\.u_lane_gate2 gated_clk unknown" $$log.verdict \
+	  grep -q "^FAIL gate_xstate_$$start [0-9]* of [0-9]* gates: " $$log.verdict \
+	    && grep -Eq "^GATE result \S*\.u_clock_reset\.u_lane_gate2 fell 1 .* unknown [1-9]" $$log \
 	    || { echo "FAIL check_gate_xstate_case the check failed for another reason, clocks starting $$start"; exit 1; }; \
 	done
 	@echo "PASS check_gate_xstate_case the check failed the unknown enable at both start levels"
+
+# Lockstep runs against the ungated RTL ---------------------------------------
+
+# Release 1.2 must keep the function of the RTL at this commit, which has the
+# reference-loss bit and no register gates
+LOCKSTEP := $(CHECKS)/lockstep
+LOCKSTEP_COMMIT ?= 7e913eb
+LOCKSTEP_INCLUDE := $(LOCKSTEP)/include/pcc_lockstep_signals.svh
+LOCKSTEP_CASE_RUN ?= ref_lost
+
+# Renamed copy of the reference and the comparison list from both designs
+lockstep-sources:
+	@mkdir -p $(LOCKSTEP)
+	@python3 scripts/lockstep_reference.py --commit $(LOCKSTEP_COMMIT) --out $(LOCKSTEP)/reference
+	@echo "comparison list, log $(LOCKSTEP)/registers.log"
+	@python3 scripts/lockstep_registers.py --gated-files $(BENCH_RTL) --reference-list $(LOCKSTEP)/reference/files.f \
+	  --liberty $(CELL_LIB_slow) $(SRAM_LIB_slow) --work $(LOCKSTEP)/elaborate --out $(LOCKSTEP_INCLUDE) \
+	  > $(LOCKSTEP)/registers.log 2>&1 || { tail -5 $(LOCKSTEP)/registers.log; exit 1; }
+	@grep -E '^(  [a-z0-9]|PASS|FAIL)' $(LOCKSTEP)/registers.log
+
+# File list of both designs and the lockstep bench: list, gated RTL, more sources
+lockstep_list = { echo -DFUNCTIONAL; echo +incdir+$(LOCKSTEP)/include; \
+  for file in $(BENCH_MODELS) $(2) $$(cat $(LOCKSTEP)/reference/files.f) $(BENCH_SOURCES) tb/pcc_lockstep_tb.sv $(3); do \
+  echo $$file; done; } > $(1)
+
+# One run, as one shell command that leaves its status beside the log: list,
+# top, test, log, more plusargs
+lockstep_run = echo "lockstep run $(3)$(if $(5), $(5)), log $(4)"; started=$$(date +%s); status=0; \
+  timeout $(CHECKS_TIMEOUT) $(call simulate_bench,$(1),$(2),+test=$(3) +cases=$(BENCH_CASES) +period_ns=$(BENCH_PERIOD) $(5),$(4)) \
+  || status=$$?; echo $$status > $(4).status; echo "  exit $$status after $$(( $$(date +%s) - started )) s"
+
+# Every run of the bench, each judged alone
+check-lockstep: lockstep-sources
+	@$(call lockstep_list,$(LOCKSTEP)/run.f,$(BENCH_RTL))
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  log=$(LOCKSTEP)/$$test.log; \
+	  $(call lockstep_run,$(LOCKSTEP)/run.f,pcc_lockstep_tb,$$test,$$log); \
+	  tclsh scripts/check_lockstep.tcl $$log $$(cat $$log.status) $$test > $$log.verdict || failed=$$((failed + 1)); \
+	  grep -E '^(PASS|FAIL) ' $$log.verdict || echo "FAIL lockstep_$$test no verdict, see $$log.verdict"; \
+	done; \
+	if [ $$failed -ne 0 ]; then \
+	  echo "FAIL check_lockstep $$failed of $(words $(BENCH_TESTS)) runs failed, differing signals in $(LOCKSTEP)/*.log.verdict"; exit 1; \
+	fi; \
+	echo "PASS check_lockstep all $(words $(BENCH_TESTS)) runs"
+
+# One planted run of the settle window case: plant, expected verdict, pattern
+# of the verdict's line for the planted signal, what that line shows
+lockstep_plant = log=$(LOCKSTEP)/plant_$(1).log; \
+  $(call lockstep_run,$(LOCKSTEP)/plant.f,pcc_lockstep_plant_tb,$(LOCKSTEP_CASE_RUN),$$log,+plant=$(1)); \
+  tclsh scripts/check_lockstep.tcl $$log $$(cat $$log.status) $(LOCKSTEP_CASE_RUN) > $$log.verdict || true; \
+  grep -E '^(PASS|FAIL) ' $$log.verdict || true; \
+  if ! grep -q '^CASE $(1): .* released at' $$log; then \
+    echo "FAIL check_lockstep_case the $(1) plant was never applied, log $$log"; exit 1; \
+  fi; \
+  if ! grep -q '^$(2) lockstep_$(LOCKSTEP_CASE_RUN) ' $$log.verdict; then \
+    echo "FAIL check_lockstep_case the $(1) plant did not give $(2), see $$log.verdict"; exit 1; \
+  fi; \
+  if ! grep -qE '$(3)' $$log.verdict; then \
+    echo "FAIL check_lockstep_case the verdict of the $(1) plant does not show $(4), see $$log.verdict"; exit 1; \
+  fi; \
+  echo "  $(1) plant: $(2) as expected, with $(4)"
+
+# The check must fail on one lane 2 Farrow gate that also opens in the fourth
+# cycle after each start, and name the register that the gate loads. Planted
+# differences in lane 2 must pass inside a settle window and fail outside it,
+# an unknown in the reference alone must pass, and a port must fail even
+# inside a window.
+check-lockstep-case: lockstep-sources
+	@$(call lockstep_list,$(LOCKSTEP)/case.f,$(BENCH_RTL),tests/cases/lockstep_extra_load.sv)
+	@$(call lockstep_run,$(LOCKSTEP)/case.f,pcc_lockstep_fault_tb,$(LOCKSTEP_CASE_RUN),$(LOCKSTEP)/case.log)
+	@if tclsh scripts/check_lockstep.tcl $(LOCKSTEP)/case.log $$(cat $(LOCKSTEP)/case.log.status) $(LOCKSTEP_CASE_RUN) \
+	  > $(LOCKSTEP)/case.verdict; then \
+	  cat $(LOCKSTEP)/case.verdict; echo "FAIL check_lockstep_case the check passed the extra load"; exit 1; \
+	fi
+	@grep -E '^FAIL ' $(LOCKSTEP)/case.verdict
+	@grep -q '^FAIL lockstep_$(LOCKSTEP_CASE_RUN) [0-9]* failing differences' $(LOCKSTEP)/case.verdict \
+	  || { echo "FAIL check_lockstep_case the check failed for another reason"; exit 1; }
+	@grep -E '^  u_lane2\.u_farrow\.g_part\[[01]\]\.x_m1 window u_lane2\.rst_n value [0-9]+/[1-9][0-9]* .* failing [1-9]' $(LOCKSTEP)/case.verdict \
+	  || { echo "FAIL check_lockstep_case x_m1 of the lane 2 Farrow resampler does not fail outside its window"; exit 1; }
+	@echo "  extra load: FAIL as expected, with x_m1 of the lane 2 Farrow resampler failing outside its window"
+	@$(call lockstep_list,$(LOCKSTEP)/plant.f,$(BENCH_RTL),tests/cases/lockstep_settle_window.sv)
+	@$(call lockstep_plant,inside,PASS,^  u_lane2\.state_drift window u_lane2\.rst_n value [1-9][0-9]*/0 gated_unknown [1-9][0-9]*/0 .* not failing$$,value and gated unknown differences inside the window only)
+	@$(call lockstep_plant,outside,FAIL,^  u_lane2\.state_drift window u_lane2\.rst_n value 0/[1-9][0-9]* gated_unknown 0/[1-9][0-9]* .* failing [1-9],value and gated unknown differences outside the window that fail)
+	@$(call lockstep_plant,reference,PASS,^  u_lane2\.state_drift window u_lane2\.rst_n value 0/0 gated_unknown 0/0 reference_unknown 0/[1-9][0-9]*.* not failing$$,reference unknowns outside the window that do not fail)
+	@$(call lockstep_plant,port,FAIL,^  u_lane2\.stat_idle window port value 0/[1-9][0-9]* .* failing [1-9],a lane port that fails inside the reset)
+	@echo "PASS check_lockstep_case the check failed the extra load of u_lane2.u_farrow x_m1 and judged the four planted differences by their window"
 
 # Flat timing across the hierarchy ------------------------------------------
 
