@@ -79,7 +79,9 @@ proc port_registers {inputs outputs} {
   set pins {}
   foreach path [find_timing_paths -from [get_ports $inputs] -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set end [get_property $path endpoint]
-    lappend pins [get_pins -of_objects [$end instance] -filter "is_register_clock == 1"]
+    # A path into a clock gate's enable ends on no register
+    set clock_pin [get_pins -quiet -of_objects [$end instance] -filter "is_register_clock == 1"]
+    if {[llength $clock_pin]} { lappend pins $clock_pin }
   }
   foreach path [find_timing_paths -to [get_ports $outputs] -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set start [get_property $path startpoint]
