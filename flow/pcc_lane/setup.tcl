@@ -5,7 +5,7 @@
 # and its views keep the lane they were built against. The placed and routed
 # lane is held to 52% of its core instead.
 set lane_width 1262.88
-set lane_height 1190.70
+set lane_height 1137.78
 set target_utilization 0.52
 # The routed lane is held within this many points of the target
 set utilization_tolerance 1.0
