@@ -9,8 +9,11 @@ severity, the fix now in the specification, and the test or run that covers
 it. R1 to R15 come from the first review of the plan, S1 to S6 from a second
 one, C1 to C3 from a review of the first signed-off layout, F1 to F9 from
 the review of the floorplan that replaced it, which had only the requirements
-and the new floorplan chapter, and H1 to H7 from a reading of release 1.0 as
-chip integration would take it, with one clean release run of its sign-off. A run named here is a testbench run (``+test=NAME``, data in
+and the new floorplan chapter, H1 to H7 from a reading of release 1.0 as
+chip integration would take it, with one clean release run of its sign-off,
+P1 to P4 from the review of the release 1.2 power recovery plan, and G1 to
+G6 from a second review of that plan, which had only the requirements, the
+plan and this specification's section on register clock gating. A run named here is a testbench run (``+test=NAME``, data in
 ``tests/cases/NAME/``), a model self-test (``make model-test``), a flow or
 script run, or a sign-off check. The status of each test is in the README's
 table of results.
@@ -379,8 +382,8 @@ table of results.
      - The enable checks of the four latch-based lane gates are reported
        from sign-off's timing at the slow and fast corners, the smallest
        +0.802 ns of hold, which with the latch rules out a short pulse.
-     - ``make lane-gate-slack`` with its failing case;
-       runs/stop_restart.rst
+     - ``make gate-slack`` (every gate from release 1.2) with its failing
+       cases; runs/stop_restart.rst
    * - H7
      - The lane's outline was derived from the synthesized area on every run
        and lay 456 um2 under its goal, so added cells would move the outline
@@ -390,3 +393,100 @@ table of results.
        Outline, and the utilization is held to 52% against it.
      - the floorplan check (``outline``, ``utilization``) with its failing
        case, ``make measure-utilization``
+   * - P1
+     - The power goals rested on gating every enabled register. The input
+       hold register (any phase), the Horner accumulator (three loads a
+       frame) and the window-sample and rotator registers (two loads in a
+       refill frame) fall outside a once-a-frame rule, which left about
+       22.0 mW against a lane goal of 22.0 mW, and the block goal had no
+       estimate for the top.
+     - serious
+     - Goals of 22.5 mW a lane and 115.0 mW for the block, 20% below
+       release 1.1. Banks are admitted with at least 8 flops and an enable
+       active in at most 3 of the 12 cycles of a frame, each enable timed
+       from its source, after a bank-by-bank estimate from the release 1.1
+       netlists and workload activity.
+     - runs/power_recovery.rst (estimate and result); sign-off's power goal
+       at both levels
+   * - P2
+     - The four-state argument for the gate latches was wrong in detail. A
+       clock that starts high leaves every gate output unknown for its first
+       high phase, and an enable decoded from the reset frame phase is 1,
+       not 0, during reset.
+     - minor
+     - Every enable is known during reset, and gate outputs are judged from
+       each clock's first falling edge.
+     - ``make check-gate-xstate`` (clocks starting low and high) with its
+       failing case
+   * - P3
+     - The fixed testbench seemed unable to carry the reference-loss run,
+       whose test change was a patch.
+     - minor
+     - The patch changed only the model, which writes the ten runs
+       unchanged and adds ``ref_lost``. The bit and its run are part of the
+       RTL, the model and both designs' run lists.
+     - sign-off's lock check of tb/ and the ten runs; ``ref_lost`` in the
+       bench from a clean checkout
+   * - P4
+     - The plan said that the 32-bit frame counter never wraps. At 9.6 M
+       frames a second it wraps after 447 s.
+     - minor
+     - The plan's statement is corrected. The design already compares
+       stamps by the sign of the 32-bit difference.
+     - ``stamps``, unchanged
+   * - G1
+     - Gating removes only a holding register's clock-pin energy, about
+       2.4 uW a flop at 115.2 MHz, not the average register power of
+       4.9 uW. Gating every enabled register would then save about 5 mW a
+       lane against the 5.71 mW needed.
+     - serious
+     - The estimate takes each flop's own power from the release 1.1
+       workload run. Output and correlator registers that are loaded in
+       one cycle of a frame and cleared in the next, with no load enable,
+       are gated as well (enable: load or clear), and the SRAM wrappers'
+       read registers are gated by the read.
+     - runs/power_recovery.rst; sign-off's power at both levels
+   * - G2
+     - The admission rule was undefined for refill frames and for the
+       ``pclk`` and ``clk_ref`` domains, and the input hold register was
+       excluded by name although its duty passes the rule.
+     - minor
+     - Duty is the mean over the workload run of the bank's own clock, and
+       the estimate gives each bank's source. The input hold register is
+       gated with the rest.
+     - runs/power_recovery.rst
+   * - G3
+     - An enable that comes through an unreset synchronizer is unknown for
+       two or three cycles after the first low phase.
+     - minor
+     - Every gate whose bank has a reset also opens while its domain's
+       reset is asserted, so the enable is known in reset and an event
+       simulator resets the bank when the reset starts low.
+     - ``make check-gate-xstate``; sign-off's gate-level runs from random
+       starts
+   * - G4
+     - Removing the enable multiplexers moves the lane's routed utilization
+       more than one point, so the outline changes.
+     - minor
+     - The outline was derived again by the rule of the specification's
+       section Outline, and the top's followed.
+     - ``make measure-utilization``; the floorplan checks of both levels
+   * - G5
+     - The fixed runs compare outputs only, and equivalence compares the
+       gated netlist with the gated RTL, so an enable that loads in a wrong
+       cycle that no run checks would pass.
+     - minor
+     - The gated RTL runs beside the ungated RTL of release 1.1 in every
+       run, and every gated register, every lane port and every top output
+       is compared at every clock edge.
+     - ``make check-lockstep`` with its failing case
+   * - G6
+     - The pulse and enable-slack checks covered only the four lane gates.
+     - minor
+     - The enable checks are reported at every gate of both levels in both
+       modes at the slow and fast corners. With the latch, met checks rule
+       out a cut pulse at a register gate, as H6 argues for the lane gates.
+       The lane clock pulse check still runs over every stop and restart of
+       the workload. No pulse check runs on the register gates' outputs.
+     - ``make gate-slack`` with its failing cases; ``make
+       check-lane-clock``
