@@ -19,6 +19,15 @@ foreach lane $lane_instances index {0 1 2 3} {
   set y [snap_down $y [expr {double([$core yMin]) / $units}] $row_height]
   $gate setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
   $gate setPlacementStatus PLACED
+
+  # A buffer a row below each gate drives its enable. Repair leaves the nets
+  # of the kept gate cell alone, and the lane controllers sit mid-spine, so
+  # the far gates' enables came out over the slow corner's slew limit.
+  set enable_net [[$gate findITerm GATE] getNet]
+  if {$enable_net eq "NULL"} { flow_fail "no enable net at [$gate getName]" }
+  set below [snap_down [expr {$y - $row_height}] [expr {double([$core yMin]) / $units}] $row_height]
+  insert_buffer -buffer_cell $enable_buffer_cell -net [$enable_net getName] -location [list $x $below] \
+    -buffer_name lane_enable_buffer -net_name lane_enable_net
 }
 detailed_placement
 foreach index {0 1 2 3} {

@@ -107,6 +107,7 @@ set block_antenna_diodes 1
 # beyond the thinned band along the lane's edge
 set lane_gate_cell u_clock_reset.u_lane_gate%d.u_cell
 set gate_offset 20.5
+set enable_buffer_cell sg13g2_buf_2
 
 # Trunk delay. The mean clk_dsp arrival at the lanes' port registers is held
 # at 4.4 ns or more (5.1 ns less the 0.7 ns of skew that the neighbours may
