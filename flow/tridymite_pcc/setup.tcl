@@ -64,8 +64,7 @@ set place_options {-routability_driven}
 set place_setup_margin 0.1
 # Share of each slew and capacitance limit, in percent, that repair keeps in
 # hand. Sign-off scales capacitance by 1.12 at the slow corner, which the
-# estimates leave out, and a lane gate's enable, buffered once across the
-# spine, came out 2% over its slew limit at 10.
+# estimates leave out.
 set design_margin 20
 set segment_bin 20.0
 
