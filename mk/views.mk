@@ -64,7 +64,7 @@ define view_timing
 	      CHECK_TOP_SPEF="$(CHECKS_ROUTED_tridymite_pcc)/parasitics/$${corner}_*.spef" \
 	      CHECK_LANE_NETLIST=$(CHECKS_ROUTED_pcc_lane)/layout/final.v \
 	      CHECK_LANE_SPEF="$(CHECKS_ROUTED_pcc_lane)/parasitics/$${corner}_*.spef" \
-	      CHECK_LANE_VIEW=$(subst CORNER,$$corner,$(2)) CHECK_LANE_LEF=$(LANE)/abstract/pcc_lane.lef; \
+	      CHECK_LANE_VIEW=$(subst CORNER,$$corner,$(2)) CHECK_LANE_LEF=$(VIEWS_LANE_LEF); \
 	    for kind in view flat; do \
 	      if [ $$kind = view ]; then sdc=constraints/tridymite_pcc_$$mode.sdc; else sdc=$$CHECK_RESOLVED_SDC; fi; \
 	      log=$(1)/$${kind}_$${mode}_$$corner.log; \
@@ -93,6 +93,7 @@ endef
 # The lanes' views that the top was built and signed off against
 VIEWS_OUT ?= $(VIEWS_CHECKS)
 VIEWS_LANE ?= $(LANE)/abstract/pcc_lane_CORNER.lib
+VIEWS_LANE_LEF ?= $(LANE)/abstract/pcc_lane.lef
 .PHONY: view-timing
 check-views: view-timing
 view-timing:

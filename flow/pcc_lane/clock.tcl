@@ -3,4 +3,27 @@
 # Both trees start at their pins on the east edge, clk_lane beside the gate in
 # the spine. Liberty's fanout limit of 8 binds the leaves of the trees too.
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+
+# Root of the clk_lane tree beside its pin. The tree builder puts the root in
+# the middle of its sinks, and the wire from the pin would then load the top's
+# driver through some 400 ohms, which the lane's timing view can only give as
+# a lumped pin capacitance.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+lassign [site_size] site_width row_height
+set core [$block getCoreArea]
+set port [$block findBTerm clk_lane]
+set roots [lmap iterm [[$port getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+if {[llength $roots] != 1} { flow_fail "clk_lane drives [llength $roots] cells, not its tree's root alone" }
+set root [lindex $roots 0]
+set pin_box [$port getBBox]
+set root_width [expr {double([[$root getMaster] getWidth]) / $units}]
+set x [expr {double([$core xMax]) / $units - $root_width - $site_width}]
+set y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $units}]
+set x [snap_down $x [expr {double([$core xMin]) / $units}] $site_width]
+set y [snap_down $y [expr {double([$core yMin]) / $units}] $row_height]
+$root setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+$root setPlacementStatus PLACED
+puts [format "clk_lane root %s at %.2f %.2f um, pin at %.2f %.2f um" [$root getName] $x $y \
+  [expr {double([$pin_box xMin]) / $units}] [expr {double([$pin_box yMin]) / $units}]]
 report_clock_latency
