@@ -7,6 +7,34 @@ load_stage 4_place {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
+# Each register clock gate at the median of its flops, so that the tree
+# builder grows the gated tree from beside its bank. A gate that drives a
+# hardened block is a lane gate, which the top places itself.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set moved 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set xs {}
+  set ys {}
+  set drives_block 0
+  foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$sink isInputSignal]} continue
+    set inst [$sink getInst]
+    if {[[$inst getMaster] isBlock]} { set drives_block 1 }
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$drives_block || ![llength $xs]} continue
+  set middle [expr {[llength $xs] / 2}]
+  $gate setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  $gate setPlacementStatus PLACED
+  incr moved
+}
+detailed_placement
+puts "$moved register clock gates placed at the median of their flops"
+
 # The level's own clock structure and trees
 source $flow_root/flow/$flow_level/clock.tcl
 

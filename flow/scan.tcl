@@ -138,12 +138,16 @@ proc stitch_scan_chains {chains} {
   foreach clock $clocks {
     set own [lmap chain $chains {expr {[lindex $chain 0] eq $clock ? $chain : [continue]}}]
     set flops [lsort -command compare_north_first [dict get $domains $clock]]
-    set share [expr {int(ceil(double([llength $flops]) / [llength $own]))}]
     set first 0
+    set index 0
     foreach chain $own {
       lassign $chain - scan_in scan_out
+
+      # Chains of one clock differ by one flop at most: the first ones take the remainder
+      set share [expr {[llength $flops] / [llength $own] + ($index < [llength $flops] % [llength $own] ? 1 : 0)}]
       set band [lrange $flops $first [expr {$first + $share - 1}]]
       incr first $share
+      incr index
       set order [order_by_distance $band [port_location $scan_in]]
       set order [end_off_synchronizer $order]
       connect_chain $order $scan_in $scan_out
