@@ -59,7 +59,8 @@
       "+test=apb",
       "+test=stamps",
       "+test=latency",
-      "+test=ref_lost"
+      "+test=ref_lost",
+      "+test=main_taps"
     ]
   },
   "spec": "doc/specification.rst",

@@ -684,6 +684,38 @@ off to the end.
     return run, {"delay_frame": 70}
 
 
+def main_taps(taps, frames=1000):
+    last = taps - 1
+    run = Run("main_taps", frames, taps=taps, description=f"""
+Main taps and step sizes other than the default. Every lane starts with its
+own main tap and MU, with its echo on that tap (lane 2 between taps {last - 1}
+and {last}). Lane 0 then moves through main taps 1, 7, 31 (clamped to {last}),
+0 (clamped to 1), 2, {last}, 5, 10 and 8, with MU 0 among its step sizes, and
+lanes 1 to 3 each change once. Each LANE_CFG write reaches the clk_dsp side
+early in a frame, and the lane takes the new fields at the next frame start.
+Lane 0's prompt tap is thereby caught in every phase of the replica read but
+phase 5, where the other runs catch main tap 12.
+""")
+    configs = [lane_config(mu=12, main_tap=4), lane_config(mu=10, main_tap=7),
+               lane_config(mu=14, main_tap=last), lane_config(mu=11, main_tap=9)]
+    start(run, lane_configs=configs, delays=(4.3, 7.3, last - 0.7, 9.3))
+    read_seed(run, 130)
+
+    changes = ((0, 250, 10, 1), (1, 290, 12, 3), (0, 330, 14, 7), (2, 370, 11, 8),
+               (0, 410, 0, 31), (3, 450, 13, 6), (0, 490, 13, 0), (0, 570, 11, 2),
+               (0, 650, 12, last), (0, 730, 12, 5), (0, 800, 11, 10), (0, 860, 13, 8))
+    for lane, first, mu, main_tap in changes:
+        frame, at = early_time(run, first, first + 20)
+        run.comment(at, f"lane {lane}: MU {mu} and MAIN_TAP {main_tap} reach the clk_dsp side in "
+                        f"frame {frame}, the lane uses them from frame {frame + 1}")
+        run.write(at, "LANE_CFG", lane_config(mu=mu, main_tap=main_tap), lane, critical=True,
+                  exact=True)
+    for lane in range(LANES):
+        run.read(run.time(920 + 4 * lane), "LANE_CFG", lane)
+    run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1F)
+    return run, {"delay_frame": 100}
+
+
 RUNS = {
     "workload": workload,
     "reset_dsp": reset_dsp,
@@ -696,6 +728,7 @@ RUNS = {
     "stamps": stamps,
     "latency": latency,
     "ref_lost": ref_lost,
+    "main_taps": main_taps,
 }
 
 

@@ -175,6 +175,172 @@ by a tool.
   entry 6. Entries 1, 4, 7, 10, 13 and 16 are filled only by the shift. The
   one-off count above saw direct writes at entries 0, 2, 3, 5, 6, 8, 9, 11,
   12, 14 and 15 only. Sign-off's attempt to prove the mutant equivalent
-  ended without an answer. The direct writes of these six entries are
-  therefore dead logic at 16 taps. They are left in the RTL for now and
-  stand here as an open point.
+  ended without an answer. The direct writes of these six entries were
+  therefore dead logic at 16 taps. Release 1.2 (commit 7ce143d) generates a
+  direct write only for an entry that ``TAPS`` can write, which at 16 taps
+  leaves out entries 1, 4, 7, 10, 13 and 16, so this mutant no longer exists.
+
+Release 1.2
+-----------
+
+The register clock gates of release 1.2 (commit 7ce143d) rewrote much of the
+lane, so both levels have a new draw, and the mutant numbers below are not
+those of the sections above. On that RTL, which commit dacff20 still holds,
+the check passed its bars at both levels with the eleven runs, and six lane
+mutants survived. A twelfth run, ``main_taps``, catches lane 15. No test
+within the testbench's rules was found for the other five, nor for the three
+survivors of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Runs
+     - All caught
+     - Control caught
+     - Surviving, all
+     - Surviving, control
+   * - lane
+     - eleven
+     - 26 of 30
+     - 18 of 20
+     - 13, 15, 23, 26
+     - 103, 104
+   * - lane
+     - twelve, with ``main_taps``
+     - 27 of 30
+     - 18 of 20
+     - 13, 23, 26
+     - 103, 104
+   * - top
+     - eleven
+     - 29 of 30
+     - 18 of 20
+     - 20
+     - 99, 103
+   * - top
+     - twelve, with ``main_taps``
+     - 29 of 30
+     - 18 of 20
+     - 20
+     - 99, 104
+
+Each row comes from ``signoff run signoff/NAME.toml --only mutants -j 4`` on
+the working tree of commit dacff20 with the new run added, the commit that
+adds this section. For the rows of eleven runs the ``+test=main_taps`` entry
+was taken out of both design descriptions. Lines and branches were not run.
+Sign-off proved lane 91 (control) and top 12, 19 (all) and 90 (control)
+equivalent and set top 96 (control) aside, and drew others in their place.
+At the top no mutant is first caught by the new run, and the figures do not
+change. The top's control mutants drawn after the one set aside came out in
+another order in the twelve-run check, so the same ``!sweeping`` mutant is
+103 in one row and 104 in the other. A first version of ``main_taps``,
+without lane 0's last two changes, gave the same figures at both levels.
+
+Caught by the new run
+~~~~~~~~~~~~~~~~~~~~~
+
+The mutants of the lane's draw sit in ``u_lane0``, and before this run lane 0
+had main tap 12 in every run. The main taps 1 and 15 of ``latency`` and
+``ref_gap`` are those of lanes 1 to 3. ``main_taps`` gives every lane its own
+main tap and MU, with its echo on that tap, and then moves lane 0 through
+main taps 1, 7, 31 (taken as 15), 0 (taken as 1), 2, 15, 5, 10 and 8 while
+the loop runs, with MU 0 in frames 411 to 492. Lane 0's prompt tap is thus
+caught in every phase of the replica's read but phase 5, which main tap 12
+covers in the other runs. Each ``LANE_CFG`` write reaches the ``clk_dsp``
+side early in a frame, and the lane takes it at the next frame start. In
+sign-off's bench check (``--only design,bench``) the run takes 0.25 s of the
+twelve runs' 5.0 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Run and what fails
+   * - lane 15
+     - ``pcc_lms.sv`` line 210, bit 3 of the phase stuck at 0 in the tap
+       number of the replica's read
+     - ``main_taps``: in phases 8 to 11 the number of phases 0 to 3 is used,
+       which matches no tap, so taps 0 to 7 are never caught as the prompt
+       tap. Lane 0's ``corr_prompt`` and ``corr_coef`` keep stale values at
+       main taps 1 to 7, and the loop's phase error and lane 0's reference
+       power differ from the model. The outputs differ from frame 248 on
+       (lane 1 first, 1,342 mismatches), and the run also fails from a start
+       of all zeros and of random values.
+
+Still surviving
+~~~~~~~~~~~~~~~
+
+The reasons below were worked out from the RTL and the specification and
+were not proved by a tool. Sign-off's proofs showed none of these mutants
+equivalent, and their logs were not traced further. For lane 26 the proof
+reported a difference in its first cycle, from its own start of zeros.
+
+* Lane 13 (``pcc_lms.sv`` line 463, ``update_live[1]`` stuck at 1): the same
+  change as lane 12 of the release 1.0 draw, and the reason given for it
+  above still holds.
+* Lanes 23 and 104 (``pcc_lane.sv`` line 78, the parity's next value
+  inverted, and ``frame_start`` inverted as its condition): both give one
+  function, in which the parity toggles at every lane clock edge without
+  ``frame_start`` and holds at the edge with it. Both parities are 0 while
+  ``rst_n`` is asserted, and exactly one of them toggles at every later
+  edge, so the mutant's parity is the true one inverted after an odd number
+  of edges since the reset. The parity is used only in ``next_index``, which
+  compares the parity stored in a queue slot by a Farrow start with the
+  parity twelve edges later. The start loads the slot at the edge that ends
+  its cycle, and the Farrow's ten-stage and the rotator's three-stage valid
+  chains never stall, so ``write_index`` takes the entry at the twelfth edge
+  after that, a cycle before the rotated sample arrives. Twelve is even, so
+  every comparison and every write is unchanged. A stopped lane clock stops
+  the chains and the edge count together, and ``rst_n`` clears the chains and
+  the queue pointers with the parity.
+* Lane 26 (``pcc_lms.sv`` line 296, ``phase == 4'd11`` inverted in the late
+  catch of entry ``TAPS``): at main tap 15 the late sample is ``delay[16]``,
+  and the mutant catches it in phases 0 to 10 instead of phase 11. At 16
+  taps no start writes entry 16 directly. The shift alone loads it, at the
+  edge that ends phase 11, and the main tap register loads at the same edge,
+  so the catch of phase 10 holds the value that phase 11 would catch, and the
+  filter's ``corr_late`` takes the same value at the frame start. Phase 11
+  follows phase 10 in every frame except while a reset lane waits for its
+  first ``frame_start``, and the lane drives ``corr_late`` only from the
+  third frame start after a reset. ``main_taps`` runs lane 0 at main tap 15
+  in frames 411 to 492 and 651 to 732 with valid outputs, and the mutant
+  survives it.
+* Lane 103 (``pcc_lane.sv`` line 268, ``stage1_valid`` never reset): the
+  register is behind the plan gate, which is open while the lane's reset is
+  asserted, and its next value is then 0 because ``stage1_held`` is reset.
+  The first lane clock edge in reset therefore clears it. Every reset that
+  the interface allows has such an edge. In functional mode the lane's
+  synchronizer releases ``rst_n`` only at the second ``clk_lane`` edge after
+  ``rst_lane_n`` rises, and the lane clock runs through the reset: the lane
+  reset command keeps it running through its frame, and ``rst_dsp_n`` opens
+  every lane gate. In test mode the lane gates are forced open, and the
+  specification (section Frame timing) defines the release by a ``clk_dsp``
+  edge at which ``rst_dsp_n`` is low. Only a test-mode pulse of ``rst_dsp_n``
+  that falls and rises between two edges would leave the old value, and the
+  specification gives no result for such a pulse.
+* Top 20 (``pcc_refwin.sv`` line 21, ``write_valid`` of lane 1's window never
+  reset): if ``rst_ref_n`` falls between the ``clk_ref`` edge that registers
+  a sample for lane 1 and the next edge, the mutant writes that word at the
+  next edge instead of dropping it. After that the register follows the
+  lane's ``ref_valid``, which is 0 in reset. Before ``loop_valid`` falls the
+  lanes read at least two slots behind that word. After the release the
+  input locks again with ``S`` at 0, and the window check keeps every read at
+  a slot written since the lock, so the word is written again before any
+  read can reach its address. No output depends on it.
+* Top 99 (``pcc_regs_dsp.sv`` line 395, line 347 in the release 1.0 draw, a
+  power read on every operation): the reason given above still holds.
+* Top 104 (``pcc_fusion_power.sv`` line 332, ``!sweeping`` stuck at 1 in the
+  load of a power read request): a ``POWER_DATA`` read that reaches the
+  estimator during the clearing sweep after ``rst_dsp_n`` is answered at once
+  with 0 as before, but it also leaves a request pending. That request is
+  served in the first cycles after the sweep, and the register engine,
+  which no longer waits for a power read, ignores its acknowledge. Only a
+  second power read that executes within a few cycles of the sweep's end
+  could take that acknowledge, a few ``clk_dsp`` cycles early, and it would
+  return the same data, since the sweep has just written 0 to every word and
+  the first power window closes more than 128 frames later. The specification
+  bounds the completion of such a read but does not fix its cycle, so the
+  testbench has no cycle to check, and no run reads ``POWER_DATA`` during the
+  sweep.
