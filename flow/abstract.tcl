@@ -28,6 +28,14 @@ read_sdc $copy
 set_propagated_clock [all_clocks]
 read_spef $flow_dir/parasitics/${flow_level}_$corner.spef
 
+# Bound the slew at every pin of the view. The model writer times each input
+# with every other input at its slew limit, and at the kit's 2.5 ns the side
+# inputs of shared gates (in_valid beside in_data, the cfg_main_tap decode)
+# made those setup arcs up to 7 ps pessimistic. The bound becomes the slew
+# limit at each lane pin, which the top's repair then holds.
+set view_max_transition 1.5
+set_max_transition $view_max_transition [current_design]
+
 write_timing_model -library_name ${flow_level}_$corner $flow_dir/abstract/${flow_level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $flow_dir/abstract/$flow_level.lef
