@@ -226,7 +226,7 @@ $(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def &: $(TOP)/2_floorplan.inputs
 	@export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract FLOW_NETLIST=$(FLOW)/tridymite_pcc/1_synth.v; \
 	  $(call layout_checked,flow/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
 
-$(TOP)/3_place_global.inputs: $(TOP)/2_floorplan.odb $(TOP_FLOW) flow/place_global.tcl FORCE
+$(TOP)/3_place_global.inputs: $(TOP)/2_floorplan.odb $(TOP_FLOW) $(LANE_VIEWS) flow/place_global.tcl FORCE
 	$(call stamp,$(THREADS))
 
 $(TOP)/3_place_global.odb $(TOP)/3_place_global.def $(TOP)/3_place_global.v &: $(TOP)/3_place_global.inputs
@@ -234,7 +234,7 @@ $(TOP)/3_place_global.odb $(TOP)/3_place_global.def $(TOP)/3_place_global.v &: $
 	@export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract; \
 	  $(call layout_checked,flow/place_global.tcl,$(TOP)/logs/3_place_global.log)
 
-$(TOP)/4_place.inputs: $(TOP)/3_place_global.odb $(TOP_FLOW) flow/place_detail.tcl FORCE
+$(TOP)/4_place.inputs: $(TOP)/3_place_global.odb $(TOP_FLOW) $(LANE_VIEWS) flow/place_detail.tcl FORCE
 	$(call stamp,$(THREADS))
 
 $(TOP)/4_place.odb $(TOP)/4_place.def $(TOP)/4_place.v &: $(TOP)/4_place.inputs
@@ -242,7 +242,7 @@ $(TOP)/4_place.odb $(TOP)/4_place.def $(TOP)/4_place.v &: $(TOP)/4_place.inputs
 	@export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract; \
 	  $(call layout_checked,flow/place_detail.tcl,$(TOP)/logs/4_place.log)
 
-$(TOP)/5_cts.inputs: $(TOP)/4_place.odb $(TOP_FLOW) flow/cts.tcl flow/tridymite_pcc/clock.tcl \
+$(TOP)/5_cts.inputs: $(TOP)/4_place.odb $(TOP_FLOW) $(LANE_VIEWS) flow/cts.tcl flow/tridymite_pcc/clock.tcl \
   constraints/tridymite_pcc_func.sdc $(LIBS_BOTH) FORCE
 	$(call stamp,$(THREADS))
 
@@ -251,14 +251,16 @@ $(TOP)/5_cts.odb $(TOP)/5_cts.def $(TOP)/5_cts.v &: $(TOP)/5_cts.inputs
 	@export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract; \
 	  $(call layout_checked,flow/cts.tcl,$(TOP)/logs/5_cts.log)
 
-$(TOP)/5_1_shift_hold.inputs: $(TOP)/5_cts.odb $(TOP_FLOW) flow/shift_hold.tcl constraints/tridymite_pcc_shift.sdc $(LIBS_BOTH) FORCE
+$(TOP)/5_1_shift_hold.inputs: $(TOP)/5_cts.odb $(TOP_FLOW) $(LANE_VIEWS) flow/shift_hold.tcl constraints/tridymite_pcc_shift.sdc \
+  $(LIBS_BOTH) FORCE
 	$(call stamp,$(THREADS))
 
 $(TOP)/5_1_shift_hold.odb $(TOP)/5_1_shift_hold.def $(TOP)/5_1_shift_hold.v &: $(TOP)/5_1_shift_hold.inputs
 	@echo "shift hold repair of tridymite_pcc"
 	@export FLOW_LEVEL=tridymite_pcc FLOW_DIR=$(TOP) FLOW_LANE_VIEWS=$(LANE)/abstract; $(call layout_checked,flow/shift_hold.tcl,$(TOP)/logs/5_1_shift_hold.log)
 
-$(TOP)/6_route.inputs: $(TOP)/5_1_shift_hold.odb $(TOP_FLOW) flow/route.tcl constraints/tridymite_pcc_func.sdc $(LIBS_BOTH) FORCE
+$(TOP)/6_route.inputs: $(TOP)/5_1_shift_hold.odb $(TOP_FLOW) $(LANE_VIEWS) flow/route.tcl constraints/tridymite_pcc_func.sdc \
+  $(LIBS_BOTH) FORCE
 	$(call stamp,$(THREADS))
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_route.inputs
