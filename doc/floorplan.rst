@@ -1,11 +1,11 @@
 Tridymite-PCC floorplan and clocking
 ====================================
 
-The block is a rectangle three times as tall as it is wide. The four lane
-partitions, ``u_lane0`` to ``u_lane3``, are stacked along the west edge with
-lane 0 at the north, and each carrier's sample ports leave the die on the west
-edge beside its own lane. The top level's logic and its two SRAMs form a spine
-east of the lanes that runs the full height. Each lane exchanges its
+The block is a rectangle nearly three times as tall as it is wide. The four
+lane partitions, ``u_lane0`` to ``u_lane3``, are stacked along the west edge
+with lane 0 at the north, and each carrier's sample ports leave the die on the
+west edge beside its own lane. The top level's logic and its two SRAMs form a
+spine east of the lanes that runs the full height. Each lane exchanges its
 correlator data, loop state, settings and snapshot reads with the spine
 segment opposite it, so only the loop broadcast, the reference window writes,
 the clocks and the resets travel along the whole height. The reference enters
@@ -45,17 +45,21 @@ then moves each lane down onto the row grid, so the channels come out at
 between lanes 2 and 3, with margins of 22.68 um at the north edge and
 18.90 um at the south. Every channel between partitions is within the limit
 of 25 um. The top's rows stop 2 um short of each lane, so a channel holds
-three or four rows for repeaters and buffers. With the lane height of 1,190.70 um derived below the
-die is 1,623.36 x 4,864.86 um, 3.00 times as tall as it is wide, and
-7,897,419 um2, inside the area goal of 7,944,277 um2 of the specification's
-section Outline.
+three or four rows for repeaters and buffers. With the lane height of
+1,137.78 um derived below, the die is 1,623.36 x 4,653.18 um (1,231 rows),
+2.87 times as tall as it is wide, and 7,553,786 um2, inside the area goal of
+7,944,277 um2 of the specification's section Outline. The lanes' lower left
+corners lie at x = 20.16 um and y = 3,492.72, 2,336.04, 1,179.36 and
+18.90 um for lanes 0 to 3.
 
 The first outline was 1,440.48 um wide, with a lane 1,150.08 um wide and a
 spine of 250.08 um. With its SRAMs in a strip below lane 3 it came to
 1,440.48 x 5,515.02 um, 3.83 times as tall as wide, which the requirements do
-not allow. The present outline makes the lane wider and shorter at the same
-core area and the spine 70 um wider, which brings the SRAMs into the spine and
-the die to 3:1 inside the same area goals.
+not allow. The outline of releases 1.0 to 1.1 made the lane wider and
+shorter at the same core area and the spine 70 um wider, which brought the
+SRAMs into the spine and the die to 1,623.36 x 4,864.86 um, 3:1, inside the
+same area goals. Release 1.2 keeps every width and makes each lane 52.92 um
+shorter, because its lane synthesizes to 6.5% less cell area.
 
 Lane
 ----
@@ -89,19 +93,30 @@ to cover scan as well.
      - 1,465,340
      - 1,292.76 (342 rows) at 1,134.72 wide
      - 1,150.08 x 1,307.88
-   * - present outline
+   * - releases 1.0 to 1.1
      - 443,394
      - 1,466,236
      - 1,175.58 (311 rows) at 1,247.52 wide
      - 1,262.88 x 1,190.70
+   * - present outline, release 1.2
+     - 414,451
+     - 1,399,445
+     - 1,122.66 (297 rows) at 1,247.52 wide
+     - 1,262.88 x 1,137.78
 
-The lane is 1,503,711 um2, inside its area goal of 1,504,167 um2. The goal
-leaves less than one row: at this width each row adds 4,774 um2, so a cell
-area ``A`` above about 443,500 um2 makes the lane one row taller and breaks the
-goal. The width of 1,262.88 um is chosen so that 311 rows hold the core with
-about a tenth of a row to spare. The routed lane holds 531,293 um2 of cells,
-1.20 times ``A``, and fills 51.9% of its core (the flow's report of the routed
-lane at commit ad85224, the same in release 1.0).
+The flow builds the outline as a fixed figure, and it is derived again only
+when the routed utilization moves more than one point from 52%. The routed
+lane of releases 1.0 to 1.1 held 531,293 um2 of cells, 1.20 times its ``A``,
+and filled 51.9% of its core. On that outline the gated lane of release 1.2
+came to 50.4%, so the outline was derived again.
+
+The present lane is 1,436,880 um2, 67,287 um2 inside its area goal of
+1,504,167 um2. At this width each row adds 4,774 um2, so the goal leaves
+14 rows. The derivation's core needs 296.77 rows, and 297 rows hold it with
+about a quarter of a row to spare. The routed lane of release 1.2 holds
+508,585 um2 of cells and fills 52.8% of its core (the flow's utilization
+report). That is 1.23 times the ``A`` of 412,598 um2 of the netlist that it
+was built from, which was synthesized after the outline had been derived.
 
 The flow never makes the core lower than 671.59 um, which holds both SRAMs,
 their pin-side halos and a datapath band of 200 um
@@ -122,24 +137,30 @@ and next to the lane's clock pin.
    * - SRAM
      - Size (um)
      - Place
+     - Lower left corner (um)
      - Orientation
      - Pins face
    * - two-port 512x32, reference window
      - 685.49 x 219.77
      - north core edge, east end
+     - 569.28, 907.20
      - R0
      - south
    * - single-port 512x32, snapshots
      - 416.64 x 191.34
      - south core edge, east end
+     - 838.56, 7.56
      - MX
      - north
 
-Rows stop 20.16 um from the sides of each SRAM and 30.24 um from its pin side.
-The band between the two SRAMs' halos is 703.99 um high. The Farrow resampler
-lies near the window and the subtractor near the west pins. West of the SRAMs
-the rows run the full height, and the core there is 541.87 um wide beside the
-window and 810.72 um beside the snapshot SRAM.
+The flow places each SRAM on the site and row grid, so the window SRAM ends
+3.25 um below the north core edge and 0.43 um short of the east one. Rows
+stop 20.16 um from the sides of each SRAM and 30.24 um from its pin side. The
+band between the two SRAMs' halos runs from 229.14 to 876.96 um above the
+lane's south edge, 647.82 um, and holds 171 rows that span the whole core.
+The Farrow resampler lies near the window and the subtractor near the west
+pins. West of the SRAMs the rows run the full height, and the core there is
+541.44 um wide beside the window and 810.72 um beside the snapshot SRAM.
 
 The SRAMs block Metal1 to Metal4 over their whole area. Signals cross them on
 Metal5 and TopMetal1 only, and the lane's pins therefore lie in the middle
@@ -167,20 +188,23 @@ Pins
    * - Edge
      - Ports
      - Pins
-     - Layers
+     - Span above the south edge (um)
+     - Layers (pins)
    * - west
      - ``in_data``, ``in_valid``, ``out_data``, ``out_valid``
      - 50
-     - Metal3, Metal5
+     - 235.52 to 428.92
+     - Metal3 (37), Metal5 (13)
    * - east
      - every other port, ``clk_lane`` and ``rst_lane_n`` among them
      - 369
-     - Metal3, Metal5
+     - 229.64 to 876.64
+     - Metal3 (274), Metal5 (95)
 
-On the east edge the 704 um band holds a horizontal track every 0.42 um on
-each of the two pin layers, about four and a half tracks a layer for every
-pin. The clock and reset pins are on the east edge because the lane's
-clock gate stands in the spine opposite them. From the west edge they would
+On the east edge the 648 um band holds a horizontal track every 0.42 um on
+each of the two pin layers, about four tracks a layer for every pin. The clock
+and reset pins are on the east edge because the lane's clock gate stands in
+the spine opposite them. From the west edge they would
 need over 1,200 um of clock wire, whose slew breaks the 150 ps limit at the
 clock pins (finding R13).
 
@@ -190,11 +214,11 @@ Spine
 The spine is 320.16 um wide, east of a channel of 20.16 um. The segment
 opposite each lane holds that lane's correlators and power sums. The
 reference input sits at the north end. The flow gives the loop and the
-register file no region, and the placer puts both in the south half. The
-cells of the register file and its APB bridge (``u_apb_regs``) are centred
-opposite lane 3, 865 um above the south edge, and those of the loop
-(``u_fusion.u_loop``) at the south end of lane 2's segment, 1,236 um above
-the south edge and 1,196 um below mid-height.
+register file no region, and the placer puts both in the south half. In the
+routed top of release 1.2 the cells of the register file and its APB bridge
+(``u_apb_regs``) are centred opposite the north end of lane 3, 1,100 um above
+the south edge, and those of the loop (``u_fusion.u_loop``) opposite lane 3,
+998 um above the south edge and 1,329 um below mid-height.
 
 The two single-port 256x32 SRAMs (416.64 x 118.78 um) are too wide to lie flat
 in the spine, so they stand upright against the east core edge. They are
@@ -239,23 +263,42 @@ fewer than 200 nets over its northern 450 um, which the reference input alone
 feeds, 430 to 640 between the east pins of lanes 0 and 1, and 830 to 1,000
 over the middle and the south half, where the loop, the register file and the
 bridge send settings, snapshot reads and loop state to every lane. Each lane's
-east pins take the middle 704 um of its height, so between the pins of two
-neighbouring lanes there is a gap of 505 um that faces only the lanes' own
-SRAMs, enough for an upright SRAM with its halos (436.8 um).
+east pins take 647 um in the middle of its height, so between the pins of two
+neighbouring lanes there is a gap of 510 um (513 um between lanes 2 and 3)
+that faces only the lanes' own SRAMs, enough for an upright SRAM with its
+halos (436.8 um).
 
 Both SRAMs stand in such gaps, the residual SRAM between the pins of lanes 0
 and 1 and the reference SRAM between those of lanes 2 and 3, each centred in
-its gap against the east core edge. The placer then puts the power unit
-(``u_power``) that reads and writes them between the two, near lanes 0 and 1,
-with the combiner. Two other pairs of places were tried at global route
-(runs/floorplan_spine.rst). With the SRAMs at the two ends of the spine, where
-the traffic is least, the power unit stays near the middle and both SRAM
-buses run over 2 mm, which added 5% of wire and left 21 routing cells over
-capacity. With both in the north half, at the north end and between lanes 0
-and 1, the power unit and both buses crowd the gap between lanes 0 and 1,
-which still left two cells over capacity once the channels were kept clear.
-The gaps as placed route with no overflow, and beside the SRAMs the spine
-carries at most 757 nets on 1,003 tracks (75%).
+its gap against the east core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Instance
+     - Lower left corner (um)
+     - Gap
+   * - residual power
+     - ``u_fusion.u_power_residual``
+     - 1,499.04, 3,258.36
+     - east pins of lanes 0 and 1
+   * - reference power
+     - ``u_fusion.u_power_reference``
+     - 1,499.04, 941.22
+     - east pins of lanes 2 and 3
+
+The placer then puts the power unit (``u_power``) that reads and writes them
+between the two, opposite lane 1, and the combiner opposite lane 0. Two other
+pairs of places were tried at global route (runs/floorplan_spine.rst). With
+the SRAMs at the two ends of the spine, where the traffic is least, the power
+unit stays near the middle and both SRAM buses run over 2 mm, which added 5%
+of wire and left 21 routing cells over capacity. With both in the north half,
+at the north end and between lanes 0 and 1, the power unit and both buses
+crowd the gap between lanes 0 and 1, which still left two cells over capacity
+once the channels were kept clear. In the routed top of release 1.2 the gaps
+route with no overflow, and beside the SRAMs the spine carries at most 711
+nets on 1,003 tracks (71%).
 
 The channels between the lanes hold repeaters and port buffers. Partial
 placement blockages at 20% keep the spine's logic out of them and out of a
@@ -348,15 +391,39 @@ Trees
 ``clk_dsp`` enters at mid-height on the east edge. The top's tree runs from a
 root at mid-height to four taps, one in each lane's segment. Each tap drives
 that lane's clock gate (``pcc_clock_gate``), which stands beside the lane's
-``clk_lane`` pin, and the spine registers of that segment. The farthest lane
-clock pin is about 1.8 mm from the root. The lane builds its own tree from
-``clk_lane``, and the top balances its own registers against the latency that
-the lane's timing view gives.
+``clk_lane`` pin, and the spine registers of that segment, some of them
+through their register clock gates. The farthest lane clock pin is about
+1.8 mm from the root. The lane builds its own tree from ``clk_lane``, and the
+top balances its own registers against the latency that the lane's timing
+view gives.
 
 ``clk_ref`` enters at the north end and is rooted there. It reaches the
 reference input and the window write side of all four lanes, over about
-4.2 mm to lane 3. ``pclk`` stays at the south end with the register file and
-the bridge.
+3.8 mm from its pin to that of lane 3. ``pclk`` stays at the south end with
+the register file and the bridge.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the register banks that load in a few cycles of the frame run
+on gated clocks, each bank behind a register clock gate (``pcc_clock_gate``,
+the specification's section Register clock gating). The lane has 45 such
+gates, which gate 1,776 of its 3,530 flops, and the top has 75 beside its four
+lane gates. The flow does not place the register gates itself, and in the lane
+the placer puts each one beside its bank. In the routed lane of release 1.2
+the straight-line distance from a gate's centre to the centroid of its flops
+is 1.40 um at the least, 4.95 um at the median and 130.14 um at the most, and
+39 of the 45 gates lie within 10 um. The farthest gates drive scattered banks
+(``u_farrow.u_gate_issue`` 10 flops, ``u_gate_correlator`` 132 flops), and
+every gate lies nearer to the centroid of its bank than the bank's flops do on
+average.
+
+The tree builder treats each gate as a node of its domain's tree. A leaf
+buffer of the tree above drives the gate's clock pin (the ``clk_ref`` pin
+itself for the window write gate, ``u_refwin.u_gate_write``), and the builder
+buffers the gate's output to its flops as a subtree of its own, with 329
+buffers below the lane's 45 gates. Insertion delay and skew are measured
+through the gates to the flop pins.
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -617,12 +684,13 @@ first global placement, in bands from north to south, one band a chain.
      - ``scan_in[19]``, ``scan_out[19]``
 
 That is 20 chains: 14 on ``clk_dsp`` and its lane clocks, 5 on ``clk_ref`` and
-1 on ``pclk``. The stitched layout of release 1.0 (the scan flush of its
-sign-off run, commit 95f4129) gives each lane 1,163 flops on each
-``clk_lane`` chain and 34 on its
-``clk_ref`` chain, and the top 1,665 on each ``clk_dsp`` chain, 104 on its
-``clk_ref`` chain and 335 on its ``pclk`` chain. The longest chain sets the
-shift of a pattern at 1,665 cycles, 66.6 us at 25 MHz.
+1 on ``pclk``. The routed layouts of release 1.2 (the flow's chain report of
+each level) give each lane 1,166, 1,166 and 1,164 flops on its ``clk_lane``
+chains and 34 on its ``clk_ref`` chain, and the top 1,666 on each ``clk_dsp``
+chain, 104 on its ``clk_ref`` chain and 335 on its ``pclk`` chain. The longest
+chain sets the shift of a pattern at 1,666 cycles, 66.6 us at 25 MHz. The
+flops behind register clock gates stay in their chains, because ``scan_en``
+opens every register gate during a shift.
 
 When ``test_mode`` is 1 the lane clock gates are held open, every reset
 synchronizer is bypassed and ``rst_lane_n`` is ``rst_dsp_n``, so that the

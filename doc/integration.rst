@@ -13,12 +13,14 @@ the interface description (Tridymite-PCC interface). The views that you place
 and time the block with, and the make target that writes each, are listed
 under `Hand-off views`_.
 
-Positions, pins and layers in these notes are read from the routed layout of
-release 1.0.1, commit ce1c946, and every figure comes from the release run:
-``make signoff SIGNOFF_OPTIONS=--release`` in a clean checkout of that
-commit, which gave SIGNOFF PASS at both levels (runs/release_1_0_1.rst). The
-clock figures come from ``make measure`` within that run and from each
-level's sign-off.
+Positions, pins, layers, supply straps, feed points and scan chains in these
+notes are read from the routed layouts of release 1.2. The timing, clock,
+power and drop figures come from the release run of release 1.0.1:
+``make signoff SIGNOFF_OPTIONS=--release`` in a clean checkout of commit
+ce1c946, which gave SIGNOFF PASS at both levels (runs/release_1_0_1.rst).
+Release 1.1 signed off the same lane and top again with the same figures
+(runs/release_1_1.rst). The clock figures come from ``make measure`` within
+that run and from each level's sign-off.
 
 Outline and pins
 ----------------
@@ -36,19 +38,19 @@ are 18.90, 18.90 and 22.68 um from north to south, and the margins are
      - Outline (um)
      - Lower left corner in the die (um)
    * - ``tridymite_pcc``
-     - 1,623.36 x 4,864.86
+     - 1,623.36 x 4,653.18
      - 0, 0
    * - ``u_lane0``
-     - 1,262.88 x 1,190.70
-     - 20.16, 3,651.48
+     - 1,262.88 x 1,137.78
+     - 20.16, 3,492.72
    * - ``u_lane1``
-     - 1,262.88 x 1,190.70
-     - 20.16, 2,441.88
+     - 1,262.88 x 1,137.78
+     - 20.16, 2,336.04
    * - ``u_lane2``
-     - 1,262.88 x 1,190.70
-     - 20.16, 1,232.28
+     - 1,262.88 x 1,137.78
+     - 20.16, 1,179.36
    * - ``u_lane3``
-     - 1,262.88 x 1,190.70
+     - 1,262.88 x 1,137.78
      - 20.16, 18.90
 
 Every signal pin is a rectangle 0.20 um wide along the edge and 0.72 um deep,
@@ -68,40 +70,40 @@ the south edge, and spans on the north and south edges from the west edge.
    * - west, beside lane 0
      - ``lane0_in_*``, ``lane0_out_*``
      - 50
-     - 3,875.24 to 4,098.04
-     - Metal3 (43), Metal5 (7)
+     - 3,718.16 to 3,903.16
+     - Metal3 (37), Metal5 (13)
    * - west, beside lane 1
      - ``lane1_in_*``, ``lane1_out_*``
      - 50
-     - 2,665.64 to 2,888.44
-     - Metal3 (43), Metal5 (7)
+     - 2,561.48 to 2,746.48
+     - Metal3 (37), Metal5 (13)
    * - west, beside lane 2
      - ``lane2_in_*``, ``lane2_out_*``
      - 50
-     - 1,466.12 to 1,718.32
-     - Metal3 (43), Metal5 (7)
+     - 1,414.88 to 1,602.40
+     - Metal3 (37), Metal5 (13)
    * - west, beside lane 3
      - ``lane3_in_*``, ``lane3_out_*``
      - 50
-     - 252.32 to 504.52
-     - Metal3 (43), Metal5 (7)
+     - 254.00 to 457.48
+     - Metal3 (37), Metal5 (13)
    * - north
      - ``ref_data``, ``ref_carrier``, ``ref_valid``, ``clk_ref``,
        ``rst_ref_n``
      - 29
-     - 1,283.90 to 1,348.42
-     - Metal2 (18), Metal4 (11)
+     - 1,283.90 to 1,338.82
+     - Metal2 (21), Metal4 (8)
    * - south
      - ``apb_*``, ``pclk``, ``presetn``
      - 83
-     - 1,282.94 to 1,452.10
-     - Metal2 (58), Metal4 (25)
+     - 1,282.94 to 1,530.82
+     - Metal2 (66), Metal4 (17)
    * - east
      - ``clk_dsp``, ``rst_dsp_n``, ``test_mode``, ``scan_en``,
        ``scan_in[19:0]``, ``scan_out[19:0]``
      - 44
-     - 2,233.04 to 2,632.24
-     - Metal3 (25), Metal5 (19)
+     - 2,127.20 to 2,526.40
+     - Metal3 (26), Metal5 (18)
 
 The clock and reset pins are single pins at these centres.
 
@@ -114,43 +116,43 @@ The clock and reset pins are single pins at these centres.
      - Layer
    * - ``clk_dsp``
      - east
-     - 2,239.86
+     - 2,134.02
      - Metal3
    * - ``rst_dsp_n``
      - east
-     - 2,239.86
-     - Metal5
+     - 2,142.42
+     - Metal3
    * - ``test_mode``
      - east
-     - 2,321.34
+     - 2,136.54
      - Metal3
    * - ``scan_en``
      - east
-     - 2,625.42
+     - 2,319.66
      - Metal3
    * - ``clk_ref``
      - north
-     - 1,320.48
+     - 1,315.68
      - Metal2
    * - ``rst_ref_n``
      - north
-     - 1,348.32
+     - 1,338.72
      - Metal2
    * - ``pclk``
      - south
-     - 1,398.24
-     - Metal4
+     - 1,438.56
+     - Metal2
    * - ``presetn``
      - south
-     - 1,339.68
+     - 1,368.48
      - Metal2
 
 The pin placer sets these positions inside regions that the floorplan fixes,
 and a new layout can move a pin within its region. Each lane's west ports stay
 within 10 um of the span of that lane's own west pins. The north and south
 ports stay over the channel and the spine, east of x = 1,283.04 um. The east
-ports stay within 200 um of mid-height, between y = 2,232.43 and
-2,632.43 um. Plan your own pins and routes against these regions, and take
+ports stay within 200 um of mid-height, between y = 2,126.59 and
+2,526.59 um. Plan your own pins and routes against these regions, and take
 the positions of a given layout from its abstract.
 
 Port budgets
@@ -226,11 +228,12 @@ that much hold margin from every path that leaves the block and that much
 setup time from every path that enters it. A neighbour clocked earlier takes
 hold margin from every path that enters and setup time from every path that
 leaves. Repair the hold of such a difference on the neighbour's side, against
-the mean arrival in the hand-off. Note that the top's worst hold path on this
-layout enters at a port, from ``scan_in[17]`` with +0.062 ns at the fast
-corner (top sign-off), and the worst of the functional data ports is
-``ref_data[21]`` with +0.079 ns. A modulator clocked earlier than the block's
-mean ``clk_ref`` arrival by more than that needs hold repair on its side.
+the mean arrival in the hand-off. Note that the top's worst hold path on the
+layout of release 1.0.1 enters at a port, from ``scan_in[17]`` with +0.062 ns
+at the fast corner (top sign-off), and the worst of the functional data ports
+is ``ref_data[21]`` with +0.079 ns. A modulator clocked earlier than the
+block's mean ``clk_ref`` arrival by more than that needs hold repair on its
+side.
 
 Clocks
 ------
@@ -286,9 +289,9 @@ clocking chapter, section Insertion delay and skew. ``clk_ref`` and ``pclk``
 have no insertion limit. Balance the modulator's registers to the ``clk_ref``
 latency and the APB master's to the ``pclk`` latency of the hand-off.
 
-These figures exist for the present layout. A port register's arrival is
-measured from the clock port, and the spread is the largest difference
-between one port register and the mean.
+These figures are those of the layout of release 1.0.1. A port register's
+arrival is measured from the clock port, and the spread is the largest
+difference between one port register and the mean.
 
 .. list-table::
    :header-rows: 1
@@ -531,18 +534,57 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, at the kit's core voltage
 (1.20 V typical). Its supply pins are horizontal TopMetal2 straps 3.6 um wide,
 each net every 75.6 um, with ``VSS`` at y = 37.56 um and ``VDD`` at 75.36 um
-for the first strap centres. Each net has 64 straps over the whole width,
-from x = 5.28 um to 1,618.08 um, and four shorter ones over the north margin
-and the three channels between lanes, from x = 5.28 um to 1,333.38 um. The
-northmost of these is 2.0 um wide. The straps stop 5.28 um inside the west and
-east edges, and the abstract blocks TopMetal2 elsewhere over the die, so your
-TopMetal2 must meet each strap at an end or land on it directly. Join every
-strap to your grid.
+for the first strap centres. Each net has 64 straps, of which 61 run over the
+whole width, from x = 5.28 um to 1,618.08 um, and three shorter ones lie over
+the north margin and two of the channels between lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Centre y (um)
+     - Over
+     - From x to x (um)
+     - Width (um)
+   * - ``VDD``
+     - 1,162.00
+     - channel between lanes 2 and 3
+     - 5.28 to 1,333.38
+     - 3.6
+   * - ``VDD``
+     - 2,322.00
+     - channel between lanes 1 and 2
+     - 5.28 to 1,333.38
+     - 3.6
+   * - ``VDD``
+     - 4,638.00
+     - north margin
+     - 45.98 to 1,333.38
+     - 2.0
+   * - ``VSS``
+     - 2,330.00
+     - channel between lanes 1 and 2
+     - 5.28 to 1,333.38
+     - 3.6
+   * - ``VSS``
+     - 3,486.00
+     - channel between lanes 0 and 1
+     - 8.18 to 1,295.58
+     - 3.6
+   * - ``VSS``
+     - 4,642.00
+     - north margin
+     - 5.28 to 1,333.38
+     - 2.0
+
+The full straps stop 5.28 um inside the west and east edges, and the abstract
+blocks TopMetal2 elsewhere over the die, so your TopMetal2 must meet each
+strap at an end or land on it directly. Join every strap to your grid.
 
 Inside the block, the top's straps join each lane's supply pins, which are
-vertical TopMetal1 straps 2.2 um wide, each net every 75.6 um (16 ``VDD`` and
-17 ``VSS`` straps a lane). The spine has TopMetal1 straps at the same pitch,
-and Metal1 rails run along every row.
+vertical TopMetal1 straps 2.2 um wide, each net every 75.6 um, over the lane's
+core height (16 ``VDD`` and 17 ``VSS`` straps a lane). The spine has TopMetal1
+straps at the same pitch, and Metal1 rails run along every row.
 
 The static IR-drop limit of 3% counts from the block's pins to every cell and
 SRAM pin. It is shared out between the levels, because their drops add.
@@ -554,7 +596,7 @@ SRAM pin. It is shared out between the levels, because their drops add.
      - From
      - To
      - Limit
-     - Present layout
+     - Release 1.0.1
    * - lane
      - its TopMetal1 pins
      - every cell and SRAM pin in the lane
@@ -576,8 +618,8 @@ the sustained workload in ``func`` mode, and feeds each net with ideal
 supplies at the feed points of the next section: the lane where the top's
 TopMetal2 straps land on its pins, the top from a bump array. Your grid must
 hold those points at the supply, with its own drop counted outside the 3%.
-In those runs a lane took 28.21 mW and the whole block 143.2 mW, at the
-typical corner.
+In those runs of release 1.0.1 and release 1.1 a lane took 28.21 mW and the
+whole block 143.2 mW, at the typical corner.
 
 Supply feed
 -----------
@@ -591,21 +633,25 @@ signoff/pcc_lane.feed.toml and the files signoff/tridymite_pcc.feed_*.toml.
 committed file differs, and ``make feed-update`` takes the new ones.
 
 Inside the block a lane is fed only where the top's TopMetal2 straps cross its
-TopMetal1 supply pins, because the top joins the two by a via at each crossing.
-That gives 15 points on each of the 16 ``VDD`` pins and 16 on each of the 17
-``VSS`` pins, 75.6 um apart along each pin. Lanes 0 to 2 lie on the same
-points of the strap grid. Lane 3 lies 3.78 um lower on it, because the
-channel above it is 22.68 um wide and the others 18.90 um. The lane is signed
-off with the points of lane 0, whose pin ends reach up to 72.69 um from a
-feed point, against 68.91 um in lane 3.
+TopMetal1 supply pins and the top has placed a via at the crossing. The lanes
+lie 1,156.68 um apart, which is not a whole number of strap pitches, so each
+lane lies at its own offset on the strap grid. Lanes 0, 2 and 3 get 15 points
+on each of their 16 ``VDD`` pins and 17 ``VSS`` pins, 495 points a lane,
+75.6 um apart along each pin. In lane 1 the southernmost ``VDD`` strap
+overlaps the pins' south ends by only 1.78 um and has no via there, so its
+``VDD`` pins get 14 points each and the lane 479 points. The lane is signed
+off with the points of lane 1, the fewest, whose pin ends reach up to
+75.58 um from a feed point, against 52.90, 60.87 and 53.38 um in lanes 0, 2
+and 3.
 
 The top is signed off with a flip-chip bump array as its feed. Area-array
 bumps on such a package are commonly placed 150 to 250 um apart, and the
-array here has a pitch of 200 um. An array of that pitch, centred on the die, has 8 columns and
-24 rows, and ``VDD`` and ``VSS`` alternate along both. Each bump is joined to
-the nearest TopMetal2 strap of its net, which the strap pitch of 75.6 um keeps
-within 37.8 um of the bump's centre. The workload's 143.2 mW at 1.20 V is
-119 mA a net, or 1.24 mA a bump.
+array here has a pitch of 200 um. An array of that pitch, centred on the die,
+has 8 columns and 23 rows, and ``VDD`` and ``VSS`` alternate along both. Each
+bump is joined to the nearest TopMetal2 strap of its net, which the strap
+pitch of 75.6 um keeps within 37.8 um of the bump's centre. The workload's
+143.2 mW of release 1.1 at 1.20 V is 119 mA a net, or 1.30 mA on each of a
+net's 92 bumps.
 
 .. list-table::
    :header-rows: 1
@@ -615,11 +661,11 @@ within 37.8 um of the bump's centre. The workload's 143.2 mW at 1.20 V is
    * - pitch
      - 200 um in both directions
    * - columns and rows
-     - 8 and 24, 96 bumps of each net
+     - 8 and 23, 92 bumps of each net
    * - first bump centre (lower left)
-     - 111.68, 132.43 um
+     - 111.68, 126.59 um
    * - last bump centre (upper right)
-     - 1,511.68, 4,732.43 um
+     - 1,511.68, 4,526.59 um
    * - net of the bump in column c and row r, counted from 0
      - ``VDD`` where c + r is even, ``VSS`` where it is odd
    * - landing
@@ -634,7 +680,7 @@ alone. This is the worst feed that the block accepts. A grid that reaches
 only the north and south edges meets just the outermost strap of each net,
 and the drop then rises to 11.7% on ``VDD`` and 7.7% on ``VSS``
 (``make ir-feed-north-south``), because the lanes' current has to cross up to
-2.4 mm of the die through the spine's TopMetal1 straps. The block does not
+2.3 mm of the die through the spine's TopMetal1 straps. The block does not
 accept that feed.
 
 .. list-table::
@@ -646,17 +692,17 @@ accept that feed.
      - ``VSS``
      - Limit
    * - lane
-     - the top's vias over lane 0, 512 points
+     - the top's vias over lane 1, 479 points
      - 0.064% (0.77 mV)
      - 0.052% (0.62 mV)
      - 2.0%
    * - top
-     - bump array at 200 um, 192 points
+     - bump array at 200 um, 184 points
      - 0.159% (1.90 mV)
      - 0.150% (1.80 mV)
      - 1.0%
    * - top
-     - both ends of every strap, 272 points
+     - both ends of every strap, 256 points
      - 0.199% (2.39 mV)
      - 0.181% (2.17 mV)
      - 1.0%
@@ -671,10 +717,11 @@ accept that feed.
      - 0.233%
      - 3%
 
-These figures come from the release run of release 1.0.1, at the typical
-corner with the power of the sustained workload, and runs/ir_feed.rst gives
-the report lines. None of them counts the package, the bumps or your grid,
-whose drop to the straps lies outside the 3%.
+The drop figures come from the release run of release 1.0.1, at the typical
+corner with the power of the sustained workload, on the feed of that layout
+(512 points over lane 0, 192 bumps and 272 strap ends), and runs/ir_feed.rst
+gives the report lines. None of them counts the package, the bumps or your
+grid, whose drop to the straps lies outside the 3%.
 
 Routing layers and blockages
 ----------------------------
@@ -949,16 +996,50 @@ is in the floorplan and clocking chapter, section Test structure. To shift,
 hold ``test_mode`` and ``scan_en`` at 1, keep ``rst_dsp_n``, ``rst_ref_n`` and
 ``presetn`` high, and run ``clk_dsp``, ``clk_ref`` and ``pclk`` at 25 MHz.
 ``test_mode`` holds the lane clock gates open and hands the reset ports
-straight to every flop. Capture uses the same clocks with ``scan_en`` at 0,
-and it is not timed as a mode of its own. In functional operation both
-``test_mode`` and ``scan_en`` must be 0.
+straight to every flop. From release 1.2, ``scan_en`` also opens every
+register clock gate through its test enable, so the gated registers shift
+with the rest. Capture uses the same clocks with ``scan_en`` at 0, and it is
+not timed as a mode of its own. In capture each register gate follows its
+load enable, as in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - ``test_mode``
+     - ``scan_en``
+     - Lane clock gates
+     - Register clock gates
+     - Resets
+   * - functional (``func``)
+     - 0
+     - 0
+     - lane control
+     - load enables
+     - synchronized
+   * - scan shift (``shift``)
+     - 1
+     - 1
+     - open
+     - open
+     - ports, direct
+   * - scan capture
+     - 1
+     - 0
+     - open
+     - load enables
+     - ports, direct
+
+Both inputs are static within each operation, and ``scan_en`` changes only
+between a shift and a capture.
 
 The flow writes each chain's length and its first and last flop to
-``build/flow/<level>/reports/scan_chains.txt``. In release 1.0.1 each lane has
-1,163 flops on each of its three ``clk_lane`` chains and 34 on its ``clk_ref``
-chain, and the top has 1,665 on each of its two ``clk_dsp`` chains, 104 on its
-``clk_ref`` chain and 335 on its ``pclk`` chain. The longest chain sets the
-shift of a pattern at 1,665 cycles, 66.6 us at 25 MHz.
+``build/flow/<level>/reports/scan_chains.txt``. In release 1.2 each lane has
+1,166, 1,166 and 1,164 flops on its three ``clk_lane`` chains and 34 on its
+``clk_ref`` chain, and the top has 1,666 on each of its two ``clk_dsp``
+chains, 104 on its ``clk_ref`` chain and 335 on its ``pclk`` chain. The
+longest chain sets the shift of a pattern at 1,666 cycles, 66.6 us at
+25 MHz.
 
 Programming
 -----------

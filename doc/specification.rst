@@ -325,6 +325,16 @@ The update with the residual of sample ``n`` always uses the samples
 ``u_{n-k}`` that the replica of sample ``n`` used, also when a refill has
 started since.
 
+A sample is written into the delay line directly only at the entries that a
+refill can reach, and the other entries are filled by the shift alone. A
+lane's own sample lands at entry 0. A refill makes ``R = TAPS - floor(TAPS/3)``
+older samples: refill ``m`` (``m`` from 0 to ``R - 2``), sample
+``F - (m + 2)``, is started in frame ``F + floor(m/2)`` and lands at entry
+``3 floor(m/2) + 2 + (m mod 2)``, and the last one, sample ``F - 1``, started
+in frame ``F + L`` with ``L = floor((R - 1)/2)``, lands at entry ``L + 1``. At
+16 taps the directly written entries are 0, 2, 3, 5, 6, 8, 9, 11, 12, 14 and
+15, and the RTL has no direct-write logic for entries 1, 4, 7, 10 and 13.
+
 With 24 taps the window reads of a refill frame are 12, one a cycle, and the
 Farrow and rotator run three times in the frame.
 
@@ -755,6 +765,14 @@ frame with a valid sample) and checks the register reads of the run. Seeds
 and seed frames depend on the clock-domain crossings, so a run lists them and
 the testbench checks them in ``LOOP_SEED`` and ``LOOP_SEED_FRAME``.
 
+From release 1.2 every run also plays the same stimulus into the ungated RTL
+of commit 7e913eb (release 1.1's function with the reference-loss bit in the
+RTL) beside the gated RTL. Every top
+output and lane port must agree at every clock edge, and every gated register
+must agree outside a settle window that lasts while its domain's reset is
+asserted and for 36 edges of its own clock after the release
+(``make check-lockstep``).
+
 The sustained workload prints these figures, each measured on the RTL by the
 testbench.
 
@@ -791,3 +809,10 @@ report, a review finding or a failing test, and its commit names that reason.
 One such change has been made since: commit 6dc5052 removed the lane filter's
 ``pending`` register, which no input that the interface allows can load
 (finding C3 of the design review).
+
+Release 1.2 changed the RTL for three reasons, each named in its commit: the
+power goals of release 1.2 (register clock gating), release 1.1's
+reference-loss bit, which moved from the ECO's patch into the RTL, and the
+lane's surviving mutant 20 (the filter's direct writes, now generated only
+for the delay entries that ``TAPS`` can write). The RTL of release 1.2 is
+frozen at commit 7ce143d, the last commit that changed rtl/.
