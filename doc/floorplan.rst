@@ -409,20 +409,17 @@ From release 1.2 the register banks that load in a few cycles of the frame run
 on gated clocks, each bank behind a register clock gate (``pcc_clock_gate``,
 the specification's section Register clock gating). The lane has 45 such
 gates, which gate 1,776 of its 3,530 flops, and the top has 75 beside its four
-lane gates. The flow does not place the register gates itself, and in the lane
-the placer puts each one beside its bank. In the routed lane of release 1.2
-the straight-line distance from a gate's centre to the centroid of its flops
-is 1.40 um at the least, 4.95 um at the median and 130.14 um at the most, and
-39 of the 45 gates lie within 10 um. The farthest gates drive scattered banks
-(``u_farrow.u_gate_issue`` 10 flops, ``u_gate_correlator`` 132 flops), and
-every gate lies nearer to the centroid of its bank than the bank's flops do on
-average.
+lane gates, which gate 2,629 of its 3,771. Before the trees are built, the
+clock tree step places each register gate at the median position of its
+flops (flow/cts.tcl), so that the gated tree grows from beside its bank even
+where the placer had left a gate far away (up to 556 um in the top before
+that step). The four lane gates are placed by the top's own clock script, and
+a buffer a row below each of them drives its enable.
 
 The tree builder treats each gate as a node of its domain's tree. A leaf
 buffer of the tree above drives the gate's clock pin (the ``clk_ref`` pin
 itself for the window write gate, ``u_refwin.u_gate_write``), and the builder
-buffers the gate's output to its flops as a subtree of its own, with 329
-buffers below the lane's 45 gates. Insertion delay and skew are measured
+buffers the gate's output to its flops as a subtree of its own. Insertion delay and skew are measured
 through the gates to the flop pins.
 
 Insertion delay and skew

@@ -15,12 +15,12 @@ under `Hand-off views`_.
 
 Positions, pins, layers, supply straps, feed points and scan chains in these
 notes are read from the routed layouts of release 1.2. The timing, clock,
-power and drop figures come from the release run of release 1.0.1:
+power and drop figures come from the release run of release 1.2:
 ``make signoff SIGNOFF_OPTIONS=--release`` in a clean checkout of commit
-ce1c946, which gave SIGNOFF PASS at both levels (runs/release_1_0_1.rst).
-Release 1.1 signed off the same lane and top again with the same figures
-(runs/release_1_1.rst). The clock figures come from ``make measure`` within
-that run and from each level's sign-off.
+dfa9a51, which gave SIGNOFF PASS at both levels (runs/release_1_2.rst). The
+clock figures come from ``make measure`` within that run and from each
+level's sign-off. Where a figure of an older release is kept, the text names
+the release.
 
 Outline and pins
 ----------------
@@ -229,9 +229,8 @@ setup time from every path that enters it. A neighbour clocked earlier takes
 hold margin from every path that enters and setup time from every path that
 leaves. Repair the hold of such a difference on the neighbour's side, against
 the mean arrival in the hand-off. Note that the top's worst hold path on the
-layout of release 1.0.1 enters at a port, from ``scan_in[17]`` with +0.062 ns
-at the fast corner (top sign-off), and the worst of the functional data ports
-is ``ref_data[21]`` with +0.079 ns. A modulator clocked earlier than the
+layout of release 1.2 enters at a port, from ``ref_data[16]`` with +0.056 ns
+at the fast corner (top sign-off). A modulator clocked earlier than the
 block's mean ``clk_ref`` arrival by more than that needs hold repair on its
 side.
 
@@ -289,9 +288,10 @@ clocking chapter, section Insertion delay and skew. ``clk_ref`` and ``pclk``
 have no insertion limit. Balance the modulator's registers to the ``clk_ref``
 latency and the APB master's to the ``pclk`` latency of the hand-off.
 
-These figures are those of the layout of release 1.0.1. A port register's
-arrival is measured from the clock port, and the spread is the largest
-difference between one port register and the mean.
+These figures are those of the release run of release 1.2
+(runs/release_1_2.rst), with every register clock gate in the tree. A port
+register's arrival is measured from the clock port, and the spread is the
+largest difference between one port register and the mean.
 
 .. list-table::
    :header-rows: 1
@@ -302,60 +302,60 @@ difference between one port register and the mean.
      - Run
    * - mean ``clk_dsp`` arrival at the top's 8 port registers, and their
        spread
-     - 4.579 ns, 0.066 ns
-     - 1.914 ns, 0.028 ns
-     - top sign-off (2.861 ns at the typical corner)
-   * - mean ``clk_ref`` arrival at the top's 28 port registers, and their
+     - 4.591 ns, 0.037 ns
+     - 1.915 ns, 0.024 ns
+     - top sign-off (2.867 ns at the typical corner)
+   * - mean ``clk_ref`` arrival at the top's 29 port registers, and their
        spread
-     - 1.537 ns, 0.036 ns
-     - 0.667 ns, 0.013 ns
+     - 1.510 ns, 0.022 ns
+     - 0.644 ns, 0.017 ns
      - top sign-off
-   * - mean ``pclk`` arrival at the top's 328 port registers, and their
+   * - mean ``pclk`` arrival at the top's 329 port registers, and their
        spread
-     - 0.617 ns, 0.005 ns
-     - 0.266 ns, 0.006 ns
+     - 0.989 ns, 0.038 ns
+     - 0.418 ns, 0.016 ns
      - top sign-off
-   * - lane's share, mean ``clk_lane`` arrival at the lane's 406 port
+   * - lane's share, mean ``clk_lane`` arrival at the lane's 404 port
        registers, and their spread
-     - 0.789 ns, 0.052 ns
-     - 0.373 ns, 0.026 ns
-     - lane sign-off (0.522 ns and 0.035 ns at the typical corner)
+     - 1.100 ns, 0.077 ns
+     - 0.481 ns, 0.034 ns
+     - lane sign-off (0.706 ns and 0.047 ns at the typical corner)
    * - mean ``clk_ref`` arrival at the lane's 34 port registers
-     - 0.369 ns
-     - 0.160 ns
+     - 0.498 ns
+     - 0.207 ns
      - lane sign-off
    * - largest clock slew at a register, typical corner
-     - top 67.3 ps, lane 53.0 ps
+     - top 64.7 ps, lane 56.3 ps
      -
      - sign-off of each level
    * - ``clk_dsp`` insertion to every flop and SRAM clock pin, lanes
-       included
-     - 4.376 to 4.574 ns
-     - 1.863 to 1.962 ns
+       included, through every gate
+     - 4.326 to 4.603 ns
+     - 1.857 to 1.960 ns
      - ``make measure-clocks``
    * - mean ``clk_dsp`` arrival at the lanes' port registers
-     - 4.447 ns
-     - 1.926 ns
+     - 4.435 ns
+     - 1.913 ns
      - ``make measure-clocks``
    * - lane's share, ``clk_lane`` pin to every flop and SRAM clock pin
-     - 0.682 to 0.795 ns
-     - 0.314 to 0.357 ns
+     - 0.964 to 1.143 ns
+     - 0.417 to 0.502 ns
      - ``make measure-clocks``
    * - ``clk_dsp`` latency at the ``clk_lane`` pins, and slew there
-     - 3.715 to 3.743 ns, up to 0.103 ns
-     - 1.588 to 1.605 ns, up to 0.047 ns
+     - 3.362 to 3.396 ns, up to 0.090 ns
+     - 1.439 to 1.453 ns, up to 0.040 ns
      - ``make measure-clocks``
    * - skew across the spine and all lanes, ``clk_dsp``, ``clk_ref`` and
        ``pclk``
-     - 0.198, 0.152 and 0.011 ns
-     - 0.099, 0.051 and 0.004 ns
+     - 0.277, 0.151 and 0.068 ns
+     - 0.103, 0.072 and 0.026 ns
      - ``make measure-clocks``
 
 The top's port registers on ``clk_dsp`` are its own registers behind its
 ``clk_dsp`` ports, such as the discard counters of ``lane<k>_in_valid`` and
 the ends of its own scan chains. The lane sample ports are registered inside
 the lanes, whose arrival is the latency at the ``clk_lane`` pin plus the
-lane's share, 4.447 ns on average at the slow corner. Balance the
+lane's share, 4.435 ns on average at the slow corner. Balance the
 demodulator's and the channelizer's port registers to that figure.
 
 ``clk_ref`` is nominally a third of ``clk_dsp``, so that one reference slot
@@ -498,27 +498,27 @@ modes at both corners.
      - Top, slow
      - Top, fast
    * - recovery, ``func``
-     - +4.502 ns
-     - +6.881 ns
-     - +3.789 ns
-     - +6.616 ns
+     - +5.290 ns
+     - +7.179 ns
+     - +1.387 ns
+     - +5.576 ns
    * - removal, ``func``
-     - +0.348 ns
-     - +0.100 ns
-     - +1.195 ns
-     - +0.450 ns
+     - +0.367 ns
+     - +0.122 ns
+     - +1.212 ns
+     - +0.465 ns
    * - recovery, ``shift``
-     - +24.905 ns
-     - +27.273 ns
-     - +18.995 ns
-     - +24.950 ns
+     - +25.519 ns
+     - +27.521 ns
+     - +18.797 ns
+     - +24.881 ns
    * - removal, ``shift``
-     - +0.321 ns
-     - +0.087 ns
-     - +0.393 ns
-     - +0.115 ns
+     - +0.367 ns
+     - +0.121 ns
+     - +0.304 ns
+     - +0.092 ns
 
-These figures come from each level's whole sign-off run of release 1.0.1, and
+These figures come from each level's whole sign-off run of release 1.2, and
 every recovery and removal item of both runs passed. The smallest margins are
 the removal checks in ``shift`` at the fast corner, from ``rst_lane_n`` to the
 lane's reset synchronizer and from ``rst_ref_n`` to the top's reference reset
@@ -596,30 +596,32 @@ SRAM pin. It is shared out between the levels, because their drops add.
      - From
      - To
      - Limit
-     - Release 1.0.1
+     - Release 1.2
    * - lane
      - its TopMetal1 pins
      - every cell and SRAM pin in the lane
      - 2%
-     - 0.064% on ``VDD``, 0.052% on ``VSS`` (lane sign-off)
+     - 0.049% on ``VDD``, 0.049% on ``VSS`` (lane sign-off)
    * - top
      - its TopMetal2 pins
      - the lanes' TopMetal1 pins and every cell and SRAM pin in the spine
      - 1%
-     - 0.159% on ``VDD``, 0.150% on ``VSS`` (top sign-off)
+     - 0.121% on ``VDD``, 0.114% on ``VSS`` (top sign-off)
    * - block
      - its TopMetal2 pins
      - every cell and SRAM pin
      - 3%
-     - at most 0.23%, the sum of the two levels
+     - at most 0.17%, the sum of the two levels
 
 Sign-off computes the static drop at the typical corner, with the power of
 the sustained workload in ``func`` mode, and feeds each net with ideal
 supplies at the feed points of the next section: the lane where the top's
 TopMetal2 straps land on its pins, the top from a bump array. Your grid must
 hold those points at the supply, with its own drop counted outside the 3%.
-In those runs of release 1.0.1 and release 1.1 a lane took 28.21 mW and the
-whole block 143.2 mW, at the typical corner.
+In those runs of release 1.2 a lane took 21.66 mW and the whole block
+103.95 mW at the typical corner, against 28.21 mW and 143.24 mW in release
+1.1. The register clock gates of release 1.2 make the difference
+(runs/power_recovery.rst).
 
 Supply feed
 -----------
@@ -650,7 +652,7 @@ array here has a pitch of 200 um. An array of that pitch, centred on the die,
 has 8 columns and 23 rows, and ``VDD`` and ``VSS`` alternate along both. Each
 bump is joined to the nearest TopMetal2 strap of its net, which the strap
 pitch of 75.6 um keeps within 37.8 um of the bump's centre. The workload's
-143.2 mW of release 1.1 at 1.20 V is 119 mA a net, or 1.30 mA on each of a
+103.95 mW of release 1.2 at 1.20 V is 87 mA a net, or 0.94 mA on each of a
 net's 92 bumps.
 
 .. list-table::
@@ -678,8 +680,9 @@ east edges, half a strap width inside the end of each strap. Sign-off takes
 it with ``-D feed=edge``, and ``make ir-feed-edge`` runs the drop check on it
 alone. This is the worst feed that the block accepts. A grid that reaches
 only the north and south edges meets just the outermost strap of each net,
-and the drop then rises to 11.7% on ``VDD`` and 7.7% on ``VSS``
-(``make ir-feed-north-south``), because the lanes' current has to cross up to
+and the drop then rose to 11.7% on ``VDD`` and 7.7% on ``VSS`` on the layout
+of release 1.0.1 (``make ir-feed-north-south``, not run on release 1.2),
+because the lanes' current has to cross up to
 2.3 mm of the die through the spine's TopMetal1 straps. The block does not
 accept that feed.
 
@@ -693,34 +696,34 @@ accept that feed.
      - Limit
    * - lane
      - the top's vias over lane 1, 479 points
-     - 0.064% (0.77 mV)
-     - 0.052% (0.62 mV)
+     - 0.049% (0.59 mV)
+     - 0.049% (0.59 mV)
      - 2.0%
    * - top
      - bump array at 200 um, 184 points
-     - 0.159% (1.90 mV)
-     - 0.150% (1.80 mV)
+     - 0.121% (1.45 mV)
+     - 0.114% (1.36 mV)
      - 1.0%
    * - top
      - both ends of every strap, 256 points
-     - 0.199% (2.39 mV)
-     - 0.181% (2.17 mV)
+     - 0.155% (1.86 mV)
+     - 0.139% (1.66 mV)
      - 1.0%
    * - block
      - lane and top with the bump array
-     - 0.223%
-     - 0.202%
+     - 0.170%
+     - 0.163%
      - 3%
    * - block
      - lane and top with the strap ends
-     - 0.263%
-     - 0.233%
+     - 0.204%
+     - 0.188%
      - 3%
 
-The drop figures come from the release run of release 1.0.1, at the typical
-corner with the power of the sustained workload, on the feed of that layout
-(512 points over lane 0, 192 bumps and 272 strap ends), and runs/ir_feed.rst
-gives the report lines. None of them counts the package, the bumps or your
+The drop figures come from the release run of release 1.2, at the typical
+corner with the power of the sustained workload, on the feed of that layout.
+runs/ir_feed.rst gives the report lines of release 1.0.1, and
+runs/excerpts/power_*.txt those of release 1.2. None of them counts the package, the bumps or your
 grid, whose drop to the straps lies outside the 3%.
 
 Routing layers and blockages
@@ -881,7 +884,8 @@ top's clock-to-output arcs through the lanes at the slow corner.
 
 The figures below are from ``make handoff`` in the release run of release
 1.0.1. Every comparison passed, and no arc was optimistic by more than
-0.1 ps. Pessimism is the difference between the view and the routed level in
+0.1 ps. In the release run of release 1.2 every comparison passed again
+within the same bounds, at 1,598 lane and 1,384 top arcs at each corner. Pessimism is the difference between the view and the routed level in
 the direction that makes timing harder.
 
 .. list-table::
@@ -970,9 +974,12 @@ and the flat session reads them. Every slack must lie within 5 ps of the
 flat one. The slow view given as the fast one fails the check (``make
 check-views-case``).
 
-In the release run of release 1.0.1 all 3,899 slacks of ``func`` and 3,897 of
-``shift`` lay within 4.2 ps at both corners, and the views were at most
-3.3 ps optimistic. The worst hold at the lanes' inputs at the fast corner
+In the release run of release 1.2 all 3,899 slacks of ``func`` and 3,897 of
+``shift`` lay within 4.0 ps at both corners, and the views were at most
+2.0 ps optimistic. The lane's views bound the slew at every pin at 1.5 ns,
+because the view writer times each input with every other input at its slew
+limit, so your nets into a lane's pins must stay under 1.5 ns. In the release
+run of release 1.0.1 every slack lay within 4.2 ps. The worst hold at the lanes' inputs at the fast corner
 was +0.1190 ns by the views and +0.1197 ns flat. runs/view_timing.rst gives
 the figures of release 1.0's views, which were up to 178 ps optimistic.
 
@@ -1126,20 +1133,19 @@ every pending stamp refers to.
 Open items
 ----------
 
-Both levels are signed off at release 1.0.1. These items remain open.
+Both levels are signed off at release 1.2. These items remain open.
 
 * The drop rests on the bump array of section Supply feed, with ideal bumps.
   The package, the bumps and your grid are not modelled.
-* The block is about 158,000 cells as synthesized against the planned
-  84,000, at the smallest accepted tap count. The specification's section Size gives the
-  counts.
-* Four mutants survive the testbench, though both levels pass the mutant
+* The block is about 138,000 cells as synthesized against the planned
+  84,000, at the smallest accepted tap count. The specification's section
+  Size gives the counts of release 1.0.
+* Eight mutants survive the testbench, though both levels pass the mutant
   bars. runs/mutants.rst gives each survivor and the reason why no test
   within the testbench's rules catches it.
-* Hold margins are small at the fast corner: +0.061 ns in flat timing and
-  +0.062 ns in the top, from ``scan_in[17]``, +0.079 ns from ``ref_data[21]``
-  to its port register, and +0.072 ns in the lane, into the snapshot SRAM's
-  data input. A neighbour whose registers are clocked earlier than
+* Hold margins are small at the fast corner: +0.060 ns in flat timing,
+  +0.056 ns in the top, from ``ref_data[16]`` to its port register, and
+  +0.066 ns in the lane. A neighbour whose registers are clocked earlier than
   this block's mean arrival takes hold from the input paths, as the section
   Port budgets says.
 * Every testbench run drives ``clk_ref`` at exactly three ``clk_dsp``

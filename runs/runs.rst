@@ -480,3 +480,87 @@ and the fix is named in the last column.
      -
      -
      - release_1_1.rst
+   * - release 1.2 estimate of register clock gating from release 1.1's netlists and activity
+     - 9aca29a
+     - both
+     - estimate
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - power_recovery.rst
+   * - lane with the RTL's first 42 register gates, release 1.1 outline, sign-off power
+     - before 7ce143d
+     - lane
+     - routed; utilization 50.4%, power 22.65 mW over its 22.5 mW goal
+     - +0.82 (flow)
+     - 0.00
+     - +0.09 (flow)
+     - 0 (router)
+     -
+     -
+     -
+     - power_recovery.rst
+   * - lane with 45 gates on the outline derived again, sign-off power
+     - before 7ce143d
+     - lane
+     - routed; utilization 52.7%, power 21.83 mW
+     - +0.95 (flow)
+     - 0.00
+     - +0.09 (flow)
+     - 0 (router)
+     -
+     -
+     -
+     - power_recovery.rst
+   * - first whole sign-off of the gated levels
+     - before 7ce143d
+     - both
+     - lane PASS but its record; top FAIL on a lane gate's enable slew (2.56 ns against 2.51 ns); views 9 to 13 ps off flat timing
+     - +0.885 lane, +0.991 top
+     - 0.00
+     - +0.086 lane, +0.090 top
+     - 0 (router)
+     - clean
+     -
+     -
+     - power_recovery.rst
+   * - whole sign-off with --record, clk_lane root beside its pin, gates at their flops' median
+     - dfa5fb6
+     - both
+     - SIGNOFF PASS at both levels; 13 view points 5.8 to 7.4 ps pessimistic
+     - +0.642 lane, +0.862 top
+     - 0.00
+     - +0.066 lane, +0.064 top
+     - 0 (router)
+     - clean
+     -
+     -
+     - power_recovery.rst
+   * - top rebuilt on the lane views bounded at 1.5 ns, figures renewed with --record
+     - e2cc816
+     - top
+     - sign-off (size, placement, routing, power, slack); views within 4.0 ps
+     - +0.296
+     - 0.00
+     - +0.056
+     - 0 (router)
+     -
+     -
+     -
+     - power_recovery.rst
+   * - release 1.2, make signoff SIGNOFF_OPTIONS=--release, clean checkout
+     - dfa9a51
+     - both
+     - SIGNOFF PASS at both levels with the release bars
+     - +0.642 lane, +0.296 top
+     - 0.00
+     - +0.066 lane, +0.056 top
+     - 0 (router)
+     - clean
+     -
+     -
+     - release_1_2.rst

@@ -292,3 +292,41 @@ after the gate, through the lane's own tree, is not part of this check.
 Sign-off's pulse-width check covers it, and the narrowest entry of its
 ``func`` report at the slow corner is the low phase at ``u_lane0/clk_lane``,
 4.255 ns against the 0.390 ns that the pin needs.
+
+Release 1.2
+-----------
+
+From release 1.2 a stopped lane's registers pass through two latch-based
+gates in series, the lane gate in the top and a register gate in the lane.
+``make gate-slack`` replaces ``make lane-gate-slack``. It finds every gate
+cell of a level by query and reports the setup and hold checks at its
+enable pin in both modes at the slow and fast corners, one session each,
+with the number of register clock pins below each gate. On the layouts of
+release 1.2 (runs/release_1_2.rst) every check is met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gates
+     - Gated flops
+     - Smallest setup slack (func, slow)
+     - Smallest hold slack (func, fast)
+   * - ``pcc_lane``
+     - 45
+     - 1,776
+     - +1.675 ns
+     - +0.163 ns
+   * - ``tridymite_pcc``
+     - 79, the four lane gates among them
+     - 2,629
+     - +1.811 ns
+     - +0.326 ns
+
+``make gate-slack-case`` fails on both planted late enables, lane 2's gate
+at the top (``tests/cases/lane_gate_late_enable.sdc``) and the first gate
+that the query finds in the lane (``tests/cases/gate_late_enable_lane.sdc``).
+The lane clock pulse check (``make check-lane-clock``) still runs over every
+stop and restart of the workload on the RTL, where the shortest lane clock
+pulse was 4.340 ns, and its planted case now drops the latch of the four lane
+gates alone. No pulse check runs on the register gates' outputs.

@@ -99,3 +99,49 @@ figures, the points that such a view cannot hold:
   sign-off times those paths in ``shift`` against the lane's budgets.
 
 The typical corner was not compared, and no other mode exists.
+
+Release 1.2
+-----------
+
+The register clock gates of release 1.2 left the lane's views 9 to 13 ps off
+flat timing at thousands of points, in both directions. The tree builder
+had put the root buffer of ``clk_lane`` 440 um inside the lane, and the wire
+from the pin (46 fF, 409 ohm at the slow corner) can stand in a Liberty view
+only as a lumped pin capacitance, so the top's driver of each lane clock was
+7.8 ps slower by the view than flat, and the lane's clock arrived about
+10 ps later. The lane's clock script now places the root beside its pin
+(32 um from it after legalization), which brought the wire to 3.1 fF and
+51 ohm.
+
+That left 13 points, all pessimistic by 5.8 to 7.4 ps at the slow corner
+(``in_valid``, ``cfg_run`` and ``cfg_main_tap`` of the lanes). The view
+writer times each input with every other input at its slew limit, the kit's
+2.5 ns, and the side inputs of the gates that those inputs share (the input
+hold multiplexer, the main-tap decode) slowed the arcs. The views now bound
+the slew at every pin at 1.5 ns, which becomes the limit at each lane pin
+and which the top's repair holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (func, slow)
+     - First gated layout
+     - Root beside its pin
+     - Slew bounded at 1.5 ns
+   * - worst optimism, view against flat
+     - 10.4 ps
+     - 2.3 ps
+     - 2.0 ps
+   * - worst pessimism
+     - 12.8 ps
+     - 7.4 ps
+     - 4.0 ps
+   * - slacks outside 5 ps
+     - 3,347
+     - 13
+     - none
+
+The first two columns come from the whole sign-off runs before commit
+7ce143d and at commit dfa5fb6, the last from ``make check-views`` on the
+layout of commit e2cc816, which the release run repeated
+(runs/release_1_2.rst). At the fast corner the worst is 2.6 ps.
