@@ -8,6 +8,11 @@ SHELL := /bin/bash
 # Threads of every synthesis, layout and proof step
 THREADS ?= 8
 
+# Speed grade that the constraints read. The layout is built against the fast
+# grade, and each check that judges a grade sets its own.
+LAYOUT_GRADE := fast
+export PCC_GRADE := $(LAYOUT_GRADE)
+
 # Kit
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -56,7 +61,7 @@ top: route-tridymite_pcc parasitics-tridymite_pcc gds-tridymite_pcc
 # Content of a step's inputs: the stamp changes only when a file or setting does
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1) $(PCC_GRADE)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 

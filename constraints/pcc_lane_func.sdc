@@ -1,11 +1,35 @@
 # pcc_lane functional mode
 
-# Clocks
-create_clock -name clk_lane -period 8.6805 [get_ports clk_lane]
-create_clock -name clk_ref -period 26.041 [get_ports clk_ref]
+# Speed grade
+# PCC_GRADE names the grade: base (115.2 MHz) or fast (129.6 MHz). Setup
+# uncertainty is 3% of each period, rounded up to 0.1 ps.
+if {![info exists ::env(PCC_GRADE)]} {
+  error "PCC_GRADE is not set: base or fast"
+}
+switch -- $::env(PCC_GRADE) {
+  base {
+    set dsp_period 8.6805
+    set ref_period 26.041
+    set dsp_setup_uncertainty 0.2605
+    set ref_setup_uncertainty 0.7813
+  }
+  fast {
+    set dsp_period 7.7160
+    set ref_period 23.148
+    set dsp_setup_uncertainty 0.2315
+    set ref_setup_uncertainty 0.6945
+  }
+  default {
+    error "PCC_GRADE $::env(PCC_GRADE) is neither base nor fast"
+  }
+}
 
-set_clock_uncertainty -setup 0.2604 [get_clocks clk_lane]
-set_clock_uncertainty -setup 0.7812 [get_clocks clk_ref]
+# Clocks
+create_clock -name clk_lane -period $dsp_period [get_ports clk_lane]
+create_clock -name clk_ref -period $ref_period [get_ports clk_ref]
+
+set_clock_uncertainty -setup $dsp_setup_uncertainty [get_clocks clk_lane]
+set_clock_uncertainty -setup $ref_setup_uncertainty [get_clocks clk_ref]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_lane clk_ref}]
 
 # On-chip variation
@@ -20,7 +44,7 @@ set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::flow_scan_free]} {
   # The flow leaves scan_en free so that repair also sees the shift paths'
   # hold, and bounds its tree by one clk_lane period.
-  set_max_delay -ignore_clock_latency 8.6805 -from [get_ports scan_en]
+  set_max_delay -ignore_clock_latency $dsp_period -from [get_ports scan_en]
 } else {
   # scan_en 0 cuts the shift paths.
   set_case_analysis 0 [get_ports scan_en]
@@ -63,8 +87,9 @@ set_output_delay {*}$outside_lane -min 0.0 $spine_outputs
 
 # East edge: reference window write side on clk_ref.
 # The reference input sits at the north end of the spine and reaches lane 3
-# over about 4.2 mm (about 2 ns buffered at the slow corner). Half the period
-# is given to the outside, which leaves the lane 12.2 ns to the SRAM's port A.
+# over about 4.2 mm, about 2 ns buffered at the slow corner, on top of the
+# top's 11 ns input budget. The lane keeps the rest of the period for the
+# route to the SRAM's port A (13.0 ns at the base grade, 10.1 ns at the fast).
 set reference_inputs [get_ports {ref_* rst_ref_n}]
 set_input_delay {*}$outside_ref -max 13.0 $reference_inputs
 set_input_delay {*}$outside_ref -min 0.0 $reference_inputs
@@ -82,7 +107,7 @@ set_output_delay {*}$outside_ref -min 0.0 [get_ports {scan_out[3]}]
 # Asynchronous reset
 # rst_lane_n is the AND of two clk_dsp registers in the top and is released
 # through the lane's own reset synchronizer, so only its spread is bounded.
-set_max_delay -ignore_clock_latency 8.6805 -from [get_ports rst_lane_n]
+set_max_delay -ignore_clock_latency $dsp_period -from [get_ports rst_lane_n]
 # Removal is settled by the synchronizer's two stages.
 set_false_path -hold -from [get_ports rst_lane_n]
 

@@ -1,8 +1,32 @@
 # tridymite_pcc functional mode
 
+# Speed grade
+# PCC_GRADE names the grade: base (115.2 MHz) or fast (129.6 MHz). Setup
+# uncertainty is 3% of each period, rounded up to 0.1 ps.
+if {![info exists ::env(PCC_GRADE)]} {
+  error "PCC_GRADE is not set: base or fast"
+}
+switch -- $::env(PCC_GRADE) {
+  base {
+    set dsp_period 8.6805
+    set ref_period 26.041
+    set dsp_setup_uncertainty 0.2605
+    set ref_setup_uncertainty 0.7813
+  }
+  fast {
+    set dsp_period 7.7160
+    set ref_period 23.148
+    set dsp_setup_uncertainty 0.2315
+    set ref_setup_uncertainty 0.6945
+  }
+  default {
+    error "PCC_GRADE $::env(PCC_GRADE) is neither base nor fast"
+  }
+}
+
 # Clocks
-create_clock -name clk_dsp -period 8.6805 [get_ports clk_dsp]
-create_clock -name clk_ref -period 26.041 [get_ports clk_ref]
+create_clock -name clk_dsp -period $dsp_period [get_ports clk_dsp]
+create_clock -name clk_ref -period $ref_period [get_ports clk_ref]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 
 # Lane clocks on the gate outputs, in step with clk_dsp
@@ -11,8 +35,8 @@ foreach lane {0 1 2 3} {
     [get_pins u_clock_reset.u_lane_gate$lane.u_cell/GCLK]
 }
 
-set_clock_uncertainty -setup 0.2604 [get_clocks {clk_dsp clk_lane*}]
-set_clock_uncertainty -setup 0.7812 [get_clocks clk_ref]
+set_clock_uncertainty -setup $dsp_setup_uncertainty [get_clocks {clk_dsp clk_lane*}]
+set_clock_uncertainty -setup $ref_setup_uncertainty [get_clocks clk_ref]
 set_clock_uncertainty -setup 0.6 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -28,7 +52,7 @@ set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::flow_scan_free]} {
   # The flow leaves scan_en free so that repair also sees the shift paths'
   # hold, and bounds its tree by one clk_dsp period.
-  set_max_delay -ignore_clock_latency 8.6805 -from [get_ports scan_en]
+  set_max_delay -ignore_clock_latency $dsp_period -from [get_ports scan_en]
 } else {
   # scan_en 0 cuts the shift paths.
   set_case_analysis 0 [get_ports scan_en]
@@ -98,8 +122,8 @@ set_output_delay {*}$outside_apb -min 0.0 [get_ports {scan_out[19]}]
 # Asynchronous resets
 # Each reset port is asserted at once and released through a synchronizer in
 # its own domain, so only its spread is bounded, by one period of that domain.
-set_max_delay -ignore_clock_latency 8.6805 -from [get_ports rst_dsp_n]
-set_max_delay -ignore_clock_latency 26.041 -from [get_ports rst_ref_n]
+set_max_delay -ignore_clock_latency $dsp_period -from [get_ports rst_dsp_n]
+set_max_delay -ignore_clock_latency $ref_period -from [get_ports rst_ref_n]
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports presetn]
 # Removal is settled by the synchronizers' two stages.
 set_false_path -hold -from [get_ports {rst_dsp_n rst_ref_n presetn}]
@@ -107,10 +131,10 @@ set_false_path -hold -from [get_ports {rst_dsp_n rst_ref_n presetn}]
 # Clock crossings
 # The reference slot count reaches clk_dsp as a Gray count through pcc_sync,
 # bounded by one clk_dsp period.
-set_max_delay -ignore_clock_latency 8.6805 -from [get_clocks clk_ref] -to [get_clocks clk_dsp]
+set_max_delay -ignore_clock_latency $dsp_period -from [get_clocks clk_ref] -to [get_clocks clk_dsp]
 # Configuration reaches clk_dsp as held data behind a synchronized request,
 # bounded by one clk_dsp period.
-set_max_delay -ignore_clock_latency 8.6805 -from [get_clocks pclk] -to [get_clocks clk_dsp]
+set_max_delay -ignore_clock_latency $dsp_period -from [get_clocks pclk] -to [get_clocks clk_dsp]
 # Status returns to pclk in the same way, bounded by one pclk period.
 set_max_delay -ignore_clock_latency 20.0 -from [get_clocks clk_dsp] -to [get_clocks pclk]
 # Hold across unrelated clocks is absorbed by the synchronizers.

@@ -1,13 +1,4 @@
-# Modes, macros, port budgets and crossings of the top, shared by the released
-# configuration and the ECO's
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tridymite_pcc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tridymite_pcc_shift.sdc"]
+# SRAMs, port budgets and crossings of the top, the same at both speed grades
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -17,12 +8,6 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "pcc_lane"
-lef = "build/flow/pcc_lane/abstract/pcc_lane.lef"
-gds = "build/flow/pcc_lane/6_final.gds"
-lib = { slow = "build/flow/pcc_lane/abstract/pcc_lane_slow.lib", typical = "build/flow/pcc_lane/abstract/pcc_lane_typ.lib", fast = "build/flow/pcc_lane/abstract/pcc_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -11,6 +11,23 @@ synth = "build/flow/tridymite_pcc/1_synth.v"
 def = "build/flow/tridymite_pcc/6_final.def"
 gds = "build/flow/tridymite_pcc/6_final.gds"
 
+# Base grade, 115.2 MHz
+[[mode]]
+name = "func"
+sdc = ["constraints/tridymite_pcc_func.sdc"]
+vars = { PCC_GRADE = "base" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tridymite_pcc_shift.sdc"]
+vars = { PCC_GRADE = "base" }
+
+[[macro]]
+name = "pcc_lane"
+lef = "build/flow/pcc_lane/abstract/pcc_lane.lef"
+gds = "build/flow/pcc_lane/6_final.gds"
+lib = { slow = "build/flow/pcc_lane/abstract/pcc_lane_slow.lib", typical = "build/flow/pcc_lane/abstract/pcc_lane_typ.lib", fast = "build/flow/pcc_lane/abstract/pcc_lane_fast.lib" }
+
 # Release 1.2 power recovery: the whole block on the workload run at the typical corner
 [[goal]]
 figure = "power_mw"

@@ -1,0 +1,25 @@
+include = ["signoff/pcc_lane_fast.limits.toml", "signoff/pcc_lane.common.toml", "signoff/pcc_lane.feed.toml"]
+design = "build/designs/pcc_lane_fast.json"
+patience = 2
+
+[files]
+synth = "build/flow/pcc_lane/1_synth.v"
+def = "build/flow/pcc_lane/6_final.def"
+gds = "build/flow/pcc_lane/6_final.gds"
+
+# Fast grade, 129.6 MHz, on the same layout
+[[mode]]
+name = "func"
+sdc = ["constraints/pcc_lane_func.sdc"]
+vars = { PCC_GRADE = "fast" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcc_lane_shift.sdc"]
+vars = { PCC_GRADE = "fast" }
+
+# Release 1.3 fast grade: one lane on the workload run at the fast clocks, at
+# the typical corner, at the same energy a sample as the base grade's goal
+[[goal]]
+figure = "power_mw"
+max = 25.3
