@@ -11,33 +11,29 @@ build/designs/%_fast.json: designs/%.json scripts/grade_design.py
 
 grade-designs: $(GRADE_DESIGNS)
 
-# Failing endpoints by level, grade, mode, corner and class, on a sign-off
-# run's netlist and parasitics: CLASSES_RUN names the sign-off output folder of
-# each level (CLASSES_RUN_pcc_lane, CLASSES_RUN_tridymite_pcc).
-CLASSES := build/checks/classes
-CLASSES_RUN_pcc_lane ?= build/signoff/pcc_lane
-CLASSES_RUN_tridymite_pcc ?= build/signoff/tridymite_pcc
-CLASSES_VIEWS ?= $(LANE)/abstract
-CLASSES_GRADES ?= base fast
+# Sessions on a sign-off run's netlist and parasitics, one a level, grade,
+# mode and corner: script, output folder, line pattern to show. GRADE_RUN_*
+# name the sign-off output folder of each level.
+GRADE_RUN_pcc_lane ?= build/signoff/pcc_lane
+GRADE_RUN_tridymite_pcc ?= build/signoff/tridymite_pcc
+GRADE_VIEWS ?= $(LANE)/abstract
+GRADES ?= base fast
 
-timing-classes: private THREADS := 4
-timing-classes:
-	@mkdir -p $(CLASSES)
-	@failed=0; \
-	for grade in $(CLASSES_GRADES); do \
+grade_sessions = mkdir -p $(2); failed=0; \
+	for grade in $(GRADES); do \
 	  for level in pcc_lane tridymite_pcc; do \
 	    case $$level in \
-	      pcc_lane) routed=$(CLASSES_RUN_pcc_lane);; \
-	      *) routed=$(CLASSES_RUN_tridymite_pcc);; \
+	      pcc_lane) routed=$(GRADE_RUN_pcc_lane);; \
+	      *) routed=$(GRADE_RUN_tridymite_pcc);; \
 	    esac; \
 	    for mode in func shift; do \
 	      for corner in slow fast; do \
-	        out=$(CLASSES)/$${level}_$${grade}_$${mode}_$$corner; \
-	        views=""; [ $$level = pcc_lane ] || views="$(CLASSES_VIEWS)/pcc_lane_$$corner.lib"; \
+	        out=$(2)/$${level}_$${grade}_$${mode}_$$corner; \
+	        views=""; [ $$level = pcc_lane ] || views="$(GRADE_VIEWS)/pcc_lane_$$corner.lib"; \
 	        export PCC_GRADE=$$grade CHECK_LEVEL=$$level CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 	          CHECK_NETLIST=$$routed/layout/final.v CHECK_SPEF="$$routed/parasitics/$$corner*.spef" \
 	          CHECK_SDC=constraints/$${level}_$$mode.sdc CHECK_VIEWS="$$views" CHECK_REPORT=$$out.txt; \
-	        if $(call layout_run,scripts/timing_classes.tcl,$$out.log); then \
+	        if $(call layout_run,$(1),$$out.log); then \
 	          grep -E "^$$level $$mode $$corner " $$out.log | sed "s/^/$$grade /"; \
 	        else \
 	          failed=1; grep -E '^FAIL' $$out.log || tail -3 $$out.log; \
@@ -47,3 +43,15 @@ timing-classes:
 	  done; \
 	done; \
 	exit $$failed
+
+.PHONY: reset-trees
+
+# Failing endpoints by level, grade, mode, corner and class
+timing-classes: private THREADS := 4
+timing-classes:
+	@$(call grade_sessions,scripts/timing_classes.tcl,build/checks/classes)
+
+# Depth, insertion, slew and margins of each reset tree at its release
+reset-trees: private THREADS := 4
+reset-trees:
+	@$(call grade_sessions,scripts/reset_trees.tcl,build/checks/reset_trees)
