@@ -42,7 +42,15 @@ bench: $(BENCH)/obj/Vpcc_tb
 
 bench-build: $(BENCH)/obj/Vpcc_tb
 
-$(BENCH)/obj/Vpcc_tb: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_DESIGN)
+# File list of the bench, rewritten only when the list changes. The bench
+# depends on it and not on the design description, so that an edit of the
+# description's runs or clocks rebuilds nothing.
+$(BENCH)/Vpcc_tb.inputs: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "bench file list changed, $@"; fi
+
+$(BENCH)/obj/Vpcc_tb: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH)/Vpcc_tb.inputs
 	@mkdir -p $(BENCH)
 	@echo "verilator: building $@, log $(BENCH)/build.log"
 	@verilator --binary --timing -j $(BENCH_THREADS) --quiet-stats \
@@ -84,12 +92,12 @@ bench-sim: $(BENCH)/sim.f
 	done; \
 	test $$failed -eq 0
 
-$(BENCH)/sim.f: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_DESIGN)
+$(BENCH)/sim.f: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH)/Vpcc_tb.inputs
 	@mkdir -p $(@D)
 	@{ echo '-DFUNCTIONAL'; for file in $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES); do echo $$file; done; } > $@
 
 bench-clean:
-	rm -rf $(BENCH)/obj $(BENCH)/logs $(BENCH)/sim $(BENCH)/sim.f $(BENCH)/build.log
+	rm -rf $(BENCH)/obj $(BENCH)/logs $(BENCH)/sim $(BENCH)/sim.f $(BENCH)/build.log $(BENCH)/Vpcc_tb.inputs
 
 # Leave the project's default goal to the main makefile
 ifneq ($(filter $(.DEFAULT_GOAL),$(BENCH_GOALS)),)

@@ -97,7 +97,9 @@ gate-slack:
 
 # The script must fail when an enable arrives too late for its gate: lane 2's
 # gate at the top, and the first gate that the query finds at the case level.
-# Both sessions run, and each must fail on its late gate alone.
+# It must also fail when the walk below a gate meets a load that it cannot
+# follow: a flop that takes the first gate's clock as data, at the case level.
+# Every session runs, and each must fail on its planted fault alone.
 gate-slack-case:
 	@mkdir -p $(GATES)/cases
 	@failed=0; \
@@ -122,8 +124,18 @@ gate-slack-case:
 	elif [ -z "$$late" ] || [[ "$$verdict" != "FAIL $$check negative slack at $$late:"* ]]; then \
 	  echo "FAIL gate_slack_case the script failed $(GATES_CASE_LEVEL) for another reason"; failed=1; \
 	fi; \
+	echo "clock gate enable checks of $(GATES_CASE_LEVEL) with its first gate's clock as data, log $(GATES)/cases/gate_clock_as_data.log"; \
+	$(call gate_session,$(GATES)/cases/gate_clock_as_data,$(GATES_CASE_LEVEL),func,slow,tests/cases/gate_clock_as_data.tcl); \
+	verdict=$$(grep -E "^(PASS|FAIL) $$check( |\$$)" $$CHECK_LOG | tail -1 || true); \
+	echo "$${verdict:-no verdict (exit $$status)}"; \
+	gate=$$(sed -n 's/^clock as data at planted_clock_data\/D, below \(.*\)$$/\1/p' $$CHECK_LOG | tail -1); \
+	if [ $$status -eq 0 ]; then \
+	  echo "FAIL gate_slack_case the script passed a clock used as data in $(GATES_CASE_LEVEL)"; failed=1; \
+	elif [ -z "$$gate" ] || [ "$$verdict" != "FAIL $$check cannot follow the clock below $$gate into planted_clock_data/D (sg13g2_dfrbpq_1)" ]; then \
+	  echo "FAIL gate_slack_case the script failed the clock used as data for another reason"; failed=1; \
+	fi; \
 	if [ $$failed -ne 0 ]; then exit 1; fi; \
-	echo "PASS gate_slack_case the script failed both late enables"
+	echo "PASS gate_slack_case the script failed both late enables and the clock used as data"
 
 # Leave the project's default goal to the main makefile
 ifneq ($(filter $(.DEFAULT_GOAL),$(GATES_GOALS)),)

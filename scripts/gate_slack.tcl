@@ -43,32 +43,74 @@ proc enable_check {gate delay} {
   return [list $worst $start]
 }
 
-# Clock sinks below a gate, through the buffers and inverters of its tree:
-# flop clock pins, macro clock pins (partitions and SRAMs), and other loads,
-# nested gates among them. Cells without an output, the antenna diodes, are
-# no sinks.
+# Clock sinks below a gate: flop clock pins, macro clock pins (partitions and
+# SRAMs) and nested gates. The walk goes through every combinational cell with
+# an arc from the clock to an output, so buffers, inverters, delay cells and
+# two-input gates of the tree and of repair all pass. Cells without an output,
+# the antenna diodes, are no sinks. Any other load fails the check, because
+# the flops behind it would go uncounted.
+set tree_cells [dict create]
+set sink_kinds [dict create]
+
 proc clock_sinks {gate} {
-  set counts [dict create flops 0 macros 0 other 0]
+  set gate_name [get_full_name $gate]
+  set counts [dict create flops 0 macros 0 nested 0]
   set drivers [list [gate_pin $gate GCLK]]
+  set walked [dict create]
   while {[llength $drivers]} {
     set driver [lindex $drivers end]
     set drivers [lrange $drivers 0 end-1]
     set net [get_nets -quiet -of_objects $driver]
     if {![llength $net]} continue
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set net_name [get_full_name $net]
+    if {[dict exists $walked $net_name]} continue
+    dict set walked $net_name 1
+
+    if {[llength [get_ports -quiet -of_objects $net]]} {
+      fail "the clock below $gate_name leaves through a port on $net_name"
+    }
+
+    foreach load [get_pins -quiet -of_objects $net -filter "direction != output"] {
       set cell [get_cells -of_objects $load]
+      set kind [get_property $cell ref_name]
+      set load_kind $kind/[get_property $load name]
       set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
-      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-        lappend drivers {*}$outputs
-      } elseif {[get_property $load is_register_clock] && ![get_property $cell is_clock_gate]} {
+      if {![llength $outputs]} {
+        dict incr ::sink_kinds $load_kind
+        continue
+      }
+
+      # Sinks
+      if {[get_property $cell is_clock_gate] && [get_property [get_property $load liberty_port] is_clock]} {
+        dict incr counts nested
+        dict incr ::sink_kinds $load_kind
+        continue
+      }
+      if {[get_property $load is_register_clock] && ![get_property $cell is_clock_gate]} {
         if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
           dict incr counts macros
         } else {
           dict incr counts flops
         }
-      } elseif {[llength $outputs]} {
-        dict incr counts other
+        dict incr ::sink_kinds $load_kind
+        continue
       }
+
+      # Tree cells
+      set followed 0
+      if {![get_property $cell is_sequential] && ![get_property $cell is_clock_gate]
+          && ![get_property $cell is_macro] && ![get_property $cell is_memory]} {
+        foreach output $outputs {
+          if {[llength [get_timing_edges -from $load -to $output]]} {
+            lappend drivers $output
+            set followed 1
+          }
+        }
+      }
+      if {!$followed} {
+        fail "cannot follow the clock below $gate_name into [get_full_name $load] ($kind)"
+      }
+      dict set ::tree_cells [get_full_name $cell] $kind
     }
   }
   return $counts
@@ -107,7 +149,7 @@ proc body {} {
 
   # Read the constraints with the tree's latency, as sign-off times them
   set ::clock_tree_built 1
-  puts "reading $sdc"
+  puts "reading $sdc, $::env(PCC_GRADE) grade"
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   if {$case ne ""} {
@@ -138,18 +180,18 @@ proc body {} {
   puts "enable checks of $level, $mode mode, $corner corner"
   set width [tcl::mathfunc::max 4 {*}[lmap gate $gates {string length [get_full_name $gate]}]]
   set row "%-${width}s %9s %9s %6s %6s %6s  %s  %s"
-  set rows [list [format $row gate setup_ns hold_ns flops macros other "setup from" "hold from"]]
+  set rows [list [format $row gate setup_ns hold_ns flops macros nested "setup from" "hold from"]]
   puts [lindex $rows 0]
   set failed {}
   set units [dict create]
-  set totals [dict create flops 0 macros 0 other 0]
+  set totals [dict create flops 0 macros 0 nested 0]
   foreach gate $gates {
     set gate_name [get_full_name $gate]
     lassign [enable_check $gate max] setup setup_start
     lassign [enable_check $gate min] hold hold_start
     set sinks [clock_sinks $gate]
     lappend rows [format "%-${width}s %+9.3f %+9.3f %6d %6d %6d  %s  %s" $gate_name $setup $hold \
-      [dict get $sinks flops] [dict get $sinks macros] [dict get $sinks other] $setup_start $hold_start]
+      [dict get $sinks flops] [dict get $sinks macros] [dict get $sinks nested] $setup_start $hold_start]
     puts [lindex $rows end]
     if {$setup < 0 || $hold < 0} { lappend failed $gate_name }
     if {![info exists worst_setup] || $setup < $worst_setup} { set worst_setup $setup }
@@ -175,9 +217,20 @@ proc body {} {
     puts [lindex $rows end]
   }
 
+  # List the cell kinds of the trees and their loads
+  set tree_kinds [dict create]
+  dict for {cell kind} $::tree_cells {
+    dict incr tree_kinds $kind
+  }
+  foreach {label kinds} [list "tree cells below the gates" $tree_kinds "loads at the ends" $::sink_kinds] {
+    set listed [lmap {kind count} [lsort -stride 2 -index 0 $kinds] {format "%s %d" $kind $count}]
+    lappend rows "$label: [join $listed {, }]"
+    puts [lindex $rows end]
+  }
+
   # Write the table beside the log
   set file [open $::env(CHECK_REPORT) w]
-  puts $file "# Clock gate enable checks of $level, $mode mode, $corner corner, from $netlist and $spef"
+  puts $file "# Clock gate enable checks of $level, $mode mode, $corner corner, $::env(PCC_GRADE) grade, from $netlist and $spef"
   puts $file [join $rows \n]
   close $file
 
