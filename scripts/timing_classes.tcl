@@ -120,7 +120,7 @@ proc body {} {
     }
   }
   close $report
-  puts "PASS $::name classes written to $::env(CHECK_REPORT)"
+  puts "written $::name: classes in $::env(CHECK_REPORT)"
 }
 
 if {[catch body message]} {
