@@ -67,8 +67,9 @@ that the figures of runs/power_recovery.rst come from.
    * - lane views against flat timing
      - pass, within 5 ps (4.0 ps at most)
    * - loop broadcast, enable checks of every gate
-     - pass; lane setup +1.675 ns, hold +0.163 ns; top setup +1.811 ns,
-       hold +0.326 ns
+     - pass; lane setup +1.675 ns, hold +0.163 ns; top setup +1.541 ns,
+       hold +0.280 ns (first recorded as +1.811 ns and +0.326 ns, figures of
+       an earlier layout of the top; corrected from this run's logs)
    * - clock insertion, both corners
      - pass; ``clk_dsp`` 4.326 to 4.603 ns, lane share 0.964 to 1.143 ns,
        skew 0.277 ns (slow)

@@ -302,7 +302,10 @@ gates in series, the lane gate in the top and a register gate in the lane.
 cell of a level by query and reports the setup and hold checks at its
 enable pin in both modes at the slow and fast corners, one session each,
 with the number of register clock pins below each gate. On the layouts of
-release 1.2 (runs/release_1_2.rst) every check is met.
+release 1.2 every check is met. The figures below are those of the release
+run of commit 5b6d64e from a clean checkout (runs/release_1_2.rst). The
+top's figures first recorded here, +1.811 ns and +0.326 ns, came from an
+earlier layout of the top and were corrected in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +323,8 @@ release 1.2 (runs/release_1_2.rst) every check is met.
    * - ``tridymite_pcc``
      - 79, the four lane gates among them
      - 2,629
-     - +1.811 ns
-     - +0.326 ns
+     - +1.541 ns
+     - +0.280 ns
 
 ``make gate-slack-case`` fails on both planted late enables, lane 2's gate
 at the top (``tests/cases/lane_gate_late_enable.sdc``) and the first gate
