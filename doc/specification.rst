@@ -765,13 +765,55 @@ frame with a valid sample) and checks the register reads of the run. Seeds
 and seed frames depend on the clock-domain crossings, so a run lists them and
 the testbench checks them in ``LOOP_SEED`` and ``LOOP_SEED_FRAME``.
 
-From release 1.2 every run also plays the same stimulus into the ungated RTL
-of commit 7e913eb (release 1.1's function with the reference-loss bit in the
-RTL) beside the gated RTL. Every top
-output and lane port must agree at every clock edge, and every gated register
-must agree outside a settle window that lasts while its domain's reset is
-asserted and for 36 edges of its own clock after the release
-(``make check-lockstep``).
+Every run also plays the same stimulus into release 1.2's RTL (commit
+dfa9a51, whose RTL was frozen at 7ce143d) beside the current RTL
+(``make check-lockstep``). The reference takes the bench's inputs, except APB.
+A second master in the lockstep bench gives the reference the bench's
+accesses in the same order, each from the ``pclk`` cycle in which the bench
+starts it or from the cycle after the reference completes the access before,
+so the reference answers at its own pace. Signals are compared as sampled just
+before each rising and falling edge of ``clk_dsp``, ``clk_ref`` and ``pclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Compared
+     - Allowed difference
+   * - top outputs other than APB, every port of the four lanes
+     - at every edge
+     - none, or the move that the table of changes gives the port
+   * - APB accesses
+     - in order, by address, direction, write data, read data of a read and
+       ``PSLVERR``
+     - the ``pclk`` cycle in which the access completes
+   * - registers and memory words with reset that both RTLs hold under the
+       same name and shape
+     - at every edge
+     - none
+   * - the same without reset
+     - at every edge
+     - any, while the synchronized reset of their clock is asserted and for
+       36 rising edges of that clock after the release
+   * - registers of a unit in the table of changes
+     - at every edge
+     - any, reported only
+
+An access that completes on one side only fails. Each run reports how many
+accesses completed in another ``pclk`` cycle and the largest move, in
+``pclk`` cycles, positive where the current RTL completes later. The settle window is
+needed because a register without reset behind a gate that stays closed in
+reset can hold an older value until its gate opens.
+
+A port whose cycle moves on purpose, or a unit whose registers change on
+purpose, is entered with its reason in tb/pcc_lockstep_changes.txt, and every
+run prints each entry. A moved port is compared at each edge of its own clock
+with the other RTL's value from the entered number of cycles before, and not
+while the synchronized reset of that clock is asserted, because a register
+added in front of a port shows its reset value at once. Registers and memories that only one RTL has, or that changed their
+shape, and the contents of the SRAMs are not compared. A difference in a
+register without reset inside its window, and one in a unit of the table,
+does not fail.
 
 The sustained workload prints these figures, each measured on the RTL by the
 testbench.

@@ -56,6 +56,18 @@ def main():
     sources = {path: git_show(commit, path) for path in files}
     print(f"  {len(files)} files listed")
 
+    # Name the files that the current RTL has changed since the commit
+    changed = []
+    for path in files:
+        try:
+            with open(path) as file:
+                if file.read() != sources[path]:
+                    changed.append(path)
+        except OSError:
+            changed.append(path)
+    print(f"  {len(files) - len(changed)} of {len(files)} files equal in the working tree"
+          + (f", changed or gone: {' '.join(changed)}" if changed else ""))
+
     # Collect every declared design unit outside the kit
     declared = {}
     for path, text in sources.items():

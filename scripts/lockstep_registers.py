@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import json
 import os
 import re
@@ -13,19 +14,27 @@ NAME = "lockstep_registers"
 GATE_CELL = "sg13g2_slgcp_1"
 GATE_PIN = "GCLK"
 LANE_MODULE = "pcc_lane"
-FLOP_TYPES = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce",
-              "$dffsr", "$dffsre"}
+RESET_FLOPS = {"$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce", "$dffsr", "$dffsre"}
+PLAIN_FLOPS = {"$dff", "$dffe"}
 MEMORY_WRITE = "$memwr_v2"
 DRIVER = re.compile(r"^\$driver\$(?P<name>.+?)(?:\$\d+)?$")
 IDENTIFIER = r"[A-Za-z_]\w*"
 PLAIN_PATH = re.compile(rf"{IDENTIFIER}(?:\[\d+\])*(?:\.{IDENTIFIER}(?:\[\d+(?::\d+)?\])*)*")
 
-# Synchronized reset of each clock of the top and of a lane, in the gated
-# design, that opens the settle window of the banks on that clock. The window
-# is counted in rising edges of that clock.
+# APB ports. The bench's own master drives the reference's inputs, and the
+# outputs are compared by transaction, not at clock edges.
+APB_INPUTS = ("apb_addr", "apb_sel", "apb_enable", "apb_write", "apb_wdata")
+APB_OUTPUTS = ("apb_rdata", "apb_ready", "apb_slverr")
+APB_MASTER_PREFIX = "reference_"
+
+# Synchronized reset of each clock of the top and of a lane, in the design,
+# that opens the settle window of the registers without reset on that clock
+# and holds off the comparison of a moved port on that clock. The window is
+# counted in rising edges of that clock.
 TOP_CLOCKS = ("clk_dsp", "clk_ref", "pclk")
 TOP_RESETS = {"clk_dsp": "rst_dsp_sync_n", "clk_ref": "rst_ref_sync_n", "pclk": "rst_apb_sync_n"}
 LANE_RESETS = {"clk_lane": "rst_n", "clk_ref": "rst_ref_n"}
+MOVE_CLOCKS = TOP_CLOCKS + ("clk_lane",)
 
 
 def fail(reason):
@@ -41,6 +50,39 @@ def split_path(name):
     head, _, last = name.rpartition(".")
     variable = last.split("[", 1)[0]
     return (f"{head}.{variable}" if head else variable), last[len(variable):]
+
+
+# Read the table of intended changes: moved ports and units whose registers
+# are only reported
+def read_changes(path):
+    moves = []
+    units = []
+    with open(path) as file:
+        for number, raw in enumerate(file, 1):
+            line = raw.strip()
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split(None, 4)
+            where = f"{path} line {number}"
+            if fields[0] == "port":
+                if len(fields) < 5:
+                    fail(f"{where}: a port entry needs a pattern, a clock, cycles and a reason")
+                _, pattern, clock, cycles, reason = fields
+                if clock not in MOVE_CLOCKS:
+                    fail(f"{where}: clock {clock} is none of {', '.join(MOVE_CLOCKS)}")
+                if not re.fullmatch(r"[-+]?\d+", cycles) or int(cycles) == 0:
+                    fail(f"{where}: the move '{cycles}' is no nonzero number of cycles")
+                moves.append({"pattern": pattern, "clock": clock, "cycles": int(cycles), "reason": reason,
+                              "where": where, "signals": []})
+            elif fields[0] == "unit":
+                fields = line.split(None, 2)
+                if len(fields) < 3:
+                    fail(f"{where}: a unit entry needs a pattern and a reason")
+                _, pattern, reason = fields
+                units.append({"pattern": pattern, "reason": reason, "where": where, "signals": []})
+            else:
+                fail(f"{where}: unknown entry '{fields[0]}', expected port or unit")
+    return moves, units
 
 
 # Elaborate one design twice, keeping its hierarchy for the ports and flat for
@@ -112,10 +154,8 @@ class Design:
                     self.buffer[output] = source
 
         # Find every clock gate by its output net, with the net of its clock
-        self.gates = {}
         self.gate_clock = {}
         self.gate_of_bit = {}
-        gate_of_bit = self.gate_of_bit
         for cell, body in cells.items():
             if body["type"] == GATE_CELL:
                 output = body["connections"].get(GATE_PIN)
@@ -123,40 +163,40 @@ class Design:
                 if not output or len(output) != 1 or not clock or len(clock) != 1:
                     fail(f"gate {cell} of the {label} design has no single {GATE_PIN} or CLK net")
                 path = cell.rsplit(".", 1)[0]
-                self.gates[path] = []
                 self.gate_clock[path] = self.root(clock[0])
-                gate_of_bit[self.root(output[0])] = path
+                self.gate_of_bit[self.root(output[0])] = path
 
-        # Collect the registers and memory writes, each with the gate that clocks it
+        # Collect the registers and memory writes by name, with their clock and
+        # whether every cell of the name has a reset
+        self.registers = {}
         self.drivers = collections.defaultdict(list)
         self.unnamed = []
         for cell, body in cells.items():
             kind = body["type"]
-            if kind not in FLOP_TYPES and kind != MEMORY_WRITE:
+            if kind not in RESET_FLOPS and kind not in PLAIN_FLOPS and kind != MEMORY_WRITE:
                 continue
             clock = body["connections"].get("CLK")
             if not clock:
+                self.unnamed.append((cell, "no clock"))
                 continue
-            gate = gate_of_bit.get(self.root(clock[0]))
             if kind == MEMORY_WRITE:
                 name = body["parameters"]["MEMID"].lstrip("\\")
-                entry = {"kind": "memory", "name": name, "bits": []}
             else:
                 match = DRIVER.match(cell)
                 name = match.group("name") if match else cell
-                entry = {"kind": "register", "name": name, "bits": body["connections"]["Q"]}
             parts = split_path(name)
             if parts is None:
-                self.unnamed.append((cell, gate))
+                self.unnamed.append((cell, "no plain name"))
                 continue
-            entry["base"] = parts[0]
-            if entry["kind"] == "register":
-                self.drivers[parts[0]].append(name)
-            else:
-                self.drivers[parts[0]].append(None)
-            if gate is not None and all(other["name"] != name for other in self.gates[gate]):
-                self.gates[gate].append(entry)
-        self.names_of_root = None
+            self.drivers[parts[0]].append(None if kind == MEMORY_WRITE else name)
+            entry = self.registers.setdefault(name, {
+                "kind": "memory" if kind == MEMORY_WRITE else "register",
+                "base": parts[0],
+                "reset": True,
+                "clocks": set(),
+            })
+            entry["reset"] = entry["reset"] and kind in RESET_FLOPS
+            entry["clocks"].add(self.root(clock[0]))
 
     def root(self, bit):
         for _ in range(len(self.buffer) + 1):
@@ -165,17 +205,16 @@ class Design:
             bit = self.buffer[bit]
         fail(f"a buffer loop in the {self.label} design")
 
-    # Name the clock behind a gate, through any gate in front of it
-    def gate_domain(self, gate, clock_of_bit):
-        bit = self.gate_clock[gate]
-        for _ in range(len(self.gate_clock) + 1):
+    # Name the clock behind a clock bit, through any gates in front of it
+    def domain(self, bit, clock_of_bit):
+        for _ in range(len(self.gate_clock) + 2):
             if bit in clock_of_bit:
                 return clock_of_bit[bit]
-            upstream = self.gate_of_bit.get(bit)
-            if upstream is None:
+            gate = self.gate_of_bit.get(bit)
+            if gate is None:
                 return None
-            bit = self.gate_clock[upstream]
-        fail(f"a loop of clock gates in the {self.label} design at {gate}")
+            bit = self.gate_clock[gate]
+        fail(f"a loop of clock gates in the {self.label} design")
 
     def declaration(self, base):
         body = self.netnames.get(base)
@@ -183,70 +222,27 @@ class Design:
             return None
         return (len(body["bits"]), body.get("offset", 0), body.get("upto", 0))
 
-    # Find the public names that carry every one of these bits
-    def aliases(self, bits):
-        if self.names_of_root is None:
-            self.names_of_root = collections.defaultdict(set)
-            for name, body in self.netnames.items():
-                for bit in body["bits"]:
-                    if isinstance(bit, int):
-                        self.names_of_root[self.root(bit)].add(name)
-        names = None
-        for bit in bits:
-            if not isinstance(bit, int):
-                return set()
-            found = self.names_of_root.get(self.root(bit), set())
-            names = set(found) if names is None else names & found
-        return names or set()
 
-
-# Name the expressions that compare a gated register with the register of the
-# same name and shape in the reference
-def twin(gated, reference, name, base):
-    if base in reference.memories and base in gated.memories:
+# Name the expressions that compare a register with the register of the same
+# name and shape in the reference
+def twin(design, reference, name, base):
+    if base in reference.memories and base in design.memories:
         shape = lambda body: (body["width"], body["size"], body["start_offset"])
-        if shape(gated.memories[base]) == shape(reference.memories[base]):
+        if shape(design.memories[base]) == shape(reference.memories[base]) and None in reference.drivers.get(base, []):
             memory = reference.memories[base]
             return [f"{base}[{index}]" for index in range(memory["start_offset"], memory["start_offset"] + memory["size"])]
         return None
-    if base in reference.drivers and None not in reference.drivers[base]:
-        if gated.declaration(base) is not None and gated.declaration(base) == reference.declaration(base):
+    if base in reference.drivers and None not in reference.drivers[base] and name in reference.registers:
+        if design.declaration(base) is not None and design.declaration(base) == reference.declaration(base):
             return [name]
     return None
 
 
-# Name the expressions of another name that carries the register's bits in the
-# gated design, where the reference holds that name in registers or a memory
-# of the same shape. Where the gated RTL splits an array into gated registers
-# and keeps the array as wires over them, the array is compared by element.
-def alias_twin(gated, reference, entry):
-    candidates = []
-    for alias in gated.aliases(entry["bits"]):
-        if alias == entry["name"] or split_path(alias) is None:
-            continue
-        width = len(gated.netnames[alias]["bits"])
-        memory = reference.memories.get(alias)
-        if memory is not None:
-            if memory["width"] * memory["size"] == width:
-                indexes = range(memory["start_offset"], memory["start_offset"] + memory["size"])
-                candidates.append((alias, [f"{alias}[{index}]" for index in indexes]))
-            continue
-        drivers = reference.drivers.get(alias)
-        if drivers and None not in drivers and gated.declaration(alias) == reference.declaration(alias):
-            candidates.append((alias, sorted(set(drivers))))
-    if not candidates:
-        return None, None
-
-    # Prefer the name nearest the register, then the shortest
-    scope = entry["name"].rsplit(".", 1)[0]
-    candidates.sort(key=lambda item: (-len(os.path.commonprefix([item[0], scope])), len(item[0]), item[0]))
-    return candidates[0]
-
-
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--gated-files", nargs="+", required=True)
+    parser.add_argument("--design-files", nargs="+", required=True)
     parser.add_argument("--reference-list", required=True, help="file list written by lockstep_reference.py")
+    parser.add_argument("--changes", required=True, help="table of moved ports and units reported only")
     parser.add_argument("--top", default="tridymite_pcc")
     parser.add_argument("--suffix", default="_reference")
     parser.add_argument("--liberty", nargs="+", required=True, help="views that make the kit cells black boxes")
@@ -256,7 +252,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    for path in args.gated_files + args.liberty + [args.reference_list]:
+    for path in args.design_files + args.liberty + [args.reference_list, args.changes]:
         if not os.path.isfile(path):
             fail(f"no file {path}")
     with open(args.reference_list) as file:
@@ -264,178 +260,212 @@ def main():
     missing = [path for path in reference_files if not os.path.isfile(path)]
     if not reference_files or missing:
         fail(f"the reference file list {args.reference_list} is empty or names missing files {missing[:3]}")
+    moves, units = read_changes(args.changes)
+    print(f"  {len(moves)} moved port entries and {len(units)} unit entries in {args.changes}")
 
-    # Elaborate both designs and refuse gated registers without a plain name
+    # Elaborate both designs
     reference_top = args.top + args.suffix
-    gated = Design("gated", args.top, *elaborate("gated", args.top, args.gated_files, args.liberty, args.work), "")
+    design = Design("design", args.top, *elaborate("design", args.top, args.design_files, args.liberty, args.work), "")
     reference = Design("reference", reference_top,
                        *elaborate("reference", reference_top, reference_files, args.liberty, args.work), args.suffix)
-    for design in (gated, reference):
-        under_gate = [cell for cell, gate in design.unnamed if gate is not None]
-        if under_gate:
-            fail(f"{len(under_gate)} gated register cells of the {design.label} design have no plain name, "
-                 f"such as {under_gate[0]}")
-        registers = sum(len(names) for names in design.drivers.values())
-        print(f"  {design.label}: {len(design.ports)} top ports, lanes {' '.join(sorted(design.lanes))}, "
-              f"{len(design.gates)} clock gates, {registers} register and memory write cells")
-    if sorted(gated.lanes) != sorted(reference.lanes) or len(gated.lanes) != 4:
-        fail(f"lane instances differ: gated {sorted(gated.lanes)}, reference {sorted(reference.lanes)}")
+    for side in (design, reference):
+        print(f"  {side.label}: {len(side.ports)} top ports, lanes {' '.join(sorted(side.lanes))}, "
+              f"{len(side.gate_clock)} clock gates, {len(side.registers)} register and memory names")
+    if sorted(design.lanes) != sorted(reference.lanes) or len(design.lanes) != 4:
+        fail(f"lane instances differ: design {sorted(design.lanes)}, reference {sorted(reference.lanes)}")
 
     compared = []
     not_compared = []
 
-    # Drive every reference input from the bench's DUT port
+    # Drive every reference input from the bench's DUT port, and the APB
+    # inputs from the bench's second master
     connections = []
     for port, (direction, width) in sorted(reference.ports.items()):
         if direction == "input":
-            if gated.ports.get(port) != (direction, width):
-                fail(f"reference input {port} ({width} bits) has no equal input on the gated top: {gated.ports.get(port)}")
-            connections.append(f"    .{port} ({args.bench_path}.{port})")
+            if design.ports.get(port) != (direction, width):
+                fail(f"reference input {port} ({width} bits) has no equal input on the design's top: {design.ports.get(port)}")
+            source = APB_MASTER_PREFIX + port if port in APB_INPUTS else f"{args.bench_path}.{port}"
+            connections.append(f"    .{port} ({source})")
         else:
             connections.append(f"    .{port} ()")
-    for port, (direction, width) in sorted(gated.ports.items()):
+    for port in APB_INPUTS + APB_OUTPUTS:
+        if port not in reference.ports or reference.ports.get(port) != design.ports.get(port):
+            fail(f"APB port {port} differs: design {design.ports.get(port)}, reference {reference.ports.get(port)}")
+    for port, (direction, width) in sorted(design.ports.items()):
         if direction == "input" and port not in reference.ports:
             not_compared.append(("top input", port, "not a port of the reference, so not driven there"))
 
-    # Compare the top outputs
-    for port, (direction, width) in sorted(gated.ports.items()):
-        if direction == "input":
+    # Compare the top outputs, but for APB
+    for port, (direction, width) in sorted(design.ports.items()):
+        if direction == "input" or port in APB_OUTPUTS:
             continue
         if reference.ports.get(port) == (direction, width):
-            compared.append(("top output", port, port, None))
+            compared.append({"group": "top output", "label": port, "expression": port, "lane": None})
         else:
             not_compared.append(("top output", port, f"reference has {reference.ports.get(port)}"))
     for port, (direction, width) in sorted(reference.ports.items()):
-        if direction != "input" and port not in gated.ports:
+        if direction != "input" and port not in design.ports:
             not_compared.append(("top output", port, "only in the reference"))
 
     # Compare every port of every lane
-    for lane in sorted(gated.lanes):
-        gated_ports = gated.lanes[lane]
+    for lane in sorted(design.lanes):
+        design_ports = design.lanes[lane]
         reference_ports = reference.lanes[lane]
-        for port in sorted(set(gated_ports) | set(reference_ports)):
+        for port in sorted(set(design_ports) | set(reference_ports)):
             name = f"{lane}.{port}"
-            if gated_ports.get(port) == reference_ports.get(port):
-                compared.append(("lane port", name, name, None))
+            if design_ports.get(port) == reference_ports.get(port):
+                compared.append({"group": "lane port", "label": name, "expression": name, "lane": lane})
             else:
                 not_compared.append(("lane port", name,
-                                     f"gated {gated_ports.get(port)}, reference {reference_ports.get(port)}"))
+                                     f"design {design_ports.get(port)}, reference {reference_ports.get(port)}"))
 
-    # Name the clock nets that a bank can sit on
+    # Give each moved port its entry, its clock and the reset that holds it off
+    for entry in compared:
+        matches = [move for move in moves if fnmatch.fnmatchcase(entry["label"], move["pattern"])]
+        if len(matches) > 1:
+            fail(f"{entry['label']} matches the moved port entries of {matches[0]['where']} and {matches[1]['where']}")
+        if not matches:
+            continue
+        move = matches[0]
+        lane = entry["lane"]
+        if move["clock"] == "clk_lane":
+            if lane is None:
+                fail(f"{move['where']}: top output {entry['label']} has no clk_lane")
+            clock, reset = f"{lane}.clk_lane", f"{lane}.{LANE_RESETS['clk_lane']}"
+        elif lane is not None and move["clock"] in LANE_RESETS:
+            clock, reset = f"{lane}.{move['clock']}", f"{lane}.{LANE_RESETS[move['clock']]}"
+        else:
+            clock, reset = move["clock"], TOP_RESETS[move["clock"]]
+        for net in (clock, reset):
+            if net not in design.netnames:
+                fail(f"{move['where']}: the design has no net {net} for {entry['label']}")
+        entry["move"] = move
+        entry["clock"] = clock
+        entry["reset"] = reset
+        move["signals"].append(entry["label"])
+    for move in moves:
+        if not move["signals"]:
+            fail(f"{move['where']}: the pattern {move['pattern']} matches no compared port")
+        for port in APB_OUTPUTS:
+            if fnmatch.fnmatchcase(port, move["pattern"]):
+                fail(f"{move['where']}: {port} is compared by transaction and cannot move")
+
+    # Name the clock nets that a register can sit on
     clock_of_bit = {}
     for clock in TOP_CLOCKS:
-        if clock not in gated.netnames:
-            fail(f"the gated design has no clock net {clock}")
-        clock_of_bit[gated.root(gated.netnames[clock]["bits"][0])] = (None, clock)
-    for lane in sorted(gated.lanes):
+        if clock not in design.netnames:
+            fail(f"the design has no clock net {clock}")
+        clock_of_bit[design.root(design.netnames[clock]["bits"][0])] = (None, clock)
+    for lane in sorted(design.lanes):
         net = f"{lane}.clk_lane"
-        if net not in gated.netnames:
-            fail(f"the gated design has no clock net {net}")
-        clock_of_bit[gated.root(gated.netnames[net]["bits"][0])] = (lane, "clk_lane")
+        if net not in design.netnames:
+            fail(f"the design has no clock net {net}")
+        clock_of_bit[design.root(design.netnames[net]["bits"][0])] = (lane, "clk_lane")
 
-    # Settle window of a bank: the synchronized reset of its clock at its level
+    # Settle window of a register without reset: the synchronized reset of its
+    # clock at its level
     windows = []
     window_clock = {}
 
-    def window_of(gate):
-        domain = gated.gate_domain(gate, clock_of_bit)
-        if domain is None:
-            fail(f"gate {gate} is clocked by none of {', '.join(TOP_CLOCKS)} or a lane clock")
-        lane, clock = domain
-        scope = gate.split(".", 1)[0]
-        if lane is None and scope in gated.lanes:
+    def window_of(name, entry):
+        domains = {design.domain(bit, clock_of_bit) for bit in entry["clocks"]}
+        if None in domains or len(domains) != 1:
+            fail(f"register {name} is clocked by {len(domains)} clocks or by none of {', '.join(TOP_CLOCKS)} "
+                 "or a lane clock")
+        lane, clock = domains.pop()
+        scope = name.split(".", 1)[0]
+        if lane is None and scope in design.lanes:
             lane = scope
         if lane is not None and lane != scope:
-            fail(f"gate {gate} sits on the clock of {lane}")
+            fail(f"register {name} sits on the clock of {lane}")
         resets = LANE_RESETS if lane else TOP_RESETS
         if clock not in resets:
-            fail(f"gate {gate} of {lane or 'the top'} is on {clock}, which has no settle window")
+            fail(f"register {name} of {lane or 'the top'} is on {clock}, which has no settle window")
         reset = f"{lane}.{resets[clock]}" if lane else resets[clock]
-        if reset not in gated.netnames:
-            fail(f"the gated design has no reset {reset} for the banks of gate {gate}")
+        if reset not in design.netnames:
+            fail(f"the design has no reset {reset} for register {name}")
         if reset not in windows:
             counted = f"{lane}.{clock}" if lane else clock
-            if counted not in gated.netnames:
-                fail(f"the gated design has no clock net {counted} to count the window of {reset}")
+            if counted not in design.netnames:
+                fail(f"the design has no clock net {counted} to count the window of {reset}")
             windows.append(reset)
             window_clock[reset] = counted
         return windows.index(reset)
 
-    # Take the banks of the gates that the reference lacks. A gate at the same
-    # path in the reference (a lane gate) clocks a whole lane and is no
-    # register gate.
-    kept_gates = sorted(gate for gate in gated.gates if gate in reference.gates)
-    banks = {gate: entries for gate, entries in gated.gates.items() if gate not in reference.gates}
-    print(f"  {len(banks)} register gates; {len(kept_gates)} gates also in the reference clock no bank: "
-          f"{' '.join(kept_gates)}")
-    bank_lines = []
-    aliased = []
-    for gate in sorted(banks):
-        window = window_of(gate)
-        entries = sorted(banks[gate], key=lambda entry: entry["name"])
-        counted = 0
-        skipped = 0
-        if not entries:
-            not_compared.append(("bank", gate, "the gate clocks no register"))
-        for entry in entries:
-            expressions = twin(gated, reference, entry["name"], entry["base"])
-            if expressions is None and entry["kind"] == "register":
-                alias, expressions = alias_twin(gated, reference, entry)
-                if expressions:
-                    aliased.append((entry["name"], alias))
-            if expressions is None:
-                not_compared.append(("register", entry["name"], f"bank {gate}: no register of that name and "
-                                     "shape in the reference, and no name of the register's bits that the "
-                                     "reference holds in registers"))
-                skipped += 1
-                continue
-            for expression in expressions:
-                compared.append(("register", expression, expression, window))
-            counted += 1
-        bank_lines.append((gate, windows[window], counted, skipped))
+    # Compare every register and memory that the reference holds under the
+    # same name and shape. One without reset in either design gets a window.
+    for name, entry in sorted(design.registers.items()):
+        expressions = twin(design, reference, name, entry["base"])
+        if expressions is None:
+            not_compared.append(("register", name, "no register or memory of that name and shape in the reference"))
+            continue
+        reset = entry["reset"] and reference.registers.get(name, {}).get("reset", False)
+        window = None if reset else window_of(name, entry)
+        matches = [unit for unit in units if fnmatch.fnmatchcase(name, unit["pattern"])]
+        if len(matches) > 1:
+            fail(f"register {name} matches the unit entries of {matches[0]['where']} and {matches[1]['where']}")
+        for expression in expressions:
+            compared.append({"group": "register", "label": expression, "expression": expression, "lane": None,
+                             "window": window, "unit": matches[0] if matches else None})
+        if matches:
+            matches[0]["signals"].append(name)
+    for name in sorted(set(reference.registers) - set(design.registers)):
+        not_compared.append(("register", name, "only in the reference"))
+    for side in (design, reference):
+        for cell, reason in side.unnamed:
+            not_compared.append(("register", f"{side.label}:{cell}", reason))
+    for unit in units:
+        if not unit["signals"]:
+            fail(f"{unit['where']}: the pattern {unit['pattern']} matches no compared register")
 
     # Keep each compared expression once. A register that is also a port stays
     # a port, so that it is compared strictly.
-    seen = {}
+    seen = set()
     unique = []
-    for group, label, expression, window in compared:
-        if expression in seen:
-            if seen[expression] is not None and seen[expression] != window:
-                fail(f"{expression} is compared in the windows of {windows[seen[expression]]} "
-                     f"and {windows[window]}")
+    for entry in compared:
+        if entry["expression"] in seen:
             continue
-        seen[expression] = window
-        unique.append((group, label, expression, window))
+        seen.add(entry["expression"])
+        unique.append(entry)
     compared = unique
-    counts = collections.Counter(group for group, _, _, _ in compared)
+    for index, entry in enumerate(compared):
+        entry["index"] = index
+    moved = [entry for entry in compared if "move" in entry]
+    counts = collections.Counter(entry["group"] for entry in compared)
+    registers = [entry for entry in compared if entry["group"] == "register"]
+    windowed = sum(1 for entry in registers if entry["window"] is not None)
+    reported = sum(1 for entry in registers if entry["unit"] is not None)
     skipped = collections.Counter(group for group, _, _ in not_compared)
-    in_window = collections.Counter(window for _, _, _, window in compared if window is not None)
-    registers = sum(counted for _, _, counted, _ in bank_lines)
-    print(f"  compared: {counts['top output']} top outputs, {counts['lane port']} lane ports, "
-          f"{registers} registers of {len(banks)} gated banks as {counts['register']} expressions, "
-          f"{len(aliased)} of them through another name")
-    for name, alias in aliased:
-        print(f"    register {name} through {alias}")
+    in_window = collections.Counter(entry["window"] for entry in registers if entry["window"] is not None)
+    print(f"  compared: {counts['top output']} top outputs, {counts['lane port']} lane ports ({len(moved)} moved), "
+          f"{counts['register']} registers and memory words ({counts['register'] - windowed} with reset, "
+          f"{windowed} without, {reported} reported only); APB by transaction")
+    for move in moves:
+        print(f"    port {move['pattern']} moves {move['cycles']:+d} {move['clock']} cycles "
+              f"({len(move['signals'])} ports): {move['reason']}")
+    for unit in units:
+        print(f"    unit {unit['pattern']} reported only ({len(unit['signals'])} registers): {unit['reason']}")
     print(f"  {len(windows)} settle windows:")
     for index, reset in enumerate(windows):
-        print(f"    {reset} ({window_clock[reset]} banks): {in_window[index]} signals")
+        print(f"    {reset} ({window_clock[reset]}): {in_window[index]} registers without reset")
     print(f"  not compared: {len(not_compared)} "
           f"({', '.join(f'{count} {group}' for group, count in sorted(skipped.items())) or 'none'})")
     for group, label, reason in not_compared:
         print(f"    {group} {label}: {reason}")
-    if not compared:
-        fail("nothing to compare")
-    if not counts["register"]:
-        fail("no gated register to compare")
+    if not counts["top output"] or not counts["lane port"] or not counts["register"]:
+        fail("no top output, lane port or register to compare")
 
     # Write the include of the lockstep bench
     def quote(text):
         return '"' + text.replace("\\", "\\\\").replace('"', '\\"') + '"'
 
+    def sampled(path, expression):
+        return f"$sampled({path}.{expression})"
+
     lines = [
-        "// Generated by scripts/lockstep_registers.py from the gated RTL and the reference copy",
+        f"// Generated by scripts/lockstep_registers.py from the RTL, the reference copy and {args.changes}",
         "",
-        "// Reference design on the bench's inputs",
+        "// Reference design on the bench's inputs and the second APB master",
         f"{reference_top} {args.reference_path} (",
         ",\n".join(connections),
         "  );",
@@ -443,32 +473,46 @@ def main():
         f"localparam int LOCKSTEP_SIGNALS = {len(compared)};",
         f"localparam int LOCKSTEP_TOP_OUTPUTS = {counts['top output']};",
         f"localparam int LOCKSTEP_LANE_PORTS = {counts['lane port']};",
-        f"localparam int LOCKSTEP_REGISTERS = {registers};",
-        f"localparam int LOCKSTEP_REGISTER_SIGNALS = {counts['register']};",
-        f"localparam int LOCKSTEP_ALIASED = {len(aliased)};",
-        f"localparam int LOCKSTEP_BANKS = {len(banks)};",
+        f"localparam int LOCKSTEP_MOVED = {len(moved)};",
+        f"localparam int LOCKSTEP_REGISTERS = {counts['register']};",
+        f"localparam int LOCKSTEP_WINDOWED = {windowed};",
+        f"localparam int LOCKSTEP_REPORTED = {reported};",
         f"localparam int LOCKSTEP_NOT_COMPARED = {len(not_compared)};",
         f"localparam int LOCKSTEP_WINDOWS = {len(windows)};",
+        f"localparam int LOCKSTEP_CHANGES = {len(moves) + len(units)};",
         "",
         "function automatic string signal_name(int index);",
         "  case (index)",
     ]
-    for index, (_, label, _, _) in enumerate(compared):
-        lines.append(f"    {index}: return {quote(label)};")
+    for entry in compared:
+        lines.append(f"    {entry['index']}: return {quote(entry['label'])};")
     lines += [
         "    default: return \"?\";",
         "  endcase",
         "endfunction",
         "",
-        "// Settle window of each register, or -1 for a port",
+        "// Settle window of each register without reset, or -1",
         "function automatic int signal_window(int index);",
         "  case (index)",
     ]
-    for index, (_, _, _, window) in enumerate(compared):
-        if window is not None:
-            lines.append(f"    {index}: return {window};")
+    for entry in registers:
+        if entry["window"] is not None:
+            lines.append(f"    {entry['index']}: return {entry['window']};")
     lines += [
         "    default: return -1;",
+        "  endcase",
+        "endfunction",
+        "",
+        "// Kind of each signal: port, register with reset, register without reset",
+        "// or register of a unit that is reported only",
+        "function automatic int signal_kind(int index);",
+        "  case (index)",
+    ]
+    for entry in registers:
+        kind = "REPORTED" if entry["unit"] is not None else "UNRESET" if entry["window"] is not None else "RESET"
+        lines.append(f"    {entry['index']}: return {kind};")
+    lines += [
+        "    default: return PORT;",
         "  endcase",
         "endfunction",
         "",
@@ -482,53 +526,98 @@ def main():
         "  endcase",
         "endfunction",
         "",
-        "// Reset of each window in the gated design, as sampled before the edge",
+        "// Reset of each window in the design, as sampled before the edge",
         "function automatic logic window_reset_n(int window);",
         "  case (window)",
     ]
     for index, reset in enumerate(windows):
-        lines.append(f"    {index}: return $sampled({args.bench_path}.{reset});")
+        lines.append(f"    {index}: return {sampled(args.bench_path, reset)};")
     lines += [
         "    default: return 1'bx;",
         "  endcase",
         "endfunction",
         "",
-        "// Count each window in rising edges of the clock of its banks",
+        "// Count each window in rising edges of its clock",
     ]
     for index, reset in enumerate(windows):
         lines.append(f"always @(posedge {args.bench_path}.{window_clock[reset]}) settle_edge({index});")
     lines += [
         "",
-        "// List the windows, the banks, the registers compared through another name",
-        "// and what is left out",
+        "// List the windows, the intended changes and what is left out",
         "function automatic void report_coverage();",
     ]
     for index, reset in enumerate(windows):
-        lines.append(f"  $display({quote(f'LOCKSTEP settle {reset} clock {window_clock[reset]} signals {in_window[index]}')});")
-    for gate, reset, counted, skipped_here in bank_lines:
-        lines.append(f"  $display({quote(f'LOCKSTEP bank {gate} window {reset} registers {counted} not_compared {skipped_here}')});")
-    for name, alias in aliased:
-        lines.append(f"  $display({quote(f'LOCKSTEP alias {name} compared as {alias}')});")
+        lines.append(f"  $display({quote(f'LOCKSTEP settle {reset} clock {window_clock[reset]} registers {in_window[index]}')});")
+    for move in moves:
+        text = (f"LOCKSTEP change port {move['pattern']} clock {move['clock']} cycles {move['cycles']} "
+                f"signals {len(move['signals'])}: {move['reason']}")
+        lines.append(f"  $display({quote(text)});")
+    for unit in units:
+        text = f"LOCKSTEP change unit {unit['pattern']} registers {len(unit['signals'])}: {unit['reason']}"
+        lines.append(f"  $display({quote(text)});")
+    for entry in moved:
+        text = (f"LOCKSTEP moved {entry['label']} clock {entry['clock']} cycles {entry['move']['cycles']} "
+                f"reset {entry['reset']}")
+        lines.append(f"  $display({quote(text)});")
     for group, label, reason in not_compared:
         lines.append(f"  $display({quote(f'LOCKSTEP not compared {group} {label}: {reason}')});")
     lines += [
         "endfunction",
         "",
-        "// Compare every signal as sampled before the edge, bit by bit where they differ",
+        "// Compare every signal in its own cycle as sampled before the edge, bit by",
+        "// bit where they differ",
         "function automatic void compare_signals(string clock_edge);",
     ]
-    for index, (_, _, expression, _) in enumerate(compared):
-        bench = f"$sampled({args.bench_path}.{expression})"
-        other = f"$sampled({args.reference_path}.{expression})"
-        lines.append(f"  if ({bench} !== {other})")
-        lines.append(f"    mismatch({index}, clock_edge, $sformatf(\"%b\", {bench}), $sformatf(\"%b\", {other}),")
-        lines.append(f"             $sformatf(\"%h\", {bench}), $sformatf(\"%h\", {other}));")
-    lines += ["endfunction", ""]
+    for entry in compared:
+        if "move" in entry:
+            continue
+        ours = sampled(args.bench_path, entry["expression"])
+        theirs = sampled(args.reference_path, entry["expression"])
+        lines.append(f"  if ({ours} !== {theirs})")
+        lines.append(f"    mismatch({entry['index']}, clock_edge, $sformatf(\"%b\", {ours}), $sformatf(\"%b\", {theirs}),")
+        lines.append(f"             $sformatf(\"%h\", {ours}), $sformatf(\"%h\", {theirs}));")
+    lines += [
+        "endfunction",
+        "",
+        "// Moved ports: signal index and cycles of each",
+        "function automatic int moved_signal(int move);",
+        "  case (move)",
+    ]
+    for number, entry in enumerate(moved):
+        lines.append(f"    {number}: return {entry['index']};")
+    lines += [
+        "    default: return -1;",
+        "  endcase",
+        "endfunction",
+        "",
+        "function automatic int moved_cycles(int move);",
+        "  case (move)",
+    ]
+    for number, entry in enumerate(moved):
+        lines.append(f"    {number}: return {entry['move']['cycles']};")
+    lines += [
+        "    default: return 0;",
+        "  endcase",
+        "endfunction",
+        "",
+        "// Compare each moved port at both edges of its own clock",
+    ]
+    for number, entry in enumerate(moved):
+        clock = f"{args.bench_path}.{entry['clock']}"
+        reset = sampled(args.bench_path, entry["reset"])
+        ours = sampled(args.bench_path, entry["expression"])
+        theirs = sampled(args.reference_path, entry["expression"])
+        for edge, word in (("posedge", "rise"), ("negedge", "fall")):
+            lines.append(f"always @({edge} {clock})")
+            lines.append(f"  moved_edge({number}, {quote(entry['clock'] + ' ' + word)}, {reset},")
+            lines.append(f"             $sformatf(\"%b\", {ours}), $sformatf(\"%b\", {theirs}),")
+            lines.append(f"             $sformatf(\"%h\", {ours}), $sformatf(\"%h\", {theirs}));")
+    lines.append("")
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as file:
         file.write("\n".join(lines))
-    print(f"PASS {NAME} {len(compared)} signals, {registers} registers in {len(banks)} banks, "
+    print(f"PASS {NAME} {len(compared)} signals ({len(moved)} moved ports, {reported} registers reported only), "
           f"{len(windows)} settle windows, {len(not_compared)} not compared, include {args.out}")
 
 
