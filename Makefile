@@ -306,9 +306,11 @@ images: doc/images/pcc_lane.png doc/images/tridymite_pcc.png
 # Checks for CI --------------------------------------------------------------
 
 # The lane through global placement, its floorplan check and its proof,
-# and the top through global placement with its floorplan check
+# and the top through global placement with its floorplan check. The early
+# sign-off checks run at both grades.
 ci: place_global-pcc_lane check-floorplan-pcc_lane check-floorplan-cases check-layout-log-case equivalence-pcc_lane \
-  early-pcc_lane early-tridymite_pcc check-floorplan-tridymite_pcc check-floorplan-top-case
+  early-pcc_lane early-tridymite_pcc early-pcc_lane_fast early-tridymite_pcc_fast \
+  check-floorplan-tridymite_pcc check-floorplan-top-case
 
 .PHONY: check-floorplan-pcc_lane check-floorplan-tridymite_pcc
 check-floorplan-pcc_lane: $(LANE)/3_place_global.odb
@@ -379,13 +381,21 @@ equivalence-pcc_lane: $(LANE_PROOF)/inputs/reference.v $(LANE_PROOF)/inputs/netl
 	@$(call equivalence,$(LANE_PROOF),job.yaml,proof.log) || { tail -12 $(LANE_PROOF)/proof.log; exit 1; }
 	tail -5 $(LANE_PROOF)/proof.log
 
-# Sign-off's early checks on each level's placed or synthesized design
-.PHONY: early-pcc_lane early-tridymite_pcc
+# Sign-off's early checks on each level's placed or synthesized design, at
+# each grade. The fast configurations read the design descriptions that
+# make grade-designs writes.
+.PHONY: early-pcc_lane early-tridymite_pcc early-pcc_lane_fast early-tridymite_pcc_fast
 early-pcc_lane: $(LANE)/3_place_global.def
 	signoff run signoff/pcc_lane.toml --early $<
 
 early-tridymite_pcc: $(FLOW)/tridymite_pcc/1_synth.v $(LANE_VIEWS)
 	signoff run signoff/tridymite_pcc.toml --early $<
+
+early-pcc_lane_fast: $(LANE)/3_place_global.def build/designs/pcc_lane_fast.json
+	signoff run signoff/pcc_lane_fast.toml --early $<
+
+early-tridymite_pcc_fast: $(FLOW)/tridymite_pcc/1_synth.v $(LANE_VIEWS) build/designs/tridymite_pcc_fast.json
+	signoff run signoff/tridymite_pcc_fast.toml --early $<
 
 # Measurements -----------------------------------------------------------------
 

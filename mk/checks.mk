@@ -9,10 +9,24 @@ CHECKS_GOALS := checks check-cases checks-inputs \
   check-scan check-scan-pcc_lane check-scan-tridymite_pcc check-scan-case \
   check-resets check-resets-pcc_lane check-resets-tridymite_pcc check-resets-cases \
   check-xstate check-xstate-case check-lane-clock check-lane-clock-case check-gate-xstate check-gate-xstate-case \
-  check-lockstep check-lockstep-case lockstep-sources \
+  check-lockstep check-lockstep-case lockstep-sources lockstep-reference \
   check-flat-timing check-flat-timing-case check-flat-timing-placed
 
 .PHONY: $(CHECKS_GOALS)
+
+# Speed grade of the checks that time or simulate the design. Their sessions
+# read it as PCC_GRADE and their simulations run at its clk_dsp period. Give
+# CHECK_GRADE=base on the command line, never PCC_GRADE, which the flow's
+# stamps hold.
+CHECK_GRADE ?= $(LAYOUT_GRADE)
+CHECK_PERIOD_base := 8.6805
+CHECK_PERIOD_fast := 7.7160
+ifeq ($(CHECK_PERIOD_$(CHECK_GRADE)),)
+$(error CHECK_GRADE is '$(CHECK_GRADE)', not base or fast)
+endif
+CHECK_PERIOD := $(CHECK_PERIOD_$(CHECK_GRADE))
+CHECK_OTHER_PERIOD := $(CHECK_PERIOD_$(if $(filter base,$(CHECK_GRADE)),fast,base))
+CHECKS_GRADE := $(CHECKS)/$(CHECK_GRADE)
 
 # Every layout session and simulation of these checks runs on three threads
 $(CHECKS_GOALS): THREADS := $(CHECKS_THREADS)
@@ -129,62 +143,92 @@ check-resets-cases: checks-inputs
 CHECKS_XSTATE_FRAMES ?= 600
 CHECKS_MONITORS := tb/pcc_xstate_monitor.sv tb/pcc_lane_clock_monitor.sv tb/pcc_checks_tb.sv
 
-# The workload bench with both monitors: file list, RTL, plusargs, log
+# The workload bench with both monitors, at the grade's period: file list,
+# RTL, plusargs, log
 define monitored_run
 @mkdir -p $(dir $(4))
 @{ echo -DFUNCTIONAL; for file in $(BENCH_MODELS) $(2) $(BENCH_SOURCES) $(CHECKS_MONITORS); do echo $$file; done; } > $(1)
-@echo "four-state run $(3), log $(4)"
-@status=0; timeout $(CHECKS_TIMEOUT) $(call simulate_bench,$(1),pcc_checks_tb,$(3) +period_ns=$(BENCH_PERIOD),$(4)) \
+@echo "four-state run $(3) at the $(CHECK_GRADE) grade, log $(4)"
+@status=0; timeout $(CHECKS_TIMEOUT) $(call simulate_bench,$(1),pcc_checks_tb,$(3) +period_ns=$(CHECK_PERIOD),$(4)) \
   || status=$$?; echo $$status > $(4).status
 endef
 
+# The bench must have run at the given clk_dsp period, and the pulse monitor
+# must hold every lane clock pulse to half of it less its 1 ps tolerance. A
+# plusarg that the bench dropped would leave the base period in force. As one
+# shell command: check name, log, period.
+run_period = bench=$$(sed -n 's/^BENCH test .*, clk_dsp \([0-9.]*\) ns,.*/\1/p' $(2) | head -1); \
+  half=$$(sed -n 's/^PULSE monitoring .*, half period \([0-9.]*\) ns, limit [0-9.]* ns$$/\1/p' $(2) | head -1); \
+  limit=$$(sed -n 's/^PULSE monitoring .*, half period [0-9.]* ns, limit \([0-9.]*\) ns$$/\1/p' $(2) | head -1); \
+  if awk -v period=$(3) -v bench="$$bench" -v half="$$half" -v limit="$$limit" 'BEGIN { \
+      exit !(bench != "" && half != "" && limit != "" && (bench - period) ^ 2 < 1e-8 && (half - period / 2) ^ 2 < 1e-8 \
+        && limit >= period / 2 - 0.0011 && limit <= period / 2) }'; then \
+    echo "PASS $(1) clk_dsp $$bench ns, lane clock pulses held to $$limit ns"; \
+  else \
+    echo "FAIL $(1) clk_dsp $${bench:-unknown} ns, pulses held to $${limit:-unknown} ns, expected $(3) ns and half of it, log $(2)"; \
+    exit 1; \
+  fi
+
 # No control output unknown after reset, the SRAMs starting unknown
 check-xstate:
-	$(call monitored_run,$(CHECKS)/xstate/run.f,$(BENCH_RTL),+test=workload +cases=tests/cases +xstate_frames=$(CHECKS_XSTATE_FRAMES),$(CHECKS)/xstate/workload.log)
-	@tclsh scripts/check_xstate.tcl $(CHECKS)/xstate/workload.log $$(cat $(CHECKS)/xstate/workload.log.status)
+	$(call monitored_run,$(CHECKS_GRADE)/xstate/run.f,$(BENCH_RTL),+test=workload +cases=tests/cases +xstate_frames=$(CHECKS_XSTATE_FRAMES),$(CHECKS_GRADE)/xstate/workload.log)
+	@tclsh scripts/check_xstate.tcl $(CHECKS_GRADE)/xstate/workload.log $$(cat $(CHECKS_GRADE)/xstate/workload.log.status)
+	@$(call run_period,xstate_period,$(CHECKS_GRADE)/xstate/workload.log,$(CHECK_PERIOD))
 
 # The check must fail on a run whose resets are never asserted at a clock edge
 check-xstate-case:
-	$(call monitored_run,$(CHECKS)/cases/xstate.f,$(BENCH_RTL),+test=xstate_no_reset +cases=tests/cases +xstate_frames=$(CHECKS_XSTATE_FRAMES),$(CHECKS)/cases/xstate.log)
-	@if tclsh scripts/check_xstate.tcl $(CHECKS)/cases/xstate.log $$(cat $(CHECKS)/cases/xstate.log.status) \
-	  > $(CHECKS)/cases/xstate.verdict; then \
-	  cat $(CHECKS)/cases/xstate.verdict; echo "FAIL check_xstate_case the check passed a run without reset"; exit 1; \
+	$(call monitored_run,$(CHECKS_GRADE)/cases/xstate.f,$(BENCH_RTL),+test=xstate_no_reset +cases=tests/cases +xstate_frames=$(CHECKS_XSTATE_FRAMES),$(CHECKS_GRADE)/cases/xstate.log)
+	@if tclsh scripts/check_xstate.tcl $(CHECKS_GRADE)/cases/xstate.log $$(cat $(CHECKS_GRADE)/cases/xstate.log.status) \
+	  > $(CHECKS_GRADE)/cases/xstate.verdict; then \
+	  cat $(CHECKS_GRADE)/cases/xstate.verdict; echo "FAIL check_xstate_case the check passed a run without reset"; exit 1; \
 	fi
-	@tail -1 $(CHECKS)/cases/xstate.verdict
-	@grep -q '^FAIL xstate_after_reset .*out_valid unknown' $(CHECKS)/cases/xstate.verdict \
+	@tail -1 $(CHECKS_GRADE)/cases/xstate.verdict
+	@grep -q '^FAIL xstate_after_reset .*out_valid unknown' $(CHECKS_GRADE)/cases/xstate.verdict \
 	  || { echo "FAIL check_xstate_case the check failed for another reason"; exit 1; }
 	@echo "PASS check_xstate_case the check failed the run without reset"
 
-# Every lane clock pulse at least half a clk_dsp period, over the whole workload
+# Every lane clock pulse at least half the grade's clk_dsp period, over the
+# whole workload
 check-lane-clock:
-	$(call monitored_run,$(CHECKS)/lane_clock/run.f,$(BENCH_RTL),+test=workload +cases=tests/cases,$(CHECKS)/lane_clock/workload.log)
-	@tclsh scripts/check_lane_clock.tcl $(CHECKS)/lane_clock/workload.log $$(cat $(CHECKS)/lane_clock/workload.log.status)
+	$(call monitored_run,$(CHECKS_GRADE)/lane_clock/run.f,$(BENCH_RTL),+test=workload +cases=tests/cases,$(CHECKS_GRADE)/lane_clock/workload.log)
+	@tclsh scripts/check_lane_clock.tcl $(CHECKS_GRADE)/lane_clock/workload.log $$(cat $(CHECKS_GRADE)/lane_clock/workload.log.status)
+	@$(call run_period,lane_clock_period,$(CHECKS_GRADE)/lane_clock/workload.log,$(CHECK_PERIOD))
 
-# The check must fail with a lane clock gate that has no latch
+# The check must fail with a lane clock gate that has no latch, and the period
+# check must fail on that run when it is judged at the other grade's period
 check-lane-clock-case:
-	$(call monitored_run,$(CHECKS)/cases/lane_clock.f,$(filter-out rtl/pcc_clock_gate.sv,$(BENCH_RTL)) tests/cases/lane_clock_gate_and.sv,+test=workload +cases=tests/cases,$(CHECKS)/cases/lane_clock.log)
-	@if tclsh scripts/check_lane_clock.tcl $(CHECKS)/cases/lane_clock.log $$(cat $(CHECKS)/cases/lane_clock.log.status) \
-	  > $(CHECKS)/cases/lane_clock.verdict; then \
-	  cat $(CHECKS)/cases/lane_clock.verdict; echo "FAIL check_lane_clock_case the check passed a gate without latch"; exit 1; \
+	$(call monitored_run,$(CHECKS_GRADE)/cases/lane_clock.f,$(filter-out rtl/pcc_clock_gate.sv,$(BENCH_RTL)) tests/cases/lane_clock_gate_and.sv,+test=workload +cases=tests/cases,$(CHECKS_GRADE)/cases/lane_clock.log)
+	@if tclsh scripts/check_lane_clock.tcl $(CHECKS_GRADE)/cases/lane_clock.log $$(cat $(CHECKS_GRADE)/cases/lane_clock.log.status) \
+	  > $(CHECKS_GRADE)/cases/lane_clock.verdict; then \
+	  cat $(CHECKS_GRADE)/cases/lane_clock.verdict; echo "FAIL check_lane_clock_case the check passed a gate without latch"; exit 1; \
 	fi
-	@tail -1 $(CHECKS)/cases/lane_clock.verdict
-	@grep -q '^FAIL lane_clock_pulses .*pulses under' $(CHECKS)/cases/lane_clock.verdict \
+	@tail -1 $(CHECKS_GRADE)/cases/lane_clock.verdict
+	@grep -q '^FAIL lane_clock_pulses .*pulses under' $(CHECKS_GRADE)/cases/lane_clock.verdict \
 	  || { echo "FAIL check_lane_clock_case the check failed for another reason"; exit 1; }
 	@echo "PASS check_lane_clock_case the check failed the gate without latch"
+	@echo "period check of that run against $(CHECK_OTHER_PERIOD) ns"
+	@if ( $(call run_period,lane_clock_period_case,$(CHECKS_GRADE)/cases/lane_clock.log,$(CHECK_OTHER_PERIOD)) ) \
+	  > $(CHECKS_GRADE)/cases/lane_clock_period.verdict; then \
+	  cat $(CHECKS_GRADE)/cases/lane_clock_period.verdict; echo "FAIL check_lane_clock_case the period check passed a run at $(CHECK_PERIOD) ns"; exit 1; \
+	fi
+	@cat $(CHECKS_GRADE)/cases/lane_clock_period.verdict
+	@grep -Eq '^FAIL lane_clock_period_case clk_dsp [0-9.]+ ns, pulses held to [0-9.]+ ns, expected $(CHECK_OTHER_PERIOD) ns' $(CHECKS_GRADE)/cases/lane_clock_period.verdict \
+	  || { echo "FAIL check_lane_clock_case the period check failed for another reason"; exit 1; }
+	@echo "PASS check_lane_clock_case the period check failed the run at the other grade's period"
 
 # Clock gate outputs from each clock's first fall ---------------------------
 
-GATE_XSTATE := $(CHECKS)/gate_xstate
+GATE_XSTATE := $(CHECKS_GRADE)/gate_xstate
 GATE_XSTATE_SOURCES := tb/pcc_gate_xstate_monitor.sv tb/pcc_gate_start_tb.sv
 
-# The workload bench with a monitor bound into every clock gate: file list,
-# RTL, clock start level (low or high), log
+# The workload bench with a monitor bound into every clock gate, at the
+# grade's period: file list, RTL, clock start level (low or high), log
 define gate_start_run
 @mkdir -p $(dir $(4))
 @{ echo -DFUNCTIONAL; for file in $(BENCH_MODELS) $(2) $(BENCH_SOURCES) $(CHECKS_MONITORS) $(GATE_XSTATE_SOURCES); do echo $$file; done; } > $(1)
-@echo "four-state run with clocks starting $(3), log $(4)"
+@echo "four-state run with clocks starting $(3) at the $(CHECK_GRADE) grade, log $(4)"
 @started=$$(date +%s); status=0; \
-  timeout $(CHECKS_TIMEOUT) $(call simulate_bench,$(1),pcc_gate_start_tb,+test=workload +cases=tests/cases +xstate_frames=$(CHECKS_XSTATE_FRAMES) +clocks_start=$(3) +period_ns=$(BENCH_PERIOD),$(4)) \
+  timeout $(CHECKS_TIMEOUT) $(call simulate_bench,$(1),pcc_gate_start_tb,+test=workload +cases=tests/cases +xstate_frames=$(CHECKS_XSTATE_FRAMES) +clocks_start=$(3) +period_ns=$(CHECK_PERIOD),$(4)) \
   || status=$$?; echo $$status > $(4).status; echo "  exit $$status after $$(( $$(date +%s) - started )) s"
 endef
 
@@ -197,9 +241,10 @@ check-gate-xstate:
 	  log=$(GATE_XSTATE)/$$start.log; \
 	  tclsh scripts/check_gate_xstate.tcl $$log $$(cat $$log.status) $$start || failed=$$((failed + 1)); \
 	  tclsh scripts/check_xstate.tcl $$log $$(cat $$log.status) || failed=$$((failed + 1)); \
+	  ( $(call run_period,gate_xstate_period_$$start,$$log,$(CHECK_PERIOD)) ) || failed=$$((failed + 1)); \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "FAIL check_gate_xstate $$failed of 4 verdicts failed"; exit 1; fi; \
-	echo "PASS check_gate_xstate both start levels"
+	if [ $$failed -ne 0 ]; then echo "FAIL check_gate_xstate $$failed of 6 verdicts failed"; exit 1; fi; \
+	echo "PASS check_gate_xstate both start levels at the $(CHECK_GRADE) grade"
 
 # The check must fail at both start levels on one lane gate whose enable is
 # unknown in reset. The register gates of that lane fail with it, since
@@ -219,92 +264,109 @@ check-gate-xstate-case:
 	done
 	@echo "PASS check_gate_xstate_case the check failed the unknown enable at both start levels"
 
-# Lockstep runs against the ungated RTL ---------------------------------------
+# Lockstep runs against release 1.2's RTL ------------------------------------
 
-# Release 1.2 must keep the function of the RTL at this commit, which has the
-# reference-loss bit and no register gates
+# Release 1.3 must keep the function of release 1.2, whose RTL was frozen at
+# commit 7ce143d and released unchanged at this commit
 LOCKSTEP := $(CHECKS)/lockstep
-LOCKSTEP_COMMIT ?= 7e913eb
-LOCKSTEP_INCLUDE := $(LOCKSTEP)/include/pcc_lockstep_signals.svh
+LOCKSTEP_COMMIT ?= dfa9a51
+LOCKSTEP_CHANGES ?= tb/pcc_lockstep_changes.txt
 LOCKSTEP_CASE_RUN ?= ref_lost
 
-# Renamed copy of the reference and the comparison list from both designs
-lockstep-sources:
+# Renamed copy of the reference
+lockstep-reference:
 	@mkdir -p $(LOCKSTEP)
 	@python3 scripts/lockstep_reference.py --commit $(LOCKSTEP_COMMIT) --out $(LOCKSTEP)/reference
-	@echo "comparison list, log $(LOCKSTEP)/registers.log"
-	@python3 scripts/lockstep_registers.py --gated-files $(BENCH_RTL) --reference-list $(LOCKSTEP)/reference/files.f \
-	  --liberty $(CELL_LIB_slow) $(SRAM_LIB_slow) --work $(LOCKSTEP)/elaborate --out $(LOCKSTEP_INCLUDE) \
-	  > $(LOCKSTEP)/registers.log 2>&1 || { tail -5 $(LOCKSTEP)/registers.log; exit 1; }
-	@grep -E '^(  [a-z0-9]|PASS|FAIL)' $(LOCKSTEP)/registers.log
 
-# File list of both designs and the lockstep bench: list, gated RTL, more sources
-lockstep_list = { echo -DFUNCTIONAL; echo +incdir+$(LOCKSTEP)/include; \
-  for file in $(BENCH_MODELS) $(2) $$(cat $(LOCKSTEP)/reference/files.f) $(BENCH_SOURCES) tb/pcc_lockstep_tb.sv $(3); do \
+# Comparison list from both designs and a table of changes, as one shell
+# command: table, output folder
+lockstep_signals = mkdir -p $(2); echo "comparison list with $(1), log $(2)/signals.log"; \
+  python3 scripts/lockstep_registers.py --design-files $(BENCH_RTL) --reference-list $(LOCKSTEP)/reference/files.f \
+    --changes $(1) --liberty $(CELL_LIB_slow) $(SRAM_LIB_slow) --work $(LOCKSTEP)/elaborate \
+    --out $(2)/include/pcc_lockstep_signals.svh > $(2)/signals.log 2>&1 || { tail -5 $(2)/signals.log; exit 1; }; \
+  grep -E '^(  [a-z0-9]|    (port|unit) |PASS|FAIL)' $(2)/signals.log
+
+lockstep-sources: lockstep-reference
+	@$(call lockstep_signals,$(LOCKSTEP_CHANGES),$(LOCKSTEP))
+
+# File list of both designs and the lockstep bench: list, include folder,
+# RTL, more sources
+lockstep_list = { echo -DFUNCTIONAL; echo +incdir+$(2)/include; \
+  for file in $(BENCH_MODELS) $(3) $$(cat $(LOCKSTEP)/reference/files.f) $(BENCH_SOURCES) tb/pcc_lockstep_tb.sv $(4); do \
   echo $$file; done; } > $(1)
 
 # One run, as one shell command that leaves its status beside the log: list,
 # top, test, log, more plusargs
 lockstep_run = echo "lockstep run $(3)$(if $(5), $(5)), log $(4)"; started=$$(date +%s); status=0; \
-  timeout $(CHECKS_TIMEOUT) $(call simulate_bench,$(1),$(2),+test=$(3) +cases=$(BENCH_CASES) +period_ns=$(BENCH_PERIOD) $(5),$(4)) \
+  timeout $(CHECKS_TIMEOUT) $(call simulate_bench,$(1),$(2),+test=$(3) +cases=$(BENCH_CASES) +period_ns=$(BENCH_PERIOD) \
+    +lockstep_reference=$$(cat $(LOCKSTEP)/reference/commit) $(5),$(4)) \
   || status=$$?; echo $$status > $(4).status; echo "  exit $$status after $$(( $$(date +%s) - started )) s"
 
 # Every run of the bench, each judged alone
 check-lockstep: lockstep-sources
-	@$(call lockstep_list,$(LOCKSTEP)/run.f,$(BENCH_RTL))
+	@$(call lockstep_list,$(LOCKSTEP)/run.f,$(LOCKSTEP),$(BENCH_RTL))
 	@failed=0; \
 	for test in $(BENCH_TESTS); do \
 	  log=$(LOCKSTEP)/$$test.log; \
 	  $(call lockstep_run,$(LOCKSTEP)/run.f,pcc_lockstep_tb,$$test,$$log); \
 	  tclsh scripts/check_lockstep.tcl $$log $$(cat $$log.status) $$test > $$log.verdict || failed=$$((failed + 1)); \
-	  grep -E '^(PASS|FAIL) ' $$log.verdict || echo "FAIL lockstep_$$test no verdict, see $$log.verdict"; \
+	  grep -E '^(  change|  apb|PASS|FAIL) ' $$log.verdict || echo "FAIL lockstep_$$test no verdict, see $$log.verdict"; \
 	done; \
 	if [ $$failed -ne 0 ]; then \
 	  echo "FAIL check_lockstep $$failed of $(words $(BENCH_TESTS)) runs failed, differing signals in $(LOCKSTEP)/*.log.verdict"; exit 1; \
 	fi; \
 	echo "PASS check_lockstep all $(words $(BENCH_TESTS)) runs"
 
-# One planted run of the settle window case: plant, expected verdict, pattern
-# of the verdict's line for the planted signal, what that line shows
-lockstep_plant = log=$(LOCKSTEP)/plant_$(1).log; \
-  $(call lockstep_run,$(LOCKSTEP)/plant.f,pcc_lockstep_plant_tb,$(LOCKSTEP_CASE_RUN),$$log,+plant=$(1)); \
+# One planted run, judged as one shell command: name, include folder, case
+# bench file, its top, plusargs, expected verdict, pattern of the verdict's
+# line that shows the plant, what that line shows
+lockstep_case = log=$(LOCKSTEP)/cases/$(1).log; mkdir -p $(LOCKSTEP)/cases; \
+  $(call lockstep_list,$(LOCKSTEP)/cases/$(1).f,$(2),$(BENCH_RTL),$(3)); \
+  $(call lockstep_run,$(LOCKSTEP)/cases/$(1).f,$(4),$(LOCKSTEP_CASE_RUN),$$log,$(5)); \
   tclsh scripts/check_lockstep.tcl $$log $$(cat $$log.status) $(LOCKSTEP_CASE_RUN) > $$log.verdict || true; \
   grep -E '^(PASS|FAIL) ' $$log.verdict || true; \
-  if ! grep -q '^CASE $(1): .* released at' $$log; then \
+  if ! grep -q '^CASE ' $$log; then \
     echo "FAIL check_lockstep_case the $(1) plant was never applied, log $$log"; exit 1; \
   fi; \
-  if ! grep -q '^$(2) lockstep_$(LOCKSTEP_CASE_RUN) ' $$log.verdict; then \
-    echo "FAIL check_lockstep_case the $(1) plant did not give $(2), see $$log.verdict"; exit 1; \
+  if ! grep -q '^$(6) lockstep_$(LOCKSTEP_CASE_RUN) ' $$log.verdict; then \
+    echo "FAIL check_lockstep_case the $(1) plant did not give $(6), see $$log.verdict"; exit 1; \
   fi; \
-  if ! grep -qE '$(3)' $$log.verdict; then \
-    echo "FAIL check_lockstep_case the verdict of the $(1) plant does not show $(4), see $$log.verdict"; exit 1; \
+  if ! grep -qE '$(7)' $$log.verdict; then \
+    echo "FAIL check_lockstep_case the verdict of the $(1) plant does not show $(8), see $$log.verdict"; exit 1; \
   fi; \
-  echo "  $(1) plant: $(2) as expected, with $(4)"
+  echo "  $(1): $(6) as expected, with $(8)"
 
-# The check must fail on one lane 2 Farrow gate that also opens in the fourth
-# cycle after each start, and name the register that the gate loads. Planted
-# differences in lane 2 must pass inside a settle window and fail outside it,
-# an unknown in the reference alone must pass, and a port must fail even
-# inside a window.
+LOCKSTEP_SETTLE := tests/cases/lockstep_settle_window.sv
+LOCKSTEP_MOVED := tests/cases/lockstep_moved_port.sv
+LOCKSTEP_APB := tests/cases/lockstep_apb.sv
+
+# The check must fail on an extra register load, on planted differences by
+# their place, on a lane port moved without an entry or with a wrong one, on
+# wrong APB data or PSLVERR and on an access that one side never completes.
+# It must pass a difference inside a settle window, a port moved by its
+# entry in either direction and an APB read that completes a cycle late on
+# either side.
 check-lockstep-case: lockstep-sources
-	@$(call lockstep_list,$(LOCKSTEP)/case.f,$(BENCH_RTL),tests/cases/lockstep_extra_load.sv)
-	@$(call lockstep_run,$(LOCKSTEP)/case.f,pcc_lockstep_fault_tb,$(LOCKSTEP_CASE_RUN),$(LOCKSTEP)/case.log)
-	@if tclsh scripts/check_lockstep.tcl $(LOCKSTEP)/case.log $$(cat $(LOCKSTEP)/case.log.status) $(LOCKSTEP_CASE_RUN) \
-	  > $(LOCKSTEP)/case.verdict; then \
-	  cat $(LOCKSTEP)/case.verdict; echo "FAIL check_lockstep_case the check passed the extra load"; exit 1; \
-	fi
-	@grep -E '^FAIL ' $(LOCKSTEP)/case.verdict
-	@grep -q '^FAIL lockstep_$(LOCKSTEP_CASE_RUN) [0-9]* failing differences' $(LOCKSTEP)/case.verdict \
-	  || { echo "FAIL check_lockstep_case the check failed for another reason"; exit 1; }
-	@grep -E '^  u_lane2\.u_farrow\.g_part\[[01]\]\.x_m1 window u_lane2\.rst_n value [0-9]+/[1-9][0-9]* .* failing [1-9]' $(LOCKSTEP)/case.verdict \
-	  || { echo "FAIL check_lockstep_case x_m1 of the lane 2 Farrow resampler does not fail outside its window"; exit 1; }
-	@echo "  extra load: FAIL as expected, with x_m1 of the lane 2 Farrow resampler failing outside its window"
-	@$(call lockstep_list,$(LOCKSTEP)/plant.f,$(BENCH_RTL),tests/cases/lockstep_settle_window.sv)
-	@$(call lockstep_plant,inside,PASS,^  u_lane2\.state_drift window u_lane2\.rst_n value [1-9][0-9]*/0 gated_unknown [1-9][0-9]*/0 .* not failing$$,value and gated unknown differences inside the window only)
-	@$(call lockstep_plant,outside,FAIL,^  u_lane2\.state_drift window u_lane2\.rst_n value 0/[1-9][0-9]* gated_unknown 0/[1-9][0-9]* .* failing [1-9],value and gated unknown differences outside the window that fail)
-	@$(call lockstep_plant,reference,PASS,^  u_lane2\.state_drift window u_lane2\.rst_n value 0/0 gated_unknown 0/0 reference_unknown 0/[1-9][0-9]*.* not failing$$,reference unknowns outside the window that do not fail)
-	@$(call lockstep_plant,port,FAIL,^  u_lane2\.stat_idle window port value 0/[1-9][0-9]* .* failing [1-9],a lane port that fails inside the reset)
-	@echo "PASS check_lockstep_case the check failed the extra load of u_lane2.u_farrow x_m1 and judged the four planted differences by their window"
+	@$(call lockstep_signals,tests/cases/lockstep_move_right.txt,$(LOCKSTEP)/cases/move_right)
+	@$(call lockstep_signals,tests/cases/lockstep_move_wrong.txt,$(LOCKSTEP)/cases/move_wrong)
+	@$(call lockstep_signals,tests/cases/lockstep_move_early.txt,$(LOCKSTEP)/cases/move_early)
+	@$(call lockstep_signals,tests/cases/lockstep_apb_moves.txt,$(LOCKSTEP)/cases/apb_moves)
+	@$(call lockstep_case,extra_load,$(LOCKSTEP),tests/cases/lockstep_extra_load.sv,pcc_lockstep_fault_tb,,FAIL,^  u_lane2\.u_farrow\.g_part\[[01]\]\.x_m1 window u_lane2\.rst_n value [1-9][0-9]*/[0-9]+ .* failing [1-9],x_m1 of the lane 2 Farrow resampler failing outside its window)
+	@$(call lockstep_case,inside,$(LOCKSTEP),$(LOCKSTEP_SETTLE),pcc_lockstep_plant_tb,+plant=inside,PASS,^  u_lane2\.state_drift window u_lane2\.rst_n value 0/[1-9][0-9]* design_unknown 0/[1-9][0-9]* .* not failing$$,value and unknown differences of a register without reset inside its window only)
+	@$(call lockstep_case,outside,$(LOCKSTEP),$(LOCKSTEP_SETTLE),pcc_lockstep_plant_tb,+plant=outside,FAIL,^  u_lane2\.state_drift window u_lane2\.rst_n value [1-9][0-9]*/0 design_unknown [1-9][0-9]*/0 .* failing [1-9],value and unknown differences outside the window that fail)
+	@$(call lockstep_case,reference,$(LOCKSTEP),$(LOCKSTEP_SETTLE),pcc_lockstep_plant_tb,+plant=reference,FAIL,^  u_lane2\.state_drift window u_lane2\.rst_n value 0/0 design_unknown 0/0 reference_unknown [1-9][0-9]*/0.* failing [1-9],unknowns of the reference alone outside the window that fail)
+	@$(call lockstep_case,reset,$(LOCKSTEP),$(LOCKSTEP_SETTLE),pcc_lockstep_plant_tb,+plant=reset,FAIL,^  u_lane2\.state_valid window reset value [1-9][0-9]*/0 .* failing [1-9],a register with reset that fails inside the window)
+	@$(call lockstep_case,port,$(LOCKSTEP),$(LOCKSTEP_SETTLE),pcc_lockstep_plant_tb,+plant=port,FAIL,^  u_lane2\.stat_idle window port value [1-9][0-9]*/0 .* failing [1-9],a lane port that fails inside the reset)
+	@$(call lockstep_case,late_valid,$(LOCKSTEP),$(LOCKSTEP_MOVED),pcc_lockstep_moved_tb,+plant=late_valid,FAIL,^  u_lane1\.out_valid window port value [1-9][0-9]*/0 .* failing [1-9],lane 1 out_valid moved a cycle without an entry)
+	@$(call lockstep_case,move_wrong,$(LOCKSTEP)/cases/move_wrong,$(LOCKSTEP_MOVED),pcc_lockstep_moved_tb,+plant=late_mu,FAIL,^  u_lane1\.cfg_mu window port value [1-9][0-9]*/0 .* failing [1-9],lane 1 cfg_mu moved one cycle and entered as two)
+	@$(call lockstep_case,move_right,$(LOCKSTEP)/cases/move_right,$(LOCKSTEP_MOVED),pcc_lockstep_moved_tb,+plant=late_mu,PASS,^  moved u_lane1\.cfg_mu \+1 u_lane1\.clk_lane cycles: [1-9][0-9]* edges compared.* 0 differing$$,lane 1 cfg_mu compared one cycle late)
+	@$(call lockstep_case,move_early,$(LOCKSTEP)/cases/move_early,$(LOCKSTEP_MOVED),pcc_lockstep_moved_tb,+plant=early_mu,PASS,^  moved u_lane1\.cfg_mu -1 u_lane1\.clk_lane cycles: [1-9][0-9]* edges compared.* 0 differing$$,lane 1 cfg_mu compared one cycle early)
+	@$(call lockstep_case,read_data,$(LOCKSTEP),$(LOCKSTEP_APB),pcc_lockstep_apb_tb,+plant=read_data,FAIL,^FAIL lockstep_$(LOCKSTEP_CASE_RUN) 1 APB accesses differ in address. data or PSLVERR,a read whose data differs)
+	@$(call lockstep_case,read_error,$(LOCKSTEP),$(LOCKSTEP_APB),pcc_lockstep_apb_tb,+plant=read_error,FAIL,^    mismatch access [0-9]+: design rd .* slverr 1 at .* reference rd .* slverr 0 at ,a read whose PSLVERR differs)
+	@$(call lockstep_case,missing,$(LOCKSTEP),$(LOCKSTEP_APB),pcc_lockstep_apb_tb,+plant=missing,FAIL,APB accesses completed on one side only: 1 in the design. 0 in the reference,an access that the reference never completes)
+	@$(call lockstep_case,late_design,$(LOCKSTEP)/cases/apb_moves,$(LOCKSTEP_APB),pcc_lockstep_apb_tb,+plant=late_design,PASS,^  apb [0-9]+ accesses compared .* 0 differing. 1 in another pclk cycle. largest move 1 cycles$$,a read that the design completes a pclk cycle late)
+	@$(call lockstep_case,late_reference,$(LOCKSTEP)/cases/apb_moves,$(LOCKSTEP_APB),pcc_lockstep_apb_tb,+plant=late_reference,PASS,^  apb [0-9]+ accesses compared .* 0 differing. 1 in another pclk cycle. largest move -1 cycles$$,a read that the reference completes a pclk cycle late)
+	@echo "PASS check_lockstep_case the check failed all 10 planted faults and passed the 5 allowed differences"
 
 # Flat timing across the hierarchy ------------------------------------------
 
@@ -315,15 +377,16 @@ CHECKS_ROUTED_tridymite_pcc ?= build/signoff/tridymite_pcc
 CHECKS_MODES := func shift
 CHECKS_CORNERS := slow fast
 
-# One session a mode and corner: output folder, lane netlist, top netlist,
-# lane SPEF, top SPEF (CORNER stands for the corner), tree built (1 or 0)
+# One session a mode and corner at the grade of the checks: output folder,
+# lane netlist, top netlist, lane SPEF, top SPEF (CORNER stands for the
+# corner), tree built (1 or 0)
 define flat_timing
 	@mkdir -p $(1)
 	@failed=0; summary=""; \
 	for mode in $(CHECKS_MODES); do \
 	  for corner in $(CHECKS_CORNERS); do \
-	    echo "flat timing, $$mode mode, $$corner corner, log $(1)/$${mode}_$$corner.log"; \
-	    export CHECK_LOG=$(1)/$${mode}_$$corner.log CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=constraints/tridymite_pcc_$$mode.sdc \
+	    echo "flat timing, $$mode mode, $$corner corner, $(CHECK_GRADE) grade, log $(1)/$${mode}_$$corner.log"; \
+	    export PCC_GRADE=$(CHECK_GRADE) CHECK_LOG=$(1)/$${mode}_$$corner.log CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=constraints/tridymite_pcc_$$mode.sdc \
 	      CHECK_LANE_NETLIST=$(2) CHECK_TOP_NETLIST=$(3) CHECK_LANE_SPEF="$(subst CORNER,$$corner,$(4))" \
 	      CHECK_TOP_SPEF="$(subst CORNER,$$corner,$(5))" CHECK_PROPAGATED=$(6) CHECK_ESTIMATED=$(7) \
 	      CHECK_REPORT=$(1)/$${mode}_$$corner.paths; \
@@ -338,41 +401,48 @@ define flat_timing
 	    summary="$$summary $${mode}_$$corner:$${figures:-none}"; \
 	  done; \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "FAIL flat_timing $$failed of 4 sessions failed:$$summary"; exit 1; fi; \
-	echo "PASS flat_timing$$summary"
+	if [ $$failed -ne 0 ]; then echo "FAIL flat_timing at the $(CHECK_GRADE) grade, $$failed of 4 sessions failed:$$summary"; exit 1; fi; \
+	echo "PASS flat_timing at the $(CHECK_GRADE) grade:$$summary"
 endef
 
 # The routed levels, which must exist
 check-flat-timing:
-	$(call flat_timing,$(CHECKS)/flat_timing,$(CHECKS_ROUTED_pcc_lane)/layout/final.v,$(CHECKS_ROUTED_tridymite_pcc)/layout/final.v,$(CHECKS_ROUTED_pcc_lane)/parasitics/CORNER*.spef,$(CHECKS_ROUTED_tridymite_pcc)/parasitics/CORNER*.spef,1,0)
+	$(call flat_timing,$(CHECKS_GRADE)/flat_timing,$(CHECKS_ROUTED_pcc_lane)/layout/final.v,$(CHECKS_ROUTED_tridymite_pcc)/layout/final.v,$(CHECKS_ROUTED_pcc_lane)/parasitics/CORNER*.spef,$(CHECKS_ROUTED_tridymite_pcc)/parasitics/CORNER*.spef,1,0)
 
-# The check must fail when clk_dsp is 1.5 ns shorter than the specification's
-# period, on the same routed data, in one session
+# The check must fail when clk_dsp is 1.5 ns shorter than the grade's period,
+# on the same routed data, in one session. The report must show the lane
+# clocks captured at the cut period.
+CHECKS_CUT := $(CHECKS_GRADE)/cases/flat_timing
+
 check-flat-timing-case:
-	@mkdir -p $(CHECKS)/cases/flat_timing
-	@sed -e 's/^create_clock -name clk_dsp -period 8.6805 /create_clock -name clk_dsp -period 7.1805 /' \
-	  constraints/tridymite_pcc_func.sdc > $(CHECKS)/cases/flat_timing/cut_period.sdc
-	@grep -q -- '-period 7.1805 ' $(CHECKS)/cases/flat_timing/cut_period.sdc \
+	@mkdir -p $(CHECKS_CUT)
+	@sed -e 's/^create_clock -name clk_dsp -period \$$dsp_period /create_clock -name clk_dsp -period [expr {$$dsp_period - 1.5}] /' \
+	  constraints/tridymite_pcc_func.sdc > $(CHECKS_CUT)/cut_period.sdc
+	@grep -qF 'create_clock -name clk_dsp -period [expr {$$dsp_period - 1.5}] ' $(CHECKS_CUT)/cut_period.sdc \
 	  || { echo "FAIL check_flat_timing_case the period was not cut"; exit 1; }
-	@echo "flat timing with clk_dsp cut to 7.1805 ns, log $(CHECKS)/cases/flat_timing/func_slow.log"
-	@export CHECK_LOG=$(CHECKS)/cases/flat_timing/func_slow.log CHECK_MODE=func CHECK_CORNER=slow \
-	  CHECK_SDC=$(CHECKS)/cases/flat_timing/cut_period.sdc \
+	@cut=$$(awk 'BEGIN { printf "%.4f", $(CHECK_PERIOD) - 1.5 }'); \
+	echo "flat timing with clk_dsp cut to $$cut ns at the $(CHECK_GRADE) grade, log $(CHECKS_CUT)/func_slow.log"; \
+	export PCC_GRADE=$(CHECK_GRADE) CHECK_LOG=$(CHECKS_CUT)/func_slow.log CHECK_MODE=func CHECK_CORNER=slow \
+	  CHECK_SDC=$(CHECKS_CUT)/cut_period.sdc \
 	  CHECK_LANE_NETLIST=$(CHECKS_ROUTED_pcc_lane)/layout/final.v CHECK_TOP_NETLIST=$(CHECKS_ROUTED_tridymite_pcc)/layout/final.v \
 	  CHECK_LANE_SPEF="$(CHECKS_ROUTED_pcc_lane)/parasitics/slow*.spef" \
 	  CHECK_TOP_SPEF="$(CHECKS_ROUTED_tridymite_pcc)/parasitics/slow*.spef" CHECK_PROPAGATED=1 CHECK_ESTIMATED=0 \
-	  CHECK_REPORT=$(CHECKS)/cases/flat_timing/func_slow.paths; \
+	  CHECK_REPORT=$(CHECKS_CUT)/func_slow.paths; \
 	if timeout $(CHECKS_TIMEOUT) bash -c '$(call layout_run,scripts/flat_timing.tcl,$$CHECK_LOG)'; then \
 	  grep -E '^(PASS|FAIL) ' $$CHECK_LOG | tail -1; echo "FAIL check_flat_timing_case the check passed a cut period"; exit 1; \
 	fi; \
 	grep -E '^FAIL flat_timing_func_slow ' $$CHECK_LOG | tail -1; \
 	grep -q '^FAIL flat_timing_func_slow negative slack' $$CHECK_LOG \
-	  || { echo "FAIL check_flat_timing_case the check failed for another reason"; exit 1; }
-	@echo "PASS check_flat_timing_case the check failed the cut period"
+	  || { echo "FAIL check_flat_timing_case the check failed for another reason"; exit 1; }; \
+	edge=$$(printf '%.2f' $$cut); \
+	grep -Eq "^ +$$edge +$$edge +clock clk_lane[0-3] \(rise edge\)" $$CHECK_REPORT \
+	  || { echo "FAIL check_flat_timing_case no lane clock captured at $$edge ns in $$CHECK_REPORT"; exit 1; }
+	@echo "PASS check_flat_timing_case the check failed the cut period at the $(CHECK_GRADE) grade"
 
 # The script's mechanics on the placed levels, with parasitics estimated from
 # placement and ideal clocks. Its slack is no sign-off figure.
 CHECKS_PLACED_STAGE ?= 4_place
-CHECKS_PLACED := $(CHECKS)/flat_placed
+CHECKS_PLACED := $(CHECKS_GRADE)/flat_placed
 
 check-flat-timing-placed:
 	@mkdir -p $(CHECKS_PLACED)

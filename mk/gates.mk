@@ -1,6 +1,6 @@
 # Loop broadcast of the routed top and clock gate timing of both levels
 
-GATES := build/checks/gates
+GATES := $(CHECKS_GRADE)/gates
 GATES_THREADS := 4
 GATES_TIMEOUT ?= 900
 # Sign-off's copy of the routed top, with the parasitics and netlist that it
@@ -21,16 +21,16 @@ $(GATES_GOALS): private THREADS := $(GATES_THREADS)
 
 # Loop broadcast --------------------------------------------------------------
 
-# One session at the slow corner: output name, case file or nothing. Leaves
-# the session's exit status in status.
-broadcast_session = export CHECK_LOG=$(1).log CHECK_REPORT=$(1).txt CHECK_CASE=$(2) \
+# One session at the slow corner and the grade of the checks: output name,
+# case file or nothing. Leaves the session's exit status in status.
+broadcast_session = export PCC_GRADE=$(CHECK_GRADE) CHECK_LOG=$(1).log CHECK_REPORT=$(1).txt CHECK_CASE=$(2) \
   CHECK_DATABASE=$(GATES_DATABASE) FLOW_LANE_VIEWS=$(GATES_LANE_VIEWS) CHECK_SDC=constraints/tridymite_pcc_func.sdc \
   CHECK_SPEF=$(GATES_ROUTED)/parasitics/slow_1p08V_125C.spef; \
   status=0; timeout $(GATES_TIMEOUT) bash -c '$(call layout_run,scripts/broadcast_paths.tcl,$$CHECK_LOG)' || status=$$?
 
 broadcast-paths:
 	@mkdir -p $(GATES)
-	@echo "loop broadcast into each lane, log $(GATES)/broadcast_paths.log"
+	@echo "loop broadcast into each lane at the $(CHECK_GRADE) grade, log $(GATES)/broadcast_paths.log"
 	@$(call broadcast_session,$(GATES)/broadcast_paths,); \
 	grep -E '^(die |loop |register file |lane |u_lane)' $(GATES)/broadcast_paths.log || true; \
 	$(call checks_verdict,broadcast_paths,$(GATES)/broadcast_paths.log,status)
@@ -38,7 +38,7 @@ broadcast-paths:
 # The script must fail when one lane's loop inputs carry no timed path
 broadcast-paths-case:
 	@mkdir -p $(GATES)/cases
-	@echo "loop broadcast with lane 2's inputs untimed, log $(GATES)/cases/broadcast_paths.log"
+	@echo "loop broadcast with lane 2's inputs untimed at the $(CHECK_GRADE) grade, log $(GATES)/cases/broadcast_paths.log"
 	@$(call broadcast_session,$(GATES)/cases/broadcast_paths,tests/cases/broadcast_lane2_cut.sdc); \
 	if [ $$status -eq 0 ]; then \
 	  echo "FAIL broadcast_paths_case the script passed a lane without broadcast paths"; exit 1; \
@@ -46,7 +46,7 @@ broadcast-paths-case:
 	grep -E '^FAIL broadcast_paths ' $(GATES)/cases/broadcast_paths.log | tail -1; \
 	grep -q '^FAIL broadcast_paths no broadcast path into u_lane2$$' $(GATES)/cases/broadcast_paths.log \
 	  || { echo "FAIL broadcast_paths_case the script failed for another reason"; exit 1; }
-	@echo "PASS broadcast_paths_case the script failed the untimed lane"
+	@echo "PASS broadcast_paths_case the script failed the untimed lane at the $(CHECK_GRADE) grade"
 
 # Clock gates -----------------------------------------------------------------
 
@@ -57,14 +57,15 @@ GATES_LANE_ROUTED ?= build/signoff/pcc_lane
 # Level of the case that picks its gate by query (pcc_lane or tridymite_pcc)
 GATES_CASE_LEVEL ?= pcc_lane
 
-# One session of one level, mode and corner, as sign-off times it: output
-# name, level, mode, corner, case file or nothing. The top reads the lane
-# views of the corner. Leaves the session's exit status in status.
+# One session of one level, mode and corner at the grade of the checks, as
+# sign-off times it: output name, level, mode, corner, case file or nothing.
+# The top reads the lane views of the corner. Leaves the session's exit
+# status in status.
 gate_session = case $(2) in \
     pcc_lane) routed=$(GATES_LANE_ROUTED); views="";; \
     *) routed=$(GATES_ROUTED); views="$(GATES_LANE_VIEWS)/pcc_lane_$(4).lib";; \
   esac; \
-  export CHECK_LOG=$(1).log CHECK_REPORT=$(1).txt CHECK_LEVEL=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_CASE=$(5) \
+  export PCC_GRADE=$(CHECK_GRADE) CHECK_LOG=$(1).log CHECK_REPORT=$(1).txt CHECK_LEVEL=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_CASE=$(5) \
     CHECK_NETLIST=$$routed/layout/final.v CHECK_SPEF="$$routed/parasitics/$(4)*.spef" \
     CHECK_SDC=constraints/$(2)_$(3).sdc CHECK_VIEWS="$$views"; \
   status=0; timeout $(GATES_TIMEOUT) bash -c '$(call layout_run,scripts/gate_slack.tcl,$$CHECK_LOG)' || status=$$?
@@ -78,7 +79,7 @@ gate-slack:
 	  for mode in $(GATES_MODES); do \
 	    for corner in $(GATES_CORNERS); do \
 	      check=gate_slack_$${level}_$${mode}_$$corner; \
-	      echo "clock gate enable checks of $$level, $$mode mode, $$corner corner, log $(GATES)/$$check.log"; \
+	      echo "clock gate enable checks of $$level, $$mode mode, $$corner corner, $(CHECK_GRADE) grade, log $(GATES)/$$check.log"; \
 	      $(call gate_session,$(GATES)/$$check,$${level},$${mode},$${corner},); \
 	      grep -E '^unit ' $(GATES)/$$check.log || true; \
 	      verdict=$$(grep -E "^(PASS|FAIL) $$check( |\$$)" $(GATES)/$$check.log | tail -1 || true); \
@@ -92,8 +93,8 @@ gate-slack:
 	  done; \
 	done; \
 	sessions=$$(( $(words $(GATES_LEVELS)) * $(words $(GATES_MODES)) * $(words $(GATES_CORNERS)) )); \
-	if [ $$failed -ne 0 ]; then echo "FAIL gate_slack $$failed of $$sessions sessions failed:$$summary"; exit 1; fi; \
-	echo "PASS gate_slack$$summary"
+	if [ $$failed -ne 0 ]; then echo "FAIL gate_slack at the $(CHECK_GRADE) grade, $$failed of $$sessions sessions failed:$$summary"; exit 1; fi; \
+	echo "PASS gate_slack at the $(CHECK_GRADE) grade:$$summary"
 
 # The script must fail when an enable arrives too late for its gate: lane 2's
 # gate at the top, and the first gate that the query finds at the case level.
@@ -135,7 +136,7 @@ gate-slack-case:
 	  echo "FAIL gate_slack_case the script failed the clock used as data for another reason"; failed=1; \
 	fi; \
 	if [ $$failed -ne 0 ]; then exit 1; fi; \
-	echo "PASS gate_slack_case the script failed both late enables and the clock used as data"
+	echo "PASS gate_slack_case the script failed both late enables and the clock used as data at the $(CHECK_GRADE) grade"
 
 # Leave the project's default goal to the main makefile
 ifneq ($(filter $(.DEFAULT_GOAL),$(GATES_GOALS)),)

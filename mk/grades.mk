@@ -55,3 +55,25 @@ timing-classes:
 reset-trees: private THREADS := 4
 reset-trees:
 	@$(call grade_sessions,scripts/reset_trees.tcl,build/checks/reset_trees)
+
+# Project checks at both grades ---------------------------------------------
+
+# The checks that time the routed levels with the functional constraints or
+# simulate at the clk_dsp period, and their planted cases. Each grade runs in
+# a make of its own, which keeps going past a failure so that every verdict
+# is printed. Output goes to build/checks/GRADE/.
+GRADE_CHECKS := check-xstate check-lane-clock check-gate-xstate check-flat-timing check-views broadcast-paths gate-slack
+GRADE_CASES := check-xstate-case check-lane-clock-case check-gate-xstate-case check-flat-timing-case check-views-case \
+  broadcast-paths-case gate-slack-case
+
+.PHONY: checks-grades
+checks-grades:
+	@failed=""; \
+	for grade in $(GRADES); do \
+	  echo "checks at the $$grade grade"; \
+	  started=$$(date +%s); \
+	  $(MAKE) --no-print-directory -k CHECK_GRADE=$$grade $(GRADE_CHECKS) $(GRADE_CASES) || failed="$$failed $$grade"; \
+	  echo "checks at the $$grade grade took $$(( $$(date +%s) - started )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL checks_grades at the grades:$$failed"; exit 1; fi; \
+	echo "PASS checks_grades at the grades $(GRADES)"

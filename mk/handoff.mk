@@ -21,7 +21,7 @@ HANDOFF_TOP_SPEFS := $(addprefix $(CURDIR)/,$(TOP_SPEFS))
 HANDOFF_OPTIMISM := 0.001
 HANDOFF_PESSIMISM := 0.015
 
-.PHONY: handoff handoff-pcc_lane handoff-tridymite_pcc check-handoff-cases
+.PHONY: handoff handoff-pcc_lane handoff-tridymite_pcc check-handoff-cases check-handoff-grade
 
 # File names of a level's views: folder, level
 handoff_files = $(1)/$(2).odb $(1)/$(2).gds $(1)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib) \
@@ -41,7 +41,7 @@ handoff-tridymite_pcc: $(HANDOFF_TOP_FILES)
 
 # Every session of the hand-off runs on its own thread count. Private keeps it
 # from the prerequisites.
-$(HANDOFF_LANE_FILES) $(HANDOFF_TOP_FILES) check-handoff-cases: private THREADS := $(HANDOFF_THREADS)
+$(HANDOFF_LANE_FILES) $(HANDOFF_TOP_FILES) check-handoff-cases check-handoff-grade: private THREADS := $(HANDOFF_THREADS)
 
 # Settings of a session: level, routed folder, hand-off folder
 handoff_session = export FLOW_LEVEL=$(1) FLOW_DIR=$(2) FLOW_HANDOFF=$(3) FLOW_LANE_VIEWS=$(HANDOFF_LANE) \
@@ -176,6 +176,19 @@ $(HANDOFF_TOP)/compare.passed: $(ROUTED_TOP)/6_final.odb $(HANDOFF_TOP_SPEFS) $(
 	@$(call handoff_compare,tridymite_pcc,$(TOP),$(HANDOFF_TOP),$(HANDOFF_TOP)/logs,$(HANDOFF_CORNERS))
 	@touch $@
 
+# The views are written once, at the layout grade, and must hold at the
+# other grade too. This compares them with the routed levels at the grade of
+# the checks, with logs in the checks' folder of that grade.
+HANDOFF_GRADE := $(CHECKS_GRADE)/handoff
+
+check-handoff-grade: $(filter-out %/compare.passed,$(HANDOFF_LANE_FILES) $(HANDOFF_TOP_FILES))
+	@export PCC_GRADE=$(CHECK_GRADE); failed=0; \
+	( $(call handoff_compare,pcc_lane,$(LANE),$(HANDOFF_LANE),$(HANDOFF_GRADE)/pcc_lane,$(HANDOFF_CORNERS)) ) || failed=1; \
+	( $(call handoff_compare,tridymite_pcc,$(TOP),$(HANDOFF_TOP),$(HANDOFF_GRADE)/tridymite_pcc,$(HANDOFF_CORNERS)) ) \
+	  || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "FAIL check_handoff_grade the views differ from the routed levels at the $(CHECK_GRADE) grade"; exit 1; fi; \
+	echo "PASS check_handoff_grade the views agree with the routed levels at the $(CHECK_GRADE) grade"
+
 # The comparison must fail on the top's abstract with lane0_in_valid moved to
 # the east edge, and on the slow timing view given as the fast one
 HANDOFF_CASES := $(HANDOFF)/cases
@@ -201,6 +214,6 @@ check-handoff-cases: $(HANDOFF_TOP_FILES)
 	@echo "PASS check_handoff_cases the comparison failed the moved pin and the slow view at the fast corner"
 
 # Leave the project's default goal to the main makefile
-ifneq ($(filter $(.DEFAULT_GOAL),handoff handoff-pcc_lane handoff-tridymite_pcc check-handoff-cases),)
+ifneq ($(filter $(.DEFAULT_GOAL),handoff handoff-pcc_lane handoff-tridymite_pcc check-handoff-cases check-handoff-grade),)
 .DEFAULT_GOAL :=
 endif

@@ -1,6 +1,7 @@
 # Parasitics and timing views against sign-off
 
 VIEWS_CHECKS := $(CHECKS)/views
+VIEWS_GRADE := $(CHECKS_GRADE)/views
 VIEWS_CORNERS := slow fast
 VIEWS_MODES := func shift
 
@@ -50,16 +51,16 @@ check-parasitics-case:
 	  fi
 	@echo "PASS check_parasitics_case the comparison failed a changed capacitance"
 
-# One session a kind, mode and corner: the top over the lanes' view, which
-# writes its constraints with the port budgets resolved, then flat over the
-# routed lanes with those constraints. Output folder, lane view pattern
-# (CORNER stands for the corner), modes, corners.
+# One session a kind, mode and corner at the grade of the checks: the top
+# over the lanes' view, which writes its constraints with the port budgets
+# resolved, then flat over the routed lanes with those constraints. Output
+# folder, lane view pattern (CORNER stands for the corner), modes, corners.
 define view_timing
 	@mkdir -p $(1)
 	@failed=0; \
 	for mode in $(3); do \
 	  for corner in $(4); do \
-	    export CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_RESOLVED_SDC=$(1)/$${mode}_$$corner.sdc \
+	    export PCC_GRADE=$(CHECK_GRADE) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_RESOLVED_SDC=$(1)/$${mode}_$$corner.sdc \
 	      CHECK_TOP_NETLIST=$(CHECKS_ROUTED_tridymite_pcc)/layout/final.v \
 	      CHECK_TOP_SPEF="$(CHECKS_ROUTED_tridymite_pcc)/parasitics/$${corner}_*.spef" \
 	      CHECK_LANE_NETLIST=$(CHECKS_ROUTED_pcc_lane)/layout/final.v \
@@ -68,7 +69,7 @@ define view_timing
 	    for kind in view flat; do \
 	      if [ $$kind = view ]; then sdc=constraints/tridymite_pcc_$$mode.sdc; else sdc=$$CHECK_RESOLVED_SDC; fi; \
 	      log=$(1)/$${kind}_$${mode}_$$corner.log; \
-	      echo "$$kind timing, $$mode mode, $$corner corner, log $$log"; \
+	      echo "$$kind timing, $$mode mode, $$corner corner, $(CHECK_GRADE) grade, log $$log"; \
 	      status=0; CHECK_KIND=$$kind CHECK_SDC=$$sdc CHECK_OUT=$(1)/$${kind}_$${mode}_$$corner.tsv \
 	        timeout $(CHECKS_TIMEOUT) bash -c '$(call layout_run,scripts/view_timing.tcl,'$$log')' || status=$$?; \
 	      verdict=$$(grep -E "^(PASS|FAIL) view_timing_$${kind}_$${mode}_$$corner( |\$$)" $$log | tail -1 || true); \
@@ -86,12 +87,12 @@ define view_timing
 	    if [ $$status -ne 0 ] || [ "$${verdict%% *}" != PASS ]; then failed=$$((failed + 1)); fi; \
 	  done; \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "FAIL view_agreement $$failed sessions or comparisons failed"; exit 1; fi; \
-	echo "PASS view_agreement every mode and corner within $(VIEWS_TOLERANCE_PS) ps"
+	if [ $$failed -ne 0 ]; then echo "FAIL view_agreement at the $(CHECK_GRADE) grade, $$failed sessions or comparisons failed"; exit 1; fi; \
+	echo "PASS view_agreement at the $(CHECK_GRADE) grade, every mode and corner within $(VIEWS_TOLERANCE_PS) ps"
 endef
 
 # The lanes' views that the top was built and signed off against
-VIEWS_OUT ?= $(VIEWS_CHECKS)
+VIEWS_OUT ?= $(VIEWS_GRADE)
 VIEWS_LANE ?= $(LANE)/abstract/pcc_lane_CORNER.lib
 VIEWS_LANE_LEF ?= $(LANE)/abstract/pcc_lane.lef
 .PHONY: view-timing
@@ -101,13 +102,13 @@ view-timing:
 
 # The comparison must fail on the slow view given as the fast one
 check-views-case:
-	@if $(MAKE) --no-print-directory view-timing VIEWS_OUT=$(VIEWS_CHECKS)/cases VIEWS_LANE=$(LANE)/abstract/pcc_lane_slow.lib \
-	  VIEWS_MODES=func VIEWS_CORNERS=fast; then \
+	@if $(MAKE) --no-print-directory view-timing CHECK_GRADE=$(CHECK_GRADE) VIEWS_OUT=$(VIEWS_GRADE)/cases \
+	  VIEWS_LANE=$(LANE)/abstract/pcc_lane_slow.lib VIEWS_MODES=func VIEWS_CORNERS=fast; then \
 	  echo "FAIL check_views_case the comparison passed the slow view at the fast corner"; exit 1; \
 	fi
-	@grep -q '^FAIL view_agreement_func_fast .*differ by more than' $(VIEWS_CHECKS)/cases/agreement_func_fast.txt \
+	@grep -q '^FAIL view_agreement_func_fast .*differ by more than' $(VIEWS_GRADE)/cases/agreement_func_fast.txt \
 	  || { echo "FAIL check_views_case the comparison failed the slow view for another reason"; exit 1; }
-	@echo "PASS check_views_case the comparison failed the slow view at the fast corner"
+	@echo "PASS check_views_case the comparison failed the slow view at the fast corner at the $(CHECK_GRADE) grade"
 
 # Leave the project's default goal to the main makefile
 ifneq ($(filter $(.DEFAULT_GOAL),check-parasitics check-parasitics-case check-views check-views-case view-timing),)
