@@ -5,7 +5,7 @@
 # Design descriptions of the fast grade, which the fast sign-off reads
 GRADE_DESIGNS := build/designs/pcc_lane_fast.json build/designs/tridymite_pcc_fast.json
 
-build/designs/%_fast.json: designs/%.json scripts/grade_design.py
+build/designs/%_fast.json: designs/%.json scripts/grade_design.py $(wildcard tests/cases/fast/*/events.txt)
 	@mkdir -p $(@D)
 	@python3 scripts/grade_design.py $< $@
 

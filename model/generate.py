@@ -11,6 +11,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from pcc_model import (COMMAND_RESET, COMMAND_RESTART, COMMAND_STOP, LANES, SYNC_STAGES, Faults,
                        ModelError, address, check_taps, package_taps)
+import scenario
 from scenario import (ARRIVAL_NS, LANE_RESET_PHASES, PCLK_NS, PCLK_OFFSET_NS, PERIOD_NS, Run,
                       ScenarioError)
 
@@ -759,6 +760,13 @@ def restart_figures(run):
     return max(latencies), min(counts)
 
 
+def set_period(period_ns):
+    """Time every run with another clk_dsp period, for the fast speed grade."""
+    global PERIOD_NS
+    PERIOD_NS = period_ns
+    scenario.PERIOD_NS = period_ns
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
@@ -766,6 +774,8 @@ def main():
     parser.add_argument("--no-variants", action="store_true",
                         help="skip the check that uncertain access times do not change results")
     parser.add_argument("--taps", type=int, help="taps per lane (default: TAPS in rtl/pcc_pkg.sv)")
+    parser.add_argument("--period", type=float,
+                        help="clk_dsp period in ns (default: the base grade's, from model/scenario.py)")
     parser.add_argument("--fault", action="append", default=[],
                         help="write the runs with a deliberate model fault, to see the testbench fail")
     arguments = parser.parse_args()
@@ -776,6 +786,10 @@ def main():
         parser.error(str(error))
     if arguments.fault and pathlib.Path(arguments.out).resolve() == ROOT / "tests" / "cases":
         parser.error("runs with a fault never go to tests/cases; give --out")
+    if arguments.period is not None:
+        if pathlib.Path(arguments.out).resolve() == ROOT / "tests" / "cases":
+            parser.error("runs at another period never go to tests/cases itself; give --out")
+        set_period(arguments.period)
     names = arguments.runs or list(RUNS)
     for name in names:
         if name not in RUNS:
@@ -784,6 +798,7 @@ def main():
     total = time.time()
     source = "the command line" if arguments.taps is not None else "rtl/pcc_pkg.sv"
     print(f"generate: TAPS = {taps}, from {source}", flush=True)
+    print(f"generate: clk_dsp period {PERIOD_NS} ns", flush=True)
     for fault in arguments.fault:
         print(f"generate: deliberate fault {fault}", flush=True)
     for name in names:

@@ -8,6 +8,8 @@ from pcc_model import (FRAME_CYCLES, LANES, MASK32, SYNC_STAGES, Faults, PccMode
 from stimulus import Echo, Transmit, gain
 
 PERIOD_NS = 8.6805
+# The base grade's period, which the runs in tests/cases itself are timed at
+BASE_PERIOD_NS = 8.6805
 PCLK_NS = 20.0
 PCLK_OFFSET_NS = 3.1
 EDGE_TOLERANCE_NS = 0.0005
@@ -771,7 +773,8 @@ class Run:
 
     def settings_line(self):
         faults = [name for name, value in vars(self.faults or Faults()).items() if value]
-        return f"TAPS = {self.taps}" + "".join(f", deliberate fault {name}" for name in faults)
+        period = "" if PERIOD_NS == BASE_PERIOD_NS else f", clk_dsp period {PERIOD_NS} ns"
+        return f"TAPS = {self.taps}{period}" + "".join(f", deliberate fault {name}" for name in faults)
 
     def write_outputs(self, path, words, header):
         with open(path, "w") as handle:

@@ -2,6 +2,7 @@
 """Fast-grade copy of a level's design description."""
 
 import json
+import pathlib
 import sys
 
 # Clock periods of the fast grade, in ns
@@ -11,6 +12,9 @@ FAST_PERIODS = {
     "clk_ref": 23.148,
     "pclk": 20.0,
 }
+
+# Stimulus and expected results timed at the fast period
+FAST_CASES = "tests/cases/fast"
 
 source, target = sys.argv[1], sys.argv[2]
 with open(source) as handle:
@@ -24,6 +28,20 @@ for clock in design["clocks"]:
     clock["period_ns"] = FAST_PERIODS[port]
     clock["target_ns"] = FAST_PERIODS[port]
     print(f"grade_design: {port} at {FAST_PERIODS[port]} ns")
+
+# Run the bench on the runs that the model times at the fast period, from
+# tests/cases/fast. A run that the model could not time there is left out.
+kept = []
+for plusargs in design["bench"]["plusargs"]:
+    test = plusargs.split()[0].split("=", 1)[1]
+    if (pathlib.Path(FAST_CASES) / test / "events.txt").is_file():
+        kept.append(f"{plusargs} +cases={FAST_CASES}")
+    else:
+        print(f"grade_design: no run {test} in {FAST_CASES}, left out of the fast bench")
+if not kept:
+    sys.exit(f"grade_design: no run in {FAST_CASES}")
+design["bench"]["plusargs"] = kept
+print(f"grade_design: {len(kept)} runs from {FAST_CASES}")
 
 with open(target, "w") as handle:
     json.dump(design, handle, indent=2)
