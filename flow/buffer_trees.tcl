@@ -1,17 +1,17 @@
-# Buffer trees on reset and scan enable nets
+# Buffer trees on reset, scan enable and test mode nets
 
 # Global placement strings buffers in series on nets of thousands of loads,
 # one chain of rebuffer cells each driving a few flops and the next. These
 # procs take such a net back to its root driver and build a balanced tree on
 # it, at most tree_fanout loads a buffer, by halving the loads by place, with
-# larger buffers on the longer upper levels. The tree's buffers, and its nets
-# up to tree_kept_span um across, are kept from later repair, which would size
-# them down and string them into chains again where the reset paths have
-# slack. The root net and longer nets stay free, so that repair may put
-# repeaters on their wires.
+# larger buffers on the longer upper levels. A branch longer than
+# tree_repeater_span um gets repeaters along its route. Every buffer, repeater
+# and net of the tree is then kept from later repair, which would size them
+# down and string them into chains again where the reset paths have slack.
 
 set tree_fanout 8
-set tree_kept_span 400.0
+set tree_repeater_span 350.0
+set tree_repeater sg13g2_buf_8
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_inverter sg13g2_inv_8
 
@@ -116,6 +116,57 @@ proc split_by_place {points} {
   return [concat [split_by_place [lrange $sorted 0 $half-1]] [split_by_place [lrange $sorted $half end]]]
 }
 
+# Repeaters from a net's driver to each load farther than tree_repeater_span,
+# placed along the route, x first. Returns the cells and nets added.
+proc add_repeaters {net tag} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set span [expr {round($::tree_repeater_span * $units)}]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} { return {} }
+  lassign [pin_point $driver] from_x from_y
+  set added {}
+  set index 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [pin_point $load] to_x to_y
+    set dx [expr {$to_x - $from_x}]
+    set dy [expr {$to_y - $from_y}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set count [expr {($length - 1) / $span}]
+    if {$count < 1} continue
+    set source $net
+    for {set step 1} {$step <= $count} {incr step} {
+      # Point at step spans along the route, first along x, then along y
+      set along [expr {$step * $length / ($count + 1)}]
+      if {$along <= abs($dx)} {
+        set x [expr {$from_x + ($dx < 0 ? -$along : $along)}]
+        set y $from_y
+      } else {
+        set x $to_x
+        set rest [expr {$along - abs($dx)}]
+        set y [expr {$from_y + ($dy < 0 ? -$rest : $rest)}]
+      }
+      set name "${tag}_${index}_$step"
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::tree_repeater] $name]
+      set branch [odb::dbNet_create $block "${name}_net"]
+      [$repeater findITerm A] connect $source
+      [$repeater findITerm X] connect $branch
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus PLACED
+      lappend added $repeater $branch
+      set source $branch
+    }
+    $load disconnect
+    $load connect $source
+    incr index
+  }
+  return $added
+}
+
 # Rebuild the tree of one net from its loads upwards. Loads behind an odd
 # number of inverters get a tree of their own behind one inverter at the root.
 proc build_buffer_tree {net tag} {
@@ -142,12 +193,14 @@ proc build_buffer_tree {net tag} {
   set added 0
   set depth 0
   set kept {}
+  set tree_nets {}
   dict for {parity pins} $sides {
     if {![llength $pins]} continue
     set source $net
     if {$parity} {
       set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::tree_inverter] "${tag}_invert"]
       set source [odb::dbNet_create $block "${tag}_invert_net"]
+      lappend tree_nets $source
       [$inverter findITerm A] connect $net
       [$inverter findITerm Y] connect $source
       lassign [pin_point [lindex $pins 0]] x y
@@ -186,7 +239,8 @@ proc build_buffer_tree {net tag} {
         [$buffer findITerm A] connect $source
         [$buffer findITerm X] connect $branch
         lappend kept $buffer
-        if {[point_span $group] <= $::tree_kept_span} { lappend kept $branch }
+        lappend kept $branch
+        lappend tree_nets $branch
         lappend next [list [$buffer findITerm A] $x $y]
         incr index
         incr added
@@ -194,8 +248,8 @@ proc build_buffer_tree {net tag} {
       set points $next
       incr level
     }
-    # One buffer at the middle of the top level, so that the root net, which
-    # repair may buffer, is one wire and the tree below it stays whole
+    # One buffer at the middle of the top level, so that the root net is one
+    # wire from the root driver
     if {[llength $points] > 1} {
       set name "${tag}_${parity}_level${level}"
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::tree_buffers end]] $name]
@@ -214,25 +268,45 @@ proc build_buffer_tree {net tag} {
       [$buffer findITerm A] connect $source
       [$buffer findITerm X] connect $branch
       lappend kept $buffer
-      if {[point_span $points] <= $::tree_kept_span} { lappend kept $branch }
+      lappend kept $branch
+      lappend tree_nets $branch
       incr added
       incr level
     }
     set depth [expr {max($depth, $level)}]
   }
+  # Repeaters on long branches, the root net among them
+  set repeated 0
+  set net_index 0
+  foreach tree_net [concat [list $net] $tree_nets] {
+    foreach {repeater branch} [add_repeaters $tree_net "${tag}_repeat$net_index"] {
+      lappend kept $repeater $branch
+      incr repeated
+    }
+    incr net_index
+  }
+  # The root net is kept too where a cell drives it; a port's net is left to
+  # the port buffer
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend kept $net }
+  }
   foreach object $kept {
     $object setDoNotTouch 1
   }
-  puts "buffer tree on [$net getName]: [llength $loads] loads, $removed repeaters removed, $added added, $depth levels"
+  puts "buffer tree on [$net getName]: [llength $loads] loads, $removed repeaters removed, $added added, $repeated on long branches, $depth levels"
   return $depth
 }
 
-# Every reset root and the scan enable port
+# Every reset root and the scan and test mode ports
 proc build_buffer_trees {} {
   set block [ord::get_db_block]
   set nets [reset_roots]
-  set enable [[$block findBTerm scan_en] getNet]
-  if {$enable ne "NULL" && $enable ni $nets} { lappend nets $enable }
+  foreach port {scan_en test_mode} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} continue
+    set enable [$bterm getNet]
+    if {$enable ne "NULL" && $enable ni $nets} { lappend nets $enable }
+  }
   set index 0
   foreach net $nets {
     build_buffer_tree $net "fanout_tree$index"

@@ -11,6 +11,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # that global placement left
 build_buffer_trees
 
+# Registers that the level places itself
+if {[llength [info procs place_level_registers]]} {
+  place_level_registers
+}
+
 # A buffer at every port, then slew, load and fanout with some margin
 buffer_ports
 keep_port_buffers

@@ -27,3 +27,18 @@ $root setPlacementStatus PLACED
 puts [format "clk_lane root %s at %.2f %.2f um, pin at %.2f %.2f um" [$root getName] $x $y \
   [expr {double([$pin_box xMin]) / $units}] [expr {double([$pin_box yMin]) / $units}]]
 report_clock_latency
+
+# Late clock of the window SRAM's read register. One delay cell between the
+# leaf and the register's clock pins, on each leaf net that clocks it.
+set delayed 0
+set by_net [dict create]
+foreach register [get_cells $read_register_pattern] {
+  set clock_pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
+  dict lappend by_net [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+}
+dict for {net pins} $by_net {
+  insert_buffer -load_pins $pins -buffer_cell $read_register_delay_cell -net_name read_register_clock
+  incr delayed [llength $pins]
+}
+if {!$delayed} { flow_fail "no read register matches $read_register_pattern" }
+puts "read register: $delayed clock pins on [dict size $by_net] leaf nets behind $read_register_delay_cell"

@@ -63,8 +63,19 @@ set cts_max_skew 0.15
 set cts_setup_margin 0.05
 set hold_margin 0.1
 
+# Read register of the window SRAM: placed under the macro's read data pins,
+# and clocked late against the macro's clock pin through one delay cell, so
+# that the SRAM's 6.9 ns read at the slow corner keeps some of the next
+# stage's slack
+set read_register_pattern u_refwin.u_window.rd_data*
+set read_data_pins B_DOUT
+set read_register_delay_cell sg13g2_buf_2
+
 # Routing: global route adjustments by layer, antenna repair and fill
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+# Metal2 keeps 60% for pin access. At 65% one gcell edge in the LMS products,
+# which repair at the fast grade fills with rebuffers, overflowed after the
+# route stage's repair although the router reported free tracks there.
+set route_adjustments {Metal2 0.6 Metal3 0.5 Metal4-TopMetal1 0.15}
 set route_setup_margin 0.0
 set route_congestion_iterations 200
 set block_edge_overflow 0
@@ -72,3 +83,29 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set block_antenna_diodes 0
+
+# Put each bit of the read register under its data pin, two rows below the
+# macro's pin-side halo, before repair and legalisation
+proc place_level_registers {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set macro [lindex [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $::window_sram ? $inst : [continue]}
+  }] 0]
+  if {$macro eq ""} { flow_fail "no $::window_sram in the lane" }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set placed 0
+  foreach register [get_cells $::read_register_pattern] {
+    set inst [$block findInst [get_full_name $register]]
+    if {![regexp {\[(\d+)\]} [get_full_name $register] -> bit]} { flow_fail "no bit in [get_full_name $register]" }
+    set pin [$macro findITerm "$::read_data_pins\[$bit\]"]
+    if {$pin eq "NULL"} { flow_fail "no pin $::read_data_pins\[$bit\] on the window SRAM" }
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[[$macro getBBox] yMin] - round($::sram_halo_y * $units) - 2 * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr placed
+  }
+  puts "read register: $placed bits under their data pins"
+}
