@@ -281,6 +281,36 @@ proc protect_block_pins {diode} {
   puts "antenna diodes at block pins: $added"
 }
 
+# One diode beside each signal input of every SRAM, just outside the macro
+# on the side of the pin
+proc protect_sram_pins {diode} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $diode]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set added 0
+  foreach sram [instances_of RM_IHPSG13_*] {
+    set box [$sram getBBox]
+    foreach iterm [$sram getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+      set y [expr {[$pin yMin] < $middle ? [$box yMin] - $row_height : [$box yMax]}]
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      set inst [odb::dbInst_create $block $master "sram_antenna_guard_$added"]
+      [$inst findITerm A] connect $net
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      $net setDoNotTouch $kept
+      incr added
+    }
+  }
+  puts "antenna diodes at SRAM inputs: $added"
+}
+
 # Die, core and utilization of cells and macros
 proc report_utilization {report} {
   set block [ord::get_db_block]

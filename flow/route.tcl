@@ -16,6 +16,15 @@ if {$block_antenna_diodes} {
   global_connect
 }
 
+# Diodes beside the SRAMs' inputs where the level asks for them. Sign-off's
+# antenna check found Metal2 ratios up to 247 against 200 at the top's power
+# SRAMs' address pins, which the router's own check passed.
+if {[info exists sram_antenna_diodes] && $sram_antenna_diodes} {
+  protect_sram_pins $antenna_diode
+  detailed_placement
+  global_connect
+}
+
 # Global route, with each level's share of the layers' tracks held back
 foreach {layers share} $route_adjustments {
   set_global_routing_layer_adjustment $layers $share

@@ -101,6 +101,7 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set block_antenna_diodes 1
+set sram_antenna_diodes 1
 
 # Lane clock gates, placed this far east of each lane's clk_lane pin, just
 # beyond the thinned band along the lane's edge
