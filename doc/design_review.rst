@@ -11,9 +11,11 @@ one, C1 to C3 from a review of the first signed-off layout, F1 to F9 from
 the review of the floorplan that replaced it, which had only the requirements
 and the new floorplan chapter, H1 to H7 from a reading of release 1.0 as
 chip integration would take it, with one clean release run of its sign-off,
-P1 to P4 from the review of the release 1.2 power recovery plan, and G1 to
+P1 to P4 from the review of the release 1.2 power recovery plan, G1 to
 G6 from a second review of that plan, which had only the requirements, the
-plan and this specification's section on register clock gating. A run named here is a testbench run (``+test=NAME``, data in
+plan and this specification's section on register clock gating, T1 to T5
+from the review of the release 1.3 speed-grade plan, and V1 to V5 from a
+second review of that plan, which had only the requirements and the plan. A run named here is a testbench run (``+test=NAME``, data in
 ``tests/cases/NAME/``), a model self-test (``make model-test``), a flow or
 script run, or a sign-off check. The status of each test is in the README's
 table of results.
@@ -490,3 +492,86 @@ table of results.
        the workload. No pulse check runs on the register gates' outputs.
      - ``make gate-slack`` with its failing cases; ``make
        check-lane-clock``
+   * - T1
+     - The fusion loop has no spare cycle: a register in lane 1's
+       correlator products delivers the last product a cycle late, the
+       update misses the lanes' take phase and waits a frame (32 cycles
+       against 24), and every fixed run changes.
+     - serious
+     - No register is added on the loop. Lane 1's correlator paths are
+       closed by placement and sizing on the layout built against the fast
+       grade (worst correlator path +0.43 ns at the fast grade).
+     - ``+test=latency`` (20 cycles) at both grades; the twelve fixed runs;
+       ``make check-lockstep``
+   * - T2
+     - The register file's status response fails by -0.64 ns at the fast
+       grade on release 1.2's layout; a pipeline register would move the
+       APB completion a pclk cycle in about 39% of accesses.
+     - serious
+     - Closed by placement and sizing on the layout built against the fast
+       grade, so the response keeps its cycle and its sampling cycle. An
+       RTL variant that samples most status one clk_dsp cycle earlier was
+       built and timed (response +1.30 ns) and not taken, because it changes
+       read data against release 1.2 (runs/speed_grade.rst).
+     - ``+test=apb``; ``make check-lockstep`` (APB by transaction); fast
+       sign-off timing
+   * - T3
+     - Sign-off's default allows 1.5 times the ``cells`` figure.
+     - serious
+     - The fast limits hold synthesized cells to the figure itself.
+     - sign-off's size check in both fast configurations
+   * - T4
+     - Fast-grade power judged on base-grade activity is about 11% low.
+     - serious
+     - The fast configurations run the bench at 7.716 ns. The fixed runs'
+       events are timed in ns for 8.6805 ns and fail at 7.716 ns, so the
+       model times ten of the twelve runs at the fast period
+       (``tests/cases/fast``); reset_lane and apb cannot be timed there by
+       the model and run at the base grade only.
+     - sign-off's bench and power in the fast configurations
+   * - T5
+     - Neither grade's limits hold ``power_mw``.
+     - serious
+     - The goals stand in the project's configurations: 22.5 and 115.0 mW
+       (base), 25.3 and 129.3 mW (fast), set before the first whole run.
+     - sign-off's goals in all four configurations
+   * - V1
+     - An arithmetic stage that no unit absorbs moves the residual on
+       ``corr_*`` a cycle, misses the shared multiplier slots and the take
+       phase, and the loop latency becomes 31 cycles.
+     - serious
+     - No lane or top port moves. The lane's register splits were built and
+       kept every port cycle-exact, but were not taken (runs/speed_grade.rst);
+       the LMS, whose every multiply slot is used at 24 taps, has no room.
+     - ``+test=latency``; ``make check-lockstep`` (every port at every edge)
+   * - V2
+     - Registering status in the spine while the response keeps its cycle
+       samples status a cycle earlier, so a read in the cycle where a count
+       changes returns the old value, which the lockstep's APB comparison
+       fails.
+     - serious
+     - The response and its sampling are left as in release 1.2 (T2).
+     - ``make check-lockstep``; ``+test=apb``
+   * - V3
+     - A gate enable decoded a cycle early from a register that a soft lane
+       reset clears drops the load of the loop state when the reset ends on
+       the take phase.
+     - serious
+     - No enable is moved: every gate's enable meets at the fast grade with
+       more than 0.98 ns of setup slack on the new layout.
+     - ``make gate-slack CHECK_GRADE=fast``; ``+test=reset_lane``
+   * - V4
+     - The late clock of the window SRAM's read register can break hold into
+       it from the scan chain in shift.
+     - minor
+     - The read register's clock buffer is inserted before the tree's hold
+       repair, which repairs both modes at both corners.
+     - sign-off's hold in shift at the fast corner; ``make check-scan``
+   * - V5
+     - The plan's fast lane budgets (3.98 and 3.18 ns) leave out OCV, so a
+       lane signed off alone on them could fail at the top.
+     - minor
+     - The lane's own budgets are given in ns from the top's (doc/floorplan.rst),
+       the same at both grades, and flat timing checks the west ports with
+       both levels routed.
+     - ``make check-flat-timing`` at both grades

@@ -488,24 +488,34 @@ the mean arrival comes off as well.
      - Budget
      - Left inside
      - Path before the derate
+     - Left inside, fast grade
+     - Path before the derate, fast grade
    * - lane samples in
      - ``clk_dsp``, 8.6805 ns
      - 3.5 ns
      - 4.920 ns
      - 4.686 ns
+     - 3.985 ns
+     - 3.795 ns
    * - lane residuals out
      - ``clk_dsp``, 8.6805 ns
      - 4.3 ns
      - 4.120 ns
      - 3.924 ns
+     - 3.185 ns
+     - 3.033 ns
    * - reference in
      - ``clk_ref``, 26.041 ns
      - 11 ns
      - 14.260 ns
      - 13.581 ns
+     - 11.454 ns
+     - 10.908 ns
    * - APB in and out
      - ``pclk``, 20 ns
      - 9 ns
+     - 10.400 ns
+     - 9.905 ns
      - 10.400 ns
      - 9.905 ns
 
@@ -516,7 +526,9 @@ lane's mean clock arrival and the top's. A spine path leaves the lane's east
 edge for the register in the segment opposite. Outside the lane it spends 0.5
 ns in the spine register, up to 1.5 ns on a buffered route of
 1,000 um along the spine, 0.7 ns of skew between the levels and 2.2 ns in the
-spine's logic, 4.9 ns in all.
+spine's logic, 4.9 ns in all. These outside figures are the neighbours' and
+the spine's own delays, so they stay in nanoseconds at both grades, and the
+lane keeps less of the fast grade's shorter period.
 
 .. list-table::
    :header-rows: 1
@@ -526,27 +538,64 @@ spine's logic, 4.9 ns in all.
      - Outside the lane
      - Left inside
      - Path before the derate
+     - Left inside, fast grade
+     - Path before the derate, fast grade
    * - ``in_*``
      - ``clk_lane``
      - 3.9 ns
      - 4.520 ns
      - 4.305 ns
+     - 3.585 ns
+     - 3.414 ns
    * - ``out_*``
      - ``clk_lane``
      - 4.7 ns
      - 3.720 ns
      - 3.543 ns
+     - 2.784 ns
+     - 2.652 ns
    * - spine ports (``loop_*``, ``cfg_*``, ``snap_*``, ``corr_*``,
        ``stat_*``, ``frame_start``)
      - ``clk_lane``
      - 4.9 ns
      - 3.520 ns
      - 3.352 ns
+     - 2.584 ns
+     - 2.461 ns
    * - ``ref_*``, ``rst_ref_n``
      - ``clk_ref``
      - 13.0 ns
      - 12.260 ns
      - 11.676 ns
+     - 9.454 ns
+     - 9.003 ns
+
+The crossing bounds and the reset spreads are one period of the receiving
+clock, so they follow the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Base grade
+     - Fast grade
+   * - ``clk_ref`` to ``clk_dsp`` (Gray slot count), ``pclk`` to ``clk_dsp``
+       (held request and settings)
+     - 8.6805 ns
+     - 7.7160 ns
+   * - ``clk_dsp`` to ``pclk`` (response)
+     - 20.0 ns
+     - 20.0 ns
+   * - spread of ``rst_dsp_n`` and ``rst_lane_n``, and of ``scan_en`` in the
+       layout
+     - 8.6805 ns
+     - 7.7160 ns
+   * - spread of ``rst_ref_n``
+     - 26.041 ns
+     - 23.148 ns
+   * - spread of ``presetn``
+     - 20.0 ns
+     - 20.0 ns
 
 Power grid
 ----------

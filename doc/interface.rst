@@ -385,6 +385,66 @@ The RW settings (``LOOP_CTRL`` to ``LOOP_GAIN_P``, ``LANE_CFG``,
 ``SNAP_ADDR``, ``POWER_ADDR``) are read from the register file at once. Every
 other register crosses to the ``clk_dsp`` side.
 
+When status is sampled
+----------------------
+
+An access that crosses to the ``clk_dsp`` side is taken there at a rising
+edge of ``clk_dsp``, edge ``T``, and executes in the cycle that follows,
+cycle ``X``. When no transfer is in flight, the request leaves the register
+file at the ``pclk`` edge that ends the setup phase. Counting the first
+rising edge of ``clk_dsp`` after that ``pclk`` edge as edge 0, the request
+passes the two-stage synchronizer and is taken at edge 3, so ``X`` starts at
+edge 3. A status read answers at the end of ``X``. A snapshot read and a
+power read answer at the edge at which the lane or the power memory
+acknowledges. The same holds at both speed grades. At the fast grade the
+three ``clk_dsp`` cycles take less time, so an access can complete in an
+earlier ``pclk`` cycle than at the base grade, but never in another one than
+release 1.2 at the same grade.
+
+The table gives the cycle whose value you read. A phase named in the
+register table, such as phase 7 of ``LOOP_POSITION``, is the phase of that
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Value read
+     - Sampled in
+   * - ``ID``
+     - constant
+     - any
+   * - ``LOOP_SEED``, ``LOOP_SEED_FRAME``
+     - seed and seed frame
+     - ``X``
+   * - ``LOOP_STATUS``
+     - all bits
+     - ``X``
+   * - ``FRAME_COUNT``
+     - frame counter
+     - ``X``
+   * - ``LOOP_POSITION``, ``LOOP_PHASE``
+     - ``P``, ``PH``
+     - ``X``
+   * - ``LATE_STATUS``
+     - late bits
+     - ``X``
+   * - ``LANE_CMD``, ``LANE_STAMP``
+     - pending command and its stamp
+     - ``X``
+   * - ``LANE_STATE``
+     - state, snap_busy, snap_done
+     - ``X``
+   * - ``LANE_DISCARD``
+     - discard count
+     - ``X``
+   * - ``SNAP_DATA``
+     - the word at ``SNAP_ADDR``
+     - the cycle of the lane's acknowledge
+   * - ``POWER_DATA``
+     - the word at ``POWER_ADDR``
+     - the cycle of the memory's acknowledge
+
 Where requests meet
 -------------------
 

@@ -50,24 +50,41 @@ Clocks, resets and modes
 
    * - Clock
      - Source
-     - Period
-     - Setup / hold uncertainty
+     - Period, base grade
+     - Period, fast grade
+     - Setup / hold uncertainty (base, fast)
    * - ``clk_dsp``
      - port, chip clock generator
      - 8.6805 ns (115.2 MHz)
-     - 0.2604 / 0.05 ns
+     - 7.7160 ns (129.6 MHz)
+     - 0.2605, 0.2315 / 0.05 ns
    * - ``clk_lane0`` to ``clk_lane3``
      - ``clk_dsp`` through one ``pcc_clock_gate`` per lane in the top
      - 8.6805 ns
-     - 0.2604 / 0.05 ns
+     - 7.7160 ns
+     - 0.2605, 0.2315 / 0.05 ns
    * - ``clk_ref``
      - port, from the modulator, asynchronous
      - 26.041 ns (38.4 MHz)
-     - 0.7812 / 0.05 ns
+     - 23.148 ns (43.2 MHz)
+     - 0.7813, 0.6945 / 0.05 ns
    * - ``pclk``
      - port, APB, asynchronous
      - 20.0 ns (50 MHz)
+     - 20.0 ns
      - 0.6 / 0.05 ns
+
+From release 1.3 the block serves two speed grades with one RTL and one
+layout a level. The fast grade bonds four carriers of 10.8 Msps each. The
+functional constraints read the grade from ``PCC_GRADE`` (``base`` or
+``fast``) and take the setup uncertainty as 3% of each period rounded up to
+0.1 ps. Scan shift runs at 25 MHz at both grades. Every other target holds
+at both grades, and the pulse check holds each lane clock pulse to half of
+its own grade's period (4.340 ns and 3.858 ns). The frame counter wraps after
+about 447 s at the base grade and 398 s at the fast grade, so a stamp can lie
+at most about 199 s ahead at the fast grade. The frame schedule, the loop's
+cycle budget (section Fusion estimator) and every port's cycle are the same
+at both grades, and the RTL of release 1.3 is that of release 1.2.
 
 At the lane level the gated clock enters on the port ``clk_lane`` and the
 constraints name that clock ``clk_lane``. The lane clocks are synchronous to
@@ -858,3 +875,9 @@ reference-loss bit, which moved from the ECO's patch into the RTL, and the
 lane's surviving mutant 20 (the filter's direct writes, now generated only
 for the delay entries that ``TAPS`` can write). The RTL of release 1.2 is
 frozen at commit 7ce143d, the last commit that changed rtl/.
+
+Release 1.3 makes no change to the RTL. At the fast grade every path class
+closed by placement and sizing on the layout built against that grade, and
+the register splits and earlier status sampling that were built and timed
+were not taken (runs/speed_grade.rst). The RTL of release 1.3 is that of
+commit 7ce143d.

@@ -1,0 +1,141 @@
+Fast speed grade (release 1.3)
+==============================
+
+Release 1.3 serves a second grade with the same RTL and one layout a level:
+``clk_dsp`` and the lane clocks at 129.6 MHz (7.7160 ns), ``clk_ref`` at
+43.2 MHz (23.148 ns), ``pclk`` and scan shift unchanged, setup uncertainty
+3% of each period and hold uncertainty 50 ps. The functional constraints take
+the grade from ``PCC_GRADE`` (``base`` or ``fast``), the layout is built
+against the fast grade, and sign-off judges the same databases in four
+configurations: ``signoff/pcc_lane.toml`` and ``signoff/tridymite_pcc.toml``
+at the base grade, ``signoff/pcc_lane_fast.toml`` and
+``signoff/tridymite_pcc_fast.toml`` at the fast grade.
+
+Release 1.2's layouts at the fast grade
+---------------------------------------
+
+Before any RTL or flow change, the routed release 1.2 databases (the release
+run of commit 5b6d64e from a clean checkout) were timed at the fast grade by
+``signoff run signoff/NAME_fast.toml --only timing`` and sorted by
+``make timing-classes`` (``scripts/timing_classes.tcl``) on sign-off's
+netlists and parasitics. Only the functional mode at the slow corner fails;
+shift, and the fast corner in both modes, have no failing endpoint. The
+same databases at the base grade have none in any class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - Failing endpoints
+     - WNS (ns)
+     - TNS (ns)
+   * - ``pcc_lane``
+     - register to register
+     - 17
+     - -0.295
+     - -2.134
+   * - ``pcc_lane``
+     - SRAM read (``u_refwin.u_window.rd_data``)
+     - 3
+     - -0.111
+     - -0.129
+   * - ``pcc_lane``
+     - ports, crossings, gate enables, recovery and removal
+     - 0
+     -
+     -
+   * - ``tridymite_pcc``
+     - register to register
+     - 12
+     - -0.642
+     - -1.489
+   * - ``tridymite_pcc``
+     - ports, lane pins, crossings, gate enables, recovery and removal, SRAM
+     - 0
+     -
+     -
+
+The lane's register paths are the Farrow's multiply-accumulate behind the
+window SRAM's read register (``t1``, ``accumulator``), the LMS products
+(``product_qq``, ``product_ii``) and the rotator's scaled products. The
+top's are the register file's status response (``u_dsp_side.response_q``
+from ``state_q``, -0.642 ns) and lane 1's correlator products and power
+sums (at most -0.145 ns). Sign-off also failed the top's ``min_period`` at
+each lane's ``clk_lane`` pin (-0.324 ns): the release 1.2 lane view carries
+its own worst internal path as a minimum period, which the fast lane's view
+no longer does once the lane meets the fast period.
+
+Recovery at the fast grade was met everywhere, but the release of
+``rst_dsp_n`` reached ``u_fusion.u_loop`` through the reset tree's four
+levels and 45 repair buffers (``load_slew*``, ``fanout*``, 22 of them in
+one chain between two tree levels), 6.5 ns after the synchronizer's clock,
+with +0.451 ns of recovery margin.
+
+What changed
+------------
+
+Reset trees. ``flow/buffer_trees.tcl`` already rebuilt each reset and the
+scan enable as a tree placed for its sinks, but it left the root net and any
+branch longer than 400 um to repair, which strung slew buffers along them
+down the spine. Every branch longer than 350 um now gets ``sg13g2_buf_8``
+repeaters along its route, and the whole tree, root net included, is kept
+from repair. ``test_mode`` gets a tree too: its net to ``u_lane0`` had
+reached 1.613 ns of slew at the top against the lane view's 1.5 ns bound.
+
+Window SRAM read. The read register's 24 bits are placed two rows under the
+macro's pin-side halo, each under its ``B_DOUT`` pin, before repair, and
+after the tree is built their clock pins are moved behind one
+``sg13g2_buf_2`` on each leaf net that clocks them, ahead of the tree's
+setup and hold repair. The next stage, the Farrow's multiply-accumulate,
+keeps the rest of its slack.
+
+Lane routing. With the fast grade's repair the LMS products' dense logic
+overflowed one Metal2 gcell edge by one track after the route stage's
+repair (router: all such edges have free tracks). A routability-driven
+placement changed nothing, because the placer's estimate stayed under its
+target (top 1% at 0.888). The lane now keeps 60% of Metal2 for pin access
+in global routing instead of 65%; detailed routing takes seconds here.
+
+RTL. The layout built against the fast grade closed every class by
+placement and sizing with the release 1.2 RTL. Two RTL variants were built
+and timed in separate build folders and were not taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Measured
+     - Why not taken
+   * - Lane: the Farrow's products registered behind copies of the read
+       register and the last Horner add folded into the output, latency
+       10 to 11; the rotator's sine loaded a cycle early and its products
+       registered from the Farrow's output, latency 3 to 2; every lane port
+       cycle-exact
+     - worst register path +0.349 ns (LMS), Farrow +0.676 ns, rotator
+       +0.577 ns, 29,283 synthesized cells; twelve runs pass; equivalence
+       proved
+     - routed utilization 53.7%, more than one point over 52%, which would
+       re-derive the lane's outline and the top's; the LMS, the lane's worst
+       path after it, has no spare cycle at 24 taps
+   * - Top: status words sampled one ``clk_dsp`` cycle earlier from one-hot
+       selects, and four gate enables decoded a cycle earlier
+     - response +1.301 ns; 23,473 synthesized cells
+     - read data differs from release 1.2 (one LOOP_POSITION read in the
+       ``apb`` run), which the lockstep comparison by transaction fails;
+       the unchanged response meets at the fast grade
+
+Fast-grade bench runs. The fixed runs' events are timed in ns for
+8.6805 ns, so at 7.716 ns every run failed on the frame grid
+(``out_valid`` in phase 5 instead of 4). ``model/generate.py --period
+7.7160`` times ten of the runs at the fast period into ``tests/cases/fast``
+(``make model-fast``), and all ten pass on the RTL at 7.716 ns. The model
+cannot time ``reset_lane`` (its search for a stop time never ends) or
+``apb`` (an access meets a lane in transition) at that period; they run at
+the base grade only.
+
+After
+-----
+
+The figures of the layout built against the fast grade are in the release
+record, runs/release_1_3.rst.
