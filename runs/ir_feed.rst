@@ -98,7 +98,8 @@ east edges, 1.6 mm apart.
 
 A further run fed each net only along its outermost strap at the north and
 south edges, 40 points a net 75.6 um apart
-(signoff/tridymite_pcc.feed_north_south.toml)::
+(signoff/tridymite_pcc.feed_north_south.toml). These figures are release
+1.0.1's, on its die of 1,623.36 x 4,864.86 um::
 
     north, south drop/VDD 11.703 % (at most 1), 140 mV at u_lane1 (646.24, 3037.32)
     north, south drop/VSS 7.6982 % (at most 1), 92.4 mV at u_lane1 (646.24, 3037.1)
@@ -108,6 +109,18 @@ spine's TopMetal1 straps, because the TopMetal2 straps run east to west and
 meet neither edge. No repair of this grid short of straps that run north to
 south over the lanes would serve such a feed, so the integration notes rule
 it out and require every strap to be joined at both ends or from bumps.
+
+The same feed was run again in release 1.3 (``make ir-feed-north-south``) on
+the top that the flow built at commit d50b9fb, whose grid, outline
+(1,623.36 x 4,653.18 um) and supply straps are those of the release; the
+release's later change added only antenna diodes::
+
+    north, south drop/VDD 8.0727 % (at most 1), 96.9 mV at u_lane1 (646.24, 2905.02)
+    north, south drop/VSS 5.8333 % (at most 1), 70 mV at u_lane1 (646.24, 2904.8)
+
+The drop falls from 11.7% to 8.1%, which is still eight times the top's
+1.0% share, so the feed stays ruled out. The run was made at the base
+grade's activity, since the feed configuration includes the base limits.
 
 Runs
 ----

@@ -7,6 +7,7 @@ name their run. Usage: signoff_excerpts.py LEVEL REPORT_JSON RUN_NAME
 """
 import json
 import os
+import re
 import sys
 
 
@@ -102,6 +103,23 @@ def main():
             file.write(row + "\n")
     print(f"wrote runs/excerpts/recovery_removal_{level}_classes.txt: {len(rows)} classes")
 
+    # Transition rate of each clock port in the workload's activity, which
+    # shows the grade that the power was judged at
+    activity_path = os.path.join(os.path.dirname(path), "activity", "activity.tcl")
+    if not os.path.exists(activity_path):
+        sys.exit(f"FAIL signoff_excerpts: no activity file {activity_path}")
+    clock_rates = []
+    pattern = re.compile(r'^set "::so::activity\((clk_\w+|pclk)\)" \{(\S+) (\S+)\}$')
+    with open(activity_path) as file:
+        for line in file:
+            match = pattern.match(line.strip())
+            if match:
+                name, rate, duty = match.group(1), float(match.group(2)), float(match.group(3))
+                clock_rates.append(f"# activity {name}: {rate:.4g} transitions a second "
+                                   f"({rate / 2e6:.2f} MHz of whole cycles), high {duty:.3f} of the time")
+    if not clock_rates:
+        sys.exit(f"FAIL signoff_excerpts: no clock port in {activity_path}")
+
     # Power and static drop
     lines = []
     for check in ("power", "ir"):
@@ -117,7 +135,9 @@ def main():
         for line in lines:
             file.write(line + "\n")
         file.write("# figures " + " ".join(f"{key}={figures[key]}" for key in wanted) + "\n")
-    print(f"wrote runs/excerpts/power_{level}.txt: {len(lines)} items")
+        for line in clock_rates:
+            file.write(line + "\n")
+    print(f"wrote runs/excerpts/power_{level}.txt: {len(lines)} items, {len(clock_rates)} clock rates")
 
 
 if __name__ == "__main__":
