@@ -564,3 +564,66 @@ and the fix is named in the last column.
      -
      -
      - release_1_2.rst
+   * - release 1.2's routed layouts timed at the fast grade (sign-off
+       timing)
+     - 5b6d64e
+     - both
+     - sign-off timing, fast grade
+     - -0.295 lane, -0.642 top
+     - -2.263 lane, -1.489 top
+     - +0.066 lane, +0.056 top
+     -
+     -
+     -
+     -
+     - speed_grade.rst
+   * - flow at the fast grade, release 1.2's RTL, the reset trees kept
+       whole
+     - 51bec7b and later, uncommitted flow changes
+     - both
+     - sign-off timing, fast grade
+     - +0.109 lane (SRAM read), +0.430 top
+     - 0.00
+     - +0.075 lane, +0.084 top
+     - 0
+     - 0 (router)
+     -
+     -
+     - speed_grade.rst
+   * - flow with the read register under the SRAM's pins
+     - uncommitted
+     - lane
+     - global route after repair
+     -
+     -
+     -
+     - 1 edge (LMS products, Metal2)
+     -
+     -
+     -
+     - speed_grade.rst
+   * - the same with Metal2 kept at 60% for pin access
+     - d50b9fb
+     - lane
+     - routed
+     - +0.23 (flow)
+     - 0.00
+     - +0.09 (flow)
+     - 0
+     - 0 (router)
+     -
+     -
+     - speed_grade.rst
+   * - first whole sign-off at the fast grade's layout
+     - d50b9fb
+     - both
+     - sign-off, base lane PASS; top antenna failed at three power SRAM
+       address nets (ratios 240 to 247)
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     -
+     - speed_grade.rst

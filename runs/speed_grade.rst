@@ -97,6 +97,14 @@ placement changed nothing, because the placer's estimate stayed under its
 target (top 1% at 0.888). The lane now keeps 60% of Metal2 for pin access
 in global routing instead of 65%; detailed routing takes seconds here.
 
+Antennas at the top. The first whole sign-off of the new layouts passed the
+lane at the base grade (setup +1.064 ns, hold +0.081 ns, 22.15 mW) and
+failed the top's antenna check at three Metal2 nets into the power SRAMs'
+address pins (``A_ADDR[2]`` and ``A_ADDR[3]``, ratios 239.9 to 247.1
+against 200), which the router's own check had passed. The top now puts
+a diode beside every SRAM input before global routing (308 in all), and
+sign-off's antenna check passes.
+
 RTL. The layout built against the fast grade closed every class by
 placement and sizing with the release 1.2 RTL. Two RTL variants were built
 and timed in separate build folders and were not taken:
