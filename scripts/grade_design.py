@@ -15,6 +15,7 @@ FAST_PERIODS = {
 
 # Stimulus and expected results timed at the fast period
 FAST_CASES = "tests/cases/fast"
+BASE_PERIOD_NS = 8.6805
 
 source, target = sys.argv[1], sys.argv[2]
 with open(source) as handle:
@@ -30,18 +31,22 @@ for clock in design["clocks"]:
     print(f"grade_design: {port} at {FAST_PERIODS[port]} ns")
 
 # Run the bench on the runs that the model times at the fast period, from
-# tests/cases/fast. A run that the model could not time there is left out.
+# tests/cases/fast. A run that the model could not time there runs on its
+# fixed data at the base period, which the first +period_ns sets, so that the
+# mutants still meet it.
 kept = []
 for plusargs in design["bench"]["plusargs"]:
     test = plusargs.split()[0].split("=", 1)[1]
     if (pathlib.Path(FAST_CASES) / test / "events.txt").is_file():
         kept.append(f"{plusargs} +cases={FAST_CASES}")
     else:
-        print(f"grade_design: no run {test} in {FAST_CASES}, left out of the fast bench")
+        kept.append(f"{plusargs} +period_ns={BASE_PERIOD_NS}")
+        print(f"grade_design: no run {test} in {FAST_CASES}, run on its fixed data at {BASE_PERIOD_NS} ns")
 if not kept:
     sys.exit(f"grade_design: no run in {FAST_CASES}")
 design["bench"]["plusargs"] = kept
-print(f"grade_design: {len(kept)} runs from {FAST_CASES}")
+fast_runs = sum(1 for plusargs in kept if FAST_CASES in plusargs)
+print(f"grade_design: {fast_runs} of {len(kept)} runs from {FAST_CASES}")
 
 with open(target, "w") as handle:
     json.dump(design, handle, indent=2)

@@ -11,7 +11,7 @@ synth = "build/flow/tridymite_pcc/1_synth.v"
 def = "build/flow/tridymite_pcc/6_final.def"
 gds = "build/flow/tridymite_pcc/6_final.gds"
 
-# Base grade, 115.2 MHz
+# Base grade, 115.2 MHz; the lane is judged by its base run
 [[mode]]
 name = "func"
 sdc = ["constraints/tridymite_pcc_func.sdc"]
@@ -27,6 +27,7 @@ name = "pcc_lane"
 lef = "build/flow/pcc_lane/abstract/pcc_lane.lef"
 gds = "build/flow/pcc_lane/6_final.gds"
 lib = { slow = "build/flow/pcc_lane/abstract/pcc_lane_slow.lib", typical = "build/flow/pcc_lane/abstract/pcc_lane_typ.lib", fast = "build/flow/pcc_lane/abstract/pcc_lane_fast.lib" }
+report = "build/signoff/pcc_lane/report.json"
 
 # Release 1.2 power recovery: the whole block on the workload run at the typical corner
 [[goal]]
