@@ -627,3 +627,15 @@ and the fix is named in the last column.
      -
      -
      - speed_grade.rst
+   * - release 1.3, make signoff SIGNOFF_OPTIONS=--release, clean checkout
+     - 0295316
+     - both, both grades
+     - SIGNOFF PASS in all four configurations with the release bars
+     - +1.064 lane, +1.149 top (base); +0.128 lane, +0.213 top (fast)
+     - 0.00
+     - +0.081 lane, +0.004 top
+     - 0 (router)
+     - clean
+     - 29,055 lane, 23,967 top (synthesized)
+     -
+     - release_1_3.rst
