@@ -14,16 +14,12 @@ and time the block with, and the make target that writes each, are listed
 under `Hand-off views`_.
 
 Positions, pins, layers, supply straps, feed points and scan chains in these
-notes are read from the routed layouts of release 1.3 at commit e991de8. The
-timing, clock, power and drop figures come from the sign-off runs of release
-1.3, one whole run of each level at each grade (``signoff run
-signoff/<configuration>.toml --record`` on those layouts). The insertion,
-hand-off and strap-end drop figures come from the ``make signoff`` run of
-release 1.3 at the same commit. In that run the sign-off step itself stopped
-on its options before it checked anything, while ``make measure``, ``make
-ir-feed-edge`` and ``make handoff`` ran. Not every level and grade
-signed off in those runs (see `Open items`_). Where a figure of an older
-release is kept, the text names the release.
+notes are read from the routed layouts of release 1.3. Every figure comes
+from the release run of release 1.3, ``make signoff
+SIGNOFF_OPTIONS=--release`` from a clean checkout of commit 0295316
+(runs/release_1_3.rst), whose routed layouts are identical to those of commit
+e991de8. Where a figure of an older release is kept, the text names the
+release.
 
 Outline and pins
 ----------------
