@@ -302,7 +302,17 @@ cts-tridymite_pcc: $(TOP)/5_cts.odb
 route-tridymite_pcc: $(TOP)/6_final.odb
 gds-tridymite_pcc: $(TOP)/6_final.gds
 parasitics-tridymite_pcc: $(TOP_SPEFS)
-images: doc/images/pcc_lane.png doc/images/tridymite_pcc.png
+images: doc/images/pcc_lane.png doc/images/tridymite_pcc.png doc/images/pcc_lane_spares.png doc/images/tridymite_pcc_spares.png
+
+# Pictures of both levels with their spare clusters in green
+spares_picture = IMAGE_GDS=$(1) IMAGE_DEF=$(2) IMAGE_USED= IMAGE_OUT=$(3) IMAGE_WIDTH=$(4) IMAGE_HEIGHT=$(5) \
+  IMAGE_CELL_LEF=$(KIT_PLATFORM)/lef/sg13g2_stdcell.lef klayout -zz -r flow/image_spares.py
+
+doc/images/pcc_lane_spares.png: $(LANE)/6_final.gds $(LANE)/6_final.def flow/image_spares.py
+	@$(call spares_picture,$<,$(LANE)/6_final.def,$@,640,600)
+
+doc/images/tridymite_pcc_spares.png: $(TOP)/6_final.gds $(TOP)/6_final.def flow/image_spares.py
+	@$(call spares_picture,$<,$(TOP)/6_final.def,$@,300,800)
 
 # Checks for CI --------------------------------------------------------------
 

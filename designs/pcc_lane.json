@@ -59,8 +59,8 @@
       "+test=apb",
       "+test=stamps",
       "+test=latency",
-      "+test=ref_lost",
-      "+test=main_taps"
+      "+test=main_taps",
+      "+test=snapshot_sat"
     ]
   },
   "spec": "doc/specification.rst",

@@ -456,8 +456,8 @@ that is, when ``r_I - (Y_I >>> 15)`` or ``r_Q - (Y_Q >>> 15)`` lay outside
 cleared with it by the lane reset, and written with its residual, so a word
 and its flag always belong to the same residual. ``out_data``,
 ``corr_residual`` and every port are unchanged by it. Releases 1.4 and
-earlier write bit 24 as 0; release 1.4.1 adds the flag by a metal-only
-change of the lane. ``stat_snap_busy`` is high during the
+earlier write bit 24 as 0. Release 1.4.1 added the flag by a metal-only
+change of the lane, and from release 1.5 on it is part of the RTL. ``stat_snap_busy`` is high during the
 capture, and ``stat_snap_done`` is set when it ends and cleared by the next
 arm. A word is written in the cycle in which its residual is output.
 

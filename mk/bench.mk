@@ -27,7 +27,7 @@ BENCH_MODELS := \
   $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-BENCH_GOALS := bench bench-build bench-run bench-sim bench-clean
+BENCH_GOALS := bench bench-all bench-build bench-run bench-sim bench-clean
 
 .PHONY: $(BENCH_GOALS)
 
@@ -41,6 +41,17 @@ bench: $(BENCH)/obj/Vpcc_tb
 	echo "bench: all $(words $(BENCH_TESTS)) runs passed"
 
 bench-build: $(BENCH)/obj/Vpcc_tb
+
+# All thirteen runs. Sign-off takes twelve, so each level's description leaves
+# one out (the lane ref_lost, the top snapshot_sat).
+BENCH_ALL_TESTS := workload reset_dsp reset_ref reset_apb reset_lane ref_gap window apb stamps latency \
+  ref_lost main_taps snapshot_sat
+BENCH_FAST_PERIOD := 7.7160
+
+bench-all:
+	$(MAKE) --no-print-directory bench BENCH_TESTS="$(BENCH_ALL_TESTS)"
+	$(MAKE) --no-print-directory bench BENCH_TESTS="$(BENCH_ALL_TESTS)" BENCH_CASES=tests/cases/fast \
+	  BENCH_PERIOD=$(BENCH_FAST_PERIOD)
 
 # File list of the bench, rewritten only when the list changes. The bench
 # depends on it and not on the design description, so that an edit of the

@@ -18,18 +18,15 @@ signoff-bench-fast: grade-designs
 
 ci: signoff-bench
 
-# Release 1.4 and then release 1.4.1. Every level from the committed files to
-# GDS, then the whole sign-off of the lane and the top at the base grade and
-# at the fast grade, the project's own
-# checks and measurements, the drop with the top fed at its strap ends alone,
-# and the hand-off views. The fast top reads the fast lane's report, so the
-# fast lane runs before it. The checks run first at the grade of CHECK_GRADE,
-# and those that depend on the grade run again at the other. The hand-off
-# compares its views at the layout grade, and again at the other.
-# Then each level's base layers against the committed digest, the
-# metal-only ECO of release 1.4.1 on the routed lane, the whole sign-off of
-# the ECO lane and of the top with it at both grades, the ECO's checks and
-# release 1.4.1's hand-off views.
+# Every level from the committed files to GDS, then the whole sign-off of
+# the lane and the top at the base grade and at the fast grade, the project's
+# own checks and measurements, the drop with the top fed at its strap ends
+# alone, the hand-off views, every bench run on the RTL and on both levels'
+# netlists at both grades, and each level's base layers against the committed
+# digest. The fast top reads the fast lane's report, so the fast lane runs
+# before it. The checks run first at the grade of CHECK_GRADE, and those that
+# depend on the grade run again at the other. The hand-off compares its views
+# at the layout grade, and again at the other.
 # SIGNOFF_OPTIONS=--release holds every run to the release bars.
 signoff: flow grade-designs
 	status=0; \
@@ -45,14 +42,8 @@ signoff: flow grade-designs
 	  for grade in $(filter-out $(LAYOUT_GRADE),$(GRADES)); do \
 	    $(MAKE) check-handoff-grade CHECK_GRADE=$$grade || status=1; \
 	  done; \
+	  $(MAKE) bench-all || status=1; \
 	  $(MAKE) check-base-layers check-base-layers-case || status=1; \
-	  $(MAKE) eco eco-cases eco-designs || status=1; \
-	  signoff run signoff/pcc_lane_eco.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	  signoff run signoff/tridymite_pcc_eco.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	  signoff run signoff/pcc_lane_eco_fast.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	  signoff run signoff/tridymite_pcc_eco_fast.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	  $(MAKE) eco-checks || status=1; \
-	  $(MAKE) eco-handoff eco-images || status=1; \
 	  exit $$status
 
 # Excerpts of the last whole sign-off run of each level and of flat timing

@@ -12,8 +12,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from pcc_model import (COMMAND_RESET, COMMAND_RESTART, COMMAND_STOP, FRAME_CYCLES, LANES, SYNC_STAGES,
                        Faults, ModelError, address, check_taps, package_taps)
 import scenario
-from scenario import (ARRIVAL_NS, LANE_RESET_PHASES, PCLK_NS, PCLK_OFFSET_NS, PERIOD_NS, Run,
-                      ScenarioError)
+from scenario import (ARRIVAL_NS, LANE_READ_CYCLES, LANE_RESET_PHASES, OUTPUT_PHASE, PCLK_NS,
+                      PCLK_OFFSET_NS, PERIOD_NS, Run, ScenarioError)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
@@ -770,6 +770,273 @@ phase 5, where the other runs catch main tap 12.
     return run, {"delay_frame": 100}
 
 
+# Snapshot SAT flag (release 1.4.1). Each difference r - (Y >>> 15) is set by
+# the received sample r, since with the loop gains at 0 and MU at 0 the replica
+# Y does not depend on any residual.
+SAT_LANE = 0
+SAT_EDGES = (2047, 2048, -2048, -2049)
+SAT_INSIDE = (0, 1, -1, 731, -1000, 2046, -2047)
+SAT_TARGETS = ([(edge, SAT_INSIDE[index % len(SAT_INSIDE)]) for index, edge in enumerate(SAT_EDGES)]
+               + [(SAT_INSIDE[(index + 3) % len(SAT_INSIDE)], edge) for index, edge in enumerate(SAT_EDGES)]
+               + [(edge_i, edge_q) for edge_i in SAT_EDGES for edge_q in SAT_EDGES]
+               + [(0, 0), (2046, -2047), (-2047, 2046), (1, -1), (-1, 1), (2300, 0), (-2400, 0),
+                  (0, 2300), (0, -2400)])
+SAT_SLOT = 8
+SAT_READ_STEP = 8
+
+# An exact read that executes in this phase reaches the SRAM in the cycle of
+# the capture write, and one a phase earlier reaches it the cycle before
+SAT_MEET_PHASE = OUTPUT_PHASE - LANE_READ_CYCLES
+
+
+def outside12(value):
+    return not -2048 <= value <= 2047
+
+
+def sat_received(difference, replica):
+    """Received sample that gives a difference against a scaled replica, or None."""
+    value = (difference[0] + replica[0], difference[1] + replica[1])
+    if outside12(value[0]) or outside12(value[1]):
+        return None
+    return value
+
+
+def sat_clipped(replica):
+    """A clipped difference that a scaled replica allows, on I if it can be."""
+    for part in (0, 1):
+        for edge in (2048, -2049):
+            difference = [0, 0]
+            difference[part] = edge
+            difference[1 - part] = -replica[1 - part]
+            if sat_received(difference, replica) is not None:
+                return tuple(difference)
+    return None
+
+
+class SatCapture:
+    """Words of one capture of the SAT lane, each with its frame, sample and scaled
+    replica, and the differences set in them."""
+
+    def __init__(self, probe, arm_frame, count=512):
+        self.words = []
+        frame = arm_frame + 1
+        while frame < probe.frames and probe.outputs[frame][SAT_LANE] is None:
+            frame += 1
+        while frame < probe.frames and len(self.words) < count:
+            result = probe.outputs[frame][SAT_LANE]
+            if result is None:
+                break
+            received = probe.inputs_data[result.sample - 1][SAT_LANE]
+            replica = (received[0] - result.difference[0], received[1] - result.difference[1])
+            self.words.append((frame, result.sample, replica))
+            frame += 1
+        if len(self.words) < count:
+            raise ScenarioError(f"snapshot_sat: {len(self.words)} outputs in a row after frame "
+                                f"{arm_frame}, expected {count}")
+        self.targets = {}
+
+    def frame(self, word):
+        return self.words[word][0]
+
+    def place(self, word, difference):
+        _, sample, replica = self.words[word]
+        received = sat_received(difference, replica)
+        if received is None:
+            raise ScenarioError(f"snapshot_sat: difference {difference} is out of reach in word {word}")
+        self.targets[word] = (sample, difference, received)
+
+    def force_clipped(self, word):
+        difference = sat_clipped(self.words[word][2])
+        if difference is None:
+            raise ScenarioError(f"snapshot_sat: word {word} has a replica of 0 and cannot clip")
+        self.place(word, difference)
+
+    def spread(self, targets, slots):
+        """Spread the targets evenly over the slots, each in the first free slot from
+        its own share on whose replica it can be reached."""
+        slots = list(slots)
+        for index, difference in enumerate(targets):
+            first = index * len(slots) // len(targets)
+            for word in slots[first:] + slots[:first]:
+                if word not in self.targets and sat_received(difference, self.words[word][2]) is not None:
+                    self.place(word, difference)
+                    break
+            else:
+                raise ScenarioError(f"snapshot_sat: the difference {difference} finds no slot")
+
+    def clipped(self, word):
+        target = self.targets.get(word)
+        return target is not None and (outside12(target[1][0]) or outside12(target[1][1]))
+
+    def apply(self, run):
+        for sample, difference, received in self.targets.values():
+            run.receive(SAT_LANE, sample - 1, received)
+
+    def check(self, run, lost=()):
+        """The final run gives every set difference, with SAT where it lies outside,
+        and no output for the words that a reset loses."""
+        for word, (sample, difference, _) in sorted(self.targets.items()):
+            result = run.outputs[self.frame(word)][SAT_LANE]
+            if word in lost:
+                if result is not None:
+                    raise ScenarioError(f"snapshot_sat: word {word} is not lost to the reset")
+                continue
+            if result is None or result.sample != sample or result.difference != difference:
+                raise ScenarioError(f"snapshot_sat: word {word} (sample {sample}) does not give the "
+                                    f"difference {difference}")
+            if result.clipped != (outside12(difference[0]) or outside12(difference[1])):
+                raise ScenarioError(f"snapshot_sat: word {word} has SAT {int(result.clipped)} for "
+                                    f"the difference {difference}")
+
+
+def snapshot_read(run, frame, word):
+    run.write(run.time(frame), "SNAP_ADDR", word, SAT_LANE, group="snap_addr")
+    run.read(run.time(frame + SAT_READ_STEP // 2), "SNAP_DATA", SAT_LANE)
+
+
+# Frames of the snapshot_sat run: the first capture's arm, the start of the
+# second capture's gap after the first read-back, the reset from that gap, and
+# the third capture's gap after the reset
+SAT_FIRST_ARM = 268
+SAT_FIRST_END = 800
+SAT_SECOND = SAT_FIRST_END + 8 + SAT_READ_STEP * 512
+SAT_RESET = SAT_SECOND + 68
+SAT_THIRD = SAT_RESET + 300
+SAT_THIRD_END = SAT_THIRD + 560
+
+
+def snapshot_sat_run(taps, frames, plan):
+    run = Run("snapshot_sat", frames, taps=taps, description="""
+Snapshot word bit 24 (SAT, release 1.4.1). Lane 0 adapts and then stops with
+MU 0, and the loop gains are 0, so that its replica depends on no residual.
+Each received sample of a capture then sets the difference r - (Y >>> 15)
+exactly: 2047, 2048, -2048 and -2049 in I alone, in Q alone and in both, and
+differences inside the range, spread over the capture. Every word of that
+capture is read back by APB. A second capture is cut by a lane reset after a
+clipped residual, with the residuals lost to the reset clipped too, and the
+words at the cut are read back: the lost ones still hold the first capture's
+words. After the lane adapts again a third capture holds the same
+differences. Two exact reads meet it: one reaches the SRAM in the cycle of its
+word's write and returns the word just written, SAT included, and one a cycle
+earlier returns the first capture's word.
+""")
+    start(run, gain_t=0, gain_p=0)
+    read_seed(run, 130)
+    for capture in plan.get("captures", ()):
+        capture.apply(run)
+
+    # Capture once and read back every word
+    run.inputs(SAT_LANE, 250, SAT_FIRST_ARM + 11, present=False)
+    run.write(run.time(256), "LANE_CFG", lane_config(mu=0), SAT_LANE, group="freeze_first")
+    run.write(run.time(SAT_FIRST_ARM, 6), "SNAP_CTRL", 1, SAT_LANE, group="arm_first", critical=True)
+    run.read(run.time(SAT_FIRST_END + 4), "LANE_STATE", SAT_LANE, mask=0xF)
+    for word in range(512):
+        snapshot_read(run, SAT_FIRST_END + 8 + SAT_READ_STEP * word, word)
+
+    # Cut a second capture by a lane reset
+    run.inputs(SAT_LANE, SAT_SECOND, SAT_SECOND + 19, present=False)
+    run.write(run.time(SAT_SECOND + 12, 6), "SNAP_CTRL", 1, SAT_LANE, group="arm_second", critical=True)
+    run.read(run.time(SAT_RESET - 24), "LANE_STATE", SAT_LANE, mask=0xF)
+    if plan.get("reset", True):
+        run.command(run.time(SAT_RESET - 20), SAT_LANE, COMMAND_RESET, SAT_RESET)
+    run.inputs(SAT_LANE, SAT_RESET - 1, SAT_RESET + 79, present=False)
+    run.read(run.time(SAT_RESET + 4), "LANE_STATE", SAT_LANE, mask=0xF)
+    for index, word in enumerate(plan.get("cut_words", ())):
+        snapshot_read(run, SAT_RESET + 8 + SAT_READ_STEP * index, word)
+
+    # Adapt again and capture a third time
+    run.write(run.time(SAT_RESET + 64), "LANE_CFG", lane_config(), SAT_LANE, group="adapt")
+    run.inputs(SAT_LANE, SAT_THIRD, SAT_THIRD + 29, present=False)
+    run.write(run.time(SAT_THIRD + 6), "LANE_CFG", lane_config(mu=0), SAT_LANE, group="freeze_third")
+    run.write(run.time(SAT_THIRD + 18, 6), "SNAP_CTRL", 1, SAT_LANE, group="arm_third", critical=True)
+    for at, word, phase in sorted(plan.get("exact", ())):
+        run.write(at - SAT_READ_STEP * FRAME_CYCLES * PERIOD_NS, "SNAP_ADDR", word, SAT_LANE,
+                  group="snap_addr")
+        run.comment(at, f"word {word}: this read executes in phase {phase} of the frame of its write")
+        run.read(at, "SNAP_DATA", SAT_LANE, critical=True, exact=True)
+    run.read(run.time(SAT_THIRD_END + 4), "LANE_STATE", SAT_LANE, mask=0xF)
+    for index, word in enumerate(plan.get("third_words", ())):
+        snapshot_read(run, SAT_THIRD_END + 8 + SAT_READ_STEP * index, word)
+    return run
+
+
+def exact_snapshot_request(run, capture, words, phase, used):
+    """An SNAP_DATA request that executes in a phase of the frame in which one of
+    the words is written, with that word."""
+    for word in words:
+        if any(abs(word - other) < SAT_READ_STEP for other in used):
+            continue
+        frame = capture.frame(word)
+        edge = pclk_edge_between(run.time(frame - 2), run.time(frame))
+        while edge is not None and edge <= run.time(frame):
+            at = edge - 0.25
+            edge += PCLK_NS
+            try:
+                cycle = run.execute_cycle(at)
+            except ScenarioError:
+                continue
+            if run.frame_of_cycle(cycle) == (frame, phase):
+                return at, word
+    raise ScenarioError(f"{run.name}: no SNAP_DATA request executes in phase {phase} of a word's frame")
+
+
+def snapshot_sat(taps, frames=SAT_THIRD_END + 600):
+    # Take the replicas of the first two captures from a run without the
+    # reset, so that those of the residuals that the reset loses are known too
+    probe = snapshot_sat_run(taps, frames, {"reset": False})
+    probe.finish(None, variants=False, write=False, delay_frame=100)
+    first = SatCapture(probe, SAT_FIRST_ARM)
+    first.spread(SAT_TARGETS, list(range(0, 512, SAT_SLOT)) + [511])
+    second = SatCapture(probe, SAT_SECOND + 12, count=8)
+    last = SAT_RESET - 2 - second.frame(0)
+    second = SatCapture(probe, SAT_SECOND + 12, count=last + 4)
+    lost = [last + 1, last + 2, last + 3]
+    for word in [last] + lost:
+        second.force_clipped(word)
+        if word in lost and first.clipped(word):
+            raise ScenarioError(f"snapshot_sat: word {word}, lost to the reset, is clipped in the first "
+                                "capture too")
+    second.spread(SAT_TARGETS[:8], range(0, last, 2))
+
+    # Take the replicas of the third capture, after the reset
+    probe = snapshot_sat_run(taps, frames, {"captures": (first, second)})
+    probe.finish(None, variants=False, write=False, delay_frame=100)
+    third = SatCapture(probe, SAT_THIRD + 18)
+    slots = list(range(0, 512, SAT_SLOT)) + [511]
+    spare = [word for word in range(64, 500) if word % SAT_SLOT and not first.clipped(word)]
+    exact = []
+    used = set()
+    for phase in (SAT_MEET_PHASE, SAT_MEET_PHASE - 1):
+        at, word = exact_snapshot_request(probe, third, spare, phase, used)
+        used.add(word)
+        third.force_clipped(word)
+        exact.append((at, word, phase))
+    third.spread(SAT_TARGETS, slots)
+
+    plan = {"captures": (first, second, third), "cut_words": [0, last - 1, last] + lost,
+            "exact": exact, "third_words": slots + [word for _, word, _ in exact]}
+    run = snapshot_sat_run(taps, frames, plan)
+    run.sat_checks = ((first, ()), (second, lost), (third, ()))
+    run.sat_exact = exact
+    return run, {"delay_frame": 100}
+
+
+def check_snapshot_sat(run):
+    """Every set difference and its SAT as planned, and the exact reads on either side
+    of their word's write: SAT 1 in the word just written, SAT 0 in the word before."""
+    for capture, lost in run.sat_checks:
+        capture.check(run, lost)
+    expected = {read.time_ns: read.expect for read in run.reads if read.cycle is not None}
+    for at, word, phase in run.sat_exact:
+        sat = expected[at] >> 24
+        if sat != (1 if phase == SAT_MEET_PHASE else 0):
+            raise ScenarioError(f"snapshot_sat: the exact read of word {word} in phase {phase} "
+                                f"expects SAT {sat}")
+    words = [read.expect for read in run.reads if read.addr == address("SNAP_DATA", SAT_LANE)]
+    clipped = sum(1 for word in words if word >> 24)
+    return f"{len(words)} snapshot reads, {clipped} with SAT"
+
+
 RUNS = {
     "workload": workload,
     "reset_dsp": reset_dsp,
@@ -783,6 +1050,7 @@ RUNS = {
     "latency": latency,
     "ref_lost": ref_lost,
     "main_taps": main_taps,
+    "snapshot_sat": snapshot_sat,
 }
 
 
@@ -867,6 +1135,8 @@ def main():
             extra["lanes_out_nostep.hex"] = quiet.expected
         run.finish(arguments.out, variants=not arguments.no_variants, extra=extra, **options)
         folder = pathlib.Path(arguments.out) / name
+        if name == "snapshot_sat":
+            print(f"generate: {name}: {check_snapshot_sat(run)}", flush=True)
         figures = []
         if name == "workload":
             latency_frames, restarts = restart_figures(run)

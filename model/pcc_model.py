@@ -155,6 +155,7 @@ class Faults:
         self.window_error_level = False
         self.ref_lost_clear_wins = False
         self.lane_state_at_arrival = False
+        self.sat_after_clip = False
         for name, value in flags.items():
             if not hasattr(self, name):
                 raise ValueError(f"unknown fault {name}")
@@ -364,17 +365,25 @@ class RefInput:
 
 
 class LaneResult:
-    """What a lane drives in phase 4 of a frame for one valid sample."""
+    """What a lane drives in phase 4 of a frame for one valid sample, with the
+    differences before sat12 and the snapshot's SAT flag."""
 
-    __slots__ = ("sample", "residual", "early", "prompt", "late", "coefficient")
+    __slots__ = ("sample", "residual", "early", "prompt", "late", "coefficient", "difference", "clipped")
 
-    def __init__(self, sample, residual, early, prompt, late, coefficient):
+    def __init__(self, sample, residual, early, prompt, late, coefficient, difference=None, clipped=False):
         self.sample = sample
         self.residual = residual
         self.early = early
         self.prompt = prompt
         self.late = late
         self.coefficient = coefficient
+        self.difference = residual if difference is None else difference
+        self.clipped = clipped
+
+
+def snapshot_word(result):
+    """Snapshot word of a residual: {7'h00, SAT, e_I, e_Q}."""
+    return int(result.clipped) << 24 | pack24(result.residual)
 
 
 class Lane:
@@ -683,7 +692,7 @@ class PccModel:
 
         result = lane.pending.pop(frame, None)
         if result is not None and lane.snap_index is not None:
-            lane.snapshot[lane.snap_index] = pack24(result.residual)
+            lane.snapshot[lane.snap_index] = snapshot_word(result)
             lane.snap_index += 1
             if lane.snap_index == SNAP_WORDS:
                 lane.snap_index = None
@@ -717,12 +726,17 @@ class PccModel:
                 value_i, value_q = used[tap]
                 replica_i += weight_i * value_i - weight_q * value_q
                 replica_q += weight_i * value_q + weight_q * value_i
-            residual = (saturate(received[0] - (replica_i >> 15), 12),
-                        saturate(received[1] - (replica_q >> 15), 12))
+            difference = (received[0] - (replica_i >> 15), received[1] - (replica_q >> 15))
+            residual = (saturate(difference[0], 12), saturate(difference[1], 12))
+
+            # SAT marks a difference that sat12 clipped, on I or Q
+            clipped = residual != difference
+            if self.faults.sat_after_clip:
+                clipped = any(saturate(value, 12) != value for value in residual)
             main = self.settings.main_tap(index, self.taps)
             lane.pending[frame + 1] = LaneResult(
                 sample, residual, lane.rotated[sample - main + 1], lane.rotated[sample - main],
-                lane.rotated[sample - main - 1], lane.weights[main])
+                lane.rotated[sample - main - 1], lane.weights[main], difference, clipped)
             lane.errors[sample] = (residual, used)
 
         # Delayed coefficient update, with the samples that the replica used even

@@ -39,6 +39,13 @@ LANE_RESET_PHASES = 10
 # clk_dsp cycles after the cycle in which it executes
 LANE_ACK_CYCLES = 6
 
+# A snapshot read reaches the lane's SRAM this many cycles after the cycle in
+# which it executes, unless a capture write takes that cycle. The capture
+# writes in the output phase, so a read that reaches the SRAM in that phase or
+# later returns the word written in the frame.
+LANE_READ_CYCLES = 2
+OUTPUT_PHASE = 4
+
 GENERATOR = "model/generate.py"
 COMMAND_NAMES = {1: "stop", 2: "restart", 3: "reset"}
 
@@ -130,6 +137,7 @@ class Run:
         self.echoes = [None] * LANES
         self.echo_changes = []
         self.impulses = set()
+        self.received = {}
         self.close_crossings = []
         self.checked_groups = []
         self.executed_accesses = []
@@ -396,10 +404,19 @@ class Run:
         window = self.schedule(time_ns, critical)
         if link_wait:
             window = (window[0], window[1] + LINK_WAIT_CYCLES * PCLK_NS)
-        if exact:
+        if exact and name == "SNAP_DATA":
+            if not critical:
+                raise ScenarioError(f"{self.name}: exact read at {time_ns:.1f} ns may wait for an "
+                                    "earlier access")
+            cycle = self.execute_cycle(time_ns)
+            frame, phase = self.frame_of_cycle(cycle + LANE_READ_CYCLES)
+            if phase < OUTPUT_PHASE:
+                frame -= 1
+            read = Read(time_ns, addr, mask, frame, frame, cycle=cycle)
+        elif exact:
             if name != "LOOP_STATUS" or mask & ~0x30 or not critical:
                 raise ScenarioError(f"{self.name}: exact read at {time_ns:.1f} ns is not a critical "
-                                    "read of LOOP_STATUS bits 4 and 5")
+                                    "read of LOOP_STATUS bits 4 and 5 or of SNAP_DATA")
             cycle = self.execute_cycle(time_ns)
             frame, _ = self.frame_of_cycle(cycle)
             read = Read(time_ns, addr, mask, frame, frame, cycle=cycle)
@@ -480,6 +497,10 @@ class Run:
         for frame in range(max(first_frame, 0), min(last_frame + 1, self.frames)):
             self.present[frame][lane] = present
 
+    def receive(self, lane, frame, value):
+        """A received sample that replaces the echo in a frame, for a set difference."""
+        self.received[(frame, lane)] = value
+
     def echo(self, lane, magnitude, angle, delay, doppler=0, noise=24):
         self.echoes[lane] = (magnitude, angle, delay, doppler, noise)
 
@@ -537,6 +558,7 @@ class Run:
                             echo.offset = offset
                     echo.impulse = (frame, lane) in self.impulses
                     value = echo.sample(self.cycle(frame, 7))
+                    value = self.received.get((frame, lane), value)
                 row.append(value)
             self.inputs_data.append(row)
 

@@ -320,6 +320,56 @@ def test_lane_transition(faults):
             "finds lane 2 in reset, in the cycles in which they execute")
 
 
+def test_snapshot_sat(faults):
+    """Snapshot word bit 24 is 1 where sat12 clipped e_I or e_Q, and a lane reset
+    loses a clipped residual still in flight together with its flag."""
+    model = PccModel(RefInput([], [], 8), TAPS, faults)
+    model.reset_dsp(0, 13, Settings())
+    lane = model.lanes[0]
+
+    # A unit main coefficient, so that the scaled replica is the rotated sample
+    lane.weights = [(1 << 15, 0)] + [(0, 0)] * (TAPS - 1)
+    replica = (-700, 600)
+    cases = [((2047, 5), 0), ((2048, 5), 1), ((-2048, 5), 0), ((-2049, 5), 1),
+             ((5, 2047), 0), ((5, 2048), 1), ((5, -2048), 0), ((5, -2049), 1),
+             ((2048, -2049), 1), ((-2048, 2047), 0), ((0, 0), 0)]
+    model.arm_snapshot(0)
+    frame = 40
+
+    def present(difference):
+        sample = frame - 1
+        lane.valid.add(sample)
+        lane.received[sample] = (difference[0] + replica[0], difference[1] + replica[1])
+        for tap in range(TAPS):
+            lane.rotated[sample - tap] = replica if tap == 0 else (0, 0)
+
+    for difference, _ in cases:
+        present(difference)
+        for step in (frame, frame + 1):
+            model.run[0][step] = True
+            model.step_lane(lane, step)
+        frame += 2
+    words = []
+    for word in range(len(cases)):
+        model.settings.snap_addr[0] = word
+        words.append(model.read_register(address("SNAP_DATA", 0)))
+    for (difference, sat), word in zip(cases, words):
+        residual = (saturate(difference[0], 12), saturate(difference[1], 12))
+        check(word == sat << 24 | pack24(residual),
+              f"difference {difference}: word {word:08x}, expected SAT {sat} and {pack24(residual):06x}")
+
+    # A reset frame drops the clipped residual that waits for its output
+    present((2048, -2049))
+    model.run[0][frame] = True
+    model.step_lane(lane, frame)
+    model.reset_frame[0] = frame + 1
+    model.run[0][frame + 1] = True
+    model.step_lane(lane, frame + 1)
+    check(lane.snapshot[len(cases)] is None and lane.snap_index is None,
+          "the lane reset did not drop the residual in flight or end the capture")
+    return f"{len(cases)} words with SAT {''.join(str(word >> 24) for word in words)}"
+
+
 # Stimulus of the runs, each check seen to fail without the stimulus it needs
 
 def check_saturation(saturate):
@@ -459,6 +509,7 @@ TESTS = (
     (test_window_error, "window_error_level"),
     (test_ref_lost, "ref_lost_clear_wins"),
     (test_lane_transition, "lane_state_at_arrival"),
+    (test_snapshot_sat, "sat_after_clip"),
 )
 
 

@@ -563,6 +563,9 @@ module pcc_lane
     .updating       (updating)
   );
 
+  // sat12 clipped the residual, stored with it in the snapshot
+  logic out_sat;
+
   pcc_subtract u_subtract (
     .clk            (clk_lane),
     .rst_n          (rst_n),
@@ -575,6 +578,7 @@ module pcc_lane
     .difference     (difference),
     .out_valid      (out_valid),
     .out_data       (out_data),
+    .out_sat        (out_sat),
     .residual       (residual),
     .residual_valid (residual_valid)
   );
@@ -628,6 +632,7 @@ module pcc_lane
     .arm      (snap_arm),
     .res_valid (out_valid),
     .res_data (out_data),
+    .res_sat  (out_sat),
     .req      (snap_req),
     .addr     (snap_addr),
     .rdata    (snap_rdata),

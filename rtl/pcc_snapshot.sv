@@ -7,6 +7,7 @@ module pcc_snapshot (
   input  logic        arm,
   input  logic        res_valid,
   input  logic [23:0] res_data,
+  input  logic        res_sat,
   input  logic        req,
   input  logic [8:0]  addr,
   output logic [31:0] rdata,
@@ -100,7 +101,7 @@ module pcc_snapshot (
     .en      (write_now | read_now),
     .we      (write_now),
     .addr    (write_now ? write_address : read_address),
-    .wdata   ({8'h00, res_data}),
+    .wdata   ({7'h00, res_sat, res_data}),
     .rdata   (memory_rdata)
   );
 

@@ -12,6 +12,7 @@ module pcc_subtract (
   output logic [23:0]        difference,
   output logic               out_valid,
   output logic [23:0]        out_data,
+  output logic               out_sat,
   output logic [23:0]        residual,
   output logic               residual_valid
 );
@@ -36,6 +37,12 @@ module pcc_subtract (
   assign raw_i = 22'($signed(sample[23:12])) - 22'(scaled_i);
   assign raw_q = 22'($signed(sample[11:0])) - 22'(scaled_q);
   assign difference = {saturate12(raw_i), saturate12(raw_q)};
+
+  // sat12 clipped e_I or e_Q
+  logic clipped;
+
+  assign clipped = (raw_i > 22'sd2047) || (raw_i < -22'sd2048)
+                || (raw_q > 22'sd2047) || (raw_q < -22'sd2048);
 
   // Drive the output for one cycle
   logic output_load;
@@ -64,6 +71,14 @@ module pcc_subtract (
       out_data <= '0;
     end else begin
       out_data <= output_load ? difference : '0;
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_sat <= 1'b0;
+    end else begin
+      out_sat <= output_load && clipped;
     end
   end
 

@@ -1,5 +1,8 @@
 include = ["signoff/pcc_lane_fast.limits.toml", "signoff/pcc_lane.common.toml", "signoff/pcc_lane.feed.toml"]
 design = "build/designs/pcc_lane_fast.json"
+# Sign-off takes twelve bench runs. The lane runs snapshot_sat, whose SAT logic
+# is the lane's, in place of ref_lost, which reaches only the top's LOOP_STATUS
+# logic; make bench-all runs all thirteen.
 patience = 2
 
 [files]

@@ -1,5 +1,8 @@
 include = ["signoff/tridymite_pcc_fast.limits.toml", "signoff/tridymite_pcc.common.toml", "signoff/tridymite_pcc.feed_$feed.toml"]
 design = "build/designs/tridymite_pcc_fast.json"
+# Sign-off takes twelve bench runs. The top keeps ref_lost, which reaches its
+# LOOP_STATUS logic, and leaves out snapshot_sat, whose SAT logic is the
+# lane's and is signed off there; make bench-all runs all thirteen.
 patience = 4
 
 # Supply feed of the static drop: the bump array, or edge for the strap ends alone (-D feed=edge)
