@@ -16,9 +16,10 @@ G6 from a second review of that plan, which had only the requirements, the
 plan and this specification's section on register clock gating, T1 to T5
 from the review of the release 1.3 speed-grade plan, V1 to V5 from a
 second review of that plan, which had only the requirements and the plan,
-and E1 to E8 from the review of the release 1.4 and 1.4.1 plan (spare cells
+E1 to E8 from the review of the release 1.4 and 1.4.1 plan (spare cells
 and a metal-only ECO in the lane), which had only the requirements and the
-plan. A run named here is a testbench run (``+test=NAME``, data in
+plan, and A1 to A4 from the review of the release 1.5 plan (area recovery
+re-spin), which had only the requirements and the plan. A run named here is a testbench run (``+test=NAME``, data in
 ``tests/cases/NAME/``), a model self-test (``make model-test``), a flow or
 script run, or a sign-off check. The status of each test is in the README's
 table of results.
@@ -651,3 +652,41 @@ table of results.
        measured spares (doc/floorplan.rst), checked against the die-area
        goals before the first run.
      - the utilization measurement and the die-area goals at release 1.4
+   * - A1
+     - The lockstep reference, built from release 1.4.1's rtl/ alone, writes
+       ``SNAP_DATA`` bit 24 as 0, since the flag was a patch in eco/; the
+       top's twelve runs would then pass without comparing ``SAT``.
+     - serious
+     - The reference is release 1.4.1's rtl/ with that commit's SAT patch
+       applied, the runs are an explicit list of all thirteen at both
+       grades, every port is compared at every edge and APB by transaction.
+     - ``make check-lockstep`` at both grades; its planted case, release
+       1.4's unpatched RTL as reference, fails on exactly the 44
+       ``SNAP_DATA`` reads with ``SAT`` set
+   * - A2
+     - A shared multiplier has no idle phase to use: in a refill frame the
+       Farrow and the rotator run three times, and at 24 and 32 taps no LMS
+       phase is idle.
+     - serious
+     - A shared multiplier is admitted only with a phase table for normal
+       and refill frames at 16, 24 and 32 taps inside the fixed schedule,
+       and is otherwise dropped.
+     - the phase tables in runs/area_recovery.rst; ``make bench-all`` and the
+       lockstep runs at 16 taps; ``make synth-taps`` at 24 and 32 taps
+   * - A3
+     - The top's 10% had no estimate behind it; the correlators, about
+       176,000 um2, gain nothing from three-multiplication products or
+       sharing.
+     - minor
+     - Each level's saving is estimated by unit before the first RTL edit;
+       the top's comes from the rest of the estimator, the register file,
+       the clock and reset controller and the multipliers' structure.
+     - the estimate table in runs/area_recovery.rst; ``make check-area``
+       against the release 1.5 area goals
+   * - A4
+     - The planned die-area goals equal the locked ceilings.
+     - minor
+     - Each level's configurations add a die-area goal at the new
+       derivation (doc/floorplan.rst) beside the locked ceilings, which
+       stay.
+     - the die-area goals in the release 1.5 sign-off runs
