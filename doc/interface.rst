@@ -477,6 +477,19 @@ Where requests meet
    * - Lane access (``SNAP_CTRL``, ``SNAP_DATA``) to a stopped, stopping or
        reset lane
      - PSLVERR and read data 0, within 16 ``pclk`` cycles.
+   * - Lane access executed in frame ``F - 1`` of a lane reset at frame ``F``
+     - PSLVERR and read data 0 in every phase of that frame, phases 10 and 11
+       included, although the lane's own reset ends in phase 10. An arm
+       starts no capture, and ``LANE_STATE`` reads 3 throughout. From phase 0
+       of frame ``F`` the lane answers in the run state that it had.
+   * - ``SNAP_DATA`` read still waiting for the lane's acknowledge when frame
+       ``F - 1`` of a lane reset begins
+     - PSLVERR and read data 0 at the end of phase 0 of frame ``F - 1``. The
+       lane acknowledges a read in the fourth cycle after ``X`` (the fifth if
+       a capture write takes the memory in cycle ``X + 2``, which is then in
+       phase 4), so a read whose ``X`` lies in phase 8 or later of frame
+       ``F - 2`` ends this way, and one whose ``X`` lies in phase 7 or earlier
+       is answered.
    * - Any ``clk_dsp`` access during or across ``rst_dsp_n``
      - PSLVERR and read data 0, within 16 ``pclk`` cycles.
    * - APB during ``presetn``

@@ -726,7 +726,9 @@ written to ``LANE_CMD`` together with a frame stamp in ``LANE_STAMP``.
   ``F - 1`` (the clock runs through that frame, also for a stopped lane) and
   sample ``F`` is discarded. Outputs of samples ``F - 3`` and later that were
   still in the pipeline are lost. The coefficients are cleared and the
-  history is empty, and the lane returns to the run state it had.
+  history is empty, and the lane returns to the run state it had. The
+  bridge takes the lane as in reset for the whole of frame ``F - 1``
+  (interface description, section Where requests meet).
 
 The gate cell's latch keeps every lane clock pulse whole. A restarted lane
 gives valid output from its ninth sample on with 24 taps (the first output

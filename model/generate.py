@@ -12,8 +12,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from pcc_model import (COMMAND_RESET, COMMAND_RESTART, COMMAND_STOP, FRAME_CYCLES, LANES, SYNC_STAGES,
                        Faults, ModelError, address, check_taps, package_taps)
 import scenario
-from scenario import (ARRIVAL_NS, LANE_READ_CYCLES, LANE_RESET_PHASES, OUTPUT_PHASE, PCLK_NS,
-                      PCLK_OFFSET_NS, PERIOD_NS, Run, ScenarioError)
+from scenario import (ARRIVAL_NS, LANE_READ_CYCLES, OUTPUT_PHASE, PCLK_NS, PCLK_OFFSET_NS, PERIOD_NS,
+                      Run, ScenarioError)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
@@ -30,6 +30,11 @@ ECHOES = ((19660, 8), (16384, 507), (22938, 259), (13107, 700))
 
 # Frames that a search for an access time tries before it stops the run
 SEARCH_FRAMES = 24
+
+# The reset_lane reads are placed in phases 0 to 9 of the frame before the
+# reset frame, which keeps the locked runs as they are. The bridge keeps the
+# lane closed through phase 11 of that frame.
+RESET_READ_PHASES = 10
 
 
 def lane_config(mu=STEP_SHIFT, main_tap=MAIN_TAP):
@@ -100,9 +105,9 @@ def exact_frame(run, first):
 
 def reset_frame_time(run, frame):
     """A request time whose clk_dsp arrival falls inside phases 0 to 9 of the
-    frame before a lane's reset frame, where the lane is held in reset."""
+    frame before a lane's reset frame, where the lane is closed to accesses."""
     low = run.time(frame - 1) - ARRIVAL_NS[0]
-    high = run.time(frame - 1, LANE_RESET_PHASES) - PERIOD_NS / 2 - ARRIVAL_NS[1]
+    high = run.time(frame - 1, RESET_READ_PHASES) - PERIOD_NS / 2 - ARRIVAL_NS[1]
     edge = pclk_edge_between(low, high)
     if edge is None:
         return None
@@ -112,7 +117,7 @@ def reset_frame_time(run, frame):
 def reset_executed_time(run, frame):
     """A request time whose access executes in phases 0 to 9 of the frame before
     a lane's reset frame."""
-    last = run.time(frame - 1, LANE_RESET_PHASES)
+    last = run.time(frame - 1, RESET_READ_PHASES)
     edge = pclk_edge_between(run.time(frame - 1) - ARRIVAL_NS[1], last)
     while edge is not None and edge <= last:
         at = edge - 0.25
@@ -122,18 +127,18 @@ def reset_executed_time(run, frame):
         except ScenarioError:
             continue
         executed, phase = run.frame_of_cycle(cycle)
-        if executed == frame - 1 and phase < LANE_RESET_PHASES:
+        if executed == frame - 1 and phase < RESET_READ_PHASES:
             return at
     return None
 
 
 def reset_access(run, first):
     """The first frame from a given one at which a lane reset can meet a read in
-    the lane's reset phases, with the read's request time. A read whose whole
-    arrival window lies in those phases is taken where one exists, because its
-    outcome does not depend on the bridge's latency. At the fast grade the
-    window is longer than the phases, so the read is placed by the cycle in
-    which it executes."""
+    phases 0 to 9 of the frame before the reset frame, with the read's request
+    time. A read whose whole arrival window lies in those phases is taken where
+    one exists, because its outcome does not depend on the bridge's latency.
+    At the fast grade the window is longer than the phases, so the read is
+    placed by the cycle in which it executes."""
     frames = range(first, first + SEARCH_FRAMES)
     for frame in frames:
         at = reset_frame_time(run, frame)
@@ -143,8 +148,8 @@ def reset_access(run, first):
         at = reset_executed_time(run, frame)
         if at is not None:
             return frame, at
-    raise ScenarioError(f"{run.name}: no frame from {first} to {frames[-1]} takes a read in the "
-                        "reset phases of a lane")
+    raise ScenarioError(f"{run.name}: no frame from {first} to {frames[-1]} takes a read in "
+                        "phases 0 to 9 of the frame before a lane's reset frame")
 
 
 # Runs

@@ -156,6 +156,8 @@ class Faults:
         self.ref_lost_clear_wins = False
         self.lane_state_at_arrival = False
         self.sat_after_clip = False
+        self.reset_frame_open_late = False
+        self.read_in_flight_kept = False
         for name, value in flags.items():
             if not hasattr(self, name):
                 raise ValueError(f"unknown fault {name}")

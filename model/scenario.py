@@ -32,12 +32,14 @@ EXACT_MARGIN_NS = 1.0
 # pclk cycles before it is answered
 LINK_WAIT_CYCLES = 10
 
-# A lane that leaves reset in this phase is ready for accesses again
-LANE_RESET_PHASES = 10
+# A snapshot read that a running lane takes is acknowledged this many cycles
+# after the lane's SRAM takes it
+LANE_ACK_CYCLES = 2
 
-# A snapshot read that a running lane takes is acknowledged within this many
-# clk_dsp cycles after the cycle in which it executes
-LANE_ACK_CYCLES = 6
+# The model applies a snapshot arm at a frame, not a cycle, so the generator
+# refuses an arm that executes this many cycles or fewer before its lane's
+# reset frame
+ARM_RESET_CYCLES = 6
 
 # A snapshot read reaches the lane's SRAM this many cycles after the cycle in
 # which it executes, unless a capture write takes that cycle. The capture
@@ -86,12 +88,13 @@ class Read:
 
 
 class LaneAccess:
-    def __init__(self, time_ns, lane, window, expect_error, critical):
+    def __init__(self, time_ns, lane, window, expect_error, critical, read):
         self.time_ns = time_ns
         self.lane = lane
         self.window = window
         self.expect_error = expect_error
         self.critical = critical
+        self.read = read
 
 
 class Grid:
@@ -383,7 +386,7 @@ class Run:
         elif name == "LATE_STATUS":
             self.add_action("clear_late", (value,), window, group or own)
         elif name == "SNAP_CTRL":
-            self.lane_accesses.append(LaneAccess(time_ns, lane, window, None, critical))
+            self.lane_accesses.append(LaneAccess(time_ns, lane, window, None, critical, False))
             if value & 1:
                 self.add_action("arm", (lane, time_ns), window, group or own)
         if error:
@@ -430,7 +433,7 @@ class Run:
                 if window[1] >= start and window[0] < end:
                     raise ScenarioError(f"{self.name}: read of {name} meets rst_dsp_n")
         if name == "SNAP_DATA":
-            self.lane_accesses.append(LaneAccess(time_ns, lane, window, None, critical))
+            self.lane_accesses.append(LaneAccess(time_ns, lane, window, None, critical, True))
         self.reads.append(read)
         self.event(time_ns, read)
         return window
@@ -439,14 +442,14 @@ class Run:
         """A read that must end with PSLVERR, of an unmapped address or a lane that is not running."""
         window = self.schedule(time_ns, critical)
         if lane is not None:
-            self.lane_accesses.append(LaneAccess(time_ns, lane, window, True, critical))
+            self.lane_accesses.append(LaneAccess(time_ns, lane, window, True, critical, True))
         self.event(time_ns, f"rd_err {addr:03x}")
         return window
 
     def write_error(self, time_ns, addr, value, lane=None, critical=False):
         window = self.schedule(time_ns, critical)
         if lane is not None:
-            self.lane_accesses.append(LaneAccess(time_ns, lane, window, True, critical))
+            self.lane_accesses.append(LaneAccess(time_ns, lane, window, True, critical, False))
         self.event(time_ns, f"wr_err {addr:03x} {value:08x}")
         return window
 
@@ -641,20 +644,32 @@ class Run:
         frame, phase = self.frame_at(time_ns)
         if frame is None or frame >= self.frames:
             raise ScenarioError(f"{self.name}: lane access at {time_ns:.1f} ns outside the run")
-        if reset_frames[frame][lane] and phase < LANE_RESET_PHASES:
-            return "reset"
-        return "running" if run_flags[frame][lane] else "stopped"
+        return self.frame_status(lane, frame, phase, run_flags, reset_frames)
 
     def cycle_status(self, lane, cycle, run_flags, reset_frames, where):
         frame, phase = self.frame_of_cycle(cycle)
         if frame is None or frame >= self.frames:
             raise ScenarioError(f"{where} executes in cycle {cycle}, outside the run")
+        return self.frame_status(lane, frame, phase, run_flags, reset_frames)
+
+    def frame_status(self, lane, frame, phase, run_flags, reset_frames):
+        """Lane state for the bridge in one phase of a frame. A lane reset at frame F
+        closes the lane for the whole of frame F - 1, phases 10 and 11 included,
+        although rst_lane_n is low only in phases 0 to 7."""
         if reset_frames[frame][lane]:
-            if phase >= LANE_RESET_PHASES:
-                raise ScenarioError(f"{where} executes in phase {phase} of the lane's reset frame "
-                                    f"{frame}, for which the model has no reading")
-            return "reset"
+            # The fault opens the lane in phase 10, when its own reset has ended
+            if self.faults is None or not self.faults.reset_frame_open_late or phase < 10:
+                return "reset"
         return "running" if run_flags[frame][lane] else "stopped"
+
+    def acknowledge_cycles(self, cycle):
+        """Cycles in which the lane can acknowledge a snapshot read that executes in a
+        cycle: one more when a capture write may take the SRAM's cycle first."""
+        taken = cycle + LANE_READ_CYCLES
+        cycles = [taken + LANE_ACK_CYCLES]
+        if self.frame_of_cycle(taken)[1] == OUTPUT_PHASE:
+            cycles.append(taken + LANE_ACK_CYCLES + 1)
+        return cycles
 
     def executed_status(self, access, run_flags, reset_frames, where):
         """Lane state in the clk_dsp cycle in which a lane access executes. The bridge
@@ -671,13 +686,26 @@ class Run:
                                     "link after a reset")
         cycle = self.execute_cycle(access.time_ns)
         state = self.cycle_status(access.lane, cycle, run_flags, reset_frames, where)
+        if state != "running":
+            return state
 
-        # A read that the lane takes must not meet its reset before the acknowledge
-        if state == "running":
-            for later in range(cycle + 1, cycle + LANE_ACK_CYCLES + 1):
-                if self.cycle_status(access.lane, later, run_flags, reset_frames, where) == "reset":
-                    raise ScenarioError(f"{where} executes in cycle {cycle}, and the lane's reset "
-                                        "may come before its acknowledge")
+        # End a read that still waits for its acknowledge when the reset frame begins
+        if access.read:
+            if self.faults is not None and self.faults.read_in_flight_kept:
+                return state
+            ended = {self.cycle_status(access.lane, ack, run_flags, reset_frames, where) == "reset"
+                     for ack in self.acknowledge_cycles(cycle)}
+            if len(ended) != 1:
+                raise ScenarioError(f"{where} executes in cycle {cycle}, and a capture write "
+                                    "decides whether the lane's reset frame comes before its "
+                                    "acknowledge")
+            return "reset" if ended.pop() else state
+
+        # Refuse an arm that reaches the lane just before its reset frame
+        for later in range(cycle + 1, cycle + ARM_RESET_CYCLES + 1):
+            if self.cycle_status(access.lane, later, run_flags, reset_frames, where) == "reset":
+                raise ScenarioError(f"{where} executes in cycle {cycle}, and the lane's reset "
+                                    "frame follows before the model can place the arm")
         return state
 
     def finish(self, out_root, variants=True, delay_frame=None, extra=None, write=True):

@@ -320,6 +320,84 @@ def test_lane_transition(faults):
             "finds lane 2 in reset, in the cycles in which they execute")
 
 
+def phase_request(run, first, offset, phase):
+    """A lane reset frame from a given one, and a request time whose access executes
+    in a phase of the frame that lies offset frames from the reset frame."""
+    for reset in range(first, first + generate.SEARCH_FRAMES):
+        frame = reset + offset
+        edge = generate.pclk_edge_between(run.time(frame) - ARRIVAL_NS[1], run.time(frame + 1))
+        while edge is not None and edge < run.time(frame + 1):
+            at = edge - 0.25
+            edge += PCLK_NS
+            try:
+                cycle = run.execute_cycle(at)
+            except ScenarioError:
+                continue
+            if run.frame_of_cycle(cycle) == (frame, phase):
+                return reset, at
+    raise Failure(f"no reset frame from {first} takes an access in phase {phase} of frame F{offset:+d}")
+
+
+def test_reset_frame_access(faults):
+    """A lane reset at frame F closes the lane to accesses for the whole of frame
+    F - 1: a read in phase 10 and an arm in phase 11 end with PSLVERR, and an
+    access in phase 0 of frame F gets the normal answer."""
+    run = short_run("reset_frame", 420, faults)
+    cases = ((1, 10, "read"), (2, 11, "arm"), (3, 0, "write"))
+    placed = []
+    first = 260
+    try:
+        for lane, phase, kind in cases:
+            offset = 0 if kind == "write" else -1
+            reset, at = phase_request(run, first, offset, phase)
+            run.command(run.time(reset - 20), lane, COMMAND_RESET, reset)
+            if kind == "read":
+                run.read_error(at, address("SNAP_DATA", lane), lane=lane, critical=True)
+            elif kind == "arm":
+                run.write_error(at, address("SNAP_CTRL", lane), 1, lane=lane, critical=True)
+            else:
+                run.write(at, "SNAP_CTRL", 0, lane, critical=True)
+            placed.append(f"lane {lane} {kind} in phase {phase} of F{offset:+d} (F = {reset})")
+            first = reset + 30
+        run.finish(None, variants=False, delay_frame=100, write=False)
+    except ScenarioError as error:
+        raise Failure(str(error))
+    decided = [(access.lane, state) for access, state in run.executed_accesses]
+    check(decided == [(1, "reset"), (2, "reset"), (3, "running")],
+          f"accesses decided by their cycle: {decided}, expected lanes 1 and 2 in reset and lane 3 "
+          "running")
+    return ", ".join(placed)
+
+
+def test_read_across_reset(faults):
+    """A snapshot read that the lane takes before its reset frame is answered if the
+    lane acknowledges it before that frame begins (executed in phase 7 of frame
+    F - 2), and ends with PSLVERR if not (executed in phase 8)."""
+    run = short_run("read_across_reset", 420, faults)
+    cases = ((7, False), (8, True), (11, True))
+    placed = []
+    try:
+        run.write(run.time(100, 6), "SNAP_CTRL", 1, 1, critical=True)
+        first = 200
+        for phase, error in cases:
+            reset, at = phase_request(run, first, -2, phase)
+            run.command(run.time(reset - 20), 1, COMMAND_RESET, reset)
+            if error:
+                run.read_error(at, address("SNAP_DATA", 1), lane=1, critical=True)
+            else:
+                run.read(at, "SNAP_DATA", 1, critical=True)
+            placed.append(f"phase {phase} {'PSLVERR' if error else 'answered'} (F = {reset})")
+            first = reset + 30
+        run.finish(None, variants=False, delay_frame=100, write=False)
+    except ScenarioError as error:
+        raise Failure(str(error))
+    decided = [state for _, state in run.executed_accesses]
+    check(decided == ["running", "reset", "reset"],
+          f"reads decided by their cycles: {decided}, expected the lane running for the first "
+          "and in reset for the other two")
+    return "reads in frame F - 2: " + ", ".join(placed)
+
+
 def test_snapshot_sat(faults):
     """Snapshot word bit 24 is 1 where sat12 clipped e_I or e_Q, and a lane reset
     loses a clipped residual still in flight together with its flag."""
@@ -480,16 +558,17 @@ def guard_transition_edge(bad):
 
 
 def guard_reset_search(bad):
-    """The search for a read in a lane's reset phases gives up after its last frame.
-    With no phase of the reset frame open to the read, it must stop the run."""
+    """The search for a read in the frame before a lane's reset frame gives up after
+    its last frame. With no phase of that frame open to the placement, it must stop
+    the run."""
     run = short_run("guard_reset_search", 400)
-    phases = generate.LANE_RESET_PHASES
+    phases = generate.RESET_READ_PHASES
     if bad:
-        generate.LANE_RESET_PHASES = 0
+        generate.RESET_READ_PHASES = 0
     try:
         generate.reset_access(run, 300)
     finally:
-        generate.LANE_RESET_PHASES = phases
+        generate.RESET_READ_PHASES = phases
 
 
 GUARDS = ((guard_window, ModelError), (guard_exact_setting, ScenarioError),
@@ -509,6 +588,8 @@ TESTS = (
     (test_window_error, "window_error_level"),
     (test_ref_lost, "ref_lost_clear_wins"),
     (test_lane_transition, "lane_state_at_arrival"),
+    (test_reset_frame_access, "reset_frame_open_late"),
+    (test_read_across_reset, "read_in_flight_kept"),
     (test_snapshot_sat, "sat_after_clip"),
 )
 

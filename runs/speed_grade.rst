@@ -203,6 +203,129 @@ the frame before its reset frame while the RTL closes it for the whole frame,
 so the generator refuses accesses in phases 10 and 11 rather than decide
 them; and the fast reset reads of lanes 1 and 2 execute in phase 0, which
 holds only while the bridge takes an access at exactly the third edge.
+Release 1.5 closes the first and relieves the second (below).
+
+Release 1.5: the whole frame before a lane reset
+------------------------------------------------
+
+For a lane reset at frame ``F``, the model took the lane as in reset in
+phases 0 to 9 of frame ``F - 1``, where the lane's own reset ends, and had
+no reading for phases 10 and 11. It also refused a snapshot read that a
+running lane takes when frame ``F - 1`` begins within six cycles of the
+cycle ``X`` in which the read executes. The bridge does not look at the
+lane's own reset. ``pcc_lane_control`` sets ``reset_frame_q`` at the edge
+that begins frame ``F - 1`` and clears it at the edge that begins frame
+``F``, and ``access_open`` and ``in_reset`` follow it. ``pcc_regs_dsp``
+checks ``lane_open`` in ``X`` and ends a read that waits for the lane's
+acknowledge as soon as ``lane_in_reset`` is 1, with PSLVERR and data 0. The
+lane acknowledges a read four cycles after ``X``, five when a capture write
+takes the SRAM first, so a read that executes in phase 8 or later of frame
+``F - 2`` is ended by the reset frame.
+
+This was seen in a simulation outside the repository. A probe bound into
+the top printed every lane access in its execute cycle, the end of every
+read and the lane reset signals, and a run written with the generator's
+own functions met 24 lane resets with one access each: reads executing in
+phases 5 to 11 of frame ``F - 2``, 0 to 11 of frame ``F - 1`` and 0 to 2 of
+frame ``F``, and ``SNAP_CTRL`` arms in phases 10 and 11 of frame ``F - 1``
+followed by a ``LANE_STATE`` read. Lines of the probe at the base grade
+follow, for the resets at frames 939, 466 and 498. Each line gives the
+state in the cycle of the phase that it names.
+
+.. code-block:: text
+
+   frame 938 phase 0: lane 1 bridge in_reset -> 1
+   frame 938 phase 0: lane 1 rst_lane_n -> 0
+   frame 938 phase 8: lane 1 rst_lane_n -> 1
+   frame 938 phase 10: SNAP_DATA read lane 1 executes, lane_open 0 in_reset 1, finish 1 error 1
+   frame 938 phase 10: lane 1 synchronized lane reset -> 1
+   frame 939 phase 0: lane 1 bridge in_reset -> 0
+   frame 464 phase 7: SNAP_DATA read lane 2 executes, lane_open 1 in_reset 0, finish 0 error 0
+   frame 464 phase 11: lane 2 read ends, ack 1 in_reset 0 error 0
+   frame 496 phase 8: SNAP_DATA read lane 3 executes, lane_open 1 in_reset 0, finish 0 error 0
+   frame 497 phase 0: lane 3 read ends, ack 0 in_reset 1 error 1
+
+The model now takes the bridge's reading, and the generator decides these
+accesses (model/scenario.py, ``frame_status`` and ``executed_status``).
+The interface description gives both outcomes (section Where requests
+meet). A snapshot arm that executes six cycles or fewer before frame
+``F - 1`` is still refused (``ARM_RESET_CYCLES``), because the model applies
+an arm at a frame. The reset reads of ``reset_lane`` are still placed in
+phases 0 to 9, so that the locked runs keep their data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle ``X`` of a lane access, running lane, reset at ``F``
+     - RTL, both grades
+     - Model, commit 3ba042f
+     - Model, release 1.5
+   * - frame ``F - 2``, phases 0 to 5
+     - answered
+     - answered
+     - answered
+   * - frame ``F - 2``, phases 6 and 7 (read)
+     - answered
+     - refused where the arrival window reaches frame ``F - 1``
+     - answered
+   * - frame ``F - 2``, phases 8 to 11 (read)
+     - PSLVERR when ``F - 1`` begins
+     - refused (the window always reaches frame ``F - 1``)
+     - PSLVERR
+   * - frame ``F - 1``, phases 0 to 9
+     - PSLVERR
+     - PSLVERR
+     - PSLVERR
+   * - frame ``F - 1``, phases 10 and 11
+     - PSLVERR, no capture from an arm
+     - refused
+     - PSLVERR
+   * - frame ``F``, phase 0 on
+     - the run state
+     - the run state
+     - the run state
+
+The run outside the repository, in the testbench on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Expected results from
+     - Grade
+     - Result
+   * - the model of release 1.5
+     - base and fast
+     - pass, 88 of 88 APB accesses (18 with PSLVERR), 4,880 outputs matched
+   * - the old reading, the arms left out (the two new faults of the
+       model stand in for it where it refused)
+     - base and fast
+     - fail, six APB errors, exactly at the reads in phases 8 to 11 of
+       frame ``F - 2`` and 10 and 11 of frame ``F - 1``, each answered with
+       PSLVERR and data 0 where a normal answer was expected
+
+After the change ``make model`` and ``make model-fast`` wrote tests/cases
+and tests/cases/fast byte for byte as before (no difference in ``git
+status``), with the same five accesses decided by their cycle. ``make
+model-test`` passed its thirteen tests and seven guards. The two new tests,
+``test_reset_frame_access`` and ``test_read_across_reset``, fail with their
+faults and on the model of commit 3ba042f, which refuses their accesses.
+``make bench-all`` passed all thirteen runs at both grades on the RTL, as it
+must with unchanged data.
+
+The fast reset reads of lanes 1 and 2 now keep their outcome over a range
+of cycles. PSLVERR holds for an ``X`` anywhere from phase 8 of frame ``F - 2``
+to phase 11 of frame ``F - 1``, so these reads keep it if the bridge took
+them up to four cycles earlier or eleven later (lane 0 six and nine, lane 3
+five and ten). These ranges were computed with the model, not simulated
+with a bridge of another latency.
+
+Still open. No run of the testbench holds an access in phases 10 or 11 of
+frame ``F - 1``, or a read that the reset frame ends before its
+acknowledge, and the RTL's handling of either is exercised only by the run
+outside the repository. Such a run changes the testbench's locked data, so
+it waits for the next functional release. Gate-level runs, coverage and
+mutants were not run again, since neither rtl/ nor tb/ nor any run's data
+changed.
 
 After
 -----
