@@ -37,3 +37,10 @@ equivalence = (cd $$(realpath $(1)) && $(EQUIVALENCE) --config $(2) > $(3) 2>&1)
 
 # Whether a proof's log ends on a difference found, rather than another failure: log
 equivalence_differs = grep -q 'Verdict: NOT-EQUIVALENT' $(1)
+
+# A netlist run with the kit's cell models and without their timing: file
+# list, top, plusargs, log, start of the cells' flops (unknown, ones or random)
+netlist_start_unknown :=
+netlist_start_ones := -initreg 1
+netlist_start_random := -initreg random:1
+simulate_netlist = $(SIMULATOR) sim -f $(1) --top $(2) --threads $(SIM_THREADS) -nospecify $(netlist_start_$(5)) $(3) > $(4) 2>&1
