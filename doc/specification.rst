@@ -792,9 +792,12 @@ frame with a valid sample) and checks the register reads of the run. Seeds
 and seed frames depend on the clock-domain crossings, so a run lists them and
 the testbench checks them in ``LOOP_SEED`` and ``LOOP_SEED_FRAME``.
 
-Every run also plays the same stimulus into release 1.2's RTL (commit
-dfa9a51, whose RTL was frozen at 7ce143d) beside the current RTL
-(``make check-lockstep``). The reference takes the bench's inputs, except APB.
+Every run also plays the same stimulus into release 1.4.1's RTL beside the
+current RTL (``make check-lockstep``), all thirteen runs at both grades. That
+reference is the RTL of commit 44619e6 with the commit's own SAT patch
+(eco/1_4_1_snapshot_sat_rtl.patch in that commit) applied, because the
+commit's rtl/ alone writes bit 24 of a snapshot word as 0. The reference
+takes the bench's inputs, except APB.
 A second master in the lockstep bench gives the reference the bench's
 accesses in the same order, each from the ``pclk`` cycle in which the bench
 starts it or from the cycle after the reference completes the access before,
@@ -826,6 +829,10 @@ before each rising and falling edge of ``clk_dsp``, ``clk_ref`` and ``pclk``.
      - at every edge
      - any, reported only
 
+Release 1.5 restructures the units inside the lane and the top, so by default
+only the ports and the APB accesses are compared. The three register rows
+apply when you give ``LOCKSTEP_REGISTERS=1``.
+
 An access that completes on one side only fails. Each run reports how many
 accesses completed in another ``pclk`` cycle and the largest move, in
 ``pclk`` cycles, positive where the current RTL completes later. The settle window is
@@ -840,7 +847,15 @@ while the synchronized reset of that clock is asserted, because a register
 added in front of a port shows its reset value at once. Registers and memories that only one RTL has, or that changed their
 shape, and the contents of the SRAMs are not compared. A difference in a
 register without reset inside its window, and one in a unit of the table,
-does not fail.
+does not fail. Each run lists the window of every synchronized reset, also
+with no register in it, and fails if one of them never opens or is still open
+at the end.
+
+Release 1.4's RTL, which is the same commit without its patch, must fail the
+``snapshot_sat`` run at both grades on exactly the ``SNAP_DATA`` reads whose
+expected word has ``SAT`` set, and on nothing else but the lane's
+``snap_rdata`` port that carries those words, in bit 24 alone
+(``make check-lockstep-sat-case``).
 
 The sustained workload prints these figures, each measured on the RTL by the
 testbench.

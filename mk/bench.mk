@@ -2,7 +2,9 @@
 
 BENCH := build/bench
 BENCH_THREADS ?= 4
-BENCH_PERIOD ?= 8.6805
+BENCH_PERIOD_base := 8.6805
+BENCH_PERIOD_fast := 7.7160
+BENCH_PERIOD ?= $(BENCH_PERIOD_base)
 BENCH_CASES ?= tests/cases
 BENCH_SOURCES ?= tb/pcc_tb.sv
 
@@ -27,7 +29,7 @@ BENCH_MODELS := \
   $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-BENCH_GOALS := bench bench-all bench-build bench-run bench-sim bench-clean
+BENCH_GOALS := bench bench-all bench-all-case bench-build bench-run bench-sim bench-clean
 
 .PHONY: $(BENCH_GOALS)
 
@@ -46,12 +48,131 @@ bench-build: $(BENCH)/obj/Vpcc_tb
 # one out (the lane ref_lost, the top snapshot_sat).
 BENCH_ALL_TESTS := workload reset_dsp reset_ref reset_apb reset_lane ref_gap window apb stamps latency \
   ref_lost main_taps snapshot_sat
-BENCH_FAST_PERIOD := 7.7160
 
-bench-all:
-	$(MAKE) --no-print-directory bench BENCH_TESTS="$(BENCH_ALL_TESTS)"
-	$(MAKE) --no-print-directory bench BENCH_TESTS="$(BENCH_ALL_TESTS)" BENCH_CASES=tests/cases/fast \
-	  BENCH_PERIOD=$(BENCH_FAST_PERIOD)
+# Every run at both grades on the RTL, on the lane's netlist in all four
+# places with the top's RTL, and on the top's netlist with the lane's. The
+# netlists are simulated with the kit's cell models and no delays, from each
+# start of their flops in BENCH_ALL_STARTS (unknown, ones, random).
+BENCH_ALL := $(BENCH)/all
+BENCH_ALL_JOBS := 6
+BENCH_ALL_GRADES := base fast
+BENCH_ALL_STARTS ?= unknown ones random
+BENCH_CASES_base := tests/cases
+BENCH_CASES_fast := tests/cases/fast
+BENCH_LANE_NETLIST ?= $(LANE)/1_synth.v
+BENCH_TOP_NETLIST ?= $(TOP)/1_synth.v
+
+# The lane's netlist holds the module pcc_lane alone, so only that file of the
+# RTL gives way to it
+BENCH_LANE_TOP_RTL := rtl/pcc_lane.sv
+
+# One result a grade, design and run: GRADE/rtl/RUN or GRADE/NETLIST-START/RUN
+BENCH_ALL_RESULTS = $(foreach grade,$(BENCH_ALL_GRADES),$(foreach test,$(BENCH_ALL_TESTS), \
+  $(BENCH_ALL)/$(grade)/rtl/$(test).result \
+  $(foreach netlist,lane top,$(foreach start,$(BENCH_ALL_STARTS),$(BENCH_ALL)/$(grade)/$(netlist)-$(start)/$(test).result))))
+
+# File lists of both netlist designs: folder, lane netlist, top netlist
+bench_all_lists = mkdir -p $(1); \
+  { echo -DFUNCTIONAL; for file in $(BENCH_MODELS) $(filter-out $(BENCH_LANE_TOP_RTL),$(BENCH_RTL)) $(2) $(BENCH_SOURCES); do \
+    echo $$file; done; } > $(1)/lane.f; \
+  { echo -DFUNCTIONAL; for file in $(BENCH_MODELS) $(2) $(3) $(BENCH_SOURCES); do echo $$file; done; } > $(1)/top.f
+
+bench-all: $(BENCH)/obj/Vpcc_tb $(BENCH_LANE_NETLIST) $(BENCH_TOP_NETLIST)
+	@$(call bench_all_lists,$(BENCH_ALL),$(BENCH_LANE_NETLIST),$(BENCH_TOP_NETLIST))
+	@rm -f $(BENCH_ALL_RESULTS)
+	@echo "bench-all: $(words $(BENCH_ALL_RESULTS)) runs, $(BENCH_ALL_JOBS) at a time, results in $(BENCH_ALL)"
+	@echo "  netlists $(BENCH_LANE_NETLIST) and $(BENCH_TOP_NETLIST), flops starting $(BENCH_ALL_STARTS)"
+	@started=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j$(BENCH_ALL_JOBS) -Otarget $(BENCH_ALL_RESULTS) || true; \
+	failed=""; \
+	for result in $(BENCH_ALL_RESULTS); do \
+	  grep -qs '^PASS ' $$result || failed="$$failed $$(echo $${result#$(BENCH_ALL)/} | sed 's/\.result$$//')"; \
+	done; \
+	seconds=$$(( $$(date +%s) - started )); \
+	if [ -n "$$failed" ]; then \
+	  echo "bench-all: $$(echo $$failed | wc -w) of $(words $(BENCH_ALL_RESULTS)) runs failed in $$seconds s:$$failed"; exit 1; \
+	fi; \
+	echo "bench-all: all $(words $(BENCH_ALL_RESULTS)) runs passed in $$seconds s"
+
+# The verdict of one run, as one shell command that fails with the run: log,
+# exit status, run, grade, seconds. The run must pass at its grade's period
+# and cases.
+bench_verdict = last=$$(grep -v '^- ' $(1) | tail -1 || true); \
+  period=$$(sed -n 's|^BENCH test $(3) from $(BENCH_CASES_$(4))/$(3), clk_dsp \([0-9.]*\) ns,.*|\1|p' $(1) | head -1); \
+  if [ $(2) -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed\|: error' $(1) \
+    && awk -v period="$$period" 'BEGIN { exit !(period != "" && (period - $(BENCH_PERIOD_$(4))) ^ 2 < 1e-8) }'; then \
+    printf 'PASS %-22s %-12s %5d s\n' $(patsubst $(BENCH_ALL)/%,%,$(@D)) $(3) $(5) | tee $@; \
+  else \
+    printf 'FAIL %-22s %-12s %5d s (exit %d, clk_dsp %s ns), log %s\n' $(patsubst $(BENCH_ALL)/%,%,$(@D)) $(3) $(5) \
+      $(2) "$${period:-unknown}" $(1); \
+    grep -m 8 'MISMATCH\|ERROR\|BENCH FAIL\|%Error\|: error' $(1) || true; \
+    exit 1; \
+  fi
+
+# One run: grade and design from the folder, run from the name
+bench_grade = $(word 1,$(subst /, ,$*))
+bench_design = $(word 2,$(subst /, ,$*))
+bench_netlist = $(word 1,$(subst -, ,$(bench_design)))
+bench_start = $(word 2,$(subst -, ,$(bench_design)))
+bench_plusargs = +test=$(*F) +cases=$(BENCH_CASES_$(bench_grade)) +period_ns=$(BENCH_PERIOD_$(bench_grade))
+
+$(BENCH_ALL)/%.result: SIM_THREADS := 1
+$(BENCH_ALL)/%.result: FORCE
+	@mkdir -p $(@D)
+	@started=$$(date +%s); status=0; \
+	if [ -z "$(BENCH_PERIOD_$(bench_grade))" ]; then echo "FAIL $*: no grade $(bench_grade)"; exit 1; fi; \
+	if [ "$(bench_design)" = rtl ]; then \
+	  test -x $(BENCH)/obj/Vpcc_tb || { echo "FAIL $*: no bench $(BENCH)/obj/Vpcc_tb"; exit 1; }; \
+	  $(BENCH)/obj/Vpcc_tb +verilator+quiet +verilator+seed+$(BENCH_SEED) $(bench_plusargs) > $(@D)/$(*F).log 2>&1 || status=$$?; \
+	else \
+	  case "$(bench_netlist) $(bench_start)" in \
+	    "lane unknown"|"lane ones"|"lane random"|"top unknown"|"top ones"|"top random") ;; \
+	    *) echo "FAIL $*: no netlist and start $(bench_design)"; exit 1;; \
+	  esac; \
+	  for file in $$(grep -v '^-' $(BENCH_ALL)/$(bench_netlist).f); do \
+	    test -f $$file || { echo "FAIL $*: no file $$file"; exit 1; }; \
+	  done; \
+	  $(call simulate_netlist,$(BENCH_ALL)/$(bench_netlist).f,pcc_tb,$(bench_plusargs),$(@D)/$(*F).log,$(bench_start)) \
+	    || status=$$?; \
+	fi; \
+	$(call bench_verdict,$(@D)/$(*F).log,$$status,$(*F),$(bench_grade),$$(( $$(date +%s) - started )))
+
+# A run must fail on a lane netlist whose out_valid is stuck at 0, in the
+# lane's place and under the top's netlist, and on a netlist that is missing.
+# The netlists are named in the recipe only, because check-cases runs this
+# with its own thread count, which would start synthesis again.
+BENCH_ALL_CASES := $(BENCH)/all_cases
+
+bench-all-case:
+	@for netlist in $(BENCH_LANE_NETLIST) $(BENCH_TOP_NETLIST); do \
+	  test -f $$netlist || { echo "FAIL bench_all_case no netlist $$netlist, run make synth-pcc_lane synth-tridymite_pcc"; exit 1; }; \
+	done
+	@mkdir -p $(BENCH_ALL_CASES)
+	@tclsh tests/cases/bench_lane_valid_stuck.tcl $(BENCH_LANE_NETLIST) $(BENCH_ALL_CASES)/pcc_lane_valid_stuck.v
+	@$(call bench_all_lists,$(BENCH_ALL_CASES)/stuck,$(BENCH_ALL_CASES)/pcc_lane_valid_stuck.v,$(BENCH_TOP_NETLIST))
+	@$(call bench_all_lists,$(BENCH_ALL_CASES)/missing,$(BENCH_ALL_CASES)/missing/pcc_lane.v,$(BENCH_TOP_NETLIST))
+	@failed=0; \
+	for design in lane-unknown top-unknown; do \
+	  result=$(BENCH_ALL_CASES)/stuck/base/$$design/workload.result; \
+	  if $(MAKE) --no-print-directory BENCH_ALL=$(BENCH_ALL_CASES)/stuck $$result > $(BENCH_ALL_CASES)/$$design.out 2>&1; then \
+	    cat $(BENCH_ALL_CASES)/$$design.out; echo "FAIL bench_all_case the $$design run passed a lane without out_valid"; failed=1; \
+	  elif ! grep -q "^FAIL base/$$design *workload .*(exit [0-9]*, clk_dsp $(BENCH_PERIOD_base) ns)" $(BENCH_ALL_CASES)/$$design.out \
+	    || ! grep -q '^BENCH FAIL' $(BENCH_ALL_CASES)/stuck/base/$$design/workload.log; then \
+	    cat $(BENCH_ALL_CASES)/$$design.out; echo "FAIL bench_all_case the $$design run failed for another reason"; failed=1; \
+	  else \
+	    grep -m 1 '^FAIL' $(BENCH_ALL_CASES)/$$design.out; echo "  $$design: failed as expected, out_valid stuck"; \
+	  fi; \
+	done; \
+	result=$(BENCH_ALL_CASES)/missing/base/lane-unknown/workload.result; \
+	if $(MAKE) --no-print-directory BENCH_ALL=$(BENCH_ALL_CASES)/missing $$result > $(BENCH_ALL_CASES)/missing.out 2>&1; then \
+	  cat $(BENCH_ALL_CASES)/missing.out; echo "FAIL bench_all_case the run passed without a lane netlist"; failed=1; \
+	elif ! grep -q "^FAIL base/lane-unknown/workload: no file $(BENCH_ALL_CASES)/missing/pcc_lane.v$$" $(BENCH_ALL_CASES)/missing.out; then \
+	  cat $(BENCH_ALL_CASES)/missing.out; echo "FAIL bench_all_case the run without a lane netlist failed for another reason"; failed=1; \
+	else \
+	  grep -m 1 '^FAIL' $(BENCH_ALL_CASES)/missing.out; echo "  missing lane netlist: failed as expected"; \
+	fi; \
+	test $$failed -eq 0; \
+	echo "PASS bench_all_case the runs failed the stuck out_valid in both netlist designs and the missing netlist"
 
 # File list of the bench, rewritten only when the list changes. The bench
 # depends on it and not on the design description, so that an edit of the

@@ -9,7 +9,7 @@ CHECKS_GOALS := checks check-cases checks-inputs \
   check-scan check-scan-pcc_lane check-scan-tridymite_pcc check-scan-case \
   check-resets check-resets-pcc_lane check-resets-tridymite_pcc check-resets-cases \
   check-xstate check-xstate-case check-lane-clock check-lane-clock-case check-gate-xstate check-gate-xstate-case \
-  check-lockstep check-lockstep-case lockstep-sources lockstep-reference \
+  check-lockstep check-lockstep-case check-lockstep-sat-case lockstep-sources lockstep-reference \
   check-flat-timing check-flat-timing-case check-flat-timing-placed
 
 .PHONY: $(CHECKS_GOALS)
@@ -33,7 +33,7 @@ $(CHECKS_GOALS): THREADS := $(CHECKS_THREADS)
 $(CHECKS_GOALS): SIM_THREADS := $(CHECKS_THREADS)
 
 checks: check-scan check-resets check-xstate check-lane-clock check-gate-xstate check-lockstep check-floorplan-routed check-crossings
-check-cases: check-scan-case check-scan-spares-case check-floorplan-spares-cases check-constrained-case check-spares-case check-resets-cases check-xstate-case check-lane-clock-case check-gate-xstate-case check-lockstep-case check-flat-timing-case check-handoff-cases \
+check-cases: check-scan-case check-scan-spares-case check-floorplan-spares-cases check-constrained-case check-spares-case check-resets-cases check-xstate-case check-lane-clock-case check-gate-xstate-case check-lockstep-case check-lockstep-sat-case bench-all-case check-flat-timing-case check-handoff-cases \
   check-parasitics-case check-views-case broadcast-paths-case gate-slack-case grade-designs-cases check-crossings-case
 
 # The verdict of a layout session: its last PASS or FAIL line and its exit
@@ -273,65 +273,100 @@ check-gate-xstate-case:
 	done
 	@echo "PASS check_gate_xstate_case the check failed the unknown enable at both start levels"
 
-# Lockstep runs against release 1.2's RTL ------------------------------------
+# Lockstep runs against release 1.4.1's function -----------------------------
 
-# Release 1.3 must keep the function of release 1.2, whose RTL was frozen at
-# commit 7ce143d and released unchanged at this commit
+# Release 1.5 must keep release 1.4.1's function at every port. That is the
+# RTL of commit 44619e6 with the commit's own SAT patch applied, because the
+# commit's rtl/ alone writes bit 24 of a snapshot word as 0.
 LOCKSTEP := $(CHECKS)/lockstep
-LOCKSTEP_COMMIT ?= dfa9a51
+LOCKSTEP_COMMIT ?= 44619e6
+LOCKSTEP_PATCH ?= eco/1_4_1_snapshot_sat_rtl.patch
 LOCKSTEP_CHANGES ?= tb/pcc_lockstep_changes.txt
-LOCKSTEP_CASE_RUN ?= ref_lost
+LOCKSTEP_JOBS := 4
 
-# Renamed copy of the reference
+# All thirteen runs at both grades, including the one that each level's
+# design description leaves out
+LOCKSTEP_RUNS = $(BENCH_ALL_TESTS)
+LOCKSTEP_GRADES := base fast
+
+# Ports alone, because release 1.5 restructures the units. Give
+# LOCKSTEP_REGISTERS=1 to compare the registers that both RTLs hold under one
+# name and shape as well.
+LOCKSTEP_REGISTERS ?=
+lockstep_registers_option = $(if $(filter 1,$(LOCKSTEP_REGISTERS)),--registers)
+
+# Renamed copy of a reference: commit, patch in that commit or nothing, folder
+lockstep_copy = python3 scripts/lockstep_reference.py --commit $(1) $(if $(2),--patch $(2)) --out $(3)
+
 lockstep-reference:
 	@mkdir -p $(LOCKSTEP)
-	@python3 scripts/lockstep_reference.py --commit $(LOCKSTEP_COMMIT) --out $(LOCKSTEP)/reference
+	@$(call lockstep_copy,$(LOCKSTEP_COMMIT),$(LOCKSTEP_PATCH),$(LOCKSTEP)/reference)
 
 # Comparison list from both designs and a table of changes, as one shell
-# command: table, output folder
+# command: table, output folder, reference folder, more options
 lockstep_signals = mkdir -p $(2); echo "comparison list with $(1), log $(2)/signals.log"; \
-  python3 scripts/lockstep_registers.py --design-files $(BENCH_RTL) --reference-list $(LOCKSTEP)/reference/files.f \
-    --changes $(1) --liberty $(CELL_LIB_slow) $(SRAM_LIB_slow) --work $(LOCKSTEP)/elaborate \
+  python3 scripts/lockstep_registers.py --design-files $(BENCH_RTL) --reference-list $(3)/files.f \
+    --changes $(1) $(4) --liberty $(CELL_LIB_slow) $(SRAM_LIB_slow) --work $(2)/elaborate \
     --out $(2)/include/pcc_lockstep_signals.svh > $(2)/signals.log 2>&1 || { tail -5 $(2)/signals.log; exit 1; }; \
   grep -E '^(  [a-z0-9]|    (port|unit) |PASS|FAIL)' $(2)/signals.log
 
 lockstep-sources: lockstep-reference
-	@$(call lockstep_signals,$(LOCKSTEP_CHANGES),$(LOCKSTEP))
+	@$(call lockstep_signals,$(LOCKSTEP_CHANGES),$(LOCKSTEP),$(LOCKSTEP)/reference,$(lockstep_registers_option))
 
 # File list of both designs and the lockstep bench: list, include folder,
-# RTL, more sources
+# RTL, more sources, reference folder
 lockstep_list = { echo -DFUNCTIONAL; echo +incdir+$(2)/include; \
-  for file in $(BENCH_MODELS) $(3) $$(cat $(LOCKSTEP)/reference/files.f) $(BENCH_SOURCES) tb/pcc_lockstep_tb.sv $(4); do \
+  for file in $(BENCH_MODELS) $(3) $$(cat $(5)/files.f) $(BENCH_SOURCES) tb/pcc_lockstep_tb.sv $(4); do \
   echo $$file; done; } > $(1)
 
-# One run, as one shell command that leaves its status beside the log: list,
-# top, test, log, more plusargs
-lockstep_run = echo "lockstep run $(3)$(if $(5), $(5)), log $(4)"; started=$$(date +%s); status=0; \
-  timeout $(CHECKS_TIMEOUT) $(call simulate_bench,$(1),$(2),+test=$(3) +cases=$(BENCH_CASES) +period_ns=$(BENCH_PERIOD) \
-    +lockstep_reference=$$(cat $(LOCKSTEP)/reference/commit) $(5),$(4)) \
+# One run at a grade, as one shell command that leaves its status beside the
+# log: list, top, test, log, more plusargs, grade, reference folder
+lockstep_run = echo "lockstep run $(3) at the $(6) grade$(if $(5), $(5)), log $(4)"; started=$$(date +%s); status=0; \
+  timeout $(CHECKS_TIMEOUT) $(call simulate_bench,$(1),$(2),+test=$(3) +cases=$(BENCH_CASES_$(6)) +period_ns=$(BENCH_PERIOD_$(6)) \
+    +lockstep_reference=$$(cat $(7)/commit) $(5),$(4)) \
   || status=$$?; echo $$status > $(4).status; echo "  exit $$status after $$(( $$(date +%s) - started )) s"
 
-# Every run of the bench, each judged alone
-check-lockstep: lockstep-sources
-	@$(call lockstep_list,$(LOCKSTEP)/run.f,$(LOCKSTEP),$(BENCH_RTL))
-	@failed=0; \
-	for test in $(BENCH_TESTS); do \
-	  log=$(LOCKSTEP)/$$test.log; \
-	  $(call lockstep_run,$(LOCKSTEP)/run.f,pcc_lockstep_tb,$$test,$$log); \
-	  tclsh scripts/check_lockstep.tcl $$log $$(cat $$log.status) $$test > $$log.verdict || failed=$$((failed + 1)); \
-	  grep -E '^(  change|  apb|PASS|FAIL) ' $$log.verdict || echo "FAIL lockstep_$$test no verdict, see $$log.verdict"; \
-	done; \
-	if [ $$failed -ne 0 ]; then \
-	  echo "FAIL check_lockstep $$failed of $(words $(BENCH_TESTS)) runs failed, differing signals in $(LOCKSTEP)/*.log.verdict"; exit 1; \
-	fi; \
-	echo "PASS check_lockstep all $(words $(BENCH_TESTS)) runs"
+# Whether a log shows the run at its grade's period and cases: run, grade, log
+lockstep_grade = grep -qF 'BENCH test $(1) from $(BENCH_CASES_$(2))/$(1), clk_dsp $(BENCH_PERIOD_$(2)) ns,' $(3)
 
-# One planted run, judged as one shell command: name, include folder, case
-# bench file, its top, plusargs, expected verdict, pattern of the verdict's
-# line that shows the plant, what that line shows
+LOCKSTEP_VERDICTS = $(foreach grade,$(LOCKSTEP_GRADES),$(foreach run,$(LOCKSTEP_RUNS),$(LOCKSTEP)/$(grade)/$(run).verdict))
+
+# One run, judged alone: GRADE/RUN.verdict, from the list that check-lockstep
+# writes
+$(LOCKSTEP)/%.verdict: SIM_THREADS := $(CHECKS_THREADS)
+$(LOCKSTEP)/%.verdict: FORCE
+	@mkdir -p $(@D)
+	@$(call lockstep_run,$(LOCKSTEP)/run.f,pcc_lockstep_tb,$(*F),$(LOCKSTEP)/$*.log,,$(*D),$(LOCKSTEP)/reference); \
+	tclsh scripts/check_lockstep.tcl $(LOCKSTEP)/$*.log $$(cat $(LOCKSTEP)/$*.log.status) $(*F) > $@ || true; \
+	$(call lockstep_grade,$(*F),$(*D),$(LOCKSTEP)/$*.log) \
+	  || echo "FAIL lockstep_$(*F) the log shows no run at the $(*D) grade, log $(LOCKSTEP)/$*.log" >> $@; \
+	grep -E '^(  reference|  change|  apb|PASS|FAIL) ' $@ || echo "FAIL lockstep_$(*F) no verdict, see $@"
+
+# Every run at every grade, each judged alone
+check-lockstep: lockstep-sources
+	@$(call lockstep_list,$(LOCKSTEP)/run.f,$(LOCKSTEP),$(BENCH_RTL),,$(LOCKSTEP)/reference)
+	@rm -f $(LOCKSTEP_VERDICTS)
+	@echo "lockstep against $$(cat $(LOCKSTEP)/reference/commit): $(words $(LOCKSTEP_RUNS)) runs at the grades $(LOCKSTEP_GRADES), $(LOCKSTEP_JOBS) at a time"
+	@started=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j$(LOCKSTEP_JOBS) -Otarget $(LOCKSTEP_VERDICTS) || true; \
+	failed=""; \
+	for verdict in $(LOCKSTEP_VERDICTS); do \
+	  tail -n 1 $$verdict 2>/dev/null | grep -q '^PASS lockstep_' || failed="$$failed $$(echo $${verdict#$(LOCKSTEP)/} | sed 's/\.verdict$$//')"; \
+	done; \
+	seconds=$$(( $$(date +%s) - started )); \
+	if [ -n "$$failed" ]; then \
+	  echo "FAIL check_lockstep $$(echo $$failed | wc -w) of $(words $(LOCKSTEP_VERDICTS)) runs failed in $$seconds s:$$failed, differing signals in $(LOCKSTEP)/GRADE/RUN.verdict"; \
+	  exit 1; \
+	fi; \
+	echo "PASS check_lockstep all $(words $(LOCKSTEP_VERDICTS)) runs in $$seconds s"
+
+# One planted run at the base grade, judged as one shell command: name,
+# include folder, case bench file, its top, plusargs, expected verdict,
+# pattern of the verdict's line that shows the plant, what that line shows
+LOCKSTEP_CASE_RUN ?= ref_lost
 lockstep_case = log=$(LOCKSTEP)/cases/$(1).log; mkdir -p $(LOCKSTEP)/cases; \
-  $(call lockstep_list,$(LOCKSTEP)/cases/$(1).f,$(2),$(BENCH_RTL),$(3)); \
-  $(call lockstep_run,$(LOCKSTEP)/cases/$(1).f,$(4),$(LOCKSTEP_CASE_RUN),$$log,$(5)); \
+  $(call lockstep_list,$(LOCKSTEP)/cases/$(1).f,$(2),$(BENCH_RTL),$(3),$(LOCKSTEP)/reference); \
+  $(call lockstep_run,$(LOCKSTEP)/cases/$(1).f,$(4),$(LOCKSTEP_CASE_RUN),$$log,$(5),base,$(LOCKSTEP)/reference); \
   tclsh scripts/check_lockstep.tcl $$log $$(cat $$log.status) $(LOCKSTEP_CASE_RUN) > $$log.verdict || true; \
   grep -E '^(PASS|FAIL) ' $$log.verdict || true; \
   if ! grep -q '^CASE ' $$log; then \
@@ -348,23 +383,21 @@ lockstep_case = log=$(LOCKSTEP)/cases/$(1).log; mkdir -p $(LOCKSTEP)/cases; \
 LOCKSTEP_SETTLE := tests/cases/lockstep_settle_window.sv
 LOCKSTEP_MOVED := tests/cases/lockstep_moved_port.sv
 LOCKSTEP_APB := tests/cases/lockstep_apb.sv
+# Comparison list with the registers, for the plants in registers
+LOCKSTEP_WITH_REGISTERS := $(LOCKSTEP)/cases/registers
 
-# The check must fail on an extra register load, on planted differences by
-# their place, on a lane port moved without an entry or with a wrong one, on
-# wrong APB data or PSLVERR and on an access that one side never completes.
-# It must pass a difference inside a settle window, a port moved by its
-# entry in either direction and an APB read that completes a cycle late on
-# either side.
+# The check must fail on a lane port that differs inside a reset, on a lane
+# port moved without an entry or with a wrong one, on wrong APB data or
+# PSLVERR and on an access that one side never completes. It must pass a
+# port moved by its entry in either direction and an APB read that completes
+# a cycle late on either side. With the registers compared it must also fail
+# on an extra register load and on planted register differences by their
+# place, and pass a difference inside a settle window.
 check-lockstep-case: lockstep-sources
-	@$(call lockstep_signals,tests/cases/lockstep_move_right.txt,$(LOCKSTEP)/cases/move_right)
-	@$(call lockstep_signals,tests/cases/lockstep_move_wrong.txt,$(LOCKSTEP)/cases/move_wrong)
-	@$(call lockstep_signals,tests/cases/lockstep_move_early.txt,$(LOCKSTEP)/cases/move_early)
-	@$(call lockstep_signals,tests/cases/lockstep_apb_moves.txt,$(LOCKSTEP)/cases/apb_moves)
-	@$(call lockstep_case,extra_load,$(LOCKSTEP),tests/cases/lockstep_extra_load.sv,pcc_lockstep_fault_tb,,FAIL,^  u_lane2\.u_farrow\.g_part\[[01]\]\.x_m1 window u_lane2\.rst_n value [1-9][0-9]*/[0-9]+ .* failing [1-9],x_m1 of the lane 2 Farrow resampler failing outside its window)
-	@$(call lockstep_case,inside,$(LOCKSTEP),$(LOCKSTEP_SETTLE),pcc_lockstep_plant_tb,+plant=inside,PASS,^  u_lane2\.state_drift window u_lane2\.rst_n value 0/[1-9][0-9]* design_unknown 0/[1-9][0-9]* .* not failing$$,value and unknown differences of a register without reset inside its window only)
-	@$(call lockstep_case,outside,$(LOCKSTEP),$(LOCKSTEP_SETTLE),pcc_lockstep_plant_tb,+plant=outside,FAIL,^  u_lane2\.state_drift window u_lane2\.rst_n value [1-9][0-9]*/0 design_unknown [1-9][0-9]*/0 .* failing [1-9],value and unknown differences outside the window that fail)
-	@$(call lockstep_case,reference,$(LOCKSTEP),$(LOCKSTEP_SETTLE),pcc_lockstep_plant_tb,+plant=reference,FAIL,^  u_lane2\.state_drift window u_lane2\.rst_n value 0/0 design_unknown 0/0 reference_unknown [1-9][0-9]*/0.* failing [1-9],unknowns of the reference alone outside the window that fail)
-	@$(call lockstep_case,reset,$(LOCKSTEP),$(LOCKSTEP_SETTLE),pcc_lockstep_plant_tb,+plant=reset,FAIL,^  u_lane2\.state_valid window reset value [1-9][0-9]*/0 .* failing [1-9],a register with reset that fails inside the window)
+	@$(call lockstep_signals,$(LOCKSTEP_CHANGES),$(LOCKSTEP_WITH_REGISTERS),$(LOCKSTEP)/reference,--registers)
+	@$(call lockstep_signals,tests/cases/lockstep_move_right.txt,$(LOCKSTEP)/cases/move_right,$(LOCKSTEP)/reference,)
+	@$(call lockstep_signals,tests/cases/lockstep_move_wrong.txt,$(LOCKSTEP)/cases/move_wrong,$(LOCKSTEP)/reference,)
+	@$(call lockstep_signals,tests/cases/lockstep_move_early.txt,$(LOCKSTEP)/cases/move_early,$(LOCKSTEP)/reference,)
 	@$(call lockstep_case,port,$(LOCKSTEP),$(LOCKSTEP_SETTLE),pcc_lockstep_plant_tb,+plant=port,FAIL,^  u_lane2\.stat_idle window port value [1-9][0-9]*/0 .* failing [1-9],a lane port that fails inside the reset)
 	@$(call lockstep_case,late_valid,$(LOCKSTEP),$(LOCKSTEP_MOVED),pcc_lockstep_moved_tb,+plant=late_valid,FAIL,^  u_lane1\.out_valid window port value [1-9][0-9]*/0 .* failing [1-9],lane 1 out_valid moved a cycle without an entry)
 	@$(call lockstep_case,move_wrong,$(LOCKSTEP)/cases/move_wrong,$(LOCKSTEP_MOVED),pcc_lockstep_moved_tb,+plant=late_mu,FAIL,^  u_lane1\.cfg_mu window port value [1-9][0-9]*/0 .* failing [1-9],lane 1 cfg_mu moved one cycle and entered as two)
@@ -373,9 +406,36 @@ check-lockstep-case: lockstep-sources
 	@$(call lockstep_case,read_data,$(LOCKSTEP),$(LOCKSTEP_APB),pcc_lockstep_apb_tb,+plant=read_data,FAIL,^FAIL lockstep_$(LOCKSTEP_CASE_RUN) 1 APB accesses differ in address. data or PSLVERR,a read whose data differs)
 	@$(call lockstep_case,read_error,$(LOCKSTEP),$(LOCKSTEP_APB),pcc_lockstep_apb_tb,+plant=read_error,FAIL,^    mismatch access [0-9]+: design rd .* slverr 1 at .* reference rd .* slverr 0 at ,a read whose PSLVERR differs)
 	@$(call lockstep_case,missing,$(LOCKSTEP),$(LOCKSTEP_APB),pcc_lockstep_apb_tb,+plant=missing,FAIL,APB accesses completed on one side only: 1 in the design. 0 in the reference,an access that the reference never completes)
-	@$(call lockstep_case,late_design,$(LOCKSTEP)/cases/apb_moves,$(LOCKSTEP_APB),pcc_lockstep_apb_tb,+plant=late_design,PASS,^  apb [0-9]+ accesses compared .* 0 differing. 1 in another pclk cycle. largest move 1 cycles$$,a read that the design completes a pclk cycle late)
-	@$(call lockstep_case,late_reference,$(LOCKSTEP)/cases/apb_moves,$(LOCKSTEP_APB),pcc_lockstep_apb_tb,+plant=late_reference,PASS,^  apb [0-9]+ accesses compared .* 0 differing. 1 in another pclk cycle. largest move -1 cycles$$,a read that the reference completes a pclk cycle late)
+	@$(call lockstep_case,late_design,$(LOCKSTEP),$(LOCKSTEP_APB),pcc_lockstep_apb_tb,+plant=late_design,PASS,^  apb [0-9]+ accesses compared .* 0 differing. 1 in another pclk cycle. largest move 1 cycles$$,a read that the design completes a pclk cycle late)
+	@$(call lockstep_case,late_reference,$(LOCKSTEP),$(LOCKSTEP_APB),pcc_lockstep_apb_tb,+plant=late_reference,PASS,^  apb [0-9]+ accesses compared .* 0 differing. 1 in another pclk cycle. largest move -1 cycles$$,a read that the reference completes a pclk cycle late)
+	@$(call lockstep_case,extra_load,$(LOCKSTEP_WITH_REGISTERS),tests/cases/lockstep_extra_load.sv,pcc_lockstep_fault_tb,,FAIL,^  u_lane2\.u_farrow\.g_part\[[01]\]\.x_m1 window u_lane2\.rst_n value [1-9][0-9]*/[0-9]+ .* failing [1-9],x_m1 of the lane 2 Farrow resampler failing outside its window)
+	@$(call lockstep_case,inside,$(LOCKSTEP_WITH_REGISTERS),$(LOCKSTEP_SETTLE),pcc_lockstep_plant_tb,+plant=inside,PASS,^  u_lane2\.state_drift window u_lane2\.rst_n value 0/[1-9][0-9]* design_unknown 0/[1-9][0-9]* .* not failing$$,value and unknown differences of a register without reset inside its window only)
+	@$(call lockstep_case,outside,$(LOCKSTEP_WITH_REGISTERS),$(LOCKSTEP_SETTLE),pcc_lockstep_plant_tb,+plant=outside,FAIL,^  u_lane2\.state_drift window u_lane2\.rst_n value [1-9][0-9]*/0 design_unknown [1-9][0-9]*/0 .* failing [1-9],value and unknown differences outside the window that fail)
+	@$(call lockstep_case,reference,$(LOCKSTEP_WITH_REGISTERS),$(LOCKSTEP_SETTLE),pcc_lockstep_plant_tb,+plant=reference,FAIL,^  u_lane2\.state_drift window u_lane2\.rst_n value 0/0 design_unknown 0/0 reference_unknown [1-9][0-9]*/0.* failing [1-9],unknowns of the reference alone outside the window that fail)
+	@$(call lockstep_case,reset,$(LOCKSTEP_WITH_REGISTERS),$(LOCKSTEP_SETTLE),pcc_lockstep_plant_tb,+plant=reset,FAIL,^  u_lane2\.state_valid window reset value [1-9][0-9]*/0 .* failing [1-9],a register with reset that fails inside the window)
 	@echo "PASS check_lockstep_case the check failed all 10 planted faults and passed the 5 allowed differences"
+
+# Release 1.4's RTL, which is commit 44619e6 without its SAT patch, as the
+# reference must fail snapshot_sat at both grades on exactly the SNAP_DATA
+# reads that expect SAT set, and on nothing else
+LOCKSTEP_SAT := $(LOCKSTEP)/sat_case
+LOCKSTEP_SAT_READS := 44
+
+check-lockstep-sat-case:
+	@mkdir -p $(LOCKSTEP_SAT)
+	@$(call lockstep_copy,$(LOCKSTEP_COMMIT),,$(LOCKSTEP_SAT)/reference)
+	@$(call lockstep_signals,$(LOCKSTEP_CHANGES),$(LOCKSTEP_SAT),$(LOCKSTEP_SAT)/reference,)
+	@$(call lockstep_list,$(LOCKSTEP_SAT)/run.f,$(LOCKSTEP_SAT),$(BENCH_RTL),,$(LOCKSTEP_SAT)/reference)
+	@failed=0; \
+	$(foreach grade,$(LOCKSTEP_GRADES),log=$(LOCKSTEP_SAT)/$(grade).log; \
+	  $(call lockstep_run,$(LOCKSTEP_SAT)/run.f,pcc_lockstep_tb,snapshot_sat,$$log,+lockstep_details=1000000,$(grade),$(LOCKSTEP_SAT)/reference); \
+	  tclsh scripts/check_lockstep.tcl $$log $$(cat $$log.status) snapshot_sat > $$log.verdict || true; \
+	  grep -E '^(  reference|  apb|PASS|FAIL) ' $$log.verdict || true; \
+	  $(call lockstep_grade,snapshot_sat,$(grade),$$log) || { echo "FAIL the log shows no run at the $(grade) grade"; failed=1; }; \
+	  tclsh scripts/check_lockstep_sat.tcl $(grade) $$log $$log.verdict $(BENCH_CASES_$(grade))/snapshot_sat/events.txt \
+	    $(LOCKSTEP_SAT_READS) || failed=1;) \
+	if [ $$failed -ne 0 ]; then echo "FAIL check_lockstep_sat_case"; exit 1; fi; \
+	echo "PASS check_lockstep_sat_case release 1.4's RTL failed snapshot_sat on exactly its $(LOCKSTEP_SAT_READS) SAT reads at the grades $(LOCKSTEP_GRADES)"
 
 # Flat timing across the hierarchy ------------------------------------------
 

@@ -696,3 +696,16 @@ and the fix is named in the last column.
      -
      - release_1_4_1.rst
 
+   * - lockstep against release 1.4.1 (thirteen runs, both grades) and every
+       bench run on the RTL and the synthesized netlists
+     - 3ba042f (RTL)
+     - both, both grades
+     - synthesis; lockstep 26 of 26 runs pass, bench-all 182 of 182
+     -
+     -
+     -
+     -
+     -
+     - 29,107 lane, 23,967 top (synthesized)
+     - 416,452 lane, 380,581 top
+     - lockstep_1_5.rst

@@ -105,7 +105,8 @@ if {$run ne $test} { fail "the log is of run '$run', not $test" }
 if {$reference eq "" || $reference eq "unknown"} { fail "the log names no reference commit" }
 if {$listed != $not_compared} { fail "$listed signals announced as not compared, $not_compared listed" }
 lassign $coverage top_outputs lane_ports moved registers with_reset without_reset reported
-puts "  reference RTL of commit [string range $reference 0 11]"
+lassign [split $reference +] reference_commit reference_patch
+puts "  reference RTL of commit [string range $reference_commit 0 11][expr {$reference_patch eq "" ? "" : " with $reference_patch"}]"
 puts "  $top_outputs top outputs and $lane_ports lane ports at every edge ($moved at a moved cycle),\
       $registers registers and memory words ($with_reset with reset, $without_reset without, $reported reported only)"
 if {$not_compared} {
@@ -223,6 +224,6 @@ if {$status ne "0"} {
 if {[llength $reasons]} {
   fail "[join $reasons {; }], log $log"
 }
-puts "PASS $name reference=[string range $reference 0 6] signals=$signals comparisons=$comparisons $figures\
+puts "PASS $name reference=[string range $reference_commit 0 6][expr {$reference_patch eq "" ? "" : "+$reference_patch"}] signals=$signals comparisons=$comparisons $figures\
       differing=$differing windows=$window_count moved_ports=$moved edges=[join $edges_text ,]\
       apb=$compared_done apb_moved=$moved_done apb_largest_move=$largest not_compared=$not_compared end_ns=$end"

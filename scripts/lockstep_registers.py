@@ -243,6 +243,8 @@ def main():
     parser.add_argument("--design-files", nargs="+", required=True)
     parser.add_argument("--reference-list", required=True, help="file list written by lockstep_reference.py")
     parser.add_argument("--changes", required=True, help="table of moved ports and units reported only")
+    parser.add_argument("--registers", action="store_true",
+                        help="also compare the registers and memories that both designs hold")
     parser.add_argument("--top", default="tridymite_pcc")
     parser.add_argument("--suffix", default="_reference")
     parser.add_argument("--liberty", nargs="+", required=True, help="views that make the kit cells black boxes")
@@ -262,6 +264,8 @@ def main():
         fail(f"the reference file list {args.reference_list} is empty or names missing files {missing[:3]}")
     moves, units = read_changes(args.changes)
     print(f"  {len(moves)} moved port entries and {len(units)} unit entries in {args.changes}")
+    if units and not args.registers:
+        fail(f"{units[0]['where']}: a unit entry needs the registers compared (--registers)")
 
     # Elaborate both designs
     reference_top = args.top + args.suffix
@@ -394,7 +398,7 @@ def main():
 
     # Compare every register and memory that the reference holds under the
     # same name and shape. One without reset in either design gets a window.
-    for name, entry in sorted(design.registers.items()):
+    for name, entry in sorted(design.registers.items() if args.registers else ()):
         expressions = twin(design, reference, name, entry["base"])
         if expressions is None:
             not_compared.append(("register", name, "no register or memory of that name and shape in the reference"))
@@ -409,11 +413,29 @@ def main():
                              "window": window, "unit": matches[0] if matches else None})
         if matches:
             matches[0]["signals"].append(name)
-    for name in sorted(set(reference.registers) - set(design.registers)):
-        not_compared.append(("register", name, "only in the reference"))
-    for side in (design, reference):
-        for cell, reason in side.unnamed:
-            not_compared.append(("register", f"{side.label}:{cell}", reason))
+    if args.registers:
+        for name in sorted(set(reference.registers) - set(design.registers)):
+            not_compared.append(("register", name, "only in the reference"))
+        for side in (design, reference):
+            for cell, reason in side.unnamed:
+                not_compared.append(("register", f"{side.label}:{cell}", reason))
+
+    # List the window of every synchronized reset, also with no register in
+    # it, so that each run shows every reset asserted and released. The bench
+    # also needs at least one window for its arrays.
+    for lane in sorted(design.lanes):
+        for clock, reset in LANE_RESETS.items():
+            if f"{lane}.{reset}" not in windows:
+                if f"{lane}.{reset}" not in design.netnames or f"{lane}.{clock}" not in design.netnames:
+                    fail(f"the design has no net {lane}.{reset} or {lane}.{clock}")
+                windows.append(f"{lane}.{reset}")
+                window_clock[f"{lane}.{reset}"] = f"{lane}.{clock}"
+    for clock, reset in TOP_RESETS.items():
+        if reset not in windows:
+            if reset not in design.netnames:
+                fail(f"the design has no reset {reset}")
+            windows.append(reset)
+            window_clock[reset] = clock
     for unit in units:
         if not unit["signals"]:
             fail(f"{unit['where']}: the pattern {unit['pattern']} matches no compared register")
@@ -440,6 +462,9 @@ def main():
     print(f"  compared: {counts['top output']} top outputs, {counts['lane port']} lane ports ({len(moved)} moved), "
           f"{counts['register']} registers and memory words ({counts['register'] - windowed} with reset, "
           f"{windowed} without, {reported} reported only); APB by transaction")
+    if not args.registers:
+        print(f"  registers and memories not compared: ports only, {len(design.registers)} register and memory "
+              f"names in the design, {len(reference.registers)} in the reference")
     for move in moves:
         print(f"    port {move['pattern']} moves {move['cycles']:+d} {move['clock']} cycles "
               f"({len(move['signals'])} ports): {move['reason']}")
@@ -452,7 +477,7 @@ def main():
           f"({', '.join(f'{count} {group}' for group, count in sorted(skipped.items())) or 'none'})")
     for group, label, reason in not_compared:
         print(f"    {group} {label}: {reason}")
-    if not counts["top output"] or not counts["lane port"] or not counts["register"]:
+    if not counts["top output"] or not counts["lane port"] or (args.registers and not counts["register"]):
         fail("no top output, lane port or register to compare")
 
     # Write the include of the lockstep bench
@@ -463,7 +488,8 @@ def main():
         return f"$sampled({path}.{expression})"
 
     lines = [
-        f"// Generated by scripts/lockstep_registers.py from the RTL, the reference copy and {args.changes}",
+        f"// Generated by scripts/lockstep_registers.py from the RTL, the reference copy and {args.changes}"
+        + ("" if args.registers else ", ports only"),
         "",
         "// Reference design on the bench's inputs and the second APB master",
         f"{reference_top} {args.reference_path} (",
