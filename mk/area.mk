@@ -7,7 +7,7 @@
 AREA_GOAL_pcc_lane := 373890 -
 AREA_GOAL_tridymite_pcc := 342520 21570
 
-AREA_GOALS := check-area check-area-case
+AREA_GOALS := check-area check-area-case derive-outline derive-outline-case
 .PHONY: $(AREA_GOALS)
 
 check-area: $(LANE)/1_synth.v $(FLOW)/tridymite_pcc/1_synth.v
@@ -27,6 +27,20 @@ check-area-case:
 	@grep -q 'area 380581 um2 is over' build/check_area_case.log && grep -q '23967 cells are over' build/check_area_case.log \
 	  || { cat build/check_area_case.log; echo "FAIL check_area_case the check failed for another reason"; exit 1; }
 	@echo "PASS check_area_case the check failed release 1.4's top on area and cells"
+
+# Lane outline and die from the routed lane's measured area at 52%
+# utilization (doc/floorplan.rst, section Outline)
+.PHONY: derive-outline derive-outline-case
+derive-outline: $(LANE)/6_final.odb
+	@python3 scripts/derive_outline.py $(LANE)/reports/6_final_utilization.txt
+
+# The derivation must fail on a lane whose die breaks the locked ceilings
+derive-outline-case:
+	@if python3 scripts/derive_outline.py tests/cases/outline_over_ceiling.txt > build/derive_outline_case.log 2>&1; then \
+	  echo "FAIL derive_outline_case the derivation passed a lane over its ceiling"; exit 1; fi
+	@grep -q '^FAIL derive_outline .*the lane is over its ceiling; the die is over its ceiling' build/derive_outline_case.log \
+	  || { cat build/derive_outline_case.log; echo "FAIL derive_outline_case the derivation failed for another reason"; exit 1; }
+	@echo "PASS derive_outline_case the derivation failed the lane and the die over their ceilings"
 
 # Leave the project's default goal to the main makefile
 ifneq ($(filter $(.DEFAULT_GOAL),$(AREA_GOALS)),)
