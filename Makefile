@@ -473,10 +473,11 @@ draw_layout = mkdir -p $(dir $(2)) && IMAGE_DEF=$(1) IMAGE_OUT=$(2) IMAGE_LEF="$
   QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(3) 2>&1 || { tail -5 $(3); exit 1; }
 
 # Tap counts for the size record
+SYNTH_TAPS := 16 24 32
 .PHONY: synth-taps
 synth-taps:
-	for taps in 16 24 25; do $(MAKE) TAPS=$$taps synth-pcc_lane; done
-	for taps in 16 24 25; do \
+	for taps in $(SYNTH_TAPS); do $(MAKE) TAPS=$$taps synth-pcc_lane; done
+	for taps in $(SYNTH_TAPS); do \
 	  echo "TAPS=$$taps"; grep -E '^(level|total)' build/flow/taps$$taps/pcc_lane/reports/1_synth_cells.txt; \
 	done
 

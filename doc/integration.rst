@@ -14,12 +14,16 @@ and time the block with, and the make target that writes each, are listed
 under `Hand-off views`_.
 
 Positions, pins, layers, supply straps, feed points and scan chains in these
-notes are read from the routed layouts of release 1.3. Every figure comes
-from the release run of release 1.3, ``make signoff
-SIGNOFF_OPTIONS=--release`` from a clean checkout of commit 0295316
-(runs/release_1_3.rst), whose routed layouts are identical to those of commit
-e991de8. Where a figure of an older release is kept, the text names the
-release.
+notes are read from the routed layouts of the release run, and every other
+figure comes from its sign-off runs, measurements and checks. The release
+run is ``make signoff SIGNOFF_OPTIONS=--release`` from a clean checkout of
+the release's commit, and its record in runs/ names that commit. Release 1.5
+has a smaller lane and die, and its release run is not recorded yet. Until
+it is, the outline, the lane places and the hold margins below are those of
+release 1.4 (commit 73e59ba), the views against flat timing and the planted
+hand-off cases those of release 1.2 (commit dfa9a51), the flat removal
+margin at ``rst_lane_n`` that of release 1.0, and every other figure that of
+release 1.3 (commit 0295316).
 
 Outline and pins
 ----------------
@@ -240,11 +244,10 @@ setup time from every path that enters it. A neighbour clocked earlier takes
 hold margin from every path that enters and setup time from every path that
 leaves. Repair the hold of such a difference on the neighbour's side, against
 the mean arrival in the hand-off. The block puts no hold requirement on a
-port beyond its constraints (input delay 0 ns at the minimum): from release
-1.4 the top's hold repair times wires as extraction does, and no path of the
-top, port paths included, has less than +0.0896 ns of hold at the fast
-corner in both modes and at both grades (sign-off of release 1.4);
-``scan_in[17]`` had +0.004 ns in release 1.3 (runs/release_1_4_1.rst).
+port beyond its constraints (input delay 0 ns at the minimum). The top's hold
+repair times wires as extraction does, and no path of the top, port paths
+included, has less than +0.0896 ns of hold at the fast corner in both modes
+and at both grades.
 
 Clocks
 ------
@@ -317,11 +320,11 @@ clocking chapter, section Insertion delay and skew. ``clk_ref`` and ``pclk``
 have no insertion limit. Balance the modulator's registers to the ``clk_ref``
 latency and the APB master's to the ``pclk`` latency of the hand-off.
 
-These figures come from the sign-off runs of release 1.3 and from ``make
-measure-clocks`` in the ``make signoff`` run of release 1.3, with every
-register clock gate in the tree. The layout is the same at both grades, and
-so are the insertion delays. The base and fast sign-off runs of each level
-gave the same arrivals. A port register's arrival is measured from the clock port, and the
+These figures come from the base grade's sign-off runs and from ``make
+measure-clocks`` in the release run, with every register clock gate in the
+tree. The layout is the same at both grades, and so are the insertion
+delays. The base and fast sign-off runs of each level gave the same
+arrivals. A port register's arrival is measured from the clock port, and the
 spread is the largest difference between one port register and the mean.
 
 .. list-table::
@@ -401,8 +404,7 @@ Clock crossings
 and the block needs no phase relation between them. Keep them asynchronous in
 your own constraints. The lane clocks are synchronous to ``clk_dsp``. Every
 crossing goes through one of the schemes below. Sign-off's crossing check
-found no crossing outside them at either level and grade in the sign-off runs
-of release 1.3.
+found no crossing outside them at either level and grade in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +482,7 @@ the same at both grades. Only their length in time follows the grade.
      - at most 1.667 us
      - at most 1.481 us
 
-The sustained workload of the sign-off runs of release 1.3 measured a loop
+The sustained workload of the release run's sign-off measured a loop
 latency of 20 cycles and a restart latency of 7 frames, on the same RTL at
 either grade.
 
@@ -598,17 +600,16 @@ modes at both corners.
      - +0.344 ns
      - +0.104 ns
 
-These figures come from the sign-off runs of release 1.3, and every recovery
-and removal item of the four runs passed. Recovery in ``func`` is the only
-one of them that depends on the grade. Removal and the ``shift`` mode gave
-the same figures at both grades. The smallest margins are the removal checks
-in ``shift`` at the fast corner, from ``rst_lane_n`` to the lane's reset
-synchronizer and from ``presetn`` to the top's APB reset synchronizer.
-``make excerpts`` writes the items of a level's last whole sign-off run to
-runs/excerpts/recovery_removal_<configuration>.txt, and the worst of each
+These figures come from the four sign-off runs of the release run, and every
+recovery and removal item of the four runs passed. Recovery in ``func`` is
+the only one of them that depends on the grade. Removal and the ``shift``
+mode gave the same figures at both grades. The smallest margins are the
+removal checks in ``shift`` at the fast corner, from ``rst_lane_n`` to the
+lane's reset synchronizer and from ``presetn`` to the top's APB reset
+synchronizer. runs/excerpts/recovery_removal_<configuration>.txt holds the
+items of each run, and the ``_classes`` files beside them the worst of each
 class of reset pin (by launching reset and unit, with the synchronizers' own
-flops apart) to the ``_classes`` files beside them. The excerpts committed
-there are still those of release 1.2.
+flops apart).
 
 Power
 -----
@@ -716,9 +717,7 @@ grade.
      - 119.37 mW (goal at most 129.3 mW)
 
 Each grade's block figure counts the four lanes at that grade's lane
-figure. On its own layout release 1.2 took 21.66 mW a lane and 103.95 mW for
-the block at the base grade. The layout of release 1.3 is built against the
-fast grade, and its repair upsized cells.
+figure.
 
 Supply feed
 -----------
@@ -777,11 +776,9 @@ east edges, half a strap width inside the end of each strap. Sign-off takes
 it with ``-D feed=edge``, and ``make ir-feed-edge`` runs the drop check on it
 alone. This is the worst feed that the block accepts. A grid that reaches
 only the north and south edges meets just the outermost strap of each net,
-and the drop then rose to 11.7% on ``VDD`` and 7.7% on ``VSS`` on the layout
-of release 1.0.1 (``make ir-feed-north-south``, not run on release 1.2),
-because the lanes' current has to cross up to
-2.3 mm of the die through the spine's TopMetal1 straps. The block does not
-accept that feed.
+so the lanes' current has to cross up to half the die's height through the
+spine's TopMetal1 straps. The block does not accept that feed, and ``make
+ir-feed-north-south`` shows its drop.
 
 .. list-table::
    :header-rows: 1
@@ -822,10 +819,9 @@ sign-off runs of the release run, at the typical corner with the power of the
 sustained workload of each grade. The strap-end figures come from ``make
 ir-feed-edge`` in the same run, which runs the base configuration of the top
 and sign-off's drop check alone, so the fast grade's strap-end drop was not
-run. runs/ir_feed.rst gives the report lines of release 1.0.1 and the north
-and south feed of release 1.3, and runs/excerpts/power_*.txt those of the
-release run. None of them counts the package, the bumps or your grid, whose
-drop to the straps lies outside the 3%.
+run. runs/excerpts/power_*.txt gives the report lines of the four sign-off
+runs. None of them counts the package, the bumps or your grid, whose drop to
+the straps lies outside the 3%.
 
 Routing layers and blockages
 ----------------------------
@@ -860,7 +856,7 @@ The sections named in the last column derive each figure.
    * - ``clk_dsp`` insertion of the demodulator's and the channelizer's
        registers at the block's ports, slow corner
      - balanced to the block's mean arrival at the lanes' port registers
-       (4.456 ns), within 4.4 to 5.1 ns
+       (section Clocks), within 4.4 to 5.1 ns
      - the same
      - Clocks
    * - ``clk_dsp`` skew across the block and its neighbours
@@ -890,21 +886,19 @@ clean checkout. ``make handoff-pcc_lane`` and ``make handoff-tridymite_pcc``
 write one level each from the routed levels as they stand and run no layout
 step. They stop when a routed level is missing, or when a routed file is older
 than a file that it is built from, such as a top routed before the lane's
-current views, and you then run ``make flow`` first. With ``TAPS=N`` the views go to
-``build/handoff/taps<N>/``. Every step checks that its views exist and are not
-empty, and fails otherwise. The views of release 1.1 came from that
-release's ECO database, and a checkout of its commit rebuilds them.
+current views, and you then run ``make flow`` first. With ``TAPS=N`` the views
+go to ``build/handoff/taps<N>/``. Every step checks that its views exist and
+are not empty, and fails otherwise.
 
-The views to take are release 1.4.1's. ``make eco-handoff`` writes them to
-``build/handoff/release_1_4_1/``: the lane's from the ECO lane
-(``build/eco/pcc_lane``), and the top's from release 1.4's routed top,
-unchanged, whose GDS holds the ECO lane's layout in its four places. The
-lane's abstract is the same file as release 1.4's; its timing views differ
-only inside the lane, and the top's sign-off configurations of release 1.4.1
-judge the unchanged top with them. ``make handoff`` still writes release
-1.4's views to ``build/handoff/``. Release 1.4.1 changes metal and via masks
-alone: each level's base layers equal release 1.4's committed digest
-(runs/base_layers/, ``make check-base-layers``).
+The views to take are release 1.5's, which ``make handoff`` writes from the
+routed levels of the release's commit. Release 1.5 has no ECO, so no view
+comes from another database. Both levels carry spare cells in their base
+layers (floorplan and clocking chapter, section Spare cells). A later
+metal-only change starts from the lane's ECO script in flow/pcc_lane/ and
+from the record of the lane's spares that the flow writes
+(``build/flow/pcc_lane/reports/spares.tsv``). Such a change leaves the base
+layers of both levels equal to the release's digest in runs/base_layers/,
+which ``make check-base-layers`` compares.
 
 .. list-table::
    :header-rows: 1
@@ -1069,12 +1063,12 @@ same views again with the constraints of the base grade.
        arrival at the port
 
 The figures below come from ``make handoff`` at the fast grade and from
-``make check-handoff-grade CHECK_GRADE=base`` in the ``make signoff`` run of
-release 1.3 (logs under ``build/handoff/<level>/logs/`` and
-``build/checks/base/handoff/<level>/``). Every comparison passed at both
-grades, and the two grades gave the same figures to 0.01 ps. No arc was
-optimistic by more than 0.1 ps. Pessimism is the difference between the view
-and the routed level in the direction that makes timing harder.
+``make check-handoff-grade CHECK_GRADE=base`` in the release run (logs under
+``build/handoff/<level>/logs/`` and ``build/checks/base/handoff/<level>/``).
+Every comparison passed at both grades, and the two grades gave the same
+figures to 0.01 ps. No arc was optimistic by more than 0.1 ps. Pessimism is
+the difference between the view and the routed level in the direction that
+makes timing harder.
 
 .. list-table::
    :header-rows: 1
@@ -1120,13 +1114,12 @@ the two supply pins) with obstructions on Metal1 to TopMetal1, and 358 pins
 of the top (200 west, 29 north, 83 south, 44 east and the two supply pins)
 with obstructions on Metal1 to TopMetal2.
 
-``make check-handoff-cases`` shows the comparison failing on two faults
-planted in copies of the top's views under ``build/handoff/cases/``. An
-abstract with ``lane0_in_valid`` moved from the west to the east edge
-(tests/cases/handoff_pin_side.tcl) gave the side and shape mismatches of that
-pin. The slow timing view given as the fast one gave 1,382 mismatches in
-1,384 arcs. These cases ran on the views of release 1.2 and were not run on
-those of release 1.3.
+``make check-handoff-cases``, which ``make signoff`` runs, shows the
+comparison failing on two faults planted in copies of the top's views under
+``build/handoff/cases/``. An abstract with ``lane0_in_valid`` moved from the
+west to the east edge (tests/cases/handoff_pin_side.tcl) gave the side and
+shape mismatches of that pin. The slow timing view given as the fast one gave
+1,382 mismatches in 1,384 arcs.
 
 The following is not compared:
 
@@ -1163,15 +1156,10 @@ and the flat session reads them. Every slack must lie within 5 ps of the
 flat one. The slow view given as the fast one fails the check (``make
 check-views-case``).
 
-The check has not been run on the layouts of release 1.3. In the ``make
-signoff`` run of release 1.3 it timed nothing, because it found none of
-sign-off's netlists and parasitics, which that run's sign-off step had not
-written. In the release run of release 1.2 all 3,899 slacks of ``func`` and
-3,897 of ``shift`` lay within 4.0 ps at both corners, and the views were at
-most 2.0 ps optimistic. In the release run of release 1.0.1 every slack lay
-within 4.2 ps, and the worst hold at the lanes' inputs at the fast corner was
-+0.1190 ns by the views and +0.1197 ns flat. runs/view_timing.rst gives the
-figures of release 1.0's views, which were up to 178 ps optimistic.
+In the release run all 3,899 slacks of ``func`` and 3,897 of ``shift`` lay
+within 4.0 ps at both corners, and the views were at most 2.0 ps optimistic.
+runs/excerpts/view_agreement.txt holds the comparison of every mode and
+corner.
 
 The lane's views bound the slew at every pin at 1.5 ns, because the view
 writer times each input with every other input at its slew limit, so your
@@ -1187,8 +1175,9 @@ leaves out. If you time the block by its views in a test mode, take those
 paths from flat timing or from the lane's own ``shift`` budgets.
 
 Flat timing itself (``make check-flat-timing``) judges every path across the
-lane boundary at both corners in both modes. Like the check above, it did not
-run on the layouts of release 1.3.
+lane boundary at both corners in both modes, and ``make signoff`` runs it at
+both grades. runs/excerpts/flat_timing.txt gives its verdicts and worst paths
+at the fast grade.
 
 Test
 ----
@@ -1198,11 +1187,11 @@ is in the floorplan and clocking chapter, section Test structure. To shift,
 hold ``test_mode`` and ``scan_en`` at 1, keep ``rst_dsp_n``, ``rst_ref_n`` and
 ``presetn`` high, and run ``clk_dsp``, ``clk_ref`` and ``pclk`` at 25 MHz.
 ``test_mode`` holds the lane clock gates open and hands the reset ports
-straight to every flop. From release 1.2, ``scan_en`` also opens every
-register clock gate through its test enable, so the gated registers shift
-with the rest. Capture uses the same clocks with ``scan_en`` at 0, and it is
-not timed as a mode of its own. In capture each register gate follows its
-load enable, as in functional operation.
+straight to every flop. ``scan_en`` also opens every register clock gate
+through its test enable, so the gated registers shift with the rest. Capture
+uses the same clocks with ``scan_en`` at 0, and it is not timed as a mode of
+its own. In capture each register gate follows its load enable, as in
+functional operation.
 
 .. list-table::
    :header-rows: 1
@@ -1236,12 +1225,11 @@ Both inputs are static within each operation, and ``scan_en`` changes only
 between a shift and a capture.
 
 The flow writes each chain's length and its first and last flop to
-``build/flow/<level>/reports/scan_chains.txt``. In release 1.3 each lane has
-1,166, 1,165 and 1,165 flops on its three ``clk_lane`` chains and 34 on its
-``clk_ref`` chain, and the top has 1,666 on each of its two ``clk_dsp``
-chains, 104 on its ``clk_ref`` chain and 335 on its ``pclk`` chain. The
-longest chain sets the shift of a pattern at 1,666 cycles, 66.6 us at
-25 MHz.
+``build/flow/<level>/reports/scan_chains.txt``. Each lane has 1,166, 1,165
+and 1,165 flops on its three ``clk_lane`` chains and 34 on its ``clk_ref``
+chain, and the top has 1,666 on each of its two ``clk_dsp`` chains, 104 on
+its ``clk_ref`` chain and 335 on its ``pclk`` chain. The longest chain sets
+the shift of a pattern at 1,666 cycles, 66.6 us at 25 MHz.
 
 Programming
 -----------
@@ -1270,8 +1258,8 @@ passes while ``Sw - a`` is at least 4 and at most ``506 - TAPS`` slots (490
 at the 16 taps built), and once the reference has run ``Sw - a + TAPS + 3`` slots
 since it locked. Choose the lag well inside that range, because the loop moves
 the read position afterwards. ``LOOP_STATUS`` bit 2 (window_error) records a
-failed check while the loop runs. From release 1.1, bit 5 (ref_lost) records
-that ``rst_ref_n`` reset the reference input since you last cleared the bit.
+failed check while the loop runs. Bit 5 (ref_lost) records that
+``rst_ref_n`` reset the reference input since you last cleared the bit.
 Write 1 to bit 5 to clear it. The loop seeds again by itself once the input
 has locked, and ``LOOP_SEED`` and ``LOOP_SEED_FRAME`` then give the new seed.
 
@@ -1331,25 +1319,20 @@ every pending stamp refers to.
 Open items
 ----------
 
-Both levels are signed off at both grades in release 1.3 (runs/release_1_3.rst).
 These items remain open.
 
 * The drop rests on the bump array of section Supply feed, with ideal bumps.
   The package, the bumps and your grid are not modelled.
 * The block is about 140,000 cells as synthesized (four lanes of 29,055 and
   the top's own 23,967) against the planned 84,000, at the smallest accepted
-  tap count. The specification's section Size gives the counts of release
-  1.0.
+  tap count.
 * Mutants survive the testbench, though both levels pass the mutant bars at
-  both grades. runs/mutants.rst gives the survivors of release 1.2 and the
-  reason why no test within the testbench's rules catches each. At the fast
-  grade ten runs are timed at 7.716 ns, and ``reset_lane`` and ``apb`` run at
-  8.6805 ns on their fixed data, because the model cannot time them at the
-  fast period.
-* Hold margins are small at the fast corner: +0.004 ns in the top, from
-  ``scan_in[17]``, and +0.081 ns in the lane, at both grades. A neighbour
-  whose registers are clocked earlier than this block's mean arrival takes
-  hold from the input paths, as the section Port budgets says.
+  both grades. The mutant record in runs/ gives each survivor and the reason
+  why no test within the testbench's rules catches it.
+* Hold margins are small at the fast corner, +0.0896 ns in the top and
+  +0.064 ns in the lane at both grades. A neighbour whose registers are
+  clocked earlier than this block's mean arrival takes hold from the input
+  paths, as the section Port budgets says.
 * Every testbench run drives ``clk_ref`` at exactly three ``clk_dsp``
   periods. No run has an offset between them.
 * No test patterns and no chain description for a tester are produced.

@@ -1,7 +1,7 @@
 # Sign-off runs
 
 .PHONY: signoff-bench signoff-bench-base signoff-bench-fast signoff
-SIGNOFF_GOALS := signoff-bench signoff-bench-base signoff-bench-fast signoff ci excerpts
+SIGNOFF_GOALS := signoff-bench signoff-bench-base signoff-bench-fast signoff ci excerpts excerpts-taps
 
 # Lock, design, testbench, mutants and coverage at both levels, then the
 # testbench of both levels again at the fast grade's clocks. The function is
@@ -46,17 +46,43 @@ signoff: flow grade-designs
 	  $(MAKE) check-base-layers check-base-layers-case || status=1; \
 	  exit $$status
 
-# Excerpts of the last whole sign-off run of each level and of flat timing
-# into runs/excerpts/. EXCERPTS_RUN names the run, by default the commit
-# checked out; give the run's own commit where the two differ.
+# Excerpts of the last whole sign-off run of each level, of flat timing, of
+# the views against flat timing and of the top's synthesis into
+# runs/excerpts/, from the build folder of one make signoff. EXCERPTS_RUN
+# names the run, by default the commit checked out; give the run's own
+# commit where the two differ.
 EXCERPTS_RUN ?= commit $(shell git rev-parse --short HEAD)
-.PHONY: excerpts
+EXCERPTS := runs/excerpts
+.PHONY: excerpts excerpts-taps
+
+# Copy a synthesis report under a title that names the run: report, excerpt
+synthesis_excerpt = test -s $(1) || { echo "FAIL excerpts: no synthesis report $(1)"; exit 1; }; \
+  { echo "\# Cells and area by module, $(1) as flow/cell_counts.tcl wrote it after synthesis at $(EXCERPTS_RUN); copied by make excerpts"; \
+    cat $(1); } > $(2); \
+  echo "wrote $(2)"
+
 excerpts:
 	@for level in pcc_lane tridymite_pcc pcc_lane_fast tridymite_pcc_fast; do \
 	  python3 scripts/signoff_excerpts.py $$level build/signoff/$$level/report.json \
 	    "the whole sign-off run of $$level at $(EXCERPTS_RUN)" || exit 1; \
 	done
 	@python3 scripts/flat_timing_excerpt.py $(CHECKS_GRADE) "make check-flat-timing at the $(CHECK_GRADE) grade at $(EXCERPTS_RUN)"
+# Join the agreement reports of every grade, mode and corner
+	@( echo "# Views against flat timing from make check-views at $(EXCERPTS_RUN) ($(CHECKS)/GRADE/views/agreement_*.txt, each written by scripts/view_agreement.py), one block a grade, mode and corner"; \
+	  for grade in $(GRADES); do for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	    report=$(CHECKS)/$$grade/views/agreement_$${mode}_$$corner.txt; \
+	    test -s $$report || { echo "FAIL excerpts: no report $$report" >&2; exit 1; }; \
+	    echo "## $$grade grade, $$mode $$corner"; cat $$report; \
+	  done; done; done ) > $(EXCERPTS)/view_agreement.txt.new || { rm -f $(EXCERPTS)/view_agreement.txt.new; exit 1; }
+	@mv $(EXCERPTS)/view_agreement.txt.new $(EXCERPTS)/view_agreement.txt
+	@echo "wrote $(EXCERPTS)/view_agreement.txt"
+	@$(call synthesis_excerpt,$(FLOW)/tridymite_pcc/reports/1_synth_cells.txt,$(EXCERPTS)/synthesis_top.txt)
+
+# The lane at each tap count of make synth-taps, which make signoff does not run
+excerpts-taps: synth-taps
+	@for taps in $(SYNTH_TAPS); do \
+	  $(call synthesis_excerpt,build/flow/taps$$taps/pcc_lane/reports/1_synth_cells.txt,$(EXCERPTS)/synthesis_lane_taps$$taps.txt); \
+	done
 
 # Keep the main makefile's default goal
 ifneq ($(filter $(.DEFAULT_GOAL),$(SIGNOFF_GOALS)),)
