@@ -695,6 +695,131 @@ buffers of the clusters along its route, one at least every 210 um in either
 direction. Release 1.4.1 used 13 spares of five lane clusters
 (runs/eco_1_4_1.rst).
 
+Starting a metal-only change of the lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.5 on, a metal-only change of the lane starts from the routed
+lane of the release whose masks were cut, and connects only its spares. The
+release commit holds what you need, and make rebuilds the database from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``build/flow/pcc_lane/6_final.odb``
+     - the routed lane, rebuilt by ``make route-pcc_lane gds-pcc_lane``
+   * - ``runs/spares/pcc_lane.tsv``
+     - every spare of the released lane with its cell, cluster, place
+       (lower left corner, um), orientation and state, written by
+       ``make spare-map`` from the flow's spare record
+   * - ``runs/base_layers/pcc_lane.txt``
+     - the base-layer digest of the released lane's GDS
+   * - ``flow/pcc_lane/eco.tcl``
+     - the lane's ECO file, which applies an edit file to the routed lane
+   * - ``flow/pcc_lane/eco_plan.tcl``
+     - the read-first report
+
+Check out the release commit and build the lane. Before you edit, make sure
+that the rebuilt lane is the one on the masks.
+``make check-base-layers BASE_LAYERS_LEVELS=pcc_lane`` must pass, and
+``make spare-map`` must leave ``runs/spares/pcc_lane.tsv`` as committed.
+
+Then read the layout around the change. ``make eco-read-first`` lists every
+cluster with its count of free spares. Name instances in ``ECO_NEAR`` to get
+the three clusters nearest each of them with their free and used spares,
+clock nets in ``ECO_CLOCK_NETS`` to get the leaf nets below each with their
+loads against the kit's fanout limit of 8, and pins in ``ECO_PINS`` to get
+their setup and hold slack with the flow's extraction, for example::
+
+   make eco-read-first ECO_NEAR=output5487 ECO_PINS=output5487/A
+
+Write the change as an edit file in ``eco/``. It is Tcl, and the ECO file
+collects its calls, checks them all against the start and only then applies
+them in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Call
+     - Effect
+   * - ``use_spare NAME SIGNAL``
+     - takes a spare for the RTL signal that it will carry. The spare must
+       exist and be free, with every input on its own cluster's tie nets.
+   * - ``new_net LABEL``
+     - makes the net ``eco_LABEL``
+   * - ``rewire INST PIN NET``
+     - moves a signal pin onto a net of the start or a new one. A spare's
+       pins move only after its ``use_spare``.
+   * - ``net_of INST PIN``, ``port_driver PORT``
+     - return the net on a pin and the cell that drives a port, in the start
+   * - ``nearest_free_spare MASTER INST``
+     - returns the nearest free spare of that master that the file has not
+       taken yet
+   * - ``used_spares``
+     - returns the spares that earlier ECOs used
+
+Run it with ``make eco-lane ECO_EDITS=eco/FILE.tcl``. A call that fails its
+check stops the run with an ``ECO fault`` line each, and nothing is edited.
+Otherwise the ECO connects the spares and pins as listed, with no cell
+added, removed, resized or moved, destroys the wires of the nets it touched
+and routes those again incrementally. Every other net is held while the
+router works, because a free router also tidies wires of untouched nets. The
+run fails on any router or antenna violation left (give a long new net a
+spare diode then). It writes ``6_final.odb``, ``.def``, ``.v`` and ``.gds``
+into ``build/flow/pcc_lane_eco/``, with these reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Contents
+   * - ``reports/spares_used.tsv``
+     - the map from every used spare to its RTL signal, earlier ECOs' first,
+       which the floorplan and scan checks and the equivalence proof read
+   * - ``reports/eco_edits.tsv``
+     - every pin moved, with its net before and after
+   * - ``reports/eco_nets.txt``
+     - the nets touched, the only ones routed again
+   * - ``reports/scan_chains.txt``
+     - the chains traced again after the edit
+   * - ``reports/6_eco_timing.txt``
+     - the worst paths at both corners. The log gives the worst setup and
+       hold slack before and after the edit.
+
+``make eco-lane-check ECO_EDITS=eco/FILE.tcl`` then holds the ECO lane to
+its start. ``scripts/check_eco.py`` compares the two DEF files: outline,
+rows, ports and supply nets unchanged, no cell added, removed, resized or
+moved, no net routed again but those touched, every moved pin as the edit
+log gives it, and the spares wired anew exactly those new in the map. The
+ECO lane's GDS must equal the committed digest in every base layer, and the
+floorplan and scan check must pass it with its map.
+
+The change itself then goes on as release 1.4.1's did: RTL and model
+patches in ``eco/``, a proof of the ECO netlist against the patched RTL with
+the map, and sign-off configurations of its own with the lane's limits, a
+``[frozen]`` table of the start and their own targets. Once it is released,
+``make spare-map SPARE_MAP_DIR=build/flow/pcc_lane_eco ECO_EDITS=eco/FILE.tcl``
+writes the map with its used spares. A later change starts from that lane
+with ``ECO_START=build/flow/pcc_lane_eco/6_final.odb`` and a folder of its
+own in ``ECO_LANE``.
+
+``make eco-lane-case``, which ``make signoff`` runs, shows the ECO file at
+work on the routed lane. ``tests/cases/eco_lane_repeat.tcl`` repeats the net
+into the port buffer of ``stat_idle`` through the two ``sg13g2_inv_1`` of
+the nearest cluster, so the function stays the same. The comparison with the
+start must pass, the base layers must equal the start's own digest, and the
+floorplan and scan check must pass. The comparison must then fail a copy of
+the ECO's DEF with a wider die, a moved register, an untouched net's wire
+shifted and a free spare's input moved to another tie net
+(``tests/cases/eco_def_faults.py``), and the ECO must refuse
+``tests/cases/eco_lane_bad.tcl`` on the case's database, which takes a spare
+that the case used and names one off the grid. On the lane built from
+commit 72c53cc with this ECO file, the case used 2 spares of cluster
+``r02c05``, touched and routed again 5 nets (the source net, the two new
+nets and two tie nets), kept all 35 base layers, and took about 70 s
+(runs/eco_lane_file.rst).
+
 Power grid
 ----------
 

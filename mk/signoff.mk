@@ -22,11 +22,12 @@ ci: signoff-bench
 # the lane and the top at the base grade and at the fast grade, the project's
 # own checks and measurements, the drop with the top fed at its strap ends
 # alone, the hand-off views, every bench run on the RTL and on both levels'
-# netlists at both grades, and each level's base layers against the committed
-# digest. The fast top reads the fast lane's report, so the fast lane runs
-# before it. The checks run first at the grade of CHECK_GRADE, and those that
-# depend on the grade run again at the other. The hand-off compares its views
-# at the layout grade, and again at the other.
+# netlists at both grades, each level's base layers against the committed
+# digest, and the lane's ECO file on its planted case. The fast top reads the
+# fast lane's report, so the fast lane runs before it. The checks run first at
+# the grade of CHECK_GRADE, and those that depend on the grade run again at
+# the other. The hand-off compares its views at the layout grade, and again at
+# the other.
 # SIGNOFF_OPTIONS=--release holds every run to the release bars.
 signoff: flow grade-designs
 	status=0; \
@@ -44,6 +45,7 @@ signoff: flow grade-designs
 	  done; \
 	  $(MAKE) bench-all || status=1; \
 	  $(MAKE) check-base-layers check-base-layers-case || status=1; \
+	  $(MAKE) eco-lane-case || status=1; \
 	  exit $$status
 
 # Excerpts of the last whole sign-off run of each level, of flat timing, of

@@ -709,3 +709,28 @@ and the fix is named in the last column.
      - 29,107 lane, 23,967 top (synthesized)
      - 416,452 lane, 380,581 top
      - lockstep_1_5.rst
+   * - lane ECO file, planted edits, other nets left free in routing
+     - 72c53cc (working tree)
+     - lane
+     - routed ECO, 2 spares; ``net496`` routed again without being touched
+     - +0.22 (flow)
+     - 0.00
+     - +0.07 (flow)
+     - 0
+     - 0 (router)
+     - 0 added, removed, resized or moved
+     -
+     - eco_lane_file.rst
+   * - lane ECO file, planted edits, other nets held
+     - 72c53cc (working tree)
+     - lane
+     - routed ECO, 2 spares; 5 nets routed again, all touched; base layers
+       equal the start's
+     - +0.22 (flow)
+     - 0.00
+     - +0.07 (flow)
+     - 0
+     - 0 (router)
+     - 0 added, removed, resized or moved
+     -
+     - eco_lane_file.rst

@@ -1,19 +1,15 @@
-# pcc_lane ECO of release 1.4.1: snapshot word bit 24 (SAT), metal only
+# pcc_lane metal-only ECO
 #
-# Works on release 1.4's routed lane with the plan that
-# flow/pcc_lane/eco_plan.tcl recorded. Only spares are connected: the flag
-# logic and its flop from the cluster beside the output bank, the flop on the
-# output bank's gated clock, the lane's reset tree and the shift enable,
-# stitched ahead of the nearest chain flop, and its net to the snapshot SRAM's
-# data input 24 through the clusters' buffers, with a cluster's diode. No cell
-# is added, removed, resized or moved; only the nets touched are routed again.
+# Release 1.4.1's own ECO, the SAT bit with its recorded plan, is this file,
+# eco_plan.tcl and eco_setup.tcl as of commit 44619e6.
 
 source [file join [file dirname [info script]] .. lib.tcl]
 source $flow_root/flow/$flow_level/setup.tcl
-source $flow_root/flow/$flow_level/eco_setup.tcl
-source $::env(ECO_PLAN)
 
 set start $::env(ECO_START)
+set start_dir [file dirname $start]
+if {[file normalize $start_dir] eq [file normalize $flow_dir]} { flow_fail "ECO: the ECO must write a folder other than its start's" }
+set edit_file $::env(ECO_EDITS)
 read_db $start
 define_corners slow fast
 foreach corner {slow fast} {
@@ -24,251 +20,354 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
-puts "ECO on $start"
+puts "ECO on $start with the edits of $edit_file"
 
-set cells_before [llength [$block getInsts]]
-set touched [dict create]
-set map {}
+# Spare record and used spares of the start, which this ECO carries on
+foreach report {spares.tsv spares_used.tsv} {
+  file delete $flow_dir/reports/$report
+  if {[file exists $start_dir/reports/$report]} {
+    file copy $start_dir/reports/$report $flow_dir/reports/$report
+  }
+}
+if {![file exists $flow_dir/reports/spares.tsv]} { flow_fail "ECO: no spare record $start_dir/reports/spares.tsv" }
+set earlier_map {}
+if {[file exists $flow_dir/reports/spares_used.tsv]} {
+  set file [open $flow_dir/reports/spares_used.tsv]
+  foreach line [split [read $file] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lappend earlier_map [split $line \t]
+  }
+  close $file
+}
+puts "spares used by earlier ECOs: [llength $earlier_map]"
 
-proc eco_fail {message} { flow_fail "ECO: $message" }
+# Calls of the edit file -----------------------------------------------------
 
-proc touch {net} { dict set ::touched [$net getName] $net }
+# The calls are collected first and checked as a whole against the start, so
+# that a faulty edit file leaves nothing half done. Its queries therefore see
+# the start as it was.
 
-proc eco_net {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} { eco_fail "no net $name" }
-  return $net
+set edits {}
+proc use_spare {name signal} { lappend ::edits [list use_spare $name $signal] }
+proc new_net {label} { lappend ::edits [list new_net $label] }
+proc rewire {inst pin net} { lappend ::edits [list rewire $inst $pin $net] }
+
+proc net_of {inst pin} {
+  set object [$::block findInst $inst]
+  if {$object eq "NULL"} { flow_fail "ECO: net_of names no instance $inst" }
+  set iterm [$object findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { flow_fail "ECO: $inst/$pin is on no net" }
+  return [[$iterm getNet] getName]
 }
 
-# A spare of the plan, free, taken out of dont_touch
-proc use_spare {name signal} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} { eco_fail "no spare $name" }
-  regexp {^spare_(r\d+c\d+)_} $name -> tag
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match "spare_${tag}_tie_*" [$net getName]]} {
-      eco_fail "spare $name is not free: [[$iterm getMTerm] getName] on [expr {$net eq {NULL} ? {nothing} : [$net getName]}]"
+proc port_driver {port} {
+  set bterm [$::block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { flow_fail "ECO: no port $port on a net" }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+  }
+  flow_fail "ECO: no cell drives $port"
+}
+
+proc used_spares {} {
+  return [lmap entry $::earlier_map {lindex $entry 0}]
+}
+
+# Nearest free spare of a master to an instance, among those the edit file
+# has not yet taken
+proc nearest_free_spare {master inst} {
+  set object [$::block findInst $inst]
+  if {$object eq "NULL"} { flow_fail "ECO: nearest_free_spare names no instance $inst" }
+  lassign [$object getLocation] x y
+  set taken [lmap edit $::edits {expr {[lindex $edit 0] eq "use_spare" ? [lindex $edit 1] : [continue]}}]
+  set best ""
+  set best_distance Inf
+  foreach spare [$::block getInsts] {
+    set name [$spare getName]
+    if {![string match spare_* $name] || [[$spare getMaster] getName] ne $master} continue
+    if {$name in $taken || ![free_spare $name]} continue
+    lassign [$spare getLocation] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
     }
   }
-  $inst setDoNotTouch 0
-  lappend ::map [list $name $signal]
-  return $inst
+  if {$best eq ""} { flow_fail "ECO: no free $master left" }
+  return $best
 }
 
-# Move a pin to a net; kept nets are opened for the edit alone
-proc rewire {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} { eco_fail "no pin $pin on [$inst getName]" }
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    set kept [$old isDoNotTouch]
-    $old setDoNotTouch 0
-    $iterm disconnect
-    $old setDoNotTouch $kept
-    touch $old
+source $edit_file
+puts "edits read: [llength $edits]"
+
+# Check the edits against the start ------------------------------------------
+
+set faults {}
+if {![llength $edits]} { lappend faults "the edit file makes no edit" }
+set spares_taken [dict create]
+set labels [dict create]
+foreach edit $edits {
+  switch [lindex $edit 0] {
+    use_spare {
+      lassign $edit - name signal
+      set inst [$block findInst $name]
+      if {![regexp {^spare_r\d+c\d+_} $name] || $inst eq "NULL"} {
+        lappend faults "no spare $name in the start"
+        continue
+      }
+      if {[dict exists $spares_taken $name]} { lappend faults "spare $name is taken twice" }
+      if {[string trim $signal] eq "" || [string match "*\t*" $signal]} { lappend faults "spare $name names no RTL signal" }
+      if {[[$inst getMaster] getName] eq $spare_tie} { lappend faults "$name is a tie cell, not a spare" }
+      if {![free_spare $name]} {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+          if {![string match spare_*_tie_* [[$iterm getNet] getName]]} {
+            lappend pins "[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
+          }
+        }
+        lappend faults "spare $name is not free: [join $pins {, }]"
+      }
+      dict set spares_taken $name $signal
+    }
+    new_net {
+      set label [lindex $edit 1]
+      if {![regexp {^\w+$} $label]} { lappend faults "new net label '$label' is not a plain word" }
+      if {[dict exists $labels eco_$label] || [$block findNet eco_$label] ne "NULL"} { lappend faults "net eco_$label exists already" }
+      dict set labels eco_$label 1
+    }
+    rewire {
+      lassign $edit - name pin net
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend faults "rewire names no instance $name"
+        continue
+      }
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        lappend faults "rewire names no signal pin $pin on $name"
+      }
+      if {[string match spare_* $name] && ![dict exists $spares_taken $name]} {
+        lappend faults "rewire moves a pin of $name, which no use_spare ahead of it takes"
+      }
+      if {![dict exists $labels $net]} {
+        set target [$block findNet $net]
+        if {$target eq "NULL"} {
+          lappend faults "rewire names no net $net"
+        } elseif {[$target getSigType] in {POWER GROUND}} {
+          lappend faults "rewire puts $name/$pin on the supply net $net"
+        }
+      }
+    }
+    default {
+      lappend faults "unknown edit $edit"
+    }
   }
-  set kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  $iterm connect $net
-  $net setDoNotTouch $kept
-  touch $net
+}
+if {[llength $faults]} {
+  foreach fault $faults {
+    puts "ECO fault: $fault"
+  }
+  flow_fail "ECO: [llength $faults] faults in $edit_file, nothing edited"
+}
+puts "edits checked: [dict size $spares_taken] free spares, [dict size $labels] new nets"
+
+# Chains, traced through one-input cells -------------------------------------
+
+proc chain_step {net} {
+  set queue [list $net]
+  set seen [dict create]
+  set found {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found [list flop $inst]
+        continue
+      }
+      set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+      set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] && [$pin getNet] ne "NULL" ? $pin : [continue]}}]
+      if {[llength $inputs] == 1 && [llength $outputs] == 1} { lappend queue [[lindex $outputs 0] getNet] }
+    }
+  }
+  if {[llength $found] != 1} { flow_fail "ECO: a chain net reaches [llength $found] scan inputs or outputs, not one" }
+  return [lindex $found 0]
 }
 
-proc new_net {label} {
-  set net [odb::dbNet_create $::block "eco_sat_$label"]
-  if {$net eq "NULL"} { eco_fail "cannot create net eco_sat_$label" }
-  touch $net
-  return $net
+# Chains as the chain report has them: scan_in scan_out clock length first last
+proc trace_chains {report} {
+  set file [open $report]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  set traced {}
+  foreach line $lines {
+    if {![regexp {^(\S+) (\S+) (\S+) \d+ \S+ \S+$} $line -> scan_in scan_out clock]} {
+      flow_fail "ECO: cannot read '$line' in $report"
+    }
+    set net [[$::block findBTerm $scan_in] getNet]
+    set flops {}
+    while {1} {
+      lassign [chain_step $net] kind object
+      if {$kind eq "port"} break
+      if {[llength $flops] > 100000} { flow_fail "ECO: chain $scan_in does not end" }
+      lappend flops [$object getName]
+      set net [[$object findITerm Q] getNet]
+    }
+    if {$object ne $scan_out} { flow_fail "ECO: chain $scan_in ends on $object, not $scan_out" }
+    lappend traced "$scan_in $scan_out $clock [llength $flops] [lindex $flops 0] [lindex $flops end]"
+  }
+  return $traced
 }
 
-set plan $eco_plan
-set internal [dict create]
-proc net_of {label} {
-  if {[dict exists $::internal $label]} { return [dict get $::internal $label] }
-  set net [$::block findNet $label]
-  if {$net ne "NULL"} { return $net }
-  dict set ::internal $label [new_net $label]
-  return [dict get $::internal $label]
+# The trace must give the start's own chain report
+set chain_report $start_dir/reports/scan_chains.txt
+if {![file exists $chain_report]} { flow_fail "ECO: no chain report $chain_report" }
+set chains_before [trace_chains $chain_report]
+set file [open $chain_report]
+foreach line [split [string trim [read $file]] \n] traced $chains_before {
+  if {$line ne $traced} { flow_fail "ECO: the start's chain traces as '$traced', its report says '$line'" }
 }
+close $file
 
-# Routing state of the released lane, before any edit, with the route
-# stage's layer adjustments
+# Timing of the start with the flow's extraction
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_RCX)
+puts "start timing"
+report_worst_slack -max
+report_worst_slack -min
+
+# Apply the edits ------------------------------------------------------------
+
+# Routing state of the start, before any edit, with the route stage's layer
+# adjustments
 foreach {layers share} $route_adjustments {
   set_global_routing_layer_adjustment $layers $share
 }
 global_route -start_incremental
 
-# Flag logic
-set meaning {
-  inside_i "!(raw_i > 2047 || raw_i < -2048) of u_subtract"
-  inside_q "!(raw_q > 2047 || raw_q < -2048) of u_subtract"
-  inside_i_A "!(raw_i > 2047) of u_subtract"
-  inside_i_B "!(raw_i < -2048) of u_subtract"
-  inside_q_A "!(raw_q > 2047) of u_subtract"
-  inside_q_B "!(raw_q < -2048) of u_subtract"
-  clipped "u_subtract.clipped"
-  flag "output_load && clipped, the D of u_subtract.out_sat"
+set cells_before [llength [$block getInsts]]
+set touched [dict create]
+set log [open $flow_dir/reports/eco_edits.tsv w]
+puts $log "# instance\tpin\tnet before\tnet after; written by flow/pcc_lane/eco.tcl"
+
+# Kept nets are opened for the edit alone
+proc release_net {net command} {
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  uplevel 1 $command
+  $net setDoNotTouch $kept
+  dict set ::touched [$net getName] $net
 }
-foreach gate [dict get $plan gates] {
-  lassign $gate name master inputs output label
-  set inst [use_spare $name [dict get $meaning $label]]
-  if {[[$inst getMaster] getName] ne $master} { eco_fail "$name is not a $master" }
-  foreach {pin source} $inputs {
-    rewire $inst $pin [net_of $source]
+
+foreach edit $edits {
+  switch [lindex $edit 0] {
+    use_spare {
+      [$block findInst [lindex $edit 1]] setDoNotTouch 0
+    }
+    new_net {
+      odb::dbNet_create $block eco_[lindex $edit 1]
+    }
+    rewire {
+      lassign $edit - name pin target
+      set inst [$block findInst $name]
+      set iterm [$inst findITerm $pin]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      set old [$iterm getNet]
+      if {$old ne "NULL"} {
+        release_net $old { $iterm disconnect }
+      }
+      set net [$block findNet $target]
+      release_net $net { $iterm connect $net }
+      $inst setDoNotTouch $kept
+      puts $log [join [list $name $pin [expr {$old eq "NULL" ? "-" : [$old getName]}] $target] \t]
+    }
   }
-  rewire $inst $output [net_of $label]
+}
+close $log
+
+# Used spares stay dont_touch, as free ones are
+dict for {name signal} $spares_taken {
+  [$block findInst $name] setDoNotTouch 1
 }
 
-# The flag to the flop's cluster
-set flag_d [net_of flag]
-set index 0
-foreach name [dict get $plan flag_legs] {
-  set buffer [use_spare $name "output_load && clipped, repeated"]
-  rewire $buffer A $flag_d
-  set flag_d [new_net flag_[incr index]]
-  rewire $buffer X $flag_d
+# Nothing added or removed, and every spare taken is in use
+if {[llength [$block getInsts]] != $cells_before} { flow_fail "ECO: the cell count changed" }
+dict for {name signal} $spares_taken {
+  if {[free_spare $name]} { flow_fail "ECO: spare $name is taken but the edits leave every input tied" }
 }
 
-# The flop, beside the output register
-set flop [use_spare [dict get $plan flop] u_subtract.out_sat]
-rewire $flop D $flag_d
-rewire $flop CLK [eco_net [dict get $plan clock]]
-rewire $flop RESET_B [eco_net [dict get $plan reset]]
-rewire $flop SCE [eco_net [dict get $plan shift]]
-set next [$block findInst [dict get $plan next_flop]]
-rewire $flop SCD [eco_net [dict get $plan scan_net]]
-set flag [new_net q]
-rewire $flop Q $flag
-rewire $next SCD $flag
-puts "flop [$flop getName]: clock [dict get $plan clock], reset [dict get $plan reset], ahead of [$next getName] in its chain"
-
-# Hold delay: each spare passes its first input, A0 of the mux or A of the
-# others, with its other inputs left on their ties
-set leg $flag
-set index 0
-foreach name [dict get $plan delays] {
-  set cell [use_spare $name "u_subtract.out_sat, delayed for hold into the SRAM"]
-  set input [expr {[$cell findITerm A0] ne "NULL" ? "A0" : "A"}]
-  set output [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]
-  rewire $cell $input $leg
-  set leg [new_net delay_[incr index]]
-  rewire $cell $output $leg
-}
-
-# Repeaters to the SRAM pin, and the diode there
-set index 0
-foreach name [dict get $plan repeaters] {
-  set buffer [use_spare $name "u_subtract.out_sat, repeated"]
-  rewire $buffer A $leg
-  set leg [new_net leg_[incr index]]
-  rewire $buffer X $leg
-}
-set sram [$block findInst [dict get $plan sram]]
-rewire $sram {A_DIN[24]} $leg
-set diode [use_spare [dict get $plan diode] "[dict get $plan sram]/A_DIN\[24\], antenna diode"]
-rewire $diode A $leg
-puts "SRAM input A_DIN\[24\] on [$leg getName] through [llength [dict get $plan repeaters]] repeaters, diode [$diode getName]"
-
-# Nothing added or removed
-if {[llength [$block getInsts]] != $cells_before} { eco_fail "the cell count changed" }
-
-# The map of used spares, which the spare check, the checks and the proof read
+# The map of used spares, the earlier ECOs' first
 set file [open $flow_dir/reports/spares_used.tsv w]
 puts $file "# spare\tRTL signal; written by flow/pcc_lane/eco.tcl"
-foreach entry $map {
+foreach entry $earlier_map {
   puts $file [join $entry \t]
+}
+dict for {name signal} $spares_taken {
+  puts $file "$name\t$signal"
 }
 close $file
 
-# Route again only what was touched
+# Route again only what was touched ------------------------------------------
+
 foreach {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
-# Every wire of the release is routed first and gives way last
+
+# Hold every other net while routing. Left free, the router tidied a via of
+# an untouched reset net far from the edit, which would recut its masks.
 set held {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
-  lappend held [$net getName]
+  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend held $net
 }
-detailed_route -output_drc $flow_dir/reports/6_eco_drc.rpt -verbose 1 -first_nets $held -no_timing
+puts "nets held while routing: [llength $held]"
+detailed_route -output_drc $flow_dir/reports/6_eco_drc.rpt -verbose 1
+foreach net $held {
+  $net setDoNotTouch 0
+}
 set violations [detailed_route_num_drvs]
 puts "router violations: $violations"
-if {$violations} { eco_fail "detailed routing left $violations violations" }
+if {$violations} { flow_fail "ECO: detailed routing left $violations violations" }
 set antennas [check_antennas -report_file $flow_dir/reports/6_eco_antennas.rpt]
 puts "antenna violations: $antennas"
-if {$antennas} { eco_fail "$antennas nets break the antenna rules" }
+if {$antennas} { flow_fail "ECO: $antennas nets break the antenna rules" }
 check_placement -verbose
 check_supplies
 
-puts "nets touched: [dict size $touched]: [join [lsort [dict keys $touched]] {, }]"
-set unplanned {}
-dict for {name net} $touched {
-  if {![string match eco_sat_* $name] && $name ni [dict get $plan existing]} { lappend unplanned $name }
-}
-if {[llength $unplanned]} { eco_fail "nets touched outside the plan: [join $unplanned {, }]" }
-puts "nets that the plan allows to be routed again: [dict get $plan reroute_count]"
-puts "spares used: [llength $map]"
-
-# Chain report with the flop in its chain
-set chains [open $::env(ECO_CHAINS)]
-set lines [split [string trim [read $chains]] \n]
-close $chains
-proc scan_in_of {inst} {
-  set seen 0
-  while {1} {
-    set net [[$inst findITerm SCD] getNet]
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_in* [$bterm getName]]} { return [$bterm getName] }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || [incr seen] > 100000} { eco_fail "no scan input ahead of [$inst getName]" }
-    while {[$driver findITerm SCD] eq "NULL"} {
-      set input [[$driver findITerm A] getNet]
-      set driver ""
-      foreach iterm [$input getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-      }
-      foreach bterm [$input getBTerms] {
-        if {[string match scan_in* [$bterm getName]]} { return [$bterm getName] }
-      }
-      if {$driver eq ""} { eco_fail "no scan input ahead of [$inst getName]" }
-    }
-    set inst $driver
-  }
-}
-set chain [scan_in_of $flop]
-set file [open $flow_dir/reports/scan_chains.txt w]
-set at_start [expr {[llength [[[$flop findITerm SCD] getNet] getBTerms]] > 0}]
-foreach line $lines {
-  if {![regexp {^(\S+) (\S+) (\S+) (\d+) (\S+) (\S+)$} $line -> scan_in scan_out clock length first last]} {
-    eco_fail "cannot read '$line' in $::env(ECO_CHAINS)"
-  }
-  if {$scan_in eq $chain} {
-    incr length
-    if {$at_start} { set first [string map {[ \\[ ] \\]} [$flop getName]] }
-  }
-  puts $file "$scan_in $scan_out $clock $length $first $last"
-}
+set file [open $flow_dir/reports/eco_nets.txt w]
+puts $file [join [lsort [dict keys $touched]] \n]
 close $file
-puts "chain $chain one flop longer"
+puts "nets touched: [dict size $touched]: [join [lsort [dict keys $touched]] {, }]"
+puts "spares used: [dict size $spares_taken] by this ECO, [expr {[dict size $spares_taken] + [llength $earlier_map]}] in all"
+
+# Chain report of the edited lane
+set chains_after [trace_chains $chain_report]
+set file [open $flow_dir/reports/scan_chains.txt w]
+puts $file [join $chains_after \n]
+close $file
+foreach before $chains_before after $chains_after {
+  if {$before ne $after} { puts "chain changed: $after, was $before" }
+}
 
 # Timing with the flow's extraction at both corners
 extract_parasitics -for_timing -ext_model_file $::env(FLOW_RCX)
 set timing $flow_dir/reports/6_eco_timing.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $timing
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $timing
-report_checks -to [get_pins [dict get $plan flop]/D] -path_delay max -format full_clock_expanded -fields {slew cap} >> $timing
-report_checks -to [get_pins [dict get $plan flop]/D] -path_delay min -format full_clock_expanded >> $timing
-report_checks -through [get_pins {*/A_DIN[24]}] -path_delay max -format full_clock_expanded -fields {slew cap} >> $timing
-report_checks -through [get_pins {*/A_DIN[24]}] -path_delay min -format full_clock_expanded >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+puts "ECO timing"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
