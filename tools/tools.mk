@@ -10,6 +10,14 @@ EQUIVALENCE := eqcheck
 synthesize = { $(SYNTHESIS) --run-record $(1).run.json tools/synth.tcl > $(1).log 2>&1 \
   || { tail -20 $(1).log; echo "failed: synthesis, log $(1).log"; exit 1; }; }
 
+# Synthesis of one unit for its proof. The caller exports the SYNTH_* variables.
+synthesize_unit = { $(SYNTHESIS) tools/unit_synth.tcl > $(1).log 2>&1 \
+  || { tail -20 $(1).log; echo "failed: synthesis of a unit, log $(1).log"; exit 1; }; }
+
+# Equivalence job of one unit against an older one: top, libraries, clocks,
+# reference findings, reset input or nothing
+unit_proof_job = tclsh tools/unit_proof_job.tcl $(1) "$(2)" "$(3)" $(THREADS) $(4) $(5)
+
 # Equivalence reference of one level, without the ports that scan adds:
 # top, output, ports, libraries, sources
 equivalence_reference = $(SYNTHESIS) ref --top $(1) --threads $(THREADS) \
@@ -34,6 +42,10 @@ simulate_bench = $(SIMULATOR) sim -f $(1) --top $(2) --threads $(SIM_THREADS) $(
 # Equivalence proof from a job file. The tool refuses paths through links, so
 # it runs in the job's real folder.
 equivalence = (cd $$(realpath $(1)) && $(EQUIVALENCE) --config $(2) > $(3) 2>&1)
+
+# The lines of a proof's log that give its verdict and where it found a
+# difference or no partner: log
+equivalence_summary = grep -E 'Verdict|Found difference|registers without partner' $(1) | sed 's/^.*\] //'
 
 # Whether a proof's log ends on a difference found, rather than another failure: log
 equivalence_differs = grep -q 'Verdict: NOT-EQUIVALENT' $(1)
