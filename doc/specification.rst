@@ -416,10 +416,17 @@ The frame schedule of sample ``n`` in a lane is fixed.
      - 4
      - ``out_data``, ``out_valid`` and ``corr_*`` driven
    * - ``n + 2`` and ``n + 3``
-     - 6 to 11, then 0 to 5
-     - coefficient update with ``e_n``, each tap six phases after the phase in
-       which the replica reads it: phase ``r + 6`` of frame ``n + 2`` if that
-       is at most 11, else phase ``r - 6`` of frame ``n + 3``
+     - from 6
+     - coefficient update with ``e_n``, each tap ``D`` phases after the phase
+       ``r`` in which the replica reads it: phase ``r + D`` of frame ``n + 2``
+       if that is at most 11, else phase ``r + D - 12`` of frame ``n + 3``
+
+``D`` follows from the ``G = ceil(TAPS/M)`` groups of ``M`` taps that the
+replica reads, in phases ``12 - G`` to 11. It is ``G - 6`` where ``2G - 7``
+is less than 12 (``G`` at most 9), and 6 otherwise. At 16 taps ``D`` is 2 and
+the update runs in phases 6 to 11 of frame ``n + 2`` and 0 and 1 of frame
+``n + 3``; at 24 and 32 taps ``D`` is 6. The first group's update is never
+earlier than phase 6, the first in which the gradient of ``e_n`` is ready.
 
 Each tap is therefore read for the replica of sample ``n + 1`` before the
 update with ``e_n`` reaches it, and updated before it is read for the replica

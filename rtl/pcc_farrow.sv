@@ -13,6 +13,7 @@ module pcc_farrow (
   // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0] rd_data,
   // verilator lint_on UNUSEDSIGNAL
+  output logic        y_next,
   output logic        y_valid,
   output logic [23:0] y_data
 );
@@ -23,8 +24,6 @@ module pcc_farrow (
   logic [8:0]         issue_address;
   logic [9:0]         issue_mu;
   logic [9:0]         stage_mu;
-  logic signed [13:0] mu_wide;
-  logic signed [13:0] weight;
 
   // Record the cycles since each start
   always_ff @(posedge clk or negedge rst_n) begin
@@ -35,6 +34,7 @@ module pcc_farrow (
     end
   end
 
+  assign y_next = started[LATENCY-2];
   assign y_valid = started[LATENCY-1];
 
   // Gate each stage on its cycle after the start
@@ -60,7 +60,7 @@ module pcc_farrow (
 
   pcc_clock_gate u_gate_accumulator (
     .clk         (clk),
-    .enable      (|started[3:1]),
+    .enable      (|started[4:1]),
     .test_enable (scan_en),
     .gated_clk   (accumulator_clk)
   );
@@ -81,23 +81,6 @@ module pcc_farrow (
     issue_mu <= position[15:6];
   end
 
-  // Fold the first Horner step into one weight per sample.
-  // floor(C3*mu/1024) + C2 equals floor(sum of x[i]*w[i] / 1024), so the
-  // products can be accumulated as the words arrive instead of after x[2].
-  assign mu_wide = {4'd0, issue_mu};
-
-  always_ff @(posedge clk) begin
-    if (started[0]) begin
-      weight <= 14'sd2048 - mu_wide;
-    end else if (started[1]) begin
-      weight <= 14'sd3 * mu_wide - 14'sd5120;
-    end else if (started[2]) begin
-      weight <= 14'sd4096 - 14'sd3 * mu_wide;
-    end else if (started[3]) begin
-      weight <= mu_wide - 14'sd1024;
-    end
-  end
-
   // Keep mu for the later steps before the next start replaces it
   always_ff @(posedge stage_clk[3]) begin
     stage_mu <= issue_mu;
@@ -108,17 +91,20 @@ module pcc_farrow (
   // before the next evaluation writes it and needs no copy per stage.
   for (genvar part = 0; part < 2; part++) begin : g_part
     logic signed [11:0] x;
-    logic signed [25:0] product;
-    logic signed [25:0] sum;
-    logic signed [25:0] accumulator;
+    logic signed [13:0] triple;
+    logic signed [14:0] quintuple;
+    logic signed [14:0] c3_term;
+    logic signed [15:0] c2_term;
+    logic signed [14:0] c3;
+    logic signed [15:0] c2;
     logic signed [11:0] x_m1;
     logic signed [11:0] x_0;
     logic signed [11:0] x_0_held;
     logic signed [12:0] c1;
-    logic signed [15:0] t1;
     logic signed [15:0] multiplicand;
+    logic signed [15:0] addend;
     logic signed [15:0] scaled;
-    logic signed [15:0] q2;
+    logic signed [15:0] t_first;
     logic signed [15:0] t2;
     logic signed [13:0] q3;
     logic signed [13:0] y_sum;
@@ -126,12 +112,34 @@ module pcc_farrow (
 
     assign x = rd_data[12*part +: 12];
 
-    // Accumulate x[i] * w[i] as x[-1], x[0], x[1], x[2] arrive
-    assign product = 26'(x) * 26'(weight);
-    assign sum = started[1] ? product : accumulator + product;
+    // Accumulate C3 and C2 as x[-1], x[0], x[1], x[2] arrive
+    assign triple = 14'(x) + (14'(x) <<< 1);
+    assign quintuple = 15'(x) + (15'(x) <<< 2);
+
+    always_comb begin
+      if (started[1]) begin
+        c3_term = -15'(x);
+        c2_term = 16'(x) <<< 1;
+      end else if (started[2]) begin
+        c3_term = 15'(triple);
+        c2_term = -16'(quintuple);
+      end else if (started[3]) begin
+        c3_term = -15'(triple);
+        c2_term = 16'(x) <<< 2;
+      end else begin
+        c3_term = 15'(x);
+        c2_term = -16'(x);
+      end
+    end
 
     always_ff @(posedge accumulator_clk) begin
-      accumulator <= sum;
+      if (started[1]) begin
+        c3 <= c3_term;
+        c2 <= c2_term;
+      end else begin
+        c3 <= c3 + c3_term;
+        c2 <= c2 + c2_term;
+      end
     end
 
     always_ff @(posedge stage_clk[1]) begin
@@ -147,22 +155,34 @@ module pcc_farrow (
     end
 
     always_ff @(posedge stage_clk[4]) begin
-      t1 <= sum[25:10];
       x_0_held <= x_0;
     end
 
-    // Second and third Horner steps.
-    // They share one multiplier, in cycles 6 and 8 after the start. Starts at
-    // least four cycles apart never put two evaluations on the same cycle.
-    assign multiplicand = started[5] ? t1 : t2;
-    assign scaled = 16'((26'(multiplicand) * 26'($signed({1'b0, stage_mu}))) >>> 10);
+    // All three Horner steps share one multiplier, in cycles 6, 7 and 8 after
+    // the start. Starts at least four cycles apart never put two evaluations
+    // on the same cycle. Each step adds its term after the shift, and the
+    // first one gives floor(C3*mu/1024) + C2.
+    always_comb begin
+      if (started[5]) begin
+        multiplicand = 16'(c3);
+        addend = c2;
+      end else if (started[6]) begin
+        multiplicand = t_first;
+        addend = 16'(c1);
+      end else begin
+        multiplicand = t2;
+        addend = '0;
+      end
+    end
+
+    assign scaled = 16'((26'(multiplicand) * 26'($signed({1'b0, stage_mu}))) >>> 10) + addend;
 
     always_ff @(posedge stage_clk[5]) begin
-      q2 <= scaled;
+      t_first <= scaled;
     end
 
     always_ff @(posedge stage_clk[6]) begin
-      t2 <= q2 + 16'(c1);
+      t2 <= scaled;
     end
 
     always_ff @(posedge stage_clk[7]) begin

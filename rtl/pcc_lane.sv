@@ -346,19 +346,38 @@ module pcc_lane
     step_phase <= state_freq;
   end
 
+  // Step back from the state for the first refill, from the first refill for
+  // the next one, and then from the last. The three loads fall in different
+  // cycles, so they share one subtractor each for position and phase.
+  logic [31:0] base_position;
+  logic [31:0] base_phase;
+  logic [31:0] back_position;
+  logic [31:0] back_phase;
+
+  always_comb begin
+    if (first_load) begin
+      base_position = state_position;
+      base_phase = state_phase;
+    end else if (next_begin) begin
+      base_position = first_position;
+      base_phase = first_phase;
+    end else begin
+      base_position = next_position;
+      base_phase = next_phase;
+    end
+  end
+
+  assign back_position = base_position - step_position;
+  assign back_phase = base_phase - step_phase;
+
   always_ff @(posedge first_clk) begin
-    first_position <= state_position - step_position;
-    first_phase <= state_phase - step_phase;
+    first_position <= back_position;
+    first_phase <= back_phase;
   end
 
   always_ff @(posedge next_clk) begin
-    if (next_begin) begin
-      next_position <= first_position - step_position;
-      next_phase <= first_phase - step_phase;
-    end else begin
-      next_position <= next_position - step_position;
-      next_phase <= next_phase - step_phase;
-    end
+    next_position <= back_position;
+    next_phase <= back_phase;
   end
 
   // Count refills and frames since the refill began
@@ -412,6 +431,7 @@ module pcc_lane
   logic [2:0]        queue_turn;
   logic [2:0]        queue_take;
   logic              farrow_start;
+  logic              farrow_next;
   logic              farrow_valid;
   logic [23:0]       farrow_data;
   logic              rotator_valid;
@@ -511,6 +531,7 @@ module pcc_lane
     .rd_en    (window_read),
     .rd_addr  (window_address),
     .rd_data  (window_data),
+    .y_next   (farrow_next),
     .y_valid  (farrow_valid),
     .y_data   (farrow_data)
   );
@@ -519,6 +540,7 @@ module pcc_lane
     .clk       (clk_lane),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .in_next   (farrow_next),
     .in_valid  (farrow_valid),
     .in_data   (farrow_data),
     .angle     (queue_angle[queue_turn[1:0]]),
@@ -537,50 +559,56 @@ module pcc_lane
   logic               updating;
   logic [23:0]        difference;
   logic [23:0]        residual;
+  logic signed [12:0] residual_sum;
+  logic signed [12:0] residual_difference;
   logic               residual_valid;
 
   assign calculate = framed && phase == 4'd3;
 
   pcc_lms u_lms (
-    .clk            (clk_lane),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .phase          (phase),
-    .shift          (frame_edge),
-    .sample_valid   (rotator_valid),
-    .sample_data    (rotator_data),
-    .sample_index   (write_index),
-    .main_tap       (main_tap),
-    .mu             (step_size),
-    .residual       (residual),
-    .residual_valid (residual_valid),
-    .replica_i      (replica_i),
-    .replica_q      (replica_q),
-    .corr_early     (tap_early),
-    .corr_prompt    (tap_prompt),
-    .corr_late      (tap_late),
-    .corr_coef      (tap_coef),
-    .updating       (updating)
+    .clk                 (clk_lane),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .phase               (phase),
+    .shift               (frame_edge),
+    .sample_valid        (rotator_valid),
+    .sample_data         (rotator_data),
+    .sample_index        (write_index),
+    .main_tap            (main_tap),
+    .mu                  (step_size),
+    .residual            (residual),
+    .residual_sum        (residual_sum),
+    .residual_difference (residual_difference),
+    .residual_valid      (residual_valid),
+    .replica_i           (replica_i),
+    .replica_q           (replica_q),
+    .corr_early          (tap_early),
+    .corr_prompt         (tap_prompt),
+    .corr_late           (tap_late),
+    .corr_coef           (tap_coef),
+    .updating            (updating)
   );
 
   // sat12 clipped the residual, stored with it in the snapshot
   logic out_sat;
 
   pcc_subtract u_subtract (
-    .clk            (clk_lane),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .calculate      (calculate),
-    .sample_valid   (stage3_valid),
-    .sample         (stage3_data),
-    .replica_i      (replica_i),
-    .replica_q      (replica_q),
-    .difference     (difference),
-    .out_valid      (out_valid),
-    .out_data       (out_data),
-    .out_sat        (out_sat),
-    .residual       (residual),
-    .residual_valid (residual_valid)
+    .clk                 (clk_lane),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .calculate           (calculate),
+    .sample_valid        (stage3_valid),
+    .sample              (stage3_data),
+    .replica_i           (replica_i),
+    .replica_q           (replica_q),
+    .difference          (difference),
+    .out_valid           (out_valid),
+    .out_data            (out_data),
+    .out_sat             (out_sat),
+    .residual            (residual),
+    .residual_sum        (residual_sum),
+    .residual_difference (residual_difference),
+    .residual_valid      (residual_valid)
   );
 
   // Drive the correlator outputs with out_valid

@@ -4,6 +4,7 @@ module pcc_rotator (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        in_next,
   input  logic        in_valid,
   input  logic [23:0] in_data,
   input  logic [9:0]  angle,
@@ -16,10 +17,8 @@ module pcc_rotator (
   logic [1:0] quadrant;
   logic [7:0] offset;
   logic [8:0] mirrored;
-  logic [8:0] sine_index;
-  logic [8:0] cosine_index;
-  logic [11:0] sine_magnitude;
-  logic [11:0] cosine_magnitude;
+  logic [8:0] table_index;
+  logic [11:0] magnitude;
 
   logic [LATENCY-1:0] valid;
   logic signed [11:0] y_i;
@@ -29,21 +28,17 @@ module pcc_rotator (
   logic signed [12:0] scaled_i;
   logic signed [12:0] scaled_q;
 
-  // Fold the angle into the first quadrant
+  // Fold the angle into the first quadrant.
+  // One table serves both: the cosine is read in the cycle before the sample
+  // arrives (in_next) and the sine with the sample (in_valid).
   assign quadrant = angle[9:8];
   assign offset = angle[7:0];
   assign mirrored = 9'd256 - {1'b0, offset};
-  assign sine_index = quadrant[0] ? mirrored : {1'b0, offset};
-  assign cosine_index = quadrant[0] ? {1'b0, offset} : mirrored;
+  assign table_index = (quadrant[0] ^ in_next) ? mirrored : {1'b0, offset};
 
   pcc_sine_rom u_sine_rom (
-    .index (sine_index),
-    .value (sine_magnitude)
-  );
-
-  pcc_sine_rom u_cosine_rom (
-    .index (cosine_index),
-    .value (cosine_magnitude)
+    .index (table_index),
+    .value (magnitude)
   );
 
   // Valid pipeline
@@ -57,16 +52,24 @@ module pcc_rotator (
 
   assign out_valid = valid[LATENCY-1];
 
-  // Gate the operand, product and output stages
-  logic operand_clk;
+  // Gate the cosine, sine, product and output stages
+  logic cosine_clk;
+  logic sine_clk;
   logic product_clk;
   logic output_clk;
 
-  pcc_clock_gate u_gate_operand (
+  pcc_clock_gate u_gate_cosine (
+    .clk         (clk),
+    .enable      (in_next),
+    .test_enable (scan_en),
+    .gated_clk   (cosine_clk)
+  );
+
+  pcc_clock_gate u_gate_sine (
     .clk         (clk),
     .enable      (in_valid),
     .test_enable (scan_en),
-    .gated_clk   (operand_clk)
+    .gated_clk   (sine_clk)
   );
 
   pcc_clock_gate u_gate_product (
@@ -83,17 +86,23 @@ module pcc_rotator (
     .gated_clk   (output_clk)
   );
 
-  // Register the sample with the signed sine and cosine.
+  // Register the signed cosine and sine.
   // The table peaks at 2047, so the negated values still fit in 12 bits.
-  always_ff @(posedge operand_clk) begin
-    y_i <= in_data[23:12];
-    y_q <= in_data[11:0];
-    sine <= quadrant[1] ? -sine_magnitude : sine_magnitude;
-    cosine <= (quadrant[1] ^ quadrant[0]) ? -cosine_magnitude : cosine_magnitude;
+  always_ff @(posedge cosine_clk) begin
+    cosine <= (quadrant[1] ^ quadrant[0]) ? -magnitude : magnitude;
+  end
+
+  always_ff @(posedge sine_clk) begin
+    sine <= quadrant[1] ? -magnitude : magnitude;
   end
 
   // Complex multiply and scale.
+  // The sample is taken from the resampler's output register, which holds it
+  // for four cycles after in_valid, because starts are four cycles apart.
   // A sum is at most 2048 * sqrt(2) * 2048 in magnitude, so 24 bits hold it.
+  assign y_i = in_data[23:12];
+  assign y_q = in_data[11:0];
+
   always_ff @(posedge product_clk) begin
     scaled_i <= 13'((24'(y_i) * 24'(cosine) - 24'(y_q) * 24'(sine)) >>> 11);
     scaled_q <= 13'((24'(y_i) * 24'(sine) + 24'(y_q) * 24'(cosine)) >>> 11);

@@ -14,6 +14,8 @@ module pcc_subtract (
   output logic [23:0]        out_data,
   output logic               out_sat,
   output logic [23:0]        residual,
+  output logic signed [12:0] residual_sum,
+  output logic signed [12:0] residual_difference,
   output logic               residual_valid
 );
 
@@ -100,8 +102,11 @@ module pcc_subtract (
     .gated_clk   (residual_clk)
   );
 
+  // Add the residual's parts for the update's products, e_I + e_Q and e_Q - e_I
   always_ff @(posedge residual_clk) begin
     residual <= difference;
+    residual_sum <= 13'($signed(difference[23:12])) + 13'($signed(difference[11:0]));
+    residual_difference <= 13'($signed(difference[11:0])) - 13'($signed(difference[23:12]));
   end
 
 endmodule

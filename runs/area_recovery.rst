@@ -400,6 +400,317 @@ replica's Q sum failed the workload and ``main_taps`` runs.
 The changes go in in the order of the table, each synthesized and placed
 at the fast grade before the next.
 
+Changes
+~~~~~~~
+
+The changes went in one at a time, in the order of the table above, except
+that the replica's sum widths went before the correlator residual, which
+was left out (below). After each change these were run on the working tree:
+``make bench-all`` (the thirteen runs at both grades), ``make
+synth-pcc_lane``, ``make place-pcc_lane`` at the fast grade, ``make
+slack-groups-pcc_lane``, ``make cts-pcc_lane`` and the lockstep runs below.
+Every ``bench-all`` passed all thirteen runs at both grades. Slacks are setup
+slacks at the slow corner and 129.6 MHz: after detailed placement with ideal
+clocks, as the placement log gives them, and after the clock tree with
+propagated clocks and the tree step's repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells
+     - Logic area (um2)
+     - Saving (um2)
+     - Placed WNS (ns)
+     - After the tree, setup / hold (ns)
+   * - commit 3ba042f (release 1.4.1's RTL)
+     - 29,107
+     - 416,452
+     -
+     - +0.076
+     - +0.25 / +0.10
+   * - 1. Farrow: C3 and C2 sums, three steps on one multiplier
+     - 28,131
+     - 405,099
+     - 11,353
+     - -0.117
+     - +0.15 / +0.10
+   * - 2. replica in three products a tap
+     - 27,191
+     - 396,475
+     - 8,624
+     - +0.032
+     - not reached (below)
+   * - 3. coefficient ring of nine slots at 16 taps
+     - 27,044
+     - 387,705
+     - 8,770
+     - -0.024
+     - +0.08 / +0.10
+   * - 4. correlator hold only where ``LIVE > 8``
+     - 26,844
+     - 381,017
+     - 6,688
+     - +0.076
+     - +0.19 / +0.10
+   * - 5. rotator with one sine table
+     - 26,240
+     - 375,111
+     - 5,906
+     - -0.002
+     - +0.15 / +0.10
+   * - 6. update in three products a tap
+     - 25,862
+     - 371,155
+     - 3,956
+     - +0.076
+     - +0.12 / +0.10
+   * - 7. one subtractor each for the refill position and phase
+     - 25,635
+     - 368,205
+     - 2,950
+     - +0.083
+     - +0.24 / +0.10
+   * - 8. step clamped to 19 bits
+     - 25,582
+     - 366,919
+     - 1,286
+     - +0.077
+     - +0.21 / +0.10
+   * - 9. replica sums at the widths they reach
+     - 25,499
+     - 365,525
+     - 1,394
+     - +0.074
+     - +0.30 / +0.10
+
+The lane now synthesizes to 25,499 cells and 365,525 um2, 50,927 um2
+(12.2%) and 3,608 cells under commit 3ba042f and 49,909 um2 (12.0%) under
+release 1.4's 415,434 um2, which leaves 8,365 um2 under the target of
+373,890 um2. The last row was synthesized again after the short ring's slots
+were written as registers of their own (a lint finding, below), with the
+same cells and area, and placed at +0.074 ns, +0.19 ns and +0.10 ns after the
+tree. After placement the lane holds 28,462 cells and 441,714 um2 of cells
+(release 1.4.1's RTL: 32,414 and 501,192 um2), 46.6% of release 1.4's core
+(50.7% before), so the outline can shrink as the plan expects.
+
+Every step's worst placed path is the window SRAM's read register
+(``u_refwin.u_window.rd_data``): 6.92 ns of SRAM read and the two gates of
+its load enable. Its slack moved between -0.117 ns and +0.083 ns with the
+placement of those two gates (147 ps of wire after step 1, 26 ps before),
+not with the logic that changed; the tree step gives this register its late
+clock, and every run that reached that step met setup and hold. Step 1 left
+it 0.017 ns beyond the -0.1 ns that a step may cost; the later steps brought
+it back.
+
+The changed units' own paths after placement, step 9 against commit
+3ba042f (``make slack-groups-pcc_lane``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - 3ba042f (ns)
+     - Step 9 (ns)
+   * - Farrow, first Horner step (``t1``, ``accumulator``; now ``t_first``)
+     - +0.229
+     - +0.309
+   * - Farrow, Horner steps (``q2``, ``q3``; now ``t2``, ``q3``)
+     - +0.308
+     - +0.309
+   * - LMS replica products
+     - +0.230
+     - +0.199
+   * - LMS update products
+     - +0.362
+     - +0.350
+   * - LMS step and coefficient write
+     - +0.562
+     - +0.677
+   * - rotator products
+     - +0.297
+     - +0.194
+   * - rotator sine and cosine
+     - +0.623
+     - +0.560
+   * - refill positions and phases
+     - +0.335
+     - +0.559
+
+The rotator's products got 0.10 ns longer, because they now read the
+resampler's output register across the two units, its table 0.06 ns behind
+the index choice, and the replica products 0.03 ns. The Farrow's first step,
+the step and the refill's paths got shorter.
+
+Where the area went, step 9 against release 1.4 (``make area-pcc_lane`` and
+the same script on release 1.4's netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Release 1.4 (um2)
+     - Step 9 (um2)
+   * - LMS replica products
+     - 79,222
+     - 64,079
+   * - LMS gradient products
+     - 52,451
+     - 43,602
+   * - LMS coefficient ring, with the update's adders
+     - 48,831
+     - 39,045
+   * - LMS correlator hold
+     - 9,391
+     - 0
+   * - LMS replica group sum and accumulator
+     - 21,132
+     - 19,376
+   * - LMS gradient sums, shift and clamp
+     - 17,948
+     - 17,608
+   * - Farrow, first and later Horner steps, weights
+     - 40,223
+     - 30,646
+   * - rotator tables and operands
+     - 10,070
+     - 5,012
+   * - refill positions and phases
+     - 15,077
+     - 12,965
+
+Lint. After step 9 ``verilator --lint-only -Wall`` reported the short
+ring's slots as driven from several blocks with different clocks and the
+hold's next values as unread at 16 taps; the slots are now registers of
+their own in each slot's generate block, and the next values are declared
+inside the hold. The lint is clean of these at 16, 24, 25 and 32 taps.
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+* After every step the thirteen runs ran in lockstep with commit 3ba042f
+  (release 1.4.1's function) at both grades, and all passed. That lockstep,
+  run from a make goal of the working tree that has since given way to
+  ``make check-lockstep``, compared every port at every edge, APB by
+  transaction, and every register of the same name and shape; a table of
+  the time listed the two registers that change on purpose and were only
+  reported: ``update_u``, which loads four phases earlier with the nine-slot
+  ring, and the rotator's ``cosine``, which loads a cycle earlier from the
+  shared table. Registers whose name or width changed were not compared.
+  ``make check-lockstep`` now compares ports alone against release 1.4.1's
+  RTL with its SAT patch (runs/lockstep_1_5.rst), and ran on the final RTL
+  of both levels (runs/release_1_5.rst).
+* At 24, 25 and 32 taps the model wrote the thirteen runs with ``--taps N``
+  into ``build/taps_bench/``, and the bench with the package at that tap
+  count passed all of them at the base grade after step 9. 25 taps has the
+  eleven-slot ring, 24 and 32 the full ring and the hold. A 16-tap RTL
+  failed the 25-tap runs, as it must. The fast grade was not run at these
+  tap counts.
+* ``make check-xstate check-gate-xstate`` passed at the fast grade after
+  step 9: no control output unknown after reset, and no clock gate output
+  unknown after its clock's first fall, with clocks starting low and high.
+* ``make equivalence-pcc_lane`` proved the stitched netlist of step 9
+  equal to its RTL, and ``make check-floorplan-pcc_lane`` passed.
+
+Proofs against release 1.4.1's units (``make proof-unit-UNIT``, each unit
+synthesized alone and compared with the same unit at commit 3ba042f,
+registers matched by the search):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Verdict
+     - Why
+   * - 1, Farrow
+     - not equivalent alone; undecided inside
+       ``tests/cases/pcc_farrow_envelope.sv``
+     - Alone the counterexample starts an evaluation every cycle, which the
+       lane never does. Inside the envelope, which lets starts through four
+       cycles apart, the search found no difference within its depth but no
+       relation between the accumulator and C3 and C2 either, which differ
+       by a product with ``mu``: exit 2 after 1,267 s, compared from the
+       reset, in a run by hand with a budget of 1,800 s before the goal's
+       budget was set to 600 s.
+   * - 2, replica products
+     - undecided
+     - The product registers have no partner; the search used its 600 s
+       budget (exit 2).
+   * - 3, ring; 4, hold; 5, rotator
+     - not run
+     - Each rests on the lane's schedule (the phase counting from the frame
+       start, starts four cycles apart, the resampler's output held), which
+       a unit proof leaves free, and the ring's slots and the update's
+       phases differ on purpose.
+   * - 6, update products; 7, refill; 8, step; 9, widths
+     - not run
+     - Step 6 adds ports between the subtractor and the filter, and steps
+       7 to 9 sit in units that already hold the earlier changes.
+
+The lockstep runs therefore stand for all nine steps. ``make
+proof-unit-case`` shows the proof failing on a planted early acknowledge in
+the snapshot unit, which the same goal proves equal when unchanged.
+
+Other tap counts
+~~~~~~~~~~~~~~~~
+
+``make synth-taps`` now synthesizes 16, 24, 25 and 32 taps (25 for review
+finding R10's step). Release 1.4.1's figures are from the same goal on the
+RTL of commit 3ba042f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - 3ba042f cells
+     - 3ba042f area (um2)
+     - Step 9 cells
+     - Step 9 area (um2)
+   * - 16
+     - 29,107
+     - 416,452
+     - 25,499
+     - 365,525
+   * - 24
+     - 29,932
+     - 431,415
+     - 26,830
+     - 398,324
+   * - 25
+     - 38,338
+     - 542,660
+     - 34,431
+     - 496,808
+   * - 32
+     - 39,345
+     - 559,095
+     - 35,219
+     - 515,043
+
+At 24 and 32 taps the ring keeps its twelve slots and the hold stays, so
+the saving is about 8%. At 32 taps the lane is now 781 cells under the
+36,000-cell ceiling, which release 1.4.1's RTL exceeded by 3,345.
+
+What failed or stays open
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* After step 2 ``make cts-pcc_lane`` stopped at the flow's own check in
+  ``flow/pcc_lane/clock.tcl``: the tree builder left ``clk_lane`` driving two
+  cells instead of its tree's root alone. The runs of steps 3 to 9 passed
+  that check. The cause was not looked into.
+* The update's phases in the specification's schedule changed (section
+  Schedule): ``D`` phases after the read in place of six. Review finding R5
+  in the design review still names six phases.
+* The eleven-slot ring (17, 18 and 25 to 27 taps) ran only at 25 taps and
+  the base grade; the built 16 taps does not reach it.
+* Mutants that the thirteen runs cannot kill, because they change nothing at
+  16 taps: the reset value of ``coef_sum`` (it loads before any read), the
+  hold's threshold ``LIVE > 8`` moved to 9, a wider clamp bound, and all of
+  the eleven-slot ring's code.
+* The correlator residual and valid from the output registers (1,912 um2)
+  were not taken: one register would drive ports on both edges of the lane.
+* ``make check-lockstep-case`` and sign-off were not run on the new RTL.
+
 Top level
 ---------
 

@@ -1,0 +1,2 @@
+# Acknowledge a read a cycle early
+s/ack <= read_returning;/ack <= read_now;/
