@@ -19,12 +19,18 @@ synthesize_unit = { $(SYNTHESIS) tools/unit_synth.tcl > $(1).log 2>&1 \
 unit_proof_job = tclsh tools/unit_proof_job.tcl $(1) "$(2)" "$(3)" $(THREADS) $(4) $(5)
 
 # Equivalence reference of one level, without the ports that scan adds:
-# top, output, ports, libraries, sources
+# top, output, ports, libraries, sources, and black boxes if any
 equivalence_reference = $(SYNTHESIS) ref --top $(1) --threads $(THREADS) \
-  $(foreach port,$(3),--remove-port $(port)) $(foreach lib,$(4),--lib $(lib)) --findings $(2).findings -o $(2) $(5) > $(2).log 2>&1
+  $(foreach port,$(3),--remove-port $(port)) $(foreach lib,$(4),--lib $(lib)) $(foreach box,$(6),--blackbox $(box)) \
+  --findings $(2).findings -o $(2) $(5) > $(2).log 2>&1
 
 # Equivalence job file: top, libraries, clocks, reference findings
 equivalence_job = tclsh tools/proof_job.tcl $(1) "$(2)" "$(3)" $(THREADS) $(4)
+
+# Job file of a proof from reset between two versions of a level whose
+# registers need not pair: top, libraries, clocks, resets, reference
+# findings, budget in seconds
+sequential_job = tclsh tools/sequential_proof_job.tcl $(1) "$(2)" "$(3)" "$(4)" $(THREADS) $(5) $(6)
 
 # A layout script in batch, which may fail. The caller exports the FLOW_* variables.
 layout_run = mkdir -p $(dir $(2)) && $(LAYOUT) -exit -threads $(THREADS) $(1) > $(2) 2>&1
