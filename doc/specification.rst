@@ -562,36 +562,53 @@ Cycle budget
 
 The residual of sample ``n`` leaves a lane in phase 4 of frame ``n + 2`` and the
 state that includes it is registered by every lane at the start of frame
-``n + 4``: 20 cycles, against the limit of 24.
+``n + 4``: 20 cycles, against the limit of 24. The table counts the path
+through ``eT`` and the position, the last to settle.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
+     - Phases
      - Cycles
    * - lane residual register to spine input register
-     - 1
-   * - correlator products (A, B), two multipliers a lane
      - 4
-   * - conjugate main coefficient (tT, tP), same multipliers
+     - 1
+   * - correlator products (B, A) and conjugate main coefficient (tP, tT),
+       two multipliers a lane
+     - 5 to 10
+     - 6
+   * - lane weighting on the same multipliers (tP in 11, tT in 2), with
+       ``PE`` and ``PX`` between
+     - 11 to 2
+     - 4
+   * - sum over lanes and saturation (``eP`` in phase 1, ``eT`` in 3)
+     - 3
+     - 1
+   * - loop filter, one shared multiplier, and the state updates
+     - 4 to 6
+     - 3
+   * - broadcast register, loaded two cycles after its state
+     - 7 to 8
      - 2
-   * - accumulate
-     - 1
-   * - lane weighting, two shared multipliers
-     - 4
-   * - sum over lanes
-     - 1
-   * - loop filter, one shared multiplier
-     - 4
-   * - broadcast from mid-spine to each lane's segment
+   * - wait for the phase at which the lanes take the state
+     - 9 to 10
      - 2
    * - lane input register to NCO state, at the frame start
+     - 11
      - 1
    * - total
+     -
      - 20
 
-The power products ``PE`` and ``PX`` use the correlator multipliers in the
-cycles that the correlations leave free. The multipliers are eleven in all.
+Each lane's two multipliers form, in order, ``B_Q`` in phase 5, ``B_I`` in 6,
+``tP`` in 7, ``A_I`` in 8, ``A_Q`` in 9, ``tT`` in 10, ``wt * tP`` in 11,
+``PE`` in 0, ``PX`` in 1 and ``wt * tT`` in 2, and rest in phases 3 and 4.
+The two products of a phase and, for ``PE`` and ``PX``, the window sum are
+added in one tree. The multipliers are nine in all: two for each lane's
+correlator, which also weight that lane's terms, and one for the loop
+filter. Each state reaches the lanes two cycles after its update, in phases
+5 to 8 while the loop runs and in phase 10 after a seed.
 
 Size
 ----
@@ -625,7 +642,8 @@ count in the accepted range brings the block near the planned 84,000 cells.
 therefore corrected to the measured one, about 158,000 cells as synthesized
 and ten SRAMs. Since the lane filter's dead ``pending`` register was removed
 (commit 6dc5052) the lane synthesizes to 32,266 cells at 16 taps and the
-block to 158,001 (runs/synthesis_taps.rst). The eleven shared multipliers of the estimator and the twenty or so
+block to 158,001 (runs/synthesis_taps.rst). The shared multipliers of the estimator (eleven up to release 1.4,
+nine from release 1.5) and the twenty or so
 of each lane take about 1,000 cells each in this kit, which has no full-adder
 cell, and account for most of the difference. Each level stays within the
 locked ceiling's allowance.

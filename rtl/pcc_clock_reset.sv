@@ -54,22 +54,19 @@ module pcc_clock_reset (
   logic        frame_start_q;
   logic        load_pending_q;
   logic [31:0] load_value_q;
-  logic [31:0] target_q;
   logic        settled_q;
+  logic [31:0] frame_next;
 
   logic        reset_active;
   logic        frame_clk;
   logic        load_value_clk;
-  logic        target_clk;
 
   logic        step_release;
-  logic        step_target;
   logic        step_evaluate;
   logic        step_gate;
   logic        step_frame;
 
   assign step_release  = (phase_q == 4'd7);
-  assign step_target   = (phase_q == 4'd8);
   assign step_evaluate = (phase_q == 4'd9);
   assign step_gate     = (phase_q == 4'd10);
   assign step_frame    = (phase_q == 4'd11);
@@ -105,11 +102,13 @@ module pcc_clock_reset (
     .gated_clk   (frame_clk)
   );
 
+  assign frame_next = load_pending_q ? load_value_q : frame_q + 32'd1;
+
   always_ff @(posedge frame_clk or negedge rst_dsp_sync_n) begin
     if (!rst_dsp_sync_n) begin
       frame_q <= '0;
     end else begin
-      frame_q <= load_pending_q ? load_value_q : frame_q + 32'd1;
+      frame_q <= frame_next;
     end
   end
 
@@ -129,20 +128,32 @@ module pcc_clock_reset (
     end
   end
 
-  // Number the frame after next for the command comparison. The bridge holds
-  // the writes that move it to phases 0 to 7.
-  pcc_clock_gate u_gate_target (
-    .clk         (clk_dsp),
-    .enable      (step_target || reset_active),
-    .test_enable (scan_en),
-    .gated_clk   (target_clk)
-  );
+  logic [3:0][31:0] command_stamp;
+  logic [1:0][31:0] lead;
+  logic [1:0]       lead_reached;
+  logic [1:0]       lead_passed;
+  logic [1:0]       early_reached;
+  logic [1:0]       early_passed;
 
-  always_ff @(posedge target_clk or negedge rst_dsp_sync_n) begin
+  // Compare the pending stamps with the frame after next, two lanes a cycle:
+  // lanes 0 and 1 in phase 8, whose results wait a cycle, and lanes 2 and 3
+  // in phase 9, so that every lane decides in phase 9. The bridge holds the
+  // writes that move a stamp or the frame number to phases 0 to 7. Adding
+  // the inverted next frame subtracts the frame after next, and the signed
+  // difference holds across the counter's wrap.
+  for (genvar pair = 0; pair < 2; pair++) begin : g_compare
+    assign lead[pair] = (phase_q[0] ? command_stamp[pair + 2] : command_stamp[pair]) + ~frame_next;
+    assign lead_passed[pair] = lead[pair][31];
+    assign lead_reached[pair] = lead[pair][31] || (lead[pair] == 32'd0);
+  end
+
+  always_ff @(posedge clk_dsp or negedge rst_dsp_sync_n) begin
     if (!rst_dsp_sync_n) begin
-      target_q <= '0;
+      early_reached <= '0;
+      early_passed <= '0;
     end else begin
-      target_q <= load_pending_q ? load_value_q + 32'd1 : frame_q + 32'd2;
+      early_reached <= lead_reached;
+      early_passed <= lead_passed;
     end
   end
 
@@ -165,7 +176,8 @@ module pcc_clock_reset (
     .step_gate       (step_gate),
     .step_frame      (step_frame),
     .scan_en         (scan_en),
-    .target_frame    (target_q),
+    .reached         (early_reached[0]),
+    .passed          (early_passed[0]),
     .in_valid        (lane_in_valid[0]),
     .lane_idle       (lane_idle[0]),
     .access_busy     (lane_busy[0]),
@@ -181,6 +193,7 @@ module pcc_clock_reset (
     .state           (lane_state[1:0]),
     .command         (lane_command[1:0]),
     .stamp           (lane_stamp[31:0]),
+    .command_stamp   (command_stamp[0]),
     .discard         (lane_discard[31:0]),
     .late            (late_set[0])
   );
@@ -194,7 +207,8 @@ module pcc_clock_reset (
     .step_gate       (step_gate),
     .step_frame      (step_frame),
     .scan_en         (scan_en),
-    .target_frame    (target_q),
+    .reached         (early_reached[1]),
+    .passed          (early_passed[1]),
     .in_valid        (lane_in_valid[1]),
     .lane_idle       (lane_idle[1]),
     .access_busy     (lane_busy[1]),
@@ -210,6 +224,7 @@ module pcc_clock_reset (
     .state           (lane_state[3:2]),
     .command         (lane_command[3:2]),
     .stamp           (lane_stamp[63:32]),
+    .command_stamp   (command_stamp[1]),
     .discard         (lane_discard[63:32]),
     .late            (late_set[1])
   );
@@ -223,7 +238,8 @@ module pcc_clock_reset (
     .step_gate       (step_gate),
     .step_frame      (step_frame),
     .scan_en         (scan_en),
-    .target_frame    (target_q),
+    .reached         (lead_reached[0]),
+    .passed          (lead_passed[0]),
     .in_valid        (lane_in_valid[2]),
     .lane_idle       (lane_idle[2]),
     .access_busy     (lane_busy[2]),
@@ -239,6 +255,7 @@ module pcc_clock_reset (
     .state           (lane_state[5:4]),
     .command         (lane_command[5:4]),
     .stamp           (lane_stamp[95:64]),
+    .command_stamp   (command_stamp[2]),
     .discard         (lane_discard[95:64]),
     .late            (late_set[2])
   );
@@ -252,7 +269,8 @@ module pcc_clock_reset (
     .step_gate       (step_gate),
     .step_frame      (step_frame),
     .scan_en         (scan_en),
-    .target_frame    (target_q),
+    .reached         (lead_reached[1]),
+    .passed          (lead_passed[1]),
     .in_valid        (lane_in_valid[3]),
     .lane_idle       (lane_idle[3]),
     .access_busy     (lane_busy[3]),
@@ -268,6 +286,7 @@ module pcc_clock_reset (
     .state           (lane_state[7:6]),
     .command         (lane_command[7:6]),
     .stamp           (lane_stamp[127:96]),
+    .command_stamp   (command_stamp[3]),
     .discard         (lane_discard[127:96]),
     .late            (late_set[3])
   );

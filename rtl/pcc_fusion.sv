@@ -41,13 +41,12 @@ module pcc_fusion (
   output logic [31:0]  stat_phase
 );
 
-  logic [3:0]       contributes;
-  logic [3:0][14:0] timing_term;
-  logic [3:0][14:0] phase_term;
+  logic [3:0][22:0] weighted_term;
   logic [3:0][30:0] residual_power;
   logic [3:0][30:0] reference_power;
   logic [3:0]       window_complete;
-  logic [3:0][7:0]  weight;
+  logic [3:0]       weight_load;
+  logic [3:0][7:0]  next_weight;
 
   // Correlators, one for each lane
   for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
@@ -63,9 +62,9 @@ module pcc_fusion (
       .corr_prompt     (corr_prompt[24*lane +: 24]),
       .corr_late       (corr_late[24*lane +: 24]),
       .corr_coef       (corr_coef[36*lane +: 36]),
-      .contributes     (contributes[lane]),
-      .timing_term     (timing_term[lane]),
-      .phase_term      (phase_term[lane]),
+      .weight_load     (weight_load[lane]),
+      .next_weight     (next_weight[lane]),
+      .weighted_term   (weighted_term[lane]),
       .residual_power  (residual_power[lane]),
       .reference_power (reference_power[lane]),
       .window_complete (window_complete[lane])
@@ -75,15 +74,12 @@ module pcc_fusion (
   logic [17:0] loop_error;
 
   pcc_fusion_combiner u_combiner (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .phase        (phase),
-    .contributes  (contributes),
-    .weight       (weight),
-    .timing_term  (timing_term),
-    .phase_term   (phase_term),
-    .error        (loop_error)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .phase         (phase),
+    .weighted_term (weighted_term),
+    .error         (loop_error)
   );
 
   pcc_fusion_loop u_loop (
@@ -136,7 +132,8 @@ module pcc_fusion (
     .window_complete (window_complete),
     .residual_power  (residual_power),
     .reference_power (reference_power),
-    .weight          (weight),
+    .weight_load     (weight_load),
+    .next_weight     (next_weight),
     .residual_en     (residual_en),
     .residual_we     (residual_we),
     .residual_addr   (residual_addr),

@@ -318,37 +318,97 @@ module pcc_fusion_loop
                      && ($signed(lag_margin) <= 16'sd509)
                      && (sampled_full || ($signed(written_margin) >= 16'sd0));
 
-  logic [31:0] stage_position;
-  logic [31:0] stage_drift;
-  logic [31:0] stage_phase;
-  logic [31:0] stage_freq;
-  logic        stage_valid;
-  logic        window_ok;
+  logic seeded;
+  logic broadcast_freq_enable;
+  logic broadcast_freq_clk;
+  logic broadcast_phase_enable;
+  logic broadcast_phase_clk;
+  logic broadcast_drift_enable;
+  logic broadcast_drift_clk;
+  logic broadcast_position_enable;
+  logic broadcast_position_clk;
 
-  // Broadcast through two register stages along the spine. They run freely,
-  // because the state settles in phase 8 and the lanes take it in phase 11.
+  // Broadcast each state two cycles after it changes, as two register stages
+  // along the spine would, with one register loaded two cycles after the
+  // state's own update: phases 5 to 8 while the loop runs, and phase 10
+  // after a seed. The lanes take the state in phase 11.
+  assign seeded = (phase == 4'd10) && seed_frame_pending;
+  assign broadcast_freq_enable = in_reset || ((phase == 4'd5) && running) || seeded;
+  assign broadcast_phase_enable = in_reset || ((phase == 4'd6) && running) || seeded;
+  assign broadcast_drift_enable = in_reset || ((phase == 4'd7) && running) || seeded;
+  assign broadcast_position_enable = in_reset || ((phase == 4'd8) && running) || seeded;
+
+  pcc_clock_gate u_gate_broadcast_freq (
+    .clk         (clk),
+    .enable      (broadcast_freq_enable),
+    .test_enable (scan_en),
+    .gated_clk   (broadcast_freq_clk)
+  );
+
+  always_ff @(posedge broadcast_freq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_freq <= '0;
+    end else begin
+      loop_freq <= nco_freq;
+    end
+  end
+
+  pcc_clock_gate u_gate_broadcast_phase (
+    .clk         (clk),
+    .enable      (broadcast_phase_enable),
+    .test_enable (scan_en),
+    .gated_clk   (broadcast_phase_clk)
+  );
+
+  always_ff @(posedge broadcast_phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_phase <= '0;
+    end else begin
+      loop_phase <= nco_phase;
+    end
+  end
+
+  pcc_clock_gate u_gate_broadcast_drift (
+    .clk         (clk),
+    .enable      (broadcast_drift_enable),
+    .test_enable (scan_en),
+    .gated_clk   (broadcast_drift_clk)
+  );
+
+  always_ff @(posedge broadcast_drift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_drift <= '0;
+    end else begin
+      loop_drift <= drift;
+    end
+  end
+
+  pcc_clock_gate u_gate_broadcast_position (
+    .clk         (clk),
+    .enable      (broadcast_position_enable),
+    .test_enable (scan_en),
+    .gated_clk   (broadcast_position_clk)
+  );
+
+  always_ff @(posedge broadcast_position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_position <= '0;
+    end else begin
+      loop_position <= position;
+    end
+  end
+
+  logic stage_valid;
+  logic window_ok;
+
+  // Delay the valid flag by two cycles, since the window check may change in
+  // any phase
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_position <= '0;
-      stage_drift <= '0;
-      stage_phase <= '0;
-      stage_freq <= '0;
       stage_valid <= 1'b0;
-      loop_position <= '0;
-      loop_drift <= '0;
-      loop_phase <= '0;
-      loop_freq <= '0;
       loop_valid <= 1'b0;
     end else begin
-      stage_position <= position;
-      stage_drift <= drift;
-      stage_phase <= nco_phase;
-      stage_freq <= nco_freq;
       stage_valid <= running && window_pass;
-      loop_position <= stage_position;
-      loop_drift <= stage_drift;
-      loop_phase <= stage_phase;
-      loop_freq <= stage_freq;
       loop_valid <= stage_valid;
     end
   end

@@ -8,7 +8,8 @@ module pcc_fusion_power (
   input  logic [3:0]       window_complete,
   input  logic [3:0][30:0] residual_power,
   input  logic [3:0][30:0] reference_power,
-  output logic [3:0][7:0]  weight,
+  output logic [3:0]       weight_load,
+  output logic [3:0][7:0]  next_weight,
   output logic             residual_en,
   output logic             residual_we,
   output logic [7:0]       residual_addr,
@@ -228,7 +229,6 @@ module pcc_fusion_power (
   assign reduced = trial - {1'b0, residual_history[divide_lane]};
   assign fits = !reduced[37];
 
-  logic [3:0][7:0] next_weight;
   logic            division_enable;
   logic            division_clk;
 
@@ -292,30 +292,11 @@ module pcc_fusion_power (
     end
   end
 
-  // Apply the new weight of lane l at the end of that count
-  for (genvar lane = 0; lane < 4; lane++) begin : gen_weight
-    logic       weight_enable;
-    logic       weight_clk;
-    logic [7:0] lane_weight;
-
-    assign weight_enable = in_reset || ((phase == 4'd10) && (commit_delay[lane] == 3'd1));
-
-    pcc_clock_gate u_gate_weight (
-      .clk         (clk),
-      .enable      (weight_enable),
-      .test_enable (scan_en),
-      .gated_clk   (weight_clk)
-    );
-
-    always_ff @(posedge weight_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        lane_weight <= '0;
-      end else begin
-        lane_weight <= next_weight[lane];
-      end
+  // Commit the new weight of lane l at the end of that count
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      weight_load[lane] = (phase == 4'd10) && (commit_delay[lane] == 3'd1);
     end
-
-    assign weight[lane] = lane_weight;
   end
 
   logic read_taken;

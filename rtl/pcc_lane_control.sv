@@ -9,7 +9,8 @@ module pcc_lane_control (
   input  logic        step_gate,
   input  logic        step_frame,
   input  logic        scan_en,
-  input  logic [31:0] target_frame,
+  input  logic        reached,
+  input  logic        passed,
   input  logic        in_valid,
   input  logic        lane_idle,
   input  logic        access_busy,
@@ -25,6 +26,7 @@ module pcc_lane_control (
   output logic [1:0]  state,
   output logic [1:0]  command,
   output logic [31:0] stamp,
+  output logic [31:0] command_stamp,
   output logic [31:0] discard,
   output logic        late
 );
@@ -52,8 +54,6 @@ module pcc_lane_control (
   logic        discard_hit_q;
   logic [31:0] discard_q;
 
-  logic [31:0] lead;
-  logic        passed;
   logic        due;
   logic        act_stop;
   logic        act_restart;
@@ -114,11 +114,8 @@ module pcc_lane_control (
     end
   end
 
-  // Compare the stamp with the frame after next, as a signed difference so
-  // that the comparison holds across the wrap of the frame counter
-  assign lead   = command_stamp_q - target_frame;
-  assign passed = lead[31];
-  assign due    = (command_q != 2'd0) && (passed || (lead == 32'd0));
+  // A pending command is due when its stamp has reached the frame after next
+  assign due = (command_q != 2'd0) && reached;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -212,6 +209,7 @@ module pcc_lane_control (
   assign state           = reset_frame_q ? StateReset : run_q ? StateRunning : gate_q ? StateStopping : StateStopped;
   assign command         = command_q;
   assign stamp           = stamp_q;
+  assign command_stamp   = command_stamp_q;
   assign discard         = discard_q;
   assign late            = step_evaluate && due && passed;
 

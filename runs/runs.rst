@@ -734,3 +734,63 @@ and the fix is named in the last column.
      - 0 added, removed, resized or moved
      -
      - eco_lane_file.rst
+   * - release 1.5 top, release 1.4's RTL through detailed placement at the fast grade
+     - 3ba042f
+     - top
+     - detailed placement
+     - +0.66 (-0.09 before repair)
+     - 0.00
+     - +0.33 (ideal clocks)
+     -
+     -
+     - 23,967 (synthesized)
+     - 380,581 synthesized, 509,596 placed
+     - area_recovery.rst
+   * - release 1.5 top, trial: correlator sums in the product cycle
+     - 3ba042f (scratch copy)
+     - top
+     - detailed placement; dropped, 12,643 um2 more placed cells
+     - +0.35 (-1.62 before repair)
+     - 0.00
+     - 
+     -
+     -
+     - 23,687 (synthesized)
+     - 372,426 synthesized, 522,239 placed
+     - area_recovery.rst
+   * - release 1.5 top, change 1: lane weighting on the correlators' multipliers
+     - 3ba042f (working tree)
+     - top
+     - detailed placement
+     - +0.67 (+0.10 before repair)
+     - 0.00
+     - +0.21 (ideal clocks)
+     -
+     -
+     - 21,524 (synthesized)
+     - 346,452 synthesized, 470,554 placed
+     - area_recovery.rst
+   * - release 1.5 top, change 2: broadcast registers behind gates
+     - 3ba042f (working tree)
+     - top
+     - detailed placement
+     - +0.75 (-0.26 before repair)
+     - 0.00
+     - +0.10 (ideal clocks)
+     -
+     -
+     - 21,336 (synthesized)
+     - 339,863 synthesized, 464,040 placed
+     - area_recovery.rst
+   * - release 1.5 top, change 3: two stamp comparators
+     - 3ba042f (working tree)
+     - top
+     - detailed placement
+     - +0.53 (-4.66 before repair)
+     - 0.00
+     - +0.04 (ideal clocks)
+     -
+     -
+     - 21,241 (synthesized)
+     - 337,253 synthesized, 456,603 placed
+     - area_recovery.rst
