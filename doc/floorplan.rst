@@ -29,13 +29,13 @@ The width is fixed by the lanes and the spine.
    * - margin, with rows for the top's port buffers
      - 20.16
    * - lane
-     - 1,262.88
+     - 1,210.08
    * - channel
      - 20.16
    * - spine
-     - 320.16
+     - 340.32
    * - die
-     - 1,623.36
+     - 1,590.72
 
 For a lane height ``h`` the die is ``4 h + 5 x 20.16`` um tall, rounded up to
 whole rows. That is the four lanes, a margin of 20.16 um at the north and
@@ -104,12 +104,17 @@ to cover scan as well.
      - 1,399,445
      - 1,122.66 (297 rows) at 1,247.52 wide
      - 1,262.88 x 1,137.78
-   * - present outline, release 1.4: release 1.3's routed area and the
-       spares, below
+   * - release 1.4: release 1.3's routed area and the spares
      - (routed 741,075)
      - 1,440,671 (1,442,981 built)
      - 1,156.68 (306 rows) at 1,247.52 wide
      - 1,262.88 x 1,171.80
+   * - present outline, release 1.5: its own routed area with the spares,
+       below
+     - (routed 688,675)
+     - 1,324,375 (1,327,716 built)
+     - 1,111.32 (294 rows) at 1,194.72 wide
+     - 1,210.08 x 1,126.44
 
 The flow builds the outline as a fixed figure, and it is derived again only
 when the routed utilization moves more than one point from 52%. The routed
@@ -147,6 +152,34 @@ The plan's estimate of 30 clusters (9,300 um2) gave the same 306 rows. The
 routed lane of release 1.4 holds 520,183 um2 of cells, spares included, and
 fills 52.01% of its core (the flow's utilization report of the release
 build).
+
+Release 1.5 sheds 12% of the lane's synthesized logic (runs/area_recovery.rst),
+so the outline is derived again, this time shrinking the core in both
+dimensions by the same factor, so that the die stays near three times as
+tall as it is wide. ``scripts/derive_outline.py`` (``make derive-outline``)
+takes the routed lane's utilization report. A first outline of
+1,213.44 x 1,126.44 um came from the placed area of the new netlist. The lane
+routed on it held 458,305 um2 of cells, spares included, and 230,370 um2 of
+SRAMs (688,675 um2, 51.70% of its core), and from that::
+
+    core area   = (458,305 + 230,370) um2 / 0.52          = 1,324,375 um2
+    scale       = (1,324,375 / (1,198.08 x 1,111.32)) ^ 0.5 = 0.9973
+    core width  = 1,198.08 x 0.9973 -> 2,489 sites          = 1,194.72 um
+    core height = 1,324,375 um2 / 1,194.72 um              = 1,108.52 um
+                -> 294 rows of 3.78 um                    = 1,111.32 um
+    lane        = 1,210.08 x 1,126.44 um                  = 1,363,083 um2
+    die width   = 20.16 + 1,210.08 + 20.16 + 340.32 -> sites = 1,590.72 um
+    die height  = 4 x 1,126.44 + 5 x 20.16 -> 1,219 rows     = 4,607.82 um
+    die         = 1,590.72 x 4,607.82 um                     = 7,329,751 um2
+
+The die is 2.90 times as tall as it is wide. Its spine is 20.16 um wider than
+release 1.4's (section Spine). Shrinking the height alone at
+the old width would have given 2.72. The lane is 141,084 um2 inside the
+locked ceiling of 1,504,167 um2 and the die 614,526 um2 inside
+7,944,277 um2. Each level's sign-off configurations hold the derived areas
+as goals beside the locked ceilings. The routed lane of release 1.5 on this
+outline holds 458,916 um2 of cells and fills 51.9% of its core (the flow's
+utilization report of the release 1.5 build, runs/release_1_5.rst).
 
 The flow never makes the core lower than 671.59 um, which holds both SRAMs,
 their pin-side halos and a datapath band of 200 um
@@ -241,7 +274,11 @@ clock pins (finding R13).
 Spine
 -----
 
-The spine is 320.16 um wide, east of a channel of 20.16 um. The segment
+The spine is 340.32 um wide, east of a channel of 20.16 um. Release 1.5
+widened it from 320.16 um: its estimator sends each lane's weight to that
+lane's correlator, and with the narrower spine the north-to-south traffic
+past the southern SRAM ran one Metal2 or Metal4 track short on 16 global
+routing edges. The segment
 opposite each lane holds that lane's correlators and power sums. The
 reference input sits at the north end. The flow gives the loop and the
 register file no region, and the placer puts both in the south half. In the

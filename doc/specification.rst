@@ -648,10 +648,18 @@ of each lane take about 1,000 cells each in this kit, which has no full-adder
 cell, and account for most of the difference. Each level stays within the
 locked ceiling's allowance.
 
+Release 1.5 recovers area at both levels without changing any port
+(runs/area_recovery.rst). Its synthesis at 16 taps and the fast grade gives
+25,499 cells (365,525 um2 of logic) a lane and 21,241 cells (337,253 um2) in
+the top's own logic, so the planned size of the block is corrected to the
+measured one of release 1.5: 123,237 cells as synthesized (4 x 25,499 +
+21,241) and ten SRAMs. Release 1.4 synthesized to 140,187.
+
 Outline
 -------
 
-The lane's outline is fixed at 1,262.88 x 1,137.78 um, and the flow builds it
+The lane's outline is fixed (release 1.5: 1,210.08 x 1,126.44 um, derived in
+doc/floorplan.rst), and the flow builds it
 at that size whatever the synthesized area, so that the top, its pins and its
 views keep the lane that they were built against. The utilization is held to
 52% instead: at most 52% of the lane's core after placement, and within one

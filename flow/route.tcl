@@ -110,7 +110,81 @@ require_no_overflow "antenna repair"
 detailed_route -output_drc $flow_dir/reports/6_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "router violations: $violations"
+
+# Route again the nets of a few leftover violations. Each cell that the
+# report names gets two sites of padding and is legalized again, so that its
+# pins get room, and the wires of every net on a moved cell and of every net
+# named are taken out first. The router's own rounds keep the wires and the
+# cells around a knot, which can hold it closed.
+set reroute_round 0
+while {$violations > 0 && $violations <= $reroute_limit && $reroute_round < 2} {
+  incr reroute_round
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set named {}
+  set report [open $flow_dir/reports/6_route_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach source [lrange $line 1 end] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net ne "NULL"} { dict set nets [$net getName] $net }
+      } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+        if {$inst ne "NULL"} { lappend named $inst }
+      }
+    }
+  }
+  close $report
+
+  # Room for the named cells
+  set places [dict create]
+  foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
+  foreach inst $named {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      set_placement_padding -instances [get_cells [$inst getName]] -left 2 -right 2
+    }
+  }
+  detailed_placement
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[$inst getLocation] ne [dict get $places [$inst getName]]} { lappend moved $inst }
+  }
+  foreach inst [concat $named $moved] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+  }
+  puts "reroute round $reroute_round: [llength $named] cells named, [llength $moved] cells moved"
+  if {[dict size $nets] == 0} {
+    flow_fail "detailed routing left $violations violations on no net that the report names"
+  }
+  foreach {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "reroute round $reroute_round: [dict size $nets] nets of $violations violations: [dict keys $nets]"
+  detailed_route -output_drc $flow_dir/reports/6_route_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "router violations after reroute round $reroute_round: $violations"
+}
 if {$violations} { flow_fail "detailed routing left $violations violations" }
+
+# Antennas again after a reroute round, whose full route lays new wires
+set antenna_round 0
+while {$reroute_round > 0 && $antenna_round < 2} {
+  set antennas [check_antennas]
+  if {$antennas == 0} break
+  incr antenna_round
+  puts "antenna round $antenna_round after rerouting: $antennas nets"
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  check_placement -verbose
+  detailed_route -output_drc $flow_dir/reports/6_route_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "router violations after antenna round $antenna_round: $violations"
+  if {$violations} { flow_fail "detailed routing left $violations violations after antenna repair" }
+}
 
 # Fill cells alone: decap cells break Metal1 spacing on this kit
 filler_placement $fill_cells

@@ -25,3 +25,10 @@ vars = { PCC_GRADE = "base" }
 [[goal]]
 figure = "power_mw"
 max = 22.5
+
+# Release 1.5: the lane outline derived from its measured routed area at 52%
+# utilization with the spares (doc/floorplan.rst, section Outline), inside
+# the locked ceiling
+[[goal]]
+figure = "die_area_um2"
+max = 1363083

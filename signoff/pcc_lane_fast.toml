@@ -26,3 +26,10 @@ vars = { PCC_GRADE = "fast" }
 [[goal]]
 figure = "power_mw"
 max = 25.3
+
+# Release 1.5: the lane outline derived from its measured routed area at 52%
+# utilization with the spares (doc/floorplan.rst, section Outline), inside
+# the locked ceiling
+[[goal]]
+figure = "die_area_um2"
+max = 1363083

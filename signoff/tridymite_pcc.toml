@@ -36,3 +36,9 @@ report = "build/signoff/pcc_lane/report.json"
 [[goal]]
 figure = "power_mw"
 max = 115.0
+
+# Release 1.5: the die from the derived lane outline (doc/floorplan.rst,
+# section Die), inside the locked ceiling
+[[goal]]
+figure = "die_area_um2"
+max = 7329752

@@ -37,3 +37,9 @@ report = "build/signoff/pcc_lane_fast/report.json"
 [[goal]]
 figure = "power_mw"
 max = 129.3
+
+# Release 1.5: the die from the derived lane outline (doc/floorplan.rst,
+# section Die), inside the locked ceiling
+[[goal]]
+figure = "die_area_um2"
+max = 7329752

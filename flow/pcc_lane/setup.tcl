@@ -2,11 +2,11 @@
 
 # Outline
 # The outline is fixed, so that the top, its pins and its views keep the lane
-# they were built against, and derived from the measured routed area of the
-# last release and the spares (doc/floorplan.rst): 306 rows of core. The
+# they were built against, and derived from the measured routed area of
+# release 1.5's netlist with its spares (doc/floorplan.rst): 294 rows of core. The
 # routed lane is held within one point of 52% of its core.
-set lane_width 1262.88
-set lane_height 1171.80
+set lane_width 1210.08
+set lane_height 1126.44
 set target_utilization 0.52
 # The routed lane is held within this many points of the target
 set utilization_tolerance 1.0
@@ -44,7 +44,10 @@ set max_routing_layer TopMetal1
 
 # Placement
 set place_density 0.60
-set place_options {}
+# Routability-driven, because the rotator's shared sine table gathers many
+# pins into a small area; without it one Metal2 edge over the table stayed
+# one track short after global routing.
+set place_options {-routability_driven}
 set place_setup_margin 0.1
 # Share of each slew and capacitance limit, in percent, that repair keeps in hand
 set design_margin 10
@@ -85,6 +88,8 @@ set read_register_delay_cell sg13g2_buf_2
 set route_adjustments {Metal2 0.6 Metal3 0.5 Metal4-TopMetal1 0.15}
 set route_setup_margin 0.0
 set route_congestion_iterations 200
+# Leftover router violations up to this many get their nets routed again
+set reroute_limit 10
 set block_edge_overflow 0
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10

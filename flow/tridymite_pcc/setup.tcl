@@ -3,13 +3,16 @@
 # Outline
 # Four lanes stand on the west, lane 0 at the north, 20 um in from the die's
 # west, north and south edges and 20 um apart. The spine east of them is
-# 320 um wide, so the die is 20 + 1,262 + 20 + 320 um wide, and as tall as the
-# lane stack and the two margins.
+# 340 um wide beyond a channel of 20 um, so the die is 20 + 1,210 + 20 + 340 um
+# wide, and as tall as the lane stack and the two margins. Release 1.5 widened
+# the spine from 320 um, because its estimator sends each lane's weight to
+# that lane's correlator, and the north-to-south traffic past the southern
+# SRAM ran one Metal2 or Metal4 track short on 16 edges in the narrower spine.
 set lane_master pcc_lane
 set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3}
 set lane_margin 20.16
 set lane_gap 20.16
-set spine_width 340.32
+set spine_width 360.48
 set core_margin 5.04
 set lane_halo 2.0
 # Along each lane's east edge no cell within lane_edge_clear and a density of
@@ -107,6 +110,8 @@ set hold_estimates_from_rules 1
 set route_adjustments {Metal2 0.1 Metal3-TopMetal2 0.0}
 set route_setup_margin 0.0
 set route_congestion_iterations 200
+# Leftover router violations up to this many get their nets routed again
+set reroute_limit 10
 set block_edge_overflow 4
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
