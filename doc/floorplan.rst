@@ -45,13 +45,14 @@ then moves each lane down onto the row grid, so the channels come out at
 between lanes 2 and 3, with margins of 22.68 um at the north edge and
 18.90 um at the south. Every channel between partitions is within the limit
 of 25 um. The top's rows stop 2 um short of each lane, so a channel holds
-three or four rows for repeaters and buffers. With the lane height of
-1,171.80 um derived below (release 1.4, with spare cells), the die is
-1,623.36 x 4,789.26 um (1,267 rows), 2.95 times as tall as it is wide, and
-7,774,693 um2, inside the area goal of 7,944,277 um2 of the specification's
+three or four rows for repeaters and buffers. With the lane of
+1,210.08 x 1,126.44 um derived below (release 1.5), the die is
+1,590.72 x 4,607.82 um (1,219 rows), 2.90 times as tall as it is wide, and
+7,329,751 um2, inside the area goal of 7,944,277 um2 of the specification's
 section Outline. The lanes' lower left corners lie at x = 20.16 um and
-y = 3,594.78, 2,404.08, 1,213.38 and 18.90 um for lanes 0 to 3. Releases
-1.2 and 1.3 had a lane of 1,137.78 um and a die of 1,623.36 x 4,653.18 um.
+y = 3,458.70, 2,313.36, 1,168.02 and 18.90 um for lanes 0 to 3. Release 1.4
+had a lane of 1,262.88 x 1,171.80 um and a die of 1,623.36 x 4,789.26 um,
+releases 1.2 and 1.3 a die of 1,623.36 x 4,653.18 um.
 
 The first outline was 1,440.48 um wide, with a lane 1,150.08 um wide and a
 spine of 250.08 um. With its SRAMs in a strip below lane 3 it came to
@@ -206,24 +207,26 @@ and next to the lane's clock pin.
    * - two-port 512x32, reference window
      - 685.49 x 219.77
      - north core edge, east end
-     - 569.28, 907.20
+     - 516.48, 895.86
      - R0
      - south
    * - single-port 512x32, snapshots
      - 416.64 x 191.34
      - south core edge, east end
-     - 838.56, 7.56
+     - 785.76, 7.56
      - MX
      - north
 
 The flow places each SRAM on the site and row grid, so the window SRAM ends
 3.25 um below the north core edge and 0.43 um short of the east one. Rows
 stop 20.16 um from the sides of each SRAM and 30.24 um from its pin side. The
-band between the two SRAMs' halos runs from 229.14 to 876.96 um above the
-lane's south edge, 647.82 um, and holds 171 rows that span the whole core.
+band between the two SRAMs' halos runs from 229.14 to 865.62 um above the
+lane's south edge, 636.48 um, and holds 168 rows that span the whole core.
 The Farrow resampler lies near the window and the subtractor near the west
 pins. West of the SRAMs the rows run the full height, and the core there is
-541.44 um wide beside the window and 810.72 um beside the snapshot SRAM.
+488.64 um wide beside the window and 757.92 um beside the snapshot SRAM
+(release 1.5; the SRAMs keep their places against the east core edge, since
+the spine still writes the window and reads the snapshots).
 
 The SRAMs block Metal1 to Metal4 over their whole area. Signals cross them on
 Metal5 and TopMetal1 only, and the lane's pins therefore lie in the middle
@@ -709,28 +712,30 @@ it now carries, which the checks and the equivalence proof read.
      - Area (um2)
      - Farthest register from a cluster's middle
    * - lane
-     - 6 x 5 tiles of 207.9 x 216.4 um over (7.68, 20.21) to
-       (1,255.20, 1,102.12) um; 5 points under the SRAMs left out
-     - 25
-     - 575
-     - 8,074 (0.56% of the core)
-     - 160.7 um, of 3,575 registers
+     - 6 x 5 tiles of 199.1 x 190.2 um over (7.66, 10.26) to
+       (1,202.42, 961.11) um; 2 points under the SRAMs left out
+     - 28
+     - 644
+     - 9,043 (0.68% of the core)
+     - 137.1 um, of 3,167 registers
    * - top
-     - 8 x 23 tiles of 200.8 x 204.0 um over the whole die; the 141 points
+     - 8 x 23 tiles of 196.6 x 196.1 um over the whole die; the 141 points
        over the lanes, channels and SRAMs left out, so two columns along the
        spine remain
      - 43
      - 989
      - 13,887
-     - 168.2 um, of 3,850 registers
+     - 165.2 um, of 3,355 registers
 
-The figures are from the flow's logs of the release 1.4 build
-(``build/flow/LEVEL/logs/4_place.log``). Why they suffice: every register
-lies within about 170 um of a cluster, so a changed register's logic can be
-built from the nearest cluster, and a long new net can be repeated by the
-buffers of the clusters along its route, one at least every 210 um in either
-direction. Release 1.4.1 used 13 spares of five lane clusters
-(runs/eco_1_4_1.rst).
+The figures are from the flow's logs of the release 1.5 build
+(``build/flow/LEVEL/logs/4_place.log``); the lane's smaller outline holds
+three more clusters than release 1.4's 25, because fewer grid points fall
+under its SRAMs. Why they suffice: every register lies within about 170 um
+of a cluster, so a changed register's logic can be built from the nearest
+cluster, and a long new net can be repeated by the buffers of the clusters
+along its route, one at least every 210 um in either direction. Release
+1.4.1 used 13 spares of five lane clusters (runs/eco_1_4_1.rst), and
+runs/spares/pcc_lane.tsv maps release 1.5's lane spares.
 
 Starting a metal-only change of the lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
