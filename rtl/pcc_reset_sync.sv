@@ -22,7 +22,16 @@ module pcc_reset_sync (
   end
 
   // Hand the reset port straight through in test mode so that scan shift
-  // never resets a flop through the synchronizer.
-  assign rst_sync_n = test_mode ? rst_n : stage2_q;
+  // never resets a flop through the synchronizer. The bypass is a kept mux
+  // cell, so that synthesis cannot merge it into the enables that the reset
+  // opens, where functional mode's case analysis would no longer cut the
+  // reset port from them.
+  (* keep = "true", dont_touch = "true" *)
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2_q),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule
