@@ -794,3 +794,56 @@ and the fix is named in the last column.
      - 21,241 (synthesized)
      - 337,253 synthesized, 456,603 placed
      - area_recovery.rst
+   * - release 1.5 lane on release 1.4's outline
+     - 6ecf2d5
+     - lane
+     - global route failed: one Metal2 edge over the rotator's shared sine
+       table one track short, also with routability-driven placement
+     - +0.17 (flow, placed)
+     -
+     - +0.03 (flow, placed)
+     - 1 track on 1 edge
+     -
+     - 29,325 (after the tree)
+     - 457,004 cells (47.6%)
+     - release_1_5.rst
+   * - release 1.5 lane on a first derived outline, 1,213.44 x 1,126.44 um
+     - 6ecf2d5 (scratch copy)
+     - lane
+     - routed, the measured area for the derivation
+     - +0.29 (flow)
+     - 0.00
+     - +0.08 (flow)
+     - 0
+     - 0 (router)
+     - 29,499
+     - 458,305 cells (51.70%)
+     - release_1_5.rst
+   * - release 1.5 top, spine of 320.16 um
+     - 8b39ccd (working tree)
+     - top
+     - global route failed: 196 tracks on 181 edges after the first route,
+       past the southern spine SRAM
+     -
+     -
+     -
+     - 196 tracks
+     -
+     -
+     -
+     - release_1_5.rst
+   * - release 1.5 top, spine of 340.32 um
+     - 8b39ccd (working tree)
+     - top
+     - detailed route left one Metal1 spacing knot at
+       ``u_apb_regs.hold_lane_q[1]``; rerouting its nets alone did not
+       close it, padding and legalizing the cell did, and one antenna round
+       followed
+     - +1.342 base, +0.406 fast (sign-off timing)
+     - 0.00
+     - +0.065 (sign-off timing)
+     - 0
+     - 0 after the reroute round
+     - 30,997
+     - 493,987 cells
+     - release_1_5.rst

@@ -3,19 +3,19 @@ pcc_lane,bench_cycles_per_sample,12
 pcc_lane,bench_loop_latency_cycles,20
 pcc_lane,bench_restart_latency_samples,7
 pcc_lane,bench_restarts_per_lane,21
-pcc_lane,cell_area_um2,520183
-pcc_lane,core_area_um2,1.44298e+06
-pcc_lane,die_area_um2,1.47984e+06
+pcc_lane,cell_area_um2,458853
+pcc_lane,core_area_um2,1.32772e+06
+pcc_lane,die_area_um2,1.36308e+06
 pcc_lane,excepted_endpoints,6
 pcc_lane,exceptions,6
-pcc_lane,hold_slack_ns,0.063864
+pcc_lane,hold_slack_ns,0.082771
 pcc_lane,max_delays_ns,8.6805
 pcc_lane,period_ns,8.6805
-pcc_lane,power_mw,21.9319
-pcc_lane,setup_slack_ns,1.0352
-pcc_lane,synth_cells,29055
-pcc_lane,timed_endpoints,16983
-pcc_lane,wire_length_um,1.42539e+06
+pcc_lane,power_mw,18.6298
+pcc_lane,setup_slack_ns,1.08155
+pcc_lane,synth_cells,25517
+pcc_lane,timed_endpoints,14993
+pcc_lane,wire_length_um,1.24487e+06
 pcc_lane_eco,bench_cycles_per_sample,12
 pcc_lane_eco,bench_loop_latency_cycles,20
 pcc_lane_eco,bench_restart_latency_samples,7
@@ -54,36 +54,36 @@ pcc_lane_fast,bench_cycles_per_sample,12
 pcc_lane_fast,bench_loop_latency_cycles,20
 pcc_lane_fast,bench_restart_latency_samples,7
 pcc_lane_fast,bench_restarts_per_lane,21
-pcc_lane_fast,cell_area_um2,520183
-pcc_lane_fast,core_area_um2,1.44298e+06
-pcc_lane_fast,die_area_um2,1.47984e+06
+pcc_lane_fast,cell_area_um2,458853
+pcc_lane_fast,core_area_um2,1.32772e+06
+pcc_lane_fast,die_area_um2,1.36308e+06
 pcc_lane_fast,excepted_endpoints,6
 pcc_lane_fast,exceptions,6
-pcc_lane_fast,hold_slack_ns,0.063864
+pcc_lane_fast,hold_slack_ns,0.082771
 pcc_lane_fast,max_delays_ns,7.716
 pcc_lane_fast,period_ns,7.716
-pcc_lane_fast,power_mw,24.6621
-pcc_lane_fast,setup_slack_ns,0.099704
-pcc_lane_fast,synth_cells,29055
-pcc_lane_fast,timed_endpoints,16983
-pcc_lane_fast,wire_length_um,1.42539e+06
+pcc_lane_fast,power_mw,20.9405
+pcc_lane_fast,setup_slack_ns,0.146054
+pcc_lane_fast,synth_cells,25517
+pcc_lane_fast,timed_endpoints,14993
+pcc_lane_fast,wire_length_um,1.24487e+06
 tridymite_pcc,bench_cycles_per_sample,12
 tridymite_pcc,bench_loop_latency_cycles,20
 tridymite_pcc,bench_restart_latency_samples,7
 tridymite_pcc,bench_restarts_per_lane,21
-tridymite_pcc,cell_area_um2,546886
-tridymite_pcc,core_area_um2,7.69973e+06
-tridymite_pcc,die_area_um2,7.77469e+06
-tridymite_pcc,excepted_endpoints,1238
+tridymite_pcc,cell_area_um2,512789
+tridymite_pcc,core_area_um2,7.2572e+06
+tridymite_pcc,die_area_um2,7.32975e+06
+tridymite_pcc,excepted_endpoints,1234
 tridymite_pcc,exceptions,20
-tridymite_pcc,hold_slack_ns,0.089627
+tridymite_pcc,hold_slack_ns,0.060342
 tridymite_pcc,max_delays_ns,94.7215
 tridymite_pcc,period_ns,8.6805
-tridymite_pcc,power_mw,105.595
-tridymite_pcc,setup_slack_ns,1.18008
-tridymite_pcc,synth_cells,23967
-tridymite_pcc,timed_endpoints,24687
-tridymite_pcc,wire_length_um,3.59789e+06
+tridymite_pcc,power_mw,16.6557
+tridymite_pcc,setup_slack_ns,1.13091
+tridymite_pcc,synth_cells,21092
+tridymite_pcc,timed_endpoints,21687
+tridymite_pcc,wire_length_um,3.54655e+06
 tridymite_pcc_eco,bench_cycles_per_sample,12
 tridymite_pcc_eco,bench_loop_latency_cycles,20
 tridymite_pcc_eco,bench_restart_latency_samples,7
@@ -122,16 +122,16 @@ tridymite_pcc_fast,bench_cycles_per_sample,12
 tridymite_pcc_fast,bench_loop_latency_cycles,20
 tridymite_pcc_fast,bench_restart_latency_samples,7
 tridymite_pcc_fast,bench_restarts_per_lane,21
-tridymite_pcc_fast,cell_area_um2,546886
-tridymite_pcc_fast,core_area_um2,7.69973e+06
-tridymite_pcc_fast,die_area_um2,7.77469e+06
-tridymite_pcc_fast,excepted_endpoints,1238
+tridymite_pcc_fast,cell_area_um2,512789
+tridymite_pcc_fast,core_area_um2,7.2572e+06
+tridymite_pcc_fast,die_area_um2,7.32975e+06
+tridymite_pcc_fast,excepted_endpoints,1234
 tridymite_pcc_fast,exceptions,20
-tridymite_pcc_fast,hold_slack_ns,0.089627
+tridymite_pcc_fast,hold_slack_ns,0.060342
 tridymite_pcc_fast,max_delays_ns,90.864
 tridymite_pcc_fast,period_ns,7.716
-tridymite_pcc_fast,power_mw,118.717
-tridymite_pcc_fast,setup_slack_ns,0.244579
-tridymite_pcc_fast,synth_cells,23967
-tridymite_pcc_fast,timed_endpoints,24687
-tridymite_pcc_fast,wire_length_um,3.59789e+06
+tridymite_pcc_fast,power_mw,18.7112
+tridymite_pcc_fast,setup_slack_ns,0.195409
+tridymite_pcc_fast,synth_cells,21092
+tridymite_pcc_fast,timed_endpoints,21687
+tridymite_pcc_fast,wire_length_um,3.54655e+06
