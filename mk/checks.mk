@@ -383,8 +383,10 @@ lockstep_case = log=$(LOCKSTEP)/cases/$(1).log; mkdir -p $(LOCKSTEP)/cases; \
 LOCKSTEP_SETTLE := tests/cases/lockstep_settle_window.sv
 LOCKSTEP_MOVED := tests/cases/lockstep_moved_port.sv
 LOCKSTEP_APB := tests/cases/lockstep_apb.sv
-# Comparison list with the registers, for the plants in registers
+# Comparison list with the registers, for the plants in registers, with the
+# registers that this release loads in other cycles reported only
 LOCKSTEP_WITH_REGISTERS := $(LOCKSTEP)/cases/registers
+LOCKSTEP_REGISTER_CHANGES := tests/cases/lockstep_registers_changed.txt
 
 # The check must fail on a lane port that differs inside a reset, on a lane
 # port moved without an entry or with a wrong one, on wrong APB data or
@@ -394,7 +396,9 @@ LOCKSTEP_WITH_REGISTERS := $(LOCKSTEP)/cases/registers
 # on an extra register load and on planted register differences by their
 # place, and pass a difference inside a settle window.
 check-lockstep-case: lockstep-sources
-	@$(call lockstep_signals,$(LOCKSTEP_CHANGES),$(LOCKSTEP_WITH_REGISTERS),$(LOCKSTEP)/reference,--registers)
+	@mkdir -p $(LOCKSTEP_WITH_REGISTERS)
+	@cat $(LOCKSTEP_CHANGES) $(LOCKSTEP_REGISTER_CHANGES) > $(LOCKSTEP_WITH_REGISTERS)/changes.txt
+	@$(call lockstep_signals,$(LOCKSTEP_WITH_REGISTERS)/changes.txt,$(LOCKSTEP_WITH_REGISTERS),$(LOCKSTEP)/reference,--registers)
 	@$(call lockstep_signals,tests/cases/lockstep_move_right.txt,$(LOCKSTEP)/cases/move_right,$(LOCKSTEP)/reference,)
 	@$(call lockstep_signals,tests/cases/lockstep_move_wrong.txt,$(LOCKSTEP)/cases/move_wrong,$(LOCKSTEP)/reference,)
 	@$(call lockstep_signals,tests/cases/lockstep_move_early.txt,$(LOCKSTEP)/cases/move_early,$(LOCKSTEP)/reference,)
