@@ -16,40 +16,6 @@ pcc_lane,setup_slack_ns,1.08155
 pcc_lane,synth_cells,25517
 pcc_lane,timed_endpoints,14993
 pcc_lane,wire_length_um,1.24487e+06
-pcc_lane_eco,bench_cycles_per_sample,12
-pcc_lane_eco,bench_loop_latency_cycles,20
-pcc_lane_eco,bench_restart_latency_samples,7
-pcc_lane_eco,bench_restarts_per_lane,21
-pcc_lane_eco,cell_area_um2,520183
-pcc_lane_eco,core_area_um2,1.44298e+06
-pcc_lane_eco,die_area_um2,1.47984e+06
-pcc_lane_eco,excepted_endpoints,6
-pcc_lane_eco,exceptions,6
-pcc_lane_eco,hold_slack_ns,0.063864
-pcc_lane_eco,max_delays_ns,8.6805
-pcc_lane_eco,period_ns,8.6805
-pcc_lane_eco,power_mw,21.9344
-pcc_lane_eco,setup_slack_ns,1.03527
-pcc_lane_eco,synth_cells,29107
-pcc_lane_eco,timed_endpoints,16991
-pcc_lane_eco,wire_length_um,1.42731e+06
-pcc_lane_eco_fast,bench_cycles_per_sample,12
-pcc_lane_eco_fast,bench_loop_latency_cycles,20
-pcc_lane_eco_fast,bench_restart_latency_samples,7
-pcc_lane_eco_fast,bench_restarts_per_lane,21
-pcc_lane_eco_fast,cell_area_um2,520183
-pcc_lane_eco_fast,core_area_um2,1.44298e+06
-pcc_lane_eco_fast,die_area_um2,1.47984e+06
-pcc_lane_eco_fast,excepted_endpoints,6
-pcc_lane_eco_fast,exceptions,6
-pcc_lane_eco_fast,hold_slack_ns,0.063864
-pcc_lane_eco_fast,max_delays_ns,7.716
-pcc_lane_eco_fast,period_ns,7.716
-pcc_lane_eco_fast,power_mw,24.6649
-pcc_lane_eco_fast,setup_slack_ns,0.099767
-pcc_lane_eco_fast,synth_cells,29107
-pcc_lane_eco_fast,timed_endpoints,16991
-pcc_lane_eco_fast,wire_length_um,1.42731e+06
 pcc_lane_fast,bench_cycles_per_sample,12
 pcc_lane_fast,bench_loop_latency_cycles,20
 pcc_lane_fast,bench_restart_latency_samples,7
@@ -79,45 +45,11 @@ tridymite_pcc,exceptions,20
 tridymite_pcc,hold_slack_ns,0.060342
 tridymite_pcc,max_delays_ns,94.7215
 tridymite_pcc,period_ns,8.6805
-tridymite_pcc,power_mw,16.6557
+tridymite_pcc,power_mw,91.1748
 tridymite_pcc,setup_slack_ns,1.13091
 tridymite_pcc,synth_cells,21092
 tridymite_pcc,timed_endpoints,21687
 tridymite_pcc,wire_length_um,3.54655e+06
-tridymite_pcc_eco,bench_cycles_per_sample,12
-tridymite_pcc_eco,bench_loop_latency_cycles,20
-tridymite_pcc_eco,bench_restart_latency_samples,7
-tridymite_pcc_eco,bench_restarts_per_lane,21
-tridymite_pcc_eco,cell_area_um2,546886
-tridymite_pcc_eco,core_area_um2,7.69973e+06
-tridymite_pcc_eco,die_area_um2,7.77469e+06
-tridymite_pcc_eco,excepted_endpoints,1238
-tridymite_pcc_eco,exceptions,20
-tridymite_pcc_eco,hold_slack_ns,0.089627
-tridymite_pcc_eco,max_delays_ns,94.7215
-tridymite_pcc_eco,period_ns,8.6805
-tridymite_pcc_eco,power_mw,105.605
-tridymite_pcc_eco,setup_slack_ns,1.18008
-tridymite_pcc_eco,synth_cells,23967
-tridymite_pcc_eco,timed_endpoints,24687
-tridymite_pcc_eco,wire_length_um,3.59789e+06
-tridymite_pcc_eco_fast,bench_cycles_per_sample,12
-tridymite_pcc_eco_fast,bench_loop_latency_cycles,20
-tridymite_pcc_eco_fast,bench_restart_latency_samples,7
-tridymite_pcc_eco_fast,bench_restarts_per_lane,21
-tridymite_pcc_eco_fast,cell_area_um2,546886
-tridymite_pcc_eco_fast,core_area_um2,7.69973e+06
-tridymite_pcc_eco_fast,die_area_um2,7.77469e+06
-tridymite_pcc_eco_fast,excepted_endpoints,1238
-tridymite_pcc_eco_fast,exceptions,20
-tridymite_pcc_eco_fast,hold_slack_ns,0.089627
-tridymite_pcc_eco_fast,max_delays_ns,90.864
-tridymite_pcc_eco_fast,period_ns,7.716
-tridymite_pcc_eco_fast,power_mw,118.728
-tridymite_pcc_eco_fast,setup_slack_ns,0.244579
-tridymite_pcc_eco_fast,synth_cells,23967
-tridymite_pcc_eco_fast,timed_endpoints,24687
-tridymite_pcc_eco_fast,wire_length_um,3.59789e+06
 tridymite_pcc_fast,bench_cycles_per_sample,12
 tridymite_pcc_fast,bench_loop_latency_cycles,20
 tridymite_pcc_fast,bench_restart_latency_samples,7
@@ -130,7 +62,7 @@ tridymite_pcc_fast,exceptions,20
 tridymite_pcc_fast,hold_slack_ns,0.060342
 tridymite_pcc_fast,max_delays_ns,90.864
 tridymite_pcc_fast,period_ns,7.716
-tridymite_pcc_fast,power_mw,18.7112
+tridymite_pcc_fast,power_mw,102.473
 tridymite_pcc_fast,setup_slack_ns,0.195409
 tridymite_pcc_fast,synth_cells,21092
 tridymite_pcc_fast,timed_endpoints,21687
