@@ -344,3 +344,91 @@ reported a difference in its first cycle, from its own start of zeros.
   bounds the completion of such a read but does not fix its cycle, so the
   testbench has no cycle to check, and no run reads ``POWER_DATA`` during the
   sweep.
+
+Release 1.5
+-----------
+
+Release 1.5 changes the LMS filter, the Farrow resampler, the rotator, the
+lane's own logic, the subtractor (``SAT``), the fusion estimator, the clock
+and reset controller and the reset synchronizer, so both levels have a new
+draw and the numbers below are not those of the sections above. In the
+release run (runs/release_1_5.rst) both levels passed the bars with the
+twelve runs of their configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All caught
+     - Control caught
+     - Lines
+     - Branches
+     - Surviving, all
+     - Surviving, control
+   * - lane
+     - 27 of 30
+     - 18 of 20
+     - 99.86%
+     - 99.52%
+     - 10, 12, 26
+     - 103, 104
+   * - top
+     - 29 of 30
+     - 16 of 20
+     - 99.57%
+     - 99.38%
+     - 19
+     - 100, 104, 105, 106
+
+Sign-off set top 97 (control) aside by its rule and drew another in its
+place. Every survivor lies in a unit that this release changed, except top
+19 and 100. The testbench is locked in this release, so a survivor that a
+better test would catch stays open, with the test that would catch it. The
+reasons were worked out from the RTL and the specification and were not
+proved by a tool.
+
+* Lane 12 (``pcc_lms.sv`` line 616, ``update_live[1]`` stuck at 1 in the
+  write enable) and top 104 (control, ``pcc_lms.sv`` line 311,
+  ``update_live[0]`` of lane 1 stuck at 1): the same change as lane 13 of
+  the release 1.2 draw on the new coefficient ring. The extra writes fall in
+  the phases whose group holds no tap below ``TAPS``. The update's operand
+  for such a group is the pad entry 0, three phases earlier, so the step is
+  0 and the write puts the due slot's own value into the slot that the turn
+  fills with that same value. No better test exists within the
+  specification, since the function is unchanged.
+* Lanes 26 and 104 (``pcc_lane.sv`` line 78, the parity's next value
+  inverted, and ``frame_start`` inverted as its condition): lanes 23 and 104
+  of the release 1.2 draw, on the same lines. The queue still takes each
+  entry twelve edges after its start, because the Farrow and rotator of
+  release 1.5 still deliver a sample 13 cycles after its start, so the
+  reason given above still holds.
+* Lane 103 (``pcc_lane.sv`` line 268, ``stage1_valid`` never reset): the
+  same mutant as in the release 1.2 draw, and the reason above still holds.
+* Lane 10 (``pcc_reset_sync.sv`` line 30, ``test_mode`` stuck at 0 at the
+  select of the synchronizer's test bypass): in test mode the lane then
+  releases its reset two ``clk_lane`` edges after ``rst_lane_n`` rises
+  instead of at once. Only ``reset_dsp`` runs in test mode, and the lane's
+  reset follows ``rst_dsp_n`` there. The lanes lose their coefficients
+  either way, and the two frames that the new grid cuts (765 and 766) are
+  not checked, so the late release never reaches a checked output. A run
+  that checks each lane's first outputs after a test-mode release, or a
+  test-mode reset whose release the lane must see within the first frame,
+  would catch it. It stays open.
+* Top 19 (``pcc_refwin.sv`` line 21, ``write_valid`` of lane 1's window
+  never reset) and top 106 (control, ``pcc_fusion_power.sv`` line 313,
+  ``!sweeping`` stuck at 1 in the load of a power read request): top 20 and
+  top 104 of the release 1.2 draw, and the reasons above still hold.
+* Top 100 (control, ``pcc_regs_dsp.sv`` line 395, a power read on every
+  operation): top 99 of the release 1.2 draw, and the reason of the release
+  1.0 draw still holds.
+* Top 105 (control, ``pcc_fusion_loop.sv`` line 338, ``phase == 4'd7``
+  stuck at 0 in the enable of the drift's broadcast register): the lanes
+  then see the drift of the seed (``LOOP_DRIFT0``) for as long as the loop
+  runs, and not the drift that the loop updates. A lane uses the drift only
+  to extrapolate the older samples of a refill (specification, section
+  Delay line and refill), so the outputs differ only after a refill that
+  starts once the loop's drift has moved away from its seed. Since the
+  mutant survives, no run has a refill whose extrapolated positions differ
+  with the two drifts in a checked output. A run that restarts a lane after the loop has pulled its drift
+  away from ``LOOP_DRIFT0`` by a large integral gain would catch it. It
+  stays open.
