@@ -995,11 +995,12 @@ first global placement, in bands from north to south, one band a chain.
      - ``scan_in[19]``, ``scan_out[19]``
 
 That is 20 chains: 14 on ``clk_dsp`` and its lane clocks, 5 on ``clk_ref`` and
-1 on ``pclk``. The routed layouts of release 1.2 (the flow's chain report of
-each level) give each lane 1,166, 1,166 and 1,164 flops on its ``clk_lane``
-chains and 34 on its ``clk_ref`` chain, and the top 1,666 on each ``clk_dsp``
-chain, 104 on its ``clk_ref`` chain and 335 on its ``pclk`` chain. The longest
-chain sets the shift of a pattern at 1,666 cycles, 66.6 us at 25 MHz. The
+1 on ``pclk``. The routed layouts of release 1.5 (the flow's chain report of
+each level in the release run) give each lane 1,029, 1,028 and 1,028 flops on
+its ``clk_lane`` chains and 34 on its ``clk_ref`` chain, and the top 1,415 on
+each ``clk_dsp`` chain, 104 on its ``clk_ref`` chain and 335 on its ``pclk``
+chain. The longest chain sets the shift of a pattern at 1,415 cycles, 56.6 us
+at 25 MHz. The
 flops behind register clock gates stay in their chains, because ``scan_en``
 opens every register gate during a shift.
 

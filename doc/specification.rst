@@ -650,10 +650,10 @@ locked ceiling's allowance.
 
 Release 1.5 recovers area at both levels without changing any port
 (runs/area_recovery.rst). Its synthesis at 16 taps and the fast grade gives
-25,499 cells (365,525 um2 of logic) a lane and 21,241 cells (337,253 um2) in
+25,517 cells (365,681 um2 of logic) a lane and 21,092 cells (336,515 um2) in
 the top's own logic, so the planned size of the block is corrected to the
-measured one of release 1.5: 123,237 cells as synthesized (4 x 25,499 +
-21,241) and ten SRAMs. Release 1.4 synthesized to 140,187.
+measured one of release 1.5: 123,160 cells as synthesized (4 x 25,517 +
+21,092) and ten SRAMs. Release 1.4 synthesized to 140,187.
 
 Outline
 -------
