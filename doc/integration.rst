@@ -14,16 +14,9 @@ and time the block with, and the make target that writes each, are listed
 under `Hand-off views`_.
 
 Positions, pins, layers, supply straps, feed points and scan chains in these
-notes are read from the routed layouts of the release run, and every other
-figure comes from its sign-off runs, measurements and checks. The release
-run is ``make signoff SIGNOFF_OPTIONS=--release`` from a clean checkout of
-the release's commit, and its record in runs/ names that commit. Release 1.5
-has a smaller lane and die, and its release run is not recorded yet. Until
-it is, the outline, the lane places and the hold margins below are those of
-release 1.4 (commit 73e59ba), the views against flat timing and the planted
-hand-off cases those of release 1.2 (commit dfa9a51), the flat removal
-margin at ``rst_lane_n`` that of release 1.0, and every other figure that of
-release 1.3 (commit 0295316).
+notes are read from the routed layouts of release 1.5, and every other figure
+comes from its release run, ``make signoff SIGNOFF_OPTIONS=--release`` from a
+clean checkout of commit 4ad9262 (runs/release_1_5.rst).
 
 Outline and pins
 ----------------
@@ -41,19 +34,19 @@ are 18.90, 18.90 and 22.68 um from north to south, and the margins are
      - Outline (um)
      - Lower left corner in the die (um)
    * - ``tridymite_pcc``
-     - 1,623.36 x 4,789.26
+     - 1,590.72 x 4,607.82
      - 0, 0
    * - ``u_lane0``
-     - 1,262.88 x 1,171.80
-     - 20.16, 3,594.78
+     - 1,210.08 x 1,126.44
+     - 20.16, 3,458.70
    * - ``u_lane1``
-     - 1,262.88 x 1,171.80
-     - 20.16, 2,404.08
+     - 1,210.08 x 1,126.44
+     - 20.16, 2,313.36
    * - ``u_lane2``
-     - 1,262.88 x 1,171.80
-     - 20.16, 1,213.38
+     - 1,210.08 x 1,126.44
+     - 20.16, 1,168.02
    * - ``u_lane3``
-     - 1,262.88 x 1,171.80
+     - 1,210.08 x 1,126.44
      - 20.16, 18.90
 
 Every signal pin is a rectangle 0.20 um wide along the edge and 0.72 um deep,
@@ -73,40 +66,40 @@ the south edge, and spans on the north and south edges from the west edge.
    * - west, beside lane 0
      - ``lane0_in_*``, ``lane0_out_*``
      - 50
-     - 3,712.28 to 3,990.52
+     - 3,678.68 to 3,820.00
      - Metal3 (34), Metal5 (16)
    * - west, beside lane 1
      - ``lane1_in_*``, ``lane1_out_*``
      - 50
-     - 2,555.60 to 2,833.84
+     - 2,532.92 to 2,675.08
      - Metal3 (34), Metal5 (16)
    * - west, beside lane 2
      - ``lane2_in_*``, ``lane2_out_*``
      - 50
-     - 1,409.00 to 1,677.16
+     - 1,397.24 to 1,536.04
      - Metal3 (34), Metal5 (16)
    * - west, beside lane 3
      - ``lane3_in_*``, ``lane3_out_*``
      - 50
-     - 248.12 to 526.36
+     - 248.12 to 401.20
      - Metal3 (34), Metal5 (16)
    * - north
      - ``ref_data``, ``ref_carrier``, ``ref_valid``, ``clk_ref``,
        ``rst_ref_n``
      - 29
-     - 1,283.90 to 1,384.90
-     - Metal2 (18), Metal4 (11)
+     - 1,231.10 to 1,272.58
+     - Metal2 (17), Metal4 (12)
    * - south
      - ``apb_*``, ``pclk``, ``presetn``
      - 83
-     - 1,282.94 to 1,582.66
-     - Metal2 (68), Metal4 (15)
+     - 1,230.14 to 1,420.42
+     - Metal2 (63), Metal4 (20)
    * - east
      - ``clk_dsp``, ``rst_dsp_n``, ``test_mode``, ``scan_en``,
        ``scan_in[19:0]``, ``scan_out[19:0]``
      - 44
-     - 2,127.20 to 2,526.40
-     - Metal3 (26), Metal5 (18)
+     - 2,104.52 to 2,503.72
+     - Metal3 (20), Metal5 (24)
 
 The clock and reset pins are single pins at these centres.
 
@@ -119,43 +112,43 @@ The clock and reset pins are single pins at these centres.
      - Layer
    * - ``clk_dsp``
      - east
-     - 2,134.02
-     - Metal3
+     - 2,112.18
+     - Metal5
    * - ``rst_dsp_n``
      - east
-     - 2,139.90
+     - 2,104.62
      - Metal3
    * - ``test_mode``
      - east
-     - 2,202.06
-     - Metal3
+     - 2,111.34
+     - Metal5
    * - ``scan_en``
      - east
-     - 2,200.38
+     - 2,112.18
      - Metal3
    * - ``clk_ref``
      - north
-     - 1,321.44
+     - 1,257.12
      - Metal2
    * - ``rst_ref_n``
      - north
-     - 1,384.80
+     - 1,272.48
      - Metal2
    * - ``pclk``
      - south
-     - 1,471.20
-     - Metal2
+     - 1,352.16
+     - Metal4
    * - ``presetn``
      - south
-     - 1,381.92
+     - 1,350.24
      - Metal4
 
 The pin placer sets these positions inside regions that the floorplan fixes,
 and a new layout can move a pin within its region. Each lane's west ports stay
 within 10 um of the span of that lane's own west pins. The north and south
-ports stay over the channel and the spine, east of x = 1,283.04 um. The east
-ports stay within 200 um of mid-height, between y = 2,126.59 and
-2,526.59 um. Plan your own pins and routes against these regions, and take
+ports stay over the channel and the spine, east of x = 1,230.24 um. The east
+ports stay within 200 um of mid-height, between y = 2,103.91 and
+2,503.91 um. Plan your own pins and routes against these regions, and take
 the positions of a given layout from its abstract.
 
 Port budgets
@@ -246,7 +239,7 @@ leaves. Repair the hold of such a difference on the neighbour's side, against
 the mean arrival in the hand-off. The block puts no hold requirement on a
 port beyond its constraints (input delay 0 ns at the minimum). The top's hold
 repair times wires as extraction does, and no path of the top, port paths
-included, has less than +0.0896 ns of hold at the fast corner in both modes
+included, has less than +0.0603 ns of hold at the fast corner in both modes
 and at both grades.
 
 Clocks
@@ -336,60 +329,60 @@ spread is the largest difference between one port register and the mean.
      - Run
    * - mean ``clk_dsp`` arrival at the top's 8 port registers, and their
        spread
-     - 4.590 ns, 0.069 ns
-     - 1.965 ns, 0.054 ns
-     - top sign-off (2.900 ns at the typical corner)
-   * - mean ``clk_ref`` arrival at the top's 29 port registers, and their
+     - 4.698 ns, 0.041 ns
+     - 1.993 ns, 0.032 ns
+     - top sign-off (2.952 ns at the typical corner)
+   * - mean ``clk_ref`` arrival at the top's 28 port registers, and their
        spread
-     - 1.393 ns, 0.025 ns
-     - 0.626 ns, 0.018 ns
+     - 1.289 ns, 0.036 ns
+     - 0.568 ns, 0.014 ns
      - top sign-off
    * - mean ``pclk`` arrival at the top's 328 port registers, and their
        spread
-     - 0.875 ns, 0.030 ns
-     - 0.384 ns, 0.013 ns
+     - 0.796 ns, 0.021 ns
+     - 0.352 ns, 0.010 ns
      - top sign-off
-   * - lane's share, mean ``clk_lane`` arrival at the lane's 405 port
+   * - lane's share, mean ``clk_lane`` arrival at the lane's 403 port
        registers, and their spread
-     - 1.258 ns, 0.082 ns
-     - 0.532 ns, 0.030 ns
-     - lane sign-off (0.792 ns and 0.046 ns at the typical corner)
+     - 1.097 ns, 0.063 ns
+     - 0.467 ns, 0.036 ns
+     - lane sign-off (0.694 ns and 0.048 ns at the typical corner)
    * - mean ``clk_ref`` arrival at the lane's 34 port registers
-     - 0.487 ns
+     - 0.485 ns
      - 0.204 ns
      - lane sign-off
    * - largest clock slew at a register, typical corner
-     - top 74.4 ps, lane 67.2 ps
+     - top 56.0 ps, lane 89.1 ps
      -
      - sign-off of each level
    * - ``clk_dsp`` insertion to every flop and SRAM clock pin, lanes
        included, through every gate
-     - 4.247 to 4.607 ns
-     - 1.837 to 1.981 ns
+     - 4.271 to 4.774 ns
+     - 1.841 to 2.031 ns
      - ``make measure-clocks``
    * - mean ``clk_dsp`` arrival at the lanes' port registers
-     - 4.456 ns
-     - 1.928 ns
+     - 4.481 ns
+     - 1.934 ns
      - ``make measure-clocks``
    * - lane's share, ``clk_lane`` pin to every flop and SRAM clock pin
-     - 1.055 to 1.348 ns
-     - 0.456 to 0.574 ns
+     - 0.880 to 1.210 ns
+     - 0.385 to 0.532 ns
      - ``make measure-clocks``
    * - ``clk_dsp`` latency at the ``clk_lane`` pins, and slew there
-     - 3.192 to 3.203 ns, up to 0.070 ns
-     - 1.382 to 1.395 ns, up to 0.030 ns
+     - 3.391 to 3.400 ns, up to 0.068 ns
+     - 1.456 to 1.461 ns, up to 0.029 ns
      - ``make measure-clocks``
    * - skew across the spine and all lanes, ``clk_dsp``, ``clk_ref`` and
        ``pclk``
-     - 0.360, 0.159 and 0.051 ns
-     - 0.144, 0.068 and 0.024 ns
+     - 0.504, 0.196 and 0.042 ns
+     - 0.190, 0.088 and 0.017 ns
      - ``make measure-clocks``
 
 The top's port registers on ``clk_dsp`` are its own registers behind its
 ``clk_dsp`` ports, such as the discard counters of ``lane<k>_in_valid`` and
 the ends of its own scan chains. The lane sample ports are registered inside
 the lanes, whose arrival is the latency at the ``clk_lane`` pin plus the
-lane's share, 4.456 ns on average at the slow corner. Balance the
+lane's share, 4.481 ns on average at the slow corner. Balance the
 demodulator's and the channelizer's port registers to that figure.
 
 ``clk_ref`` is nominally a third of ``clk_dsp``, so that one reference slot
@@ -575,30 +568,30 @@ modes at both corners.
      - Top, slow
      - Top, fast
    * - recovery, ``func``, base grade
-     - +5.985 ns
-     - +7.429 ns
-     - +5.179 ns
-     - +7.082 ns
+     - +6.335 ns
+     - +7.571 ns
+     - +4.853 ns
+     - +7.026 ns
    * - recovery, ``func``, fast grade
-     - +5.050 ns
-     - +6.494 ns
-     - +4.244 ns
-     - +6.147 ns
+     - +5.400 ns
+     - +6.636 ns
+     - +3.917 ns
+     - +6.091 ns
    * - removal, ``func``
-     - +0.346 ns
-     - +0.120 ns
-     - +1.539 ns
-     - +0.575 ns
+     - +0.381 ns
+     - +0.129 ns
+     - +1.468 ns
+     - +0.540 ns
    * - recovery, ``shift``
-     - +26.322 ns
-     - +27.786 ns
-     - +23.444 ns
-     - +26.661 ns
+     - +26.608 ns
+     - +27.906 ns
+     - +24.335 ns
+     - +27.011 ns
    * - removal, ``shift``
-     - +0.346 ns
-     - +0.108 ns
-     - +0.344 ns
-     - +0.104 ns
+     - +0.381 ns
+     - +0.120 ns
+     - +0.512 ns
+     - +0.172 ns
 
 These figures come from the four sign-off runs of the release run, and every
 recovery and removal item of the four runs passed. Recovery in ``func`` is
@@ -617,9 +610,10 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, at the kit's core voltage
 (1.20 V typical). Its supply pins are horizontal TopMetal2 straps 3.6 um wide,
 each net every 75.6 um, with ``VSS`` at y = 37.56 um and ``VDD`` at 75.36 um
-for the first strap centres. Each net has 64 straps, of which 61 run over the
-whole width, from x = 5.28 um to 1,618.08 um, and three shorter ones lie over
-the north margin and two of the channels between lanes.
+for the first strap centres. ``VDD`` has 62 straps, of which 60 run over the
+whole width, from x = 5.28 um to 1,585.44 um. ``VSS`` has 64, of which 61 run
+over the whole width. The shorter straps lie over the north margin and over
+channels between lanes.
 
 .. list-table::
    :header-rows: 1
@@ -630,34 +624,29 @@ the north margin and two of the channels between lanes.
      - From x to x (um)
      - Width (um)
    * - ``VDD``
-     - 1,162.00
+     - 1,154.00
      - channel between lanes 2 and 3
-     - 5.28 to 1,333.38
+     - 5.28 to 1,295.58
      - 3.6
    * - ``VDD``
-     - 2,322.00
-     - channel between lanes 1 and 2
-     - 5.28 to 1,333.38
-     - 3.6
-   * - ``VDD``
-     - 4,638.00
+     - 4,594.00
      - north margin
-     - 45.98 to 1,333.38
+     - 5.28 to 1,295.58
      - 2.0
    * - ``VSS``
-     - 2,330.00
-     - channel between lanes 1 and 2
-     - 5.28 to 1,333.38
+     - 1,162.00
+     - channel between lanes 2 and 3
+     - 5.28 to 1,295.58
      - 3.6
    * - ``VSS``
-     - 3,486.00
+     - 3,450.00
      - channel between lanes 0 and 1
-     - 8.18 to 1,295.58
-     - 3.6
+     - 5.28 to 1,295.58
+     - 2.0
    * - ``VSS``
-     - 4,642.00
+     - 4,598.00
      - north margin
-     - 5.28 to 1,333.38
+     - 5.28 to 1,295.58
      - 2.0
 
 The full straps stop 5.28 um inside the west and east edges, and the abstract
@@ -666,7 +655,7 @@ strap at an end or land on it directly. Join every strap to your grid.
 
 Inside the block, the top's straps join each lane's supply pins, which are
 vertical TopMetal1 straps 2.2 um wide, each net every 75.6 um, over the lane's
-core height (16 ``VDD`` and 17 ``VSS`` straps a lane). The spine has TopMetal1
+core height (16 ``VDD`` and 16 ``VSS`` straps a lane). The spine has TopMetal1
 straps at the same pitch, and Metal1 rails run along every row.
 
 The static IR-drop limit of 3% counts from the block's pins to every cell and
@@ -710,11 +699,11 @@ grade.
      - Base grade
      - Fast grade
    * - lane
-     - 22.15 mW (goal at most 22.5 mW)
-     - 24.90 mW (goal at most 25.3 mW)
+     - 18.63 mW (goal at most 22.5 mW)
+     - 20.94 mW (goal at most 25.3 mW)
    * - block
-     - 106.18 mW (goal at most 115.0 mW)
-     - 119.37 mW (goal at most 129.3 mW)
+     - 91.17 mW (goal at most 115.0 mW)
+     - 102.47 mW (goal at most 129.3 mW)
 
 Each grade's block figure counts the four lanes at that grade's lane
 figure.
@@ -731,25 +720,26 @@ signoff/pcc_lane.feed.toml and the files signoff/tridymite_pcc.feed_*.toml.
 committed file differs, and ``make feed-update`` takes the new ones.
 
 Inside the block a lane is fed only where the top's TopMetal2 straps cross its
-TopMetal1 supply pins and the top has placed a via at the crossing. The lanes
-lie 1,156.68 um apart, which is not a whole number of strap pitches, so each
-lane lies at its own offset on the strap grid. Lanes 0, 2 and 3 get 15 points
-on each of their 16 ``VDD`` pins and 17 ``VSS`` pins, 495 points a lane,
-75.6 um apart along each pin. In lane 1 the southernmost ``VDD`` strap
-overlaps the pins' south ends by only 1.78 um and has no via there, so its
-``VDD`` pins get 14 points each and the lane 479 points. The lane is signed
-off with the points of lane 1, the fewest, whose pin ends reach up to
-75.58 um from a feed point, against 52.90, 60.87 and 53.38 um in lanes 0, 2
-and 3.
+TopMetal1 supply pins and the top has placed a via at the crossing. Lanes 0
+to 2 lie 1,145.34 um apart, and lanes 2 and 3 lie 1,149.12 um apart. Neither
+is a whole number of strap pitches, so each lane lies at its own offset on the
+strap grid. Lanes 0 and 3 get 15 points on each of their 16 ``VDD`` pins and
+16 ``VSS`` pins, 480 points a lane, 75.6 um apart along each pin. In lanes 1
+and 2 one ``VSS`` strap lies just beyond the ends of the pins, past the north
+end in lane 1 and short of the south end in lane 2, so their ``VSS`` pins get
+14 points each and the lane 464 points. The lane is signed off with the points
+of lane 2, which has as few points as lane 1 and pin ends up to 72.21 um from
+a feed point, against 49.53, 68.91 and 49.12 um in lanes 0, 1 and 3.
 
 The top is signed off with a flip-chip bump array as its feed. Area-array
 bumps on such a package are commonly placed 150 to 250 um apart, and the
 array here has a pitch of 200 um. An array of that pitch, centred on the die,
-has 8 columns and 23 rows, and ``VDD`` and ``VSS`` alternate along both. Each
+has 7 columns and 23 rows, and ``VDD`` and ``VSS`` alternate along both. Each
 bump is joined to the nearest TopMetal2 strap of its net, which the strap
 pitch of 75.6 um keeps within 37.8 um of the bump's centre. The workload's
-119.37 mW at the fast grade at 1.20 V is 99.5 mA a net, or 1.08 mA on each of
-a net's 92 bumps. At the base grade the block's 106.18 mW is 88.5 mA a net.
+102.47 mW at the fast grade at 1.20 V is 85.4 mA a net, or 1.05 mA on each
+of the 81 ``VDD`` bumps and 1.07 mA on each of the 80 ``VSS`` bumps. At the
+base grade the block's 91.17 mW is 76.0 mA a net.
 
 .. list-table::
    :header-rows: 1
@@ -759,11 +749,11 @@ a net's 92 bumps. At the base grade the block's 106.18 mW is 88.5 mA a net.
    * - pitch
      - 200 um in both directions
    * - columns and rows
-     - 8 and 23, 92 bumps of each net
+     - 7 and 23, 81 ``VDD`` and 80 ``VSS`` bumps
    * - first bump centre (lower left)
-     - 111.68, 126.59 um
+     - 195.36, 103.91 um
    * - last bump centre (upper right)
-     - 1,511.68, 4,526.59 um
+     - 1,395.36, 4,503.91 um
    * - net of the bump in column c and row r, counted from 0
      - ``VDD`` where c + r is even, ``VSS`` where it is odd
    * - landing
@@ -789,28 +779,28 @@ ir-feed-north-south`` shows its drop.
      - Fast grade, ``VDD`` and ``VSS``
      - Limit
    * - lane
-     - the top's vias over lane 1, 479 points
-     - 0.065% (0.78 mV), 0.054% (0.65 mV)
-     - 0.073% (0.88 mV), 0.061% (0.73 mV)
+     - the top's vias over lane 2, 464 points
+     - 0.049% (0.593 mV), 0.049% (0.591 mV)
+     - 0.055% (0.665 mV), 0.055% (0.663 mV)
      - 2.0%
    * - top
-     - bump array at 200 um, 184 points
-     - 0.136% (1.64 mV), 0.116% (1.40 mV)
-     - 0.154% (1.84 mV), 0.131% (1.57 mV)
+     - bump array at 200 um, 161 points
+     - 0.153% (1.83 mV), 0.123% (1.47 mV)
+     - 0.172% (2.06 mV), 0.138% (1.65 mV)
      - 1.0%
    * - top
-     - both ends of every strap, 256 points
-     - 0.159% (1.90 mV), 0.142% (1.71 mV)
+     - both ends of every strap, 252 points
+     - 0.156% (1.87 mV), 0.127% (1.52 mV)
      - not run
      - 1.0%
    * - block
      - lane and top with the bump array
-     - 0.201%, 0.170%
-     - 0.227%, 0.192%
+     - 0.202%, 0.172%
+     - 0.227%, 0.193%
      - 3%
    * - block
      - lane and top with the strap ends
-     - 0.224%, 0.196%
+     - 0.206%, 0.176%
      - not run
      - 3%
 
@@ -872,8 +862,8 @@ The sections named in the last column derive each figure.
      - at least 15 frames
      - Stopping, restarting and resetting a lane
    * - supply feed
-     - the bump array or both ends of every strap, 88.5 mA a net
-     - the same feed, 99.5 mA a net
+     - the bump array or both ends of every strap, 76.0 mA a net
+     - the same feed, 85.4 mA a net
      - Supply feed
 
 Hand-off views
@@ -1022,7 +1012,9 @@ you change their values as follows.
 
 Writing the ``func`` files again with ``PCC_GRADE=base``, by
 flow/handoff_sdc.tcl on the same routed levels, changed these lines and no
-others (5 lines in the lane, 12 in the top).
+others (5 lines in the lane, 12 in the top). That count was made on an
+earlier release and not again on release 1.5; the constraints and
+flow/handoff_sdc.tcl are unchanged since release 1.3.
 
 Views against the routed levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1066,7 +1058,8 @@ The figures below come from ``make handoff`` at the fast grade and from
 ``make check-handoff-grade CHECK_GRADE=base`` in the release run (logs under
 ``build/handoff/<level>/logs/`` and ``build/checks/base/handoff/<level>/``).
 Every comparison passed at both grades, and the two grades gave the same
-figures to 0.01 ps. No arc was optimistic by more than 0.1 ps. Pessimism is
+figures to 0.01 ps. No arc was optimistic by more than 0.13 ps, a
+clock-to-output arc of the lane at the slow corner. Pessimism is
 the difference between the view and the routed level in the direction that
 makes timing harder.
 
@@ -1080,34 +1073,34 @@ makes timing harder.
      - Clock-to-output, pessimism
    * - ``pcc_lane``, slow
      - 1,598
-     - 0 to 4.1 ps
+     - 0 to 4.0 ps
      - within 0.01 ps
-     - 0 to 2.6 ps
+     - -0.1 to 2.4 ps
    * - ``pcc_lane``, typical
      - 1,598
-     - 0 to 4.6 ps
+     - 0 to 4.5 ps
      - within 0.01 ps
-     - 0 to 1.7 ps
+     - -0.1 to 1.6 ps
    * - ``pcc_lane``, fast
      - 1,598
-     - 0 to 3.3 ps
+     - 0 to 3.1 ps
      - within 0.01 ps
-     - 0 to 0.8 ps
-   * - ``tridymite_pcc``, slow
-     - 1,384
      - 0 to 1.0 ps
-     - within 0.01 ps
-     - 0 to 8.0 ps
-   * - ``tridymite_pcc``, typical
+   * - ``tridymite_pcc``, slow
      - 1,384
      - 0 to 1.6 ps
      - within 0.01 ps
-     - 0 to 2.4 ps
+     - 0 to 10.7 ps
+   * - ``tridymite_pcc``, typical
+     - 1,384
+     - 0 to 2.0 ps
+     - within 0.01 ps
+     - 0 to 6.8 ps
    * - ``tridymite_pcc``, fast
      - 1,384
      - 0 to 1.9 ps
      - within 0.01 ps
-     - 0 to 1.5 ps
+     - 0 to 1.8 ps
 
 The abstracts matched in full: 421 pins of the lane (50 west, 369 east and
 the two supply pins) with obstructions on Metal1 to TopMetal1, and 358 pins
@@ -1116,10 +1109,11 @@ with obstructions on Metal1 to TopMetal2.
 
 ``make check-handoff-cases``, which ``make signoff`` runs, shows the
 comparison failing on two faults planted in copies of the top's views under
-``build/handoff/cases/``. An abstract with ``lane0_in_valid`` moved from the
-west to the east edge (tests/cases/handoff_pin_side.tcl) gave the side and
-shape mismatches of that pin. The slow timing view given as the fast one gave
-1,382 mismatches in 1,384 arcs.
+``build/handoff/cases/``. One is an abstract with ``lane0_in_valid`` moved
+from the west to the east edge (tests/cases/handoff_pin_side.tcl), which gave
+the side and shape mismatches of that pin. The other is the slow timing view
+given as the fast one, which gave 1,382 mismatches in 1,384 arcs in the
+release run.
 
 The following is not compared:
 
@@ -1157,7 +1151,8 @@ flat one. The slow view given as the fast one fails the check (``make
 check-views-case``).
 
 In the release run all 3,899 slacks of ``func`` and 3,897 of ``shift`` lay
-within 4.0 ps at both corners, and the views were at most 2.0 ps optimistic.
+within 3.1 ps at both corners and both grades, and the views were at most
+2.2 ps optimistic.
 runs/excerpts/view_agreement.txt holds the comparison of every mode and
 corner.
 
@@ -1168,7 +1163,7 @@ nets into a lane's pins must stay under 1.5 ns.
 A functional view cannot hold two kinds of path, which the check lists with
 their flat figures and leaves out of the bound. The lane's constraints bound
 ``rst_lane_n`` by ``set_max_delay`` with no hold check, so its view has no
-removal arc there (flat +0.66 ns at the fast corner). In ``shift``,
+removal arc there (flat +0.65 ns at the fast corner). In ``shift``,
 ``test_mode`` takes ``rst_lane_n`` and the top's ``rst_dsp_n`` around the
 lane's reset synchronizers to every register, which the functional view
 leaves out. If you time the block by its views in a test mode, take those
@@ -1176,8 +1171,10 @@ paths from flat timing or from the lane's own ``shift`` budgets.
 
 Flat timing itself (``make check-flat-timing``) judges every path across the
 lane boundary at both corners in both modes, and ``make signoff`` runs it at
-both grades. runs/excerpts/flat_timing.txt gives its verdicts and worst paths
-at the fast grade.
+both grades. In the release run it passed at both grades, with a worst setup
+slack of +0.146 ns (fast grade, ``func``, slow corner) and a worst hold slack
+of +0.060 ns (fast corner). runs/excerpts/flat_timing.txt gives its verdicts
+and worst paths at the fast grade.
 
 Test
 ----
@@ -1225,11 +1222,11 @@ Both inputs are static within each operation, and ``scan_en`` changes only
 between a shift and a capture.
 
 The flow writes each chain's length and its first and last flop to
-``build/flow/<level>/reports/scan_chains.txt``. Each lane has 1,166, 1,165
-and 1,165 flops on its three ``clk_lane`` chains and 34 on its ``clk_ref``
-chain, and the top has 1,666 on each of its two ``clk_dsp`` chains, 104 on
+``build/flow/<level>/reports/scan_chains.txt``. Each lane has 1,029, 1,028
+and 1,028 flops on its three ``clk_lane`` chains and 34 on its ``clk_ref``
+chain, and the top has 1,415 on each of its two ``clk_dsp`` chains, 104 on
 its ``clk_ref`` chain and 335 on its ``pclk`` chain. The longest chain sets
-the shift of a pattern at 1,666 cycles, 66.6 us at 25 MHz.
+the shift of a pattern at 1,415 cycles, 56.6 us at 25 MHz.
 
 Programming
 -----------
@@ -1323,14 +1320,14 @@ These items remain open.
 
 * The drop rests on the bump array of section Supply feed, with ideal bumps.
   The package, the bumps and your grid are not modelled.
-* The block is about 140,000 cells as synthesized (four lanes of 29,055 and
-  the top's own 23,967) against the planned 84,000, at the smallest accepted
-  tap count.
+* The block is 123,160 cells as synthesized (four lanes of 25,517 and the
+  top's own 21,092) against the planned 84,000, at the smallest accepted tap
+  count.
 * Mutants survive the testbench, though both levels pass the mutant bars at
   both grades. The mutant record in runs/ gives each survivor and the reason
   why no test within the testbench's rules catches it.
-* Hold margins are small at the fast corner, +0.0896 ns in the top and
-  +0.064 ns in the lane at both grades. A neighbour whose registers are
+* Hold margins are small at the fast corner, +0.0603 ns in the top and
+  +0.0828 ns in the lane at both grades. A neighbour whose registers are
   clocked earlier than this block's mean arrival takes hold from the input
   paths, as the section Port budgets says.
 * Every testbench run drives ``clk_ref`` at exactly three ``clk_dsp``
