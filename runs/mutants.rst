@@ -352,8 +352,8 @@ Release 1.5 changes the LMS filter, the Farrow resampler, the rotator, the
 lane's own logic, the subtractor (``SAT``), the fusion estimator, the clock
 and reset controller and the reset synchronizer, so both levels have a new
 draw and the numbers below are not those of the sections above. In the
-release run (runs/release_1_5.rst) both levels passed the bars with the
-twelve runs of their configurations.
+release runs (runs/release_1_5.rst) both levels passed the bars at both
+grades with the twelve runs of their configurations.
 
 .. list-table::
    :header-rows: 1
@@ -380,8 +380,10 @@ twelve runs of their configurations.
      - 19
      - 100, 104, 105, 106
 
-Sign-off set top 97 (control) aside by its rule and drew another in its
-place. Every survivor lies in a unit that this release changed, except top
+The fast configurations drew the same mutants and gave the same figures.
+Sign-off proved one lane control mutant and two top mutants (all) and one
+top control mutant equivalent, set top 97 (control) aside by its rule, and
+drew others in their place. Every survivor lies in a unit that this release changed, except top
 19 and 100. The testbench is locked in this release, so a survivor that a
 better test would catch stays open, with the test that would catch it. The
 reasons were worked out from the RTL and the specification and were not

@@ -847,3 +847,45 @@ and the fix is named in the last column.
      - 30,997
      - 493,987 cells
      - release_1_5.rst
+   * - release 1.5, make signoff SIGNOFF_OPTIONS=--release, clean checkout
+     - e9aaa17
+     - both
+     - stopped after the first two configurations; the lane failed its
+       record (release 1.4's figures), the top also its reset crossing check
+       (test bypass merged into gate enables), mended in 6daaaa8
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_5.rst
+   * - release 1.5, make signoff SIGNOFF_OPTIONS=--release, clean checkout
+     - f3b1e1c
+     - both, both grades
+     - the lanes passed; the top failed only its record at both grades
+       (power recorded without the lanes), and check-lockstep-case failed
+       on two registers that release 1.5 loads in other cycles; mended in
+       a526947 and 4ad9262
+     - +1.082 lane, +1.131 top (base); +0.146 lane, +0.195 top (fast)
+     - 0.00
+     - +0.083 lane, +0.060 top
+     - 0 (router)
+     - clean
+     - 25,517 lane, 21,092 top (synthesized)
+     - 365,681 lane, 336,515 top (logic)
+     - release_1_5.rst
+   * - release 1.5, make signoff SIGNOFF_OPTIONS=--release, clean checkout
+     - 4ad9262
+     - both, both grades
+     - SIGNOFF PASS in all four configurations with the release bars; every
+       project check passed at both grades
+     - +1.082 lane, +1.131 top (base); +0.146 lane, +0.195 top (fast)
+     - 0.00
+     - +0.083 lane, +0.060 top
+     - 0 (router)
+     - clean
+     - 25,517 lane, 21,092 top (synthesized)
+     - 365,681 lane, 336,515 top (logic)
+     - release_1_5.rst
