@@ -396,7 +396,12 @@ cycle ``X``. When no transfer is in flight, the request leaves the register
 file at the ``pclk`` edge that ends the setup phase. Counting the first
 rising edge of ``clk_dsp`` after that ``pclk`` edge as edge 0, the request
 passes the two-stage synchronizer and is taken at edge 3, so ``X`` starts at
-edge 3. A status read answers at the end of ``X``. A snapshot read and a
+edge 3. A write of ``LANE_CMD`` or ``FRAME_COUNT`` executes only in phases 0
+to 7: one that would execute in phase 8 or later waits, and its ``X`` is
+phase 0 of the next frame. The stamp comparisons of phases 8 and 9 therefore
+see every command and frame number as they stand at phase 0 of the next
+frame (specification, section Lane control). A ``LANE_STAMP`` write executes
+in any phase. A status read answers at the end of ``X``. A snapshot read and a
 power read answer at the edge at which the lane or the power memory
 acknowledges. The same holds at both speed grades. At the fast grade the
 three ``clk_dsp`` cycles take less time, so an access can complete in an
