@@ -540,6 +540,354 @@ count from the mean arrival, so the modulator and the APB master balance to
 the latencies measured here, and ``clk_ref`` keeps to the 0.7 ns skew across
 the four lanes.
 
+Skew from release 1.4 to release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk_dsp`` skew at the slow corner rose from 0.332 ns in release 1.4 to
+0.504 ns in release 1.5, against the specification's limit of 0.7 ns. In both
+releases the earliest sink is the read clock pin of lane 0's window SRAM and
+the latest is a sink of the top's own tree. Almost all of the rise comes from
+two SRAM clock pins, one at each end of the domain. The trunk, which grew by
+the same amount, adds to every sink alike.
+
+How you trace it
+^^^^^^^^^^^^^^^^
+
+``make skew`` follows every flop and SRAM clock pin of a routed level back to
+its clock port and reports each pin on the way with its arrival. It measures
+as ``make measure-clocks`` does, with propagated clocks, the layout's own
+extraction of the routed database and the rising edge taken midway between
+early and late. A lane sink of the top is the arrival at that lane's
+``clk_lane`` pin plus the lane's own share. The trace sorts the sinks into
+branches (flops on the tree, flops behind a register clock gate, the window
+SRAM's read register behind its delay cell, SRAM clock pins, lane pins and
+spare flops), and splits each extreme into segments. A segment holds its cells
+and the wires that they drive.
+
+You run it on the layout in build/flow, and on another release's build by
+naming its flow folder::
+
+    make skew
+    make skew SKEW_FLOW=<release 1.4 checkout>/build/flow SKEW_OUT=build/skew/release_1_4
+    make skew-flat
+    make skew-flat SKEW_FLOW=<release 1.4 checkout>/build/flow SKEW_OUT=build/skew/release_1_4
+
+Release 1.4's layout was rebuilt for this from commit 44619e6 with ``make flow
+THREADS=4`` in a checkout of its own. Its ``make measure-clocks THREADS=4``
+gave 4.259 to 4.590 ns and 0.332 ns, the figures of its release run, so the
+rebuild stands for the released layout. Release 1.5 was traced on the layout
+of its release run. ``make skew-flat`` times the top flat with the four lane
+netlists and the flow's slow parasitics, as a check of the sum of the two
+levels. ``make check-skew-cases`` shows the trace failing on a lane table
+without its latest sink (tests/cases/skew_lane_table_cut.txt) and on a lane
+whose clock reaches no sink (tests/cases/skew_clock_cut_lane.tcl).
+
+Earliest and latest sinks
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+All figures in ns at the slow corner, from ``make skew``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Earliest sink
+     - Arrival
+     - Latest sink
+     - Arrival
+     - Skew
+   * - 1.4
+     - ``u_lane0/u_refwin.u_window.u_macro/B_CLK``, window SRAM read clock
+     - 4.259
+     - ``u_fusion.gen_lane[1].u_correlator.prompt[20]$_DFF_PP0_/CLK``,
+       correlator flop behind the gate ``u_gate_spine``
+     - 4.590
+     - 0.332
+   * - 1.5
+     - ``u_lane0/u_refwin.u_window.u_macro/B_CLK``, window SRAM read clock
+     - 4.271
+     - ``u_fusion.u_power_residual.u_macro/A_CLK``, residual power SRAM
+     - 4.774
+     - 0.504
+
+.. list-table:: Segments of the two extremes (cells in parentheses)
+   :header-rows: 1
+
+   * - Segment
+     - Earliest, 1.4
+     - Earliest, 1.5
+     - Latest, 1.4
+     - Latest, 1.5
+   * - trunk delay cells from the ``clk_dsp`` pin
+     - 2.476 (4)
+     - 2.648 (5)
+     - 2.476 (4)
+     - 2.648 (5)
+   * - top tree
+     - 0.516 (3)
+     - 0.454 (3)
+     - 1.531 (9)
+     - 2.126 (13)
+   * - lane clock gate
+     - 0.181
+     - 0.177
+     -
+     -
+   * - gated net to ``clk_lane``
+     - 0.119 (2)
+     - 0.112 (2)
+     -
+     -
+   * - register clock gate and its subtree
+     -
+     -
+     - 0.583 (5)
+     -
+   * - lane's share
+     - 0.967 (7)
+     - 0.880 (5)
+     -
+     -
+   * - arrival
+     - 4.259
+     - 4.271
+     - 4.590
+     - 4.774
+
+Both extremes of both releases pass through the output of
+``clkbuf_leaf_0_clk_dsp``, the third cell of the top's tree, which also feeds
+the gates of lanes 0 and 1. Everything ahead of that point adds to both ends
+alike, so the skew is the difference of the two branches behind it.
+
+.. list-table:: Branches behind the shared point
+   :header-rows: 1
+
+   * - Part
+     - 1.4
+     - 1.5
+     - Change
+   * - arrival at the shared point
+     - 2.976
+     - 3.099
+     - +0.123
+   * - to the latest sink
+     - 1.614
+     - 1.675
+     - +0.061
+   * - to the earliest sink
+     - 1.282
+     - 1.171
+     - -0.111
+   * - of which gate, gated net and wire to ``clk_lane``
+     - 0.315
+     - 0.291
+     - -0.024
+   * - of which the lane's share
+     - 0.967
+     - 0.880
+     - -0.087
+   * - skew
+     - 0.332
+     - 0.504
+     - +0.172
+
+Note that the trunk grew by exactly the skew's rise, 0.172 ns, because the
+clock script added a fifth delay cell (``sg13g2_dlygate4sd1_1``). The
+clock stage's log (build/flow/tridymite_pcc/logs/5_cts.log) gives the mean
+arrival at the lanes' port registers before the trunk as 2.006 ns in release
+1.4 and 1.897 ns in release 1.5. Four ``sg13g2_dlygate4sd3_1`` cells brought
+release 1.4 to 4.478 ns, over the 4.45 ns that the script aims at, but release
+1.5 only to 4.336 ns. The trunk is common to every sink and adds no skew, so
+it is not the cause.
+
+The flat timing agrees. ``make skew-flat`` gives 4.355 to 4.704 ns and
+0.348 ns for release 1.4 and 4.323 to 4.839 ns and 0.516 ns for release 1.5,
+with the same latest sinks and a window SRAM read clock pin as the earliest
+(lane 3's in release 1.4, 0.015 ns before lane 0's). The flat figures are
+higher mostly because the flow's slow parasitics carry sign-off's capacitance
+scaling of 1.12, which the layout's own extraction leaves out.
+
+Branches of both levels
+^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: The top's own sinks, from ``clk_dsp``
+   :header-rows: 1
+
+   * - Branch
+     - Sinks, 1.4
+     - Arrival, 1.4
+     - Sinks, 1.5
+     - Arrival, 1.5
+   * - flops on the tree
+     - 998
+     - 4.318 to 4.556
+     - 280
+     - 4.606 to 4.679
+   * - flops behind register clock gates
+     - 2,334
+     - 4.369 to 4.590
+     - 2,550
+     - 4.562 to 4.694
+   * - spine SRAM clock pins
+     - 2
+     - 4.427 to 4.562
+     - 2
+     - 4.721 to 4.774
+   * - lane ``clk_lane`` pins
+     - 4
+     - 3.292 to 3.303
+     - 4
+     - 3.391 to 3.400
+   * - spare flops on the tree
+     - 0 of 86
+     -
+     - 0 of 86
+     -
+
+.. list-table:: The lane's sinks, from its ``clk_lane`` pin
+   :header-rows: 1
+
+   * - Branch
+     - Sinks, 1.4
+     - Share, 1.4
+     - Sinks, 1.5
+     - Share, 1.5
+   * - flops on the tree
+     - 1,729
+     - 0.985 to 1.124
+     - 809
+     - 0.985 to 1.112
+   * - flops behind register clock gates
+     - 1,743
+     - 1.032 to 1.142
+     - 2,252
+     - 1.014 to 1.116
+   * - window read register, behind its delay cell
+     - 24
+     - 1.105 to 1.229
+     - 24
+     - 1.117 to 1.210
+   * - SRAM clock pins
+     - 2
+     - 0.967 to 1.032
+     - 2
+     - 0.880 to 0.898
+   * - spare flops on the tree
+     - 0 of 50
+     -
+     - 0 of 56
+     -
+
+.. list-table:: SRAM clock pins (buffers counted from the level's clock port)
+   :header-rows: 1
+
+   * - Pin
+     - 1.4
+     - 1.5
+   * - lane, window read clock ``B_CLK``
+     - 0.967, 7 buffers, leaf ``sg13g2_buf_8``
+     - 0.880, 5 buffers, leaf ``sg13g2_buf_8``
+   * - lane, snapshot clock ``A_CLK``
+     - 1.032, 7 buffers, leaf ``sg13g2_buf_8``
+     - 0.898, 5 buffers, leaf ``sg13g2_buf_4``
+   * - top, residual power ``A_CLK``
+     - 4.562, 16 cells, leaf ``sg13g2_buf_2`` of 0.242 ns, leaf net
+       303 um in half perimeter
+     - 4.774, 18 cells, leaf ``sg13g2_buf_1`` of 0.321 ns, leaf net 259 um
+   * - top, reference power ``A_CLK``
+     - 4.427, 16 cells, leaf ``sg13g2_buf_4`` of 0.213 ns, leaf net 393 um
+     - 4.721, 18 cells, leaf ``sg13g2_buf_4`` of 0.252 ns, leaf net 341 um
+
+The lane pins stay within 0.011 ns of each other in both releases, the lane's
+earliest flop stays at 0.985 ns, and no spare flop is on a tree.
+
+Cause
+^^^^^
+
+Two SRAM clock pins moved, and each took an end of the domain.
+
+On the early side, the lane's share to the window SRAM's read clock pin fell
+by 0.087 ns. The lane's tree of release 1.5 is one level shallower than
+release 1.4's (five or six buffers deep against six or seven, in the lane's
+clock stage log), because release 1.5's smaller lane has 3,087 sinks against
+3,498 and drives them from 464 leaf buffers against 711. Both SRAM clock pins have leaf buffers of
+their own, which carry one pin and are therefore fast, and in release 1.5
+both hang at the shallowest depth. The window SRAM's read clock now arrives
+0.105 ns before the lane's earliest flop, where release 1.4 had 0.018 ns. The
+lane's earliest flop stays at 0.985 ns in both releases. The lane gate, its
+gated net and the wire to ``clk_lane`` add another 0.024 ns on this side.
+
+On the late side, the residual power SRAM's clock pin overtook the top's
+flops. Its leaf buffer is sized with the tree, before routing, when its net
+runs only to the SRAM pin. The routing stage then puts an antenna diode on
+every SRAM input (``protect_sram_pins`` in flow/lib.tcl). That procedure puts
+the diode below the macro or on its top edge, which is beside the pin only for
+an SRAM whose pins lie on a horizontal edge. The spine SRAMs stand at R270
+with their pins on the west edge, so the diode lands on the SRAM's north or
+south edge, and the leaf net runs along the macro to it. In release 1.4 this
+leaf was an ``sg13g2_buf_2`` and the SRAM arrived 0.028 ns before the latest
+flop. In release 1.5 the tree builder chose an ``sg13g2_buf_1``, whose delay
+into the same kind of net is 0.321 ns, and the SRAM arrives 0.080 ns after
+the latest flop (4.694 ns). The flops' own latest branch did not grow. Behind
+the shared point it is 1.614 ns in release 1.4 and 1.595 ns in release 1.5.
+
+Change for the next re-spin
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.6 keeps release 1.5's layout, so neither change is applied. At the
+next re-spin of both levels:
+
+* Put each SRAM input's antenna diode beside its pin, on the side that
+  ``signal_pin_side`` in flow/lib.tcl finds, and legalize it there. This
+  serves every input of the two spine SRAMs, not only the clock.
+* In the lane's clock script, after the tree, put each SRAM ``clk_lane`` pin
+  behind one ``sg13g2_buf_1`` at the pin, as is done for the window read
+  register, so that no SRAM clock arrives before the lane's flops.
+
+``make skew-estimate`` applies both to a copy of release 1.5's layout in
+memory (scripts/skew_estimate_top.tcl and scripts/skew_estimate_lane.tcl) and
+traces it again. ``make skew-estimate SKEW_CORNER=fast SKEW_OUT=build/skew/fast``
+gives the hold slack at the fast corner. Slacks are at the fast grade.
+
+.. list-table:: Estimates on release 1.5's layout
+   :header-rows: 1
+
+   * - Change
+     - Insertion
+     - Skew
+     - Effect on the SRAM paths
+   * - none
+     - 4.271 to 4.774
+     - 0.504
+     -
+   * - top diodes beside the pins
+     - 4.271 to 4.694
+     - 0.423
+     - residual SRAM clock 4.588 ns, reference 4.643 ns. Setup slack of the
+       paths into the residual SRAM falls from 2.135 to 1.830 ns, hold at the
+       fast corner rises from 0.174 to 0.282 ns
+   * - lane SRAM clocks behind one buffer
+     - 4.348 to 4.774
+     - 0.427
+     - window read clock 0.957 ns, snapshot 0.983 ns. Setup slack of the paths
+       launched by the window SRAM falls from 0.273 to 0.192 ns (release 1.4
+       had 0.197 ns), hold at the fast corner of the paths into the snapshot
+       SRAM from 0.097 to 0.062 ns
+   * - both
+     - 4.348 to 4.694
+     - 0.346
+     -
+
+These figures are estimates. The top's estimate times the two SRAM leaf nets
+without wire, so it leaves out the 28 um and 112 um (in half perimeter) that
+remain from each leaf buffer to its pin, and it does not legalize the moved
+diodes. The lane's estimate adds the buffer without a wire. A re-spin builds
+both trees again, so its leaves and depths will differ from these. The hold
+slack into the snapshot SRAM ends below the flow's hold margin of 0.1 ns, so
+hold repair will add to those paths at the re-spin. Neither estimate was
+signed off, and the mean arrival at the lanes' port registers, which sets the
+trunk, was not estimated again.
+
 Budgets at the ports
 ~~~~~~~~~~~~~~~~~~~~
 
