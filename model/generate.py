@@ -13,7 +13,7 @@ from pcc_model import (COMMAND_RESET, COMMAND_RESTART, COMMAND_STOP, FRAME_CYCLE
                        Faults, ModelError, address, check_taps, package_taps)
 import scenario
 from scenario import (ARRIVAL_NS, LANE_READ_CYCLES, OUTPUT_PHASE, PCLK_NS, PCLK_OFFSET_NS, PERIOD_NS,
-                      Run, ScenarioError)
+                      POSITION_NEXT_PHASE, Run, ScenarioError)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
@@ -615,7 +615,22 @@ frame after the load, acts in that frame and is not late.
 STEP_SAMPLE = 411
 
 
-def latency(taps, frames=520, step=True):
+LATENCY_FRAMES = 520
+
+# Second-order timing loop after the latency step: an echo delay that grows by
+# 1/32 sample a frame, which the loop's drift must follow from its seed
+DRIFT_RATE = 0x0000_0800
+DRIFT_SEED = -0x0000_0400
+DRIFT_GAIN_T = 6000 | 200 << 16
+DRIFT_FRAMES = 1500
+
+# Lane commands of the drift case: lane, command, stop length or reset
+DRIFT_COMMANDS = ((1, COMMAND_STOP, 2), (2, COMMAND_RESET, 0), (3, COMMAND_STOP, 40),
+                  (0, COMMAND_RESET, 0), (1, COMMAND_STOP, 1), (0, COMMAND_STOP, 6),
+                  (2, COMMAND_STOP, 15), (3, COMMAND_RESET, 0))
+
+
+def latency(taps, frames=LATENCY_FRAMES + DRIFT_FRAMES, step=True):
     first = STEP_SAMPLE
     run = Run("latency", frames, taps=taps, description=f"""
 Loop latency. High loop gains and a step of +1500 on I in lane 0's input
@@ -624,6 +639,14 @@ so that a change of the loop state shows in its very next residual.
 lanes_out_nostep.hex holds the same run without the step. Lane 0 leaves it
 in frame {first + 2} and lane 1 in frame {first + 6}, whose sample took the state of frame
 {first + 4}: 20 cycles after lane 0's residual left in phase 4 of frame {first + 2}.
+Then the second-order timing loop, after rst_dsp_n in frame {LATENCY_FRAMES}. KI_T is
+{DRIFT_GAIN_T >> 16}, LOOP_DRIFT0 is {DRIFT_SEED} and every echo's delay grows by
+{DRIFT_RATE} (16.16) a frame, so the drift moves from its seed towards -{DRIFT_RATE}.
+Lanes are stopped, restarted and reset while the drift is far from 0 and from
+its seed, so that every refill extrapolates with it. The inputs end before
+two LOOP_POSITION reads in known frames, between which the position moves by
+exactly 0x10000 plus the drift each frame. The refill lines give each
+refill's frame and drift, and the drift line the drift at the end.
 """)
     configs = [lane_config(), lane_config(main_tap=1), lane_config(), lane_config()]
     start(run, gain_t=32767, gain_p=32767, lane_configs=configs,
@@ -631,7 +654,99 @@ in frame {first + 2} and lane 1 in frame {first + 6}, whose sample took the stat
     read_seed(run, 130)
     if step:
         run.echo_changes.append((first - 1, first + 8, 0, 1500))
+    for lane in range(LANES):
+        run.inputs(lane, LATENCY_FRAMES - 39, frames, present=False)
+    drift_case(run)
     return run, {"delay_frame": 100}
+
+
+def position_request(run, after_ns):
+    """A request time from a time on whose LOOP_POSITION read executes in a known
+    cycle at least one cycle from the phase at which the read turns to the next
+    frame's position."""
+    edge = pclk_edge_between(after_ns, math.inf)
+    last = after_ns + SEARCH_FRAMES * FRAME_CYCLES * PERIOD_NS
+    while edge <= last:
+        at = edge - 0.25
+        edge += PCLK_NS
+        try:
+            cycle = run.execute_cycle(at)
+        except ScenarioError:
+            continue
+        if run.frame_of_cycle(cycle)[1] not in (POSITION_NEXT_PHASE - 1, POSITION_NEXT_PHASE):
+            return at
+    raise ScenarioError(f"{run.name}: no LOOP_POSITION read from {after_ns:.1f} to {last:.1f} ns "
+                        "executes clear of phases 6 and 7")
+
+
+def drift_case(run):
+    frames = run.frames
+
+    # Settings of the drift case, written after the latency case's last output
+    values = [("LOOP_DRIFT0", None, DRIFT_SEED & 0xFFFF_FFFF), ("LOOP_GAIN_T", None, DRIFT_GAIN_T),
+              ("LOOP_GAIN_P", None, GAIN_P), ("LANE_CFG", 1, lane_config())]
+    run.comment(run.time(LATENCY_FRAMES - 25), "drift case settings")
+    run.settings(run.time(LATENCY_FRAMES - 25), values, group="drift_settings")
+    for offset, name in enumerate(("LOOP_DRIFT0", "LOOP_GAIN_T", "LOOP_GAIN_P", "LOOP_FREQ0")):
+        run.read(run.time(LATENCY_FRAMES - 20 + 4 * offset), name)
+
+    # Fresh start of the clk_dsp side and the model
+    grid = run.reset_dsp(LATENCY_FRAMES, 2000.0)
+    for lane in range(LANES):
+        magnitude, angle = ECHOES[lane]
+        run.echo_from(grid, lane, magnitude, angle, ECHO_DELAY, DOPPLER, rate=DRIFT_RATE)
+        run.inputs(lane, grid + 45, frames - 60)
+    read_seed(run, grid + 60)
+    run.read(run.time(grid + 70), "LOOP_DRIFT0")
+    run.read(run.time(grid + 74), "LOOP_GAIN_T")
+
+    # Stops, restarts and resets once the drift has left its seed
+    frame = grid + 700
+    gap = 60
+    for lane, command, length in DRIFT_COMMANDS:
+        if command == COMMAND_RESET:
+            run.command(run.time(frame - 20), lane, COMMAND_RESET, frame)
+            frame += gap
+            continue
+        if length < 10:
+            frame = exact_frame(run, frame)
+        restart = frame + length
+        run.command(run.time(frame - 14), lane, COMMAND_STOP, frame)
+        if length < 10:
+            run.write(run.time(frame - 14) + 0.2, "LANE_STAMP", run.count(restart), lane)
+            run.write(exact_time(run, frame), "LANE_CMD", COMMAND_RESTART, lane, critical=True)
+        else:
+            run.command(run.time(frame, 1), lane, COMMAND_RESTART, restart)
+        frame += length + gap
+    if frame + 80 > frames:
+        raise ScenarioError(f"latency: the drift case needs {frame + 80 - run.frames} more frames")
+
+    # Drift from two positions once the last residual has reached the loop
+    first_read = position_request(run, run.time(frames - 45))
+    run.comment(first_read, "drift from two LOOP_POSITION reads with no residual in the loop")
+    run.read(first_read, "LOOP_POSITION", critical=True, exact=True)
+    second_read = position_request(run, first_read + 500.0)
+    run.read(second_read, "LOOP_POSITION", critical=True, exact=True)
+    run.read(run.time(frames - 25), "LOOP_STATUS", mask=0x1F)
+    run.refill_events = True
+    run.before_write = check_drift
+
+
+def check_drift(run):
+    """The drift at the end is far from 0 and from its seed, the two position reads
+    differ by whole steps of it, and refills took drifts away from the seed."""
+    drift = run.model.drift
+    if abs(drift) < 0x100 or abs(drift - DRIFT_SEED) < 0x100:
+        raise ScenarioError(f"latency: the drift ends at {drift}, near 0 or its seed {DRIFT_SEED}")
+    positions = [read for read in run.reads if read.addr == address("LOOP_POSITION")]
+    first, second = positions[-2:]
+    steps = second.first - first.first
+    if (second.expect - first.expect) & 0xFFFF_FFFF != (steps * (0x1_0000 + drift)) & 0xFFFF_FFFF:
+        raise ScenarioError(f"latency: positions {first.expect:08x} and {second.expect:08x} are not "
+                            f"{steps} steps of the drift {drift} apart")
+    moved = [refill for refill in run.model.refills if abs(refill[2] - DRIFT_SEED) >= 0x100]
+    if len(moved) < len(DRIFT_COMMANDS):
+        raise ScenarioError(f"latency: {len(moved)} refills with a drift away from its seed")
 
 
 # The crossed lock falls in these phases, clear of the loop's sampling in phase 8

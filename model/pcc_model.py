@@ -426,6 +426,7 @@ class PccModel:
         self.observer = observer
         self.tap_observer = tap_observer
         self.lanes = [Lane(index, self.taps) for index in range(LANES)]
+        self.refills = []
         self.reset_dsp(0, 0, Settings())
 
     # Resets
@@ -655,6 +656,7 @@ class PccModel:
 
     def compute_lane(self, lane, frame):
         if lane.history == 0:
+            self.refills.append((lane.index, frame, self.drift))
             lane.rotated.clear()
             lane.refill = (frame, self.position, self.drift, self.phase, self.frequency,
                            self.slot_abs, self.slot16, self.epoch, 1)

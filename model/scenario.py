@@ -36,6 +36,9 @@ LINK_WAIT_CYCLES = 10
 # after the lane's SRAM takes it
 LANE_ACK_CYCLES = 2
 
+# LOOP_POSITION and LOOP_PHASE give the next frame's state from this phase on
+POSITION_NEXT_PHASE = 7
+
 # The model applies a snapshot arm at a frame, not a cycle, so the generator
 # refuses an arm that executes this many cycles or fewer before its lane's
 # reset frame
@@ -138,7 +141,10 @@ class Run:
         self.ref_wrong = {}
         self.present = [[False] * LANES for _ in range(frames)]
         self.echoes = [None] * LANES
+        self.echo_segments = []
         self.echo_changes = []
+        self.refill_events = False
+        self.before_write = None
         self.impulses = set()
         self.received = {}
         self.close_crossings = []
@@ -416,6 +422,15 @@ class Run:
             if phase < OUTPUT_PHASE:
                 frame -= 1
             read = Read(time_ns, addr, mask, frame, frame, cycle=cycle)
+        elif exact and name in ("LOOP_POSITION", "LOOP_PHASE"):
+            if not critical:
+                raise ScenarioError(f"{self.name}: exact read at {time_ns:.1f} ns may wait for an "
+                                    "earlier access")
+            cycle = self.execute_cycle(time_ns)
+            frame, phase = self.frame_of_cycle(cycle)
+            if phase >= POSITION_NEXT_PHASE:
+                frame += 1
+            read = Read(time_ns, addr, mask, frame, frame, cycle=cycle)
         elif exact:
             if name != "LOOP_STATUS" or mask & ~0x30 or not critical:
                 raise ScenarioError(f"{self.name}: exact read at {time_ns:.1f} ns is not a critical "
@@ -507,6 +522,11 @@ class Run:
     def echo(self, lane, magnitude, angle, delay, doppler=0, noise=24):
         self.echoes[lane] = (magnitude, angle, delay, doppler, noise)
 
+    def echo_from(self, frame, lane, magnitude, angle, delay, doppler=0, noise=24, rate=0):
+        """A new echo of a lane from a frame on, whose delay grows by rate 16.16
+        samples a frame from that frame, with noise of its own."""
+        self.echo_segments.append((frame, lane, (magnitude, angle, delay, doppler, noise), rate))
+
     def ref_word(self, cycle):
         if not any(first <= cycle < last for first, last in self.ref_on):
             return 0
@@ -547,11 +567,21 @@ class Run:
             delay = self.nominal_delay(lane, delay_frame) + int(slots * 65536)
             echoes.append(Echo(self.transmit[lane], lane, gain(magnitude, angle), delay, doppler,
                                noise, self.seed * 64 + lane))
+        segments = []
+        for index, (first, lane, (magnitude, angle, slots, doppler, noise), rate) in \
+                enumerate(sorted(self.echo_segments, key=lambda segment: segment[0])):
+            delay = self.nominal_delay(lane, delay_frame) + int(slots * 65536)
+            segments.append((first, lane, Echo(self.transmit[lane], lane, gain(magnitude, angle), delay,
+                                               doppler, noise, self.seed * 64 + 32 * (index + 1) + lane,
+                                               rate, self.cycle(first, 7))))
         self.inputs_data = []
         for frame in range(self.frames):
             row = []
             for lane in range(LANES):
                 echo = echoes[lane]
+                for first, segment_lane, segment_echo in segments:
+                    if segment_lane == lane and first <= frame:
+                        echo = segment_echo
                 value = None
                 in_reset = any(first <= frame < end for first, end in self.reset_regions)
                 if self.present[frame][lane] and echo is not None and not in_reset:
@@ -776,6 +806,8 @@ class Run:
         self.expected = expected
         self.model = model
         self.stops = self.stop_intervals(run_flags)
+        if self.before_write is not None:
+            self.before_write(self)
         if write:
             self.write_files(out_root, extra)
 
@@ -853,6 +885,12 @@ class Run:
             for frame in range(first, end):
                 if self.expected[frame][lane]:
                     raise ScenarioError(f"{self.name}: lane {lane} has output in stopped frame {frame}")
+
+        # Refills and the final drift, for the drift figures
+        if self.refill_events:
+            for lane, frame, drift in self.model.refills:
+                self.event(self.time(frame) - 0.3, f"refill {lane} {frame} {drift & MASK32:08x}")
+            self.event(self.time(self.frames), f"drift {self.model.drift & MASK32:08x}")
 
         self.event(self.time(self.frames) + PERIOD_NS, "end")
         events = sorted(self.events, key=lambda item: (item[0], item[1]))

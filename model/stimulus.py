@@ -78,10 +78,11 @@ class Echo:
 
     The echo is taken from the transmit signal at the physical time of the
     sample, delayed by a fixed 16.16 number of transmit samples, rotated by a
-    steady Doppler and scaled by a complex gain.
+    steady Doppler and scaled by a complex gain. With a rate, the delay grows by
+    that many 16.16 samples a frame from the origin cycle on.
     """
 
-    def __init__(self, transmit, carrier, coefficient, delay, doppler, noise, seed):
+    def __init__(self, transmit, carrier, coefficient, delay, doppler, noise, seed, rate=0, origin=0):
         self.transmit = transmit
         self.carrier = carrier
         self.coefficient = coefficient
@@ -91,13 +92,16 @@ class Echo:
         self.random = Random(seed)
         self.offset = 0
         self.impulse = False
+        self.rate = rate
+        self.origin = origin
 
     def transmit_position(self, cycle):
         """16.16 transmit index of this carrier at the start of a clk_dsp cycle."""
         return ((2 * cycle - 1 - 6 * self.carrier) << 16) // 24
 
     def sample(self, cycle):
-        position = self.transmit_position(cycle) - self.delay
+        delay = self.delay + (self.rate * (cycle - self.origin)) // 12
+        position = self.transmit_position(cycle) - delay
         integer = position >> 16
         words = [self.transmit.sample(integer + offset) for offset in (-1, 0, 1, 2)]
         value = farrow(words, (position >> 6) & 0x3FF)

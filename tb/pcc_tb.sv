@@ -22,6 +22,9 @@ module pcc_tb;
   localparam int     ERROR_PRINT_LIMIT = 50;
   localparam longint PROGRESS_FRAMES = 1000;
   localparam longint LOOP_LATENCY_LIMIT = 24;
+  localparam logic [11:0] LOOP_POSITION_ADDRESS = 12'h02c;
+  localparam longint POSITION_STEP = 64'h1_0000;
+  localparam longint REFILL_OUTPUT_FRAMES = 16;
 
   localparam int     EVENT_RST_DSP = 0;
   localparam int     EVENT_RST_REF = 1;
@@ -148,6 +151,13 @@ module pcc_tb;
   longint  stop_to[$];
   int      restart_lane[$];
   longint  restart_frame[$];
+
+  // Refills and the final drift as the model gives them
+  int      refill_lane[$];
+  longint  refill_frame[$];
+  int      refill_drift[$];
+  bit      drift_given = 1'b0;
+  int      drift_expected = 0;
   byte unsigned frame_flags[];
 
   // APB accesses in the order of events.txt
@@ -161,6 +171,7 @@ module pcc_tb;
   int          apb_cycles[$];
   int          apb_line[$];
   int          apb_done = 0;
+  logic [31:0] position_read[$];
   int          apb_longest = 0;
   bit          apb_busy = 1'b0;
   bit          apb_checks_on = 1'b0;
@@ -575,6 +586,24 @@ module pcc_tb;
           return events_error(path, line_number, "expected restart K G");
         end
         add_restart(int'(number[0]), number[1]);
+
+      end else if (action == "refill") begin
+        if (arguments != 3 || !parse_decimal(words[2], number[0]) || !parse_decimal(words[3], number[1])
+            || !parse_hex(words[4], 8, value[0]) || number[0] >= longint'(LANES) || number[1] >= MAX_FRAMES) begin
+          $fclose(fd);
+          return events_error(path, line_number, "expected refill K G DRIFT");
+        end
+        refill_lane.push_back(int'(number[0]));
+        refill_frame.push_back(number[1]);
+        refill_drift.push_back(int'(value[0]));
+
+      end else if (action == "drift") begin
+        if (arguments != 1 || !parse_hex(words[2], 8, value[0]) || drift_given) begin
+          $fclose(fd);
+          return events_error(path, line_number, "expected drift D, once");
+        end
+        drift_given = 1'b1;
+        drift_expected = int'(value[0]);
 
       end else if (action == "mark") begin
         if (arguments != 1) begin
@@ -1079,6 +1108,9 @@ module pcc_tb;
     if (apb_kind[index] == APB_READ) begin
       pass = pass && (apb_rdata_sampled & apb_mask[index]) === apb_expect[index];
     end
+    if (apb_kind[index] == APB_READ && apb_address[index][11:0] == LOOP_POSITION_ADDRESS) begin
+      position_read.push_back(apb_rdata_sampled);
+    end
     if (apb_kind[index] == APB_READ_ERROR) begin
       pass = pass && apb_rdata_sampled === 32'h0;
     end
@@ -1223,6 +1255,85 @@ module pcc_tb;
     $display("FIGURE restarts_per_lane %0d", fewest);
   endfunction
 
+  // Drift at the end, from the last two LOOP_POSITION reads. The run ends with
+  // no residual in the loop, so each frame between them moves the position by
+  // exactly 0x10000 plus the drift. The number of frames is taken as the
+  // nearest whole number of 0x10000 steps, which is right while that number
+  // times the drift stays below half a sample.
+  function automatic void drift_figures();
+    longint difference;
+    longint steps;
+    longint excess;
+    longint drift;
+    longint next_refill;
+    bit     output_seen;
+    bit     exact;
+    int     counted;
+    string  verdict;
+    if (!drift_given) begin
+      report_error("drift_end: the run gives no drift line");
+    end else if (position_read.size() < 2) begin
+      report_error($sformatf("drift_end: %0d LOOP_POSITION reads complete, 2 needed", position_read.size()));
+    end else begin
+      difference = longint'(position_read[$] - position_read[$ - 1]);
+      steps = (difference + POSITION_STEP / 2) / POSITION_STEP;
+      excess = difference - steps * POSITION_STEP;
+      if (steps < 1 || excess % steps != 0) begin
+        report_error($sformatf("drift_end: positions %h and %h are not whole frames of one drift apart",
+                               position_read[$ - 1], position_read[$]));
+      end else begin
+        drift = excess / steps;
+        $display("DRIFT positions %h and %h, %0d frames apart: drift %0d (0x%h), model %0d",
+                 position_read[$ - 1], position_read[$], steps, drift, 32'(drift), drift_expected);
+        $display("FIGURE drift_end %0d", drift);
+        if (drift == 0) begin
+          report_error("drift_end is 0, so the run tested no drift");
+        end
+        if (drift != longint'(drift_expected)) begin
+          report_error($sformatf("drift_end %0d differs from the model's %0d", drift, drift_expected));
+        end
+      end
+    end
+
+    // Refills that started with a non-zero drift and were followed by exact output.
+    // Only an output within 16 frames of the refill counts, because a later
+    // sample's replica may no longer hold any refilled sample.
+    counted = 0;
+    foreach (refill_lane[i]) begin
+      if (refill_drift[i] == 0 || refill_frame[i] > current_frame) begin
+        continue;
+      end
+      next_refill = current_frame + 1;
+      foreach (refill_lane[j]) begin
+        if (refill_lane[j] == refill_lane[i] && refill_frame[j] > refill_frame[i] && refill_frame[j] < next_refill) begin
+          next_refill = refill_frame[j];
+        end
+      end
+      output_seen = 1'b0;
+      foreach (pulse_lane[j]) begin
+        if (pulse_lane[j] == refill_lane[i] && pulse_frame[j] >= refill_frame[i] + OUTPUT_FRAMES
+            && pulse_frame[j] <= refill_frame[i] + REFILL_OUTPUT_FRAMES && pulse_frame[j] < next_refill) begin
+          output_seen = 1'b1;
+        end
+      end
+      exact = 1'b1;
+      foreach (mismatch_lane[j]) begin
+        if (mismatch_lane[j] == refill_lane[i] && mismatch_frame[j] >= refill_frame[i] && mismatch_frame[j] < next_refill) begin
+          exact = 1'b0;
+        end
+      end
+      verdict = !output_seen ? "no output within 16 frames" : exact ? "exact output" : "mismatches";
+      $display("REFILL lane %0d frame %0d drift %0d: %s", refill_lane[i], refill_frame[i], refill_drift[i], verdict);
+      if (output_seen && exact) begin
+        counted++;
+      end
+    end
+    $display("FIGURE drift_refills %0d", counted);
+    if (counted == 0) begin
+      report_error("drift_refills is 0: no refill with a non-zero drift was followed by exact output within 16 frames");
+    end
+  endfunction
+
   // Figure of the latency run
   function automatic void latency_figure();
     longint cycles;
@@ -1256,6 +1367,7 @@ module pcc_tb;
       end
       if (latency_run) begin
         latency_figure();
+        drift_figures();
       end
     end
     compared = outputs_compared[0] + outputs_compared[1] + outputs_compared[2] + outputs_compared[3];

@@ -1,0 +1,1 @@
+s/drift <= seed_load ? cfg_drift0 : state_sum;/drift <= '0;/
