@@ -5,12 +5,24 @@ SIGNOFF_GOALS := signoff-bench signoff-bench-base signoff-bench-fast signoff ci 
 
 # Lock, design, testbench, mutants and coverage at both levels, then the
 # testbench of both levels again at the fast grade's clocks. The function is
-# the same at both grades, so mutants and coverage run at the base grade only.
+# the same at both grades, so mutants and coverage run at the base grade only,
+# and make signoff runs them at the fast grade.
 signoff-bench: signoff-bench-base signoff-bench-fast
 
+# Mutants take most of the time, so the two levels run side by side with
+# half of the threads each.
+SIGNOFF_SIDE_THREADS := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
 signoff-bench-base:
-	signoff run signoff/pcc_lane.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/pcc_lane.bench
-	signoff run signoff/tridymite_pcc.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/tridymite_pcc.bench
+	@echo "bench, mutants and coverage of both levels side by side, $(SIGNOFF_SIDE_THREADS) threads each"
+	@mkdir -p build/signoff
+	@signoff run signoff/pcc_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_SIDE_THREADS) \
+	  --out build/signoff/pcc_lane.bench > build/signoff/pcc_lane.bench.log 2>&1 & lane=$$!; \
+	  signoff run signoff/tridymite_pcc.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_SIDE_THREADS) \
+	  --out build/signoff/tridymite_pcc.bench > build/signoff/tridymite_pcc.bench.log 2>&1 & top=$$!; \
+	  status=0; wait $$lane || status=1; wait $$top || status=1; \
+	  cat build/signoff/pcc_lane.bench.log build/signoff/tridymite_pcc.bench.log; \
+	  exit $$status
 
 signoff-bench-fast: grade-designs
 	signoff run signoff/pcc_lane_fast.toml --only lock,design,bench -j $(THREADS) --out build/signoff/pcc_lane_fast.bench
