@@ -920,20 +920,38 @@ which ``make check-base-layers`` compares.
      - ``handoff-tridymite_pcc``
      - ``tridymite_pcc/tridymite_pcc.lef``
      - flow/handoff_views.tcl, in the same way
-   * - timing views at the slow, typical and fast corners (Liberty)
+   * - functional timing views at the slow, typical and fast corners
+       (Liberty)
      - ``pcc_lane``
      - ``handoff-pcc_lane``
      - ``pcc_lane/pcc_lane_<corner>.lib``, ``<corner>`` being ``slow``,
        ``typ`` or ``fast``
-     - copies of the views that the top was built against
+     - copies of the views that the top's layout was built against
        (flow/abstract.tcl), one session a corner, each on the parasitics of
        its corner
-   * - timing views at the slow, typical and fast corners (Liberty)
+   * - functional timing views at the slow, typical and fast corners
+       (Liberty)
      - ``tridymite_pcc``
      - ``handoff-tridymite_pcc``
      - ``tridymite_pcc/tridymite_pcc_<corner>.lib``
      - flow/handoff_views.tcl, one session a corner, which reads the lanes'
-       view of the same corner
+       functional view of the same corner
+   * - timing views of one mode at each corner (Liberty)
+     - each level
+     - ``handoff-<level>``
+     - ``<level>/modes/<level>_<mode>_<corner>.lib``, ``<mode>`` being
+       ``func`` or ``shift``
+     - flow/mode_view.tcl, one session a mode and corner, from that mode's
+       constraints. The lane's are copies of those in
+       ``build/flow/pcc_lane/modes/``, and the top's read the lanes' view of
+       both modes at the same corner.
+   * - timing views of both modes at each corner (Liberty)
+     - each level
+     - ``handoff-<level>``
+     - ``<level>/modes/<level>_<corner>.lib``
+     - flow/merge_mode_views.tcl joins the two views of one corner, each arc
+       under a condition on ``test_mode``. The lane's is the view that the
+       top's sign-off reads.
    * - netlist without and with supply pins
      - each level
      - ``handoff-<level>``
@@ -962,18 +980,86 @@ which ``make check-base-layers`` compares.
        same worst slack in every path group at both corners.
 
 Each timing view is written in a session of its own corner, from the
-functional constraints with their ``set_driving_cell`` lines removed, on
-propagated clocks and the level's parasitics of that corner. Its arcs therefore carry no driver of
-this block, and your chip-level constraints supply the driver. The views are
-written as the flow reads the functional constraints, with ``scan_en``
-bounded by one ``clk_dsp`` period instead of held at 0.
+constraints of its mode with their ``set_driving_cell`` lines removed, on
+propagated clocks and the level's parasitics of that corner. Its arcs
+therefore carry no driver of this block, and your chip-level constraints
+supply the driver. The functional views are written as the flow reads the
+functional constraints, with ``scan_en`` bounded by one ``clk_dsp`` period
+instead of held at 0. The ``shift`` views hold ``test_mode`` and ``scan_en``
+at 1, as the ``shift`` constraints do, so they carry the reset ports as
+inputs of their own clocks, through the test-mode bypass to every register.
+
+Views by mode and grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Time the block in each mode with a view that serves that mode. The view of
+both modes serves both, provided that your constraints hold ``test_mode``
+constant, at 0 in functional operation and at 1 in scan shift, as the
+block's own constraints do by case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``func``, base grade
+     - ``func``, fast grade
+     - ``shift``, both grades
+   * - ``<level>/modes/<level>_<corner>.lib``, both modes
+     - yes, with ``test_mode`` at 0
+     - yes, with ``test_mode`` at 0
+     - yes, with ``test_mode`` at 1
+   * - ``<level>/modes/<level>_func_<corner>.lib``
+     - yes
+     - yes
+     - no
+   * - ``<level>/modes/<level>_shift_<corner>.lib``
+     - no
+     - no
+     - yes
+   * - ``<level>/<level>_<corner>.lib``, functional
+     - yes
+     - yes
+     - no. It leaves out the reset paths through the test-mode bypass and
+       the removal check at ``rst_lane_n``.
+
+The views hold delays and library checks, not the period, so one view of a
+mode and corner serves both grades. The views are written at the fast grade
+and compared with the routed levels at both (see below).
+
+In the view of both modes, every arc of a data pin carries a ``when``
+condition, ``!test_mode`` for the functional arcs and ``test_mode`` for the
+``shift`` arcs. A timer that holds ``test_mode`` by case analysis disables
+the arcs whose condition is false, as OpenROAD's timer does, and the
+comparisons below are made that way. With ``test_mode`` left free, both sets
+of arcs apply, which is pessimistic. The arcs of the clock pins (minimum
+pulse width, minimum period and the clock tree latency) come from the
+functional view without a condition, because the timer reads them without
+it. Their pulse widths and latencies in ``shift`` agree with the functional
+ones within 1 ps. Their minimum period in ``shift`` is longer, 8.540 ns
+against 7.571 ns at the lane's ``clk_lane`` and 8.490 ns against 7.521 ns at
+the top's ``clk_dsp`` at the slow corner, but far below the 40 ns shift
+period, and the view states the functional value.
+
+The top's sign-off reads the lane's view of both modes (the ``[[macro]]``
+table of the top's sign-off configurations). On release 1.5's layout,
+sign-off's timing of the top gave the same 48 slack items as with the
+functional view, but for setup in ``shift``. Its worst case there is now
+``rst_dsp_n`` to ``u_lane0/rst_lane_n`` with +20.705 ns at the slow corner
+(+25.725 ns at the fast corner), where flat timing gives +20.704 ns
+(+25.725 ns). The functional view hid that path and gave +22.240 ns
+elsewhere. Both grades gave the same items. These figures come from
+sign-off's timing group alone (``signoff run ... --only timing``), not from a
+whole sign-off run.
 
 Note how the views carry on-chip variation. Their setup and hold arcs already
 contain the 5% derates of the block's constraints, so your timer must not
 derate them again. Their clock-to-output arcs contain none, and your timer
 applies the cell derates of your own constraints to them. Ports that the
-constraints bound only by ``set_max_delay`` (the resets and ``scan_en``)
-appear as setup arcs against their clock. The top's views leave out the
+constraints bound only by ``set_max_delay`` (the resets and ``scan_en`` in
+``func``) appear as setup arcs against their clock. In ``shift`` the reset
+ports' recovery and removal appear as setup and hold arcs against their
+clock, so your timer reports them as setup and hold at the lane's
+``rst_lane_n`` and at the top's reset ports. The top's views leave out the
 exceptions between its clocks, and the comparison below found no port whose
 paths those exceptions govern.
 
@@ -1022,10 +1108,11 @@ Views against the routed levels
 ``make handoff`` compares each level's abstract and timing views with its
 routed database (flow/handoff_compare.tcl, one session a corner, the abstract
 in the slow corner's session, on the same parasitics) and fails on any
-mismatch. The timing is read
-from the functional constraints as the views were written, so every port
-sees zero slew, and clock reconvergence credit is left out because a view
-cannot hold it. A timing view may be optimistic by at most 1 ps and
+mismatch. Every view is compared in each mode that it serves, with that
+mode's constraints as the views were written and with the arcs whose
+condition the mode meets, so the view of both modes is compared twice. Every
+port sees zero slew, and clock reconvergence credit is left out because a
+view cannot hold it. A timing view may be optimistic by at most 1 ps and
 pessimistic by at most 15 ps against the routed level. The second bound
 leaves room above the largest pessimism seen so far, 10.8 ps in the top's
 clock-to-output arcs through the lanes at the slow corner on the layout of
@@ -1054,7 +1141,7 @@ same views again with the constraints of the base grade.
        pin's own capacitance, scaled by the cell derate, against the worst
        arrival at the port
 
-The figures below come from ``make handoff`` at the fast grade and from
+The figures below for the functional views come from ``make handoff`` at the fast grade and from
 ``make check-handoff-grade CHECK_GRADE=base`` in the release run (logs under
 ``build/handoff/<level>/logs/`` and ``build/checks/base/handoff/<level>/``).
 Every comparison passed at both grades, and the two grades gave the same
@@ -1102,6 +1189,43 @@ makes timing harder.
      - within 0.01 ps
      - 0 to 1.8 ps
 
+The views of each mode and of both modes were compared on release 1.5's
+routed levels by ``make handoff-pcc_lane handoff-tridymite_pcc`` at the fast
+grade and by ``make check-handoff-mode-grade CHECK_GRADE=base``, not in a
+release run. Every comparison passed at both grades. The view of both modes
+gave exactly the figures of the view of the mode that it was compared in. In
+``shift`` the reset ports are inputs with a budget, so their arcs are
+compared too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Arcs at each corner
+     - Setup, pessimism
+     - Hold, difference
+     - Clock-to-output, pessimism
+   * - ``pcc_lane``, ``func``
+     - 1,598
+     - 0 to 4.5 ps
+     - within 0.01 ps
+     - -0.1 to 2.4 ps
+   * - ``pcc_lane``, ``shift``
+     - 1,602
+     - 0 to 4.5 ps
+     - within 0.01 ps
+     - -0.1 to 2.4 ps
+   * - ``tridymite_pcc``, ``func``
+     - 1,384
+     - 0 to 1.1 ps
+     - within 0.01 ps
+     - 0 to 10.7 ps
+   * - ``tridymite_pcc``, ``shift``
+     - 1,396
+     - 0 to 1.1 ps
+     - within 0.01 ps
+     - 0 to 10.7 ps
+
 The abstracts matched in full: 421 pins of the lane (50 west, 369 east and
 the two supply pins) with obstructions on Metal1 to TopMetal1, and 358 pins
 of the top (200 west, 29 north, 83 south, 44 east and the two supply pins)
@@ -1113,20 +1237,25 @@ comparison failing on two faults planted in copies of the top's views under
 from the west to the east edge (tests/cases/handoff_pin_side.tcl), which gave
 the side and shape mismatches of that pin. The other is the slow timing view
 given as the fast one, which gave 1,382 mismatches in 1,384 arcs in the
-release run.
+release run. ``make check-handoff-mode-case`` compares the lane's view of
+both modes with its two conditions swapped, in ``shift`` at the slow corner,
+which gave 8 mismatches, among them the missing removal arc at
+``rst_lane_n``.
 
 The following is not compared:
 
-* the arcs of ports that the constraints bound only by ``set_max_delay``
-  (``rst_lane_n`` and ``scan_en`` in the lane, ``presetn``, ``rst_dsp_n``,
-  ``rst_ref_n`` and ``scan_en`` in the top),
+* the arcs of ports that the ``func`` constraints bound only by
+  ``set_max_delay`` (``rst_lane_n`` and ``scan_en`` in the lane, ``presetn``,
+  ``rst_dsp_n``, ``rst_ref_n`` and ``scan_en`` in the top),
 * table entries away from zero slew and loads other than the constraints'
   own,
 * minimum pulse width, minimum period, the clock tree latency arcs, pin
   capacitances and the transition and capacitance limits,
 * the antenna values of the abstracts and the shapes of their obstructions,
   of which only the layers are compared,
-* the ``shift`` mode, because the timing views are of the functional mode,
+* the functional views in ``shift``, which they do not serve,
+* the minimum period of the view of both modes in ``shift``, which the view
+  states at its functional value,
 * the content of the netlists and the GDS, which are checked only for the
   level's module and supply connections. The SPEF files are the flow's, which
   ``make check-parasitics`` finds equal to sign-off's. No DRC, LVS or timing
@@ -1156,25 +1285,37 @@ within 3.1 ps at both corners and both grades, and the views were at most
 runs/excerpts/view_agreement.txt holds the comparison of every mode and
 corner.
 
+``make check-mode-views`` makes the same comparison with the lanes' view of
+both modes. On release 1.5's routed levels, at both grades and both corners,
+all 3,899 slacks of ``func`` (with the four removal points at ``rst_lane_n``
+left out, as below) and all 3,906 of ``shift``, with nothing left out, lay
+within 3.1 ps of flat timing, and the view was at most 2.2 ps optimistic.
+``make check-mode-views-case`` shows the functional view failing in
+``shift``, where it has no removal at ``rst_lane_n`` and is 3.4 ns optimistic
+in recovery there.
+
 The lane's views bound the slew at every pin at 1.5 ns, because the view
 writer times each input with every other input at its slew limit, so your
 nets into a lane's pins must stay under 1.5 ns.
 
-A functional view cannot hold two kinds of path, which the check lists with
-their flat figures and leaves out of the bound. The lane's constraints bound
+A functional view cannot hold two kinds of path, which ``make check-views``
+lists with their flat figures and leaves out of the bound. The lane's constraints bound
 ``rst_lane_n`` by ``set_max_delay`` with no hold check, so its view has no
 removal arc there (flat +0.65 ns at the fast corner). In ``shift``,
 ``test_mode`` takes ``rst_lane_n`` and the top's ``rst_dsp_n`` around the
 lane's reset synchronizers to every register, which the functional view
-leaves out. If you time the block by its views in a test mode, take those
-paths from flat timing or from the lane's own ``shift`` budgets.
+leaves out. The view of both modes holds the second kind. The first stays
+out of it too, because the lane's functional constraints cut that removal
+check, which the lane's synchronizer settles.
 
 Flat timing itself (``make check-flat-timing``) judges every path across the
 lane boundary at both corners in both modes, and ``make signoff`` runs it at
 both grades. In the release run it passed at both grades, with a worst setup
 slack of +0.146 ns (fast grade, ``func``, slow corner) and a worst hold slack
 of +0.060 ns (fast corner). runs/excerpts/flat_timing.txt gives its verdicts
-and worst paths at the fast grade.
+and worst paths at the fast grade. ``make reset-timing`` gives recovery and
+removal flat by class of reset pin (section Resets,
+runs/excerpts/reset_timing.txt).
 
 Test
 ----

@@ -7,6 +7,20 @@ set handoff $::env(FLOW_HANDOFF)
 set optimism $::env(FLOW_OPTIMISM)
 set pessimism $::env(FLOW_PESSIMISM)
 set name handoff_compare_${flow_level}_$corner
+
+# A view of one mode or of both is compared in the mode given, with that
+# mode's constraints and the arcs whose condition the mode meets. Without a
+# mode, the functional view and the abstract are compared as the flow wrote
+# them.
+set mode func
+set liberty $handoff/${flow_level}_$corner.lib
+set mode_given [info exists ::env(FLOW_MODE)]
+if {$mode_given} {
+  set mode $::env(FLOW_MODE)
+  set liberty $::env(FLOW_VIEW)
+  set name handoff_compare_${flow_level}_${mode}_$corner
+}
+set mode_condition [dict get {func !test_mode shift test_mode} $mode]
 set mismatches 0
 
 proc fail {reason} {
@@ -245,7 +259,7 @@ proc compare_abstract {path} {
   }
 }
 
-if {$corner eq "slow"} {
+if {$corner eq "slow" && !$mode_given} {
   compare_abstract $handoff/$flow_level.lef
 }
 
@@ -277,7 +291,7 @@ proc read_view {path} {
           set pin [lindex $stack end 1]
           dict set view pins $pin [dict create direction "" clock 0 rise_capacitance 0.0 fall_capacitance 0.0 arcs {}]
         }
-        timing { set arc [dict create related "" type "" early 0 tables {} templates {}] }
+        timing { set arc [dict create related "" type "" early 0 when "" tables {} templates {}] }
         rise_constraint - fall_constraint - cell_rise - cell_fall { dict set arc templates $group [lindex $stack end 1] }
       }
     } elseif {$line eq "\}"} {
@@ -298,6 +312,7 @@ proc read_view {path} {
         timing/related_pin { dict set arc related $value }
         timing/timing_type { dict set arc type $value }
         timing/sdf_cond { dict set arc early 1 }
+        timing/when { dict set arc when $value }
       }
     } elseif {[regexp {^(\w+)\s*\((.*)$} $line -> attribute values]} {
       if {[string match "*);" $line]} {
@@ -310,6 +325,25 @@ proc read_view {path} {
   }
   if {[llength $stack]} { fail "$path ends inside a group" }
   if {![dict size [dict get $view pins]]} { fail "no pins read from $path" }
+
+  # Keep the arcs of this mode: those without a condition and those whose
+  # condition the mode's test_mode meets
+  set dropped 0
+  dict for {pin data} [dict get $view pins] {
+    set kept {}
+    foreach arc [dict get $data arcs] {
+      set when [dict get $arc when]
+      if {$when eq "" || $when eq $::mode_condition} {
+        lappend kept $arc
+      } elseif {$when in {test_mode !test_mode}} {
+        incr dropped
+      } else {
+        fail "$path: pin $pin has an arc under the condition $when, which the comparison does not read"
+      }
+    }
+    dict set view pins $pin arcs $kept
+  }
+  puts "arcs of the other mode left out: $dropped"
 
   # Each output arc comes as a pair of groups, of which the one with an
   # sdf_cond holds the early times
@@ -448,18 +482,21 @@ proc worst_paths {port direction delay edge} {
   return $paths
 }
 
-# Functional constraints without set_driving_cell, with scan_en free, on
-# propagated clocks and the level's parasitics of this corner, as for the views
-set original [read_text $flow_root/constraints/${flow_level}_func.sdc]
+# The mode's constraints without set_driving_cell, with scan_en free in
+# functional mode, on propagated clocks and the level's parasitics of this
+# corner, as for the views
+set original [read_text $flow_root/constraints/${flow_level}_$mode.sdc]
 set drivers [regsub -all -line {^set_driving_cell .*$} $original {} text]
 if {!$drivers} { fail "no set_driving_cell line found to remove" }
 file mkdir $handoff/work
-set copy $handoff/work/${flow_level}_compare.sdc
+set copy $handoff/work/${flow_level}_${mode}_compare.sdc
 set file [open $copy w]
 puts $file $text
 close $file
 set ::clock_tree_built 1
-set ::flow_scan_free 1
+if {$mode eq "func"} {
+  set ::flow_scan_free 1
+}
 read_sdc $copy
 set_propagated_clock [all_clocks]
 read_spef $flow_dir/parasitics/${flow_level}_$corner.spef
@@ -477,8 +514,7 @@ foreach {- side factor} [regexp -all -line -inline {^set_timing_derate -(early|l
 }
 puts "cell derates on the view's delay arcs: $derate"
 
-set liberty $handoff/${flow_level}_$corner.lib
-puts "comparing $liberty with the routed $flow_level at the $corner corner"
+puts "comparing $liberty with the routed $flow_level at the $corner corner in $mode mode"
 set view [read_view $liberty]
 
 # Clock ports as the view marks them, which must be the level's clock sources

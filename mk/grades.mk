@@ -80,9 +80,10 @@ reset-trees:
 # simulate at the clk_dsp period, and their planted cases. Each grade runs in
 # a make of its own, which keeps going past a failure so that every verdict
 # is printed. Output goes to build/checks/GRADE/.
-GRADE_CHECKS := check-xstate check-lane-clock check-gate-xstate check-flat-timing check-views broadcast-paths gate-slack
+GRADE_CHECKS := check-xstate check-lane-clock check-gate-xstate check-flat-timing check-views check-mode-views broadcast-paths \
+  gate-slack
 GRADE_CASES := check-xstate-case check-lane-clock-case check-gate-xstate-case check-flat-timing-case check-views-case \
-  broadcast-paths-case gate-slack-case
+  check-mode-views-case broadcast-paths-case gate-slack-case
 
 .PHONY: checks-grades
 checks-grades:

@@ -32,7 +32,8 @@ ci: signoff-bench
 
 # Every level from the committed files to GDS, then the whole sign-off of
 # the lane and the top at the base grade and at the fast grade, the project's
-# own checks and measurements, the drop with the top fed at its strap ends
+# own checks and measurements, recovery and removal by reset pin class, the
+# drop with the top fed at its strap ends
 # alone, the hand-off views, every bench run on the RTL and on both levels'
 # netlists at both grades, the area goals and the outline's derivation, each
 # level's base layers against the committed
@@ -48,7 +49,8 @@ signoff: flow grade-designs
 	  signoff run signoff/tridymite_pcc.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	  signoff run signoff/pcc_lane_fast.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	  signoff run signoff/tridymite_pcc_fast.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	  $(MAKE) checks check-flat-timing check-parasitics check-views broadcast-paths gate-slack check-cases || status=1; \
+	  $(MAKE) checks check-flat-timing reset-timing check-parasitics check-views check-mode-views broadcast-paths gate-slack \
+	    check-cases || status=1; \
 	  $(MAKE) checks-grades GRADES="$(filter-out $(CHECK_GRADE),$(GRADES))" || status=1; \
 	  $(MAKE) measure check-measure-cases || status=1; \
 	  $(MAKE) ir-feed-edge || status=1; \
@@ -93,6 +95,9 @@ excerpts:
 	@mv $(EXCERPTS)/view_agreement.txt.new $(EXCERPTS)/view_agreement.txt
 	@echo "wrote $(EXCERPTS)/view_agreement.txt"
 	@$(call synthesis_excerpt,$(FLOW)/tridymite_pcc/reports/1_synth_cells.txt,$(EXCERPTS)/synthesis_top.txt)
+	@tclsh scripts/reset_timing_table.tcl -excerpt $(EXCERPTS)/reset_timing.txt \
+	  "Recovery and removal by reset pin class, flat across the hierarchy, from make reset-timing at $(EXCERPTS_RUN)" \
+	  $(RESET_TIMING)/table.txt $(RESET_TIMING_SESSIONS)
 
 # The lane at each tap count of make synth-taps, which make signoff does not run
 excerpts-taps: synth-taps

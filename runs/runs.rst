@@ -889,3 +889,17 @@ and the fix is named in the last column.
      - 25,517 lane, 21,092 top (synthesized)
      - 365,681 lane, 336,515 top (logic)
      - release_1_5.rst
+   * - top sign-off, timing group alone, lanes by their view of both modes,
+       both grades
+     - b3135c9
+     - top, both grades
+     - timing passed (8 checks, 48 slack items); worst ``shift`` setup now at
+       ``u_lane0/rst_lane_n``
+     - +1.131 (base), +0.195 (fast)
+     -
+     - +0.060
+     -
+     -
+     -
+     -
+     - mode_views.rst

@@ -25,11 +25,13 @@ name = "shift"
 sdc = ["constraints/tridymite_pcc_shift.sdc"]
 vars = { PCC_GRADE = "base" }
 
+# The lane's view of both modes, whose arcs carry a condition on test_mode,
+# which each mode holds by case analysis (make mode-views-pcc_lane)
 [[macro]]
 name = "pcc_lane"
 lef = "build/flow/pcc_lane/abstract/pcc_lane.lef"
 gds = "build/flow/pcc_lane/6_final.gds"
-lib = { slow = "build/flow/pcc_lane/abstract/pcc_lane_slow.lib", typical = "build/flow/pcc_lane/abstract/pcc_lane_typ.lib", fast = "build/flow/pcc_lane/abstract/pcc_lane_fast.lib" }
+lib = { slow = "build/flow/pcc_lane/modes/pcc_lane_slow.lib", typical = "build/flow/pcc_lane/modes/pcc_lane_typ.lib", fast = "build/flow/pcc_lane/modes/pcc_lane_fast.lib" }
 report = "build/signoff/pcc_lane/report.json"
 
 # Release 1.2 power recovery: the whole block on the workload run at the typical corner
