@@ -127,6 +127,27 @@ again in its own ``clk_lane`` domain. When ``test_mode`` is 1, every reset
 that passes through logic is replaced by its reset port after that logic
 (``rst_lane_n`` is ``rst_dsp_n``).
 
+With ``test_mode`` at 1 and ``scan_en`` at 0 (capture), ``rst_dsp_n`` reaches
+every flip-flop of the ``clk_dsp`` domain and of every lane without passing a
+synchronizer, and each flip-flop with a reset is cleared asynchronously. A
+``rst_dsp_n`` pulse in test mode therefore needs no rising edge of
+``clk_dsp`` while it is low. It must be low for at least 4.2 ns, the longest
+minimum pulse width of a reset pin in the kit's slow library (4.14 ns at the
+largest input slew that the library allows), rounded up, and it must rise
+clear of every rising edge of ``clk_dsp`` by the flip-flops' recovery and
+removal times. Registers without a reset keep their values through a pulse
+that holds no edge. Each of them is loaded again before an output uses it,
+so the outputs after such a pulse are those after a longer one.
+
+Every lane leaves a test-mode reset together with the top, in the cycle in
+which ``rst_dsp_n`` rises, which is frame 0, phase 0 (section Frame timing).
+The lane's first clock edge out of reset is the edge that begins phase 1 of
+frame 0. As after a release in functional mode, the lane takes its first
+``frame_start`` at the edge that begins frame 1, and its first ``out_valid``
+comes in phase 4 of the frame in which its first valid sample is output
+(section Outputs), once the loop has seeded and the delay line has
+refilled.
+
 What each reset does alone is given under `Resets alone`_.
 
 Register clock gating (release 1.2)
@@ -188,7 +209,9 @@ counter reads 0 during it.
 
 When ``test_mode`` is 1 the release of ``rst_dsp_n`` bypasses the
 synchronizer. If ``rst_dsp_n`` is low at the rising edge E0 and high at the
-next one, the cycle that begins at E0 is frame 0, phase 0.
+next one, the cycle that begins at E0 is frame 0, phase 0. A pulse that
+falls and rises between two edges likewise makes the cycle in which it rises
+frame 0, phase 0.
 
 ``frame_start`` is high in phase 11 of every frame, so that a lane register
 sees it at the edge that begins phase 0. A lane numbers its own phases from

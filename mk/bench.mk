@@ -29,7 +29,7 @@ BENCH_MODELS := \
   $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-BENCH_GOALS := bench bench-all bench-all-case bench-build bench-run bench-sim bench-clean
+BENCH_GOALS := bench bench-all bench-all-case bench-build bench-run bench-sim bench-clean bench-cases
 
 .PHONY: $(BENCH_GOALS)
 
@@ -173,6 +173,59 @@ bench-all-case:
 	fi; \
 	test $$failed -eq 0; \
 	echo "PASS bench_all_case the runs failed the stuck out_valid in both netlist designs and the missing netlist"
+
+# Planted faults of the runs' lane reset, test-mode reset and wrap cases. Each
+# is a sed script in tests/cases on a copy of one RTL file, and its run must
+# fail with the line given.
+BENCH_FAULTS := lane_open_late read_in_flight_kept lane_ack_late test_release_late unsigned_stamps
+BENCH_FAULT_CASES := $(BENCH)/cases
+
+BENCH_FAULT_FILE_lane_open_late := pcc_lane_control
+BENCH_FAULT_RUN_lane_open_late := reset_lane
+BENCH_FAULT_LINE_lane_open_late := ^ERROR .*APB rd_err 0x11c .*slverr 0, expected
+
+BENCH_FAULT_FILE_read_in_flight_kept := pcc_regs_dsp
+BENCH_FAULT_RUN_read_in_flight_kept := reset_lane
+BENCH_FAULT_LINE_read_in_flight_kept := ^ERROR .*APB rd_err 0x1dc
+
+BENCH_FAULT_FILE_lane_ack_late := pcc_snapshot
+BENCH_FAULT_RUN_lane_ack_late := reset_lane
+BENCH_FAULT_LINE_lane_ack_late := ^ERROR .*APB rd 0x19c .*slverr 1, expected
+
+BENCH_FAULT_FILE_test_release_late := pcc_reset_sync
+BENCH_FAULT_RUN_test_release_late := reset_dsp
+BENCH_FAULT_LINE_test_release_late := ^ERROR .*lane 0: first out_valid after the release at frame 1131 in frame 1139 phase 5
+
+BENCH_FAULT_FILE_unsigned_stamps := pcc_clock_reset
+BENCH_FAULT_RUN_unsigned_stamps := stamps
+BENCH_FAULT_LINE_unsigned_stamps := ^APB .* rd 0x034: 0x0000000e
+
+bench-cases: $(foreach fault,$(BENCH_FAULTS),$(BENCH_FAULT_CASES)/$(fault).verdict)
+	@cat $^
+	@echo "PASS bench_cases the runs failed all $(words $(BENCH_FAULTS)) planted faults"
+
+# One planted fault: copy the RTL, plant the fault, build the bench on it and
+# see its run fail on the line given
+$(BENCH_FAULT_CASES)/%.verdict: FORCE
+	@rm -rf $(BENCH_FAULT_CASES)/$* $@
+	@mkdir -p $(BENCH_FAULT_CASES)/$*/rtl
+	@cp $(BENCH_RTL) $(BENCH_FAULT_CASES)/$*/rtl/
+	@sed -f tests/cases/bench_$*.sed rtl/$(BENCH_FAULT_FILE_$*).sv > $(BENCH_FAULT_CASES)/$*/rtl/$(BENCH_FAULT_FILE_$*).sv
+	@if cmp -s rtl/$(BENCH_FAULT_FILE_$*).sv $(BENCH_FAULT_CASES)/$*/rtl/$(BENCH_FAULT_FILE_$*).sv; then \
+	  echo "FAIL bench_case_$* the fault was never planted"; exit 1; fi
+	@echo "bench_case_$*: rtl/$(BENCH_FAULT_FILE_$*).sv with tests/cases/bench_$*.sed, run $(BENCH_FAULT_RUN_$*)"
+	@$(MAKE) --no-print-directory bench-build BENCH=$(BENCH_FAULT_CASES)/$* \
+	  BENCH_RTL="$(addprefix $(BENCH_FAULT_CASES)/$*/rtl/,$(notdir $(BENCH_RTL)))"
+	@log=$(BENCH_FAULT_CASES)/$*/logs/$(BENCH_FAULT_RUN_$*).log; \
+	if $(MAKE) --no-print-directory bench-run BENCH=$(BENCH_FAULT_CASES)/$* TEST=$(BENCH_FAULT_RUN_$*) \
+	  BENCH_RTL="$(addprefix $(BENCH_FAULT_CASES)/$*/rtl/,$(notdir $(BENCH_RTL)))" > $(BENCH_FAULT_CASES)/$*/run.out 2>&1; then \
+	  cat $(BENCH_FAULT_CASES)/$*/run.out; echo "FAIL bench_case_$* the run passed the planted fault"; exit 1; \
+	fi; \
+	grep -m 6 '^ERROR\|^MISMATCH' $$log | sed 's/^/  /'; \
+	if ! grep -q '$(BENCH_FAULT_LINE_$*)' $$log; then \
+	  echo "FAIL bench_case_$* the run failed, but not on its new check, log $$log"; exit 1; \
+	fi; \
+	echo "PASS bench_case_$* $(BENCH_FAULT_RUN_$*) failed the planted fault on its new check" | tee $@
 
 # File list of the bench, rewritten only when the list changes. The bench
 # depends on it and not on the design description, so that an edit of the

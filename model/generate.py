@@ -210,7 +210,14 @@ still pending.
     return run, {"delay_frame": 100}
 
 
-def reset_dsp(taps, frames=1100):
+# Shortest rst_dsp_n pulse in test mode (specification, section Clocks, resets
+# and modes), and the frames of the pulses that follow the earlier checks
+TEST_RESET_NS = 4.2
+TEST_RESET_FIRST = 1100
+TEST_RESET_SPAN = 150
+
+
+def reset_dsp(taps, frames=TEST_RESET_FIRST + 2 * TEST_RESET_SPAN + 40):
     run = Run("reset_dsp", frames, taps=taps, description="""
 rst_dsp_n alone in mid-traffic. A read that needs the clk_dsp side is waiting
 when the reset is asserted and must end with PSLVERR, and so must one issued
@@ -220,7 +227,12 @@ and every lane is bit-exact again. Later rst_dsp_n is pulsed again with
 test_mode 1 from a frame before the assertion to a frame after the release.
 The reset then reaches every flop straight from the port, so the lanes lose
 their coefficients as before, and the frame grid starts two cycles earlier,
-in the cycle in which rst_dsp_n rises.
+in the cycle in which rst_dsp_n rises. Two more test-mode pulses follow, each
+4.2 ns long, the shortest allowed: one that falls and rises between two
+clk_dsp edges, while every lane gives valid outputs, and one across an edge.
+Each starts the frame grid in the cycle in which rst_dsp_n rises, and each
+lane's first out_valid after it must come in phase 4 of the frame that the
+model gives.
 """)
     start(run)
     read_seed(run, 130)
@@ -251,6 +263,20 @@ in the cycle in which rst_dsp_n rises.
     # The same reset in test mode
     test_grid = run.reset_dsp(new_grid + 250, 1500.0, test_mode=True)
     read_seed(run, test_grid + 60)
+    run.read(run.time(TEST_RESET_FIRST - 30), "LOOP_STATUS", mask=0x1F)
+
+    # Shortest test-mode pulses, after the checks above. The lanes get samples
+    # again from the first frame after them, so that lane 0 holds valid
+    # samples in its pipeline when the first pulse falls.
+    for lane in range(LANES):
+        run.inputs(lane, TEST_RESET_FIRST - 39, TEST_RESET_FIRST - 1, present=False)
+    grid = test_grid
+    for fall_ns in (1.5, -2.0):
+        pulse = grid + TEST_RESET_SPAN - 20 if grid != test_grid else TEST_RESET_FIRST + 30
+        grid = run.test_reset_pulse(pulse, fall_ns, TEST_RESET_NS)
+        for lane in range(LANES):
+            run.first_valid(lane, grid)
+        read_seed(run, grid + 60)
     run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1F)
     return run, {"delay_frame": 100}
 
@@ -319,7 +345,85 @@ still use the old MU, which the lane took at the frame start.
     return run, {"delay_frame": 100}
 
 
-def reset_lane(taps, frames=1000, saturate=True, observer=None):
+# Lane accesses around a lane reset at frame F, after the earlier checks of
+# reset_lane: lane, register, frames before F and phase of the cycle in which
+# the access executes. The last two are the reads on either side of the
+# phase 7/8 boundary of frame F - 2.
+LANE_CASES_FIRST = 1000
+LANE_CASES = ((0, "SNAP_DATA", 1, 10), (1, "SNAP_DATA", 1, 11), (2, "SNAP_CTRL", 1, 10),
+              (3, "SNAP_CTRL", 1, 11), (0, "LANE_STATE", 1, 10), (1, "LANE_STATE", 1, 11),
+              (2, "SNAP_DATA", 2, 7), (3, "SNAP_DATA", 2, 8))
+LANE_CASE_FRAMES = 40
+LANE_CASES_READ_WORD = 5
+
+
+def access_in_phase(run, frame, phase):
+    """A request time whose access executes in a phase of a frame, or None."""
+    last = run.time(frame + 1)
+    edge = pclk_edge_between(run.time(frame - 1), last)
+    while edge is not None and edge <= last:
+        at = edge - 0.25
+        edge += PCLK_NS
+        try:
+            cycle = run.execute_cycle(at)
+        except ScenarioError:
+            continue
+        if run.frame_of_cycle(cycle) == (frame, phase):
+            return at
+    return None
+
+
+def reset_meets_access(run, first, before, phase):
+    """The first lane reset frame F from a given one for which an access can execute
+    in a phase of frame F - before, with the access's request time."""
+    for frame in range(first, first + SEARCH_FRAMES):
+        at = access_in_phase(run, frame - before, phase)
+        if at is not None:
+            return frame, at
+    raise ScenarioError(f"{run.name}: no frame from {first} to {first + SEARCH_FRAMES - 1} takes an "
+                        f"access in phase {phase} of the frame {before} before a lane reset")
+
+
+def lane_reset_cases(run):
+    """Each access of LANE_CASES against its own lane reset, after an rst_dsp_n
+    that starts the model afresh and snapshots that give the reads a word."""
+    for lane in range(LANES):
+        run.inputs(lane, LANE_CASES_FIRST - 39, LANE_CASES_FIRST + 40, present=False)
+    grid = run.reset_dsp(LANE_CASES_FIRST + 5, 1500.0)
+    run.event(run.grids[-1].release_ns + 500.0, "maxwait 64")
+    for lane in range(LANES):
+        run.inputs(lane, grid + 146, grid + 165, present=False)
+    for lane in range(LANES):
+        run.write(run.time(grid + 150 + 4 * lane, 6), "SNAP_CTRL", 1, lane, group=f"arm{lane}",
+                  critical=True)
+    for lane in {lane for lane, name, before, phase in LANE_CASES if name == "SNAP_DATA" and phase < 8}:
+        run.write(run.time(grid + 190 + 4 * lane), "SNAP_ADDR", LANE_CASES_READ_WORD, lane,
+                  group=f"snap_addr{lane}")
+    first = grid + 220
+    for lane, name, before, phase in LANE_CASES:
+        frame, at = reset_meets_access(run, first, before, phase)
+        run.command(run.time(frame - 20), lane, COMMAND_RESET, frame)
+        where = f"phase {phase} of frame {frame - before}, lane {lane} reset at frame {frame}"
+        if name == "LANE_STATE":
+            run.comment(at, f"LANE_STATE reads 3 in {where}")
+            run.read(at, "LANE_STATE", lane, mask=0x3, critical=True, exact=True)
+        elif name == "SNAP_CTRL":
+            run.comment(at, f"arm with PSLVERR that starts no capture, in {where}")
+            run.write_error(at, address("SNAP_CTRL", lane), 1, lane=lane, critical=True)
+            run.read(run.time(frame + 10), "LANE_STATE", lane, mask=0xF)
+        elif before == 1 or phase >= 8:
+            run.comment(at, f"SNAP_DATA read with PSLVERR, executed in {where}")
+            run.read_error(at, address("SNAP_DATA", lane), lane=lane, critical=True)
+        else:
+            run.comment(at, f"SNAP_DATA read answered, executed in {where}")
+            run.read(at, "SNAP_DATA", lane, critical=True)
+        first = frame + LANE_CASE_FRAMES
+    return first
+
+
+def reset_lane(taps, frames=None, saturate=True, observer=None):
+    if frames is None:
+        frames = LANE_CASES_FIRST + 340 + LANE_CASE_FRAMES * len(LANE_CASES) if saturate else 1000
     run = Run("reset_lane", frames, taps=taps, observer=observer, description="""
 The reset command of each lane in mid-traffic, with a sample presented in the
 first frame after the reset frame. A SNAP_DATA read that reaches the lane in
@@ -328,7 +432,13 @@ line refills and the lane is bit-exact again. Lane 2 is also reset while it
 is stopped, and stays stopped until its restart. Last, every carrier's
 reference turns into a tone near full scale, so that the resampler and the
 rotator saturate in both signs, and then every lane receives large impulses,
-so that the residual saturates in both signs on I and Q.
+so that the residual saturates in both signs on I and Q. After an rst_dsp_n
+that starts the lanes afresh and a snapshot of each lane, eight more lane
+resets each meet one access: SNAP_DATA reads, SNAP_CTRL arms and LANE_STATE
+reads that execute in phases 10 and 11 of the frame before the reset frame,
+which end with PSLVERR and data 0 or read 3, and SNAP_DATA reads that execute
+in phases 7 and 8 two frames before it, of which the first is answered and
+the second ends with PSLVERR at the end of phase 0 of the next frame.
 """)
     start(run)
     read_seed(run, 130)
@@ -353,6 +463,11 @@ so that the residual saturates in both signs on I and Q.
     for frame in range(870, 950, 4):
         for lane in range(LANES):
             run.impulse(lane, frame + lane)
+
+    # Accesses in the whole frame before a lane reset
+    last = lane_reset_cases(run)
+    if last + 20 > frames:
+        raise ScenarioError(f"reset_lane needs {last + 20} frames")
     return run, {"delay_frame": 100}
 
 
@@ -528,7 +643,69 @@ def count_load(run, first, last):
     raise ScenarioError(f"{run.name}: no frame from {first} to {last} takes a FRAME_COUNT write exactly")
 
 
-def stamps(taps, frames=1300):
+# Frame counter wrap after the earlier checks of stamps: the counter is
+# loaded WRAP_LEAD frames before it wraps to 0
+WRAP_FIRST = 1300
+WRAP_LEAD = 96
+
+
+def exact_command(run, frame, lane, command, stamp, note):
+    """A command whose LANE_CMD write the model takes in a known frame, with its stamp
+    written ten frames earlier; a lead of 0 or less acts in the frame after it."""
+    at = exact_time(run, frame)
+    if at is None:
+        raise ScenarioError(f"{run.name}: frame {frame} takes no command exactly")
+    run.comment(run.time(frame - 10), note)
+    run.write(run.time(frame - 10), "LANE_STAMP", stamp, lane)
+    run.write(at, "LANE_CMD", command, lane, critical=True)
+
+
+def wrap_cases(run):
+    """Stamps near the wrap of the frame counter, after an rst_dsp_n that starts the
+    model afresh, in lanes that get samples throughout."""
+    for lane in range(LANES):
+        run.inputs(lane, WRAP_FIRST - 39, WRAP_FIRST + 40, present=False)
+    grid = run.reset_dsp(WRAP_FIRST + 5, 1500.0)
+    run.event(run.grids[-1].release_ns + 500.0, "maxwait 64")
+    read_seed(run, grid + 60)
+    # Take the load whose last count before the wrap can take a command exactly
+    value = (1 << 32) - WRAP_LEAD
+    for first in range(grid + 100, grid + 100 + SEARCH_FRAMES):
+        load_time, load_frame = count_load(run, first, first + SEARCH_FRAMES)
+        wrap = load_frame + WRAP_LEAD
+        if exact_time(run, wrap - 1) is not None:
+            break
+    else:
+        raise ScenarioError(f"{run.name}: no FRAME_COUNT load leaves the last count before the wrap "
+                            "exact for a command")
+    run.comment(load_time, f"FRAME_COUNT loads {value:08x} at frame {load_frame}, so it wraps to 0 "
+                           f"at frame {wrap}")
+    run.write(load_time, "FRAME_COUNT", value, critical=True)
+    run.read(run.time(load_frame + 10), "FRAME_COUNT", mask=0xFFFF_FF00)
+    run.read(run.time(load_frame + 16), "LATE_STATUS")
+
+    # Stamp just past zero, across the wrap
+    run.command(run.time(wrap - 70), 1, COMMAND_STOP, wrap + 2,
+                note=f"lane 1: stop at count 00000002 (frame {wrap + 2}), written at count "
+                     f"{run.count(wrap - 70):08x}")
+
+    # Stamp equal to the frame count, one frame past it, and passed across the wrap
+    equal = exact_frame(run, wrap - 40)
+    passed = exact_frame(run, wrap + 12)
+    for lane, frame, stamp in ((2, equal, run.count(equal)), (3, wrap - 1, run.count(wrap)),
+                               (0, passed, run.count(wrap - 1))):
+        exact_command(run, frame, lane, COMMAND_STOP, stamp,
+                      f"lane {lane}: stop with stamp {stamp:08x}, taken in frame {frame} at count "
+                      f"{run.count(frame):08x}")
+    run.read(run.time(wrap + 24), "LATE_STATUS")
+    run.read(run.time(wrap + 28), "LANE_CMD", 1)
+    run.read(run.time(wrap + 32), "FRAME_COUNT", mask=0xFFFF_FF00)
+    for index, lane in enumerate((1, 2, 3, 0)):
+        run.command(run.time(wrap + 40 + 6 * index), lane, COMMAND_RESTART, wrap + 70 + 6 * index)
+    return wrap + 100
+
+
+def stamps(taps, frames=WRAP_FIRST + 380):
     run = Run("stamps", frames, taps=taps, description="""
 Frame stamps. A stop written after its stamp has passed acts in the next
 schedulable frame and sets LATE_STATUS (lane 0 has no samples around it, so
@@ -538,7 +715,13 @@ to the clk_dsp side and ends with PSLVERR. After FRAME_COUNT is loaded 256
 frames before the wrap, a stop before the wrap, a restart issued before the
 wrap with a stamp after it, and a replaced command act at their stamps. Last,
 a stop that is pending when FRAME_COUNT is loaded again, stamped for the
-frame after the load, acts in that frame and is not late.
+frame after the load, acts in that frame and is not late. After an rst_dsp_n
+that starts the model afresh, FRAME_COUNT is loaded 96 frames before the
+wrap. Lane 1 stops at a stamp just past zero, written before the wrap. Three
+stops are taken in known frames: lane 2's with a stamp equal to the frame
+count, which is late, lane 3's one frame past it, at the last count before
+the wrap, which acts at count 0 and is not late, and lane 0's with the last
+count before the wrap as its stamp, taken after the wrap, which is late.
 """)
     start(run)
     read_seed(run, 130)
@@ -605,7 +788,12 @@ frame after the load, acts in that frame and is not late.
     run.read(run.time(load_frame + 10), "FRAME_COUNT", mask=0xFFFF_FF00)
     run.command(run.time(load_frame + 20), 0, COMMAND_RESTART, load_frame + 40)
     run.read(run.time(load_frame + 60), "LATE_STATUS")
-    run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1F)
+    run.read(run.time(WRAP_FIRST - 30), "LOOP_STATUS", mask=0x1F)
+
+    # Stamps across the wrap of the frame counter
+    last = wrap_cases(run)
+    if last + 20 > frames:
+        raise ScenarioError(f"stamps needs {last + 20} frames")
     return run, {"delay_frame": 100}
 
 

@@ -151,6 +151,7 @@ class Run:
         self.checked_groups = []
         self.executed_accesses = []
         self.expected_falls = []
+        self.first_valid_checks = []
 
     # Timeline
 
@@ -285,6 +286,41 @@ class Run:
         self.comment(release, f"frames {new_frame - 2} and {new_frame - 1} are cut by the new grid "
                               "and not checked")
         return new_frame
+
+    def test_reset_pulse(self, frame, fall_ns, width_ns):
+        """Pulse rst_dsp_n with test_mode 1, falling fall_ns after the clk_dsp edge that
+        begins a frame (negative for before it); returns the new grid's first frame.
+        Frame 0 of the new grid is the cycle in which rst_dsp_n rises."""
+        start = self.time(frame) + fall_ns
+        release = start + width_ns
+        edge = self.first_edge_after(release)
+        margin = min(release - (edge - 0.5) * PERIOD_NS, (edge + 0.5) * PERIOD_NS - release,
+                     start - (self.first_edge_after(start) - 0.5) * PERIOD_NS,
+                     (self.first_edge_after(start) + 0.5) * PERIOD_NS - start)
+        if margin < EXACT_MARGIN_NS:
+            raise ScenarioError(f"{self.name}: the test-mode pulse at {start:.3f} ns lies "
+                                f"{margin:.2f} ns from a clk_dsp edge")
+        if (edge - 1 - self.grids[0].cycle) % FRAME_CYCLES:
+            raise ScenarioError(f"{self.name}: the test-mode pulse at {start:.3f} ns moves the "
+                                "frame grid against clk_ref")
+        if self.apb_free_ns >= start - FRAME_CYCLES * PERIOD_NS:
+            raise ScenarioError(f"{self.name}: an access may still run when test mode begins")
+        self.comment(start, f"rst_dsp_n pulse of {width_ns} ns in test mode, "
+                            f"{'no' if edge == self.first_edge_after(start) else 'one'} "
+                            "clk_dsp edge while low")
+        self.event(start - FRAME_CYCLES * PERIOD_NS, "test_mode 1")
+        self.test_mode_spans.append((start - FRAME_CYCLES * PERIOD_NS,
+                                     release + FRAME_CYCLES * PERIOD_NS))
+        self.event(start, "rst_dsp 0")
+        self.dsp_resets.append((start, release))
+        new_frame = self.release_dsp(release, test_mode=True)
+        self.event(release + FRAME_CYCLES * PERIOD_NS, "test_mode 0")
+        self.reset_regions.append((self.frame_at(start)[0], new_frame))
+        return new_frame
+
+    def first_valid(self, lane, grid_frame):
+        """Check the frame of a lane's first out_valid from a grid's first frame on."""
+        self.first_valid_checks.append((lane, grid_frame))
 
     def reset_ref(self, start_ns, release_ns):
         self.event(start_ns, "rst_ref 0")
@@ -430,6 +466,13 @@ class Run:
             frame, phase = self.frame_of_cycle(cycle)
             if phase >= POSITION_NEXT_PHASE:
                 frame += 1
+            read = Read(time_ns, addr, mask, frame, frame, cycle=cycle)
+        elif exact and name == "LANE_STATE":
+            if not critical:
+                raise ScenarioError(f"{self.name}: exact read at {time_ns:.1f} ns may wait for an "
+                                    "earlier access")
+            cycle = self.execute_cycle(time_ns)
+            frame, _ = self.frame_of_cycle(cycle)
             read = Read(time_ns, addr, mask, frame, frame, cycle=cycle)
         elif exact:
             if name != "LOOP_STATUS" or mask & ~0x30 or not critical:
@@ -806,6 +849,11 @@ class Run:
         self.expected = expected
         self.model = model
         self.stops = self.stop_intervals(run_flags)
+        for lane, grid_frame in self.first_valid_checks:
+            first = next((frame for frame in range(grid_frame, self.frames) if expected[frame][lane]), None)
+            if first is None:
+                raise ScenarioError(f"{self.name}: lane {lane} gives no output after frame {grid_frame}")
+            self.event(self.time(grid_frame), f"first_valid {lane} {grid_frame} {first}")
         if self.before_write is not None:
             self.before_write(self)
         if write:

@@ -571,10 +571,18 @@ def guard_reset_search(bad):
         generate.RESET_READ_PHASES = phases
 
 
+def guard_test_pulse(bad):
+    """A test-mode rst_dsp_n pulse that rises within 1 ns of a clk_dsp edge stops the
+    generator, since the recovery and removal of the flops decide its frame 0."""
+    run = short_run("guard_test_pulse", 400)
+    width = PERIOD_NS - 1.5 - 0.5 if bad else generate.TEST_RESET_NS
+    run.test_reset_pulse(300, 1.5, width)
+
+
 GUARDS = ((guard_window, ModelError), (guard_exact_setting, ScenarioError),
           (guard_test_mode, ScenarioError), (guard_exact_access, ScenarioError),
           (guard_fall_cycle, ScenarioError), (guard_transition_edge, ScenarioError),
-          (guard_reset_search, ScenarioError))
+          (guard_reset_search, ScenarioError), (guard_test_pulse, ScenarioError))
 
 
 TESTS = (

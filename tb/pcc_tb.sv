@@ -158,6 +158,10 @@ module pcc_tb;
   int      refill_drift[$];
   bit      drift_given = 1'b0;
   int      drift_expected = 0;
+  int      first_lane[$];
+  longint  first_grid[$];
+  longint  first_frame[$];
+  bit      first_done[$];
   byte unsigned frame_flags[];
 
   // APB accesses in the order of events.txt
@@ -605,6 +609,18 @@ module pcc_tb;
         drift_given = 1'b1;
         drift_expected = int'(value[0]);
 
+      end else if (action == "first_valid") begin
+        if (arguments != 3 || !parse_decimal(words[2], number[0]) || !parse_decimal(words[3], number[1])
+            || !parse_decimal(words[4], number[2]) || number[0] >= longint'(LANES) || number[2] < number[1]
+            || number[2] >= MAX_FRAMES) begin
+          $fclose(fd);
+          return events_error(path, line_number, "expected first_valid K GRID_G G");
+        end
+        first_lane.push_back(int'(number[0]));
+        first_grid.push_back(number[1]);
+        first_frame.push_back(number[2]);
+        first_done.push_back(1'b0);
+
       end else if (action == "mark") begin
         if (arguments != 1) begin
           $fclose(fd);
@@ -883,9 +899,30 @@ module pcc_tb;
       end
       if (got[24] === 1'b1) begin
         record_pulse(lane);
+        check_first_valid(lane);
       end
       if (latency_run && lane < 2 && current_phase == OUTPUT_PHASE) begin
         compare_nostep(lane, got);
+      end
+    end
+  endfunction
+
+  // First out_valid of a lane after the release that starts a grid
+  function automatic void check_first_valid(int lane);
+    foreach (first_lane[i]) begin
+      if (first_lane[i] != lane || first_done[i] || grid_frame[current_grid] != first_grid[i]) begin
+        continue;
+      end
+      first_done[i] = 1'b1;
+      // Print past the error limit, since earlier faults of the same release can fill it
+      if (current_frame != first_frame[i] || current_phase != OUTPUT_PHASE) begin
+        error_count++;
+        other_errors++;
+        $display("ERROR %0.3f ns: lane %0d: first out_valid after the release at frame %0d in frame %0d phase %0d, expected frame %0d phase %0d",
+                 $realtime, lane, first_grid[i], current_frame, current_phase, first_frame[i], OUTPUT_PHASE);
+      end else begin
+        $display("FIRST lane %0d: first out_valid after the release at frame %0d in frame %0d phase %0d, as expected",
+                 lane, first_grid[i], current_frame, current_phase);
       end
     end
   endfunction
@@ -1368,6 +1405,14 @@ module pcc_tb;
       if (latency_run) begin
         latency_figure();
         drift_figures();
+      end
+    end
+    foreach (first_lane[i]) begin
+      if (!first_done[i]) begin
+        error_count++;
+        other_errors++;
+        $display("ERROR %0.3f ns: lane %0d: no out_valid after the release at frame %0d, expected one in frame %0d",
+                 $realtime, first_lane[i], first_grid[i], first_frame[i]);
       end
     end
     compared = outputs_compared[0] + outputs_compared[1] + outputs_compared[2] + outputs_compared[3];

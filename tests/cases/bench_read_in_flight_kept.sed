@@ -1,0 +1,1 @@
+s/^        finish        = snap_ack\[lane_q\] || lane_in_reset\[lane_q\];/        finish        = snap_ack[lane_q];/
