@@ -317,12 +317,18 @@ read data 0. A write to a read-only register ends with PSLVERR.
      - ``LOOP_POSITION``
      - RO
      - 0
-     - ``P`` of the current frame or, from phase 7, of the next one
+     - ``P`` of the current frame or, from phase 7, of the next one. In
+       the frame before a seed frame the seed is read from phase 9, and in
+       phases 7 and 8 the value before it. While the loop is stopped the
+       last ``P`` is held.
    * - 0x030
      - ``LOOP_PHASE``
      - RO
      - 0
-     - ``PH``, taken like ``LOOP_POSITION``
+     - ``PH`` of the current frame or, from phase 5, of the next one. In
+       the frame before a seed frame the seed is read from phase 9, and in
+       phases 5 to 8 the value before it. While the loop is stopped the
+       last ``PH`` is held.
    * - 0x034
      - ``LATE_STATUS``
      - RO, W1C
