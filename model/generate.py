@@ -42,7 +42,7 @@ def lane_config(mu=STEP_SHIFT, main_tap=MAIN_TAP):
 
 
 def start(run, lag=0x0008_0000, gain_t=GAIN_T, gain_p=GAIN_P, freq=DOPPLER, reference=40,
-          inputs=45, drift=0, lane_configs=None, delays=(ECHO_DELAY,) * LANES):
+          inputs=45, drift=0, lane_configs=None, delays=(ECHO_DELAY,) * LANES, last_input=None):
     """Reset release, settings, reference and lane traffic common to the runs."""
     run.release_resets()
     run.echo_lag = lag
@@ -55,7 +55,7 @@ def start(run, lag=0x0008_0000, gain_t=GAIN_T, gain_p=GAIN_P, freq=DOPPLER, refe
     run.settings(300.0, values)
     run.reference(reference)
     for lane in range(LANES):
-        run.inputs(lane, inputs, run.frames - 40)
+        run.inputs(lane, inputs, run.frames - 40 if last_input is None else last_input)
         magnitude, angle = ECHOES[lane]
         run.echo(lane, magnitude, angle, delays[lane], freq)
 
@@ -552,7 +552,114 @@ check keeps failing.
     return run, {"delay_frame": 100}
 
 
-def apb(taps, frames=1610):
+# Lane commands and frame number loads timed to the cycle (apb, after its
+# other checks). The bridge executes LANE_CMD and FRAME_COUNT writes only in
+# phases 0 to 7, so a stop stamped for frame j + 1 acts there when its write
+# executes by phase 7 of frame j - 1, and is late by a frame from phase 8 on.
+COMMAND_PHASE_FRAMES = 1390
+COMMAND_PHASE_LANES = (0, 2)
+COMMAND_WRITE_PHASES = range(6, 12)
+COUNT_WRITE_PHASES = (7, 8, 9)
+
+COMMAND_PHASE_DESCRIPTION = """
+After rst_dsp_n, stops of lanes 0 and 2 stamped for frame j + 1 whose
+LANE_CMD write executes in each phase 6 to 11 of frame j - 1: the stop acts at
+j + 1 from phases 6 and 7 and at j + 2 with its LATE_STATUS bit from phases
+8 to 11. Then FRAME_COUNT loads of V that execute in phases 7, 8 and 9 while
+stops stamped V + 1 are pending on both lanes, which act at V + 1 and are
+not late. LATE_STATUS, LANE_STATE, LANE_CMD, LANE_STAMP, LANE_DISCARD and
+FRAME_COUNT are read back after each.
+"""
+
+
+def phase_time(run, first, phase):
+    """The first request time from a frame on whose access executes in a given
+    phase, with the frame in which it executes, for an access that waits for no
+    other."""
+    last = run.time(first + SEARCH_FRAMES)
+    edge = pclk_edge_between(max(run.time(first), run.apb_free_ns), last)
+    while edge is not None and edge <= last:
+        at = edge - 0.25
+        edge += PCLK_NS
+        try:
+            frame, executed = run.frame_of_cycle(run.execute_cycle(at))
+        except ScenarioError:
+            continue
+        if executed == phase:
+            return at, frame
+    raise ScenarioError(f"{run.name}: no access from frame {first} to {first + SEARCH_FRAMES - 1} "
+                        f"executes in phase {phase}")
+
+
+def command_phases(run, first):
+    new_grid = run.reset_dsp(first, 1500.0)
+    run.event(run.grids[-1].release_ns + 500.0, "maxwait 64")
+    run.mark(run.time(new_grid), "command_phases")
+    for lane in range(LANES):
+        run.inputs(lane, new_grid + 5, run.frames - 40)
+    read_seed(run, new_grid + 30)
+    frame = new_grid + 40
+
+    # Stops whose LANE_CMD write executes in each phase of the frame before last
+    for lane in COMMAND_PHASE_LANES:
+        for phase in COMMAND_WRITE_PHASES:
+            at, before = phase_time(run, frame + 10, phase)
+            target = before + 2
+            stamp = run.count(target)
+            stop = target if phase < scenario.COMMAND_PHASES else target + 1
+            run.comment(run.time(frame), f"lane {lane}: stop stamped {stamp:08x} (frame {target}), "
+                                         f"written in phase {phase} of frame {before}, acts at frame {stop}")
+            run.write(run.time(frame), "LANE_STAMP", stamp, lane)
+            run.write(at, "LANE_CMD", COMMAND_STOP, lane, group=f"stop{lane}_phase{phase}", critical=True,
+                      exact=True)
+            late_bit = 1 << lane if stop != target else 0
+            run.read(run.time(stop + 6), "LATE_STATUS")
+            run.read(run.time(stop + 10), "LANE_STATE", lane, mask=0x3)
+            run.read(run.time(stop + 14), "LANE_CMD", lane)
+            run.read(run.time(stop + 18), "LANE_STAMP", lane)
+            if late_bit:
+                run.write(run.time(stop + 22), "LATE_STATUS", late_bit, group="command_phases_late")
+                run.read(run.time(stop + 26), "LATE_STATUS")
+            run.command(run.time(stop + 30), lane, COMMAND_RESTART, stop + 40)
+            run.read(run.time(stop + 56), "LANE_DISCARD", lane)
+            frame = stop + 60
+
+    # Frame number loads while a stop stamped for the frame after them is pending
+    for phase in COUNT_WRITE_PHASES:
+        value = (run.count(frame) + 0x1_0000) & ~0xFF | 0x10
+        run.comment(run.time(frame), f"lanes {' and '.join(map(str, COMMAND_PHASE_LANES))}: stops stamped "
+                                     f"{value + 1:08x}, pending across a FRAME_COUNT load of {value:08x}")
+        for offset, lane in enumerate(COMMAND_PHASE_LANES):
+            run.write(run.time(frame + 8 * offset), "LANE_STAMP", value + 1, lane)
+            run.write(run.time(frame + 8 * offset) + 0.1, "LANE_CMD", COMMAND_STOP, lane)
+        for offset, lane in enumerate(COMMAND_PHASE_LANES):
+            run.read(run.time(frame + 20 + 4 * offset), "LANE_CMD", lane)
+            run.read(run.time(frame + 28 + 4 * offset), "LANE_STAMP", lane)
+        at, before = phase_time(run, frame + 40, phase)
+        load = run.command_frame(before, phase)
+        run.comment(at, f"FRAME_COUNT {value:08x} written in phase {phase} of frame {before}, loads at "
+                        f"frame {load}, the stops act at frame {load + 1}")
+        run.write(at, "FRAME_COUNT", value, critical=True, exact=True)
+        run.read(run.time(load + 8), "LATE_STATUS")
+        for offset, lane in enumerate(COMMAND_PHASE_LANES):
+            run.read(run.time(load + 12 + 4 * offset), "LANE_CMD", lane)
+            run.read(run.time(load + 20 + 4 * offset), "LANE_STATE", lane, mask=0x3)
+        run.read(run.time(load + 30), "FRAME_COUNT", mask=0xFFFF_FF00)
+        for offset, lane in enumerate(COMMAND_PHASE_LANES):
+            run.command(run.time(load + 34 + 4 * offset), lane, COMMAND_RESTART, load + 60)
+        for offset, lane in enumerate(COMMAND_PHASE_LANES):
+            run.read(run.time(load + 80 + 4 * offset), "LANE_DISCARD", lane)
+        frame = load + 90
+    run.read(run.time(frame), "LOOP_STATUS", mask=0x1F)
+    if frame + 40 > run.frames:
+        raise ScenarioError(f"{run.name}: the command phase checks end at frame {frame}, "
+                            f"past the run's {run.frames} frames less 40")
+
+
+APB_FRAMES = 1610
+
+
+def apb(taps, frames=APB_FRAMES + COMMAND_PHASE_FRAMES):
     run = Run("apb", frames, taps=taps, description="""
 APB errors and lane accesses. Unmapped addresses and writes to read-only
 registers end with PSLVERR. A snapshot of every lane's residuals is captured
@@ -561,8 +668,8 @@ SNAP_CTRL accesses to a stopped lane (2), a lane that is stopping (3) and a
 stopped lane in its reset frame (2) end with PSLVERR within 16 pclk cycles. A
 read issued in the frame before lane 1 stops is answered normally. Power
 history words are read back.
-""")
-    start(run)
+""" + COMMAND_PHASE_DESCRIPTION)
+    start(run, last_input=APB_FRAMES - 40)
     read_seed(run, 130)
     run.read(run.time(140), "ID")
 
@@ -627,7 +734,8 @@ history words are read back.
     for index, word in enumerate((0, 1, 64, 130, 192 + 2, 0x100, 0x100 + 65, 0x100 + 200, 63)):
         run.write(run.time(shift + 1270 + 10 * index), "POWER_ADDR", word, group=f"power_addr{index}")
         run.read(run.time(shift + 1274 + 10 * index), "POWER_DATA")
-    run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1F)
+    run.read(run.time(APB_FRAMES - 30), "LOOP_STATUS", mask=0x1F)
+    command_phases(run, APB_FRAMES)
     return run, {"delay_frame": 100}
 
 
@@ -1046,7 +1154,180 @@ off to the end.
     return run, {"delay_frame": 70}
 
 
-def main_taps(taps, frames=1000):
+# LMS cases after main_taps' own checks, each behind rst_dsp_n. The first
+# gives every lane a late main tap and changes lane 1's MU at every write the
+# bus allows around two stops. The second runs a full-scale reference with
+# the loop gains at 0 and the phase stepping an eighth of a turn a frame.
+REVIEW_TAPS_FRAMES = 860
+LATE_MAIN_TAPS = (1, 14, 15, 31)
+STEP_SHIFTS = (3, 9, 5, 12, 7, 10, 4, 11, 6, 13, 8, 2)
+FULL_SCALE = (-2048, 2047)
+FULL_SCALE_FREQ = 0x2000_0000
+FULL_SCALE_LANE = 0
+FULL_SCALE_RESTART_LANE = 1
+STATE_READ_PHASES = (0, 4, 5, 6, 7, 11)
+
+REVIEW_TAPS_DESCRIPTION = """
+After rst_dsp_n, the lanes take main taps 1, 14, 15 and 31 (clamped to
+TAPS - 1) with the loop running, and lane 1's MU changes at every LANE_CFG
+write the bus allows while it stops twice, once with a new MU from the frame
+after the stop and once from the frame after that, and restarts with its
+coefficients kept. After a second rst_dsp_n, the loop gains are 0 and
+LOOP_FREQ0 steps the phase by 128/1024 turn a frame. Lane 0's reference is
+held at (-2048, 2047), which the rotator turns into u_I = -2048, with MU 1,
+so that its coefficients reach the ends of their range. Lane 1 takes a
+full-scale tone and is stopped and restarted, so that its refill crosses
+the quadrants. LOOP_POSITION in the first part and LOOP_PHASE in the second
+are read in phases 0, 4, 5, 6, 7 and 11, each read timed to its cycle.
+"""
+
+
+def config_time(run, first):
+    """A request time from a frame on whose whole arrival window lies in one frame,
+    for a LANE_CFG write that waits for no other, with that frame."""
+    last = run.time(first + SEARCH_FRAMES)
+    edge = pclk_edge_between(max(run.time(first) - ARRIVAL_NS[0], run.apb_free_ns), last)
+    while edge is not None and edge <= last:
+        arrival, _ = run.frame_at(edge + ARRIVAL_NS[0])
+        if run.frame_at(edge + ARRIVAL_NS[1])[0] == arrival:
+            return edge - 0.25, arrival
+        edge += PCLK_NS
+    raise ScenarioError(f"{run.name}: no LANE_CFG write from frame {first} to "
+                        f"{first + SEARCH_FRAMES - 1} reaches the clk_dsp side inside one frame")
+
+
+def config_fits(run, frame):
+    """Whether a LANE_CFG write can reach the clk_dsp side inside a frame."""
+    return pclk_edge_between(run.time(frame) - ARRIVAL_NS[0],
+                             run.time(frame + 1) - ARRIVAL_NS[1] - 0.01) is not None
+
+
+def late_taps(run, first):
+    """Late main taps on every lane, and lane 1's MU changing around two stops."""
+    for lane, main_tap in enumerate(LATE_MAIN_TAPS):
+        run.write(run.time(first - 20 + 2 * lane), "LANE_CFG", lane_config(main_tap=main_tap), lane)
+    new_grid = run.reset_dsp(first, 1500.0)
+    run.event(run.grids[-1].release_ns + 500.0, "maxwait 64")
+    run.mark(run.time(new_grid), "late_taps")
+    for lane in range(LANES):
+        run.inputs(lane, new_grid + 5, new_grid + 360)
+    read_seed(run, new_grid + 30)
+
+    # Stops at F whose last update takes a new MU at F + 1, then at F + 2
+    lane = 1
+    shifts = iter(STEP_SHIFTS * 8)
+
+    def step_shift(at, arrival, stop):
+        mu = next(shifts)
+        run.comment(at, f"lane {lane}: MU {mu} from frame {arrival + 1} (stop at frame {stop})")
+        run.write(at, "LANE_CFG", lane_config(mu=mu, main_tap=LATE_MAIN_TAPS[lane]), lane, critical=True,
+                  exact=True)
+
+    for planned, offset in ((new_grid + 120, 1), (new_grid + 220, 2)):
+        stop = next((frame for frame in range(planned, planned + SEARCH_FRAMES)
+                     if config_fits(run, frame + offset - 1)), None)
+        if stop is None:
+            raise ScenarioError(f"{run.name}: no stop from frame {planned} takes an MU write for "
+                                f"the frame {offset} after it")
+        run.command(run.time(stop - 60), lane, COMMAND_STOP, stop)
+        target = stop + offset
+        frame = stop - 40
+        while True:
+            at, arrival = config_time(run, frame)
+            if arrival + 1 > target - 5:
+                break
+            step_shift(at, arrival, stop)
+            frame = arrival + 1
+        at, arrival = config_time(run, target - 1)
+        if arrival != target - 1:
+            raise ScenarioError(f"{run.name}: no MU write reaches lane {lane} for frame {target}")
+        step_shift(at, arrival, stop)
+        run.command(run.time(target + 4), lane, COMMAND_RESTART, stop + 14)
+        frame = target + 8
+        while True:
+            at, arrival = config_time(run, frame)
+            if arrival > target + 20:
+                break
+            step_shift(at, arrival, stop)
+            frame = arrival + 1
+    # Loop state that the late catches steered, on both sides of phase 7
+    frame = new_grid + 260
+    for phase in STATE_READ_PHASES:
+        at, executed = phase_time(run, frame, phase)
+        run.comment(at, f"LOOP_POSITION read in phase {phase} of frame {executed}")
+        run.read(at, "LOOP_POSITION", critical=True, exact=True)
+        frame = executed + 5
+    for lane in range(LANES):
+        run.read(run.time(new_grid + 300 + 4 * lane), "LANE_CFG", lane)
+    run.read(run.time(new_grid + 330), "LOOP_STATUS", mask=0x1F)
+    return new_grid + 400
+
+
+def full_scale(run, first):
+    """Full-scale reference with the phase stepping an eighth of a turn a frame."""
+    start_at = run.time(first - 30)
+    values = [("LOOP_GAIN_T", None, 0), ("LOOP_GAIN_P", None, 0), ("LOOP_FREQ0", None, FULL_SCALE_FREQ),
+              ("LANE_CFG", FULL_SCALE_LANE, lane_config(mu=1))]
+    run.settings(start_at, values, group="full_scale")
+    new_grid = run.reset_dsp(first, 1500.0)
+    run.event(run.grids[-1].release_ns + 500.0, "maxwait 64")
+    run.mark(run.time(new_grid), "full_scale")
+
+    # Reference samples of the carriers from a little before the reset on
+    index = run.cycle(first) // 12 - 32
+    count = run.cycle(run.frames) // 12 - index
+    samples = run.transmit[FULL_SCALE_LANE].samples
+    for position in range(index, min(index + count, len(samples))):
+        samples[position] = FULL_SCALE
+    run.tone(FULL_SCALE_RESTART_LANE, index, count)
+    for lane in range(LANES):
+        run.inputs(lane, new_grid + 5, run.frames - 40)
+    read_seed(run, new_grid + 30)
+
+    # Restart of a lane whose refill takes phases from every quadrant
+    stop = new_grid + 150
+    run.command(run.time(stop - 30), FULL_SCALE_RESTART_LANE, COMMAND_STOP, stop)
+    run.command(run.time(stop + 2), FULL_SCALE_RESTART_LANE, COMMAND_RESTART, stop + 12)
+    frame = new_grid + 200
+    for phase in STATE_READ_PHASES:
+        at, executed = phase_time(run, frame, phase)
+        run.comment(at, f"LOOP_PHASE read in phase {phase} of frame {executed}")
+        run.read(at, "LOOP_PHASE", critical=True, exact=True)
+        frame = executed + 5
+    run.read(run.time(new_grid + 300), "LOOP_STATUS", mask=0x1F)
+    run.full_scale_frames = (new_grid, run.frames)
+    run.full_scale_samples = {}
+
+    # Keep one value a sample, since the checks of the access windows run the model again
+    def observe(lane, frame, sample, position, phase, value):
+        if lane == FULL_SCALE_LANE and frame >= new_grid:
+            run.full_scale_samples[(frame, sample)] = value
+
+    run.observer = observe
+    if new_grid + 340 > run.frames:
+        raise ScenarioError(f"{run.name}: the full-scale case needs frames up to {new_grid + 340}")
+
+
+def check_full_scale(run):
+    """The full-scale lane must reach u_I = -2048 and the ends of its coefficient range."""
+    first, last = run.full_scale_frames
+    rotated = [value for (frame, _), value in run.full_scale_samples.items() if first <= frame < last]
+    if not any(value[0] == -2048 for value in rotated):
+        raise ScenarioError(f"{run.name}: lane {FULL_SCALE_LANE} never rotates its reference to u_I = -2048")
+    weights = run.model.lanes[FULL_SCALE_LANE].weights
+    ends = sorted({value for weight in weights for value in weight if value in (-131072, 131071)})
+    if -131072 not in [weight[0] for weight in weights] or -131072 not in [weight[1] for weight in weights]:
+        raise ScenarioError(f"{run.name}: lane {FULL_SCALE_LANE} ends with no coefficient at -131072 "
+                            f"in I and in Q ({weights[:4]})")
+    count = sum(1 for value in rotated if value[0] == -2048)
+    return (f"lane {FULL_SCALE_LANE}: {count} rotated samples with u_I = -2048, "
+            f"coefficients at {', '.join(map(str, ends))}")
+
+
+MAIN_TAPS_FRAMES = 1000
+
+
+def main_taps(taps, frames=MAIN_TAPS_FRAMES + REVIEW_TAPS_FRAMES):
     last = taps - 1
     run = Run("main_taps", frames, taps=taps, description=f"""
 Main taps and step sizes other than the default. Every lane starts with its
@@ -1057,10 +1338,10 @@ lanes 1 to 3 each change once. Each LANE_CFG write reaches the clk_dsp side
 early in a frame, and the lane takes the new fields at the next frame start.
 Lane 0's prompt tap is thereby caught in every phase of the replica read but
 phase 5, where the other runs catch main tap 12.
-""")
+""" + REVIEW_TAPS_DESCRIPTION)
     configs = [lane_config(mu=12, main_tap=4), lane_config(mu=10, main_tap=7),
                lane_config(mu=14, main_tap=last), lane_config(mu=11, main_tap=9)]
-    start(run, lane_configs=configs, delays=(4.3, 7.3, last - 0.7, 9.3))
+    start(run, lane_configs=configs, delays=(4.3, 7.3, last - 0.7, 9.3), last_input=MAIN_TAPS_FRAMES - 40)
     read_seed(run, 130)
 
     changes = ((0, 250, 10, 1), (1, 290, 12, 3), (0, 330, 14, 7), (2, 370, 11, 8),
@@ -1074,7 +1355,9 @@ phase 5, where the other runs catch main tap 12.
                   exact=True)
     for lane in range(LANES):
         run.read(run.time(920 + 4 * lane), "LANE_CFG", lane)
-    run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1F)
+    run.read(run.time(MAIN_TAPS_FRAMES - 30), "LOOP_STATUS", mask=0x1F)
+    frame = late_taps(run, MAIN_TAPS_FRAMES)
+    full_scale(run, frame)
     return run, {"delay_frame": 100}
 
 
@@ -1445,6 +1728,8 @@ def main():
         folder = pathlib.Path(arguments.out) / name
         if name == "snapshot_sat":
             print(f"generate: {name}: {check_snapshot_sat(run)}", flush=True)
+        if name == "main_taps":
+            print(f"generate: {name}: {check_full_scale(run)}", flush=True)
         figures = []
         if name == "workload":
             latency_frames, restarts = restart_figures(run)

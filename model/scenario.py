@@ -36,8 +36,11 @@ LINK_WAIT_CYCLES = 10
 # after the lane's SRAM takes it
 LANE_ACK_CYCLES = 2
 
-# LOOP_POSITION and LOOP_PHASE give the next frame's state from this phase on
+# LOOP_POSITION gives the next frame's state from phase 7 on, LOOP_PHASE from
+# phase 5, since the loop takes the phase at the end of phase 4 and the
+# position at the end of phase 6
 POSITION_NEXT_PHASE = 7
+PHASE_NEXT_PHASE = 5
 
 # The model applies a snapshot arm at a frame, not a cycle, so the generator
 # refuses an arm that executes this many cycles or fewer before its lane's
@@ -50,6 +53,11 @@ ARM_RESET_CYCLES = 6
 # later returns the word written in the frame.
 LANE_READ_CYCLES = 2
 OUTPUT_PHASE = 4
+
+# The bridge executes a LANE_CMD or FRAME_COUNT write only in phases 0 to 7, so
+# that the stamp comparisons of phases 8 and 9 see a settled command and frame
+# number. A write that would execute later waits for phase 0 of the next frame.
+COMMAND_PHASES = 8
 
 GENERATOR = "model/generate.py"
 COMMAND_NAMES = {1: "stop", 2: "restart", 3: "reset"}
@@ -369,8 +377,8 @@ class Run:
         last, _ = self.frame_at(window[1])
         return first + lead, last + lag
 
-    def add_action(self, kind, arguments, window, group, lead=0, lag=2):
-        first, last = self.window_frames(window, lead, lag)
+    def add_action(self, kind, arguments, window, group, lead=0, lag=2, frames=None):
+        first, last = frames or self.window_frames(window, lead, lag)
         for start, end in self.dsp_resets:
             if window[1] >= start and window[0] < end:
                 raise ScenarioError(f"{self.name}: {kind} access meets rst_dsp_n")
@@ -378,8 +386,9 @@ class Run:
 
     def write(self, time_ns, name, value, lane=None, group=None, critical=False, exact=False):
         """An APB write. With exact, a LANE_CFG write whose whole arrival window lies in
-        one frame, which the lane takes at the start of the next frame, or a LOOP_STATUS
-        write that clears ref_lost in the cycle that execute_cycle gives."""
+        one frame, which the lane takes at the start of the next frame, a LOOP_STATUS
+        write that clears ref_lost in the cycle that execute_cycle gives, or a LANE_CMD
+        or FRAME_COUNT write that executes in that cycle or waits for the next frame."""
         addr = address(name, lane)
         value &= MASK32
         window = self.schedule(time_ns, critical)
@@ -407,14 +416,15 @@ class Run:
         elif name == "LANE_STAMP":
             self.add_action("stamp", (lane, value), window, group or "commands", lead=1, lag=1)
         elif name == "LANE_CMD":
-            self.add_action("command", (lane, value & 3), window, group or "commands", lead=1, lag=1)
+            frames = self.command_frames(time_ns, window, critical, exact)
+            self.add_action("command", (lane, value & 3), window, group or "commands", frames=frames)
         elif name == "FRAME_COUNT":
-            first, last = self.window_frames(window, 1, 1)
+            first, last = self.command_frames(time_ns, window, critical, exact)
             if first != last:
                 raise ScenarioError(f"{self.name}: FRAME_COUNT write at {time_ns:.1f} ns may load "
                                     f"in frame {first} or {last}")
             self.count_loads.append((first, value))
-            self.add_action("count", (value,), window, own, lead=1, lag=1)
+            self.add_action("count", (value,), window, own, frames=(first, last))
         elif name == "LOOP_STATUS" and exact:
             if not critical:
                 raise ScenarioError(f"{self.name}: exact LOOP_STATUS write at {time_ns:.1f} ns "
@@ -436,14 +446,38 @@ class Run:
         self.event(time_ns, text)
         return window
 
+    def command_frame(self, frame, phase):
+        """Frame before which the model applies a LANE_CMD or FRAME_COUNT write that
+        would execute in a phase of a frame."""
+        return frame + 1 if phase < COMMAND_PHASES else frame + 2
+
+    def command_frames(self, time_ns, window, critical, exact):
+        """First and last frame before which a LANE_CMD or FRAME_COUNT write can act.
+        With exact, the write executes in the cycle that execute_cycle gives."""
+        # Windowed writes keep the frame after each end of their window. A window
+        # that reaches phase 8 can act a frame later by the rule above, which the
+        # variants of the committed runs do not cover yet.
+        if not exact:
+            return self.window_frames(window, 1, 1)
+        if not critical:
+            raise ScenarioError(f"{self.name}: exact write at {time_ns:.1f} ns may wait for an "
+                                "earlier access")
+        link_ns = LINK_WAIT_CYCLES * PCLK_NS
+        for start, end in self.dsp_resets + self.apb_resets:
+            if window[1] >= start and time_ns < end + link_ns:
+                raise ScenarioError(f"{self.name}: exact write at {time_ns:.1f} ns may wait for "
+                                    "the link after a reset")
+        frame = self.command_frame(*self.frame_of_cycle(self.execute_cycle(time_ns)))
+        return frame, frame
+
     def write_address(self, time_ns, addr, value):
         """A write to an address that is not in the map."""
         self.schedule(time_ns, False)
         self.event(time_ns, f"wr_err {addr:03x} {value:08x}")
 
     def read(self, time_ns, name, lane=None, mask=MASK32, critical=False, exact=False, link_wait=False):
-        """An APB read. With exact, a read of the crossed lock and ref_lost in LOOP_STATUS
-        in the cycle that execute_cycle gives. With link_wait, a read that may wait for
+        """An APB read. With exact, a read of the crossed lock and ref_lost in LOOP_STATUS,
+        or of LOOP_POSITION or LOOP_PHASE, in the cycle that execute_cycle gives. With link_wait, a read that may wait for
         the link after a reset."""
         addr = address(name, lane)
         window = self.schedule(time_ns, critical)
@@ -464,7 +498,7 @@ class Run:
                                     "earlier access")
             cycle = self.execute_cycle(time_ns)
             frame, phase = self.frame_of_cycle(cycle)
-            if phase >= POSITION_NEXT_PHASE:
+            if phase >= (POSITION_NEXT_PHASE if name == "LOOP_POSITION" else PHASE_NEXT_PHASE):
                 frame += 1
             read = Read(time_ns, addr, mask, frame, frame, cycle=cycle)
         elif exact and name == "LANE_STATE":
