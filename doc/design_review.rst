@@ -18,8 +18,14 @@ from the review of the release 1.3 speed-grade plan, V1 to V5 from a
 second review of that plan, which had only the requirements and the plan,
 E1 to E8 from the review of the release 1.4 and 1.4.1 plan (spare cells
 and a metal-only ECO in the lane), which had only the requirements and the
-plan, and A1 to A4 from the review of the release 1.5 plan (area recovery
-re-spin), which had only the requirements and the plan. A run named here is a testbench run (``+test=NAME``, data in
+plan, A1 to A4 from the review of the release 1.5 plan (area recovery
+re-spin), which had only the requirements and the plan, B1 to B9 from the
+review of the release 1.6 plan (verification closure on release 1.5's
+layout), and M1 to M4 and Q1 to Q7 from the review of release 1.5's
+microarchitecture changes, which had only this specification, the interface
+description and the change descriptions of the area record (runs/area_recovery.rst),
+and worked its cases at 16, 24 and 32 taps. That review found no serious
+fault. Its questions (Q) were answered from the RTL and the model. A run named here is a testbench run (``+test=NAME``, data in
 ``tests/cases/NAME/``), a model self-test (``make model-test``), a flow or
 script run, or a sign-off check. The status of each test is in the README's
 table of results.
@@ -690,3 +696,122 @@ table of results.
        derivation (doc/floorplan.rst) beside the locked ceilings, which
        stay.
      - the die-area goals in the release 1.5 sign-off runs
+   * - B1
+     - A fault that a new case finds would blind the run's later checks, the
+       mutant check and coverage, since every configuration already has
+       twelve runs and a new case merges into one of them.
+     - serious
+     - Each new case follows its run's present checks, behind a release of
+       ``rst_dsp_n`` and a fresh start of the model; the earlier part of
+       each run is unchanged (latency, reset_dsp, reset_lane, stamps, apb,
+       main_taps). No new case failed on release 1.5's RTL, so no item
+       stands pending.
+     - runs/verification_1_6.rst; ``make check-drift-cases`` (the present
+       checks of ``latency`` stay judged under a planted drift fault)
+   * - B2
+     - A fault at 24 or 32 taps, in the full ring or in the correlator hold
+       that only ``TAPS > 8 M`` builds, had no run.
+     - serious
+     - ``make bench-taps`` builds the bench at 24 and 32 taps and runs
+       workload, stamps, reset_lane and main_taps (which holds the review's
+       LMS and hold cases) against the model at the same count. All pass,
+       so no RTL change and no narrower range.
+     - ``make bench-taps``, ``make bench-taps-case`` (a full-ring slot one
+       off fails the workload at 24 taps)
+   * - B3
+     - The top's ``shift`` sign-off read the lane's functional view, without
+       the reset paths through the test-mode bypass and the removal check at
+       ``rst_lane_n``.
+     - serious
+     - Views per mode and corner, and a view of both modes whose arcs are
+       conditioned on ``test_mode``, which the top's sign-off reads
+       (runs/mode_views.rst). Recovery and removal tabulated by reset pin
+       class in both modes, at both corners and grades; no miss.
+     - ``make handoff``, ``make check-mode-views``, ``make reset-timing``
+       and their planted cases; runs/excerpts/reset_timing.txt
+   * - B4
+     - The test-mode reset case had no expected outcome.
+     - serious
+     - The specification states the minimum ``rst_dsp_n`` pulse in test
+       mode (4.2 ns) and that every lane leaves it with the top, in frame 0,
+       phase 0; the model follows. reset_dsp gives two such pulses with
+       ``scan_en`` at 0 and checks each lane's first ``out_valid``.
+     - reset_dsp; ``make bench-cases`` (a release one edge late fails it)
+   * - B5
+     - CI could not hold mutants at both grades and for ECO configurations.
+     - serious
+     - CI runs both levels' bench, mutants and coverage at the base grade
+       side by side; the fast grade's mutants run in ``make signoff``.
+     - the CI time measured on a clean clone (runs/release_1_6.rst)
+   * - B6
+     - A falling echo delay would trip the window guard before the drift
+       refills are exercised.
+     - minor
+     - The drift case's echo delay rises by 1/32 sample a frame, inside the
+       window's reach for the run's 1,500 frames.
+     - latency: ``drift_end`` -2076 and ``drift_refills`` 8 at the base
+       grade
+   * - B7
+     - The witness replay had no branch for a witness that does not
+       reproduce from reset.
+     - minor
+     - The whole assignment, start state and memory outputs included, is
+       replayed on both designs, and the proof is constrained and run again
+       (runs/area_recovery.rst, section Release 1.6).
+     - ``make witness-replay`` and the constrained proof's verdict
+   * - B8
+     - A fault in the top had no metal-only route.
+     - minor
+     - A top fault would take the top's spares with its own ECO script and
+       configurations. No fault was found in release 1.6, so no ECO was
+       made.
+     - none needed; the release run's base-layer digests
+   * - B9
+     - A review row at the frame counter's wrap could name no run.
+     - minor
+     - stamps loads ``FRAME_COUNT`` with 0xFFFF_FFA0 and stops four lanes
+       with stamps before, at, one past and after the wrap.
+     - stamps; ``make bench-cases`` (an unsigned comparison fails it)
+   * - M1
+     - The comparison of lanes 0 and 1 in phase 8 would miss a ``LANE_CMD``
+       write executed in phase 8 that lanes 2 and 3 see in phase 9, so a
+       stop stamped ``j + 1`` would act a frame late in lane 0 only.
+     - minor
+     - The bridge executes ``LANE_CMD`` and ``FRAME_COUNT`` writes only in
+       phases 0 to 7 (as since release 1.0), which the interface now
+       states; the case cannot arise.
+     - apb, case ``command_phases``; ``make check-review-cases``
+   * - M2
+     - The area record's rule, a ring that turns in every phase that reaches
+       a live group, would move the nine-slot ring by ten slots a frame.
+     - minor
+     - Documentation only: the ring turns at the ends of phases 4 to 11 and
+       0, and the phase-1 write enters the due slot through its own gate
+       (runs/area_recovery.rst, section Release 1.6).
+     - every 16-tap run with a step size; main_taps, case ``late_taps``
+   * - M3
+     - The area record's table of multiplier phases shows release 1.4's
+       update products.
+     - minor
+     - Documentation only, corrected in the area record; the sharing it
+       argued against stays dropped.
+     - none needed
+   * - M4
+     - The area record's flop count for an addressed coefficient store does
+       not add up (288 against twelve slots, 72 against nine).
+     - minor
+     - Documentation only, corrected; the store stays dropped.
+     - none needed
+   * - Q1-Q7
+     - Questions on unstated assumptions: which commands the bridge holds
+       (Q1), the rotator's angle (Q2), the broadcast enables (Q3), the
+       readback of ``LOOP_POSITION`` and ``LOOP_PHASE`` (Q4), the residual
+       pre-adds after ``sat12`` (Q5), the weighted ``tT`` (Q6) and the
+       weight load (Q7).
+     - none
+     - The RTL answers each as the specification requires. Q1 and Q4 were
+       documentation gaps, now stated in the interface description
+       (``LOOP_PHASE`` shows the next frame's value from phase 5, and a seed
+       from phase 9).
+     - apb and main_taps (Q1, Q4); the lockstep runs against release 1.4.1
+       (Q2, Q3, Q5 to Q7)
