@@ -35,7 +35,8 @@ ci: signoff-bench
 # own checks and measurements, recovery and removal by reset pin class, the
 # drop with the top fed at its strap ends
 # alone, the hand-off views, every bench run on the RTL and on both levels'
-# netlists at both grades, the area goals and the outline's derivation, each
+# netlists at both grades, the lane's RTL at 24 and 32 taps against the
+# model, the area goals and the outline's derivation, each
 # level's base layers against the committed
 # digest, and the lane's ECO file on its planted case. The fast top reads the
 # fast lane's report, so the fast lane runs before it. The checks run first at
@@ -59,6 +60,7 @@ signoff: flow grade-designs
 	    $(MAKE) check-handoff-grade CHECK_GRADE=$$grade || status=1; \
 	  done; \
 	  $(MAKE) bench-all || status=1; \
+	  $(MAKE) bench-taps bench-taps-case || status=1; \
 	  $(MAKE) check-area check-area-case derive-outline derive-outline-case || status=1; \
 	  $(MAKE) check-base-layers check-base-layers-case || status=1; \
 	  $(MAKE) eco-lane-case || status=1; \

@@ -5,7 +5,7 @@
 # runs it at the base grade against the model's runs at the same count. A run
 # is one more word in BENCH_TAPS_RUNS.
 BENCH_TAPS ?= 24 32
-BENCH_TAPS_RUNS ?= workload stamps reset_lane main_taps
+BENCH_TAPS_RUNS ?= workload stamps reset_lane main_taps latency
 BENCH_TAPS_ROOT ?= build/taps_bench
 BENCH_TAPS_PLANT ?=
 
