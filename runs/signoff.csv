@@ -1,5 +1,7 @@
 name,figure,value
 pcc_lane,bench_cycles_per_sample,12
+pcc_lane,bench_drift_end,-2076
+pcc_lane,bench_drift_refills,8
 pcc_lane,bench_loop_latency_cycles,20
 pcc_lane,bench_restart_latency_samples,7
 pcc_lane,bench_restarts_per_lane,21
@@ -17,6 +19,8 @@ pcc_lane,synth_cells,25517
 pcc_lane,timed_endpoints,14993
 pcc_lane,wire_length_um,1.24487e+06
 pcc_lane_fast,bench_cycles_per_sample,12
+pcc_lane_fast,bench_drift_end,-2058
+pcc_lane_fast,bench_drift_refills,8
 pcc_lane_fast,bench_loop_latency_cycles,20
 pcc_lane_fast,bench_restart_latency_samples,7
 pcc_lane_fast,bench_restarts_per_lane,21
@@ -34,6 +38,8 @@ pcc_lane_fast,synth_cells,25517
 pcc_lane_fast,timed_endpoints,14993
 pcc_lane_fast,wire_length_um,1.24487e+06
 tridymite_pcc,bench_cycles_per_sample,12
+tridymite_pcc,bench_drift_end,-2076
+tridymite_pcc,bench_drift_refills,8
 tridymite_pcc,bench_loop_latency_cycles,20
 tridymite_pcc,bench_restart_latency_samples,7
 tridymite_pcc,bench_restarts_per_lane,21
@@ -51,6 +57,8 @@ tridymite_pcc,synth_cells,21092
 tridymite_pcc,timed_endpoints,21687
 tridymite_pcc,wire_length_um,3.54655e+06
 tridymite_pcc_fast,bench_cycles_per_sample,12
+tridymite_pcc_fast,bench_drift_end,-2058
+tridymite_pcc_fast,bench_drift_refills,8
 tridymite_pcc_fast,bench_loop_latency_cycles,20
 tridymite_pcc_fast,bench_restart_latency_samples,7
 tridymite_pcc_fast,bench_restarts_per_lane,21
