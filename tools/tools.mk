@@ -15,8 +15,11 @@ synthesize_unit = { $(SYNTHESIS) tools/unit_synth.tcl > $(1).log 2>&1 \
   || { tail -20 $(1).log; echo "failed: synthesis of a unit, log $(1).log"; exit 1; }; }
 
 # Equivalence job of one unit against an older one: top, libraries, clocks,
-# reference findings, reset input or nothing
-unit_proof_job = tclsh tools/unit_proof_job.tcl $(1) "$(2)" "$(3)" $(THREADS) $(4) $(5)
+# reference findings, reset input or nothing, relations file or nothing
+unit_proof_job = tclsh tools/unit_proof_job.tcl $(1) "$(2)" "$(3)" $(THREADS) $(4) "$(5)" $(6)
+
+# Relations of the Farrow's accumulator of release 1.4 and release 1.5: reference, netlist
+farrow_relations = python3 tools/farrow_relations.py $(1) $(2)
 
 # Equivalence reference of one level, without the ports that scan adds:
 # top, output, ports, libraries, sources, and black boxes if any
@@ -62,3 +65,22 @@ netlist_start_unknown :=
 netlist_start_ones := -initreg 1
 netlist_start_random := -initreg random:1
 simulate_netlist = $(SIMULATOR) sim -f $(1) --top $(2) --threads $(SIM_THREADS) -nospecify $(netlist_start_$(5)) $(3) > $(4) 2>&1
+
+# Job of a proof from reset that writes its witness: base job, trace file
+witness_job = { cat $(1); echo "report_json: report.json"; echo "trace_vcd: $(2)"; }
+
+# Job of a proof from reset with relations between the changed registers:
+# base job, relations file (in the job's folder), trace file
+related_job = tclsh tools/related_proof_job.tcl $(1) $(2) $(3)
+
+# Name of a relations file in a proof's inputs folder
+RELATIONS_FILE := relations.lec
+
+# Relations of the fusion datapath of release 1.4 and release 1.5: reference, netlist
+fusion_relations = python3 tools/fusion_relations.py $(1) $(2)
+
+# A witness of the top's proof as replay columns: waves, folder, memory order
+witness_columns = python3 tools/witness_replay.py convert $(1) --out $(2) --memory-order $(3)
+
+# Two replays of a witness compared tick by tick: traces
+witness_compare = python3 tools/witness_replay.py compare $(1) $(2)

@@ -1,6 +1,6 @@
 # Equivalence job for one unit against an older unit of the same ports
 
-lassign $argv top libraries clocks threads findings reset
+lassign $argv top libraries clocks threads findings reset relations
 
 # An x, undriven net or full or parallel case in the reference lets the
 # netlist take any value there; the log names each one.
@@ -37,6 +37,14 @@ if {[llength $clocks] > 1} {
   puts "control_rule: off"
 }
 puts "constants: {scan_en: 0}"
-puts "hints: \['inputs/stages'\]"
+# Relations between the registers that a change replaces join the hints
+if {$relations eq ""} {
+  puts "hints: \['inputs/stages'\]"
+} else {
+  puts "hints: \['inputs/stages', '$relations'\]"
+  # Each gate's latch is a state of its own that no relation can name, and a
+  # change of enable timing leaves the latches without partners
+  puts "clock_gates: as_enables"
+}
 puts "threads: $threads"
 puts "budget_wall_s: 600"
