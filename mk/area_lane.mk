@@ -36,6 +36,8 @@ unit_sources_pcc_lane = $(LANE_RTL)
 # envelope that does the same, from tests/cases
 unit_envelope_pcc_farrow := tests/cases/pcc_farrow_envelope.sv
 unit_reset_pcc_farrow := rst_n
+# Relations between the registers that a change replaces, as proof hints
+unit_relations_pcc_farrow := farrow_relations
 unit_reset_pcc_lms := rst_n
 unit_clocks_pcc_lane := clk_lane clk_ref
 unit_libraries_pcc_lane := $(CELL_LIB_slow) $(SRAM_LIB_slow)
@@ -62,7 +64,9 @@ $(UNIT_PROOFS): proof-unit-%:
 	  SYNTH_FILES="$(addprefix $$dir/candidate/,$(notdir $(unit_sources_$*))) $(unit_envelope_$*)"; \
 	$(call synthesize_unit,$$dir/synth/synth); \
 	cp $$dir/synth/$$top.v $$dir/inputs/netlist.v; cp -r $$dir/synth/stages $$dir/inputs/stages; \
-	$(call unit_proof_job,$$top,$(or $(unit_libraries_$*),$(CELL_LIB_slow)),$(or $(unit_clocks_$*),clk),$$dir/inputs/reference.v.findings,$(unit_reset_$*)) \
+	$(if $(unit_relations_$*),echo "relations of the changed registers in $$dir/inputs/$(RELATIONS_FILE)"; \
+	  $(call $(unit_relations_$*),$$dir/inputs/reference.v,$$dir/inputs/netlist.v) > $$dir/inputs/$(RELATIONS_FILE) || exit 1;) \
+	$(call unit_proof_job,$$top,$(or $(unit_libraries_$*),$(CELL_LIB_slow)),$(or $(unit_clocks_$*),clk),$$dir/inputs/reference.v.findings,$(unit_reset_$*),$(if $(unit_relations_$*),inputs/$(RELATIONS_FILE))) \
 	  > $$dir/job.yaml; \
 	echo "proof, log $$dir/proof.log"; \
 	status=0; $(call equivalence,$$dir,job.yaml,proof.log) || status=$$?; \
