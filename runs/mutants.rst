@@ -434,3 +434,71 @@ proved by a tool.
   with the two drifts in a checked output. A run that restarts a lane after the loop has pulled its drift
   away from ``LOOP_DRIFT0`` by a large integral gain would catch it. It
   stays open.
+
+Release 1.6
+-----------
+
+Release 1.6 keeps release 1.5's RTL, so the draw is release 1.5's and the
+numbers above stand. Its new runs (runs/verification_1_6.rst) catch two of
+release 1.5's survivors. The figures come from the whole sign-off runs of
+commit 0689714 before the release run; runs/release_1_6.rst gives the
+release run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All caught
+     - Control caught
+     - Surviving, all
+     - Surviving, control
+   * - lane, release 1.5
+     - 27 of 30
+     - 18 of 20
+     - 10, 12, 26
+     - 103, 104
+   * - lane, release 1.6 (both grades)
+     - 27 of 30
+     - 19 of 20
+     - 10, 12, 26
+     - 104
+   * - top, release 1.5
+     - 29 of 30
+     - 16 of 20
+     - 19
+     - 100, 104, 105, 106
+   * - top, release 1.6 (base grade)
+     - 29 of 30
+     - 17 of 20
+     - 19
+     - 100, 104, 106
+
+* Lane 103 (``stage1_valid`` never reset) is caught by ``reset_dsp``. With
+  its reset lost the register takes its next value at every edge of its
+  gate, which is open in reset, and a test-mode pulse of the specification's
+  4.2 ns that holds no clock edge leaves lane 0's ``stage1_valid`` at 1, so
+  ``out_valid`` rises six frames before the first output that the run
+  checks. The pulse across an edge does not catch it.
+* Top 105 (the drift's broadcast register held at its seed) is caught by
+  ``latency``, whose second part pulls the drift away from ``LOOP_DRIFT0``
+  and restarts and resets lanes after it: the first refill after the drift
+  has moved differs (frame 1250 of the run).
+* Lane 10 (``test_mode`` stuck at 0 at the bypass select of the lane's
+  reset synchronizer) still survives, and the test that release 1.5's
+  section named does not catch it. In test mode the lane then leaves its
+  reset two edges after ``rst_dsp_n`` rises, at the edge that begins phase
+  2 of frame 0. A lane out of reset does nothing before its first
+  ``frame_start``, at the edge that begins frame 1, but load its
+  frame-start registers, which load again at that edge, and the hold
+  register of a sample presented in phases 0 and 1 of frame 0, which cannot
+  give an output with the history empty after the reset. The late release
+  is therefore invisible at every port, also with the shortest pulses. The
+  mutant passed ``reset_dsp`` with its new cases in a testbench built on
+  sign-off's mutated netlist.
+* Lane 12 and top 104, lanes 26 and 104, top 19, top 100 and top 106 keep
+  the reasons given above for release 1.5. They were read again against
+  the RTL and the new runs; no run of the specification's inputs separates
+  them from the design.
+
+These reasons were worked out from the RTL, the specification and
+simulation, and were not proved by a tool.
