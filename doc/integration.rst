@@ -14,9 +14,11 @@ and time the block with, and the make target that writes each, are listed
 under `Hand-off views`_.
 
 Positions, pins, layers, supply straps, feed points and scan chains in these
-notes are read from the routed layouts of release 1.5, and every other figure
-comes from its release run, ``make signoff SIGNOFF_OPTIONS=--release`` from a
-clean checkout of commit 4ad9262 (runs/release_1_5.rst).
+notes are read from the routed layouts of release 1.5, which release 1.6
+keeps, and every other figure comes from release 1.6's release run, ``make
+signoff SIGNOFF_OPTIONS=--release`` from a clean checkout of commit aa62251
+(runs/release_1_6.rst), whose layout and sign-off figures equal those of
+release 1.5's release run.
 
 Outline and pins
 ----------------
@@ -1191,8 +1193,8 @@ makes timing harder.
 
 The views of each mode and of both modes were compared on release 1.5's
 routed levels by ``make handoff-pcc_lane handoff-tridymite_pcc`` at the fast
-grade and by ``make check-handoff-mode-grade CHECK_GRADE=base``, not in a
-release run. Every comparison passed at both grades. The view of both modes
+grade and by ``make check-handoff-mode-grade CHECK_GRADE=base``, and again
+in release 1.6's release run. Every comparison passed at both grades. The view of both modes
 gave exactly the figures of the view of the mode that it was compared in. In
 ``shift`` the reset ports are inputs with a budget, so their arcs are
 compared too.

@@ -438,11 +438,13 @@ proved by a tool.
 Release 1.6
 -----------
 
-Release 1.6 keeps release 1.5's RTL, so the draw is release 1.5's and the
-numbers above stand. Its new runs (runs/verification_1_6.rst) catch two of
-release 1.5's survivors. The figures come from the whole sign-off runs of
-commit 0689714 before the release run; runs/release_1_6.rst gives the
-release run's.
+Release 1.6 keeps release 1.5's RTL, so the draw is release 1.5's. The
+top's control mutants came out in another order, and in release 1.6's runs
+release 1.5's top 104, 105 and 106 are numbered 103, 104 and 105 (the mutant
+``locked_q`` of ``pcc_refin``, caught, moved from 103 to 109). The numbers
+below are release 1.5's. The new runs (runs/verification_1_6.rst) catch two of
+release 1.5's survivors. The figures are those of the release run
+(runs/release_1_6.rst), the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +469,7 @@ release run's.
      - 16 of 20
      - 19
      - 100, 104, 105, 106
-   * - top, release 1.6 (base grade)
+   * - top, release 1.6 (both grades)
      - 29 of 30
      - 17 of 20
      - 19

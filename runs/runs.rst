@@ -903,3 +903,29 @@ and the fix is named in the last column.
      -
      -
      - mode_views.rst
+   * - whole make signoff before the release run
+     - 0689714
+     - both, both grades
+     - every check passed but sign-off's record of both base configurations
+       (the new drift figures unlisted), added in dc99417
+     - +1.082 lane, +1.131 top (base); +0.146 lane, +0.195 top (fast)
+     - 0.00
+     - +0.083 lane, +0.060 top
+     - 0 (router)
+     - clean
+     - 25,517 lane, 21,092 top (synthesized)
+     - 365,681 lane, 336,515 top (logic)
+     - release_1_6.rst
+   * - release 1.6, make signoff SIGNOFF_OPTIONS=--release, clean checkout
+     - aa62251
+     - both, both grades
+     - SIGNOFF PASS in all four configurations with the release bars; every
+       project check passed at both grades; base layers equal release 1.5's
+     - +1.082 lane, +1.131 top (base); +0.146 lane, +0.195 top (fast)
+     - 0.00
+     - +0.083 lane, +0.060 top
+     - 0 (router)
+     - clean
+     - 25,517 lane, 21,092 top (synthesized)
+     - 365,681 lane, 336,515 top (logic)
+     - release_1_6.rst
