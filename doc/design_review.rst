@@ -742,7 +742,7 @@ table of results.
      - serious
      - CI runs both levels' bench, mutants and coverage at the base grade
        side by side; the fast grade's mutants run in ``make signoff``.
-     - the CI time measured on a clean clone (runs/release_1_6.rst)
+     - the CI time measured on a clean clone: 590 s (runs/release_1_6.rst)
    * - B6
      - A falling echo delay would trip the window guard before the drift
        refills are exercised.

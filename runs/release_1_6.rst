@@ -127,8 +127,9 @@ Continuous integration
 
 ``.ci/run`` with an empty ``HOME`` on a clean clone of commit 05d1110 took
 792 s (13 min), with both levels' mutants side by side on four threads each.
-It ran while a whole sign-off ran on 8 threads in another folder, so the
-figure is an upper bound on an idle machine.
+It ran while a whole sign-off ran on 8 threads in another folder. On a
+clean clone of commit 4d445c7, with the machine otherwise idle, it passed in
+590 s (9.8 min).
 
 What failed before
 ------------------
