@@ -62,7 +62,7 @@ signoff: flow grade-designs
 	  $(MAKE) bench-all || status=1; \
 	  $(MAKE) bench-taps bench-taps-case || status=1; \
 	  $(MAKE) check-area check-area-case derive-outline derive-outline-case || status=1; \
-	  $(MAKE) check-base-layers check-base-layers-case || status=1; \
+	  $(MAKE) check-base-product check-base-layers-case || status=1; \
 	  $(MAKE) eco-lane-case || status=1; \
 	  exit $$status
 

@@ -1,6 +1,8 @@
 // Cubic Farrow resampler
 
-module pcc_farrow (
+module pcc_farrow
+  import pcc_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -9,7 +11,7 @@ module pcc_farrow (
   input  logic [31:0] position,
   // verilator lint_on UNUSEDSIGNAL
   output logic        rd_en,
-  output logic [8:0]  rd_addr,
+  output logic [WINDOW_BITS-1:0] rd_addr,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0] rd_data,
   // verilator lint_on UNUSEDSIGNAL
@@ -21,7 +23,7 @@ module pcc_farrow (
   localparam int LATENCY = 10;
 
   logic [LATENCY-1:0] started;
-  logic [8:0]         issue_address;
+  logic [WINDOW_BITS-1:0] issue_address;
   logic [9:0]         issue_mu;
   logic [9:0]         stage_mu;
 
@@ -67,13 +69,13 @@ module pcc_farrow (
 
   // Issue x[-1] at once, then x[0], x[1], x[2] in the next three cycles
   assign rd_en = start | (|started[2:0]);
-  assign rd_addr = start ? position[24:16] - 9'd1 : issue_address;
+  assign rd_addr = start ? position[16 +: WINDOW_BITS] - WINDOW_BITS'(1) : issue_address;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      issue_address <= position[24:16];
+      issue_address <= position[16 +: WINDOW_BITS];
     end else if (|started[2:0]) begin
-      issue_address <= issue_address + 9'd1;
+      issue_address <= issue_address + WINDOW_BITS'(1);
     end
   end
 

@@ -315,7 +315,7 @@ module pcc_fusion_loop
   assign lag_margin = slot_lead + 16'(TAPS + 3);
   assign written_margin = integer_position - 16'(TAPS + 3) - {15'd0, sampled_first};
   assign window_pass = ($signed(lead_margin) >= 16'sd2)
-                     && ($signed(lag_margin) <= 16'sd509)
+                     && ($signed(lag_margin) <= $signed(16'(WINDOW_WORDS - 3)))
                      && (sampled_full || ($signed(written_margin) >= 16'sd0));
 
   logic seeded;

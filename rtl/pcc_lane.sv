@@ -12,7 +12,7 @@ module pcc_lane
   output logic [23:0] out_data,
   output logic        out_valid,
   input  logic [23:0] ref_data,
-  input  logic [8:0]  ref_addr,
+  input  logic [WINDOW_BITS-1:0] ref_addr,
   input  logic        ref_valid,
   input  logic        frame_start,
   input  logic [31:0] loop_position,
@@ -506,7 +506,7 @@ module pcc_lane
 
   // Window, resampler and rotator
   logic        window_read;
-  logic [8:0]  window_address;
+  logic [WINDOW_BITS-1:0] window_address;
   logic [31:0] window_data;
 
   pcc_refwin u_refwin (

@@ -8,6 +8,13 @@ package pcc_pkg;
   // Complex multiply-accumulates per cycle in the replica and in the update
   localparam int MACS = (TAPS + 11) / 12;
 
+  // Words of each lane's reference window: 512, or 1024 in the long-window
+  // derivative, whose own package file sets it
+  parameter int WINDOW_WORDS = 512;
+
+  // Bits of a window address
+  localparam int WINDOW_BITS = $clog2(WINDOW_WORDS);
+
   localparam int FRAME_CYCLES = 12;
   localparam int LANES = 4;
 

@@ -1,6 +1,8 @@
 // Reference input
 
-module pcc_refin (
+module pcc_refin
+  import pcc_pkg::*;
+(
   input  logic        clk_ref,
   input  logic        rst_ref_n,
   input  logic        test_mode,
@@ -10,7 +12,7 @@ module pcc_refin (
   input  logic        ref_valid,
   output logic        rst_ref_sync_n,
   output logic [23:0] window_data,
-  output logic [8:0]  window_addr,
+  output logic [WINDOW_BITS-1:0] window_addr,
   output logic [3:0]  window_valid,
   input  logic        clk_dsp,
   input  logic        rst_dsp_n,
@@ -35,7 +37,7 @@ module pcc_refin (
   logic [15:0] slot_gray_q;
 
   logic [23:0] window_data_q;
-  logic [8:0]  window_addr_q;
+  logic [WINDOW_BITS-1:0] window_addr_q;
   logic [3:0]  window_valid_q;
 
   logic        active;
@@ -74,7 +76,7 @@ module pcc_refin (
   assign turn_match = valid_q && (carrier_q == turn);
   assign slot_step  = active && (turn == 2'd3);
   assign slot_next  = slot_q + 16'd1;
-  assign full_slot  = 16'd512 + {15'd0, first_q};
+  assign full_slot  = 16'(WINDOW_WORDS) + {15'd0, first_q};
 
   // Track the rotation
   always_ff @(posedge clk_ref or negedge rst_ref_sync_n) begin
@@ -130,7 +132,7 @@ module pcc_refin (
       slot_gray_q    <= '0;
     end else begin
       window_data_q  <= turn_match ? data_q : 24'd0;
-      window_addr_q  <= slot_q[8:0];
+      window_addr_q  <= slot_q[WINDOW_BITS-1:0];
       window_valid_q <= active ? (4'b0001 << turn) : 4'b0000;
       slot_gray_q    <= slot_q ^ (slot_q >> 1);
     end

@@ -1,6 +1,8 @@
 // Tridymite-PCC top level
 
-module tridymite_pcc (
+module tridymite_pcc
+  import pcc_pkg::*;
+(
   input  logic [23:0] lane0_in_data,
   input  logic        lane0_in_valid,
   output logic [23:0] lane0_out_data,
@@ -69,7 +71,7 @@ module tridymite_pcc (
   logic [31:0]  write_data;
 
   logic [23:0]  window_data;
-  logic [8:0]   window_addr;
+  logic [WINDOW_BITS-1:0] window_addr;
   logic [3:0]   window_valid;
   logic [15:0]  slot_count;
   logic         slot_locked;
