@@ -28,6 +28,9 @@ set_keep_hierarchy {*}$keep_options
 
 # Design
 set rtl_options [list -top $top]
+foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}] {
+  lappend rtl_options -define $define
+}
 foreach box $::env(SYNTH_BLACKBOX) {
   lappend rtl_options -blackbox $box
 }

@@ -22,9 +22,10 @@ unit_proof_job = tclsh tools/unit_proof_job.tcl $(1) "$(2)" "$(3)" $(THREADS) $(
 farrow_relations = python3 tools/farrow_relations.py $(1) $(2)
 
 # Equivalence reference of one level, without the ports that scan adds:
-# top, output, ports, libraries, sources, and black boxes if any
+# top, output, ports, libraries, sources, black boxes and defines if any
 equivalence_reference = $(SYNTHESIS) ref --top $(1) --threads $(THREADS) \
   $(foreach port,$(3),--remove-port $(port)) $(foreach lib,$(4),--lib $(lib)) $(foreach box,$(6),--blackbox $(box)) \
+  $(foreach define,$(7),-D $(define)) \
   --findings $(2).findings -o $(2) $(5) > $(2).log 2>&1
 
 # Equivalence job file: top, libraries, clocks, reference findings
