@@ -8,9 +8,31 @@ SHELL := /bin/bash
 # Threads of every synthesis, layout and proof step
 THREADS ?= 8
 
-# Speed grade that the constraints read. The layout is built against the fast
-# grade, and each check that judges a grade sets its own.
+# Product: base, or long for the long-window derivative, whose 1024-word
+# reference window sits on the two-port 1024x32 SRAM. The derivative builds
+# in a folder of its own from its own design entries, and is laid out and
+# signed off at the base grade only, because its window read does not fit
+# the fast grade's period.
+PRODUCT ?= base
+ifeq ($(PRODUCT),base)
+PRODUCT_BUILD := build
+PRODUCT_SUFFIX :=
+WINDOW_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
 LAYOUT_GRADE := fast
+GRADES ?= base fast
+else ifeq ($(PRODUCT),long)
+PRODUCT_BUILD := build/long
+PRODUCT_SUFFIX := _long
+WINDOW_SRAM := RM_IHPSG13_2P_1024x32_c2_bm_bist
+LAYOUT_GRADE := base
+GRADES ?= base
+else
+$(error PRODUCT is base or long, not $(PRODUCT))
+endif
+export FLOW_PRODUCT := $(PRODUCT)
+
+# Speed grade that the constraints read. The base product's layout is built
+# against the fast grade, and each check that judges a grade sets its own.
 export PCC_GRADE := $(LAYOUT_GRADE)
 
 # Kit
@@ -24,7 +46,7 @@ CELL_LEF := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdce
 CELL_LIB_slow := $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_LIB_typ := $(KIT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CELL_LIB_fast := $(KIT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAMS := $(WINDOW_SRAM) RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SRAM_LEF := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
 SRAM_LIB_slow := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 SRAM_LIB_typ := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
@@ -34,15 +56,18 @@ DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 # Sources. TAPS=N builds every step from a copy of the package with that
 # many taps, in a build folder of its own.
 TAPS ?=
-PACKAGE := rtl/pcc_pkg.sv
+PACKAGE := rtl/pcc_pkg$(PRODUCT_SUFFIX).sv
 ifeq ($(TAPS),)
-FLOW := build/flow
+FLOW := $(PRODUCT_BUILD)/flow
 PACKAGE_BUILT := $(PACKAGE)
 else
-FLOW := build/flow/taps$(TAPS)
+FLOW := $(PRODUCT_BUILD)/flow/taps$(TAPS)
 PACKAGE_BUILT := $(FLOW)/rtl/pcc_pkg.sv
 endif
-design_files = $(shell python3 -c 'import json; print(*json.load(open("designs/$(1).json"))["files"])')
+design_files = $(shell python3 -c 'import json; print(*json.load(open("designs/$(1)$(PRODUCT_SUFFIX).json"))["files"])')
+design_defines = $(shell python3 -c 'import json; print(*json.load(open("designs/$(1)$(PRODUCT_SUFFIX).json")).get("defines", []))')
+LANE_DEFINES := $(call design_defines,pcc_lane)
+TOP_DEFINES := $(call design_defines,tridymite_pcc)
 LANE_RTL ?= $(call design_files,pcc_lane)
 TOP_RTL ?= $(call design_files,tridymite_pcc)
 built_rtl = $(patsubst $(PACKAGE),$(PACKAGE_BUILT),$(1))
@@ -100,10 +125,10 @@ LIBS_BOTH := $(CELL_LIB_slow) $(SRAM_LIB_slow) $(CELL_LIB_fast) $(SRAM_LIB_fast)
 SYNTH_SETTINGS = $(THREADS) $(DONT_USE) $(TAPS)
 
 $(LANE)/1_synth.inputs: $(call built_rtl,$(LANE_RTL)) constraints/pcc_lane_func.sdc tools/synth.tcl $(KIT_VIEWS) FORCE
-	$(call stamp,$(SYNTH_SETTINGS))
+	$(call stamp,$(strip $(SYNTH_SETTINGS) $(LANE_DEFINES)))
 
 $(FLOW)/tridymite_pcc/1_synth.inputs: $(call built_rtl,$(TOP_RTL)) constraints/tridymite_pcc_func.sdc tools/synth.tcl $(KIT_VIEWS) FORCE
-	$(call stamp,$(SYNTH_SETTINGS))
+	$(call stamp,$(strip $(SYNTH_SETTINGS) $(TOP_DEFINES)))
 
 $(FLOW)/%/1_synth.v: $(FLOW)/%/1_synth.inputs
 	@echo "synthesis of $*"
@@ -112,7 +137,7 @@ $(FLOW)/%/1_synth.v: $(FLOW)/%/1_synth.inputs
 	  SYNTH_LIBERTY="$(CELL_LIB_slow) $(SRAM_LIB_slow)" SYNTH_LEF="$(CELL_LEF) $(SRAM_LEF)" \
 	  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_FILES="$(call built_rtl,$(SYNTH_RTL_$*))" \
 	  SYNTH_SDC=constraints/$*_func.sdc SYNTH_SDC_DIR=/opt/signoff \
-	  SYNTH_BLACKBOX="$(SYNTH_BLACKBOX_$*)" SYNTH_FLAT_NAMES="$(SYNTH_FLAT_NAMES_$*)"; \
+	  SYNTH_BLACKBOX="$(SYNTH_BLACKBOX_$*)" SYNTH_FLAT_NAMES="$(SYNTH_FLAT_NAMES_$*)" SYNTH_DEFINES="$(SYNTH_DEFINES_$*)"; \
 	$(call synthesize,$(@D)/synth/synth)
 	cp $(@D)/synth/$*.v $@
 	tclsh flow/cell_counts.tcl $@ $* > $(@D)/reports/1_synth_cells.txt
@@ -120,6 +145,8 @@ $(FLOW)/%/1_synth.v: $(FLOW)/%/1_synth.inputs
 
 SYNTH_RTL_pcc_lane = $(LANE_RTL)
 SYNTH_RTL_tridymite_pcc = $(TOP_RTL)
+SYNTH_DEFINES_pcc_lane = $(LANE_DEFINES)
+SYNTH_DEFINES_tridymite_pcc = $(TOP_DEFINES)
 SYNTH_BLACKBOX_tridymite_pcc := pcc_lane
 SYNTH_FLAT_NAMES_tridymite_pcc := $(foreach lane,0 1 2 3,u_clock_reset.u_lane_gate$(lane).u_cell)
 
