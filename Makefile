@@ -30,6 +30,10 @@ else
 $(error PRODUCT is base or long, not $(PRODUCT))
 endif
 export FLOW_PRODUCT := $(PRODUCT)
+# Sign-off configurations of the product's two levels at the base grade, and
+# the folders that their whole runs write
+LANE_CONFIG := pcc_lane$(PRODUCT_SUFFIX)
+TOP_CONFIG := tridymite_pcc$(PRODUCT_SUFFIX)
 
 # Speed grade that the constraints read. The base product's layout is built
 # against the fast grade, and each check that judges a grade sets its own.
@@ -400,10 +404,10 @@ check-layout-log-case:
 
 # Equivalence of the stitched lane netlist with its RTL
 LANE_PROOF := $(LANE)/proof
-$(LANE_PROOF)/inputs/reference.v: $(call built_rtl,$(LANE_RTL))
+$(LANE_PROOF)/inputs/reference.v: $(call built_rtl,$(LANE_RTL)) $(LANE)/1_synth.inputs
 	@mkdir -p $(@D)
 	@echo "equivalence reference of pcc_lane"
-	@$(call equivalence_reference,pcc_lane,$@,scan_out,$(CELL_LIB_slow) $(SRAM_LIB_slow),$(call built_rtl,$(LANE_RTL)))
+	@$(call equivalence_reference,pcc_lane,$@,scan_out,$(CELL_LIB_slow) $(SRAM_LIB_slow),$(call built_rtl,$(LANE_RTL)),,$(LANE_DEFINES))
 
 $(LANE_PROOF)/inputs/netlist.v: $(LANE)/3_place_global.v
 	@mkdir -p $(@D)
@@ -424,10 +428,10 @@ equivalence-pcc_lane: $(LANE_PROOF)/inputs/reference.v $(LANE_PROOF)/inputs/netl
 # make grade-designs writes.
 .PHONY: early-pcc_lane early-tridymite_pcc early-pcc_lane_fast early-tridymite_pcc_fast
 early-pcc_lane: $(LANE)/3_place_global.def
-	signoff run signoff/pcc_lane.toml --early $<
+	signoff run signoff/$(LANE_CONFIG).toml --early $<
 
 early-tridymite_pcc: $(FLOW)/tridymite_pcc/1_synth.v $(LANE_VIEWS)
-	signoff run signoff/tridymite_pcc.toml --early $<
+	signoff run signoff/$(TOP_CONFIG).toml --early $<
 
 early-pcc_lane_fast: $(LANE)/3_place_global.def build/designs/pcc_lane_fast.json
 	signoff run signoff/pcc_lane_fast.toml --early $<

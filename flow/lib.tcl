@@ -344,15 +344,18 @@ proc protect_block_pins {diode} {
   puts "antenna diodes at block pins: $added"
 }
 
-# One diode beside each signal input of every SRAM, just outside the macro
-# on the side of the pin
-proc protect_sram_pins {diode} {
+# One diode beside each signal input of every SRAM, just outside the macro.
+# By default it goes below or above the macro, which is beside the pin only
+# for pins on a horizontal edge. With pin_side set, it goes out from the edge
+# that holds the signal pins, level with the pin.
+proc protect_sram_pins {diode {pin_side 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $diode]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set added 0
   foreach sram [instances_of RM_IHPSG13_*] {
     set box [$sram getBBox]
+    set side [expr {$pin_side ? [signal_pin_side $sram] : "south"}]
     foreach iterm [$sram getITerms] {
       if {![$iterm isInputSignal]} continue
       set net [$iterm getNet]
@@ -361,6 +364,13 @@ proc protect_sram_pins {diode} {
       set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
       set middle [expr {([$box yMin] + [$box yMax]) / 2}]
       set y [expr {[$pin yMin] < $middle ? [$box yMin] - $row_height : [$box yMax]}]
+      if {$side eq "west"} {
+        set x [expr {[$box xMin] - [$master getWidth]}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      } elseif {$side eq "east"} {
+        set x [$box xMax]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      }
       set kept [$net isDoNotTouch]
       $net setDoNotTouch 0
       set inst [odb::dbInst_create $block $master "sram_antenna_guard_$added"]

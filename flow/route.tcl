@@ -20,7 +20,7 @@ if {$block_antenna_diodes} {
 # antenna check found Metal2 ratios up to 247 against 200 at the top's power
 # SRAMs' address pins, which the router's own check passed.
 if {[info exists sram_antenna_diodes] && $sram_antenna_diodes} {
-  protect_sram_pins $antenna_diode
+  protect_sram_pins $antenna_diode $sram_diodes_at_pin_side
   detailed_placement
   global_connect
 }

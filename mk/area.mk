@@ -31,8 +31,12 @@ check-area-case:
 # Lane outline and die from the routed lane's measured area at 52%
 # utilization (doc/floorplan.rst, section Outline)
 .PHONY: derive-outline derive-outline-case
+# The locked ceilings of each product
+OUTLINE_CEILINGS_base := --lane-goal 1504167 --die-goal 7944277
+OUTLINE_CEILINGS_long := --lane-goal 1640000 --die-goal 8700000
+
 derive-outline: $(LANE)/6_final.odb
-	@python3 scripts/derive_outline.py $(LANE)/reports/6_final_utilization.txt
+	@python3 scripts/derive_outline.py $(LANE)/reports/6_final_utilization.txt $(OUTLINE_CEILINGS_$(PRODUCT))
 
 # The derivation must fail on a lane whose die breaks the locked ceilings
 derive-outline-case:

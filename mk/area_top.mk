@@ -1,6 +1,6 @@
 # Area of the top's own logic by function
 
-AREA := build/area
+AREA := $(PRODUCT_BUILD)/area
 # Netlist to attribute, by default the top's synthesized netlist of this
 # checkout. Its synthesis stages beside it give the products' shapes.
 AREA_NETLIST ?= $(FLOW)/tridymite_pcc/1_synth.v

@@ -1,7 +1,7 @@
 # Base layers of each level's GDS against the released digest
 
-BASE_LAYERS := build/base_layers
-BASE_LAYERS_DIGESTS := runs/base_layers
+BASE_LAYERS := $(PRODUCT_BUILD)/base_layers
+BASE_LAYERS_DIGESTS := runs/base_layers$(if $(PRODUCT_SUFFIX),/$(PRODUCT))
 BASE_LAYERS_LEVELS := pcc_lane tridymite_pcc
 BASE_LAYERS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 BASE_LAYERS_PYTHON ?= python3

@@ -1,6 +1,6 @@
 # Top-level testbench
 
-BENCH := build/bench
+BENCH := $(PRODUCT_BUILD)/bench
 BENCH_THREADS ?= 4
 BENCH_PERIOD_base := 8.6805
 BENCH_PERIOD_fast := 7.7160
@@ -9,7 +9,7 @@ BENCH_CASES ?= tests/cases
 BENCH_SOURCES ?= tb/pcc_tb.sv
 
 # Sources and runs as the design description lists them
-BENCH_DESIGN ?= designs/tridymite_pcc.json
+BENCH_DESIGN ?= designs/tridymite_pcc$(PRODUCT_SUFFIX).json
 ifndef BENCH_RTL
 BENCH_RTL := $(shell python3 -c 'import json; print(*json.load(open("$(BENCH_DESIGN)"))["files"])')
 endif
@@ -22,7 +22,7 @@ BENCH_SEED ?= 1
 BENCH_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_MODELS := \
   $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(BENCH_KIT)/sg13g2_sram/verilog/$(WINDOW_SRAM).v \
   $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
@@ -55,9 +55,9 @@ BENCH_ALL_TESTS := workload reset_dsp reset_ref reset_apb reset_lane ref_gap win
 # start of their flops in BENCH_ALL_STARTS (unknown, ones, random).
 BENCH_ALL := $(BENCH)/all
 BENCH_ALL_JOBS := 6
-BENCH_ALL_GRADES := base fast
+BENCH_ALL_GRADES := $(GRADES)
 BENCH_ALL_STARTS ?= unknown ones random
-BENCH_CASES_base := tests/cases
+BENCH_CASES_base := tests/cases$(if $(PRODUCT_SUFFIX),/$(PRODUCT))
 BENCH_CASES_fast := tests/cases/fast
 BENCH_LANE_NETLIST ?= $(LANE)/1_synth.v
 BENCH_TOP_NETLIST ?= $(TOP)/1_synth.v

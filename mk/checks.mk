@@ -1,6 +1,6 @@
 # Project checks that sign-off does not make
 
-CHECKS := build/checks
+CHECKS := $(PRODUCT_BUILD)/checks
 CHECKS_THREADS := 3
 CHECKS_TIMEOUT ?= 1800
 CHECKS_LEVELS := pcc_lane tridymite_pcc
@@ -27,6 +27,9 @@ endif
 CHECK_PERIOD := $(CHECK_PERIOD_$(CHECK_GRADE))
 CHECK_OTHER_PERIOD := $(CHECK_PERIOD_$(if $(filter base,$(CHECK_GRADE)),fast,base))
 CHECKS_GRADE := $(CHECKS)/$(CHECK_GRADE)
+# Runs of the grade, and of the other grade for the cases that must fail
+CHECK_CASES = $(BENCH_CASES_$(CHECK_GRADE))
+CHECK_OTHER_CASES = $(BENCH_CASES_$(if $(filter base,$(CHECK_GRADE)),fast,base))
 
 # Every layout session and simulation of these checks runs on three threads
 $(CHECKS_GOALS): THREADS := $(CHECKS_THREADS)
@@ -181,7 +184,7 @@ run_period = bench=$$(sed -n 's/^BENCH test .*, clk_dsp \([0-9.]*\) ns,.*/\1/p' 
 
 # No control output unknown after reset, the SRAMs starting unknown
 check-xstate:
-	$(call monitored_run,$(CHECKS_GRADE)/xstate/run.f,$(BENCH_RTL),+test=workload +cases=tests/cases +xstate_frames=$(CHECKS_XSTATE_FRAMES),$(CHECKS_GRADE)/xstate/workload.log)
+	$(call monitored_run,$(CHECKS_GRADE)/xstate/run.f,$(BENCH_RTL),+test=workload +cases=$(CHECK_CASES) +xstate_frames=$(CHECKS_XSTATE_FRAMES),$(CHECKS_GRADE)/xstate/workload.log)
 	@tclsh scripts/check_xstate.tcl $(CHECKS_GRADE)/xstate/workload.log $$(cat $(CHECKS_GRADE)/xstate/workload.log.status)
 	@$(call run_period,xstate_period,$(CHECKS_GRADE)/xstate/workload.log,$(CHECK_PERIOD))
 
@@ -198,16 +201,27 @@ check-xstate-case:
 	@echo "PASS check_xstate_case the check failed the run without reset"
 
 # Every lane clock pulse at least half the grade's clk_dsp period, over the
-# whole workload
+# grade's whole workload, which the bench must pass
 check-lane-clock:
-	$(call monitored_run,$(CHECKS_GRADE)/lane_clock/run.f,$(BENCH_RTL),+test=workload +cases=tests/cases,$(CHECKS_GRADE)/lane_clock/workload.log)
+	$(call monitored_run,$(CHECKS_GRADE)/lane_clock/run.f,$(BENCH_RTL),+test=workload +cases=$(CHECK_CASES),$(CHECKS_GRADE)/lane_clock/workload.log)
 	@tclsh scripts/check_lane_clock.tcl $(CHECKS_GRADE)/lane_clock/workload.log $$(cat $(CHECKS_GRADE)/lane_clock/workload.log.status)
 	@$(call run_period,lane_clock_period,$(CHECKS_GRADE)/lane_clock/workload.log,$(CHECK_PERIOD))
 
 # The check must fail with a lane clock gate that has no latch, and the period
-# check must fail on that run when it is judged at the other grade's period
+# check must fail on that run when it is judged at the other grade's period.
+# The check must also fail when the bench fails, here on the other grade's
+# workload at this grade's period.
 check-lane-clock-case:
-	$(call monitored_run,$(CHECKS_GRADE)/cases/lane_clock.f,$(filter-out rtl/pcc_clock_gate.sv,$(BENCH_RTL)) tests/cases/lane_clock_gate_and.sv,+test=workload +cases=tests/cases,$(CHECKS_GRADE)/cases/lane_clock.log)
+	$(call monitored_run,$(CHECKS_GRADE)/cases/lane_clock_bench.f,$(BENCH_RTL),+test=workload +cases=$(CHECK_OTHER_CASES),$(CHECKS_GRADE)/cases/lane_clock_bench.log)
+	@if tclsh scripts/check_lane_clock.tcl $(CHECKS_GRADE)/cases/lane_clock_bench.log $$(cat $(CHECKS_GRADE)/cases/lane_clock_bench.log.status) \
+	  > $(CHECKS_GRADE)/cases/lane_clock_bench.verdict; then \
+	  cat $(CHECKS_GRADE)/cases/lane_clock_bench.verdict; echo "FAIL check_lane_clock_case the check passed a run that the bench failed"; exit 1; \
+	fi
+	@tail -1 $(CHECKS_GRADE)/cases/lane_clock_bench.verdict
+	@grep -q '^FAIL lane_clock_pulses the bench' $(CHECKS_GRADE)/cases/lane_clock_bench.verdict \
+	  || { echo "FAIL check_lane_clock_case the check failed the bench's failure for another reason"; exit 1; }
+	@echo "PASS check_lane_clock_case the check failed the run that the bench failed"
+	$(call monitored_run,$(CHECKS_GRADE)/cases/lane_clock.f,$(filter-out rtl/pcc_clock_gate.sv,$(BENCH_RTL)) tests/cases/lane_clock_gate_and.sv,+test=workload +cases=$(CHECK_CASES),$(CHECKS_GRADE)/cases/lane_clock.log)
 	@if tclsh scripts/check_lane_clock.tcl $(CHECKS_GRADE)/cases/lane_clock.log $$(cat $(CHECKS_GRADE)/cases/lane_clock.log.status) \
 	  > $(CHECKS_GRADE)/cases/lane_clock.verdict; then \
 	  cat $(CHECKS_GRADE)/cases/lane_clock.verdict; echo "FAIL check_lane_clock_case the check passed a gate without latch"; exit 1; \
@@ -238,7 +252,7 @@ define gate_start_run
 @{ echo -DFUNCTIONAL; for file in $(BENCH_MODELS) $(2) $(BENCH_SOURCES) $(CHECKS_MONITORS) $(GATE_XSTATE_SOURCES); do echo $$file; done; } > $(1)
 @echo "four-state run with clocks starting $(3) at the $(CHECK_GRADE) grade, log $(4)"
 @started=$$(date +%s); status=0; \
-  timeout $(CHECKS_TIMEOUT) $(call simulate_bench,$(1),pcc_gate_start_tb,+test=workload +cases=tests/cases +xstate_frames=$(CHECKS_XSTATE_FRAMES) +clocks_start=$(3) +period_ns=$(CHECK_PERIOD),$(4)) \
+  timeout $(CHECKS_TIMEOUT) $(call simulate_bench,$(1),pcc_gate_start_tb,+test=workload +cases=$(CHECK_CASES) +xstate_frames=$(CHECKS_XSTATE_FRAMES) +clocks_start=$(3) +period_ns=$(CHECK_PERIOD),$(4)) \
   || status=$$?; echo $$status > $(4).status; echo "  exit $$status after $$(( $$(date +%s) - started )) s"
 endef
 
@@ -446,8 +460,8 @@ check-lockstep-sat-case:
 
 # Routed netlists and extracted parasitics of each level, as sign-off writes
 # them. A SPEF name may be a pattern, which must match exactly one file.
-CHECKS_ROUTED_pcc_lane ?= build/signoff/pcc_lane
-CHECKS_ROUTED_tridymite_pcc ?= build/signoff/tridymite_pcc
+CHECKS_ROUTED_pcc_lane ?= build/signoff/$(LANE_CONFIG)
+CHECKS_ROUTED_tridymite_pcc ?= build/signoff/$(TOP_CONFIG)
 CHECKS_MODES := func shift
 CHECKS_CORNERS := slow fast
 

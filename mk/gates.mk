@@ -8,7 +8,7 @@ GATES_TIMEOUT ?= 900
 # ($(TOP)/6_final.odb) serves as well while it is the one that sign-off saw.
 # These files are named in the recipes only, so that no goal here starts a
 # layout step.
-GATES_ROUTED ?= build/signoff/tridymite_pcc
+GATES_ROUTED ?= build/signoff/$(TOP_CONFIG)
 GATES_DATABASE ?= $(GATES_ROUTED)/layout/final.def
 GATES_LANE_VIEWS ?= $(LANE)/abstract
 GATES_CORNERS := slow fast
@@ -53,7 +53,7 @@ broadcast-paths-case:
 GATES_LEVELS := pcc_lane tridymite_pcc
 GATES_MODES := func shift
 # Sign-off's copy of the routed lane, with its netlist and parasitics
-GATES_LANE_ROUTED ?= build/signoff/pcc_lane
+GATES_LANE_ROUTED ?= build/signoff/$(LANE_CONFIG)
 # Level of the case that picks its gate by query (pcc_lane or tridymite_pcc)
 GATES_CASE_LEVEL ?= pcc_lane
 

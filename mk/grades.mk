@@ -32,10 +32,9 @@ grade-designs-cases:
 # Sessions on a sign-off run's netlist and parasitics, one a level, grade,
 # mode and corner: script, output folder, line pattern to show. GRADE_RUN_*
 # name the sign-off output folder of each level.
-GRADE_RUN_pcc_lane ?= build/signoff/pcc_lane
-GRADE_RUN_tridymite_pcc ?= build/signoff/tridymite_pcc
+GRADE_RUN_pcc_lane ?= build/signoff/$(LANE_CONFIG)
+GRADE_RUN_tridymite_pcc ?= build/signoff/$(TOP_CONFIG)
 GRADE_VIEWS ?= $(LANE)/abstract
-GRADES ?= base fast
 
 grade_sessions = mkdir -p $(2); failed=0; \
 	for grade in $(GRADES); do \
@@ -67,12 +66,12 @@ grade_sessions = mkdir -p $(2); failed=0; \
 # Failing endpoints by level, grade, mode, corner and class
 timing-classes: private THREADS := 4
 timing-classes:
-	@$(call grade_sessions,scripts/timing_classes.tcl,build/checks/classes)
+	@$(call grade_sessions,scripts/timing_classes.tcl,$(CHECKS)/classes)
 
 # Depth, insertion, slew and margins of each reset tree at its release
 reset-trees: private THREADS := 4
 reset-trees:
-	@$(call grade_sessions,scripts/reset_trees.tcl,build/checks/reset_trees)
+	@$(call grade_sessions,scripts/reset_trees.tcl,$(CHECKS)/reset_trees)
 
 # Project checks at both grades ---------------------------------------------
 

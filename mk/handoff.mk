@@ -4,7 +4,7 @@
 # files are named here by their full path, which no rule of the flow matches,
 # so that the hand-off never starts a layout step. A missing or stale level
 # stops it instead.
-HANDOFF := $(patsubst build/flow%,build/handoff%,$(FLOW))
+HANDOFF := $(patsubst $(PRODUCT_BUILD)/flow%,$(PRODUCT_BUILD)/handoff%,$(FLOW))
 HANDOFF_LANE := $(HANDOFF)/pcc_lane
 HANDOFF_TOP := $(HANDOFF)/$(notdir $(TOP))
 ROUTED_LANE := $(CURDIR)/$(LANE)

@@ -1,10 +1,10 @@
 # Supply feed points and static IR drop
 
-FEED := build/power
+FEED := $(PRODUCT_BUILD)/power
 FEED_THREADS := 4
-FEED_LANE := signoff/pcc_lane.feed.toml
-FEED_TOP := signoff/tridymite_pcc.feed_bumps.toml signoff/tridymite_pcc.feed_edge.toml \
-  signoff/tridymite_pcc.feed_north_south.toml
+FEED_LANE := signoff/$(LANE_CONFIG).feed.toml
+FEED_TOP := signoff/$(TOP_CONFIG).feed_bumps.toml signoff/$(TOP_CONFIG).feed_edge.toml \
+  signoff/$(TOP_CONFIG).feed_north_south.toml
 FEED_FILES := $(FEED_LANE) $(FEED_TOP)
 
 POWER_GOALS := feed check-feed feed-update check-feed-case ir-feed ir-feed-lane ir-feed-bumps ir-feed-edge \
@@ -30,14 +30,14 @@ feed:
 	@$(call feed_routed,$(TOP)); $(call feed_routed,$(LANE))
 	@mkdir -p $(FEED)
 	@echo "lane feed points from $(TOP)/6_final.odb, log $(FEED)/lane_feed.log"
-	@export FEED_DB=$(TOP)/6_final.odb FEED_FILE=$(FEED)/pcc_lane.feed.toml; \
+	@export FEED_DB=$(TOP)/6_final.odb FEED_FILE=$(FEED)/$(LANE_CONFIG).feed.toml; \
 	  $(call feed_session,scripts/lane_feed.tcl,$(FEED)/lane_feed.log)
 	@echo "lane feed points on $(LANE)/6_final.odb, log $(FEED)/lane_feed_check.log"
-	@export FEED_DB=$(LANE)/6_final.odb FEED_FILE=$(FEED)/pcc_lane.feed.toml; \
+	@export FEED_DB=$(LANE)/6_final.odb FEED_FILE=$(FEED)/$(LANE_CONFIG).feed.toml; \
 	  $(call feed_session,scripts/lane_feed.tcl,$(FEED)/lane_feed_check.log)
 	@echo "top feed points from $(TOP)/6_final.odb, log $(FEED)/top_feed.log"
-	@export FEED_DB=$(TOP)/6_final.odb FEED_BUMPS=$(FEED)/tridymite_pcc.feed_bumps.toml \
-	  FEED_EDGE=$(FEED)/tridymite_pcc.feed_edge.toml FEED_NORTH_SOUTH=$(FEED)/tridymite_pcc.feed_north_south.toml; \
+	@export FEED_DB=$(TOP)/6_final.odb FEED_BUMPS=$(FEED)/$(TOP_CONFIG).feed_bumps.toml \
+	  FEED_EDGE=$(FEED)/$(TOP_CONFIG).feed_edge.toml FEED_NORTH_SOUTH=$(FEED)/$(TOP_CONFIG).feed_north_south.toml; \
 	  $(call feed_session,scripts/top_feed.tcl,$(FEED)/top_feed.log)
 
 # The committed feed files must equal those of the routed top. Make signoff
@@ -84,19 +84,19 @@ ir_run = signoff run $(1) --only ir -j $(FEED_THREADS) --out $(2) $(3) || echo "
 ir-feed: ir-feed-lane ir-feed-bumps ir-feed-edge
 
 ir-feed-lane: check-feed
-	$(call ir_run,signoff/pcc_lane.toml,build/signoff-ir-lane)
+	$(call ir_run,signoff/$(LANE_CONFIG).toml,build/signoff-ir-lane$(PRODUCT_SUFFIX))
 
 ir-feed-bumps: check-feed
-	$(call ir_run,signoff/tridymite_pcc.toml,build/signoff-ir-bumps,-D feed=bumps)
+	$(call ir_run,signoff/$(TOP_CONFIG).toml,build/signoff-ir-bumps$(PRODUCT_SUFFIX),-D feed=bumps)
 
 # Feed at the strap ends alone, as a ring on the west and east edges gives
 ir-feed-edge: check-feed
-	$(call ir_run,signoff/tridymite_pcc.toml,build/signoff-ir-edge,-D feed=edge)
+	$(call ir_run,signoff/$(TOP_CONFIG).toml,build/signoff-ir-edge$(PRODUCT_SUFFIX),-D feed=edge)
 
 # Feed from the north and south edges alone, which the block does not accept:
 # the run records the drop that such a chip would see, and has no verdict
 ir-feed-north-south: check-feed
-	-$(call ir_run,signoff/tridymite_pcc.toml,build/signoff-ir-north-south,-D feed=north_south)
+	-$(call ir_run,signoff/$(TOP_CONFIG).toml,build/signoff-ir-north-south$(PRODUCT_SUFFIX),-D feed=north_south)
 
 # Leave the project's default goal to the main makefile
 ifneq ($(filter $(.DEFAULT_GOAL),$(POWER_GOALS) signoff check-cases),)

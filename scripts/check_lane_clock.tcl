@@ -20,7 +20,10 @@ set limit ""
 set bench ""
 set file [open $log]
 while {[gets $file line] >= 0} {
-  if {[regexp {^BENCH (PASS|FAIL)$} $line -> bench]} continue
+  if {[regexp {^BENCH (PASS|FAIL)$} $line -> verdict]} {
+    if {$bench ne "FAIL"} { set bench $verdict }
+    continue
+  }
   if {![string match "PULSE *" $line]} continue
   if {[regexp {^PULSE result lane (\d+) pulses (\d+) stops (\d+) shortest_high_ns (\S+) shortest_low_ns (\S+) short (\d+) unknown (\d+)$} \
         $line -> lane pulses stops high low short unknown]} {
@@ -35,8 +38,8 @@ while {[gets $file line] >= 0} {
 close $file
 if {$limit eq ""} { fail "the monitor gave no end line, log $log" }
 if {[dict size $lanes] != 4} { fail "[dict size $lanes] lanes reported, expected 4" }
-if {$bench ne ""} {
-  puts "the bench's own verdict, not judged here: BENCH $bench"
+if {$bench ne "PASS"} {
+  fail "the bench's verdict is [expr {$bench eq "" ? "missing" : "BENCH $bench"}], so the run is not the grade's workload, log $log"
 }
 
 # Every pulse whole, and every lane stopped at least once

@@ -1,4 +1,4 @@
-include = ["signoff/pcc_lane.limits.toml", "signoff/pcc_lane.common.toml", "signoff/pcc_lane.feed.toml"]
+include = ["signoff/pcc_lane.limits.toml", "signoff/pcc_lane.common.toml", "signoff/pcc_lane.window.toml", "signoff/pcc_lane.feed.toml"]
 design = "designs/pcc_lane.json"
 # Sign-off takes twelve bench runs. The lane runs snapshot_sat, whose SAT logic
 # is the lane's, in place of ref_lost, which reaches only the top's LOOP_STATUS

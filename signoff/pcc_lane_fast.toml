@@ -1,4 +1,4 @@
-include = ["signoff/pcc_lane_fast.limits.toml", "signoff/pcc_lane.common.toml", "signoff/pcc_lane.feed.toml"]
+include = ["signoff/pcc_lane_fast.limits.toml", "signoff/pcc_lane.common.toml", "signoff/pcc_lane.window.toml", "signoff/pcc_lane.feed.toml"]
 design = "build/designs/pcc_lane_fast.json"
 # Sign-off takes twelve bench runs. The lane runs snapshot_sat, whose SAT logic
 # is the lane's, in place of ref_lost, which reaches only the top's LOOP_STATUS

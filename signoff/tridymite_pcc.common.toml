@@ -4,9 +4,6 @@
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[inserted]]

@@ -1,4 +1,4 @@
-include = ["signoff/tridymite_pcc_fast.limits.toml", "signoff/tridymite_pcc.common.toml", "signoff/tridymite_pcc.feed_$feed.toml"]
+include = ["signoff/tridymite_pcc_fast.limits.toml", "signoff/tridymite_pcc.common.toml", "signoff/tridymite_pcc.window.toml", "signoff/tridymite_pcc.feed_$feed.toml"]
 design = "build/designs/tridymite_pcc_fast.json"
 # Sign-off takes twelve bench runs. The top keeps ref_lost, which reaches its
 # LOOP_STATUS logic, and leaves out snapshot_sat, whose SAT logic is the

@@ -42,3 +42,23 @@ dict for {net pins} $by_net {
 }
 if {!$delayed} { flow_fail "no read register matches $read_register_pattern" }
 puts "read register: $delayed clock pins on [dict size $by_net] leaf nets behind $read_register_delay_cell"
+
+# SRAM clock pins behind one buffer at the pin, where the level asks for it,
+# so that neither SRAM clock arrives before the lane's flops. The window
+# SRAM's read clock is otherwise the earliest sink of clk_dsp.
+if {$sram_clock_buffer ne ""} {
+  set buffered 0
+  foreach sram [instances_of RM_IHPSG13_*] {
+    foreach iterm [$sram getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins -quiet "[$sram getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "" || ![get_property $pin is_clock]} continue
+      set clocks [lmap clock [get_property $pin clocks] {get_property $clock name}]
+      if {"clk_lane" ni $clocks} continue
+      insert_buffer -load_pins $pin -buffer_cell $sram_clock_buffer -buffer_name sram_clock_delay -net_name sram_clock_delay_net
+      incr buffered
+    }
+  }
+  if {$buffered != 2} { flow_fail "$buffered SRAM clk_lane pins behind $sram_clock_buffer, not 2" }
+  puts "SRAM clock pins: $buffered behind $sram_clock_buffer"
+}

@@ -80,6 +80,8 @@ set hold_margin 0.1
 set read_register_pattern u_refwin.u_window.rd_data*
 set read_data_pins B_DOUT
 set read_register_delay_cell sg13g2_buf_2
+# Buffer between the tree and each SRAM clock pin, or none
+set sram_clock_buffer ""
 
 # Routing: global route adjustments by layer, antenna repair and fill
 # Metal2 keeps 60% for pin access. At 65% one gcell edge in the LMS products,
@@ -120,4 +122,16 @@ proc place_level_registers {} {
     incr placed
   }
   puts "read register: $placed bits under their data pins"
+}
+
+# Long-window derivative: the two-port 1024x32 window SRAM, 165.6 um taller,
+# in an outline derived for it (doc/floorplan.rst, section Outline of the
+# long-window derivative), and each SRAM clock pin behind one buffer, which
+# with the top's diodes at the pin side holds the clk_dsp skew (section Skew
+# from release 1.4 to release 1.5)
+if {[info exists ::env(FLOW_PRODUCT)] && $::env(FLOW_PRODUCT) eq "long"} {
+  set lane_width 1299.36
+  set lane_height 1213.38
+  set window_sram RM_IHPSG13_2P_1024x32_c2_bm_bist
+  set sram_clock_buffer sg13g2_buf_1
 }
