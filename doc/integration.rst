@@ -13,6 +13,12 @@ the interface description (Tridymite-PCC interface). The views that you place
 and time the block with, and the make target that writes each, are listed
 under `Hand-off views`_.
 
+The block comes as two products. The base product keeps 512 reference
+samples a lane and serves both speed grades. The long-window derivative
+keeps 1,024 and serves the base grade only. It is integrated like the base
+product, and what differs is given under `Long-window derivative`_. Unless a
+section names the derivative, these notes describe the base product.
+
 Positions, pins, layers, supply straps, feed points and scan chains in these
 notes are read from the routed layouts of release 1.5, which release 1.6
 keeps, and every other figure comes from release 1.6's release run, ``make
@@ -1394,10 +1400,11 @@ Starting the loop
 
 ``LOOP_LAG`` sets how far the read position ``a`` trails the crossed slot
 count ``Sw`` at the seed. From the specification's window check, the window
-passes while ``Sw - a`` is at least 4 and at most ``506 - TAPS`` slots (490
-at the 16 taps built), and once the reference has run ``Sw - a + TAPS + 3`` slots
-since it locked. Choose the lag well inside that range, because the loop moves
-the read position afterwards. ``LOOP_STATUS`` bit 2 (window_error) records a
+passes while ``Sw - a`` is at least 4 and at most ``W - TAPS - 6`` slots,
+``W`` being the window depth (490 at the 16 taps built, 1,002 in the
+long-window derivative), and once the reference has run
+``Sw - a + TAPS + 3`` slots since it locked. Choose the lag well inside
+that range, because the loop moves the read position afterwards. ``LOOP_STATUS`` bit 2 (window_error) records a
 failed check while the loop runs. Bit 5 (ref_lost) records that
 ``rst_ref_n`` reset the reference input since you last cleared the bit.
 Write 1 to bit 5 to clear it. The loop seeds again by itself once the input
@@ -1455,6 +1462,98 @@ stopped or in reset ends with PSLVERR, so read a lane's snapshot before you
 stop it. Settings written while a lane is stopped take effect at its restart.
 Write ``FRAME_COUNT`` only in a test, because a new count moves the frame that
 every pending stamp refers to.
+
+Long-window derivative
+----------------------
+
+The long-window derivative is a product of its own. Each lane's reference
+window holds 1,024 samples on the two-port
+``RM_IHPSG13_2P_1024x32_c2_bm_bist``, and everything else of the function
+is the base product's. Its ports, port budgets, clocks, resets, modes, scan
+chains and registers are those of the base product at the base grade, apart
+from the differences that the interface description lists in its section
+Long-window derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base product
+     - Derivative
+   * - speed grades
+     - base (115.2 MHz) and fast (129.6 MHz)
+     - base only
+   * - window SRAM of each lane
+     - two-port 512x32, 685.49 x 219.77 um
+     - two-port 1024x32, 685.49 x 385.37 um
+   * - largest lag ``Sw - a`` at 16 taps, from section Starting the loop
+     - 490 slots
+     - 1,002 slots
+   * - time from lock until the window is full
+     - 512 slots, 53.3 us at the base grade
+     - 1,024 slots, 106.7 us
+   * - sign-off configurations
+     - ``pcc_lane``, ``tridymite_pcc``, ``pcc_lane_fast``,
+       ``tridymite_pcc_fast``
+     - ``pcc_lane_long``, ``tridymite_pcc_long``
+   * - die-area ceilings
+     - lane 1,504,167 um2, top 7,944,277 um2
+     - lane 1,640,000 um2, top 8,700,000 um2
+   * - power goals, sustained workload, typical corner
+     - lane 22.5 mW, block 115.0 mW at the base grade
+     - the same
+   * - build folder, hand-off folder
+     - build/flow/, build/handoff/
+     - build/long/flow/, build/long/handoff/
+
+The derivative's window read is its critical path, 7.41 to 7.71 ns at the
+slow corner against 6.56 to 6.86 ns for the 512x32. It leaves nothing of the
+fast grade's period, so the derivative is laid out, signed off and handed
+off at the base grade alone, and you must not time it at 129.6 MHz. The
+larger SRAM reads at 48.27 pJ against 36.01 pJ and writes at 58.92 pJ
+against 42.32 pJ at the typical corner, and leaks twice as much. That puts
+a lane's power less than 0.5 mW above the base product's 18.63 mW, an
+estimate until the derivative's own workload run gives the figure.
+
+The derivative's window SRAM is 165.6 um taller, so its outline, pins,
+supply straps and feed points are those of its own layout, which the
+floorplan and clocking chapter derives. The flow builds its lane at
+1,299.36 x 1,213.38 um and its die at 1,680.00 x 4,955.58 um (2.95:1),
+against die-area goals of 1,576,617 and 8,325,374 um2 in its sign-off
+configurations. For the pin positions and the other figures of the routed
+derivative, see release 1.7 record.
+
+Views of the two products
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two products' views share their cell names. The lane is ``pcc_lane``
+and the top ``tridymite_pcc`` in both, and every module in their netlists
+(``pcc_refwin``, ``pcc_farrow`` and the rest) keeps its name. Only the
+derivative's window wrapper, ``pcc_sram_2p1024x32``, and its SRAM are its
+own. Never put the views of both products into one library, one netlist or
+one GDS. Where two cells of one name meet, a tool keeps one of them, and
+the chip could then take one product's abstract with the other's layout,
+timing or netlist without an error. Take every view of a chip from one
+product's hand-off folder.
+
+``make PRODUCT=long handoff`` builds the derivative's views. Like ``make
+handoff`` for the base product, it first brings both routed levels of the
+derivative up to date, then writes the same set of views as in `Hand-off
+views`_ under build/long/handoff/, one folder a level, and compares the
+abstracts and timing views with the routed levels. The derivative's layout
+is built at the base grade, so its ``func`` constraints are written at the
+base grade and serve that grade alone. The table of grade-dependent lines
+under `Views by mode and grade`_ applies to the base product only. The
+views of each mode and of both modes serve ``func`` and ``shift`` as they
+do for the base product.
+
+The derivative is signed off by its own configurations, ``pcc_lane_long``
+and ``tridymite_pcc_long``, at the base grade. Their limits are the base
+grade's clocks, modes, port budgets, insertion and skew limits and drop
+shares, with the die-area ceilings above and the cell ceilings held at
+their stated value (36,000 a lane, 24,000 in the top), as in the fast
+configurations. The derivative's clock tree aims at a ``clk_dsp`` skew of at
+most 0.45 ns with every sink counted, inside the limit of 0.7 ns.
 
 Open items
 ----------

@@ -2,9 +2,11 @@ Tridymite-PCC interface
 =======================
 
 This is what you see at the ports and registers of ``tridymite_pcc`` and of
-the lane partition ``pcc_lane``. The behaviour behind them is in the
-specification (doc/specification.rst). Complex samples pack I in bits 23:12
-and Q in bits 11:0, two's complement. All inputs have a minimum delay of 0 ns,
+the lane partition ``pcc_lane``, in the base product and, with the
+differences of section `Long-window derivative`_, in the long-window
+derivative. The behaviour behind them is in the specification
+(Tridymite-PCC specification). Complex samples pack I in bits 23:12 and Q in
+bits 11:0, two's complement. All inputs have a minimum delay of 0 ns,
 so hold is met against data that changes at the clock edge.
 
 Top-level ports
@@ -177,7 +179,8 @@ east edge, in the middle band.
    * - ``ref_data``, ``ref_addr``, ``ref_valid``
      - in
      - 24, 9, 1
-     - window write on ``clk_ref``
+     - window write on ``clk_ref``. ``ref_addr`` is 10 bits in the
+       long-window derivative.
    * - ``frame_start``
      - in
      - 1
@@ -514,3 +517,42 @@ Where requests meet
    * - Reference sample during ``rst_ref_n``
      - Not written. The input locks again on the first valid sample after the
        release.
+
+Long-window derivative
+----------------------
+
+The long-window derivative has the top-level ports, the lane ports and the
+registers of the base product, with the differences in the table. Its lanes
+keep 1,024 reference samples instead of 512, and its ports are timed at the
+base grade only (``clk_dsp`` at 115.2 MHz, ``clk_ref`` at 38.4 MHz). The
+specification derives each figure in its section Long-window derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or register
+     - Base product
+     - Derivative
+   * - lane port ``ref_addr``
+     - 9 bits, ``S mod 512``
+     - 10 bits, ``S mod 1024``
+   * - ``LOOP_LAG``, lag ``Sw - a`` that passes the window check at 16 taps
+     - 4 to 490 slots
+     - 4 to 1,002 slots
+   * - ``LOOP_STATUS`` bit 1 (window_ok) and bit 2 (window_error)
+     - check with ``d_lo`` at most 509
+     - check with ``d_lo`` at most 1,021
+   * - window full after lock, before which ``window_ok`` needs the whole
+       read span written
+     - 512 slots after ``S_first``
+     - 1,024 slots after ``S_first``
+   * - clocks
+     - base or fast grade
+     - base grade only
+
+Every field keeps its width and position. ``LOOP_LAG``, ``LOOP_SEED`` and
+``LOOP_POSITION`` stay 16.16 slots, since the 16-bit slot count spans the
+longer window. ``SNAP_ADDR`` stays 9 bits and ``POWER_ADDR`` 8 bits plus
+the memory select, because the snapshot and power SRAMs are those of the
+base product. ``ID`` reads 0x5043_0010 in both products, so software cannot
+tell them apart from the block's registers.

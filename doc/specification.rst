@@ -14,7 +14,15 @@ The block is built in IHP SG13G2 and closes at 115.2 MHz at the slow corner
 times (``u_lane0`` to ``u_lane3``). The top level, ``tridymite_pcc``, holds the
 fusion estimator, the reference input, the APB register file and the clock and
 reset controller. Ports and registers are listed in the interface description
-(doc/interface.rst). Chip integration is described in doc/integration.rst.
+(Tridymite-PCC interface), and chip integration is described in the
+integration notes (Tridymite-PCC integration notes).
+
+From release 1.7 the block has a second product, the long-window derivative,
+whose lanes keep 1,024 reference samples instead of 512 for a modem whose
+delay line leaves up to about twice the residual delay. Nothing else of the
+function changes. Every rule below holds for both products with the window
+depth ``W`` of each, and section `Long-window derivative`_ gives every figure
+that differs.
 
 Release 1.1 of the block is commit 0bf2d9e, signed off at both levels and as
 an ECO on the routed top at the targets of this specification
@@ -40,7 +48,10 @@ interpretation of the N-bit difference.
 
 ``TAPS`` is the number of complex taps per lane, a parameter of the package
 ``pcc_pkg``. ``M = ceil(TAPS/12)`` is the number of complex
-multiply-accumulates per cycle in each of the replica and the update.
+multiply-accumulates per cycle in each of the replica and the update. ``W``
+is the depth of each lane's reference window in words, the package constant
+``WINDOW_WORDS``: 512 in the base product and 1,024 in the long-window
+derivative.
 
 Clocks, resets and modes
 ------------------------
@@ -84,7 +95,8 @@ its own grade's period (4.340 ns and 3.858 ns). The frame counter wraps after
 about 447 s at the base grade and 398 s at the fast grade, so a stamp can lie
 at most about 199 s ahead at the fast grade. The frame schedule, the loop's
 cycle budget (section Fusion estimator) and every port's cycle are the same
-at both grades, and the RTL of release 1.3 is that of release 1.2.
+at both grades, and the RTL of release 1.3 is that of release 1.2. The
+long-window derivative exists at the base grade only.
 
 At the lane level the gated clock enters on the port ``clk_lane`` and the
 constraints name that clock ``clk_lane``. The lane clocks are synchronous to
@@ -239,19 +251,20 @@ tracks the rotation.
   first fully written slot ``S_first`` is 0 if ``c`` = 0 and 1 otherwise.
 * While locked, every ``clk_ref`` cycle is the turn of one carrier, in the
   order 0, 1, 2, 3. In the turn of carrier ``t`` the input writes lane ``t``'s
-  window at address ``S mod 512``. The word written is the registered
+  window at address ``S mod W``. The word written is the registered
   ``ref_data`` if ``ref_valid`` is 1 and ``ref_carrier`` equals ``t``, and 0
   otherwise, so that a carrier that pauses leaves zeros, not old samples. After
   the turn of carrier 3, ``S`` increments.
 * A registered sample with ``ref_valid`` = 1 and a carrier other than the
   current turn sets the sticky status bit ``ref_order_error`` and is not
   written.
-* ``full`` is set when ``S`` reaches ``S_first + 512``, and stays set until
+* ``full`` is set when ``S`` reaches ``S_first + W``, and stays set until
   ``rst_ref_n``.
 
-Each lane's ``pcc_refwin`` writes the word into port A of its two-port 512x32
-SRAM on ``clk_ref``, one register stage after the lane's ``ref_*`` ports. Port
-B is read on ``clk_lane``, one read a cycle.
+Each lane's ``pcc_refwin`` writes the word into port A of its two-port SRAM
+of ``W`` words of 32 bits (512x32 in the base product) on ``clk_ref``, one
+register stage after the lane's ``ref_*`` ports. Port B is read on
+``clk_lane``, one read a cycle.
 
 ``S`` crosses into ``clk_dsp`` as a Gray count through a two-stage
 ``pcc_sync`` on the ungated ``clk_dsp``, with ``locked``, ``full`` and
@@ -282,7 +295,7 @@ For the loop state broadcast in frame ``k`` with integer position
 
 * ``d_hi = Sw - (a + 2)``, 16 bits, taken as signed, is at least 2;
 * ``L = a - TAPS - 3`` and ``d_lo = Sw - L``, 16 bits, taken as signed, is at
-  most 509;
+  most ``W - 3`` (509 in the base product);
 * and, while ``full`` is 0, ``L - S_first``, 16 bits, taken as signed, is at
   least 0.
 
@@ -296,12 +309,20 @@ lane never uses a span that fails this check. The write position and a read
 of the same word never meet while the check holds, because the read stays at
 least two slots behind the slot being written.
 
+The first two conditions pass while the lag ``g = Sw - a`` lies from 4 to
+``W - TAPS - 6`` slots, which is 490 in the base product at 16 taps. At
+start-up the third condition passes once ``Sw`` has reached
+``S_first + g + TAPS + 3``. The window is full ``W`` slots after
+``S_first``. In the base product that is 512 slots, 53.3 us at the base
+grade and 512 frames while ``clk_ref`` runs at exactly a third of
+``clk_dsp``.
+
 Resampler
 ~~~~~~~~~
 
 ``pcc_farrow`` is a cubic (Catmull-Rom) Farrow interpolator. For position
 ``P`` (16 integer and 16 fraction bits) it reads the window words
-``x[-1], x[0], x[1], x[2]`` at addresses ``a - 1 .. a + 2`` modulo 512, takes
+``x[-1], x[0], x[1], x[2]`` at addresses ``a - 1 .. a + 2`` modulo ``W``, takes
 the fraction ``mu = P[15:6]`` (10 bits, unsigned), and computes for I and Q
 separately::
 
@@ -682,8 +703,8 @@ Outline
 -------
 
 The lane's outline is fixed (release 1.5: 1,210.08 x 1,126.44 um, derived in
-doc/floorplan.rst), and the flow builds it
-at that size whatever the synthesized area, so that the top, its pins and its
+the floorplan and clocking chapter), and the flow builds it at that size
+whatever the synthesized area, so that the top, its pins and its
 views keep the lane that they were built against. The utilization is held to
 52% instead: at most 52% of the lane's core after placement, and within one
 point of it after routing. The figure is derived from the lane's synthesized
@@ -962,3 +983,120 @@ closed by placement and sizing on the layout built against that grade, and
 the register splits and earlier status sampling that were built and timed
 were not taken (runs/speed_grade.rst). The RTL of release 1.3 is that of
 commit 7ce143d.
+
+Release 1.5's RTL is frozen at commit 6daaaa8. Each of its changes takes its
+reason from the area record (runs/area_recovery.rst), except 6daaaa8 itself,
+which keeps the reset synchronizer's test bypass as a mux cell because the
+first release run failed the top's reset crossing check. Release 1.6 changes
+no file in rtl/.
+
+Release 1.7 changes rtl/ for the long-window derivative alone. Commit 205e7cb
+sets every width and bound that follows from the window by ``WINDOW_WORDS``,
+and commit d6bff02 adds the derivative's own package file and window
+wrapper. The base product's synthesized netlists of both levels stay those
+of release 1.6 byte for byte, which ``make check-base-product`` compares.
+
+Long-window derivative
+----------------------
+
+The long-window derivative serves a modem whose external delay line leaves
+up to about twice the residual delay of the base product. Each lane's
+reference window holds ``W`` = 1,024 samples, about 107 us at 9.6 Msps, on
+the two-port ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` behind the wrapper
+``pcc_sram_2p1024x32``. Every rule of this specification holds with that
+value of ``W``. The rest is the base product's: 16 taps, the snapshot SRAM
+and the top's two power SRAMs (ten SRAMs in all), the clocks at the base
+grade, the modes, the frame schedule, the ports apart from the lane's
+``ref_addr`` and the register map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+     - Base product
+     - Derivative
+   * - window depth
+     - ``W``
+     - 512 words, 53.3 us
+     - 1,024 words, 106.7 us
+   * - window SRAM, wrapper
+     -
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um),
+       ``pcc_sram_2p512x32``
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` (685.49 x 385.37 um),
+       ``pcc_sram_2p1024x32``
+   * - window address bits, the lane's ``ref_addr`` port
+     - ``log2(W)``
+     - 9
+     - 10
+   * - write address
+     - ``S mod W``
+     - ``S[8:0]``
+     - ``S[9:0]``
+   * - ``full``
+     - ``S`` reaches ``S_first + W``
+     - ``S_first + 512``
+     - ``S_first + 1024``
+   * - Farrow read addresses
+     - ``a - 1 .. a + 2`` modulo ``W``
+     - modulo 512
+     - modulo 1,024
+   * - window check, bound on ``d_lo``
+     - at most ``W - 3``
+     - 509
+     - 1,021
+   * - lag ``Sw - a`` that passes the window check, 16 taps
+     - 4 to ``W - TAPS - 6`` slots
+     - 4 to 490
+     - 4 to 1,002
+   * - start-up until ``full``
+     - ``W`` slots after ``S_first``
+     - 512 slots, 53.3 us, 512 frames
+     - 1,024 slots, 106.7 us, 1,024 frames
+   * - speed grades
+     -
+     - base and fast
+     - base only
+
+The times are those at the base grade, and the frames assume ``clk_ref`` at
+exactly a third of ``clk_dsp``. No other width changes. The slot count ``S``
+and the integer part of ``P`` stay 16 bits, and every difference of the
+window check is taken as a signed 16-bit number, which spans 1,024 slots
+with room to spare. ``LOOP_LAG`` (16.16 slots) holds every lag up to 1,002
+in its integer part. At the largest lag the third condition of the window
+check first passes at ``Sw = S_first + 1021``, three slots before ``full``.
+
+A run that seeds the loop with a lag from 491 to 1,002 slots and no drift
+works only on the derivative. On the base product the check never passes
+after that seed, so ``window_ok`` stays 0 and the lanes give no valid
+output, and ``window_error`` stays 0 as well, because the check has not
+passed since the seed. The derivative's
+testbench runs read their data from tests/cases/long/.
+
+The derivative's RTL is the shared RTL with its own package file
+(rtl/pcc_pkg_long.sv) and its window wrapper, both listed in its own design
+entries (designs/pcc_lane_long.json and designs/tridymite_pcc_long.json).
+Those entries define ``PCC_LONG_WINDOW``, which selects the wrapper in
+``pcc_refwin`` by a preprocessor condition around the one instance. The
+condition opens no scope, so the base product's instance paths and netlists
+are unchanged. Every module keeps its name, ``pcc_lane`` and
+``tridymite_pcc`` included, because sign-off elaborates the top's RTL with
+no parameter override.
+
+The derivative is built and signed off at the base grade only. Its window
+read is its critical path: the 1024x32 macro reads in 7.41 to 7.71 ns at the
+slow corner (the 512x32 in 6.56 to 6.86 ns), about 8.1 ns with 5% OCV, which
+leaves nothing of the fast grade's 7.716 ns period after uncertainty and
+setup. The fast grade therefore stays a product of the 512-word window, and
+every layout step of the derivative runs at 8.6805 ns. The read register
+stays against the macro's outputs, as in the base product.
+
+Its synthesis at the base grade (``make PRODUCT=long synth-pcc_lane
+synth-tridymite_pcc`` at commit d6bff02) gives 25,321 cells (365,048 um2 of
+logic) a lane, whose two SRAMs take 343,887 um2, and 21,004 cells
+(335,947 um2) in the top's own logic. The base product's figures of section
+Size were synthesized at the fast grade. The derivative's outline is
+derived in the floorplan and clocking chapter. The flow builds its lane at
+1,299.36 x 1,213.38 um and its die at 1,680.00 x 4,955.58 um, within the
+limits of 1,640,000 um2 for the lane and 8,700,000 um2 for the die.
