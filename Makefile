@@ -235,7 +235,7 @@ $(LANE)/6_final.gds: $(LANE)/6_final.def flow/gds.py
 	@echo "GDS of pcc_lane"
 	@$(call merge_gds,$(LANE)/6_final.def,$@,$(LANE)/logs/8_gds.log,)
 
-doc/images/pcc_lane.png: $(LANE)/6_final.def flow/image.tcl
+doc/images/pcc_lane$(PRODUCT_SUFFIX).png: $(LANE)/6_final.def flow/image.tcl
 	@echo "picture of $@"
 	@$(call draw_layout,$<,$@,$(LANE)/logs/9_image.log)
 
@@ -320,7 +320,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/6_final.gds $(LANE)/abstract/pcc_
 	@echo "GDS of tridymite_pcc"
 	@$(call merge_gds,$(TOP)/6_final.def,$@,$(TOP)/logs/8_gds.log,$(LANE)/abstract/pcc_lane.lef,$(LANE)/6_final.gds)
 
-doc/images/tridymite_pcc.png: $(TOP)/6_final.def flow/image.tcl $(LANE)/abstract/pcc_lane.lef
+doc/images/tridymite_pcc$(PRODUCT_SUFFIX).png: $(TOP)/6_final.def flow/image.tcl $(LANE)/abstract/pcc_lane.lef
 	@echo "picture of $@"
 	@$(call draw_layout,$<,$@,$(TOP)/logs/9_image.log,$(LANE)/abstract/pcc_lane.lef)
 
@@ -333,16 +333,16 @@ cts-tridymite_pcc: $(TOP)/5_cts.odb
 route-tridymite_pcc: $(TOP)/6_final.odb
 gds-tridymite_pcc: $(TOP)/6_final.gds
 parasitics-tridymite_pcc: $(TOP_SPEFS)
-images: doc/images/pcc_lane.png doc/images/tridymite_pcc.png doc/images/pcc_lane_spares.png doc/images/tridymite_pcc_spares.png
+images: doc/images/pcc_lane$(PRODUCT_SUFFIX).png doc/images/tridymite_pcc$(PRODUCT_SUFFIX).png doc/images/pcc_lane$(PRODUCT_SUFFIX)_spares.png doc/images/tridymite_pcc$(PRODUCT_SUFFIX)_spares.png
 
 # Pictures of both levels with their spare clusters in green
 spares_picture = IMAGE_GDS=$(1) IMAGE_DEF=$(2) IMAGE_USED= IMAGE_OUT=$(3) IMAGE_WIDTH=$(4) IMAGE_HEIGHT=$(5) \
   IMAGE_CELL_LEF=$(KIT_PLATFORM)/lef/sg13g2_stdcell.lef klayout -zz -r flow/image_spares.py
 
-doc/images/pcc_lane_spares.png: $(LANE)/6_final.gds $(LANE)/6_final.def flow/image_spares.py
+doc/images/pcc_lane$(PRODUCT_SUFFIX)_spares.png: $(LANE)/6_final.gds $(LANE)/6_final.def flow/image_spares.py
 	@$(call spares_picture,$<,$(LANE)/6_final.def,$@,640,600)
 
-doc/images/tridymite_pcc_spares.png: $(TOP)/6_final.gds $(TOP)/6_final.def flow/image_spares.py
+doc/images/tridymite_pcc$(PRODUCT_SUFFIX)_spares.png: $(TOP)/6_final.gds $(TOP)/6_final.def flow/image_spares.py
 	@$(call spares_picture,$<,$(TOP)/6_final.def,$@,300,800)
 
 # Checks for CI --------------------------------------------------------------

@@ -274,6 +274,120 @@ the spine opposite them. From the west edge they would
 need over 1,200 um of clock wire, whose slew breaks the 150 ps limit at the
 clock pins (finding R13).
 
+Long-window derivative
+----------------------
+
+The long-window derivative keeps every rule of the base product's floorplan.
+Only the window SRAM changes: the two-port 1024x32 is 685.49 x 385.37 um,
+as wide as the 512x32 and 165.60 um taller. You build it with ``make
+PRODUCT=long``, which reads the derivative's settings at the end of each
+level's setup script. The derivative is laid out at the base grade's
+8.6805 ns, since its window read cannot meet the fast grade's period.
+
+Outline of the long-window derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is derived by release 1.5's method (section Outline), from the
+derivative's own routed lane. A first outline of 1,303.68 x 1,213.38 um came
+from release 1.5's routed cells (458,853 um2, spares included) and the new
+SRAMs (343,887 um2) at 52%. The derivative's lane routed on it held
+453,696 um2 of cells, spares included, and 343,887 um2 of SRAMs (797,583 um2,
+51.7% of its core), and from that (``make PRODUCT=long derive-outline`` on
+that run)::
+
+    core area   = (453,696 + 343,887) um2 / 0.52            = 1,533,813 um2
+    scale       = (1,533,813 / (1,288.32 x 1,198.26)) ^ 0.5  = 0.9967
+    core width  = 1,288.32 x 0.9967 -> 2,675 sites           = 1,284.00 um
+    core height = 1,533,813 um2 / 1,284.00 um               = 1,194.56 um
+                -> 317 rows of 3.78 um                     = 1,198.26 um
+    lane        = 1,299.36 x 1,213.38 um                   = 1,576,617 um2
+    die width   = 20.16 + 1,299.36 + 20.16 + 340.32 -> sites = 1,680.00 um
+    die height  = 4 x 1,213.38 + 5 x 20.16 -> 1,311 rows     = 4,955.58 um
+    die         = 1,680.00 x 4,955.58 um                     = 8,325,374 um2
+
+The die is 2.95 times as tall as it is wide, and the channels between the
+lanes and west of the spine stay 20.16 um. The lane is 63,383 um2 inside the
+locked ceiling of 1,640,000 um2 and the die 374,626 um2 inside 8,700,000 um2.
+The derivative's sign-off configurations hold the derived areas as goals
+beside the ceilings. The lane routed on the derived outline holds
+454,756 um2 of cells and fills 51.9% of its core (the flow's utilization
+report of build/long at commit 4412407). Derived again from that run, the
+core would be one site narrower, which is inside the rounding of the method.
+
+.. list-table:: The derivative against the base product
+   :header-rows: 1
+
+   * - Figure
+     - Base product (release 1.5)
+     - Derivative
+   * - lane outline (um)
+     - 1,210.08 x 1,126.44
+     - 1,299.36 x 1,213.38
+   * - core rows
+     - 294
+     - 317
+   * - SRAMs in the lane (um2)
+     - 230,370
+     - 343,887
+   * - routed cells with spares (um2)
+     - 458,916
+     - 454,756
+   * - routed utilization
+     - 51.9%
+     - 51.9%
+   * - die (um)
+     - 1,590.72 x 4,607.82
+     - 1,680.00 x 4,955.58
+   * - die area (um2)
+     - 7,329,751
+     - 8,325,374
+
+SRAMs, pins and grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window SRAM stands at the north core edge at the east end, R0, with its
+lower left corner at 605.76, 820.26 um, and the snapshot SRAM at the south
+edge as in the base. Both still face the datapath, since the spine writes
+the window and reads the snapshots from the east. The band between the two
+halos now runs from 229.14 to 790.02 um above the lane's south edge,
+560.88 um against the base's 636.48 um, and holds 148 rows across the whole
+core. It holds every pin as before: 50 on the west edge (229.74 to
+399.42 um, Metal3 35 and Metal5 15) and 369 on the east edge (229.74 to
+789.18 um, Metal3 268 and Metal5 101), about 3.6 tracks a layer
+for every pin.
+
+The power grid follows the same scripts. The Metal5 straps at an 18.9 um
+pitch cross the window SRAM's VDD!, VDDARRAY! and VSS! pins over its whole
+height, and the TopMetal1 straps keep their 75.6 um pitch. The spare grid
+comes out at 25 clusters in the lane, 8,074 um2, with every register within
+144.6 um of a cluster's middle, and at 44 clusters in the top (14,210 um2,
+within 190.9 um). The top's spine, its SRAM places between the lanes' east
+pins and its pins follow the base's rules, since the floorplan script finds
+the lanes' size from their view.
+
+Window read of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window read is the derivative's critical path. ``make PRODUCT=long
+window-read`` reports the worst read path from the SRAM's ``B_CLK`` into the
+read register at the slow corner, at the placed and the routed stage. The
+first placed lane, on the first outline, read with +0.032 ns at ideal clocks
+(the placement stage's failing-path report), and the lane placed on the
+derived outline with +0.034 ns. The record runs/window_read_1_7.rst gives the
+paths and the read register's clock before and after the tree.
+
+Clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries the two changes of section Skew from release 1.4 to
+release 1.5. The lane's clock script puts each SRAM ``clk_lane`` pin behind
+one ``sg13g2_buf_1`` at the pin, and the top's routing stage puts each spine
+SRAM's antenna diodes out from its west edge, level with the pin, before
+legalization. The read register keeps its delay cell. At the slow corner
+``make PRODUCT=long measure-clocks`` gives a ``clk_dsp`` insertion of 4.364
+to 4.636 ns and a skew of 0.272 ns with every sink counted, against the
+project's goal of 0.45 ns (build/long at commit 4412407).
+
 Spine
 -----
 

@@ -35,7 +35,10 @@ CHECK_OTHER_CASES = $(BENCH_CASES_$(if $(filter base,$(CHECK_GRADE)),fast,base))
 $(CHECKS_GOALS): THREADS := $(CHECKS_THREADS)
 $(CHECKS_GOALS): SIM_THREADS := $(CHECKS_THREADS)
 
-checks: check-scan check-resets check-xstate check-lane-clock check-gate-xstate check-lockstep check-floorplan-routed check-crossings
+# The derivative has a lockstep comparison of its own, against release 1.6
+CHECKS_LOCKSTEP_base := check-lockstep
+checks: check-scan check-resets check-xstate check-lane-clock check-gate-xstate $(CHECKS_LOCKSTEP_$(PRODUCT)) check-floorplan-routed \
+  check-crossings
 check-cases: check-scan-case check-scan-spares-case check-floorplan-spares-cases check-constrained-case check-spares-case check-resets-cases check-xstate-case check-lane-clock-case check-gate-xstate-case check-lockstep-case check-lockstep-sat-case bench-all-case check-flat-timing-case check-handoff-cases \
   check-parasitics-case check-views-case broadcast-paths-case gate-slack-case grade-designs-cases check-crossings-case \
   reset-timing-case check-handoff-mode-case check-mode-views-case bench-cases check-review-cases

@@ -63,8 +63,10 @@ eco-read-first: $(ECO_START)
 # Spare map of the routed lane, for runs/spares/; SPARE_MAP_DIR=$(ECO_LANE)
 # writes the ECO lane's
 SPARE_MAP_DIR ?= $(LANE)
+SPARE_MAP_RUNS := runs/spares$(if $(PRODUCT_SUFFIX),/$(PRODUCT))
 spare-map: $(SPARE_MAP_DIR)/6_final.odb scripts/spare_map.py
-	python3 scripts/spare_map.py pcc_lane $(SPARE_MAP_DIR) runs/spares/pcc_lane.tsv
+	@mkdir -p $(SPARE_MAP_RUNS)
+	python3 scripts/spare_map.py pcc_lane $(SPARE_MAP_DIR) $(SPARE_MAP_RUNS)/pcc_lane.tsv
 
 # Planted case -------------------------------------------------------------------
 

@@ -1,7 +1,9 @@
 # Sign-off runs
 
-.PHONY: signoff-bench signoff-bench-base signoff-bench-fast signoff
-SIGNOFF_GOALS := signoff-bench signoff-bench-base signoff-bench-fast signoff ci excerpts excerpts-taps
+.PHONY: signoff-bench signoff-bench-base signoff-bench-fast signoff signoff-long
+SIGNOFF_GOALS := signoff-bench signoff-bench-base signoff-bench-fast signoff signoff-long ci excerpts excerpts-taps
+# The derivative's own checks that make signoff-long runs
+SIGNOFF_LONG_CHECKS ?=
 
 # Lock, design, testbench, mutants and coverage at both levels, then the
 # testbench of both levels again at the fast grade's clocks. The function is
@@ -64,6 +66,28 @@ signoff: flow grade-designs
 	  $(MAKE) check-area check-area-case derive-outline derive-outline-case || status=1; \
 	  $(MAKE) check-base-product check-base-layers-case || status=1; \
 	  $(MAKE) eco-lane-case || status=1; \
+	  $(MAKE) PRODUCT=long signoff-long || status=1; \
+	  exit $$status
+
+# The long-window derivative at the base grade: both levels to GDS, their
+# whole sign-off, and the same project checks and measurements on its
+# layout, its runs and its own cases. Its planted cases that exercise the
+# shared scripts run on the base product above.
+signoff-long: flow check-feed
+	@test "$(PRODUCT)" = long || { echo "FAIL signoff-long: give PRODUCT=long"; exit 1; }
+	status=0; \
+	  signoff run signoff/pcc_lane_long.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	  signoff run signoff/tridymite_pcc_long.toml -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	  $(MAKE) checks check-flat-timing reset-timing check-parasitics check-views check-mode-views broadcast-paths gate-slack \
+	    window-read || status=1; \
+	  $(MAKE) check-lane-clock-case || status=1; \
+	  $(MAKE) measure || status=1; \
+	  $(MAKE) ir-feed-edge || status=1; \
+	  $(MAKE) handoff || status=1; \
+	  $(MAKE) bench-all || status=1; \
+	  $(MAKE) derive-outline || status=1; \
+	  $(MAKE) check-base-layers eco-lane-case || status=1; \
+	  $(MAKE) $(SIGNOFF_LONG_CHECKS) || status=1; \
 	  exit $$status
 
 # Excerpts of the last whole sign-off run of each level, of flat timing, of
