@@ -347,12 +347,29 @@ doc/images/tridymite_pcc$(PRODUCT_SUFFIX)_spares.png: $(TOP)/6_final.gds $(TOP)/
 
 # Checks for CI --------------------------------------------------------------
 
+# The base product and the long-window derivative side by side, each with
+# its own log; the derivative's log follows the base's.
+.PHONY: ci ci-base ci-long
+ci:
+	@mkdir -p build/long
+	@echo "the long-window derivative's checks run beside the base's, log build/long/ci.log"
+	@$(MAKE) --no-print-directory PRODUCT=long ci-long > build/long/ci.log 2>&1 & long=$$!; \
+	  status=0; $(MAKE) --no-print-directory PRODUCT=base ci-base || status=1; \
+	  wait $$long || { echo "FAIL ci-long, log build/long/ci.log"; status=1; }; \
+	  cat build/long/ci.log; exit $$status
+
 # The lane through global placement, its floorplan check and its proof,
 # and the top through global placement with its floorplan check. The early
 # sign-off checks run at both grades.
-ci: place_global-pcc_lane check-floorplan-pcc_lane check-floorplan-cases check-layout-log-case equivalence-pcc_lane \
+ci-base: place_global-pcc_lane check-floorplan-pcc_lane check-floorplan-cases check-layout-log-case equivalence-pcc_lane \
   early-pcc_lane early-tridymite_pcc early-pcc_lane_fast early-tridymite_pcc_fast \
   check-floorplan-tridymite_pcc check-floorplan-top-case
+
+# The derivative's lane through global placement, its floorplan check and
+# its proof, the top through global placement with its floorplan check, and
+# the early checks of both levels at the base grade
+ci-long: place_global-pcc_lane check-floorplan-pcc_lane equivalence-pcc_lane early-pcc_lane early-tridymite_pcc \
+  check-floorplan-tridymite_pcc
 
 .PHONY: check-floorplan-pcc_lane check-floorplan-tridymite_pcc
 check-floorplan-pcc_lane: $(LANE)/3_place_global.odb

@@ -62,4 +62,4 @@ check-base-cases:
 	[ $$failed = 0 ] || { echo "FAIL check_base_cases"; exit 1; }
 	@echo "PASS check_base_cases the thirteen runs at both grades are unchanged"
 
-ci: check-base-netlists check-base-netlists-case check-base-cases
+ci-base: check-base-netlists check-base-netlists-case check-base-cases

@@ -221,7 +221,7 @@ check-lane-clock-case:
 	  cat $(CHECKS_GRADE)/cases/lane_clock_bench.verdict; echo "FAIL check_lane_clock_case the check passed a run that the bench failed"; exit 1; \
 	fi
 	@tail -1 $(CHECKS_GRADE)/cases/lane_clock_bench.verdict
-	@grep -q '^FAIL lane_clock_pulses the bench' $(CHECKS_GRADE)/cases/lane_clock_bench.verdict \
+	@grep -q '^FAIL lane_clock_pulses .*the bench.s verdict is BENCH FAIL' $(CHECKS_GRADE)/cases/lane_clock_bench.verdict \
 	  || { echo "FAIL check_lane_clock_case the check failed the bench's failure for another reason"; exit 1; }
 	@echo "PASS check_lane_clock_case the check failed the run that the bench failed"
 	$(call monitored_run,$(CHECKS_GRADE)/cases/lane_clock.f,$(filter-out rtl/pcc_clock_gate.sv,$(BENCH_RTL)) tests/cases/lane_clock_gate_and.sv,+test=workload +cases=$(CHECK_CASES),$(CHECKS_GRADE)/cases/lane_clock.log)

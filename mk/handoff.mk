@@ -217,3 +217,8 @@ check-handoff-cases: $(HANDOFF_TOP_FILES)
 ifneq ($(filter $(.DEFAULT_GOAL),handoff handoff-pcc_lane handoff-tridymite_pcc check-handoff-cases check-handoff-grade),)
 .DEFAULT_GOAL :=
 endif
+
+# The long-window derivative's hand-off views, in build/long/handoff
+.PHONY: handoff-long
+handoff-long:
+	@$(MAKE) --no-print-directory PRODUCT=long handoff

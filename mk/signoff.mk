@@ -1,7 +1,8 @@
 # Sign-off runs
 
-.PHONY: signoff-bench signoff-bench-base signoff-bench-fast signoff signoff-long
-SIGNOFF_GOALS := signoff-bench signoff-bench-base signoff-bench-fast signoff signoff-long ci excerpts excerpts-taps
+.PHONY: signoff-bench signoff-bench-base signoff-bench-fast signoff-bench-long signoff signoff-long
+SIGNOFF_GOALS := signoff-bench signoff-bench-base signoff-bench-fast signoff-bench-long signoff signoff-long ci ci-base ci-long \
+  excerpts excerpts-taps
 # The derivative's own checks that make signoff-long runs
 SIGNOFF_LONG_CHECKS ?=
 
@@ -30,7 +31,21 @@ signoff-bench-fast: grade-designs
 	signoff run signoff/pcc_lane_fast.toml --only lock,design,bench -j $(THREADS) --out build/signoff/pcc_lane_fast.bench
 	signoff run signoff/tridymite_pcc_fast.toml --only lock,design,bench -j $(THREADS) --out build/signoff/tridymite_pcc_fast.bench
 
-ci: signoff-bench
+ci-base: signoff-bench
+
+# The derivative's lock, design, testbench, mutants and coverage at its one
+# grade, both levels side by side
+ci-long: signoff-bench-long
+signoff-bench-long:
+	@echo "bench, mutants and coverage of the derivative's levels side by side, $(SIGNOFF_SIDE_THREADS) threads each"
+	@mkdir -p build/signoff
+	@signoff run signoff/pcc_lane_long.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_SIDE_THREADS) \
+	  --out build/signoff/pcc_lane_long.bench > build/signoff/pcc_lane_long.bench.log 2>&1 & lane=$$!; \
+	  signoff run signoff/tridymite_pcc_long.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_SIDE_THREADS) \
+	  --out build/signoff/tridymite_pcc_long.bench > build/signoff/tridymite_pcc_long.bench.log 2>&1 & top=$$!; \
+	  status=0; wait $$lane || status=1; wait $$top || status=1; \
+	  cat build/signoff/pcc_lane_long.bench.log build/signoff/tridymite_pcc_long.bench.log; \
+	  exit $$status
 
 # Every level from the committed files to GDS, then the whole sign-off of
 # the lane and the top at the base grade and at the fast grade, the project's
@@ -65,6 +80,7 @@ signoff: flow grade-designs
 	  $(MAKE) bench-taps bench-taps-case || status=1; \
 	  $(MAKE) check-area check-area-case derive-outline derive-outline-case || status=1; \
 	  $(MAKE) check-base-product check-base-layers-case || status=1; \
+	  $(MAKE) check-lockstep-long check-lockstep-long-case || status=1; \
 	  $(MAKE) eco-lane-case || status=1; \
 	  $(MAKE) PRODUCT=long signoff-long || status=1; \
 	  exit $$status

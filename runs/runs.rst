@@ -929,3 +929,45 @@ and the fix is named in the last column.
      - 25,517 lane, 21,092 top (synthesized)
      - 365,681 lane, 336,515 top (logic)
      - release_1_6.rst
+   * - derivative lane, first routed run on the first outline
+       1,303.68 x 1,213.38 um (``make PRODUCT=long route-pcc_lane``)
+     - d6bff02
+     - lane, derivative
+     - routed; window read +0.032 at placement with ideal clocks; utilization
+       51.7%, from which the outline was derived again
+     - +0.032 (placed)
+     -
+     -
+     - 0
+     - 0 (router)
+     - 29,251 (routed)
+     - 453,696 (routed cells with spares)
+     - window_read_1_7.rst
+   * - derivative, both levels on the derived outline (``make PRODUCT=long
+       lane top``)
+     - 4412407
+     - both, derivative
+     - routed; lane 51.9%; die 1,680.00 x 4,955.58 um (2.95:1);
+       ``clk_dsp`` skew 0.272 ns, insertion 4.364 to 4.636 ns
+     - +0.155 lane window read (flow, routed)
+     -
+     -
+     - 0
+     - 0 (router)
+     - 29,371 lane, 31,053 top (routed)
+     - 454,756 lane, 491,122 top (routed cells)
+     - window_read_1_7.rst
+   * - derivative sign-off, logic, timing and layout groups, without the
+       derivative's runs
+     - 4412407
+     - both, derivative
+     - every check of those groups passed but power and drop, which need the
+       derivative's workload run, not yet written
+     - +0.129 lane (window read), top passed
+     -
+     - passed
+     -
+     - routing passed
+     - 25,321 lane, 21,004 top (synthesized)
+     - 365,048 lane, 335,947 top (logic)
+     - window_read_1_7.rst

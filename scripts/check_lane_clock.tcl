@@ -38,9 +38,6 @@ while {[gets $file line] >= 0} {
 close $file
 if {$limit eq ""} { fail "the monitor gave no end line, log $log" }
 if {[dict size $lanes] != 4} { fail "[dict size $lanes] lanes reported, expected 4" }
-if {$bench ne "PASS"} {
-  fail "the bench's verdict is [expr {$bench eq "" ? "missing" : "BENCH $bench"}], so the run is not the grade's workload, log $log"
-}
 
 # Every pulse whole, and every lane stopped at least once
 set faults {}
@@ -53,6 +50,9 @@ foreach lane [lsort -integer [dict keys $lanes]] {
   if {$stops == 0} { lappend faults "lane $lane was never stopped" }
   if {$short > 0} { lappend faults "lane $lane had $short pulses under $limit ns" }
   if {$unknown > 0} { lappend faults "lane $lane clock unknown $unknown times" }
+}
+if {$bench ne "PASS"} {
+  lappend faults "the bench's verdict is [expr {$bench eq "" ? "missing" : "BENCH $bench"}], so the run is not the grade's workload, log $log"
 }
 if {[llength $faults]} {
   fail "shortest $shortest ns against $limit ns: [join $faults {; }]"

@@ -48,7 +48,7 @@ while {[gets $file line] >= 0} {
                $line -> window_count settle_cycles]} {
     set rule [list $window_count $settle_cycles]
   } elseif {[regexp {^LOCKSTEP changes: (\d+) entries$} $line -> change_count]} {
-  } elseif {[regexp {^LOCKSTEP change (port \S+ clock \S+ cycles -?\d+ signals \d+|unit \S+ registers \d+): (.+)$} $line -> entry reason]} {
+  } elseif {[regexp {^LOCKSTEP change (port \S+ clock \S+ cycles -?\d+ signals \d+|bits \S+ range \d+:\d+ signals \d+|unit \S+ registers \d+): (.+)$} $line -> entry reason]} {
     lappend changes [list $entry $reason]
   } elseif {[regexp {^LOCKSTEP moved (\S+) clock (\S+) cycles (-?\d+) reset (\S+)$} $line -> signal clock cycles reset]} {
     dict set moved_listed $signal [list $clock $cycles $reset]

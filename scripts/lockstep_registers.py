@@ -52,10 +52,11 @@ def split_path(name):
     return (f"{head}.{variable}" if head else variable), last[len(variable):]
 
 
-# Read the table of intended changes: moved ports and units whose registers
-# are only reported
+# Read the table of intended changes: moved ports, ports compared in part of
+# their bits and units whose registers are only reported
 def read_changes(path):
     moves = []
+    narrowed = []
     units = []
     with open(path) as file:
         for number, raw in enumerate(file, 1):
@@ -74,6 +75,15 @@ def read_changes(path):
                     fail(f"{where}: the move '{cycles}' is no nonzero number of cycles")
                 moves.append({"pattern": pattern, "clock": clock, "cycles": int(cycles), "reason": reason,
                               "where": where, "signals": []})
+            elif fields[0] == "bits":
+                if len(fields) < 4:
+                    fail(f"{where}: a bits entry needs a pattern, a range and a reason")
+                _, pattern, bits, reason = line.split(None, 3)
+                match = re.fullmatch(r"(\d+):(\d+)", bits)
+                if not match or int(match.group(1)) < int(match.group(2)):
+                    fail(f"{where}: the range '{bits}' is no MSB:LSB")
+                narrowed.append({"pattern": pattern, "msb": int(match.group(1)), "lsb": int(match.group(2)),
+                                 "reason": reason, "where": where, "signals": []})
             elif fields[0] == "unit":
                 fields = line.split(None, 2)
                 if len(fields) < 3:
@@ -81,18 +91,18 @@ def read_changes(path):
                 _, pattern, reason = fields
                 units.append({"pattern": pattern, "reason": reason, "where": where, "signals": []})
             else:
-                fail(f"{where}: unknown entry '{fields[0]}', expected port or unit")
-    return moves, units
+                fail(f"{where}: unknown entry '{fields[0]}', expected port, bits or unit")
+    return moves, narrowed, units
 
 
 # Elaborate one design twice, keeping its hierarchy for the ports and flat for
 # the registers
-def elaborate(label, top, files, liberty, work):
+def elaborate(label, top, files, liberty, work, defines=()):
     os.makedirs(work, exist_ok=True)
     hier = os.path.join(work, f"{label}_hier.json")
     flat = os.path.join(work, f"{label}_flat.json")
     libraries = "".join(f"read_liberty -lib {path}\n" for path in liberty)
-    sources = " ".join(files)
+    sources = " ".join([f"-D {define}" for define in defines] + list(files))
     script = os.path.join(work, f"{label}.ys")
     with open(script, "w") as file:
         file.write(libraries)
@@ -238,11 +248,29 @@ def twin(design, reference, name, base):
     return None
 
 
+# The bits entry that compares a port of two widths in a range that both
+# hold, or None
+def narrow(narrowed, name, design_port, reference_port):
+    matches = [entry for entry in narrowed if fnmatch.fnmatchcase(name, entry["pattern"])]
+    if not matches:
+        return None
+    if len(matches) > 1:
+        fail(f"{name} matches the bits entries of {matches[0]['where']} and {matches[1]['where']}")
+    entry = matches[0]
+    if design_port is None or reference_port is None or design_port[0] != reference_port[0]:
+        fail(f"{entry['where']}: {name} is not a port of the same direction in both designs")
+    if entry["lsb"] != 0 or entry["msb"] + 1 > min(design_port[1], reference_port[1]):
+        fail(f"{entry['where']}: the range {entry['msb']}:{entry['lsb']} is not the low bits of both {name} "
+             f"({design_port[1]} and {reference_port[1]} bits)")
+    return entry
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design-files", nargs="+", required=True)
+    parser.add_argument("--design-defines", nargs="*", default=[], help="macros that the design's files are read with")
     parser.add_argument("--reference-list", required=True, help="file list written by lockstep_reference.py")
-    parser.add_argument("--changes", required=True, help="table of moved ports and units reported only")
+    parser.add_argument("--changes", required=True, help="table of moved ports, ports compared in part of their bits and units reported only")
     parser.add_argument("--registers", action="store_true",
                         help="also compare the registers and memories that both designs hold")
     parser.add_argument("--top", default="tridymite_pcc")
@@ -262,14 +290,15 @@ def main():
     missing = [path for path in reference_files if not os.path.isfile(path)]
     if not reference_files or missing:
         fail(f"the reference file list {args.reference_list} is empty or names missing files {missing[:3]}")
-    moves, units = read_changes(args.changes)
-    print(f"  {len(moves)} moved port entries and {len(units)} unit entries in {args.changes}")
+    moves, narrowed, units = read_changes(args.changes)
+    print(f"  {len(moves)} moved port entries, {len(narrowed)} bits entries and {len(units)} unit entries in {args.changes}")
     if units and not args.registers:
         fail(f"{units[0]['where']}: a unit entry needs the registers compared (--registers)")
 
     # Elaborate both designs
     reference_top = args.top + args.suffix
-    design = Design("design", args.top, *elaborate("design", args.top, args.design_files, args.liberty, args.work), "")
+    design = Design("design", args.top,
+                    *elaborate("design", args.top, args.design_files, args.liberty, args.work, args.design_defines), "")
     reference = Design("reference", reference_top,
                        *elaborate("reference", reference_top, reference_files, args.liberty, args.work), args.suffix)
     for side in (design, reference):
@@ -319,9 +348,22 @@ def main():
             name = f"{lane}.{port}"
             if design_ports.get(port) == reference_ports.get(port):
                 compared.append({"group": "lane port", "label": name, "expression": name, "lane": lane})
-            else:
+                continue
+            entry = narrow(narrowed, name, design_ports.get(port), reference_ports.get(port))
+            if entry is None:
                 not_compared.append(("lane port", name,
                                      f"design {design_ports.get(port)}, reference {reference_ports.get(port)}"))
+                continue
+            label = f"{name}[{entry['msb']}:{entry['lsb']}]"
+            compared.append({"group": "lane port", "label": label, "expression": label, "lane": lane})
+            for side, width in (("design", design_ports[port][1]), ("reference", reference_ports[port][1])):
+                if width > entry["msb"] + 1:
+                    not_compared.append(("lane port", f"{name}[{width - 1}:{entry['msb'] + 1}]",
+                                         f"{side} bits above the compared range: {entry['reason']}"))
+            entry["signals"].append(label)
+    for entry in narrowed:
+        if not entry["signals"]:
+            fail(f"{entry['where']}: the pattern {entry['pattern']} matches no lane port of another width")
 
     # Give each moved port its entry, its clock and the reset that holds it off
     for entry in compared:
@@ -468,6 +510,9 @@ def main():
     for move in moves:
         print(f"    port {move['pattern']} moves {move['cycles']:+d} {move['clock']} cycles "
               f"({len(move['signals'])} ports): {move['reason']}")
+    for entry in narrowed:
+        print(f"    bits {entry['pattern']} compared in {entry['msb']}:{entry['lsb']} "
+              f"({len(entry['signals'])} ports): {entry['reason']}")
     for unit in units:
         print(f"    unit {unit['pattern']} reported only ({len(unit['signals'])} registers): {unit['reason']}")
     print(f"  {len(windows)} settle windows:")
@@ -505,7 +550,7 @@ def main():
         f"localparam int LOCKSTEP_REPORTED = {reported};",
         f"localparam int LOCKSTEP_NOT_COMPARED = {len(not_compared)};",
         f"localparam int LOCKSTEP_WINDOWS = {len(windows)};",
-        f"localparam int LOCKSTEP_CHANGES = {len(moves) + len(units)};",
+        f"localparam int LOCKSTEP_CHANGES = {len(moves) + len(narrowed) + len(units)};",
         "",
         "function automatic string signal_name(int index);",
         "  case (index)",
@@ -577,6 +622,10 @@ def main():
     for move in moves:
         text = (f"LOCKSTEP change port {move['pattern']} clock {move['clock']} cycles {move['cycles']} "
                 f"signals {len(move['signals'])}: {move['reason']}")
+        lines.append(f"  $display({quote(text)});")
+    for entry in narrowed:
+        text = (f"LOCKSTEP change bits {entry['pattern']} range {entry['msb']}:{entry['lsb']} "
+                f"signals {len(entry['signals'])}: {entry['reason']}")
         lines.append(f"  $display({quote(text)});")
     for unit in units:
         text = f"LOCKSTEP change unit {unit['pattern']} registers {len(unit['signals'])}: {unit['reason']}"
