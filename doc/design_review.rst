@@ -25,7 +25,9 @@ layout), and M1 to M4 and Q1 to Q7 from the review of release 1.5's
 microarchitecture changes, which had only this specification, the interface
 description and the change descriptions of the area record (runs/area_recovery.rst),
 and worked its cases at 16, 24 and 32 taps. That review found no serious
-fault. Its questions (Q) were answered from the RTL and the model. A run named here is a testbench run (``+test=NAME``, data in
+fault. L1 to L7 come from the review of the release 1.7 plan (the long-window
+derivative), which had only the requirements and the plan; the figures of
+its first draft had been checked against the kit's views before (L1, L2). Its questions (Q) were answered from the RTL and the model. A run named here is a testbench run (``+test=NAME``, data in
 ``tests/cases/NAME/``), a model self-test (``make model-test``), a flow or
 script run, or a sign-off check. The status of each test is in the README's
 table of results.
@@ -815,3 +817,71 @@ table of results.
        from phase 9).
      - apb and main_taps (Q1, Q4); the lockstep runs against release 1.4.1
        (Q2, Q3, Q5 to Q7)
+   * - L1
+     - The first draft's lane area left the SRAMs out of the utilization, so
+       the lane estimate (1.48 mm2) and its ceiling of 1,630,000 um2 were
+       short: by release 1.5's derivation the lane is about 1,582,000 um2,
+       over that ceiling at 51%.
+     - serious
+     - The estimate by release 1.5's derivation, cells and SRAMs over the
+       core at 52% (core 1,543,852 um2); ceilings of 1,640,000 and
+       8,700,000 um2.
+     - the derivation in the floorplan and clocking chapter, section
+       Outline of the long-window derivative (lane 1,576,617 um2, die
+       8,325,374 um2); the die-area goals of ``pcc_lane_long`` and
+       ``tridymite_pcc_long``; ``make PRODUCT=long derive-outline``
+   * - L2
+     - The first draft clocked the read register 0.3 to 0.6 ns late against
+       the window SRAM's clock pin, the domain's earliest sink, and set a
+       skew goal of 0.40 ns, which that lateness alone would break.
+     - serious
+     - No planned useful skew beyond the read register's delay cell that the
+       base product has. Each SRAM clock pin goes behind one buffer, so
+       neither the read clock nor the read register sets the skew; goal
+       0.45 ns with every sink counted.
+     - the read path in the first placed run and at sign-off
+       (runs/window_read_1_7.rst, +0.032 and +0.129 ns);
+       ``make PRODUCT=long measure-clocks`` (0.272 ns)
+   * - L3
+     - A generate block choosing the window wrapper puts a scope into every
+       base instance path, so the base netlist changes in text.
+     - serious
+     - The derivative's design entries define ``PCC_LONG_WINDOW``, which
+       chooses the one instance in pcc_refwin by a preprocessor condition,
+       and its own package file sets ``WINDOW_WORDS``.
+     - ``make check-base-netlists`` (both levels byte for byte release
+       1.6's, in CI since commit 205e7cb); ``make check-base-product``
+   * - L4
+     - The base product's layout is built at the fast grade, where the
+       derivative's window read starts 0.68 ns short.
+     - minor
+     - ``make PRODUCT=long`` lays the derivative out at the base grade's
+       8.6805 ns at every step.
+     - the first placed run's report of the read path
+       (runs/window_read_1_7.rst)
+   * - L5
+     - With only lock, design, bench and early checks on its synthesized
+       netlists, CI would pass a derivative lane whose floorplan puts the
+       taller macro over the pin band or misses its supply pins, and would
+       first measure coverage of the new logic at release.
+     - minor
+     - ``make ci`` runs the derivative's lane through global placement with
+       its floorplan check and the proof of its placed netlist, its top
+       through global placement, its early checks, and its lock, design,
+       bench, mutants and coverage, beside the base's.
+     - CI's log and its time on a clean clone (runs/release_1_7.rst)
+   * - L6
+     - The power goal had no estimate for the larger SRAM.
+     - minor
+     - The plan's estimate: less than 0.5 mW more a lane on release 1.5's
+       18.63 mW.
+     - the derivative's power on its own workload run against 22.5 and
+       115.0 mW (``pcc_lane_long``, ``tridymite_pcc_long``)
+   * - L7
+     - The long-lag case's fill of 1,024 slots (12,288 ``clk_dsp`` cycles)
+       lengthens its run against the bench's 40 s.
+     - minor
+     - Run lengths chosen so that the twelve runs of each derivative
+       configuration stay within 40 s (runs/verification_1_7.rst).
+     - the bench's time in the derivative's sign-off
+

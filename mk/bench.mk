@@ -5,7 +5,7 @@ BENCH_THREADS ?= 4
 BENCH_PERIOD_base := 8.6805
 BENCH_PERIOD_fast := 7.7160
 BENCH_PERIOD ?= $(BENCH_PERIOD_base)
-BENCH_CASES ?= tests/cases
+BENCH_CASES ?= $(BENCH_CASES_base)
 BENCH_SOURCES ?= tb/pcc_tb.sv
 
 # Sources and runs as the design description lists them
@@ -13,6 +13,9 @@ BENCH_DESIGN ?= designs/tridymite_pcc$(PRODUCT_SUFFIX).json
 ifndef BENCH_RTL
 BENCH_RTL := $(shell python3 -c 'import json; print(*json.load(open("$(BENCH_DESIGN)"))["files"])')
 endif
+BENCH_DEFINES := $(shell python3 -c 'import json; print(*json.load(open("$(BENCH_DESIGN)"))["bench"].get("defines", []))')
+# The defines as lines of a simulator's file list
+BENCH_DEFINE_LINES := $(foreach define,$(BENCH_DEFINES),echo -D$(define);)
 ifndef BENCH_TESTS
 BENCH_TESTS := $(shell python3 -c 'import json; print(*[p.split()[0].split("=")[1] for p in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]])')
 endif
@@ -73,9 +76,9 @@ BENCH_ALL_RESULTS = $(foreach grade,$(BENCH_ALL_GRADES),$(foreach test,$(BENCH_A
 
 # File lists of both netlist designs: folder, lane netlist, top netlist
 bench_all_lists = mkdir -p $(1); \
-  { echo -DFUNCTIONAL; for file in $(BENCH_MODELS) $(filter-out $(BENCH_LANE_TOP_RTL),$(BENCH_RTL)) $(2) $(BENCH_SOURCES); do \
+  { echo -DFUNCTIONAL; $(BENCH_DEFINE_LINES) for file in $(BENCH_MODELS) $(filter-out $(BENCH_LANE_TOP_RTL),$(BENCH_RTL)) $(2) $(BENCH_SOURCES); do \
     echo $$file; done; } > $(1)/lane.f; \
-  { echo -DFUNCTIONAL; for file in $(BENCH_MODELS) $(2) $(3) $(BENCH_SOURCES); do echo $$file; done; } > $(1)/top.f
+  { echo -DFUNCTIONAL; $(BENCH_DEFINE_LINES) for file in $(BENCH_MODELS) $(2) $(3) $(BENCH_SOURCES); do echo $$file; done; } > $(1)/top.f
 
 bench-all: $(BENCH)/obj/Vpcc_tb $(BENCH_LANE_NETLIST) $(BENCH_TOP_NETLIST)
 	@$(call bench_all_lists,$(BENCH_ALL),$(BENCH_LANE_NETLIST),$(BENCH_TOP_NETLIST))
@@ -232,14 +235,14 @@ $(BENCH_FAULT_CASES)/%.verdict: FORCE
 # description's runs or clocks rebuilds nothing.
 $(BENCH)/Vpcc_tb.inputs: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $@.new
+	@printf '%s\n' $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_DEFINES) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "bench file list changed, $@"; fi
 
 $(BENCH)/obj/Vpcc_tb: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH)/Vpcc_tb.inputs
 	@mkdir -p $(BENCH)
 	@echo "verilator: building $@, log $(BENCH)/build.log"
 	@verilator --binary --timing -j $(BENCH_THREADS) --quiet-stats \
-	  --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-SPECIFYIGN \
+	  --timescale 1ns/1ps -DFUNCTIONAL $(addprefix -D,$(BENCH_DEFINES)) -Wno-fatal -Wno-SPECIFYIGN \
 	  --top-module pcc_tb -Mdir $(BENCH)/obj -o Vpcc_tb \
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH)/build.log 2>&1 \
 	  || { tail -30 $(BENCH)/build.log; exit 1; }

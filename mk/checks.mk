@@ -95,7 +95,7 @@ SCAN_SPARES = --liberty $(CELL_LIB_slow) \
 # Flush 0011 through every chain of a level: file list, bench, log, netlists
 define scan_shift
 @mkdir -p $(dir $(3))
-@{ echo -DFUNCTIONAL; for file in $(BENCH_MODELS) $(4) tb/pcc_scan_driver.sv tb/$(2).sv; do echo $$file; done; } > $(1)
+@{ echo -DFUNCTIONAL; $(BENCH_DEFINE_LINES) for file in $(BENCH_MODELS) $(4) tb/pcc_scan_driver.sv tb/$(2).sv; do echo $$file; done; } > $(1)
 @echo "scan shift simulation of $(2), log $(3)"
 @status=0; timeout $(CHECKS_TIMEOUT) $(call simulate_bench,$(1),$(2),,$(3)) || status=$$?; echo $$status > $(3).status
 endef
@@ -163,7 +163,7 @@ CHECKS_MONITORS := tb/pcc_xstate_monitor.sv tb/pcc_lane_clock_monitor.sv tb/pcc_
 # RTL, plusargs, log
 define monitored_run
 @mkdir -p $(dir $(4))
-@{ echo -DFUNCTIONAL; for file in $(BENCH_MODELS) $(2) $(BENCH_SOURCES) $(CHECKS_MONITORS); do echo $$file; done; } > $(1)
+@{ echo -DFUNCTIONAL; $(BENCH_DEFINE_LINES) for file in $(BENCH_MODELS) $(2) $(BENCH_SOURCES) $(CHECKS_MONITORS); do echo $$file; done; } > $(1)
 @echo "four-state run $(3) at the $(CHECK_GRADE) grade, log $(4)"
 @status=0; timeout $(CHECKS_TIMEOUT) $(call simulate_bench,$(1),pcc_checks_tb,$(3) +period_ns=$(CHECK_PERIOD),$(4)) \
   || status=$$?; echo $$status > $(4).status
@@ -252,7 +252,7 @@ GATE_XSTATE_SOURCES := tb/pcc_gate_xstate_monitor.sv tb/pcc_gate_start_tb.sv
 # grade's period: file list, RTL, clock start level (low or high), log
 define gate_start_run
 @mkdir -p $(dir $(4))
-@{ echo -DFUNCTIONAL; for file in $(BENCH_MODELS) $(2) $(BENCH_SOURCES) $(CHECKS_MONITORS) $(GATE_XSTATE_SOURCES); do echo $$file; done; } > $(1)
+@{ echo -DFUNCTIONAL; $(BENCH_DEFINE_LINES) for file in $(BENCH_MODELS) $(2) $(BENCH_SOURCES) $(CHECKS_MONITORS) $(GATE_XSTATE_SOURCES); do echo $$file; done; } > $(1)
 @echo "four-state run with clocks starting $(3) at the $(CHECK_GRADE) grade, log $(4)"
 @started=$$(date +%s); status=0; \
   timeout $(CHECKS_TIMEOUT) $(call simulate_bench,$(1),pcc_gate_start_tb,+test=workload +cases=$(CHECK_CASES) +xstate_frames=$(CHECKS_XSTATE_FRAMES) +clocks_start=$(3) +period_ns=$(CHECK_PERIOD),$(4)) \

@@ -4,7 +4,7 @@
 SIGNOFF_GOALS := signoff-bench signoff-bench-base signoff-bench-fast signoff-bench-long signoff signoff-long ci ci-base ci-long \
   excerpts excerpts-taps
 # The derivative's own checks that make signoff-long runs
-SIGNOFF_LONG_CHECKS ?=
+SIGNOFF_LONG_CHECKS ?= check-long-cases check-long-lag-base
 
 # Lock, design, testbench, mutants and coverage at both levels, then the
 # testbench of both levels again at the fast grade's clocks. The function is

@@ -9,8 +9,9 @@ import time
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from pcc_model import (COMMAND_RESET, COMMAND_RESTART, COMMAND_STOP, FRAME_CYCLES, LANES, SYNC_STAGES,
-                       Faults, ModelError, address, check_taps, package_taps)
+from pcc_model import (COMMAND_RESET, COMMAND_RESTART, COMMAND_STOP, FRAME_CYCLES, LANES, MASK32, SYNC_STAGES,
+                       Faults, ModelError, address, check_taps, package_taps, set_window)
+import pcc_model
 import scenario
 from scenario import (ARRIVAL_NS, LANE_READ_CYCLES, OUTPUT_PHASE, PCLK_NS, PCLK_OFFSET_NS, PERIOD_NS,
                       POSITION_NEXT_PHASE, Run, ScenarioError)
@@ -281,7 +282,13 @@ model gives.
     return run, {"delay_frame": 100}
 
 
-def reset_ref(taps, frames=1400):
+RESET_REF_FRAMES = 1400
+
+
+def reset_ref(taps, frames=None):
+    long_fill = "long_fill" in CASES
+    if frames is None:
+        frames = RESET_REF_FRAMES + (LONG_FILL_FRAMES if long_fill else 0)
     run = Run("reset_ref", frames, taps=taps, description="""
 rst_ref_n alone in mid-traffic, three times. The release falls at 0.4, 1.4
 and 2.4 clk_dsp periods after a clk_ref edge, so that it sweeps one clk_ref
@@ -290,23 +297,33 @@ two clk_ref cycles before the release until four or more cycles after the
 synchronizer has released the input, and then restarts with carrier 2, 1 and
 then 3, so that the first slot is not fully written. The loop seeds again each time, and every lane
 keeps its coefficients and is bit-exact.
-""")
-    start(run)
+""" + (LONG_FILL_DESCRIPTION if long_fill else ""))
+    start(run, last_input=RESET_REF_FRAMES - 40)
     read_seed(run, 130)
     for count, (frame, offset, carrier) in enumerate(((300, 0.4, 2), (640, 1.4, 1), (980, 2.4, 3))):
         assert_time = run.time(frame, 2, 0.37)
-        release_cycle = math.floor((assert_time + 1500.0) / PERIOD_NS / 3)
-        release_time = (3 * release_cycle + 1 + offset) * PERIOD_NS
         run.comment(assert_time, f"rst_ref_n alone ({count + 1} of 3), first sample on carrier {carrier}")
-        run.reset_ref(assert_time, release_time)
-        first_edge = math.floor((release_time / PERIOD_NS - 1) / 3) + 1
-        resume = first_edge + 6
-        resume += (carrier - resume) % 4
-        run.quiet(release_cycle - 2, resume)
-        seed_frame, _ = run.frame_at((3 * resume + 1) * PERIOD_NS)
+        seed_frame = ref_pulse(run, assert_time, offset, carrier)
         read_seed(run, seed_frame + 40)
         run.read(run.time(seed_frame + 48), "LOOP_STATUS", mask=0x17)
+    if long_fill:
+        long_fill_case(run, RESET_REF_FRAMES)
     return run, {"delay_frame": 100}
+
+
+def ref_pulse(run, assert_time, offset, carrier):
+    """rst_ref_n alone from a time, released offset clk_dsp periods after a clk_ref
+    edge about 1.5 us later, with the reference restarting on a carrier; returns
+    the frame in which the loop seeds again."""
+    release_cycle = math.floor((assert_time + 1500.0) / PERIOD_NS / 3)
+    release_time = (3 * release_cycle + 1 + offset) * PERIOD_NS
+    run.reset_ref(assert_time, release_time)
+    first_edge = math.floor((release_time / PERIOD_NS - 1) / 3) + 1
+    resume = first_edge + 6
+    resume += (carrier - resume) % 4
+    run.quiet(release_cycle - 2, resume)
+    seed_frame, _ = run.frame_at((3 * resume + 1) * PERIOD_NS)
+    return seed_frame
 
 
 def reset_apb(taps, frames=800):
@@ -496,10 +513,18 @@ oldest in its delay line.
     return run, {"delay_frame": 480}
 
 
-def window(taps, frames=1050):
-    run = Run("window", frames, taps=taps, description="""
+WINDOW_FRAMES = 1050
+
+
+def window(taps, frames=None):
+    long_lag = "long_lag" in CASES
+    long_bounds = "long_bounds" in CASES
+    if frames is None:
+        frames = WINDOW_FRAMES + LONG_LAG_FRAMES * long_lag + LONG_BOUNDS_FRAMES * long_bounds
+    words = pcc_model.WINDOW_WORDS
+    description = f"""
 Window errors. The lag first leaves the read one slot behind the slot being
-written (3 slots, below the 4 needed), then 600 slots, beyond the 512
+written (3 slots, below the 4 needed), then {words + 88} slots, beyond the {words}
 written. The lanes give no output in both cases, and LOOP_STATUS shows the
 loop running with window_ok 0. A lag of exactly 4 slots then passes the
 check and the outputs return bit-exact. The gains, drift and frequency are 0
@@ -510,13 +535,18 @@ frame, seeded after a rst_ref_n pulse, carries the read position towards the
 write position until the window is lost while the loop runs, which sets the
 sticky window_error. A W1C write then clears it, and it stays 0 while the
 check keeps failing.
-""")
-    start(run, lag=0x0003_0000, gain_t=0, gain_p=0, freq=0)
+"""
+    if long_lag:
+        description += LONG_LAG_DESCRIPTION
+    if long_bounds:
+        description += LONG_BOUNDS_DESCRIPTION
+    run = Run("window", frames, taps=taps, description=description)
+    start(run, lag=0x0003_0000, gain_t=0, gain_p=0, freq=0, last_input=WINDOW_FRAMES - 40)
     read_seed(run, 130)
     run.read(run.time(150), "LOOP_STATUS", mask=0x17)
 
     # Too large
-    run.write(run.time(200), "LOOP_LAG", 0x0258_0000, group="lag_large")
+    run.write(run.time(200), "LOOP_LAG", (words + 88) << 16, group="lag_large")
     run.write(run.time(210), "LOOP_CTRL", 0, group="disable_large")
     run.read(run.time(225), "LOOP_STATUS", mask=0x15)
     run.write(run.time(240), "LOOP_CTRL", 1, group="enable_large")
@@ -549,6 +579,13 @@ check keeps failing.
     run.read(run.time(seed_frame + 110), "LOOP_STATUS", mask=0x1F)
     run.write(run.time(seed_frame + 120), "LOOP_STATUS", 0x4, group="clear_lost")
     run.read(run.time(seed_frame + 130), "LOOP_STATUS", mask=0x1F)
+    frame = WINDOW_FRAMES
+    if long_lag:
+        frame = long_lag_case(run, frame)
+    if long_bounds:
+        frame = long_bounds_case(run, frame)
+    if frame > run.frames:
+        raise ScenarioError(f"window needs {frame} frames")
     return run, {"delay_frame": 100}
 
 
@@ -1628,6 +1665,335 @@ def check_snapshot_sat(run):
     return f"{len(words)} snapshot reads, {clipped} with SAT"
 
 
+# Cases of the long-window derivative (release 1.7). Each follows every
+# check of its run, behind a reset that starts the model afresh, so that the
+# earlier part of the run is the same at both window depths. CASES names the
+# cases that the runs take.
+CASES = set()
+DERIVATIVE_CASES = {"long_lag", "long_bounds", "long_fill"}
+
+# The long-lag case: the loop seeds at 200 slots with a drift that lets the
+# read position fall behind by 0.71875 slot a frame, past the base window's
+# reach, and the echo's delay grows with it. The loop then seeds again at
+# 990 slots, where lanes stop, restart and reset.
+LONG_LAG_START = 200 << 16
+LONG_LAG_DRIFT = -0xB800
+LONG_LAG_HELD = 990 << 16
+LONG_LAG_RESEED = 1107
+LONG_LAG_READS = (400, 600, 900)
+LONG_LAG_COMMANDS = ((0, COMMAND_STOP, 1), (1, COMMAND_STOP, 2), (3, COMMAND_STOP, 30), (2, COMMAND_RESET, 0))
+LONG_LAG_FRAMES = 1460
+
+LONG_LAG_DESCRIPTION = f"""
+Long lag (release 1.7), after rst_dsp_n. The loop seeds at {LONG_LAG_START >> 16} slots with
+LOOP_DRIFT0 = -0x{-LONG_LAG_DRIFT:04X} and KP_T = KI_T = 0, so the lag grows by
+{-LONG_LAG_DRIFT / 65536} slot a frame, and every echo's delay grows with it. The
+lag passes the base window's reach of 491 slots while the loop runs, which
+the base product reports as window_error. LOOP_CTRL then seeds the loop
+again at {LONG_LAG_HELD >> 16} slots, with no samples around it, and lanes 0, 1 and 3 stop
+for 1, 2 and 30 frames and lane 2 is reset, so that every refill reads at
+that lag. LOOP_STATUS is read at lags of 400, 600 and 900 slots and at the end.
+"""
+
+# The window check's bound on d_lo, met exactly: 1021 passes and 1022 fails
+# at TAPS = 16, first from the seed and then while the loop runs
+LONG_BOUND_DRIFT = -0x0400
+LONG_BOUNDS_SPAN = 90
+LONG_BOUNDS_FRAMES = 3 * LONG_BOUNDS_SPAN + 60
+
+LONG_BOUNDS_DESCRIPTION = """
+Bound of the window check (release 1.7), each part after rst_dsp_n, with
+the loop gains, drift and frequency at 0. A lag whose integer position gives
+d_lo = WINDOW_WORDS - 3 passes from the seed and the lanes are bit-exact. A
+lag a quarter slot longer gives d_lo one more, which fails from the seed:
+the loop runs with window_ok 0, the lanes give no output and window_error
+stays 0. Last, the passing lag with a drift of -1/64 slot a frame reaches
+that d_lo while the loop runs, which ends the outputs in that frame and sets
+window_error, and a W1C write clears it.
+"""
+
+# Start-up fill after rst_ref_n alone at the longest lag that passes
+LONG_FILL_FRAMES = 1240
+
+LONG_FILL_DESCRIPTION = """
+Start-up fill (release 1.7), after rst_dsp_n. LOOP_LAG is set to the longest
+lag that passes the window check, and rst_ref_n alone resets the reference
+in mid-traffic. The loop seeds at the lock, and the check passes only once
+the oldest slot that a lane reads is written, about WINDOW_WORDS slots
+later. The lanes give no output until then and are bit-exact after it.
+"""
+
+
+def bound_lag(taps, d_lo):
+    """16.16 LOOP_LAG whose integer position gives a d_lo, a quarter slot short of the next."""
+    return (d_lo - taps - 4) << 16 | 0x4000
+
+
+def long_lag_case(run, first):
+    values = [("LOOP_LAG", None, LONG_LAG_START), ("LOOP_DRIFT0", None, LONG_LAG_DRIFT & MASK32),
+              ("LOOP_GAIN_T", None, 0), ("LOOP_GAIN_P", None, GAIN_P), ("LOOP_FREQ0", None, DOPPLER)]
+    run.comment(run.time(first - 25), "long-lag case settings")
+    run.settings(run.time(first - 25), values, group="long_lag_settings")
+    grid = run.reset_dsp(first + 5, 1500.0)
+    run.event(run.grids[-1].release_ns + 500.0, "maxwait 64")
+    run.mark(run.time(grid), "long_lag")
+
+    # Growing lag, with each echo's delay growing from the seed on
+    seed = grid + 1
+    reseed = seed + LONG_LAG_RESEED
+    for lane in range(LANES):
+        magnitude, angle = ECHOES[lane]
+        run.echo_from(seed, lane, magnitude, angle, ECHO_DELAY, DOPPLER, rate=-LONG_LAG_DRIFT,
+                      lag=LONG_LAG_START)
+        run.inputs(lane, grid + 5, reseed - 41)
+    read_seed(run, grid + 30)
+    for lag in LONG_LAG_READS:
+        frame = seed + ((lag << 16) - LONG_LAG_START) // -LONG_LAG_DRIFT
+        run.comment(run.time(frame), f"lag of about {lag} slots")
+        run.read(run.time(frame), "LOOP_STATUS", mask=0x1F)
+
+    # Seed again at the held lag, with no sample around it, so that the outputs
+    # do not depend on the frame in which LOOP_CTRL arrives
+    values = [("LOOP_LAG", None, LONG_LAG_HELD), ("LOOP_DRIFT0", None, 0), ("LOOP_GAIN_T", None, GAIN_T),
+              ("LOOP_FREQ0", None, 0)]
+    run.comment(run.time(reseed - 30), f"seed again at {LONG_LAG_HELD >> 16} slots")
+    run.settings(run.time(reseed - 30), values, group="long_held_settings")
+    run.write(run.time(reseed - 20), "LOOP_CTRL", 0, group="long_held_disable")
+    run.write(run.time(reseed), "LOOP_CTRL", 1, group="long_held_enable")
+    for lane in range(LANES):
+        magnitude, angle = ECHOES[lane]
+        run.echo_from(reseed - 39, lane, magnitude, angle, ECHO_DELAY, lag=LONG_LAG_HELD)
+    run.read(run.time(reseed + 50), "LOOP_STATUS", mask=0x1F)
+
+    # Refills at the held lag
+    frame = reseed + 100
+    refills = []
+    for lane, command, length in LONG_LAG_COMMANDS:
+        if command == COMMAND_RESET:
+            run.command(run.time(frame - 20), lane, COMMAND_RESET, frame)
+            refills.append((lane, frame))
+            frame += 40
+            continue
+        if length < 10:
+            frame = exact_frame(run, frame)
+        restart = frame + length
+        run.command(run.time(frame - 14), lane, COMMAND_STOP, frame)
+        if length < 10:
+            run.write(run.time(frame - 14) + 0.2, "LANE_STAMP", run.count(restart), lane)
+            run.write(exact_time(run, frame), "LANE_CMD", COMMAND_RESTART, lane, critical=True)
+        else:
+            run.command(run.time(frame, 1), lane, COMMAND_RESTART, restart)
+        refills.append((lane, restart))
+        frame = restart + 40
+    for lane in range(LANES):
+        run.inputs(lane, reseed + 40, frame - 4)
+    run.mark(run.time(frame) - 1.0, "long_lag_end")
+    run.read(run.time(frame), "LOOP_STATUS", mask=0x1F)
+    run.long_lag = {"seed": seed, "reseed": reseed, "refills": refills, "end": frame}
+    run.case_checks.append(check_long_lag)
+    return frame + 20
+
+
+def check_long_lag(run):
+    """At 1024 words every lane is bit-exact through the growing lag and each
+    refill at the held lag gives output; at 512 the case ends in window_error."""
+    plan = run.long_lag
+    words = pcc_model.WINDOW_WORDS
+    statuses = [read.expect for read in run.reads if read.addr == address("LOOP_STATUS")
+                and plan["seed"] < read.first <= plan["end"] + 2]
+    if words == 512:
+        if not statuses or not statuses[-1] & 0x4:
+            raise ScenarioError(f"{run.name}: the long-lag case does not end in window_error at 512 words "
+                                f"(LOOP_STATUS {[hex(value) for value in statuses]})")
+        return f"the long-lag case ends with LOOP_STATUS 0x{statuses[-1]:02x}"
+    if any(value & 0x7 != 0x3 for value in statuses):
+        raise ScenarioError(f"{run.name}: window_ok is not held through the long-lag case "
+                            f"(LOOP_STATUS {[hex(value) for value in statuses]})")
+    for lane in range(LANES):
+        for lag in LONG_LAG_READS:
+            frame = plan["seed"] + ((lag << 16) - LONG_LAG_START) // -LONG_LAG_DRIFT
+            if not any(run.expected[near][lane] for near in range(frame - 4, frame + 4)):
+                raise ScenarioError(f"{run.name}: lane {lane} has no output at a lag of {lag} slots")
+    for lane, frame in plan["refills"]:
+        if not any(refill[0] == lane and frame <= refill[1] <= frame + 2 for refill in run.model.refills):
+            raise ScenarioError(f"{run.name}: lane {lane} does not refill after frame {frame}")
+        if not any(run.expected[later][lane] for later in range(frame + 2, frame + 17)):
+            raise ScenarioError(f"{run.name}: lane {lane} gives no output within 16 frames of its "
+                                f"refill at frame {frame}")
+    return f"window_ok held at lags up to {LONG_LAG_HELD >> 16} slots, {len(plan['refills'])} refills"
+
+
+def long_bounds_case(run, first):
+    taps = run.taps
+    bound = pcc_model.WINDOW_WORDS - 3
+    parts = ((bound, 0, "long_bounds"), (bound + 1, 0, None), (bound, LONG_BOUND_DRIFT, None))
+    run.long_bounds = []
+    frame = first
+    for d_lo, drift, mark in parts:
+        lag = bound_lag(taps, d_lo)
+        values = [("LOOP_LAG", None, lag), ("LOOP_DRIFT0", None, drift & MASK32), ("LOOP_GAIN_T", None, 0),
+                  ("LOOP_GAIN_P", None, 0), ("LOOP_FREQ0", None, 0)]
+        run.comment(run.time(frame - 20), f"LOOP_LAG 0x{lag:08x} gives d_lo = {d_lo}"
+                                          + (f", with a drift of {drift}" if drift else ""))
+        run.settings(run.time(frame - 20), values, group=f"bound_{d_lo}_{-drift}")
+        grid = run.reset_dsp(frame, 1500.0)
+        run.event(run.grids[-1].release_ns + 500.0, "maxwait 64")
+        if mark:
+            run.mark(run.time(grid), mark)
+        for lane in range(LANES):
+            magnitude, angle = ECHOES[lane]
+            run.echo_from(grid + 1, lane, magnitude, angle, ECHO_DELAY, rate=-drift, lag=lag)
+            run.inputs(lane, grid + 5, grid + LONG_BOUNDS_SPAN - 30)
+        read_seed(run, grid + 20)
+        end = grid + LONG_BOUNDS_SPAN - 26
+        run.read(run.time(end), "LOOP_STATUS", mask=0x1F)
+        if drift:
+            run.write(run.time(end + 4), "LOOP_STATUS", 0x4, group="bound_clear")
+            run.read(run.time(end + 8), "LOOP_STATUS", mask=0x1F)
+        run.long_bounds.append((d_lo, drift, grid, end))
+        frame = grid + LONG_BOUNDS_SPAN - 10
+    run.case_checks.append(check_long_bounds)
+    return frame + 30
+
+
+def check_long_bounds(run):
+    """The passing bound gives output from the seed on, the failing one none, and the
+    passing bound with a drift gives output until the frame in which it fails."""
+    results = []
+    for d_lo, drift, grid, end in run.long_bounds:
+        frames = [frame for frame in range(grid, end) if any(run.expected[frame])]
+        statuses = [read.expect for read in run.reads if read.addr == address("LOOP_STATUS")
+                    and grid < read.first <= end + 10]
+        passing = d_lo == pcc_model.WINDOW_WORDS - 3
+        if passing and not drift:
+            good = frames and statuses == [0x13]
+        elif not passing:
+            good = not frames and statuses == [0x11]
+        else:
+            good = frames and frames[-1] < end - 10 and statuses == [0x15, 0x11]
+        if not good:
+            raise ScenarioError(f"{run.name}: d_lo = {d_lo} with a drift of {drift} gives outputs in "
+                                f"{len(frames)} frames and LOOP_STATUS {[hex(value) for value in statuses]}")
+        results.append(f"d_lo {d_lo}{' with drift' if drift else ''}: "
+                       + (f"outputs to frame {frames[-1]}" if frames else "no output"))
+    return ", ".join(results)
+
+
+def long_fill_case(run, first):
+    lag = bound_lag(run.taps, pcc_model.WINDOW_WORDS - 3)
+    grid = run.reset_dsp(first + 5, 1500.0)
+    run.event(run.grids[-1].release_ns + 500.0, "maxwait 64")
+    run.mark(run.time(grid), "long_fill")
+    for lane in range(LANES):
+        run.inputs(lane, grid + 5, run.frames - 40)
+    read_seed(run, grid + 30)
+    run.comment(run.time(grid + 60), f"LOOP_LAG 0x{lag:08x}, taken at the next seed")
+    run.write(run.time(grid + 60), "LOOP_LAG", lag, group="long_fill_lag")
+    assert_time = run.time(grid + 80, 2, 0.37)
+    run.comment(assert_time, "rst_ref_n alone, first sample on carrier 2")
+    seed = ref_pulse(run, assert_time, 1.4, 2)
+    for lane in range(LANES):
+        magnitude, angle = ECHOES[lane]
+        run.echo_from(grid + 81, lane, magnitude, angle, ECHO_DELAY, DOPPLER, lag=lag)
+    read_seed(run, seed + 40)
+    fill = pcc_model.WINDOW_WORDS
+    run.long_fill = (seed, seed + fill + 40, [])
+    for offset in (48, fill - 20, fill + 40):
+        run.read(run.time(seed + offset), "LOOP_STATUS", mask=0x1F)
+        run.long_fill[2].append(run.reads[-1])
+    run.case_checks.append(check_long_fill)
+    if seed + fill + 80 > run.frames:
+        raise ScenarioError(f"{run.name}: the fill case needs {seed + fill + 80} frames")
+
+
+def check_long_fill(run):
+    """No lane gives output until the window has filled, and every lane does after it."""
+    seed, end, reads = run.long_fill
+    statuses = [read.expect for read in reads]
+    if statuses != [0x11, 0x11, 0x13]:
+        raise ScenarioError(f"{run.name}: LOOP_STATUS reads {[hex(value) for value in statuses]} through "
+                            "the fill, expected 0x11, 0x11 and 0x13")
+    firsts = []
+    for lane in range(LANES):
+        first = next((frame for frame in range(seed, end) if run.expected[frame][lane]), None)
+        if first is None or first - seed < pcc_model.WINDOW_WORDS - 10:
+            raise ScenarioError(f"{run.name}: lane {lane} gives its first output after the seed in frame "
+                                f"{first}, seed {seed}")
+        firsts.append(first - seed)
+    return f"first outputs {min(firsts)} to {max(firsts)} frames after the seed in frame {seed}"
+
+
+# Hold of the window check by full. The term L - S_first is taken as a
+# signed 16-bit difference, so it reads negative from about 32,768 slots after
+# the lock on, and only full keeps the check passing from there. The lanes
+# take samples in the first frames only, the reference ends soon after, and
+# the input stays locked and counts on. The files end with the last sample
+# and output, and LOOP_STATUS reads judge the rest.
+FULL_WRAP_INPUTS = 300
+FULL_WRAP_REFERENCE = 400
+FULL_WRAP_READS = (-60, 30, 120)
+
+FULL_WRAP_DESCRIPTION = """
+Hold of the window check by full (release 1.7). The lanes run bit-exact on
+the reference from the first lock, with the lag at 8 slots, and their samples
+end at frame 300. The reference ends at frame 400 and the input stays locked,
+so the slot count runs on. From 32,768 slots past the lock on, L - S_first
+reads negative as a 16-bit signed difference, and only full, set after
+WINDOW_WORDS slots, keeps window_ok at 1. LOOP_STATUS is read 60 frames
+before that point and 30 and 120 frames after it.
+"""
+
+
+def full_wrap_frame(run, lag, first_frame):
+    """First frame from a frame on whose window check would fail without full."""
+    for frame in range(first_frame, run.frames):
+        _, slot, first, _ = run.ref.crossed(run.cycle(frame - 1, 8))
+        integer = (((slot & 0xFFFF) << 16) - lag) >> 16 & 0xFFFF
+        if signed16(integer - run.taps - 3 - first) < 0 and slot > pcc_model.WINDOW_WORDS:
+            return frame
+    return None
+
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x1_0000 if value & 0x8000 else value
+
+
+def full_wrap(taps, frames=None):
+    lag = 0x0008_0000
+    # The lock comes near frame 40, and the term turns negative 32,768 slots on
+    turn = 40 + (1 << 15) + (lag >> 16) + taps + 4
+    if frames is None:
+        frames = turn + max(FULL_WRAP_READS) + 60
+    run = Run("full_wrap", frames, taps=taps, description=FULL_WRAP_DESCRIPTION)
+    run.trim_idle = True
+    start(run, lag=lag, last_input=FULL_WRAP_INPUTS)
+    read_seed(run, 130)
+    run.read(run.time(FULL_WRAP_INPUTS + 20), "LOOP_STATUS", mask=0x1F)
+    run.quiet(run.cycle(FULL_WRAP_REFERENCE) // 3, run.ref_cycles)
+    run.mark(run.time(turn + min(FULL_WRAP_READS) + 10), "full_wrap")
+    for offset in FULL_WRAP_READS:
+        run.comment(run.time(turn + offset), f"{abs(offset)} frames {'before' if offset < 0 else 'after'} "
+                                             "the term turns negative")
+        run.read(run.time(turn + offset), "LOOP_STATUS", mask=0x1F)
+    run.full_wrap = (lag, turn)
+    run.case_checks.append(check_full_wrap)
+    return run, {"delay_frame": 100}
+
+
+def check_full_wrap(run):
+    """The term turns negative where the reads expect it, and window_ok holds."""
+    lag, turn = run.full_wrap
+    frame = full_wrap_frame(run, lag, FULL_WRAP_REFERENCE)
+    if frame is None or abs(frame - turn) > 2:
+        raise ScenarioError(f"{run.name}: the window check's written-slot term turns negative in frame "
+                            f"{frame}, not near {turn}")
+    statuses = [read.expect for read in run.reads if read.addr == address("LOOP_STATUS")]
+    if statuses != [0x13] * len(statuses):
+        raise ScenarioError(f"{run.name}: LOOP_STATUS reads {[hex(value) for value in statuses]}")
+    return f"the written-slot term reads negative from frame {frame}, window_ok held"
+
+
 RUNS = {
     "workload": workload,
     "reset_dsp": reset_dsp,
@@ -1690,26 +2056,45 @@ def main():
                         help="clk_dsp period in ns (default: the base grade's, from model/scenario.py)")
     parser.add_argument("--fault", action="append", default=[],
                         help="write the runs with a deliberate model fault, to see the testbench fail")
+    parser.add_argument("--window", type=int, default=512,
+                        help="words of each lane's reference window: 512, or 1024 for the long-window "
+                             "derivative, whose own cases the runs then take")
+    parser.add_argument("--long-lag", action="store_true",
+                        help="append the derivative's long-lag case to the window run at any window depth")
     arguments = parser.parse_args()
     try:
-        taps = package_taps() if arguments.taps is None else check_taps(arguments.taps)
+        package = set_window(arguments.window)
+        taps = package_taps(package) if arguments.taps is None else check_taps(arguments.taps)
         faults = Faults(**{fault: True for fault in arguments.fault})
     except (ModelError, ValueError) as error:
         parser.error(str(error))
+    if arguments.window != 512:
+        CASES.update(DERIVATIVE_CASES)
+    if arguments.long_lag:
+        CASES.add("long_lag")
+    base_runs = (ROOT / "tests" / "cases", ROOT / "tests" / "cases" / "fast")
+    if CASES and pathlib.Path(arguments.out).resolve() in base_runs:
+        parser.error("runs of another window or with the derivative's cases never go to the base "
+                     "product's runs; give --out")
     if arguments.fault and pathlib.Path(arguments.out).resolve() == ROOT / "tests" / "cases":
         parser.error("runs with a fault never go to tests/cases; give --out")
     if arguments.period is not None:
         if pathlib.Path(arguments.out).resolve() == ROOT / "tests" / "cases":
             parser.error("runs at another period never go to tests/cases itself; give --out")
         set_period(arguments.period)
+    if "long_fill" in CASES:
+        RUNS["full_wrap"] = full_wrap
     names = arguments.runs or list(RUNS)
     for name in names:
         if name not in RUNS:
             parser.error(f"unknown run {name}")
 
     total = time.time()
-    source = "the command line" if arguments.taps is not None else "rtl/pcc_pkg.sv"
+    source = "the command line" if arguments.taps is not None else package.relative_to(ROOT)
     print(f"generate: TAPS = {taps}, from {source}", flush=True)
+    print(f"generate: window {pcc_model.WINDOW_WORDS} words, from {package.relative_to(ROOT)}", flush=True)
+    if CASES:
+        print(f"generate: cases {', '.join(sorted(CASES))}", flush=True)
     print(f"generate: clk_dsp period {PERIOD_NS} ns", flush=True)
     for fault in arguments.fault:
         print(f"generate: deliberate fault {fault}", flush=True)
@@ -1730,6 +2115,8 @@ def main():
             print(f"generate: {name}: {check_snapshot_sat(run)}", flush=True)
         if name == "main_taps":
             print(f"generate: {name}: {check_full_scale(run)}", flush=True)
+        for note in run.case_notes:
+            print(f"generate: {name}: {note}", flush=True)
         figures = []
         if name == "workload":
             latency_frames, restarts = restart_figures(run)

@@ -16,6 +16,12 @@ MASK32 = 0xFFFF_FFFF
 PACKAGE = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "pcc_pkg.sv"
 TAPS_RANGE = (16, 32)
 
+# Window depth of each product and the package that sets it
+PACKAGES = {
+    512: PACKAGE,
+    1024: PACKAGE.with_name("pcc_pkg_long.sv"),
+}
+
 # Crossings from clk_ref into clk_dsp. The top samples the crossed slot count
 # and lock state in this frame phase, for the state of the next frame.
 SYNC_STAGES = 2
@@ -80,6 +86,27 @@ def package_taps(path=PACKAGE):
     if len(found) != 1:
         raise ModelError(f"{path}: {len(found)} lines set TAPS, expected one")
     return check_taps(int(found[0]))
+
+
+def package_window(path):
+    """WINDOW_WORDS as a package sets it, from its 'parameter int WINDOW_WORDS = N;' line."""
+    text = pathlib.Path(path).read_text()
+    found = re.findall(r"^\s*parameter\s+int\s+WINDOW_WORDS\s*=\s*(\d+)\s*;", text, re.MULTILINE)
+    if len(found) != 1:
+        raise ModelError(f"{path}: {len(found)} lines set WINDOW_WORDS, expected one")
+    return int(found[0])
+
+
+def set_window(words):
+    """Model the reference window of the product with this many words; returns its package."""
+    global WINDOW_WORDS
+    if words not in PACKAGES:
+        raise ModelError(f"no product has a window of {words} words ({', '.join(map(str, PACKAGES))})")
+    package = PACKAGES[words]
+    if package_window(package) != words:
+        raise ModelError(f"{package} sets WINDOW_WORDS to {package_window(package)}, not {words}")
+    WINDOW_WORDS = words
+    return package
 
 
 def check_taps(taps):
@@ -158,6 +185,7 @@ class Faults:
         self.sat_after_clip = False
         self.reset_frame_open_late = False
         self.read_in_flight_kept = False
+        self.base_window_bound = False
         for name, value in flags.items():
             if not hasattr(self, name):
                 raise ValueError(f"unknown fault {name}")
@@ -622,7 +650,8 @@ class PccModel:
         ahead = signed(slot16 - (integer + 2), 16)
         oldest = (integer - self.taps - 3) & MASK16
         behind = signed(slot16 - oldest, 16)
-        ok = ahead >= 2 and behind <= 509
+        bound = 509 if self.faults.base_window_bound else WINDOW_WORDS - 3
+        ok = ahead >= 2 and behind <= bound
         full = locked and slot >= first_full + WINDOW_WORDS
         if not full:
             ok = ok and signed(oldest - first_full, 16) >= 0

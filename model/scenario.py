@@ -3,6 +3,7 @@
 import math
 import pathlib
 
+import pcc_model
 from pcc_model import (FRAME_CYCLES, LANES, MASK32, SYNC_STAGES, Faults, PccModel, RefInput, Settings,
                        address, check_taps, pack24, package_taps)
 from stimulus import Echo, Transmit, gain
@@ -10,6 +11,8 @@ from stimulus import Echo, Transmit, gain
 PERIOD_NS = 8.6805
 # The base grade's period, which the runs in tests/cases itself are timed at
 BASE_PERIOD_NS = 8.6805
+# The base product's window, which the runs in tests/cases itself are written for
+BASE_WINDOW_WORDS = 512
 PCLK_NS = 20.0
 PCLK_OFFSET_NS = 3.1
 EDGE_TOLERANCE_NS = 0.0005
@@ -153,6 +156,9 @@ class Run:
         self.echo_changes = []
         self.refill_events = False
         self.before_write = None
+        self.case_checks = []
+        self.case_notes = []
+        self.trim_idle = False
         self.impulses = set()
         self.received = {}
         self.close_crossings = []
@@ -599,10 +605,11 @@ class Run:
     def echo(self, lane, magnitude, angle, delay, doppler=0, noise=24):
         self.echoes[lane] = (magnitude, angle, delay, doppler, noise)
 
-    def echo_from(self, frame, lane, magnitude, angle, delay, doppler=0, noise=24, rate=0):
+    def echo_from(self, frame, lane, magnitude, angle, delay, doppler=0, noise=24, rate=0, lag=None):
         """A new echo of a lane from a frame on, whose delay grows by rate 16.16
-        samples a frame from that frame, with noise of its own."""
-        self.echo_segments.append((frame, lane, (magnitude, angle, delay, doppler, noise), rate))
+        samples a frame from that frame, with noise of its own. With a lag, the
+        delay follows that 16.16 LOOP_LAG instead of the run's own."""
+        self.echo_segments.append((frame, lane, (magnitude, angle, delay, doppler, noise), rate, lag))
 
     def ref_word(self, cycle):
         if not any(first <= cycle < last for first, last in self.ref_on):
@@ -645,9 +652,11 @@ class Run:
             echoes.append(Echo(self.transmit[lane], lane, gain(magnitude, angle), delay, doppler,
                                noise, self.seed * 64 + lane))
         segments = []
-        for index, (first, lane, (magnitude, angle, slots, doppler, noise), rate) in \
+        for index, (first, lane, (magnitude, angle, slots, doppler, noise), rate, lag) in \
                 enumerate(sorted(self.echo_segments, key=lambda segment: segment[0])):
             delay = self.nominal_delay(lane, delay_frame) + int(slots * 65536)
+            if lag is not None:
+                delay += lag - self.echo_lag
             segments.append((first, lane, Echo(self.transmit[lane], lane, gain(magnitude, angle), delay,
                                                doppler, noise, self.seed * 64 + 32 * (index + 1) + lane,
                                                rate, self.cycle(first, 7))))
@@ -890,6 +899,7 @@ class Run:
             self.event(self.time(grid_frame), f"first_valid {lane} {grid_frame} {first}")
         if self.before_write is not None:
             self.before_write(self)
+        self.case_notes = [check(self) for check in self.case_checks]
         if write:
             self.write_files(out_root, extra)
 
@@ -943,14 +953,24 @@ class Run:
             for word in self.ref_words[:last + 1]:
                 handle.write(f"{word:07x}\n")
 
+        # A run with trim_idle leaves out the rows after its last input and
+        # output, which the bench takes as frames with neither
+        inputs = self.inputs_data
+        expected = self.expected
+        if self.trim_idle:
+            inputs = inputs[:1 + max((frame for frame, row in enumerate(inputs) if any(row)), default=0)]
+            expected = expected[:1 + max((frame for frame, row in enumerate(expected) if any(row)), default=0)]
+            if any(word is None for row in self.expected[len(expected):] for word in row):
+                raise ScenarioError(f"{self.name}: an unchecked frame follows the last output")
+
         with open(folder / "lanes_in.hex", "w") as handle:
             handle.write(header)
             handle.write("// lanes 0 to 3, {valid, data[23:0]} in phase 7 of each frame\n")
-            for row in self.inputs_data:
+            for row in inputs:
                 handle.write(" ".join("0000000" if value is None else f"{1 << 24 | pack24(value):07x}"
                                       for value in row) + "\n")
 
-        self.write_outputs(folder / "lanes_out.hex", self.expected, header)
+        self.write_outputs(folder / "lanes_out.hex", expected, header)
         if extra:
             for name, words in extra.items():
                 self.write_outputs(folder / name, words, header)
@@ -993,7 +1013,10 @@ class Run:
     def settings_line(self):
         faults = [name for name, value in vars(self.faults or Faults()).items() if value]
         period = "" if PERIOD_NS == BASE_PERIOD_NS else f", clk_dsp period {PERIOD_NS} ns"
-        return f"TAPS = {self.taps}{period}" + "".join(f", deliberate fault {name}" for name in faults)
+        words = pcc_model.WINDOW_WORDS
+        window = "" if words == BASE_WINDOW_WORDS else f", window {words} words"
+        return (f"TAPS = {self.taps}{window}{period}"
+                + "".join(f", deliberate fault {name}" for name in faults))
 
     def write_outputs(self, path, words, header):
         with open(path, "w") as handle:

@@ -8,9 +8,10 @@ import time
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
+import pcc_model
 from pcc_model import (COMMAND_RESET, COMMAND_RESTART, COMMAND_STOP, LANES, Faults, LaneResult, ModelError,
                        PccModel, RefInput, Settings, address, farrow, package_taps, pack24, saturate,
-                       unpack24)
+                       set_window, unpack24)
 from scenario import ARRIVAL_NS, EXACT_MARGIN_NS, PCLK_NS, PERIOD_NS, Run, ScenarioError
 from stimulus import Transmit, gain
 import generate
@@ -254,6 +255,39 @@ def test_window_error(faults):
                                       for running, ok, error in history[cleared:]),
           f"window_error is set again after the W1C write ({text})")
     return f"{text}, window_error set in frame {lost} only"
+
+
+def window_history(faults, lag, frames):
+    """Running and window_ok of each frame from the first lock, at a LOOP_LAG."""
+    words = [1 << 26 | (cycle % 4) << 24 | pack24((cycle % 7, -(cycle % 5))) for cycle in range(4 * frames)]
+    model = PccModel(RefInput(words, [], 4 * frames + 16), TAPS, faults)
+    settings = Settings()
+    settings.enable = 1
+    settings.lag = lag
+    model.reset_dsp(0, 13, settings)
+    history = []
+    for frame in range(frames):
+        model.step(frame, [None] * LANES)
+        history.append((model.running, model.window_ok, model.slot16))
+    return history
+
+
+def test_long_window(faults):
+    """At 1024 words the check passes d_lo = 1021 once the window has filled, and never
+    passes d_lo = 1022."""
+    set_window(1024)
+    try:
+        passing = window_history(faults, generate.bound_lag(TAPS, 1021), 1100)
+        failing = window_history(faults, generate.bound_lag(TAPS, 1022), 1100)
+    finally:
+        set_window(512)
+    passed = next((frame for frame, (_, ok, _) in enumerate(passing) if ok), None)
+    check(passed is not None, "d_lo = 1021 never passes")
+    slot = passing[passed][2]
+    check(slot >= 1021 and all(ok for _, ok, _ in passing[passed:]),
+          f"d_lo = 1021 passes at slot {slot}, before the window has filled, or not to the end")
+    check(all(running and not ok for running, ok, _ in failing[passed:]), "d_lo = 1022 passes")
+    return f"d_lo = 1021 passes from slot {slot} on, d_lo = 1022 never"
 
 
 def test_ref_lost(faults):
@@ -599,6 +633,7 @@ TESTS = (
     (test_reset_frame_access, "reset_frame_open_late"),
     (test_read_across_reset, "read_in_flight_kept"),
     (test_snapshot_sat, "sat_after_clip"),
+    (test_long_window, "base_window_bound"),
 )
 
 
