@@ -94,6 +94,12 @@ Layout
    * - ``mode-views-pcc_lane``
      - writes the lane's timing views of each mode and of both modes, which
        the top's sign-off reads
+   * - ``handoff-long``
+     - writes the derivative's hand-off views under build/long/handoff/, as
+       ``make PRODUCT=long handoff``
+   * - ``window-read``
+     - reports the lane's window read path at the slow corner at placement
+       and after routing (runs/window_read_1_7.rst)
 
 With ``PRODUCT=long`` the layout targets above build the derivative under
 build/long/, at the base grade. ``make PRODUCT=long handoff`` writes the
@@ -118,6 +124,14 @@ CI runs ``make ci`` from a clean checkout. It runs these steps:
   changed digest that must fail, and the thirteen runs written again by the
   model at both grades against tests/cases/ and tests/cases/fast/.
 
+Beside these, ``make ci`` runs ``make PRODUCT=long ci-long`` for the
+derivative, with its log in build/long/ci.log: its lock, design, testbench,
+mutant and coverage checks of both levels side by side, its lane through
+global placement with the floorplan check and the proof of its placed
+netlist, its lane to the routed views and its top through global placement
+with the floorplan check, and the early checks of both levels at the base
+grade.
+
 On a clean clone of commit 4d445c7, before the base product's checks joined
 it and with the machine otherwise idle, CI took 590 s (runs/release_1_6.rst).
 
@@ -133,9 +147,15 @@ the measurements, the drop with the top fed at its strap ends, the hand-off
 views, every bench run on the RTL and both netlists at both grades, the lane
 at 24 and 32 taps, the area goals and the outline's derivation, the base
 product against release 1.6 and each level's base layers against its
-committed digest. ``make signoff SIGNOFF_OPTIONS=--release`` holds every
-sign-off run to the release bars. The derivative is signed off in its own
-configurations, ``pcc_lane_long`` and ``tridymite_pcc_long``.
+committed digest, and the derivative against release 1.6 in lockstep.
+It ends with ``make PRODUCT=long signoff-long``, which builds the
+derivative's levels to GDS and runs the whole sign-off of its own
+configurations, ``pcc_lane_long`` and ``tridymite_pcc_long``, and then the
+same project checks and measurements on the derivative at the base grade,
+its window read, its hand-off views, its runs on the RTL and both netlists,
+the outline's derivation, its base layers, an ECO on its lane and its own
+cases. ``make signoff SIGNOFF_OPTIONS=--release`` holds every sign-off run
+of the six configurations to the release bars.
 
 Sign-off takes twelve bench runs a configuration. The lane's configurations
 run ``snapshot_sat`` in place of ``ref_lost``, which reaches only the top's
@@ -174,6 +194,21 @@ Testbench and model
      - plays every run into release 1.4.1's RTL beside the current RTL, all
        thirteen at both grades, and compares them (specification, section
        Verification)
+   * - ``model-long``
+     - writes all thirteen runs at 1024 window words into tests/cases/long/,
+       with the derivative's own cases
+   * - ``long-bench``
+     - runs the thirteen runs of tests/cases/long/ on the derivative's RTL
+   * - ``check-long-data``, ``check-long-cases``, ``check-long-lag-base``
+     - write the derivative's runs again and compare them, run its own cases
+       and show each failing on its planted fault, and run the long-lag case
+       on the base RTL, which must end in ``window_error``
+       (runs/verification_1_7.rst)
+   * - ``check-lockstep-long``, ``check-lockstep-long-case``
+     - play the base product's thirteen runs into release 1.6's RTL beside
+       the derivative's at the base grade and hold the differences to their
+       committed list, and show a planted Farrow fault failing it
+       (runs/lockstep_1_7.rst)
 
 Project checks
 --------------

@@ -504,3 +504,52 @@ release 1.5's survivors. The figures are those of the release run
 
 These reasons were worked out from the RTL, the specification and
 simulation, and were not proved by a tool.
+
+Release 1.7, long-window derivative
+-----------------------------------
+
+The derivative's configurations draw their mutants from the derivative's
+RTL, which differs from release 1.6's only in the widths and bounds that
+follow from ``WINDOW_WORDS`` and in its window wrapper, so the draw is
+nearly release 1.6's. The figures are those of sign-off's mutants check of
+``pcc_lane_long`` and ``tridymite_pcc_long`` on the derivative's runs in
+tests/cases/long (the data of commit 608920b); the release run's figures
+are in runs/release_1_7.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All caught
+     - Control caught
+     - Surviving, all
+     - Surviving, control
+   * - lane, derivative
+     - 27 of 30
+     - 19 of 20
+     - 10, 12, 26
+     - 105
+   * - top, derivative
+     - 29 of 30
+     - 17 of 20
+     - 19
+     - 100, 103, 105
+
+Every survivor is one that the base product has, at the same place in the
+RTL, and keeps the reason given above:
+
+* lane 10, ``test_mode`` stuck at 0 at the bypass select of the lane's
+  reset synchronizer (release 1.6's lane 10);
+* lane 12, ``update_live[1]`` stuck at 1 in the LMS write enable, and top
+  103, ``update_live[0]`` stuck at 1 in lane 1's LMS (release 1.6's lane 12
+  and top 104 of release 1.5's numbering);
+* lanes 26 and 105, the parity's next value inverted and ``frame_start``
+  inverted as its condition (release 1.6's lanes 26 and 104);
+* top 19, lane 1's window ``write_valid`` never reset;
+* top 100, ``op_q == OpReadPower`` stuck at 1 in the power request;
+* top 105, ``!sweeping`` stuck at 1 in the power request's load (release
+  1.5's top 106).
+
+The derivative's own logic (the tenth address bit, the bound of 1,021 and
+``full`` at 1,024 slots) drew no surviving mutant. These reasons were read
+from the RTL and the runs, and were not proved by a tool.

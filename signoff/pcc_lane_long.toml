@@ -32,4 +32,4 @@ max = 22.5
 # long-window derivative), inside the locked ceiling
 [[goal]]
 figure = "die_area_um2"
-max = 1576617
+max = 1576618

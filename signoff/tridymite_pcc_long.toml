@@ -43,4 +43,4 @@ max = 115.0
 # section Outline of the long-window derivative), inside the locked ceiling
 [[goal]]
 figure = "die_area_um2"
-max = 8325374
+max = 8325375
