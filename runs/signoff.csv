@@ -37,6 +37,25 @@ pcc_lane_fast,setup_slack_ns,0.146054
 pcc_lane_fast,synth_cells,25517
 pcc_lane_fast,timed_endpoints,14993
 pcc_lane_fast,wire_length_um,1.24487e+06
+pcc_lane_long,bench_cycles_per_sample,12
+pcc_lane_long,bench_drift_end,-2076
+pcc_lane_long,bench_drift_refills,8
+pcc_lane_long,bench_loop_latency_cycles,20
+pcc_lane_long,bench_restart_latency_samples,7
+pcc_lane_long,bench_restarts_per_lane,21
+pcc_lane_long,cell_area_um2,454756
+pcc_lane_long,core_area_um2,1.53857e+06
+pcc_lane_long,die_area_um2,1.57662e+06
+pcc_lane_long,excepted_endpoints,6
+pcc_lane_long,exceptions,6
+pcc_lane_long,hold_slack_ns,0.07724
+pcc_lane_long,max_delays_ns,8.6805
+pcc_lane_long,period_ns,8.6805
+pcc_lane_long,power_mw,18.8358
+pcc_lane_long,setup_slack_ns,0.128755
+pcc_lane_long,synth_cells,25321
+pcc_lane_long,timed_endpoints,15025
+pcc_lane_long,wire_length_um,1.24667e+06
 tridymite_pcc,bench_cycles_per_sample,12
 tridymite_pcc,bench_drift_end,-2076
 tridymite_pcc,bench_drift_refills,8
@@ -75,3 +94,22 @@ tridymite_pcc_fast,setup_slack_ns,0.195409
 tridymite_pcc_fast,synth_cells,21092
 tridymite_pcc_fast,timed_endpoints,21687
 tridymite_pcc_fast,wire_length_um,3.54655e+06
+tridymite_pcc_long,bench_cycles_per_sample,12
+tridymite_pcc_long,bench_drift_end,-2076
+tridymite_pcc_long,bench_drift_refills,8
+tridymite_pcc_long,bench_loop_latency_cycles,20
+tridymite_pcc_long,bench_restart_latency_samples,7
+tridymite_pcc_long,bench_restarts_per_lane,21
+tridymite_pcc_long,cell_area_um2,491122
+tridymite_pcc_long,core_area_um2,8.2478e+06
+tridymite_pcc_long,die_area_um2,8.32537e+06
+tridymite_pcc_long,excepted_endpoints,1234
+tridymite_pcc_long,exceptions,20
+tridymite_pcc_long,hold_slack_ns,0.075508
+tridymite_pcc_long,max_delays_ns,94.7215
+tridymite_pcc_long,period_ns,8.6805
+tridymite_pcc_long,power_mw,91.135
+tridymite_pcc_long,setup_slack_ns,0.451823
+tridymite_pcc_long,synth_cells,21004
+tridymite_pcc_long,timed_endpoints,21717
+tridymite_pcc_long,wire_length_um,3.64293e+06
