@@ -971,3 +971,17 @@ and the fix is named in the last column.
      - 25,321 lane, 21,004 top (synthesized)
      - 365,048 lane, 335,947 top (logic)
      - window_read_1_7.rst
+   * - derivative, whole sign-off of both levels with ``--record``
+     - 608920b
+     - both, derivative
+     - every check passed but the die-area goals (the derived area
+       1,576,617.4 um2 against a goal of 1,576,617 um2, rounded up in
+       a6ea594) and the top's levels check, which read the lane's FAIL
+     - +0.129 lane, +0.452 top
+     - 0.00
+     - +0.077 lane, +0.076 top
+     - 0 (router)
+     - clean
+     - 25,321 lane, 21,004 top (synthesized)
+     - 365,048 lane, 335,947 top (logic)
+     - window_read_1_7.rst
