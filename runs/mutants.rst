@@ -513,8 +513,13 @@ RTL, which differs from release 1.6's only in the widths and bounds that
 follow from ``WINDOW_WORDS`` and in its window wrapper, so the draw is
 nearly release 1.6's. The figures are those of sign-off's mutants check of
 ``pcc_lane_long`` and ``tridymite_pcc_long`` on the derivative's runs in
-tests/cases/long (the data of commit 608920b); the release run's figures
-are in runs/release_1_7.rst.
+tests/cases/long, in the release run of commit e7086d0
+(runs/release_1_7.rst), and the same in the runs before it. In that release
+run the base lane's control survivor that release 1.6 numbered 104 is
+numbered 105, because the draw comes from each expression's text and the
+window's widths are now written with ``WINDOW_BITS``; it is the same
+mutant. The base top's survivors keep release 1.5's numbers 19, 100, 104
+and 106.
 
 .. list-table::
    :header-rows: 1

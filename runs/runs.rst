@@ -985,3 +985,18 @@ and the fix is named in the last column.
      - 25,321 lane, 21,004 top (synthesized)
      - 365,048 lane, 335,947 top (logic)
      - window_read_1_7.rst
+   * - release 1.7, make signoff SIGNOFF_OPTIONS=--release, clean checkout
+     - e7086d0
+     - both products, six configurations
+     - SIGNOFF PASS in all six configurations with the release bars; every
+       project check of both products passed; base netlists and base
+       layers unchanged
+     - +1.082 lane, +1.131 top (base); +0.146, +0.195 (fast); +0.129,
+       +0.452 (derivative)
+     - 0.00
+     - +0.083, +0.060 (base); +0.077, +0.076 (derivative)
+     - 0 (router)
+     - clean
+     - 25,517 lane, 21,092 top; derivative 25,321, 21,004 (synthesized)
+     - 365,681 lane, 336,515 top; derivative 365,048, 335,947 (logic)
+     - release_1_7.rst

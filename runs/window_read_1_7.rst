@@ -61,7 +61,8 @@ SRAM's own ``buf_1``, and the register's clock 1.085 ns late behind six and
 its delay cell, so the clock adds about 0.04 ns on this bit. The rest of the
 gain over the placed stage is the enable logic sized up by repair. The read
 is the lane's worst setup path at sign-off (func mode, slow corner), and it
-closes with +0.129 ns.
+closes with +0.129 ns, the same in the release run of commit e7086d0
+(runs/release_1_7.rst).
 
 The routed path, from reports/window_read_6_final.txt::
 
