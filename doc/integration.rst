@@ -1512,16 +1512,19 @@ fast grade's period, so the derivative is laid out, signed off and handed
 off at the base grade alone, and you must not time it at 129.6 MHz. The
 larger SRAM reads at 48.27 pJ against 36.01 pJ and writes at 58.92 pJ
 against 42.32 pJ at the typical corner, and leaks twice as much. That puts
-a lane's power less than 0.5 mW above the base product's 18.63 mW, an
-estimate until the derivative's own workload run gives the figure.
+a lane's power less than 0.5 mW above the base product's 18.63 mW. The
+derivative's own workload run gives 18.84 mW a lane and 91.14 mW for the
+block at the typical corner, and its window read closes with +0.129 ns at
+the slow corner (release run of release 1.7, runs/release_1_7.rst).
 
 The derivative's window SRAM is 165.6 um taller, so its outline, pins,
 supply straps and feed points are those of its own layout, which the
 floorplan and clocking chapter derives. The flow builds its lane at
 1,299.36 x 1,213.38 um and its die at 1,680.00 x 4,955.58 um (2.95:1),
-against die-area goals of 1,576,617 and 8,325,374 um2 in its sign-off
-configurations. For the pin positions and the other figures of the routed
-derivative, see release 1.7 record.
+against die-area goals of 1,576,618 and 8,325,375 um2 in its sign-off
+configurations (its areas rounded up). The floorplan and clocking chapter,
+section Long-window derivative, gives its pin positions, and
+runs/release_1_7.rst its other figures.
 
 Views of the two products
 ~~~~~~~~~~~~~~~~~~~~~~~~~
