@@ -132,8 +132,8 @@ netlist, its lane to the routed views and its top through global placement
 with the floorplan check, and the early checks of both levels at the base
 grade.
 
-On a clean clone of commit 4d445c7, before the base product's checks joined
-it and with the machine otherwise idle, CI took 590 s (runs/release_1_6.rst).
+On a clean clone of commit 3e3bd87, with both products' checks and the
+machine otherwise idle, CI took 12 min 46 s (runs/release_1_7.rst).
 
 Sign-off
 --------

@@ -163,7 +163,8 @@ CI
 ``.ci/run`` with an empty HOME passed on a clean clone of commit 608920b in
 11 min 44 s, with the base product's and the derivative's checks side by
 side and the derivative's whole sign-off with ``--record`` running beside
-it. The derivative's mutants run in CI.
+it. On a clean clone of commit 3e3bd87, with the machine otherwise idle,
+it passed in 12 min 46 s. The derivative's mutants run in CI.
 
 Not done
 --------
