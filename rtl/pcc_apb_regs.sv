@@ -99,9 +99,18 @@ module pcc_apb_regs
 
   logic            apb_alive_q;
   logic            request_q;
+  logic            written_q;
   logic [4:0]      hold_op_q;
   logic [1:0]      hold_lane_q;
   logic [31:0]     hold_data_q;
+  logic            hold_enable_q;
+  logic [31:0]     hold_lag_q;
+  logic [31:0]     hold_drift0_q;
+  logic [31:0]     hold_freq0_q;
+  logic [31:0]     hold_gain_t_q;
+  logic [31:0]     hold_gain_p_q;
+  logic [3:0][4:0] hold_mu_q;
+  logic [3:0][4:0] hold_main_tap_q;
   logic            transfer_open_q;
   logic            resend_q;
   logic            waiting_q;
@@ -117,6 +126,8 @@ module pcc_apb_regs
   logic            response_error;
   logic            ack_sync;
   logic            link_sync;
+  logic            settings_wanted;
+  logic            want_sync;
 
   logic [9:0]      word;
   logic            lane_block;
@@ -139,6 +150,7 @@ module pcc_apb_regs
   logic            remote_done;
   logic            remote_abort;
   logic            complete;
+  logic            settings_pending;
   logic            settings_issue;
   logic            issue;
 
@@ -162,6 +174,7 @@ module pcc_apb_regs
   logic [3:0]      snap_addr_clk;
   logic            power_addr_clk;
   logic            hold_clk;
+  logic            hold_settings_clk;
 
   // Decode the address
   assign word          = apb_addr[11:2];
@@ -315,20 +328,32 @@ module pcc_apb_regs
     .q     (link_sync)
   );
 
+  pcc_sync #(.WIDTH(1)) u_want_sync (
+    .clk   (pclk),
+    .rst_n (rst_apb_n),
+    .d     (settings_wanted),
+    .q     (want_sync)
+  );
+
   // Settings and local reads complete at once unless a transfer is in flight.
   // An access that needs clk_dsp waits for the link, and ends with PSLVERR
   // when the link goes down under it or stays down for HoldLimit cycles.
-  assign ack_match      = link_sync && (request_q == ack_sync);
-  assign link_free      = ack_match && !transfer_open_q;
-  assign decode         = apb_sel && !waiting_q && (!apb_enable || !handled_q);
-  assign local_done     = decode && !remote && !transfer_open_q;
-  assign remote_issue   = decode && remote && link_free;
-  assign remote_refuse  = decode && remote && !link_sync && (hold_count_q == HoldLimit);
-  assign remote_done    = waiting_q && transfer_open_q && ack_match;
-  assign remote_abort   = waiting_q && !link_sync;
-  assign complete       = local_done || remote_refuse || remote_done || remote_abort;
-  assign settings_issue = link_free && ((local_done && settings_write) || (!decode && resend_q));
-  assign issue          = remote_issue || settings_issue;
+  // Settings owed to the clk_dsp side leave before a waiting access. After
+  // rst_dsp_n the clk_dsp side asks for them, and they are sent once the link
+  // is up unless none was written since presetn, since then both sides hold
+  // the reset values.
+  assign ack_match        = link_sync && (request_q == ack_sync);
+  assign link_free        = ack_match && !transfer_open_q;
+  assign settings_pending = resend_q || (want_sync && written_q);
+  assign decode           = apb_sel && !waiting_q && (!apb_enable || !handled_q);
+  assign local_done       = decode && !remote && !transfer_open_q;
+  assign remote_issue     = decode && remote && link_free && !settings_pending;
+  assign remote_refuse    = decode && remote && !link_sync && (hold_count_q == HoldLimit);
+  assign remote_done      = waiting_q && transfer_open_q && ack_match;
+  assign remote_abort     = waiting_q && !link_sync;
+  assign complete         = local_done || remote_refuse || remote_done || remote_abort;
+  assign settings_issue   = link_free && ((local_done && settings_write) || settings_pending);
+  assign issue            = remote_issue || settings_issue;
 
   // Settings writes, one clock gate a register. These enables are decoded
   // from the port in the setup phase and are not registered, because the
@@ -482,46 +507,69 @@ module pcc_apb_regs
     end
   end
 
-  // Request toggle with its held operation
+  // Request toggle
   always_ff @(posedge pclk or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
       apb_alive_q <= 1'b0;
       request_q   <= 1'b0;
-      hold_op_q   <= OpSettings;
     end else begin
       apb_alive_q <= 1'b1;
       if (issue) begin
         request_q <= !request_q;
-        hold_op_q <= remote_issue ? remote_op : OpSettings;
       end
     end
   end
 
-  // Lane and data of a remote access
+  // The held operation, lane, data and settings have no reset, so that
+  // presetn never changes them under a request that the clk_dsp side may
+  // still take. A request that presetn withdraws is dropped there.
+  always_ff @(posedge pclk) begin
+    if (issue) begin
+      hold_op_q <= remote_issue ? remote_op : OpSettings;
+    end
+  end
+
+  // Hold the lane and data of a remote access
   pcc_clock_gate u_gate_hold (
     .clk         (pclk),
-    .enable      (remote_issue || reset_active),
+    .enable      (remote_issue),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
-  always_ff @(posedge hold_clk or negedge rst_apb_n) begin
-    if (!rst_apb_n) begin
-      hold_lane_q <= '0;
-      hold_data_q <= '0;
-    end else begin
-      hold_lane_q <= lane;
-      hold_data_q <= remote_data;
+  always_ff @(posedge hold_clk) begin
+    hold_lane_q <= lane;
+    hold_data_q <= remote_data;
+  end
+
+  // Hold the settings of a settings transfer, with the write that issues it
+  pcc_clock_gate u_gate_hold_settings (
+    .clk         (pclk),
+    .enable      (settings_issue),
+    .test_enable (scan_en),
+    .gated_clk   (hold_settings_clk)
+  );
+
+  always_ff @(posedge hold_settings_clk) begin
+    hold_enable_q <= (local_write && (local_target == LocalLoopCtrl)) ? apb_wdata[0] : loop_enable_q;
+    hold_lag_q    <= loop_lag_write ? apb_wdata : loop_lag_q;
+    hold_drift0_q <= loop_drift0_write ? apb_wdata : loop_drift0_q;
+    hold_freq0_q  <= loop_freq0_write ? apb_wdata : loop_freq0_q;
+    hold_gain_t_q <= loop_gain_t_write ? apb_wdata : loop_gain_t_q;
+    hold_gain_p_q <= loop_gain_p_write ? apb_wdata : loop_gain_p_q;
+    for (int index = 0; index < 4; index++) begin
+      hold_mu_q[index]       <= lane_config_write[index] ? apb_wdata[4:0] : lane_mu_q[index];
+      hold_main_tap_q[index] <= lane_config_write[index] ? apb_wdata[12:8] : lane_main_tap_q[index];
     end
   end
 
-  // Track the transfer in flight. A settings copy lost to rst_dsp_n, or a
-  // settings write made while the link was down, is sent again once the link
-  // is back, because the copy taken as clk_dsp leaves reset may have missed it.
+  // Track the transfer in flight. A settings write made while the link is
+  // down is sent once the link is back.
   always_ff @(posedge pclk or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
       transfer_open_q <= 1'b0;
       resend_q        <= 1'b0;
+      written_q       <= 1'b0;
     end else begin
       if (issue) begin
         transfer_open_q <= 1'b1;
@@ -532,8 +580,9 @@ module pcc_apb_regs
         resend_q <= 1'b0;
       end else if (local_done && settings_write) begin
         resend_q <= 1'b1;
-      end else if (transfer_open_q && !link_sync && (hold_op_q == OpSettings)) begin
-        resend_q <= 1'b1;
+      end
+      if (local_done && settings_write) begin
+        written_q <= 1'b1;
       end
     end
   end
@@ -595,14 +644,15 @@ module pcc_apb_regs
     .link_ready        (link_ready),
     .response_data     (response_data),
     .response_error    (response_error),
-    .set_loop_enable   (loop_enable_q),
-    .set_loop_lag      (loop_lag_q),
-    .set_loop_drift0   (loop_drift0_q),
-    .set_loop_freq0    (loop_freq0_q),
-    .set_loop_gain_t   (loop_gain_t_q),
-    .set_loop_gain_p   (loop_gain_p_q),
-    .set_lane_mu       (lane_mu_q),
-    .set_lane_main_tap (lane_main_tap_q),
+    .settings_wanted   (settings_wanted),
+    .set_loop_enable   (hold_enable_q),
+    .set_loop_lag      (hold_lag_q),
+    .set_loop_drift0   (hold_drift0_q),
+    .set_loop_freq0    (hold_freq0_q),
+    .set_loop_gain_t   (hold_gain_t_q),
+    .set_loop_gain_p   (hold_gain_p_q),
+    .set_lane_mu       (hold_mu_q),
+    .set_lane_main_tap (hold_main_tap_q),
     .cfg_enable        (cfg_enable),
     .cfg_lag           (cfg_lag),
     .cfg_drift0        (cfg_drift0),

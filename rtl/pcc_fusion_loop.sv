@@ -112,10 +112,32 @@ module pcc_fusion_loop
 
   assign state_sum = addend_a + addend_b + addend_c;
 
+  logic locked_prev;
+  logic lock_fell;
+  logic lock_held;
+
+  // Keep a fall of the lock until the next phase 8. The lock can fall and
+  // return between two phase-8 samples, and S restarts at 0 meanwhile.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked_prev <= 1'b0;
+      lock_fell <= 1'b0;
+    end else begin
+      locked_prev <= ref_locked;
+      if (phase == 4'd8) begin
+        lock_fell <= 1'b0;
+      end else if (locked_prev && !ref_locked) begin
+        lock_fell <= 1'b1;
+      end
+    end
+  end
+
+  assign lock_held = ref_locked && !lock_fell;
+
   logic seed_load;
 
   // Seed the state in phase 8 of the frame in which the loop starts
-  assign seed_load = (phase == 4'd8) && cfg_enable && ref_locked && !running;
+  assign seed_load = (phase == 4'd8) && cfg_enable && lock_held && !running;
 
   // Start and stop the loop
   always_ff @(posedge clk or negedge rst_n) begin
@@ -129,7 +151,7 @@ module pcc_fusion_loop
           seed_frame_pending <= 1'b0;
         end
         4'd8: begin
-          if (cfg_enable && ref_locked) begin
+          if (cfg_enable && lock_held) begin
             running <= 1'b1;
             if (!running) begin
               seed_age <= '0;

@@ -18,6 +18,7 @@ module pcc_regs_dsp
   output logic         link_ready,
   output logic [31:0]  response_data,
   output logic         response_error,
+  output logic         settings_wanted,
 
   input  logic         set_loop_enable,
   input  logic [31:0]  set_loop_lag,
@@ -106,7 +107,7 @@ module pcc_regs_dsp
   logic        ack_q;
   logic        ready_q;
   logic        pending_q;
-  logic        first_q;
+  logic        want_q;
   engine_t     state_q;
   logic [4:0]  op_q;
   logic [1:0]  lane_q;
@@ -152,20 +153,23 @@ module pcc_regs_dsp
   // toggle cleared by presetn is dropped once the APB side's reset is seen
   assign mismatch     = (request_sync != ack_q);
   assign start        = ready_q && alive_sync && pending_q && mismatch && (state_q == EngineIdle);
-  assign copy         = first_q || (start && (hold_op == OpSettings));
+  assign copy         = start && (hold_op == OpSettings);
   assign execute      = (state_q == EngineExecute);
   assign lane_allowed = lane_open[lane_q];
 
-  // Link state
+  // Link state. After reset the settings are asked for and taken by a
+  // settings request, whose words the APB side holds for it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q   <= 1'b0;
       pending_q <= 1'b0;
-      first_q   <= 1'b1;
+      want_q    <= 1'b1;
     end else begin
       ready_q   <= settled && alive_sync;
       pending_q <= mismatch;
-      first_q   <= 1'b0;
+      if (copy) begin
+        want_q <= 1'b0;
+      end
     end
   end
 
@@ -181,9 +185,8 @@ module pcc_regs_dsp
   end
 
   // Register gates open in reset, so that their flops are reset by an event
-  // simulator even when the reset starts low. The settings gate is held open
-  // by first_q instead, and the response gate stays shut, because the
-  // response has no reset and must outlive one.
+  // simulator even when the reset starts low. The response gate stays shut,
+  // because the response has no reset and must outlive one.
   assign reset_active = !rst_n;
 
   // Take the request
@@ -298,15 +301,16 @@ module pcc_regs_dsp
     error_q    <= error_next;
   end
 
-  assign ack_toggle     = ack_q;
-  assign link_ready     = ready_q;
-  assign response_data  = response_q;
-  assign response_error = error_q;
+  assign ack_toggle      = ack_q;
+  assign link_ready      = ready_q;
+  assign settings_wanted = want_q;
+  assign response_data   = response_q;
+  assign response_error  = error_q;
 
-  // Copy the settings on each settings request and after rst_dsp_n
+  // Copy the settings on each settings request
   pcc_clock_gate u_gate_settings (
     .clk         (clk),
-    .enable      (copy),
+    .enable      (copy || reset_active),
     .test_enable (scan_en),
     .gated_clk   (settings_clk)
   );

@@ -50,12 +50,12 @@ reason = "accesses are 32 bits wide, so the interface ignores the byte address b
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.request_q", "u_apb_regs.apb_alive_q", "u_apb_regs.u_dsp_side.ack_q", "u_apb_regs.u_dsp_side.ready_q", "u_refin.first_q", "u_refin.full_q", "u_refin.locked_q", "u_refin.order_toggle_q", "u_refin.slot_gray_q"]
-reason = "request and acknowledge toggles of the APB bridge, the bridge's link state, and the reference input's lock flags and Gray-coded slot count, each through a two-stage pcc_sync"
+from = ["u_apb_regs.request_q", "u_apb_regs.apb_alive_q", "u_apb_regs.u_dsp_side.ack_q", "u_apb_regs.u_dsp_side.ready_q", "u_apb_regs.u_dsp_side.want_q", "u_refin.first_q", "u_refin.full_q", "u_refin.locked_q", "u_refin.order_toggle_q", "u_refin.slot_gray_q"]
+reason = "request and acknowledge toggles of the APB bridge, the bridge's link state and settings request, and the reference input's lock flags and Gray-coded slot count, each through a two-stage pcc_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.hold_op_q", "u_apb_regs.hold_lane_q", "u_apb_regs.hold_data_q", "u_apb_regs.lane_mu_q", "u_apb_regs.lane_main_tap_q", "u_apb_regs.loop_lag_q", "u_apb_regs.loop_gain_t_q", "u_apb_regs.loop_gain_p_q", "u_apb_regs.loop_freq0_q", "u_apb_regs.loop_enable_q", "u_apb_regs.loop_drift0_q", "u_apb_regs.u_dsp_side.error_q", "u_apb_regs.u_dsp_side.response_q"]
+from = ["u_apb_regs.hold_op_q", "u_apb_regs.hold_lane_q", "u_apb_regs.hold_data_q", "u_apb_regs.hold_enable_q", "u_apb_regs.hold_lag_q", "u_apb_regs.hold_drift0_q", "u_apb_regs.hold_freq0_q", "u_apb_regs.hold_gain_t_q", "u_apb_regs.hold_gain_p_q", "u_apb_regs.hold_mu_q", "u_apb_regs.hold_main_tap_q", "u_apb_regs.u_dsp_side.error_q", "u_apb_regs.u_dsp_side.response_q"]
 reason = "held request, settings and response words of the bridge, stable from before the synchronized toggle that enables their capture until it is acknowledged"
 
 [[crossing]]
