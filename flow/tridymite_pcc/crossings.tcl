@@ -166,17 +166,28 @@ proc repeat_level_nets {} {
     }
   }
 
-  set repeated 0
-  set added 0
+  # Find each net again by name, since a buffer inserted for one net can
+  # replace the object of another, and skip a net that a repeater of this
+  # stage now drives
+  set named {}
   foreach entry $nets {
     lassign $entry net from to
-    lassign [net_slew $net] slew where
-    if {$slew <= $target || [$net isDoNotTouch]} continue
+    lappend named [list [$net getName] $from $to]
+  }
+
+  set repeated 0
+  set added 0
+  foreach entry $named {
+    lassign $entry net_name from to
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
     }
-    if {$driver eq ""} continue
+    if {$driver eq "" || [[$driver getInst] isDoNotTouch]} continue
+    lassign [net_slew $net] slew where
+    if {$slew <= $target || [$net isDoNotTouch]} continue
 
     # Buffer at the driver, which then drives the buffer alone
     set index [expr {$serial + $repeated}]
