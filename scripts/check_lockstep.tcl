@@ -105,8 +105,9 @@ if {$run ne $test} { fail "the log is of run '$run', not $test" }
 if {$reference eq "" || $reference eq "unknown"} { fail "the log names no reference commit" }
 if {$listed != $not_compared} { fail "$listed signals announced as not compared, $not_compared listed" }
 lassign $coverage top_outputs lane_ports moved registers with_reset without_reset reported
-lassign [split $reference +] reference_commit reference_patch
-puts "  reference RTL of commit [string range $reference_commit 0 11][expr {$reference_patch eq "" ? "" : " with $reference_patch"}]"
+set reference_patches [lassign [split $reference +] reference_commit]
+set reference_patch [join $reference_patches +]
+puts "  reference RTL of commit [string range $reference_commit 0 11][expr {$reference_patch eq "" ? "" : " with [join $reference_patches {, }]"}]"
 puts "  $top_outputs top outputs and $lane_ports lane ports at every edge ($moved at a moved cycle),\
       $registers registers and memory words ($with_reset with reset, $without_reset without, $reported reported only)"
 if {$not_compared} {
