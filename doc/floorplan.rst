@@ -948,8 +948,12 @@ the shared point it is 1.614 ns in release 1.4 and 1.595 ns in release 1.5.
 Change for the next re-spin
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Release 1.6 keeps release 1.5's layout, so neither change is applied. At the
-next re-spin of both levels:
+The long-window derivative carries both changes (section Clocks of the
+derivative). In the base product the top takes the first with release 1.8's
+new layout of the top, because a diode placed below the macro left the
+Metal2 at its pin unguarded (the antenna check found a ratio of 231.6 against
+200 at a power SRAM address pin, runs/release_1_8.rst). The base lane keeps
+release 1.5's layout, so the second waits for the next re-spin of the lane:
 
 * Put each SRAM input's antenna diode beside its pin, on the side that
   ``signal_pin_side`` in flow/lib.tcl finds, and legalize it there. This

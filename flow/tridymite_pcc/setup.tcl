@@ -118,8 +118,11 @@ set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set block_antenna_diodes 1
 set sram_antenna_diodes 1
-# Diodes out from the SRAM edge that holds the pins, or below and above it
-set sram_diodes_at_pin_side 0
+# Each spine SRAM's diodes beside its pins on the west edge, so that a diode
+# guards the Metal2 at its pin and the leaf of the SRAM's clock tree runs to
+# the pin alone (doc/floorplan.rst, section Skew from release 1.4 to release
+# 1.5)
+set sram_diodes_at_pin_side 1
 
 # Lane clock gates, placed this far east of each lane's clk_lane pin, just
 # beyond the thinned band along the lane's edge
@@ -149,9 +152,3 @@ set clock_pin_slew_limit 0.15
 set crossing_slew_limit 0.5
 source [file join [file dirname [info script]] crossings.tcl]
 
-# Long-window derivative: each spine SRAM's diodes beside its pins on the
-# west edge, so that the leaf of its clock tree runs to the pin alone
-# (doc/floorplan.rst, section Skew from release 1.4 to release 1.5)
-if {[info exists ::env(FLOW_PRODUCT)] && $::env(FLOW_PRODUCT) eq "long"} {
-  set sram_diodes_at_pin_side 1
-}
