@@ -432,8 +432,9 @@ found no crossing outside them at either level and grade in the release run.
      - toggle request and acknowledge, each through a two-stage
        ``pcc_sync``, with the request, settings and response words held
        from before the toggle until it is acknowledged
-   * - bridge link state
-     - ``pclk`` to ``clk_dsp``
+   * - bridge link state, and the ``clk_dsp`` side's request for the
+       settings after its reset
+     - ``pclk`` to ``clk_dsp`` and back
      - two-stage ``pcc_sync``
    * - reset ports
      - port to its own domain
@@ -510,7 +511,9 @@ first transfer on its ports.
      - east
      - any access that crosses to ``clk_dsp``, and the lane samples
      - The cycle that begins at the second rising edge of ``clk_dsp`` with
-       ``rst_dsp_n`` high is frame 0, phase 0.
+       ``rst_dsp_n`` high is frame 0, phase 0. The bridge's link is up from
+       phase 6 of frame 0, and the settings transfer that follows the
+       release goes before any access that crosses to ``clk_dsp``.
    * - ``rst_ref_n``
      - ``clk_ref``
      - north
@@ -524,7 +527,9 @@ first transfer on its ports.
      - any APB access
      - PREADY stays low up to the third rising edge of ``pclk`` with
        ``presetn`` high. An access that starts earlier waits and is not
-       lost.
+       lost. An access that crosses to ``clk_dsp`` also waits for the
+       bridge's link, whose first request can leave at the sixth or seventh
+       rising edge of ``pclk`` with ``presetn`` high.
 
 Inside the block each lane's reset is synchronized once more on the lane's own
 clock, and the frame timing of the specification already includes that step.
@@ -533,9 +538,12 @@ cycles, and a ``POWER_DATA`` read returns 0 until that ends.
 
 You may release the three resets in any order. While ``rst_dsp_n`` is
 asserted, an APB access that needs the ``clk_dsp`` side ends with PSLVERR and
-read data 0. Settings written to the register file meanwhile are taken by the
-``clk_dsp`` side in the first cycle after ``rst_dsp_n`` is released. The loop
-runs only once the reference input has locked.
+read data 0 unless the link comes up within nine ``pclk`` cycles of its
+start. Settings written to the register file meanwhile are taken by the
+``clk_dsp`` side with the settings transfer that follows the release, in
+frame 1 before phase 8 with ``pclk`` at 50 MHz, and the loop cannot seed
+before that transfer. The loop runs only once the reference input has
+locked.
 
 Each reset can also be asserted alone while the others stay released. The
 specification gives the full effect in its section Resets alone.
@@ -549,16 +557,21 @@ specification gives the full effect in its section Resets alone.
      - Every ``clk_dsp`` register and every lane's DSP logic is reset, the
        frame counter restarts at 0, pending lane commands are cleared, every
        lane runs, the power SRAMs are swept and the settings are taken again
-       from the register file. The loop seeds again when it runs.
+       from the register file by the transfer that follows the release. A
+       loop that was enabled seeds again in phase 8 of frame 1.
    * - ``rst_ref_n``
      - The reference input unlocks and stops writing, and the loop stops
-       within a frame. After the release it locks on the first valid sample
-       and the loop seeds again. The lanes keep their coefficients.
+       within a frame, also after a pulse so short that the input locks again
+       before the loop's next phase 8. After the release it locks on the
+       first valid sample and the loop seeds again. The lanes keep their
+       coefficients.
    * - ``presetn``
      - The settings in the register file return to their reset values and
        the APB side of the bridge is idle. The ``clk_dsp`` side keeps the
        settings that it holds until the next write or ``rst_dsp_n``, so lane
-       traffic is not disturbed.
+       traffic is not disturbed, also when ``presetn`` cuts an access that
+       crosses to ``clk_dsp`` (interface description, section Where requests
+       meet).
 
 In scan shift (``test_mode`` = 1) every reset synchronizer is bypassed, and
 each reset port reaches the reset pins of its domain's flops directly. The

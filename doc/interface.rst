@@ -249,7 +249,9 @@ Registers
 
 Addresses are byte addresses. Accesses are 32 bits. Fields not listed read 0
 and ignore writes. An access to an address not listed ends with PSLVERR and
-read data 0. A write to a read-only register ends with PSLVERR.
+read data 0. A write to a read-only register ends with PSLVERR. A read of the
+write-only ``SNAP_CTRL`` returns 0 without PSLVERR. The register file answers
+it like a settings read, so it never reaches the lane.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +280,8 @@ read data 0. A write to a read-only register ends with PSLVERR.
      - ``LOOP_DRIFT0``
      - RW
      - 0
-     - drift at the seed, signed 16.16
+     - drift at the seed, signed 16.16, within the range given in the
+       specification, section Window check
    * - 0x010
      - ``LOOP_FREQ0``
      - RW
@@ -322,16 +325,16 @@ read data 0. A write to a read-only register ends with PSLVERR.
      - 0
      - ``P`` of the current frame or, from phase 7, of the next one. In
        the frame before a seed frame the seed is read from phase 9, and in
-       phases 7 and 8 the value before it. While the loop is stopped the
-       last ``P`` is held.
+       phases 7 and 8 the value before it. While the loop is stopped, the
+       ``P`` computed for the first frame in which it does not run is held.
    * - 0x030
      - ``LOOP_PHASE``
      - RO
      - 0
      - ``PH`` of the current frame or, from phase 5, of the next one. In
        the frame before a seed frame the seed is read from phase 9, and in
-       phases 5 to 8 the value before it. While the loop is stopped the
-       last ``PH`` is held.
+       phases 5 to 8 the value before it. While the loop is stopped, the
+       ``PH`` computed for the first frame in which it does not run is held.
    * - 0x034
      - ``LATE_STATUS``
      - RO, W1C
@@ -352,7 +355,8 @@ read data 0. A write to a read-only register ends with PSLVERR.
      - ``LANE_STAMP``
      - RW
      - 0
-     - frame at which the next command acts
+     - stamp that the next ``LANE_CMD`` write takes. A read returns the value
+       written.
    * - 0x10C + 0x40 k
      - ``LANE_STATE``
      - RO
@@ -380,7 +384,9 @@ read data 0. A write to a read-only register ends with PSLVERR.
      - 0
      - the word at ``SNAP_ADDR`` (lane access): 31:25 zero, 24 ``SAT``
        (``sat12`` clipped ``e_I`` or ``e_Q``; release 1.4.1 on, 0 before),
-       23:12 ``e_I``, 11:0 ``e_Q``
+       23:12 ``e_I``, 11:0 ``e_Q``. The address is the ``SNAP_ADDR`` that
+       the register file holds when the read starts, so after ``presetn``
+       it is word 0 until you write ``SNAP_ADDR``.
    * - 0x400
      - ``POWER_ADDR``
      - RW
@@ -390,7 +396,9 @@ read data 0. A write to a read-only register ends with PSLVERR.
      - ``POWER_DATA``
      - RO
      - 0
-     - the power word at ``POWER_ADDR``
+     - the power word at ``POWER_ADDR``. The address is the ``POWER_ADDR``
+       that the register file holds when the read starts, so after
+       ``presetn`` it is word 0 until you write ``POWER_ADDR``.
 
 The RW settings (``LOOP_CTRL`` to ``LOOP_GAIN_P``, ``LANE_CFG``,
 ``SNAP_ADDR``, ``POWER_ADDR``) are read from the register file at once. Every
@@ -401,8 +409,15 @@ When status is sampled
 
 An access that crosses to the ``clk_dsp`` side is taken there at a rising
 edge of ``clk_dsp``, edge ``T``, and executes in the cycle that follows,
-cycle ``X``. When no transfer is in flight, the request leaves the register
-file at the ``pclk`` edge that ends the setup phase. Counting the first
+cycle ``X``. When no transfer is in flight and the link is up, the request
+leaves the register file at the ``pclk`` edge that ends the setup phase.
+After ``presetn`` a request can leave from the sixth or seventh rising edge
+of ``pclk`` at which ``presetn`` is high (the seventh on the testbench's
+clocks), and after ``rst_dsp_n`` from the third rising edge of ``pclk`` after
+the start of phase 6 of frame 0, once the settings transfer that follows the
+release has been acknowledged. An access that starts earlier waits, and its
+request leaves at the first ``pclk`` edge at which the link is up and no
+transfer is in flight. Counting the first
 rising edge of ``clk_dsp`` after that ``pclk`` edge as edge 0, the request
 passes the two-stage synchronizer and is taken at edge 3, so ``X`` starts at
 edge 3. A write of ``LANE_CMD`` or ``FRAME_COUNT`` executes only in phases 0
@@ -445,8 +460,11 @@ cycle.
    * - ``LATE_STATUS``
      - late bits
      - ``X``
-   * - ``LANE_CMD``, ``LANE_STAMP``
-     - pending command and its stamp
+   * - ``LANE_CMD``
+     - pending command
+     - ``X``
+   * - ``LANE_STAMP``
+     - value written
      - ``X``
    * - ``LANE_STATE``
      - state, snap_busy, snap_done
@@ -460,6 +478,50 @@ cycle.
    * - ``POWER_DATA``
      - the word at ``POWER_ADDR``
      - the cycle of the memory's acknowledge
+
+Status bits and counts change at a fixed phase of the frame or a fixed number
+of cycles after their event. The table gives the first ``X`` that returns the
+new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - New value read from
+   * - ``LOOP_STATUS`` running
+     - phase 9 of frame ``f - 1``, where ``f`` is the first frame in which
+       the loop runs (the seed frame) or the first in which it does not run
+   * - ``LOOP_STATUS`` window_ok
+     - phase 10 of frame ``k - 1``, with the check of the state of frame
+       ``k``. It reads 0 from phase 10 of the frame in which running falls
+       until the loop runs again. A read in phase 9 of that frame returns
+       running 0 with the earlier window_ok.
+   * - ``LOOP_STATUS`` window_error
+     - phase 11 of the frame in which window_ok falls while running stays 1
+   * - ``LOOP_STATUS`` ref_order_error
+     - the ``X`` that starts at edge 3, counting as edge 0 the first rising
+       edge of ``clk_dsp`` after the ``clk_ref`` edge that follows the one at
+       which the reference input registers the wrong sample
+   * - ``LATE_STATUS`` bit of a lane
+     - phase 10 of frame ``F - 2``, where ``F`` is the frame in which the
+       late command acts
+   * - ``LANE_STATE`` state
+     - 1 (stopping) from phase 0 of the stop frame, 2 (stopped) from phase 11
+       of the frame in which the lane's clock stops, 0 (running) from phase 0
+       of the restart frame, and 3 (reset) in every phase of frame ``F - 1``
+       of a reset at ``F``
+   * - ``LANE_STATE`` snap_busy and snap_done
+     - busy 1 and done 0 from the second cycle after the arm's ``X``. Busy 0
+       and done 1 from phase 5 of the frame in whose phase 4 the capture
+       writes its last word. Both 0 from phase 0 of frame ``F - 1`` of a lane
+       reset at ``F``.
+   * - ``LANE_DISCARD``
+     - the second cycle after the cycle in which ``lane<k>_in_valid``
+       presents the discarded sample
+
+A write of 1 to a W1C bit (``LOOP_STATUS`` bits 2, 3 and 5, ``LATE_STATUS``
+bits 3:0) clears it at the end of the write's ``X``. An event that sets the
+bit in that same cycle wins, and the bit stays set.
 
 Where requests meet
 -------------------
@@ -504,14 +566,28 @@ Where requests meet
        phase 4), so a read whose ``X`` lies in phase 8 or later of frame
        ``F - 2`` ends this way, and one whose ``X`` lies in phase 7 or earlier
        is answered.
-   * - Any ``clk_dsp`` access during or across ``rst_dsp_n``
+   * - ``clk_dsp`` access waiting for its answer when ``rst_dsp_n`` is
+       asserted
      - PSLVERR and read data 0, within 16 ``pclk`` cycles.
+   * - ``clk_dsp`` access that starts while ``rst_dsp_n`` is asserted
+     - It waits up to nine ``pclk`` cycles for the link. If the link is
+       still down then, PSLVERR and read data 0, within 16 ``pclk`` cycles.
+       Otherwise it is answered as an access after the release, behind the
+       settings transfer that follows the release.
+   * - ``clk_dsp`` access in flight when ``presetn`` is asserted
+     - The APB side drops it, and a read's answer is lost. The request keeps
+       its operation, data and settings, so the ``clk_dsp`` side either takes
+       it whole or drops it. Whether a crossing write (``LANE_CMD``,
+       ``LANE_STAMP``, ``FRAME_COUNT``, ``SNAP_CTRL``, a W1C clear) or a
+       settings transfer in flight acts is free. The ``clk_dsp`` side keeps
+       its settings either way.
    * - APB during ``presetn``
      - Not answered. The release reaches the register file through the
        ``pclk`` reset synchronizer, and PREADY stays low up to the third
        rising edge of ``pclk`` at which ``presetn`` is high. A settings access
        whose access phase has begun by that edge completes at the next edge.
-       Later accesses are answered normally.
+       An access that crosses to ``clk_dsp`` waits for the link (section When
+       status is sampled) and is then answered normally.
    * - Lane sample during a reset frame or while not running
      - Discarded and counted in ``LANE_DISCARD``.
    * - Reference sample during ``rst_ref_n``

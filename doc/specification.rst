@@ -257,7 +257,11 @@ tracks the rotation.
   the turn of carrier 3, ``S`` increments.
 * A registered sample with ``ref_valid`` = 1 and a carrier other than the
   current turn sets the sticky status bit ``ref_order_error`` and is not
-  written.
+  written. If ``rst_ref_n`` is asserted less than one ``clk_ref`` period plus
+  three ``clk_dsp`` periods after the ``clk_ref`` edge that registers such a
+  sample (52.1 ns at the base grade, 46.3 ns at the fast grade), the bit can
+  stay clear, because the crossed event is dropped once the crossed
+  ``locked`` has fallen.
 * ``full`` is set when ``S`` reaches ``S_first + W``, and stays set until
   ``rst_ref_n``.
 
@@ -266,9 +270,13 @@ of ``W`` words of 32 bits (512x32 in the base product) on ``clk_ref``, one
 register stage after the lane's ``ref_*`` ports. Port B is read on
 ``clk_lane``, one read a cycle.
 
-``S`` crosses into ``clk_dsp`` as a Gray count through a two-stage
-``pcc_sync`` on the ungated ``clk_dsp``, with ``locked``, ``full`` and
-``S_first`` through their own synchronizers. ``Sw`` below is that crossed
+``S`` crosses into ``clk_dsp`` as a Gray count. A register on ``clk_ref``
+holds the Gray code of ``S``, a two-stage ``pcc_sync`` on the ungated
+``clk_dsp`` takes it, and a register on ``clk_dsp`` holds the decoded count,
+so the crossed count trails ``S`` by one ``clk_ref`` cycle and three
+``clk_dsp`` cycles. ``locked``, ``full`` and ``S_first`` cross through their
+own two-stage synchronizer alone, and the crossed ``locked`` reads 0 until
+phase 5 of frame 0 after ``rst_dsp_n``. ``Sw`` below is the crossed
 count. With the bench's clocks (``clk_ref`` period exactly three ``clk_dsp``
 periods), ``Sw`` advances by exactly one per frame.
 
@@ -304,7 +312,13 @@ For the loop state broadcast in frame ``k`` with integer position
 keeps running. A check that has not passed yet since the seed (the window
 still filling at start-up) sets nothing. The span from ``L`` to
 ``a + 2`` covers the four Farrow samples of the current position and every
-position that a refill extrapolates back to. The SRAMs are not reset, so a
+position that a refill extrapolates back to, as long as the drift ``D`` lies
+from -1 to 1/16 slot a frame. A refill reads sample ``F - i`` in frame
+``F + j`` about ``(i + j)(1 + D)`` slots behind the position of that frame,
+and the span holds positions up to ``TAPS + 2`` slots behind it, which limits
+``D`` most at 32 taps, where ``i + j`` reaches 32. ``LOOP_DRIFT0`` must
+therefore lie from 0xFFFF_0000 to 0x0000_1000, and a value outside that range
+is not allowed. The SRAMs are not reset, so a
 lane never uses a span that fails this check. The write position and a read
 of the same word never meet while the check holds, because the read stays at
 least two slots behind the slot being written.
@@ -426,7 +440,9 @@ The filter is a delayed LMS. The residual of sample ``n``, if valid and
 
 A lane takes its ``LANE_CFG`` fields from the ``clk_dsp`` side's copy at the
 start of every frame, together with the loop state. The update with the
-residual of sample ``n`` uses the MU taken at the start of frame ``n + 2``.
+residual of sample ``n`` uses the MU taken at the start of frame ``n + 2``,
+and the correlator outputs of sample ``n`` (section Outputs) use the MAIN_TAP
+taken at the start of frame ``n + 1``, in which its replica is computed.
 
 The replica of sample ``n`` uses the coefficients after every update from the
 residuals of samples up to ``n - 2``, and none from ``n - 1`` or later.
@@ -510,7 +526,9 @@ and its flag always belong to the same residual. ``out_data``,
 earlier write bit 24 as 0. Release 1.4.1 added the flag by a metal-only
 change of the lane, and from release 1.5 on it is part of the RTL. ``stat_snap_busy`` is high during the
 capture, and ``stat_snap_done`` is set when it ends and cleared by the next
-arm. A word is written in the cycle in which its residual is output.
+arm. An arm during a capture starts it again at address 0. A lane reset
+ends a running capture and clears both flags. A word is written in the cycle
+in which its residual is output.
 
 A read request (``snap_req`` with ``snap_addr``) returns ``snap_rdata`` with a
 one-cycle ``snap_ack``. A capture write takes the SRAM first. A read that meets
@@ -592,14 +610,23 @@ frame ``k`` the state is updated from the errors of sample ``k - 4`` (0 if
     PH = PH + FR + ((KP_P * eP(k-4)) >>> 16)
 
 using the new ``D`` and ``FR``. The gains are the signed 16-bit fields of
-``LOOP_GAIN_T`` and ``LOOP_GAIN_P``. The top drives ``loop_position``,
-``loop_drift``, ``loop_phase``, ``loop_freq`` and ``loop_valid`` (the loop runs
-and ``window_ok``) in phase 11 of frame ``k - 1``, and every lane registers them
-with ``frame_start``. A lane never combines parts of two updates.
+``LOOP_GAIN_T`` and ``LOOP_GAIN_P``. The loop takes ``KI_P``, ``KP_P``,
+``KI_T`` and ``KP_T`` from the ``clk_dsp`` side's copy in phases 1, 2, 3 and 4
+of frame ``k - 1``, so a ``LOOP_GAIN_P`` or ``LOOP_GAIN_T`` write that reaches
+the copy among them acts on the state of frame ``k`` for the gains taken after
+it and on that of frame ``k + 1`` for the others. The top drives
+``loop_position``, ``loop_drift``, ``loop_phase``, ``loop_freq`` and
+``loop_valid`` (the loop runs and ``window_ok``) in phase 11 of frame
+``k - 1``, and every lane registers them with ``frame_start``. A lane never
+combines parts of two updates.
 
 When the loop stops running (``LOOP_CTRL.ENABLE`` cleared, ``rst_ref_n``,
 ``rst_dsp_n``) ``loop_valid`` falls, and the loop seeds again in the first
-frame in which it runs again.
+frame in which it runs again. The loop samples ENABLE and the crossed
+``locked`` in phase 8 and keeps a fall of ``locked`` from any cycle until
+that phase 8. A fall from which the input has locked again before the next
+phase 8 (a short ``rst_ref_n``) therefore stops the loop in that phase 8,
+and it seeds again from the new ``Sw`` in phase 8 of the frame after.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -799,6 +826,9 @@ written to ``LANE_CMD`` together with a frame stamp in ``LANE_STAMP``.
   only if it is presented in phase 11 of frame ``F - 1``. Either way it is
   invalid, since the refill has not filled the history yet. A restart of a lane that is still draining keeps its
   clock running.
+* A restart at frame ``F`` of a lane that runs in frame ``F - 1`` changes
+  nothing, and the lane starts no refill. A stop at ``F`` of a lane that does
+  not run in frame ``F - 1`` changes nothing either.
 * **Reset at frame F**: ``rst_lane_n`` is low from phase 0 to phase 7 of frame
   ``F - 1`` (the clock runs through that frame, also for a stopped lane) and
   sample ``F`` is discarded. Outputs of samples ``F - 3`` and later that were
@@ -816,21 +846,37 @@ Register file and bridge
 
 ``pcc_apb_regs`` is an AMBA 3 APB slave on ``pclk``. Settings live in the
 register file, reset by ``presetn``. The ``clk_dsp`` side keeps a copy of
-every setting and takes the whole set when a write request arrives
-(a toggle through ``pcc_sync`` with the data held until acknowledged) and in
-the first cycle after ``rst_dsp_n`` releases. Status and lane accesses cross
-the same way in the other direction. Every wait on PREADY is bounded:
+the loop and lane settings and takes the whole set by a settings transfer: a
+request toggle through ``pcc_sync``, with the operation, lane, data and a
+copy of the settings held in the register file from the toggle until the
+acknowledge. These held words have no reset, so ``presetn`` never changes
+them under a request. Every settings write starts a transfer. After
+``rst_dsp_n`` the ``clk_dsp`` side asks for the settings, and the register
+file sends them once the link is up, ahead of any waiting access, unless no
+setting was written since ``presetn`` (both sides then hold the reset
+values). Status and lane accesses cross the same way in the other direction.
+
+The link between the two sides is up once the ``clk_dsp`` side has left
+reset and has seen the register file out of reset. After ``rst_dsp_n`` a
+request can leave at the third rising edge of ``pclk`` after the start of
+phase 6 of frame 0, and after ``presetn`` at the sixth or seventh rising
+edge of ``pclk`` at which ``presetn`` is high. Every wait on PREADY is
+bounded:
 
 * a settings write or read completes in the access phase's first cycle when
   no transfer is in flight, and otherwise waits for it (and, right after
-  ``presetn``, for the release to pass the reset synchronizer);
-* an access that needs the ``clk_dsp`` side completes within 16 ``pclk``
-  cycles of the start of its access phase;
+  ``presetn``, for the release to pass the reset synchronizer). The settings
+  transfer that follows ``rst_dsp_n`` is a transfer in flight;
+* an access that needs the ``clk_dsp`` side waits for the link and completes
+  within 16 ``pclk`` cycles of the start of its access phase;
 * the ``clk_dsp`` side answers at once, with PSLVERR and read data 0, any
   access to a lane that is stopped, stopping or in reset, so that no transfer
-  waits on a clock that does not run. While ``rst_dsp_n`` is asserted, an
-  access that needs the ``clk_dsp`` side, including one already waiting, ends
-  with PSLVERR and read data 0.
+  waits on a clock that does not run. An access that needs the ``clk_dsp``
+  side and is waiting for its answer when ``rst_dsp_n`` is asserted ends with
+  PSLVERR and read data 0. One that starts while ``rst_dsp_n`` is asserted
+  waits up to nine ``pclk`` cycles for the link. It ends with PSLVERR and
+  read data 0 if the link is still down then, and is otherwise answered as
+  after the release.
 
 The register map is in the interface description.
 
@@ -840,8 +886,10 @@ Resets alone
 * ``rst_dsp_n`` alone: every ``clk_dsp`` register and every lane's DSP logic is
   reset, the frame counter restarts at 0, pending commands are cleared,
   every lane runs, the power SRAMs are swept, and the settings are taken again
-  from the register file. The loop seeds again when it runs. From release
-  1.1 it also clears ``ref_lost``.
+  from the register file by the transfer that follows the release (section
+  `Register file and bridge`_). With ``pclk`` at 50 MHz the ``clk_dsp`` side
+  takes them in frame 1 before phase 8 at both grades, so a loop that was
+  enabled seeds again in phase 8 of frame 1. It also clears ``ref_lost``.
 * ``rst_ref_n`` alone: the reference input unlocks and stops writing, which
   makes the loop stop (``loop_valid`` 0) within a frame of the crossing. After
   the release and the first valid reference sample the input locks with ``S``
@@ -873,7 +921,9 @@ Every run also plays the same stimulus into release 1.4.1's RTL beside the
 current RTL (``make check-lockstep``), all thirteen runs at both grades. That
 reference is the RTL of commit 44619e6 with the commit's own SAT patch
 (eco/1_4_1_snapshot_sat_rtl.patch in that commit) applied, because the
-commit's rtl/ alone writes bit 24 of a snapshot word as 0. The reference
+commit's rtl/ alone writes bit 24 of a snapshot word as 0, and with release
+1.8's mends of the bridge and the loop (tests/cases/lockstep_reset_mends.patch),
+which move the seed after ``rst_dsp_n`` on purpose. The reference
 takes the bench's inputs, except APB.
 A second master in the lockstep bench gives the reference the bench's
 accesses in the same order, each from the ``pclk`` cycle in which the bench
