@@ -134,6 +134,7 @@ module pcc_regs_dsp
 
   logic        mismatch;
   logic        start;
+  logic        take;
   logic        copy;
   logic        execute;
   logic        lane_allowed;
@@ -153,6 +154,7 @@ module pcc_regs_dsp
   // toggle cleared by presetn is dropped once the APB side's reset is seen
   assign mismatch     = (request_sync != ack_q);
   assign start        = ready_q && alive_sync && pending_q && mismatch && (state_q == EngineIdle);
+  assign take         = start && (hold_op != OpSettings);
   assign copy         = start && (hold_op == OpSettings);
   assign execute      = (state_q == EngineExecute);
   assign lane_allowed = lane_open[lane_q];
@@ -189,10 +191,12 @@ module pcc_regs_dsp
   // because the response has no reset and must outlive one.
   assign reset_active = !rst_n;
 
-  // Take the request
+  // Take the operation, lane and data of a request other than settings. A
+  // settings request leaves them as they are, because the held lane and
+  // data have no reset and are loaded by other requests only.
   pcc_clock_gate u_gate_request (
     .clk         (clk),
-    .enable      (start || reset_active),
+    .enable      (take || reset_active),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
@@ -215,7 +219,7 @@ module pcc_regs_dsp
     end else begin
       unique case (state_q)
         EngineIdle: begin
-          if (start && (hold_op != OpSettings)) begin
+          if (take) begin
             state_q <= EngineExecute;
           end
         end
