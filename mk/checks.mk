@@ -317,7 +317,7 @@ lockstep_registers_option = $(if $(filter 1,$(LOCKSTEP_REGISTERS)),--registers)
 # resets, which change the seed after rst_dsp_n on purpose
 # (runs/verification_1_8.rst). make lockstep-mends writes the patch.
 LOCKSTEP_MENDS := tests/cases/lockstep_reset_mends.patch
-LOCKSTEP_MENDS_RANGE := 11fe339 a7c8110
+LOCKSTEP_MENDS_RANGE := 11fe339 a233bc5
 LOCKSTEP_MENDS_FILES := rtl/pcc_apb_regs.sv rtl/pcc_regs_dsp.sv rtl/pcc_fusion_loop.sv
 
 # Renamed copy of a reference: commit, patch in that commit or nothing, folder
