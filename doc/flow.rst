@@ -190,6 +190,12 @@ Testbench and model
    * - ``bench-cases``, ``check-drift-cases``, ``check-review-cases``
      - show the cases added in release 1.6 failing on their planted RTL
        faults (runs/verification_1_6.rst)
+   * - ``bench-cases-1-7``
+     - builds the bench with the bridge and loop files of release 1.7 and
+       runs ``reset_dsp``, ``reset_ref`` and ``reset_apb``, written with
+       release 1.7's settings copy, at the base grade; each must pass up to
+       its release 1.8 case and fail in it (run record Verification of the
+       reset mends, section The cases on release 1.7)
    * - ``check-lockstep``
      - plays every run into release 1.4.1's RTL, with release 1.8's mends of
        the bridge and the loop applied, beside the current RTL, all thirteen

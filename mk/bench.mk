@@ -32,7 +32,7 @@ BENCH_MODELS := \
   $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-BENCH_GOALS := bench bench-all bench-all-case bench-build bench-run bench-sim bench-clean bench-cases
+BENCH_GOALS := bench bench-all bench-all-case bench-build bench-run bench-sim bench-clean bench-cases bench-cases-1-7
 
 .PHONY: $(BENCH_GOALS)
 
@@ -197,7 +197,7 @@ BENCH_FAULT_LINE_lane_ack_late := ^ERROR .*APB rd 0x19c .*slverr 1, expected
 
 BENCH_FAULT_FILE_test_release_late := pcc_reset_sync
 BENCH_FAULT_RUN_test_release_late := reset_dsp
-BENCH_FAULT_LINE_test_release_late := ^ERROR .*lane 0: first out_valid after the release at frame 1131 in frame 1139 phase 5
+BENCH_FAULT_LINE_test_release_late := ^ERROR .*lane 0: first out_valid after the release at frame 1131 in frame 1140 phase 5
 
 BENCH_FAULT_FILE_unsigned_stamps := pcc_clock_reset
 BENCH_FAULT_RUN_unsigned_stamps := stamps
@@ -229,6 +229,65 @@ $(BENCH_FAULT_CASES)/%.verdict: FORCE
 	  echo "FAIL bench_case_$* the run failed, but not on its new check, log $$log"; exit 1; \
 	fi; \
 	echo "PASS bench_case_$* $(BENCH_FAULT_RUN_$*) failed the planted fault on its new check" | tee $@
+
+# The reset cases of release 1.8 on release 1.7's RTL: the RTL with the three
+# files that release 1.8 changed taken from release 1.7's commit. Release 1.7
+# seeds a frame earlier after every rst_dsp_n, so the runs are written by the
+# model with release 1.7's settings copy (--fault settings_at_release). Each
+# run must pass up to the mark of its new case and fail after it on the line
+# given, and the goal fails if a run passes.
+BENCH_1_7 := $(BENCH)/release_1_7
+BENCH_1_7_COMMIT := 11fe339
+BENCH_1_7_FILES := pcc_apb_regs pcc_regs_dsp pcc_fusion_loop
+BENCH_1_7_RUNS := reset_dsp reset_ref reset_apb
+BENCH_1_7_RTL = $(addprefix $(BENCH_1_7)/rtl/,$(notdir $(BENCH_RTL)))
+
+BENCH_1_7_MARK_reset_dsp := settings_race
+BENCH_1_7_LINE_reset_dsp := ^ERROR .*APB rd 0x01c
+BENCH_1_7_MARK_reset_ref := short_ref
+BENCH_1_7_LINE_reset_ref := ^ERROR .*APB rd 0x024 .*got 0x00000035
+BENCH_1_7_MARK_reset_apb := presetn_cut
+BENCH_1_7_LINE_reset_apb := ^ERROR .*APB rd 0x024 .*got 0x00000010
+
+bench-cases-1-7:
+	@rm -rf $(BENCH_1_7) && mkdir -p $(BENCH_1_7)/rtl
+	@cp $(BENCH_RTL) $(BENCH_1_7)/rtl/
+	@for file in $(BENCH_1_7_FILES); do \
+	  git show $(BENCH_1_7_COMMIT):rtl/$$file.sv > $(BENCH_1_7)/rtl/$$file.sv \
+	    || { echo "FAIL bench_cases_1_7 no rtl/$$file.sv at $(BENCH_1_7_COMMIT)"; exit 1; }; \
+	  ! cmp -s rtl/$$file.sv $(BENCH_1_7)/rtl/$$file.sv \
+	    || { echo "FAIL bench_cases_1_7 rtl/$$file.sv is the same at $(BENCH_1_7_COMMIT)"; exit 1; }; \
+	done
+	@echo "bench_cases_1_7: $(BENCH_1_7_RUNS) on the RTL with $(BENCH_1_7_FILES) of $(BENCH_1_7_COMMIT)"
+	@$(MODEL_PYTHON) model/generate.py --fault settings_at_release --no-variants --out $(BENCH_1_7)/cases \
+	  $(BENCH_1_7_RUNS) > $(BENCH_1_7)/generate.log 2>&1 || { tail -5 $(BENCH_1_7)/generate.log; exit 1; }
+	@$(MAKE) --no-print-directory bench-build BENCH=$(BENCH_1_7) BENCH_RTL="$(BENCH_1_7_RTL)"
+	@failed=0; \
+	for run in $(BENCH_1_7_RUNS); do \
+	  case $$run in \
+	    reset_dsp) mark='$(BENCH_1_7_MARK_reset_dsp)'; line='$(BENCH_1_7_LINE_reset_dsp)';; \
+	    reset_ref) mark='$(BENCH_1_7_MARK_reset_ref)'; line='$(BENCH_1_7_LINE_reset_ref)';; \
+	    *) mark='$(BENCH_1_7_MARK_reset_apb)'; line='$(BENCH_1_7_LINE_reset_apb)';; \
+	  esac; \
+	  log=$(BENCH_1_7)/logs/$$run.log; \
+	  if $(MAKE) --no-print-directory bench-run BENCH=$(BENCH_1_7) BENCH_CASES=$(BENCH_1_7)/cases TEST=$$run \
+	    BENCH_RTL="$(BENCH_1_7_RTL)" > $(BENCH_1_7)/$$run.out 2>&1; then \
+	    cat $(BENCH_1_7)/$$run.out; echo "FAIL bench_case_1_7_$$run the run passed on release 1.7's RTL"; failed=1; continue; \
+	  fi; \
+	  if awk -v mark="$$mark" -v line="$$line" \
+	    '/^MARK / { if ($$2 == mark) marked = 1; next } \
+	     !marked && /^(MISMATCH|ERROR)/ { early = 1 } \
+	     marked && $$0 ~ line { print "  " $$0; found = 1; exit } \
+	     END { exit !(found && !early) }' $$log; then \
+	    grep '^SUMMARY [0-9]' $$log | sed 's/^/  /'; \
+	    echo "PASS bench_case_1_7_$$run failed in its case $$mark and nowhere before it"; \
+	  else \
+	    grep -m 4 '^MARK\|^MISMATCH\|^ERROR' $$log | sed 's/^/  /'; \
+	    echo "FAIL bench_case_1_7_$$run did not fail on '$$line' in its case $$mark alone, log $$log"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0; \
+	echo "PASS bench_cases_1_7 all $(words $(BENCH_1_7_RUNS)) runs failed their new cases on release 1.7's RTL"
 
 # File list of the bench, rewritten only when the list changes. The bench
 # depends on it and not on the design description, so that an edit of the

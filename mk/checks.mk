@@ -41,7 +41,7 @@ checks: check-scan check-resets check-xstate check-lane-clock check-gate-xstate 
   check-crossings
 check-cases: check-scan-case check-scan-spares-case check-floorplan-spares-cases check-constrained-case check-spares-case check-resets-cases check-xstate-case check-lane-clock-case check-gate-xstate-case check-lockstep-case check-lockstep-sat-case bench-all-case check-flat-timing-case check-handoff-cases \
   check-parasitics-case check-views-case broadcast-paths-case gate-slack-case grade-designs-cases check-crossings-case \
-  reset-timing-case check-handoff-mode-case check-mode-views-case bench-cases check-review-cases
+  reset-timing-case check-handoff-mode-case check-mode-views-case bench-cases bench-cases-1-7 check-review-cases
 
 # The verdict of a layout session: its last PASS or FAIL line and its exit
 # status. Arguments: check name, log, status variable.
@@ -445,8 +445,8 @@ check-lockstep-case: lockstep-sources
 	@$(call lockstep_case,read_data,$(LOCKSTEP),$(LOCKSTEP_APB),pcc_lockstep_apb_tb,+plant=read_data,FAIL,^FAIL lockstep_$(LOCKSTEP_CASE_RUN) 1 APB accesses differ in address. data or PSLVERR,a read whose data differs)
 	@$(call lockstep_case,read_error,$(LOCKSTEP),$(LOCKSTEP_APB),pcc_lockstep_apb_tb,+plant=read_error,FAIL,^    mismatch access [0-9]+: design rd .* slverr 1 at .* reference rd .* slverr 0 at ,a read whose PSLVERR differs)
 	@$(call lockstep_case,missing,$(LOCKSTEP),$(LOCKSTEP_APB),pcc_lockstep_apb_tb,+plant=missing,FAIL,APB accesses completed on one side only: 1 in the design. 0 in the reference,an access that the reference never completes)
-	@$(call lockstep_case,late_design,$(LOCKSTEP),$(LOCKSTEP_APB),pcc_lockstep_apb_tb,+plant=late_design,PASS,^  apb [0-9]+ accesses compared .* 0 differing. 1 in another pclk cycle. largest move 1 cycles$$,a read that the design completes a pclk cycle late)
-	@$(call lockstep_case,late_reference,$(LOCKSTEP),$(LOCKSTEP_APB),pcc_lockstep_apb_tb,+plant=late_reference,PASS,^  apb [0-9]+ accesses compared .* 0 differing. 1 in another pclk cycle. largest move -1 cycles$$,a read that the reference completes a pclk cycle late)
+	@$(call lockstep_case,late_design,$(LOCKSTEP),$(LOCKSTEP_APB),pcc_lockstep_apb_tb,+plant=late_design,PASS,^  apb [0-9]+ accesses compared .* 0 differing. 1 in another pclk cycle. largest move 1 cycles. 0 cut by presetn on the reference$$,a read that the design completes a pclk cycle late)
+	@$(call lockstep_case,late_reference,$(LOCKSTEP),$(LOCKSTEP_APB),pcc_lockstep_apb_tb,+plant=late_reference,PASS,^  apb [0-9]+ accesses compared .* 0 differing. 1 in another pclk cycle. largest move -1 cycles. 0 cut by presetn on the reference$$,a read that the reference completes a pclk cycle late)
 	@$(call lockstep_case,extra_load,$(LOCKSTEP_WITH_REGISTERS),tests/cases/lockstep_extra_load.sv,pcc_lockstep_fault_tb,,FAIL,^  u_lane2\.u_farrow\.g_part\[[01]\]\.x_m1 window u_lane2\.rst_n value [1-9][0-9]*/[0-9]+ .* failing [1-9],x_m1 of the lane 2 Farrow resampler failing outside its window)
 	@$(call lockstep_case,inside,$(LOCKSTEP_WITH_REGISTERS),$(LOCKSTEP_SETTLE),pcc_lockstep_plant_tb,+plant=inside,PASS,^  u_lane2\.state_drift window u_lane2\.rst_n value 0/[1-9][0-9]* design_unknown 0/[1-9][0-9]* .* not failing$$,value and unknown differences of a register without reset inside its window only)
 	@$(call lockstep_case,outside,$(LOCKSTEP_WITH_REGISTERS),$(LOCKSTEP_SETTLE),pcc_lockstep_plant_tb,+plant=outside,FAIL,^  u_lane2\.state_drift window u_lane2\.rst_n value [1-9][0-9]*/0 design_unknown [1-9][0-9]*/0 .* failing [1-9],value and unknown differences outside the window that fail)

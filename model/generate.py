@@ -216,14 +216,33 @@ still pending.
 TEST_RESET_NS = 4.2
 TEST_RESET_FIRST = 1100
 TEST_RESET_SPAN = 150
+RESET_DSP_FRAMES = TEST_RESET_FIRST + 2 * TEST_RESET_SPAN + 40
+
+# Settings written as the clk_dsp side leaves rst_dsp_n (release 1.8), after
+# the earlier checks of reset_dsp. LOOP_LAG lands in the register file at a
+# pclk edge 1 ns to one clk_dsp period less 1 ns after the first clk_dsp edge
+# at which the clk_dsp side's reset has ended, with ENABLE set and the
+# reference locked.
+RACE_FRAMES = 200
+RACE_LAG = 0x0014_0000
+
+RACE_DESCRIPTION = """
+Settings written as rst_dsp_n ends (release 1.8). After the checks above, the
+loop runs at a lag of 8 slots, and rst_dsp_n is asserted again. A write of
+LOOP_LAG with 20 slots lands in the register file at a pclk edge within one
+clk_dsp period after the first clk_dsp edge at which the clk_dsp side is out
+of reset. The clk_dsp side takes the settings by a request once its link is
+up, so the loop seeds in frame 1 of the new grid at the new lag, and
+LOOP_SEED and LOOP_SEED_FRAME are read.
+"""
 
 
-def reset_dsp(taps, frames=TEST_RESET_FIRST + 2 * TEST_RESET_SPAN + 40):
+def reset_dsp(taps, frames=RESET_DSP_FRAMES + RACE_FRAMES):
     run = Run("reset_dsp", frames, taps=taps, description="""
 rst_dsp_n alone in mid-traffic. A read that needs the clk_dsp side is waiting
 when the reset is asserted and must end with PSLVERR, and so must one issued
 while the reset is held. A read of ID starts in the first pclk cycle after
-the release. The frame grid restarts, the loop seeds again at frame count 1
+the release. The frame grid restarts, the loop seeds again at frame count 2
 and every lane is bit-exact again. Later rst_dsp_n is pulsed again with
 test_mode 1 from a frame before the assertion to a frame after the release.
 The reset then reaches every flop straight from the port, so the lanes lose
@@ -234,8 +253,8 @@ clk_dsp edges, while every lane gives valid outputs, and one across an edge.
 Each starts the frame grid in the cycle in which rst_dsp_n rises, and each
 lane's first out_valid after it must come in phase 4 of the frame that the
 model gives.
-""")
-    start(run)
+""" + RACE_DESCRIPTION)
+    start(run, last_input=RESET_DSP_FRAMES - 40)
     read_seed(run, 130)
 
     # Assert the reset 24 to 32 ns after the pclk edge that starts the read, so that the
@@ -278,8 +297,66 @@ model gives.
         for lane in range(LANES):
             run.first_valid(lane, grid)
         read_seed(run, grid + 60)
-    run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1F)
+    run.read(run.time(RESET_DSP_FRAMES - 30), "LOOP_STATUS", mask=0x1F)
+    settings_race_case(run, RESET_DSP_FRAMES)
     return run, {"delay_frame": 100}
+
+
+def race_edge(run, release):
+    """A pclk edge from 1 ns after the first clk_dsp edge that follows the end of the
+    clk_dsp side's reset to 1 ns before the next, or None. The reset ends at the
+    second edge after the release."""
+    first = (run.first_edge_after(release) + SYNC_STAGES + 0.5) * PERIOD_NS
+    return pclk_edge_between(first + 1.0, first + PERIOD_NS - 1.0)
+
+
+def race_frame(run, first):
+    """The first frame from a given one after whose rst_dsp_n of 1.5 us a write can
+    land by race_edge, with the time of that pclk edge."""
+    for frame in range(first, first + SEARCH_FRAMES):
+        edge = race_edge(run, run.release_time(run.time(frame, 6, 0.3), 1500.0))
+        if edge is not None:
+            return frame, edge
+    raise ScenarioError(f"{run.name}: no rst_dsp_n from frame {first} on lets a write land after "
+                        "the first clk_dsp edge out of reset")
+
+
+def settings_race_case(run, first):
+    frame, edge = race_frame(run, first + 5)
+    run.mark(run.time(frame, 6, 0.3) - 1.0, "settings_race")
+    grid = run.reset_dsp(frame, 1500.0)
+    run.comment(edge - PCLK_NS - 0.25, f"LOOP_LAG lands at {edge:.1f} ns, "
+                                       f"{edge - (run.grids[-1].cycle + 1.5) * PERIOD_NS:.2f} ns after the "
+                                       "first clk_dsp edge out of reset")
+    run.write(edge - PCLK_NS - 0.25, "LOOP_LAG", RACE_LAG, critical=True, group="race_lag")
+    run.event(run.grids[-1].release_ns + 500.0, "maxwait 64")
+    for lane in range(LANES):
+        magnitude, angle = ECHOES[lane]
+        run.echo_from(grid, lane, magnitude, angle, ECHO_DELAY, DOPPLER, lag=RACE_LAG)
+        run.inputs(lane, grid + 5, run.frames - 40)
+    read_seed(run, grid + 30)
+    run.read(run.time(grid + 100), "LOOP_STATUS", mask=0x1F)
+    run.settings_race = (grid, edge, (run.grids[-1].cycle + 1.5) * PERIOD_NS)
+    run.case_checks.append(check_settings_race)
+
+
+def check_settings_race(run):
+    """The loop seeds in frame 1 of the new grid from the written lag, and every lane
+    gives output again."""
+    grid, edge, out_of_reset = run.settings_race
+    model = run.model
+    slot = run.ref.crossed(run.cycle(grid + 1, 8))[1]
+    seed = (((slot & 0xFFFF) << 16) - RACE_LAG) & MASK32
+    if model.seed_frame != grid + 2 or model.seed_position != seed:
+        raise ScenarioError(f"{run.name}: the loop seeds in frame {model.seed_frame} at "
+                            f"0x{model.seed_position:08x}, expected frame {grid + 2} at 0x{seed:08x}")
+    for lane in range(LANES):
+        if not any(run.expected[frame][lane] for frame in range(grid, run.frames)):
+            raise ScenarioError(f"{run.name}: lane {lane} gives no output after the settings race")
+    old = (((run.ref.crossed(run.cycle(grid, 8))[1] & 0xFFFF) << 16) - 0x0008_0000) & MASK32
+    return (f"LOOP_LAG lands {edge - out_of_reset:.2f} ns after the first "
+            f"clk_dsp edge out of reset; seed 0x{seed:08x} in frame {grid + 2} (count 2), "
+            f"0x{old:08x} in frame {grid + 1} with the old lag")
 
 
 RESET_REF_FRAMES = 1400
@@ -288,7 +365,7 @@ RESET_REF_FRAMES = 1400
 def reset_ref(taps, frames=None):
     long_fill = "long_fill" in CASES
     if frames is None:
-        frames = RESET_REF_FRAMES + (LONG_FILL_FRAMES if long_fill else 0)
+        frames = RESET_REF_FRAMES + (LONG_FILL_FRAMES if long_fill else 0) + SHORT_REF_FRAMES
     run = Run("reset_ref", frames, taps=taps, description="""
 rst_ref_n alone in mid-traffic, three times. The release falls at 0.4, 1.4
 and 2.4 clk_dsp periods after a clk_ref edge, so that it sweeps one clk_ref
@@ -297,7 +374,7 @@ two clk_ref cycles before the release until four or more cycles after the
 synchronizer has released the input, and then restarts with carrier 2, 1 and
 then 3, so that the first slot is not fully written. The loop seeds again each time, and every lane
 keeps its coefficients and is bit-exact.
-""" + (LONG_FILL_DESCRIPTION if long_fill else ""))
+""" + (LONG_FILL_DESCRIPTION if long_fill else "") + SHORT_REF_DESCRIPTION)
     start(run, last_input=RESET_REF_FRAMES - 40)
     read_seed(run, 130)
     for count, (frame, offset, carrier) in enumerate(((300, 0.4, 2), (640, 1.4, 1), (980, 2.4, 3))):
@@ -306,9 +383,101 @@ keeps its coefficients and is bit-exact.
         seed_frame = ref_pulse(run, assert_time, offset, carrier)
         read_seed(run, seed_frame + 40)
         run.read(run.time(seed_frame + 48), "LOOP_STATUS", mask=0x17)
+    first = RESET_REF_FRAMES
     if long_fill:
-        long_fill_case(run, RESET_REF_FRAMES)
+        long_fill_case(run, first)
+        first += LONG_FILL_FRAMES
+    short_ref_case(run, first)
     return run, {"delay_frame": 100}
+
+
+# A short rst_ref_n (release 1.8), after the earlier checks of reset_ref: the
+# loop runs at a lag of 20 slots, and rst_ref_n is low for 4.5 ns from the
+# middle of phase 7 of frame F while the reference goes on without a pause.
+# The crossed lock falls in phase 9. At the base grade a clk_ref edge lies in
+# the middle of phase 8, so the pulse ends 4.2 ns before it and the crossed
+# lock is back in phase 7 of F + 1. At the fast grade the next clk_ref edge
+# after the pulse is in phase 10, so the lock is back in phase 9 of F + 1,
+# and no pulse of 4.2 ns or more can keep it high in every phase 8.
+SHORT_REF_FRAMES = 340
+SHORT_REF_LAG = 0x0014_0000
+SHORT_REF_NS = 4.5
+SHORT_REF_PHASE = 7
+SHORT_REF_FRACTION = 0.5
+SHORT_REF_AFTER = 150
+
+SHORT_REF_DESCRIPTION = """
+Short rst_ref_n (release 1.8), after rst_dsp_n. The loop runs at a lag of 20
+slots with every lane giving output, and rst_ref_n is low for 4.5 ns from the
+middle of phase 7 of a frame F, with the reference going on. The crossed lock
+falls in phase 9 of F and, at the base grade, is back in phase 7 of F + 1, so
+that it reads 1 in every phase 8. The loop stops in phase 8 of F + 1 and
+seeds again in phase 8 of F + 2 from the new slot count, which LOOP_SEED and
+LOOP_SEED_FRAME show, and every lane gives output again once the window has
+filled.
+"""
+
+
+def short_ref_case(run, first):
+    run.comment(run.time(first - 25), "short rst_ref_n case settings")
+    run.write(run.time(first - 25), "LOOP_LAG", SHORT_REF_LAG, group="short_ref_lag")
+    run.mark(run.time(first + 5, 6, 0.3) - 1.0, "short_ref")
+    grid = run.reset_dsp(first + 5, 1500.0)
+    run.event(run.grids[-1].release_ns + 500.0, "maxwait 64")
+    for lane in range(LANES):
+        magnitude, angle = ECHOES[lane]
+        run.echo_from(grid, lane, magnitude, angle, ECHO_DELAY, DOPPLER, lag=SHORT_REF_LAG)
+        run.inputs(lane, grid + 5, run.frames - 40)
+    read_seed(run, grid + 30)
+
+    # Pulse rst_ref_n in the middle of phase 7
+    frame = grid + SHORT_REF_AFTER
+    start = run.time(frame, SHORT_REF_PHASE, SHORT_REF_FRACTION)
+    run.comment(start, f"rst_ref_n low for {SHORT_REF_NS} ns from phase {SHORT_REF_PHASE} of frame {frame}")
+    run.reset_ref(start, start + SHORT_REF_NS)
+    run.expect_fall(run.cycle(frame, SHORT_REF_PHASE + 2))
+    run.read(run.time(frame + 10), "LOOP_STATUS", mask=0x1F)
+    read_seed(run, frame + 40)
+    run.read(run.time(frame + 100), "LOOP_STATUS", mask=0x1F)
+    run.short_ref = frame
+    run.case_checks.append(check_short_ref)
+
+
+def check_short_ref(run):
+    """At the base grade the crossed lock is back by phase 8 of F + 1. The loop seeds
+    again in frame F + 3 from the new slot count, and every lane gives output again."""
+    frame = run.short_ref
+    back = next(cycle for cycle in range(run.cycle(frame, SHORT_REF_PHASE + 2), run.cycle(frame + 2))
+                if run.ref.crossed(cycle)[0])
+    if PERIOD_NS == scenario.BASE_PERIOD_NS and back > run.cycle(frame + 1, 8):
+        raise ScenarioError(f"{run.name}: the crossed lock is back in cycle {back}, after phase 8 "
+                            f"of frame {frame + 1}")
+    model = run.model
+    slot = run.ref.crossed(run.cycle(frame + 2, 8))[1]
+    seed = (((slot & 0xFFFF) << 16) - SHORT_REF_LAG) & MASK32
+    if model.seed_frame != frame + 3 or model.seed_position != seed:
+        raise ScenarioError(f"{run.name}: the loop seeds in frame {model.seed_frame} at "
+                            f"0x{model.seed_position:08x}, expected frame {frame + 3} at 0x{seed:08x}")
+    statuses = [read.expect for read in run.reads if read.addr == address("LOOP_STATUS")
+                and read.first > frame]
+    if statuses != [0x11, 0x13]:
+        raise ScenarioError(f"{run.name}: LOOP_STATUS reads {[hex(value) for value in statuses]} after the "
+                            "short rst_ref_n, expected 0x11 and 0x13")
+    stopped = []
+    lanes = []
+    for lane in range(LANES):
+        gap = next((later for later in range(frame, run.frames) if not run.expected[later][lane]), None)
+        again = next((later for later in range(gap or run.frames, run.frames) if run.expected[later][lane]),
+                     None)
+        if not run.expected[frame][lane] or gap is None or again is None:
+            raise ScenarioError(f"{run.name}: lane {lane} does not stop after the short rst_ref_n and give "
+                                "output again")
+        stopped.append(gap)
+        lanes.append(again)
+    relock = run.frame_of_cycle(back)
+    return (f"short rst_ref_n in frame {frame}: lock back in phase {relock[1]} of frame {relock[0]}, "
+            f"seed 0x{seed:08x} in frame {frame + 3}, no output from frame {min(stopped)}, "
+            f"outputs again from frames {min(lanes)} to {max(lanes)}")
 
 
 def ref_pulse(run, assert_time, offset, carrier):
@@ -326,7 +495,28 @@ def ref_pulse(run, assert_time, offset, carrier):
     return seed_frame
 
 
-def reset_apb(taps, frames=800):
+RESET_APB_FRAMES = 800
+
+# A crossing read cut by presetn (release 1.8), after the earlier checks of
+# reset_apb. presetn is held for two pclk cycles.
+CUT_FRAMES = 300
+CUT_LAG = 0x0014_0000
+CUT_AFTER = 150
+
+CUT_DESCRIPTION = """
+A read cut by presetn (release 1.8), after rst_dsp_n. The loop runs at a lag
+of 20 slots, every lane gives output with an MU of 12, and a read of
+FRAME_COUNT starts. presetn is asserted in the middle of the clk_dsp cycle
+after the second clk_dsp edge that follows the pclk edge that ends its setup
+phase, once the request toggle has crossed and before the clk_dsp side takes
+the request, and held for two pclk cycles. No access follows for ten frames,
+and the read's answer is lost. The clk_dsp side keeps its settings, so every
+lane goes on giving output and LOOP_STATUS reads running, window_ok and
+locked.
+"""
+
+
+def reset_apb(taps, frames=RESET_APB_FRAMES + CUT_FRAMES):
     run = Run("reset_apb", frames, taps=taps, description="""
 presetn alone in mid-traffic. The first access after the release starts in
 the first pclk cycle and reads a setting, which is back at its reset value.
@@ -337,8 +527,8 @@ the reset because a write would transfer the whole reset set. Before the
 reset, lanes 1 and 0 get a new MU while they adapt. Each write reaches the
 clk_dsp side early in a frame, and the coefficient update of that frame must
 still use the old MU, which the lane took at the frame start.
-""")
-    start(run, lag=0x0009_0000)
+""" + CUT_DESCRIPTION)
+    start(run, lag=0x0009_0000, last_input=RESET_APB_FRAMES - 40)
     read_seed(run, 130)
     for lane, first, mu in ((1, 200, 11), (0, 240, 13)):
         frame, at = early_time(run, first, first + 20)
@@ -358,8 +548,64 @@ still use the old MU, which the lane took at the frame start.
         run.read(release_time + 400.0 + 100.0 * index, name, lane)
     run.read(run.time(470), "LOOP_SEED")
     run.read(run.time(474), "LOOP_STATUS", mask=0x1F)
-    run.read(run.time(frames - 30), "LOOP_STATUS", mask=0x1F)
+    run.read(run.time(RESET_APB_FRAMES - 30), "LOOP_STATUS", mask=0x1F)
+    cut_read_case(run, RESET_APB_FRAMES)
     return run, {"delay_frame": 100}
+
+
+def cut_read_case(run, first):
+    # Write every setting again, since presetn above left the register file at
+    # its reset values
+    values = [("LOOP_LAG", None, CUT_LAG), ("LOOP_DRIFT0", None, 0), ("LOOP_FREQ0", None, DOPPLER),
+              ("LOOP_GAIN_T", None, GAIN_T), ("LOOP_GAIN_P", None, GAIN_P)]
+    values += [("LANE_CFG", lane, lane_config()) for lane in range(LANES)]
+    values.append(("LOOP_CTRL", None, 1))
+    run.comment(run.time(first - 25), "presetn cut case settings")
+    run.settings(run.time(first - 25), values, group="cut_settings")
+    run.mark(run.time(first + 5, 6, 0.3) - 1.0, "presetn_cut")
+    grid = run.reset_dsp(first + 5, 1500.0)
+    run.event(run.grids[-1].release_ns + 500.0, "maxwait 64")
+    for lane in range(LANES):
+        magnitude, angle = ECHOES[lane]
+        run.echo_from(grid, lane, magnitude, angle, ECHO_DELAY, DOPPLER, lag=CUT_LAG)
+        run.inputs(lane, grid + 5, run.frames - 40)
+    read_seed(run, grid + 30)
+
+    # Cut a FRAME_COUNT read with presetn before the clk_dsp side takes it, in
+    # the first frame whose request toggles clear of the clk_dsp edges
+    for frame in range(grid + CUT_AFTER, grid + CUT_AFTER + SEARCH_FRAMES):
+        try:
+            run.execute_cycle(run.time(frame))
+            break
+        except ScenarioError:
+            continue
+    else:
+        raise ScenarioError(f"{run.name}: no frame from {grid + CUT_AFTER} on takes the cut read")
+    run.comment(run.time(frame), "FRAME_COUNT read cut by presetn before the clk_dsp side takes it")
+    after = run.read_cut(run.time(frame), "FRAME_COUNT", 2 * PCLK_NS)
+    run.read(run.time(frame + 10), "LOOP_STATUS", mask=0x1F)
+    run.read(run.time(frame + 14), "LOOP_SEED_FRAME")
+    run.read(run.time(frame + 60), "LOOP_STATUS", mask=0x1F)
+    run.read(run.time(frame + 64), "LOOP_LAG")
+    run.cut_read = (frame, grid, after)
+    run.case_checks.append(check_cut_read)
+
+
+def check_cut_read(run):
+    """Every lane gives output in every frame around the cut read, and the loop runs
+    on with its seed from before."""
+    frame, grid, after = run.cut_read
+    for lane in range(LANES):
+        missing = [later for later in range(frame - 10, frame + 60) if not run.expected[later][lane]]
+        if missing:
+            raise ScenarioError(f"{run.name}: lane {lane} gives no output in frames {missing[:4]} around the "
+                                "cut read")
+    statuses = [read.expect for read in run.reads if read.addr == address("LOOP_STATUS") and read.first > frame]
+    if statuses != [0x13, 0x13] or run.model.seed_frame != grid + 2:
+        raise ScenarioError(f"{run.name}: LOOP_STATUS reads {[hex(value) for value in statuses]} after the cut "
+                            f"read, seed in frame {run.model.seed_frame}")
+    return (f"FRAME_COUNT read in frame {frame} cut by presetn {after:.2f} ns after its request toggles, "
+            f"every lane gives output through frame {frame + 60}")
 
 
 # Lane accesses around a lane reset at frame F, after the earlier checks of
@@ -1739,7 +1985,7 @@ def long_lag_case(run, first):
     run.mark(run.time(grid), "long_lag")
 
     # Growing lag, with each echo's delay growing from the seed on
-    seed = grid + 1
+    seed = grid + scenario.COPY_FRAMES
     reseed = seed + LONG_LAG_RESEED
     for lane in range(LANES):
         magnitude, angle = ECHOES[lane]
@@ -1842,7 +2088,8 @@ def long_bounds_case(run, first):
             run.mark(run.time(grid), mark)
         for lane in range(LANES):
             magnitude, angle = ECHOES[lane]
-            run.echo_from(grid + 1, lane, magnitude, angle, ECHO_DELAY, rate=-drift, lag=lag)
+            run.echo_from(grid + scenario.COPY_FRAMES, lane, magnitude, angle, ECHO_DELAY, rate=-drift,
+                          lag=lag)
             run.inputs(lane, grid + 5, grid + LONG_BOUNDS_SPAN - 30)
         read_seed(run, grid + 20)
         end = grid + LONG_BOUNDS_SPAN - 26
@@ -1885,7 +2132,7 @@ def long_fill_case(run, first):
     run.event(run.grids[-1].release_ns + 500.0, "maxwait 64")
     run.mark(run.time(grid), "long_fill")
     for lane in range(LANES):
-        run.inputs(lane, grid + 5, run.frames - 40)
+        run.inputs(lane, grid + 5, first + LONG_FILL_FRAMES - 40)
     read_seed(run, grid + 30)
     run.comment(run.time(grid + 60), f"LOOP_LAG 0x{lag:08x}, taken at the next seed")
     run.write(run.time(grid + 60), "LOOP_LAG", lag, group="long_fill_lag")
@@ -1902,8 +2149,8 @@ def long_fill_case(run, first):
         run.read(run.time(seed + offset), "LOOP_STATUS", mask=0x1F)
         run.long_fill[2].append(run.reads[-1])
     run.case_checks.append(check_long_fill)
-    if seed + fill + 80 > run.frames:
-        raise ScenarioError(f"{run.name}: the fill case needs {seed + fill + 80} frames")
+    if seed + fill + 80 > first + LONG_FILL_FRAMES:
+        raise ScenarioError(f"{run.name}: the fill case needs {seed + fill + 80 - first} frames")
 
 
 def check_long_fill(run):

@@ -169,7 +169,9 @@ def rotate(sample, theta):
 
 
 class Faults:
-    """Deliberate errors, used only by the self-tests to see each test fail."""
+    """Deliberate errors, used by the self-tests to see each test fail. The
+    generator's --fault writes runs with them, on which the bench must fail,
+    and settings_at_release times the runs for release 1.7's RTL."""
 
     def __init__(self, **flags):
         self.no_conjugate = False
@@ -186,6 +188,8 @@ class Faults:
         self.reset_frame_open_late = False
         self.read_in_flight_kept = False
         self.base_window_bound = False
+        self.lock_fall_missed = False
+        self.settings_at_release = False
         for name, value in flags.items():
             if not hasattr(self, name):
                 raise ValueError(f"unknown fault {name}")
@@ -270,7 +274,6 @@ class Epoch:
         self.first_full = 0 if carrier == 0 else 1
         self.words = [[] for _ in range(LANES)]
         self.end_time = math.inf
-        self.next_lock_time = math.inf
 
     def write_cycle(self, lane, slot):
         return self.lock_cycle + 4 * slot + lane - self.carrier
@@ -326,8 +329,6 @@ class RefInput:
                 if not valid:
                     continue
                 epoch = Epoch(len(self.epochs), cycle, carrier)
-                if self.epochs:
-                    self.epochs[-1].next_lock_time = 3 * cycle + 1
                 self.epochs.append(epoch)
                 for lane in range(carrier):
                     epoch.words[lane].append(None)
@@ -389,9 +390,22 @@ class RefInput:
         if written >= start or written >= epoch.end_time:
             return None
         overwritten = 3 * (cycle + 4 * WINDOW_WORDS + 1) + 1
-        if overwritten <= end or epoch.next_lock_time <= end:
+        if overwritten <= end or self.overwritten_later(number, lane, slot) <= end:
             return None
         return words[slot]
+
+    def overwritten_later(self, number, lane, slot):
+        """Time at which a later lock first writes the address of a slot in a lane's
+        window. Each lock writes from address 0, so a short rst_ref_n leaves the
+        words at other addresses as they were."""
+        times = [math.inf]
+        for later in self.epochs[number + 1:]:
+            words = later.words[lane]
+            for other in range(slot % WINDOW_WORDS, len(words), WINDOW_WORDS):
+                if words[other] is not None:
+                    times.append(3 * (later.write_cycle(lane, other) + 1) + 1)
+                    break
+        return min(times)
 
 
 class LaneResult:
@@ -613,14 +627,25 @@ class PccModel:
         locked, slot, first_full, epoch = self.ref.crossed(sample_cycle)
         self.locked = locked
 
+        # A fall of the crossed lock since the last sample stops the loop here,
+        # even when the input has locked again since, because S restarted at 0
+        falls = [fall for fall in self.ref.lock_falls
+                 if max(sample_cycle - FRAME_CYCLES, self.grid_cycle) < fall < sample_cycle]
+        stop = bool(falls) and not self.faults.lock_fall_missed
+
         # Flag a crossed change that shows up to a few cycles before the sample,
-        # because a slower synchronizer would then give another frame
-        if self.running or (self.settings.enable and locked):
+        # because a slower synchronizer would then give another frame. After a
+        # fall clear of the sample the loop stops whatever the sample reads. A
+        # fall of the lock in the cycle after the sample is not flagged, since
+        # the lock crosses in exactly two flip-flops and cannot show earlier.
+        settled_fall = any(fall < sample_cycle - CROSSING_MARGIN for fall in falls)
+        if (self.running or (self.settings.enable and locked)) and not settled_fall:
             before = self.ref.crossed(sample_cycle - CROSSING_MARGIN)[:2]
+            at = self.ref.crossed(sample_cycle)[:2]
             after = self.ref.crossed(sample_cycle + 1)[:2]
-            if before != after:
+            if before != at or (at != after and sample_cycle + 1 not in self.ref.lock_falls):
                 self.close_crossings.append(frame)
-        runs = bool(self.settings.enable and locked)
+        runs = bool(self.settings.enable and locked and not stop)
         if runs and not self.running:
             self.position = (((slot & MASK16) << 16) - self.settings.lag) & MASK32
             self.drift = signed(self.settings.drift0, 32)

@@ -4,8 +4,8 @@ import math
 import pathlib
 
 import pcc_model
-from pcc_model import (FRAME_CYCLES, LANES, MASK32, SYNC_STAGES, Faults, PccModel, RefInput, Settings,
-                       address, check_taps, pack24, package_taps)
+from pcc_model import (FRAME_CYCLES, LANES, MASK32, SAMPLE_PHASE, SYNC_STAGES, Faults, PccModel, RefInput,
+                       Settings, address, check_taps, pack24, package_taps)
 from stimulus import Echo, Transmit, gain
 
 PERIOD_NS = 8.6805
@@ -31,9 +31,23 @@ ACCESS_CYCLES = 18
 EXECUTE_EDGES = SYNC_STAGES + 1
 EXACT_MARGIN_NS = 1.0
 
+# presetn that cuts a read comes this many ns after its request toggles
+CUT_NS = (10.0, 30.0)
+
 # After presetn or rst_dsp_n an access waits for the link for up to this many
 # pclk cycles before it is answered
 LINK_WAIT_CYCLES = 10
+
+# After rst_dsp_n the clk_dsp side holds the reset settings until it takes the
+# register file's by a settings request. Its link comes up at the start of
+# phase 6 of frame 0, the request toggles at the third pclk edge after that,
+# and the copy is made at the fourth clk_dsp edge after the toggle. The model
+# applies the copy at the start of frame 2, so the loop first sees it in
+# phase 8 of frame 1.
+LINK_READY_PHASE = 6
+COPY_REQUEST_EDGES = 3
+COPY_EDGES = 4
+COPY_FRAMES = 2
 
 # A snapshot read that a running lane takes is acknowledged this many cycles
 # after the lane's SRAM takes it
@@ -271,18 +285,21 @@ class Run:
         self.grids.append(Grid(frame, cycle, release_ns))
         return frame
 
+    def release_time(self, start, length_ns, test_mode=False):
+        """Release of a rst_dsp_n asserted at a time, at least length_ns later, that
+        keeps the new grid in the same phase to clk_ref as the first one."""
+        release = start + length_ns
+        offset = -1 if test_mode else 1
+        while (self.first_edge_after(release) + offset - self.grids[0].cycle) % FRAME_CYCLES:
+            release += PERIOD_NS
+        return release
+
     def reset_dsp(self, frame, length_ns, phase=6, fraction=0.3, test_mode=False):
         """Assert rst_dsp_n after the outputs of a frame; returns the new grid's first frame.
         With test_mode, test_mode is 1 from a frame before the assertion until a frame
         after the release."""
         start = self.time(frame, phase, fraction)
-        release = start + length_ns
-
-        # Keep the new grid in the same phase to clk_ref as the first one
-        first_grid = self.grids[0].cycle
-        offset = -1 if test_mode else 1
-        while (self.first_edge_after(release) + offset - first_grid) % FRAME_CYCLES:
-            release += PERIOD_NS
+        release = self.release_time(start, length_ns, test_mode)
         mode = " in test mode" if test_mode else ""
         self.comment(start, f"rst_dsp_n alone{mode}, asserted in phase {phase} of frame {frame}")
         if test_mode:
@@ -408,17 +425,18 @@ class Run:
             error = True
         own = f"{name}@{time_ns:.1f}"
         if name in SETTINGS or name in LANE_SETTINGS:
-            self.file_history.append((window[0] - ARRIVAL_NS[0] + 2 * PCLK_NS,
-                                      self.register_file.copy()))
+            landed = window[0] - ARRIVAL_NS[0] + 2 * PCLK_NS
+            self.file_history.append((landed, self.register_file.copy()))
             if exact:
                 arrival, _ = self.frame_at(window[0])
                 if name != "LANE_CFG" or not critical or self.frame_at(window[1])[0] != arrival:
                     raise ScenarioError(f"{self.name}: LANE_CFG write at {time_ns:.1f} ns may reach "
                                         "the lane in two frames")
-                self.add_action("settings", (self.register_file.copy(),), window, group or own,
+                self.add_action("settings", (self.register_file.copy(), landed), window, group or own,
                                 lead=1, lag=1)
             else:
-                self.add_action("settings", (self.register_file.copy(),), window, group or "settings")
+                self.add_action("settings", (self.register_file.copy(), landed), window,
+                                group or "settings")
         elif name == "LANE_STAMP":
             self.add_action("stamp", (lane, value), window, group or "commands", lead=1, lag=1)
         elif name == "LANE_CMD":
@@ -535,6 +553,26 @@ class Run:
         self.reads.append(read)
         self.event(time_ns, read)
         return window
+
+    def read_cut(self, time_ns, name, length_ns):
+        """A read that presetn cuts. presetn is asserted in the middle of the clk_dsp
+        cycle that follows the second clk_dsp edge after the pclk edge that ends the
+        read's setup phase, once the request toggle has crossed and before the
+        clk_dsp side takes it, and held for length_ns. The read has no answer to
+        check. Returns the time from that pclk edge to presetn."""
+        if name in SETTINGS or name in LANE_SETTINGS or name == "ID":
+            raise ScenarioError(f"{self.name}: a cut read of {name} never crosses to clk_dsp")
+        window = self.schedule(time_ns, True)
+        self.execute_cycle(time_ns)
+        toggle = window[0] - ARRIVAL_NS[0] + PCLK_NS
+        start = (self.first_edge_after(toggle) + SYNC_STAGES) * PERIOD_NS
+        if not CUT_NS[0] <= start - toggle <= CUT_NS[1]:
+            raise ScenarioError(f"{self.name}: presetn comes {start - toggle:.2f} ns after the request of the "
+                                f"read at {time_ns:.1f} ns toggles")
+        self.event(time_ns, f"rd_cut {address(name):03x}")
+        self.reset_apb(start, start + length_ns)
+        self.apb_free_ns = start + length_ns
+        return start - toggle
 
     def read_error(self, time_ns, addr, lane=None, critical=False):
         """A read that must end with PSLVERR, of an unmapped address or a lane that is not running."""
@@ -681,11 +719,47 @@ class Run:
                 row.append(value)
             self.inputs_data.append(row)
 
+    def settings_copy(self, grid):
+        """Frame from which the model holds the settings that the clk_dsp side takes
+        after the rst_dsp_n release of a grid, the settings it holds before, the
+        copy, and the time by which a write is in the copy. The copy holds the
+        register file as it stands when the request toggles, so a write that
+        lands after the release and before that is in it too. The snapshot and
+        power addresses travel with each read, so they are the register file's
+        from the release on."""
+        ready = self.time(grid.frame, LINK_READY_PHASE)
+        request = ready + (COPY_REQUEST_EDGES - 1) * PCLK_NS
+        earliest = request + (COPY_EDGES - 1) * PERIOD_NS
+        latest = ready + COPY_REQUEST_EDGES * PCLK_NS + COPY_EDGES * PERIOD_NS
+        if earliest <= self.time(grid.frame, SAMPLE_PHASE):
+            raise ScenarioError(f"{self.name}: the settings copy after the release at {grid.release_ns:.1f} ns "
+                                f"can come by phase 8 of frame {grid.frame}")
+        if latest >= self.time(grid.frame + COPY_FRAMES - 1, SAMPLE_PHASE):
+            raise ScenarioError(f"{self.name}: the settings copy after the release at {grid.release_ns:.1f} ns "
+                                f"can come at or after phase 8 of frame {grid.frame + COPY_FRAMES - 1}")
+        for start, end in self.apb_resets:
+            if start < latest and end > grid.release_ns:
+                raise ScenarioError(f"{self.name}: presetn meets the settings copy after the release "
+                                    f"at {grid.release_ns:.1f} ns")
+        for changed, _ in self.file_history:
+            if request < changed <= request + 2 * PCLK_NS:
+                raise ScenarioError(f"{self.name}: a settings write at {changed:.1f} ns may or may not be "
+                                    f"in the settings copy after the release at {grid.release_ns:.1f} ns")
+        held = Settings()
+        copy = self.settings_at(request)
+        held.snap_addr = list(copy.snap_addr)
+        held.power_addr = copy.power_addr
+        if self.faults is not None and self.faults.settings_at_release:
+            copy = self.settings_at(grid.release_ns)
+            return grid.frame, copy, copy, request
+        return grid.frame + COPY_FRAMES, held, copy, request
+
     def simulate(self, choice):
         """Run the model once; choice maps an action group to 'first' or 'last'."""
         model = PccModel(self.ref, self.taps, self.faults, self.observer, self.tap_observer)
         grid = self.grids[0]
-        model.reset_dsp(grid.frame, grid.cycle, self.settings_at(grid.release_ns))
+        copy_frame, held, copy, request = self.settings_copy(grid)
+        model.reset_dsp(grid.frame, grid.cycle, held)
         by_frame = {}
         for action in self.actions:
             frame = action.last if choice.get(action.group) == "last" else action.first
@@ -706,13 +780,22 @@ class Run:
             grid = [g for g in self.grids if g.frame == frame]
             if grid:
                 close += model.close_crossings
-                model.reset_dsp(frame, grid[0].cycle, self.settings_at(grid[0].release_ns))
+                copy_frame, held, copy, request = self.settings_copy(grid[0])
+                model.reset_dsp(frame, grid[0].cycle, held)
             if any(first <= frame < end for first, end in reset_regions):
                 outputs.append([None] * LANES)
                 run_flags.append([True] * LANES)
                 reset_frames.append([False] * LANES)
                 continue
+            if frame == copy_frame:
+                model.settings = copy.copy()
             for action in by_frame.get(frame, []):
+                if action.kind == "settings" and frame < copy_frame:
+                    # A write that the copy holds acts with the copy
+                    if action.arguments[1] <= request:
+                        continue
+                    raise ScenarioError(f"{self.name}: a settings write acts in frame {frame}, before the "
+                                        f"clk_dsp side takes the settings in frame {copy_frame}")
                 self.apply(model, action, frame, armed)
             results = model.step(frame, self.inputs_data[frame])
             outputs.append(results)
@@ -899,7 +982,12 @@ class Run:
             self.event(self.time(grid_frame), f"first_valid {lane} {grid_frame} {first}")
         if self.before_write is not None:
             self.before_write(self)
-        self.case_notes = [check(self) for check in self.case_checks]
+        # A run with a deliberate fault is written to see the bench fail, so its
+        # cases are not held to their plans
+        if any(vars(self.faults or Faults()).values()):
+            self.case_notes = [f"{check.__name__} not run, deliberate fault" for check in self.case_checks]
+        else:
+            self.case_notes = [check(self) for check in self.case_checks]
         if write:
             self.write_files(out_root, extra)
 

@@ -13,6 +13,7 @@ from pcc_model import (COMMAND_RESET, COMMAND_RESTART, COMMAND_STOP, LANES, Faul
                        PccModel, RefInput, Settings, address, farrow, package_taps, pack24, saturate,
                        set_window, unpack24)
 from scenario import ARRIVAL_NS, EXACT_MARGIN_NS, PCLK_NS, PERIOD_NS, Run, ScenarioError
+import scenario
 from stimulus import Transmit, gain
 import generate
 
@@ -316,6 +317,50 @@ def test_ref_lost(faults):
     return "fall in cycle 601 read from 602, kept by a W1C write in 601, cleared by one in 602"
 
 
+def test_settings_copy(faults):
+    """After rst_dsp_n the loop seeds in frame 1 of the new grid, when the settings
+    copy that the clk_dsp side asks for has come, with a LOOP_LAG that lands in
+    the register file as the reset ends."""
+    run = short_run("settings_copy", 420, faults)
+    frame, edge = generate.race_frame(run, 300)
+    grid = run.reset_dsp(frame, 1500.0)
+    run.write(edge - PCLK_NS - 0.25, "LOOP_LAG", 0x0014_0000, critical=True)
+    try:
+        run.finish(None, variants=False, delay_frame=100, write=False)
+    except (ModelError, ScenarioError) as error:
+        raise Failure(str(error))
+    model = run.model
+    slot = run.ref.crossed(run.cycle(grid + 1, 8))[1]
+    check(model.seed_frame == grid + 2 and model.seed_count == 2,
+          f"the loop seeds in frame {model.seed_frame} (count {model.seed_count}), expected {grid + 2} (count 2)")
+    check(model.seed_position == ((slot << 16) - 0x0014_0000) & 0xFFFF_FFFF,
+          f"the seed 0x{model.seed_position:08x} is not from the written lag")
+    return f"seed in frame {grid + 2} (count 2) at 0x{model.seed_position:08x}"
+
+
+def test_short_ref(faults):
+    """A fall of the crossed lock that is back before the next phase 8 stops the loop
+    there, and the loop seeds again a frame later from the new slot count."""
+    run = short_run("short_ref", 420, faults)
+    frame = 300
+    start = run.time(frame, generate.SHORT_REF_PHASE, generate.SHORT_REF_FRACTION)
+    run.reset_ref(start, start + generate.SHORT_REF_NS)
+    try:
+        run.finish(None, variants=False, delay_frame=100, write=False)
+    except (ModelError, ScenarioError) as error:
+        raise Failure(str(error))
+    model = run.model
+    fall = run.ref.lock_falls[-1]
+    low = [cycle for cycle in range(fall, run.cycle(frame + 2)) if not run.ref.crossed(cycle)[0]]
+    check(low and low[-1] < run.cycle(frame + 1, 8),
+          f"the crossed lock is low in cycles {low[:1]} to {low[-1:]}, not only between two phase-8 cycles")
+    slot = run.ref.crossed(run.cycle(frame + 2, 8))[1]
+    check(model.seed_frame == frame + 3 and model.seed_position == ((slot << 16) - 0x0008_0000) & 0xFFFF_FFFF,
+          f"the loop seeds in frame {model.seed_frame} at 0x{model.seed_position:08x}, expected frame "
+          f"{frame + 3} from slot {slot}")
+    return f"lock low in cycles {low[0]} to {low[-1]}, seed in frame {frame + 3} from slot {slot}"
+
+
 def transition_request(run, frame, phases):
     """A request time whose arrival window starts before a frame and whose access
     executes in one of the given phases of that frame."""
@@ -518,12 +563,58 @@ def check_saturation(saturate):
 # Guards of the model, each seen to stop a run on a bad input
 
 def guard_window(bad):
-    """A lane that reads a window word overwritten by a new lock stops the run."""
-    run = short_run("guard_window", 360)
-    start = run.time(300, 9, 0.5)
-    length = 30.0 if bad else 1500.0
-    run.reset_ref(start, start + length)
+    """A lane that reads a window word overwritten by a new lock stops the run. The
+    loop stops within a frame of a short rst_ref_n, and the new lock writes from
+    address 0, so the bad run puts lane 0's read position on address 1 in the
+    frame after the pulse."""
+    frames = 640
+    positions = {}
+
+    def observer(lane, frame, sample, position, phase, value):
+        if lane == 0 and sample == frame:
+            positions[frame] = position >> 16
+
+    probe = short_run("guard_window", frames, observer=observer)
+    probe.finish(None, variants=False, delay_frame=100, write=False)
+    frame = 300
+    if bad:
+        frame = next(frame for frame in range(300, frames - 40)
+                     if positions.get(frame + 1, 0) % pcc_model.WINDOW_WORDS == 1)
+    run = short_run("guard_window", frames)
+    start = run.time(frame, 9, 0.5)
+    run.reset_ref(start, start + 30.0)
     run.finish(None, variants=False, delay_frame=100, write=False)
+
+
+def guard_settings_copy(bad):
+    """A clk_dsp period at which the settings copy after rst_dsp_n can come after phase
+    8 of frame 1 stops the generator, since the seed would then move a frame."""
+    period = scenario.PERIOD_NS
+    scenario.PERIOD_NS = 5.0 if bad else period
+    try:
+        run = short_run("guard_settings_copy", 400)
+        run.reset_dsp(300, 1500.0)
+        run.settings_copy(run.grids[-1])
+    finally:
+        scenario.PERIOD_NS = period
+
+
+def guard_copy_write(bad):
+    """A settings write that lands while the settings request after rst_dsp_n may be
+    toggling stops the generator, since the copy may or may not hold it."""
+    run = short_run("guard_copy_write", 400)
+    grid = run.reset_dsp(300, 1500.0)
+    request = run.time(grid, scenario.LINK_READY_PHASE) + (scenario.COPY_REQUEST_EDGES - 1) * PCLK_NS
+    at = request + (0.0 if bad else 200.0)
+    edge = generate.pclk_edge_between(at - 2 * PCLK_NS, at)
+    run.write(edge - 0.25, "LOOP_LAG", 0x0014_0000)
+    run.settings_copy(run.grids[-1])
+
+
+def guard_cut_read(bad):
+    """A read cut by presetn that never crosses to clk_dsp stops the generator."""
+    run = short_run("guard_cut_read", 400)
+    run.read_cut(run.time(300), "ID" if bad else "FRAME_COUNT", 2 * PCLK_NS)
 
 
 def guard_exact_setting(bad):
@@ -613,7 +704,8 @@ def guard_test_pulse(bad):
     run.test_reset_pulse(300, 1.5, width)
 
 
-GUARDS = ((guard_window, ModelError), (guard_exact_setting, ScenarioError),
+GUARDS = ((guard_window, ModelError), (guard_settings_copy, ScenarioError), (guard_copy_write, ScenarioError),
+          (guard_cut_read, ScenarioError), (guard_exact_setting, ScenarioError),
           (guard_test_mode, ScenarioError), (guard_exact_access, ScenarioError),
           (guard_fall_cycle, ScenarioError), (guard_transition_edge, ScenarioError),
           (guard_reset_search, ScenarioError), (guard_test_pulse, ScenarioError))
@@ -634,6 +726,8 @@ TESTS = (
     (test_read_across_reset, "read_in_flight_kept"),
     (test_snapshot_sat, "sat_after_clip"),
     (test_long_window, "base_window_bound"),
+    (test_settings_copy, "settings_at_release"),
+    (test_short_ref, "lock_fall_missed"),
 )
 
 

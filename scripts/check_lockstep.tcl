@@ -73,9 +73,9 @@ while {[gets $file line] >= 0} {
     if {[llength $apb_details] < 3 || $what eq "mismatch"} {
       lappend apb_details [string range $line 13 end]
     }
-  } elseif {[regexp {^LOCKSTEP apb design (\d+) reference (\d+) compared (\d+) differing (\d+) moved (\d+) largest_move (-?\d+) design_only (\d+) reference_only (\d+) unstarted (\d+) in_flight ([01])$} \
-               $line -> design_done reference_done compared_done differing_done moved_done largest design_only reference_only unstarted in_flight]} {
-    set apb [list $design_done $reference_done $compared_done $differing_done $moved_done $largest $design_only $reference_only $unstarted $in_flight]
+  } elseif {[regexp {^LOCKSTEP apb design (\d+) reference (\d+) compared (\d+) differing (\d+) moved (\d+) largest_move (-?\d+) design_only (\d+) reference_only (\d+) unstarted (\d+) in_flight ([01]) cut (\d+)$} \
+               $line -> design_done reference_done compared_done differing_done moved_done largest design_only reference_only unstarted in_flight cut]} {
+    set apb [list $design_done $reference_done $compared_done $differing_done $moved_done $largest $design_only $reference_only $unstarted $in_flight $cut]
   } elseif {[regexp {^LOCKSTEP clock (\S+) edges (\d+) compared (\d+) with_mismatch (\d+) before_start (\d+) start_ns (\S+)$} \
                $line -> clock edges compared differing before start]} {
     dict set clocks $clock [list $edges $compared $differing $before]
@@ -173,9 +173,9 @@ dict for {window entry} $windows {
 # APB by transaction: the same accesses in the same order, each with the
 # same address, data and PSLVERR, in any pclk cycle
 if {![llength $apb]} { fail "no APB transaction count" }
-lassign $apb design_done reference_done compared_done differing_done moved_done largest design_only reference_only unstarted in_flight
+lassign $apb design_done reference_done compared_done differing_done moved_done largest design_only reference_only unstarted in_flight cut
 puts "  apb $compared_done accesses compared ($design_done in the design, $reference_done in the reference), $differing_done differing,\
-      $moved_done in another pclk cycle, largest move $largest cycles"
+      $moved_done in another pclk cycle, largest move $largest cycles, $cut cut by presetn on the reference"
 foreach detail $apb_details {
   puts "    $detail"
 }

@@ -90,8 +90,9 @@ foreach line $lines {
   }
 }
 puts "$name: reference [expr {$reference eq "" ? "unknown" : $reference}]"
-if {$reference eq "" || [string match "* with *" $reference]} {
-  problem "the reference is not release 1.4's unpatched RTL: '$reference'"
+# Release 1.4's RTL without its SAT patch, with release 1.8's mends alone
+if {![regexp {^[0-9a-f]+( with lockstep_reset_mends\.patch)?$} $reference]} {
+  problem "the reference is not release 1.4's RTL without the SAT patch: '$reference'"
 }
 
 # The reasons of the run's failure: APB reads and port differences only

@@ -120,6 +120,7 @@ module pcc_lockstep_tb;
   longint      apb_moved = 0;
   longint      apb_largest_move = 0;
   longint      apb_started = 0;
+  longint      apb_cut = 0;
 
   // Clear the counts and print what is compared
   initial begin
@@ -450,7 +451,15 @@ module pcc_lockstep_tb;
                       $sampled(u_bench.dut.apb_wdata), $sampled(u_bench.dut.apb_rdata),
                       $sampled(u_bench.dut.apb_slverr));
     end
-    if (master_state == MASTER_SETUP) begin
+    // Drop the reference's access and those still queued once presetn is low,
+    // as the bench drops the design's, so that neither answer is compared
+    if ($sampled(u_bench.presetn) === 1'b0 && (master_state != MASTER_IDLE || pending_addr.size() > 0)) begin
+      apb_cut += pending_addr.size() + (master_state != MASTER_IDLE);
+      pending_addr.delete();
+      pending_write.delete();
+      pending_wdata.delete();
+      master_state = MASTER_IDLE;
+    end else if (master_state == MASTER_SETUP) begin
       master_state = MASTER_ACCESS;
     end else if (master_state == MASTER_ACCESS && $sampled(u_reference.apb_ready) === 1'b1) begin
       complete_access(REFERENCE_SIDE, reference_apb_addr, reference_apb_write, reference_apb_wdata,
@@ -534,10 +543,10 @@ module pcc_lockstep_tb;
                  signal_failing[index] > 0 ? $sformatf("%0.3f", signal_first_failing[index]) : "none");
       end
     end
-    $display("LOCKSTEP apb design %0d reference %0d compared %0d differing %0d moved %0d largest_move %0d design_only %0d reference_only %0d unstarted %0d in_flight %0d",
+    $display("LOCKSTEP apb design %0d reference %0d compared %0d differing %0d moved %0d largest_move %0d design_only %0d reference_only %0d unstarted %0d in_flight %0d cut %0d",
              apb_completed[DESIGN_SIDE], apb_completed[REFERENCE_SIDE], apb_compared, apb_differing, apb_moved,
              apb_largest_move, done_addr[DESIGN_SIDE].size(), done_addr[REFERENCE_SIDE].size(), pending_addr.size(),
-             master_state != MASTER_IDLE);
+             master_state != MASTER_IDLE, apb_cut);
     $display("LOCKSTEP summary run %s signals %0d comparisons %0d value %0d/%0d design_unknown %0d/%0d reference_unknown %0d/%0d failing %0d signals_differing %0d signals_failing %0d end %0.3f ns",
              test_name, LOCKSTEP_SIGNALS, comparisons,
              total_count[VALUE][JUDGED], total_count[VALUE][FORGIVEN],

@@ -37,6 +37,7 @@ module pcc_tb;
   localparam int     APB_WRITE_ERROR = 1;
   localparam int     APB_READ = 2;
   localparam int     APB_READ_ERROR = 3;
+  localparam int     APB_READ_CUT = 4;
 
   // Design ports. The resets start asserted and events.txt releases them.
   logic        clk_dsp = 1'b0;
@@ -537,6 +538,22 @@ module pcc_tb;
         end
         apb_time.push_back(time_ns);
         apb_kind.push_back(APB_READ_ERROR);
+        apb_address.push_back(value[0]);
+        apb_data.push_back('0);
+        apb_expect.push_back('0);
+        apb_mask.push_back('0);
+        apb_maxwait.push_back(maxwait);
+        apb_cycles.push_back(exact_cycles);
+        exact_cycles = 0;
+        apb_line.push_back(line_number);
+
+      end else if (action == "rd_cut") begin
+        if (arguments != 1 || !parse_hex(words[2], 8, value[0]) || value[0] > 32'hfff) begin
+          $fclose(fd);
+          return events_error(path, line_number, "expected rd_cut ADDR in hex");
+        end
+        apb_time.push_back(time_ns);
+        apb_kind.push_back(APB_READ_CUT);
         apb_address.push_back(value[0]);
         apb_data.push_back('0);
         apb_expect.push_back('0);
@@ -1098,7 +1115,7 @@ module pcc_tb;
     is_write = apb_kind[index] == APB_WRITE || apb_kind[index] == APB_WRITE_ERROR;
     expect_error = apb_kind[index] == APB_WRITE_ERROR || apb_kind[index] == APB_READ_ERROR;
     name = apb_kind[index] == APB_WRITE ? "wr" : apb_kind[index] == APB_WRITE_ERROR ? "wr_err"
-         : apb_kind[index] == APB_READ ? "rd" : "rd_err";
+         : apb_kind[index] == APB_READ ? "rd" : apb_kind[index] == APB_READ_CUT ? "rd_cut" : "rd_err";
 
     // Setup phase
     #(DRIVE_DELAY);
@@ -1116,6 +1133,22 @@ module pcc_tb;
     while (1) begin
       @(posedge pclk);
       cycles++;
+
+      // Leave a cut access at the first edge with presetn low, answer unseen
+      if (apb_kind[index] == APB_READ_CUT && presetn === 1'b0) begin
+        $display("APB %0.1f ns %s 0x%03h: cut by presetn after %0d cycles", $realtime, name,
+                 apb_address[index][11:0], cycles);
+        #(DRIVE_DELAY);
+        apb_sel = 1'b0;
+        apb_enable = 1'b0;
+        apb_addr = '0;
+        return;
+      end
+      if (apb_kind[index] == APB_READ_CUT && apb_ready_sampled === 1'b1) begin
+        report_error($sformatf("APB %s 0x%03h (events line %0d) complete after %0d pclk cycles, before presetn",
+                               name, apb_address[index][11:0], apb_line[index], cycles));
+        return;
+      end
       if (apb_ready_sampled === 1'b1) begin
         break;
       end
