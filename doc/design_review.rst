@@ -27,7 +27,9 @@ description and the change descriptions of the area record (runs/area_recovery.r
 and worked its cases at 16, 24 and 32 taps. That review found no serious
 fault. L1 to L7 come from the review of the release 1.7 plan (the long-window
 derivative), which had only the requirements and the plan; the figures of
-its first draft had been checked against the kit's views before (L1, L2). Its questions (Q) were answered from the RTL and the model. A run named here is a testbench run (``+test=NAME``, data in
+its first draft had been checked against the kit's views before (L1, L2).
+D1 to D3 come from a reading of release 1.7's RTL around the resets and the
+bridge, each worked cycle by cycle. Its questions (Q) were answered from the RTL and the model. A run named here is a testbench run (``+test=NAME``, data in
 ``tests/cases/NAME/``), a model self-test (``make model-test``), a flow or
 script run, or a sign-off check. The status of each test is in the README's
 table of results.
@@ -884,4 +886,36 @@ table of results.
      - Run lengths chosen so that the twelve runs of each derivative
        configuration stay within 40 s (runs/verification_1_7.rst).
      - the bench's time in the derivative's sign-off
-
+   * - D1
+     - ``presetn`` 10 to 30 ns after the ``pclk`` edge that ends the setup
+       phase of a crossing read, before the ``clk_dsp`` side takes it: the
+       held operation resets to the settings copy under the request, so the
+       ``clk_dsp`` side loads the register file's reset values (ENABLE 0,
+       MU 0) and every lane stops.
+     - serious
+     - The held operation, lane, data and a copy of the settings have no
+       reset and change only when a request issues. A settings transfer
+       carries its own held copy. A request that ``presetn`` withdraws is
+       dropped by the two-cycle filter.
+     - ``+test=reset_apb`` (``presetn_cut``); ``make bench-cases-1-7``
+       (runs/verification_1_8.rst)
+   * - D2
+     - ``rst_ref_n`` of 4.5 ns whose crossed lock falls and returns between
+       two phase-8 cycles: ``S`` restarts at 0 but the loop keeps its
+       position, and the window check never passes again.
+     - serious
+     - The loop keeps a fall of the crossed lock until the next phase 8,
+       stops there, and seeds again from the new ``Sw`` a frame later.
+     - ``+test=reset_ref`` (``short_ref``, base grade);
+       ``make bench-cases-1-7``; ``make model-test`` (``test_short_ref``)
+   * - D3
+     - A settings write landing within a ``clk_dsp`` period of the first
+       ``clk_dsp`` edge after ``rst_dsp_n``: the unhandshaken copy of that
+       cycle can take a torn ``LOOP_LAG``, and the seed keeps it.
+     - serious
+     - The ``clk_dsp`` side asks for the settings after its reset and takes
+       them by a settings transfer once the link is up. The loop cannot
+       seed before that copy, so it seeds in phase 8 of frame 1.
+     - ``+test=reset_dsp`` (``settings_race``); ``make bench-cases-1-7``;
+       ``make model-test`` (``test_settings_copy``); ``make check-lockstep``
+       with the mend patch

@@ -4,11 +4,11 @@
 # out: 10% under release 1.4's 415,434 um2 in the lane, and 380,581 um2 and
 # 23,967 cells in the top (release 1.5's goals). The top's goal also takes
 # the measured cost of release 1.8's bridge mend, whose held copy of the
-# settings and settings request add 14,651 um2 and 764 cells
+# settings and settings request add 15,362 um2 and 794 cells
 # (runs/release_1_8.rst). Sign-off has no figure for synthesized area, so
 # this check holds it.
 AREA_GOAL_pcc_lane := 373890 -
-AREA_GOAL_tridymite_pcc := 357171 22334
+AREA_GOAL_tridymite_pcc := 357882 22364
 
 AREA_GOALS := check-area check-area-case derive-outline derive-outline-case
 .PHONY: $(AREA_GOALS)
