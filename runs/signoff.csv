@@ -1,6 +1,6 @@
 name,figure,value
 pcc_lane,bench_cycles_per_sample,12
-pcc_lane,bench_drift_end,-2076
+pcc_lane,bench_drift_end,-2067
 pcc_lane,bench_drift_refills,8
 pcc_lane,bench_loop_latency_cycles,20
 pcc_lane,bench_restart_latency_samples,7
@@ -19,7 +19,7 @@ pcc_lane,synth_cells,25517
 pcc_lane,timed_endpoints,14993
 pcc_lane,wire_length_um,1.24487e+06
 pcc_lane_fast,bench_cycles_per_sample,12
-pcc_lane_fast,bench_drift_end,-2058
+pcc_lane_fast,bench_drift_end,-2062
 pcc_lane_fast,bench_drift_refills,8
 pcc_lane_fast,bench_loop_latency_cycles,20
 pcc_lane_fast,bench_restart_latency_samples,7
@@ -38,7 +38,7 @@ pcc_lane_fast,synth_cells,25517
 pcc_lane_fast,timed_endpoints,14993
 pcc_lane_fast,wire_length_um,1.24487e+06
 pcc_lane_long,bench_cycles_per_sample,12
-pcc_lane_long,bench_drift_end,-2076
+pcc_lane_long,bench_drift_end,-2067
 pcc_lane_long,bench_drift_refills,8
 pcc_lane_long,bench_loop_latency_cycles,20
 pcc_lane_long,bench_restart_latency_samples,7
@@ -57,59 +57,59 @@ pcc_lane_long,synth_cells,25321
 pcc_lane_long,timed_endpoints,15025
 pcc_lane_long,wire_length_um,1.24667e+06
 tridymite_pcc,bench_cycles_per_sample,12
-tridymite_pcc,bench_drift_end,-2076
+tridymite_pcc,bench_drift_end,-2067
 tridymite_pcc,bench_drift_refills,8
 tridymite_pcc,bench_loop_latency_cycles,20
 tridymite_pcc,bench_restart_latency_samples,7
 tridymite_pcc,bench_restarts_per_lane,21
-tridymite_pcc,cell_area_um2,512789
+tridymite_pcc,cell_area_um2,513105
 tridymite_pcc,core_area_um2,7.2572e+06
 tridymite_pcc,die_area_um2,7.32975e+06
-tridymite_pcc,excepted_endpoints,1234
+tridymite_pcc,excepted_endpoints,1246
 tridymite_pcc,exceptions,20
-tridymite_pcc,hold_slack_ns,0.060342
+tridymite_pcc,hold_slack_ns,0.077955
 tridymite_pcc,max_delays_ns,94.7215
 tridymite_pcc,period_ns,8.6805
-tridymite_pcc,power_mw,91.1748
-tridymite_pcc,setup_slack_ns,1.13091
-tridymite_pcc,synth_cells,21092
-tridymite_pcc,timed_endpoints,21687
-tridymite_pcc,wire_length_um,3.54655e+06
+tridymite_pcc,power_mw,90.2108
+tridymite_pcc,setup_slack_ns,1.16045
+tridymite_pcc,synth_cells,21886
+tridymite_pcc,timed_endpoints,22447
+tridymite_pcc,wire_length_um,3.43472e+06
 tridymite_pcc_fast,bench_cycles_per_sample,12
-tridymite_pcc_fast,bench_drift_end,-2058
+tridymite_pcc_fast,bench_drift_end,-2062
 tridymite_pcc_fast,bench_drift_refills,8
 tridymite_pcc_fast,bench_loop_latency_cycles,20
 tridymite_pcc_fast,bench_restart_latency_samples,7
 tridymite_pcc_fast,bench_restarts_per_lane,21
-tridymite_pcc_fast,cell_area_um2,512789
+tridymite_pcc_fast,cell_area_um2,513105
 tridymite_pcc_fast,core_area_um2,7.2572e+06
 tridymite_pcc_fast,die_area_um2,7.32975e+06
-tridymite_pcc_fast,excepted_endpoints,1234
+tridymite_pcc_fast,excepted_endpoints,1246
 tridymite_pcc_fast,exceptions,20
-tridymite_pcc_fast,hold_slack_ns,0.060342
+tridymite_pcc_fast,hold_slack_ns,0.077955
 tridymite_pcc_fast,max_delays_ns,90.864
 tridymite_pcc_fast,period_ns,7.716
-tridymite_pcc_fast,power_mw,102.473
-tridymite_pcc_fast,setup_slack_ns,0.195409
-tridymite_pcc_fast,synth_cells,21092
-tridymite_pcc_fast,timed_endpoints,21687
-tridymite_pcc_fast,wire_length_um,3.54655e+06
+tridymite_pcc_fast,power_mw,101.386
+tridymite_pcc_fast,setup_slack_ns,0.22495
+tridymite_pcc_fast,synth_cells,21886
+tridymite_pcc_fast,timed_endpoints,22447
+tridymite_pcc_fast,wire_length_um,3.43472e+06
 tridymite_pcc_long,bench_cycles_per_sample,12
-tridymite_pcc_long,bench_drift_end,-2076
+tridymite_pcc_long,bench_drift_end,-2067
 tridymite_pcc_long,bench_drift_refills,8
 tridymite_pcc_long,bench_loop_latency_cycles,20
 tridymite_pcc_long,bench_restart_latency_samples,7
 tridymite_pcc_long,bench_restarts_per_lane,21
-tridymite_pcc_long,cell_area_um2,491122
+tridymite_pcc_long,cell_area_um2,509964
 tridymite_pcc_long,core_area_um2,8.2478e+06
 tridymite_pcc_long,die_area_um2,8.32537e+06
-tridymite_pcc_long,excepted_endpoints,1234
+tridymite_pcc_long,excepted_endpoints,1246
 tridymite_pcc_long,exceptions,20
-tridymite_pcc_long,hold_slack_ns,0.075508
+tridymite_pcc_long,hold_slack_ns,0.062152
 tridymite_pcc_long,max_delays_ns,94.7215
 tridymite_pcc_long,period_ns,8.6805
-tridymite_pcc_long,power_mw,91.135
-tridymite_pcc_long,setup_slack_ns,0.451823
-tridymite_pcc_long,synth_cells,21004
-tridymite_pcc_long,timed_endpoints,21717
-tridymite_pcc_long,wire_length_um,3.64293e+06
+tridymite_pcc_long,power_mw,91.0622
+tridymite_pcc_long,setup_slack_ns,0.665937
+tridymite_pcc_long,synth_cells,22030
+tridymite_pcc_long,timed_endpoints,22477
+tridymite_pcc_long,wire_length_um,3.6263e+06
