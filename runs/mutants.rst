@@ -558,3 +558,75 @@ RTL, and keeps the reason given above:
 The derivative's own logic (the tenth address bit, the bound of 1,021 and
 ``full`` at 1,024 slots) drew no surviving mutant. These reasons were read
 from the RTL and the runs, and were not proved by a tool.
+
+Release 1.8, mends of the bridge and the loop
+---------------------------------------------
+
+Release 1.8 changes three files of the top (``pcc_apb_regs.sv``,
+``pcc_regs_dsp.sv`` and ``pcc_fusion_loop.sv``), so the top's draw comes
+from new text. The lanes' RTL and draw are unchanged, but their runs are
+written again for the mends (runs/verification_1_8.rst). The figures are
+those of sign-off's mutants check in the runs with ``--record`` on commit
+2766b6d and in the release run of commit c0c290a (runs/release_1_8.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All caught
+     - Control caught
+     - Surviving, all
+     - Surviving, control
+   * - lane, both grades
+     - 27 of 30
+     - 18 of 20
+     - 10, 12, 26
+     - 95, 105
+   * - lane, derivative
+     - 27 of 30
+     - 18 of 20
+     - 10, 12, 26
+     - 95, 105
+   * - top, base grade
+     - 29 of 30
+     - 17 of 20
+     - 20
+     - 101, 104, 106
+   * - top, fast grade and derivative
+     - 29 of 30
+     - 17 of 20
+     - 20
+     - 101, 105, 107
+
+The lane's survivors 10, 12, 26 and 105 keep release 1.7's numbers and
+reasons. Lane 95 is new (``pcc_lane.sv`` line 78, ``framed`` stuck at 1 in
+the load of ``framed``): the lane's phase count runs from the first edge out
+of reset instead of resting at 11 until the first ``frame_start``. Release
+1.7 caught it after ``rst_dsp_n``, where the loop seeded in phase 8 of frame
+0 and its broadcast met lanes that had not yet counted a frame. Release 1.8
+seeds in phase 8 of frame 1, after every lane's first ``frame_start``, and
+until then the ``clk_dsp`` side holds ENABLE at 0, so nothing that the lane
+computes before its first frame is used. After a lane reset the lane's flops
+leave reset at the edge that begins phase 11 of ``F - 1`` and the next edge
+carries ``frame_start``, so ``framed`` differs in one cycle in which nothing
+reads it. A case was built in ``reset_lane`` with lanes 1 and 3 reset at the
+frame after a new seed; it passed on the RTL and, with the mutation added by
+hand, on the mutant too (a probe in lane 1 showed both loading the same
+states at the same edges), so it tells them apart no more than the others
+and was not kept. No input that the specification allows is known to
+separate this mutant from the design at the ports, which was worked out and
+probed at the base grade, not proved.
+
+The top's survivors are the four of release 1.7 under new numbers, and the
+base and fast grades number two of them apart because each draws its own
+replacements for the mutants set aside by rule:
+
+* top 20, lane 1's window ``write_valid`` never reset (release 1.7's 19);
+* top 101, ``op_q == OpReadPower`` stuck at 1 in the power request (100);
+* top 104 or 105, ``update_live[0]`` stuck at 1 in lane 1's LMS (103);
+* top 106 or 107, ``!sweeping`` stuck at 1 in the power request's load
+  (105).
+
+No mutant in the mended logic (the held settings, the settings request, the
+taken request and the loop's kept fall of the lock) survived. These reasons
+were read from the RTL and the check's notes, and were not proved by a tool.

@@ -1000,3 +1000,49 @@ and the fix is named in the last column.
      - 25,517 lane, 21,092 top; derivative 25,321, 21,004 (synthesized)
      - 365,681 lane, 336,515 top; derivative 365,048, 335,947 (logic)
      - release_1_7.rst
+   * - base top with the mended bridge, first layout and sign-off checks
+       without the bench
+     - 2cc6121
+     - top
+     - route failed first in the crossing repeater step (RSZ-3003), fixed
+       in 2cc6121; then routed, and sign-off failed one antenna net (Metal2
+       ratio 231.6 against 200 at a power SRAM address pin), fixed by diodes
+       beside the SRAM pins in 5289603
+     - +0.21 (flow, fast grade); +1.040 sign-off, base grade
+     - 0.00
+     - +0.057
+     - 0 (router)
+     - the antenna net
+     - 21,856 top (synthesized)
+     - 351,166 top (logic)
+     - verification_1_8.rst
+   * - release 1.8 layouts of both tops, whole sign-off of the six
+       configurations with ``--record``
+     - 2766b6d
+     - both products, six configurations
+     - SIGNOFF PASS in all six without the release bars
+     - +1.082 lane, +1.160 top (base); +0.146, +0.225 (fast); +0.129,
+       +0.666 (derivative)
+     - 0.00
+     - +0.083, +0.078 (base); +0.077, +0.062 (derivative)
+     - 0 (router)
+     - clean
+     - 25,517 lane, 21,886 top; derivative 25,321, 22,030 (synthesized)
+     - 365,681 lane, 351,877 top; derivative 365,048, 352,850 (logic)
+     - release_1_8.rst
+   * - release 1.8, make signoff SIGNOFF_OPTIONS=--release, clean checkout
+     - c0c290a
+     - both products, six configurations
+     - SIGNOFF PASS in all six configurations with the release bars; every
+       project check of the base product passed; the derivative's mean
+       arrival at the lanes' port registers missed the project's floor
+       (4.365 against 4.4 ns), every other check of it passed
+     - +1.082 lane, +1.160 top (base); +0.146, +0.225 (fast); +0.129,
+       +0.666 (derivative)
+     - 0.00
+     - +0.083, +0.078 (base); +0.077, +0.062 (derivative)
+     - 0 (router)
+     - clean
+     - 25,517 lane, 21,886 top; derivative 25,321, 22,030 (synthesized)
+     - 365,681 lane, 351,877 top; derivative 365,048, 352,850 (logic)
+     - release_1_8.rst
