@@ -753,7 +753,7 @@ table of results.
      - minor
      - The drift case's echo delay rises by 1/32 sample a frame, inside the
        window's reach for the run's 1,500 frames.
-     - latency: ``drift_end`` -2076 and ``drift_refills`` 8 at the base
+     - latency: ``drift_end`` -2067 and ``drift_refills`` 8 at the base
        grade
    * - B7
      - The witness replay had no branch for a witness that does not
@@ -843,7 +843,7 @@ table of results.
        0.45 ns with every sink counted.
      - the read path in the first placed run and at sign-off
        (runs/window_read_1_7.rst, +0.032 and +0.129 ns);
-       ``make PRODUCT=long measure-clocks`` (0.272 ns)
+       ``make PRODUCT=long measure-clocks`` (0.253 ns in release 1.8)
    * - L3
      - A generate block choosing the window wrapper puts a scope into every
        base instance path, so the base netlist changes in text.

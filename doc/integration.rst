@@ -247,7 +247,7 @@ leaves. Repair the hold of such a difference on the neighbour's side, against
 the mean arrival in the hand-off. The block puts no hold requirement on a
 port beyond its constraints (input delay 0 ns at the minimum). The top's hold
 repair times wires as extraction does, and no path of the top, port paths
-included, has less than +0.0603 ns of hold at the fast corner in both modes
+included, has less than +0.0780 ns of hold at the fast corner in both modes
 and at both grades.
 
 Clocks
@@ -337,18 +337,18 @@ spread is the largest difference between one port register and the mean.
      - Run
    * - mean ``clk_dsp`` arrival at the top's 8 port registers, and their
        spread
-     - 4.698 ns, 0.041 ns
-     - 1.993 ns, 0.032 ns
-     - top sign-off (2.952 ns at the typical corner)
-   * - mean ``clk_ref`` arrival at the top's 28 port registers, and their
+     - 4.646 ns, 0.081 ns
+     - 1.951 ns, 0.035 ns
+     - top sign-off (2.908 ns at the typical corner)
+   * - mean ``clk_ref`` arrival at the top's 27 port registers, and their
        spread
-     - 1.289 ns, 0.036 ns
-     - 0.568 ns, 0.014 ns
+     - 1.271 ns, 0.038 ns
+     - 0.550 ns, 0.017 ns
      - top sign-off
-   * - mean ``pclk`` arrival at the top's 328 port registers, and their
+   * - mean ``pclk`` arrival at the top's 530 port registers, and their
        spread
-     - 0.796 ns, 0.021 ns
-     - 0.352 ns, 0.010 ns
+     - 0.879 ns, 0.020 ns
+     - 0.385 ns, 0.015 ns
      - top sign-off
    * - lane's share, mean ``clk_lane`` arrival at the lane's 403 port
        registers, and their spread
@@ -360,30 +360,30 @@ spread is the largest difference between one port register and the mean.
      - 0.204 ns
      - lane sign-off
    * - largest clock slew at a register, typical corner
-     - top 56.0 ps, lane 89.1 ps
+     - top 67.1 ps, lane 89.1 ps
      -
      - sign-off of each level
    * - ``clk_dsp`` insertion to every flop and SRAM clock pin, lanes
        included, through every gate
-     - 4.271 to 4.774 ns
-     - 1.841 to 2.031 ns
+     - 4.277 to 4.662 ns
+     - 1.839 to 2.001 ns
      - ``make measure-clocks``
    * - mean ``clk_dsp`` arrival at the lanes' port registers
-     - 4.481 ns
-     - 1.934 ns
+     - 4.482 ns
+     - 1.930 ns
      - ``make measure-clocks``
    * - lane's share, ``clk_lane`` pin to every flop and SRAM clock pin
      - 0.880 to 1.210 ns
      - 0.385 to 0.532 ns
      - ``make measure-clocks``
    * - ``clk_dsp`` latency at the ``clk_lane`` pins, and slew there
-     - 3.391 to 3.400 ns, up to 0.068 ns
-     - 1.456 to 1.461 ns, up to 0.029 ns
+     - 3.397 to 3.400 ns, up to 0.068 ns
+     - 1.454 to 1.455 ns, up to 0.029 ns
      - ``make measure-clocks``
    * - skew across the spine and all lanes, ``clk_dsp``, ``clk_ref`` and
        ``pclk``
-     - 0.504, 0.196 and 0.042 ns
-     - 0.190, 0.088 and 0.017 ns
+     - 0.385, 0.223 and 0.032 ns
+     - 0.162, 0.082 and 0.018 ns
      - ``make measure-clocks``
 
 The top's port registers on ``clk_dsp`` are its own registers behind its
@@ -591,28 +591,28 @@ modes at both corners.
    * - recovery, ``func``, base grade
      - +6.335 ns
      - +7.571 ns
-     - +4.853 ns
-     - +7.026 ns
+     - +5.508 ns
+     - +7.213 ns
    * - recovery, ``func``, fast grade
      - +5.400 ns
      - +6.636 ns
-     - +3.917 ns
-     - +6.091 ns
+     - +4.572 ns
+     - +6.278 ns
    * - removal, ``func``
      - +0.381 ns
      - +0.129 ns
-     - +1.468 ns
-     - +0.540 ns
+     - +1.244 ns
+     - +0.464 ns
    * - recovery, ``shift``
      - +26.608 ns
      - +27.906 ns
-     - +24.335 ns
-     - +27.011 ns
+     - +24.191 ns
+     - +26.980 ns
    * - removal, ``shift``
      - +0.381 ns
      - +0.120 ns
-     - +0.512 ns
-     - +0.172 ns
+     - +0.352 ns
+     - +0.106 ns
 
 These figures come from the four sign-off runs of the release run, and every
 recovery and removal item of the four runs passed. Recovery in ``func`` is
@@ -723,8 +723,8 @@ grade.
      - 18.63 mW (goal at most 22.5 mW)
      - 20.94 mW (goal at most 25.3 mW)
    * - block
-     - 91.17 mW (goal at most 115.0 mW)
-     - 102.47 mW (goal at most 129.3 mW)
+     - 90.21 mW (goal at most 115.0 mW)
+     - 101.39 mW (goal at most 129.3 mW)
 
 Each grade's block figure counts the four lanes at that grade's lane
 figure.
@@ -758,9 +758,9 @@ array here has a pitch of 200 um. An array of that pitch, centred on the die,
 has 7 columns and 23 rows, and ``VDD`` and ``VSS`` alternate along both. Each
 bump is joined to the nearest TopMetal2 strap of its net, which the strap
 pitch of 75.6 um keeps within 37.8 um of the bump's centre. The workload's
-102.47 mW at the fast grade at 1.20 V is 85.4 mA a net, or 1.05 mA on each
-of the 81 ``VDD`` bumps and 1.07 mA on each of the 80 ``VSS`` bumps. At the
-base grade the block's 91.17 mW is 76.0 mA a net.
+101.39 mW at the fast grade at 1.20 V is 84.5 mA a net, or 1.04 mA on each
+of the 81 ``VDD`` bumps and 1.06 mA on each of the 80 ``VSS`` bumps. At the
+base grade the block's 90.21 mW is 75.2 mA a net.
 
 .. list-table::
    :header-rows: 1
@@ -1526,9 +1526,9 @@ off at the base grade alone, and you must not time it at 129.6 MHz. The
 larger SRAM reads at 48.27 pJ against 36.01 pJ and writes at 58.92 pJ
 against 42.32 pJ at the typical corner, and leaks twice as much. That puts
 a lane's power less than 0.5 mW above the base product's 18.63 mW. The
-derivative's own workload run gives 18.84 mW a lane and 91.14 mW for the
+derivative's own workload run gives 18.84 mW a lane and 91.06 mW for the
 block at the typical corner, and its window read closes with +0.129 ns at
-the slow corner (release run of release 1.7, runs/release_1_7.rst).
+the slow corner (release run of release 1.8, runs/release_1_8.rst).
 
 The derivative's window SRAM is 165.6 um taller, so its outline, pins,
 supply straps and feed points are those of its own layout, which the
@@ -1578,13 +1578,13 @@ These items remain open.
 
 * The drop rests on the bump array of section Supply feed, with ideal bumps.
   The package, the bumps and your grid are not modelled.
-* The block is 123,160 cells as synthesized (four lanes of 25,517 and the
-  top's own 21,092) against the planned 84,000, at the smallest accepted tap
+* The block is 123,954 cells as synthesized (four lanes of 25,517 and the
+  top's own 21,886) against the planned 84,000, at the smallest accepted tap
   count.
 * Mutants survive the testbench, though both levels pass the mutant bars at
   both grades. The mutant record in runs/ gives each survivor and the reason
   why no test within the testbench's rules catches it.
-* Hold margins are small at the fast corner, +0.0603 ns in the top and
+* Hold margins are small at the fast corner, +0.0780 ns in the top and
   +0.0828 ns in the lane at both grades. A neighbour whose registers are
   clocked earlier than this block's mean arrival takes hold from the input
   paths, as the section Port budgets says.
