@@ -364,8 +364,10 @@ What failed or was not run
   of the same 60 signals from ``--write-seen``, with the causes kept.
 * The short ``rst_ref_n`` case does not fail release 1.7 at the fast grade,
   as given above.
-* ``make bench-all``, ``make bench-sim``, ``make bench-taps``, the netlists
-  and the sign-off command were not run. The release 1.7 runs of
+* ``make bench-all``, ``make bench-taps``, the netlists and the sign-off
+  command were not run with these commands. The release run of commit
+  c0c290a ran them on this data, and each passed (runs/release_1_8.rst).
+  The release 1.7 runs of
   ``make bench-cases-1-7`` are at the base grade only. At the fast grade,
   run by hand, ``reset_dsp`` and ``reset_apb`` failed in their cases and
   ``reset_ref`` passed.
