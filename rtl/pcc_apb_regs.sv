@@ -101,6 +101,7 @@ module pcc_apb_regs
   logic            request_q;
   logic            written_q;
   logic [4:0]      hold_op_q;
+  logic            hold_copy_q;
   logic [1:0]      hold_lane_q;
   logic [31:0]     hold_data_q;
   logic            hold_enable_q;
@@ -338,16 +339,18 @@ module pcc_apb_regs
   // Settings and local reads complete at once unless a transfer is in flight.
   // An access that needs clk_dsp waits for the link, and ends with PSLVERR
   // when the link goes down under it or stays down for HoldLimit cycles.
-  // Settings owed to the clk_dsp side leave before a waiting access. After
-  // rst_dsp_n the clk_dsp side asks for them, and they are sent once the link
-  // is up unless none was written since presetn, since then both sides hold
-  // the reset values.
+  // Settings owed to the clk_dsp side leave at the first edge at which the
+  // link is free, in the request of an access waiting then, which the
+  // clk_dsp side executes after copying them, or else in a request of their
+  // own. After rst_dsp_n the clk_dsp side asks for them, and they are sent
+  // once the link is up unless none was written since presetn, since then
+  // both sides hold the reset values.
   assign ack_match        = link_sync && (request_q == ack_sync);
   assign link_free        = ack_match && !transfer_open_q;
   assign settings_pending = resend_q || (want_sync && written_q);
   assign decode           = apb_sel && !waiting_q && (!apb_enable || !handled_q);
   assign local_done       = decode && !remote && !transfer_open_q;
-  assign remote_issue     = decode && remote && link_free && !settings_pending;
+  assign remote_issue     = decode && remote && link_free;
   assign remote_refuse    = decode && remote && !link_sync && (hold_count_q == HoldLimit);
   assign remote_done      = waiting_q && transfer_open_q && ack_match;
   assign remote_abort     = waiting_q && !link_sync;
@@ -520,12 +523,14 @@ module pcc_apb_regs
     end
   end
 
-  // The held operation, lane, data and settings have no reset, so that
-  // presetn never changes them under a request that the clk_dsp side may
-  // still take. A request that presetn withdraws is dropped there.
+  // The held operation, its settings flag, lane, data and settings have no
+  // reset, so that presetn never changes them under a request that the
+  // clk_dsp side may still take. A request that presetn withdraws is dropped
+  // there.
   always_ff @(posedge pclk) begin
     if (issue) begin
-      hold_op_q <= remote_issue ? remote_op : OpSettings;
+      hold_op_q   <= remote_issue ? remote_op : OpSettings;
+      hold_copy_q <= settings_issue;
     end
   end
 
@@ -542,7 +547,8 @@ module pcc_apb_regs
     hold_data_q <= remote_data;
   end
 
-  // Hold the settings of a settings transfer, with the write that issues it
+  // Hold the settings of a request that carries them, with the write that
+  // issues it
   pcc_clock_gate u_gate_hold_settings (
     .clk         (pclk),
     .enable      (settings_issue),
@@ -638,6 +644,7 @@ module pcc_apb_regs
     .request_toggle    (request_q),
     .apb_alive         (apb_alive_q),
     .hold_op           (hold_op_q),
+    .hold_copy         (hold_copy_q),
     .hold_lane         (hold_lane_q),
     .hold_data         (hold_data_q),
     .ack_toggle        (ack_toggle),

@@ -12,6 +12,7 @@ module pcc_regs_dsp
   input  logic         request_toggle,
   input  logic         apb_alive,
   input  logic [4:0]   hold_op,
+  input  logic         hold_copy,
   input  logic [1:0]   hold_lane,
   input  logic [31:0]  hold_data,
   output logic         ack_toggle,
@@ -155,12 +156,14 @@ module pcc_regs_dsp
   assign mismatch     = (request_sync != ack_q);
   assign start        = ready_q && alive_sync && pending_q && mismatch && (state_q == EngineIdle);
   assign take         = start && (hold_op != OpSettings);
-  assign copy         = start && (hold_op == OpSettings);
+  assign copy         = start && hold_copy;
   assign execute      = (state_q == EngineExecute);
   assign lane_allowed = lane_open[lane_q];
 
-  // Link state. After reset the settings are asked for and taken by a
-  // settings request, whose words the APB side holds for it.
+  // Link state. After reset the settings are asked for and taken by the
+  // next request that carries them, whose words the APB side holds for it.
+  // A request that carries both them and an access copies them at its
+  // start, so the access executes with them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q   <= 1'b0;
@@ -311,7 +314,7 @@ module pcc_regs_dsp
   assign response_data   = response_q;
   assign response_error  = error_q;
 
-  // Copy the settings on each settings request
+  // Copy the settings on each request that carries them
   pcc_clock_gate u_gate_settings (
     .clk         (clk),
     .enable      (copy || reset_active),
