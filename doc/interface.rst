@@ -417,10 +417,11 @@ clocks), and after ``rst_dsp_n`` from the third rising edge of ``pclk`` after
 the start of phase 6 of frame 0, once the settings transfer that follows the
 release has been acknowledged. An access that starts earlier waits, and its
 request leaves at the first ``pclk`` edge at which the link is up and no
-transfer is in flight. Counting the first
-rising edge of ``clk_dsp`` after that ``pclk`` edge as edge 0, the request
-passes the two-stage synchronizer and is taken at edge 3, so ``X`` starts at
-edge 3. A write of ``LANE_CMD`` or ``FRAME_COUNT`` executes only in phases 0
+transfer is in flight (except one whose setup phase ends at the first or
+second ``pclk`` edge after ``rst_dsp_n`` is asserted, section Where requests
+meet). Counting the first rising edge of ``clk_dsp`` after that ``pclk`` edge
+as edge 0, the request passes the two-stage synchronizer and is taken at edge
+3, so ``X`` starts at edge 3. A write of ``LANE_CMD`` or ``FRAME_COUNT`` executes only in phases 0
 to 7: one that would execute in phase 8 or later waits, and its ``X`` is
 phase 0 of the next frame. The stamp comparisons of phases 8 and 9 therefore
 see every command and frame number as they stand at phase 0 of the next
@@ -569,7 +570,12 @@ Where requests meet
    * - ``clk_dsp`` access waiting for its answer when ``rst_dsp_n`` is
        asserted
      - PSLVERR and read data 0, within 16 ``pclk`` cycles.
-   * - ``clk_dsp`` access that starts while ``rst_dsp_n`` is asserted
+   * - ``clk_dsp`` access whose setup phase ends at the first or second
+       rising edge of ``pclk`` after ``rst_dsp_n`` is asserted
+     - PSLVERR and read data 0, also when ``rst_dsp_n`` has been released by
+       then.
+   * - Any other ``clk_dsp`` access that starts while ``rst_dsp_n`` is
+       asserted
      - It waits up to nine ``pclk`` cycles for the link. If the link is
        still down then, PSLVERR and read data 0, within 16 ``pclk`` cycles.
        Otherwise it is answered as an access after the release, behind the

@@ -852,11 +852,12 @@ the loop and lane settings and takes the whole set by a settings transfer: a
 request toggle through ``pcc_sync``, with the operation, lane, data and a
 copy of the settings held in the register file from the toggle until the
 acknowledge. These held words have no reset, so ``presetn`` never changes
-them under a request. Every settings write starts a transfer. After
-``rst_dsp_n`` the ``clk_dsp`` side asks for the settings, and the register
-file sends them once the link is up, ahead of any waiting access, unless no
-setting was written since ``presetn`` (both sides then hold the reset
-values). Status and lane accesses cross the same way in the other direction.
+them under a request. Every write of a loop or lane setting (``LOOP_CTRL``
+to ``LOOP_GAIN_P``, ``LANE_CFG``) starts a transfer. After ``rst_dsp_n`` the
+``clk_dsp`` side asks for the settings, and the register file sends them once
+the link is up, ahead of any waiting access, unless no loop or lane setting
+was written since ``presetn`` (both sides then hold the reset values).
+Status and lane accesses cross the same way in the other direction.
 
 The link between the two sides is up once the ``clk_dsp`` side has left
 reset and has seen the register file out of reset. After ``rst_dsp_n`` a
@@ -875,10 +876,12 @@ bounded:
   access to a lane that is stopped, stopping or in reset, so that no transfer
   waits on a clock that does not run. An access that needs the ``clk_dsp``
   side and is waiting for its answer when ``rst_dsp_n`` is asserted ends with
-  PSLVERR and read data 0. One that starts while ``rst_dsp_n`` is asserted
-  waits up to nine ``pclk`` cycles for the link. It ends with PSLVERR and
-  read data 0 if the link is still down then, and is otherwise answered as
-  after the release.
+  PSLVERR and read data 0, and so does one whose setup phase ends at the
+  first or second rising edge of ``pclk`` after the assertion, also when
+  ``rst_dsp_n`` has been released by then. Any other that starts while
+  ``rst_dsp_n`` is asserted waits up to nine ``pclk`` cycles for the link.
+  It ends with PSLVERR and read data 0 if the link is still down then, and
+  is otherwise answered as after the release.
 
 The register map is in the interface description.
 
