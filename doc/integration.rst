@@ -512,8 +512,8 @@ first transfer on its ports.
      - any access that crosses to ``clk_dsp``, and the lane samples
      - The cycle that begins at the second rising edge of ``clk_dsp`` with
        ``rst_dsp_n`` high is frame 0, phase 0. The bridge's link is up from
-       phase 6 of frame 0, and the settings transfer that follows the
-       release goes before any access that crosses to ``clk_dsp``.
+       phase 6 of frame 0, and the settings that follow the release are
+       taken before any access that crosses to ``clk_dsp`` executes.
    * - ``rst_ref_n``
      - ``clk_ref``
      - north
@@ -540,7 +540,7 @@ You may release the three resets in any order. While ``rst_dsp_n`` is
 asserted, an APB access that needs the ``clk_dsp`` side ends with PSLVERR and
 read data 0 unless the link comes up within nine ``pclk`` cycles of its
 start. Settings written to the register file meanwhile are taken by the
-``clk_dsp`` side with the settings transfer that follows the release, in
+``clk_dsp`` side with the first request that follows the release, in
 frame 1 before phase 8 with ``pclk`` at 50 MHz, and the loop cannot seed
 before that transfer. The loop runs only once the reference input has
 locked.

@@ -407,31 +407,31 @@ other register crosses to the ``clk_dsp`` side.
 When status is sampled
 ----------------------
 
-An access that crosses to the ``clk_dsp`` side is taken there at a rising
-edge of ``clk_dsp``, edge ``T``, and executes in the cycle that follows,
-cycle ``X``. When no transfer is in flight and the link is up, the request
-leaves the register file at the ``pclk`` edge that ends the setup phase.
-After ``presetn`` a request can leave from the sixth or seventh rising edge
-of ``pclk`` at which ``presetn`` is high (the seventh on the testbench's
-clocks), and after ``rst_dsp_n`` from the third rising edge of ``pclk`` after
-the start of phase 6 of frame 0, once the settings transfer that follows the
-release has been acknowledged. An access that starts earlier waits, and its
-request leaves at the first ``pclk`` edge at which the link is up and no
-transfer is in flight (except one whose setup phase ends at the first or
-second ``pclk`` edge after ``rst_dsp_n`` is asserted, section Where requests
-meet). Counting the first rising edge of ``clk_dsp`` after that ``pclk`` edge
-as edge 0, the request passes the two-stage synchronizer and is taken at edge
-3, so ``X`` starts at edge 3. A write of ``LANE_CMD`` or ``FRAME_COUNT`` executes only in phases 0
-to 7: one that would execute in phase 8 or later waits, and its ``X`` is
-phase 0 of the next frame. The stamp comparisons of phases 8 and 9 therefore
-see every command and frame number as they stand at phase 0 of the next
-frame (specification, section Lane control). A ``LANE_STAMP`` write executes
-in any phase. A status read answers at the end of ``X``. A snapshot read and a
-power read answer at the edge at which the lane or the power memory
-acknowledges. The same holds at both speed grades. At the fast grade the
-three ``clk_dsp`` cycles take less time, so an access can complete in an
-earlier ``pclk`` cycle than at the base grade, but never in another one than
-release 1.2 at the same grade.
+An access that crosses to the ``clk_dsp`` side is taken there at a rising edge
+of ``clk_dsp``, edge ``T``, and executes in the cycle that follows, cycle
+``X``. When no transfer is in flight and the link is up, the request leaves
+the register file at the ``pclk`` edge that ends the setup phase. After
+``presetn`` a request can leave from the sixth or seventh rising edge of
+``pclk`` at which ``presetn`` is high (the seventh on the testbench's clocks),
+and after ``rst_dsp_n`` from the third rising edge of ``pclk`` after the start
+of phase 6 of frame 0. The settings that follow the release leave at that
+edge, either alone or in the request of an access that waits then, whose edge
+``T`` takes them as well, so that its ``X`` sees them. An access that starts
+earlier waits, and its request leaves at the first ``pclk`` edge at which the
+link is up and no transfer is in flight (except one whose setup phase ends at
+the first or second ``pclk`` edge after ``rst_dsp_n`` is asserted, section
+Where requests meet). Counting the first rising edge of ``clk_dsp`` after that
+``pclk`` edge as edge 0, the request passes the two-stage synchronizer and is
+taken at edge 3, so ``X`` starts at edge 3. A write of ``LANE_CMD`` or
+``FRAME_COUNT`` executes only in phases 0 to 7: one that would execute in
+phase 8 or later waits, and its ``X`` is phase 0 of the next frame. The stamp
+comparisons of phases 8 and 9 therefore see every command and frame number as
+they stand at phase 0 of the next frame (specification, section Lane control).
+A ``LANE_STAMP`` write executes in any phase. A status read answers at the end
+of ``X``. A snapshot read and a power read answer at the edge at which the
+lane or the power memory acknowledges. The same holds at both speed grades. At
+the fast grade the three ``clk_dsp`` cycles take less time, so an access can
+complete in an earlier ``pclk`` cycle than at the base grade.
 
 The table gives the cycle whose value you read. A phase named in the
 register table, such as phase 7 of ``LOOP_POSITION``, is the phase of that
@@ -578,8 +578,9 @@ Where requests meet
        asserted
      - It waits up to nine ``pclk`` cycles for the link. If the link is
        still down then, PSLVERR and read data 0, within 16 ``pclk`` cycles.
-       Otherwise it is answered as an access after the release, behind the
-       settings transfer that follows the release.
+       Otherwise it is answered as an access after the release, within 16
+       ``pclk`` cycles, and ``X`` sees the settings that follow the
+       release.
    * - ``clk_dsp`` access in flight when ``presetn`` is asserted
      - The APB side drops it, and a read's answer is lost. The request keeps
        its operation, data and settings, so the ``clk_dsp`` side either takes

@@ -855,9 +855,14 @@ acknowledge. These held words have no reset, so ``presetn`` never changes
 them under a request. Every write of a loop or lane setting (``LOOP_CTRL``
 to ``LOOP_GAIN_P``, ``LANE_CFG``) starts a transfer. After ``rst_dsp_n`` the
 ``clk_dsp`` side asks for the settings, and the register file sends them once
-the link is up, ahead of any waiting access, unless no loop or lane setting
-was written since ``presetn`` (both sides then hold the reset values).
-Status and lane accesses cross the same way in the other direction.
+the link is up, unless no loop or lane setting was written since ``presetn``
+(both sides then hold the reset values). Settings owed when the link comes
+up, after ``rst_dsp_n`` or after a write made while the link was down, leave
+at the first ``pclk`` edge at which the link is free. An access that waits
+then carries them in its own request, and the ``clk_dsp`` side takes them in
+the cycle before the access executes. Otherwise they leave in a transfer of
+their own. Status and lane accesses cross the same way in the other
+direction.
 
 The link between the two sides is up once the ``clk_dsp`` side has left
 reset and has seen the register file out of reset. After ``rst_dsp_n`` a
