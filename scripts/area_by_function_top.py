@@ -75,7 +75,7 @@ REGISTERS = [
     (DSP + r"(snap_arm_q|snap_req_q|power_req_q)$", "dsp", "lane and power requests", "control"),
     (DSP + r"(state_q|ready_q|pending_q|want_q|ack_q|u_\w+_sync\.\w+)$", "dsp", "link and engine", "control"),
     (APB + r"(loop_\w+_q|lane_mu_q|lane_main_tap_q|snap_addr_q|power_addr_q)$", "apb", "settings", "storage"),
-    (APB + r"hold_(op|lane|data)_q$", "apb", "held request", "pipeline"),
+    (APB + r"hold_(op|copy|lane|data)_q$", "apb", "held request", "pipeline"),
     (APB + r"hold_(enable|lag|drift0|freq0|gain_t|gain_p|mu|main_tap)_q$", "apb", "held settings", "pipeline"),
     (APB + r"(rdata_q|ready_q|slverr_q)$", "apb", "response", "pipeline"),
     (APB + r"(apb_alive_q|request_q|transfer_open_q|resend_q|written_q|waiting_q|handled_q|hold_count_q|u_\w+_sync\.\w+)$",

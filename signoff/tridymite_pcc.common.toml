@@ -55,8 +55,8 @@ reason = "request and acknowledge toggles of the APB bridge, the bridge's link s
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.hold_op_q", "u_apb_regs.hold_lane_q", "u_apb_regs.hold_data_q", "u_apb_regs.hold_enable_q", "u_apb_regs.hold_lag_q", "u_apb_regs.hold_drift0_q", "u_apb_regs.hold_freq0_q", "u_apb_regs.hold_gain_t_q", "u_apb_regs.hold_gain_p_q", "u_apb_regs.hold_mu_q", "u_apb_regs.hold_main_tap_q", "u_apb_regs.u_dsp_side.error_q", "u_apb_regs.u_dsp_side.response_q"]
-reason = "held request, settings and response words of the bridge, stable from before the synchronized toggle that enables their capture until it is acknowledged"
+from = ["u_apb_regs.hold_op_q", "u_apb_regs.hold_copy_q", "u_apb_regs.hold_lane_q", "u_apb_regs.hold_data_q", "u_apb_regs.hold_enable_q", "u_apb_regs.hold_lag_q", "u_apb_regs.hold_drift0_q", "u_apb_regs.hold_freq0_q", "u_apb_regs.hold_gain_t_q", "u_apb_regs.hold_gain_p_q", "u_apb_regs.hold_mu_q", "u_apb_regs.hold_main_tap_q", "u_apb_regs.u_dsp_side.error_q", "u_apb_regs.u_dsp_side.response_q"]
+reason = "held request, settings flag, settings and response words of the bridge, stable from before the synchronized toggle that enables their capture until it is acknowledged"
 
 [[crossing]]
 scheme = "reset"
