@@ -120,7 +120,7 @@ CI runs ``make ci`` from a clean checkout. It runs these steps:
   constraints that match nothing,
 * the proof that the lane's placed netlist equals its RTL,
 * sign-off's early checks of both levels at both grades,
-* the base product's synthesized netlists against release 1.8's, with a
+* the base product's synthesized netlists against release 1.9's, with a
   changed digest that must fail, and the thirteen runs written again by the
   model at both grades against tests/cases/ and tests/cases/fast/.
 
@@ -146,7 +146,7 @@ then runs the project's own checks with their planted cases at both grades,
 the measurements, the drop with the top fed at its strap ends, the hand-off
 views, every bench run on the RTL and both netlists at both grades, the lane
 at 24 and 32 taps, the area goals and the outline's derivation, the base
-product against release 1.8 and each level's base layers against its
+product against release 1.9 and each level's base layers against its
 committed digest, and the derivative against release 1.6 in lockstep.
 It ends with ``make PRODUCT=long signoff-long``, which builds the
 derivative's levels to GDS and runs the whole sign-off of its own
@@ -197,11 +197,11 @@ Testbench and model
        its release 1.8 case and fail in it (run record Verification of the
        reset mends, section The cases on release 1.7)
    * - ``check-lockstep``
-     - plays every run into release 1.4.1's RTL, with release 1.8's mends of
-       the bridge and the loop applied, beside the current RTL, all thirteen
-       at both grades, and compares them (specification, section
-       Verification). ``lockstep-mends`` writes that patch,
-       tests/cases/lockstep_reset_mends.patch
+     - plays every run into release 1.4.1's RTL, with the mends of the
+       bridge and the loop of releases 1.8 and 1.9 applied, beside the
+       current RTL, all thirteen at both grades, and compares them
+       (specification, section Verification). ``lockstep-mends`` writes that
+       patch, tests/cases/lockstep_reset_mends.patch
    * - ``model-long``
      - writes all thirteen runs at 1024 window words into tests/cases/long/,
        with the derivative's own cases
@@ -214,7 +214,7 @@ Testbench and model
        (runs/verification_1_7.rst)
    * - ``check-lockstep-long``, ``check-lockstep-long-case``
      - play the base product's thirteen runs into release 1.6's RTL, with
-       release 1.8's mends applied, beside
+       the mends of releases 1.8 and 1.9 applied, beside
        the derivative's at the base grade and hold the differences to their
        committed list, and show a planted Farrow fault failing it
        (runs/lockstep_1_7.rst)
@@ -284,7 +284,7 @@ of their own: ``check-measure-cases``,
        with release 1.8's bridge mend added), and derive
        the lane outline and die from the routed lane at 52%
    * - ``check-base-product``
-     - holds the base product to release 1.8: both levels' synthesized
+     - holds the base product to release 1.9: both levels' synthesized
        netlists byte for byte against runs/base_product/netlists.sha256,
        the thirteen runs written again at both grades against the committed
        ones, and the base layers against the committed digests

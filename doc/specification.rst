@@ -931,9 +931,11 @@ Every run also plays the same stimulus into release 1.4.1's RTL beside the
 current RTL (``make check-lockstep``), all thirteen runs at both grades. That
 reference is the RTL of commit 44619e6 with the commit's own SAT patch
 (eco/1_4_1_snapshot_sat_rtl.patch in that commit) applied, because the
-commit's rtl/ alone writes bit 24 of a snapshot word as 0, and with release
-1.8's mends of the bridge and the loop (tests/cases/lockstep_reset_mends.patch),
-which move the seed after ``rst_dsp_n`` on purpose. The reference
+commit's rtl/ alone writes bit 24 of a snapshot word as 0, and with the
+mends of the bridge and the loop of releases 1.8 and 1.9
+(tests/cases/lockstep_reset_mends.patch), which move the seed after
+``rst_dsp_n`` and the answer of an access that waits for the link on purpose.
+The reference
 takes the bench's inputs, except APB.
 A second master in the lockstep bench gives the reference the bench's
 accesses in the same order, each from the ``pclk`` cycle in which the bench

@@ -2,7 +2,7 @@
 
 # Both levels' synthesized netlists byte for byte, the thirteen runs written
 # again by the model at both grades, and the base layers against their
-# committed digests, all of release 1.8. The derivative must leave all three
+# committed digests, all of release 1.9. The derivative must leave all three
 # as they are.
 BASE_PRODUCT := build/base_product
 BASE_PRODUCT_NETLISTS := runs/base_product/netlists.sha256
@@ -13,7 +13,7 @@ BASE_PRODUCT_GOALS := check-base-product check-base-netlists check-base-netlists
 .PHONY: $(BASE_PRODUCT_GOALS)
 
 check-base-product: check-base-netlists check-base-netlists-case check-base-cases check-base-layers
-	@echo "PASS check_base_product netlists, runs and base layers of the base product are release 1.8's"
+	@echo "PASS check_base_product netlists, runs and base layers of the base product are release 1.9's"
 
 # Compare each digest of a record with the file it names: record, log
 compare_digests = mkdir -p $(dir $(2)) && grep -v '^\#' $(1) | while read -r digest file; do \
@@ -31,7 +31,7 @@ check-base-netlists:
 	@echo "synthesized netlists against $(BASE_PRODUCT_NETLISTS)"
 	@$(call compare_digests,$(BASE_PRODUCT_NETLISTS),$(BASE_PRODUCT)/netlists.log) \
 	  || { echo "FAIL check_base_netlists"; exit 1; }
-	@echo "PASS check_base_netlists both levels are release 1.8's byte for byte"
+	@echo "PASS check_base_netlists both levels are release 1.9's byte for byte"
 
 # The comparison must fail on a record whose lane digest is changed
 check-base-netlists-case: check-base-netlists

@@ -1,7 +1,7 @@
 # Lockstep runs of the long-window derivative against release 1.6
 
 # The derivative's RTL, read with its design entry's defines, against release
-# 1.6's RTL with release 1.8's mends of the bridge and the loop, on the base
+# 1.6's RTL with the mends of the bridge and the loop of releases 1.8 and 1.9, on the base
 # product's thirteen runs and data at the base grade.
 # Every port must be equal but for the differences listed in
 # LOCKSTEP_LONG_DIFFERENCES, each with its cause.
