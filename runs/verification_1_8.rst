@@ -161,17 +161,18 @@ frames after ``F``, and ``LOOP_SEED`` and ``LOOP_SEED_FRAME`` 40 frames after.
      - seed in frame 2815, every lane again from 2860
      - not run
 
-The issue's input, 4.5 ns from phase 8 into phase 9, cannot give this case
-on the bench's clocks. A probe on the mended RTL at the base grade put the
-crossed lock's fall in cycle 18875 (phase 10) and its return in cycle 18887,
-phase 10 of ``F + 1``, as the model does, so release 1.7 would also stop
-there. Working through the model's crossing rules for pulses of 4.2, 4.5,
-6, 10 and 17 ns, with starts in steps of 0.01 cycle over a frame, shows that
-the lock can stay high in every phase 8 only if it falls in phase 9, that is
-with a pulse that starts in phase 7 and ends before the ``clk_ref`` edge in
-phase 8, and only at the base grade. At the fast grade the ``clk_ref`` edges
-lie in phases 7 and 10, and no pulse of 4.2 ns or more can do it, so there
-the case checks the stop and the new seed but does not fail release 1.7.
+The pulse of 4.5 ns from phase 8 into phase 9 that first showed the fault
+cannot give this case on the bench's clocks. A probe on the mended RTL at
+the base grade put the crossed lock's fall in cycle 18875 (phase 10) and its
+return in cycle 18887, phase 10 of ``F + 1``, as the model does, so release
+1.7 would also stop there. Working through the model's crossing rules for
+pulses of 4.2, 4.5, 6, 10 and 17 ns, with starts in steps of 0.01 cycle over
+a frame, shows that the lock can stay high in every phase 8 only if it falls
+in phase 9, that is with a pulse that starts in phase 7 and ends before the
+``clk_ref`` edge in phase 8, and only at the base grade. At the fast grade
+the ``clk_ref`` edges lie in phases 7 and 10, and no pulse of 4.2 ns or more
+can do it, so there the case checks the stop and the new seed but does not
+fail release 1.7.
 
 The model needed two changes for the case. A new lock overwrites only the
 window addresses that it has written (from address 0), not the whole window,
