@@ -196,6 +196,11 @@ Testbench and model
        release 1.7's settings copy, at the base grade; each must pass up to
        its release 1.8 case and fail in it (run record Verification of the
        reset mends, section The cases on release 1.7)
+   * - ``bench-cases-1-8``
+     - builds the bench with the two bridge files of release 1.8 and runs
+       ``reset_dsp`` from the committed runs at the base grade; it must pass
+       up to ``access_at_release`` and fail there on the 16-cycle bound
+       (run record Verification of the access at the link's return)
    * - ``check-lockstep``
      - plays every run into release 1.4.1's RTL, with the mends of the
        bridge and the loop of releases 1.8 and 1.9 applied, beside the

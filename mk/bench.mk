@@ -32,7 +32,8 @@ BENCH_MODELS := \
   $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-BENCH_GOALS := bench bench-all bench-all-case bench-build bench-run bench-sim bench-clean bench-cases bench-cases-1-7
+BENCH_GOALS := bench bench-all bench-all-case bench-build bench-run bench-sim bench-clean bench-cases bench-cases-1-7 \
+  bench-cases-1-8
 
 .PHONY: $(BENCH_GOALS)
 
@@ -288,6 +289,57 @@ bench-cases-1-7:
 	done; \
 	test $$failed -eq 0; \
 	echo "PASS bench_cases_1_7 all $(words $(BENCH_1_7_RUNS)) runs failed their new cases on release 1.7's RTL"
+
+# The reads at the release of rst_dsp_n on release 1.8's RTL: the RTL with the
+# two bridge files taken from release 1.8's commit, on the committed runs,
+# since the mend moves no seed. Each run must pass up to the mark of its new
+# case and fail after it on the 16-cycle bound. The read after presetn with
+# settings owed (reset_apb, owed_settings) completes within the bound on
+# release 1.8's RTL too, so reset_apb is not among these runs.
+BENCH_1_8 := $(BENCH)/release_1_8
+BENCH_1_8_COMMIT := 221c34d
+BENCH_1_8_FILES := pcc_apb_regs pcc_regs_dsp
+BENCH_1_8_RUNS := reset_dsp
+BENCH_1_8_RTL = $(addprefix $(BENCH_1_8)/rtl/,$(notdir $(BENCH_RTL)))
+BENCH_1_8_MARK_reset_dsp := access_at_release
+BENCH_1_8_LINE := ^ERROR .*APB rd 0x[0-9a-f]* .*not complete after 16 pclk cycles$$
+
+bench-cases-1-8:
+	@rm -rf $(BENCH_1_8) && mkdir -p $(BENCH_1_8)/rtl
+	@cp $(BENCH_RTL) $(BENCH_1_8)/rtl/
+	@for file in $(BENCH_1_8_FILES); do \
+	  git show $(BENCH_1_8_COMMIT):rtl/$$file.sv > $(BENCH_1_8)/rtl/$$file.sv \
+	    || { echo "FAIL bench_cases_1_8 no rtl/$$file.sv at $(BENCH_1_8_COMMIT)"; exit 1; }; \
+	  ! cmp -s rtl/$$file.sv $(BENCH_1_8)/rtl/$$file.sv \
+	    || { echo "FAIL bench_cases_1_8 rtl/$$file.sv is the same at $(BENCH_1_8_COMMIT)"; exit 1; }; \
+	done
+	@echo "bench_cases_1_8: $(BENCH_1_8_RUNS) of $(BENCH_CASES) on the RTL with $(BENCH_1_8_FILES) of $(BENCH_1_8_COMMIT)"
+	@$(MAKE) --no-print-directory bench-build BENCH=$(BENCH_1_8) BENCH_RTL="$(BENCH_1_8_RTL)"
+	@failed=0; \
+	for run in $(BENCH_1_8_RUNS); do \
+	  case $$run in \
+	    reset_dsp) mark='$(BENCH_1_8_MARK_reset_dsp)';; \
+	    *) echo "FAIL bench_case_1_8_$$run has no case"; failed=1; continue;; \
+	  esac; \
+	  log=$(BENCH_1_8)/logs/$$run.log; \
+	  if $(MAKE) --no-print-directory bench-run BENCH=$(BENCH_1_8) TEST=$$run \
+	    BENCH_RTL="$(BENCH_1_8_RTL)" > $(BENCH_1_8)/$$run.out 2>&1; then \
+	    cat $(BENCH_1_8)/$$run.out; echo "FAIL bench_case_1_8_$$run the run passed on release 1.8's RTL"; failed=1; continue; \
+	  fi; \
+	  if awk -v mark="$$mark" -v line='$(BENCH_1_8_LINE)' \
+	    '/^MARK / { if ($$2 == mark) marked = 1; next } \
+	     !marked && /^(MISMATCH|ERROR)/ { early = 1 } \
+	     marked && $$0 ~ line { print "  " $$0; found = 1; exit } \
+	     END { exit !(found && !early) }' $$log; then \
+	    grep '^SUMMARY [0-9]' $$log | sed 's/^/  /'; \
+	    echo "PASS bench_case_1_8_$$run failed in its case $$mark and nowhere before it"; \
+	  else \
+	    grep -m 4 '^MARK\|^MISMATCH\|^ERROR' $$log | sed 's/^/  /'; \
+	    echo "FAIL bench_case_1_8_$$run did not fail on the 16-cycle bound in its case $$mark alone, log $$log"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0; \
+	echo "PASS bench_cases_1_8 all $(words $(BENCH_1_8_RUNS)) runs failed their new cases on release 1.8's RTL"
 
 # File list of the bench, rewritten only when the list changes. The bench
 # depends on it and not on the design description, so that an edit of the

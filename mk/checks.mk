@@ -41,7 +41,7 @@ checks: check-scan check-resets check-xstate check-lane-clock check-gate-xstate 
   check-crossings
 check-cases: check-scan-case check-scan-spares-case check-floorplan-spares-cases check-constrained-case check-spares-case check-resets-cases check-xstate-case check-lane-clock-case check-gate-xstate-case check-lockstep-case check-lockstep-sat-case bench-all-case check-flat-timing-case check-handoff-cases \
   check-parasitics-case check-views-case broadcast-paths-case gate-slack-case grade-designs-cases check-crossings-case \
-  reset-timing-case check-handoff-mode-case check-mode-views-case bench-cases bench-cases-1-7 check-review-cases
+  reset-timing-case check-handoff-mode-case check-mode-views-case bench-cases bench-cases-1-7 bench-cases-1-8 check-review-cases
 
 # The verdict of a layout session: its last PASS or FAIL line and its exit
 # status. Arguments: check name, log, status variable.

@@ -13,8 +13,8 @@ from pcc_model import (COMMAND_RESET, COMMAND_RESTART, COMMAND_STOP, FRAME_CYCLE
                        Faults, ModelError, address, check_taps, package_taps, set_window)
 import pcc_model
 import scenario
-from scenario import (ARRIVAL_NS, LANE_READ_CYCLES, OUTPUT_PHASE, PCLK_NS, PCLK_OFFSET_NS, PERIOD_NS,
-                      POSITION_NEXT_PHASE, Run, ScenarioError)
+from scenario import (ARRIVAL_NS, EDGE_TOLERANCE_NS, LANE_READ_CYCLES, OUTPUT_PHASE, PCLK_NS, PCLK_OFFSET_NS,
+                      PERIOD_NS, POSITION_NEXT_PHASE, Run, ScenarioError)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
@@ -237,7 +237,62 @@ LOOP_SEED and LOOP_SEED_FRAME are read.
 """
 
 
-def reset_dsp(taps, frames=RESET_DSP_FRAMES + RACE_FRAMES):
+# Crossing reads waiting for the link as rst_dsp_n ends (release 1.9), after
+# the settings race. Each rst_dsp_n is held for about 0.5 us and released
+# 14.3 ns before the clk_dsp edge that begins frame 0, with the loop running
+# at a lag of 20 slots and a sample in every lane in every frame. One read
+# starts in each pulse, and its setup phase ends at the given time from the
+# release, within ACCESS_TOLERANCE_NS: 4.4 ns after it for the LOOP_STATUS read
+# that release 1.8 completed in the 17th cycle of its access phase, and 1, 2,
+# 3 and 3.5 pclk cycles before it for the others. The pclk edges move against
+# the frame grid from frame to frame, and a search over SEARCH_FRAMES frames
+# finds one within the tolerance at both grades.
+ACCESS_PULSE_NS = 500.0
+ACCESS_RELEASE_NS = 14.3
+ACCESS_TOLERANCE_NS = 0.5
+ACCESS_SPAN = 40
+ACCESS_LEAD = 20
+
+# Setup end from the release in ns, register, lane and mask. The read executes
+# between the link coming up in frame 0 or 1 and the 16-cycle bound, so only
+# the bits that hold over that window are compared:
+# * LOOP_STATUS running and window_ok change in phases 9 and 10 of frame 1,
+#   before the seed, and ref_lost is read in the ref_lost run alone (mask 0x1C)
+# * FRAME_COUNT is 1, 2 or 3 (mask 0xFFFF_FFFC)
+# * LOOP_SEED_FRAME is 0 until the seed in phase 8 of frame 1 and 2 after it
+#   (mask 0xFFFF_FFFD)
+# The other registers are fixed from the release on. POWER_DATA reads word 0,
+# which the clearing sweep after rst_dsp_n has set to 0 before any window closes.
+ACCESS_READS = (
+    (4.4, "LOOP_STATUS", None, 0x1C),
+    (-20.0, "FRAME_COUNT", None, 0xFFFF_FFFC),
+    (-40.0, "LOOP_SEED_FRAME", None, 0xFFFF_FFFD),
+    (-60.0, "LATE_STATUS", None, MASK32),
+    (-70.0, "LANE_STATE", 0, MASK32),
+    (-20.0, "LANE_DISCARD", 1, MASK32),
+    (-40.0, "LANE_CMD", 2, MASK32),
+    (-60.0, "ID", None, MASK32),
+    (-70.0, "LOOP_STATUS", None, 0x1C),
+    (-70.0, "POWER_DATA", None, MASK32),
+)
+ACCESS_FRAMES = ACCESS_LEAD + len(ACCESS_READS) * (ACCESS_SPAN + SEARCH_FRAMES) + 40
+
+ACCESS_DESCRIPTION = """
+Crossing reads that wait for the link as rst_dsp_n ends (release 1.9). With
+the loop running at a lag of 20 slots and a sample in every lane in every
+frame, rst_dsp_n is asserted for about 0.5 us ten times and released 14.3 ns
+before the clk_dsp edge that begins frame 0. In each pulse one read starts
+while the reset is asserted: LOOP_STATUS with its setup phase from 15.6 ns
+before the release to 4.4 ns after it, then reads whose setup phase ends 1,
+2, 3 and 3.5 pclk cycles before the release. Each sees the link within nine
+cycles, so it is answered, and it must complete within 16 pclk cycles of the
+start of its access phase. The loop seeds in frame 1 of each new grid
+(count 2), which LOOP_SEED and LOOP_SEED_FRAME show, and runs on after the
+last pulse.
+"""
+
+
+def reset_dsp(taps, frames=RESET_DSP_FRAMES + RACE_FRAMES + ACCESS_FRAMES):
     run = Run("reset_dsp", frames, taps=taps, description="""
 rst_dsp_n alone in mid-traffic. A read that needs the clk_dsp side is waiting
 when the reset is asserted and must end with PSLVERR, and so must one issued
@@ -299,6 +354,7 @@ model gives.
         read_seed(run, grid + 60)
     run.read(run.time(RESET_DSP_FRAMES - 30), "LOOP_STATUS", mask=0x1F)
     settings_race_case(run, RESET_DSP_FRAMES)
+    access_at_release_case(run, RESET_DSP_FRAMES + RACE_FRAMES)
     return run, {"delay_frame": 100}
 
 
@@ -333,23 +389,23 @@ def settings_race_case(run, first):
     for lane in range(LANES):
         magnitude, angle = ECHOES[lane]
         run.echo_from(grid, lane, magnitude, angle, ECHO_DELAY, DOPPLER, lag=RACE_LAG)
-        run.inputs(lane, grid + 5, run.frames - 40)
+        run.inputs(lane, grid + 5, first + RACE_FRAMES - 40)
     read_seed(run, grid + 30)
+    seed_reads = run.reads[-2:]
     run.read(run.time(grid + 100), "LOOP_STATUS", mask=0x1F)
-    run.settings_race = (grid, edge, (run.grids[-1].cycle + 1.5) * PERIOD_NS)
+    run.settings_race = (grid, edge, (run.grids[-1].cycle + 1.5) * PERIOD_NS, seed_reads)
     run.case_checks.append(check_settings_race)
 
 
 def check_settings_race(run):
     """The loop seeds in frame 1 of the new grid from the written lag, and every lane
     gives output again."""
-    grid, edge, out_of_reset = run.settings_race
-    model = run.model
+    grid, edge, out_of_reset, (position, count) = run.settings_race
     slot = run.ref.crossed(run.cycle(grid + 1, 8))[1]
     seed = (((slot & 0xFFFF) << 16) - RACE_LAG) & MASK32
-    if model.seed_frame != grid + 2 or model.seed_position != seed:
-        raise ScenarioError(f"{run.name}: the loop seeds in frame {model.seed_frame} at "
-                            f"0x{model.seed_position:08x}, expected frame {grid + 2} at 0x{seed:08x}")
+    if count.expect != 2 or position.expect != seed:
+        raise ScenarioError(f"{run.name}: the loop seeds at count {count.expect} at "
+                            f"0x{position.expect:08x}, expected count 2 (frame {grid + 2}) at 0x{seed:08x}")
     for lane in range(LANES):
         if not any(run.expected[frame][lane] for frame in range(grid, run.frames)):
             raise ScenarioError(f"{run.name}: lane {lane} gives no output after the settings race")
@@ -357,6 +413,67 @@ def check_settings_race(run):
     return (f"LOOP_LAG lands {edge - out_of_reset:.2f} ns after the first "
             f"clk_dsp edge out of reset; seed 0x{seed:08x} in frame {grid + 2} (count 2), "
             f"0x{old:08x} in frame {grid + 1} with the old lag")
+
+
+def access_pulse(run, first, offset):
+    """The first frame from a given one after whose rst_dsp_n of about 0.5 us,
+    released ACCESS_RELEASE_NS before the clk_dsp edge that begins frame 0, a pclk
+    edge lies within ACCESS_TOLERANCE_NS of offset ns from the release; returns the
+    frame, the release and that edge."""
+    for frame in range(first, first + SEARCH_FRAMES):
+        aligned = run.release_time(run.time(frame, 6, 0.3), ACCESS_PULSE_NS)
+        release = (run.first_edge_after(aligned) + 1.5) * PERIOD_NS - ACCESS_RELEASE_NS
+        edge = pclk_edge_between(release + offset - ACCESS_TOLERANCE_NS, release + offset + ACCESS_TOLERANCE_NS)
+        if edge is not None:
+            return frame, release, edge
+    raise ScenarioError(f"{run.name}: no rst_dsp_n from frame {first} on puts a pclk edge "
+                        f"{offset} ns from its release")
+
+
+def access_at_release_case(run, first):
+    mark = run.time(first) - 1.0
+    run.mark(mark, "access_at_release")
+    for line in ACCESS_DESCRIPTION.strip().splitlines():
+        run.comment(mark, line)
+    run.event(mark, "maxwait 16")
+    for lane in range(LANES):
+        run.inputs(lane, first, run.frames - 40)
+    frame = first + ACCESS_LEAD
+    pulses = []
+    for offset, name, lane, mask in ACCESS_READS:
+        frame, release, edge = access_pulse(run, frame, offset)
+        grid = run.reset_dsp(frame, release - run.time(frame, 6, 0.3))
+        if abs(run.grids[-1].release_ns - release) > EDGE_TOLERANCE_NS:
+            raise ScenarioError(f"{run.name}: rst_dsp_n released at {run.grids[-1].release_ns:.3f} ns, "
+                                f"not at {release:.3f} ns")
+
+        # Start the setup phase a pclk cycle before the edge that ends it
+        at = edge - PCLK_NS - 0.25
+        frame_edge = run.time(grid) - run.grids[-1].release_ns
+        run.comment(at, f"{name} read with its setup phase ending {edge - release:+.2f} ns from the "
+                        f"release, which lies {frame_edge:.2f} ns before frame 0")
+        run.read_at_release(at, name, lane, mask)
+        read_seed(run, grid + 20)
+        pulses.append((grid, name, edge - release))
+        frame = grid + ACCESS_SPAN
+    if frame > run.frames - 40:
+        raise ScenarioError(f"{run.name}: the reads at the release end in frame {frame}, "
+                            f"after frame {run.frames - 40}")
+    run.read(run.time(frame), "LOOP_STATUS", mask=0x1F)
+    run.access_pulses = pulses
+    run.case_checks.append(check_access_at_release)
+
+
+def check_access_at_release(run):
+    """The loop seeds in frame 1 of each new grid and runs after the last pulse."""
+    seeds = [read.expect for read in run.reads if read.addr == address("LOOP_SEED_FRAME")
+             and read.mask == MASK32 and read.first > run.access_pulses[0][0]]
+    if seeds != [2] * len(run.access_pulses):
+        raise ScenarioError(f"{run.name}: LOOP_SEED_FRAME reads {seeds} after the reads at the release")
+    if run.reads[-1].addr != address("LOOP_STATUS") or run.reads[-1].expect != 0x13:
+        raise ScenarioError(f"{run.name}: the loop does not run after the last read at the release")
+    offsets = ", ".join(f"{name} {offset:+.2f}" for _, name, offset in run.access_pulses)
+    return f"reads at the release, setup phase ending (ns from the release): {offsets}; seeds at count 2"
 
 
 RESET_REF_FRAMES = 1400
@@ -516,7 +633,26 @@ locked.
 """
 
 
-def reset_apb(taps, frames=RESET_APB_FRAMES + CUT_FRAMES):
+# A crossing read that waits for the link after presetn while a settings write
+# is owed (release 1.9), after the presetn cut. presetn is held for about 1 us.
+# The lanes take no samples, because the transfer carries the register file's
+# reset values with the write, which end the loop gains and the lanes' MU.
+OWED_FRAMES = 60
+OWED_AFTER = 10
+OWED_RESET_NS = 1003.0
+
+OWED_DESCRIPTION = """
+A crossing read that waits for the link after presetn while settings are owed
+(release 1.9). With the loop running and no lane samples, presetn is asserted
+alone. In the first pclk cycle after the release LOOP_CTRL is written with
+ENABLE 1, which completes before the link is up, so the settings are owed to
+the clk_dsp side. A read of LOOP_STATUS follows at once and waits for the
+link. It must complete within 16 pclk cycles of the start of its access
+phase, and the loop runs on.
+"""
+
+
+def reset_apb(taps, frames=RESET_APB_FRAMES + CUT_FRAMES + OWED_FRAMES):
     run = Run("reset_apb", frames, taps=taps, description="""
 presetn alone in mid-traffic. The first access after the release starts in
 the first pclk cycle and reads a setting, which is back at its reset value.
@@ -550,6 +686,7 @@ still use the old MU, which the lane took at the frame start.
     run.read(run.time(474), "LOOP_STATUS", mask=0x1F)
     run.read(run.time(RESET_APB_FRAMES - 30), "LOOP_STATUS", mask=0x1F)
     cut_read_case(run, RESET_APB_FRAMES)
+    owed_settings_case(run, RESET_APB_FRAMES + CUT_FRAMES)
     return run, {"delay_frame": 100}
 
 
@@ -568,7 +705,7 @@ def cut_read_case(run, first):
     for lane in range(LANES):
         magnitude, angle = ECHOES[lane]
         run.echo_from(grid, lane, magnitude, angle, ECHO_DELAY, DOPPLER, lag=CUT_LAG)
-        run.inputs(lane, grid + 5, run.frames - 40)
+        run.inputs(lane, grid + 5, first + CUT_FRAMES - 40)
     read_seed(run, grid + 30)
 
     # Cut a FRAME_COUNT read with presetn before the clk_dsp side takes it, in
@@ -600,12 +737,44 @@ def check_cut_read(run):
         if missing:
             raise ScenarioError(f"{run.name}: lane {lane} gives no output in frames {missing[:4]} around the "
                                 "cut read")
-    statuses = [read.expect for read in run.reads if read.addr == address("LOOP_STATUS") and read.first > frame]
+    statuses = [read.expect for read in run.reads if read.addr == address("LOOP_STATUS") and read.first > frame
+                and read.time_ns <= run.time(frame + 60)]
     if statuses != [0x13, 0x13] or run.model.seed_frame != grid + 2:
         raise ScenarioError(f"{run.name}: LOOP_STATUS reads {[hex(value) for value in statuses]} after the cut "
                             f"read, seed in frame {run.model.seed_frame}")
     return (f"FRAME_COUNT read in frame {frame} cut by presetn {after:.2f} ns after its request toggles, "
             f"every lane gives output through frame {frame + 60}")
+
+
+def owed_settings_case(run, first):
+    mark = run.time(first) - 1.0
+    run.mark(mark, "owed_settings")
+    for line in OWED_DESCRIPTION.strip().splitlines():
+        run.comment(mark, line)
+    run.event(mark, "maxwait 16")
+    assert_time = run.time(first + OWED_AFTER, 5, 0.2)
+    release_time = assert_time + OWED_RESET_NS
+    run.comment(assert_time, "presetn alone")
+    run.reset_apb(assert_time, release_time)
+    run.comment(release_time + 0.2, "LOOP_CTRL written before the link is up, then a read that waits for it")
+    run.settings_cycles_after(release_time, release_time + 0.2)
+    run.write(release_time + 0.2, "LOOP_CTRL", 1, group="owed_settings", link_wait=True)
+    run.read(release_time + 0.3, "LOOP_STATUS", mask=0x1F, link_wait=True)
+    run.read(run.time(first + OWED_AFTER + 20), "LOOP_STATUS", mask=0x1F)
+    run.owed_settings = first + OWED_AFTER
+    run.case_checks.append(check_owed_settings)
+
+
+def check_owed_settings(run):
+    """The loop runs through the case, and no lane takes a sample."""
+    frame = run.owed_settings
+    statuses = [read.expect for read in run.reads if read.addr == address("LOOP_STATUS") and read.first >= frame]
+    if statuses != [0x13, 0x13]:
+        raise ScenarioError(f"{run.name}: LOOP_STATUS reads {[hex(value) for value in statuses]} with "
+                            "settings owed after presetn")
+    if any(run.present[later][lane] for later in range(frame - 20, run.frames) for lane in range(LANES)):
+        raise ScenarioError(f"{run.name}: a lane takes samples while the owed settings change its MU")
+    return f"presetn in frame {frame} with LOOP_CTRL owed, LOOP_STATUS reads 0x13 before and after"
 
 
 # Lane accesses around a lane reset at frame F, after the earlier checks of

@@ -38,6 +38,13 @@ CUT_NS = (10.0, 30.0)
 # pclk cycles before it is answered
 LINK_WAIT_CYCLES = 10
 
+# An access that starts while rst_dsp_n is asserted is answered when the link
+# is up by the end of the ninth pclk cycle of its access phase, and every
+# access that needs the clk_dsp side completes within 16 (specification,
+# section Register file and bridge)
+LINK_HOLD_CYCLES = 9
+ACCESS_BOUND_CYCLES = 16
+
 # After rst_dsp_n the clk_dsp side holds the reset settings until it takes the
 # register file's by a settings request. Its link comes up at the start of
 # phase 6 of frame 0, the request toggles at the third pclk edge after that,
@@ -407,14 +414,17 @@ class Run:
                 raise ScenarioError(f"{self.name}: {kind} access meets rst_dsp_n")
         self.actions.append(Action(kind, arguments, first, last, group))
 
-    def write(self, time_ns, name, value, lane=None, group=None, critical=False, exact=False):
+    def write(self, time_ns, name, value, lane=None, group=None, critical=False, exact=False, link_wait=False):
         """An APB write. With exact, a LANE_CFG write whose whole arrival window lies in
         one frame, which the lane takes at the start of the next frame, a LOOP_STATUS
         write that clears ref_lost in the cycle that execute_cycle gives, or a LANE_CMD
-        or FRAME_COUNT write that executes in that cycle or waits for the next frame."""
+        or FRAME_COUNT write that executes in that cycle or waits for the next frame.
+        With link_wait, a write that may wait for the link after a reset."""
         addr = address(name, lane)
         value &= MASK32
         window = self.schedule(time_ns, critical)
+        if link_wait:
+            window = (window[0], window[1] + LINK_WAIT_CYCLES * PCLK_NS)
         text = f"wr {addr:03x} {value:08x}"
         error = False
         if name in SETTINGS:
@@ -553,6 +563,49 @@ class Run:
         self.reads.append(read)
         self.event(time_ns, read)
         return window
+
+    def read_at_release(self, time_ns, name, lane=None, mask=MASK32):
+        """A read whose setup phase starts while rst_dsp_n is asserted and that waits
+        for the link after the release. Its request can leave from the third pclk edge
+        after the start of phase 6 of frame 0, and it executes before the end of the
+        16th pclk cycle of its access phase, so the model gives its value over the
+        frames between. The run stops unless the link is up within nine cycles, so
+        that the read is answered. Returns the pclk edge that ends its setup phase."""
+        addr = address(name, lane)
+        if name in SETTINGS or name in LANE_SETTINGS:
+            raise ScenarioError(f"{self.name}: a read of {name} never waits for the link")
+        self.schedule(time_ns, True)
+        setup = PCLK_OFFSET_NS + PCLK_NS * math.ceil((time_ns - PCLK_OFFSET_NS - EDGE_TOLERANCE_NS) / PCLK_NS)
+        access = setup + PCLK_NS
+        held = [(start, end) for start, end in self.dsp_resets if start < setup < end]
+        if not held:
+            raise ScenarioError(f"{self.name}: the read at {time_ns:.1f} ns does not start while "
+                                "rst_dsp_n is asserted")
+        release = held[0][1]
+        grid = next(grid for grid in self.grids if grid.release_ns == release)
+
+        # Count the third pclk edge after the start of phase 6 either way when an
+        # edge lies close to it
+        ready = self.time(grid.frame, LINK_READY_PHASE)
+        after = PCLK_OFFSET_NS + PCLK_NS * (math.floor((ready - PCLK_OFFSET_NS) / PCLK_NS) + 1)
+        earliest = after + (COPY_REQUEST_EDGES - 1) * PCLK_NS
+        latest = earliest
+        if after - ready < EXACT_MARGIN_NS:
+            latest += PCLK_NS
+        if ready - (after - PCLK_NS) < EXACT_MARGIN_NS:
+            earliest -= PCLK_NS
+        if latest > access + LINK_HOLD_CYCLES * PCLK_NS:
+            raise ScenarioError(f"{self.name}: the read at {time_ns:.1f} ns can find the link down "
+                                f"after {LINK_HOLD_CYCLES} cycles and end with PSLVERR")
+
+        # Take the crossed lock and ref_lost from the earliest cycle in which the
+        # read can execute, since only rst_ref_n makes the lock fall
+        window = (earliest, access + ACCESS_BOUND_CYCLES * PCLK_NS)
+        first, last = self.window_frames(window, 0, 0)
+        read = Read(time_ns, addr, mask, first, last, cycle=self.first_edge_after(earliest) + EXECUTE_EDGES)
+        self.reads.append(read)
+        self.event(time_ns, read)
+        return access
 
     def read_cut(self, time_ns, name, length_ns):
         """A read that presetn cuts. presetn is asserted in the middle of the clk_dsp

@@ -704,11 +704,23 @@ def guard_test_pulse(bad):
     run.test_reset_pulse(300, 1.5, width)
 
 
+def guard_link_hold(bad):
+    """A read that starts while rst_dsp_n is asserted and can still find the link down
+    after nine cycles of its access phase stops the generator, since it would end
+    with PSLVERR. Its setup phase ends 3.5 pclk cycles before the release in the good
+    run and 4 in the bad one."""
+    run = short_run("guard_link_hold", 400)
+    frame, release, edge = generate.access_pulse(run, 300, -80.0 if bad else -70.0)
+    run.reset_dsp(frame, release - run.time(frame, 6, 0.3))
+    run.read_at_release(edge - PCLK_NS - 0.25, "ID")
+
+
 GUARDS = ((guard_window, ModelError), (guard_settings_copy, ScenarioError), (guard_copy_write, ScenarioError),
           (guard_cut_read, ScenarioError), (guard_exact_setting, ScenarioError),
           (guard_test_mode, ScenarioError), (guard_exact_access, ScenarioError),
           (guard_fall_cycle, ScenarioError), (guard_transition_edge, ScenarioError),
-          (guard_reset_search, ScenarioError), (guard_test_pulse, ScenarioError))
+          (guard_reset_search, ScenarioError), (guard_test_pulse, ScenarioError),
+          (guard_link_hold, ScenarioError))
 
 
 TESTS = (
