@@ -29,7 +29,9 @@ fault. L1 to L7 come from the review of the release 1.7 plan (the long-window
 derivative), which had only the requirements and the plan; the figures of
 its first draft had been checked against the kit's views before (L1, L2).
 D1 to D3 come from a reading of release 1.7's RTL around the resets and the
-bridge, each worked cycle by cycle. Its questions (Q) were answered from the RTL and the model. A run named here is a testbench run (``+test=NAME``, data in
+bridge, each worked cycle by cycle. Its questions (Q) were answered from the
+RTL and the model. D4 comes from the same kind of reading of release 1.8's
+bridge. A run named here is a testbench run (``+test=NAME``, data in
 ``tests/cases/NAME/``), a model self-test (``make model-test``), a flow or
 script run, or a sign-off check. The status of each test is in the README's
 table of results.
@@ -843,7 +845,8 @@ table of results.
        0.45 ns with every sink counted.
      - the read path in the first placed run and at sign-off
        (runs/window_read_1_7.rst, +0.032 and +0.129 ns);
-       ``make PRODUCT=long measure-clocks`` (0.253 ns in release 1.8)
+       ``make PRODUCT=long measure-clocks`` (0.253 ns in release 1.8,
+       0.312 ns in release 1.9)
    * - L3
      - A generate block choosing the window wrapper puts a scope into every
        base instance path, so the base netlist changes in text.
@@ -919,3 +922,18 @@ table of results.
      - ``+test=reset_dsp`` (``settings_race``); ``make bench-cases-1-7``;
        ``make model-test`` (``test_settings_copy``); ``make check-lockstep``
        with the mend patch
+   * - D4
+     - A crossing access waiting when the link comes up after ``rst_dsp_n``,
+       or after a settings write made while the link was down, waits for the
+       settings transfer's round trip before its own and completes in the
+       17th to 20th ``pclk`` cycle of its access phase, past the bound of 16.
+     - serious
+     - Settings owed when the link comes up leave at the first edge at which
+       it is free, in the request of an access that waits then, and the
+       ``clk_dsp`` side copies them at that request's start, a cycle before
+       the access executes. The copy lands in the same cycle as before, so
+       no seed moves.
+     - ``+test=reset_dsp`` (``access_at_release``), ``+test=reset_apb``
+       (``owed_settings``); ``make bench-cases-1-8``; ``make model-test``
+       (``guard_link_hold``); ``make check-lockstep`` with the mend patch
+       (runs/verification_1_9.rst)
