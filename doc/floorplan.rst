@@ -384,11 +384,11 @@ release 1.5. The lane's clock script puts each SRAM ``clk_lane`` pin behind
 one ``sg13g2_buf_1`` at the pin, and the top's routing stage puts each spine
 SRAM's antenna diodes out from its west edge, level with the pin, before
 legalization. The read register keeps its delay cell. At the slow corner
-``make PRODUCT=long measure-clocks`` gives a ``clk_dsp`` insertion of 4.311
-to 4.564 ns and a skew of 0.253 ns with every sink counted, against the
-project's goal of 0.45 ns (release run of commit c0c290a). The mean arrival
-at the lanes' port registers is 4.365 ns there, under the floor of 4.4 ns,
-because the trunk stage balances the mean of each lane's earliest and
+``make PRODUCT=long measure-clocks`` gives a ``clk_dsp`` insertion of 4.343
+to 4.655 ns and a skew of 0.312 ns with every sink counted, against the
+project's goal of 0.45 ns (release run of commit a288646). The mean arrival
+at the lanes' port registers is 4.400 ns there as printed, under the floor
+of 4.4 ns by less than 0.5 ps, because the trunk stage balances the mean of each lane's earliest and
 latest latency, which in the derivative's lane lies about 0.058 ns above its
 port registers' mean.
 

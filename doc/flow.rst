@@ -132,8 +132,8 @@ netlist, its lane to the routed views and its top through global placement
 with the floorplan check, and the early checks of both levels at the base
 grade.
 
-On a clean clone of commit c0c290a, with both products' checks and a
-release run beside it, CI took 17 min 9 s (runs/release_1_8.rst).
+On a clean clone of commit a288646, with both products' checks and a
+release run beside it, CI took 13 min 23 s (runs/release_1_9.rst).
 
 Sign-off
 --------

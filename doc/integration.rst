@@ -247,7 +247,7 @@ leaves. Repair the hold of such a difference on the neighbour's side, against
 the mean arrival in the hand-off. The block puts no hold requirement on a
 port beyond its constraints (input delay 0 ns at the minimum). The top's hold
 repair times wires as extraction does, and no path of the top, port paths
-included, has less than +0.0780 ns of hold at the fast corner in both modes
+included, has less than +0.0863 ns of hold at the fast corner in both modes
 and at both grades.
 
 Clocks
@@ -337,18 +337,18 @@ spread is the largest difference between one port register and the mean.
      - Run
    * - mean ``clk_dsp`` arrival at the top's 8 port registers, and their
        spread
-     - 4.646 ns, 0.081 ns
-     - 1.951 ns, 0.035 ns
-     - top sign-off (2.908 ns at the typical corner)
-   * - mean ``clk_ref`` arrival at the top's 27 port registers, and their
+     - 4.622 ns, 0.059 ns
+     - 1.943 ns, 0.018 ns
+     - top sign-off (2.896 ns at the typical corner)
+   * - mean ``clk_ref`` arrival at the top's 28 port registers, and their
        spread
-     - 1.271 ns, 0.038 ns
-     - 0.550 ns, 0.017 ns
+     - 1.481 ns, 0.062 ns
+     - 0.638 ns, 0.009 ns
      - top sign-off
-   * - mean ``pclk`` arrival at the top's 530 port registers, and their
+   * - mean ``pclk`` arrival at the top's 531 port registers, and their
        spread
-     - 0.879 ns, 0.020 ns
-     - 0.385 ns, 0.015 ns
+     - 0.886 ns, 0.017 ns
+     - 0.397 ns, 0.014 ns
      - top sign-off
    * - lane's share, mean ``clk_lane`` arrival at the lane's 403 port
        registers, and their spread
@@ -360,37 +360,37 @@ spread is the largest difference between one port register and the mean.
      - 0.204 ns
      - lane sign-off
    * - largest clock slew at a register, typical corner
-     - top 67.1 ps, lane 89.1 ps
+     - top 55.4 ps, lane 89.1 ps
      -
      - sign-off of each level
    * - ``clk_dsp`` insertion to every flop and SRAM clock pin, lanes
        included, through every gate
-     - 4.277 to 4.662 ns
-     - 1.839 to 2.001 ns
+     - 4.279 to 4.659 ns
+     - 1.838 to 2.014 ns
      - ``make measure-clocks``
    * - mean ``clk_dsp`` arrival at the lanes' port registers
-     - 4.482 ns
-     - 1.930 ns
+     - 4.504 ns
+     - 1.943 ns
      - ``make measure-clocks``
    * - lane's share, ``clk_lane`` pin to every flop and SRAM clock pin
      - 0.880 to 1.210 ns
      - 0.385 to 0.532 ns
      - ``make measure-clocks``
    * - ``clk_dsp`` latency at the ``clk_lane`` pins, and slew there
-     - 3.397 to 3.400 ns, up to 0.068 ns
-     - 1.454 to 1.455 ns, up to 0.029 ns
+     - 3.399 to 3.450 ns, up to 0.069 ns
+     - 1.454 to 1.482 ns, up to 0.029 ns
      - ``make measure-clocks``
    * - skew across the spine and all lanes, ``clk_dsp``, ``clk_ref`` and
        ``pclk``
-     - 0.385, 0.223 and 0.032 ns
-     - 0.162, 0.082 and 0.018 ns
+     - 0.380, 0.242 and 0.033 ns
+     - 0.175, 0.095 and 0.013 ns
      - ``make measure-clocks``
 
 The top's port registers on ``clk_dsp`` are its own registers behind its
 ``clk_dsp`` ports, such as the discard counters of ``lane<k>_in_valid`` and
 the ends of its own scan chains. The lane sample ports are registered inside
 the lanes, whose arrival is the latency at the ``clk_lane`` pin plus the
-lane's share, 4.481 ns on average at the slow corner. Balance the
+lane's share, 4.504 ns on average at the slow corner. Balance the
 demodulator's and the channelizer's port registers to that figure.
 
 ``clk_ref`` is nominally a third of ``clk_dsp``, so that one reference slot
@@ -591,28 +591,28 @@ modes at both corners.
    * - recovery, ``func``, base grade
      - +6.335 ns
      - +7.571 ns
-     - +5.508 ns
-     - +7.213 ns
+     - +5.260 ns
+     - +7.153 ns
    * - recovery, ``func``, fast grade
      - +5.400 ns
      - +6.636 ns
-     - +4.572 ns
-     - +6.278 ns
+     - +4.324 ns
+     - +6.217 ns
    * - removal, ``func``
      - +0.381 ns
      - +0.129 ns
-     - +1.244 ns
-     - +0.464 ns
+     - +1.323 ns
+     - +0.488 ns
    * - recovery, ``shift``
      - +26.608 ns
      - +27.906 ns
-     - +24.191 ns
-     - +26.980 ns
+     - +24.190 ns
+     - +26.982 ns
    * - removal, ``shift``
      - +0.381 ns
      - +0.120 ns
-     - +0.352 ns
-     - +0.106 ns
+     - +0.405 ns
+     - +0.134 ns
 
 These figures come from the four sign-off runs of the release run, and every
 recovery and removal item of the four runs passed. Recovery in ``func`` is
@@ -723,8 +723,8 @@ grade.
      - 18.63 mW (goal at most 22.5 mW)
      - 20.94 mW (goal at most 25.3 mW)
    * - block
-     - 90.21 mW (goal at most 115.0 mW)
-     - 101.39 mW (goal at most 129.3 mW)
+     - 90.16 mW (goal at most 115.0 mW)
+     - 101.33 mW (goal at most 129.3 mW)
 
 Each grade's block figure counts the four lanes at that grade's lane
 figure.
@@ -758,9 +758,9 @@ array here has a pitch of 200 um. An array of that pitch, centred on the die,
 has 7 columns and 23 rows, and ``VDD`` and ``VSS`` alternate along both. Each
 bump is joined to the nearest TopMetal2 strap of its net, which the strap
 pitch of 75.6 um keeps within 37.8 um of the bump's centre. The workload's
-101.39 mW at the fast grade at 1.20 V is 84.5 mA a net, or 1.04 mA on each
+101.33 mW at the fast grade at 1.20 V is 84.4 mA a net, or 1.04 mA on each
 of the 81 ``VDD`` bumps and 1.06 mA on each of the 80 ``VSS`` bumps. At the
-base grade the block's 90.21 mW is 75.2 mA a net.
+base grade the block's 90.16 mW is 75.1 mA a net.
 
 .. list-table::
    :header-rows: 1
@@ -806,22 +806,22 @@ ir-feed-north-south`` shows its drop.
      - 2.0%
    * - top
      - bump array at 200 um, 161 points
-     - 0.153% (1.83 mV), 0.123% (1.47 mV)
-     - 0.172% (2.06 mV), 0.138% (1.65 mV)
+     - 0.150% (1.81 mV), 0.128% (1.54 mV)
+     - 0.169% (2.02 mV), 0.145% (1.74 mV)
      - 1.0%
    * - top
      - both ends of every strap, 252 points
-     - 0.156% (1.87 mV), 0.127% (1.52 mV)
+     - 0.154% (1.85 mV), 0.127% (1.52 mV)
      - not run
      - 1.0%
    * - block
      - lane and top with the bump array
-     - 0.202%, 0.172%
-     - 0.227%, 0.193%
+     - 0.200%, 0.178%
+     - 0.224%, 0.200%
      - 3%
    * - block
      - lane and top with the strap ends
-     - 0.206%, 0.176%
+     - 0.203%, 0.176%
      - not run
      - 3%
 
@@ -1333,7 +1333,7 @@ Flat timing itself (``make check-flat-timing``) judges every path across the
 lane boundary at both corners in both modes, and ``make signoff`` runs it at
 both grades. In the release run it passed at both grades, with a worst setup
 slack of +0.146 ns (fast grade, ``func``, slow corner) and a worst hold slack
-of +0.060 ns (fast corner). runs/excerpts/flat_timing.txt gives its verdicts
+of +0.083 ns (fast corner). runs/excerpts/flat_timing.txt gives its verdicts
 and worst paths at the fast grade. ``make reset-timing`` gives recovery and
 removal flat by class of reset pin (section Resets,
 runs/excerpts/reset_timing.txt).
@@ -1528,7 +1528,7 @@ against 42.32 pJ at the typical corner, and leaks twice as much. That puts
 a lane's power less than 0.5 mW above the base product's 18.63 mW. The
 derivative's own workload run gives 18.84 mW a lane and 91.06 mW for the
 block at the typical corner, and its window read closes with +0.129 ns at
-the slow corner (release run of release 1.8, runs/release_1_8.rst).
+the slow corner (release run of release 1.9, runs/release_1_9.rst).
 
 The derivative's window SRAM is 165.6 um taller, so its outline, pins,
 supply straps and feed points are those of its own layout, which the
@@ -1578,13 +1578,13 @@ These items remain open.
 
 * The drop rests on the bump array of section Supply feed, with ideal bumps.
   The package, the bumps and your grid are not modelled.
-* The block is 123,954 cells as synthesized (four lanes of 25,517 and the
-  top's own 21,886) against the planned 84,000, at the smallest accepted tap
+* The block is 124,031 cells as synthesized (four lanes of 25,517 and the
+  top's own 21,963) against the planned 84,000, at the smallest accepted tap
   count.
 * Mutants survive the testbench, though both levels pass the mutant bars at
   both grades. The mutant record in runs/ gives each survivor and the reason
   why no test within the testbench's rules catches it.
-* Hold margins are small at the fast corner, +0.0780 ns in the top and
+* Hold margins are small at the fast corner, +0.0863 ns in the top and
   +0.0828 ns in the lane at both grades. A neighbour whose registers are
   clocked earlier than this block's mean arrival takes hold from the input
   paths, as the section Port budgets says.

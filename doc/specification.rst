@@ -725,8 +725,9 @@ Release 1.5 recovers area at both levels without changing any port
 the top's own logic, so the planned size of the block is corrected to the
 measured one of release 1.5: 123,160 cells as synthesized (4 x 25,517 +
 21,092) and ten SRAMs. Release 1.4 synthesized to 140,187. Release 1.8's
-mends of the bridge add 794 cells (15,362 um2) to the top, which makes
-21,886 cells in the top and 123,954 in the block.
+mends of the bridge add 794 cells (15,362 um2) to the top, which made 21,886
+cells in the top. With release 1.9's bridge the top synthesizes to 21,963
+cells (352,487 um2) and the block to 124,031.
 
 Outline
 -------
@@ -1157,9 +1158,10 @@ stays against the macro's outputs, as in the base product.
 Its synthesis at the base grade (``make PRODUCT=long synth-pcc_lane
 synth-tridymite_pcc`` at commit d6bff02) gives 25,321 cells (365,048 um2 of
 logic) a lane, whose two SRAMs take 343,887 um2, and 21,004 cells
-(335,947 um2) in the top's own logic, which release 1.8's mends of the
-bridge take to 22,030 cells (352,850 um2). The base product's figures of section
-Size were synthesized at the fast grade. The derivative's outline is
+(335,947 um2) in the top's own logic, which the mends of the bridge of
+releases 1.8 and 1.9 take to 21,758 cells (351,689 um2). The base
+product's figures of section Size were synthesized at the fast grade. The
+derivative's outline is
 derived in the floorplan and clocking chapter. The flow builds its lane at
 1,299.36 x 1,213.38 um and its die at 1,680.00 x 4,955.58 um, within the
 limits of 1,640,000 um2 for the lane and 8,700,000 um2 for the die.

@@ -630,3 +630,46 @@ replacements for the mutants set aside by rule:
 No mutant in the mended logic (the held settings, the settings request, the
 taken request and the loop's kept fall of the lock) survived. These reasons
 were read from the RTL and the check's notes, and were not proved by a tool.
+
+Release 1.9, owed settings with a waiting access
+------------------------------------------------
+
+Release 1.9 changes two files of the top (``pcc_apb_regs.sv`` and
+``pcc_regs_dsp.sv``), so the top's draw comes from new text again; the
+lanes' draws and survivors are release 1.8's. The figures are those of
+sign-off's mutants check in the release run of commit a288646
+(runs/release_1_9.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All caught
+     - Control caught
+     - Surviving, all
+     - Surviving, control
+   * - lane, both grades and derivative
+     - 27 of 30
+     - 18 of 20
+     - 10, 12, 26
+     - 95, 105
+   * - top, base grade
+     - 29 of 30
+     - 17 of 20
+     - 20
+     - 100, 103, 105
+   * - top, fast grade and derivative
+     - 29 of 30
+     - 17 of 20
+     - 20
+     - 100, 104, 106
+
+The top's survivors are release 1.8's four, one number lower in the control
+draw: 100 is ``op_q == OpReadPower`` stuck at 1 (release 1.8's 101), 103 or
+104 is ``update_live[0]`` stuck at 1 in lane 1's LMS, and 105 or 106 is
+``!sweeping`` stuck at 1 in the power request's load. The draw put no
+mutant on the settings flag (``hold_copy_q``) or on the copy that it enables;
+the bridge's mutants drawn were ``ready_q`` inverted and the acknowledge's
+link-down condition stuck at 0, both caught, and survivor 100. The cases of
+runs/verification_1_9.rst fail release 1.8's bridge, which sends the flag's
+requests apart.

@@ -1046,3 +1046,38 @@ and the fix is named in the last column.
      - 25,517 lane, 21,886 top; derivative 25,321, 22,030 (synthesized)
      - 365,681 lane, 351,877 top; derivative 365,048, 352,850 (logic)
      - release_1_8.rst
+   * - release 1.9 layouts of both tops (bridge sends owed settings with a
+       waiting access), whole sign-off of the three top configurations with
+       ``--record``, side by side on the lanes' release 1.8 reports
+     - 1d44db4
+     - base top at both grades, derivative top
+     - every check passed but lvs and levels (the lanes' reports no longer
+       matched the changed RTL and the lanes' GDS, written again), DRC
+       (stopped by the machine's memory with three runs side by side) and,
+       in the base top's run, crossings (before the settings flag was
+       listed); figures recorded but power
+     - +1.532 top (base); +0.597 (fast); +0.873 (derivative)
+     - 0.00
+     - +0.086 (base); +0.062 (derivative)
+     - 0 (router)
+     - not judged (memory)
+     - 21,963 top; derivative 21,758 (synthesized)
+     - 352,487 top; derivative 351,689 (logic)
+     - verification_1_9.rst
+   * - release 1.9, make signoff SIGNOFF_OPTIONS=--release, clean checkout
+     - a288646
+     - both products, six configurations
+     - SIGNOFF PASS in all six configurations with the release bars; every
+       project check of the base product passed; the derivative's planted
+       lockstep case failed on its stale list (passed at 8292ed4 in the same
+       build folder) and its mean arrival at the lanes' port registers
+       missed the project's floor (4.400 against 4.4 ns)
+     - +1.082 lane, +1.532 top (base); +0.146, +0.597 (fast); +0.129,
+       +0.873 (derivative)
+     - 0.00
+     - +0.083, +0.086 (base); +0.077, +0.062 (derivative)
+     - 0 (router)
+     - clean
+     - 25,517 lane, 21,963 top; derivative 25,321, 21,758 (synthesized)
+     - 365,681 lane, 352,487 top; derivative 365,048, 351,689 (logic)
+     - release_1_9.rst
