@@ -860,9 +860,9 @@ the link is up, unless no loop or lane setting was written since ``presetn``
 (both sides then hold the reset values). Settings owed when the link comes
 up, after ``rst_dsp_n`` or after a write made while the link was down, leave
 at the first ``pclk`` edge at which the link is free. An access that waits
-then carries them in its own request, and the ``clk_dsp`` side takes them in
-the cycle before the access executes. Otherwise they leave in a transfer of
-their own. Status and lane accesses cross the same way in the other
+then carries them in its own request, and the ``clk_dsp`` side takes them
+at the edge at which it takes the access, which then executes with them.
+Otherwise they leave in a transfer of their own. Status and lane accesses cross the same way in the other
 direction.
 
 The link between the two sides is up once the ``clk_dsp`` side has left
